@@ -1,0 +1,784 @@
+====================================
+sdp structured datapath placement
+====================================
+
+sdp takes a block after global placement, finds its bit-sliced datapaths from
+connectivity, and places the timing-critical ones as aligned, row-legal arrays.
+Timing repair, detailed placement, clock tree synthesis and routing then run as
+in the stock flow. In OpenROAD-flow-scripts terms the start is
+``3_3_place_gp.odb`` and the result takes its place as the input of
+``3_4_place_resized``.
+
+The tool has a front end in Tcl, which runs inside ``openroad`` on the loaded
+design, and an engine in C++17, which runs as its own process. The front end
+writes a snapshot of the design, the engine reads it and returns a plan, and
+the front end applies the plan, times each trial and writes the outputs. The
+installed OpenROAD has no headers or libraries to link against, so the two
+parts meet only through these files.
+
+Flow of one run
+===============
+
+#. The front end reads the configuration, loads Liberty for each corner and
+   the SDC of each mode as timing scenes, and checks the design (rows, placed
+   instances, masters, names).
+#. It saves the state that the run may touch (location, orientation and status
+   of every instance, the lists of regions, groups and blockages).
+#. It times all scenes on a scratch repair (see `Selection`_) and writes the
+   snapshot.
+#. ``sdp-engine plan`` builds the site model, extracts the datapaths, ranks
+   the candidates and writes the plan: every candidate array with its cell
+   sites, the cells that each trial displaces with their legal sites, and the
+   cells that are left to the placer with a reason.
+#. The front end runs the trials in order and keeps or undoes each.
+#. It times the final state again and drops arrays, last kept first, until the
+   acceptance rules hold against the start.
+#. It checks the legality of the cells that it placed, creates a region and a
+   group for each kept array, and writes ``sdp.def``, ``changes.tcl``,
+   ``report.txt`` and ``left.tsv``.
+
+An error at any step restores the saved state, destroys every region, group
+and blockage that the run made, writes no output other than ``report.txt``
+with the error, and raises a Tcl error whose message starts with the error
+code (see `Errors`_).
+
+Commands
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - where
+     - does
+   * - ``sdp::run -config FILE -out DIR``
+     - openroad
+     - the whole job on the loaded design
+   * - ``sdp::extract -config FILE -out DIR``
+     - openroad
+     - snapshot, extraction and report only, no edit
+   * - ``sdp::replay FILE``
+     - openroad
+     - applies a change list to the start database
+   * - ``sdp::guard_begin`` and ``sdp::guard_end``
+     - openroad
+     - the legalization guard around a downstream detailed placement
+   * - ``sdp::integrity [-out FILE]``
+     - openroad
+     - share of array cells still on their planned sites
+   * - ``sdp-engine sites SNAPSHOT [-o FILE]``
+     - shell
+     - site model only
+   * - ``sdp-engine extract SNAPSHOT [-o FILE]``
+     - shell
+     - site model and extraction
+   * - ``sdp-engine plan SNAPSHOT [-o FILE]``
+     - shell
+     - site model, extraction, ranking and array plans
+
+The front end is loaded with ``source tcl/sdp.tcl``, which finds the engine
+binary through the environment variable ``SDP_ENGINE`` or, if that is unset,
+at ``build/cmake/engine/sdp-engine`` relative to the repository. The engine writes
+to standard output unless ``-o`` is given, exits 0 on success, and on error
+prints one line ``sdp-engine: SDP-NNN: message`` to standard error and exits
+with status 2.
+
+Configuration
+=============
+
+The configuration is a plain text file read by the front end, one statement a
+line. Blank lines and lines starting with ``#`` are ignored. Paths are relative
+to the configuration file's folder, and ``$NAME`` or ``${NAME}`` is replaced by
+the environment variable of that name (an unset variable is an error). A path
+may hold ``*`` and ``?``, and a pattern that matches nothing is an error.
+
+.. code-block:: text
+
+   sdp-config 1
+   corner slow slow $FLOW_HOME/platforms/asap7/lib/NLDM/*RVT_SS*.lib* ...
+   corner fast fast $FLOW_HOME/platforms/asap7/lib/NLDM/*RVT_FF*.lib* ...
+   mode func ../flow/vu/func.sdc
+   mode hostclk ../flow/vu/hostclk.sdc
+   param candidate_fraction 0.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - meaning
+   * - ``sdp-config 1``
+     - first line, format version
+   * - ``corner NAME ROLE FILE...``
+     - a timing corner, ROLE ``slow`` or ``fast``, with its Liberty files
+       (macros' views included). Exactly one corner of each role.
+   * - ``mode NAME SDC``
+     - a timing mode and its SDC. At least one mode.
+   * - ``param KEY VALUE``
+     - a setting from the table below
+
+A scene is one corner with one mode, named ``MODE_CORNER``. Two corners and two
+modes give four scenes. The configuration names no instance, net or block, so
+the same file serves after a netlist drop. Settings that must differ between
+kits (site size, row height, grid, tap pattern, pin layers) are read from the
+database and never from the configuration.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - key
+     - default
+     - meaning
+   * - ``candidate_fraction``
+     - 0.05
+     - a datapath is a candidate when its worst setup slack in any scene is
+       below this fraction of the period of its capturing clock
+   * - ``hold_floor_fraction``
+     - 0.05
+     - the hold floor is minus this fraction of the period
+   * - ``padding_fraction``
+     - 0.20
+     - free sites kept to the right of each array cell, as a fraction of its
+       width, rounded up, at least one site
+   * - ``trial_budget_s``
+     - 30
+     - aim for one trial; a longer trial is reported, not stopped
+   * - ``max_trials``
+     - 40
+     - trials beyond this are not run (reason ``not_tried``)
+   * - ``min_width``
+     - 4
+     - narrowest word that forms a datapath, in bits
+   * - ``min_regularity``
+     - 0.6
+     - a datapath below this regularity is left as ``irregular``
+   * - ``cone_depth``
+     - 12
+     - logic levels searched for a cell's forward and backward cones
+   * - ``search_rows``
+     - 40
+     - half-height of the origin search window, in rows
+   * - ``search_sites``
+     - 400
+     - half-width of the origin search window, in sites
+   * - ``scratch_repair``
+     - 1
+     - time the start and each trial after a scratch ``repair_design``
+
+An unknown statement or key, a value out of range, a corner role given twice or
+missing, and a mode without an SDC are errors (``SDP-006``).
+
+Site model
+==========
+
+The site model is built from the database alone. It reads the database units,
+the manufacturing grid, the sites (width, height, symmetry), the rows (origin,
+orientation, site count and step), hard placement blockages, macros with their
+halos, fixed cells (taps and endcaps) and the power-grid vias that land on the
+followpins.
+
+Rows are sorted by y. Every row must use one site of one height; more than one
+row height or hybrid rows stop the run (``SDP-003``). Rows whose orientation is
+neither N nor FS stop the run as unsupported.
+
+Bands
+-----
+
+A band is a stack of adjacent rows with the same x-extent. Bands are cut only
+where every row is cut: at row ends, at macros and their halos, and at hard
+blockages that cover the full height of a row. The x-extent of each row is
+first split into segments by macros, halos and full-height hard blockages.
+Segments of adjacent rows with equal extent then join into one band. An array
+is always placed inside one band, so it never straddles a gap.
+
+Masked sites
+------------
+
+Taps, endcaps, other fixed standard cells, partial-height blockages and
+power-via keep-outs differ from row to row (ASAP7 taps alternate by 25 um
+between N and FS rows), so they are masked sites inside a row, never band
+edges. A masked site takes no array cell. A cell that meets a masked site moves
+past it within its row.
+
+A via keep-out is derived from geometry at every power via. For each via stack
+whose footprint meets a row, the keep-out is the stack's bounding box on each
+layer that it occupies. A master in a given orientation may not take a site
+where one of its signal pin shapes, on a layer that the stack occupies or on
+the routing layer directly below the stack's lowest layer, overlaps the
+keep-out box. Routed stock runs check this rule. They never add or remove
+single locations.
+
+Orientation
+-----------
+
+Every legal orientation follows from the row and the master's ``SYMMETRY``.
+A cell in an N row is N, or FN when mirrored about a vertical axis, which needs
+symmetry Y. A cell in an FS row is FS, or S when mirrored, which also needs Y.
+R90 and its kin are never used. Every written coordinate is a whole number of
+sites from the row origin and a multiple of the manufacturing grid.
+
+Physical-only masters (LEF classes ``CORE WELLTAP``, ``ENDCAP *``,
+``CORE SPACER``, ``CORE ANTENNACELL`` and fill) need no Liberty and are
+obstacles only. A logic master without Liberty stops the run (``SDP-004``). A
+cell wider than every band stops the run (``SDP-009``).
+
+Extraction
+==========
+
+Extraction reads connectivity, masters, Liberty functions and geometry. Names
+serve only as keys, and no result may depend on the order of instances or nets
+in the database.
+
+Control nets
+------------
+
+Clock and reset nets come from the Liberty pin roles: a flop's ``clocked_on``
+pin and its ``clear`` and ``preset`` pins, followed back through buffers and
+inverters. Enables and selects come from Liberty functions. The enable of a
+flop is found by following its D input back to a gate one of whose inputs,
+when set to one value, makes the gate's output equal the flop's own Q (ASAP7
+has no enable flop, and each enable is a recirculating AO or mux gate). The
+select of a mux-like gate is the input whose two cofactors pass one data input
+or the other. Control nets are never treated as data, and a net that feeds the
+control pins of more than ``min_width`` cells is a control net.
+
+Words
+-----
+
+#. Registers with the same clock, reset and enable signature form candidate
+   groups. Each group is split into words by pipeline stage and by connected
+   data cones, with control nets and broadcast words removed, so that the
+   accumulators of eight lanes in step form eight words, not one.
+#. The pins of a macro form words by the master's bus name and index (for
+   example ``rd_out[0]`` to ``rd_out[31]``), which are library data that
+   instance renaming does not touch. Pins tied to constants are dropped.
+#. The placed I/O pins of one side and direction with one bus name form a
+   word.
+
+Bit order
+---------
+
+#. Macro pins are ordered by their position along their edge.
+#. Arithmetic outputs are ordered by support inclusion: bit k of a sum or
+   product depends on a strict superset of the input bits of bit k-1.
+#. Where supports are equal (the upper half of a product), ties are broken by
+   forward cones: bit k reaches a following adder's bits k and above, a strict
+   superset of what bit k+1 reaches. Without a following adder, inclusion
+   among the internal carry nets decides.
+#. Carry chains give order directly.
+#. Order then propagates through bit-aligned connections, where bit i of one
+   word feeds only slice i of the next.
+#. A word that is still unordered takes the order of its cells along the array
+   axis in global placement, and the report says so (``ordered-by
+   placement``).
+
+Slices and stages
+-----------------
+
+A cell between words is assigned the lowest-order destination bit in its
+forward cone (up to ``cone_depth`` levels), checked against the highest-order
+source bit in its backward cone. Partial-product cells thus land in the column
+of their weight. A cell whose cones span more than half the word (decoders,
+carry-lookahead roots, control) is a shared cell; it is placed at the array
+edge or left to the placer (reason ``shared_cell``). The stage of a cell is its
+logic level from the source word.
+
+Datapaths and lanes
+-------------------
+
+A datapath is a set of words and slices bounded by registers, macros and
+ports.
+
+* A word that feeds several register-bounded cones of the same signature (a
+  broadcast operand, a bank crossbar, a write-back bus) is a boundary between
+  datapaths and never a member, so eight lanes fed by one scalar operand stay
+  eight datapaths.
+* Before that rule is applied, entry words that meet bit for bit in the same
+  read multiplexers are grouped into one register-file datapath, with its
+  read multiplexers. The boundary rule then applies only to the read outputs,
+  so a two-port register file keeps its storage flops.
+* Datapaths whose canonical slice signatures are equal are lanes of one
+  structure. The canonical signature of a slice is the sorted list of its
+  cells' Liberty functions and stages.
+
+Each datapath carries its width, its share of assigned cells (assigned cells
+over all cells in its cones), and its regularity: the share of slices whose
+cell count lies within half and twice the median slice.
+
+Array placement
+===============
+
+An array is a grid of slices with its bits along the axis on which its
+anchor's pins spread. The anchor is the macro whose pin word the datapath
+contains, or none.
+
+* Pins on a left or right edge spread up the rows, so bits run up the rows.
+  Pins on a bottom or top edge spread along the sites, so bits run along the
+  row. Without a macro anchor, bits run up the rows.
+* The slice pitch is the whole-row (or whole-site) ratio nearest the anchor's
+  pin pitch. fakeram7_256x32 pins are 0.528 um apart and ASAP7 rows 0.270 um,
+  so the pitch is two rows per bit. Denser pins give several bits per row.
+* Where pins are not evenly spaced, each slice is aligned to its own pin and
+  gaps are kept. A slice wider than its pitch takes two tiers.
+* Cells within a slice are ordered by stage, from the source word outward.
+* Each cell keeps ``padding_fraction`` of its width, rounded up to whole
+  sites, free to its right as the reserve for repair.
+
+The origin is chosen among legal positions inside bands within
+``search_rows`` and ``search_sites`` of the anchor pins' midpoint, or of the
+global-placement centroid without an anchor. The cost of an origin is the
+slack-weighted half-perimeter wire length of the nets that leave the array
+plus the summed displacement of the other cells that it pushes out. A
+position is legal when every slice fits its rows past their masked sites.
+
+Lanes of one structure share one slice order and column plan. Each lane's
+slices are ordered by that lane's own anchor pins, so every bit sits beside its
+own pin. A neighbouring lane is placed as a mirrored copy, about the common
+vertical edge (N to FN) or about a row boundary (N to FS), with the cells
+within each slice mirrored. The whole lane is mirrored along its bit axis only
+where its anchor is mirrored too. Each lane is then legalized against the
+masked sites of its own rows. Lanes are never rotated.
+
+Displaced cells
+---------------
+
+A trial displaces every cell that is not in its arrays and whose global
+placement overlaps an array site. The engine gives each displaced cell the
+nearest free legal site outside all planned arrays, searched outward row by
+row, with one occupancy map across all trials. Any subset of trials is
+therefore free of overlaps among the cells that the tool placed. Cells that
+the tool did not touch remain globally placed.
+
+Selection
+=========
+
+The timer is loaded with both corners and every mode. A datapath is a
+candidate when its worst setup slack in any scene is below
+``candidate_fraction`` of the period of its capturing clock. Candidates are
+tried in order of their share of slow-corner TNS, with all lanes of one
+structure in one trial.
+
+Trials are judged on repaired timing. Before timing the start, the front end
+opens an ECO journal on the block (``odb::dbDatabase_beginEco``) and runs
+``repair_design``, which buffers and sizes the nets that break slew,
+capacitance or fanout limits, so that a high-fanout select at -600 ps does
+not hide the datapaths that repair cannot mend. Each trial then moves its
+cells, estimates parasitics from placement and times all scenes. At the end
+the journal is undone (``odb::dbDatabase_undoEco``), which removes the scratch
+repair, and the kept placements are applied again. The digest of the database
+after the undo must equal the start digest, or the run stops (``SDP-012``).
+With ``scratch_repair 0`` timing is taken on the unrepaired start.
+
+A trial is kept when all of these hold:
+
+* In each mode where slow-corner TNS is negative, slow-corner TNS is better
+  than before the trial.
+* In each mode, slow-corner WNS is no worse than at the start, with no
+  tolerance.
+* No endpoint whose fast-corner hold slack was at or above the hold floor at
+  the start falls below it.
+* The endpoints whose fast-corner hold slack turns negative in the trial, one
+  hold buffer each, fit in the array's reserve: the padding sites of the
+  trial's arrays divided by the width in sites of the narrowest buffer master.
+
+Otherwise the trial is undone (reason ``trial_worsened``, with the figure that
+failed). After the last trial the final state is timed again and arrays are
+dropped, last kept first, until the first two rules hold against the start
+(reason ``dropped_final``).
+
+Hold before the clock tree is a poor guide, since the tree offsets SRAMs from
+flops by up to 165 ps, and every compaction shortens some short paths. Hold is
+therefore judged only by the floor and by the reserve, and the routed runs
+judge it for real.
+
+Legalization guard
+==================
+
+Array cells stay PLACED, in one group per array whose region (type INCLUSIVE)
+is the array's box. Each array cell carries the database properties
+``sdp_master`` (its master at the time of the run) and ``sdp_site`` (planned x,
+y and orientation). Repair resizes PLACED and FIXED cells alike and adds
+buffers that join no group, so the flow calls the guard around every detailed
+placement downstream:
+
+* ``sdp::guard_begin`` adds every new buffer on a net of an array cell to that
+  array's group, and sets LOCKED every array cell whose master is still
+  ``sdp_master``. Resized cells stay PLACED so that the legalizer can move
+  them.
+* ``sdp::guard_end`` sets the cells that it locked back to PLACED.
+
+On a database without the tool's groups (names starting ``sdp_``) the guard
+changes nothing. ``sdp::integrity`` reports the share of array cells that are
+still on their planned sites.
+
+Outputs
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in DIR
+     - contents
+   * - ``snapshot.txt``
+     - the snapshot given to the engine
+   * - ``plan.txt``
+     - the engine's plan
+   * - ``sdp.def``
+     - DEF with the REGIONS, the COMPONENTS that moved (with status and
+       orientation) and the GROUPS
+   * - ``changes.tcl``
+     - the change list
+   * - ``report.txt``
+     - datapaths, choices, trial figures, time of each trial, cells left and
+       why
+   * - ``left.tsv``
+     - one line per datapath cell left to the placer
+
+The run edits the loaded database only. It writes nothing to the start
+database file. The flow writes the result with ``write_db``.
+
+Snapshot format
+===============
+
+The snapshot is a text file of records, one a line, with fields separated by
+single spaces. Lengths and coordinates are integers in database units. Times
+are picoseconds with up to three decimals, and ``inf`` where there is no path.
+Names are written as the database stores them. A name that holds white space
+or starts with ``#`` is unsupported input (``SDP-013``). The engine rejects an
+unknown record or a wrong field count with ``SDP-011`` and the line number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``sdp-snapshot 1``
+     - first line, format version
+   * - ``design NAME``
+     - block name
+   * - ``digest HEX``
+     - SHA-256 of the start database, see `Digest`_
+   * - ``units N``
+     - database units per micron
+   * - ``grid N``
+     - manufacturing grid in database units (1 where the LEF gives none)
+   * - ``die X0 Y0 X1 Y1``
+     - die area
+   * - ``param KEY VALUE``
+     - every setting, defaults included
+   * - ``liberty CORNER ROLE PATH``
+     - Liberty files, read by the engine for functions and pin roles
+   * - ``layer NAME INDEX TYPE``
+     - every technology layer, bottom up; TYPE is ``routing``, ``cut`` or
+       ``other``
+   * - ``site NAME WIDTH HEIGHT CLASS SYMMETRY``
+     - SYMMETRY is a string of ``X``, ``Y``, ``R90`` joined by ``+``, or ``-``
+   * - ``row NAME SITE X Y ORIENT COUNT STEP``
+     - one row; ORIENT is ``N`` or ``FS`` (other values are written as they are
+       and rejected by the engine)
+   * - ``blockage X0 Y0 X1 Y1 KIND``
+     - placement blockage, KIND ``hard`` or ``soft``
+   * - ``master NAME CLASS WIDTH HEIGHT SYMMETRY SITE``
+     - every master in use; CLASS as in LEF with spaces replaced by ``_``
+       (``CORE``, ``CORE_WELLTAP``, ``BLOCK``, ``ENDCAP_PRE``)
+   * - ``mpin MASTER PIN DIRECTION USE``
+     - DIRECTION ``input``, ``output`` or ``inout``; USE ``signal``,
+       ``clock``, ``power``, ``ground``
+   * - ``mrect MASTER PIN LAYER X0 Y0 X1 Y1``
+     - pin shape in the master's own frame (orientation N)
+   * - ``halo MASTER_INST LEFT BOTTOM RIGHT TOP``
+     - placement halo of a macro instance
+   * - ``inst NAME MASTER X Y ORIENT STATUS``
+     - X Y is the DEF location (lower-left corner of the placed outline);
+       ORIENT is ``N FN FS S E FE W FW``; STATUS ``unplaced``, ``placed``,
+       ``fixed``, ``firm``, ``locked``, ``cover``
+   * - ``port NAME DIRECTION X Y SIDE``
+     - top-level pin; SIDE ``N``, ``S``, ``E``, ``W`` from the nearest die
+       edge, or ``-`` with X Y ``0 0`` when unplaced
+   * - ``net NAME SIGTYPE PINS...``
+     - SIGTYPE ``signal``, ``clock``, ``reset``, ``power``, ``ground``,
+       ``tieoff``, ``scan``, ``analog``; each pin is the pair ``INST PIN``, and
+       a top-level pin is ``- PORT``
+   * - ``via X0 Y0 X1 Y1 LAYERS``
+     - a power via stack that meets a row, with its occupied layers joined by
+       ``+`` (bottom up)
+   * - ``clock MODE NAME PERIOD``
+     - a clock of a mode and its period
+   * - ``scene NAME MODE CORNER ROLE``
+     - a timing scene
+   * - ``slack SCENE INST PIN SETUP HOLD CLOCK``
+     - every timing endpoint (register data and enable pins, macro inputs, and
+       ``-`` PORT for outputs) with its worst setup and hold slack and the name
+       of its capturing clock
+   * - ``islack SCENE INST SETUP``
+     - the worst setup slack through each instance (its worst output pin)
+   * - ``end``
+     - last line; a snapshot without it is truncated (``SDP-011``)
+
+Records appear in the order of the table. Within a record type, order carries
+no meaning.
+
+Digest
+------
+
+The digest identifies the start database independently of file format. It is
+the SHA-256 of the text made of, in byte order of the lines:
+
+* ``inst NAME MASTER X Y ORIENT STATUS`` for every instance, and
+* ``conn NET INST PIN`` for every instance terminal on a net, and ``conn NET -
+  PORT`` for every top-level pin,
+
+sorted, joined with newline characters and ending with one. It covers
+placement and connectivity but not wiring, so a replay on a routed copy of the
+start is refused only when a cell or a connection differs.
+
+Site model format
+=================
+
+``sdp-engine sites`` writes, and ``plan.txt`` repeats, these records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``sdp-sites 1``
+     - first line
+   * - ``model ROWHEIGHT SITEWIDTH GRID``
+     - in database units
+   * - ``srow INDEX NAME Y ORIENT X0 X1``
+     - a row by index from the bottom, with its x-extent
+   * - ``band ID X0 X1 ROWLO ROWHI``
+     - a band, rows by index, inclusive
+   * - ``mask ROW SITELO SITEHI REASON``
+     - masked sites of a row, inclusive, counted from the row origin;
+       REASON ``tap``, ``endcap``, ``fixed``, ``blockage`` or ``keepout``
+   * - ``end``
+     - last line
+
+A ``keepout`` mask line is written for a site range where no master in use
+fits; a keep-out that bars only some masters is applied per master during
+placement and is not listed.
+
+Extraction format
+=================
+
+``sdp-engine extract`` writes, and ``plan.txt`` repeats, these records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``sdp-extract 1``
+     - first line
+   * - ``control NET KIND``
+     - KIND ``clock``, ``reset``, ``enable`` or ``select``
+   * - ``word ID KIND BITS ORDEREDBY``
+     - KIND ``register``, ``macro``, ``port`` or ``arith``; ORDEREDBY ``pin``,
+       ``support``, ``cone``, ``carry``, ``propagated`` or ``placement``
+   * - ``bit WORD INDEX INST PIN``
+     - bit INDEX (0 is least significant) of the word; a port bit has INST
+       ``-``
+   * - ``datapath ID STRUCTURE LANE WIDTH CELLS ASSIGNED REGULARITY ANCHOR``
+     - one datapath; ANCHOR is a macro instance or ``-``
+   * - ``member DATAPATH WORD``
+     - a word inside the datapath
+   * - ``boundary DATAPATH WORD``
+     - a word that bounds it
+   * - ``slice DATAPATH BIT INST STAGE``
+     - a cell assigned to a slice
+   * - ``shared DATAPATH INST``
+     - a shared cell
+   * - ``end``
+     - last line
+
+Plan format
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``sdp-plan 1``
+     - first line
+   * - ``digest HEX``
+     - copied from the snapshot; the front end refuses a plan for another
+       database
+   * - the extraction records
+     - as above, without their own header and ``end``
+   * - ``band ID X0 X1 ROWLO ROWHI``
+     - a band, rows by index from the bottom
+   * - ``candidate DATAPATH WNS TNS SCENE``
+     - a candidate with its worst slack and its share of slow-corner TNS
+   * - ``array ID DATAPATH BAND X0 Y0 X1 Y1 AXIS PITCH MIRROR``
+     - AXIS ``rows`` or ``sites``; PITCH in rows or sites per bit as a
+       fraction ``P/Q``; MIRROR ``none``, ``y`` (about a vertical edge),
+       ``x`` (about a row boundary) or ``xy``
+   * - ``cell ARRAY INST X Y ORIENT``
+     - an array cell on its site
+   * - ``trial ID COST ARRAY...``
+     - one trial, in the order to run, with its arrays
+   * - ``displace TRIAL INST X Y ORIENT``
+     - a displaced cell and its legal site
+   * - ``left INST DATAPATH REASON FIGURE``
+     - a datapath cell left to the placer
+   * - ``end``
+     - last line
+
+Reason codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - given by
+     - figure
+   * - ``not_critical``
+     - engine
+     - worst setup slack of the datapath, ps
+   * - ``irregular``
+     - engine
+     - regularity
+   * - ``narrow``
+     - engine
+     - width in bits
+   * - ``no_fit``
+     - engine
+     - widest band that was tried, in sites
+   * - ``shared_cell``
+     - engine
+     - bits spanned by the cell's cones
+   * - ``not_tried``
+     - front end
+     - rank of the trial
+   * - ``trial_worsened``
+     - front end
+     - change of the first failed figure, ps or endpoints
+   * - ``dropped_final``
+     - front end
+     - change of the failed figure at the final timing, ps
+
+Change list
+===========
+
+``changes.tcl`` holds one command per edit, keyed by instance name, in the
+order of the run:
+
+.. code-block:: tcl
+
+   sdp::replay_header -digest 3f9a...c2 -version 1
+   sdp::replay_region sdp_a3 1200 5400 8800 22680
+   sdp::replay_group sdp_a3 sdp_a3
+   sdp::replay_place u_lane3/acc_q_reg_7_ 2808 5670 FS sdp_a3
+   sdp::replay_place _12345_ 9720 6210 N -
+
+``sdp::replay FILE`` evaluates the file in a safe interpreter that knows only
+these four commands. The header must come first, and its digest must equal the
+digest of the loaded database, or the replay is refused (``SDP-008``) with
+nothing changed. ``replay_place`` names the group to join, or ``-`` for a
+displaced cell. A replay on the start gives the same placement, regions and
+groups as the run.
+
+Report
+======
+
+``report.txt`` starts with the run's status line (``sdp: done`` or ``sdp:
+error SDP-NNN``), the digest and the run time, then a table of datapaths (id,
+structure, lane, width, cells, regularity, anchor, worst slack, TNS share,
+ordered-by), the trials (id, arrays, figures before and after in every scene,
+time, kept or undone and why), the final timing against the start, and the
+count of cells left by reason. ``left.tsv`` has the header line ``cell
+datapath reason figure`` (tab-separated) and one line per cell left.
+
+Errors
+======
+
+Every error leaves the loaded database as it was at the start, regions and
+groups included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - cause
+   * - ``SDP-001``
+     - the database has no block, or no rows
+   * - ``SDP-002``
+     - an instance is unplaced (count and first name)
+   * - ``SDP-003``
+     - more than one row height, or hybrid rows
+   * - ``SDP-004``
+     - a logic master has no Liberty cell in some corner (the master)
+   * - ``SDP-005``
+     - a scene names an unknown mode or corner, or an SDC fails to read
+   * - ``SDP-006``
+     - configuration error (file, line and cause)
+   * - ``SDP-007``
+     - the engine failed (its message)
+   * - ``SDP-008``
+     - replay refused: digest differs, or the file is not a change list
+   * - ``SDP-009``
+     - a cell is wider than every band
+   * - ``SDP-010``
+     - the legality check of the placed cells failed
+   * - ``SDP-011``
+     - snapshot or plan parse error (line number)
+   * - ``SDP-012``
+     - the scratch repair could not be undone to the start digest
+   * - ``SDP-013``
+     - unsupported input (a name with white space, a row that is neither N
+       nor FS, a Liberty construct that the engine cannot read)
+   * - ``SDP-014``
+     - the output folder cannot be written
+
+Legality check
+==============
+
+After the last edit the front end checks, for every array cell and every cell
+that the tool legalized: the cell is on a row, its x is a whole number of sites
+from the row origin, x and y are multiples of the manufacturing grid, its
+orientation is legal for the row and the master, it overlaps no other cell
+that the tool placed, no fixed cell, no macro with its halo and no hard
+blockage. OpenROAD's ``check_placement`` is not used on the whole design,
+since the other cells are still globally placed.
+
+Measurement
+===========
+
+The bars are measured on the whole block after routing and extraction, each
+figure read in a fresh process. The baseline is the stock flow's best routed
+result from the same frozen start (the best of at least three configurations
+of the repair steps, by slow-corner setup TNS), and the tool's run uses the
+baseline's settings downstream. Noise is the difference between the baseline
+and an unedited rerun of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bar
+     - rule against the baseline
+     - measured by
+   * - setup TNS, slow corner
+     - at most two thirds, in each mode where it is negative
+     - fresh OpenSTA on the sign-off netlist and parasitics, committed SDC,
+       5% derates
+   * - setup WNS, slow corner
+     - not worse, in each mode
+     - as above
+   * - placement
+     - legal, arrays on sites
+     - sign-off placement check, ``sdp::integrity``
+   * - routing
+     - no DRC violation that the baseline lacks
+     - sign-off routing and DRC checks
+   * - hold, slew, capacitance, overflow
+     - not worse than the noise
+     - fast-corner hold from OpenSTA, electrical checks, global-route report
+   * - standard-cell area
+     - within 1%
+     - sign-off area figure
+   * - equivalence
+     - routed netlist proved equal to the synthesized one
+     - sign-off equivalence check
