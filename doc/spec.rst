@@ -380,6 +380,17 @@ A trial is kept when all of these hold:
   hold buffer each, fit in the array's reserve: the padding sites of the
   trial's arrays divided by the width in sites of the narrowest buffer master.
 
+The rules are applied by ``sdp::judge_trial START BEFORE AFTER RESERVE``,
+which the tests call directly. START, BEFORE and AFTER are dictionaries with
+the keys ``tns`` and ``wns`` (each a dictionary from mode to slow-corner
+figure in ps) and ``hold`` (a dictionary from endpoint to a pair of
+fast-corner hold slack and floor in ps, the worst over modes). RESERVE is the
+number of hold buffers that fit in the trial's padding. The result is
+``keep``, or ``undo RULE FIGURE`` with RULE one of ``tns``, ``wns``,
+``hold_floor`` and ``hold_reserve``. ``sdp::judge_final START FINAL`` applies
+the first two rules against the start and returns ``keep`` or ``drop RULE
+FIGURE``.
+
 Otherwise the trial is undone (reason ``trial_worsened``, with the figure that
 failed). After the last trial the final state is timed again and arrays are
 dropped, last kept first, until the first two rules hold against the start
@@ -732,6 +743,13 @@ groups included.
        nor FS, a Liberty construct that the engine cannot read)
    * - ``SDP-014``
      - the output folder cannot be written
+   * - ``SDP-099``
+     - an error planted by ``::sdp::fail_at``
+
+For tests, setting ``::sdp::fail_at`` to ``snapshot``, ``engine``,
+``trial``, ``region`` or ``outputs`` before ``sdp::run`` raises ``SDP-099``
+right after the first such step, so that restore can be checked at each
+point.
 
 Legality check
 ==============
