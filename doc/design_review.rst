@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan of sdp was reviewed before any design work by reviewers who had only
+the requirements and the plan, each working concrete inputs through it to find
+a wrong or illegal result. A second reading of the plan against the
+requirements added the cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Test names are CTest names. A row whose test or
+run has not landed says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The scalar register file's read port and the bank crossbar feed all
+       eight lanes, so one connected set of words holds every lane. No lanes
+       are found and nothing is mirrored.
+     - high
+     - A word that feeds several register-bounded cones of one signature is a
+       boundary between datapaths, never a member.
+     - ``extract_broadcast_lanes``; full vu extraction (eight lanes)
+   * - R2
+     - Repair upsizes a FIXED array cell into its FIXED neighbour, and a fence
+       pushes repair buffers outside it.
+     - high
+     - Array cells stay PLACED in one group each. The legalization guard
+       locks unresized array cells around each detailed placement and adds
+       new buffers on array nets to the group.
+     - ``guard_no_groups_same_result``, ``guard_locks_and_adopts``; full run
+       integrity after detailed placement and routing
+   * - R3
+     - An array that shortens a short path by a few ps is undone because
+       fast-corner hold slack falls below the start.
+     - high
+     - Hold rejects a trial only below a floor of 5% of the period, or when
+       the new hold endpoints exceed the array's padding reserve.
+     - ``judge_hold_few_ps_kept``; full run hold buffers against the baseline
+   * - R4
+     - Ten kept trials each lose a little WNS within a tolerance, and a trial
+       that helps one mode's TNS and hurts the other's is kept.
+     - high
+     - No tolerance. WNS is compared with the start and TNS must improve in
+       each mode where it is negative. The final state is timed again and
+       arrays are dropped until the rules hold.
+     - ``judge_wns_second_mode_undone``, ``judge_final_drops``
+   * - R5
+     - ASAP7 has no enable flop, so grouping by shared nets transposes the
+       register file into 32 words of one bit position each.
+     - high
+     - Enables and selects come from Liberty function cofactors.
+     - ``extract_regfile_32x32``
+   * - R6
+     - Bands cut at taps and via stacks are one row tall, and a lane mirrored
+       about a row boundary lands on its neighbour's taps.
+     - high
+     - Bands are cut only where every row is cut. Taps, endcaps and via
+       keep-outs are masked sites, and each lane is legalized against its own
+       rows.
+     - ``sites_asap7_tap_band``, ``place_mirrored_lanes_taps``
+   * - R7
+     - The ASAP7 tap cell has no Liberty, and a master without Liberty stops
+       every run.
+     - high
+     - Physical-only classes need no Liberty and are obstacles.
+     - ``sites_physical_only``, ``error_master_without_liberty``; vu start
+       loads
+   * - R8
+     - A trial timed before legalization reads overlapping cells, and
+       re-spreading in each trial takes hours.
+     - high
+     - Each trial legalizes only the cells that it displaces, with arrays
+       locked, and all lanes of a structure go in one trial.
+     - full run trial times (not yet landed)
+   * - R9
+     - Restore after an error leaves regions and groups behind, and a
+       whole-design placement check fails on globally placed cells.
+     - medium
+     - Restore destroys what the run made. Legality is checked only on the
+       cells that the tool placed.
+     - ``restore_fail_at_region`` and the other ``restore_*`` tests
+   * - R10
+     - Renaming in place keeps order and positions, so a name- or
+       order-dependent extraction still passes, and nothing tests a netlist
+       drop.
+     - medium
+     - The rename test also shuffles order and moves cells. A second
+       synthesis with another script and width is compared with the RTL
+       buses.
+     - ``extract_rename_shuffle_move``, ``extract_resynthesis_buses``
+   * - R11
+     - IHP SRAM pins interleave buses with a gap, and the narrowest reset flop
+       is wider than the pin pitch.
+     - medium
+     - Macro pin words by bus name and index, each slice aligned to its own
+       pin, two tiers where a slice is wider than its pitch.
+     - not built yet (second release)
+   * - R12
+     - One-row slices leave bit 31 about 8 um from its fakeram pin.
+     - medium
+     - The slice pitch is the whole-row ratio nearest the pin pitch.
+     - ``place_fakeram_alignment``
+   * - R13
+     - Nine full runs do not fit a session, and three noise reruns record
+       zero.
+     - medium
+     - The clock is set from one routed run and the start is frozen. Noise
+       comes from one rerun that must reproduce the baseline and one pass
+       through the tool with nothing selected.
+     - runs/ records of the start, baseline and noise (not yet landed)
+   * - R14
+     - The reduced vu cannot meet CI's time with the full register file and
+       sequencer.
+     - medium
+     - The CI configuration has at most 5,000 cells and runs through the
+       tool, legalization and global routing.
+     - ``flow_vu_ci``; CI's recorded time
+   * - S1
+     - Trials are timed before repair, so an unbuffered 256-load select at
+       -600 ps rejects a useful multiplier array and rewards arrays that only
+       shorten that net.
+     - high
+     - Start and trials are timed after a scratch ``repair_design`` under an
+       ECO journal that is undone at the end.
+     - ``judge_repaired_timing``
+   * - S2
+     - Each entry word of a two-read-port register file feeds two read cones
+       of one signature, so every storage flop becomes a boundary and leaves
+       every array.
+     - high
+     - Entry words that meet bit for bit in the same read multiplexers form
+       one register-file datapath before the boundary rule.
+     - ``extract_regfile_two_ports``
+   * - S3
+     - Eight lanes in step share clock, reset and enable, so their
+       accumulators fall into one 256-bit word.
+     - high
+     - The control signature only forms candidate groups, which are split by
+       stage and by connected data cones.
+     - ``extract_lanes_split``
+   * - S4
+     - Product bits 7 to 15 of an 8 by 8 multiplier have equal supports, so
+       their order falls back to placement.
+     - medium
+     - Ties are broken by forward cones, then by inclusion among internal
+       carry nets.
+     - ``extract_multiplier_upper_half``
+   * - S5
+     - A lane mirrored about a row boundary puts its bit 0 at the top while
+       its SRAM's bit 0 pin is at the bottom.
+     - medium
+     - Slices are ordered by each lane's own anchor pins. The whole lane is
+       mirrored along its bit axis only where its anchor is mirrored.
+     - ``place_lanes_own_pins``
+   * - S6
+     - A via keep-out is dropped where the stock run happened to place a
+       filler under the via, and a later netlist puts a pin there.
+     - medium
+     - Keep-outs come from via and pin geometry for each master and
+       orientation at every via. Routed runs only check the rule.
+     - ``sites_via_keepout_geometry``
