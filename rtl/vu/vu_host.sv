@@ -1,0 +1,81 @@
+module vu_host
+  import vu_pkg::*;
+(
+  input  logic        host_clk,
+  input  logic        host_rst_n,
+  input  logic        core_rst_n,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [2:0]  req_cmd,
+  input  logic [11:0] req_addr,
+  input  logic [31:0] req_data,
+  output logic        rsp_valid,
+  input  logic        rsp_ready,
+  output logic [1:0]  rsp_status,
+  output logic [31:0] rsp_data,
+
+  output logic        request,
+  output logic [2:0]  hold_cmd,
+  output logic [11:0] hold_addr,
+  output logic [31:0] hold_data,
+  input  logic        acknowledge,
+  input  logic        core_ready,
+  input  logic [1:0]  core_status,
+  input  logic [31:0] core_data
+);
+
+  logic acknowledge_host, core_up, link_rst_n, accept;
+
+  // the core reset clears this synchronizer at once, so ready falls with it
+  assign link_rst_n = host_rst_n & core_rst_n;
+
+  vu_sync u_core_up (
+    .clk   (host_clk),
+    .rst_n (link_rst_n),
+    .d     (core_ready),
+    .q     (core_up)
+  );
+
+  // reset to one so that a new request waits for the core to drop its acknowledge
+  vu_sync #(.RESET_VALUE(1'b1)) u_acknowledge (
+    .clk   (host_clk),
+    .rst_n (host_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_host)
+  );
+
+  assign req_ready = host_rst_n && core_up && !request && !rsp_valid && !acknowledge_host;
+  assign accept    = req_valid && req_ready;
+
+  // request fields stay stable from acceptance until the core acknowledges
+  always_ff @(posedge host_clk)
+    if (accept) begin
+      hold_cmd  <= req_cmd;
+      hold_addr <= req_addr;
+      hold_data <= req_data;
+    end
+
+  always_ff @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      request    <= 1'b0;
+      rsp_valid  <= 1'b0;
+      rsp_status <= '0;
+    end else if (accept) begin
+      request <= 1'b1;
+    end else if (request && !core_up) begin
+      request    <= 1'b0;
+      rsp_valid  <= 1'b1;
+      rsp_status <= STATUS_ABORT;
+    end else if (request && acknowledge_host) begin
+      request    <= 1'b0;
+      rsp_valid  <= 1'b1;
+      rsp_status <= core_status;
+    end else if (rsp_valid && rsp_ready) begin
+      rsp_valid <= 1'b0;
+    end
+
+  always_ff @(posedge host_clk)
+    if (request && core_up && acknowledge_host) rsp_data <= core_data;
+
+endmodule

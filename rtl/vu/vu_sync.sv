@@ -1,0 +1,18 @@
+module vu_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) stages <= {2{RESET_VALUE}};
+    else        stages <= {stages[0], d};
+
+  assign q = stages[1];
+
+endmodule
