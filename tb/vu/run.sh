@@ -1,0 +1,65 @@
+#!/bin/bash
+# usage: run.sh BUILD_DIR [reduced] [full]
+set -u
+
+if [ $# -lt 1 ]; then
+  echo "usage: $0 BUILD_DIR [reduced] [full]" >&2
+  exit 2
+fi
+
+build=$(mkdir -p "$1" && cd "$1" && pwd) || exit 2
+shift
+configs=${*:-reduced full}
+here=$(cd "$(dirname "$0")" && pwd)
+rtl=${VU_RTL:-$here/../../rtl/vu}
+jobs=${JOBS:-8}
+
+command -v verilator >/dev/null || { echo "BENCH FAIL verilator not found"; exit 1; }
+
+sources=()
+while read -r file; do
+  sources+=("$rtl/$file")
+done < "$rtl/vu.f"
+
+status=0
+for config in $configs; do
+  case $config in
+    reduced) params=(-GLANES=2 -GW=8 -GREGS=4 -GBANKS=2) ;;
+    full)    params=() ;;
+    *) echo "BENCH FAIL unknown configuration $config"; exit 2 ;;
+  esac
+
+  # compile
+  dir=$build/$config
+  mkdir -p "$dir"
+  if ! verilator --binary --timing --timescale 1ps/1ps -j "$jobs" -Wall -Wno-fatal -O2 \
+      --top-module vu_tb "${params[@]}" -Mdir "$dir/obj" -o vu_tb \
+      "${sources[@]}" "$here/fakeram7_256x32.sv" "$here/vu_tb.sv" >"$dir/build.log" 2>&1; then
+    tail -20 "$dir/build.log"
+    echo "BENCH FAIL $config did not build"
+    status=1
+    continue
+  fi
+
+  # func with a slower host clock, then a faster and a much faster one, then hostclk
+  for run in "0 500 685" "0 1150 415" "0 2900 415" "1 500 685"; do
+    read -r select core host <<<"$run"
+    log=$dir/run_sel${select}_${core}_${host}.log
+    "$dir/obj/vu_tb" +clk_sel=$select +core_half=$core +host_half=$host +seed=${SEED:-1} >"$log" 2>&1
+    rc=$?
+    if [ $rc -ne 0 ] || ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
+      grep -m1 "BENCH FAIL" "$log" || tail -5 "$log"
+      echo "BENCH FAIL $config clk_sel=$select core_half=$core host_half=$host (log $log)"
+      status=1
+    else
+      echo "$config clk_sel=$select core_half=$core host_half=$host: $(grep '^bench: .*checks' "$log")"
+    fi
+  done
+done
+
+if [ $status -eq 0 ]; then
+  echo "BENCH PASS"
+else
+  echo "BENCH FAIL"
+fi
+exit $status

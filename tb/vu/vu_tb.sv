@@ -1,0 +1,640 @@
+`timescale 1ps / 1ps
+
+module vu_tb
+  import vu_pkg::*;
+#(
+  parameter int LANES      = 8,
+  parameter int W          = 22,
+  parameter int REGS       = 32,
+  parameter int BANKS      = 12,
+  parameter int PROG_DEPTH = 8
+);
+
+  localparam int ACC          = acc_width(W);
+  localparam int ACC_WORDS    = acc_words(W);
+  localparam int PER_BANK     = lanes_per_bank(W);
+  localparam int ELEMENTS     = lanes_per_bank(W);
+  localparam int SOURCE_BANKS = source_banks(LANES, W);
+  localparam int RESULT_BANKS = BANKS - SOURCE_BANKS;
+  localparam int SLOTS        = result_slots(LANES, W, BANKS);
+
+  // response codes, with one more for a response lost to a host reset
+  localparam int OK    = 0;
+  localparam int BUSY  = 1;
+  localparam int BAD   = 2;
+  localparam int ABORT = 3;
+  localparam int LOST  = 4;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic clk_sel;
+  logic core_rst_n, host_rst_n;
+  int   core_half, host_half;
+
+  always begin
+    #(core_half) core_clk = ~core_clk;
+  end
+
+  always begin
+    #(host_half) host_clk = ~host_clk;
+  end
+
+  // block under test
+  logic        host_req_valid, host_req_ready;
+  logic [2:0]  host_req_cmd;
+  logic [11:0] host_req_addr;
+  logic [31:0] host_req_data;
+  logic        host_rsp_valid, host_rsp_ready;
+  logic [1:0]  host_rsp_status;
+  logic [31:0] host_rsp_data;
+
+  vu #(
+    .LANES      (LANES),
+    .W          (W),
+    .REGS       (REGS),
+    .BANKS      (BANKS),
+    .PROG_DEPTH (PROG_DEPTH)
+  ) dut (.*);
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (time %0t ps)", reason, $time);
+    $fatal(1);
+  endfunction
+
+  // reset monitors
+  wire core_clock = clk_sel ? host_clk : core_clk;
+  int  host_edges, core_edges;
+
+  always @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) host_edges <= 0;
+    else if (host_edges < 8) host_edges <= host_edges + 1;
+
+  always @(posedge core_clock or negedge core_rst_n)
+    if (!core_rst_n) core_edges <= 0;
+    else if (core_edges < 8) core_edges <= core_edges + 1;
+
+  // each domain's logic stays in reset for two edges after its input is released
+  int accepted_count;
+
+  always @(posedge host_clk) begin
+    if (host_req_valid && host_req_ready) begin
+      accepted_count <= accepted_count + 1;
+      if (!host_rst_n || host_edges < 2) fail("request accepted while the host logic is in reset");
+      if (!core_rst_n || core_edges < 2) fail("request accepted while the core logic is in reset");
+    end
+    if (host_rsp_valid && (!host_rst_n || host_edges < 2))
+      fail("response offered while the host logic is in reset");
+  end
+
+  always @(negedge host_rst_n) begin
+    #1;
+    if (host_req_ready) fail("request ready during host reset");
+    if (host_rsp_valid) fail("response valid during host reset");
+  end
+
+  always @(negedge core_rst_n) begin
+    #1;
+    if (host_req_ready) fail("request ready during core reset");
+  end
+
+  // reference model
+  logic [31:0]          model_rf    [REGS];
+  bit                   rf_known    [REGS];
+  logic [31:0]          model_prog  [PROG_DEPTH];
+  bit                   prog_known  [PROG_DEPTH];
+  logic [31:0]          model_bank  [BANKS][256];
+  bit                   bank_known  [BANKS][256];
+  logic signed [ACC-1:0] model_acc  [LANES];
+  bit                   acc_known   [LANES];
+  logic [15:0]          model_runs;
+  bit                   runs_known;
+  bit                   model_error;
+  int                   model_pc;
+
+  int checks, result_checks, programs_run, resets_done;
+
+  function automatic logic signed [W-1:0] lane_element(int lane, int addr);
+    logic [31:0] word = model_bank[lane / PER_BANK][addr];
+    return word[(lane % PER_BANK) * W +: W];
+  endfunction
+
+  function automatic bit lane_element_known(int lane, int addr);
+    return bank_known[lane / PER_BANK][addr];
+  endfunction
+
+  // runs the program on the model, as the sequencer will
+  function automatic void model_program(int start_pc);
+    int pc = start_pc;
+    model_error = 1'b0;
+    forever begin
+      logic [31:0] ir = model_prog[pc];
+      logic [3:0]  op = ir[31:28];
+      int count = int'(ir[15:8]) + 1;
+      int base  = int'(ir[7:0]);
+      if (!prog_known[pc]) fail("model ran a program entry of unknown value");
+      if (op == OP_HALT) break;
+      if (op == OP_MACS || op == OP_MACQ) begin
+        int reg_index = int'(ir[20:16]) % REGS;
+        int element   = int'(ir[25:24]) % ELEMENTS;
+        logic signed [W-1:0] scalar = model_rf[reg_index][element * W +: W];
+        for (int i = 0; i < count; i++) begin
+          int addr = (base + i) % 256;
+          for (int l = 0; l < LANES; l++) begin
+            logic signed [W-1:0]   x = lane_element(l, addr);
+            logic signed [W-1:0]   b = op == OP_MACQ ? x : scalar;
+            logic signed [2*W-1:0] product = x * b;
+            bit known = lane_element_known(l, addr) && (op == OP_MACQ || rf_known[reg_index]);
+            if (ir[27] && i == 0) begin
+              model_acc[l] = ACC'(product);
+              acc_known[l] = known;
+            end else begin
+              model_acc[l] = model_acc[l] + ACC'(product);
+              acc_known[l] = acc_known[l] && known;
+            end
+          end
+        end
+      end else if (op == OP_WB) begin
+        for (int r = 0; r < RESULT_BANKS; r++)
+          for (int s = 0; s < SLOTS; s++)
+            for (int k = 0; k < ACC_WORDS; k++) begin
+              int lane = r * SLOTS + s;
+              int addr = (base + s * ACC_WORDS + k) % 256;
+              if (lane < LANES) begin
+                logic signed [ACC_WORDS*32-1:0] wide = (ACC_WORDS*32)'(model_acc[lane]);
+                model_bank[SOURCE_BANKS + r][addr] = wide[k*32 +: 32];
+                bank_known[SOURCE_BANKS + r][addr] = acc_known[lane];
+              end
+            end
+      end else begin
+        model_error = 1'b1;
+        break;
+      end
+      if (pc == PROG_DEPTH - 1) break;
+      pc++;
+    end
+    model_pc   = pc;
+    model_runs = model_runs + 1'b1;
+  endfunction
+
+  // a program cut short by a core reset leaves its results and the accumulators unknown
+  function automatic void model_forget_program(int start_pc);
+    for (int pc = start_pc; pc < PROG_DEPTH; pc++) begin
+      logic [31:0] ir = model_prog[pc];
+      if (ir[31:28] == OP_WB)
+        for (int r = 0; r < RESULT_BANKS; r++)
+          for (int i = 0; i < SLOTS * ACC_WORDS; i++)
+            bank_known[SOURCE_BANKS + r][(int'(ir[7:0]) + i) % 256] = 1'b0;
+      if (ir[31:28] == OP_HALT || ir[31:28] > OP_WB) break;
+    end
+    for (int l = 0; l < LANES; l++) acc_known[l] = 1'b0;
+  endfunction
+
+  // host port driver
+  int rsp_ready_percent = 70;
+  bit last_accepted;
+
+  // inputs change one picosecond after a host clock edge, so that the block never
+  // samples a value written in the same time step as its clock edge
+  task automatic host_op(input logic [2:0] cmd, input logic [11:0] addr, input logic [31:0] data,
+                         output int status, output logic [31:0] rdata);
+    int waited = 0;
+    last_accepted  = 1'b0;
+    host_req_valid = 1'b1;
+    host_req_cmd   = cmd;
+    host_req_addr  = addr;
+    host_req_data  = data;
+    do begin
+      @(posedge host_clk);
+      if (!host_rst_n) begin
+        status = LOST;
+        return;
+      end
+      if (++waited > 4000) fail("request never accepted");
+    end while (!host_req_ready);
+    last_accepted = 1'b1;
+    waited = 0;
+    forever begin
+      #1;
+      host_req_valid = 1'b0;
+      host_rsp_ready = ($urandom % 100) < rsp_ready_percent;
+      @(posedge host_clk);
+      if (!host_rst_n) begin
+        #1;
+        host_rsp_ready = 1'b0;
+        status = LOST;
+        return;
+      end
+      if (host_rsp_valid && host_rsp_ready) break;
+      if (++waited > 4000) fail("response never came");
+    end
+    status = int'(host_rsp_status);
+    rdata  = host_rsp_data;
+    #1;
+    host_rsp_ready = 1'b0;
+  endtask
+
+  // checked accesses
+  task automatic expect_status(int status, int wanted, string what);
+    if (status != wanted) fail($sformatf("%s returned status %0d, expected %0d", what, status, wanted));
+  endtask
+
+  task automatic write_ok(logic [2:0] cmd, logic [11:0] addr, logic [31:0] value, string what);
+    int status;
+    logic [31:0] unused;
+    host_op(cmd, addr, value, status, unused);
+    expect_status(status, OK, what);
+  endtask
+
+  task automatic rf_write(int index, logic [31:0] value);
+    write_ok(CMD_RF_WRITE, 12'(index), value, "register write");
+    model_rf[index] = value;
+    rf_known[index] = 1'b1;
+  endtask
+
+  task automatic bank_write(int bank, int addr, logic [31:0] value);
+    write_ok(CMD_BANK_WRITE, {4'(bank), 8'(addr)}, value, "bank write");
+    model_bank[bank][addr] = value;
+    bank_known[bank][addr] = 1'b1;
+  endtask
+
+  task automatic prog_write(int index, logic [31:0] value);
+    write_ok(CMD_PROG_WRITE, 12'(index), value, "program write");
+    model_prog[index] = value;
+    prog_known[index] = 1'b1;
+  endtask
+
+  task automatic check_read(logic [2:0] cmd, logic [11:0] addr, logic [31:0] wanted, bit known, string what);
+    int status;
+    logic [31:0] value;
+    host_op(cmd, addr, 32'd0, status, value);
+    expect_status(status, OK, what);
+    if (known) begin
+      checks++;
+      if (value !== wanted) fail($sformatf("%s at %h read %h, expected %h", what, addr, value, wanted));
+    end
+  endtask
+
+  task automatic rf_check(int index);
+    check_read(CMD_RF_READ, 12'(index), model_rf[index], rf_known[index], "register read");
+  endtask
+
+  task automatic bank_check(int bank, int addr);
+    check_read(CMD_BANK_READ, {4'(bank), 8'(addr)}, model_bank[bank][addr], bank_known[bank][addr], "bank read");
+  endtask
+
+  task automatic prog_check(int index);
+    check_read(CMD_PROG_READ, 12'(index), model_prog[index], prog_known[index], "program read");
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    int status;
+    host_op(CMD_STATUS, 12'd0, 32'd0, status, value);
+    expect_status(status, OK, "status read");
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      read_status(value);
+      if (++polls > 2000) fail("sequencer never finished");
+    end while (value[0]);
+    checks++;
+    if (value[1] !== model_error) fail($sformatf("error flag %b, expected %b", value[1], model_error));
+    if (int'(value[15:8]) != model_pc) fail($sformatf("stop pc %0d, expected %0d", value[15:8], model_pc));
+    if (runs_known && value[31:16] !== model_runs)
+      fail($sformatf("run count %0d, expected %0d", value[31:16], model_runs));
+    model_runs = value[31:16];
+    runs_known = 1'b1;
+  endtask
+
+  // instruction encoding
+  function automatic logic [31:0] instruction(logic [3:0] op, bit zero, int element, int reg_index,
+                                              int count, int base);
+    return {op, zero, 1'b0, 2'(element), 3'b000, 5'(reg_index), 8'(count - 1), 8'(base)};
+  endfunction
+
+  // source windows
+  task automatic fill_sources(int base, int count);
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < SOURCE_BANKS; b++)
+        bank_write(b, (base + i) % 256, $urandom);
+  endtask
+
+  task automatic check_results(int base, int count);
+    for (int i = 0; i < count; i++)
+      for (int r = 0; r < RESULT_BANKS; r++) begin
+        if (bank_known[SOURCE_BANKS + r][(base + i) % 256]) result_checks++;
+        bank_check(SOURCE_BANKS + r, (base + i) % 256);
+      end
+  endtask
+
+  // program run with refused commands while busy
+  task automatic run_program(int start_pc, bit probe_busy);
+    int status;
+    logic [31:0] value;
+    host_op(CMD_START, 12'(start_pc), 32'd0, status, value);
+    expect_status(status, OK, "start");
+    model_program(start_pc);
+    programs_run++;
+    if (probe_busy) begin
+      read_status(value);
+      if (!value[0]) fail("sequencer not busy right after start");
+      host_op(CMD_BANK_WRITE, 12'h000, $urandom, status, value);
+      expect_status(status, BUSY, "bank write while running");
+      host_op(CMD_RF_WRITE, 12'd0, $urandom, status, value);
+      expect_status(status, BUSY, "register write while running");
+      host_op(CMD_START, 12'd0, 32'd0, status, value);
+      expect_status(status, BUSY, "start while running");
+      host_op(CMD_BANK_READ, 12'h000, 32'd0, status, value);
+      expect_status(status, BUSY, "bank read while running");
+      host_op(CMD_PROG_WRITE, 12'd0, $urandom, status, value);
+      expect_status(status, BUSY, "program write while running");
+      rf_check($urandom % REGS);
+      prog_check($urandom % PROG_DEPTH);
+    end
+    wait_idle();
+  endtask
+
+  // random program of MAC and write-back steps
+  int result_base;
+
+  task automatic random_program(int window, int count);
+    int pc = 0;
+    int wb_count = 0;
+    bit zero = 1'b1;
+    while (pc < PROG_DEPTH - 1) begin
+      int kind = $urandom % 4;
+      if (kind == 3 || pc == PROG_DEPTH - 2) begin
+        prog_write(pc, instruction(OP_WB, 0, 0, 0, 1, result_base + wb_count * SLOTS * ACC_WORDS));
+        wb_count++;
+        zero = ($urandom % 2) == 1;
+        if ($urandom % 2 == 1 || pc == PROG_DEPTH - 2) begin
+          pc++;
+          break;
+        end
+      end else begin
+        int length = 1 + $urandom % count;
+        int start  = window + $urandom % (count - length + 1);
+        prog_write(pc, instruction(kind == 2 ? OP_MACQ : OP_MACS, zero, $urandom % 4, $urandom % 32,
+                                   length, start));
+        zero = 1'b0;
+      end
+      pc++;
+    end
+    prog_write(pc, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    run_program(0, 1'b0);
+    check_results(result_base, wb_count * SLOTS * ACC_WORDS);
+  endtask
+
+  // resets in mid-traffic
+  task automatic present(logic [2:0] cmd, logic [11:0] addr);
+    host_rsp_ready = 1'b0;
+    host_req_valid = 1'b1;
+    host_req_cmd   = cmd;
+    host_req_addr  = addr;
+    host_req_data  = 32'd0;
+  endtask
+
+  task automatic release_reset(bit core);
+    if (core) begin
+      core_rst_n  = 1'b1;
+      model_runs  = '0;
+      model_pc    = 0;
+      model_error = 1'b0;
+      for (int l = 0; l < LANES; l++) acc_known[l] = 1'b0;
+    end else begin
+      host_rst_n = 1'b1;
+    end
+    resets_done++;
+  endtask
+
+  // One request is cut by a reset of one domain. The next is presented while the reset
+  // is still asserted, or the cut one is still waiting, so that a request stands in the
+  // first cycle after the release and must wait for the logic behind the port.
+  task automatic cut_by_reset(bit core, logic [2:0] cmd, logic [11:0] addr, logic [31:0] data,
+                              logic [2:0] next_cmd, logic [11:0] next_addr,
+                              output int status, output logic [31:0] value);
+    bit done = 1'b0;
+    int hold = 1 + $urandom % (10 * host_half);
+    fork
+      begin
+        host_op(cmd, addr, data, status, value);
+        done = 1'b1;
+      end
+    join_none
+    #(1 + $urandom % (6 * host_half + 6 * (clk_sel ? host_half : core_half)));
+    if (core) begin
+      core_rst_n = 1'b0;
+      #(hold);
+      if (done) present(next_cmd, next_addr);
+      release_reset(1'b1);
+      wait (done);
+      if (status != OK && status != ABORT) fail($sformatf("request cut by core reset returned %0d", status));
+    end else begin
+      host_rst_n = 1'b0;
+      wait (done);
+      if (status != OK && status != LOST) fail($sformatf("request cut by host reset returned %0d", status));
+      present(next_cmd, next_addr);
+      #(hold);
+      release_reset(1'b0);
+    end
+  endtask
+
+  // a register write cut by a reset
+  task automatic reset_during_write(bit core);
+    int status;
+    logic [31:0] value;
+    int index = $urandom % REGS;
+    int other = (index + 1) % REGS;
+    logic [31:0] data = $urandom;
+    cut_by_reset(core, CMD_RF_WRITE, 12'(index), data, CMD_RF_READ, 12'(other), status, value);
+    if (status == OK) begin
+      model_rf[index] = data;
+      rf_known[index] = 1'b1;
+    end else if (last_accepted) begin
+      rf_known[index] = 1'b0;
+    end
+    rf_check(other);
+    rf_check(index);
+    rf_write(index, $urandom);
+    rf_check(index);
+  endtask
+
+  task automatic start_probe_program(int window, int count, int scalar_reg);
+    int status;
+    logic [31:0] value;
+    prog_write(0, instruction(OP_MACS, 1, 0, scalar_reg, count, window));
+    prog_write(1, instruction(OP_MACQ, 0, 0, 0, count, window));
+    prog_write(2, instruction(OP_MACS, 0, 1, scalar_reg + 1, count, window));
+    prog_write(3, instruction(OP_WB, 0, 0, 0, 1, result_base));
+    prog_write(4, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    host_op(CMD_START, 12'd0, 32'd0, status, value);
+    expect_status(status, OK, "start");
+    read_status(value);
+    if (!value[0]) fail("sequencer finished before the reset");
+  endtask
+
+  // a core reset while a program runs aborts it and keeps the memories
+  task automatic core_reset_during_program(int window, int count);
+    int status;
+    logic [31:0] value;
+    start_probe_program(window, count, 1);
+    model_forget_program(0);
+    cut_by_reset(1'b1, CMD_STATUS, 12'd0, 32'd0, CMD_STATUS, 12'd0, status, value);
+    read_status(value);
+    if (value !== 32'd0) fail($sformatf("status %h after core reset, expected 0", value));
+    for (int i = 0; i < 5; i++) prog_check(i);
+    for (int i = 0; i < REGS; i++) rf_check(i);
+    for (int i = 0; i < count; i++)
+      for (int b = 0; b < SOURCE_BANKS; b++) bank_check(b, (window + i) % 256);
+  endtask
+
+  // a host reset while a program runs leaves the program running
+  task automatic host_reset_during_program(int window, int count);
+    int status;
+    logic [31:0] value;
+    start_probe_program(window, count, 2);
+    model_program(0);
+    programs_run++;
+    cut_by_reset(1'b0, CMD_STATUS, 12'd0, 32'd0, CMD_STATUS, 12'd0, status, value);
+    wait_idle();
+    check_results(result_base, SLOTS * ACC_WORDS);
+  endtask
+
+  // traffic
+  initial begin
+    int status, seed, rounds;
+    logic [31:0] value;
+    string label;
+
+    if (!$value$plusargs("clk_sel=%d", clk_sel)) clk_sel = 1'b0;
+    if (!$value$plusargs("core_half=%d", core_half)) core_half = 500;
+    if (!$value$plusargs("host_half=%d", host_half)) host_half = 685;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($test$plusargs("trace")) begin
+      $dumpfile("vu_tb.vcd");
+      $dumpvars(0, vu_tb);
+    end
+    $display("bench: LANES=%0d W=%0d REGS=%0d BANKS=%0d clk_sel=%0d core_half=%0d host_half=%0d",
+             LANES, W, REGS, BANKS, clk_sel, core_half, host_half);
+
+    for (int i = 0; i < REGS; i++) rf_known[i] = 1'b0;
+    for (int i = 0; i < PROG_DEPTH; i++) prog_known[i] = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      for (int a = 0; a < 256; a++) bank_known[b][a] = 1'b0;
+    for (int l = 0; l < LANES; l++) acc_known[l] = 1'b0;
+    model_runs = '0;
+    runs_known = 1'b1;
+    model_pc = 0;
+    model_error = 1'b0;
+    result_base = 0;
+
+    host_req_valid = 1'b0;
+    host_req_cmd   = '0;
+    host_req_addr  = '0;
+    host_req_data  = '0;
+    host_rsp_ready = 1'b0;
+    core_rst_n     = 1'b0;
+    host_rst_n     = 1'b0;
+    #(7 * host_half + 13);
+    core_rst_n = 1'b1;
+    #(3 * core_half + 7);
+    host_rst_n = 1'b1;
+
+    // first access right after reset
+    @(posedge host_clk);
+    read_status(value);
+    if (value !== 32'd0) fail($sformatf("status %h after reset, expected 0", value));
+
+    // register file, program memory and banks
+    for (int i = 0; i < REGS; i++) rf_write(i, $urandom);
+    for (int i = 0; i < REGS; i++) rf_check(i);
+    for (int i = 0; i < PROG_DEPTH; i++) prog_write(i, $urandom);
+    for (int i = 0; i < PROG_DEPTH; i++) prog_check(i);
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write(b, 255, $urandom);
+      bank_write(b, 0, $urandom);
+      bank_check(b, 255);
+      bank_check(b, 0);
+    end
+
+    // out of range and refused commands
+    host_op(CMD_RF_WRITE, 12'(REGS), 32'd1, status, value);
+    expect_status(status, BAD, "register write out of range");
+    host_op(CMD_BANK_READ, {4'(BANKS), 8'd0}, 32'd0, status, value);
+    if (BANKS < 16) expect_status(status, BAD, "bank read out of range");
+    host_op(CMD_PROG_READ, 12'(PROG_DEPTH), 32'd0, status, value);
+    expect_status(status, BAD, "program read out of range");
+    host_op(CMD_START, 12'(PROG_DEPTH), 32'd0, status, value);
+    expect_status(status, BAD, "start out of range");
+
+    // a fixed program with every operation, long enough to probe while busy
+    fill_sources(0, 256);
+    for (int i = 0; i < REGS; i++) rf_write(i, $urandom);
+    prog_write(0, instruction(OP_MACS, 1, 0, 1, 24, 16));
+    prog_write(1, instruction(OP_MACQ, 0, 0, 0, 24, 16));
+    prog_write(2, instruction(OP_WB, 0, 0, 0, 1, 100));
+    prog_write(3, instruction(OP_MACS, 1, 1, 2, 200, 16));
+    prog_write(4, instruction(OP_MACS, 0, 3, REGS - 1, 256, 0));
+    prog_write(5, instruction(OP_WB, 0, 0, 0, 1, 100 + SLOTS * ACC_WORDS));
+    prog_write(6, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    run_program(0, 1'b1);
+    check_results(100, 2 * SLOTS * ACC_WORDS);
+
+    // unknown operation stops with the error flag
+    prog_write(2, {4'hc, 28'd0});
+    run_program(1, 1'b0);
+
+    // program that runs off the end of the program memory
+    for (int i = 0; i < PROG_DEPTH; i++)
+      prog_write(i, instruction(i % 2 == 0 ? OP_MACS : OP_WB, 1, 0, i, 3, 16 + i));
+    run_program(0, 1'b0);
+    check_results(16, PROG_DEPTH);
+
+    // random programs
+    for (int round = 0; round < rounds; round++) begin
+      int window = $urandom % 256;
+      fill_sources(window, 12);
+      for (int i = 0; i < 4; i++) rf_write($urandom % REGS, $urandom);
+      result_base = $urandom % 256;
+      random_program(window, 12);
+    end
+
+    // each domain reset alone, in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      reset_during_write(1'b0);
+      reset_during_write(1'b1);
+      result_base = 128;
+      fill_sources(40, 40);
+      for (int i = 0; i < REGS; i++) rf_write(i, $urandom);
+      core_reset_during_program(40, 40);
+      for (int i = 0; i < REGS; i++) rf_write(i, $urandom);
+      host_reset_during_program(40, 40);
+    end
+
+    // traffic after the resets
+    fill_sources(200, 8);
+    result_base = 60;
+    random_program(200, 8);
+
+    if (checks < 50) fail($sformatf("only %0d compared values", checks));
+    if (result_checks < 8 * RESULT_BANKS) fail($sformatf("only %0d compared results", result_checks));
+    if (accepted_count < 100) fail($sformatf("only %0d accepted requests", accepted_count));
+    $display("bench: %0d checks, %0d of results, %0d programs, %0d resets, %0d requests",
+             checks, result_checks, programs_run, resets_done, accepted_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("limit=%d", limit)) limit = 1_000_000_000;
+    #(limit);
+    fail("watchdog expired");
+  end
+
+endmodule
