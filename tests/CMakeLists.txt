@@ -1,0 +1,137 @@
+find_program(TCLSH tclsh REQUIRED)
+find_program(OPENROAD openroad)
+find_program(YOSYS yosys)
+if(NOT OPENROAD)
+  set(OPENROAD openroad)
+endif()
+
+# tests run against this build's engine; before the engine target exists
+# they name where it will be, and fail for want of it
+if(TARGET sdp-engine)
+  set(SDP_ENGINE_PATH $<TARGET_FILE:sdp-engine>)
+else()
+  set(SDP_ENGINE_PATH ${CMAKE_BINARY_DIR}/engine/sdp-engine)
+endif()
+
+set(TESTS_DIR ${CMAKE_CURRENT_SOURCE_DIR})
+get_filename_component(REPO_DIR ${CMAKE_CURRENT_SOURCE_DIR} DIRECTORY)
+set(TEST_WORK ${CMAKE_CURRENT_BINARY_DIR}/work)
+set(CASES_WORK ${CMAKE_CURRENT_BINARY_DIR}/cases)
+set(ORFS_WORK ${CMAKE_CURRENT_BINARY_DIR}/orfs)
+set(TEST_ENVIRONMENT
+  SDP_ENGINE=${SDP_ENGINE_PATH}
+  SDP_REPO=${REPO_DIR}
+  SDP_TEST_WORK=${TEST_WORK}
+  SDP_CASES_WORK=${CASES_WORK}
+  TMPDIR=/tmp)
+file(MAKE_DIRECTORY ${TEST_WORK} ${CASES_WORK} ${ORFS_WORK})
+
+function(sdp_test name)
+  cmake_parse_arguments(ARG "" "LABEL;TIMEOUT" "COMMAND;SETUP;REQUIRES;ENV" ${ARGN})
+  add_test(NAME ${name} COMMAND ${ARG_COMMAND})
+  if(NOT ARG_TIMEOUT)
+    set(ARG_TIMEOUT 600)
+  endif()
+  set_tests_properties(${name} PROPERTIES
+    LABELS "${ARG_LABEL}"
+    TIMEOUT ${ARG_TIMEOUT}
+    ENVIRONMENT "${TEST_ENVIRONMENT};${ARG_ENV}")
+  if(ARG_SETUP)
+    set_tests_properties(${name} PROPERTIES FIXTURES_SETUP "${ARG_SETUP}")
+  endif()
+  if(ARG_REQUIRES)
+    set_tests_properties(${name} PROPERTIES FIXTURES_REQUIRED "${ARG_REQUIRES}")
+  endif()
+endfunction()
+
+function(sdp_openroad_test name script)
+  sdp_test(${name} COMMAND ${OPENROAD} -no_init -exit ${TESTS_DIR}/${script} ${ARGN})
+endfunction()
+
+# fixtures: Liberty for yosys, small placed cases, stock floorplans
+
+sdp_test(fixture_liberty LABEL fixture SETUP liberty
+  COMMAND ${TCLSH} ${TESTS_DIR}/lib/unpack_liberty.tcl)
+
+set(SMALL_CASES adder mult16 mac8 muxtree regfile32 regfile2p lanes4 lanes4_drop
+  accumulators sram1 sram2 select)
+foreach(case ${SMALL_CASES})
+  sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case} REQUIRES liberty
+    COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
+endforeach()
+
+foreach(kit asap7 ihp)
+  sdp_test(fixture_floorplan_${kit} LABEL fixture SETUP floorplan_${kit} TIMEOUT 300
+    COMMAND ${TESTS_DIR}/cases/orfs_floorplan.sh ${kit} ${ORFS_WORK}/${kit})
+endforeach()
+
+# engine alone on hand-written snapshots
+
+sdp_test(engine_sites_rules LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/sites_rules.tcl)
+
+# trial verdicts in plain Tcl
+
+sdp_test(judge_rules LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/selection/judge.tcl)
+
+# site model on stock floorplans
+
+foreach(kit asap7 ihp)
+  sdp_openroad_test(sites_stock_${kit} sites/stock.tcl
+    LABEL flow REQUIRES floorplan_${kit}
+    ENV SDP_KIT=${kit} SDP_FLOORPLAN=${ORFS_WORK}/${kit}/floorplan.odb)
+endforeach()
+
+# extraction on synthesized and placed cases
+
+foreach(case adder mult16 muxtree regfile32 regfile2p lanes4 accumulators mac8)
+  sdp_openroad_test(extract_${case} extraction/${case}.tcl
+    LABEL extraction REQUIRES case_${case})
+endforeach()
+foreach(case lanes4 mac8)
+  sdp_openroad_test(extract_rename_${case} extraction/rename.tcl
+    LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
+sdp_openroad_test(extract_netlist_drop_lanes4 extraction/netlist_drop.tcl
+  LABEL extraction REQUIRES case_lanes4 ENV SDP_CASE=lanes4 SDP_WIDTH=8)
+sdp_openroad_test(extract_netlist_drop_lanes4_drop extraction/netlist_drop.tcl
+  LABEL extraction REQUIRES case_lanes4_drop ENV SDP_CASE=lanes4_drop SDP_WIDTH=10)
+
+# array placement beside SRAMs
+
+foreach(case sram1 sram2)
+  sdp_openroad_test(place_${case} placement/sram.tcl
+    LABEL frontend REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
+
+# selection on repaired timing
+
+foreach(repair 1 0)
+  sdp_openroad_test(select_repair_${repair} frontend/select.tcl
+    LABEL frontend REQUIRES case_select ENV SDP_SCRATCH_REPAIR=${repair})
+endforeach()
+
+# errors restore the start
+
+foreach(error no_rows unplaced two_heights hybrid no_liberty bad_sdc out_dir)
+  sdp_openroad_test(errors_${error} frontend/errors.tcl
+    LABEL frontend REQUIRES case_adder ENV SDP_CASE=adder SDP_ERROR=${error})
+endforeach()
+sdp_openroad_test(errors_config frontend/config_errors.tcl
+  LABEL frontend REQUIRES case_adder ENV SDP_CASE=adder)
+foreach(step snapshot engine trial region outputs)
+  sdp_openroad_test(errors_fail_${step} frontend/errors.tcl
+    LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1 SDP_ERROR=fail_${step})
+endforeach()
+
+# one full run, then replay, guard and outputs on its result
+
+sdp_openroad_test(run_sram1 frontend/run_case.tcl
+  LABEL frontend SETUP run_sram1 REQUIRES case_sram1 ENV SDP_CASE=sram1)
+foreach(check replay guard_array outputs)
+  sdp_openroad_test(${check}_sram1 frontend/${check}.tcl
+    LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
+endforeach()
+sdp_openroad_test(guard_baseline_mac8 frontend/guard_baseline.tcl
+  LABEL frontend REQUIRES case_mac8 ENV SDP_CASE=mac8)

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] prologue.tcl]
+
+# configuration errors stop the run before any edit
+set case [check::env SDP_CASE]
+check::begin errors_config
+set dir [check::workdir errors_config]
+cases::load $case
+set good [check::read_text [cases::config $case $dir]]
+set lines [split [string trimright $good \n] \n]
+set slow [lsearch -inline -glob $lines "corner slow *"]
+set fast [lsearch -inline -glob $lines "corner fast *"]
+set mode [lsearch -inline -glob $lines "mode *"]
+
+# each entry: name, line number of the fault (0 when none), text
+set broken [list \
+  version 1 [join [list "sdp-config 2" $slow $fast $mode] \n] \
+  statement 4 [join [list "sdp-config 1" $slow $fast "scene func slow" $mode] \n] \
+  key 5 [join [list "sdp-config 1" $slow $fast $mode "param cone_width 3"] \n] \
+  fraction 5 [join [list "sdp-config 1" $slow $fast $mode "param candidate_fraction -0.5"] \n] \
+  width 5 [join [list "sdp-config 1" $slow $fast $mode "param min_width 0"] \n] \
+  repair 5 [join [list "sdp-config 1" $slow $fast $mode "param scratch_repair 2"] \n] \
+  number 5 [join [list "sdp-config 1" $slow $fast $mode "param max_trials many"] \n] \
+  role_twice 3 [join [list "sdp-config 1" $slow [regsub {^corner fast fast} $fast "corner other slow"] $mode] \n] \
+  role_missing 0 [join [list "sdp-config 1" $slow $mode] \n] \
+  no_mode 0 [join [list "sdp-config 1" $slow $fast] \n] \
+  mode_without_sdc 4 [join [list "sdp-config 1" $slow $fast "mode func"] \n] \
+  unset_variable 2 [join [list "sdp-config 1" "$slow \$SDP_TEST_UNSET_VARIABLE/extra.lib" $fast $mode] \n] \
+  no_match 3 [join [list "sdp-config 1" $slow "$fast /nonexistent/folder/*.lib" $mode] \n] \
+]
+unset -nocomplain ::env(SDP_TEST_UNSET_VARIABLE)
+
+set start [db::dump]
+db::load_frontend
+foreach {name line text} $broken {
+  set config [file join $dir $name.cfg]
+  check::write_text $config "$text\n"
+  set out [file join $dir out_$name]
+  lassign [db::try [list sdp::run -config $config -out $out]] outcome message
+  if {$outcome ne "error" || ![string match SDP-006* $message]} {
+    check::fail "$name: expected SDP-006, got $outcome '$message'"
+    continue
+  }
+  check::that {[string first $name.cfg $message] >= 0} "$name: message '$message' does not name the file"
+  if {$line > 0} {
+    check::that {[check::mentions $message $line]} "$name: message '$message' does not give line $line"
+  }
+  db::same [db::dump] $start "database after $name"
+  check_error_outputs $out SDP-006
+}
+
+set missing [file join $dir no_such.cfg]
+db::expect_error [list sdp::run -config $missing -out [file join $dir out_missing]] SDP-006 "missing configuration"
+db::expect_error [list sdp::extract -config [file join $dir key.cfg] -out [file join $dir out_extract]] SDP-006 \
+    "sdp::extract with an unknown key"
+db::same [db::dump] $start "database after the last configuration error"
+check::finish

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] prologue.tcl]
+
+# a kept array after repair has resized one of its cells and buffered a net
+set case [check::env SDP_CASE]
+check::begin guard_array_$case
+set dir [check::workdir guard_array_$case]
+read_db [check::need_file [file join [run_dir $case] result.odb] "database after the run"]
+set block [db::block]
+
+proc property {inst key} {
+  set found [odb::dbStringProperty_find $inst $key]
+  return [expr {$found eq "NULL" || $found eq "" ? "" : [$found getValue]}]
+}
+
+# the array cells, by group
+set arrays {}
+foreach group [$block getGroups] {
+  if {![string match sdp_* [$group getName]]} continue
+  set members [$group getInsts]
+  foreach inst $members {
+    check::that {[property $inst sdp_master] eq [[$inst getMaster] getName]} \
+        "[ex::plain [$inst getName]] lacks sdp_master or differs from its master"
+    check::that {[property $inst sdp_site] ne ""} "[ex::plain [$inst getName]] lacks sdp_site"
+    check::equal [$inst getPlacementStatus] PLACED "status of array cell [ex::plain [$inst getName]]"
+  }
+  dict set arrays [$group getName] $members
+}
+if {[dict size $arrays] == 0} {
+  check::stop "no sdp group in the database after the run"
+}
+
+# a wider master of the same family for one cell, a buffer on another's net
+proc wider {master} {
+  if {![regexp {^(.*x)p?\d+(?:p\d+)?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem tail]} {
+    return ""
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $stem $name] == 0 && [string match *$tail $name]
+          && [regexp {^p?\d+(p\d+)?$} [string range $name [string length $stem] end-[string length $tail]]]
+          && [$other getWidth] > [$master getWidth]} {
+        return $other
+      }
+    }
+  }
+  return ""
+}
+set resized ""
+set buffered ""
+set group_name ""
+dict for {name members} $arrays {
+  foreach inst $members {
+    if {[ex::is_flop $inst]} continue
+    if {$resized eq ""} {
+      set bigger [wider [$inst getMaster]]
+      if {$bigger ne ""} {
+        set resized $inst
+        set group_name $name
+        continue
+      }
+    }
+    if {$resized ne "" && $buffered eq "" && $name eq $group_name} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          set buffered $iterm
+        }
+      }
+    }
+  }
+  if {$buffered ne ""} break
+  set resized ""
+}
+if {$resized eq "" || $buffered eq ""} {
+  check::stop "test case: no array with a cell to resize and a net to buffer"
+}
+set old_master [[$resized getMaster] getName]
+$resized swapMaster [wider [$resized getMaster]]
+set net [$buffered getNet]
+set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set new_net [odb::dbNet_create $block guard_test_net]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] guard_test_buffer]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $new_net
+}
+[$buffer findITerm A] connect $net
+[$buffer findITerm Y] connect $new_net
+$buffer setLocation {*}[[$buffered getInst] getLocation]
+$buffer setPlacementStatus PLACED
+check::note "resized [ex::plain [$resized getName]] from $old_master, buffered [ex::plain [$net getName]]"
+
+db::load_frontend
+lassign [db::try sdp::guard_begin] outcome message
+if {$outcome ne "ok"} {
+  check::stop "sdp::guard_begin failed: $message"
+}
+
+# unresized cells locked, the resized one free, the buffer in the array's group
+set locked {}
+dict for {name members} $arrays {
+  foreach inst $members {
+    if {$inst eq $resized} {
+      check::equal [$inst getPlacementStatus] PLACED "status of the resized cell"
+    } else {
+      check::equal [$inst getPlacementStatus] LOCKED "status of unresized [ex::plain [$inst getName]]"
+      dict set locked [$inst getName] [$inst getLocation]
+    }
+  }
+}
+set group [$buffer getGroup]
+check::that {$group ne "NULL" && $group ne "" && [$group getName] eq $group_name} \
+    "the new buffer is not in group $group_name"
+
+detailed_placement
+dict for {name location} $locked {
+  check::equal [[db::inst $name] getLocation] $location "location of locked [ex::plain $name] through detailed placement"
+}
+lassign [db::try sdp::guard_end] outcome message
+check::equal $outcome ok "sdp::guard_end: $message"
+dict for {name location} $locked {
+  check::equal [[db::inst $name] getPlacementStatus] PLACED "status of [ex::plain $name] after the guard"
+}
+set group [$buffer getGroup]
+check::that {$group ne "NULL" && $group ne "" && [$group getName] eq $group_name} "the buffer left its group"
+if {[catch {check_placement} message]} {
+  check::fail "placement after the guarded detailed placement: $message"
+}
+check::finish

@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] prologue.tcl]
+
+set case [check::env SDP_CASE]
+check::begin outputs_$case
+set dir [check::workdir outputs_$case]
+set run [run_dir $case]
+set out [file join $run out]
+set start [db::read_dump [check::need_file [file join $run start.dump] "dump of the start"]]
+set final [db::read_dump [check::need_file [file join $run final.dump] "dump after the run"]]
+set digest [string trim [check::read_text [check::need_file [file join $run start.digest] "start digest"]]]
+set snapshot [records::read [file join $out snapshot.txt] "sdp-snapshot 1"]
+set records [plan::read [file join $out plan.txt]]
+
+# digest: snapshot, plan and change-list header agree with the database
+check::equal [lindex [records::of $snapshot digest] 0] $digest "snapshot digest against the start database"
+check::equal [lindex [records::of $records digest] 0] $digest "plan digest"
+set header [lindex [plan::changes [file join $out changes.tcl]] 0]
+check::equal $header [list replay_header -digest $digest -version 1] "first command of changes.tcl"
+
+# report: status line first, the digest inside
+set report [check::read_text [check::need_file [file join $out report.txt] report]]
+check::equal [lindex [split $report \n] 0] "sdp: done" "status line of report.txt"
+check::that {[string first $digest $report] >= 0} "report.txt does not give the digest"
+foreach word {trial left} {
+  check::that {[string first $word [string tolower $report]] >= 0} "report.txt says nothing of '$word'"
+}
+
+# left.tsv: every datapath cell outside a kept array, with a reason and a figure
+set kept {}
+foreach line $final {
+  if {[regexp {^inst (\S+) .* group=(sdp_\S+)} $line -> inst group]} {
+    dict set kept $inst $group
+  }
+}
+set cells {}
+foreach slice [records::of $records slice] {
+  dict set cells [lindex $slice 2] [lindex $slice 0]
+}
+foreach shared [records::of $records shared] {
+  dict set cells [lindex $shared 1] [lindex $shared 0]
+}
+set lines [split [string trimright [check::read_text [check::need_file [file join $out left.tsv] left.tsv]] \n] \n]
+check::equal [lindex $lines 0] "cell\tdatapath\treason\tfigure" "header of left.tsv"
+set left {}
+set reasons {not_critical irregular narrow no_fit shared_cell not_tried trial_worsened dropped_final}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  if {![check::equal [llength $fields] 4 "fields of left.tsv line '$line'"]} continue
+  lassign $fields cell path reason figure
+  check::that {$reason in $reasons} "reason '$reason' of $cell"
+  check::that {[check::is_number $figure]} "figure '$figure' of $cell is not a number"
+  check::that {![dict exists $left $cell]} "$cell appears twice in left.tsv"
+  check::that {![dict exists $kept $cell]} "$cell is in array [expr {[dict exists $kept $cell] ? [dict get $kept $cell] : ""}] and in left.tsv"
+  dict set left $cell $reason
+}
+set unexplained 0
+dict for {cell path} $cells {
+  if {![dict exists $kept $cell] && ![dict exists $left $cell]} {
+    incr unexplained
+    if {$unexplained <= 5} {
+      check::fail "datapath cell [ex::plain $cell] of datapath $path is neither kept nor in left.tsv"
+    }
+  }
+}
+check::equal $unexplained 0 "datapath cells without a reason"
+
+# sdp.def: the moved components with status and orientation, regions and groups
+set def [check::read_text [check::need_file [file join $out sdp.def] sdp.def]]
+set start_insts {}
+foreach line $start {
+  if {[lindex $line 0] eq "inst"} {
+    dict set start_insts [lindex $line 1] [lrange $line 3 5]
+  }
+}
+set final_insts {}
+foreach line $final {
+  if {[lindex $line 0] eq "inst"} {
+    dict set final_insts [lindex $line 1] [lrange $line 3 6]
+  }
+}
+set moved {}
+dict for {inst place} $final_insts {
+  if {[lrange $place 0 2] ne [dict get $start_insts $inst]} {
+    dict set moved $inst $place
+  }
+}
+set components {}
+if {[regexp {\nCOMPONENTS (\d+) ;\n(.*?)\nEND COMPONENTS} $def -> count body]} {
+  foreach item [regexp -all -inline {-\s+\S+\s+\S+[^;]*;} $body] {
+    if {![regexp {^-\s+(\S+)\s+\S+.*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $item -> name status x y orient]} {
+      check::fail "COMPONENTS entry without status and place: $item"
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    dict set components $name [list $x $y $orient]
+  }
+  check::equal [dict size $components] $count "COMPONENTS count"
+} else {
+  check::fail "sdp.def has no COMPONENTS section"
+}
+set plain_moved {}
+dict for {inst place} $moved {
+  dict set plain_moved [ex::plain $inst] [lrange $place 0 2]
+}
+check::same_set [dict keys $components] [dict keys $plain_moved] "components in sdp.def against the cells that moved"
+dict for {name place} $components {
+  if {[dict exists $plain_moved $name]} {
+    check::equal $place [dict get $plain_moved $name] "place of $name in sdp.def"
+  }
+}
+foreach section {REGIONS GROUPS} {
+  check::that {[regexp "\n$section \\d+ ;" $def]} "sdp.def has no $section section"
+}
+set final_groups [lmap line $final {expr {[string match "group sdp_*" $line] ? [lindex $line 1] : [continue]}}]
+foreach group $final_groups {
+  check::that {[regexp "\n- $group\\s" $def]} "group $group missing from sdp.def"
+}
+
+# sdp.def read back onto the start in a fresh session
+set script [file join $dir readback.tcl]
+check::write_text $script [join [list \
+  "source [list [file join $tests lib check.tcl]]" \
+  "source [list [file join $tests lib db.tcl]]" \
+  "read_db [list [cases::db $case]]" \
+  "read_def -incremental [list [file join $out sdp.def]]" \
+  "db::write_dump [list [file join $dir readback.dump]]"] \n]
+if {[catch {exec openroad -no_init -exit $script > [file join $dir readback.log] 2>@1} message]} {
+  check::fail "sdp.def does not read back onto the start: $message (see [file join $dir readback.log])"
+} else {
+  set back [db::read_dump [file join $dir readback.dump]]
+  set placed [lmap line $back {expr {[lindex $line 0] eq "inst" ? [join [lrange $line 0 6]] : [continue]}}]
+  set want [lmap line $final {expr {[lindex $line 0] eq "inst" ? [join [lrange $line 0 6]] : [continue]}}]
+  db::same $placed $want "placement after reading sdp.def onto the start"
+}
+
+# integrity is whole right after the run and drops by one cell per cell moved
+read_db [file join $run result.odb]
+db::load_frontend
+set members [lsort [dict keys $kept]]
+lassign [db::try [list sdp::integrity -out [file join $dir integrity.txt]]] outcome whole
+check::that {$outcome eq "ok" && [check::is_number $whole] && $whole > 0} "sdp::integrity after the run: $whole"
+check::that {[file isfile [file join $dir integrity.txt]]} "sdp::integrity -out wrote no file"
+set inst [db::inst [lindex $members 0]]
+lassign [$inst getLocation] x y
+$inst setLocation [expr {$x + 54}] $y
+lassign [db::try sdp::integrity] outcome part
+if {[check::that {$outcome eq "ok" && [check::is_number $part]} "sdp::integrity after moving a cell: $part"]
+    && [check::is_number $whole]} {
+  set count [llength $members]
+  check::that {abs($part / double($whole) - ($count - 1) / double($count)) < 1e-6} \
+      "integrity $whole with every cell in place and $part with one of $count moved"
+}
+check::finish

@@ -1,0 +1,67 @@
+namespace eval cases {}
+
+proc cases::liberty {kit corner} {
+  switch $kit {
+    asap7 {
+      set dir {$FLOW_HOME/platforms/asap7/lib/NLDM}
+      set files {}
+      foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend files "$dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_$version.lib.gz"
+      }
+      lappend files "$dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib"
+      return $files
+    }
+    ihp {
+      set dir {$FLOW_HOME/platforms/ihp-sg13g2/lib}
+      return [expr {$corner eq "SS" ? "$dir/sg13g2_stdcell_slow_1p08V_125C.lib"
+                                    : "$dir/sg13g2_stdcell_fast_1p32V_m40C.lib"}]
+    }
+  }
+  error "unknown kit $kit"
+}
+
+# a run configuration; MODES is a list of name and SDC path pairs
+proc cases::write_config {path kit modes {params {}} {macros {}}} {
+  set lines [list "sdp-config 1"]
+  set macro_files {}
+  foreach macro $macros {
+    lappend macro_files "\$FLOW_HOME/platforms/asap7/lib/NLDM/$macro.lib"
+  }
+  lappend lines "corner slow slow [join [concat [cases::liberty $kit SS] $macro_files] { }]"
+  lappend lines "corner fast fast [join [concat [cases::liberty $kit FF] $macro_files] { }]"
+  foreach {name sdc} $modes {
+    lappend lines "mode $name $sdc"
+  }
+  dict for {key value} $params {
+    lappend lines "param $key $value"
+  }
+  check::write_text $path "[join $lines \n]\n"
+  return $path
+}
+
+# a placed case built by the case fixtures
+proc cases::db {name} {
+  return [check::need_file [file join [check::env SDP_CASES_WORK] $name $name.odb] "placed case $name"]
+}
+
+proc cases::sdc {name} {
+  return [check::need_file [file join [check::env SDP_CASES_WORK] $name $name.sdc] "constraints of case $name"]
+}
+
+proc cases::macros {name} {
+  set path [file join [check::env SDP_CASES_WORK] $name macros.txt]
+  if {![file exists $path]} {
+    return {}
+  }
+  return [string trim [check::read_text $path]]
+}
+
+proc cases::load {name} {
+  read_db [cases::db $name]
+}
+
+# the configuration of a built case, with every scene of its constraints
+proc cases::config {name dir {params {}}} {
+  return [cases::write_config [file join $dir sdp.cfg] asap7 [list func [cases::sdc $name]] \
+      $params [cases::macros $name]]
+}
