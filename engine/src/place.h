@@ -1,0 +1,129 @@
+#pragma once
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "extract.h"
+#include "select.h"
+#include "site.h"
+
+namespace sdp {
+
+struct PlacedCell {
+  int inst = -1;
+  Coord x = 0, y = 0;
+  Orient orient = Orient::N;
+};
+
+// cell and padding sites of one row of an array, [siteLo, siteHi)
+struct SiteRun {
+  int row = 0;
+  int siteLo = 0, siteHi = 0;
+};
+
+struct ArrayPlan {
+  int number = 0;    // written as a<number>
+  int datapath = 0;  // position in Extraction::datapaths
+  int band = 0;
+  Rect box;
+  bool rowsAxis = true;
+  int pitchNum = 1, pitchDen = 1;
+  bool mirrorY = false;  // about a vertical edge
+  bool mirrorX = false;  // about a row boundary
+  double cost = 0;       // um
+  int paddingSites = 0;
+  std::vector<PlacedCell> cells;
+  std::vector<SiteRun> runs;
+};
+
+struct LaneResult {
+  int datapath = 0;
+  bool placed = false;
+  int widestBand = 0;          // sites, for no_fit
+  std::vector<int> unplaceable;  // datapath cells that no array can take
+  ArrayPlan array;
+};
+
+// clock, reset, supply, control and high-fanout nets, which neither steer an
+// array nor carry its slices
+std::vector<bool> quietNets(const Snapshot& snapshot, const Extraction& extraction);
+
+class Placer {
+ public:
+  Placer(const SiteModel& sites, const Extraction& extraction, const Selection& selection,
+         const Settings& settings);
+
+  // plans every lane of one structure; placed lanes keep their sites for the
+  // rest of the run
+  std::vector<LaneResult> placeGroup(const std::vector<int>& lanes);
+
+  // legal sites for the cells that one trial's arrays push out
+  std::vector<PlacedCell> displace(const std::vector<const ArrayPlan*>& arrays);
+
+  bool inArray(int inst) const { return arrayOf_[inst] >= 0; }
+
+ private:
+  struct LaneCell {
+    int inst;
+    int master;
+    int width;
+    int pad;
+    int stage;
+  };
+  struct Lane;
+  struct Layout;
+  struct Candidate;
+
+  Lane prepareLane(int datapath) const;
+  void anchorLane(Lane& lane) const;
+  std::vector<Layout> layouts(const Lane& lane,
+                              const std::vector<std::vector<int>>& planWidth) const;
+  void buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
+                     Layout& layout) const;
+  void buildSitesAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
+                      Layout& layout) const;
+  void finishLayout(const Lane& lane, Layout& layout) const;
+  static std::vector<int> pinTargets(const Lane& lane, double origin, double slot, double half,
+                                     std::vector<double>& target);
+  double cost(const Layout& layout, int shiftRow, int shiftSite) const;
+  bool legalize(const Layout& layout, int shiftRow, int shiftSite, ArrayPlan& array);
+  bool siteTaken(int row, int site) const;
+  bool cellFree(int master, int row, int site, Orient orient) const;
+  void commit(ArrayPlan& array);
+  bool findSite(int inst, PlacedCell& placed) const;
+  Coord pinX(int inst, const std::string& pin, Coord& y) const;
+
+  const SiteModel& sites_;
+  const Snapshot& snapshot_;
+  const Extraction& extraction_;
+  const Selection& selection_;
+  const Settings& settings_;
+
+  std::vector<int> arrayOf_;
+  std::vector<Coord> centerX_, centerY_;
+  std::vector<std::vector<int>> instNets_;
+  std::vector<bool> quietNet_;
+  std::vector<Rect> boxes_;
+  int arrays_ = 0;
+
+  // 0 free, 1 inside an array box, 2 array cell or padding, 3 displaced cell
+  std::vector<std::vector<uint8_t>> taken_;
+  std::vector<std::vector<uint32_t>> stamp_;
+  uint32_t attempt_ = 0;
+
+  // movable cells by global placement, per row, sorted by x0
+  struct Resident {
+    Coord x0, x1;
+    int inst;
+  };
+  std::vector<std::vector<Resident>> residents_;
+  Coord widestResident_ = 0;
+  std::vector<int> laneMark_;
+  int laneStamp_ = 0;
+
+  std::vector<int> displacedAt_;  // index into placedDisplaced_, or -1
+  std::vector<PlacedCell> placedDisplaced_;
+};
+
+}  // namespace sdp

@@ -1,0 +1,174 @@
+#include "plan.h"
+
+#include <algorithm>
+#include <map>
+#include <set>
+
+namespace sdp {
+
+namespace {
+
+// bits of the datapath reached from a shared cell within the cone depth
+int sharedSpan(const Snapshot& snapshot, const Datapath& path, int shared, int depth,
+               const std::vector<std::vector<int>>& instNets,
+               const std::vector<bool>& quiet) {
+  std::map<int, int> bitOf;
+  std::set<int> members;
+  for (const SliceCell& cell : path.slices) {
+    bitOf.emplace(cell.inst, cell.bit);
+    members.insert(cell.inst);
+  }
+  for (int inst : path.shared) members.insert(inst);
+
+  std::set<int> bits, visited{shared};
+  std::vector<int> frontier{shared};
+  for (int level = 0; level < depth && !frontier.empty(); ++level) {
+    std::vector<int> next;
+    for (int inst : frontier) {
+      for (int net : instNets[inst]) {
+        if (quiet[net]) continue;
+        for (const Term& term : snapshot.nets[net].terms) {
+          if (term.inst < 0 || !members.count(term.inst) || !visited.insert(term.inst).second)
+            continue;
+          auto bit = bitOf.find(term.inst);
+          if (bit != bitOf.end()) bits.insert(bit->second);
+          next.push_back(term.inst);
+        }
+      }
+    }
+    frontier.swap(next);
+  }
+  return static_cast<int>(bits.size());
+}
+
+}  // namespace
+
+Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings) {
+  const Snapshot& s = sites.snapshot();
+  Plan plan;
+  plan.selection = selectCandidates(s, extraction, settings);
+  const Selection& selection = plan.selection;
+  Placer placer(sites, extraction, selection, settings);
+
+  // arrays of every trial first, so that displaced cells avoid them all
+  size_t count = extraction.datapaths.size();
+  std::vector<int> noFit(count, -1);
+  std::vector<std::pair<int, int>> unplaceable;  // inst, datapath
+  std::vector<int> widest(count, 0);
+  for (const auto& group : selection.groups) {
+    for (int d : group) plan.candidates.push_back(d);
+    if (static_cast<int>(plan.trials.size()) >= settings.maxTrials) continue;
+    Trial trial;
+    for (LaneResult& result : placer.placeGroup(group)) {
+      widest[result.datapath] = result.widestBand;
+      for (int inst : result.unplaceable) unplaceable.emplace_back(inst, result.datapath);
+      if (!result.placed) {
+        noFit[result.datapath] = result.widestBand;
+        continue;
+      }
+      trial.cost += result.array.cost;
+      trial.arrays.push_back(static_cast<int>(plan.arrays.size()));
+      plan.arrays.push_back(std::move(result.array));
+    }
+    if (trial.arrays.empty()) continue;
+    trial.id = static_cast<int>(plan.trials.size()) + 1;
+    plan.trials.push_back(std::move(trial));
+  }
+  for (Trial& trial : plan.trials) {
+    std::vector<const ArrayPlan*> arrays;
+    for (int a : trial.arrays) arrays.push_back(&plan.arrays[a]);
+    trial.displaced = placer.displace(arrays);
+  }
+
+  // cells left to the placer, with the reason and its figure
+  std::vector<std::vector<int>> instNets(s.insts.size());
+  std::vector<bool> quiet = quietNets(s, extraction);
+  for (size_t n = 0; n < s.nets.size(); ++n)
+    for (const Term& term : s.nets[n].terms)
+      if (term.inst >= 0) instNets[term.inst].push_back(static_cast<int>(n));
+  for (size_t d = 0; d < count; ++d) {
+    const Datapath& path = extraction.datapaths[d];
+    const DatapathTiming& timing = selection.timing[d];
+    LeftReason reason = selection.reason[d];
+    std::string figure;
+    switch (reason) {
+      case LeftReason::NotCritical:
+        figure = formatNumber(timing.wns, 3);
+        break;
+      case LeftReason::Irregular:
+        figure = formatNumber(path.regularity, 3);
+        break;
+      case LeftReason::Narrow:
+        figure = std::to_string(path.width);
+        break;
+      default:
+        break;
+    }
+    if (noFit[d] >= 0) {
+      reason = LeftReason::NoFit;
+      figure = std::to_string(noFit[d]);
+    }
+    std::set<int> written;
+    if (reason != LeftReason::None) {
+      for (const SliceCell& cell : path.slices) {
+        if (placer.inArray(cell.inst) || !written.insert(cell.inst).second) continue;
+        plan.left.push_back({cell.inst, static_cast<int>(d), reason, figure});
+      }
+    }
+    for (const auto& [inst, owner] : unplaceable) {
+      if (owner != static_cast<int>(d) || !written.insert(inst).second) continue;
+      plan.left.push_back({inst, owner, LeftReason::NoFit, std::to_string(widest[d])});
+    }
+    for (int inst : path.shared) {
+      if (placer.inArray(inst) || !written.insert(inst).second) continue;
+      int span = sharedSpan(s, path, inst, settings.coneDepth, instNets, quiet);
+      plan.left.push_back({inst, static_cast<int>(d), LeftReason::SharedCell,
+                           std::to_string(span)});
+    }
+  }
+  return plan;
+}
+
+void writePlan(std::ostream& out, const SiteModel& sites, const Extraction& extraction,
+               const Plan& plan) {
+  const Snapshot& s = sites.snapshot();
+  const Selection& selection = plan.selection;
+  auto datapathId = [&](int d) { return extraction.datapaths[d].id; };
+
+  out << "sdp-plan 1\n";
+  out << "digest " << s.digest << '\n';
+  writeExtractionRecords(out, s, extraction);
+  sites.writeRecords(out);
+  for (int d : plan.candidates) {
+    const DatapathTiming& timing = selection.timing[d];
+    out << "candidate " << datapathId(d) << ' ' << formatNumber(timing.wns, 3) << ' '
+        << formatNumber(timing.share, 6) << ' '
+        << (timing.scene >= 0 ? s.scenes[timing.scene].name : std::string("-")) << '\n';
+  }
+  for (const ArrayPlan& array : plan.arrays) {
+    const char* mirror = array.mirrorX ? (array.mirrorY ? "xy" : "x") : (array.mirrorY ? "y" : "none");
+    out << "array a" << array.number << ' ' << datapathId(array.datapath) << ' ' << array.band
+        << ' ' << array.box.x0 << ' ' << array.box.y0 << ' ' << array.box.x1 << ' '
+        << array.box.y1 << ' ' << (array.rowsAxis ? "rows" : "sites") << ' ' << array.pitchNum
+        << '/' << array.pitchDen << ' ' << mirror << '\n';
+  }
+  for (const ArrayPlan& array : plan.arrays)
+    for (const PlacedCell& cell : array.cells)
+      out << "cell a" << array.number << ' ' << s.insts[cell.inst].name << ' ' << cell.x << ' '
+          << cell.y << ' ' << orientName(cell.orient) << '\n';
+  for (const Trial& trial : plan.trials) {
+    out << "trial " << trial.id << ' ' << formatNumber(trial.cost, 3);
+    for (int a : trial.arrays) out << " a" << plan.arrays[a].number;
+    out << '\n';
+  }
+  for (const Trial& trial : plan.trials)
+    for (const PlacedCell& cell : trial.displaced)
+      out << "displace " << trial.id << ' ' << s.insts[cell.inst].name << ' ' << cell.x << ' '
+          << cell.y << ' ' << orientName(cell.orient) << '\n';
+  for (const LeftCell& left : plan.left)
+    out << "left " << s.insts[left.inst].name << ' ' << datapathId(left.datapath) << ' '
+        << leftReasonName(left.reason) << ' ' << left.figure << '\n';
+  out << "end\n";
+}
+
+}  // namespace sdp
