@@ -69,6 +69,8 @@ endforeach()
 
 sdp_test(engine_sites_rules LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/sites_rules.tcl)
+sdp_test(engine_plan_rules LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/plan_rules.tcl)
 
 # trial verdicts in plain Tcl
 

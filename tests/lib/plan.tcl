@@ -154,34 +154,19 @@ proc legal::check {cells label} {
 # no signal pin of a placed cell meets a via keep-out by the geometric rule
 proc legal::check_keepouts {cells snapshot_records label} {
   set inputs [sites::model_inputs $snapshot_records]
-  set layers [dict get $inputs layers]
-  set masters [dict get $inputs masters]
-  set vias [dict get $inputs vias]
   set failures 0
   foreach cell $cells {
     lassign $cell name x y orient
-    set master_name [[[db::inst $name] getMaster] getName]
-    if {![dict exists $masters $master_name]} {
-      check::fail "$label: master $master_name of [ex::plain $name] is not in the snapshot"
+    set master [[[db::inst $name] getMaster] getName]
+    if {![dict exists $inputs masters $master]} {
+      check::fail "$label: master $master of [ex::plain $name] is not in the snapshot"
       continue
     }
-    set data [dict get $masters $master_name]
-    set width [dict get $data width]
-    set height [dict get $data height]
-    foreach via $vias {
-      lassign $via box stack
-      lassign $box vx0 vy0 vx1 vy1
-      if {$vx1 <= $x || $vx0 >= $x + $width || $vy1 <= $y || $vy0 >= $y + $height} continue
-      set bars [sites::barring_layers $layers $stack]
-      foreach shape [dict get $data signal] {
-        lassign $shape layer rect
-        if {$layer in $bars && [sites::overlap [sites::place_rect $rect $width $height $x $y $orient] $box]} {
-          incr failures
-          if {$failures <= 10} {
-            check::fail "$label: a $layer pin of [ex::plain $name] meets the via keep-out $box"
-          }
-          break
-        }
+    set via [sites::pin_meets_via $inputs $master $x $y $orient]
+    if {$via ne ""} {
+      incr failures
+      if {$failures <= 10} {
+        check::fail "$label: a pin of [ex::plain $name] meets the via keep-out [lindex $via 0]"
       }
     }
   }

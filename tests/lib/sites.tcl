@@ -114,6 +114,26 @@ proc sites::barring_layers {layers stack} {
   return $result
 }
 
+# the via whose keep-out a signal pin of MASTER placed at X Y ORIENT meets, or ""
+proc sites::pin_meets_via {inputs master x y orient} {
+  set data [dict get $inputs masters $master]
+  set width [dict get $data width]
+  set height [dict get $data height]
+  foreach via [dict get $inputs vias] {
+    lassign $via box stack
+    lassign $box vx0 vy0 vx1 vy1
+    if {$vx1 <= $x || $vx0 >= $x + $width || $vy1 <= $y || $vy0 >= $y + $height} continue
+    set bars [sites::barring_layers [dict get $inputs layers] $stack]
+    foreach shape [dict get $data signal] {
+      lassign $shape layer rect
+      if {$layer in $bars && [sites::overlap [sites::place_rect $rect $width $height $x $y $orient] $box]} {
+        return $via
+      }
+    }
+  }
+  return ""
+}
+
 # sites of each row that no logic master in use can cover without a signal
 # pin shape meeting a via keep-out; a list of "ROW SITE"
 proc sites::expected_keepouts {records {except {}}} {
