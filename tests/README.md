@@ -1,0 +1,91 @@
+# sdp tests
+
+The tests are written from the specification (`doc/spec.rst`) and the design
+review findings, not from the code. They run under CTest from the project's
+CMake build, so `make test` or `ctest --test-dir build/cmake -j8` runs them
+all. Each test is a Tcl script run by `tclsh` or by `openroad -no_init -exit`,
+or a short bash script. A test prints one `FAIL:` line for every check that
+fails and exits non-zero; a check that cannot run (a missing tool, file,
+record or report line) fails the same way.
+
+## Inputs
+
+Small cases are written for the project in `tests/cases/`. The RTL in
+`tests/cases/rtl/` is synthesized by Yosys (`cases/synth.tcl`) for the ASAP7
+RVT cells and placed by OpenROAD (`cases/place.tcl`): floorplan, tracks, taps
+as the platform's tap script places them, power grid, pins and global
+placement. `cases/cases.tcl` gives each case its parameters, clock period, die
+and macros. Registers keep the names that synthesis gives them (`a_q[3]$_DFF_P_`),
+which the tests use as ground truth and the tool must not use.
+
+| case | contents | used for |
+|---|---|---|
+| adder | 16-bit registered ripple adder | extraction |
+| mult16 | 16 by 16 registered multiplier | extraction, partial-product columns |
+| mac8 | 8 by 8 multiply-accumulate, product kept as a net | extraction of the product order |
+| muxtree | eight-word delay line into an eight-way mux | extraction, select nets |
+| regfile32 | 32 entries of 32 bits, one read port, adder write data | register-file words |
+| regfile2p | 8 entries of 16 bits, two read ports | register-file datapath |
+| lanes4, lanes4_drop | one scalar operand added in four lanes, 8 bits with the default ABC script and 10 bits with an area script | broadcast boundary, netlist drop, renaming |
+| accumulators | eight 8-bit accumulators with one enable | one word per lane |
+| sram1, sram2 | read data of one or two fakeram7_256x32 through an XOR to registers; in sram2 the left SRAM is turned 180 degrees | arrays aligned to SRAM pins, mirrored lanes, runs |
+| select | 8 by 8 multiplier beside a 32-entry register-file read whose select nets break slew limits | selection on repaired timing |
+
+The site-model tests on stock floorplans run the flow's own `make floorplan`
+on the block in `cases/orfs/` (`cases/orfs_floorplan.sh`) for ASAP7 and IHP
+SG13G2. The engine unit tests build their snapshots in Tcl
+(`lib/snapshot.tcl`), taking cell geometry from the kit LEF and Liberty from
+the kit. No file is taken from elsewhere, so `tests/fixtures/` is empty.
+
+## Running
+
+Fixtures (`fixture_*`) unpack Liberty for Yosys, build the small cases and run
+the stock floorplans into the CMake binary folder, and the tests that need
+them declare so. The whole suite takes about ten minutes with `ctest -j8`.
+The slow tests are the full runs (`run_sram1`, `place_*`, `select_repair_*`,
+`errors_fail_*`), each a complete `sdp::run`, and `fixture_floorplan_asap7`
+(about 40 s).
+
+Labels: `unit` (engine and verdict procedures alone), `extraction`,
+`frontend` (commands in OpenROAD), `flow` (stock floorplans) and `fixture`.
+
+## Seeing a check fail
+
+`lib/mutate_engine.sh` stands in for the engine: it runs the engine named by
+`SDP_REAL_ENGINE` and applies the sed expression in `SDP_MUTATION` to its
+output. For example, this turns every N row into FS and must fail:
+
+```sh
+SDP_REAL_ENGINE=build/cmake/engine/sdp-engine SDP_ENGINE=tests/lib/mutate_engine.sh \
+SDP_MUTATION='s/^(srow \S+ \S+ \S+) N /\1 FS /' SDP_TEST_WORK=/tmp/work \
+tclsh tests/engine/sites_rules.tcl
+```
+
+## Tests
+
+| test | checks | covers | seen to fail by |
+|---|---|---|---|
+| engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | mutations of the sites output (row orientation, band rows, tap, endcap, fixed, blockage and keep-out masks, model, missing end); error codes rewritten by a wrapper |
+| engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off masked sites and via keep-outs, free of one another, padding free, array in its band, displaced cells, plan repeats the site records, two lanes of one structure | array placement | mutations of the plan (cell off site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of band, displaced records removed) |
+| judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
+| sites_stock_asap7, sites_stock_ihp | the engine's site model of a stock floorplan against the database: rows, parity, grid, one band, taps where they stand (none on IHP), every power via meeting a row inside a via record, keep-outs by the rule | site model, R6 | not yet run (front end missing) |
+| extract_adder | sum word in order, operands as words, adder cells in the lowest destination bit of their cones | extraction | not yet run |
+| extract_mult16 | product word in order, every partial product whose cone starts at its weight in that column | extraction | not yet run |
+| extract_muxtree | delay-line and output words, select nets as select controls and never data, mux cells in their bit | extraction | not yet run |
+| extract_regfile32 | 32 entry words of 32 bits in order, one register-file datapath, data nets never control | R5 | not yet run |
+| extract_regfile2p | entry words members of one datapath with both read multiplexers, never boundaries | case 2 | not yet run |
+| extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | not yet run |
+| extract_accumulators | eight accumulator words, none mixing lanes | case 3 | not yet run |
+| extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | not yet run |
+| extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | not yet run |
+| extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | not yet run |
+| place_sram1, place_sram2 | anchor word in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, stages leaving the SRAM, array in a band, lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | not yet run |
+| select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | not yet run |
+| errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-014, R9 | not yet run |
+| errors_config | thirteen kinds of bad configuration give SDP-006 with file and line | SDP-006 | not yet run |
+| errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | not yet run |
+| run_sram1 | a full run that keeps at least one array; its result serves the next three | | not yet run |
+| replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run | replay | not yet run |
+| guard_array_sram1 | after a resize and an added buffer the guard locks the unresized cells, adds the buffer to the group, keeps locked cells still through detailed placement and unlocks them | R2 | not yet run |
+| guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | not yet run |
+| outputs_sram1 | digest of snapshot, plan and change-list header against the database, report status line, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity | outputs | not yet run |
