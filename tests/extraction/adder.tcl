@@ -13,6 +13,6 @@ if {$sum eq ""} {
 set path [ex::sole_path $paths $sum "the sum"]
 if {$path ne ""} {
   check::equal [dict get $paths $path width] 16 "datapath width"
-  check::that {[ex::check_slices $words $paths $path $sum] > 0} "no adder cell was judged"
+  check::that {[ex::check_slices $words $paths $path] > 0} "no adder cell was judged"
 }
 check::finish

@@ -30,7 +30,7 @@ set path [ex::sole_path $paths $sum "the accumulator"]
 if {$path eq ""} {
   check::finish
 }
-ex::check_slices $words $paths $path $sum
+ex::check_slices $words $paths $path
 
 # partial products land in the column of their weight
 set judged [ex::check_partial_products $words $paths $path $buses a_q b_q $sum]

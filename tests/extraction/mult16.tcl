@@ -8,7 +8,7 @@ if {$path eq ""} {
   check::finish
 }
 check::equal [dict get $paths $path width] 32 "datapath width"
-ex::check_slices $words $paths $path $product
+ex::check_slices $words $paths $path
 
 # a partial product whose cone starts at the column of its weight lands there
 set judged [ex::check_partial_products $words $paths $path $buses a_q b_q $product]

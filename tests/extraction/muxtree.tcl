@@ -59,7 +59,7 @@ foreach flop [ex::bus_insts $buses sel_q] {
 if {$out ne ""} {
   set path [ex::sole_path $paths $out "the output word"]
   if {$path ne ""} {
-    check::that {[ex::check_slices $words $paths $path $out] >= 16} "fewer than 16 mux cells judged"
+    check::that {[ex::check_slices $words $paths $path] >= 16} "fewer than 16 mux cells judged"
   }
 }
 check::finish

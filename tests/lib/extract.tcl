@@ -141,7 +141,7 @@ proc ex::find_word {words insts label} {
       lappend partial "word $id ([dict get $word kind], [llength $got] bits) holds $shared"
     }
   }
-  check::fail "$label: no word holds exactly its [llength $want] flops; [join [lrange $partial 0 5] {, }]"
+  check::fail "$label: no word holds exactly its [llength $want] bits; [join [lrange $partial 0 5] {, }]"
   return ""
 }
 
@@ -200,7 +200,7 @@ proc ex::entry_words {words buses count} {
   return $entries
 }
 
-# fanout of each instance through signal nets, and the drivers of nets
+# fanout of each instance through signal nets; a top-level pin is port:NAME
 proc ex::graph {} {
   set fanout {}
   foreach net [[db::block] getNets] {
@@ -215,6 +215,11 @@ proc ex::graph {} {
         lappend drivers $inst
       } elseif {[$iterm isInputSignal]} {
         lappend sinks $inst
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks port:[$bterm getName]
       }
     }
     foreach driver $drivers {
@@ -247,7 +252,7 @@ proc ex::lowest_destination {fanout inst dest depth} {
           }
           continue
         }
-        if {[ex::is_flop [db::inst $sink]]} {
+        if {[string match port:* $sink] || [ex::is_flop [db::inst $sink]]} {
           continue
         }
         lappend next $sink
@@ -269,13 +274,21 @@ proc ex::bit_index {words id} {
   return $result
 }
 
-# every slice cell of PATH sits in the lowest destination bit of its cone;
-# DEST_WORD is the register word whose bits number the slices. A cell whose
-# answer changes with one level more or less of search is not judged, so
-# that the way levels are counted cannot decide the result.
-proc ex::check_slices {words paths path dest_word {depth 12}} {
+# every slice cell of PATH sits in the lowest bit of the datapath's words
+# that its forward cone reaches. A cell whose answer changes with one level
+# more or less of search is not judged, so that the way levels are counted
+# cannot decide the result.
+proc ex::check_slices {words paths path {depth 12}} {
   set fanout [ex::graph]
-  set dest [ex::bit_index $words $dest_word]
+  set dest {}
+  foreach word [dict get $paths $path members] {
+    set index 0
+    foreach bit [dict get $words $word bits] {
+      lassign $bit inst pin
+      dict set dest [expr {$inst eq "-" ? "port:$pin" : $inst}] $index
+      incr index
+    }
+  }
   set checked 0
   set skipped 0
   foreach slice [dict get $paths $path slices] {
@@ -287,7 +300,7 @@ proc ex::check_slices {words paths path dest_word {depth 12}} {
     set shallow [ex::lowest_destination $fanout $inst $dest [expr {$depth - 1}]]
     set deep [ex::lowest_destination $fanout $inst $dest [expr {$depth + 1}]]
     if {$want eq "" && $deep eq ""} {
-      check::fail "slice cell [ex::plain $inst] reaches no bit of word $dest_word within $depth levels"
+      check::fail "slice cell [ex::plain $inst] reaches no bit of its datapath within $depth levels"
       continue
     }
     if {$shallow ne $want || $deep ne $want} {
