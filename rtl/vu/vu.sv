@@ -5,7 +5,7 @@ module vu
   parameter int W          = 22,
   parameter int REGS       = 32,
   parameter int BANKS      = 12,
-  parameter int PROG_DEPTH = 8
+  parameter int PROG_DEPTH = program_depth(LANES)
 ) (
   input  logic        core_clk,
   input  logic        host_clk,

@@ -22,6 +22,11 @@ package vu_pkg;
   localparam logic [3:0] OP_MACQ = 4'd2;
   localparam logic [3:0] OP_WB   = 4'd3;
 
+  // one program entry per lane, rounded up to a power of two, and at least four
+  function automatic int program_depth(int lanes);
+    return lanes > 4 ? 1 << $clog2(lanes) : 4;
+  endfunction
+
   // bank geometry
   function automatic int acc_width(int w);
     return 2 * w + 8;

@@ -7,7 +7,7 @@ module vu_tb
   parameter int W          = 22,
   parameter int REGS       = 32,
   parameter int BANKS      = 12,
-  parameter int PROG_DEPTH = 8
+  parameter int PROG_DEPTH = program_depth(LANES)
 );
 
   localparam int ACC          = acc_width(W);
@@ -465,11 +465,10 @@ module vu_tb
   task automatic start_probe_program(int window, int count, int scalar_reg);
     int status;
     logic [31:0] value;
-    prog_write(0, instruction(OP_MACS, 1, 0, scalar_reg, count, window));
+    prog_write(0, instruction(OP_MACS, 1, 1, scalar_reg, count, window));
     prog_write(1, instruction(OP_MACQ, 0, 0, 0, count, window));
-    prog_write(2, instruction(OP_MACS, 0, 1, scalar_reg + 1, count, window));
-    prog_write(3, instruction(OP_WB, 0, 0, 0, 1, result_base));
-    prog_write(4, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    prog_write(2, instruction(OP_WB, 0, 0, 0, 1, result_base));
+    prog_write(3, instruction(OP_HALT, 0, 0, 0, 1, 0));
     host_op(CMD_START, 12'd0, 32'd0, status, value);
     expect_status(status, OK, "start");
     read_status(value);
@@ -485,7 +484,7 @@ module vu_tb
     cut_by_reset(1'b1, CMD_STATUS, 12'd0, 32'd0, CMD_STATUS, 12'd0, status, value);
     read_status(value);
     if (value !== 32'd0) fail($sformatf("status %h after core reset, expected 0", value));
-    for (int i = 0; i < 5; i++) prog_check(i);
+    for (int i = 0; i < 4; i++) prog_check(i);
     for (int i = 0; i < REGS; i++) rf_check(i);
     for (int i = 0; i < count; i++)
       for (int b = 0; b < SOURCE_BANKS; b++) bank_check(b, (window + i) % 256);
@@ -577,16 +576,17 @@ module vu_tb
     prog_write(0, instruction(OP_MACS, 1, 0, 1, 24, 16));
     prog_write(1, instruction(OP_MACQ, 0, 0, 0, 24, 16));
     prog_write(2, instruction(OP_WB, 0, 0, 0, 1, 100));
-    prog_write(3, instruction(OP_MACS, 1, 1, 2, 200, 16));
-    prog_write(4, instruction(OP_MACS, 0, 3, REGS - 1, 256, 0));
-    prog_write(5, instruction(OP_WB, 0, 0, 0, 1, 100 + SLOTS * ACC_WORDS));
-    prog_write(6, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    prog_write(3, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    run_program(0, 1'b0);
+    prog_write(0, instruction(OP_MACS, 1, 1, 2, 200, 16));
+    prog_write(1, instruction(OP_MACS, 0, 3, REGS - 1, 256, 0));
+    prog_write(2, instruction(OP_WB, 0, 0, 0, 1, 100 + SLOTS * ACC_WORDS));
     run_program(0, 1'b1);
     check_results(100, 2 * SLOTS * ACC_WORDS);
 
     // unknown operation stops with the error flag
-    prog_write(2, {4'hc, 28'd0});
-    run_program(1, 1'b0);
+    prog_write(1, {4'hc, 28'd0});
+    run_program(0, 1'b0);
 
     // program that runs off the end of the program memory
     for (int i = 0; i < PROG_DEPTH; i++)
