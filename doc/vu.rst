@@ -1,0 +1,598 @@
+=================================
+vu vector multiply-add unit
+=================================
+
+vu is a vector unit with eight multiply-add lanes. Each lane reads one signed
+W-bit element per cycle from its own SRAM bank, multiplies it by a scalar from
+a flop-based register file or by itself, and adds the product into a wide
+accumulator. A small sequencer runs programs of multiply-add and write-back
+steps from a program memory, and the accumulators are written back into four
+result banks. A host loads data, scalars and programs, starts the sequencer
+and reads the results through a request and response port on its own clock.
+
+The block is the first test block of sdp. Its lanes are bit-sliced datapaths
+between SRAM pins, and it is written as plain RTL with no regard to any tool.
+The RTL is in ``rtl/vu`` (file list ``rtl/vu/vu.f``, top module ``vu``), and
+the SRAMs are ASAP7 ``fakeram7_256x32`` macros, 256 words of 32 bits.
+
+Parameters
+==========
+
+Every size is a parameter of ``vu``, and the defaults give the full
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - full
+     - reduced
+     - meaning
+   * - ``LANES``
+     - 8
+     - 2
+     - multiply-add lanes
+   * - ``W``
+     - 22
+     - 8
+     - element and scalar width in bits, signed
+   * - ``REGS``
+     - 32
+     - 4
+     - scalar registers of 32 bits, a power of two from 2 to 32
+   * - ``BANKS``
+     - 12
+     - 2
+     - SRAM banks, at most 16
+   * - ``PROG_DEPTH``
+     - 8
+     - 4
+     - program entries, a power of two. The default is ``LANES`` rounded up
+       to a power of two, and at least 4
+
+The bank layout is derived from these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - rule
+     - full
+     - reduced
+   * - ``ACC``, accumulator width
+     - 2W + 8
+     - 52
+     - 24
+   * - ``ACC_WORDS``, bank words per accumulator
+     - ceil(ACC / 32)
+     - 2
+     - 1
+   * - ``PER_BANK``, lanes per source bank
+     - floor(32 / W)
+     - 1
+     - 4
+   * - ``SOURCE_BANKS``
+     - ceil(LANES / PER_BANK)
+     - 8
+     - 1
+   * - ``RESULT_BANKS``
+     - BANKS − SOURCE_BANKS
+     - 4
+     - 1
+   * - ``SLOTS``, lanes per result bank
+     - ceil(LANES / RESULT_BANKS)
+     - 2
+     - 2
+
+Elaboration stops with an error when W lies outside 2 to 32, when no result
+bank is left, or when ``REGS`` or ``PROG_DEPTH`` is not a power of two in its
+range. The eight guard bits of the accumulator hold the sum of 256 full-scale
+products, which is one pass over a whole bank.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock in mode func
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - host clock, and core clock in mode hostclk
+   * - ``clk_sel``
+     - in
+     - 1
+     - static
+     - 0 runs the core from ``core_clk``, 1 from ``host_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset, active low
+   * - ``host_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - host domain reset, active low
+   * - ``host_req_valid``
+     - in
+     - 1
+     - host_clk
+     - request valid
+   * - ``host_req_ready``
+     - out
+     - 1
+     - host_clk
+     - request accepted when both valid and ready are high at a rising edge
+   * - ``host_req_cmd``
+     - in
+     - 3
+     - host_clk
+     - command (see `Host commands`_)
+   * - ``host_req_addr``
+     - in
+     - 12
+     - host_clk
+     - register, bank word or program entry
+   * - ``host_req_data``
+     - in
+     - 32
+     - host_clk
+     - write data
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - host_clk
+     - response valid, held until taken
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - host_clk
+     - response taken when both valid and ready are high at a rising edge
+   * - ``host_rsp_status``
+     - out
+     - 2
+     - host_clk
+     - response status
+   * - ``host_rsp_data``
+     - out
+     - 32
+     - host_clk
+     - read data
+
+Clocks and modes
+================
+
+The core domain holds the lanes, the register file, the program memory, the
+sequencer, the command decoder and all SRAMs. Its clock comes from the clock
+mux ``vu_clock_mux`` (instance ``u_clock_mux``), a two-input multiplexer on
+``clk_sel``. The host domain holds the port logic in ``u_host``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_sel``
+     - core domain clock
+     - host domain clock
+   * - func
+     - 0
+     - ``core_clk``
+     - ``host_clk``
+   * - hostclk
+     - 1
+     - ``host_clk``
+     - ``host_clk``
+
+``clk_sel`` is static. It may change only while ``core_rst_n`` is asserted,
+since the mux is a plain gate and can glitch. The clocks are unrelated in
+mode func. In mode hostclk the crossings keep their synchronizers and the two
+domains run on one clock.
+
+Resets
+======
+
+Each domain has its own reset input. A reset is asserted asynchronously and
+released through a two-stage synchronizer on the domain's own clock
+(``u_core_reset``, ``u_host_reset``), so the logic leaves reset at the second
+rising edge of its clock after the input rises. The clock must run for the
+release. Only control state has a reset. The register file, the program
+memory, the lane registers, the request and response data registers and the
+SRAMs keep their contents through any reset and are never written while
+their domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - host domain
+     - core domain
+   * - ``host_rst_n`` alone
+     - The port returns to idle at once. ``host_req_ready`` and
+       ``host_rsp_valid`` fall, and a response not yet taken is dropped. A
+       request accepted before the reset either completes in the core or is
+       never executed, and its response is dropped.
+     - Keeps running. A program in progress completes normally, and the
+       status word is kept.
+   * - ``core_rst_n`` alone
+     - ``host_req_ready`` falls at once. A request accepted and not yet
+       answered is answered with status ABORT. It may have taken effect in
+       the core before the reset, but it is never executed after it. A
+       response already waiting is still delivered.
+     - The sequencer stops, and the status word reads zero. The result words
+       of a program cut short and every accumulator are undefined. The
+       register file, program memory and banks keep their contents.
+   * - both
+     - idle
+     - idle, as for ``core_rst_n`` alone
+
+The host port accepts no request while the logic of either domain is in
+reset. ``host_req_ready`` is held low from the assertion of either reset
+input until both domains have left reset and the host domain has seen that
+the core is ready, which takes two more host clock edges after the core
+leaves reset. ``host_rsp_valid`` is low while the host domain is in reset. A
+request presented in the first cycle after a reset ends simply waits for
+ready. After a core reset the next program must start with the z bit set,
+since the accumulators are undefined.
+
+Host port
+=========
+
+A request is accepted when ``host_req_valid`` and ``host_req_ready`` are both
+high at a rising edge of ``host_clk``. The port holds one request at a time.
+``host_req_ready`` stays low from acceptance until the response has been
+taken, so every accepted request gets exactly one response unless a host
+reset intervenes. The response is held on ``host_rsp_status`` and
+``host_rsp_data`` with ``host_rsp_valid`` high until ``host_rsp_ready`` is
+high at a rising edge. The data field carries information only for the read
+commands and STATUS.
+
+A request crosses into the core domain by a four-phase handshake. The request
+level rises, the core executes the command and raises its acknowledge, the
+request falls, and the acknowledge falls. Each handshake signal passes a
+two-flop synchronizer. A command takes one core cycle to execute, or two for
+a bank read, so the response appears about three core and two host cycles
+after acceptance. The acknowledge then falls within about two core and two
+host cycles, and the port is ready again once that is seen and the response
+has been taken.
+
+Host commands
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - address
+     - action
+     - while running
+   * - 0
+     - STATUS
+     - ignored
+     - returns the status word
+     - allowed
+   * - 1
+     - RF_WRITE
+     - register
+     - writes the data to the scalar register
+     - BUSY
+   * - 2
+     - RF_READ
+     - register
+     - returns the scalar register
+     - allowed
+   * - 3
+     - BANK_WRITE
+     - bank in bits 11:8, word in bits 7:0
+     - writes the data to the bank word
+     - BUSY
+   * - 4
+     - BANK_READ
+     - bank in bits 11:8, word in bits 7:0
+     - returns the bank word
+     - BUSY
+   * - 5
+     - PROG_WRITE
+     - entry
+     - writes the data to the program entry
+     - BUSY
+   * - 6
+     - PROG_READ
+     - entry
+     - returns the program entry
+     - allowed
+   * - 7
+     - START
+     - entry
+     - starts the sequencer at the entry
+     - BUSY
+
+A register, entry or bank number is out of range when it is not below
+``REGS``, ``PROG_DEPTH`` or ``BANKS``, and the whole 12-bit address is
+compared, so a register address of 0x020 is out of range at any size. The
+range check comes before the busy check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - OK
+     - executed
+   * - 1
+     - BUSY
+     - refused because the sequencer is running, no effect
+   * - 2
+     - BAD
+     - address out of range, no effect
+   * - 3
+     - ABORT
+     - cut by a core reset, see `Resets`_
+
+Status word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - busy
+     - the sequencer is running a program
+   * - 1
+     - error
+     - the last program stopped at an unknown operation. Cleared by START
+   * - 7:2
+     -
+     - zero
+   * - 15:8
+     - pc
+     - the entry being run, or the entry at which the last program stopped
+   * - 31:16
+     - runs
+     - programs that have stopped since the core reset, modulo 2^16
+
+Banks and register files
+========================
+
+Banks 0 to ``SOURCE_BANKS`` − 1 are source banks and the others are result
+banks. Lane l reads the signed element in bits (l mod ``PER_BANK``)·W + W − 1
+down to (l mod ``PER_BANK``)·W of source bank floor(l / ``PER_BANK``). Bits
+above ``PER_BANK``·W are not read by the lanes. Result bank r takes the
+accumulators of lanes r·``SLOTS`` to r·``SLOTS`` + ``SLOTS`` − 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - source banks
+     - result banks
+   * - full
+     - banks 0 to 7, lane l reads bank l in bits 21:0
+     - banks 8 to 11, bank 8 + r holds lanes 2r and 2r + 1
+   * - reduced
+     - bank 0, lane 0 reads bits 7:0 and lane 1 bits 15:8
+     - bank 1 holds lanes 0 and 1
+
+The host can read and write every bank word while the sequencer is idle. The
+sequencer reads all source banks at one address in each cycle of a
+multiply-add step, and writes all result banks at one address in each cycle
+of a write-back step.
+
+The scalar register file has ``REGS`` entries of 32 bits in flops, two read
+ports and one write port. Read port A feeds the scalar to all lanes, read
+port B serves RF_READ, and the write port serves RF_WRITE. A scalar register
+holds floor(32 / W) elements of W bits, element e in bits e·W + W − 1 down to
+e·W. The program memory is built the same way with ``PROG_DEPTH`` entries.
+Its read port A fetches instructions, and read port B serves PROG_READ.
+
+Programs
+========
+
+An instruction is one 32-bit program entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:28
+     - op
+     - operation
+   * - 27
+     - z
+     - the first product replaces the accumulator instead of adding to it
+   * - 26
+     -
+     - reserved, write zero
+   * - 25:24
+     - e
+     - scalar element, taken modulo floor(32 / W)
+   * - 23:21
+     -
+     - reserved, write zero
+   * - 20:16
+     - rs
+     - scalar register, taken modulo ``REGS``
+   * - 15:8
+     - count − 1
+     - elements in a multiply-add step, 1 to 256
+   * - 7:0
+     - base
+     - first bank word
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - name
+     - action
+   * - 0
+     - HALT
+     - stops the program
+   * - 1
+     - MACS
+     - for i from 0 to count − 1, every lane adds x·s, where x is its element
+       at word base + i and s is element e of register rs
+   * - 2
+     - MACQ
+     - as MACS with x·x, the sum of squares
+   * - 3
+     - WB
+     - writes the accumulators to the result banks
+   * - 4 to 15
+     - unknown
+     - stops the program with the error flag set
+
+Word addresses wrap modulo 256. WB writes ``SLOTS``·``ACC_WORDS`` words into
+every result bank. Word k of the lane in slot s goes to word base +
+s·``ACC_WORDS`` + k, and word k holds bits 32k + 31 down to 32k of the
+accumulator sign-extended to 32·``ACC_WORDS`` bits. A slot without a lane
+(when ``LANES`` is not a multiple of ``RESULT_BANKS``) keeps its cycle and
+its words are not written.
+
+The sequencer takes one cycle to fetch each instruction. A multiply-add step
+issues one bank read per cycle for count cycles. Its elements pass the lane
+pipeline of operand registers, product register and accumulator, so a
+product reaches the accumulator three cycles after its read is issued. WB first waits until
+the pipeline is empty, then writes for ``SLOTS``·``ACC_WORDS`` cycles. A
+program stops at HALT, at an unknown operation, or after the last entry. The
+busy flag falls once the pipeline is empty, and runs then counts the program.
+The multiply between the operand registers and the product register is the
+deepest logic of the lane, and the 2W + 8-bit accumulate has a stage of its
+own after it.
+
+Clock-domain crossings
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - protection
+   * - ``request``
+     - host
+     - core
+     - two-flop synchronizer ``u_request``, which resets to 1 so that a
+       request left from before a core reset is ignored until it falls
+   * - ``acknowledge``
+     - core
+     - host
+     - two-flop synchronizer ``u_host.u_acknowledge``, reset to 1 by the host
+       reset
+   * - ``armed``, the core ready
+     - core
+     - host
+     - two-flop synchronizer ``u_host.u_core_up``, cleared at once by either
+       reset
+   * - ``hold_cmd``, ``hold_addr``, ``hold_data``
+     - host
+     - core
+     - held from acceptance until the core has acknowledged. The core reads
+       them only while it sees the request and has not yet acknowledged
+   * - ``response_status``, ``response_data``
+     - core
+     - host
+     - held while the acknowledge is high. The host captures them when it
+       sees the acknowledge
+   * - ``core_rst_n`` (synchronized)
+     - core
+     - host
+     - clears ``u_host.u_core_up`` asynchronously. Its release is harmless,
+       since the synchronizer input is low then
+
+Size
+====
+
+The size target is about 45,000 standard cells after synthesis for ASAP7, at
+about 65% utilization. The lanes are most of the block and grow with W², so W
+sets the size. A synthesis of the full configuration with Yosys that kept the
+hierarchy (``synth``, ``dfflibmap`` and ``abc`` on the RVT slow-corner
+libraries, ABC clock 1,000 ps) gave
+36,441 cells, of which the lanes had 26,272, the scalar register file 6,299,
+the program memory 1,580 and the rest 2,290.
+
+The counts below come from ``make synth`` of OpenROAD-flow-scripts on ASAP7
+with ``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``, RVT and LVT libraries,
+the slow corner and an ABC clock of 1,000 ps, except the last full row, which
+used the settings of ``flow/vu/config.mk`` with its ABC clock of 600 ps. The
+counts include the SRAMs and the buffers that ABC inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - cells
+     - of which buffers
+     - of which SRAMs
+   * - full, W = 20
+     - 39,114
+     - 2,837
+     - 12
+   * - full, W = 22
+     - 44,731
+     - 3,109
+     - 12
+   * - full, W = 24
+     - 50,382
+     - 3,288
+     - 12
+   * - full, W = 22, ``flow/vu/config.mk``
+     - 44,755
+     - 3,133
+     - 12
+   * - reduced (``PROG_DEPTH`` = 4)
+     - 4,620
+     - 375
+     - 2
+
+Each 2 bits of W add about 5,600 cells, and W = 22 lands within 1% of the
+target. In the full run with ``flow/vu/config.mk`` the standard cells take
+5,483 um² and the twelve SRAMs 4,128 um². The reduced configuration must stay
+at or below 5,000 cells. With a program memory of eight entries it came to
+5,620, which is why ``PROG_DEPTH`` follows the lane count.
+
+Verification
+============
+
+The testbench in ``tb/vu`` checks the block against a reference model of
+the registers, program memory, banks, accumulators and status word. It runs
+both configurations with Verilator, in mode func with the host clock at 0.73,
+2.8 and 7 times the core clock frequency, and in mode hostclk. It loads data
+and programs, runs fixed and random programs, probes every refused command
+while a program runs, reads back and compares, and resets each domain alone
+in the middle of a request and of a program, with a request standing in the
+first cycle after each reset ends. A monitor fails the run if a request is
+accepted, or a response offered, while the logic behind the port is in
+reset. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and a reason with
+a non-zero exit.
+
+.. code-block:: sh
+
+   tb/vu/run.sh build/vu/tb reduced     # about 25 s
+   tb/vu/run.sh build/vu/tb             # both configurations, about 60 s
+
+``SEED`` sets the random seed and ``VU_RTL`` points the script at another copy
+of the RTL. The testbench uses its own model of ``fakeram7_256x32`` with the
+ports of the kit's model, because the kit's model ORs write data into the
+stored word and reads unknown values while the macro is disabled. The
+testbench model writes plainly and returns noise while disabled.
