@@ -379,23 +379,41 @@ void Placer::buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>
       den = std::clamp(static_cast<int>(std::lround(std::sqrt(1 / aspect))), 1, 8);
     }
   }
-  layout.pitchNum = num;
-  layout.pitchDen = den;
-  int span = den == 1 ? num : 1;
-
   // column plan shared by the lanes: row within the slice and offset
   std::vector<std::vector<std::pair<int, int>>> plan(bits);
   int longest = 1;
-  for (int b = 0; b < bits; ++b) {
-    const std::vector<int>& widths = planWidth[b];
-    std::vector<int> fill(den == 1 ? num : 1, 0);
-    for (int width : widths) {
-      int sub = static_cast<int>(std::min_element(fill.begin(), fill.end()) - fill.begin());
-      plan[b].emplace_back(sub, fill[sub]);
-      fill[sub] += width;
+  auto makePlan = [&]() {
+    longest = 1;
+    for (int b = 0; b < bits; ++b) {
+      plan[b].clear();
+      std::vector<int> fill(den == 1 ? num : 1, 0);
+      for (int width : planWidth[b]) {
+        int sub = static_cast<int>(std::min_element(fill.begin(), fill.end()) - fill.begin());
+        plan[b].emplace_back(sub, fill[sub]);
+        fill[sub] += width;
+      }
+      longest = std::max(longest, *std::max_element(fill.begin(), fill.end()));
     }
-    longest = std::max(longest, *std::max_element(fill.begin(), fill.end()));
+  };
+  makePlan();
+
+  // a free array too long for the widest band takes more rows per bit, with
+  // a tenth of the band left for masked sites
+  if (lane.anchor < 0) {
+    int widest = 0;
+    for (const Band& band : sites_.bands()) widest = std::max(widest, band.width());
+    while (den * longest > widest * 9 / 10 && num < 64) {
+      if (den > 1) {
+        --den;
+      } else {
+        ++num;
+      }
+      makePlan();
+    }
   }
+  layout.pitchNum = num;
+  layout.pitchDen = den;
+  int span = den == 1 ? num : 1;
 
   // slots aligned to the pins, in pin order, never closer than the pitch
   std::vector<int> slot(bits);

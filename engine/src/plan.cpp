@@ -8,37 +8,40 @@ namespace sdp {
 
 namespace {
 
-// bits of the datapath reached from a shared cell within the cone depth
-int sharedSpan(const Snapshot& snapshot, const Datapath& path, int shared, int depth,
-               const std::vector<std::vector<int>>& instNets,
-               const std::vector<bool>& quiet) {
-  std::map<int, int> bitOf;
-  std::set<int> members;
-  for (const SliceCell& cell : path.slices) {
-    bitOf.emplace(cell.inst, cell.bit);
-    members.insert(cell.inst);
-  }
-  for (int inst : path.shared) members.insert(inst);
+// bits of the datapath reached from each shared cell within the cone depth
+std::vector<int> sharedSpans(const Snapshot& snapshot, const Datapath& path, int depth,
+                             const std::vector<std::vector<int>>& instNets,
+                             const std::vector<bool>& quiet) {
+  std::vector<int> bitOf(snapshot.insts.size(), -2);  // -2 outside the datapath
+  for (int inst : path.shared) bitOf[inst] = -1;
+  for (const SliceCell& cell : path.slices) bitOf[cell.inst] = cell.bit;
 
-  std::set<int> bits, visited{shared};
-  std::vector<int> frontier{shared};
-  for (int level = 0; level < depth && !frontier.empty(); ++level) {
-    std::vector<int> next;
-    for (int inst : frontier) {
-      for (int net : instNets[inst]) {
-        if (quiet[net]) continue;
-        for (const Term& term : snapshot.nets[net].terms) {
-          if (term.inst < 0 || !members.count(term.inst) || !visited.insert(term.inst).second)
-            continue;
-          auto bit = bitOf.find(term.inst);
-          if (bit != bitOf.end()) bits.insert(bit->second);
-          next.push_back(term.inst);
+  std::vector<int> spans;
+  std::vector<int> seen(snapshot.insts.size(), -1);
+  for (size_t index = 0; index < path.shared.size(); ++index) {
+    int shared = path.shared[index];
+    int stamp = static_cast<int>(index);
+    std::set<int> bits;
+    std::vector<int> frontier{shared};
+    seen[shared] = stamp;
+    for (int level = 0; level < depth && !frontier.empty(); ++level) {
+      std::vector<int> next;
+      for (int inst : frontier) {
+        for (int net : instNets[inst]) {
+          if (quiet[net]) continue;
+          for (const Term& term : snapshot.nets[net].terms) {
+            if (term.inst < 0 || bitOf[term.inst] == -2 || seen[term.inst] == stamp) continue;
+            seen[term.inst] = stamp;
+            if (bitOf[term.inst] >= 0) bits.insert(bitOf[term.inst]);
+            next.push_back(term.inst);
+          }
         }
       }
+      frontier.swap(next);
     }
-    frontier.swap(next);
+    spans.push_back(static_cast<int>(bits.size()));
   }
-  return static_cast<int>(bits.size());
+  return spans;
 }
 
 }  // namespace
@@ -119,11 +122,12 @@ Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settin
       if (owner != static_cast<int>(d) || !written.insert(inst).second) continue;
       plan.left.push_back({inst, owner, LeftReason::NoFit, std::to_string(widest[d])});
     }
-    for (int inst : path.shared) {
+    std::vector<int> spans = sharedSpans(s, path, settings.coneDepth, instNets, quiet);
+    for (size_t i = 0; i < path.shared.size(); ++i) {
+      int inst = path.shared[i];
       if (placer.inArray(inst) || !written.insert(inst).second) continue;
-      int span = sharedSpan(s, path, inst, settings.coneDepth, instNets, quiet);
       plan.left.push_back({inst, static_cast<int>(d), LeftReason::SharedCell,
-                           std::to_string(span)});
+                           std::to_string(spans[i])});
     }
   }
   return plan;
