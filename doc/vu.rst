@@ -571,6 +571,16 @@ target. In the full run with ``flow/vu/config.mk`` the standard cells take
 at or below 5,000 cells. With a program memory of eight entries it came to
 5,620, which is why ``PROG_DEPTH`` follows the lane count.
 
+Timing
+======
+
+The lane multiply sets the core clock. OpenSTA on the netlist of the
+``flow/vu/config.mk`` synthesis run above, at the slow corner with ideal
+clocks, no wires and mode func, gives 1,105 ps from a lane operand register
+(``g_lane[1].u_lane.a[3]``) to its product register, through 30 cells. The
+core clock of a placed and routed run will lie above this figure, since
+wires, clock skew and setup margins come on top.
+
 Verification
 ============
 
