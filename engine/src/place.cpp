@@ -83,6 +83,17 @@ void nearestRatio(double ratio, bool allowFractions, int& num, int& den) {
   }
 }
 
+// each cell of a slice starts and ends further out than the one before it,
+// whichever row it takes, so that stages leave the source in order
+int stageOffset(int& fill, int width, int& start, int& end) {
+  int offset = fill;
+  if (start >= 0) offset = std::max({offset, start + 1, end - width + 1});
+  fill = offset + width;
+  start = offset;
+  end = offset + width;
+  return offset;
+}
+
 std::vector<int> gridValues(int low, int high, int step) {
   std::vector<int> values{low, high};
   for (int v = floorDiv(low, step) * step; v <= high; v += step)
@@ -387,10 +398,10 @@ void Placer::buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>
     for (int b = 0; b < bits; ++b) {
       plan[b].clear();
       std::vector<int> fill(den == 1 ? num : 1, 0);
+      int start = -1, end = -1;
       for (int width : planWidth[b]) {
         int sub = static_cast<int>(std::min_element(fill.begin(), fill.end()) - fill.begin());
-        plan[b].emplace_back(sub, fill[sub]);
-        fill[sub] += width;
+        plan[b].emplace_back(sub, stageOffset(fill[sub], width, start, end));
       }
       longest = std::max(longest, *std::max_element(fill.begin(), fill.end()));
     }
@@ -415,19 +426,57 @@ void Placer::buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>
   layout.pitchDen = den;
   int span = den == 1 ? num : 1;
 
-  // slots aligned to the pins, in pin order, never closer than the pitch
-  std::vector<int> slot(bits);
-  if (lane.anchor >= 0) {
-    double slotHeight = static_cast<double>(rowHeight) / den;
+  // rows of each cell: a free array stacks its slices; an anchored one puts
+  // each slice on the rows nearest its own pin, so that pins closer than the
+  // pitch make neighbouring slices share a row rather than drift away
+  std::vector<std::vector<std::pair<int, int>>> rowDepth(bits);
+  if (lane.anchor >= 0 && den == 1) {
     std::vector<double> target;
-    std::vector<int> order = pinTargets(lane, static_cast<double>(sites_.rowY(0)), slotHeight,
-                                        span / 2.0, target);
-    std::vector<double> sorted(bits);
-    for (int i = 0; i < bits; ++i) sorted[i] = target[order[i]];
-    std::vector<int> aligned = alignSlots(sorted, span);
-    for (int i = 0; i < bits; ++i) slot[order[i]] = aligned[i];
+    std::vector<int> order = pinTargets(lane, static_cast<double>(sites_.rowY(0)),
+                                        static_cast<double>(rowHeight), num / 2.0, target);
+    std::map<int, int> fill;
+    longest = 1;
+    for (int b : order) {
+      int first = static_cast<int>(std::lround(target[b]));
+      double centre = target[b] + num / 2.0;
+      int start = -1, end = -1;
+      for (size_t j = 0; j < lane.bits[b].size(); ++j) {
+        int best = first;
+        for (int row = first + 1; row < first + num; ++row) {
+          int a = fill[row], c = fill[best];
+          if (a < c || (a == c && std::fabs(row + 0.5 - centre) < std::fabs(best + 0.5 - centre)))
+            best = row;
+        }
+        int offset = stageOffset(fill[best], planWidth[b][j], start, end);
+        rowDepth[b].emplace_back(best, offset);
+        longest = std::max(longest, fill[best]);
+      }
+    }
   } else {
-    for (int b = 0; b < bits; ++b) slot[b] = b * span;
+    std::vector<int> slot(bits);
+    if (lane.anchor >= 0) {
+      double slotHeight = static_cast<double>(rowHeight) / den;
+      std::vector<double> target;
+      std::vector<int> order = pinTargets(lane, static_cast<double>(sites_.rowY(0)),
+                                          slotHeight, 0.5, target);
+      std::vector<double> sorted(bits);
+      for (int i = 0; i < bits; ++i) sorted[i] = target[order[i]];
+      std::vector<int> aligned = alignSlots(sorted, 1);
+      for (int i = 0; i < bits; ++i) slot[order[i]] = aligned[i];
+    } else {
+      for (int b = 0; b < bits; ++b) slot[b] = b * span;
+    }
+    for (int b = 0; b < bits; ++b) {
+      for (size_t j = 0; j < lane.bits[b].size(); ++j) {
+        auto [sub, offset] = plan[b][j];
+        if (den == 1) {
+          rowDepth[b].emplace_back(slot[b] + (layout.dirY > 0 ? sub : num - 1 - sub), offset);
+        } else {
+          int row = floorDiv(slot[b], den);
+          rowDepth[b].emplace_back(row, (slot[b] - row * den) * longest + offset);
+        }
+      }
+    }
   }
 
   // depth start: at the anchor edge, else at zero
@@ -444,15 +493,7 @@ void Placer::buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>
   for (int b = 0; b < bits; ++b) {
     for (size_t j = 0; j < lane.bits[b].size(); ++j) {
       const LaneCell& cell = lane.bits[b][j];
-      auto [sub, offset] = plan[b][j];
-      int row, depth;
-      if (den == 1) {
-        row = slot[b] + (layout.dirY > 0 ? sub : num - 1 - sub);
-        depth = offset;
-      } else {
-        row = floorDiv(slot[b], den);
-        depth = (slot[b] - row * den) * longest + offset;
-      }
+      auto [row, depth] = rowDepth[b][j];
       int site = layout.dirX > 0 ? nearLeft + depth : nearRight - depth - cell.width - cell.pad;
       layout.cells.push_back(
           {cell.inst, cell.master, cell.width, cell.pad, row, site, noFence, noFence});
