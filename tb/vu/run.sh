@@ -29,10 +29,20 @@ for config in $configs; do
     *) echo "BENCH FAIL unknown configuration $config"; exit 2 ;;
   esac
 
-  # compile
   dir=$build/$config
   mkdir -p "$dir"
-  if ! verilator --binary --timing --timescale 1ps/1ps -j "$jobs" -Wall -Wno-fatal -O2 \
+
+  # the block must lint clean
+  if ! verilator --lint-only -Wall --top-module vu "${params[@]}" \
+      "${sources[@]}" "$here/fakeram7_256x32.sv" >"$dir/lint.log" 2>&1; then
+    grep -m5 "%" "$dir/lint.log"
+    echo "BENCH FAIL $config does not lint clean (log $dir/lint.log)"
+    status=1
+    continue
+  fi
+
+  # compile
+  if ! verilator --binary --timing --timescale 1ps/1ps -j "$jobs" -Wall -Wno-fatal -Werror-USERFATAL -O2 \
       --top-module vu_tb "${params[@]}" -Mdir "$dir/obj" -o vu_tb \
       "${sources[@]}" "$here/fakeram7_256x32.sv" "$here/vu_tb.sv" >"$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"
