@@ -584,7 +584,9 @@ wires, clock skew and setup margins come on top.
 Verification
 ============
 
-The testbench in ``tb/vu`` checks the block against a reference model of
+The script ``tb/vu/run.sh`` first lints the block with Verilator (``-Wall``)
+in each configuration, and any warning fails it. The testbench in ``tb/vu``
+then checks the block against a reference model of
 the registers, program memory, banks, accumulators and status word. It runs
 both configurations with Verilator, in mode func with the host clock at 0.73,
 2.8 and 7 times the core clock frequency, and in mode hostclk. It loads data
