@@ -1,6 +1,7 @@
 #include "plan.h"
 
 #include <algorithm>
+#include <cstdint>
 #include <map>
 #include <set>
 
@@ -8,38 +9,67 @@ namespace sdp {
 
 namespace {
 
-// bits of the datapath reached from each shared cell within the cone depth
+// bits of the datapath reached from each shared cell within the cone depth,
+// grown one net at a time as bit sets over the datapath's cells
 std::vector<int> sharedSpans(const Snapshot& snapshot, const Datapath& path, int depth,
                              const std::vector<std::vector<int>>& instNets,
                              const std::vector<bool>& quiet) {
-  std::vector<int> bitOf(snapshot.insts.size(), -2);  // -2 outside the datapath
-  for (int inst : path.shared) bitOf[inst] = -1;
-  for (const SliceCell& cell : path.slices) bitOf[cell.inst] = cell.bit;
+  std::vector<int> local(snapshot.insts.size(), -1);
+  std::vector<int> cells;
+  auto member = [&](int inst) {
+    if (local[inst] < 0) {
+      local[inst] = static_cast<int>(cells.size());
+      cells.push_back(inst);
+    }
+    return local[inst];
+  };
+  for (int inst : path.shared) member(inst);
+  int width = 1;
+  for (const SliceCell& cell : path.slices) {
+    member(cell.inst);
+    width = std::max(width, cell.bit + 1);
+  }
+  size_t words = (static_cast<size_t>(width) + 63) / 64;
+  std::vector<uint64_t> own(cells.size() * words, 0);
+  for (const SliceCell& cell : path.slices)
+    if (cell.bit >= 0) own[local[cell.inst] * words + cell.bit / 64] |= 1ull << (cell.bit % 64);
+
+  // nets between the datapath's cells
+  std::vector<std::vector<int>> netCells;
+  std::vector<std::vector<int>> cellNets(cells.size());
+  std::vector<int> netOf(snapshot.nets.size(), -1);
+  for (size_t c = 0; c < cells.size(); ++c) {
+    for (int net : instNets[cells[c]]) {
+      if (quiet[net]) continue;
+      if (netOf[net] < 0) {
+        netOf[net] = static_cast<int>(netCells.size());
+        netCells.emplace_back();
+        for (const Term& term : snapshot.nets[net].terms)
+          if (term.inst >= 0 && local[term.inst] >= 0) netCells.back().push_back(local[term.inst]);
+      }
+      cellNets[c].push_back(netOf[net]);
+    }
+  }
+
+  std::vector<uint64_t> reach = own, next(reach.size()), netReach(netCells.size() * words);
+  for (int level = 0; level < depth; ++level) {
+    std::fill(netReach.begin(), netReach.end(), 0);
+    for (size_t n = 0; n < netCells.size(); ++n)
+      for (int c : netCells[n])
+        for (size_t w = 0; w < words; ++w) netReach[n * words + w] |= reach[c * words + w];
+    next = own;
+    for (size_t c = 0; c < cells.size(); ++c)
+      for (int n : cellNets[c])
+        for (size_t w = 0; w < words; ++w) next[c * words + w] |= netReach[n * words + w];
+    reach.swap(next);
+  }
 
   std::vector<int> spans;
-  std::vector<int> seen(snapshot.insts.size(), -1);
-  for (size_t index = 0; index < path.shared.size(); ++index) {
-    int shared = path.shared[index];
-    int stamp = static_cast<int>(index);
-    std::set<int> bits;
-    std::vector<int> frontier{shared};
-    seen[shared] = stamp;
-    for (int level = 0; level < depth && !frontier.empty(); ++level) {
-      std::vector<int> next;
-      for (int inst : frontier) {
-        for (int net : instNets[inst]) {
-          if (quiet[net]) continue;
-          for (const Term& term : snapshot.nets[net].terms) {
-            if (term.inst < 0 || bitOf[term.inst] == -2 || seen[term.inst] == stamp) continue;
-            seen[term.inst] = stamp;
-            if (bitOf[term.inst] >= 0) bits.insert(bitOf[term.inst]);
-            next.push_back(term.inst);
-          }
-        }
-      }
-      frontier.swap(next);
-    }
-    spans.push_back(static_cast<int>(bits.size()));
+  for (int inst : path.shared) {
+    int count = 0;
+    for (size_t w = 0; w < words; ++w)
+      count += __builtin_popcountll(reach[local[inst] * words + w]);
+    spans.push_back(count);
   }
   return spans;
 }
