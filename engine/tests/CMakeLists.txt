@@ -1,0 +1,5 @@
+add_executable(placement_test placement_test.cpp)
+target_compile_options(placement_test PRIVATE -O2 -Wall -Wextra)
+target_link_libraries(placement_test PRIVATE sdpcore)
+add_test(NAME engine_placement COMMAND placement_test)
+set_tests_properties(engine_placement PROPERTIES LABELS unit TIMEOUT 120)
