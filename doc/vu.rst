@@ -604,7 +604,11 @@ a non-zero exit.
    tb/vu/run.sh build/vu/tb             # both configurations, about 60 s
 
 ``SEED`` sets the random seed and ``VU_RTL`` points the script at another copy
-of the RTL. The testbench uses its own model of ``fakeram7_256x32`` with the
+of the RTL. The testbench itself takes the plusargs ``+clk_sel``,
+``+period_ns`` and ``+host_period_ns`` (clock periods in ns), ``+seed`` and
+``+rounds`` (random programs). Its parameters default to the full
+configuration, and it passes them to the block only when built with the
+define ``VU_TB_CONFIGURE``, because a synthesized netlist has no parameters. The testbench uses its own model of ``fakeram7_256x32`` with the
 ports of the kit's model, because the kit's model ORs write data into the
 stored word and reads unknown values while the macro is disabled. The
 testbench model writes plainly and returns noise while disabled.

@@ -45,7 +45,8 @@ module vu_host
     .q     (acknowledge_host)
   );
 
-  assign req_ready = host_rst_n && core_up && !request && !rsp_valid && !acknowledge_host;
+  // core_up is also cleared by the host reset, so it covers both domains
+  assign req_ready = core_up && !request && !rsp_valid && !acknowledge_host;
   assign accept    = req_valid && req_ready;
 
   // request fields stay stable from acceptance until the core acknowledges

@@ -107,8 +107,6 @@ module vu_sequencer
             runs  <= runs + 1'b1;
             state <= IDLE;
           end
-        default:
-          state <= IDLE;
       endcase
     end
 

@@ -43,7 +43,7 @@ for config in $configs; do
 
   # compile
   if ! verilator --binary --timing --timescale 1ps/1ps -j "$jobs" -Wall -Wno-fatal -Werror-USERFATAL -O2 \
-      --top-module vu_tb "${params[@]}" -Mdir "$dir/obj" -o vu_tb \
+      --top-module vu_tb -DVU_TB_CONFIGURE "${params[@]}" -Mdir "$dir/obj" -o vu_tb \
       "${sources[@]}" "$here/fakeram7_256x32.sv" "$here/vu_tb.sv" >"$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"
     echo "BENCH FAIL $config did not build"

@@ -49,6 +49,9 @@ module vu_tb
   logic [1:0]  host_rsp_status;
   logic [31:0] host_rsp_data;
 
+  // a netlist has no parameters, so the block keeps its defaults unless the bench
+  // is built for another configuration
+`ifdef VU_TB_CONFIGURE
   vu #(
     .LANES      (LANES),
     .W          (W),
@@ -56,6 +59,9 @@ module vu_tb
     .BANKS      (BANKS),
     .PROG_DEPTH (PROG_DEPTH)
   ) dut (.*);
+`else
+  vu dut (.*);
+`endif
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (time %0t ps)", reason, $time);
@@ -505,12 +511,14 @@ module vu_tb
   // traffic
   initial begin
     int status, seed, rounds;
+    real period;
     logic [31:0] value;
-    string label;
 
     if (!$value$plusargs("clk_sel=%d", clk_sel)) clk_sel = 1'b0;
     if (!$value$plusargs("core_half=%d", core_half)) core_half = 500;
     if (!$value$plusargs("host_half=%d", host_half)) host_half = 685;
+    if ($value$plusargs("period_ns=%f", period)) core_half = int'(period * 500.0);
+    if ($value$plusargs("host_period_ns=%f", period)) host_half = int'(period * 500.0);
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("trace")) begin
@@ -520,6 +528,11 @@ module vu_tb
     $display("bench: LANES=%0d W=%0d REGS=%0d BANKS=%0d clk_sel=%0d core_half=%0d host_half=%0d",
              LANES, W, REGS, BANKS, clk_sel, core_half, host_half);
 
+    checks         = 0;
+    result_checks  = 0;
+    programs_run   = 0;
+    resets_done    = 0;
+    accepted_count = 0;
     for (int i = 0; i < REGS; i++) rf_known[i] = 1'b0;
     for (int i = 0; i < PROG_DEPTH; i++) prog_known[i] = 1'b0;
     for (int b = 0; b < BANKS; b++)
