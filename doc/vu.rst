@@ -85,8 +85,8 @@ The bank layout is derived from these.
      - 2
 
 Elaboration stops with an error when W lies outside 2 to 32, when no result
-bank is left, or when ``REGS`` or ``PROG_DEPTH`` is not a power of two in its
-range. The eight guard bits of the accumulator hold the sum of 256 full-scale
+bank is left or ``BANKS`` exceeds 16, or when ``REGS`` or ``PROG_DEPTH`` is not
+a power of two in its range. The eight guard bits of the accumulator hold the sum of 256 full-scale
 products, which is one pass over a whole bank.
 
 Ports
