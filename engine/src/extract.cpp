@@ -1,0 +1,1776 @@
+#include "extract.h"
+
+#include <algorithm>
+#include <cmath>
+#include <map>
+#include <numeric>
+#include <set>
+#include <tuple>
+
+#include "liberty.h"
+#include "netlist.h"
+
+namespace sdp {
+
+const char* wordKindName(WordKind kind) {
+  static const char* const names[] = {"register", "macro", "port", "arith"};
+  return names[static_cast<int>(kind)];
+}
+
+const char* orderedByName(OrderedBy order) {
+  static const char* const names[] = {"pin", "support", "cone", "carry", "propagated", "placement"};
+  return names[static_cast<int>(order)];
+}
+
+const char* controlKindName(ControlKind kind) {
+  static const char* const names[] = {"clock", "reset", "enable", "select"};
+  return names[static_cast<int>(kind)];
+}
+
+namespace {
+
+class UnionFind {
+ public:
+  explicit UnionFind(size_t size) : parent_(size) {
+    std::iota(parent_.begin(), parent_.end(), 0);
+  }
+  int find(int item) {
+    while (parent_[item] != item) {
+      parent_[item] = parent_[parent_[item]];
+      item = parent_[item];
+    }
+    return item;
+  }
+  void join(int a, int b) {
+    a = find(a);
+    b = find(b);
+    if (a != b) parent_[std::max(a, b)] = std::min(a, b);
+  }
+
+ private:
+  std::vector<int> parent_;
+};
+
+template <class T>
+void sortUnique(std::vector<T>& items) {
+  std::sort(items.begin(), items.end());
+  items.erase(std::unique(items.begin(), items.end()), items.end());
+}
+
+// bus name and index of a pin or port name such as rd_out[7]
+bool busBit(const std::string& name, std::string& bus, int& index) {
+  if (name.size() < 4 || name.back() != ']') return false;
+  size_t open = name.rfind('[');
+  if (open == std::string::npos || open == 0 || open + 2 > name.size() - 1) return false;
+  std::string digits = name.substr(open + 1, name.size() - open - 2);
+  if (digits.empty() || !std::all_of(digits.begin(), digits.end(), ::isdigit)) return false;
+  bus = name.substr(0, open);
+  if (!bus.empty() && bus.back() == '\\') bus.pop_back();
+  index = std::stoi(digits);
+  return true;
+}
+
+// cofactor of a table with variable set to value
+TruthTable cofactor(const TruthTable& table, int variable, bool value) {
+  TruthTable out(table.size());
+  if (variable < 6) {
+    TruthTable pattern = variableTable(variable, 6);
+    uint64_t mask = pattern[0];
+    int shift = 1 << variable;
+    for (size_t w = 0; w < table.size(); ++w) {
+      uint64_t kept = value ? table[w] & mask : table[w] & ~mask;
+      out[w] = value ? kept | (kept >> shift) : kept | (kept << shift);
+    }
+  } else {
+    size_t stride = size_t(1) << (variable - 6);
+    for (size_t w = 0; w < table.size(); ++w) {
+      size_t source = value ? (w | stride) : (w & ~stride);
+      out[w] = table[source];
+    }
+  }
+  return out;
+}
+
+TruthTable complement(TruthTable table) {
+  for (auto& word : table) word = ~word;
+  return table;
+}
+
+TruthTable exclusive(TruthTable a, const TruthTable& b) {
+  for (size_t w = 0; w < a.size(); ++w) a[w] ^= b[w];
+  return a;
+}
+
+bool isZero(const TruthTable& table) {
+  return std::all_of(table.begin(), table.end(), [](uint64_t w) { return w == 0; });
+}
+
+// the table over the listed variables of a larger one, in the listed order,
+// with the other variables at zero
+TruthTable projectTable(const TruthTable& table, const std::vector<int>& variables) {
+  size_t width = variables.size();
+  int count = std::max<int>(static_cast<int>(width), 6);
+  TruthTable out = constantTable(false, count);
+  for (uint64_t a = 0; a < (uint64_t(1) << count); ++a) {
+    uint64_t index = 0;
+    for (size_t k = 0; k < width; ++k)
+      if ((a >> k) & 1) index |= uint64_t(1) << variables[k];
+    if ((table[index >> 6] >> (index & 63)) & 1) out[a >> 6] |= uint64_t(1) << (a & 63);
+  }
+  return out;
+}
+
+// the table with the values of one variable swapped
+TruthTable flip(const TruthTable& table, int variable) {
+  TruthTable out(table.size());
+  if (variable < 6) {
+    uint64_t mask = variableTable(variable, 6)[0];
+    int shift = 1 << variable;
+    for (size_t w = 0; w < table.size(); ++w)
+      out[w] = ((table[w] & mask) >> shift) | ((table[w] & ~mask) << shift);
+  } else {
+    size_t stride = size_t(1) << (variable - 6);
+    for (size_t w = 0; w < table.size(); ++w) out[w] = table[w ^ stride];
+  }
+  return out;
+}
+
+// a terminal is a register bit, a macro pin or a top-level port
+enum class TerminalKind { Register, MacroPin, Port, Other };
+
+struct Terminal {
+  TerminalKind kind = TerminalKind::Other;
+  int cell = -1;
+  int pin = -1;        // master pin, or port index
+  int registerBit = -1;
+  int sourceNet = -1;  // net that the terminal drives
+  int sinkNet = -1;    // net that the terminal reads
+  int word = -1;
+  int index = -1;      // bit index in its word once ordered
+};
+
+using Reach = std::vector<std::pair<int, int>>;  // item, distance in cells
+
+struct WordInfo {
+  WordKind kind = WordKind::Register;
+  OrderedBy orderedBy = OrderedBy::Placement;
+  bool ordered = false;
+  std::vector<int> terminals;  // in bit order once ordered
+  std::vector<int> classKey;   // words with equal keys are cones of one signature
+  int macroCell = -1;
+  double centerX = 0, centerY = 0;
+  int stage = 0;
+};
+
+class Extractor {
+ public:
+  Extractor(const Snapshot& snapshot, const Liberty& liberty)
+      : snapshot_(snapshot), netlist_(snapshot, liberty) {
+    coneDepth_ = static_cast<int>(snapshot.param("cone_depth", 12));
+    minWidth_ = static_cast<int>(snapshot.param("min_width", 4));
+  }
+
+  Extraction run();
+
+ private:
+  // control nets
+  void markControl(int net, ControlKind kind);
+  void markTree(int root, ControlKind kind);
+  void findClocksAndResets();
+  void findEnables();
+  void findSelects();
+  const std::vector<int>& smallSupport(int net, bool& large);
+  void coneCells(int net, const std::map<int, TruthTable>& known, std::vector<int>& cells);
+  bool cellTables(const std::vector<int>& cells, std::map<int, TruthTable>& tables);
+
+  // terminals and cones
+  bool dataNet(int net) const;
+  void buildTerminals();
+  void buildCones();
+  template <class NetVisit, class CellVisit>
+  void walk(int start, bool backward, NetVisit visitNet, CellVisit visitCell);
+
+  // words and order
+  void portWords();
+  void macroWords();
+  void computeStages();
+  void registerWords();
+  void splitGroup(const std::vector<int>& group, int groupKey);
+  int sourceClass(int terminal) const;
+  bool derivedCell(int cell);
+  void numberWords();
+  void orderBySupport(int word);
+  void propagateOrder();
+  void orderByPlacement(int word);
+  std::vector<int> support(int terminal) const;
+
+  // datapaths
+  void buildDatapaths(Extraction& result);
+  void findRegisterFiles(UnionFind& groups, std::vector<bool>& entry);
+  void wordLinks();
+  bool boundaryWord(int word) const;
+  std::string functionKey(int cell) const;
+
+  int addWord(WordInfo&& word);
+  double cellX(int cell) const;
+  double cellY(int cell) const;
+  double terminalX(int terminal) const;
+  double terminalY(int terminal) const;
+
+  const Snapshot& snapshot_;
+  Netlist netlist_;
+  int coneDepth_ = 12;
+  int minWidth_ = 4;
+
+  std::vector<int> controlKind_;  // per net, -1 for data
+  std::vector<int> clockRoot_;    // per cell
+  std::vector<std::vector<int>> resetRoots_;
+  std::vector<std::vector<int>> enableKeys_;  // per register bit
+  std::vector<std::vector<int>> support_;     // per net, see smallSupport
+  std::vector<int> supportState_;
+
+  std::vector<Terminal> terminals_;
+  std::vector<int> registerTerminal_;  // per register bit
+  std::vector<int> netSource_;         // per net, terminal that drives it
+  std::vector<Reach> sinkCells_, sinkSources_;  // per terminal as a sink
+  std::vector<Reach> sourceSinks_;              // per terminal as a source
+  std::vector<Reach> cellSinks_, cellSources_;  // per cell
+  std::vector<int> cellMark_, netMark_;
+  int walkMark_ = 0;
+
+  std::vector<int> stage_;  // per register bit
+  std::vector<int> registerGroup_;
+  std::vector<int> derived_;  // per cell, -1 unknown, 0 or 1
+  std::vector<WordInfo> words_;
+  std::vector<std::vector<int>> fanoutWords_, faninWords_;
+};
+
+void Extractor::markControl(int net, ControlKind kind) {
+  if (net < 0) return;
+  int& current = controlKind_[net];
+  if (current < 0 || static_cast<int>(kind) < current) current = static_cast<int>(kind);
+}
+
+// the root and the buffers and inverters that it drives
+void Extractor::markTree(int root, ControlKind kind) {
+  std::vector<int> stack{root};
+  std::set<int> seen;
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (!seen.insert(net).second) continue;
+    markControl(net, kind);
+    for (auto& load : netlist_.nets()[net].loads) {
+      if (load.cell < 0) continue;
+      const MasterModel& model = netlist_.model(load.cell);
+      if (!model.buffer && !model.inverter) continue;
+      int out = netlist_.net(load.cell, model.outputPins[0]);
+      if (out >= 0) stack.push_back(out);
+    }
+  }
+}
+
+void Extractor::findClocksAndResets() {
+  const auto& cells = netlist_.cells();
+  clockRoot_.assign(cells.size(), -1);
+  resetRoots_.assign(cells.size(), {});
+  for (size_t c = 0; c < cells.size(); ++c) {
+    CellRole role = cells[c].role;
+    if (role != CellRole::Register && role != CellRole::Macro && role != CellRole::Opaque) continue;
+    const MasterModel& model = netlist_.model(static_cast<int>(c));
+    for (size_t p = 0; p < model.pinRoles.size(); ++p) {
+      PinRole pinRole = model.pinRoles[p];
+      if (pinRole != PinRole::Clock && pinRole != PinRole::Reset) continue;
+      int net = cells[c].nets[p];
+      if (net < 0 || netlist_.nets()[net].constant >= 0) continue;
+      std::vector<int> path;
+      int root = netlist_.rootNet(net, nullptr, &path);
+      ControlKind kind = pinRole == PinRole::Clock ? ControlKind::Clock : ControlKind::Reset;
+      for (int n : path) markControl(n, kind);
+      if (kind == ControlKind::Clock)
+        clockRoot_[c] = clockRoot_[c] < 0 ? root : std::min(clockRoot_[c], root);
+      else
+        resetRoots_[c].push_back(root);
+    }
+    sortUnique(resetRoots_[c]);
+  }
+}
+
+// truth tables of the outputs of cells, over the nets already in tables
+bool Extractor::cellTables(const std::vector<int>& cells, std::map<int, TruthTable>& tables) {
+  std::vector<int> order = cells;
+  std::sort(order.begin(), order.end(), [&](int a, int b) {
+    int la = netlist_.cells()[a].level, lb = netlist_.cells()[b].level;
+    return la != lb ? la < lb : a < b;
+  });
+  for (int cell : order) {
+    const MasterModel& model = netlist_.model(cell);
+    for (auto& output : model.functions) {
+      std::vector<const TruthTable*> inputs;
+      for (int pin : output.inputs) {
+        int net = netlist_.net(cell, pin);
+        auto found = tables.find(net);
+        if (found == tables.end() && net >= 0 && netlist_.nets()[net].constant >= 0 && !tables.empty()) {
+          TruthTable fill(tables.begin()->second.size(), netlist_.nets()[net].constant ? ~0ull : 0);
+          found = tables.emplace(net, fill).first;
+        }
+        if (found == tables.end()) return false;
+        inputs.push_back(&found->second);
+      }
+      int out = netlist_.net(cell, output.pin);
+      if (out >= 0) tables[out] = output.function->evaluate(inputs);
+    }
+  }
+  return true;
+}
+
+// sources of a net's cone, or none with large set when there are more
+// than the limit
+const std::vector<int>& Extractor::smallSupport(int net, bool& large) {
+  constexpr size_t limit = 12;
+  static const std::vector<int> empty;
+  if (supportState_[net] == 2) {
+    large = true;
+    return empty;
+  }
+  if (supportState_[net] == 1) {
+    large = false;
+    return support_[net];
+  }
+  large = false;
+  std::vector<int> sources;
+  PinRef source = netlist_.driver(net);
+  if (netlist_.nets()[net].constant < 0) {
+    if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) {
+      sources.push_back(net);
+    } else {
+      supportState_[net] = 2;  // a loop counts as large
+      for (int pin : netlist_.model(source.cell).inputs) {
+        int in = netlist_.net(source.cell, pin);
+        if (in < 0) continue;
+        bool inLarge = false;
+        const std::vector<int>& part = smallSupport(in, inLarge);
+        if (inLarge) {
+          large = true;
+          return empty;
+        }
+        sources.insert(sources.end(), part.begin(), part.end());
+      }
+      sortUnique(sources);
+      if (sources.size() > limit) {
+        large = true;
+        return empty;
+      }
+    }
+  }
+  supportState_[net] = 1;
+  support_[net] = sources;
+  return support_[net];
+}
+
+// A register bit holds where D equals its own output (through the parity of
+// the flop). The cone in front of D takes in the gates within a few levels
+// of D and every net whose cone has few sources (decoders, the bit itself),
+// and the hold condition H is read over its inputs; the levels grow until H
+// no longer depends on nets with many sources. An input that alone forces H
+// is a hold input, and the sources of a hold input that holds more than
+// min_width flops are enables (an accumulator's own carry holds a few flops
+// and is logic). H over the enables, with the other inputs quantified away,
+// is the enable part of the signature, so that the bits of one entry give
+// one key however the synthesis split or copied its decoder.
+void Extractor::findEnables() {
+  struct Hold {
+    std::vector<int> leaves;
+    std::vector<bool> forcing;
+    TruthTable table;  // H over the leaves
+    std::vector<int> carriers;
+  };
+  const auto& registers = netlist_.registers();
+  const auto& nets = netlist_.nets();
+  support_.assign(nets.size(), {});
+  supportState_.assign(nets.size(), 0);
+  enableKeys_.assign(registers.size(), {});
+  std::vector<Hold> holds(registers.size());
+  constexpr size_t maxLeaves = 14;
+  constexpr int maxLevels = 3;
+  auto sourcesOf = [&](int net) {
+    bool large = false;
+    std::vector<int> sources = smallSupport(net, large);
+    if (large) sources = {netlist_.rootNet(net)};
+    return sources;
+  };
+  for (size_t r = 0; r < registers.size(); ++r) {
+    const RegisterBit& bit = registers[r];
+    int q = bit.outputNet, d = bit.dataNet;
+    if (q < 0 || d < 0 || d == q) continue;
+    auto expandable = [&](int net) {
+      if (net == q || net < 0 || nets[net].constant >= 0 ||
+          controlKind_[net] == static_cast<int>(ControlKind::Clock) ||
+          controlKind_[net] == static_cast<int>(ControlKind::Reset))
+        return -1;
+      PinRef source = netlist_.driver(net);
+      if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) return -1;
+      return source.cell;
+    };
+    bool done = false;
+    for (int levels = 1; levels <= maxLevels && !done; ++levels) {
+      for (size_t few : {size_t(8), size_t(4), size_t(2), size_t(0)}) {
+        std::set<int> cone, leafSet, seen;
+        std::vector<std::pair<int, int>> stack{{d, 0}};
+        while (!stack.empty() && leafSet.size() <= maxLeaves) {
+          auto [net, depth] = stack.back();
+          stack.pop_back();
+          if (!seen.insert(net).second) continue;
+          int cell = expandable(net);
+          bool inside = cell >= 0 && depth < levels;
+          if (cell >= 0 && !inside) {
+            bool large = false;
+            inside = smallSupport(net, large).size() <= few && !large;
+          }
+          if (!inside) {
+            leafSet.insert(net);
+            continue;
+          }
+          cone.insert(cell);
+          const MasterModel& model = netlist_.model(cell);
+          int next = model.buffer || model.inverter ? depth : depth + 1;
+          for (int pin : model.inputs) stack.push_back({netlist_.net(cell, pin), next});
+        }
+        std::vector<int> leaves(leafSet.begin(), leafSet.end());
+        if (leaves.size() > maxLeaves) continue;
+        if (std::count(leaves.begin(), leaves.end(), -1)) break;
+        auto qAt = std::lower_bound(leaves.begin(), leaves.end(), q);
+        if (qAt == leaves.end() || *qAt != q) break;
+        int qVar = static_cast<int>(qAt - leaves.begin());
+        int count = std::max<int>(static_cast<int>(leaves.size()), 6);
+        std::map<int, TruthTable> tables;
+        for (size_t i = 0; i < leaves.size(); ++i)
+          tables[leaves[i]] = variableTable(static_cast<int>(i), count);
+        if (!cellTables(std::vector<int>(cone.begin(), cone.end()), tables)) break;
+        TruthTable own = tables[q];
+        if (bit.parity) own = complement(own);
+        TruthTable equal = complement(exclusive(tables[d], own));
+        TruthTable hold = cofactor(equal, qVar, false);
+        TruthTable high = cofactor(equal, qVar, true);
+        for (size_t w = 0; w < hold.size(); ++w) hold[w] &= high[w];
+        if (isZero(hold)) break;
+        std::vector<int> used;
+        bool onData = false;
+        for (size_t i = 0; i < leaves.size(); ++i) {
+          if (static_cast<int>(i) == qVar || isZero(exclusive(hold, flip(hold, static_cast<int>(i)))))
+            continue;
+          used.push_back(static_cast<int>(i));
+          bool large = false;
+          onData = onData || smallSupport(leaves[i], large).size() > 8 || large;
+        }
+        if (onData && levels < maxLevels) break;
+        Hold& found = holds[r];
+        found.table = projectTable(hold, used);
+        TruthTable ones = constantTable(true, std::max<int>(static_cast<int>(used.size()), 6));
+        for (size_t k = 0; k < used.size(); ++k) {
+          found.leaves.push_back(leaves[used[k]]);
+          found.forcing.push_back(cofactor(found.table, static_cast<int>(k), false) == ones ||
+                                  cofactor(found.table, static_cast<int>(k), true) == ones);
+        }
+        // nets inside the cone that depend on inputs of H alone
+        std::set<int> usedSet(used.begin(), used.end());
+        for (auto& entry : tables) {
+          if (std::binary_search(leaves.begin(), leaves.end(), entry.first)) continue;
+          bool onlyHold = true, any = false;
+          for (size_t i = 0; i < leaves.size() && onlyHold; ++i) {
+            if (isZero(exclusive(entry.second, flip(entry.second, static_cast<int>(i))))) continue;
+            any = true;
+            onlyHold = usedSet.count(static_cast<int>(i)) > 0;
+          }
+          if (any && onlyHold) found.carriers.push_back(entry.first);
+        }
+        done = true;
+        break;
+      }
+    }
+  }
+
+  std::map<int, std::set<int>> holdCells;
+  for (size_t r = 0; r < registers.size(); ++r)
+    for (size_t k = 0; k < holds[r].leaves.size(); ++k)
+      if (holds[r].forcing[k])
+        for (int source : sourcesOf(holds[r].leaves[k])) holdCells[source].insert(registers[r].cell);
+  std::set<int> enables;
+  for (auto& entry : holdCells)
+    if (static_cast<int>(entry.second.size()) > minWidth_) enables.insert(entry.first);
+
+  std::map<int, std::set<int>> carrierCells;
+  for (size_t r = 0; r < registers.size(); ++r) {
+    Hold& hold = holds[r];
+    TruthTable table = hold.table;
+    std::vector<int> kept;
+    std::set<int> sources;
+    for (size_t k = 0; k < hold.leaves.size(); ++k) {
+      std::vector<int> from = sourcesOf(hold.leaves[k]);
+      bool enabled = hold.forcing[k] &&
+                     std::all_of(from.begin(), from.end(), [&](int n) { return enables.count(n) > 0; });
+      if (enabled) {
+        kept.push_back(static_cast<int>(k));
+        sources.insert(from.begin(), from.end());
+        continue;
+      }
+      TruthTable low = cofactor(table, static_cast<int>(k), false);
+      TruthTable high = cofactor(table, static_cast<int>(k), true);
+      for (size_t w = 0; w < table.size(); ++w) table[w] = low[w] & high[w];
+    }
+    if (kept.empty() || isZero(table)) continue;
+    // H over the enables themselves
+    std::vector<int> variables(sources.begin(), sources.end());
+    std::vector<int>& key = enableKeys_[r];
+    key.push_back(static_cast<int>(variables.size()));
+    key.insert(key.end(), variables.begin(), variables.end());
+    TruthTable composed;
+    if (variables.size() <= 12) {
+      int count = std::max<int>(static_cast<int>(variables.size()), 6);
+      std::map<int, TruthTable> tables;
+      for (size_t i = 0; i < variables.size(); ++i) tables[variables[i]] = variableTable(static_cast<int>(i), count);
+      std::vector<int> cells;
+      for (int k : kept) coneCells(hold.leaves[k], tables, cells);
+      if (cellTables(cells, tables)) {
+        composed = constantTable(false, count);
+        for (uint64_t a = 0; a < (uint64_t(1) << count); ++a) {
+          uint64_t index = 0;
+          for (size_t j = 0; j < kept.size(); ++j) {
+            const TruthTable& leaf = tables[hold.leaves[kept[j]]];
+            if ((leaf[a >> 6] >> (a & 63)) & 1) index |= uint64_t(1) << kept[j];
+          }
+          if ((table[index >> 6] >> (index & 63)) & 1) composed[a >> 6] |= uint64_t(1) << (a & 63);
+        }
+      }
+    }
+    if (composed.empty()) {
+      for (int k : kept) key.push_back(hold.leaves[k]);
+      composed = projectTable(table, kept);
+    }
+    for (uint64_t word : composed) {
+      key.push_back(static_cast<int>(word & 0xffffffffu));
+      key.push_back(static_cast<int>(word >> 32));
+    }
+    for (int net : hold.carriers) carrierCells[netlist_.rootNet(net)].insert(registers[r].cell);
+  }
+  for (int root : enables) markTree(root, ControlKind::Enable);
+  for (auto& entry : carrierCells)
+    if (static_cast<int>(entry.second.size()) > minWidth_) markTree(entry.first, ControlKind::Enable);
+}
+
+// the logic cells between a net and the nets that already have tables
+void Extractor::coneCells(int net, const std::map<int, TruthTable>& known, std::vector<int>& cells) {
+  std::vector<int> stack{net};
+  std::set<int> seen;
+  while (!stack.empty()) {
+    int n = stack.back();
+    stack.pop_back();
+    if (n < 0 || known.count(n) || !seen.insert(n).second) continue;
+    PinRef source = netlist_.driver(n);
+    if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) continue;
+    if (std::find(cells.begin(), cells.end(), source.cell) == cells.end()) cells.push_back(source.cell);
+    for (int pin : netlist_.model(source.cell).inputs) stack.push_back(netlist_.net(source.cell, pin));
+  }
+}
+
+// The selects of a multiplexer are the inputs S of a cone in front of its
+// output such that every value of S passes exactly one other input (or its
+// complement) and at least two inputs are passed. Synthesis spreads a mux
+// over several gates, so cones of up to five gate levels are tried, with
+// buffers and inverters taken in for free. An input whose two cofactors
+// depend on different inputs is a candidate for S.
+void Extractor::findSelects() {
+  const auto& cells = netlist_.cells();
+  const auto& nets = netlist_.nets();
+  std::map<int, std::set<int>> selectCells;
+  constexpr size_t maxLeaves = 12;
+  constexpr int maxLevels = 5;
+  for (size_t c = 0; c < cells.size(); ++c) {
+    if (cells[c].role != CellRole::Logic) continue;
+    const MasterModel& model = netlist_.model(static_cast<int>(c));
+    if (model.buffer || model.inverter || model.functions.size() != 1) continue;
+    int out = cells[c].nets[model.functions[0].pin];
+    if (out < 0) continue;
+    std::set<std::vector<int>> tried;
+    for (int levels = 1; levels <= maxLevels; ++levels) {
+      std::set<int> cone{static_cast<int>(c)}, leafSet, seen;
+      std::vector<std::pair<int, int>> stack;
+      for (int pin : model.inputs) stack.push_back({cells[c].nets[pin], 1});
+      while (!stack.empty()) {
+        auto [net, depth] = stack.back();
+        stack.pop_back();
+        if (!seen.insert(net).second) continue;
+        PinRef source = netlist_.driver(net);
+        bool logic = net >= 0 && nets[net].constant < 0 && controlKind_[net] < 0 && source.cell >= 0 &&
+                     cells[source.cell].role == CellRole::Logic;
+        const MasterModel* driver = logic ? &netlist_.model(source.cell) : nullptr;
+        bool free = driver && (driver->buffer || driver->inverter);
+        if (!logic || (depth >= levels && !free) || driver->functions.size() != 1) {
+          leafSet.insert(net);
+          continue;
+        }
+        cone.insert(source.cell);
+        for (int pin : driver->inputs) stack.push_back({netlist_.net(source.cell, pin), free ? depth : depth + 1});
+      }
+      std::vector<int> leaves(leafSet.begin(), leafSet.end());
+      if (leaves.size() > maxLeaves || std::count(leaves.begin(), leaves.end(), -1)) break;
+      if (leaves.size() < 3 || !tried.insert(leaves).second) continue;
+      int count = std::max<int>(static_cast<int>(leaves.size()), 6);
+      std::map<int, TruthTable> tables;
+      for (size_t i = 0; i < leaves.size(); ++i) tables[leaves[i]] = variableTable(static_cast<int>(i), count);
+      if (!cellTables(std::vector<int>(cone.begin(), cone.end()), tables)) break;
+      const TruthTable& function = tables[out];
+      auto supportOf = [&](const TruthTable& table) {
+        std::vector<int> used;
+        for (size_t i = 0; i < leaves.size(); ++i)
+          if (!isZero(exclusive(table, flip(table, static_cast<int>(i))))) used.push_back(static_cast<int>(i));
+        return used;
+      };
+      std::vector<int> selects;
+      for (size_t i = 0; i < leaves.size(); ++i) {
+        std::vector<int> low = supportOf(cofactor(function, static_cast<int>(i), false));
+        std::vector<int> high = supportOf(cofactor(function, static_cast<int>(i), true));
+        if (!low.empty() && !high.empty() && low != high) selects.push_back(static_cast<int>(i));
+      }
+      if (selects.empty() || selects.size() > 5) continue;
+      std::set<int> passed;
+      bool mux = true;
+      for (uint32_t a = 0; a < (1u << selects.size()) && mux; ++a) {
+        TruthTable rest = function;
+        for (size_t k = 0; k < selects.size(); ++k) rest = cofactor(rest, selects[k], (a >> k) & 1);
+        std::vector<int> used = supportOf(rest);
+        mux = used.size() == 1 &&
+              (rest == tables[leaves[used[0]]] || rest == complement(tables[leaves[used[0]]]));
+        if (mux) passed.insert(used[0]);
+      }
+      if (!mux || passed.size() < 2) continue;
+      for (int k : selects) selectCells[netlist_.rootNet(leaves[k])].insert(static_cast<int>(c));
+    }
+  }
+  for (auto& entry : selectCells) {
+    if (static_cast<int>(entry.second.size()) > minWidth_) markTree(entry.first, ControlKind::Select);
+  }
+}
+
+bool Extractor::dataNet(int net) const {
+  if (net < 0) return false;
+  const NetInfo& info = netlist_.nets()[net];
+  return !info.supply && info.constant < 0 && controlKind_[net] < 0;
+}
+
+void Extractor::buildTerminals() {
+  const auto& cells = netlist_.cells();
+  const auto& registers = netlist_.registers();
+  netSource_.assign(netlist_.nets().size(), -1);
+  registerTerminal_.assign(registers.size(), -1);
+  for (size_t r = 0; r < registers.size(); ++r) {
+    Terminal terminal;
+    terminal.kind = TerminalKind::Register;
+    terminal.cell = registers[r].cell;
+    terminal.pin = registers[r].outputPin;
+    terminal.registerBit = static_cast<int>(r);
+    terminal.sinkNet = registers[r].dataNet;
+    terminal.sourceNet = registers[r].outputNet;
+    registerTerminal_[r] = static_cast<int>(terminals_.size());
+    terminals_.push_back(terminal);
+  }
+  // other outputs of a register (Q beside QN) drive the same bit
+  for (size_t r = 0; r < registers.size(); ++r) {
+    const StorageBit& storage = netlist_.model(registers[r].cell).storage[registers[r].index];
+    for (auto& output : storage.outputs) {
+      int net = netlist_.net(registers[r].cell, output.first);
+      if (net >= 0 && dataNet(net)) netSource_[net] = registerTerminal_[r];
+    }
+  }
+  for (size_t c = 0; c < cells.size(); ++c) {
+    if (cells[c].role != CellRole::Macro && cells[c].role != CellRole::Opaque) continue;
+    const MasterModel& model = netlist_.model(static_cast<int>(c));
+    for (size_t p = 0; p < model.pinRoles.size(); ++p) {
+      int net = cells[c].nets[p];
+      if (!dataNet(net)) continue;
+      Terminal terminal;
+      terminal.kind = cells[c].role == CellRole::Macro ? TerminalKind::MacroPin : TerminalKind::Other;
+      terminal.cell = static_cast<int>(c);
+      terminal.pin = static_cast<int>(p);
+      if (model.pinRoles[p] == PinRole::Output)
+        terminal.sourceNet = net;
+      else if (model.pinRoles[p] == PinRole::Data)
+        terminal.sinkNet = net;
+      else
+        continue;
+      if (terminal.sourceNet >= 0) netSource_[net] = static_cast<int>(terminals_.size());
+      terminals_.push_back(terminal);
+    }
+  }
+  for (size_t p = 0; p < snapshot_.ports.size(); ++p) {
+    Terminal terminal;
+    terminal.kind = TerminalKind::Port;
+    terminal.pin = static_cast<int>(p);
+    terminals_.push_back(terminal);
+  }
+  for (size_t n = 0; n < snapshot_.nets.size(); ++n) {
+    for (auto& term : snapshot_.nets[n].terms) {
+      if (term.inst >= 0) continue;
+      Terminal& terminal = terminals_[terminals_.size() - snapshot_.ports.size() + term.port];
+      if (!dataNet(static_cast<int>(n))) continue;
+      if (snapshot_.ports[term.port].direction == Direction::Output) {
+        terminal.sinkNet = static_cast<int>(n);
+      } else {
+        terminal.sourceNet = static_cast<int>(n);
+        if (netSource_[n] < 0)
+          netSource_[n] = static_cast<int>(terminals_.size() - snapshot_.ports.size() + term.port);
+      }
+    }
+  }
+}
+
+// Breadth first from a net over logic cells and data nets, backward through
+// drivers or forward through loads; distances count cells.
+template <class NetVisit, class CellVisit>
+void Extractor::walk(int start, bool backward, NetVisit visitNet, CellVisit visitCell) {
+  const auto& cells = netlist_.cells();
+  const auto& nets = netlist_.nets();
+  ++walkMark_;
+  std::vector<std::pair<int, int>> queue{{start, 0}};
+  netMark_[start] = walkMark_;
+  for (size_t head = 0; head < queue.size(); ++head) {
+    auto [net, distance] = queue[head];
+    visitNet(net, distance);
+    for (auto& pin : backward ? nets[net].drivers : nets[net].loads) {
+      if (pin.cell < 0 || cells[pin.cell].role != CellRole::Logic || cellMark_[pin.cell] == walkMark_)
+        continue;
+      cellMark_[pin.cell] = walkMark_;
+      visitCell(pin.cell, distance + 1);
+      const MasterModel& model = netlist_.model(pin.cell);
+      for (int next : backward ? model.inputs : model.outputPins) {
+        int n = cells[pin.cell].nets[next];
+        if (!dataNet(n) || netMark_[n] == walkMark_) continue;
+        netMark_[n] = walkMark_;
+        queue.push_back({n, distance + 1});
+      }
+    }
+  }
+}
+
+// register-bounded cones over data nets, with distances in cells
+void Extractor::buildCones() {
+  size_t count = terminals_.size();
+  sinkCells_.assign(count, {});
+  sinkSources_.assign(count, {});
+  sourceSinks_.assign(count, {});
+  cellSinks_.assign(netlist_.cells().size(), {});
+  cellSources_.assign(netlist_.cells().size(), {});
+  cellMark_.assign(netlist_.cells().size(), 0);
+  netMark_.assign(netlist_.nets().size(), 0);
+  std::vector<std::vector<int>> sinksOfNet(netlist_.nets().size());
+  for (size_t t = 0; t < count; ++t)
+    if (terminals_[t].sinkNet >= 0) sinksOfNet[terminals_[t].sinkNet].push_back(static_cast<int>(t));
+
+  for (size_t t = 0; t < count; ++t) {
+    int terminal = static_cast<int>(t);
+    int sink = terminals_[t].sinkNet;
+    if (dataNet(sink)) {
+      walk(sink, true,
+           [&](int net, int distance) {
+             if (netSource_[net] >= 0) sinkSources_[t].push_back({netSource_[net], distance});
+           },
+           [&](int cell, int distance) {
+             sinkCells_[t].push_back({cell, distance});
+             cellSinks_[cell].push_back({terminal, distance});
+           });
+    }
+    int source = terminals_[t].sourceNet;
+    if (dataNet(source) && netSource_[source] == terminal) {
+      walk(source, false,
+           [&](int net, int distance) {
+             for (int reached : sinksOfNet[net]) sourceSinks_[t].push_back({reached, distance});
+           },
+           [&](int cell, int distance) { cellSources_[cell].push_back({terminal, distance}); });
+    }
+  }
+  // a sink reached twice through Q and QN keeps its shortest distance
+  auto shortest = [](Reach& reach) {
+    std::sort(reach.begin(), reach.end());
+    reach.erase(std::unique(reach.begin(), reach.end(),
+                            [](auto& a, auto& b) { return a.first == b.first; }),
+                reach.end());
+  };
+  for (auto& reach : sinkSources_) shortest(reach);
+  for (auto& reach : sourceSinks_) shortest(reach);
+  for (auto& reach : cellSources_) shortest(reach);
+  for (auto& reach : cellSinks_) shortest(reach);
+}
+
+double Extractor::cellX(int cell) const {
+  const Inst& inst = snapshot_.insts[cell];
+  return inst.x + snapshot_.masters[inst.master].width / 2.0;
+}
+
+double Extractor::cellY(int cell) const {
+  const Inst& inst = snapshot_.insts[cell];
+  return inst.y + snapshot_.masters[inst.master].height / 2.0;
+}
+
+double Extractor::terminalX(int terminal) const {
+  const Terminal& t = terminals_[terminal];
+  return t.kind == TerminalKind::Port ? snapshot_.ports[t.pin].x : cellX(t.cell);
+}
+
+double Extractor::terminalY(int terminal) const {
+  const Terminal& t = terminals_[terminal];
+  return t.kind == TerminalKind::Port ? snapshot_.ports[t.pin].y : cellY(t.cell);
+}
+
+int Extractor::addWord(WordInfo&& word) {
+  double x = 0, y = 0;
+  for (int t : word.terminals) {
+    x += terminalX(t);
+    y += terminalY(t);
+  }
+  word.centerX = x / word.terminals.size();
+  word.centerY = y / word.terminals.size();
+  int id = static_cast<int>(words_.size());
+  for (int t : word.terminals) terminals_[t].word = id;
+  words_.push_back(std::move(word));
+  return id;
+}
+
+void Extractor::portWords() {
+  std::map<std::tuple<std::string, int, char>, std::vector<std::pair<int, int>>> buses;
+  int first = static_cast<int>(terminals_.size() - snapshot_.ports.size());
+  for (size_t p = 0; p < snapshot_.ports.size(); ++p) {
+    const Port& port = snapshot_.ports[p];
+    const Terminal& terminal = terminals_[first + p];
+    if (terminal.sinkNet < 0 && terminal.sourceNet < 0) continue;
+    std::string bus;
+    int index = 0;
+    if (!busBit(port.name, bus, index)) continue;
+    buses[{bus, static_cast<int>(port.direction), port.side}].push_back({index, first + static_cast<int>(p)});
+  }
+  for (auto& entry : buses) {
+    auto& bits = entry.second;
+    if (bits.size() < 2) continue;
+    std::sort(bits.begin(), bits.end());
+    WordInfo word;
+    word.kind = WordKind::Port;
+    word.orderedBy = OrderedBy::Pin;
+    word.ordered = true;
+    for (auto& bit : bits) word.terminals.push_back(bit.second);
+    bool output = std::get<1>(entry.first) == static_cast<int>(Direction::Output);
+    word.classKey = {2, output ? 1 : 0, static_cast<int>(bits.size())};
+    addWord(std::move(word));
+  }
+}
+
+void Extractor::macroWords() {
+  std::map<std::pair<int, std::string>, std::vector<std::pair<int, int>>> buses;
+  for (size_t t = 0; t < terminals_.size(); ++t) {
+    const Terminal& terminal = terminals_[t];
+    if (terminal.kind != TerminalKind::MacroPin) continue;
+    std::string bus;
+    int index = 0;
+    if (!busBit(netlist_.pinName(terminal.cell, terminal.pin), bus, index)) continue;
+    buses[{terminal.cell, bus}].push_back({index, static_cast<int>(t)});
+  }
+  for (auto& entry : buses) {
+    auto& bits = entry.second;
+    if (bits.size() < 2) continue;
+    std::sort(bits.begin(), bits.end());
+    int cell = entry.first.first;
+    const Master& master = snapshot_.masters[snapshot_.insts[cell].master];
+    // edge of each pin in the master frame, from its shapes
+    std::vector<std::pair<double, int>> placed;
+    std::map<int, int> edgeVotes;
+    std::vector<std::pair<double, double>> centers;
+    for (auto& bit : bits) {
+      const MasterPin& pin = master.pins[terminals_[bit.second].pin];
+      double x = 0, y = 0;
+      int shapes = 0;
+      for (auto& shape : pin.shapes) {
+        x += (shape.box.x0 + shape.box.x1) / 2.0;
+        y += (shape.box.y0 + shape.box.y1) / 2.0;
+        ++shapes;
+      }
+      if (shapes) {
+        x /= shapes;
+        y /= shapes;
+      }
+      centers.push_back({x, y});
+      double distances[4] = {x, static_cast<double>(master.width) - x, y,
+                             static_cast<double>(master.height) - y};
+      int edge = static_cast<int>(std::min_element(distances, distances + 4) - distances);
+      ++edgeVotes[edge];
+    }
+    int edge = std::max_element(edgeVotes.begin(), edgeVotes.end(),
+                                [](auto& a, auto& b) { return a.second < b.second; })->first;
+    for (size_t i = 0; i < bits.size(); ++i)
+      placed.push_back({edge < 2 ? centers[i].second : centers[i].first, bits[i].second});
+    std::stable_sort(placed.begin(), placed.end());
+    if (placed.front().second != bits.front().second && placed.back().second == bits.front().second)
+      std::reverse(placed.begin(), placed.end());
+    WordInfo word;
+    word.kind = WordKind::Macro;
+    word.orderedBy = OrderedBy::Pin;
+    word.ordered = true;
+    word.macroCell = cell;
+    for (auto& bit : placed) word.terminals.push_back(bit.second);
+    bool output = terminals_[bits.front().second].sourceNet >= 0;
+    word.classKey = {1, snapshot_.insts[cell].master, output ? 1 : 0, static_cast<int>(bits.size())};
+    for (char c : entry.first.second) word.classKey.push_back(c);
+    addWord(std::move(word));
+  }
+}
+
+// pipeline stage: register steps from the nearest port or macro
+void Extractor::computeStages() {
+  const auto& registers = netlist_.registers();
+  stage_.assign(registers.size(), -1);
+  std::vector<int> distance(terminals_.size(), -1);
+  std::vector<int> queue;
+  for (size_t t = 0; t < terminals_.size(); ++t) {
+    TerminalKind kind = terminals_[t].kind;
+    if ((kind == TerminalKind::Port || kind == TerminalKind::MacroPin) && terminals_[t].sourceNet >= 0) {
+      distance[t] = 0;
+      queue.push_back(static_cast<int>(t));
+    }
+  }
+  for (size_t head = 0; head < queue.size(); ++head) {
+    int t = queue[head];
+    for (auto& sink : sourceSinks_[t]) {
+      int s = sink.first;
+      if (terminals_[s].kind != TerminalKind::Register || distance[s] >= 0) continue;
+      distance[s] = distance[t] + 1;
+      queue.push_back(s);
+    }
+  }
+  for (size_t r = 0; r < registers.size(); ++r) stage_[r] = distance[registerTerminal_[r]];
+}
+
+std::vector<int> Extractor::support(int terminal) const {
+  std::vector<int> items;
+  for (auto& source : sinkSources_[terminal]) items.push_back(source.first);
+  return items;
+}
+
+void Extractor::registerWords() {
+  const auto& registers = netlist_.registers();
+  std::map<std::vector<int>, std::vector<int>> groups;
+  for (size_t r = 0; r < registers.size(); ++r) {
+    const RegisterBit& bit = registers[r];
+    if (bit.outputNet < 0 || !dataNet(bit.outputNet)) continue;
+    std::vector<int> key{stage_[r], clockRoot_[bit.cell]};
+    key.push_back(static_cast<int>(resetRoots_[bit.cell].size()));
+    key.insert(key.end(), resetRoots_[bit.cell].begin(), resetRoots_[bit.cell].end());
+    key.insert(key.end(), enableKeys_[r].begin(), enableKeys_[r].end());
+    groups[key].push_back(static_cast<int>(r));
+  }
+  // earlier stages first, so that later groups see their sources as words
+  std::vector<std::pair<int, const std::vector<int>*>> ordered;
+  registerGroup_.assign(registers.size(), -1);
+  int index = 0;
+  for (auto& entry : groups) {
+    for (int r : entry.second) registerGroup_[r] = index;
+    int stage = entry.first[0];
+    ordered.push_back({stage < 0 ? 1 << 30 : stage, &entry.second});
+    ++index;
+  }
+  std::stable_sort(ordered.begin(), ordered.end(),
+                   [](auto& a, auto& b) { return a.first < b.first; });
+  for (size_t i = 0; i < ordered.size();) {
+    size_t j = i;
+    std::vector<std::pair<const std::vector<int>*, int>> batch;
+    while (j < ordered.size() && ordered[j].first == ordered[i].first) {
+      batch.push_back({ordered[j].second, registerGroup_[ordered[j].second->front()]});
+      ++j;
+    }
+    // groups of one stage split independently of each other
+    derived_.assign(netlist_.cells().size(), -1);
+    for (auto& item : batch) splitGroup(*item.first, item.second);
+    i = j;
+  }
+}
+
+// a word when the terminal is in one, else its candidate group
+int Extractor::sourceClass(int terminal) const {
+  const Terminal& t = terminals_[terminal];
+  if (t.word >= 0) return t.word;
+  if (t.kind == TerminalKind::Register) return static_cast<int>(words_.size()) + registerGroup_[t.registerBit];
+  return -1 - terminal;
+}
+
+// A cell computed from one source word alone (a buffer tree, an inverted or
+// recoded copy of an operand) belongs to that word's fanout and joins nothing.
+bool Extractor::derivedCell(int cell) {
+  if (derived_[cell] >= 0) return derived_[cell];
+  std::set<int> classes;
+  for (auto& source : cellSources_[cell]) {
+    if (source.second > coneDepth_) continue;
+    classes.insert(sourceClass(source.first));
+    if (classes.size() > 1) break;
+  }
+  derived_[cell] = classes.size() <= 1;
+  return derived_[cell];
+}
+
+// Splits one candidate group (one control signature and stage) into words:
+// bits join through direct dependence and shared logic, bits without either
+// join through a source word that they read bit by bit, and what is still
+// narrow joins by identical control nets.
+void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
+  std::map<int, int> local;
+  for (size_t i = 0; i < group.size(); ++i) local[registerTerminal_[group[i]]] = static_cast<int>(i);
+  UnionFind joined(group.size());
+
+  // bits that feed back on themselves (accumulators, counters) join the
+  // bits of the group that they read
+  std::vector<bool> feedback(group.size(), false);
+  for (size_t i = 0; i < group.size(); ++i) {
+    int t = registerTerminal_[group[i]];
+    for (auto& source : sinkSources_[t])
+      if (source.first == t && source.second <= coneDepth_) feedback[i] = true;
+  }
+  std::map<int, int> owner;
+  for (size_t i = 0; i < group.size(); ++i) {
+    int t = registerTerminal_[group[i]];
+    for (auto& source : sinkSources_[t]) {
+      if (source.second > coneDepth_ || !feedback[i]) continue;
+      auto found = local.find(source.first);
+      if (found != local.end() && feedback[found->second]) joined.join(static_cast<int>(i), found->second);
+    }
+    for (auto& cell : sinkCells_[t]) {
+      if (cell.second > coneDepth_ || derivedCell(cell.first)) continue;
+      auto found = owner.find(cell.first);
+      if (found == owner.end())
+        owner[cell.first] = static_cast<int>(i);
+      else
+        joined.join(static_cast<int>(i), found->second);
+    }
+  }
+
+  // what each bit reads of each source word (or of each group not yet split)
+  std::map<std::pair<int, int>, std::vector<std::pair<int, std::vector<int>>>> readers;
+  for (size_t i = 0; i < group.size(); ++i) {
+    int t = registerTerminal_[group[i]];
+    std::map<std::pair<int, int>, std::vector<int>> classes;
+    for (auto& source : sinkSources_[t]) {
+      if (source.second > coneDepth_ || local.count(source.first)) continue;
+      const Terminal& terminal = terminals_[source.first];
+      std::pair<int, int> key;
+      if (terminal.word >= 0)
+        key = {0, terminal.word};
+      else if (terminal.kind == TerminalKind::Register)
+        key = {1, registerGroup_[terminal.registerBit]};
+      else
+        continue;
+      classes[key].push_back(source.first);
+    }
+    for (auto& entry : classes) {
+      sortUnique(entry.second);
+      readers[entry.first].push_back({static_cast<int>(i), entry.second});
+    }
+  }
+  std::vector<int> core(group.size());
+  std::vector<int> size(group.size(), 0);
+  for (size_t i = 0; i < group.size(); ++i) {
+    core[i] = joined.find(static_cast<int>(i));
+    ++size[core[i]];
+  }
+  for (auto& entry : readers) {
+    auto& list = entry.second;
+    if (list.size() < 2) continue;
+    // Bits of different cores that read exactly the same bits of a word are
+    // copies (lanes, read ports), so that word is a broadcast to this group
+    // and joins nothing. Otherwise bits that share a source bit join, and
+    // where no reader is joined to anything else (a plain register), all
+    // readers join through the word as a whole.
+    // A word that every reader reads whole (an address) joins only bits that
+    // nothing else joins.
+    std::map<std::vector<int>, std::set<int>> sameRead;
+    for (auto& reader : list) sameRead[reader.second].insert(core[reader.first]);
+    size_t copies = 0;
+    for (auto& reader : list)
+      if (sameRead[reader.second].size() > 1) ++copies;
+    bool common = sameRead.size() == 1;
+    if (copies * 2 >= list.size() && !common) continue;
+    bool allSingle = std::all_of(list.begin(), list.end(),
+                                 [&](auto& reader) { return size[core[reader.first]] == 1; });
+    std::map<int, int> firstReader;
+    int firstSingle = -1;
+    for (auto& reader : list) {
+      for (int source : reader.second) {
+        if (common) break;
+        auto found = firstReader.find(source);
+        if (found == firstReader.end())
+          firstReader[source] = reader.first;
+        else
+          joined.join(found->second, reader.first);
+      }
+      if (!allSingle) continue;
+      if (firstSingle < 0)
+        firstSingle = reader.first;
+      else
+        joined.join(firstSingle, reader.first);
+    }
+  }
+
+  std::fill(size.begin(), size.end(), 0);
+  for (size_t i = 0; i < group.size(); ++i) ++size[joined.find(static_cast<int>(i))];
+  std::map<std::vector<int>, int> profiles;
+  for (size_t i = 0; i < group.size(); ++i) {
+    if (size[joined.find(static_cast<int>(i))] >= minWidth_) continue;
+    int t = registerTerminal_[group[i]];
+    std::vector<int> profile;
+    auto addControls = [&](int cell) {
+      const MasterModel& model = netlist_.model(cell);
+      for (int pin : model.inputs) {
+        int net = netlist_.net(cell, pin);
+        if (net >= 0 && (controlKind_[net] == static_cast<int>(ControlKind::Enable) ||
+                         controlKind_[net] == static_cast<int>(ControlKind::Select)))
+          profile.push_back(netlist_.rootNet(net));
+      }
+    };
+    for (auto& cell : sinkCells_[t])
+      if (cell.second <= coneDepth_) addControls(cell.first);
+    sortUnique(profile);
+    if (profile.empty()) continue;
+    auto found = profiles.find(profile);
+    if (found == profiles.end())
+      profiles[profile] = static_cast<int>(i);
+    else
+      joined.join(static_cast<int>(i), found->second);
+  }
+
+  std::map<int, std::vector<int>> parts;
+  for (size_t i = 0; i < group.size(); ++i)
+    parts[joined.find(static_cast<int>(i))].push_back(registerTerminal_[group[i]]);
+  for (auto& part : parts) {
+    if (part.second.size() < 2) continue;
+    WordInfo word;
+    word.kind = WordKind::Register;
+    word.terminals = part.second;
+    word.stage = stage_[terminals_[part.second.front()].registerBit];
+    word.classKey = {0, groupKey, static_cast<int>(part.second.size())};
+    addWord(std::move(word));
+  }
+}
+
+// word numbers from structure and geometry, never from names or file order
+void Extractor::numberWords() {
+  std::vector<int> order(words_.size());
+  std::iota(order.begin(), order.end(), 0);
+  auto key = [&](int w) {
+    const WordInfo& word = words_[w];
+    return std::make_tuple(static_cast<int>(word.kind), word.stage,
+                           -static_cast<int>(word.terminals.size()), word.centerY, word.centerX);
+  };
+  std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return key(a) < key(b); });
+  std::vector<WordInfo> sorted;
+  for (int w : order) sorted.push_back(std::move(words_[w]));
+  words_.swap(sorted);
+  for (size_t w = 0; w < words_.size(); ++w)
+    for (int t : words_[w].terminals) terminals_[t].word = static_cast<int>(w);
+}
+
+// support inclusion, then forward cones, then internal cones for ties
+void Extractor::orderBySupport(int w) {
+  WordInfo& word = words_[w];
+  size_t width = word.terminals.size();
+  // the word's own bits (feedback) say nothing about order
+  std::vector<std::vector<int>> supports(width);
+  for (size_t i = 0; i < width; ++i) {
+    for (int source : support(word.terminals[i]))
+      if (terminals_[source].word != w) supports[i].push_back(source);
+  }
+  std::vector<int> order(width);
+  std::iota(order.begin(), order.end(), 0);
+  std::sort(order.begin(), order.end(), [&](int a, int b) {
+    return supports[a].size() < supports[b].size();
+  });
+  if (supports[order.front()].empty()) return;
+  // tie groups of equal supports, which must nest
+  std::vector<std::vector<int>> ties;
+  for (size_t k = 0; k < width; ++k) {
+    int bit = order[k];
+    if (!ties.empty() && supports[ties.back().front()] == supports[bit]) {
+      ties.back().push_back(bit);
+      continue;
+    }
+    if (!ties.empty()) {
+      const auto& lower = supports[ties.back().front()];
+      if (!std::includes(supports[bit].begin(), supports[bit].end(), lower.begin(), lower.end()))
+        return;
+    }
+    ties.push_back({bit});
+  }
+  if (ties.size() < 2) return;
+  bool usedCones = false;
+  for (auto& tie : ties) {
+    if (tie.size() < 2) continue;
+    usedCones = true;
+    // forward: a lower bit reaches a superset of what a higher bit reaches
+    std::vector<std::vector<int>> forward(tie.size()), internal(tie.size());
+    for (size_t i = 0; i < tie.size(); ++i) {
+      for (auto& sink : sourceSinks_[word.terminals[tie[i]]]) forward[i].push_back(sink.first);
+      for (auto& cell : sinkCells_[word.terminals[tie[i]]]) internal[i].push_back(cell.first);
+      sortUnique(forward[i]);
+      sortUnique(internal[i]);
+    }
+    auto chain = [&](std::vector<std::vector<int>>& sets, bool descending, std::vector<int>& out) {
+      std::vector<int> index(sets.size());
+      std::iota(index.begin(), index.end(), 0);
+      std::sort(index.begin(), index.end(), [&](int a, int b) {
+        return descending ? sets[a].size() > sets[b].size() : sets[a].size() < sets[b].size();
+      });
+      for (size_t k = 1; k < index.size(); ++k) {
+        auto& small = descending ? sets[index[k]] : sets[index[k - 1]];
+        auto& large = descending ? sets[index[k - 1]] : sets[index[k]];
+        if (small.size() == large.size()) return false;
+        if (!std::includes(large.begin(), large.end(), small.begin(), small.end())) return false;
+      }
+      out = index;
+      return true;
+    };
+    std::vector<int> index;
+    if (!chain(forward, true, index) && !chain(internal, false, index)) return;
+    std::vector<int> sorted;
+    for (int i : index) sorted.push_back(tie[i]);
+    tie = sorted;
+  }
+  std::vector<int> terminals;
+  for (auto& tie : ties)
+    for (int bit : tie) terminals.push_back(word.terminals[bit]);
+  word.terminals = terminals;
+  word.ordered = true;
+  word.orderedBy = usedCones ? OrderedBy::Cone : OrderedBy::Support;
+}
+
+// bit i of one word meets only bit i of the other
+void Extractor::propagateOrder() {
+  for (;;) {
+    std::vector<std::pair<int, std::vector<int>>> changes;
+    for (size_t v = 0; v < words_.size(); ++v) {
+      if (words_[v].ordered) continue;
+      const WordInfo& word = words_[v];
+      std::map<int, std::vector<std::pair<int, int>>> partners;  // word -> (bit of v, index in word)
+      for (size_t i = 0; i < word.terminals.size(); ++i) {
+        int t = word.terminals[i];
+        for (auto& source : sinkSources_[t]) {
+          int u = terminals_[source.first].word;
+          if (u >= 0 && u != static_cast<int>(v) && words_[u].ordered)
+            partners[u].push_back({static_cast<int>(i), terminals_[source.first].index});
+        }
+        for (auto& sink : sourceSinks_[t]) {
+          int u = terminals_[sink.first].word;
+          if (u >= 0 && u != static_cast<int>(v) && words_[u].ordered)
+            partners[u].push_back({static_cast<int>(i), terminals_[sink.first].index});
+        }
+      }
+      int best = -1;
+      std::vector<int> bestOrder;
+      for (auto& entry : partners) {
+        auto pairs = entry.second;
+        sortUnique(pairs);
+        std::vector<int> mate(word.terminals.size(), -1);
+        std::set<int> used;
+        bool aligned = true;
+        for (auto& pair : pairs) {
+          if (mate[pair.first] >= 0 || !used.insert(pair.second).second) {
+            aligned = false;
+            break;
+          }
+          mate[pair.first] = pair.second;
+        }
+        if (!aligned || std::count(mate.begin(), mate.end(), -1) > 0) continue;
+        auto rank = [&](int u) { return std::make_pair(static_cast<int>(words_[u].orderedBy), u); };
+        if (best >= 0 && rank(best) < rank(entry.first)) continue;
+        std::vector<int> order(word.terminals.size());
+        std::iota(order.begin(), order.end(), 0);
+        std::sort(order.begin(), order.end(), [&](int a, int b) { return mate[a] < mate[b]; });
+        best = entry.first;
+        bestOrder.clear();
+        for (int i : order) bestOrder.push_back(word.terminals[i]);
+      }
+      if (best >= 0) changes.push_back({static_cast<int>(v), bestOrder});
+    }
+    if (changes.empty()) return;
+    for (auto& change : changes) {
+      WordInfo& word = words_[change.first];
+      word.terminals = change.second;
+      word.ordered = true;
+      word.orderedBy = OrderedBy::Propagated;
+      for (size_t i = 0; i < word.terminals.size(); ++i)
+        terminals_[word.terminals[i]].index = static_cast<int>(i);
+    }
+  }
+}
+
+// bits run up the rows, so the lowest cell is bit 0
+void Extractor::orderByPlacement(int w) {
+  WordInfo& word = words_[w];
+  std::stable_sort(word.terminals.begin(), word.terminals.end(), [&](int a, int b) {
+    double ya = terminalY(a), yb = terminalY(b);
+    return ya != yb ? ya < yb : terminalX(a) < terminalX(b);
+  });
+  word.ordered = true;
+  word.orderedBy = OrderedBy::Placement;
+}
+
+void Extractor::wordLinks() {
+  fanoutWords_.assign(words_.size(), {});
+  faninWords_.assign(words_.size(), {});
+  for (size_t v = 0; v < words_.size(); ++v) {
+    for (int t : words_[v].terminals) {
+      for (auto& source : sinkSources_[t]) {
+        int u = terminals_[source.first].word;
+        if (u < 0 || u == static_cast<int>(v)) continue;
+        fanoutWords_[u].push_back(static_cast<int>(v));
+        faninWords_[v].push_back(u);
+      }
+    }
+  }
+  for (auto& list : fanoutWords_) sortUnique(list);
+  for (auto& list : faninWords_) sortUnique(list);
+}
+
+// A word that feeds several words of one class is a broadcast; a word that
+// gathers disjoint bits from several words of one class is a boundary too.
+bool Extractor::boundaryWord(int w) const {
+  std::map<std::vector<int>, int> classes;
+  for (int v : fanoutWords_[w])
+    if (++classes[words_[v].classKey] >= 2) return true;
+  std::map<std::vector<int>, std::vector<int>> feeders;
+  for (int u : faninWords_[w]) feeders[words_[u].classKey].push_back(u);
+  for (auto& entry : feeders) {
+    if (entry.second.size() < 2) continue;
+    std::map<int, int> hits;  // bit of w -> feeders that reach it
+    for (int u : entry.second) {
+      std::set<int> bits;
+      for (int t : words_[u].terminals)
+        for (auto& sink : sourceSinks_[t])
+          if (terminals_[sink.first].word == w) bits.insert(sink.first);
+      for (int bit : bits) ++hits[bit];
+    }
+    bool disjoint = std::all_of(hits.begin(), hits.end(), [](auto& h) { return h.second == 1; });
+    if (disjoint) return true;
+  }
+  return false;
+}
+
+// Entry words of equal width form one register file when each bit of one
+// meets exactly one bit of the other first (in the read multiplexers), and
+// that pairing covers both words one to one.
+void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
+  struct Nearest {
+    int distance = 1 << 30;
+    int partner = -1;  // -2 when two partners are equally near
+  };
+  auto candidate = [&](int w) {
+    return w >= 0 && words_[w].kind == WordKind::Register &&
+           static_cast<int>(words_[w].terminals.size()) >= minWidth_;
+  };
+  std::vector<int> position(terminals_.size(), -1);
+  for (size_t w = 0; w < words_.size(); ++w)
+    for (size_t i = 0; i < words_[w].terminals.size(); ++i)
+      position[words_[w].terminals[i]] = static_cast<int>(i);
+
+  std::map<std::pair<int, int>, std::vector<Nearest>> nearest;
+  auto note = [&](int u, int i, int v, int j, int distance) {
+    auto& list = nearest[{u, v}];
+    if (list.empty()) list.resize(words_[u].terminals.size());
+    Nearest& entryBit = list[i];
+    if (distance < entryBit.distance) {
+      entryBit.distance = distance;
+      entryBit.partner = j;
+    } else if (distance == entryBit.distance && entryBit.partner != j) {
+      entryBit.partner = -2;
+    }
+  };
+  for (size_t c = 0; c < cellSources_.size(); ++c) {
+    std::vector<std::tuple<int, int, int>> bits;  // word, position, distance
+    for (auto& source : cellSources_[c]) {
+      int w = terminals_[source.first].word;
+      if (source.second <= coneDepth_ && candidate(w))
+        bits.push_back({w, position[source.first], source.second});
+    }
+    for (size_t a = 0; a < bits.size(); ++a) {
+      for (size_t b = 0; b < bits.size(); ++b) {
+        auto [u, i, du] = bits[a];
+        auto [v, j, dv] = bits[b];
+        if (u == v || words_[u].terminals.size() != words_[v].terminals.size()) continue;
+        note(u, i, v, j, std::max(du, dv));
+      }
+    }
+  }
+  for (auto& item : nearest) {
+    auto [u, v] = item.first;
+    if (u > v) continue;
+    auto back = nearest.find({v, u});
+    if (back == nearest.end()) continue;
+    bool matched = true;
+    for (size_t i = 0; i < item.second.size() && matched; ++i) {
+      int j = item.second[i].partner;
+      matched = j >= 0 && back->second[j].partner == static_cast<int>(i);
+    }
+    if (!matched) continue;
+    groups.join(u, v);
+    entry[u] = entry[v] = true;
+  }
+}
+
+std::string Extractor::functionKey(int cell) const {
+  const MasterModel& model = netlist_.model(cell);
+  std::string key;
+  if (model.role == CellRole::Register) {
+    for (auto& group : model.lib->sequentials) key += "ff:" + group.nextState.text() + ";";
+    return key;
+  }
+  for (auto& output : model.functions) key += output.function->text() + ";";
+  if (key.empty() && model.lib) key = model.lib->name;
+  return key;
+}
+
+void Extractor::buildDatapaths(Extraction& result) {
+  wordLinks();
+  size_t count = words_.size();
+  UnionFind groups(count);
+  std::vector<bool> entry(count, false);
+  findRegisterFiles(groups, entry);
+
+  std::vector<bool> node(count, false), boundary(count, false);
+  for (size_t w = 0; w < count; ++w) {
+    node[w] = static_cast<int>(words_[w].terminals.size()) >= minWidth_;
+    if (node[w] && !entry[w]) boundary[w] = boundaryWord(static_cast<int>(w));
+  }
+  for (size_t v = 0; v < count; ++v) {
+    if (!node[v] || boundary[v]) continue;
+    for (int u : faninWords_[v])
+      if (node[u] && !boundary[u]) groups.join(u, static_cast<int>(v));
+  }
+
+  // components, numbered by their first word
+  std::map<int, std::vector<int>> components;
+  for (size_t w = 0; w < count; ++w)
+    if (node[w] && !boundary[w]) components[groups.find(static_cast<int>(w))].push_back(static_cast<int>(w));
+  std::vector<std::vector<int>> members;
+  for (auto& component : components) members.push_back(component.second);
+  std::sort(members.begin(), members.end());
+
+  std::vector<int> memberOf(count, -1);
+  std::vector<std::vector<int>> boundaryOf(count);
+  std::vector<std::vector<int>> boundaries(members.size());
+  for (size_t d = 0; d < members.size(); ++d) {
+    for (int w : members[d]) memberOf[w] = static_cast<int>(d);
+    for (int w : members[d]) {
+      for (auto* list : {&faninWords_[w], &fanoutWords_[w]})
+        for (int u : *list)
+          if (node[u] && boundary[u]) boundaries[d].push_back(u);
+    }
+    sortUnique(boundaries[d]);
+    for (int u : boundaries[d]) boundaryOf[u].push_back(static_cast<int>(d));
+  }
+
+  // cells: between words of a datapath, reaching a member on one side
+  const auto& cells = netlist_.cells();
+  std::vector<int> cellPath(cells.size(), -1);
+  std::vector<bool> cellShared(cells.size(), false);
+  for (size_t c = 0; c < cells.size(); ++c) {
+    if (cells[c].role != CellRole::Logic) continue;
+    std::set<int> sinkPaths, sinkMember, sourcePaths, sourceMember;
+    auto collect = [&](const Reach& reach, std::set<int>& paths, std::set<int>& member) {
+      for (auto& item : reach) {
+        int w = terminals_[item.first].word;
+        if (w < 0) continue;
+        if (memberOf[w] >= 0) {
+          paths.insert(memberOf[w]);
+          member.insert(memberOf[w]);
+        }
+        for (int d : boundaryOf[w]) paths.insert(d);
+      }
+    };
+    collect(cellSinks_[c], sinkPaths, sinkMember);
+    collect(cellSources_[c], sourcePaths, sourceMember);
+    std::vector<int> candidates;
+    for (int d : sinkPaths)
+      if (sourcePaths.count(d) && (sinkMember.count(d) || sourceMember.count(d))) candidates.push_back(d);
+    if (candidates.empty()) continue;
+    cellPath[c] = candidates.front();
+    cellShared[c] = candidates.size() > 1;
+  }
+
+  std::vector<Datapath> paths(members.size());
+  std::vector<std::vector<int>> pathCells(members.size());
+  for (size_t c = 0; c < cells.size(); ++c)
+    if (cellPath[c] >= 0) pathCells[cellPath[c]].push_back(static_cast<int>(c));
+
+  for (size_t d = 0; d < members.size(); ++d) {
+    Datapath& path = paths[d];
+    path.members = members[d];
+    path.boundaries = boundaries[d];
+    int width = 0;
+    for (int w : members[d]) width = std::max<int>(width, words_[w].terminals.size());
+    path.width = width;
+    std::set<int> pathWords(members[d].begin(), members[d].end());
+    pathWords.insert(boundaries[d].begin(), boundaries[d].end());
+
+    // a boundary word shared by lanes is indexed from its first bit here
+    std::map<int, int> offset;
+    for (int w : boundaries[d]) offset[w] = static_cast<int>(words_[w].terminals.size());
+    for (int c : pathCells[d]) {
+      for (auto* reach : {&cellSinks_[c], &cellSources_[c]}) {
+        for (auto& item : *reach) {
+          auto found = offset.find(terminals_[item.first].word);
+          if (found != offset.end()) found->second = std::min(found->second, terminals_[item.first].index);
+        }
+      }
+    }
+    auto bitIndex = [&](int terminal) {
+      auto found = offset.find(terminals_[terminal].word);
+      return terminals_[terminal].index - (found == offset.end() ? 0 : found->second);
+    };
+
+    std::set<int> seen;
+    for (int w : members[d]) {
+      if (words_[w].kind != WordKind::Register) continue;
+      for (size_t i = 0; i < words_[w].terminals.size(); ++i) {
+        int cell = terminals_[words_[w].terminals[i]].cell;
+        if (seen.insert(cell).second) path.slices.push_back({cell, static_cast<int>(i), 0});
+      }
+    }
+    for (int c : pathCells[d]) {
+      if (cellShared[c]) {
+        path.shared.push_back(c);
+        continue;
+      }
+      // destination bits of member words, else of boundary words
+      int lowest = -1, nearest = 1 << 30;
+      std::set<int> memberWords(members[d].begin(), members[d].end());
+      for (bool memberSide : {true, false}) {
+        for (auto& sink : cellSinks_[c]) {
+          int w = terminals_[sink.first].word;
+          if (sink.second > coneDepth_ || w < 0 || !pathWords.count(w)) continue;
+          if (memberSide != (memberWords.count(w) > 0)) continue;
+          int index = bitIndex(sink.first);
+          if (lowest < 0 || index < lowest) lowest = index;
+          nearest = std::min(nearest, sink.second);
+        }
+        if (lowest >= 0) break;
+      }
+      int highest = -1;
+      for (auto& source : cellSources_[c]) {
+        int w = terminals_[source.first].word;
+        if (source.second > coneDepth_ || w < 0 || !pathWords.count(w)) continue;
+        highest = std::max(highest, bitIndex(source.first));
+      }
+      std::set<int> near;
+      for (auto& sink : cellSinks_[c]) {
+        int w = terminals_[sink.first].word;
+        if (sink.second <= nearest + 2 && w >= 0 && pathWords.count(w))
+          near.insert(bitIndex(sink.first));
+      }
+      bool spans = static_cast<int>(near.size()) * 2 > width;
+      if (lowest < 0 || lowest >= width || spans || highest > lowest + 2) {
+        path.shared.push_back(c);
+        continue;
+      }
+      if (seen.insert(c).second) path.slices.push_back({c, lowest, cells[c].level});
+    }
+    path.cells = static_cast<int>(path.slices.size() + path.shared.size());
+    path.assigned = path.cells ? static_cast<double>(path.slices.size()) / path.cells : 0;
+    std::vector<int> perBit(width, 0);
+    for (auto& slice : path.slices)
+      if (slice.bit < width) ++perBit[slice.bit];
+    std::vector<int> sorted = perBit;
+    std::sort(sorted.begin(), sorted.end());
+    double median = width ? sorted[width / 2] : 0;
+    if (width && width % 2 == 0) median = (sorted[width / 2 - 1] + sorted[width / 2]) / 2.0;
+    int regular = 0;
+    for (int n : perBit)
+      if (median > 0 && n >= median / 2 && n <= median * 2) ++regular;
+    path.regularity = width ? static_cast<double>(regular) / width : 0;
+    std::map<int, int> anchorBits;
+    for (int w : members[d])
+      if (words_[w].kind == WordKind::Macro) anchorBits[words_[w].macroCell] += words_[w].terminals.size();
+    int anchor = -1, most = 0;
+    for (int w : members[d]) {
+      if (words_[w].kind != WordKind::Macro) continue;
+      int bits = anchorBits[words_[w].macroCell];
+      if (bits > most) {
+        most = bits;
+        anchor = words_[w].macroCell;
+      }
+    }
+    path.anchor = anchor;
+  }
+
+  // datapaths without cells are plain wiring between words
+  std::vector<Datapath> kept;
+  for (auto& path : paths)
+    if (!path.slices.empty() || !path.shared.empty()) kept.push_back(std::move(path));
+
+  // Lanes: equal canonical slice signatures. A flat synthesis run maps the
+  // lanes of one RTL module a little differently, so a datapath also joins
+  // a structure whose first lane has the same member words and shares most
+  // of its cell functions, or somewhat fewer where both have the same
+  // boundary words (one broadcast operand).
+  constexpr double sameFunctions = 0.75;
+  constexpr double sameFunctionsFed = 0.6;
+  std::map<std::vector<std::string>, int> exact;
+  std::vector<int> firstLane;
+  std::vector<std::map<std::string, int>> functionCounts(kept.size());
+  std::vector<std::vector<std::pair<int, int>>> shapes(kept.size());
+  for (size_t d = 0; d < kept.size(); ++d) {
+    Datapath& path = kept[d];
+    path.id = static_cast<int>(d);
+    std::vector<std::vector<std::string>> perBit(path.width);
+    for (auto& slice : path.slices) {
+      std::string function = functionKey(slice.inst);
+      perBit[slice.bit].push_back(function + "@" + std::to_string(slice.stage));
+      ++functionCounts[d][function];
+    }
+    std::vector<std::string> signature{std::to_string(path.width)};
+    for (auto& bit : perBit) {
+      std::sort(bit.begin(), bit.end());
+      std::string joined;
+      for (auto& item : bit) joined += item + "|";
+      signature.push_back(joined);
+    }
+    for (int w : path.members)
+      shapes[d].push_back({static_cast<int>(words_[w].kind), static_cast<int>(words_[w].terminals.size())});
+    std::sort(shapes[d].begin(), shapes[d].end());
+
+    int structure = -1;
+    auto found = exact.find(signature);
+    if (found != exact.end()) structure = found->second;
+    for (size_t s = 0; s < firstLane.size() && structure < 0; ++s) {
+      int other = firstLane[s];
+      if (kept[other].width != path.width || shapes[other] != shapes[d]) continue;
+      int common = 0, all = 0;
+      std::map<std::string, int> both = functionCounts[d];
+      for (auto& item : functionCounts[other]) both[item.first] += 0;
+      for (auto& item : both) {
+        int mine = item.second;
+        auto theirs = functionCounts[other].find(item.first);
+        int their = theirs == functionCounts[other].end() ? 0 : theirs->second;
+        common += std::min(mine, their);
+        all += std::max(mine, their);
+      }
+      bool fed = !path.boundaries.empty() && path.boundaries == kept[other].boundaries;
+      double needed = fed ? sameFunctionsFed : sameFunctions;
+      if (all > 0 && common >= needed * all) structure = static_cast<int>(s);
+    }
+    if (structure < 0) {
+      structure = static_cast<int>(firstLane.size());
+      firstLane.push_back(static_cast<int>(d));
+    }
+    exact.emplace(signature, structure);
+    path.structure = structure;
+    path.lane = 0;
+    for (size_t e = 0; e < d; ++e)
+      if (kept[e].structure == structure) ++path.lane;
+    std::sort(path.slices.begin(), path.slices.end(), [](auto& a, auto& b) {
+      return a.bit != b.bit ? a.bit < b.bit : a.stage != b.stage ? a.stage < b.stage : a.inst < b.inst;
+    });
+    std::sort(path.shared.begin(), path.shared.end());
+  }
+  result.datapaths = std::move(kept);
+}
+
+Extraction Extractor::run() {
+  Extraction result;
+  controlKind_.assign(netlist_.nets().size(), -1);
+  findClocksAndResets();
+  findEnables();
+  findSelects();
+  for (size_t n = 0; n < controlKind_.size(); ++n)
+    if (controlKind_[n] >= 0)
+      result.controls.push_back({static_cast<int>(n), static_cast<ControlKind>(controlKind_[n])});
+
+  buildTerminals();
+  buildCones();
+  portWords();
+  macroWords();
+  computeStages();
+  registerWords();
+  numberWords();
+
+  for (auto& word : words_)
+    for (size_t i = 0; i < word.terminals.size(); ++i)
+      if (word.ordered) terminals_[word.terminals[i]].index = static_cast<int>(i);
+  for (size_t w = 0; w < words_.size(); ++w) {
+    if (words_[w].ordered) continue;
+    orderBySupport(static_cast<int>(w));
+    if (words_[w].ordered)
+      for (size_t i = 0; i < words_[w].terminals.size(); ++i)
+        terminals_[words_[w].terminals[i]].index = static_cast<int>(i);
+  }
+  propagateOrder();
+  for (size_t w = 0; w < words_.size(); ++w) {
+    if (words_[w].ordered) continue;
+    orderByPlacement(static_cast<int>(w));
+    for (size_t i = 0; i < words_[w].terminals.size(); ++i)
+      terminals_[words_[w].terminals[i]].index = static_cast<int>(i);
+  }
+
+  for (size_t w = 0; w < words_.size(); ++w) {
+    Word word;
+    word.id = static_cast<int>(w);
+    word.kind = words_[w].kind;
+    word.orderedBy = words_[w].orderedBy;
+    for (int t : words_[w].terminals) {
+      const Terminal& terminal = terminals_[t];
+      Bit bit;
+      if (terminal.kind == TerminalKind::Port) {
+        bit.port = terminal.pin;
+      } else {
+        bit.inst = terminal.cell;
+        bit.pin = netlist_.pinName(terminal.cell, terminal.pin);
+      }
+      word.bits.push_back(bit);
+    }
+    result.words.push_back(std::move(word));
+  }
+  buildDatapaths(result);
+  return result;
+}
+
+}  // namespace
+
+Extraction extract(const Snapshot& snapshot, const Liberty& liberty) {
+  return Extractor(snapshot, liberty).run();
+}
+
+void writeExtractionRecords(std::ostream& out, const Snapshot& snapshot,
+                            const Extraction& extraction) {
+  std::vector<std::pair<std::string, const char*>> controls;
+  for (auto& control : extraction.controls)
+    controls.push_back({snapshot.nets[control.net].name, controlKindName(control.kind)});
+  std::sort(controls.begin(), controls.end());
+  for (auto& control : controls) out << "control " << control.first << ' ' << control.second << '\n';
+  for (auto& word : extraction.words) {
+    out << "word " << word.id << ' ' << wordKindName(word.kind) << ' ' << word.bits.size() << ' '
+        << orderedByName(word.orderedBy) << '\n';
+    for (size_t i = 0; i < word.bits.size(); ++i) {
+      const Bit& bit = word.bits[i];
+      out << "bit " << word.id << ' ' << i << ' ';
+      if (bit.inst < 0)
+        out << "- " << snapshot.ports[bit.port].name << '\n';
+      else
+        out << snapshot.insts[bit.inst].name << ' ' << bit.pin << '\n';
+    }
+  }
+  char figure[32];
+  for (auto& path : extraction.datapaths) {
+    out << "datapath " << path.id << ' ' << path.structure << ' ' << path.lane << ' ' << path.width
+        << ' ' << path.cells << ' ';
+    std::snprintf(figure, sizeof figure, "%.3f %.3f", path.assigned, path.regularity);
+    out << figure << ' ' << (path.anchor >= 0 ? snapshot.insts[path.anchor].name : "-") << '\n';
+    for (int w : path.members) out << "member " << path.id << ' ' << w << '\n';
+    for (int w : path.boundaries) out << "boundary " << path.id << ' ' << w << '\n';
+    for (auto& slice : path.slices)
+      out << "slice " << path.id << ' ' << slice.bit << ' ' << snapshot.insts[slice.inst].name << ' '
+          << slice.stage << '\n';
+    for (int inst : path.shared) out << "shared " << path.id << ' ' << snapshot.insts[inst].name << '\n';
+  }
+}
+
+}  // namespace sdp
