@@ -226,10 +226,10 @@ their domain is in reset.
      - Keeps running. A program in progress completes normally, and the
        status word is kept.
    * - ``core_rst_n`` alone
-     - ``host_req_ready`` falls at once. A request accepted and not yet
-       answered is answered with status ABORT. It may have taken effect in
-       the core before the reset, but it is never executed after it. A
-       response already waiting is still delivered.
+     - ``host_req_ready`` falls within three host clock edges, and a request
+       accepted and not yet answered is answered, with status ABORT unless
+       the core answered it before the reset (see `Core reset seen from the
+       host`_). A response already waiting is still delivered.
      - The sequencer stops, and the status word reads zero. The result words
        of a program cut short and every accumulator are undefined. The
        register file, program memory and banks keep their contents.
@@ -237,14 +237,54 @@ their domain is in reset.
      - idle
      - idle, as for ``core_rst_n`` alone
 
-The host port accepts no request while the logic of either domain is in
-reset. ``host_req_ready`` is held low from the assertion of either reset
-input until both domains have left reset and the host domain has seen that
-the core is ready, which takes two more host clock edges after the core
-leaves reset. ``host_rsp_valid`` is low while the host domain is in reset. A
-request presented in the first cycle after a reset ends simply waits for
-ready. After a core reset the next program must start with the z bit set,
-since the accumulators are undefined.
+The host port accepts no request while the host domain is in reset.
+``host_req_ready`` and ``host_rsp_valid`` fall at once when ``host_rst_n`` is
+asserted and stay low until the host domain has left reset and has seen that
+the core is ready. The core domain takes no request while it is in reset, and
+it never takes a request that was already standing when its reset was
+asserted. A request presented in the first cycle after a reset ends simply
+waits for ready. After a core reset the next program must start with the z
+bit set, since the accumulators are undefined.
+
+Core reset seen from the host
+-----------------------------
+
+Apart from ``host_rst_n``, the host port outputs change only at rising edges
+of ``host_clk``. A core reset is asynchronous to the host clock, so it must
+not reach ``host_req_ready`` directly. If ready fell between two host edges,
+a reset asserted within the setup window of an edge would let the host take
+a request as accepted that the port did not register, which then waits
+forever, or let the port register one that the host never saw accepted,
+whose response is then taken for the next request. The core reset reaches
+the port only through the core ready flag (``armed``) and its two-flop
+synchronizer ``u_host.u_core_up``.
+
+A core reset clears ``armed`` at once. ``armed`` stays low until the core has
+left reset and has seen the request level low, so it stays low for as long as
+a request from before the reset stands. The host port sees ``armed`` fall at
+the second host edge after ``core_rst_n`` is asserted, or at the third when
+the first synchronizer stage goes metastable. ``host_req_ready`` is therefore
+low from the third host edge after the assertion (the fourth in the
+metastable case) for as long as ``core_rst_n`` stays asserted. A core reset
+that is shorter than this, with no request standing, can pass without the
+host port seeing it. The host port answers a request that is standing when
+it sees the core not ready with status ABORT.
+
+For a request accepted at a host edge close to the assertion of
+``core_rst_n`` the rules are these:
+
+- Every accepted request gets exactly one response, and no response is offered
+  without an accepted request.
+- A request accepted while the core logic is in reset, which is from the
+  assertion of ``core_rst_n`` to the second core clock edge after its
+  release, is never executed and is answered ABORT. This covers a request
+  accepted at the edge at which the reset is asserted and at the two or three
+  host edges that follow, while ready is still high.
+- A request accepted before the assertion is executed at most once, and
+  never after the reset. It is answered OK, BUSY or BAD with its own read
+  data when its acknowledge reached the host port before the port saw the
+  core not ready, and ABORT otherwise. An ABORT request may have taken
+  effect before the reset.
 
 Host port
 =========
@@ -502,8 +542,8 @@ Clock-domain crossings
    * - ``armed``, the core ready
      - core
      - host
-     - two-flop synchronizer ``u_host.u_core_up``, cleared at once by either
-       reset
+     - two-flop synchronizer ``u_host.u_core_up``, cleared by the host reset.
+       The core reset clears ``armed`` in the core domain only
    * - ``hold_cmd``, ``hold_addr``, ``hold_data``
      - host
      - core
@@ -514,11 +554,6 @@ Clock-domain crossings
      - host
      - held while the acknowledge is high. The host captures them when it
        sees the acknowledge
-   * - ``core_rst_n`` (synchronized)
-     - core
-     - host
-     - clears ``u_host.u_core_up`` asynchronously. Its release is harmless,
-       since the synchronizer input is low then
 
 Size
 ====
@@ -593,9 +628,15 @@ both configurations with Verilator, in mode func with the host clock at 0.73,
 and programs, runs fixed and random programs, probes every refused command
 while a program runs, reads back and compares, and resets each domain alone
 in the middle of a request and of a program, with a request standing in the
-first cycle after each reset ends. A monitor fails the run if a request is
-accepted, or a response offered, while the logic behind the port is in
-reset. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and a reason with
+first cycle after each reset ends. A directed case asserts the core reset at
+the edge that accepts a register read or write, at every host edge from two
+before it to five after it, and one picosecond either side of each. Monitors
+fail the run if a request is accepted, or a response offered, while the host
+logic is in reset, if ``host_req_ready`` changes between host clock edges
+outside a host reset, if it is high at the fourth host edge of a core reset,
+if a response is offered with no request outstanding, or if a request
+accepted while the core logic is in reset is answered other than ABORT or
+changes the register that it writes. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and a reason with
 a non-zero exit.
 
 .. code-block:: sh

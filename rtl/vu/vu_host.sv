@@ -3,7 +3,6 @@ module vu_host
 (
   input  logic        host_clk,
   input  logic        host_rst_n,
-  input  logic        core_rst_n,
 
   input  logic        req_valid,
   output logic        req_ready,
@@ -25,14 +24,14 @@ module vu_host
   input  logic [31:0] core_data
 );
 
-  logic acknowledge_host, core_up, link_rst_n, accept;
+  logic acknowledge_host, core_up, accept;
 
-  // the core reset clears this synchronizer at once, so ready falls with it
-  assign link_rst_n = host_rst_n & core_rst_n;
-
+  // A core reset reaches the port only through this synchronizer, never as a clear,
+  // so that ready moves with host_clk. The core holds core_ready low while a request
+  // from before its reset stands, which makes sure that the port sees it fall.
   vu_sync u_core_up (
     .clk   (host_clk),
-    .rst_n (link_rst_n),
+    .rst_n (host_rst_n),
     .d     (core_ready),
     .q     (core_up)
   );
@@ -45,7 +44,6 @@ module vu_host
     .q     (acknowledge_host)
   );
 
-  // core_up is also cleared by the host reset, so it covers both domains
   assign req_ready = core_up && !request && !rsp_valid && !acknowledge_host;
   assign accept    = req_valid && req_ready;
 

@@ -87,7 +87,6 @@ module vu_tb
     if (host_req_valid && host_req_ready) begin
       accepted_count <= accepted_count + 1;
       if (!host_rst_n || host_edges < 2) fail("request accepted while the host logic is in reset");
-      if (!core_rst_n || core_edges < 2) fail("request accepted while the core logic is in reset");
     end
     if (host_rsp_valid && (!host_rst_n || host_edges < 2))
       fail("response offered while the host logic is in reset");
@@ -99,10 +98,48 @@ module vu_tb
     if (host_rsp_valid) fail("response valid during host reset");
   end
 
-  always @(negedge core_rst_n) begin
-    #1;
-    if (host_req_ready) fail("request ready during core reset");
+  // A ready that moved between host edges could be seen high by the host and low by
+  // the port, or the other way round, so it must move only with the clock.
+  realtime host_edge_time;
+
+  always @(posedge host_clk) host_edge_time = $realtime;
+
+  always @(host_req_ready)
+    if (host_rst_n && $realtime != host_edge_time && $realtime > 0)
+      fail("request ready changed between host clock edges");
+
+  // the host sees a core reset through the core-ready synchronizer
+  int core_low_edges;
+
+  always @(posedge host_clk) begin
+    if (!core_rst_n && core_low_edges >= 3 && host_req_ready)
+      fail("request ready at the fourth host edge of a core reset");
+    if (core_rst_n) core_low_edges <= 0;
+    else if (core_low_edges < 8) core_low_edges <= core_low_edges + 1;
   end
+
+  // one response for every accepted request, and ABORT for one accepted while the
+  // core logic is in reset
+  bit outstanding, accepted_in_core_reset;
+  int core_reset_accepts;
+
+  always @(posedge host_clk or negedge host_rst_n)
+    if (!host_rst_n) begin
+      outstanding <= 1'b0;
+    end else begin
+      if (host_rsp_valid && !outstanding) fail("response offered with no request outstanding");
+      if (host_rsp_valid && host_rsp_ready) begin
+        if (accepted_in_core_reset && host_rsp_status != 2'(ABORT))
+          fail($sformatf("request accepted in core reset returned %0d", host_rsp_status));
+        outstanding <= 1'b0;
+      end
+      if (host_req_valid && host_req_ready) begin
+        if (outstanding) fail("request accepted while another is outstanding");
+        outstanding            <= 1'b1;
+        accepted_in_core_reset <= !core_rst_n || core_edges < 2;
+        if (!core_rst_n || core_edges < 2) core_reset_accepts <= core_reset_accepts + 1;
+      end
+    end
 
   // reference model
   logic [31:0]          model_rf    [REGS];
@@ -508,6 +545,54 @@ module vu_tb
     check_results(result_base, SLOTS * ACC_WORDS);
   endtask
 
+  // A core reset asserted around the edge that accepts a request, from two host cycles
+  // before it to five after, and a picosecond either side of each edge. The request is
+  // presented two cycles after an edge with ready high, so it is taken at the third edge
+  // unless the reset has already taken ready away. A short reset lasts half a host
+  // cycle, so the port may not see it.
+  task automatic core_reset_at_accept(int cycles, int skew, bit write, bit short);
+    int status;
+    logic [31:0] value;
+    int period = 2 * host_half;
+    int hold   = short ? host_half : 3 * period + 3 * 2 * (clk_sel ? host_half : core_half) + 7;
+    int index  = $urandom % REGS;
+    int other  = (index + 1) % REGS;
+    logic [31:0] original = $urandom;
+    logic [31:0] data   = ~original;
+
+    rf_write(index, original);
+    rf_write(other, ~data ^ 32'h5a5a_5a5a);
+    rf_check(other);
+    do @(posedge host_clk); while (!host_req_ready);
+    fork
+      begin
+        #((3 + cycles) * period + skew);
+        core_rst_n = 1'b0;
+        #(hold);
+        release_reset(1'b1);
+      end
+      begin
+        #(2 * period + 1);
+        if (write) host_op(CMD_RF_WRITE, 12'(index), data, status, value);
+        else       host_op(CMD_RF_READ, 12'(index), 32'd0, status, value);
+      end
+    join
+    checks++;
+    if (status != OK && status != ABORT)
+      fail($sformatf("request near a core reset (%0d cycles, %0d ps, short %0d) returned %0d",
+                     cycles, skew, short, status));
+    if (write && status == OK) begin
+      model_rf[index] = data;
+    end else if (write && !accepted_in_core_reset) begin
+      rf_known[index] = 1'b0;
+    end else if (!write && status == OK && value !== original) begin
+      fail($sformatf("read near a core reset (%0d cycles, %0d ps, short %0d) returned %h, expected %h",
+                     cycles, skew, short, value, original));
+    end
+    rf_check(index);
+    rf_check(other);
+  endtask
+
   // traffic
   initial begin
     int status, seed, rounds;
@@ -533,6 +618,7 @@ module vu_tb
     programs_run   = 0;
     resets_done    = 0;
     accepted_count = 0;
+    core_reset_accepts = 0;
     for (int i = 0; i < REGS; i++) rf_known[i] = 1'b0;
     for (int i = 0; i < PROG_DEPTH; i++) prog_known[i] = 1'b0;
     for (int b = 0; b < BANKS; b++)
@@ -616,6 +702,11 @@ module vu_tb
       random_program(window, 12);
     end
 
+    // core reset at the acceptance edge and around it
+    for (int cycles = -2; cycles <= 5; cycles++)
+      for (int skew = -1; skew <= 1; skew++)
+        for (int kind = 0; kind < 4; kind++) core_reset_at_accept(cycles, skew, kind[0], kind[1]);
+
     // each domain reset alone, in mid-traffic
     for (int round = 0; round < 2; round++) begin
       reset_during_write(1'b0);
@@ -636,8 +727,10 @@ module vu_tb
     if (checks < 50) fail($sformatf("only %0d compared values", checks));
     if (result_checks < 8 * RESULT_BANKS) fail($sformatf("only %0d compared results", result_checks));
     if (accepted_count < 100) fail($sformatf("only %0d accepted requests", accepted_count));
+    if (core_reset_accepts == 0) fail("no request was accepted while the core logic was in reset");
     $display("bench: %0d checks, %0d of results, %0d programs, %0d resets, %0d requests",
              checks, result_checks, programs_run, resets_done, accepted_count);
+    $display("bench: %0d requests accepted while the core logic was in reset", core_reset_accepts);
     $display("BENCH PASS");
     $finish;
   end
