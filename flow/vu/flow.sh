@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# flow.sh start WORK [VAR=VALUE...]
+# flow.sh down WORK START_ODB START_DIR CONFIG [GUARD]
+#
+# A stage runs again only when the digest of its inputs differs from the one
+# in its stamp, or an output no longer matches the digest recorded there.
+# Dates are never compared, because build/ can outlive the checkout.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+flow=$root/flow/vu
+: "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
+
+command=$1
+work=$(mkdir -p "$2" && cd "$2" && pwd)
+shift 2
+results=$work/results/asap7/vu/base
+mkdir -p "$work/stamps"
+
+make_args=(DESIGN_CONFIG="$flow/config.mk" WORK_HOME="$work" FLOW_VARIANT=base
+           NUM_CORES="${NUM_CORES:-7}" VU_FLOW="$flow")
+tools="$(openroad -version 2>&1 | head -1) $(yosys -V 2>&1 | head -1)"
+
+digest() {
+  local file
+  for file in "$@"; do
+    [[ -f $file ]] || { echo "flow.sh: missing input $file" >&2; return 1; }
+    printf '%s %s\n' "${file#"$root"/}" "$(sha256sum <"$file" | cut -d' ' -f1)"
+  done
+}
+
+# stage NAME "INPUT FILES" "OUTPUT FILES" ORFS-TARGETS...
+stage() {
+  local name=$1 inputs=$2 outputs=$3
+  shift 3
+  local stamp=$work/stamps/$name key
+  # shellcheck disable=SC2086
+  key=$( { echo "$tools"; echo "${make_args[*]}"; digest $inputs; } | sha256sum | cut -d' ' -f1)
+  if [[ -f $stamp && $(head -1 "$stamp") == "$key" ]] &&
+     (cd "$results" && tail -n +2 "$stamp" | sha256sum --check --status 2>/dev/null); then
+    echo "$name: up to date"
+    return
+  fi
+  rm -f "$stamp"
+  echo "$name: running $*"
+  make -f "$FLOW_HOME/Makefile" -C "$work" "${make_args[@]}" "$@" >>"$work/make.log" 2>&1 ||
+    { echo "$name: failed, see $work/make.log and $work/logs/asap7/vu/base" >&2; return 1; }
+  # shellcheck disable=SC2086
+  { echo "$key"; (cd "$results" && sha256sum $outputs); } >"$stamp.new"
+  mv "$stamp.new" "$stamp"
+}
+
+flow_files="$flow/config.mk $flow/func.sdc $flow/common.sdc $flow/ports.sdc $flow/setRC.tcl"
+
+start() {
+  make_args+=("$@")
+  local rtl
+  rtl=$(sed "s#^#$root/rtl/vu/#" "$root/rtl/vu/vu.f" | tr '\n' ' ')
+
+  rm -f "$results/clock_period.txt"
+  stage synth "$root/rtl/vu/vu.f $rtl $flow_files" "1_2_yosys.v 1_synth.odb 1_synth.sdc" \
+    do-yosys-canonicalize do-yosys do-1_synth
+  stage floorplan "$work/stamps/synth $flow_files $flow/macros.tcl $flow/pdn.tcl" \
+    "2_floorplan.odb 2_floorplan.sdc" \
+    do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+    do-2_floorplan do-2_floorplan.sdc
+  stage place "$work/stamps/floorplan $flow_files" "3_3_place_gp.odb" \
+    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+  (cd "$results" && sha256sum 3_3_place_gp.odb) >"$work/start.sha256"
+  cat "$work/start.sha256"
+}
+
+down() {
+  local start_odb=$1 start_dir=$2 config=$3 guard=${4:-}
+  local repair=$flow/repair/$config.mk
+  [[ -f $repair ]] || { echo "flow.sh: no repair configuration $repair" >&2; return 1; }
+  make_args+=(VU_REPAIR="$repair")
+  local hooks="$flow/hooks/guard.tcl $flow/hooks/pre_cts.tcl $flow/hooks/post_cts.tcl"
+  hooks+=" $flow/hooks/final_corners.tcl $repair"
+  if [[ -n $guard ]]; then
+    guard=$(cd "$(dirname "$guard")" && pwd)/$(basename "$guard")
+    make_args+=(VU_GUARD="$guard")
+    hooks+=" $guard"
+  fi
+
+  # the start database, its SDC and the synthesized netlist
+  mkdir -p "$results"
+  local source_results=$start_dir/results/asap7/vu/base
+  local imported="$start_odb $source_results/2_floorplan.sdc $source_results/1_2_yosys.v"
+  local key
+  # shellcheck disable=SC2086
+  key=$(digest $imported | sed "s#^$start_dir/##" | sha256sum | cut -d' ' -f1)
+  if [[ ! -f $work/stamps/import || $(head -1 "$work/stamps/import") != "$key" ]]; then
+    rm -rf "$work/stamps"/* "$results"/* "$work/logs" "$work/reports" "$work/objects"
+    cp "$start_odb" "$results/3_3_place_gp.odb"
+    cp "$source_results/2_floorplan.sdc" "$source_results/1_2_yosys.v" "$results/"
+    { echo "$key"; (cd "$results" && sha256sum 3_3_place_gp.odb 2_floorplan.sdc 1_2_yosys.v); } \
+      >"$work/stamps/import"
+  fi
+
+  stage place "$work/stamps/import $flow_files $hooks" "3_place.odb 3_place.sdc" \
+    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+  stage cts "$work/stamps/place $flow_files $hooks" "4_cts.odb 4_cts.sdc" \
+    do-4_1_cts do-4_cts
+  stage grt "$work/stamps/cts $flow_files $hooks" "5_1_grt.odb 5_1_grt.sdc" \
+    do-5_1_grt
+  stage route "$work/stamps/grt $flow_files $hooks" "5_route.odb 5_route.sdc" \
+    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  stage final "$work/stamps/route $flow_files $hooks" "6_final.odb 6_final.def 6_final.gds" \
+    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+  (cd "$results" && sha256sum [3-6]_*.odb 6_final.def 6_final.v 6_final.gds) >"$work/digests.sha256"
+  echo "$(basename "$work"): stage databases in $results"
+}
+
+case $command in
+  start) start "$@" ;;
+  down) down "$@" ;;
+  *) echo "usage: flow.sh start WORK [VAR=VALUE...] | down WORK START_ODB START_DIR CONFIG [GUARD]" >&2; exit 2 ;;
+esac
