@@ -354,6 +354,78 @@ void Placer::anchorLane(Lane& lane) const {
   }
 }
 
+// column plan shared by the lanes: row within the slice and offset of each
+// place; returns the longest row of a slice
+int Placer::columnPlan(const std::vector<std::vector<int>>& planWidth, int num, int den,
+                       std::vector<std::vector<std::pair<int, int>>>& plan) {
+  int longest = 1;
+  plan.assign(planWidth.size(), {});
+  for (size_t b = 0; b < planWidth.size(); ++b) {
+    std::vector<int> fill(den == 1 ? num : 1, 0);
+    int start = -1, end = -1;
+    for (int width : planWidth[b]) {
+      int sub = static_cast<int>(std::min_element(fill.begin(), fill.end()) - fill.begin());
+      plan[b].emplace_back(sub, stageOffset(fill[sub], width, start, end));
+    }
+    longest = std::max(longest, *std::max_element(fill.begin(), fill.end()));
+  }
+  return longest;
+}
+
+// pitches for a free array: the squarest shape, and for each band near its
+// cells the squarest shape that fits the band with a tenth of the band left
+// for masked sites
+std::vector<std::pair<int, int>> Placer::freePitches(
+    const Lane& lane, const std::vector<std::vector<int>>& planWidth) const {
+  const double rowHeight = static_cast<double>(sites_.rowHeight());
+  const double siteWidth = static_cast<double>(sites_.siteWidth());
+  int bits = std::max<int>(1, static_cast<int>(planWidth.size()));
+  std::vector<std::vector<std::pair<int, int>>> plan;
+  auto shape = [&](int num, int den, int& length, int& height) {
+    length = den * columnPlan(planWidth, num, den, plan);
+    height = (bits * num + den - 1) / den;
+  };
+
+  double area = 0;
+  for (const auto& widths : planWidth)
+    for (int w : widths) area += w;
+  double aspect = area / bits * siteWidth / (bits * rowHeight);
+  int num = 1, den = 1;
+  if (aspect >= 1) {
+    num = std::clamp(static_cast<int>(std::lround(std::sqrt(aspect))), 1, 8);
+  } else {
+    den = std::clamp(static_cast<int>(std::lround(std::sqrt(1 / aspect))), 1, 8);
+  }
+  std::vector<std::pair<int, int>> pitches{{num, den}};
+
+  int row = sites_.rowAt(static_cast<Coord>(lane.centroidY));
+  int site = sites_.siteAt(static_cast<Coord>(lane.centroidX));
+  std::set<std::pair<int, int>> sizes;
+  for (const Band& band : sites_.bands()) {
+    if (band.rowHi < row - settings_.searchRows || band.rowLo > row + settings_.searchRows ||
+        band.siteHi < site - settings_.searchSites || band.siteLo > site + settings_.searchSites)
+      continue;
+    sizes.emplace(band.width(), band.rowHi - band.rowLo + 1);
+  }
+  for (const auto& [width, rows] : sizes) {
+    int length, height;
+    int n = num, d = den;
+    shape(n, d, length, height);
+    while (length > width * 9 / 10 && n < 64) {
+      if (d > 1) {
+        --d;
+      } else {
+        ++n;
+      }
+      shape(n, d, length, height);
+    }
+    if (length <= width * 9 / 10 && height <= rows &&
+        std::find(pitches.begin(), pitches.end(), std::make_pair(n, d)) == pitches.end())
+      pitches.emplace_back(n, d);
+  }
+  return pitches;
+}
+
 // each bit's pin in slots from the origin, less half a slice, and the bits
 // in the order of their pins
 std::vector<int> Placer::pinTargets(const Lane& lane, double origin, double slot, double half,
@@ -374,54 +446,10 @@ void Placer::buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>
   const Coord siteWidth = sites_.siteWidth();
   int bits = static_cast<int>(lane.bits.size());
 
-  // pitch: nearest whole-row ratio to the pins, or a square array
-  int num = 1, den = 1;
-  if (lane.anchor >= 0) {
-    nearestRatio(lane.pinPitch / rowHeight, true, num, den);
-  } else {
-    double length = 0;
-    for (const auto& widths : planWidth)
-      for (int w : widths) length += w;
-    length /= std::max(1, bits);
-    double aspect = length * siteWidth / (std::max(1, bits) * static_cast<double>(rowHeight));
-    if (aspect >= 1) {
-      num = std::clamp(static_cast<int>(std::lround(std::sqrt(aspect))), 1, 8);
-    } else {
-      den = std::clamp(static_cast<int>(std::lround(std::sqrt(1 / aspect))), 1, 8);
-    }
-  }
-  // column plan shared by the lanes: row within the slice and offset
-  std::vector<std::vector<std::pair<int, int>>> plan(bits);
-  int longest = 1;
-  auto makePlan = [&]() {
-    longest = 1;
-    for (int b = 0; b < bits; ++b) {
-      plan[b].clear();
-      std::vector<int> fill(den == 1 ? num : 1, 0);
-      int start = -1, end = -1;
-      for (int width : planWidth[b]) {
-        int sub = static_cast<int>(std::min_element(fill.begin(), fill.end()) - fill.begin());
-        plan[b].emplace_back(sub, stageOffset(fill[sub], width, start, end));
-      }
-      longest = std::max(longest, *std::max_element(fill.begin(), fill.end()));
-    }
-  };
-  makePlan();
-
-  // a free array too long for the widest band takes more rows per bit, with
-  // a tenth of the band left for masked sites
-  if (lane.anchor < 0) {
-    int widest = 0;
-    for (const Band& band : sites_.bands()) widest = std::max(widest, band.width());
-    while (den * longest > widest * 9 / 10 && num < 64) {
-      if (den > 1) {
-        --den;
-      } else {
-        ++num;
-      }
-      makePlan();
-    }
-  }
+  int num = layout.pitchNum, den = layout.pitchDen;
+  if (lane.anchor >= 0) nearestRatio(lane.pinPitch / rowHeight, true, num, den);
+  std::vector<std::vector<std::pair<int, int>>> plan;
+  int longest = columnPlan(planWidth, num, den, plan);
   layout.pitchNum = num;
   layout.pitchDen = den;
   int span = den == 1 ? num : 1;
@@ -592,12 +620,16 @@ std::vector<Placer::Layout> Placer::layouts(
     finishLayout(lane, layout);
     result.push_back(std::move(layout));
   } else {
-    for (int dir : {1, -1}) {
-      Layout layout;
-      layout.dirX = dir;
-      buildRowsAxis(lane, planWidth, layout);
-      finishLayout(lane, layout);
-      result.push_back(std::move(layout));
+    for (auto [num, den] : freePitches(lane, planWidth)) {
+      for (int dir : {1, -1}) {
+        Layout layout;
+        layout.dirX = dir;
+        layout.pitchNum = num;
+        layout.pitchDen = den;
+        buildRowsAxis(lane, planWidth, layout);
+        finishLayout(lane, layout);
+        result.push_back(std::move(layout));
+      }
     }
   }
   return result;

@@ -84,6 +84,10 @@ class Placer {
   void buildSitesAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
                       Layout& layout) const;
   void finishLayout(const Lane& lane, Layout& layout) const;
+  static int columnPlan(const std::vector<std::vector<int>>& planWidth, int num, int den,
+                        std::vector<std::vector<std::pair<int, int>>>& plan);
+  std::vector<std::pair<int, int>> freePitches(const Lane& lane,
+                                               const std::vector<std::vector<int>>& planWidth) const;
   static std::vector<int> pinTargets(const Lane& lane, double origin, double slot, double half,
                                      std::vector<double>& target);
   double cost(const Layout& layout, int shiftRow, int shiftSite) const;
