@@ -9,7 +9,9 @@ set case [check::env SDP_CASE]
 check::begin place_$case
 set dir [check::workdir place_$case]
 cases::load $case
-set config [cases::config $case $dir]
+
+# every SRAM datapath becomes a candidate, so that its array is planned
+set config [cases::config $case $dir {candidate_fraction 0.5}]
 db::load_frontend
 set out [file join $dir out]
 lassign [db::try [list sdp::run -config $config -out $out]] outcome message
