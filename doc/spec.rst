@@ -176,7 +176,11 @@ orientation, site count and step), hard placement blockages, macros with their
 halos, fixed cells (taps and endcaps) and the power-grid vias that land on the
 followpins.
 
-Rows are sorted by y. Every row must use one site of one height; more than one
+Rows are sorted by y. Several row records at one y (a row cut by a macro)
+share one row index, and their sites count from the leftmost origin at that
+y. Rows at one y with different orientations or site grids, a row step other
+than the site width and a row origin off the grid are unsupported
+(``SDP-013``). Rows offset by a fraction of a row height are ``SDP-003``. Every row must use one site of one height; more than one
 row height or hybrid rows stop the run (``SDP-003``). Rows whose orientation is
 neither N nor FS stop the run as unsupported.
 
@@ -618,8 +622,8 @@ Plan format
        database
    * - the extraction records
      - as above, without their own header and ``end``
-   * - ``band ID X0 X1 ROWLO ROWHI``
-     - a band, rows by index from the bottom
+   * - the site model records
+     - as in `Site model format`_, without their own header and ``end``
    * - ``candidate DATAPATH WNS TNS SCENE``
      - a candidate with its worst slack and its share of slow-corner TNS
    * - ``array ID DATAPATH BAND X0 Y0 X1 Y1 AXIS PITCH MIRROR``
@@ -629,13 +633,21 @@ Plan format
    * - ``cell ARRAY INST X Y ORIENT``
      - an array cell on its site
    * - ``trial ID COST ARRAY...``
-     - one trial, in the order to run, with its arrays
+     - one trial, in the order to run, with its arrays. Trials are numbered
+       from 1 in run order, arrays ``a1`` upward and bands from 0 by lowest
+       row, then x
    * - ``displace TRIAL INST X Y ORIENT``
      - a displaced cell and its legal site
    * - ``left INST DATAPATH REASON FIGURE``
      - a datapath cell left to the placer
    * - ``end``
      - last line
+
+A ``candidate`` record is written for every structure with a critical lane,
+in rank order, and only the first ``max_trials`` trials are planned. A
+candidate cell that has neither an array nor a ``left`` record is left by the
+front end as ``not_tried``. Shared cells are always left to the placer, and
+fixed, multi-height or macro cells inside a datapath are left as ``no_fit``.
 
 Reason codes
 ------------
