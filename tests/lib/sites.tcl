@@ -80,6 +80,21 @@ proc sites::model_inputs {records} {
     lappend rows [list $y $name $site $x $orient $count $step [dict get $site_width $site]]
   }
   set rows [lsort -integer -index 0 $rows]
+
+  # rows cut by a macro share the index of their y, and count their sites
+  # from the leftmost origin at that y
+  set first {}
+  foreach row $rows {
+    lassign $row y name site x
+    if {![dict exists $first $y] || $x < [dict get $first $y]} {
+      dict set first $y $x
+    }
+  }
+  set ys [lsort -integer [dict keys $first]]
+  set rows [lmap row $rows {
+    lassign $row y name site x orient count step
+    concat $row [lsearch -exact -integer $ys $y] [expr {($x - [dict get $first $y]) / $step}]
+  }]
   set vias {}
   foreach via [records::of $records via] {
     lassign $via x0 y0 x1 y1 stack
@@ -143,9 +158,8 @@ proc sites::expected_keepouts {records {except {}}} {
     sites::logic_class [dict get $data class]
   }]
   set result {}
-  set row_index 0
   foreach row [dict get $inputs rows] {
-    lassign $row y name site x orient count step site_width
+    lassign $row y name site x orient count step site_width row_index offset
     set height 0
     set barred {}
     set touched {}
@@ -183,7 +197,7 @@ proc sites::expected_keepouts {records {except {}}} {
       }
     }
     foreach t [dict keys $touched] {
-      if {[dict exists $except "$row_index $t"]} {
+      if {[dict exists $except "$row_index [expr {$t + $offset}]"]} {
         continue
       }
       set fits 0
@@ -201,10 +215,9 @@ proc sites::expected_keepouts {records {except {}}} {
         if {$fits} break
       }
       if {!$fits} {
-        lappend result "$row_index $t"
+        lappend result "$row_index [expr {$t + $offset}]"
       }
     }
-    incr row_index
   }
   return [lsort -unique $result]
 }
@@ -228,20 +241,19 @@ proc sites::masked_reason {masked reason} {
   return {}
 }
 
-# the sites that a fixed instance covers in its row, as "ROW SITE" items
+# the sites that a fixed instance covers in its row, as "ROW SITE" items;
+# ROWS are the rows of sites::model_inputs
 proc sites::covered {rows x y width} {
   set result {}
-  set index 0
   foreach row $rows {
-    lassign $row row_y name site row_x orient count step
-    if {$row_y == $y} {
+    lassign $row row_y name site row_x orient count step site_width index offset
+    if {$row_y == $y && $x >= $row_x && $x < $row_x + $count * $step} {
       set first [expr {($x - $row_x) / $step}]
       set last [expr {int(ceil(double($x + $width - $row_x) / $step)) - 1}]
       for {set s $first} {$s <= $last} {incr s} {
-        lappend result "$index $s"
+        lappend result "$index [expr {$s + $offset}]"
       }
     }
-    incr index
   }
   return $result
 }

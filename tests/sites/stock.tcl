@@ -70,6 +70,7 @@ if {$kit eq "asap7"} {
 
 # taps and endcaps are masked where they stand
 set want {}
+set model_rows [dict get [sites::model_inputs $snapshot_records] rows]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set class [$master getType]
@@ -83,7 +84,7 @@ foreach inst [$block getInsts] {
   }
   if {$reason ne ""} {
     lassign [$inst getLocation] x y
-    dict lappend want $reason {*}[sites::covered $rows $x $y [$master getWidth]]
+    dict lappend want $reason {*}[sites::covered $model_rows $x $y [$master getWidth]]
   }
 }
 set masked [sites::masked $sites]
