@@ -1,7 +1,7 @@
 #include "extract.h"
 
 #include <algorithm>
-#include <cmath>
+#include <iterator>
 #include <map>
 #include <numeric>
 #include <set>
@@ -105,21 +105,6 @@ bool isZero(const TruthTable& table) {
   return std::all_of(table.begin(), table.end(), [](uint64_t w) { return w == 0; });
 }
 
-// the table over the listed variables of a larger one, in the listed order,
-// with the other variables at zero
-TruthTable projectTable(const TruthTable& table, const std::vector<int>& variables) {
-  size_t width = variables.size();
-  int count = std::max<int>(static_cast<int>(width), 6);
-  TruthTable out = constantTable(false, count);
-  for (uint64_t a = 0; a < (uint64_t(1) << count); ++a) {
-    uint64_t index = 0;
-    for (size_t k = 0; k < width; ++k)
-      if ((a >> k) & 1) index |= uint64_t(1) << variables[k];
-    if ((table[index >> 6] >> (index & 63)) & 1) out[a >> 6] |= uint64_t(1) << (a & 63);
-  }
-  return out;
-}
-
 // the table with the values of one variable swapped
 TruthTable flip(const TruthTable& table, int variable) {
   TruthTable out(table.size());
@@ -147,6 +132,7 @@ struct Terminal {
   int sinkNet = -1;    // net that the terminal reads
   int word = -1;
   int index = -1;      // bit index in its word once ordered
+  int bus = -1;        // a port's bus over all sides
 };
 
 using Reach = std::vector<std::pair<int, int>>;  // item, distance in cells
@@ -160,6 +146,7 @@ struct WordInfo {
   int macroCell = -1;
   double centerX = 0, centerY = 0;
   int stage = 0;
+  bool plain = false;  // its bits join only through the word that they copy
 };
 
 class Extractor {
@@ -180,7 +167,6 @@ class Extractor {
   void findEnables();
   void findSelects();
   const std::vector<int>& smallSupport(int net, bool& large);
-  void coneCells(int net, const std::map<int, TruthTable>& known, std::vector<int>& cells);
   bool cellTables(const std::vector<int>& cells, std::map<int, TruthTable>& tables);
 
   // terminals and cones
@@ -196,8 +182,8 @@ class Extractor {
   void computeStages();
   void registerWords();
   void splitGroup(const std::vector<int>& group, int groupKey);
-  int sourceClass(int terminal) const;
-  bool derivedCell(int cell);
+  std::pair<int, int> sourceClass(int terminal) const;
+  void splitPlainWords();
   void numberWords();
   void orderBySupport(int word);
   void propagateOrder();
@@ -208,7 +194,8 @@ class Extractor {
   void buildDatapaths(Extraction& result);
   void findRegisterFiles(UnionFind& groups, std::vector<bool>& entry);
   void wordLinks();
-  bool boundaryWord(int word) const;
+  std::vector<bool> cutUnits(const std::vector<bool>& node, UnionFind& units);
+  bool sharedRead(int unit, const std::vector<int>& readers, UnionFind& units);
   std::string functionKey(int cell) const;
 
   int addWord(WordInfo&& word);
@@ -240,7 +227,6 @@ class Extractor {
 
   std::vector<int> stage_;  // per register bit
   std::vector<int> registerGroup_;
-  std::vector<int> derived_;  // per cell, -1 unknown, 0 or 1
   std::vector<WordInfo> words_;
   std::vector<std::vector<int>> fanoutWords_, faninWords_;
 };
@@ -329,15 +315,12 @@ bool Extractor::cellTables(const std::vector<int>& cells, std::map<int, TruthTab
 const std::vector<int>& Extractor::smallSupport(int net, bool& large) {
   constexpr size_t limit = 12;
   static const std::vector<int> empty;
+  large = false;
   if (supportState_[net] == 2) {
     large = true;
     return empty;
   }
-  if (supportState_[net] == 1) {
-    large = false;
-    return support_[net];
-  }
-  large = false;
+  if (supportState_[net] == 1) return support_[net];
   std::vector<int> sources;
   PinRef source = netlist_.driver(net);
   if (netlist_.nets()[net].constant < 0) {
@@ -369,36 +352,90 @@ const std::vector<int>& Extractor::smallSupport(int net, bool& large) {
 }
 
 // A register bit holds where D equals its own output (through the parity of
-// the flop). The cone in front of D takes in the gates within a few levels
-// of D and every net whose cone has few sources (decoders, the bit itself),
-// and the hold condition H is read over its inputs; the levels grow until H
-// no longer depends on nets with many sources. An input that alone forces H
-// is a hold input, and the sources of a hold input that holds more than
-// min_width flops are enables (an accumulator's own carry holds a few flops
-// and is logic). H over the enables, with the other inputs quantified away,
-// is the enable part of the signature, so that the bits of one entry give
-// one key however the synthesis split or copied its decoder.
+// the flop). A small cone in front of D (the gates within a few levels of D
+// and every net whose cone has few sources) gives the hold condition, and
+// the sources behind its inputs with few sources are the candidates. The
+// whole cone is then simulated with the candidates taking every combination
+// of values and the other inputs random; a candidate that, set to one
+// value, holds the bit in every combination is a hold input. A source that
+// holds more than min_width flops is an enable (an accumulator's own carry
+// holds a few flops and is logic). Every enable is then tried on every bit
+// whose cone reads it, and the enables with their hold values are the
+// enable part of the signature, so the bits of one entry give one key
+// however the synthesis split or copied its decoder.
 void Extractor::findEnables() {
-  struct Hold {
-    std::vector<int> leaves;
-    std::vector<bool> forcing;
-    TruthTable table;  // H over the leaves
-    std::vector<int> carriers;
-  };
   const auto& registers = netlist_.registers();
   const auto& nets = netlist_.nets();
   support_.assign(nets.size(), {});
   supportState_.assign(nets.size(), 0);
   enableKeys_.assign(registers.size(), {});
-  std::vector<Hold> holds(registers.size());
   constexpr size_t maxLeaves = 14;
   constexpr int maxLevels = 3;
-  auto sourcesOf = [&](int net) {
-    bool large = false;
-    std::vector<int> sources = smallSupport(net, large);
-    if (large) sources = {netlist_.rootNet(net)};
-    return sources;
+  constexpr size_t maxCone = 4000;
+  constexpr size_t maxInputs = 10;
+  constexpr int rounds = 3;
+  uint64_t random = 0x9e3779b97f4a7c15ull;
+  auto next = [&random]() {
+    uint64_t z = (random += 0x9e3779b97f4a7c15ull);
+    z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ull;
+    z = (z ^ (z >> 27)) * 0x94d049bb133111ebull;
+    return z ^ (z >> 31);
   };
+  struct Cone {
+    std::vector<int> cells;
+    std::vector<int> inputs;  // sorted
+    std::vector<int> walk;    // the inputs in the order a walk from D meets them
+  };
+  std::vector<Cone> cones(registers.size());
+  auto holding = [&](int r, const std::vector<int>& candidates) {
+    std::vector<std::pair<int, bool>> found;
+    const RegisterBit& bit = registers[r];
+    std::vector<int> inputs;
+    std::vector<int> listed = candidates;
+    std::sort(listed.begin(), listed.end());
+    for (int leaf : cones[r].walk)
+      if (std::binary_search(listed.begin(), listed.end(), leaf)) inputs.push_back(leaf);
+    if (inputs.empty() || inputs.size() > maxInputs) return found;
+    int count = static_cast<int>(inputs.size()) + 6;
+    size_t words = size_t(1) << inputs.size();
+    std::vector<bool> hold(words, true);
+    // rounds of even, mostly low and mostly high values, since a write that
+    // needs many inputs low (an address range check) is rare in even ones
+    // the random values follow the walk, so that they do not depend on the
+    // order of the database
+    random = 0x9e3779b97f4a7c15ull;
+    for (int round = 0; round < rounds; ++round) {
+      std::map<int, TruthTable> tables;
+      for (int leaf : cones[r].walk) {
+        TruthTable values(words);
+        for (auto& word : values) {
+          word = next();
+          if (round % 3 == 1) word &= next() & next();
+          if (round % 3 == 2) word |= next() | next();
+        }
+        tables[leaf] = values;
+      }
+      for (size_t i = 0; i < inputs.size(); ++i) tables[inputs[i]] = variableTable(6 + static_cast<int>(i), count);
+      if (!cellTables(cones[r].cells, tables)) return found;
+      TruthTable own = tables[bit.outputNet];
+      if (bit.parity) own = complement(own);
+      const TruthTable& data = tables[bit.dataNet];
+      for (size_t a = 0; a < words; ++a) hold[a] = hold[a] && data[a] == own[a];
+    }
+    // without one combination that loads, random values proved nothing
+    if (std::all_of(hold.begin(), hold.end(), [](bool h) { return h; })) return found;
+    for (size_t i = 0; i < inputs.size(); ++i) {
+      for (bool value : {false, true}) {
+        bool all = true;
+        for (size_t a = 0; a < words && all; ++a)
+          if (((a >> i) & 1) == value) all = hold[a];
+        if (all) found.push_back({inputs[i], value});
+      }
+    }
+    return found;
+  };
+
+  std::map<int, std::set<int>> holdCells;
   for (size_t r = 0; r < registers.size(); ++r) {
     const RegisterBit& bit = registers[r];
     int q = bit.outputNet, d = bit.dataNet;
@@ -412,6 +449,9 @@ void Extractor::findEnables() {
       if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) return -1;
       return source.cell;
     };
+
+    // candidates from the small cone
+    std::set<int> candidates;
     bool done = false;
     for (int levels = 1; levels <= maxLevels && !done; ++levels) {
       for (size_t few : {size_t(8), size_t(4), size_t(2), size_t(0)}) {
@@ -433,8 +473,8 @@ void Extractor::findEnables() {
           }
           cone.insert(cell);
           const MasterModel& model = netlist_.model(cell);
-          int next = model.buffer || model.inverter ? depth : depth + 1;
-          for (int pin : model.inputs) stack.push_back({netlist_.net(cell, pin), next});
+          int depthNext = model.buffer || model.inverter ? depth : depth + 1;
+          for (int pin : model.inputs) stack.push_back({netlist_.net(cell, pin), depthNext});
         }
         std::vector<int> leaves(leafSet.begin(), leafSet.end());
         if (leaves.size() > maxLeaves) continue;
@@ -454,123 +494,69 @@ void Extractor::findEnables() {
         TruthTable high = cofactor(equal, qVar, true);
         for (size_t w = 0; w < hold.size(); ++w) hold[w] &= high[w];
         if (isZero(hold)) break;
-        std::vector<int> used;
         bool onData = false;
         for (size_t i = 0; i < leaves.size(); ++i) {
           if (static_cast<int>(i) == qVar || isZero(exclusive(hold, flip(hold, static_cast<int>(i)))))
             continue;
-          used.push_back(static_cast<int>(i));
           bool large = false;
-          onData = onData || smallSupport(leaves[i], large).size() > 8 || large;
+          const std::vector<int>& sources = smallSupport(leaves[i], large);
+          onData = onData || large || sources.size() > 8;
+          if (large) continue;
+          for (int source : sources)
+            if (source != q) candidates.insert(source);
         }
-        if (onData && levels < maxLevels) break;
-        Hold& found = holds[r];
-        found.table = projectTable(hold, used);
-        TruthTable ones = constantTable(true, std::max<int>(static_cast<int>(used.size()), 6));
-        for (size_t k = 0; k < used.size(); ++k) {
-          found.leaves.push_back(leaves[used[k]]);
-          found.forcing.push_back(cofactor(found.table, static_cast<int>(k), false) == ones ||
-                                  cofactor(found.table, static_cast<int>(k), true) == ones);
-        }
-        // nets inside the cone that depend on inputs of H alone
-        std::set<int> usedSet(used.begin(), used.end());
-        for (auto& entry : tables) {
-          if (std::binary_search(leaves.begin(), leaves.end(), entry.first)) continue;
-          bool onlyHold = true, any = false;
-          for (size_t i = 0; i < leaves.size() && onlyHold; ++i) {
-            if (isZero(exclusive(entry.second, flip(entry.second, static_cast<int>(i))))) continue;
-            any = true;
-            onlyHold = usedSet.count(static_cast<int>(i)) > 0;
-          }
-          if (any && onlyHold) found.carriers.push_back(entry.first);
-        }
-        done = true;
+        done = !onData;
         break;
       }
     }
+    if (candidates.empty()) continue;
+
+    // the whole cone
+    std::vector<int> cells;
+    std::set<int> inCone, outputs, seen;
+    std::vector<int> stack{d};
+    std::vector<int> walk;
+    while (!stack.empty() && cells.size() <= maxCone) {
+      int net = stack.back();
+      stack.pop_back();
+      if (!seen.insert(net).second) continue;
+      int cell = expandable(net);
+      if (cell < 0) {
+        if (net >= 0) walk.push_back(net);
+        continue;
+      }
+      if (!inCone.insert(cell).second) continue;
+      cells.push_back(cell);
+      for (int pin : netlist_.model(cell).outputPins) outputs.insert(netlist_.net(cell, pin));
+      const auto& inputs = netlist_.model(cell).inputs;
+      for (auto pin = inputs.rbegin(); pin != inputs.rend(); ++pin) stack.push_back(netlist_.net(cell, *pin));
+    }
+    if (cells.size() > maxCone || !outputs.count(d)) continue;
+    std::vector<int> leaves = walk;
+    std::sort(leaves.begin(), leaves.end());
+    if (!std::binary_search(leaves.begin(), leaves.end(), q)) continue;
+    cones[r] = {cells, leaves, walk};
+    for (auto& hit : holding(static_cast<int>(r), std::vector<int>(candidates.begin(), candidates.end())))
+      holdCells[hit.first].insert(bit.cell);
   }
 
-  std::map<int, std::set<int>> holdCells;
-  for (size_t r = 0; r < registers.size(); ++r)
-    for (size_t k = 0; k < holds[r].leaves.size(); ++k)
-      if (holds[r].forcing[k])
-        for (int source : sourcesOf(holds[r].leaves[k])) holdCells[source].insert(registers[r].cell);
+  // every enable is tried on every bit whose cone reads it, so that bits
+  // whose small cones named different candidates still get one key
   std::set<int> enables;
   for (auto& entry : holdCells)
     if (static_cast<int>(entry.second.size()) > minWidth_) enables.insert(entry.first);
-
-  std::map<int, std::set<int>> carrierCells;
   for (size_t r = 0; r < registers.size(); ++r) {
-    Hold& hold = holds[r];
-    TruthTable table = hold.table;
-    std::vector<int> kept;
-    std::set<int> sources;
-    for (size_t k = 0; k < hold.leaves.size(); ++k) {
-      std::vector<int> from = sourcesOf(hold.leaves[k]);
-      bool enabled = hold.forcing[k] &&
-                     std::all_of(from.begin(), from.end(), [&](int n) { return enables.count(n) > 0; });
-      if (enabled) {
-        kept.push_back(static_cast<int>(k));
-        sources.insert(from.begin(), from.end());
-        continue;
-      }
-      TruthTable low = cofactor(table, static_cast<int>(k), false);
-      TruthTable high = cofactor(table, static_cast<int>(k), true);
-      for (size_t w = 0; w < table.size(); ++w) table[w] = low[w] & high[w];
+    std::vector<int> inputs;
+    for (int leaf : cones[r].inputs)
+      if (enables.count(leaf)) inputs.push_back(leaf);
+    auto hits = holding(static_cast<int>(r), inputs);
+    std::sort(hits.begin(), hits.end());
+    for (auto& hit : hits) {
+      enableKeys_[r].push_back(hit.first);
+      enableKeys_[r].push_back(hit.second);
     }
-    if (kept.empty() || isZero(table)) continue;
-    // H over the enables themselves
-    std::vector<int> variables(sources.begin(), sources.end());
-    std::vector<int>& key = enableKeys_[r];
-    key.push_back(static_cast<int>(variables.size()));
-    key.insert(key.end(), variables.begin(), variables.end());
-    TruthTable composed;
-    if (variables.size() <= 12) {
-      int count = std::max<int>(static_cast<int>(variables.size()), 6);
-      std::map<int, TruthTable> tables;
-      for (size_t i = 0; i < variables.size(); ++i) tables[variables[i]] = variableTable(static_cast<int>(i), count);
-      std::vector<int> cells;
-      for (int k : kept) coneCells(hold.leaves[k], tables, cells);
-      if (cellTables(cells, tables)) {
-        composed = constantTable(false, count);
-        for (uint64_t a = 0; a < (uint64_t(1) << count); ++a) {
-          uint64_t index = 0;
-          for (size_t j = 0; j < kept.size(); ++j) {
-            const TruthTable& leaf = tables[hold.leaves[kept[j]]];
-            if ((leaf[a >> 6] >> (a & 63)) & 1) index |= uint64_t(1) << kept[j];
-          }
-          if ((table[index >> 6] >> (index & 63)) & 1) composed[a >> 6] |= uint64_t(1) << (a & 63);
-        }
-      }
-    }
-    if (composed.empty()) {
-      for (int k : kept) key.push_back(hold.leaves[k]);
-      composed = projectTable(table, kept);
-    }
-    for (uint64_t word : composed) {
-      key.push_back(static_cast<int>(word & 0xffffffffu));
-      key.push_back(static_cast<int>(word >> 32));
-    }
-    for (int net : hold.carriers) carrierCells[netlist_.rootNet(net)].insert(registers[r].cell);
   }
   for (int root : enables) markTree(root, ControlKind::Enable);
-  for (auto& entry : carrierCells)
-    if (static_cast<int>(entry.second.size()) > minWidth_) markTree(entry.first, ControlKind::Enable);
-}
-
-// the logic cells between a net and the nets that already have tables
-void Extractor::coneCells(int net, const std::map<int, TruthTable>& known, std::vector<int>& cells) {
-  std::vector<int> stack{net};
-  std::set<int> seen;
-  while (!stack.empty()) {
-    int n = stack.back();
-    stack.pop_back();
-    if (n < 0 || known.count(n) || !seen.insert(n).second) continue;
-    PinRef source = netlist_.driver(n);
-    if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) continue;
-    if (std::find(cells.begin(), cells.end(), source.cell) == cells.end()) cells.push_back(source.cell);
-    for (int pin : netlist_.model(source.cell).inputs) stack.push_back(netlist_.net(source.cell, pin));
-  }
 }
 
 // The selects of a multiplexer are the inputs S of a cone in front of its
@@ -582,7 +568,7 @@ void Extractor::coneCells(int net, const std::map<int, TruthTable>& known, std::
 void Extractor::findSelects() {
   const auto& cells = netlist_.cells();
   const auto& nets = netlist_.nets();
-  std::map<int, std::set<int>> selectCells;
+  std::map<int, std::set<int>> selectCells, muxLoads;
   constexpr size_t maxLeaves = 12;
   constexpr int maxLevels = 5;
   for (size_t c = 0; c < cells.size(); ++c) {
@@ -644,11 +630,40 @@ void Extractor::findSelects() {
         if (mux) passed.insert(used[0]);
       }
       if (!mux || passed.size() < 2) continue;
-      for (int k : selects) selectCells[netlist_.rootNet(leaves[k])].insert(static_cast<int>(c));
+      for (int k : selects) {
+        int root = netlist_.rootNet(leaves[k]);
+        selectCells[root].insert(static_cast<int>(c));
+        for (int cell : cone) {
+          for (int pin : netlist_.model(cell).inputs)
+            if (netlist_.rootNet(netlist_.net(cell, pin)) == root) muxLoads[root].insert(cell);
+        }
+      }
     }
   }
+  // a net is a select where it serves muxes often and mostly; a sign bit
+  // that also steers a few gates of a multiplier stays data
   for (auto& entry : selectCells) {
-    if (static_cast<int>(entry.second.size()) > minWidth_) markTree(entry.first, ControlKind::Select);
+    if (static_cast<int>(entry.second.size()) <= minWidth_) continue;
+    std::vector<int> loads;
+    std::vector<int> stack{entry.first};
+    std::set<int> seen;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (!seen.insert(net).second) continue;
+      for (auto& load : nets[net].loads) {
+        if (load.cell < 0) continue;
+        const MasterModel& model = netlist_.model(load.cell);
+        if (model.buffer || model.inverter)
+          stack.push_back(netlist_.net(load.cell, model.outputPins[0]));
+        else
+          loads.push_back(load.cell);
+      }
+    }
+    sortUnique(loads);
+    const std::set<int>& served = muxLoads[entry.first];
+    size_t inMux = std::count_if(loads.begin(), loads.end(), [&](int cell) { return served.count(cell) > 0; });
+    if (inMux * 2 >= loads.size()) markTree(entry.first, ControlKind::Select);
   }
 }
 
@@ -847,8 +862,13 @@ void Extractor::portWords() {
     if (!busBit(port.name, bus, index)) continue;
     buses[{bus, static_cast<int>(port.direction), port.side}].push_back({index, first + static_cast<int>(p)});
   }
+  std::map<std::pair<std::string, int>, int> busIds;
   for (auto& entry : buses) {
     auto& bits = entry.second;
+    int bus = busIds.emplace(std::make_pair(std::get<0>(entry.first), std::get<1>(entry.first)),
+                             static_cast<int>(busIds.size()))
+                  .first->second;
+    for (auto& bit : bits) terminals_[bit.second].bus = bus;
     if (bits.size() < 2) continue;
     std::sort(bits.begin(), bits.end());
     WordInfo word;
@@ -984,51 +1004,103 @@ void Extractor::registerWords() {
       ++j;
     }
     // groups of one stage split independently of each other
-    derived_.assign(netlist_.cells().size(), -1);
     for (auto& item : batch) splitGroup(*item.first, item.second);
     i = j;
   }
 }
 
-// a word when the terminal is in one, else its candidate group
-int Extractor::sourceClass(int terminal) const {
+// a word when the terminal is in one, else its candidate group; a port bus
+// placed on two sides is one class
+std::pair<int, int> Extractor::sourceClass(int terminal) const {
   const Terminal& t = terminals_[terminal];
-  if (t.word >= 0) return t.word;
-  if (t.kind == TerminalKind::Register) return static_cast<int>(words_.size()) + registerGroup_[t.registerBit];
-  return -1 - terminal;
+  if (t.bus >= 0) return {3, t.bus};
+  if (t.word >= 0) return {0, t.word};
+  if (t.kind == TerminalKind::Register) return {1, registerGroup_[t.registerBit]};
+  return {2, terminal};
 }
 
-// A cell computed from one source word alone (a buffer tree, an inverted or
-// recoded copy of an operand) belongs to that word's fanout and joins nothing.
-bool Extractor::derivedCell(int cell) {
-  if (derived_[cell] >= 0) return derived_[cell];
-  std::set<int> classes;
-  for (auto& source : cellSources_[cell]) {
-    if (source.second > coneDepth_) continue;
-    classes.insert(sourceClass(source.first));
-    if (classes.size() > 1) break;
-  }
-  derived_[cell] = classes.size() <= 1;
-  return derived_[cell];
-}
-
-// Splits one candidate group (one control signature and stage) into words:
-// bits join through direct dependence and shared logic, bits without either
-// join through a source word that they read bit by bit, and what is still
-// narrow joins by identical control nets.
+// Splits one candidate group (one control signature and stage) into words.
+// A source word is broadcast to the group when bits that read the same bits
+// of it differ in what else they read (lanes, read ports, two operands of
+// one element), and common when every bit reads it alike (an address).
+// Bits join through feedback, through logic that is not derived from one
+// word or from broadcast and common words alone, through a source bit that
+// they share, and, where nothing joined them, through reading the same
+// words in the same way (a plain register). What is still narrow joins by
+// identical control nets.
 void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
+  using Class = std::pair<int, int>;
   std::map<int, int> local;
   for (size_t i = 0; i < group.size(); ++i) local[registerTerminal_[group[i]]] = static_cast<int>(i);
   UnionFind joined(group.size());
 
-  // bits that feed back on themselves (accumulators, counters) join the
-  // bits of the group that they read
+  std::vector<std::map<Class, std::vector<int>>> reads(group.size());
+  std::vector<std::vector<int>> everything(group.size());
+  for (size_t i = 0; i < group.size(); ++i) {
+    for (auto& source : sinkSources_[registerTerminal_[group[i]]]) {
+      if (source.second > coneDepth_ || local.count(source.first)) continue;
+      everything[i].push_back(source.first);
+      reads[i][sourceClass(source.first)].push_back(source.first);
+    }
+    sortUnique(everything[i]);
+    for (auto& entry : reads[i]) sortUnique(entry.second);
+  }
+  // the selects in front of each bit (enables are in the signature already,
+  // by function, since synthesis copies decoded enables)
+  std::vector<std::vector<int>> controls(group.size());
+  for (size_t i = 0; i < group.size(); ++i) {
+    for (auto& cell : sinkCells_[registerTerminal_[group[i]]]) {
+      if (cell.second > coneDepth_) continue;
+      for (int pin : netlist_.model(cell.first).inputs) {
+        int net = netlist_.net(cell.first, pin);
+        if (net >= 0 && controlKind_[net] == static_cast<int>(ControlKind::Select))
+          controls[i].push_back(netlist_.rootNet(net));
+      }
+    }
+    sortUnique(controls[i]);
+  }
+
+  // what else a bit reads counts its selects too, so two read ports that
+  // differ only in their select nets are copies
+  for (size_t i = 0; i < group.size(); ++i)
+    for (int net : controls[i]) everything[i].push_back(-1 - net);
+
+  std::map<Class, std::vector<int>> readers;
+  for (size_t i = 0; i < group.size(); ++i)
+    for (auto& entry : reads[i]) readers[entry.first].push_back(static_cast<int>(i));
+  std::set<Class> excluded;
+  for (auto& entry : readers) {
+    auto& list = entry.second;
+    std::map<std::vector<int>, std::set<std::vector<int>>> sameRead;
+    for (int i : list) sameRead[reads[i][entry.first]].insert(everything[i]);
+    size_t copies = 0;
+    for (int i : list)
+      if (sameRead[reads[i][entry.first]].size() > 1) ++copies;
+    bool common = list.size() > 1 && sameRead.size() == 1;
+    if (common || (list.size() > 1 && copies * 2 >= list.size())) excluded.insert(entry.first);
+  }
+
+  // feedback (accumulators, counters) joins the bits of the group read
   std::vector<bool> feedback(group.size(), false);
   for (size_t i = 0; i < group.size(); ++i) {
     int t = registerTerminal_[group[i]];
     for (auto& source : sinkSources_[t])
       if (source.first == t && source.second <= coneDepth_) feedback[i] = true;
   }
+  std::map<int, bool> derived;
+  auto derivedCell = [&](int cell) {
+    auto known = derived.find(cell);
+    if (known != derived.end()) return known->second;
+    std::set<Class> classes;
+    bool outside = true;
+    for (auto& source : cellSources_[cell]) {
+      if (source.second > coneDepth_) continue;
+      Class k = sourceClass(source.first);
+      classes.insert(k);
+      outside = outside && excluded.count(k);
+    }
+    return derived[cell] = classes.size() <= 1 || outside;
+  };
   std::map<int, int> owner;
   for (size_t i = 0; i < group.size(); ++i) {
     int t = registerTerminal_[group[i]];
@@ -1046,96 +1118,64 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
         joined.join(static_cast<int>(i), found->second);
     }
   }
-
-  // what each bit reads of each source word (or of each group not yet split)
-  std::map<std::pair<int, int>, std::vector<std::pair<int, std::vector<int>>>> readers;
-  for (size_t i = 0; i < group.size(); ++i) {
-    int t = registerTerminal_[group[i]];
-    std::map<std::pair<int, int>, std::vector<int>> classes;
-    for (auto& source : sinkSources_[t]) {
-      if (source.second > coneDepth_ || local.count(source.first)) continue;
-      const Terminal& terminal = terminals_[source.first];
-      std::pair<int, int> key;
-      if (terminal.word >= 0)
-        key = {0, terminal.word};
-      else if (terminal.kind == TerminalKind::Register)
-        key = {1, registerGroup_[terminal.registerBit]};
-      else
-        continue;
-      classes[key].push_back(source.first);
-    }
-    for (auto& entry : classes) {
-      sortUnique(entry.second);
-      readers[entry.first].push_back({static_cast<int>(i), entry.second});
-    }
-  }
-  std::vector<int> core(group.size());
-  std::vector<int> size(group.size(), 0);
-  for (size_t i = 0; i < group.size(); ++i) {
-    core[i] = joined.find(static_cast<int>(i));
-    ++size[core[i]];
-  }
   for (auto& entry : readers) {
-    auto& list = entry.second;
-    if (list.size() < 2) continue;
-    // Bits of different cores that read exactly the same bits of a word are
-    // copies (lanes, read ports), so that word is a broadcast to this group
-    // and joins nothing. Otherwise bits that share a source bit join, and
-    // where no reader is joined to anything else (a plain register), all
-    // readers join through the word as a whole.
-    // A word that every reader reads whole (an address) joins only bits that
-    // nothing else joins.
-    std::map<std::vector<int>, std::set<int>> sameRead;
-    for (auto& reader : list) sameRead[reader.second].insert(core[reader.first]);
-    size_t copies = 0;
-    for (auto& reader : list)
-      if (sameRead[reader.second].size() > 1) ++copies;
-    bool common = sameRead.size() == 1;
-    if (copies * 2 >= list.size() && !common) continue;
-    bool allSingle = std::all_of(list.begin(), list.end(),
-                                 [&](auto& reader) { return size[core[reader.first]] == 1; });
+    if (excluded.count(entry.first)) continue;
     std::map<int, int> firstReader;
-    int firstSingle = -1;
-    for (auto& reader : list) {
-      for (int source : reader.second) {
-        if (common) break;
+    for (int i : entry.second) {
+      for (int source : reads[i][entry.first]) {
         auto found = firstReader.find(source);
         if (found == firstReader.end())
-          firstReader[source] = reader.first;
+          firstReader[source] = i;
         else
-          joined.join(found->second, reader.first);
+          joined.join(found->second, i);
       }
-      if (!allSingle) continue;
-      if (firstSingle < 0)
-        firstSingle = reader.first;
-      else
-        joined.join(firstSingle, reader.first);
     }
+  }
+  std::vector<bool> lone(group.size());
+  {
+    std::vector<int> count(group.size(), 0);
+    for (size_t i = 0; i < group.size(); ++i) ++count[joined.find(static_cast<int>(i))];
+    for (size_t i = 0; i < group.size(); ++i) lone[i] = count[joined.find(static_cast<int>(i))] == 1;
+  }
+  // a word read one distinct bit per reader is a bus that its readers copy
+  for (auto& entry : readers) {
+    if (excluded.count(entry.first) || entry.second.size() < 2) continue;
+    std::set<int> bits;
+    bool sliced = true;
+    for (int i : entry.second) {
+      const auto& read = reads[i][entry.first];
+      sliced = sliced && lone[i] && read.size() == 1 && bits.insert(read.front()).second;
+    }
+    if (!sliced) continue;
+    for (int i : entry.second) joined.join(entry.second.front(), i);
+  }
+
+  std::vector<int> size(group.size(), 0);
+  for (size_t i = 0; i < group.size(); ++i) ++size[joined.find(static_cast<int>(i))];
+  // A single bit read is data and counts as such; several bits read (an
+  // address) count by which bits they are, and so do the selects.
+  std::map<std::pair<std::vector<std::pair<Class, std::vector<int>>>, std::vector<int>>, int> shapes;
+  for (size_t i = 0; i < group.size(); ++i) {
+    if (size[joined.find(static_cast<int>(i))] != 1 || reads[i].empty()) continue;
+    std::vector<std::pair<Class, std::vector<int>>> read;
+    for (auto& entry : reads[i])
+      read.push_back({entry.first, entry.second.size() == 1 ? std::vector<int>{} : entry.second});
+    auto shape = std::make_pair(read, controls[i]);
+    auto found = shapes.find(shape);
+    if (found == shapes.end())
+      shapes[shape] = static_cast<int>(i);
+    else
+      joined.join(static_cast<int>(i), found->second);
   }
 
   std::fill(size.begin(), size.end(), 0);
   for (size_t i = 0; i < group.size(); ++i) ++size[joined.find(static_cast<int>(i))];
   std::map<std::vector<int>, int> profiles;
   for (size_t i = 0; i < group.size(); ++i) {
-    if (size[joined.find(static_cast<int>(i))] >= minWidth_) continue;
-    int t = registerTerminal_[group[i]];
-    std::vector<int> profile;
-    auto addControls = [&](int cell) {
-      const MasterModel& model = netlist_.model(cell);
-      for (int pin : model.inputs) {
-        int net = netlist_.net(cell, pin);
-        if (net >= 0 && (controlKind_[net] == static_cast<int>(ControlKind::Enable) ||
-                         controlKind_[net] == static_cast<int>(ControlKind::Select)))
-          profile.push_back(netlist_.rootNet(net));
-      }
-    };
-    for (auto& cell : sinkCells_[t])
-      if (cell.second <= coneDepth_) addControls(cell.first);
-    sortUnique(profile);
-    if (profile.empty()) continue;
-    auto found = profiles.find(profile);
+    if (size[joined.find(static_cast<int>(i))] >= minWidth_ || controls[i].empty()) continue;
+    auto found = profiles.find(controls[i]);
     if (found == profiles.end())
-      profiles[profile] = static_cast<int>(i);
+      profiles[controls[i]] = static_cast<int>(i);
     else
       joined.join(static_cast<int>(i), found->second);
   }
@@ -1150,8 +1190,58 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     word.terminals = part.second;
     word.stage = stage_[terminals_[part.second.front()].registerBit];
     word.classKey = {0, groupKey, static_cast<int>(part.second.size())};
+    word.plain = std::all_of(part.second.begin(), part.second.end(), [&](int t) { return lone[local[t]]; });
     addWord(std::move(word));
   }
+}
+
+// A plain register (bits that only copy a source word) takes the whole
+// source word, so lane operands loaded from one input bus come out as one
+// word; it is split again where its bits feed disjoint words.
+void Extractor::splitPlainWords() {
+  size_t count = words_.size();
+  for (size_t w = 0; w < count; ++w) {
+    if (!words_[w].plain) continue;
+    std::vector<int> bits = words_[w].terminals;
+    UnionFind parts(bits.size());
+    std::map<int, int> firstFeeder;
+    for (size_t i = 0; i < bits.size(); ++i) {
+      for (auto& sink : sourceSinks_[bits[i]]) {
+        int fed = terminals_[sink.first].word;
+        if (fed < 0 || fed == static_cast<int>(w)) continue;
+        auto found = firstFeeder.find(fed);
+        if (found == firstFeeder.end())
+          firstFeeder[fed] = static_cast<int>(i);
+        else
+          parts.join(found->second, static_cast<int>(i));
+      }
+    }
+    std::map<int, std::vector<int>> split;
+    for (size_t i = 0; i < bits.size(); ++i) split[parts.find(static_cast<int>(i))].push_back(bits[i]);
+    if (split.size() < 2) continue;
+    for (int t : bits) terminals_[t].word = -1;
+    bool first = true;
+    for (auto& part : split) {
+      if (part.second.size() < 2) continue;
+      WordInfo word = words_[w];
+      word.terminals = part.second;
+      word.classKey.back() = static_cast<int>(part.second.size());
+      if (first) {
+        words_[w] = word;
+        for (int t : part.second) terminals_[t].word = static_cast<int>(w);
+        first = false;
+      } else {
+        addWord(std::move(word));
+      }
+    }
+    if (first) words_[w].terminals.clear();
+  }
+  words_.erase(std::remove_if(words_.begin(), words_.end(),
+                              [](const WordInfo& word) { return word.terminals.empty(); }),
+               words_.end());
+  for (auto& terminal : terminals_) terminal.word = -1;
+  for (size_t w = 0; w < words_.size(); ++w)
+    for (int t : words_[w].terminals) terminals_[t].word = static_cast<int>(w);
 }
 
 // word numbers from structure and geometry, never from names or file order
@@ -1175,17 +1265,21 @@ void Extractor::numberWords() {
 void Extractor::orderBySupport(int w) {
   WordInfo& word = words_[w];
   size_t width = word.terminals.size();
-  // the word's own bits (feedback) say nothing about order
+  // a bit's own feedback says nothing about order; the lower bits of its own
+  // word that it reads (an accumulator) do
   std::vector<std::vector<int>> supports(width);
   for (size_t i = 0; i < width; ++i) {
     for (int source : support(word.terminals[i]))
-      if (terminals_[source].word != w) supports[i].push_back(source);
+      if (source != word.terminals[i]) supports[i].push_back(source);
   }
+  // equal sizes fall back on cone sizes, never on the order of the database
   std::vector<int> order(width);
   std::iota(order.begin(), order.end(), 0);
-  std::sort(order.begin(), order.end(), [&](int a, int b) {
-    return supports[a].size() < supports[b].size();
-  });
+  auto key = [&](int bit) {
+    int t = word.terminals[bit];
+    return std::make_tuple(supports[bit].size(), sinkCells_[t].size(), -static_cast<int>(sourceSinks_[t].size()));
+  };
+  std::sort(order.begin(), order.end(), [&](int a, int b) { return key(a) < key(b); });
   if (supports[order.front()].empty()) return;
   // tie groups of equal supports, which must nest
   std::vector<std::vector<int>> ties;
@@ -1195,10 +1289,14 @@ void Extractor::orderBySupport(int w) {
       ties.back().push_back(bit);
       continue;
     }
+    // synthesis leaves a few redundant inputs in some cones, so a lower bit
+    // may read a few sources that the next one does not
     if (!ties.empty()) {
       const auto& lower = supports[ties.back().front()];
-      if (!std::includes(supports[bit].begin(), supports[bit].end(), lower.begin(), lower.end()))
-        return;
+      std::vector<int> extra;
+      std::set_difference(lower.begin(), lower.end(), supports[bit].begin(), supports[bit].end(),
+                          std::back_inserter(extra));
+      if (extra.size() > lower.size() / 20) return;
     }
     ties.push_back({bit});
   }
@@ -1332,28 +1430,95 @@ void Extractor::wordLinks() {
   for (auto& list : faninWords_) sortUnique(list);
 }
 
-// A word that feeds several words of one class is a broadcast; a word that
-// gathers disjoint bits from several words of one class is a boundary too.
-bool Extractor::boundaryWord(int w) const {
-  std::map<std::vector<int>, int> classes;
-  for (int v : fanoutWords_[w])
-    if (++classes[words_[v].classKey] >= 2) return true;
-  std::map<std::vector<int>, std::vector<int>> feeders;
-  for (int u : faninWords_[w]) feeders[words_[u].classKey].push_back(u);
-  for (auto& entry : feeders) {
-    if (entry.second.size() < 2) continue;
-    std::map<int, int> hits;  // bit of w -> feeders that reach it
-    for (int u : entry.second) {
-      std::set<int> bits;
-      for (int t : words_[u].terminals)
-        for (auto& sink : sourceSinks_[t])
-          if (terminals_[sink.first].word == w) bits.insert(sink.first);
-      for (int bit : bits) ++hits[bit];
+// two of the words read the register file through the same logic
+bool Extractor::sharedRead(int unit, const std::vector<int>& readers, UnionFind& units) {
+  std::map<int, int> reader;
+  for (size_t k = 0; k < readers.size(); ++k) {
+    for (int t : words_[readers[k]].terminals) {
+      for (auto& cell : sinkCells_[t]) {
+        if (cell.second > coneDepth_) continue;
+        bool fromFile = false;
+        for (auto& source : cellSources_[cell.first]) {
+          int w = terminals_[source.first].word;
+          fromFile = fromFile || (w >= 0 && units.find(w) == unit);
+        }
+        if (!fromFile) continue;
+        auto found = reader.find(cell.first);
+        if (found == reader.end())
+          reader[cell.first] = static_cast<int>(k);
+        else if (found->second != static_cast<int>(k))
+          return true;
+      }
     }
-    bool disjoint = std::all_of(hits.begin(), hits.end(), [](auto& h) { return h.second == 1; });
-    if (disjoint) return true;
   }
   return false;
+}
+
+// The broadcast rule. A unit (a word, or the entry words of one register
+// file together) that feeds several words of one class, or a word that
+// selects bit by bit among several words of one class (a write-back bus),
+// is a candidate. It cuts the datapaths apart when those words fall into
+// different parts of the word graph once every candidate is taken out, so
+// the two operands of one lane never make their bank a boundary.
+std::vector<bool> Extractor::cutUnits(const std::vector<bool>& node, UnionFind& units) {
+  size_t count = words_.size();
+  std::map<int, std::vector<std::vector<int>>> sets;  // unit -> words of one class
+  for (size_t w = 0; w < count; ++w) {
+    if (!node[w]) continue;
+    int unit = units.find(static_cast<int>(w));
+    std::map<std::vector<int>, std::vector<int>> fed;
+    for (size_t m = 0; m < count; ++m) {
+      if (!node[m] || units.find(static_cast<int>(m)) != unit) continue;
+      for (int v : fanoutWords_[m])
+        if (node[v] && units.find(v) != unit) fed[words_[v].classKey].push_back(v);
+    }
+    bool file = false;
+    for (size_t m = 0; m < count; ++m)
+      file = file || (m != w && node[m] && units.find(static_cast<int>(m)) == unit);
+    for (auto& entry : fed) {
+      sortUnique(entry.second);
+      if (entry.second.size() < 2) continue;
+      // a register file feeds its read ports apart; only one port read by
+      // several words (shared read logic) is a broadcast
+      if (file && !sharedRead(unit, entry.second, units)) continue;
+      sets[unit].push_back(entry.second);
+    }
+    // a register file feeds as one
+    std::map<std::vector<int>, std::vector<int>> feeders;
+    std::set<int> feedingUnits;
+    for (int u : faninWords_[w])
+      if (node[u] && units.find(u) != unit && feedingUnits.insert(units.find(u)).second)
+        feeders[words_[u].classKey].push_back(u);
+    for (auto& entry : feeders) {
+      if (entry.second.size() < 2) continue;
+      // a sum takes all lower bits of its operands; a selection takes few
+      bool selects = true;
+      for (int t : words_[w].terminals) {
+        std::map<int, int> taken;
+        for (auto& source : sinkSources_[t]) ++taken[terminals_[source.first].word];
+        for (int u : entry.second) selects = selects && taken[u] <= 2;
+      }
+      if (selects) sets[unit].push_back(entry.second);
+    }
+  }
+  UnionFind parts(count);
+  for (size_t v = 0; v < count; ++v) {
+    if (node[v]) parts.join(static_cast<int>(v), units.find(static_cast<int>(v)));
+    if (!node[v] || sets.count(units.find(static_cast<int>(v)))) continue;
+    for (int u : faninWords_[v])
+      if (node[u] && !sets.count(units.find(u))) parts.join(u, static_cast<int>(v));
+  }
+  std::vector<bool> cut(count, false);
+  for (auto& entry : sets) {
+    bool apart = false;
+    for (auto& set : entry.second) {
+      std::set<int> seen;
+      for (int v : set) seen.insert(parts.find(v));
+      apart = apart || seen.size() >= 2;
+    }
+    if (apart) cut[entry.first] = true;
+  }
+  return cut;
 }
 
 // Entry words of equal width form one register file when each bit of one
@@ -1401,6 +1566,26 @@ void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
       }
     }
   }
+  // read logic selects: some word fed by both takes at most one bit of each
+  // in every bit (an adder's operands meet bit for bit too, but its sum
+  // takes all lower bits)
+  auto selected = [&](int u, int v) {
+    for (int fed : fanoutWords_[u]) {
+      if (!std::binary_search(fanoutWords_[v].begin(), fanoutWords_[v].end(), fed)) continue;
+      bool single = true;
+      for (int t : words_[fed].terminals) {
+        int fromU = 0, fromV = 0;
+        for (auto& source : sinkSources_[t]) {
+          int w = terminals_[source.first].word;
+          fromU += w == u;
+          fromV += w == v;
+        }
+        single = single && fromU <= 1 && fromV <= 1;
+      }
+      if (single) return true;
+    }
+    return false;
+  };
   for (auto& item : nearest) {
     auto [u, v] = item.first;
     if (u > v) continue;
@@ -1411,7 +1596,7 @@ void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
       int j = item.second[i].partner;
       matched = j >= 0 && back->second[j].partner == static_cast<int>(i);
     }
-    if (!matched) continue;
+    if (!matched || !selected(u, v)) continue;
     groups.join(u, v);
     entry[u] = entry[v] = true;
   }
@@ -1436,15 +1621,21 @@ void Extractor::buildDatapaths(Extraction& result) {
   std::vector<bool> entry(count, false);
   findRegisterFiles(groups, entry);
 
-  std::vector<bool> node(count, false), boundary(count, false);
-  for (size_t w = 0; w < count; ++w) {
-    node[w] = static_cast<int>(words_[w].terminals.size()) >= minWidth_;
-    if (node[w] && !entry[w]) boundary[w] = boundaryWord(static_cast<int>(w));
-  }
+  std::vector<bool> node(count, false);
+  for (size_t w = 0; w < count; ++w) node[w] = static_cast<int>(words_[w].terminals.size()) >= minWidth_;
+  std::vector<bool> cut = cutUnits(node, groups);
+  // a cut word is a boundary; a cut register file keeps its entries and
+  // read logic but does not link to what it feeds
+  std::vector<bool> boundary(count, false);
+  for (size_t w = 0; w < count; ++w) boundary[w] = node[w] && !entry[w] && cut[groups.find(static_cast<int>(w))];
   for (size_t v = 0; v < count; ++v) {
     if (!node[v] || boundary[v]) continue;
-    for (int u : faninWords_[v])
-      if (node[u] && !boundary[u]) groups.join(u, static_cast<int>(v));
+    for (int u : faninWords_[v]) {
+      if (!node[u] || boundary[u]) continue;
+      int unit = groups.find(u);
+      if (cut[unit] && unit != groups.find(static_cast<int>(v))) continue;
+      groups.join(u, static_cast<int>(v));
+    }
   }
 
   // components, numbered by their first word
@@ -1455,15 +1646,17 @@ void Extractor::buildDatapaths(Extraction& result) {
   for (auto& component : components) members.push_back(component.second);
   std::sort(members.begin(), members.end());
 
+  // boundaries: the words next to a datapath that are not its members
   std::vector<int> memberOf(count, -1);
   std::vector<std::vector<int>> boundaryOf(count);
   std::vector<std::vector<int>> boundaries(members.size());
-  for (size_t d = 0; d < members.size(); ++d) {
+  for (size_t d = 0; d < members.size(); ++d)
     for (int w : members[d]) memberOf[w] = static_cast<int>(d);
+  for (size_t d = 0; d < members.size(); ++d) {
     for (int w : members[d]) {
       for (auto* list : {&faninWords_[w], &fanoutWords_[w]})
         for (int u : *list)
-          if (node[u] && boundary[u]) boundaries[d].push_back(u);
+          if (node[u] && memberOf[u] != static_cast<int>(d)) boundaries[d].push_back(u);
     }
     sortUnique(boundaries[d]);
     for (int u : boundaries[d]) boundaryOf[u].push_back(static_cast<int>(d));
@@ -1471,8 +1664,8 @@ void Extractor::buildDatapaths(Extraction& result) {
 
   // cells: between words of a datapath, reaching a member on one side
   const auto& cells = netlist_.cells();
-  std::vector<int> cellPath(cells.size(), -1);
-  std::vector<bool> cellShared(cells.size(), false);
+  // a cell that serves several datapaths is a shared cell of each of them
+  std::vector<std::vector<int>> cellPaths(cells.size());
   for (size_t c = 0; c < cells.size(); ++c) {
     if (cells[c].role != CellRole::Logic) continue;
     std::set<int> sinkPaths, sinkMember, sourcePaths, sourceMember;
@@ -1493,14 +1686,26 @@ void Extractor::buildDatapaths(Extraction& result) {
     for (int d : sinkPaths)
       if (sourcePaths.count(d) && (sinkMember.count(d) || sourceMember.count(d))) candidates.push_back(d);
     if (candidates.empty()) continue;
-    cellPath[c] = candidates.front();
-    cellShared[c] = candidates.size() > 1;
+    // logic that reads the members of one datapath only (read logic) or
+    // feeds the members of one datapath only (operand logic) belongs to it
+    auto owner = [&](const std::set<int>& member) {
+      int found = -1;
+      for (int d : candidates)
+        if (member.count(d)) found = found < 0 ? d : -2;
+      return found;
+    };
+    int single = owner(sourceMember);
+    if (single < 0) single = owner(sinkMember);
+    if (single >= 0)
+      cellPaths[c] = {single};
+    else
+      cellPaths[c] = candidates;
   }
 
   std::vector<Datapath> paths(members.size());
   std::vector<std::vector<int>> pathCells(members.size());
   for (size_t c = 0; c < cells.size(); ++c)
-    if (cellPath[c] >= 0) pathCells[cellPath[c]].push_back(static_cast<int>(c));
+    for (int d : cellPaths[c]) pathCells[d].push_back(static_cast<int>(c));
 
   for (size_t d = 0; d < members.size(); ++d) {
     Datapath& path = paths[d];
@@ -1537,7 +1742,7 @@ void Extractor::buildDatapaths(Extraction& result) {
       }
     }
     for (int c : pathCells[d]) {
-      if (cellShared[c]) {
+      if (cellPaths[c].size() > 1) {
         path.shared.push_back(c);
         continue;
       }
@@ -1691,6 +1896,7 @@ Extraction Extractor::run() {
   macroWords();
   computeStages();
   registerWords();
+  splitPlainWords();
   numberWords();
 
   for (auto& word : words_)
