@@ -636,8 +636,8 @@ logic is in reset, if ``host_req_ready`` changes between host clock edges
 outside a host reset, if it is high at the fourth host edge of a core reset,
 if a response is offered with no request outstanding, or if a request
 accepted while the core logic is in reset is answered other than ABORT or
-changes the register that it writes. Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and a reason with
-a non-zero exit.
+changes the register that it writes. Each run ends with ``BENCH PASS``, or
+``BENCH FAIL`` and a reason with a non-zero exit.
 
 .. code-block:: sh
 
@@ -653,3 +653,37 @@ define ``VU_TB_CONFIGURE``, because a synthesized netlist has no parameters. The
 ports of the kit's model, because the kit's model ORs write data into the
 stored word and reads unknown values while the macro is disabled. The
 testbench model writes plainly and returns noise while disabled.
+
+The testbench reads the port outputs one picosecond ahead of each rising host
+edge, where the block's own flops sample them, because a netlist has no
+clock-to-output delay and at the edge itself either value could be read. The
+resets start high and fall at 1 ps, since a reset that is low from time zero
+has no falling edge in a two-state simulator. The power-on reset is judged at
+its end, because from a random start a synchronized reset can be low from time
+zero, and the flops behind it then reset only at their first clock edge.
+
+Gate-level simulation
+---------------------
+
+The script ``tb/vu/gate.sh`` runs the testbench on a synthesized or routed
+netlist. The configuration follows from the number of ``fakeram7_256x32``
+instances, or from a third argument. The cell models are written by Yosys
+(``read_liberty``) from the slow-corner Liberty files of the kit for every
+threshold voltage that the netlist uses, and a cell that has no model, or a
+model that leaves an output undriven, stops the script. The testbench is built
+with Verilator (``--x-assign unique --x-initial unique``) and runs the four
+clock settings of ``tb/vu/run.sh``, each from three random starting states
+(``+verilator+rand+reset+2``) and from all ones. The script ends with
+``GATE PASS``, or ``GATE FAIL`` with a non-zero exit.
+
+.. code-block:: sh
+
+   tb/vu/gate.sh build/vu/gate build/vu/ci/results/asap7/vu/base/1_2_yosys.v
+
+The kit's own Verilog cell models cannot be used with Verilator. Verilator
+updates the output of a sequential UDP at once instead of at the end of the
+time step, so on one clock edge a value passes through several flops of a
+chain. Three of the kit's ``DFFHQx4_ASAP7_75t_R`` in series showed the input at
+the last output after a single edge, and the testbench then reads wrong result
+words.
+

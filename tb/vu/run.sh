@@ -13,6 +13,7 @@ configs=${*:-reduced full}
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=${VU_RTL:-$here/../../rtl/vu}
 jobs=${JOBS:-8}
+source "$here/bench_run.sh"
 
 command -v verilator >/dev/null || { echo "BENCH FAIL verilator not found"; exit 1; }
 
@@ -54,16 +55,9 @@ for config in $configs; do
   # func with a slower host clock, then a faster and a much faster one, then hostclk
   for run in "0 500 685" "0 1150 415" "0 2900 415" "1 500 685"; do
     read -r select core host <<<"$run"
-    log=$dir/run_sel${select}_${core}_${host}.log
-    "$dir/obj/vu_tb" +clk_sel=$select +core_half=$core +host_half=$host +seed=${SEED:-1} >"$log" 2>&1
-    rc=$?
-    if [ $rc -ne 0 ] || ! grep -qx "BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
-      grep -m1 "BENCH FAIL" "$log" || tail -5 "$log"
-      echo "BENCH FAIL $config clk_sel=$select core_half=$core host_half=$host (log $log)"
-      status=1
-    else
-      echo "$config clk_sel=$select core_half=$core host_half=$host: $(grep '^bench: .*checks' "$log")"
-    fi
+    bench_run "$dir/obj/vu_tb" "$dir/run_sel${select}_${core}_${host}.log" \
+      "$config clk_sel=$select core_half=$core host_half=$host" \
+      +clk_sel=$select +core_half=$core +host_half=$host +seed=${SEED:-1} || status=1
   done
 done
 

@@ -25,6 +25,15 @@ module vu_tb
   localparam int ABORT = 3;
   localparam int LOST  = 4;
 
+  // ports
+  logic        host_req_valid, host_req_ready;
+  logic [2:0]  host_req_cmd;
+  logic [11:0] host_req_addr;
+  logic [31:0] host_req_data;
+  logic        host_rsp_valid, host_rsp_ready;
+  logic [1:0]  host_rsp_status;
+  logic [31:0] host_rsp_data;
+
   // clocks
   logic core_clk = 1'b0;
   logic host_clk = 1'b0;
@@ -36,18 +45,29 @@ module vu_tb
     #(core_half) core_clk = ~core_clk;
   end
 
-  always begin
-    #(host_half) host_clk = ~host_clk;
-  end
+  // Block outputs are sampled a picosecond ahead of each rising host edge, where the
+  // block's own flops sample them. A netlist has no clock-to-output delay, so at the
+  // edge itself the bench could read either the old or the new value.
+  logic        ready_seen, rsp_valid_seen;
+  logic [1:0]  rsp_status_seen;
+  logic [31:0] rsp_data_seen;
+  realtime     host_edge_time;
 
-  // block under test
-  logic        host_req_valid, host_req_ready;
-  logic [2:0]  host_req_cmd;
-  logic [11:0] host_req_addr;
-  logic [31:0] host_req_data;
-  logic        host_rsp_valid, host_rsp_ready;
-  logic [1:0]  host_rsp_status;
-  logic [31:0] host_rsp_data;
+  initial begin
+    wait (host_half > 1);
+    forever begin
+      #(host_half - 1);
+      if (!host_clk) begin
+        ready_seen      = host_req_ready;
+        rsp_valid_seen  = host_rsp_valid;
+        rsp_status_seen = host_rsp_status;
+        rsp_data_seen   = host_rsp_data;
+      end
+      #1;
+      host_edge_time = $realtime;
+      host_clk       = ~host_clk;
+    end
+  end
 
   // a netlist has no parameters, so the block keeps its defaults unless the bench
   // is built for another configuration
@@ -82,28 +102,25 @@ module vu_tb
 
   // each domain's logic stays in reset for two edges after its input is released
   int accepted_count;
+  bit powered_up;
 
   always @(posedge host_clk) begin
-    if (host_req_valid && host_req_ready) begin
+    if (host_req_valid && ready_seen) begin
       accepted_count <= accepted_count + 1;
       if (!host_rst_n || host_edges < 2) fail("request accepted while the host logic is in reset");
     end
-    if (host_rsp_valid && (!host_rst_n || host_edges < 2))
+    if (rsp_valid_seen && powered_up && (!host_rst_n || host_edges < 2))
       fail("response offered while the host logic is in reset");
   end
 
   always @(negedge host_rst_n) begin
     #1;
-    if (host_req_ready) fail("request ready during host reset");
-    if (host_rsp_valid) fail("response valid during host reset");
+    if (powered_up && host_req_ready) fail("request ready during host reset");
+    if (powered_up && host_rsp_valid) fail("response valid during host reset");
   end
 
   // A ready that moved between host edges could be seen high by the host and low by
   // the port, or the other way round, so it must move only with the clock.
-  realtime host_edge_time;
-
-  always @(posedge host_clk) host_edge_time = $realtime;
-
   always @(host_req_ready)
     if (host_rst_n && $realtime != host_edge_time && $realtime > 0)
       fail("request ready changed between host clock edges");
@@ -112,7 +129,7 @@ module vu_tb
   int core_low_edges;
 
   always @(posedge host_clk) begin
-    if (!core_rst_n && core_low_edges >= 3 && host_req_ready)
+    if (!core_rst_n && core_low_edges >= 3 && ready_seen)
       fail("request ready at the fourth host edge of a core reset");
     if (core_rst_n) core_low_edges <= 0;
     else if (core_low_edges < 8) core_low_edges <= core_low_edges + 1;
@@ -127,13 +144,13 @@ module vu_tb
     if (!host_rst_n) begin
       outstanding <= 1'b0;
     end else begin
-      if (host_rsp_valid && !outstanding) fail("response offered with no request outstanding");
-      if (host_rsp_valid && host_rsp_ready) begin
-        if (accepted_in_core_reset && host_rsp_status != 2'(ABORT))
-          fail($sformatf("request accepted in core reset returned %0d", host_rsp_status));
+      if (rsp_valid_seen && !outstanding) fail("response offered with no request outstanding");
+      if (rsp_valid_seen && host_rsp_ready) begin
+        if (accepted_in_core_reset && rsp_status_seen != 2'(ABORT))
+          fail($sformatf("request accepted in core reset returned %0d", rsp_status_seen));
         outstanding <= 1'b0;
       end
-      if (host_req_valid && host_req_ready) begin
+      if (host_req_valid && ready_seen) begin
         if (outstanding) fail("request accepted while another is outstanding");
         outstanding            <= 1'b1;
         accepted_in_core_reset <= !core_rst_n || core_edges < 2;
@@ -167,17 +184,20 @@ module vu_tb
   endfunction
 
   // runs the program on the model, as the sequencer will
+  // Icarus takes a break out of this loop as a continue, so it ends on a flag
   function automatic void model_program(int start_pc);
     int pc = start_pc;
+    bit stop = 1'b0;
     model_error = 1'b0;
-    forever begin
+    while (!stop) begin
       logic [31:0] ir = model_prog[pc];
       logic [3:0]  op = ir[31:28];
       int count = int'(ir[15:8]) + 1;
       int base  = int'(ir[7:0]);
       if (!prog_known[pc]) fail("model ran a program entry of unknown value");
-      if (op == OP_HALT) break;
-      if (op == OP_MACS || op == OP_MACQ) begin
+      if (op == OP_HALT) begin
+        stop = 1'b1;
+      end else if (op == OP_MACS || op == OP_MACQ) begin
         int reg_index = int'(ir[20:16]) % REGS;
         int element   = int'(ir[25:24]) % ELEMENTS;
         logic signed [W-1:0] scalar = model_rf[reg_index][element * W +: W];
@@ -211,10 +231,10 @@ module vu_tb
             end
       end else begin
         model_error = 1'b1;
-        break;
+        stop = 1'b1;
       end
-      if (pc == PROG_DEPTH - 1) break;
-      pc++;
+      if (pc == PROG_DEPTH - 1) stop = 1'b1;
+      if (!stop) pc++;
     end
     model_pc   = pc;
     model_runs = model_runs + 1'b1;
@@ -254,7 +274,7 @@ module vu_tb
         return;
       end
       if (++waited > 4000) fail("request never accepted");
-    end while (!host_req_ready);
+    end while (!ready_seen);
     last_accepted = 1'b1;
     waited = 0;
     forever begin
@@ -268,11 +288,11 @@ module vu_tb
         status = LOST;
         return;
       end
-      if (host_rsp_valid && host_rsp_ready) break;
+      if (rsp_valid_seen && host_rsp_ready) break;
       if (++waited > 4000) fail("response never came");
     end
-    status = int'(host_rsp_status);
-    rdata  = host_rsp_data;
+    status = int'(rsp_status_seen);
+    rdata  = rsp_data_seen;
     #1;
     host_rsp_ready = 1'b0;
   endtask
@@ -563,7 +583,7 @@ module vu_tb
     rf_write(index, original);
     rf_write(other, ~data ^ 32'h5a5a_5a5a);
     rf_check(other);
-    do @(posedge host_clk); while (!host_req_ready);
+    do @(posedge host_clk); while (!ready_seen);
     fork
       begin
         #((3 + cycles) * period + skew);
@@ -635,11 +655,22 @@ module vu_tb
     host_req_addr  = '0;
     host_req_data  = '0;
     host_rsp_ready = 1'b0;
+    // The resets start high and fall a picosecond later, since a reset that is low
+    // from time zero has no falling edge in a two-state simulator. From a random
+    // start a netlist's synchronized resets can still be low from time zero, and
+    // the flops behind them then reset only at their first clock edge, so the
+    // power-on reset is judged at its end.
+    powered_up     = 1'b0;
+    core_rst_n     = 1'b1;
+    host_rst_n     = 1'b1;
+    #1;
     core_rst_n     = 1'b0;
     host_rst_n     = 1'b0;
-    #(7 * host_half + 13);
+    #(7 * host_half + 12);
     core_rst_n = 1'b1;
     #(3 * core_half + 7);
+    if (host_req_ready || host_rsp_valid) fail("port not idle at the end of the power-on reset");
+    powered_up = 1'b1;
     host_rst_n = 1'b1;
 
     // first access right after reset
