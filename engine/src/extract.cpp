@@ -351,18 +351,12 @@ const std::vector<int>& Extractor::smallSupport(int net, bool& large) {
   return support_[net];
 }
 
-// A register bit holds where D equals its own output (through the parity of
-// the flop). A small cone in front of D (the gates within a few levels of D
-// and every net whose cone has few sources) gives the hold condition, and
-// the sources behind its inputs with few sources are the candidates. The
-// whole cone is then simulated with the candidates taking every combination
-// of values and the other inputs random; a candidate that, set to one
-// value, holds the bit in every combination is a hold input. A source that
-// holds more than min_width flops is an enable (an accumulator's own carry
-// holds a few flops and is logic). Every enable is then tried on every bit
-// whose cone reads it, and the enables with their hold values are the
-// enable part of the signature, so the bits of one entry give one key
-// however the synthesis split or copied its decoder.
+// Enables are sources that, set to one value, make D equal the flop's own
+// output for all other inputs. Candidates come from a small exact cone in
+// front of D and are checked by simulating the whole cone; a source that
+// holds more than min_width flops is an enable, fewer is logic (an
+// accumulator's own carry). Keys list enables by source, so a split or
+// copied decoder still gives one key per register-file entry.
 void Extractor::findEnables() {
   const auto& registers = netlist_.registers();
   const auto& nets = netlist_.nets();
@@ -399,10 +393,8 @@ void Extractor::findEnables() {
     int count = static_cast<int>(inputs.size()) + 6;
     size_t words = size_t(1) << inputs.size();
     std::vector<bool> hold(words, true);
-    // rounds of even, mostly low and mostly high values, since a write that
-    // needs many inputs low (an address range check) is rare in even ones
-    // the random values follow the walk, so that they do not depend on the
-    // order of the database
+    // Random values follow the walk from D, never the database order. Rounds
+    // of mostly low and mostly high values reach writes behind a range check.
     random = 0x9e3779b97f4a7c15ull;
     for (int round = 0; round < rounds; ++round) {
       std::map<int, TruthTable> tables;
@@ -559,12 +551,9 @@ void Extractor::findEnables() {
   for (int root : enables) markTree(root, ControlKind::Enable);
 }
 
-// The selects of a multiplexer are the inputs S of a cone in front of its
-// output such that every value of S passes exactly one other input (or its
-// complement) and at least two inputs are passed. Synthesis spreads a mux
-// over several gates, so cones of up to five gate levels are tried, with
-// buffers and inverters taken in for free. An input whose two cofactors
-// depend on different inputs is a candidate for S.
+// The selects S of a mux cone pass exactly one other input (or its
+// complement) for every value of S, and at least two inputs in all. Cones
+// of up to five levels are tried, since synthesis spreads a mux over gates.
 void Extractor::findSelects() {
   const auto& cells = netlist_.cells();
   const auto& nets = netlist_.nets();
@@ -1019,15 +1008,9 @@ std::pair<int, int> Extractor::sourceClass(int terminal) const {
   return {2, terminal};
 }
 
-// Splits one candidate group (one control signature and stage) into words.
 // A source word is broadcast to the group when bits that read the same bits
-// of it differ in what else they read (lanes, read ports, two operands of
-// one element), and common when every bit reads it alike (an address).
-// Bits join through feedback, through logic that is not derived from one
-// word or from broadcast and common words alone, through a source bit that
-// they share, and, where nothing joined them, through reading the same
-// words in the same way (a plain register). What is still narrow joins by
-// identical control nets.
+// of it differ in what else they read (lanes, read ports), and common when
+// every bit reads it alike (an address); neither joins bits.
 void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
   using Class = std::pair<int, int>;
   std::map<int, int> local;
@@ -1045,8 +1028,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     sortUnique(everything[i]);
     for (auto& entry : reads[i]) sortUnique(entry.second);
   }
-  // the selects in front of each bit (enables are in the signature already,
-  // by function, since synthesis copies decoded enables)
+  // selects in front of each bit; enables are in the signature already
   std::vector<std::vector<int>> controls(group.size());
   for (size_t i = 0; i < group.size(); ++i) {
     for (auto& cell : sinkCells_[registerTerminal_[group[i]]]) {
@@ -1454,11 +1436,9 @@ bool Extractor::sharedRead(int unit, const std::vector<int>& readers, UnionFind&
   return false;
 }
 
-// The broadcast rule. A unit (a word, or the entry words of one register
-// file together) that feeds several words of one class, or a word that
-// selects bit by bit among several words of one class (a write-back bus),
-// is a candidate. It cuts the datapaths apart when those words fall into
-// different parts of the word graph once every candidate is taken out, so
+// Broadcast rule: a unit (a word, or a register file) feeding several words
+// of one class, or a word selecting among several (a write-back bus), cuts
+// only if those words fall apart once every such candidate is taken out, so
 // the two operands of one lane never make their bank a boundary.
 std::vector<bool> Extractor::cutUnits(const std::vector<bool>& node, UnionFind& units) {
   size_t count = words_.size();
@@ -1812,11 +1792,9 @@ void Extractor::buildDatapaths(Extraction& result) {
   for (auto& path : paths)
     if (!path.slices.empty() || !path.shared.empty()) kept.push_back(std::move(path));
 
-  // Lanes: equal canonical slice signatures. A flat synthesis run maps the
-  // lanes of one RTL module a little differently, so a datapath also joins
-  // a structure whose first lane has the same member words and shares most
-  // of its cell functions, or somewhat fewer where both have the same
-  // boundary words (one broadcast operand).
+  // Flat synthesis maps lanes of one module a little differently, so besides
+  // equal signatures a datapath joins a structure with the same member words
+  // and most of the same cell functions.
   constexpr double sameFunctions = 0.75;
   constexpr double sameFunctionsFed = 0.6;
   std::map<std::vector<std::string>, int> exact;
