@@ -1050,7 +1050,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
   std::map<Class, std::vector<int>> readers;
   for (size_t i = 0; i < group.size(); ++i)
     for (auto& entry : reads[i]) readers[entry.first].push_back(static_cast<int>(i));
-  std::set<Class> excluded;
+  std::set<Class> excluded, commons;
   for (auto& entry : readers) {
     auto& list = entry.second;
     std::map<std::vector<int>, std::set<std::vector<int>>> sameRead;
@@ -1059,6 +1059,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     for (int i : list)
       if (sameRead[reads[i][entry.first]].size() > 1) ++copies;
     bool common = list.size() > 1 && sameRead.size() == 1;
+    if (common) commons.insert(entry.first);
     if (common || (list.size() > 1 && copies * 2 >= list.size())) excluded.insert(entry.first);
   }
 
@@ -1134,14 +1135,15 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
 
   std::vector<int> size(group.size(), 0);
   for (size_t i = 0; i < group.size(); ++i) ++size[joined.find(static_cast<int>(i))];
-  // A single bit read is data and counts as such; several bits read (an
-  // address) count by which bits they are, and so do the selects.
+  // Bits read count by number, except the bits of a word that every bit
+  // reads alike (an address), which count by which they are, as do selects.
   std::map<std::pair<std::vector<std::pair<Class, std::vector<int>>>, std::vector<int>>, int> shapes;
   for (size_t i = 0; i < group.size(); ++i) {
     if (size[joined.find(static_cast<int>(i))] != 1 || reads[i].empty()) continue;
     std::vector<std::pair<Class, std::vector<int>>> read;
     for (auto& entry : reads[i])
-      read.push_back({entry.first, entry.second.size() == 1 ? std::vector<int>{} : entry.second});
+      read.push_back({entry.first, commons.count(entry.first) ? entry.second
+                                                              : std::vector<int>{static_cast<int>(entry.second.size())}});
     auto shape = std::make_pair(read, controls[i]);
     auto found = shapes.find(shape);
     if (found == shapes.end())
