@@ -256,7 +256,8 @@ Words
    example ``rd_out[0]`` to ``rd_out[31]``), which are library data that
    instance renaming does not touch. Pins tied to constants are dropped.
 #. The placed I/O pins of one side and direction with one bus name form a
-   word.
+   word, ordered by bus index. A macro word is ordered by position along its
+   edge and turned so that its lowest bus index is bit 0.
 
 Bit order
 ---------
@@ -281,10 +282,15 @@ Slices and stages
 A cell between words is assigned the lowest-order destination bit in its
 forward cone (up to ``cone_depth`` levels), checked against the highest-order
 source bit in its backward cone. Partial-product cells thus land in the column
-of their weight. A cell whose cones span more than half the word (decoders,
-carry-lookahead roots, control) is a shared cell; it is placed at the array
-edge or left to the placer (reason ``shared_cell``). The stage of a cell is its
-logic level from the source word.
+of their weight. A cell is shared (decoders, carry-lookahead roots, control)
+when the destination bits that it reaches within two levels of its nearest one
+span more than half the word, when it reads a source bit more than two above
+its destination bit, or when it reaches no destination within ``cone_depth``.
+A ripple carry, which reaches every higher bit over many levels, therefore
+stays in its own slice. Shared cells are left to the placer (reason
+``shared_cell``), and a cell that serves several datapaths is shared in each.
+The stage of a cell is its logic level from the source word, and a register
+that no port or macro reaches has stage -1.
 
 Datapaths and lanes
 -------------------
@@ -300,9 +306,11 @@ ports.
   read multiplexers are grouped into one register-file datapath, with its
   read multiplexers. The boundary rule then applies only to the read outputs,
   so a two-port register file keeps its storage flops.
-* Datapaths whose canonical slice signatures are equal are lanes of one
-  structure. The canonical signature of a slice is the sorted list of its
-  cells' Liberty functions and stages.
+* Datapaths are lanes of one structure when their member words have equal
+  widths and kinds and at least 75% of their cells' Liberty functions are
+  shared (60% when they also share their boundary words). Flat synthesis maps
+  equal lanes to different gates, so equal canonical signatures are too
+  strict a test.
 
 Each datapath carries its width, its share of assigned cells (assigned cells
 over all cells in its cones), and its regularity: the share of slices whose

@@ -75,8 +75,10 @@ foreach check $checks {
         lappend read_lines "failed.$name <- $report: [dict get $item name]: [dict get $item text]"
       }
     }
-    dict for {key value} [dict get $result figures] {
-      record "$name.$key" $value $report "checks.$name.figures.$key $value"
+    dict for {key figure} [dict get $result figures] {
+      set value $figure
+      if {[llength $figure] % 2 == 0 && [dict exists $figure value]} { set value [dict get $figure value] }
+      record "$name.$key" $value $report "checks.$name.figures.$key $figure"
     }
   }
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # flow.sh start WORK [VAR=VALUE...]
+# flow.sh figures WORK
 # flow.sh down WORK START_ODB START_DIR CONFIG [GUARD]
 #
 # A stage runs again only when the digest of its inputs differs from the one
@@ -71,6 +72,39 @@ start() {
   cat "$work/start.sha256"
 }
 
+# estimated slack of the start in every mode at both corners, ideal clocks
+figures() {
+  local key
+  key=$(digest "$work/stamps/place" "$flow/start_figures.tcl" $flow_files "$flow/hostclk.sdc" | sha256sum)
+  if [[ -f $work/stamps/figures && $(cat "$work/stamps/figures") == "$key" ]]; then
+    echo "figures: up to date"
+    return
+  fi
+  local corner mode libs pid failed=0
+  local -a pids=()
+  for corner in slow fast; do
+    libs=$(make -s -f "$FLOW_HOME/Makefile" "${make_args[@]}" "print-${corner^^}_LIB_FILES" |
+           sed -n "s/^${corner^^}_LIB_FILES: //p")
+    for mode in func hostclk; do
+      START_ODB=$results/3_3_place_gp.odb START_SDC=$flow/$mode.sdc START_LIBS=$libs \
+        START_OUT=$work/figures.$mode.$corner.txt VU_FLOW=$flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+        openroad -no_init -no_splash -threads 2 -exit "$flow/start_figures.tcl" \
+        >"$work/figures.$mode.$corner.log" 2>&1 &
+      pids+=($!)
+    done
+  done
+  for pid in "${pids[@]}"; do wait "$pid" || failed=1; done
+  [[ $failed == 0 ]] || { echo "figures: a session failed, see $work/figures.*.log" >&2; return 1; }
+  for mode in func hostclk; do
+    for corner in slow fast; do
+      [[ -s $work/figures.$mode.$corner.txt ]] ||
+        { echo "figures: $mode at $corner failed, see $work/figures.$mode.$corner.log" >&2; return 1; }
+      sed "s/^/$mode $corner /" "$work/figures.$mode.$corner.txt"
+    done
+  done | tee "$work/figures.txt"
+  echo "$key" >"$work/stamps/figures"
+}
+
 down() {
   local start_odb=$1 start_dir=$2 config=$3 guard=${4:-}
   local repair=$flow/repair/$config.mk
@@ -110,12 +144,19 @@ down() {
   stage final "$work/stamps/route $flow_files $hooks" "6_final.odb 6_final.def 6_final.gds" \
     do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-  (cd "$results" && sha256sum [3-6]_*.odb 6_final.def 6_final.v 6_final.gds) >"$work/digests.sha256"
+  # the GDS holds the time it was written, so it has no digest here
+  (cd "$results" && sha256sum [3-6]_*.odb 6_final.def 6_final.v) >"$work/digests.sha256"
   echo "$(basename "$work"): stage databases in $results"
 }
 
-case $command in
-  start) start "$@" ;;
-  down) down "$@" ;;
-  *) echo "usage: flow.sh start WORK [VAR=VALUE...] | down WORK START_ODB START_DIR CONFIG [GUARD]" >&2; exit 2 ;;
-esac
+main() {
+  case $command in
+    start) start "$@" ;;
+    figures) figures ;;
+    down) down "$@" ;;
+    *) echo "usage: flow.sh start|figures|down WORK ..." >&2; return 2 ;;
+  esac
+}
+
+# one line, so that bash has read all of it before it runs
+main "$@"; exit

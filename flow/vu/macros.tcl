@@ -5,9 +5,13 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
+
+# Origins lie on a grid of 0.432 um in x and 2.16 um in y from the die
+# origin, common to the sites, the rows and the M3 to M5 tracks. Off this
+# grid the SRAM pins sat between M4 tracks and detailed routing could not
+# reach some of them (DRT-0255).
+set x_step [expr {round(0.432 * $dbu)}]
+set y_step [expr {round(2.16 * $dbu)}]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -24,13 +28,11 @@ set index 0
 foreach inst $macros {
   set master [$inst getMaster]
   set column [expr {$index % $per_row}]
-  set x [expr {[$core xMin] + ($column + 1) * $slot - [$master getWidth]}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set x [expr {([$core xMin] + ($column + 1) * $slot - [$master getWidth]) / $x_step * $x_step}]
   if {$index < $per_row} {
-    set y [$core yMin]
+    set y [expr {([$core yMin] + $y_step - 1) / $y_step * $y_step}]
   } else {
-    set y [expr {[$core yMax] - [$master getHeight]}]
-    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set y [expr {([$core yMax] - [$master getHeight]) / $y_step * $y_step}]
   }
   $inst setOrient R0
   $inst setLocation $x $y

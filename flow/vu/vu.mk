@@ -7,6 +7,7 @@ VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
 # frozen start: synthesis, floorplan and global placement
 vu-start:
 	flow/vu/flow.sh start $(VU_START)
+	flow/vu/flow.sh figures $(VU_START)
 
 # stock downstream flow from a start database: make vu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]
 vu-down:
