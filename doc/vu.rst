@@ -628,9 +628,10 @@ both configurations with Verilator, in mode func with the host clock at 0.73,
 and programs, runs fixed and random programs, probes every refused command
 while a program runs, reads back and compares, and resets each domain alone
 in the middle of a request and of a program, with a request standing in the
-first cycle after each reset ends. A directed case asserts the core reset at
-the edge that accepts a register read or write, at every host edge from two
-before it to five after it, and one picosecond either side of each. Monitors
+first cycle after each reset ends. Directed cases assert the core reset with
+the port idle, and at the edge that accepts a register read or write, at
+every host edge from two before it to five after it, and one picosecond
+either side of each. Monitors
 fail the run if a request is accepted, or a response offered, while the host
 logic is in reset, if ``host_req_ready`` changes between host clock edges
 outside a host reset, if it is high at the fourth host edge of a core reset,
@@ -678,7 +679,7 @@ clock settings of ``tb/vu/run.sh``, each from three random starting states
 
 .. code-block:: sh
 
-   tb/vu/gate.sh build/vu/gate build/vu/ci/results/asap7/vu/base/1_2_yosys.v
+   tb/vu/gate.sh build/vu/gate build/vu/ci/results/asap7/vu/base/1_2_yosys.v   # reduced, about 35 s
 
 The kit's own Verilog cell models cannot be used with Verilator. Verilator
 updates the output of a sequential UDP at once instead of at the end of the

@@ -613,6 +613,15 @@ module vu_tb
     rf_check(other);
   endtask
 
+  // a core reset with the port idle, which the ready monitor must see within four host edges
+  task automatic core_reset_idle();
+    core_rst_n = 1'b0;
+    repeat (5) @(posedge host_clk);
+    #1;
+    release_reset(1'b1);
+    rf_check(0);
+  endtask
+
   // traffic
   initial begin
     int status, seed, rounds;
@@ -733,7 +742,8 @@ module vu_tb
       random_program(window, 12);
     end
 
-    // core reset at the acceptance edge and around it
+    // core reset with the port idle, then at the acceptance edge and around it
+    core_reset_idle();
     for (int cycles = -2; cycles <= 5; cycles++)
       for (int skew = -1; skew <= 1; skew++)
         for (int kind = 0; kind < 4; kind++) core_reset_at_accept(cycles, skew, kind[0], kind[1]);
