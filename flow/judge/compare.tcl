@@ -39,8 +39,13 @@ proc figure {figures key} {
 
 set rows {}
 set missed 0
+proc shown {value} {
+  if {[string is integer -strict $value] || ![string is double -strict $value]} { return $value }
+  return [format %.1f $value]
+}
+
 proc bar {name base candidate limit passed} {
-  lappend ::rows [list $name $base $candidate $limit [expr {$passed ? "pass" : "MISS"}]]
+  lappend ::rows [list $name [shown $base] [shown $candidate] $limit [expr {$passed ? "pass" : "MISS"}]]
   if {!$passed} { incr ::missed }
 }
 
@@ -52,7 +57,7 @@ foreach mode {func hostclk} {
     set limit [expr {2.0 / 3.0 * $base}]
     bar "setup TNS $mode, ps" $base $new [format ">= %.1f" $limit] [expr {$new >= $limit}]
   } else {
-    lappend rows [list "setup TNS $mode, ps" $base $new "baseline not negative" n/a]
+    lappend rows [list "setup TNS $mode, ps" [shown $base] [shown $new] "baseline not negative" n/a]
   }
   set base [figure $baseline $mode.slow.setup_wns_ps]
   set new [figure $candidate $mode.slow.setup_wns_ps]
@@ -96,7 +101,7 @@ foreach key $counted {
 set base [figure $baseline cell_area_um2]
 set new [figure $candidate cell_area_um2]
 set change [expr {100.0 * ($new - $base) / $base}]
-bar "cell area, um2" $base $new "within 1%" [expr {abs($change) <= 1.0}]
+bar "cell area, um2" $base $new [format "within 1%%, now %+.2f%%" $change] [expr {abs($change) <= 1.0}]
 
 puts [format "%-40s %14s %14s %22s  %s" bar baseline candidate limit verdict]
 foreach row $rows {
