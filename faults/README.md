@@ -1,0 +1,21 @@
+# Planted faults
+
+CI plants each fault of `faults.tsv` in its own copy of the checkout and fails
+unless the fault's check catches it. `draw.tcl` draws lines at random from the
+files that it is given and takes each line's fault from a fixed list of
+operators (relational, logical and arithmetic operators swapped, an integer
+constant raised by one, a number in a constraint or setting doubled). Rows are
+only ever added. A row whose line is renamed, moved or rewritten keeps its
+fault, and its `original` and `faulty` columns are updated to the new text by
+hand. A row leaves the table only if its line no longer builds or its logic is
+deleted. A fault shown to be equivalent stays listed with `equivalent:` and
+the proof in its note, and another is drawn.
+
+| check | run in the copy |
+|---|---|
+| engine | build, then `ctest -L unit` |
+| frontend | build, then `ctest -L frontend` |
+| constraints, flow | `flow/vu/ci.sh`: the reduced vu through global placement and `signoff run --early` |
+
+`faults/run.sh [ID...]` runs them and ends with a count. It fails when a fault
+is missed, when a line cannot be found, or when fewer than three are caught.
