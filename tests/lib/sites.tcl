@@ -157,39 +157,52 @@ proc sites::expected_keepouts {records {except {}}} {
   set masters [dict filter [dict get $inputs masters] script {name data} {
     sites::logic_class [dict get $data class]
   }]
+
+  # pin shapes of each master and orientation, relative to its origin
+  set shapes {}
+  dict for {master data} $masters {
+    set width [dict get $data width]
+    set height [dict get $data height]
+    foreach orient {N FN FS S} {
+      dict set shapes $master $orient [lmap shape [dict get $data signal] {
+        lassign $shape layer rect
+        list $layer [sites::place_rect $rect $width $height 0 0 $orient]
+      }]
+    }
+  }
+
+  set bars {}
   set result {}
   foreach row [dict get $inputs rows] {
     lassign $row y name site x orient count step site_width row_index offset
-    set height 0
     set barred {}
     set touched {}
     foreach via [dict get $inputs vias] {
       lassign $via box stack
       lassign $box vx0 vy0 vx1 vy1
+      if {![dict exists $bars $stack]} {
+        dict set bars $stack [sites::barring_layers $layers $stack]
+      }
+      set barring [dict get $bars $stack]
       dict for {master data} $masters {
-        set mheight [dict get $data height]
-        if {!($vy0 < $y + $mheight && $y < $vy1)} {
+        if {!($vy0 < $y + [dict get $data height] && $y < $vy1)} {
           continue
         }
-        set width [dict get $data width]
-        set span [expr {int(ceil(double($width) / $step))}]
-        set bars [sites::barring_layers $layers $stack]
-        set first [expr {max(0, int(floor(double($vx0 - $x - $width) / $step)))}]
-        set last [expr {min($count - $span, int(ceil(double($vx1 - $x) / $step)))}]
+        set span [expr {int(ceil(double([dict get $data width]) / $step))}]
         foreach mo [sites::orients $orient [dict get $data symmetry]] {
-          for {set s $first} {$s <= $last} {incr s} {
-            set px [expr {$x + $s * $step}]
-            foreach shape [dict get $data signal] {
-              lassign $shape layer rect
-              if {$layer ni $bars} {
-                continue
-              }
-              if {[sites::overlap [sites::place_rect $rect $width $mheight $px $y $mo] $box]} {
-                dict set barred "$master $mo $s" 1
-                for {set t $s} {$t < $s + $span} {incr t} {
-                  dict set touched $t 1
-                }
-                break
+          foreach shape [dict get $shapes $master $mo] {
+            lassign $shape layer rect
+            lassign $rect rx0 ry0 rx1 ry1
+            if {$layer ni $barring || !($y + $ry0 < $vy1 && $vy0 < $y + $ry1)} {
+              continue
+            }
+            # origins whose shape meets the box in x
+            set low [expr {max(0, int(floor(double($vx0 - $x - $rx1) / $step)) + 1)}]
+            set high [expr {min($count - $span, int(ceil(double($vx1 - $x - $rx0) / $step)) - 1)}]
+            for {set s $low} {$s <= $high} {incr s} {
+              dict set barred "$master $mo $s" 1
+              for {set t $s} {$t < $s + $span} {incr t} {
+                dict set touched $t 1
               }
             }
           }

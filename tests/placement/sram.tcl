@@ -130,9 +130,9 @@ foreach macro $macros {
   lassign [dict get $array box] ax0 ay0 ax1 ay1
   if {[check::equal [llength $band] 1 "$label: band of the array"]} {
     lassign [lindex $band 0] id bx0 bx1 row_low row_high
-    set row_ys [lsort -integer [lmap row [[db::block] getRows] {lindex [$row getOrigin] 1}]]
-    set low_y [lindex [lsort -unique $row_ys] $row_low]
-    set high_y [expr {[lindex [lsort -unique $row_ys] $row_high] + $row_height}]
+    set row_ys [lsort -integer -unique [lmap row [[db::block] getRows] {lindex [$row getOrigin] 1}]]
+    set low_y [lindex $row_ys $row_low]
+    set high_y [expr {[lindex $row_ys $row_high] + $row_height}]
     check::that {$bx0 <= $ax0 && $ax1 <= $bx1 && $low_y <= $ay0 && $ay1 <= $high_y} \
         "$label: array box [dict get $array box] leaves band $bx0 $bx1 rows $row_low..$row_high"
   }
