@@ -1,0 +1,239 @@
+proc sdp::write_file {path text} {
+  if {[catch {
+    set channel [open $path w]
+    fconfigure $channel -translation lf -encoding utf-8
+    puts -nonewline $channel $text
+    close $channel
+  } message]} {
+    sdp::fail 014 "cannot write $path: $message"
+  }
+  variable written
+  if {[file tail $path] ne "report.txt" && $path ni $written} {
+    lappend written $path
+  }
+}
+
+proc sdp::prepare_out {out} {
+  if {[catch {file mkdir $out} message] || ![file isdirectory $out]} {
+    sdp::fail 014 "cannot make the output folder $out"
+  }
+  set probe [file join $out .sdp-write-test]
+  if {[catch {set channel [open $probe w]; close $channel; file delete $probe}]} {
+    sdp::fail 014 "cannot write in the output folder $out"
+  }
+  foreach name {snapshot.txt plan.txt extraction.txt sdp.def changes.tcl report.txt left.tsv} {
+    file delete [file join $out $name]
+  }
+}
+
+# cells left to the placer: front-end reasons, then the engine's, then
+# not_tried for candidate cells that have neither
+proc sdp::left_cells {plan outcome} {
+  set in_array {}
+  foreach trial [dict get $outcome kept] {
+    foreach array [dict get $plan trials $trial arrays] {
+      foreach cell [dict get $plan arrays $array cells] {
+        dict set in_array [lindex $cell 0] 1
+      }
+    }
+  }
+  set left {}
+  dict for {trial reason} [dict get $outcome reasons] {
+    foreach array [dict get $plan trials $trial arrays] {
+      set datapath [dict get $plan arrays $array datapath]
+      foreach cell [dict get $plan arrays $array cells] {
+        set inst [lindex $cell 0]
+        if {![dict exists $in_array $inst] && ![dict exists $left $inst]} {
+          dict set left $inst [concat $datapath $reason]
+        }
+      }
+    }
+  }
+  dict for {inst records} [dict get $plan left] {
+    if {![dict exists $in_array $inst] && ![dict exists $left $inst]} {
+      dict set left $inst [lindex $records 0]
+    }
+  }
+  set ranks {}
+  set rank 0
+  dict for {datapath candidate} [dict get $plan candidates] {
+    incr rank
+    set structure [dict get $plan datapaths $datapath structure]
+    if {![dict exists $ranks $structure]} {
+      dict set ranks $structure $rank
+    }
+  }
+  dict for {datapath cells} [dict get $plan datapath_cells] {
+    set structure [dict get $plan datapaths $datapath structure]
+    set figure [expr {[dict exists $ranks $structure] ? [dict get $ranks $structure] : 0}]
+    foreach inst $cells {
+      if {![dict exists $in_array $inst] && ![dict exists $left $inst]} {
+        dict set left $inst [list $datapath not_tried $figure]
+      }
+    }
+  }
+  return $left
+}
+
+proc sdp::moved_cells {plan kept} {
+  set cells {}
+  foreach trial $kept {
+    foreach place [sdp::trial_places $plan $trial] {
+      dict set cells [lindex $place 0] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+proc sdp::write_def {path plan kept} {
+  variable orients
+  set block [sdp::block]
+  set units [$block getDbUnitsPerMicron]
+  set text "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;\n"
+  append text "UNITS DISTANCE MICRONS $units ;\n\n"
+  set arrays {}
+  foreach trial $kept {
+    lappend arrays {*}[dict get $plan trials $trial arrays]
+  }
+  append text "REGIONS [llength $arrays] ;\n"
+  foreach array $arrays {
+    lassign [dict get $plan arrays $array box] x0 y0 x1 y1
+    append text "- sdp_$array ( $x0 $y0 ) ( $x1 $y1 ) ;\n"
+  }
+  append text "END REGIONS\n\n"
+  set names [sdp::moved_cells $plan $kept]
+  append text "COMPONENTS [llength $names] ;\n"
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set status [expr {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} ? "FIXED" : "PLACED"}]
+    append text "- $name [[$inst getMaster] getName] + $status ( $x $y ) [dict get $orients [$inst getOrient]] ;\n"
+  }
+  append text "END COMPONENTS\n\n"
+  append text "GROUPS [llength $arrays] ;\n"
+  foreach array $arrays {
+    append text "- sdp_$array"
+    foreach cell [dict get $plan arrays $array cells] {
+      append text " [lindex $cell 0]"
+    }
+    append text "\n  + REGION sdp_$array ;\n"
+  }
+  append text "END GROUPS\n\nEND DESIGN\n"
+  sdp::write_file $path $text
+}
+
+proc sdp::write_changes {path digest plan kept} {
+  set block [sdp::block]
+  set lines [list [list sdp::replay_header -digest $digest -version 1]]
+  set arrays {}
+  foreach trial $kept {
+    lappend arrays {*}[dict get $plan trials $trial arrays]
+  }
+  foreach array $arrays {
+    lappend lines [list sdp::replay_region sdp_$array {*}[dict get $plan arrays $array box]]
+    lappend lines [list sdp::replay_group sdp_$array sdp_$array]
+  }
+  foreach trial $kept {
+    foreach array [dict get $plan trials $trial arrays] {
+      foreach cell [dict get $plan arrays $array cells] {
+        lappend lines [list sdp::replay_place {*}$cell sdp_$array]
+      }
+    }
+    if {[dict exists $plan displaced $trial]} {
+      foreach cell [dict get $plan displaced $trial] {
+        lappend lines [list sdp::replay_place {*}$cell -]
+      }
+    }
+  }
+  sdp::write_file $path "[join $lines \n]\n"
+}
+
+proc sdp::write_left {path left} {
+  set text "cell\tdatapath\treason\tfigure\n"
+  foreach inst [lsort [dict keys $left]] {
+    append text "$inst\t[join [dict get $left $inst] \t]\n"
+  }
+  sdp::write_file $path $text
+}
+
+# worst setup, tns and worst hold of each scene, before and after
+proc sdp::figure_table {before after} {
+  set text [format "  %-16s %11s %11s %13s %13s %11s %11s\n" scene setup setup_after tns tns_after hold hold_after]
+  dict for {scene values} [dict get $before scenes] {
+    lassign $values setup tns hold
+    lassign {- - -} setup_after tns_after hold_after
+    if {$after ne "" && [dict exists $after scenes $scene]} {
+      lassign [dict get $after scenes $scene] setup_after tns_after hold_after
+    }
+    append text [format "  %-16s %11s %11s %13s %13s %11s %11s\n" $scene $setup $setup_after $tns $tns_after $hold $hold_after]
+  }
+  return $text
+}
+
+proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start {}} {left {}}} {
+  set text "sdp: $status\n"
+  append text "digest $digest\n"
+  append text "time [format %.1f $seconds] s\n"
+  if {[dict size $plan] > 0} {
+    append text "\ndatapaths\n"
+    append text [format "%-8s %-9s %-5s %-6s %-6s %-10s %-8s %-9s %-9s %s\n" \
+        id structure lane width cells regularity wns tns_share anchor ordered-by]
+    dict for {id datapath} [dict get $plan datapaths] {
+      lassign {- -} wns share
+      if {[dict exists $plan candidates $id]} {
+        lassign [dict get $plan candidates $id] wns share
+      }
+      set ordered [lsort -unique [lmap word [expr {[dict exists $plan members $id] ? [dict get $plan members $id] : {}}] {
+        expr {[dict exists $plan words $word] ? [dict get $plan words $word] : [continue]}
+      }]]
+      append text [format "%-8s %-9s %-5s %-6s %-6s %-10s %-8s %-9s %-9s %s\n" $id \
+          [dict get $datapath structure] [dict get $datapath lane] [dict get $datapath width] \
+          [dict get $datapath cells] [dict get $datapath regularity] $wns $share \
+          [dict get $datapath anchor] [expr {[llength $ordered] ? [join $ordered ,] : "-"}]]
+    }
+  }
+  if {[dict size $outcome] > 0} {
+    append text "\ntrials (slack and tns in ps)\n"
+    foreach entry [dict get $outcome log] {
+      set trial [dict get $entry trial]
+      append text "trial $trial arrays [join [dict get $entry arrays] ,]: "
+      if {[dict exists $entry final]} {
+        append text "dropped at the final timing, [lrange [dict get $entry verdict] 1 end]\n"
+        continue
+      }
+      if {[dict get $entry verdict] eq "not_tried"} {
+        append text "not tried, beyond max_trials\n"
+        continue
+      }
+      set verdict [dict get $entry verdict]
+      append text "[expr {$verdict eq "keep" ? "kept" : "undone, [lrange $verdict 1 end]"}], [format %.1f [dict get $entry seconds]] s"
+      if {[dict get $entry over]} {
+        append text " (over the trial budget)"
+      }
+      append text ", reserve [dict get $entry reserve] hold buffers, "
+      append text "[dict size [dict get $entry after hold]] endpoints with negative hold\n"
+      append text [sdp::figure_table [dict get $entry before] [dict get $entry after]]
+    }
+    append text "\nfinal timing against the start\n"
+    if {[dict size [dict get $outcome final]] > 0} {
+      append text [sdp::figure_table $start [dict get $outcome final]]
+    } else {
+      append text "  no array kept, the start stands\n"
+      append text [sdp::figure_table $start ""]
+    }
+  }
+  if {[dict size $outcome] > 0} {
+    set counts {}
+    dict for {inst record} $left {
+      dict incr counts [lindex $record 1]
+    }
+    append text "\ncells left to the placer\n"
+    if {[dict size $counts] == 0} {
+      append text "  none\n"
+    }
+    dict for {reason count} $counts {
+      append text [format "  %-15s %d\n" $reason $count]
+    }
+  }
+  sdp::write_file $path $text
+}

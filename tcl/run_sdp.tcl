@@ -1,0 +1,46 @@
+# flow driver: openroad -exit tcl/run_sdp.tcl, settings from the environment
+source [file join [file dirname [file normalize [info script]]] sdp.tcl]
+
+proc sdp_driver_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "run_sdp: environment variable $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set sdp_mode [expr {[info exists ::env(SDP_MODE)] && $::env(SDP_MODE) ne "" ? $::env(SDP_MODE) : "run"}]
+if {$sdp_mode ni {run extract}} {
+  puts stderr "run_sdp: SDP_MODE is $sdp_mode, not run or extract"
+  exit 1
+}
+set sdp_config [sdp_driver_env SDP_CONFIG]
+set sdp_out [sdp_driver_env SDP_OUT]
+if {$sdp_mode eq "run"} {
+  set sdp_result [sdp_driver_env SDP_RESULT_ODB]
+}
+
+# trial timing is mostly delay calculation, which runs on several threads
+if {[info exists ::env(NUM_CORES)] && [string is integer -strict $::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+if {[catch {read_db [sdp_driver_env SDP_START_ODB]} message]} {
+  puts stderr "run_sdp: $message"
+  exit 1
+}
+if {[catch {sdp::$sdp_mode -config $sdp_config -out $sdp_out} message]} {
+  puts stderr $message
+  exit 1
+}
+puts $message
+
+if {$sdp_mode eq "run"} {
+  # the result is written next to its final name and moved, so that a
+  # failed write leaves no partial database under that name
+  if {[catch {write_db $sdp_result.partial; file rename -force $sdp_result.partial $sdp_result} message]} {
+    puts stderr "run_sdp: $message"
+    exit 1
+  }
+}
+exit 0

@@ -1,0 +1,107 @@
+# hold buffers that fit in the padding of a trial's arrays
+proc sdp::reserve {config plan arrays} {
+  set block [sdp::block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set fraction [dict get $config params padding_fraction]
+  set padding 0
+  foreach array $arrays {
+    foreach cell [dict get $plan arrays $array cells] {
+      set sites [expr {int(ceil([[[$block findInst [lindex $cell 0]] getMaster] getWidth] / double($site_width)))}]
+      incr padding [expr {max(1, int(ceil($fraction * $sites - 1e-9)))}]
+    }
+  }
+  return [expr {$padding / [sdp::buffer_sites $config $site_width]}]
+}
+
+# width in sites of the narrowest buffer of the slow corner that has a master
+proc sdp::buffer_sites {config site_width} {
+  variable buffer_sites
+  if {[info exists buffer_sites]} {
+    return $buffer_sites
+  }
+  set db [ord::get_db]
+  set narrowest ""
+  set files [dict get $config corners [dict get $config slow] files]
+  foreach library [sdp::corner_libraries $files] {
+    foreach cell [$library find_liberty_cells_matching * 0 0] {
+      if {![$cell is_buffer]} continue
+      set master [$db findMaster [get_name $cell]]
+      if {$master eq "NULL"} continue
+      set sites [expr {int(ceil([$master getWidth] / double($site_width)))}]
+      if {$narrowest eq "" || $sites < $narrowest} {
+        set narrowest $sites
+      }
+    }
+  }
+  if {$narrowest eq ""} {
+    error "no buffer master in the slow corner's Liberty"
+  }
+  set buffer_sites [expr {max(1, $narrowest)}]
+  return $buffer_sites
+}
+
+proc sdp::trial_places {plan trial} {
+  set places {}
+  foreach array [dict get $plan trials $trial arrays] {
+    lappend places {*}[dict get $plan arrays $array cells]
+  }
+  if {[dict exists $plan displaced $trial]} {
+    lappend places {*}[dict get $plan displaced $trial]
+  }
+  return $places
+}
+
+# trials in plan order, then the final drop; returns the kept trials and a
+# log of every trial for the report
+proc sdp::run_trials {config plan start} {
+  set budget [dict get $config params trial_budget_s]
+  set limit [dict get $config params max_trials]
+  set current $start
+  set kept {}
+  set undo {}
+  set log {}
+  set reasons {}
+  set rank 0
+  dict for {trial spec} [dict get $plan trials] {
+    incr rank
+    set arrays [dict get $spec arrays]
+    if {$rank > $limit} {
+      dict set reasons $trial [list not_tried $rank]
+      lappend log [dict create trial $trial arrays $arrays verdict not_tried]
+      continue
+    }
+    set began [clock milliseconds]
+    set moves [sdp::move_cells [sdp::trial_places $plan $trial]]
+    set after [sdp::figures $config]
+    set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
+    sdp::fail_point trial
+    set reserve [sdp::reserve $config $plan $arrays]
+    set verdict [sdp::judge_trial $start $current $after $reserve]
+    lappend log [dict create trial $trial arrays $arrays before $current after $after \
+        seconds $seconds over [expr {$seconds > $budget}] reserve $reserve verdict $verdict]
+    if {$verdict eq "keep"} {
+      lappend kept $trial
+      dict set undo $trial $moves
+      set current $after
+    } else {
+      sdp::unmove_cells $moves
+      dict set reasons $trial [list trial_worsened [lindex $verdict 2]]
+    }
+  }
+
+  set final {}
+  if {[llength $kept] > 0} {
+    set final [sdp::figures $config]
+    while {[llength $kept] > 0} {
+      set verdict [sdp::judge_final $start $final]
+      if {$verdict eq "keep"} break
+      set trial [lindex $kept end]
+      set kept [lrange $kept 0 end-1]
+      sdp::unmove_cells [dict get $undo $trial]
+      dict set reasons $trial [list dropped_final [lindex $verdict 2]]
+      lappend log [dict create trial $trial arrays [dict get $plan trials $trial arrays] verdict $verdict final 1]
+      set final [sdp::figures $config]
+    }
+  }
+  return [dict create kept $kept log $log reasons $reasons final $final]
+}
