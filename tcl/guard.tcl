@@ -78,7 +78,7 @@ proc sdp::guard_end {} {
   return $count
 }
 
-# array cells on their planned sites; returns {on_site cells share}
+# share of array cells on their planned sites
 proc sdp::integrity {args} {
   variable orients
   set out ""

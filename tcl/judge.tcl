@@ -1,9 +1,7 @@
 namespace eval sdp {}
 
-# verdicts on timing figures, in plain Tcl so that they run without openroad;
-# a figure set is a dict of tns and wns (mode to ps) and hold (endpoint to
-# {slack floor}), and an endpoint missing from hold has non-negative slack
-
+# an endpoint missing from a hold dict has non-negative slack, since the
+# front end times only the negative ones
 proc sdp::judge_trial {start before after reserve} {
   set verdict [sdp::judge_setup $start $before $after]
   if {$verdict ne "keep"} {

@@ -1,4 +1,3 @@
-# flow driver: openroad -exit tcl/run_sdp.tcl, settings from the environment
 source [file join [file dirname [file normalize [info script]]] sdp.tcl]
 
 proc sdp_driver_env {name} {

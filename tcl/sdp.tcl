@@ -104,6 +104,7 @@ proc sdp::prepare {config_file out} {
   sdp::prepare_out $out
   sdp::setup_timing $config
   sdp::check_liberty $config
+  sdp::check_wire_rc $config
   set ::sdp::digest_now [sdp::digest]
   return $config
 }

@@ -71,13 +71,6 @@ proc sdp::setup_timing {config} {
     sdp::fail 005 "rc file $rc fails: $message"
   }
 
-  # without wire parasitics a move changes no slack, so no trial could be judged
-  dict for {scene spec} [dict get $config scenes] {
-    set object [sta::find_scene $scene]
-    if {[est::wire_signal_resistance $object] <= 0 || [est::wire_signal_capacitance $object] <= 0} {
-      sdp::fail 005 "scene $scene has no wire resistance or capacitance; name the kit's wire RC script in an rc statement"
-    }
-  }
   sta::set_cmd_scene [sta::find_scene [lindex [dict keys [dict get $config scenes]] 0]]
   set timing_key $key
 }
@@ -99,6 +92,16 @@ proc sdp::clock_period {clock} {
     dict set period_cache $clock [expr {[sta::Clock_period $clock] * 1e12}]
   }
   return [dict get $period_cache $clock]
+}
+
+# without wire parasitics a move changes no slack, so no trial could be judged
+proc sdp::check_wire_rc {config} {
+  dict for {scene spec} [dict get $config scenes] {
+    set object [sta::find_scene $scene]
+    if {[est::wire_signal_resistance $object] <= 0 || [est::wire_signal_capacitance $object] <= 0} {
+      sdp::fail 005 "scene $scene has no wire resistance or capacitance; name the kit's wire RC script in an rc statement"
+    }
+  }
 }
 
 # db names of an endpoint pin: {INST PIN} or {- PORT}
