@@ -34,9 +34,9 @@ foreach flop [ex::bus_insts $buses sel_q] {
     foreach sink [$net getITerms] {
       set master [[$sink getInst] getMaster]
       if {[$sink isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-        foreach out [[$sink getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [[$out getNet] getName]
+        foreach output [[$sink getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [[$output getNet] getName]
           }
         }
       }

@@ -10,6 +10,7 @@ set lines [split [string trimright $good \n] \n]
 set slow [lsearch -inline -glob $lines "corner slow *"]
 set fast [lsearch -inline -glob $lines "corner fast *"]
 set mode [lsearch -inline -glob $lines "mode *"]
+set rc [lsearch -inline -glob $lines "rc *"]
 
 # each entry: name, line number of the fault (0 when none), text
 set broken [list \
@@ -33,7 +34,7 @@ set start [db::dump]
 db::load_frontend
 foreach {name line text} $broken {
   set config [file join $dir $name.cfg]
-  check::write_text $config "$text\n"
+  check::write_text $config "$text\n$rc\n"
   set out [file join $dir out_$name]
   lassign [db::try [list sdp::run -config $config -out $out]] outcome message
   if {$outcome ne "error" || ![string match SDP-006* $message]} {

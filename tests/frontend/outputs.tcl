@@ -86,8 +86,8 @@ dict for {inst place} $final_insts {
 }
 set components {}
 if {[regexp {\nCOMPONENTS (\d+) ;\n(.*?)\nEND COMPONENTS} $def -> count body]} {
-  foreach item [regexp -all -inline {-\s+\S+\s+\S+[^;]*;} $body] {
-    if {![regexp {^-\s+(\S+)\s+\S+.*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $item -> name status x y orient]} {
+  foreach item [regexp -all -inline -- {-\s+\S+\s+\S+[^;]*;} $body] {
+    if {![regexp -- {^-\s+(\S+)\s+\S+.*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $item -> name status x y orient]} {
       check::fail "COMPONENTS entry without status and place: $item"
       continue
     }

@@ -32,6 +32,11 @@ proc cases::write_config {path kit modes {params {}} {macros {}}} {
   foreach {name sdc} $modes {
     lappend lines "mode $name $sdc"
   }
+
+  # the specification names no source of wire RC; the front end asks for the
+  # kit's script in an rc statement
+  set platform [dict get {asap7 asap7 ihp ihp-sg13g2} $kit]
+  lappend lines "rc \$FLOW_HOME/platforms/$platform/setRC.tcl"
   dict for {key value} $params {
     lappend lines "param $key $value"
   }
