@@ -7,10 +7,11 @@ namespace eval sdp {
   }
 }
 
-foreach part {judge config design snapshot timing plan edit trials outputs replay guard} {
-  source [file join $::sdp::root $part.tcl]
-}
-unset part
+apply {{root} {
+  foreach part {judge config design snapshot timing plan edit trials outputs replay guard} {
+    uplevel #0 [list source [file join $root $part.tcl]]
+  }
+}} $::sdp::root
 
 package provide sdp 1.0
 

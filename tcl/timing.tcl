@@ -1,5 +1,6 @@
 namespace eval sdp {
   variable timing_key ""
+  variable timing_block ""
   variable period_cache {}
 }
 
@@ -23,8 +24,12 @@ proc sdp::corner_libraries {files} {
 # session timed by these same files is used as it stands
 proc sdp::setup_timing {config} {
   variable timing_key
+  variable timing_block
   set key [list [dict get $config corners] [dict get $config modes] [dict get $config rc]]
   if {$key eq $timing_key} {
+    if {[sdp::block] ne $timing_block} {
+      sdp::fail 005 "the design was read again after this session was timed; start a new openroad process"
+    }
     return
   }
   if {$timing_key ne ""} {
@@ -73,6 +78,7 @@ proc sdp::setup_timing {config} {
 
   sta::set_cmd_scene [sta::find_scene [lindex [dict keys [dict get $config scenes]] 0]]
   set timing_key $key
+  set timing_block [sdp::block]
 }
 
 proc sdp::seconds_to_ps {value} {
