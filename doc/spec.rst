@@ -115,6 +115,11 @@ may hold ``*`` and ``?``, and a pattern that matches nothing is an error.
      - a timing mode and its SDC. At least one mode.
    * - ``param KEY VALUE``
      - a setting from the table below
+   * - ``rc FILE``
+     - a Tcl file that sets the wire resistance and capacitance
+       (``set_layer_rc``, ``set_wire_rc``) for placement-based parasitics,
+       sourced after the scenes are defined. Without it every scene must
+       already have wire RC, or the run stops (``SDP-005``).
 
 A scene is one corner with one mode, named ``MODE_CORNER``. Two corners and two
 modes give four scenes. The configuration names no instance, net or block, so
@@ -380,6 +385,11 @@ repair, and the kept placements are applied again. The digest of the database
 after the undo must equal the start digest, or the run stops (``SDP-012``).
 With ``scratch_repair 0`` timing is taken on the unrepaired start.
 
+WNS and TNS follow the usual sign convention: WNS is the worst setup slack
+where it is negative and zero otherwise, and TNS is the sum of the negative
+endpoint slacks. A mode that meets timing therefore keeps a WNS of zero
+whatever a trial does to its positive slack.
+
 A trial is kept when all of these hold:
 
 * In each mode where slow-corner TNS is negative, slow-corner TNS is better
@@ -399,7 +409,10 @@ figure in ps) and ``hold`` (a dictionary from endpoint to a pair of
 fast-corner hold slack and floor in ps, the worst over modes). RESERVE is the
 number of hold buffers that fit in the trial's padding. The result is
 ``keep``, or ``undo RULE FIGURE`` with RULE one of ``tns``, ``wns``,
-``hold_floor`` and ``hold_reserve``. ``sdp::judge_final START FINAL`` applies
+``hold_floor`` and ``hold_reserve``. FIGURE is in ps for ``tns`` and
+``wns``, and an endpoint count for ``hold_floor`` (endpoints that fell below
+the floor) and ``hold_reserve`` (endpoints turned negative). An endpoint
+missing from a hold dictionary has non-negative slack. ``sdp::judge_final START FINAL`` applies
 the first two rules against the start and returns ``keep`` or ``drop RULE
 FIGURE``.
 
@@ -427,11 +440,19 @@ placement downstream:
   array's group, and sets LOCKED every array cell whose master is still
   ``sdp_master``. Resized cells stay PLACED so that the legalizer can move
   them.
-* ``sdp::guard_end`` sets the cells that it locked back to PLACED.
+* ``sdp::guard_end`` sets the cells that it locked back to PLACED. In a
+  process that did not run ``guard_begin`` it sets every LOCKED array cell to
+  PLACED.
+
+A new buffer is a core cell with one signal input and one signal output, in
+no group, PLACED, on a signal net of an array cell other than clock, reset
+and supply, and not recorded in the group's ``sdp_known`` property when the
+array was made. Inverters and delay cells therefore count as buffers too.
 
 On a database without the tool's groups (names starting ``sdp_``) the guard
-changes nothing. ``sdp::integrity`` reports the share of array cells that are
-still on their planned sites.
+changes nothing. ``sdp::integrity`` returns the share of array cells that
+are still on their planned sites (0 to 1, and 0 without array cells), and
+``-out FILE`` writes a table per array.
 
 Outputs
 =======
@@ -455,6 +476,12 @@ Outputs
        why
    * - ``left.tsv``
      - one line per datapath cell left to the placer
+
+``sdp::extract`` writes ``snapshot.txt``, ``extraction.txt`` and
+``report.txt``, and undoes its scratch repair. Known output files in DIR are
+deleted when a run starts. ``left.tsv`` holds one line per cell, with the
+first reason where several apply. ``replay_place`` into a group also sets
+``sdp_master`` and ``sdp_site``.
 
 The run edits the loaded database only. It writes nothing to the start
 database file. The flow writes the result with ``write_db``.
@@ -523,7 +550,10 @@ unknown record or a wrong field count with ``SDP-011`` and the line number.
        a top-level pin is ``- PORT``
    * - ``via X0 Y0 X1 Y1 LAYERS``
      - a power via stack that meets a row, with its occupied layers joined by
-       ``+`` (bottom up)
+       ``+`` (bottom up). Vias of power and ground special nets at one via
+       origin form a stack, whose box is their union and whose layers run
+       from the lowest bottom layer to the highest top layer, cut layers
+       included
    * - ``clock MODE NAME PERIOD``
      - a clock of a mode and its period
    * - ``scene NAME MODE CORNER ROLE``
@@ -531,9 +561,11 @@ unknown record or a wrong field count with ``SDP-011`` and the line number.
    * - ``slack SCENE INST PIN SETUP HOLD CLOCK``
      - every timing endpoint (register data and enable pins, macro inputs, and
        ``-`` PORT for outputs) with its worst setup and hold slack and the name
-       of its capturing clock
+       of its capturing clock, taken from the worst setup path, else the hold
+       path, else ``-``
    * - ``islack SCENE INST SETUP``
-     - the worst setup slack through each instance (its worst output pin)
+     - the worst setup slack through each instance with a timed output (its
+       worst output pin)
    * - ``end``
      - last line; a snapshot without it is truncated (``SDP-011``)
 
@@ -727,7 +759,9 @@ Errors
 ======
 
 Every error leaves the loaded database as it was at the start, regions and
-groups included.
+groups included. An engine error that carries its own code is raised with
+that code, and any other engine failure is ``SDP-007``. A database that
+already has regions or groups named ``sdp_*`` is refused (``SDP-013``).
 
 .. list-table::
    :header-rows: 1
@@ -743,7 +777,10 @@ groups included.
    * - ``SDP-004``
      - a logic master has no Liberty cell in some corner (the master)
    * - ``SDP-005``
-     - a scene names an unknown mode or corner, or an SDC fails to read
+     - a scene names an unknown mode or corner, an SDC fails to read, a scene
+       has no wire RC, or the session already has timing scenes
+       (``define_corners``), so that sdp must run in a fresh process after
+       ``read_db``
    * - ``SDP-006``
      - configuration error (file, line and cause)
    * - ``SDP-007``
@@ -763,6 +800,9 @@ groups included.
        nor FS, a Liberty construct that the engine cannot read)
    * - ``SDP-014``
      - the output folder cannot be written
+   * - ``SDP-015``
+     - internal error of the front end (the Tcl message; ``report.txt``
+       holds the trace)
    * - ``SDP-099``
      - an error planted by ``::sdp::fail_at``
 
