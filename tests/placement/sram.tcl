@@ -41,56 +41,40 @@ foreach inst [[db::block] getInsts] {
     lappend macros [$inst getName]
   }
 }
-set structures {}
-set mirrors {}
-foreach macro $macros {
-  set label "lane at [ex::plain $macro]"
-  set anchored {}
-  dict for {id path} $paths {
-    if {[dict get $path anchor] eq $macro} {
-      lappend anchored $id
-    }
-  }
-  if {![check::that {[llength $anchored] >= 1} "$label: no datapath anchored at the SRAM"]} continue
-  set path [lindex $anchored 0]
-  dict set structures [dict get $paths $path structure] 1
-
-  # the anchor word is the read data of this SRAM
-  set pins {}
-  foreach word [dict get $paths $path members] {
-    if {[dict get $words $word kind] eq "macro"} {
-      set bits [dict get $words $word bits]
-      if {[lindex $bits 0 0] eq $macro && [string match rd_out* [lindex $bits 0 1]]} {
-        set pins [lmap bit $bits {lindex $bit 1}]
+# logic level of each cell from the read pins of MACRO, by the test's own search
+proc read_levels {macro} {
+  set fanout [ex::graph]
+  set levels {}
+  set frontier [list $macro]
+  for {set level 1} {$level <= 12 && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      if {![dict exists $fanout $cell]} continue
+      foreach sink [dict get $fanout $cell] {
+        if {[dict exists $levels $sink] || [string match port:* $sink] || $sink eq $macro} continue
+        dict set levels $sink $level
+        if {![ex::is_flop [db::inst $sink]]} {
+          lappend next $sink
+        }
       }
     }
+    set frontier $next
   }
-  if {![check::equal [llength $pins] 32 "$label: read-data pins in the anchor word"]} continue
-  check::equal $pins [lmap index [lsort -integer [lmap pin $pins {regsub {.*\[(\d+)\]} $pin {\1}}]] {string cat rd_out\[ $index \]}] \
-      "$label: anchor word in pin order"
+  return $levels
+}
 
-  set held [lmap {id array} $arrays {expr {[dict get $array datapath] eq $path ? $id : [continue]}}]
-  if {![check::equal [llength $held] 1 "$label: arrays planned for the datapath"]} {
-    foreach left [records::of $records left] {
-      if {[lindex $left 1] eq $path} {
-        check::note "left: $left"
-        break
-      }
-    }
-    continue
-  }
-  set array [dict get $arrays [lindex $held 0]]
+# one anchored datapath: pin order, axis, pitch, alignment, stage order, band
+proc check_anchored {macro path array pins label} {
+  global paths records row_height
+  check::equal $pins [lmap index [lsort -integer [lmap pin $pins {regsub {.*\[(\d+)\]} $pin {\1}}]] \
+      {string cat [regsub {\[\d+\]$} [lindex $pins 0] ""] \[ $index \]}] "$label: anchor word in pin order"
   check::equal [dict get $array axis] rows "$label: bits run up the rows beside a side edge"
   check::equal [plan::fraction [dict get $array pitch]] 2.0 "$label: two rows per bit for a 0.528 um pin pitch"
-  dict set mirrors $macro [dict get $array mirror]
 
-  # every cell within one row of its own pin, and stages leaving the SRAM
+  # every cell within one row of its own pin
   set bits [ex::slice_bits $paths $path]
-  set stages {}
-  foreach slice [dict get $paths $path slices] {
-    lassign $slice bit inst stage
-    dict set stages $inst $stage
-  }
+  set reads [string match rd_out* [lindex $pins 0]]
+  set levels [expr {$reads ? [read_levels $macro] : {}}]
   lassign [pin_centre $macro [lindex $pins 0]] pin_x
   set ram_box [[db::inst $macro] getBBox]
   set outward [expr {$pin_x <= ([$ram_box xMin] + [$ram_box xMax]) / 2 ? -1 : 1}]
@@ -109,19 +93,25 @@ foreach macro $macros {
         check::fail "$label: [ex::plain $inst] of bit $bit is [expr {$dy / 1000.0}] um from its pin"
       }
     }
-    dict lappend by_slice $bit [list [expr {$outward * ($x - $px)}] [dict get $stages $inst] $inst]
+    if {[dict exists $levels $inst]} {
+      dict lappend by_slice $bit [list [expr {$outward * ($x - $px)}] [dict get $levels $inst] $inst]
+    }
   }
   check::equal $far 0 "$label: cells more than one row from their pins"
+
+  # cells read from the SRAM lie in order of logic level away from it
+  if {$reads} {
+    check::that {[dict size $by_slice] > 0} "$label: no array cell is reached from the read pins"
+  }
   dict for {bit cells} $by_slice {
-    set sorted [lsort -real -index 0 $cells]
-    set previous -1
-    foreach cell $sorted {
-      lassign $cell distance stage inst
-      if {$stage < $previous} {
-        check::fail "$label: bit $bit has stage $stage beyond stage $previous, away from the SRAM"
+    set previous 0
+    foreach cell [lsort -real -index 0 $cells] {
+      lassign $cell distance level inst
+      if {$level < $previous} {
+        check::fail "$label: in bit $bit, [ex::plain $inst] of level $level lies beyond a cell of level $previous from the SRAM"
         break
       }
-      set previous $stage
+      set previous $level
     }
   }
 
@@ -143,7 +133,46 @@ foreach macro $macros {
         "$label: [ex::plain $inst] lies outside its array box"
   }
 }
-check::equal [dict size $structures] 1 "structures among the SRAM lanes"
+
+set structures {}
+set mirrors {}
+foreach macro $macros {
+  set read_path ""
+  dict for {path data} $paths {
+    if {[dict get $data anchor] ne $macro} continue
+
+    # the anchor word is this SRAM's pin word in the datapath
+    set pins {}
+    foreach word [dict get $data members] {
+      set bits [dict get $words $word bits]
+      if {[dict get $words $word kind] eq "macro" && [lindex $bits 0 0] eq $macro} {
+        set pins [lmap bit $bits {lindex $bit 1}]
+      }
+    }
+    set label "datapath $path at [ex::plain $macro]"
+    if {![check::that {[llength $pins] > 0} "$label: no pin word of its anchor"]} continue
+    if {[string match rd_out* [lindex $pins 0]]} {
+      set read_path $path
+      check::equal [llength $pins] 32 "$label: read-data pins in the anchor word"
+    }
+    set held [lmap {id array} $arrays {expr {[dict get $array datapath] eq $path ? $id : [continue]}}]
+    if {[llength $held] != 1} {
+      if {$path eq $read_path} {
+        set reason [lsearch -inline -index 1 [records::of $records left] $path]
+        check::fail "$label: [llength $held] arrays planned for the read datapath (left: $reason)"
+      }
+      continue
+    }
+    set array [dict get $arrays [lindex $held 0]]
+    check_anchored $macro $path $array $pins $label
+    if {$path eq $read_path} {
+      dict set structures [dict get $data structure] 1
+      dict set mirrors $macro [dict get $array mirror]
+    }
+  }
+  check::that {$read_path ne ""} "no datapath holds the read data of [ex::plain $macro]"
+}
+check::equal [dict size $structures] 1 "structures among the SRAM read lanes"
 if {[llength $macros] == 2 && [dict size $mirrors] == 2} {
   check::that {[lindex [dict values $mirrors] 0] ne [lindex [dict values $mirrors] 1]} \
       "both lanes have mirror [lindex [dict values $mirrors] 0]"
