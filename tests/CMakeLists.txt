@@ -116,7 +116,7 @@ endforeach()
 
 # errors restore the start
 
-foreach(error no_rows unplaced two_heights hybrid no_liberty bad_sdc out_dir)
+foreach(error no_rows unplaced two_heights hybrid no_liberty bad_sdc timed_session sdp_groups out_dir)
   sdp_openroad_test(errors_${error} frontend/errors.tcl
     LABEL frontend REQUIRES case_adder ENV SDP_CASE=adder SDP_ERROR=${error})
 endforeach()

@@ -64,6 +64,16 @@ switch $error {
     cases::write_config $config asap7 [list func $sdc] {} [cases::macros $case]
     set code SDP-005
   }
+  sdp_groups {
+    set region [odb::dbRegion_create $block sdp_a1]
+    odb::dbBox_create $region 2000 2000 6000 6000
+    odb::dbGroup_create $region sdp_a1
+    set code SDP-013
+  }
+  timed_session {
+    define_corners slow fast
+    set code SDP-005
+  }
   out_dir {
     check::write_text [file join $dir plain_file] "not a folder\n"
     set out [file join $dir plain_file out]

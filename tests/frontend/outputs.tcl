@@ -138,7 +138,7 @@ read_db [file join $run result.odb]
 db::load_frontend
 set members [lsort [dict keys $kept]]
 lassign [db::try [list sdp::integrity -out [file join $dir integrity.txt]]] outcome whole
-check::that {$outcome eq "ok" && [check::is_number $whole] && $whole > 0} "sdp::integrity after the run: $whole"
+check::that {$outcome eq "ok" && [check::is_number $whole] && abs($whole - 1.0) < 1e-9} "sdp::integrity after the run: $whole"
 check::that {[file isfile [file join $dir integrity.txt]]} "sdp::integrity -out wrote no file"
 set inst [db::inst [lindex $members 0]]
 lassign [$inst getLocation] x y
@@ -147,7 +147,7 @@ lassign [db::try sdp::integrity] outcome part
 if {[check::that {$outcome eq "ok" && [check::is_number $part]} "sdp::integrity after moving a cell: $part"]
     && [check::is_number $whole]} {
   set count [llength $members]
-  check::that {abs($part / double($whole) - ($count - 1) / double($count)) < 1e-6} \
-      "integrity $whole with every cell in place and $part with one of $count moved"
+  check::that {abs($part - ($count - 1) / double($count)) < 1e-6} \
+      "integrity $part with one of $count array cells moved"
 }
 check::finish

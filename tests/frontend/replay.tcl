@@ -13,11 +13,6 @@ if {$header eq "" || $place eq ""} {
   check::stop "the change list has no header or no placement"
 }
 
-# the run's own properties are not part of a replay
-proc placement {dump} {
-  return [lmap line $dump {regsub { sdp_(master|site)=.*$} $line ""}]
-}
-
 cases::load $case
 set start [db::dump]
 db::load_frontend
@@ -59,5 +54,5 @@ lassign [db::try [list sdp::replay $changes]] outcome message
 if {$outcome ne "ok"} {
   check::stop "replay on the start failed: $message"
 }
-db::same [placement [db::dump]] [placement $final] "database after the replay against the run"
+db::same [db::dump] $final "database after the replay against the run"
 check::finish

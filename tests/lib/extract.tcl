@@ -47,7 +47,11 @@ proc ex::extract {case dir {params {}}} {
   }
   db::same [db::dump] $before "sdp::extract left the design unchanged"
   set snapshot [check::need_file [file join $dir out snapshot.txt] "snapshot"]
-  return [engine::records extract $snapshot [file join $dir extract.txt] "sdp-extract 1"]
+  set records [engine::records extract $snapshot [file join $dir extract.txt] "sdp-extract 1"]
+  set written [check::need_file [file join $dir out extraction.txt] "extraction.txt of sdp::extract"]
+  check::equal [check::read_text $written] [check::read_text [file join $dir extract.txt]] \
+      "extraction.txt against the engine on the same snapshot"
+  return $records
 }
 
 # dict of word id to {kind orderedby bits}, bits a list of {inst pin}
