@@ -166,7 +166,16 @@ class Extractor {
   void findClocksAndResets();
   void findEnables();
   void findSelects();
-  const std::vector<int>& smallSupport(int net, bool& large);
+  std::map<int, bool> ownOutputs(int r) const;
+  bool coneInputs(const std::vector<int>& cone, const std::map<int, bool>& own, std::vector<int>& leaves,
+                  bool& reachesState) const;
+  bool dataTable(int r, const std::vector<int>& cone, const std::vector<int>& leaves,
+                 TruthTable& data, TruthTable& state) const;
+  int logicDriver(int net) const;
+  std::vector<std::pair<int, int>> holdInputs(int r) const;
+  bool steeringInputs(int r, const std::set<int>& enables, const std::vector<int>& region,
+                      std::vector<std::pair<int, int>>& steering) const;
+  void markEnableCones(const std::set<int>& enables);
   bool cellTables(const std::vector<int>& cells, std::map<int, TruthTable>& tables);
 
   // terminals and cones
@@ -213,8 +222,8 @@ class Extractor {
   std::vector<int> clockRoot_;    // per cell
   std::vector<std::vector<int>> resetRoots_;
   std::vector<std::vector<int>> enableKeys_;  // per register bit
-  std::vector<std::vector<int>> support_;     // per net, see smallSupport
-  std::vector<int> supportState_;
+  std::vector<int> root_;             // per net, through buffers and inverters
+  std::vector<char> rootInverted_;
 
   std::vector<Terminal> terminals_;
   std::vector<int> registerTerminal_;  // per register bit
@@ -310,245 +319,356 @@ bool Extractor::cellTables(const std::vector<int>& cells, std::map<int, TruthTab
   return true;
 }
 
-// sources of a net's cone, or none with large set when there are more
-// than the limit
-const std::vector<int>& Extractor::smallSupport(int net, bool& large) {
-  constexpr size_t limit = 12;
-  static const std::vector<int> empty;
-  large = false;
-  if (supportState_[net] == 2) {
-    large = true;
-    return empty;
+// the output nets of a register bit, each with its inversion from the state
+std::map<int, bool> Extractor::ownOutputs(int r) const {
+  const RegisterBit& bit = netlist_.registers()[r];
+  std::map<int, bool> own;
+  for (auto& output : netlist_.model(bit.cell).storage[bit.index].outputs) {
+    int net = netlist_.net(bit.cell, output.first);
+    if (net >= 0) own[net] = output.second;
   }
-  if (supportState_[net] == 1) return support_[net];
-  std::vector<int> sources;
-  PinRef source = netlist_.driver(net);
-  if (netlist_.nets()[net].constant < 0) {
-    if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) {
-      sources.push_back(net);
-    } else {
-      supportState_[net] = 2;  // a loop counts as large
-      for (int pin : netlist_.model(source.cell).inputs) {
-        int in = netlist_.net(source.cell, pin);
-        if (in < 0) continue;
-        bool inLarge = false;
-        const std::vector<int>& part = smallSupport(in, inLarge);
-        if (inLarge) {
-          large = true;
-          return empty;
-        }
-        sources.insert(sources.end(), part.begin(), part.end());
-      }
-      sortUnique(sources);
-      if (sources.size() > limit) {
-        large = true;
-        return empty;
-      }
-    }
-  }
-  supportState_[net] = 1;
-  support_[net] = sources;
-  return support_[net];
+  return own;
 }
 
-// Enables are sources that, set to one value, make D equal the flop's own
-// output for all other inputs. Candidates come from a small exact cone in
-// front of D and are checked by simulating the whole cone; a source that
-// holds more than min_width flops is an enable, fewer is logic (an
-// accumulator's own carry). Keys list enables by source, so a split or
-// copied decoder still gives one key per register-file entry.
+// the root nets that enter a cone from outside, besides the flop's own
+// outputs and constants; false on an unconnected input
+bool Extractor::coneInputs(const std::vector<int>& cone, const std::map<int, bool>& own,
+                           std::vector<int>& leaves, bool& reachesState) const {
+  const auto& nets = netlist_.nets();
+  std::set<int> inCone(cone.begin(), cone.end());
+  leaves.clear();
+  reachesState = false;
+  for (int cell : cone) {
+    for (int pin : netlist_.model(cell).inputs) {
+      int net = netlist_.net(cell, pin);
+      if (net < 0) return false;
+      int base = root_[net];
+      PinRef source = netlist_.driver(base);
+      if (own.count(base))
+        reachesState = true;
+      else if (nets[base].constant < 0 && !(source.cell >= 0 && inCone.count(source.cell)))
+        leaves.push_back(base);
+    }
+  }
+  sortUnique(leaves);
+  return true;
+}
+
+// D of a register bit as a table over its own state (variable 0) and the
+// leaves (variables from 1), computed exactly from the Liberty functions of
+// the cone's cells; false when an input of the cone is neither
+bool Extractor::dataTable(int r, const std::vector<int>& cone, const std::vector<int>& leaves,
+                          TruthTable& data, TruthTable& state) const {
+  const RegisterBit& bit = netlist_.registers()[r];
+  const StorageBit& storage = netlist_.model(bit.cell).storage[bit.index];
+  const auto& nets = netlist_.nets();
+  const auto& cells = netlist_.cells();
+  std::map<int, bool> own = ownOutputs(r);
+  int count = std::max<int>(static_cast<int>(leaves.size()) + 1, 6);
+  state = variableTable(0, count);
+  std::map<int, TruthTable> tables;
+  for (size_t i = 0; i < leaves.size(); ++i) tables[leaves[i]] = variableTable(static_cast<int>(i) + 1, count);
+  bool known = true;
+  auto value = [&](int net) {
+    if (net < 0) {
+      known = false;
+      return constantTable(false, count);
+    }
+    int base = root_[net];
+    TruthTable table;
+    auto output = own.find(base);
+    auto found = tables.find(base);
+    if (output != own.end())
+      table = output->second ? complement(state) : state;
+    else if (nets[base].constant >= 0)
+      table = constantTable(nets[base].constant == 1, count);
+    else if (found != tables.end())
+      table = found->second;
+    else
+      known = false, table = constantTable(false, count);
+    return rootInverted_[net] ? complement(table) : table;
+  };
+  std::vector<int> order = cone;
+  std::sort(order.begin(), order.end(), [&](int a, int b) {
+    return cells[a].level != cells[b].level ? cells[a].level < cells[b].level : a < b;
+  });
+  for (int cell : order) {
+    for (auto& output : netlist_.model(cell).functions) {
+      std::vector<TruthTable> inputs;
+      for (int pin : output.inputs) inputs.push_back(value(netlist_.net(cell, pin)));
+      std::vector<const TruthTable*> pointers;
+      for (auto& input : inputs) pointers.push_back(&input);
+      int out = netlist_.net(cell, output.pin);
+      if (out >= 0) tables[out] = output.function->evaluate(pointers);
+    }
+  }
+  data = value(bit.dataNet);
+  if (storage.dataInverted) data = complement(data);
+  return known;
+}
+
+// the driver of a net when it is a logic cell on a data or enable path
+int Extractor::logicDriver(int net) const {
+  const auto& nets = netlist_.nets();
+  if (net < 0 || nets[net].constant >= 0 ||
+      controlKind_[net] == static_cast<int>(ControlKind::Clock) ||
+      controlKind_[net] == static_cast<int>(ControlKind::Reset))
+    return -1;
+  PinRef source = netlist_.driver(net);
+  if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) return -1;
+  return source.cell;
+}
+
+// The inputs of the gate in front of a flop's D (through buffers and
+// inverters) that hold the flop: set to one value, D equals the flop's own
+// state whatever the other inputs are. ASAP7 often splits the hold term over
+// the gates that feed it (an AO21 whose OR input carries the write data and
+// the enable together), so where the gate alone holds on no input the gates
+// of up to three more levels join its function. An input whose other value
+// leaves D a function of the state alone (a sum bit's XOR with a broadcast
+// addend) is no enable.
+std::vector<std::pair<int, int>> Extractor::holdInputs(int r) const {
+  const RegisterBit& bit = netlist_.registers()[r];
+  constexpr int maxLevels = 4;
+  constexpr size_t maxLeaves = 12;
+  std::vector<std::pair<int, int>> holds;
+  if (bit.dataNet < 0 || bit.outputNet < 0) return holds;
+  std::map<int, bool> own = ownOutputs(r);
+  int gate = logicDriver(root_[bit.dataNet]);
+  if (gate < 0) return holds;
+
+  std::vector<int> cone{gate};
+  std::set<int> inCone{gate};
+  for (int level = 1; level <= maxLevels; ++level) {
+    std::vector<int> leaves;
+    bool reachesState = false;
+    if (!coneInputs(cone, own, leaves, reachesState) || leaves.size() > maxLeaves) return holds;
+
+    TruthTable data, state;
+    if (reachesState) {
+      if (!dataTable(r, cone, leaves, data, state)) return holds;
+      TruthTable loads = exclusive(data, state);
+      if (isZero(loads)) return holds;
+      for (size_t i = 0; i < leaves.size(); ++i) {
+        int variable = static_cast<int>(i) + 1;
+        for (int v : {0, 1}) {
+          if (!isZero(cofactor(loads, variable, v))) continue;
+          TruthTable other = cofactor(data, variable, !v);
+          bool fed = false;
+          for (int j = 1; j <= static_cast<int>(leaves.size()) && !fed; ++j)
+            fed = !isZero(exclusive(other, flip(other, j)));
+          if (fed) holds.push_back({leaves[i], v});
+        }
+      }
+      if (!holds.empty()) return holds;
+    }
+
+    bool grown = false;
+    for (int leaf : leaves) {
+      int cell = logicDriver(leaf);
+      if (cell >= 0 && inCone.insert(cell).second) {
+        cone.push_back(cell);
+        grown = true;
+      }
+    }
+    if (!grown) break;
+  }
+  return holds;
+}
+
+// The inputs that steer a flop one way, judged on the cells between D and
+// its enables or its own outputs, with every other input free. A cell off
+// those paths is a function of free inputs alone, so the result is exact.
+// An input is listed with the value under which the flop loads on fewer
+// assignments of the others (a write decoder's address bits, its command
+// bits); an input under neither value a subset of the other (the write
+// data) is not. Returns false when the cone has too many inputs.
+bool Extractor::steeringInputs(int r, const std::set<int>& enables, const std::vector<int>& region,
+                               std::vector<std::pair<int, int>>& steering) const {
+  const RegisterBit& bit = netlist_.registers()[r];
+  constexpr size_t maxLeaves = 16;
+  std::map<int, bool> own = ownOutputs(r);
+
+  // region is in level order, so a cell's drivers come before it
+  std::set<int> reached(enables.begin(), enables.end());
+  for (auto& output : own) reached.insert(output.first);
+  std::vector<int> cone;
+  for (int cell : region) {
+    bool on = false;
+    for (int pin : netlist_.model(cell).inputs) {
+      int net = netlist_.net(cell, pin);
+      on = on || (net >= 0 && reached.count(root_[net]));
+    }
+    if (!on) continue;
+    cone.push_back(cell);
+    for (int pin : netlist_.model(cell).outputPins) {
+      int net = netlist_.net(cell, pin);
+      if (net >= 0) reached.insert(net);
+    }
+  }
+  steering.clear();
+  if (!reached.count(root_[bit.dataNet]) || cone.empty()) return true;
+  std::vector<int> leaves;
+  bool reachesState = false;
+  if (!coneInputs(cone, own, leaves, reachesState) || leaves.size() > maxLeaves) return false;
+
+  TruthTable data, state;
+  if (!dataTable(r, cone, leaves, data, state)) return false;
+  TruthTable loads = exclusive(data, state);
+  for (size_t i = 0; i < leaves.size(); ++i) {
+    int variable = static_cast<int>(i) + 1;
+    TruthTable low = cofactor(loads, variable, false), high = cofactor(loads, variable, true);
+    if (low == high) continue;
+    bool lowInside = true, highInside = true;
+    for (size_t w = 0; w < loads.size(); ++w) {
+      lowInside = lowInside && (low[w] & ~high[w]) == 0;
+      highInside = highInside && (high[w] & ~low[w]) == 0;
+    }
+    if (lowInside || highInside) steering.push_back({leaves[i], lowInside ? 0 : 1});
+  }
+  return true;
+}
+
+// A hold input of more than min_width flops is an enable; fewer is logic (an
+// accumulator's own carry). The key of a flop then lists the inputs that
+// steer it on the cells between D and the enables met within a few levels,
+// so that accumulator bits whose gates fold the sum into the enable mux
+// still show the enable of the other bits.
 void Extractor::findEnables() {
   const auto& registers = netlist_.registers();
-  const auto& nets = netlist_.nets();
-  support_.assign(nets.size(), {});
-  supportState_.assign(nets.size(), 0);
+  const auto& cells = netlist_.cells();
+  constexpr int regionLevels = 8;
+  constexpr size_t regionCells = 200;
   enableKeys_.assign(registers.size(), {});
-  constexpr size_t maxLeaves = 14;
-  constexpr int maxLevels = 3;
-  constexpr size_t maxCone = 4000;
-  constexpr size_t maxInputs = 10;
-  constexpr int rounds = 3;
-  uint64_t random = 0x9e3779b97f4a7c15ull;
-  auto next = [&random]() {
-    uint64_t z = (random += 0x9e3779b97f4a7c15ull);
-    z = (z ^ (z >> 30)) * 0xbf58476d1ce4e5b9ull;
-    z = (z ^ (z >> 27)) * 0x94d049bb133111ebull;
-    return z ^ (z >> 31);
-  };
-  struct Cone {
-    std::vector<int> cells;
-    std::vector<int> inputs;  // sorted
-    std::vector<int> walk;    // the inputs in the order a walk from D meets them
-  };
-  std::vector<Cone> cones(registers.size());
-  auto holding = [&](int r, const std::vector<int>& candidates) {
-    std::vector<std::pair<int, bool>> found;
-    const RegisterBit& bit = registers[r];
-    std::vector<int> inputs;
-    std::vector<int> listed = candidates;
-    std::sort(listed.begin(), listed.end());
-    for (int leaf : cones[r].walk)
-      if (std::binary_search(listed.begin(), listed.end(), leaf)) inputs.push_back(leaf);
-    if (inputs.empty() || inputs.size() > maxInputs) return found;
-    int count = static_cast<int>(inputs.size()) + 6;
-    size_t words = size_t(1) << inputs.size();
-    std::vector<bool> hold(words, true);
-    // Random values follow the walk from D, never the database order. Rounds
-    // of mostly low and mostly high values reach writes behind a range check.
-    random = 0x9e3779b97f4a7c15ull;
-    for (int round = 0; round < rounds; ++round) {
-      std::map<int, TruthTable> tables;
-      for (int leaf : cones[r].walk) {
-        TruthTable values(words);
-        for (auto& word : values) {
-          word = next();
-          if (round % 3 == 1) word &= next() & next();
-          if (round % 3 == 2) word |= next() | next();
-        }
-        tables[leaf] = values;
-      }
-      for (size_t i = 0; i < inputs.size(); ++i) tables[inputs[i]] = variableTable(6 + static_cast<int>(i), count);
-      if (!cellTables(cones[r].cells, tables)) return found;
-      TruthTable own = tables[bit.outputNet];
-      if (bit.parity) own = complement(own);
-      const TruthTable& data = tables[bit.dataNet];
-      for (size_t a = 0; a < words; ++a) hold[a] = hold[a] && data[a] == own[a];
-    }
-    // without one combination that loads, random values proved nothing
-    if (std::all_of(hold.begin(), hold.end(), [](bool h) { return h; })) return found;
-    for (size_t i = 0; i < inputs.size(); ++i) {
-      for (bool value : {false, true}) {
-        bool all = true;
-        for (size_t a = 0; a < words && all; ++a)
-          if (((a >> i) & 1) == value) all = hold[a];
-        if (all) found.push_back({inputs[i], value});
-      }
-    }
-    return found;
-  };
-
   std::map<int, std::set<int>> holdCells;
+  std::vector<std::vector<std::pair<int, int>>> holds(registers.size());
   for (size_t r = 0; r < registers.size(); ++r) {
-    const RegisterBit& bit = registers[r];
-    int q = bit.outputNet, d = bit.dataNet;
-    if (q < 0 || d < 0 || d == q) continue;
-    auto expandable = [&](int net) {
-      if (net == q || net < 0 || nets[net].constant >= 0 ||
-          controlKind_[net] == static_cast<int>(ControlKind::Clock) ||
-          controlKind_[net] == static_cast<int>(ControlKind::Reset))
-        return -1;
-      PinRef source = netlist_.driver(net);
-      if (source.cell < 0 || netlist_.cells()[source.cell].role != CellRole::Logic) return -1;
-      return source.cell;
-    };
-
-    // candidates from the small cone
-    std::set<int> candidates;
-    bool done = false;
-    for (int levels = 1; levels <= maxLevels && !done; ++levels) {
-      for (size_t few : {size_t(8), size_t(4), size_t(2), size_t(0)}) {
-        std::set<int> cone, leafSet, seen;
-        std::vector<std::pair<int, int>> stack{{d, 0}};
-        while (!stack.empty() && leafSet.size() <= maxLeaves) {
-          auto [net, depth] = stack.back();
-          stack.pop_back();
-          if (!seen.insert(net).second) continue;
-          int cell = expandable(net);
-          bool inside = cell >= 0 && depth < levels;
-          if (cell >= 0 && !inside) {
-            bool large = false;
-            inside = smallSupport(net, large).size() <= few && !large;
-          }
-          if (!inside) {
-            leafSet.insert(net);
-            continue;
-          }
-          cone.insert(cell);
-          const MasterModel& model = netlist_.model(cell);
-          int depthNext = model.buffer || model.inverter ? depth : depth + 1;
-          for (int pin : model.inputs) stack.push_back({netlist_.net(cell, pin), depthNext});
-        }
-        std::vector<int> leaves(leafSet.begin(), leafSet.end());
-        if (leaves.size() > maxLeaves) continue;
-        if (std::count(leaves.begin(), leaves.end(), -1)) break;
-        auto qAt = std::lower_bound(leaves.begin(), leaves.end(), q);
-        if (qAt == leaves.end() || *qAt != q) break;
-        int qVar = static_cast<int>(qAt - leaves.begin());
-        int count = std::max<int>(static_cast<int>(leaves.size()), 6);
-        std::map<int, TruthTable> tables;
-        for (size_t i = 0; i < leaves.size(); ++i)
-          tables[leaves[i]] = variableTable(static_cast<int>(i), count);
-        if (!cellTables(std::vector<int>(cone.begin(), cone.end()), tables)) break;
-        TruthTable own = tables[q];
-        if (bit.parity) own = complement(own);
-        TruthTable equal = complement(exclusive(tables[d], own));
-        TruthTable hold = cofactor(equal, qVar, false);
-        TruthTable high = cofactor(equal, qVar, true);
-        for (size_t w = 0; w < hold.size(); ++w) hold[w] &= high[w];
-        if (isZero(hold)) break;
-        bool onData = false;
-        for (size_t i = 0; i < leaves.size(); ++i) {
-          if (static_cast<int>(i) == qVar || isZero(exclusive(hold, flip(hold, static_cast<int>(i)))))
-            continue;
-          bool large = false;
-          const std::vector<int>& sources = smallSupport(leaves[i], large);
-          onData = onData || large || sources.size() > 8;
-          if (large) continue;
-          for (int source : sources)
-            if (source != q) candidates.insert(source);
-        }
-        done = !onData;
-        break;
-      }
-    }
-    if (candidates.empty()) continue;
-
-    // the whole cone
-    std::vector<int> cells;
-    std::set<int> inCone, outputs, seen;
-    std::vector<int> stack{d};
-    std::vector<int> walk;
-    while (!stack.empty() && cells.size() <= maxCone) {
-      int net = stack.back();
-      stack.pop_back();
-      if (!seen.insert(net).second) continue;
-      int cell = expandable(net);
-      if (cell < 0) {
-        if (net >= 0) walk.push_back(net);
-        continue;
-      }
-      if (!inCone.insert(cell).second) continue;
-      cells.push_back(cell);
-      for (int pin : netlist_.model(cell).outputPins) outputs.insert(netlist_.net(cell, pin));
-      const auto& inputs = netlist_.model(cell).inputs;
-      for (auto pin = inputs.rbegin(); pin != inputs.rend(); ++pin) stack.push_back(netlist_.net(cell, *pin));
-    }
-    if (cells.size() > maxCone || !outputs.count(d)) continue;
-    std::vector<int> leaves = walk;
-    std::sort(leaves.begin(), leaves.end());
-    if (!std::binary_search(leaves.begin(), leaves.end(), q)) continue;
-    cones[r] = {cells, leaves, walk};
-    for (auto& hit : holding(static_cast<int>(r), std::vector<int>(candidates.begin(), candidates.end())))
-      holdCells[hit.first].insert(bit.cell);
+    holds[r] = holdInputs(static_cast<int>(r));
+    for (auto& hold : holds[r]) holdCells[hold.first].insert(registers[r].cell);
   }
-
-  // every enable is tried on every bit whose cone reads it, so that bits
-  // whose small cones named different candidates still get one key
   std::set<int> enables;
   for (auto& entry : holdCells)
     if (static_cast<int>(entry.second.size()) > minWidth_) enables.insert(entry.first);
+  for (int root : enables) markTree(root, ControlKind::Enable);
+  markEnableCones(enables);
+
+  std::vector<std::vector<std::pair<int, int>>> primary(registers.size()), extra(registers.size());
   for (size_t r = 0; r < registers.size(); ++r) {
-    std::vector<int> inputs;
-    for (int leaf : cones[r].inputs)
-      if (enables.count(leaf)) inputs.push_back(leaf);
-    auto hits = holding(static_cast<int>(r), inputs);
-    std::sort(hits.begin(), hits.end());
-    for (auto& hit : hits) {
-      enableKeys_[r].push_back(hit.first);
-      enableKeys_[r].push_back(hit.second);
+    const RegisterBit& bit = registers[r];
+    if (bit.dataNet < 0 || bit.outputNet < 0) continue;
+
+    // the logic in front of D, and the enables that it reads
+    std::vector<int> region;
+    std::set<int> inRegion, met;
+    std::vector<std::pair<int, int>> queue{{root_[bit.dataNet], 0}};
+    for (size_t head = 0; head < queue.size() && region.size() < regionCells; ++head) {
+      auto [net, depth] = queue[head];
+      if (enables.count(net)) met.insert(net);
+      int cell = logicDriver(net);
+      if (cell < 0 || depth >= regionLevels || !inRegion.insert(cell).second) continue;
+      region.push_back(cell);
+      for (int pin : netlist_.model(cell).inputs) {
+        int input = netlist_.net(cell, pin);
+        if (input >= 0) queue.push_back({root_[input], depth + 1});
+      }
+    }
+    if (met.empty()) continue;
+    std::sort(region.begin(), region.end(), [&](int a, int b) {
+      return cells[a].level != cells[b].level ? cells[a].level < cells[b].level : a < b;
+    });
+
+    // The key is every input that steers D one way, not only the enables,
+    // since synthesis may split an entry's write condition so that only
+    // part of it (the address) holds the flop alone, and two register files
+    // written at one address then differ in the rest of the condition.
+    // Where that cone is too wide, the enables that hold the gate in front
+    // of D are the key.
+    std::vector<std::pair<int, int>> key;
+    if (!steeringInputs(static_cast<int>(r), met, region, key)) key = holds[r];
+    for (auto& item : key) (enables.count(item.first) ? primary[r] : extra[r]).push_back(item);
+  }
+
+  // Other steering inputs count where they steer many of the flops with the
+  // same enables (the command bits of one of two register files); the carry
+  // nets of an accumulator steer a bit or two each and are left out.
+  std::map<std::vector<std::pair<int, int>>, std::map<std::pair<int, int>, int>> counts;
+  std::map<std::vector<std::pair<int, int>>, int> sizes;
+  for (size_t r = 0; r < registers.size(); ++r) {
+    if (primary[r].empty()) continue;
+    ++sizes[primary[r]];
+    for (auto& item : extra[r]) ++counts[primary[r]][item];
+  }
+  std::map<int, int> stateOf;  // output net of a register bit
+  for (size_t r = 0; r < registers.size(); ++r)
+    for (auto& output : netlist_.model(registers[r].cell).storage[registers[r].index].outputs)
+      stateOf[netlist_.net(registers[r].cell, output.first)] = static_cast<int>(r);
+  for (size_t r = 0; r < registers.size(); ++r) {
+    if (primary[r].empty()) continue;
+    std::vector<std::pair<int, int>> key = primary[r];
+    int size = sizes[primary[r]];
+    for (auto& item : extra[r]) {
+      // a counter's lower bits steer its upper bits; they are its own state
+      auto state = stateOf.find(item.first);
+      if (state != stateOf.end() && primary[state->second] == primary[r]) continue;
+      int count = counts[primary[r]][item];
+      if (count > minWidth_ && count * 4 >= size) key.push_back(item);
+    }
+    std::sort(key.begin(), key.end());
+    for (auto& item : key) {
+      enableKeys_[r].push_back(item.first);
+      enableKeys_[r].push_back(item.second);
     }
   }
-  for (int root : enables) markTree(root, ControlKind::Enable);
+}
+
+// logic whose every load computes enables is control too, so that a write
+// decoder never joins the words that it steers
+void Extractor::markEnableCones(const std::set<int>& enables) {
+  const auto& nets = netlist_.nets();
+  const auto& cells = netlist_.cells();
+  auto control = [&](int net) { return net >= 0 && controlKind_[net] >= 0; };
+  auto controlCell = [&](int cell) {
+    if (cells[cell].role != CellRole::Logic) return false;
+    for (int pin : netlist_.model(cell).outputPins)
+      if (!control(netlist_.net(cell, pin))) return false;
+    return true;
+  };
+  auto onlyControl = [&](int root) {
+    std::vector<int> stack{root};
+    std::set<int> seen;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (!seen.insert(net).second) continue;
+      for (auto& load : nets[net].loads) {
+        if (load.cell < 0) return false;
+        const MasterModel& model = netlist_.model(load.cell);
+        if (cells[load.cell].role == CellRole::Logic && (model.buffer || model.inverter)) {
+          int out = netlist_.net(load.cell, model.outputPins[0]);
+          if (out >= 0) stack.push_back(out);
+        } else if (!controlCell(load.cell)) {
+          return false;
+        }
+      }
+    }
+    return true;
+  };
+  std::vector<int> queue(enables.begin(), enables.end());
+  for (bool changed = true; changed;) {
+    changed = false;
+    for (size_t head = 0; head < queue.size(); ++head) {
+      PinRef source = netlist_.driver(queue[head]);
+      if (source.cell < 0 || !controlCell(source.cell)) continue;
+      for (int pin : netlist_.model(source.cell).inputs) {
+        int input = netlist_.net(source.cell, pin);
+        if (input < 0 || nets[input].constant >= 0 || control(root_[input])) continue;
+        if (!onlyControl(root_[input])) continue;
+        markTree(root_[input], ControlKind::Enable);
+        queue.push_back(root_[input]);
+        changed = true;
+      }
+    }
+  }
 }
 
 // The selects S of a mux cone pass exactly one other input (or its
@@ -1017,16 +1137,21 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
   for (size_t i = 0; i < group.size(); ++i) local[registerTerminal_[group[i]]] = static_cast<int>(i);
   UnionFind joined(group.size());
 
-  std::vector<std::map<Class, std::vector<int>>> reads(group.size());
-  std::vector<std::vector<int>> everything(group.size());
+  std::vector<std::map<Class, std::vector<int>>> reads(group.size()), fullReads(group.size());
+  std::vector<std::vector<int>> everything(group.size()), fullEverything(group.size());
   for (size_t i = 0; i < group.size(); ++i) {
     for (auto& source : sinkSources_[registerTerminal_[group[i]]]) {
-      if (source.second > coneDepth_ || local.count(source.first)) continue;
+      if (local.count(source.first)) continue;
+      fullEverything[i].push_back(source.first);
+      fullReads[i][sourceClass(source.first)].push_back(source.first);
+      if (source.second > coneDepth_) continue;
       everything[i].push_back(source.first);
       reads[i][sourceClass(source.first)].push_back(source.first);
     }
     sortUnique(everything[i]);
+    sortUnique(fullEverything[i]);
     for (auto& entry : reads[i]) sortUnique(entry.second);
+    for (auto& entry : fullReads[i]) sortUnique(entry.second);
   }
   // selects in front of each bit; enables are in the signature already
   std::vector<std::vector<int>> controls(group.size());
@@ -1050,7 +1175,13 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
   std::map<Class, std::vector<int>> readers;
   for (size_t i = 0; i < group.size(); ++i)
     for (auto& entry : reads[i]) readers[entry.first].push_back(static_cast<int>(i));
+  // A bit that two copies read (the same bits of the word, different
+  // elsewhere) is broadcast even where most readers of its word are not
+  // copies, as a scalar that two lanes select beside a host read port. The
+  // whole cones decide, since high product bits cut at cone_depth look
+  // like copies.
   std::set<Class> excluded, commons;
+  std::set<int> broadcast;
   for (auto& entry : readers) {
     auto& list = entry.second;
     std::map<std::vector<int>, std::set<std::vector<int>>> sameRead;
@@ -1058,6 +1189,10 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     size_t copies = 0;
     for (int i : list)
       if (sameRead[reads[i][entry.first]].size() > 1) ++copies;
+    std::map<std::vector<int>, std::set<std::vector<int>>> sameFullRead;
+    for (int i : list) sameFullRead[fullReads[i][entry.first]].insert(fullEverything[i]);
+    for (auto& [bits, others] : sameFullRead)
+      if (others.size() > 1) broadcast.insert(bits.begin(), bits.end());
     bool common = list.size() > 1 && sameRead.size() == 1;
     if (common) commons.insert(entry.first);
     if (common || (list.size() > 1 && copies * 2 >= list.size())) excluded.insert(entry.first);
@@ -1080,7 +1215,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
       if (source.second > coneDepth_) continue;
       Class k = sourceClass(source.first);
       classes.insert(k);
-      outside = outside && excluded.count(k);
+      outside = outside && (excluded.count(k) || broadcast.count(source.first));
     }
     return derived[cell] = classes.size() <= 1 || outside;
   };
@@ -1106,6 +1241,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     std::map<int, int> firstReader;
     for (int i : entry.second) {
       for (int source : reads[i][entry.first]) {
+        if (broadcast.count(source)) continue;
         auto found = firstReader.find(source);
         if (found == firstReader.end())
           firstReader[source] = i;
@@ -1568,6 +1704,15 @@ void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
     }
     return false;
   };
+  // entries take one write word; lanes gathered by a write-back multiplexer
+  // are fed each by its own logic
+  auto written = [&](int u, int v) {
+    const auto& a = faninWords_[u];
+    const auto& b = faninWords_[v];
+    std::vector<int> common;
+    std::set_intersection(a.begin(), a.end(), b.begin(), b.end(), std::back_inserter(common));
+    return !common.empty();
+  };
   for (auto& item : nearest) {
     auto [u, v] = item.first;
     if (u > v) continue;
@@ -1578,7 +1723,7 @@ void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
       int j = item.second[i].partner;
       matched = j >= 0 && back->second[j].partner == static_cast<int>(i);
     }
-    if (!matched || !selected(u, v)) continue;
+    if (!matched || !selected(u, v) || !written(u, v)) continue;
     groups.join(u, v);
     entry[u] = entry[v] = true;
   }
@@ -1863,6 +2008,13 @@ void Extractor::buildDatapaths(Extraction& result) {
 Extraction Extractor::run() {
   Extraction result;
   controlKind_.assign(netlist_.nets().size(), -1);
+  root_.resize(netlist_.nets().size());
+  rootInverted_.resize(netlist_.nets().size());
+  for (size_t n = 0; n < root_.size(); ++n) {
+    bool inverted = false;
+    root_[n] = netlist_.rootNet(static_cast<int>(n), &inverted);
+    rootInverted_[n] = inverted;
+  }
   findClocksAndResets();
   findEnables();
   findSelects();

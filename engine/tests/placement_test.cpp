@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "error.h"
+#include "expect.h"
 #include "extract.h"
 #include "plan.h"
 #include "select.h"
@@ -16,15 +17,6 @@
 using namespace sdp;
 
 namespace {
-
-int failures = 0;
-
-void expect(bool condition, const std::string& what) {
-  if (!condition) {
-    std::printf("FAIL: %s\n", what.c_str());
-    ++failures;
-  }
-}
 
 // ASAP7 figures at 1000 units per micron
 constexpr Coord siteWidth = 54, rowHeight = 270, coreX = 1080, coreY = 1080;
