@@ -108,13 +108,52 @@ dict for {name place} $components {
     check::equal $place [dict get $plain_moved $name] "place of $name in sdp.def"
   }
 }
-foreach section {REGIONS GROUPS} {
-  check::that {[regexp "\n$section \\d+ ;" $def]} "sdp.def has no $section section"
+# regions and groups of sdp.def against the database after the run
+proc def_section {def name} {
+  if {![regexp "\n$name (\\d+) ;\n(.*?)\nEND $name" $def -> count body]} {
+    check::fail "sdp.def has no $name section"
+    return {}
+  }
+  set entries [lmap item [regexp -all -inline -- {-\s[^;]*;} $body] {string trim [string range $item 1 end-1]}]
+  check::equal [llength $entries] $count "$name count"
+  return $entries
 }
-set final_groups [lmap line $final {expr {[string match "group sdp_*" $line] ? [lindex $line 1] : [continue]}}]
-foreach group $final_groups {
-  check::that {[regexp "\n- $group\\s" $def]} "group $group missing from sdp.def"
+set def_regions {}
+foreach entry [def_section $def REGIONS] {
+  set name [lindex $entry 0]
+  set points [regexp -all -inline {\d+} [lrange [split [lindex [split $entry +] 0]] 1 end]]
+  set boxes [lsort [lmap {x0 y0 x1 y1} $points {list $x0 $y0 $x1 $y1}]]
+  dict set def_regions $name $boxes
 }
+set def_groups {}
+foreach entry [def_section $def GROUPS] {
+  set name [lindex $entry 0]
+  set members [lsort [lmap word [lrange [split [lindex [split $entry +] 0]] 1 end] {
+    expr {$word eq "" ? [continue] : [string map {\\ ""} $word]}
+  }]]
+  set region ""
+  regexp {\+\s*REGION\s+(\S+)} $entry -> region
+  dict set def_groups $name [list $region $members]
+}
+set want_regions {}
+set want_groups {}
+foreach line $final {
+  switch [lindex $line 0] {
+    region {
+      if {[string match sdp_* [lindex $line 1]]} {
+        dict set want_regions [lindex $line 1] [lsort [lindex $line 3]]
+      }
+    }
+    group {
+      if {[string match sdp_* [lindex $line 1]]} {
+        dict set want_groups [lindex $line 1] [list [lindex $line 2] [lsort [lmap inst [lrange $line 4 end] {ex::plain $inst}]]]
+      }
+    }
+  }
+}
+check::equal [lsort -stride 2 $def_regions] [lsort -stride 2 $want_regions] "regions of sdp.def"
+check::equal [lsort -stride 2 $def_groups] [lsort -stride 2 $want_groups] "groups of sdp.def"
+check::that {[dict size $want_groups] > 0} "the run kept no group to compare"
 
 # sdp.def read back onto the start in a fresh session
 set script [file join $dir readback.tcl]

@@ -76,7 +76,7 @@ proc db::dump {} {
   }
   foreach region [$block getRegions] {
     set boxes [lmap box [$region getBoundaries] {db::box $box}]
-    lappend lines "region [$region getName] [$region getRegionType] [lsort $boxes]"
+    lappend lines [list region [$region getName] [$region getRegionType] [lsort $boxes]]
   }
   foreach group [$block getGroups] {
     set region [$group getRegion]
