@@ -20,7 +20,8 @@ check::equal $header [list replay_header -digest $digest -version 1] "first comm
 # report: status line first, the digest inside
 set report [check::read_text [check::need_file [file join $out report.txt] report]]
 check::equal [lindex [split $report \n] 0] "sdp: done" "status line of report.txt"
-check::that {[string first $digest $report] >= 0} "report.txt does not give the digest"
+check::that {[string first $digest [join [lrange [split $report \n] 0 2] \n]] >= 0} \
+    "report.txt does not give the digest under its status line"
 foreach word {trial left} {
   check::that {[string first $word [string tolower $report]] >= 0} "report.txt says nothing of '$word'"
 }

@@ -41,19 +41,27 @@ the kit. No file is taken from elsewhere, so `tests/fixtures/` is empty.
 
 Fixtures (`fixture_*`) unpack Liberty for Yosys, build the small cases and run
 the stock floorplans into the CMake binary folder, and the tests that need
-them declare so. The whole suite takes about ten minutes with `ctest -j8`.
-The slow tests are the full runs (`run_sram1`, `place_*`, `select_repair_*`,
-`errors_fail_*`), each a complete `sdp::run`, and `fixture_floorplan_asap7`
-(about 40 s).
+them declare so. With `ctest -j8` the whole suite took 92 s at commit 6cf98dd
+on the 15-core build machine. The slowest tests are `fixture_floorplan_asap7`
+(about 40 s), `extract_rename_*` (30 to 60 s, two OpenROAD sessions each) and
+the full runs (`run_sram1`, `place_*`, `select_repair_*`, `errors_fail_*`),
+each a complete `sdp::run` of 10 to 30 s.
 
 Labels: `unit` (engine and verdict procedures alone), `extraction`,
 `frontend` (commands in OpenROAD), `flow` (stock floorplans) and `fixture`.
 
+The configurations that the tests write name the kit's wire RC script in an
+`rc` statement, and every OpenROAD test loads its database in a fresh
+process, because the front end refuses a session that already has timing
+scenes.
+
 ## Seeing a check fail
 
-`lib/mutate_engine.sh` stands in for the engine: it runs the engine named by
-`SDP_REAL_ENGINE` and applies the sed expression in `SDP_MUTATION` to its
-output. For example, this turns every N row into FS and must fail:
+Every check was run once against a bad input and seen to fail. For the engine
+and for everything downstream of it, `lib/mutate_engine.sh` stands in for the
+engine: it runs the engine named by `SDP_REAL_ENGINE` and applies the sed
+expression in `SDP_MUTATION` to its output, which the front end then reads as
+well. For example, this turns every N row into FS and must fail:
 
 ```sh
 SDP_REAL_ENGINE=build/cmake/engine/sdp-engine SDP_ENGINE=tests/lib/mutate_engine.sh \
@@ -61,31 +69,35 @@ SDP_MUTATION='s/^(srow \S+ \S+ \S+) N /\1 FS /' SDP_TEST_WORK=/tmp/work \
 tclsh tests/engine/sites_rules.tcl
 ```
 
+Checks on the database and on the run's own files were seen to fail by
+running a copy of the test with one line added that spoils the state (a
+region left behind, a cell moved, an output file edited), as listed below.
+
 ## Tests
 
 | test | checks | covers | seen to fail by |
 |---|---|---|---|
-| engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | mutations of the sites output (row orientation, band rows, tap, endcap, fixed, blockage and keep-out masks, model, missing end); error codes rewritten by a wrapper |
-| engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off masked sites and via keep-outs, free of one another, padding free, array in its band, displaced cells, plan repeats the site records, two lanes of one structure | array placement | mutations of the plan (cell off site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of band, displaced records removed) |
+| engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | engine output altered: row orientation, band rows and extent, each mask reason removed, model, missing `end`; a wrapper that rewrote the error codes |
+| engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
-| sites_stock_asap7, sites_stock_ihp | the engine's site model of a stock floorplan against the database: rows, parity, grid, one band, taps where they stand (none on IHP), every power via meeting a row inside a via record, keep-outs by the rule | site model, R6 | not yet run (front end missing) |
-| extract_adder | sum word in order, operands as words, adder cells in the lowest destination bit of their cones | extraction | not yet run |
-| extract_mult16 | product word in order, every partial product whose cone starts at its weight in that column | extraction | not yet run |
-| extract_muxtree | delay-line and output words, select nets as select controls and never data, mux cells in their bit | extraction | not yet run |
-| extract_regfile32 | 32 entry words of 32 bits in order, one register-file datapath, data nets never control | R5 | not yet run |
-| extract_regfile2p | entry words members of one datapath with both read multiplexers, never boundaries | case 2 | not yet run |
-| extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | not yet run |
-| extract_accumulators | eight accumulator words, none mixing lanes | case 3 | not yet run |
-| extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | not yet run |
-| extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | not yet run |
-| extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | not yet run |
-| place_sram1, place_sram2 | anchor word in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, stages leaving the SRAM, array in a band, lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | not yet run |
-| select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | not yet run |
-| errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-014, R9 | not yet run |
-| errors_config | thirteen kinds of bad configuration give SDP-006 with file and line | SDP-006 | not yet run |
-| errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | not yet run |
-| run_sram1 | a full run that keeps at least one array; its result serves the next three | | not yet run |
-| replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run | replay | not yet run |
-| guard_array_sram1 | after a resize and an added buffer the guard locks the unresized cells, adds the buffer to the group, keeps locked cells still through detailed placement and unlocks them | R2 | not yet run |
-| guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | not yet run |
-| outputs_sram1 | digest of snapshot, plan and change-list header against the database, report status line, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity | outputs | not yet run |
+| sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
+| extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
+| extract_mult16 | product word in order, slice cells by their cones, every partial product whose cone starts at its weight in that column | extraction | slice bits moved |
+| extract_muxtree | delay-line and output words, select nets as select controls and never data, mux cells in their bit | extraction | select controls removed |
+| extract_regfile32 | 32 entry words of 32 bits in order, one register-file datapath, an enable control, data nets never control | R5 | failed on the engine before commit b4f1c68 (entries split into 20, 7 and 5 bits) |
+| extract_regfile2p | entry words members of one datapath with both read multiplexers, never boundaries | case 2 | failed on the engine before commit b4f1c68 |
+| extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | one lane moved to another structure; the scalar word made a member |
+| extract_accumulators | eight accumulator words, none mixing lanes | case 3 | failed on the engine before commit b4f1c68 (6 and 2 bits per lane) |
+| extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | fails on the engine (no product word) |
+| extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
+| extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | two result bits swapped; a wrong width expected |
+| place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; fails on the engine (read flop placed before its XOR) |
+| select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
+| errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
+| errors_config | thirteen kinds of bad configuration give SDP-006 with file and line | SDP-006 | a valid configuration among the broken ones; wrong file and line expected |
+| errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
+| run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
+| replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
+| guard_array_sram1 | after a resize and an added buffer the guard locks the unresized cells, adds the buffer to the group, keeps locked cells still through detailed placement and unlocks them, and the placement then checks legal | R2 | a cell left unlocked; a locked cell moved; a cell left locked; the buffer taken out of its group; a cell moved off its site |
+| guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | a cell moved inside the guard |
+| outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity of one and of one cell moved | outputs | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report |
