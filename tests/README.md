@@ -57,7 +57,8 @@ scenes.
 
 ## Seeing a check fail
 
-Every check was run once against a bad input and seen to fail. For the engine
+Each test was run against the bad inputs listed in its row below and seen to
+fail. A check that no listed input reaches was not exercised on its own. For the engine
 and for everything downstream of it, `lib/mutate_engine.sh` stands in for the
 engine: it runs the engine named by `SDP_REAL_ENGINE` and applies the sed
 expression in `SDP_MUTATION` to its output, which the front end then reads as
