@@ -210,7 +210,8 @@ past it within its row.
 
 A via keep-out is derived from geometry at every power via. For each via stack
 whose footprint meets a row, the keep-out is the stack's bounding box on each
-layer that it occupies. A master in a given orientation may not take a site
+layer that it occupies. Only logic masters count for this rule, and an overlap must have positive
+area. A master in a given orientation may not take a site
 where one of its signal pin shapes, on a layer that the stack occupies or on
 the routing layer directly below the stack's lowest layer, overlaps the
 keep-out box. Routed stock runs check this rule. They never add or remove
@@ -295,7 +296,9 @@ A ripple carry, which reaches every higher bit over many levels, therefore
 stays in its own slice. Shared cells are left to the placer (reason
 ``shared_cell``), and a cell that serves several datapaths is shared in each.
 The stage of a cell is its logic level from the source word, and a register
-that no port or macro reaches has stage -1.
+that no port or macro reaches has stage -1. In a datapath anchored to a macro
+the source word is the anchor's pin word, so stages count outward from the
+pins whatever register the datapath also holds.
 
 Datapaths and lanes
 -------------------
@@ -436,10 +439,14 @@ y and orientation). Repair resizes PLACED and FIXED cells alike and adds
 buffers that join no group, so the flow calls the guard around every detailed
 placement downstream:
 
-* ``sdp::guard_begin`` adds every new buffer on a net of an array cell to that
-  array's group, and sets LOCKED every array cell whose master is still
+* ``sdp::guard_begin`` sets LOCKED every array cell whose master is still
   ``sdp_master``. Resized cells stay PLACED so that the legalizer can move
-  them.
+  them. Where the array's region is a fence (EXCLUSIVE), every new buffer on a
+  net of an array cell also joins the array's group, since a fence would push
+  it out. The tool's own regions are INCLUSIVE, and a buffer adopted into a
+  full inclusive region cannot be legalized (``DPL-0017`` in the reduced vu
+  after hold repair), while outside it the buffer stays legal, so those
+  groups adopt nothing.
 * ``sdp::guard_end`` sets the cells that it locked back to PLACED. In a
   process that did not run ``guard_begin`` it sets every LOCKED array cell to
   PLACED.
@@ -539,8 +546,9 @@ unknown record or a wrong field count with ``SDP-011`` and the line number.
      - placement halo of a macro instance
    * - ``inst NAME MASTER X Y ORIENT STATUS``
      - X Y is the DEF location (lower-left corner of the placed outline);
-       ORIENT is ``N FN FS S E FE W FW``; STATUS ``unplaced``, ``placed``,
-       ``fixed``, ``firm``, ``locked``, ``cover``
+       ORIENT is ``N FN FS S E FE W FW``; STATUS ``unplaced`` (database NONE
+       and UNPLACED), ``placed`` (PLACED and SUGGESTED), ``firm``, ``locked``,
+       ``fixed`` or ``cover``
    * - ``port NAME DIRECTION X Y SIDE``
      - top-level pin; SIDE ``N``, ``S``, ``E``, ``W`` from the nearest die
        edge, or ``-`` with X Y ``0 0`` when unplaced

@@ -20,17 +20,25 @@ proc sdp::property_value {object key} {
   return [$property getValue]
 }
 
-# before a detailed placement: new buffers on array nets join the array's
-# group, and array cells that repair left alone are locked
+# before a detailed placement: array cells that repair left alone are
+# locked, and new buffers on array nets join the group of a fenced array
 proc sdp::guard_begin {} {
   variable guard_locked
   set guard_locked {}
   foreach group [sdp::array_groups] {
+    set members [$group getInsts]
+    set region [$group getRegion]
+
+    # a buffer adopted into a full inclusive region cannot be legalized
+    # (DPL-0017), while outside one it stays legal, so only fences adopt
+    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+      sdp::lock_unresized $members
+      continue
+    }
     set known {}
     foreach name [sdp::property_value $group sdp_known] {
       dict set known $name 1
     }
-    set members [$group getInsts]
     foreach inst $members {
       foreach net [sdp::array_nets $inst] {
         foreach iterm [$net getITerms] {
@@ -43,15 +51,20 @@ proc sdp::guard_begin {} {
         }
       }
     }
-    foreach inst $members {
-      if {[$inst getPlacementStatus] eq "PLACED"
-          && [[$inst getMaster] getName] eq [sdp::property_value $inst sdp_master]} {
-        $inst setPlacementStatus LOCKED
-        lappend guard_locked [$inst getName]
-      }
-    }
+    sdp::lock_unresized $members
   }
   return [llength $guard_locked]
+}
+
+proc sdp::lock_unresized {members} {
+  variable guard_locked
+  foreach inst $members {
+    if {[$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getName] eq [sdp::property_value $inst sdp_master]} {
+      $inst setPlacementStatus LOCKED
+      lappend guard_locked [$inst getName]
+    }
+  }
 }
 
 # after it: the cells that guard_begin locked are placed again; in a process

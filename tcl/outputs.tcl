@@ -77,10 +77,8 @@ proc sdp::left_cells {plan outcome} {
 
 proc sdp::moved_cells {plan kept} {
   set cells {}
-  foreach trial $kept {
-    foreach place [sdp::trial_places $plan $trial] {
-      dict set cells [lindex $place 0] 1
-    }
+  foreach place [sdp::kept_places $plan $kept] {
+    dict set cells [lindex $place 0] 1
   }
   return [dict keys $cells]
 }
@@ -133,17 +131,8 @@ proc sdp::write_changes {path digest plan kept} {
     lappend lines [list sdp::replay_region sdp_$array {*}[dict get $plan arrays $array box]]
     lappend lines [list sdp::replay_group sdp_$array sdp_$array]
   }
-  foreach trial $kept {
-    foreach array [dict get $plan trials $trial arrays] {
-      foreach cell [dict get $plan arrays $array cells] {
-        lappend lines [list sdp::replay_place {*}$cell sdp_$array]
-      }
-    }
-    if {[dict exists $plan displaced $trial]} {
-      foreach cell [dict get $plan displaced $trial] {
-        lappend lines [list sdp::replay_place {*}$cell -]
-      }
-    }
+  foreach place [sdp::kept_places $plan $kept] {
+    lappend lines [list sdp::replay_place {*}$place]
   }
   sdp::write_file $path "[join $lines \n]\n"
 }

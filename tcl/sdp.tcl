@@ -186,9 +186,7 @@ proc sdp::run_steps {config_file out began} {
   # back to the start, then the kept placements again
   sdp::restore_state
   sdp::close_repair $digest
-  foreach trial $kept {
-    sdp::move_cells [sdp::trial_places $plan $trial]
-  }
+  sdp::move_cells [sdp::kept_places $plan $kept]
   foreach trial $kept {
     foreach array [dict get $plan trials $trial arrays] {
       set group [sdp::make_group sdp_$array sdp_$array [dict get $plan arrays $array box] \

@@ -40,15 +40,53 @@ proc sdp::buffer_sites {config site_width} {
   return $buffer_sites
 }
 
-proc sdp::trial_places {plan trial} {
+# final places of a set of kept trials, in run order: the array cells, then
+# the displaced cells. A cell that sits in a kept array is never moved again
+# as another trial's displaced cell, whichever trial came first.
+proc sdp::kept_places {plan kept} {
+  set in_array {}
   set places {}
-  foreach array [dict get $plan trials $trial arrays] {
-    lappend places {*}[dict get $plan arrays $array cells]
+  foreach trial $kept {
+    foreach array [dict get $plan trials $trial arrays] {
+      foreach cell [dict get $plan arrays $array cells] {
+        dict set in_array [lindex $cell 0] 1
+        lappend places [concat $cell [list sdp_$array]]
+      }
+    }
   }
-  if {[dict exists $plan displaced $trial]} {
-    lappend places {*}[dict get $plan displaced $trial]
+  foreach trial $kept {
+    if {![dict exists $plan displaced $trial]} continue
+    foreach cell [dict get $plan displaced $trial] {
+      if {![dict exists $in_array [lindex $cell 0]]} {
+        lappend places [concat $cell [list -]]
+      }
+    }
   }
   return $places
+}
+
+# moves the design to the places of a set of kept trials; every cell that an
+# earlier call moved and this one does not goes back to where it started
+proc sdp::place_kept {plan kept} {
+  variable origins
+  set block [sdp::block]
+  set places [sdp::kept_places $plan $kept]
+  set wanted {}
+  foreach place $places {
+    dict set wanted [lindex $place 0] 1
+  }
+  foreach name [dict keys $origins] {
+    if {![dict exists $wanted $name]} {
+      sdp::put_back [$block findInst $name] [dict get $origins $name]
+    }
+  }
+  foreach item [sdp::move_cells $places] {
+    lassign $item inst saved
+    set name [$inst getName]
+    if {![dict exists $origins $name]} {
+      dict set origins $name $saved
+    }
+  }
 }
 
 # trials in plan order, then the final drop; returns the kept trials and a
@@ -57,8 +95,8 @@ proc sdp::run_trials {config plan start} {
   set budget [dict get $config params trial_budget_s]
   set limit [dict get $config params max_trials]
   set current $start
+  variable origins {}
   set kept {}
-  set undo {}
   set log {}
   set reasons {}
   set rank 0
@@ -71,7 +109,7 @@ proc sdp::run_trials {config plan start} {
       continue
     }
     set began [clock milliseconds]
-    set moves [sdp::move_cells [sdp::trial_places $plan $trial]]
+    sdp::place_kept $plan [concat $kept [list $trial]]
     set after [sdp::figures $config]
     set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
     sdp::fail_point trial
@@ -81,10 +119,9 @@ proc sdp::run_trials {config plan start} {
         seconds $seconds over [expr {$seconds > $budget}] reserve $reserve verdict $verdict]
     if {$verdict eq "keep"} {
       lappend kept $trial
-      dict set undo $trial $moves
       set current $after
     } else {
-      sdp::unmove_cells $moves
+      sdp::place_kept $plan $kept
       dict set reasons $trial [list trial_worsened [lindex $verdict 2]]
     }
   }
@@ -97,7 +134,7 @@ proc sdp::run_trials {config plan start} {
       if {$verdict eq "keep"} break
       set trial [lindex $kept end]
       set kept [lrange $kept 0 end-1]
-      sdp::unmove_cells [dict get $undo $trial]
+      sdp::place_kept $plan $kept
       dict set reasons $trial [list dropped_final [lindex $verdict 2]]
       lappend log [dict create trial $trial arrays [dict get $plan trials $trial arrays] verdict $verdict final 1]
       set final [sdp::figures $config]
