@@ -26,7 +26,7 @@ run has not landed says so.
      - high
      - A word that feeds several register-bounded cones of one signature is a
        boundary between datapaths, never a member.
-     - ``extract_broadcast_lanes``; full vu extraction (eight lanes)
+     - ``extract_lanes4``; extraction of the full vu start gives eight lanes of one structure
    * - R2
      - Repair upsizes a FIXED array cell into its FIXED neighbour, and a fence
        pushes repair buffers outside it.
@@ -34,15 +34,14 @@ run has not landed says so.
      - Array cells stay PLACED in one group each. The legalization guard
        locks unresized array cells around each detailed placement and adds
        new buffers on array nets to the group.
-     - ``guard_no_groups_same_result``, ``guard_locks_and_adopts``; full run
-       integrity after detailed placement and routing
+     - ``guard_array_sram1``, ``guard_baseline_mac8``; ``flow/vu/ci_sdp.sh`` in CI (array integrity after global routing); full run integrity (not yet landed)
    * - R3
      - An array that shortens a short path by a few ps is undone because
        fast-corner hold slack falls below the start.
      - high
      - Hold rejects a trial only below a floor of 5% of the period, or when
        the new hold endpoints exceed the array's padding reserve.
-     - ``judge_hold_few_ps_kept``; full run hold buffers against the baseline
+     - ``judge_rules``; full run hold buffers against the baseline (not yet landed)
    * - R4
      - Ten kept trials each lose a little WNS within a tolerance, and a trial
        that helps one mode's TNS and hurts the other's is kept.
@@ -50,13 +49,13 @@ run has not landed says so.
      - No tolerance. WNS is compared with the start and TNS must improve in
        each mode where it is negative. The final state is timed again and
        arrays are dropped until the rules hold.
-     - ``judge_wns_second_mode_undone``, ``judge_final_drops``
+     - ``judge_rules``
    * - R5
      - ASAP7 has no enable flop, so grouping by shared nets transposes the
        register file into 32 words of one bit position each.
      - high
      - Enables and selects come from Liberty function cofactors.
-     - ``extract_regfile_32x32``
+     - ``extract_regfile32``
    * - R6
      - Bands cut at taps and via stacks are one row tall, and a lane mirrored
        about a row boundary lands on its neighbour's taps.
@@ -64,28 +63,27 @@ run has not landed says so.
      - Bands are cut only where every row is cut. Taps, endcaps and via
        keep-outs are masked sites, and each lane is legalized against its own
        rows.
-     - ``sites_asap7_tap_band``, ``place_mirrored_lanes_taps``
+     - ``engine_sites_rules``, ``engine_placement``, ``engine_plan_rules``, ``sites_stock_asap7``
    * - R7
      - The ASAP7 tap cell has no Liberty, and a master without Liberty stops
        every run.
      - high
      - Physical-only classes need no Liberty and are obstacles.
-     - ``sites_physical_only``, ``error_master_without_liberty``; vu start
-       loads
+     - ``sites_stock_asap7``, ``errors_no_liberty``; the vu start loads in ``flow/vu/ci_sdp.sh``
    * - R8
      - A trial timed before legalization reads overlapping cells, and
        re-spreading in each trial takes hours.
      - high
      - Each trial legalizes only the cells that it displaces, with arrays
        locked, and all lanes of a structure go in one trial.
-     - full run trial times (not yet landed)
+     - trial times of the reduced vu in ``flow/vu/ci_sdp.sh``; full run trial times (not yet landed)
    * - R9
      - Restore after an error leaves regions and groups behind, and a
        whole-design placement check fails on globally placed cells.
      - medium
      - Restore destroys what the run made. Legality is checked only on the
        cells that the tool placed.
-     - ``restore_fail_at_region`` and the other ``restore_*`` tests
+     - ``errors_fail_region`` and the other ``errors_*`` tests
    * - R10
      - Renaming in place keeps order and positions, so a name- or
        order-dependent extraction still passes, and nothing tests a netlist
@@ -94,7 +92,7 @@ run has not landed says so.
      - The rename test also shuffles order and moves cells. A second
        synthesis with another script and width is compared with the RTL
        buses.
-     - ``extract_rename_shuffle_move``, ``extract_resynthesis_buses``
+     - ``extract_rename_lanes4``, ``extract_rename_mac8``, ``extract_netlist_drop_lanes4``, ``extract_netlist_drop_lanes4_drop``
    * - R11
      - IHP SRAM pins interleave buses with a gap, and the narrowest reset flop
        is wider than the pin pitch.
@@ -106,7 +104,7 @@ run has not landed says so.
      - One-row slices leave bit 31 about 8 um from its fakeram pin.
      - medium
      - The slice pitch is the whole-row ratio nearest the pin pitch.
-     - ``place_fakeram_alignment``
+     - ``place_sram1``, ``engine_placement``
    * - R13
      - Nine full runs do not fit a session, and three noise reruns record
        zero.
@@ -114,14 +112,14 @@ run has not landed says so.
      - The clock is set from one routed run and the start is frozen. Noise
        comes from one rerun that must reproduce the baseline and one pass
        through the tool with nothing selected.
-     - runs/ records of the start, baseline and noise (not yet landed)
+     - runs/ records of the start, baseline and noise
    * - R14
      - The reduced vu cannot meet CI's time with the full register file and
        sequencer.
      - medium
      - The CI configuration has at most 5,000 cells and runs through the
        tool, legalization and global routing.
-     - ``flow_vu_ci``; CI's recorded time
+     - ``flow/vu/ci.sh`` and ``flow/vu/ci_sdp.sh`` in CI, with their recorded times
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only
@@ -129,7 +127,7 @@ run has not landed says so.
      - high
      - Start and trials are timed after a scratch ``repair_design`` under an
        ECO journal that is undone at the end.
-     - ``judge_repaired_timing``
+     - ``select_repair_1``, ``select_repair_0``
    * - S2
      - Each entry word of a two-read-port register file feeds two read cones
        of one signature, so every storage flop becomes a boundary and leaves
@@ -137,32 +135,32 @@ run has not landed says so.
      - high
      - Entry words that meet bit for bit in the same read multiplexers form
        one register-file datapath before the boundary rule.
-     - ``extract_regfile_two_ports``
+     - ``extract_regfile2p``
    * - S3
      - Eight lanes in step share clock, reset and enable, so their
        accumulators fall into one 256-bit word.
      - high
      - The control signature only forms candidate groups, which are split by
        stage and by connected data cones.
-     - ``extract_lanes_split``
+     - ``extract_accumulators``
    * - S4
      - Product bits 7 to 15 of an 8 by 8 multiplier have equal supports, so
        their order falls back to placement.
      - medium
      - Ties are broken by forward cones, then by inclusion among internal
        carry nets.
-     - ``extract_multiplier_upper_half``
+     - ``extract_mac8`` (fails: no product word is written)
    * - S5
      - A lane mirrored about a row boundary puts its bit 0 at the top while
        its SRAM's bit 0 pin is at the bottom.
      - medium
      - Slices are ordered by each lane's own anchor pins. The whole lane is
        mirrored along its bit axis only where its anchor is mirrored.
-     - ``place_lanes_own_pins``
+     - ``place_sram2``
    * - S6
      - A via keep-out is dropped where the stock run happened to place a
        filler under the via, and a later netlist puts a pin there.
      - medium
      - Keep-outs come from via and pin geometry for each master and
        orientation at every via. Routed runs only check the rule.
-     - ``sites_via_keepout_geometry``
+     - ``engine_sites_rules``, ``sites_stock_asap7``

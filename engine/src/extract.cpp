@@ -197,6 +197,9 @@ class Extractor {
   void orderBySupport(int word);
   void propagateOrder();
   void orderByPlacement(int word);
+  void arithWords();
+  std::vector<int> cellSupport(int cell) const;
+  std::vector<int> coneCells(int cell) const;
   std::vector<int> support(int terminal) const;
 
   // datapaths
@@ -1381,7 +1384,8 @@ void Extractor::numberWords() {
     for (int t : words_[w].terminals) terminals_[t].word = static_cast<int>(w);
 }
 
-// support inclusion, then forward cones, then internal cones for ties
+// support inclusion, then forward cones, then internal cones for ties; a
+// tie that only the internal cones break follows the carries
 void Extractor::orderBySupport(int w) {
   WordInfo& word = words_[w];
   size_t width = word.terminals.size();
@@ -1421,10 +1425,9 @@ void Extractor::orderBySupport(int w) {
     ties.push_back({bit});
   }
   if (ties.size() < 2) return;
-  bool usedCones = false;
+  OrderedBy how = OrderedBy::Support;
   for (auto& tie : ties) {
     if (tie.size() < 2) continue;
-    usedCones = true;
     // forward: a lower bit reaches a superset of what a higher bit reaches
     std::vector<std::vector<int>> forward(tie.size()), internal(tie.size());
     for (size_t i = 0; i < tie.size(); ++i) {
@@ -1449,7 +1452,13 @@ void Extractor::orderBySupport(int w) {
       return true;
     };
     std::vector<int> index;
-    if (!chain(forward, true, index) && !chain(internal, false, index)) return;
+    if (chain(forward, true, index)) {
+      if (how == OrderedBy::Support) how = OrderedBy::Cone;
+    } else if (chain(internal, false, index)) {
+      how = OrderedBy::Carry;
+    } else {
+      return;
+    }
     std::vector<int> sorted;
     for (int i : index) sorted.push_back(tie[i]);
     tie = sorted;
@@ -1459,7 +1468,7 @@ void Extractor::orderBySupport(int w) {
     for (int bit : tie) terminals.push_back(word.terminals[bit]);
   word.terminals = terminals;
   word.ordered = true;
-  word.orderedBy = usedCones ? OrderedBy::Cone : OrderedBy::Support;
+  word.orderedBy = how;
 }
 
 // bit i of one word meets only bit i of the other
@@ -1531,6 +1540,207 @@ void Extractor::orderByPlacement(int w) {
   });
   word.ordered = true;
   word.orderedBy = OrderedBy::Placement;
+}
+
+// supports of cells in terminals, and the cells of their cones through logic
+std::vector<int> Extractor::cellSupport(int cell) const {
+  std::vector<int> support;
+  for (auto& source : cellSources_[cell]) support.push_back(source.first);
+  sortUnique(support);
+  return support;
+}
+
+std::vector<int> Extractor::coneCells(int cell) const {
+  std::vector<int> cone, stack{cell};
+  std::set<int> seen;
+  while (!stack.empty()) {
+    int c = stack.back();
+    stack.pop_back();
+    if (!seen.insert(c).second) continue;
+    cone.push_back(c);
+    for (int pin : netlist_.model(c).inputs) {
+      int net = netlist_.net(c, pin);
+      PinRef source = netlist_.driver(net);
+      if (dataNet(net) && netSource_[net] < 0 && source.cell >= 0 &&
+          netlist_.cells()[source.cell].role == CellRole::Logic)
+        stack.push_back(source.cell);
+    }
+  }
+  sortUnique(cone);
+  return cone;
+}
+
+// Results that no cell reads (a product kept as a net while synthesis feeds
+// the accumulator from its own copy of the logic) are arith words when their
+// supports nest and cover the low bits of each source word. Equal supports
+// (the upper half of a product) are ordered by their internal cones, which
+// grow along the carries; the final sum gates of each bit are off the next
+// bit's cone, so a lower cone may miss two cells of the higher. Below the
+// lowest kept bit the word takes the cells that feed the following logic
+// with the next smaller support, where one reaches more of the following
+// word's bits than any other. The word joins no datapath and is no slice
+// destination: the kept gates are a copy that feeds nothing, and a partial
+// product that reaches a lower kept bit through them would leave the column
+// of its weight.
+void Extractor::arithWords() {
+  const auto& cells = netlist_.cells();
+  const auto& nets = netlist_.nets();
+  constexpr size_t missing = 2;
+
+  // loads of a net through its buffers and inverters, ports as -1
+  auto loadsOf = [&](int net) {
+    std::vector<int> loads, stack{net};
+    std::set<int> seen;
+    while (!stack.empty()) {
+      int n = stack.back();
+      stack.pop_back();
+      if (n < 0 || !seen.insert(n).second) continue;
+      for (auto& load : nets[n].loads) {
+        if (load.cell < 0) {
+          loads.push_back(-1);
+          continue;
+        }
+        const MasterModel& model = netlist_.model(load.cell);
+        if (cells[load.cell].role == CellRole::Logic && (model.buffer || model.inverter))
+          stack.push_back(netlist_.net(load.cell, model.outputPins[0]));
+        else
+          loads.push_back(load.cell);
+      }
+    }
+    sortUnique(loads);
+    return loads;
+  };
+  // the source words of a cell, or none when a source is in no word
+  auto sourceWords = [&](int cell) {
+    std::vector<int> list;
+    for (auto& source : cellSources_[cell]) {
+      int w = terminals_[source.first].word;
+      if (w < 0) return std::vector<int>{};
+      list.push_back(w);
+    }
+    sortUnique(list);
+    return list;
+  };
+  // the support holds bits 0 to some m of each of its words
+  auto lowBits = [&](const std::vector<int>& support) {
+    std::map<int, std::vector<int>> perWord;
+    for (int t : support) perWord[terminals_[t].word].push_back(terminals_[t].index);
+    for (auto& [w, indices] : perWord) {
+      if (!words_[w].ordered) return false;
+      std::sort(indices.begin(), indices.end());
+      for (size_t i = 0; i < indices.size(); ++i)
+        if (indices[i] != static_cast<int>(i)) return false;
+    }
+    return true;
+  };
+
+  std::map<std::vector<int>, std::vector<int>> kept, feeding;
+  for (size_t c = 0; c < cells.size(); ++c) {
+    const MasterModel& model = netlist_.model(static_cast<int>(c));
+    if (cells[c].role != CellRole::Logic || model.buffer || model.inverter || model.outputPins.size() != 1)
+      continue;
+    int out = netlist_.net(static_cast<int>(c), model.outputPins[0]);
+    if (!dataNet(out) || netSource_[out] >= 0) continue;
+    std::vector<int> mine = sourceWords(static_cast<int>(c));
+    if (mine.empty()) continue;
+    std::vector<int> loads = loadsOf(out);
+    if (loads.empty()) {
+      kept[mine].push_back(static_cast<int>(c));
+      continue;
+    }
+    for (int load : loads) {
+      if (load < 0 || cells[load].role != CellRole::Logic) continue;
+      std::vector<int> theirs = sourceWords(load);
+      if (theirs.size() > mine.size() && std::includes(theirs.begin(), theirs.end(), mine.begin(), mine.end())) {
+        feeding[mine].push_back(static_cast<int>(c));
+        break;
+      }
+    }
+  }
+
+  for (auto& [sources, group] : kept) {
+    if (group.size() < 2) continue;
+    std::vector<std::vector<int>> supports, cones;
+    for (int cell : group) {
+      supports.push_back(cellSupport(cell));
+      cones.push_back(coneCells(cell));
+    }
+    std::vector<int> order(group.size());
+    std::iota(order.begin(), order.end(), 0);
+    std::sort(order.begin(), order.end(), [&](int a, int b) {
+      return std::make_pair(supports[a].size(), cones[a].size()) < std::make_pair(supports[b].size(), cones[b].size());
+    });
+    bool nested = lowBits(supports[order[0]]);
+    bool tied = false;
+    for (size_t k = 1; k < order.size() && nested; ++k) {
+      const auto& low = supports[order[k - 1]];
+      const auto& high = supports[order[k]];
+      nested = lowBits(high) && std::includes(high.begin(), high.end(), low.begin(), low.end());
+      if (!nested || low != high) continue;
+      tied = true;
+      std::vector<int> extra;
+      const auto& lowCone = cones[order[k - 1]];
+      const auto& highCone = cones[order[k]];
+      std::set_difference(lowCone.begin(), lowCone.end(), highCone.begin(), highCone.end(), std::back_inserter(extra));
+      nested = lowCone.size() < highCone.size() && extra.size() <= missing + 1;
+    }
+    if (!nested) continue;
+    std::vector<int> chain;
+    for (int i : order) chain.push_back(group[i]);
+
+    // bits below the lowest kept one
+    const std::vector<int>& candidates = feeding[sources];
+    for (;;) {
+      std::vector<int> lowest = cellSupport(chain.front());
+      size_t best = 0;
+      std::vector<int> next;
+      for (int cell : candidates) {
+        std::vector<int> support = cellSupport(cell);
+        if (support.size() >= lowest.size() || support.size() < best || !lowBits(support) ||
+            !std::includes(lowest.begin(), lowest.end(), support.begin(), support.end()))
+          continue;
+        if (support.size() > best) next.clear();
+        best = support.size();
+        next.push_back(cell);
+      }
+      if (next.empty()) break;
+      std::vector<std::vector<int>> reach;
+      for (int cell : next) {
+        reach.emplace_back();
+        for (auto& sink : cellSinks_[cell]) reach.back().push_back(sink.first);
+        sortUnique(reach.back());
+      }
+      int widest = 0;
+      for (size_t i = 1; i < next.size(); ++i)
+        if (reach[i].size() > reach[widest].size()) widest = static_cast<int>(i);
+      bool unique = true;
+      for (size_t i = 0; i < next.size(); ++i)
+        unique = unique && (static_cast<int>(i) == widest ||
+                            (reach[i].size() < reach[widest].size() &&
+                             std::includes(reach[widest].begin(), reach[widest].end(), reach[i].begin(), reach[i].end())));
+      if (!unique) break;
+      chain.insert(chain.begin(), next[widest]);
+    }
+    if (static_cast<int>(chain.size()) < minWidth_) continue;
+
+    WordInfo word;
+    word.kind = WordKind::Arith;
+    word.orderedBy = tied ? OrderedBy::Carry : OrderedBy::Support;
+    word.ordered = true;
+    for (int cell : chain) {
+      Terminal terminal;
+      terminal.cell = cell;
+      terminal.pin = netlist_.model(cell).outputPins[0];
+      terminal.sourceNet = netlist_.net(cell, terminal.pin);
+      terminal.index = static_cast<int>(word.terminals.size());
+      word.terminals.push_back(static_cast<int>(terminals_.size()));
+      terminals_.push_back(terminal);
+    }
+    word.classKey = {4, static_cast<int>(chain.size())};
+    for (auto* reach : {&sinkCells_, &sinkSources_, &sourceSinks_}) reach->resize(terminals_.size());
+
+    addWord(std::move(word));
+  }
 }
 
 void Extractor::wordLinks() {
@@ -2048,6 +2258,7 @@ Extraction Extractor::run() {
     for (size_t i = 0; i < words_[w].terminals.size(); ++i)
       terminals_[words_[w].terminals[i]].index = static_cast<int>(i);
   }
+  arithWords();
 
   for (size_t w = 0; w < words_.size(); ++w) {
     Word word;

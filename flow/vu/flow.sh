@@ -18,8 +18,10 @@ shift 2
 results=$work/results/asap7/vu/base
 mkdir -p "$work/stamps"
 
-make_args=(DESIGN_CONFIG="$flow/config.mk" WORK_HOME="$work" FLOW_VARIANT=base
-           NUM_CORES="${NUM_CORES:-7}" VU_FLOW="$flow")
+# settings enter the stamps; paths do not, so a copied folder or a checkout
+# in another place keeps its stages
+settings=(NUM_CORES="${NUM_CORES:-7}")
+make_args=(DESIGN_CONFIG="$flow/config.mk" WORK_HOME="$work" FLOW_VARIANT=base VU_FLOW="$flow")
 tools="$(openroad -version 2>&1 | head -1) $(yosys -V 2>&1 | head -1)"
 
 digest() {
@@ -36,7 +38,7 @@ stage() {
   shift 3
   local stamp=$work/stamps/$name key
   # shellcheck disable=SC2086
-  key=$( { echo "$tools"; echo "${make_args[*]}"; digest $inputs; } | sha256sum | cut -d' ' -f1)
+  key=$( { echo "$tools"; echo "${settings[*]}"; digest $inputs; } | sha256sum | cut -d' ' -f1)
   if [[ -f $stamp && $(head -1 "$stamp") == "$key" ]] &&
      (cd "$results" && tail -n +2 "$stamp" | sha256sum --check --status 2>/dev/null); then
     echo "$name: up to date"
@@ -44,7 +46,7 @@ stage() {
   fi
   rm -f "$stamp"
   echo "$name: running $*"
-  make -f "$FLOW_HOME/Makefile" -C "$work" "${make_args[@]}" "$@" >>"$work/make.log" 2>&1 ||
+  make -f "$FLOW_HOME/Makefile" -C "$work" "${make_args[@]}" "${settings[@]}" "$@" >>"$work/make.log" 2>&1 ||
     { echo "$name: failed, see $work/make.log and $work/logs/asap7/vu/base" >&2; return 1; }
   # shellcheck disable=SC2086
   { echo "$key"; (cd "$results" && sha256sum $outputs); } >"$stamp.new"
@@ -54,7 +56,7 @@ stage() {
 flow_files="$flow/config.mk $flow/func.sdc $flow/common.sdc $flow/ports.sdc $flow/setRC.tcl"
 
 start() {
-  make_args+=("$@")
+  settings+=("$@")
   local rtl
   rtl=$(sed "s#^#$root/rtl/vu/#" "$root/rtl/vu/vu.f" | tr '\n' ' ')
 
@@ -83,7 +85,7 @@ figures() {
   local corner mode libs pid failed=0
   local -a pids=()
   for corner in slow fast; do
-    libs=$(make -s -f "$FLOW_HOME/Makefile" "${make_args[@]}" "print-${corner^^}_LIB_FILES" |
+    libs=$(make -s -f "$FLOW_HOME/Makefile" "${make_args[@]}" "${settings[@]}" "print-${corner^^}_LIB_FILES" |
            sed -n "s/^${corner^^}_LIB_FILES: //p")
     for mode in func hostclk; do
       START_ODB=$results/3_3_place_gp.odb START_SDC=$flow/$mode.sdc START_LIBS=$libs \
