@@ -375,8 +375,9 @@ int Placer::columnPlan(const std::vector<std::vector<int>>& planWidth, int num, 
 // pitches for a free array: the squarest shape, and for each band near its
 // cells the squarest shape that fits the band with a tenth of the band left
 // for masked sites
-std::vector<std::pair<int, int>> Placer::freePitches(
-    const Lane& lane, const std::vector<std::vector<int>>& planWidth) const {
+std::vector<std::pair<int, int>> Placer::freePitches(const Lane& lane,
+                                                     const std::vector<std::vector<int>>& planWidth,
+                                                     int searchRows, int searchSites) const {
   const double rowHeight = static_cast<double>(sites_.rowHeight());
   const double siteWidth = static_cast<double>(sites_.siteWidth());
   int bits = std::max<int>(1, static_cast<int>(planWidth.size()));
@@ -402,8 +403,8 @@ std::vector<std::pair<int, int>> Placer::freePitches(
   int site = sites_.siteAt(static_cast<Coord>(lane.centroidX));
   std::set<std::pair<int, int>> sizes;
   for (const Band& band : sites_.bands()) {
-    if (band.rowHi < row - settings_.searchRows || band.rowLo > row + settings_.searchRows ||
-        band.siteHi < site - settings_.searchSites || band.siteLo > site + settings_.searchSites)
+    if (band.rowHi < row - searchRows || band.rowLo > row + searchRows ||
+        band.siteHi < site - searchSites || band.siteLo > site + searchSites)
       continue;
     sizes.emplace(band.width(), band.rowHi - band.rowLo + 1);
   }
@@ -598,8 +599,9 @@ void Placer::buildSitesAxis(const Lane& lane, const std::vector<std::vector<int>
   }
 }
 
-std::vector<Placer::Layout> Placer::layouts(
-    const Lane& lane, const std::vector<std::vector<int>>& planWidth) const {
+std::vector<Placer::Layout> Placer::layouts(const Lane& lane,
+                                            const std::vector<std::vector<int>>& planWidth,
+                                            int searchRows, int searchSites) const {
   std::vector<Layout> result;
   if (lane.anchor >= 0) {
     Layout layout;
@@ -620,7 +622,7 @@ std::vector<Placer::Layout> Placer::layouts(
     finishLayout(lane, layout);
     result.push_back(std::move(layout));
   } else {
-    for (auto [num, den] : freePitches(lane, planWidth)) {
+    for (auto [num, den] : freePitches(lane, planWidth, searchRows, searchSites)) {
       for (int dir : {1, -1}) {
         Layout layout;
         layout.dirX = dir;
@@ -914,6 +916,107 @@ void Placer::commit(ArrayPlan& array) {
   boxes_.push_back(array.box);
 }
 
+// the cheapest legal origin within the window around the lane's start
+bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, int searchRows,
+                          int searchSites, std::set<std::tuple<int, int, int>>& failed,
+                          LaneResult& result) {
+  // coarse search of every band near the lane, then the best spots in full
+  std::vector<Candidate> candidates;
+  std::set<std::tuple<int, int, int>> seen;
+  auto consider = [&](int layoutIndex, int shiftRow, int shiftSite) {
+    if (failed.count({layoutIndex, shiftRow, shiftSite})) return;
+    if (!seen.emplace(layoutIndex, shiftRow, shiftSite).second) return;
+    const Layout& layout = options[layoutIndex];
+    Rect box{sites_.siteX(layout.siteLo + shiftSite), sites_.rowY(layout.rowLo + shiftRow),
+             sites_.siteX(layout.siteHi + shiftSite),
+             sites_.rowY(layout.rowHi + shiftRow) + sites_.rowHeight()};
+    for (const Rect& other : boxes_)
+      if (other.overlaps(box)) return;
+    candidates.push_back({cost(layout, shiftRow, shiftSite), layoutIndex, shiftRow, shiftSite});
+  };
+  struct Range {
+    int layout, rowLo, rowHi, siteLo, siteHi, rowStep, siteStep;
+  };
+  std::vector<Range> ranges;
+  for (size_t li = 0; li < options.size(); ++li) {
+    const Layout& layout = options[li];
+    for (const Band& band : sites_.bands()) {
+      bool near = band.rowHi >= layout.rowLo - searchRows &&
+                  band.rowLo <= layout.rowHi + searchRows &&
+                  band.siteHi > layout.siteLo - searchSites &&
+                  band.siteLo < layout.siteHi + searchSites;
+      if (!near) continue;
+      result.widestBand = std::max(result.widestBand, band.width());
+      Range range{static_cast<int>(li),
+                  std::max(-searchRows, band.rowLo - layout.rowLo),
+                  std::min(searchRows, band.rowHi - layout.rowHi),
+                  std::max(-searchSites, band.siteLo - layout.siteLo),
+                  std::min(searchSites, band.siteHi - layout.siteHi),
+                  1,
+                  1};
+      if (range.rowLo > range.rowHi || range.siteLo > range.siteHi) continue;
+      range.rowStep = std::max(1, (range.rowHi - range.rowLo) / 16);
+      range.siteStep = std::max(1, (range.siteHi - range.siteLo) / 40);
+      ranges.push_back(range);
+      for (int dr : gridValues(range.rowLo, range.rowHi, range.rowStep))
+        for (int ds : gridValues(range.siteLo, range.siteHi, range.siteStep))
+          consider(range.layout, dr, ds);
+    }
+  }
+  // an anchored lane leaves its pins only when no aligned spot is legal
+  auto misalignment = [&](const Candidate& c) {
+    if (lane.anchor < 0) return 0;
+    return std::abs(options[c.layout].rowsAxis ? c.shiftRow : c.shiftSite);
+  };
+  // at equal cost the origin nearest the start wins
+  auto shift = [&](const Candidate& c) {
+    return std::abs(c.shiftRow) * sites_.rowHeight() + std::abs(c.shiftSite) * sites_.siteWidth();
+  };
+  auto better = [&](const Candidate& a, const Candidate& b) {
+    int ma = misalignment(a), mb = misalignment(b);
+    if (ma != mb) return ma < mb;
+    if (a.cost != b.cost) return a.cost < b.cost;
+    if (shift(a) != shift(b)) return shift(a) < shift(b);
+    if (a.layout != b.layout) return a.layout < b.layout;
+    if (a.shiftRow != b.shiftRow) return a.shiftRow < b.shiftRow;
+    return a.shiftSite < b.shiftSite;
+  };
+  std::sort(candidates.begin(), candidates.end(), better);
+  std::vector<Candidate> coarse(candidates.begin(),
+                                candidates.begin() + std::min<size_t>(candidates.size(), 6));
+  for (const Candidate& best : coarse) {
+    for (const Range& range : ranges) {
+      if (range.layout != best.layout || best.shiftRow < range.rowLo ||
+          best.shiftRow > range.rowHi || best.shiftSite < range.siteLo ||
+          best.shiftSite > range.siteHi)
+        continue;
+      for (int dr = std::max(range.rowLo, best.shiftRow - range.rowStep + 1);
+           dr <= std::min(range.rowHi, best.shiftRow + range.rowStep - 1); ++dr)
+        for (int ds = std::max(range.siteLo, best.shiftSite - range.siteStep + 1);
+             ds <= std::min(range.siteHi, best.shiftSite + range.siteStep - 1); ++ds)
+          consider(range.layout, dr, ds);
+    }
+  }
+  std::sort(candidates.begin(), candidates.end(), better);
+
+  const size_t attempts = 4000;
+  for (size_t c = 0; c < candidates.size() && c < attempts; ++c) {
+    const Candidate& candidate = candidates[c];
+    ArrayPlan array;
+    if (!legalize(options[candidate.layout], candidate.shiftRow, candidate.shiftSite, array)) {
+      failed.emplace(candidate.layout, candidate.shiftRow, candidate.shiftSite);
+      continue;
+    }
+    array.datapath = lane.datapath;
+    array.cost = candidate.cost / static_cast<double>(snapshot_.units);
+    commit(array);
+    result.placed = true;
+    result.array = std::move(array);
+    return true;
+  }
+  return false;
+}
+
 std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
   std::vector<Lane> prepared;
   for (int d : lanes) prepared.push_back(prepareLane(d));
@@ -931,8 +1034,6 @@ std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
     }
   }
 
-  const int searchRows = settings_.searchRows;
-  const int searchSites = settings_.searchSites;
   std::vector<LaneResult> results;
   for (Lane& lane : prepared) {
     LaneResult result;
@@ -945,93 +1046,27 @@ std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
     ++laneStamp_;
     for (const auto& cells : lane.bits)
       for (const LaneCell& cell : cells) laneMark_[cell.inst] = laneStamp_;
-    std::vector<Layout> options = layouts(lane, planWidth);
 
-    // coarse search of every band near the lane, then the best spots in full
-    std::vector<Candidate> candidates;
-    std::set<std::tuple<int, int, int>> seen;
-    auto consider = [&](int layoutIndex, int shiftRow, int shiftSite) {
-      if (!seen.emplace(layoutIndex, shiftRow, shiftSite).second) return;
-      const Layout& layout = options[layoutIndex];
-      Rect box{sites_.siteX(layout.siteLo + shiftSite), sites_.rowY(layout.rowLo + shiftRow),
-               sites_.siteX(layout.siteHi + shiftSite),
-               sites_.rowY(layout.rowHi + shiftRow) + sites_.rowHeight()};
-      for (const Rect& other : boxes_)
-        if (other.overlaps(box)) return;
-      candidates.push_back({cost(layout, shiftRow, shiftSite), layoutIndex, shiftRow, shiftSite});
-    };
-    struct Range {
-      int layout, rowLo, rowHi, siteLo, siteHi, rowStep, siteStep;
-    };
-    std::vector<Range> ranges;
-    for (size_t li = 0; li < options.size(); ++li) {
-      const Layout& layout = options[li];
-      for (const Band& band : sites_.bands()) {
-        bool near = band.rowHi >= layout.rowLo - searchRows &&
-                    band.rowLo <= layout.rowHi + searchRows &&
-                    band.siteHi > layout.siteLo - searchSites &&
-                    band.siteLo < layout.siteHi + searchSites;
-        if (!near) continue;
-        result.widestBand = std::max(result.widestBand, band.width());
-        Range range{static_cast<int>(li),
-                    std::max(-searchRows, band.rowLo - layout.rowLo),
-                    std::min(searchRows, band.rowHi - layout.rowHi),
-                    std::max(-searchSites, band.siteLo - layout.siteLo),
-                    std::min(searchSites, band.siteHi - layout.siteHi),
-                    1,
-                    1};
-        if (range.rowLo > range.rowHi || range.siteLo > range.siteHi) continue;
-        range.rowStep = std::max(1, (range.rowHi - range.rowLo) / 16);
-        range.siteStep = std::max(1, (range.siteHi - range.siteLo) / 40);
-        ranges.push_back(range);
-        for (int dr : gridValues(range.rowLo, range.rowHi, range.rowStep))
-          for (int ds : gridValues(range.siteLo, range.siteHi, range.siteStep))
-            consider(range.layout, dr, ds);
+    // A large lane may find no legal origin near its anchor, where the
+    // channels between macros are narrow, so the window doubles until it
+    // holds the whole core before the lane is left as no_fit. A free array
+    // also takes the shapes of the bands that the wider window reaches.
+    // Origins that failed in a smaller window are not tried again.
+    std::vector<Layout> options;
+    std::set<std::tuple<int, int, int>> failed;
+    int searchRows = settings_.searchRows, searchSites = settings_.searchSites;
+    for (;;) {
+      for (Layout& layout : layouts(lane, planWidth, searchRows, searchSites)) {
+        bool known = std::any_of(options.begin(), options.end(), [&](const Layout& other) {
+          return other.pitchNum == layout.pitchNum && other.pitchDen == layout.pitchDen &&
+                 other.dirX == layout.dirX && other.dirY == layout.dirY;
+        });
+        if (!known) options.push_back(std::move(layout));
       }
-    }
-    // an anchored lane leaves its pins only when no aligned spot is legal
-    auto misalignment = [&](const Candidate& c) {
-      if (lane.anchor < 0) return 0;
-      return std::abs(options[c.layout].rowsAxis ? c.shiftRow : c.shiftSite);
-    };
-    auto better = [&](const Candidate& a, const Candidate& b) {
-      int ma = misalignment(a), mb = misalignment(b);
-      if (ma != mb) return ma < mb;
-      if (a.cost != b.cost) return a.cost < b.cost;
-      if (a.layout != b.layout) return a.layout < b.layout;
-      if (a.shiftRow != b.shiftRow) return a.shiftRow < b.shiftRow;
-      return a.shiftSite < b.shiftSite;
-    };
-    std::sort(candidates.begin(), candidates.end(), better);
-    std::vector<Candidate> coarse(candidates.begin(),
-                                  candidates.begin() + std::min<size_t>(candidates.size(), 6));
-    for (const Candidate& best : coarse) {
-      for (const Range& range : ranges) {
-        if (range.layout != best.layout || best.shiftRow < range.rowLo ||
-            best.shiftRow > range.rowHi || best.shiftSite < range.siteLo ||
-            best.shiftSite > range.siteHi)
-          continue;
-        for (int dr = std::max(range.rowLo, best.shiftRow - range.rowStep + 1);
-             dr <= std::min(range.rowHi, best.shiftRow + range.rowStep - 1); ++dr)
-          for (int ds = std::max(range.siteLo, best.shiftSite - range.siteStep + 1);
-               ds <= std::min(range.siteHi, best.shiftSite + range.siteStep - 1); ++ds)
-            consider(range.layout, dr, ds);
-      }
-    }
-    std::sort(candidates.begin(), candidates.end(), better);
-
-    const size_t attempts = 4000;
-    for (size_t c = 0; c < candidates.size() && c < attempts; ++c) {
-      const Candidate& candidate = candidates[c];
-      ArrayPlan array;
-      if (!legalize(options[candidate.layout], candidate.shiftRow, candidate.shiftSite, array))
-        continue;
-      array.datapath = lane.datapath;
-      array.cost = candidate.cost / static_cast<double>(snapshot_.units);
-      commit(array);
-      result.placed = true;
-      result.array = std::move(array);
-      break;
+      if (searchWindow(lane, options, searchRows, searchSites, failed, result)) break;
+      if (searchRows >= sites_.rowCount() && searchSites >= sites_.siteCount()) break;
+      searchRows = std::min(std::max(1, searchRows) * 2, sites_.rowCount());
+      searchSites = std::min(std::max(1, searchSites) * 2, sites_.siteCount());
     }
     results.push_back(std::move(result));
   }

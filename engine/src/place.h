@@ -1,7 +1,9 @@
 #pragma once
 
 #include <cstdint>
+#include <set>
 #include <string>
+#include <tuple>
 #include <vector>
 
 #include "extract.h"
@@ -77,8 +79,8 @@ class Placer {
 
   Lane prepareLane(int datapath) const;
   void anchorLane(Lane& lane) const;
-  std::vector<Layout> layouts(const Lane& lane,
-                              const std::vector<std::vector<int>>& planWidth) const;
+  std::vector<Layout> layouts(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
+                              int searchRows, int searchSites) const;
   void buildRowsAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
                      Layout& layout) const;
   void buildSitesAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
@@ -87,10 +89,13 @@ class Placer {
   static int columnPlan(const std::vector<std::vector<int>>& planWidth, int num, int den,
                         std::vector<std::vector<std::pair<int, int>>>& plan);
   std::vector<std::pair<int, int>> freePitches(const Lane& lane,
-                                               const std::vector<std::vector<int>>& planWidth) const;
+                                               const std::vector<std::vector<int>>& planWidth,
+                                               int searchRows, int searchSites) const;
   static std::vector<int> pinTargets(const Lane& lane, double origin, double slot, double half,
                                      std::vector<double>& target);
   double cost(const Layout& layout, int shiftRow, int shiftSite) const;
+  bool searchWindow(const Lane& lane, const std::vector<Layout>& options, int searchRows,
+                    int searchSites, std::set<std::tuple<int, int, int>>& failed, LaneResult& result);
   bool legalize(const Layout& layout, int shiftRow, int shiftSite, ArrayPlan& array);
   bool siteTaken(int row, int site) const;
   bool cellFree(int master, int row, int site, Orient orient) const;

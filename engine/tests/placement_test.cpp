@@ -65,6 +65,18 @@ void addNet(Snapshot& s, const std::string& name, std::vector<std::pair<std::str
   s.nets.push_back(net);
 }
 
+// a critical register input at the slow corner
+void addEndpoint(Snapshot& s, const std::string& inst) {
+  EndpointSlack slack;
+  slack.scene = 0;
+  slack.inst = s.instIndex.at(inst);
+  slack.pin = "D";
+  slack.setup = -40;
+  slack.hold = 5;
+  slack.clock = "clk";
+  s.endpoints.push_back(slack);
+}
+
 // rows alternating N and FS, taps 25 um apart alternating between them, and
 // optionally a 256x32 SRAM whose read pins lie 0.528 um apart on its left edge
 Snapshot design(bool withMacro, Coord macroShift) {
@@ -142,38 +154,35 @@ Snapshot design(bool withMacro, Coord macroShift) {
   }
   s.clocks.push_back({"func", "clk", 300});
   s.scenes.push_back({"func_slow", "func", "slow", "slow"});
-  for (int b = 0; b < 32 && withMacro; ++b) {
-    EndpointSlack slack;
-    slack.scene = 0;
-    slack.inst = s.instIndex.at("dff" + std::to_string(b));
-    slack.pin = "D";
-    slack.setup = -40;
-    slack.hold = 5;
-    slack.clock = "clk";
-    s.endpoints.push_back(slack);
-  }
+  for (int b = 0; b < 32 && withMacro; ++b) addEndpoint(s, "dff" + std::to_string(b));
   s.instSlack.assign(1, std::vector<double>(s.insts.size(), 1e9));
   return s;
 }
 
-Extraction lane(const Snapshot& s) {
+// 32 slices of an inverter and a register, anchored on the SRAM's read
+// pins, or free with the registers as their word
+Extraction lane(const Snapshot& s, bool anchored = true) {
   Extraction e;
   Word word;
   word.id = 1;
-  word.kind = WordKind::Macro;
-  word.orderedBy = OrderedBy::Pin;
+  word.kind = anchored ? WordKind::Macro : WordKind::Register;
+  word.orderedBy = anchored ? OrderedBy::Pin : OrderedBy::Support;
   Datapath path;
   path.id = 7;
   path.width = 32;
   path.cells = 64;
   path.assigned = 1;
   path.regularity = 1;
-  path.anchor = s.instIndex.at("ram");
+  path.anchor = anchored ? s.instIndex.at("ram") : -1;
   path.members = {1};
   for (int b = 0; b < 32; ++b) {
-    word.bits.push_back({path.anchor, "rd_out[" + std::to_string(b) + "]", -1});
-    path.slices.push_back({s.instIndex.at("inv" + std::to_string(b)), b, 0});
-    path.slices.push_back({s.instIndex.at("dff" + std::to_string(b)), b, 1});
+    std::string bit = std::to_string(b);
+    if (anchored)
+      word.bits.push_back({path.anchor, "rd_out[" + bit + "]", -1});
+    else
+      word.bits.push_back({s.instIndex.at("dff" + bit), "QN", -1});
+    path.slices.push_back({s.instIndex.at("inv" + bit), b, 0});
+    path.slices.push_back({s.instIndex.at("dff" + bit), b, 1});
   }
   e.words.push_back(word);
   e.datapaths.push_back(path);
@@ -237,6 +246,57 @@ void alignedToPins(Coord macroShift) {
              label + s.insts[placed[i].second].name + " overlaps " + s.insts[placed[j].second].name);
 }
 
+// A free lane placed globally in a channel 20 sites wide between two
+// macros, whose only band wide enough lies 40 rows above the lane's rows,
+// beyond search_rows.
+void farBand() {
+  Snapshot s = design(false, 0);
+  for (const char* name : {"LEFT", "RIGHT"}) {
+    Master block = master(name, "BLOCK", (name[0] == 'L' ? 700 : 780) * siteWidth, 80 * rowHeight);
+    s.masterIndex[block.name] = static_cast<int>(s.masters.size());
+    s.masters.push_back(block);
+  }
+  std::vector<Inst> taps = s.insts;
+  s.insts.clear();
+  s.instIndex.clear();
+  addInst(s, "left", "LEFT", coreX, coreY, Orient::N, Status::Firm);
+  addInst(s, "right", "RIGHT", coreX + 720 * siteWidth, coreY, Orient::N, Status::Firm);
+  for (const Inst& tap : taps) {
+    bool channel = tap.x >= coreX + 700 * siteWidth && tap.x < coreX + 720 * siteWidth;
+    if (tap.y >= coreY + 80 * rowHeight || channel)
+      addInst(s, tap.name, "TAP", tap.x, tap.y, tap.orient, tap.status);
+  }
+  Coord channelX = coreX + 702 * siteWidth;
+  for (int b = 0; b < 32; ++b) {
+    std::string bit = std::to_string(b);
+    addInst(s, "inv" + bit, "INV", channelX, coreY + (10 + b) * rowHeight, Orient::N, Status::Placed);
+    addInst(s, "dff" + bit, "DFF", channelX, coreY + (10 + b) * rowHeight, Orient::N, Status::Placed);
+    addNet(s, "d" + bit, {{"inv" + bit, "Y"}, {"dff" + bit, "D"}});
+    addEndpoint(s, "dff" + bit);
+  }
+  s.instSlack.assign(1, std::vector<double>(s.insts.size(), 1e9));
+  Extraction e = lane(s, false);
+
+  SiteModel sites(s);
+  Settings settings;
+  settings.searchRows = 10;
+  Plan plan = makePlan(sites, e, settings);
+  int noFit = 0;
+  for (const LeftCell& left : plan.left) noFit += left.reason == LeftReason::NoFit;
+  expect(noFit == 0, "no lane cell is left as no_fit, " + std::to_string(noFit) + " are");
+  if (plan.arrays.size() != 1) {
+    expect(false, "the lane out of the channel has an array");
+    return;
+  }
+  const ArrayPlan& array = plan.arrays[0];
+  expect(array.box.y0 >= coreY + 80 * rowHeight, "the array lies in the band above the macros");
+  // of all the band's width, the array stays near the channel
+  Coord centre = (array.box.x0 + array.box.x1) / 2;
+  expect(std::llabs(centre - channelX) < 200 * siteWidth,
+         "the array is within 200 sites of the channel, its centre is " +
+             std::to_string((centre - channelX) / siteWidth) + " sites away");
+}
+
 std::string planText(Snapshot s, unsigned seed) {
   // same design, instances in another order
   std::vector<int> order(s.insts.size());
@@ -270,6 +330,7 @@ std::string planText(Snapshot s, unsigned seed) {
 int main() {
   try {
     bandOfAllRows();
+    farBand();
     for (Coord shift : {0, 54, 135, 216}) alignedToPins(shift);
     Snapshot s = design(true, 0);
     expect(planText(s, 1) == planText(s, 2), "the plan does not depend on the order of instances");
