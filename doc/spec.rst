@@ -345,10 +345,16 @@ contains, or none.
 
 The origin is chosen among legal positions inside bands within
 ``search_rows`` and ``search_sites`` of the anchor pins' midpoint, or of the
-global-placement centroid without an anchor. The cost of an origin is the
-slack-weighted half-perimeter wire length of the nets that leave the array
-plus the summed displacement of the other cells that it pushes out. A
-position is legal when every slice fits its rows past their masked sites.
+global-placement centroid without an anchor. Where that window holds no legal
+position, both half-sizes are doubled and the search is repeated, until the
+window covers the whole core. Only then is the lane left as ``no_fit``. A free
+array also takes the shapes that fit the bands which the wider window reaches.
+The cost of an origin is the slack-weighted half-perimeter wire length of the
+nets that leave the array plus the summed displacement of the other cells
+that it pushes out. An anchored lane takes the legal position that is best
+aligned with its pins, and the cheapest among those. Of two origins of equal
+cost, the one nearer the start is taken. A position is legal when every slice
+fits its rows past their masked sites.
 
 Lanes of one structure share one slice order and column plan. Each lane's
 slices are ordered by that lane's own anchor pins, so every bit sits beside its
