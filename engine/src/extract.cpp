@@ -359,7 +359,8 @@ bool Extractor::coneInputs(const std::vector<int>& cone, const std::map<int, boo
 
 // D of a register bit as a table over its own state (variable 0) and the
 // leaves (variables from 1), computed exactly from the Liberty functions of
-// the cone's cells; false when an input of the cone is neither
+// the cone's cells; false when a cone input is none of these, nor a constant
+// or an output of the cone
 bool Extractor::dataTable(int r, const std::vector<int>& cone, const std::vector<int>& leaves,
                           TruthTable& data, TruthTable& state) const {
   const RegisterBit& bit = netlist_.registers()[r];
