@@ -2071,12 +2071,22 @@ void Extractor::buildDatapaths(Extraction& result) {
       return terminals_[terminal].index - (found == offset.end() ? 0 : found->second);
     };
 
+    // A register that a word of the datapath feeds comes after the logic in
+    // front of it, a source register before all logic, so that stages run
+    // from the source word outward.
     std::set<int> seen;
     for (int w : members[d]) {
       if (words_[w].kind != WordKind::Register) continue;
+      bool fed = std::any_of(faninWords_[w].begin(), faninWords_[w].end(),
+                             [&](int u) { return pathWords.count(u) > 0; });
       for (size_t i = 0; i < words_[w].terminals.size(); ++i) {
-        int cell = terminals_[words_[w].terminals[i]].cell;
-        if (seen.insert(cell).second) path.slices.push_back({cell, static_cast<int>(i), 0});
+        const Terminal& terminal = terminals_[words_[w].terminals[i]];
+        int stage = 0;
+        if (fed) {
+          int driver = terminal.sinkNet >= 0 ? logicDriver(root_[terminal.sinkNet]) : -1;
+          stage = 1 + (driver >= 0 ? cells[driver].level : 0);
+        }
+        if (seen.insert(terminal.cell).second) path.slices.push_back({terminal.cell, static_cast<int>(i), stage});
       }
     }
     for (int c : pathCells[d]) {
