@@ -370,8 +370,11 @@ Displaced cells
 A trial displaces every cell that is not in its arrays and whose global
 placement overlaps an array site. The engine gives each displaced cell the
 nearest free legal site outside all planned arrays, searched outward row by
-row, with one occupancy map across all trials. Any subset of trials is
-therefore free of overlaps among the cells that the tool placed. Cells that
+row, with one occupancy map across all trials. A cell that sits in a kept
+array is never moved as another trial's displaced cell, whichever trial ran
+first, so the front end rebuilds the final places from the kept trials with
+array cells first. Any subset of trials is therefore free of overlaps among
+the cells that the tool placed. Cells that
 the tool did not touch remain globally placed.
 
 Selection
