@@ -12,7 +12,7 @@ mkdir -p "$work"
 plant() {
   local copy=$1 file=$2 hint=$3 original=$4 faulty=$5
   ORIGINAL=$original FAULTY=$faulty HINT=$hint tclsh - "$copy/$file" <<'TCL'
-set path [lindex $argv 0]
+set path [lindex $argv end]
 set f [open $path]; set lines [split [read $f] \n]; close $f
 set best -1
 set i 0

@@ -135,5 +135,9 @@ foreach(check replay guard_array outputs)
   sdp_openroad_test(${check}_sram1 frontend/${check}.tcl
     LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 endforeach()
+foreach(order array_first displace_first)
+  sdp_openroad_test(displaced_${order}_sram1 frontend/displaced.tcl
+    LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1 SDP_CONFLICT_ORDER=${order})
+endforeach()
 sdp_openroad_test(guard_baseline_mac8 frontend/guard_baseline.tcl
   LABEL frontend REQUIRES case_mac8 ENV SDP_CASE=mac8)

@@ -24,6 +24,10 @@ foreach group [$block getGroups] {
     check::equal [$inst getPlacementStatus] PLACED "status of array cell [ex::plain [$inst getName]]"
   }
   dict set arrays [$group getName] $members
+  set region [$group getRegion]
+  if {[check::that {$region ne "NULL" && $region ne ""} "group [$group getName] has no region"]} {
+    check::equal [$region getRegionType] INCLUSIVE "type of region [$region getName]"
+  }
 }
 if {[dict size $arrays] == 0} {
   check::stop "no sdp group in the database after the run"
@@ -90,40 +94,64 @@ $buffer setLocation {*}[[$buffered getInst] getLocation]
 $buffer setPlacementStatus PLACED
 check::note "resized [ex::plain [$resized getName]] from $old_master, buffered [ex::plain [$net getName]]"
 
-db::load_frontend
-lassign [db::try sdp::guard_begin] outcome message
-if {$outcome ne "ok"} {
-  check::stop "sdp::guard_begin failed: $message"
+proc in_group {inst} {
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" || $group eq "" ? "" : [$group getName]}]
 }
 
-# unresized cells locked, the resized one free, the buffer in the array's group
-set locked {}
-dict for {name members} $arrays {
-  foreach inst $members {
-    if {$inst eq $resized} {
-      check::equal [$inst getPlacementStatus] PLACED "status of the resized cell"
-    } else {
-      check::equal [$inst getPlacementStatus] LOCKED "status of unresized [ex::plain [$inst getName]]"
-      dict set locked [$inst getName] [$inst getLocation]
+# unresized cells locked, the resized one free
+proc check_locks {arrays resized when} {
+  set locked {}
+  dict for {name members} $arrays {
+    foreach inst $members {
+      if {$inst eq $resized} {
+        check::equal [$inst getPlacementStatus] PLACED "status of the resized cell $when"
+      } else {
+        check::equal [$inst getPlacementStatus] LOCKED "status of unresized [ex::plain [$inst getName]] $when"
+        dict set locked [$inst getName] [$inst getLocation]
+      }
     }
   }
+  return $locked
 }
-set group [$buffer getGroup]
-check::that {$group ne "NULL" && $group ne "" && [$group getName] eq $group_name} \
-    "the new buffer is not in group $group_name"
+
+proc check_unlocked {locked when} {
+  dict for {name location} $locked {
+    check::equal [[db::inst $name] getPlacementStatus] PLACED "status of [ex::plain $name] $when"
+  }
+}
+
+proc guard {command} {
+  lassign [db::try $command] outcome message
+  if {$outcome ne "ok"} {
+    check::stop "$command failed: $message"
+  }
+}
+
+# the tool's inclusive region adopts no buffer
+db::load_frontend
+guard sdp::guard_begin
+set locked [check_locks $arrays $resized "inside the guard"]
+check::equal [in_group $buffer] "" "group of the new buffer beside an inclusive region"
 
 detailed_placement
 dict for {name location} $locked {
   check::equal [[db::inst $name] getLocation] $location "location of locked [ex::plain $name] through detailed placement"
 }
-lassign [db::try sdp::guard_end] outcome message
-check::equal $outcome ok "sdp::guard_end: $message"
-dict for {name location} $locked {
-  check::equal [[db::inst $name] getPlacementStatus] PLACED "status of [ex::plain $name] after the guard"
-}
-set group [$buffer getGroup]
-check::that {$group ne "NULL" && $group ne "" && [$group getName] eq $group_name} "the buffer left its group"
+guard sdp::guard_end
+check_unlocked $locked "after the guard"
+check::equal [in_group $buffer] "" "group of the new buffer after the guard"
 if {[catch {check_placement} message]} {
   check::fail "placement after the guarded detailed placement: $message"
 }
+
+# a fence adopts the buffer, since the fence would push it out
+set region [[[db::block] findGroup $group_name] getRegion]
+$region setRegionType EXCLUSIVE
+check::equal [$region getRegionType] EXCLUSIVE "test case: type of region [$region getName] after setRegionType"
+guard sdp::guard_begin
+set locked [check_locks $arrays $resized "inside the guard with a fence"]
+check::equal [in_group $buffer] $group_name "group of the new buffer beside the fence"
+guard sdp::guard_end
+check_unlocked $locked "after the guard with a fence"
 check::finish

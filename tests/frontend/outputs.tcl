@@ -157,17 +157,8 @@ check::equal [lsort -stride 2 $def_groups] [lsort -stride 2 $want_groups] "group
 check::that {[dict size $want_groups] > 0} "the run kept no group to compare"
 
 # sdp.def read back onto the start in a fresh session
-set script [file join $dir readback.tcl]
-check::write_text $script [join [list \
-  "source [list [file join $tests lib check.tcl]]" \
-  "source [list [file join $tests lib db.tcl]]" \
-  "read_db [list [cases::db $case]]" \
-  "read_def -incremental [list [file join $out sdp.def]]" \
-  "db::write_dump [list [file join $dir readback.dump]]"] \n]
-if {[catch {exec openroad -no_init -exit $script > [file join $dir readback.log] 2>@1} message]} {
-  check::fail "sdp.def does not read back onto the start: $message (see [file join $dir readback.log])"
-} else {
-  set back [db::read_dump [file join $dir readback.dump]]
+set back [fresh_dump $case $dir readback [list "read_def -incremental [list [file join $out sdp.def]]"]]
+if {$back ne ""} {
   set placed [lmap line $back {expr {[lindex $line 0] eq "inst" ? [join [lrange $line 0 6]] : [continue]}}]
   set want [lmap line $final {expr {[lindex $line 0] eq "inst" ? [join [lrange $line 0 6]] : [continue]}}]
   db::same $placed $want "placement after reading sdp.def onto the start"

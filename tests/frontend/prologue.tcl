@@ -18,3 +18,19 @@ proc check_error_outputs {out code} {
 proc run_dir {case} {
   return [file join [check::env SDP_TEST_WORK] run_$case]
 }
+
+# COMMANDS on the start of CASE in a fresh session; the dump after them, or a failure
+proc fresh_dump {case dir name commands} {
+  set dump [file join $dir $name.dump]
+  set script [file join $dir $name.tcl]
+  set log [file join $dir $name.log]
+  set lines [list "source [list [file join $::tests lib check.tcl]]" \
+      "source [list [file join $::tests lib db.tcl]]" "read_db [list [cases::db $case]]"]
+  lappend lines {*}$commands "db::write_dump [list $dump]"
+  check::write_text $script "[join $lines \n]\n"
+  if {[catch {exec openroad -no_init -exit $script > $log 2>@1} message] || ![file isfile $dump]} {
+    check::fail "$name on the start failed: $message (see $log)"
+    return ""
+  }
+  return [db::read_dump $dump]
+}

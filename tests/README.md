@@ -70,6 +70,20 @@ SDP_MUTATION='s/^(srow \S+ \S+ \S+) N /\1 FS /' SDP_TEST_WORK=/tmp/work \
 tclsh tests/engine/sites_rules.tcl
 ```
 
+The displaced-cell tests need a plan that the engine does not make, so
+`lib/conflict_engine.tcl` stands in for it: it runs the engine named by
+`SDP_REAL_ENGINE` and replaces the arrays and trials of its plan with two
+hand-made columns of eight cells, one from each of two datapaths. Array A is
+placed on the far side of the core from the first cell of its datapath, and
+array B over that cell's global placement, so that B's trial displaces it.
+`SDP_CONFLICT_ORDER` (`array_first` or `displace_first`) sets which trial runs
+first. The tests run on the case's constraints with the clock ten times slower,
+so that both trials are kept on timing.
+
+Tests were run against the front end of an earlier commit by pointing
+`SDP_REPO` at a folder that holds that commit's `tcl/` (`git archive COMMIT
+tcl | tar -x -C FOLDER`).
+
 Checks on the database and on the run's own files were seen to fail by
 running a copy of the test with one line added that spoils the state (a
 region left behind, a cell moved, an output file edited), as listed below.
@@ -99,6 +113,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
-| guard_array_sram1 | after a resize and an added buffer the guard locks the unresized cells, adds the buffer to the group, keeps locked cells still through detailed placement and unlocks them, and the placement then checks legal | R2 | a cell left unlocked; a locked cell moved; a cell left locked; the buffer taken out of its group; a cell moved off its site |
+| guard_array_sram1 | after a resize and an added buffer, with the run's inclusive regions the guard locks the unresized cells, leaves the resized cell placed, adopts no buffer, keeps locked cells still through detailed placement and unlocks them, and the placement then checks legal; with the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts the buffer into the group | R2 | fails on the front end before commit 9465562, which adopted the buffer into the inclusive group; copies of the test that expected the inclusive group to adopt the buffer, the fence not to adopt it, and an EXCLUSIVE region after the run; a copy that left the region inclusive; a cell set PLACED inside the guard; a locked cell moved by one site through detailed placement; a cell set LOCKED after the guard; a cell moved off its site |
+| displaced_array_first_sram1, displaced_displace_first_sram1 | two kept trials on a hand-made plan in which cells of one trial's array are displaced by the other trial, in either order: every such cell on its array site, every other displaced cell on its own site, the placed cells legal and free of one another, each such cell placed once in changes.tcl, and a replay on the start in a fresh session equal to the run | displaced cells | fails on the front end before commit 9465562 (cells moved to their displaced sites, and placed twice in changes.tcl in both orders); copies of the test that expected the other order, destroyed a group after the run, ran the real engine, moved a displaced cell onto an array cell, dropped the last line of changes.tcl and spoiled its digest |
 | guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | a cell moved inside the guard |
 | outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity of one and of one cell moved | outputs | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report |
