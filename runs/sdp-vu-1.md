@@ -64,3 +64,10 @@ registers into stage datapaths is the larger change that the figures point
 to. The second attempt is recorded once it has run. Until an array is kept
 the tool leaves the vu as it found it, and the first release's TNS bar is not
 met.
+
+![trial 1 placement](sdp-vu-1.png)
+
+The picture shows the trial state drawn from the plan: the array (red, in the
+outlined box) in the middle band between the two rows of SRAMs (grey), and the
+cells it displaced, coloured by lane. It was drawn from the snapshot and plan
+files, not from a layout viewer.
