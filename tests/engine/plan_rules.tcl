@@ -338,4 +338,31 @@ check_plan vias [build vias X+Y {
     }
   }
 }]
+# a design that meets timing has no TNS to share: with every datapath made a
+# candidate, each candidate's share is zero, never undefined
+set met [build met X+Y {
+  snap::remove param
+  snap::params {candidate_fraction 1}
+  snap::remove slack
+  snap::remove islack
+  foreach lane {0 1} {
+    for {set bit 0} {$bit < 8} {incr bit} {
+      foreach source {a b c} {
+        snap::add slack func_slow l${lane}_${source}_$bit D 90 20 core_clock
+        snap::add slack func_fast l${lane}_${source}_$bit D 150 15 core_clock
+      }
+      foreach inst [list l${lane}_a_$bit l${lane}_c_$bit l${lane}_n_$bit l${lane}_x_$bit] {
+        snap::add islack func_slow $inst 90
+      }
+    }
+  }
+}]
+set plan [engine::records plan $met [file join $work met.plan] "sdp-plan 1"]
+set candidates [records::of $plan candidate]
+check::that {[llength $candidates] > 0} "met: every datapath is a candidate with candidate_fraction 1"
+foreach candidate $candidates {
+  lassign $candidate datapath wns tns
+  check::that {[check::is_number $tns] && $tns == 0} "met: candidate $datapath has TNS share $tns, not 0"
+}
+
 check::finish

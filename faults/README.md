@@ -19,3 +19,10 @@ the proof in its note, and another is drawn.
 
 `faults/run.sh [ID...]` runs them and ends with a count. It fails when a fault
 is missed, when a line cannot be found, or when fewer than three are caught.
+
+## History
+
+The first run of the table missed F3, which divides a datapath's TNS by the
+design's TNS when that is zero and writes an undefined share. No test planned
+a design that meets timing. `engine_plan_rules` now has that case and catches
+F3.

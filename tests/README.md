@@ -93,7 +93,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | test | checks | covers | seen to fail by |
 |---|---|---|---|
 | engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | engine output altered: row orientation, band rows and extent, each mask reason removed, model, missing `end`; a wrapper that rewrote the error codes |
-| engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans |
+| engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure, a TNS share of zero for every candidate of a design that meets timing | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans; the zero-TNS case fails on planted fault F3, which divides by a zero TNS |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
