@@ -33,7 +33,7 @@ run_check() {
   case $check in
     engine|frontend)
       local label=unit
-      [ "$check" = frontend ] && label=frontend
+      [ "$check" = frontend ] && label='unit|frontend'
       cmake -S "$copy" -B "$copy/build/cmake" >"$log" 2>&1 &&
         cmake --build "$copy/build/cmake" -j"$jobs" >>"$log" 2>&1 &&
         ctest --test-dir "$copy/build/cmake" -j"$jobs" -L "$label" --timeout 900 >>"$log" 2>&1

@@ -14,7 +14,7 @@ the proof in its note, and another is drawn.
 | check | run in the copy |
 |---|---|
 | engine | build, then `ctest -L unit` |
-| frontend | build, then `ctest -L frontend` |
+| frontend | build, then `ctest -L 'unit|frontend'`, since the trial verdicts are unit tests |
 | constraints, flow | `flow/vu/ci.sh`: the reduced vu through global placement and `signoff run --early` |
 
 `faults/run.sh [ID...]` runs them and ends with a count. It fails when a fault
