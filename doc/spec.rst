@@ -293,8 +293,8 @@ when the destination bits that it reaches within two levels of its nearest one
 span more than half the word, when it reads a source bit more than two above
 its destination bit, or when it reaches no destination within ``cone_depth``.
 A ripple carry, which reaches every higher bit over many levels, therefore
-stays in its own slice. Shared cells are left to the placer (reason
-``shared_cell``), and a cell that serves several datapaths is shared in each.
+stays in its own slice. A cell that serves several datapaths is shared in
+each. How shared cells are placed is given under `Array placement`_.
 The stage of a cell is its logic level from the source word, and a register
 that no port or macro reaches has stage -1. In a datapath anchored to a macro
 the source word is the anchor's pin word, so stages count outward from the
@@ -343,18 +343,62 @@ contains, or none.
 * Each cell keeps ``padding_fraction`` of its width, rounded up to whole
   sites, free to its right as the reserve for repair.
 
-The origin is chosen among legal positions inside bands within
-``search_rows`` and ``search_sites`` of the anchor pins' midpoint, or of the
-global-placement centroid without an anchor. Where that window holds no legal
-position, both half-sizes are doubled and the search is repeated, until the
-window covers the whole core. Only then is the lane left as ``no_fit``. A free
-array also takes the shapes that fit the bands which the wider window reaches.
-The cost of an origin is the slack-weighted half-perimeter wire length of the
-nets that leave the array plus the summed displacement of the other cells
-that it pushes out. An anchored lane takes the legal position that is best
-aligned with its pins, and the cheapest among those. Of two origins of equal
-cost, the one nearer the start is taken. A position is legal when every slice
-fits its rows past their masked sites.
+An anchored array is sought only beside its pins. Its origin is chosen among
+legal positions inside bands within ``search_rows`` and ``search_sites`` of
+the anchor pins' midpoint that keep every slice on the rows (or sites) of its
+own pin. Where none is legal the pins cannot be reached, and the lane is
+planned as a free array instead.
+
+A free array (a lane without an anchor, or one whose pins cannot be reached)
+is sized to its contents and starts centred on the lane's global-placement
+centroid. The local density is the share of free sites covered by movable
+cells in a box around the centroid, held between 0.4 and 0.9. The array's
+area is the padded width of its cells divided by that density. Its height is
+the number of rows that makes the box square, and also the height of each
+band near the lane that is lower than that. At each height three shapes are
+built:
+
+* a bit grid up the rows, and one down the rows, in which every bit takes
+  rows in proportion to the padded width of its slice. A bit's cells are
+  split among its rows in order of global-placement y, ordered along each
+  row by x and spread over the row length at the local density.
+* a cluster, in which the lane's cells keep their global-placement relative
+  positions. Rows are filled in order of y with equal padded widths, and x
+  is scaled into the row length. A multiplier, whose product bits spread over
+  its whole partial-product plane, keeps its shape this way.
+
+The stacked bit grids of the earlier rules (pitch nearest a square box, cells
+of a slice by stage) remain candidates too. The written pitch of a
+content-sized array is its rows per bit as a reduced fraction. Where the
+window holds no legal position, both half-sizes are doubled and the search is
+repeated, until the window covers the whole core. Only then is the lane left
+as ``no_fit``. The wider window also brings the heights of the bands that it
+reaches.
+
+The cost of an origin is the sum of three terms, all in database units:
+
+* the half-perimeter wire length of the nets that leave the array, each
+  weighted by the slack through the lane,
+* the half-perimeter wire length of the nets inside the array, weighted the
+  same way, which tells the shapes apart,
+* the overlap with each other cell that the array pushes out, weighted by
+  that cell's criticality.
+
+The criticality of a cell is 1 + 9c, where c = (f P - S) / P is held between
+0 and 1, f is ``candidate_fraction``, S is the worst slack through the cell
+and P is the shortest clock period of the scene's mode. The largest value over
+the slow scenes counts.
+Of two origins of equal cost, the one nearer the start is taken. A position is
+legal when every slice fits its rows past their masked sites.
+
+Lanes of one structure are placed in order of their share of slow-corner TNS,
+largest first, so that the most critical lane takes the best position.
+
+After a lane's array is placed, every shared cell of the lane that no other
+datapath holds joins the array. It takes the free site inside the array box,
+with its padding, nearest the centroid of the array cells on its nets, no
+further than 10 um from it. A shared cell without an array cell on its nets,
+or without such a site, is left to the placer (reason ``shared_cell``).
 
 Lanes of one structure share one slice order and column plan. Each lane's
 slices are ordered by that lane's own anchor pins, so every bit sits beside its
@@ -368,9 +412,13 @@ Displaced cells
 ---------------
 
 A trial displaces every cell that is not in its arrays and whose global
-placement overlaps an array site. The engine gives each displaced cell the
-nearest free legal site outside all planned arrays, searched outward row by
-row, with one occupancy map across all trials. A cell that sits in a kept
+placement overlaps an array cell or padding site. The displaced cells are
+placed in order of criticality (see `Array placement`_), most critical first,
+each on the nearest free legal site, searched outward row by row, with one
+occupancy map across all trials. A site is free when it holds no array cell,
+no padding and no displaced cell. The sites inside an array box between its
+cells are therefore free, and a displaced cell stays beside the array rather
+than in a ring around its box. A cell that sits in a kept
 array is never moved as another trial's displaced cell, whichever trial ran
 first, so the front end rebuilds the final places from the kept trials with
 array cells first. Any subset of trials is therefore free of overlaps among

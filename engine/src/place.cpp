@@ -5,6 +5,7 @@
 #include <cmath>
 #include <limits>
 #include <map>
+#include <numeric>
 #include <set>
 #include <tuple>
 
@@ -155,9 +156,11 @@ struct Placer::Layout {
   std::vector<Extent> extents;
   std::vector<Net> nets;
   bool rowsAxis = true;
+  bool compact = false;
   int pitchNum = 1, pitchDen = 1;
   int dirX = 1, dirY = 1;
   int rowLo = 0, rowHi = 0, siteLo = 0, siteHi = 0;
+  double internal = 0;  // weighted wire of the nets that stay inside the lane
 };
 
 struct Placer::Candidate {
@@ -185,6 +188,31 @@ Placer::Placer(const SiteModel& sites, const Extraction& extraction,
     Rect box = placedBox(s.insts[i], s.masters[s.insts[i].master]);
     centerX_[i] = (box.x0 + box.x1) / 2;
     centerY_[i] = (box.y0 + box.y1) / 2;
+  }
+
+  // slack criticality of every cell against the shortest clock of its mode
+  weight_.assign(insts, 1.0);
+  for (size_t sc = 0; sc < s.scenes.size(); ++sc) {
+    if (s.scenes[sc].role != "slow" || sc >= s.instSlack.size()) continue;
+    double period = 0;
+    for (const Clock& clock : s.clocks)
+      if (clock.mode == s.scenes[sc].mode && (period == 0 || clock.period < period))
+        period = clock.period;
+    if (period <= 0) continue;
+    for (size_t i = 0; i < insts; ++i) {
+      double slack = s.instSlack[sc][i];
+      if (!std::isfinite(slack)) continue;
+      double critical = (settings.candidateFraction * period - slack) / period;
+      weight_[i] = std::max(weight_[i], 1 + 9 * std::clamp(critical, 0.0, 1.0));
+    }
+  }
+
+  owners_.assign(insts, 0);
+  for (const Datapath& path : extraction.datapaths) {
+    std::set<int> cells(path.shared.begin(), path.shared.end());
+    for (const SliceCell& cell : path.slices) cells.insert(cell.inst);
+    for (int inst : cells)
+      if (inst >= 0) ++owners_[inst];
   }
 
   quietNet_ = quietNets(s, extraction);
@@ -724,10 +752,14 @@ void Placer::finishLayout(const Lane& lane, Layout& layout) const {
       net.fx0 = std::min(net.fx0, x), net.fx1 = std::max(net.fx1, x);
       net.fy0 = std::min(net.fy0, y), net.fy1 = std::max(net.fy1, y);
     }
-    if (!net.fixed) continue;
     if (period > 0 && std::isfinite(slack)) {
       double critical = (settings_.candidateFraction * period - slack) / period;
       net.weight = 1 + 9 * std::clamp(critical, 0.0, 1.0);
+    }
+    if (!net.fixed) {
+      layout.internal +=
+          net.weight * static_cast<double>(net.ax1 - net.ax0 + net.ay1 - net.ay0);
+      continue;
     }
     layout.nets.push_back(net);
   }
@@ -754,10 +786,10 @@ double Placer::cost(const Layout& layout, int shiftRow, int shiftSite) const {
     for (; it != residents.end() && it->x0 < x1; ++it) {
       if (it->x1 <= x0 || arrayOf_[it->inst] >= 0 || laneMark_[it->inst] == laneStamp_)
         continue;
-      pushed += static_cast<double>(std::min(it->x1 - x0, x1 - it->x0));
+      pushed += weight_[it->inst] * static_cast<double>(std::min(it->x1 - x0, x1 - it->x0));
     }
   }
-  return wire + pushed;
+  return layout.internal + wire + pushed;
 }
 
 bool Placer::siteTaken(int row, int site) const {
@@ -918,8 +950,8 @@ void Placer::commit(ArrayPlan& array) {
 
 // the cheapest legal origin within the window around the lane's start
 bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, int searchRows,
-                          int searchSites, std::set<std::tuple<int, int, int>>& failed,
-                          LaneResult& result) {
+                          int searchSites, bool alignedOnly,
+                          std::set<std::tuple<int, int, int>>& failed, LaneResult& result) {
   // coarse search of every band near the lane, then the best spots in full
   std::vector<Candidate> candidates;
   std::set<std::tuple<int, int, int>> seen;
@@ -927,6 +959,7 @@ bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, 
     if (failed.count({layoutIndex, shiftRow, shiftSite})) return;
     if (!seen.emplace(layoutIndex, shiftRow, shiftSite).second) return;
     const Layout& layout = options[layoutIndex];
+    if (alignedOnly && (layout.rowsAxis ? shiftRow : shiftSite) != 0) return;
     Rect box{sites_.siteX(layout.siteLo + shiftSite), sites_.rowY(layout.rowLo + shiftRow),
              sites_.siteX(layout.siteHi + shiftSite),
              sites_.rowY(layout.rowHi + shiftRow) + sites_.rowHeight()};
@@ -1017,6 +1050,306 @@ bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, 
   return false;
 }
 
+// A shared cell that no other datapath holds moves with the array, to the
+// free site inside the box nearest the array cells on its nets, so that a
+// partial-product gate or a private buffer stays beside the slices it feeds.
+void Placer::adoptShared(int datapath, ArrayPlan& array) {
+  const Snapshot& s = snapshot_;
+  int rowLo = sites_.rowAt(array.box.y0);
+  int rowHi = sites_.rowAt(array.box.y1 - 1);
+  int siteLo = sites_.siteAt(array.box.x0);
+  int siteHi = sites_.siteAt(array.box.x1 - 1) + 1;
+  std::vector<int> shared = extraction_.datapaths[datapath].shared;
+  std::sort(shared.begin(), shared.end(), [&](int a, int b) {
+    return weight_[a] != weight_[b] ? weight_[a] > weight_[b] : a < b;
+  });
+  for (int inst : shared) {
+    if (inst < 0 || owners_[inst] != 1 || arrayOf_[inst] >= 0) continue;
+    const Inst& cell = s.insts[inst];
+    if (cell.status != Status::Placed || !sites_.usable(cell.master) ||
+        sites_.heightRows(cell.master) != 1)
+      continue;
+    double sumX = 0, sumY = 0;
+    int count = 0;
+    for (int net : instNets_[inst])
+      for (const Term& term : s.nets[net].terms)
+        if (term.inst >= 0 && term.inst != inst && arrayOf_[term.inst] == array.number) {
+          sumX += static_cast<double>(centerX_[term.inst]);
+          sumY += static_cast<double>(centerY_[term.inst]);
+          ++count;
+        }
+    if (!count) continue;
+    int width = sites_.widthSites(cell.master);
+    int pad = std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)));
+    int targetRow = std::clamp(sites_.rowAt(static_cast<Coord>(sumY / count)), rowLo, rowHi);
+    int targetSite = sites_.siteAt(static_cast<Coord>(sumX / count)) - width / 2;
+    auto fits = [&](int row, int site) {
+      if (site < siteLo || site + width + pad > siteHi) return false;
+      for (int k = site; k < site + width + pad; ++k)
+        if (sites_.state(row, k) != SiteState::Free || taken_[row][k] != 1) return false;
+      return sites_.clearOfVias(cell.master, row, site, sites_.orientFor(cell.master, row, false));
+    };
+    // no further than a few microns, where the wire would outweigh the move
+    double best = 10.0 * static_cast<double>(s.units);
+    int bestRow = -1, bestSite = -1;
+    for (int distance = 0; rowLo <= targetRow + distance || targetRow - distance >= rowLo;
+         ++distance) {
+      if (static_cast<double>(distance) * sites_.rowHeight() >= best) break;
+      if (targetRow - distance < rowLo && targetRow + distance > rowHi) break;
+      for (int row : {targetRow - distance, targetRow + distance}) {
+        if (row < rowLo || row > rowHi || (distance == 0 && row != targetRow)) continue;
+        double dy = static_cast<double>(distance) * sites_.rowHeight();
+        for (int step = 0; step <= siteHi - siteLo; ++step) {
+          double moved = dy + static_cast<double>(step) * sites_.siteWidth();
+          if (moved >= best) break;
+          for (int site : {targetSite + step, targetSite - step})
+            if (fits(row, site) && moved < best) best = moved, bestRow = row, bestSite = site;
+        }
+      }
+    }
+    if (bestRow < 0) continue;
+
+    for (int k = bestSite; k < bestSite + width + pad; ++k) taken_[bestRow][k] = 2;
+    array.runs.push_back({bestRow, bestSite, bestSite + width + pad});
+    array.paddingSites += pad;
+    PlacedCell placed{inst, sites_.siteX(bestSite), sites_.rowY(bestRow),
+                      sites_.orientFor(cell.master, bestRow, false)};
+    array.cells.push_back(placed);
+    arrayOf_[inst] = array.number;
+    const Master& master = s.masters[cell.master];
+    centerX_[inst] = placed.x + master.width / 2;
+    centerY_[inst] = placed.y + master.height / 2;
+  }
+}
+
+// A free lane may find no legal origin near its cells, where the channels
+// between macros are narrow, so the window doubles until it holds the whole
+// core before the lane is left as no_fit. The wider window also brings the
+// shapes of the bands that it reaches. Origins that failed in a smaller
+// window are not tried again.
+bool Placer::searchGrowing(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
+                           LaneResult& result) {
+  std::vector<Layout> options;
+  std::set<std::tuple<int, int, int>> failed;
+  int searchRows = settings_.searchRows, searchSites = settings_.searchSites;
+  for (;;) {
+    std::vector<Layout> found = layouts(lane, planWidth, searchRows, searchSites);
+    for (Layout& layout : compactLayouts(lane, searchRows, searchSites))
+      found.push_back(std::move(layout));
+    for (Layout& layout : found) {
+      bool known = std::any_of(options.begin(), options.end(), [&](const Layout& other) {
+        return other.compact == layout.compact && other.pitchNum == layout.pitchNum &&
+               other.pitchDen == layout.pitchDen && other.dirX == layout.dirX &&
+               other.dirY == layout.dirY;
+      });
+      if (!known) options.push_back(std::move(layout));
+    }
+    if (searchWindow(lane, options, searchRows, searchSites, false, failed, result)) return true;
+    if (searchRows >= sites_.rowCount() && searchSites >= sites_.siteCount()) return false;
+    searchRows = std::min(std::max(1, searchRows) * 2, sites_.rowCount());
+    searchSites = std::min(std::max(1, searchSites) * 2, sites_.siteCount());
+  }
+}
+
+// share of the free sites covered by movable cells in a box around the
+// lane's centroid
+double Placer::localDensity(const Lane& lane, int rows, int length) const {
+  int rowMid = sites_.rowAt(static_cast<Coord>(lane.centroidY));
+  int siteMid = sites_.siteAt(static_cast<Coord>(lane.centroidX));
+  int rowLo = std::max(0, rowMid - rows / 2);
+  int rowHi = std::min(sites_.rowCount() - 1, rowMid + rows / 2);
+  int siteLo = std::max(0, siteMid - length / 2);
+  int siteHi = std::min(sites_.siteCount(), siteMid + length / 2 + 1);
+  if (rowLo > rowHi || siteLo >= siteHi) return 0.7;
+  Coord x0 = sites_.siteX(siteLo), x1 = sites_.siteX(siteHi);
+  double used = 0, free = 0;
+  for (int row = rowLo; row <= rowHi; ++row) {
+    for (int k = siteLo; k < siteHi; ++k)
+      if (sites_.state(row, k) == SiteState::Free) free += 1;
+    const auto& residents = residents_[row];
+    auto it = std::lower_bound(residents.begin(), residents.end(), x0 - widestResident_,
+                               [](const Resident& r, Coord value) { return r.x0 < value; });
+    for (; it != residents.end() && it->x0 < x1; ++it)
+      if (it->x1 > x0) used += static_cast<double>(std::min(it->x1, x1) - std::max(it->x0, x0));
+  }
+  if (free <= 0) return 0.7;
+  return used / static_cast<double>(sites_.siteWidth()) / free;
+}
+
+// Rows per bit in proportion to the slice's width, each bit's cells split
+// into its rows by global-placement y and ordered along them by x, spread
+// over the row length at the given density.
+void Placer::buildCompact(const Lane& lane, int rows, double density, int dirY,
+                          Layout& layout) const {
+  int bits = static_cast<int>(lane.bits.size());
+  std::vector<double> width(bits, 0);
+  double total = 0;
+  for (int b = 0; b < bits; ++b) {
+    for (const LaneCell& cell : lane.bits[b]) width[b] += cell.width + cell.pad;
+    total += width[b];
+  }
+  if (total <= 0 || rows < 1) return;
+
+  std::vector<int> rowsOf(bits, 0);
+  double length = std::ceil(total / (rows * density));
+  for (int pass = 0; pass < 20; ++pass) {
+    int sum = 0;
+    for (int b = 0; b < bits; ++b) {
+      if (width[b] <= 0) {
+        rowsOf[b] = 0;
+        continue;
+      }
+      rowsOf[b] = std::max({1, static_cast<int>(std::ceil(width[b] / length)),
+                            static_cast<int>(std::lround(width[b] / (length * density)))});
+      sum += rowsOf[b];
+    }
+    if (sum <= rows) break;
+    length = std::ceil(length * sum / rows);
+  }
+
+  int used = 0;
+  for (int b = 0; b < bits; ++b) used += rowsOf[b];
+  int base = dirY > 0 ? 0 : used;
+  for (int b = 0; b < bits; ++b) {
+    if (rowsOf[b] == 0) continue;
+    int first = dirY > 0 ? base : base - rowsOf[b];
+    base += dirY > 0 ? rowsOf[b] : -rowsOf[b];
+
+    std::vector<const LaneCell*> cells;
+    for (const LaneCell& cell : lane.bits[b]) cells.push_back(&cell);
+    std::stable_sort(cells.begin(), cells.end(), [&](const LaneCell* a, const LaneCell* c) {
+      return centerY_[a->inst] < centerY_[c->inst];
+    });
+    std::vector<std::vector<const LaneCell*>> split(rowsOf[b]);
+    double cum = 0;
+    for (const LaneCell* cell : cells) {
+      int r = std::min(rowsOf[b] - 1, static_cast<int>(cum * rowsOf[b] / width[b]));
+      split[r].push_back(cell);
+      cum += cell->width + cell->pad;
+    }
+    for (int r = 0; r < rowsOf[b]; ++r) {
+      auto& row = split[r];
+      std::stable_sort(row.begin(), row.end(), [&](const LaneCell* a, const LaneCell* c) {
+        return centerX_[a->inst] < centerX_[c->inst];
+      });
+      double rowWidth = 0;
+      for (const LaneCell* cell : row) rowWidth += cell->width + cell->pad;
+      double scale = rowWidth > 0 ? std::max(1.0, length / rowWidth) : 1.0;
+      double at = 0;
+      for (const LaneCell* cell : row) {
+        int site = static_cast<int>(std::floor(at * scale));
+        layout.cells.push_back({cell->inst, cell->master, cell->width, cell->pad, first + r, site,
+                                noFence, noFence});
+        at += cell->width + cell->pad;
+      }
+    }
+  }
+  int gcd = std::max(1, std::gcd(used, std::max(1, bits)));
+  layout.pitchNum = std::max(1, used / gcd);
+  layout.pitchDen = std::max(1, bits / gcd);
+}
+
+// The lane's cells at their global-placement relative positions, compacted:
+// rows taken in order of y with equal widths, and x scaled into the row
+// length. A multiplier whose bits spread over its whole partial-product
+// plane keeps its shape this way, where a bit grid would stretch it.
+void Placer::buildCluster(const Lane& lane, int rows, double density, Layout& layout) const {
+  std::vector<const LaneCell*> cells;
+  double total = 0;
+  Coord xLo = INT64_MAX, xHi = INT64_MIN;
+  for (const auto& bit : lane.bits)
+    for (const LaneCell& cell : bit) {
+      cells.push_back(&cell);
+      total += cell.width + cell.pad;
+      xLo = std::min(xLo, centerX_[cell.inst]);
+      xHi = std::max(xHi, centerX_[cell.inst]);
+    }
+  if (cells.empty() || rows < 1) return;
+  double length = std::ceil(total / (rows * density));
+  std::stable_sort(cells.begin(), cells.end(), [&](const LaneCell* a, const LaneCell* c) {
+    return centerY_[a->inst] < centerY_[c->inst];
+  });
+  std::vector<std::vector<const LaneCell*>> split(rows);
+  double cum = 0;
+  for (const LaneCell* cell : cells) {
+    int r = std::min(rows - 1, static_cast<int>(cum * rows / total));
+    split[r].push_back(cell);
+    cum += cell->width + cell->pad;
+  }
+  double span = std::max<double>(1, static_cast<double>(xHi - xLo));
+  for (int r = 0; r < rows; ++r) {
+    auto& row = split[r];
+    std::stable_sort(row.begin(), row.end(), [&](const LaneCell* a, const LaneCell* c) {
+      return centerX_[a->inst] < centerX_[c->inst];
+    });
+    int cursor = 0;
+    for (const LaneCell* cell : row) {
+      double at = static_cast<double>(centerX_[cell->inst] - xLo) / span * (length - cell->width);
+      int site = std::max(cursor, static_cast<int>(std::lround(at)));
+      layout.cells.push_back(
+          {cell->inst, cell->master, cell->width, cell->pad, r, site, noFence, noFence});
+      cursor = site + cell->width + cell->pad;
+    }
+  }
+  layout.pitchNum = rows;
+  layout.pitchDen = std::max<int>(1, static_cast<int>(lane.bits.size()));
+  int gcd = std::max(1, std::gcd(layout.pitchNum, layout.pitchDen));
+  layout.pitchNum /= gcd;
+  layout.pitchDen /= gcd;
+}
+
+// content-sized shapes: the squarest one at the local density, and one as
+// tall as each band near the lane that is shorter than that
+std::vector<Placer::Layout> Placer::compactLayouts(const Lane& lane, int searchRows,
+                                                   int searchSites) const {
+  std::vector<Layout> result;
+  double total = 0;
+  int bits = 0;
+  for (const auto& cells : lane.bits) {
+    if (!cells.empty()) ++bits;
+    for (const LaneCell& cell : cells) total += cell.width + cell.pad;
+  }
+  if (total <= 0) return result;
+  double aspect = static_cast<double>(sites_.siteWidth()) / static_cast<double>(sites_.rowHeight());
+  auto square = [&](double density) {
+    return std::max(1, static_cast<int>(std::lround(std::sqrt(total * aspect / density))));
+  };
+  int rows = square(0.7);
+  double density = localDensity(lane, rows, static_cast<int>(total / rows / 0.7));
+  density = std::clamp(density, 0.4, 0.9);
+  rows = std::max(bits, square(density));
+
+  std::set<int> heights{rows};
+  int row = sites_.rowAt(static_cast<Coord>(lane.centroidY));
+  int site = sites_.siteAt(static_cast<Coord>(lane.centroidX));
+  for (const Band& band : sites_.bands()) {
+    if (band.rowHi < row - searchRows || band.rowLo > row + searchRows ||
+        band.siteHi < site - searchSites || band.siteLo > site + searchSites)
+      continue;
+    int height = band.rowHi - band.rowLo + 1;
+    if (height < rows && height >= bits) heights.insert(height);
+  }
+  for (int height : heights) {
+    for (int dirY : {1, -1}) {
+      Layout layout;
+      layout.compact = true;
+      layout.dirX = 1;
+      layout.dirY = dirY;
+      buildCompact(lane, height, density, dirY, layout);
+      finishLayout(lane, layout);
+      if (!layout.cells.empty()) result.push_back(std::move(layout));
+    }
+    Layout cluster;
+    cluster.compact = true;
+    cluster.dirX = 1;
+    cluster.dirY = 0;
+    buildCluster(lane, height, density, cluster);
+    finishLayout(lane, cluster);
+    if (!cluster.cells.empty()) result.push_back(std::move(cluster));
+  }
+  return result;
+}
+
 std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
   std::vector<Lane> prepared;
   for (int d : lanes) prepared.push_back(prepareLane(d));
@@ -1047,32 +1380,31 @@ std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
     for (const auto& cells : lane.bits)
       for (const LaneCell& cell : cells) laneMark_[cell.inst] = laneStamp_;
 
-    // A large lane may find no legal origin near its anchor, where the
-    // channels between macros are narrow, so the window doubles until it
-    // holds the whole core before the lane is left as no_fit. A free array
-    // also takes the shapes of the bands that the wider window reaches.
-    // Origins that failed in a smaller window are not tried again.
-    std::vector<Layout> options;
-    std::set<std::tuple<int, int, int>> failed;
-    int searchRows = settings_.searchRows, searchSites = settings_.searchSites;
-    for (;;) {
-      for (Layout& layout : layouts(lane, planWidth, searchRows, searchSites)) {
-        bool known = std::any_of(options.begin(), options.end(), [&](const Layout& other) {
-          return other.pitchNum == layout.pitchNum && other.pitchDen == layout.pitchDen &&
-                 other.dirX == layout.dirX && other.dirY == layout.dirY;
-        });
-        if (!known) options.push_back(std::move(layout));
-      }
-      if (searchWindow(lane, options, searchRows, searchSites, failed, result)) break;
-      if (searchRows >= sites_.rowCount() && searchSites >= sites_.siteCount()) break;
-      searchRows = std::min(std::max(1, searchRows) * 2, sites_.rowCount());
-      searchSites = std::min(std::max(1, searchSites) * 2, sites_.siteCount());
+    // An anchored lane first looks for a spot beside its pins. Where none is
+    // legal, the lane is planned as a free array, sized to its contents at
+    // the local density and started from its global-placement centroid.
+    bool placed = false;
+    if (lane.anchor >= 0) {
+      std::vector<Layout> options =
+          layouts(lane, planWidth, settings_.searchRows, settings_.searchSites);
+      std::set<std::tuple<int, int, int>> failed;
+      placed = searchWindow(lane, options, settings_.searchRows, settings_.searchSites, true,
+                            failed, result);
     }
+    if (!placed) {
+      Lane free = lane;
+      free.anchor = -1;
+      free.rowsAxis = true;
+      placed = searchGrowing(free, planWidth, result);
+    }
+    if (placed) adoptShared(lane.datapath, result.array);
     results.push_back(std::move(result));
   }
   return results;
 }
 
+// Sites inside an array box between its cells count as free, so that the
+// cells an array pushes out stay beside it rather than ring the box.
 bool Placer::findSite(int inst, PlacedCell& placed) const {
   const Inst& cell = snapshot_.insts[inst];
   int master = cell.master;
@@ -1090,7 +1422,7 @@ bool Placer::findSite(int inst, PlacedCell& placed) const {
     if (site < 0 || site + width > sites_.siteCount()) return false;
     for (int r = row; r < row + height; ++r)
       for (int k = site; k < site + width; ++k)
-        if (sites_.state(r, k) != SiteState::Free || taken_[r][k] != 0) return false;
+        if (sites_.state(r, k) != SiteState::Free || taken_[r][k] >= 2) return false;
     Orient orient = sites_.orientFor(master, row, mirrored);
     return sites_.clearOfVias(master, row, site, orient);
   };
@@ -1144,9 +1476,11 @@ std::vector<PlacedCell> Placer::displace(const std::vector<const ArrayPlan*>& ar
       }
     }
   }
+  // the most critical cells take the nearest sites
   std::sort(pushed.begin(), pushed.end(), [&](int a, int b) {
     const Inst& x = s.insts[a];
     const Inst& y = s.insts[b];
+    if (weight_[a] != weight_[b]) return weight_[a] > weight_[b];
     if (x.y != y.y) return x.y < y.y;
     if (x.x != y.x) return x.x < y.x;
     return x.name < y.name;

@@ -85,6 +85,10 @@ class Placer {
                      Layout& layout) const;
   void buildSitesAxis(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
                       Layout& layout) const;
+  std::vector<Layout> compactLayouts(const Lane& lane, int searchRows, int searchSites) const;
+  void buildCompact(const Lane& lane, int rows, double density, int dirY, Layout& layout) const;
+  double localDensity(const Lane& lane, int rows, int length) const;
+  void buildCluster(const Lane& lane, int rows, double density, Layout& layout) const;
   void finishLayout(const Lane& lane, Layout& layout) const;
   static int columnPlan(const std::vector<std::vector<int>>& planWidth, int num, int den,
                         std::vector<std::vector<std::pair<int, int>>>& plan);
@@ -95,11 +99,15 @@ class Placer {
                                      std::vector<double>& target);
   double cost(const Layout& layout, int shiftRow, int shiftSite) const;
   bool searchWindow(const Lane& lane, const std::vector<Layout>& options, int searchRows,
-                    int searchSites, std::set<std::tuple<int, int, int>>& failed, LaneResult& result);
+                    int searchSites, bool alignedOnly,
+                    std::set<std::tuple<int, int, int>>& failed, LaneResult& result);
+  bool searchGrowing(const Lane& lane, const std::vector<std::vector<int>>& planWidth,
+                     LaneResult& result);
   bool legalize(const Layout& layout, int shiftRow, int shiftSite, ArrayPlan& array);
   bool siteTaken(int row, int site) const;
   bool cellFree(int master, int row, int site, Orient orient) const;
   void commit(ArrayPlan& array);
+  void adoptShared(int datapath, ArrayPlan& array);
   bool findSite(int inst, PlacedCell& placed) const;
   Coord pinX(int inst, const std::string& pin, Coord& y) const;
 
@@ -110,7 +118,9 @@ class Placer {
   const Settings& settings_;
 
   std::vector<int> arrayOf_;
+  std::vector<int> owners_;  // datapaths that hold each cell
   std::vector<Coord> centerX_, centerY_;
+  std::vector<double> weight_;  // 1 to 10 by slow-corner slack through the cell
   std::vector<std::vector<int>> instNets_;
   std::vector<bool> quietNet_;
   std::vector<Rect> boxes_;

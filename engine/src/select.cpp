@@ -194,7 +194,12 @@ Selection selectCandidates(const Snapshot& snapshot, const Extraction& extractio
     Group group;
     group.wns = inf;
     group.firstId = std::numeric_limits<int>::max();
+    // the lane with the largest TNS share takes the best spot
     std::sort(lanes.begin(), lanes.end(), [&](int a, int b) {
+      const DatapathTiming& ta = selection.timing[a];
+      const DatapathTiming& tb = selection.timing[b];
+      if (ta.share != tb.share) return ta.share > tb.share;
+      if (ta.wns != tb.wns) return ta.wns < tb.wns;
       const Datapath& x = extraction.datapaths[a];
       const Datapath& y = extraction.datapaths[b];
       return x.lane != y.lane ? x.lane < y.lane : x.id < y.id;
