@@ -352,7 +352,9 @@ planned as a free array instead.
 A free array (a lane without an anchor, or one whose pins cannot be reached)
 is sized to its contents and starts centred on the lane's global-placement
 centroid. The local density is the share of free sites covered by movable
-cells in a box around the centroid, held between 0.4 and 0.9. The array's
+cells in a box around the centroid, held between 0.4 and 0.9. A globally
+placed cell that lies across two rows counts in the row that holds its
+centre. The array's
 area is the padded width of its cells divided by that density. Its height is
 the number of rows that makes the box square, and also the height of each
 band near the lane that is lower than that. At each height three shapes are

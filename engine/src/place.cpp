@@ -1169,8 +1169,14 @@ double Placer::localDensity(const Lane& lane, int rows, int length) const {
     const auto& residents = residents_[row];
     auto it = std::lower_bound(residents.begin(), residents.end(), x0 - widestResident_,
                                [](const Resident& r, Coord value) { return r.x0 < value; });
-    for (; it != residents.end() && it->x0 < x1; ++it)
-      if (it->x1 > x0) used += static_cast<double>(std::min(it->x1, x1) - std::max(it->x0, x0));
+    // a cell off the row grid lies in two rows and counts in the one that
+    // holds its centre
+    for (; it != residents.end() && it->x0 < x1; ++it) {
+      const Inst& inst = snapshot_.insts[it->inst];
+      int home = sites_.rowAt(inst.y + snapshot_.masters[inst.master].height / 2);
+      if (it->x1 > x0 && home == row)
+        used += static_cast<double>(std::min(it->x1, x1) - std::max(it->x0, x0));
+    }
   }
   if (free <= 0) return 0.7;
   return used / static_cast<double>(sites_.siteWidth()) / free;
