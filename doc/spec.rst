@@ -354,11 +354,10 @@ is sized to its contents and starts centred on the lane's global-placement
 centroid. The local density is the share of free sites covered by movable
 cells in a box around the centroid, held between 0.4 and 0.9. A globally
 placed cell that lies across two rows counts in the row that holds its
-centre. The array's
-area is the padded width of its cells divided by that density. Its height is
-the number of rows that makes the box square, and also the height of each
-band near the lane that is lower than that. At each height three shapes are
-built:
+centre. The array's area is the padded width of its cells divided by that
+density. Its height is the number of rows that makes the box square, and
+also the height of each band near the lane that is lower than that. At each
+height three shapes are built:
 
 * a bit grid up the rows, and one down the rows, in which every bit takes
   rows in proportion to the padded width of its slice. A bit's cells are
@@ -366,8 +365,9 @@ built:
   row by x and spread over the row length at the local density.
 * a cluster, in which the lane's cells keep their global-placement relative
   positions. Rows are filled in order of y with equal padded widths, and x
-  is scaled into the row length. A multiplier, whose product bits spread over
-  its whole partial-product plane, keeps its shape this way.
+  is scaled into the row length, with cells that meet pushed along the row.
+  A multiplier, whose product bits spread over its whole partial-product
+  plane, keeps its shape this way.
 
 The stacked bit grids of the earlier rules (pitch nearest a square box, cells
 of a slice by stage) remain candidates too. The written pitch of a
@@ -389,9 +389,9 @@ The cost of an origin is the sum of three terms, all in database units:
 The criticality of a cell is 1 + 9c, where c = (f P - S) / P is held between
 0 and 1, f is ``candidate_fraction``, S is the worst slack through the cell
 and P is the shortest clock period of the scene's mode. The largest value over
-the slow scenes counts.
-Of two origins of equal cost, the one nearer the start is taken. A position is
-legal when every slice fits its rows past their masked sites.
+the slow scenes counts. Of two origins of equal cost, the one nearer the start
+is taken. A position is legal when every slice fits its rows past their masked
+sites.
 
 Lanes of one structure are placed in order of their share of slow-corner TNS,
 largest first, so that the most critical lane takes the best position.
