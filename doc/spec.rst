@@ -753,8 +753,10 @@ Plan format
 A ``candidate`` record is written for every structure with a critical lane,
 in rank order, and only the first ``max_trials`` trials are planned. A
 candidate cell that has neither an array nor a ``left`` record is left by the
-front end as ``not_tried``. Shared cells are always left to the placer, and
-fixed, multi-height or macro cells inside a datapath are left as ``no_fit``.
+front end as ``not_tried``. A shared cell that serves one datapath only
+moves with that datapath's array as `Array placement`_ describes, and every
+other shared cell is left as ``shared_cell``. Fixed, multi-height or macro
+cells inside a datapath are left as ``no_fit``.
 
 Reason codes
 ------------
