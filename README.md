@@ -15,81 +15,110 @@ specified in `doc/vu.rst`), taken through the stock flow by `flow/vu/`.
 ## Build and test
 
 The project builds and tests from its own checkout with the installed
-OpenROAD, Yosys, Verilator and OpenROAD-flow-scripts (`$FLOW_HOME`).
+OpenROAD, Yosys, Verilator, signoff and OpenROAD-flow-scripts (`$FLOW_HOME`).
 
 ```sh
 make engine      # build/cmake/engine/sdp-engine
-make test        # every CTest test (engine, front end, extraction cases, reduced vu)
+make test        # every CTest test: engine, front end, extraction cases
 ```
 
-`make test` is the test command that CI runs (`.ci/run`). Full-size runs are
-make targets outside CI and are described in `flow/vu/` and `runs/`.
+`make test` is the test command. CI (`.ci/run`) installs its packages, builds
+the engine and then runs, in this order:
 
-Using the tool on a placed database:
+| step | what it shows |
+|---|---|
+| `tb/vu/run.sh build/ci-bench reduced` | the reduced vu passes its self-checking bench, with each reset alone in mid-traffic |
+| `flow/vu/ci.sh` | the reduced vu (4,666 cells) through synthesis and global placement, and its constraints by `signoff run --early` |
+| `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
+| `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
+| `make test` | the 60 CTest tests |
+
+A clean CI run on this machine took 22 minutes (commit `8069213`).
+
+Full-size runs are make targets outside CI, with `build/` a link to a cache
+folder outside the checkout:
+
+| target | does |
+|---|---|
+| `make vu-start` | builds the frozen start through `3_3_place_gp.odb` and its digest |
+| `make vu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl/sdp.tcl]` | the stock downstream flow from a start under a repair configuration of `flow/vu/repair/` |
+| `make vu-judge RUN=name` | judges a routed run in fresh processes into `figures.json` |
+| `make vu-compare A=base B=candidate [NOISE=rerun]` | the before-and-after table with a pass or miss per bar |
+
+Each stage reruns only when the content digest of its inputs changes.
+
+Using the tool on a placed database, in a fresh `openroad` process:
 
 ```tcl
+read_db 3_3_place_gp.odb
 source tcl/sdp.tcl
-sdp::run -config my.cfg -out sdp_out
+sdp::run -config flow/vu/sdp.cfg -out sdp_out
 write_db 3_3_place_gp_sdp.odb
 ```
 
 ## Status
 
-Figures below come from commit `9dfda8a` and the runs recorded in `runs/`.
+Figures come from the commits and runs named in `runs/`, the latest of them
+`52c95bf`.
 
 | part | state |
 |---|---|
-| specification (`doc/spec.rst`) and review table (`doc/design_review.rst`) | written; the review table names the test or run for every finding |
-| engine: site model, extraction, array placement, ranking, plan | built, tested on small cases and run on the full vu |
-| front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built and tested on small cases and on the full vu |
-| vu test block, bench and block specification | built; full size 49,995 cells after the flow's synthesis (44,755 from the first synthesis count) |
-| reduced vu in CI | synthesis, global placement, `signoff run --early`, sdp (17 of 17 trials kept), legalization with the guard, tree and global routing with no overflow and every array cell on its site |
-| full vu start | frozen at 1150 ps, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns estimated at placement |
-| full vu baseline and noise | running; not recorded yet |
-| sdp on the full vu | run once (`runs/sdp-vu-1.md`): one array tried and undone, so the start stands |
-| first-release bars on the full vu | not met: no array is kept, so TNS is not cut |
+| specification (`doc/spec.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
+| engine: site model, extraction, array placement, ranking, plan | built, tested on small cases, run on the full vu |
+| front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built, tested on small cases, run on the full vu |
+| tests | 60 CTest tests, all passing at `8069213` and at `52c95bf` |
+| planted faults | four (engine twice, front end, constraints), all caught |
+| vu test block, bench and block specification | built; 49,995 cells after the flow's synthesis at full size |
+| reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
+| full vu start | frozen at a 1150 ps core clock, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns at placement |
+| full vu baseline and noise | the stock runs were still routing at this landing; not recorded |
+| sdp on the full vu | two attempts recorded (`runs/sdp-vu-1.md`, `runs/sdp-vu-2.md`); every trial undone, so the start stands |
+| first-release bars on the full vu | not met (see known issue 1) |
 | second release (IHP load-store unit, netlist drop) | not built |
 
 ## Known issues
 
 This list holds every missed target, failing test and part not yet built.
 
-1. The first release's bars are not met. On the full vu seven of eight lanes
-   find no legal fit and the one array that fits makes func-mode slow-corner
-   WNS go from -161 to -730 ps, so it is undone (`runs/sdp-vu-1.md`). The
-   cause is the placement of a whole 5,100-cell lane as one grid, and it is
-   being traced. This is the first attempt on the TNS bar.
-2. The routed baseline, its noise rerun and the tool's routed run with the
-   judge's before-and-after table are not yet recorded.
-3. `extract_mac8` fails: no arithmetic word is written for a product kept as
-   a net, so its bit order by forward cones cannot be checked.
-4. `place_sram1` and `place_sram2` fail: stages in an SRAM-anchored array
-   count from the capture register, not from the SRAM pins that the
-   specification now names as the source word.
-5. The trial time on the full vu is 30.3 s, just over the aim of 30 s. The
-   parasitics of the whole design are estimated again for every trial,
-   because no incremental estimate kept the timer consistent.
-6. Lanes are matched by shared cell functions (75%), not by equal slice
-   signatures, since flat synthesis maps equal lanes to different gates. On
-   the vu the scalar register file and the program store share their read
-   multiplexer and come out as one register-file datapath.
-7. The legalization guard adopts repair buffers only into fenced arrays. The
+1. The first release's TNS bar is not met. Two attempts on the full vu left
+   every trial undone: the best trial made func-mode slow-corner WNS -291 ps
+   and the latest -370 ps, against -161 ps at the start (`runs/sdp-vu-2.md`).
+   A whole 5,100-cell lane placed as one block is longer in wire than global
+   placement's spread, and the cells it displaces lose more. Only the middle
+   band can hold a whole lane, so 27,305 cells stay `no_fit`. The third
+   attempt, lanes split at their registers into stage datapaths, is not built.
+2. The routed baseline (three repair configurations), its noise rerun, the
+   tool's routed run and the judge's before-and-after table are not recorded,
+   so no bar has been judged on routed figures.
+3. The legalization guard adopts repair buffers only into fenced arrays. The
    tool's own regions are inclusive, and a buffer adopted into a full
    inclusive region stopped the post-tree legalization (`DPL-0017`), so
-   buffers on array nets are placed outside the arrays' regions by the
-   legalizer.
-8. The reduced vu meets its relaxed clock, so its CI configuration
+   buffers on array nets are placed by the legalizer wherever it finds room.
+4. Lanes are matched by shared cell functions (75%), not by equal slice
+   signatures, since flat synthesis maps equal lanes to different gates. The
+   enable search, the word keys and the arithmetic words use cut-offs chosen on
+   the vu and the small cases only. On the vu the scalar register file and
+   the program store share their read multiplexer and come out as one
+   register-file datapath.
+5. The trial time on the full vu was 30.3 s in the first attempt and 25.6 s
+   in the second, against the aim of 30 s. Parasitics of the whole design are
+   estimated again for every trial, since no incremental estimate kept the
+   timer consistent.
+6. No test covers the cluster shape, the move of a lane's shared cells into
+   its array, the local density count or displaced cells inside array boxes.
+7. The reduced vu meets its relaxed clock, so its CI configuration
    (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1` to make every datapath a
    candidate.
-9. The vu host port can accept a request for up to three host edges after
+8. The vu host port can accept a request for up to three host edges after
    `core_rst_n` asserts, since the reset reaches the port through a
    synchronizer. Such a request is never executed and is answered ABORT
    (`doc/vu.rst`, Core reset seen from the host).
-10. Gate-level simulation of the vu uses cell models that Yosys writes from
-    the kit's Liberty. The kit's own Verilog models give wrong results in
-    Verilator, whose sequential primitives update at once, and in Icarus two
-    of four clock settings read unknown values that were not traced.
-11. The test blocks are held to a smoke test (the bench and its directed
-    reset cases), not to coverage or mutants.
-12. `sdp::run` has not been run on IHP SG13G2; only the site model is tested
+9. Gate-level simulation of the vu uses cell models that Yosys writes from
+   the kit's Liberty (`tb/vu/gate.sh`), and it is not in CI. The kit's own
+   Verilog models give wrong results in Verilator, whose sequential primitives
+   update at once, and in Icarus two of four clock settings read unknown values
+   that were not traced.
+10. The test blocks are held to a smoke test (the bench and its directed reset
+    cases), not to coverage or mutants.
+11. `sdp::run` has not been run on IHP SG13G2; only the site model is tested
     there, on a stock floorplan.
