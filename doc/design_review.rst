@@ -149,7 +149,7 @@ run has not landed says so.
      - medium
      - Ties are broken by forward cones, then by inclusion among internal
        carry nets.
-     - ``extract_mac8`` (fails: no product word is written)
+     - ``extract_mac8``
    * - S5
      - A lane mirrored about a row boundary puts its bit 0 at the top while
        its SRAM's bit 0 pin is at the bottom.
