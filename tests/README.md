@@ -103,10 +103,10 @@ region left behind, a cell moved, an output file edited), as listed below.
 | extract_regfile2p | entry words members of one datapath with both read multiplexers, never boundaries | case 2 | failed on the engine before commit b4f1c68 |
 | extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | one lane moved to another structure; the scalar word made a member |
 | extract_accumulators | eight accumulator words, none mixing lanes | case 3 | failed on the engine before commit b4f1c68 (6 and 2 bits per lane) |
-| extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | fails on the engine (no product word) |
+| extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | failed on the engine before it wrote arithmetic words (no product word) |
 | extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
 | extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | two result bits swapped; a wrong width expected |
-| place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; fails on the engine (read flop placed before its XOR) |
+| place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; failed on the engine while it staged the read flop before its XOR |
 | select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
 | errors_config | thirteen kinds of bad configuration give SDP-006 with file and line | SDP-006 | a valid configuration among the broken ones; wrong file and line expected |
