@@ -25,3 +25,27 @@ vu-compare:
 
 vu-ci:
 	flow/vu/ci.sh
+
+# every recorded result, from committed files: the start, the three repair
+# configurations of the baseline, two at a time, and the unedited rerun of the best
+VU_CONFIGS := default margin drive
+VU_BASELINE := default
+
+.PHONY: vu-all vu-noise
+
+vu-all: vu-start
+	$(MAKE) -j2 $(addprefix vu-run-,$(VU_CONFIGS))
+	$(MAKE) vu-noise
+
+vu-run-%:
+	$(MAKE) vu-down RUN=$* CONFIG=$*
+	$(MAKE) vu-judge RUN=$*
+
+# the rerun must give the baseline's digests; compare then shows the noise,
+# and its setup TNS bar is expected to miss (exit 1), not to fail (exit 2)
+vu-noise:
+	$(MAKE) vu-down RUN=rerun CONFIG=$(VU_BASELINE)
+	$(MAKE) vu-judge RUN=rerun
+	diff $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 $(VU_BUILD)/runs/rerun/digests.sha256
+	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
+	  $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
