@@ -71,7 +71,7 @@ Figures come from the commits and runs named in `runs/`, the latest of them
 | vu test block, bench and block specification | built; 49,995 cells after the flow's synthesis at full size |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | frozen at a 1150 ps core clock, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns at placement |
-| full vu baseline and noise | the stock runs were still routing at this landing; not recorded |
+| full vu baseline and noise | the default repair configuration is routed and judged (`runs/vu-clock.md`): func slow-corner WNS -113.8 ps, TNS -4.28 ns, no DRC violation. The margin configuration was being judged, and the drive configuration and the noise rerun were routing, at this landing |
 | sdp on the full vu | two attempts recorded (`runs/sdp-vu-1.md`, `runs/sdp-vu-2.md`); every trial undone, so the start stands |
 | first-release bars on the full vu | not met (see known issue 1) |
 | second release (IHP load-store unit, netlist drop) | not built |
@@ -87,9 +87,11 @@ This list holds every missed target, failing test and part not yet built.
    placement's spread, and the cells it displaces lose more. Only the middle
    band can hold a whole lane, so 27,305 cells stay `no_fit`. The third
    attempt, lanes split at their registers into stage datapaths, is not built.
-2. The routed baseline (three repair configurations), its noise rerun, the
-   tool's routed run and the judge's before-and-after table are not recorded,
-   so no bar has been judged on routed figures.
+2. Of the three stock repair configurations only the default one is routed
+   and judged; the other two, the noise rerun, the tool's routed run and the
+   judge's before-and-after table are not recorded, so no bar has been judged
+   against the best baseline. The default configuration also fails sign-off's
+   clock slew check at the typical corner (`runs/vu-clock.md`).
 3. The legalization guard adopts repair buffers only into fenced arrays. The
    tool's own regions are inclusive, and a buffer adopted into a full
    inclusive region stopped the post-tree legalization (`DPL-0017`), so
