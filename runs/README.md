@@ -11,3 +11,6 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-start.md` | the frozen start | digest and start figures |
 | `sdp-vu-1.md` | sdp on the frozen full vu start | one array tried and undone (WNS -161 to -730 ps), cause traced |
 | `sdp-vu-2.md` | second attempt of sdp on the full vu | best trial -291 ps, latest -370 ps against the -161 ps start, still undone |
+
+`vu-probe-1150.png` is the flow's own final placement picture of the routed
+default-configuration run at 1150 ps (`build/vu/runs/probe`), scaled down.
