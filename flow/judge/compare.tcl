@@ -61,7 +61,7 @@ foreach mode {func hostclk} {
   }
   set base [figure $baseline $mode.slow.setup_wns_ps]
   set new [figure $candidate $mode.slow.setup_wns_ps]
-  bar "setup WNS $mode, ps" $base $new ">= $base" [expr {$new >= $base}]
+  bar "setup WNS $mode, ps" $base $new ">= [shown $base]" [expr {$new >= $base}]
 }
 
 # placement, routing and equivalence

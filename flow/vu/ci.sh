@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# reduced vu through global placement, then its constraints and taps by signoff --early
+# ci.sh [WORK]: reduced vu through global placement, then its constraints and
+# taps by signoff --early
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-work=build/vu/ci
+work=${1:-build/vu/ci}
 start=$(date +%s)
 flow/vu/flow.sh start "$work" VU_SIZE=ci NUM_CORES="${NUM_CORES:-8}"
 echo "vu-ci: placed in $(( $(date +%s) - start )) s"

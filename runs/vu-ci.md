@@ -2,17 +2,17 @@
 
 The reduced configuration (`LANES=2 W=8 REGS=4 BANKS=2`, core clock 1000 ps,
 host clock 1500 ps) is taken through synthesis, floorplan and global placement
-by `make vu-ci`, and its constraints and taps are then judged by
-`signoff run signoff/vu-ci.toml --early`. The core is sized at 20% so that the
+by `make vu-ci` (or `flow/vu/ci.sh WORK`), and its constraints and taps are
+then judged by `signoff run signoff/vu-ci.toml --early`. The core is sized at 20% so that the
 two SRAMs, 42 um tall each, fit one above the other.
 
 | figure | value |
 |---|---|
 | synthesized cells | 4,666 (Yosys count, buffers included) |
 | placed database | `build/vu/ci/results/asap7/vu/base/3_3_place_gp.odb` |
-| digest of that database | `e506cf7bec05e570...4a22d`, the same with 4 and 8 threads |
-| time, synthesis to global placement | 235 to 254 s on a shared machine |
-| time, whole script | 254 s plus 25 s of signoff |
+| digest of that database | `088ccd9fc4e88fdc...4613e`, the same in two folders and with 4 and 8 threads |
+| time, synthesis to global placement | 231 to 276 s on a shared machine |
+| time, whole script | about 4 minutes, signoff --early included |
 
 ```
 PASS  placement    2 of 2 items passed, 2 s
