@@ -168,6 +168,14 @@ database and never from the configuration.
    * - ``scratch_repair``
      - 1
      - time the start and each trial after a scratch ``repair_design``
+   * - ``wire_guard``
+     - 0
+     - 1 tries an array origin only where its weighted wire is no longer than
+       at global placement (see `Array placement`_)
+   * - ``stage_split``
+     - 0
+     - 1 ends every datapath at its register words, so that each pipeline
+       stage is a datapath of its own (see `Datapaths and lanes`_)
 
 An unknown statement or key, a value out of range, a corner role given twice or
 missing, and a mode without an SDC are errors (``SDP-006``).
@@ -320,6 +328,17 @@ ports.
   equal lanes to different gates, so equal canonical signatures are too
   strict a test.
 
+By default a datapath runs through its registers, so a multiply-add lane with
+its operand, product and accumulator registers is one datapath. With
+``stage_split 1`` a register word joins only the logic in front of it, and
+the words that feed it are its boundaries. The lane then falls into one
+datapath per stage (operand, product, accumulator), each a bit grid whose
+columns are the logic levels of that stage alone. A register file keeps its
+entries together in either case. A cell that reaches the members of one
+datapath forward belongs to that datapath, and only a cell that reaches none
+of them is owned by the datapath whose members it reads. Without the split the
+order is the reverse, so read logic stays with the word that it reads.
+
 Each datapath carries its width, its share of assigned cells (assigned cells
 over all cells in its cones), and its regularity: the share of slices whose
 cell count lies within half and twice the median slice.
@@ -385,6 +404,13 @@ The cost of an origin is the sum of three terms, all in database units:
   same way, which tells the shapes apart,
 * the overlap with each other cell that the array pushes out, weighted by
   that cell's criticality.
+
+With ``wire_guard 1`` an origin is never tried when the first two
+terms together exceed the same weighted wire length with the lane's cells at
+their global placement. Such an array would only move the loss to its
+neighbours, so a lane that has no origin within that bound anywhere in the
+core is left as ``no_fit``. An anchored lane that fails the bound beside its
+pins is planned as a free array, as when its pins cannot be reached.
 
 The criticality of a cell is 1 + 9c, where c = (f P - S) / P is held between
 0 and 1, f is ``candidate_fraction``, S is the worst slack through the cell

@@ -11,6 +11,8 @@ namespace eval sdp {
     search_rows 40
     search_sites 400
     scratch_repair 1
+    stage_split 0
+    wire_guard 0
   }
   # kind, lowest and highest value of each setting
   variable param_ranges {
@@ -25,6 +27,8 @@ namespace eval sdp {
     search_rows {integer 0 1000000}
     search_sites {integer 0 10000000}
     scratch_repair {integer 0 1}
+    stage_split {integer 0 1}
+    wire_guard {integer 0 1}
   }
 }
 

@@ -155,6 +155,7 @@ class Extractor {
       : snapshot_(snapshot), netlist_(snapshot, liberty) {
     coneDepth_ = static_cast<int>(snapshot.param("cone_depth", 12));
     minWidth_ = static_cast<int>(snapshot.param("min_width", 4));
+    stageSplit_ = snapshot.param("stage_split", 0) != 0;
   }
 
   Extraction run();
@@ -220,6 +221,7 @@ class Extractor {
   Netlist netlist_;
   int coneDepth_ = 12;
   int minWidth_ = 4;
+  bool stageSplit_ = false;  // a register word bounds its datapath's logic
 
   std::vector<int> controlKind_;  // per net, -1 for data
   std::vector<int> clockRoot_;    // per cell
@@ -1970,6 +1972,10 @@ void Extractor::buildDatapaths(Extraction& result) {
     if (!node[v] || boundary[v]) continue;
     for (int u : faninWords_[v]) {
       if (!node[u] || boundary[u]) continue;
+      // split at registers: a register word joins only the logic in front of it
+      if (stageSplit_ && u != static_cast<int>(v) && words_[u].kind == WordKind::Register &&
+          !entry[u])
+        continue;
       int unit = groups.find(u);
       if (cut[unit] && unit != groups.find(static_cast<int>(v))) continue;
       groups.join(u, static_cast<int>(v));
@@ -2032,8 +2038,9 @@ void Extractor::buildDatapaths(Extraction& result) {
         if (member.count(d)) found = found < 0 ? d : -2;
       return found;
     };
-    int single = owner(sourceMember);
-    if (single < 0) single = owner(sinkMember);
+    // split at registers, logic belongs to the stage that it ends in
+    int single = stageSplit_ ? owner(sinkMember) : owner(sourceMember);
+    if (single < 0) single = stageSplit_ ? owner(sourceMember) : owner(sinkMember);
     if (single >= 0)
       cellPaths[c] = {single};
     else

@@ -161,10 +161,12 @@ struct Placer::Layout {
   int dirX = 1, dirY = 1;
   int rowLo = 0, rowHi = 0, siteLo = 0, siteHi = 0;
   double internal = 0;  // weighted wire of the nets that stay inside the lane
+  double reference = 0;  // weighted wire of the same nets at global placement
 };
 
 struct Placer::Candidate {
   double cost;
+  double wire;
   int layout;
   int shiftRow;
   int shiftSite;
@@ -724,11 +726,14 @@ void Placer::finishLayout(const Lane& lane, Layout& layout) const {
   for (int n : nets) {
     Layout::Net net{false, INT64_MAX, INT64_MIN, INT64_MAX, INT64_MIN,
                     INT64_MAX, INT64_MIN, INT64_MAX, INT64_MIN, 1.0};
+    Coord gx0 = INT64_MAX, gx1 = INT64_MIN, gy0 = INT64_MAX, gy1 = INT64_MIN;
     double slack = std::numeric_limits<double>::infinity();
     for (const Term& term : s.nets[n].terms) {
       Coord x, y;
       auto inLane = term.inst >= 0 ? cellOf.find(term.inst) : cellOf.end();
       if (inLane != cellOf.end()) {
+        gx0 = std::min(gx0, centerX_[term.inst]), gx1 = std::max(gx1, centerX_[term.inst]);
+        gy0 = std::min(gy0, centerY_[term.inst]), gy1 = std::max(gy1, centerY_[term.inst]);
         const auto& cell = layout.cells[inLane->second];
         x = sites_.siteX(cell.site) + s.masters[cell.master].width / 2;
         y = sites_.rowY(cell.row) + sites_.rowHeight() / 2;
@@ -751,11 +756,14 @@ void Placer::finishLayout(const Lane& lane, Layout& layout) const {
       net.fixed = true;
       net.fx0 = std::min(net.fx0, x), net.fx1 = std::max(net.fx1, x);
       net.fy0 = std::min(net.fy0, y), net.fy1 = std::max(net.fy1, y);
+      gx0 = std::min(gx0, x), gx1 = std::max(gx1, x);
+      gy0 = std::min(gy0, y), gy1 = std::max(gy1, y);
     }
     if (period > 0 && std::isfinite(slack)) {
       double critical = (settings_.candidateFraction * period - slack) / period;
       net.weight = 1 + 9 * std::clamp(critical, 0.0, 1.0);
     }
+    if (gx1 >= gx0) layout.reference += net.weight * static_cast<double>(gx1 - gx0 + gy1 - gy0);
     if (!net.fixed) {
       layout.internal +=
           net.weight * static_cast<double>(net.ax1 - net.ax0 + net.ay1 - net.ay0);
@@ -765,7 +773,7 @@ void Placer::finishLayout(const Lane& lane, Layout& layout) const {
   }
 }
 
-double Placer::cost(const Layout& layout, int shiftRow, int shiftSite) const {
+double Placer::cost(const Layout& layout, int shiftRow, int shiftSite, double* wireOnly) const {
   Coord dx = shiftSite * sites_.siteWidth();
   Coord dy = shiftRow * sites_.rowHeight();
   double wire = 0;
@@ -774,6 +782,7 @@ double Placer::cost(const Layout& layout, int shiftRow, int shiftSite) const {
     Coord height = std::max(net.fy1, net.ay1 + dy) - std::min(net.fy0, net.ay0 + dy);
     wire += net.weight * static_cast<double>(width + height);
   }
+  if (wireOnly) *wireOnly = layout.internal + wire;
   double pushed = 0;
   for (const auto& extent : layout.extents) {
     int row = extent.row + shiftRow;
@@ -965,7 +974,12 @@ bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, 
              sites_.rowY(layout.rowHi + shiftRow) + sites_.rowHeight()};
     for (const Rect& other : boxes_)
       if (other.overlaps(box)) return;
-    candidates.push_back({cost(layout, shiftRow, shiftSite), layoutIndex, shiftRow, shiftSite});
+    double wire = 0;
+    double total = cost(layout, shiftRow, shiftSite, &wire);
+    // an origin where the array's nets come out longer than at global
+    // placement only moves the loss elsewhere, so it is never tried
+    if (settings_.wireGuard && wire > layout.reference) return;
+    candidates.push_back({total, wire, layoutIndex, shiftRow, shiftSite});
   };
   struct Range {
     int layout, rowLo, rowHi, siteLo, siteHi, rowStep, siteStep;

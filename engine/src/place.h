@@ -97,7 +97,7 @@ class Placer {
                                                int searchRows, int searchSites) const;
   static std::vector<int> pinTargets(const Lane& lane, double origin, double slot, double half,
                                      std::vector<double>& target);
-  double cost(const Layout& layout, int shiftRow, int shiftSite) const;
+  double cost(const Layout& layout, int shiftRow, int shiftSite, double* wireOnly = nullptr) const;
   bool searchWindow(const Lane& lane, const std::vector<Layout>& options, int searchRows,
                     int searchSites, bool alignedOnly,
                     std::set<std::tuple<int, int, int>>& failed, LaneResult& result);

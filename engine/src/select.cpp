@@ -32,6 +32,7 @@ Settings readSettings(const Snapshot& snapshot) {
   s.searchRows = static_cast<int>(setting(snapshot, "search_rows", s.searchRows, 0, big, true));
   s.searchSites =
       static_cast<int>(setting(snapshot, "search_sites", s.searchSites, 0, big, true));
+  s.wireGuard = setting(snapshot, "wire_guard", 0, 0, 1, true) != 0;
   return s;
 }
 

@@ -17,6 +17,7 @@ struct Settings {
   int coneDepth = 12;
   int searchRows = 40;
   int searchSites = 400;
+  bool wireGuard = false;
 };
 
 // reads the settings from the snapshot's param records
