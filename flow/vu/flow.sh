@@ -2,6 +2,7 @@
 # flow.sh start WORK [VAR=VALUE...]
 # flow.sh figures WORK
 # flow.sh down WORK START_ODB START_DIR CONFIG [GUARD]
+# flow.sh sdp WORK START_ODB SDP_CONFIG
 #
 # A stage runs again only when the digest of its inputs differs from the one
 # in its stamp, or an output no longer matches the digest recorded there.
@@ -151,12 +152,41 @@ down() {
   echo "$(basename "$work"): stage databases in $results"
 }
 
+# sdp on a start database into WORK/sdp; the run is redone when the start,
+# the configuration or its files, the front end or the engine's sources change
+sdp() {
+  local start_odb=$1 config=$2
+  local out=$work/sdp
+  local engine=${SDP_ENGINE:-$root/build/cmake/engine/sdp-engine}
+  [[ -x $engine ]] || { echo "flow.sh: no engine at $engine, run make engine" >&2; return 1; }
+  local files key
+  files=$(ls "$root"/tcl/*.tcl "$root"/engine/src/* "$root"/engine/CMakeLists.txt)
+  # shellcheck disable=SC2086
+  key=$( { echo "$tools"; echo "${settings[*]}"; digest "$start_odb" "$config" $flow_files $flow/hostclk.sdc $files |
+           sed "s#^$work/##"; } | sha256sum | cut -d' ' -f1)
+  if [[ -f $out/stamp && $(head -1 "$out/stamp") == "$key" && -f $out/3_3_place_gp_sdp.odb ]] &&
+     (cd "$out" && tail -n +2 "$out/stamp" | sha256sum --check --status 2>/dev/null); then
+    echo "sdp: up to date"
+    return
+  fi
+  rm -rf "$out"
+  mkdir -p "$out"
+  echo "sdp: running on $start_odb with $config"
+  SDP_START_ODB=$start_odb SDP_CONFIG=$config SDP_OUT=$out/sdp SDP_RESULT_ODB=$out/3_3_place_gp_sdp.odb \
+    SDP_ENGINE=$engine PLATFORM_DIR=$FLOW_HOME/platforms/asap7 NUM_CORES="${NUM_CORES:-7}" \
+    openroad -no_init -no_splash -exit "$root/tcl/run_sdp.tcl" >"$out/sdp.log" 2>&1 ||
+    { tail -n 20 "$out/sdp.log"; echo "sdp: failed, see $out/sdp.log" >&2; return 1; }
+  grep '^sdp:' "$out/sdp.log" || true
+  { echo "$key"; (cd "$out" && sha256sum 3_3_place_gp_sdp.odb); } >"$out/stamp"
+}
+
 main() {
   case $command in
     start) start "$@" ;;
     figures) figures ;;
     down) down "$@" ;;
-    *) echo "usage: flow.sh start|figures|down WORK ..." >&2; return 2 ;;
+    sdp) sdp "$@" ;;
+    *) echo "usage: flow.sh start|figures|down|sdp WORK ..." >&2; return 2 ;;
   esac
 }
 

@@ -2,7 +2,7 @@ VU_BUILD := build/vu
 VU_START := $(VU_BUILD)/start
 VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
 
-.PHONY: vu-start vu-down vu-judge vu-compare vu-ci
+.PHONY: vu-start vu-down vu-sdp vu-judge vu-compare vu-ci
 
 # frozen start: synthesis, floorplan and global placement
 vu-start:
@@ -13,6 +13,15 @@ vu-start:
 vu-down:
 	@test -n "$(RUN)" -a -n "$(CONFIG)" || { echo "vu-down needs RUN=name and CONFIG=name"; exit 2; }
 	flow/vu/flow.sh down $(VU_BUILD)/runs/$(RUN) $(or $(START),$(VU_START_ODB)) $(VU_START) $(CONFIG) $(GUARD)
+
+# sdp on the frozen start, then the stock downstream flow with the guard:
+# make vu-sdp RUN=name CONFIG=name [SDP_CONFIG=file]
+SDP_CONFIG ?= flow/vu/sdp.cfg
+vu-sdp: engine
+	@test -n "$(RUN)" -a -n "$(CONFIG)" || { echo "vu-sdp needs RUN=name and CONFIG=name"; exit 2; }
+	flow/vu/flow.sh sdp $(VU_BUILD)/runs/$(RUN) $(VU_START_ODB) $(SDP_CONFIG)
+	flow/vu/flow.sh down $(VU_BUILD)/runs/$(RUN) $(VU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
+	  $(VU_START) $(CONFIG) tcl/sdp.tcl
 
 vu-judge:
 	@test -n "$(RUN)" || { echo "vu-judge needs RUN=name"; exit 2; }
@@ -28,7 +37,7 @@ vu-ci:
 
 # every recorded result, from committed files: the start, the three repair
 # configurations of the baseline, two at a time, and the unedited rerun of the best
-VU_CONFIGS := default margin drive
+VU_CONFIGS := default margin treeonly
 VU_BASELINE := default
 
 .PHONY: vu-all vu-noise
