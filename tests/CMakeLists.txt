@@ -53,7 +53,7 @@ endfunction()
 sdp_test(fixture_liberty LABEL fixture SETUP liberty
   COMMAND ${TCLSH} ${TESTS_DIR}/lib/unpack_liberty.tcl)
 
-set(SMALL_CASES adder mult16 mac8 muxtree regfile32 regfile2p lanes4 lanes4_drop
+set(SMALL_CASES adder mult16 mac8 macpipe muxtree regfile32 regfile2p lanes4 lanes4_drop
   accumulators sram1 sram2 select)
 foreach(case ${SMALL_CASES})
   sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case} REQUIRES liberty
@@ -87,10 +87,12 @@ endforeach()
 
 # extraction on synthesized and placed cases
 
-foreach(case adder mult16 muxtree regfile32 regfile2p lanes4 accumulators mac8)
+foreach(case adder mult16 muxtree regfile32 regfile2p lanes4 accumulators mac8 macpipe)
   sdp_openroad_test(extract_${case} extraction/${case}.tcl
     LABEL extraction REQUIRES case_${case})
 endforeach()
+sdp_openroad_test(extract_regfile32_split extraction/regfile32.tcl
+  LABEL extraction REQUIRES case_regfile32 ENV SDP_STAGE_SPLIT=1)
 foreach(case lanes4 mac8)
   sdp_openroad_test(extract_rename_${case} extraction/rename.tcl
     LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case})

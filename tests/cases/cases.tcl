@@ -32,6 +32,10 @@ set cases {
     top lanes rtl lanes.sv params {-G W=10 -G LANES=4} period 160 abc area
     die {0 0 30 30} density 0.6
   }
+  macpipe {
+    top macpipe rtl macpipe.sv params {-G W=8} period 300
+    die {0 0 30 30} density 0.6
+  }
   accumulators {
     top accumulators rtl accumulators.sv params {-G W=8 -G LANES=8} period 160
     die {0 0 36 36} density 0.6

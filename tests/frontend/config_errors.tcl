@@ -21,6 +21,8 @@ set broken [list \
   width 5 [join [list "sdp-config 1" $slow $fast $mode "param min_width 0"] \n] \
   repair 5 [join [list "sdp-config 1" $slow $fast $mode "param scratch_repair 2"] \n] \
   number 5 [join [list "sdp-config 1" $slow $fast $mode "param max_trials many"] \n] \
+  split_range 5 [join [list "sdp-config 1" $slow $fast $mode "param stage_split 2"] \n] \
+  split_word 5 [join [list "sdp-config 1" $slow $fast $mode "param stage_split x"] \n] \
   role_twice 3 [join [list "sdp-config 1" $slow [regsub {^corner fast fast} $fast "corner other slow"] $mode] \n] \
   role_missing 0 [join [list "sdp-config 1" $slow $mode] \n] \
   no_mode 0 [join [list "sdp-config 1" $slow $fast] \n] \
@@ -48,6 +50,17 @@ foreach {name line text} $broken {
   db::same [db::dump] $start "database after $name"
   check_error_outputs $out SDP-006
 }
+
+# the split setting itself is valid and reaches the engine
+set config [file join $dir split.cfg]
+check::write_text $config "[join [list "sdp-config 1" $slow $fast $mode "param stage_split 1" $rc] \n]\n"
+set out [file join $dir out_split]
+lassign [db::try [list sdp::extract -config $config -out $out]] outcome message
+if {[check::equal $outcome ok "sdp::extract with stage_split 1 ($message)"]} {
+  set snapshot [split [check::read_text [check::need_file [file join $out snapshot.txt] "snapshot of the split configuration"]] \n]
+  check::that {"param stage_split 1" in $snapshot} "snapshot of the split configuration lacks 'param stage_split 1'"
+}
+db::same [db::dump] $start "database after the split configuration"
 
 set missing [file join $dir no_such.cfg]
 db::expect_error [list sdp::run -config $missing -out [file join $dir out_missing]] SDP-006 "missing configuration"

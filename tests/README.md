@@ -23,6 +23,7 @@ which the tests use as ground truth and the tool must not use.
 | adder | 16-bit registered ripple adder | extraction |
 | mult16 | 16 by 16 registered multiplier | extraction, partial-product columns |
 | mac8 | 8 by 8 multiply-accumulate, product kept as a net | extraction of the product order |
+| macpipe | 8 by 8 multiply-accumulate in three register stages: operands, 16-bit product, 20-bit accumulator with an enable | stage split |
 | muxtree | eight-word delay line into an eight-way mux | extraction, select nets |
 | regfile32 | 32 entries of 32 bits, one read port, adder write data | register-file words |
 | regfile2p | 8 entries of 16 bits, two read ports | register-file datapath |
@@ -49,6 +50,10 @@ each a complete `sdp::run` of 10 to 30 s.
 
 Labels: `unit` (engine and verdict procedures alone), `extraction`,
 `frontend` (commands in OpenROAD), `flow` (stock floorplans) and `fixture`.
+
+An extraction test that finds `SDP_STAGE_SPLIT` in its environment adds
+`param stage_split` with that value to its configuration and `_split` to its
+name, so one script serves both settings.
 
 The configurations that the tests write name the kit's wire RC script in an
 `rc` statement, and every OpenROAD test loads its database in a fresh
@@ -104,12 +109,14 @@ region left behind, a cell moved, an output file edited), as listed below.
 | extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | one lane moved to another structure; the scalar word made a member |
 | extract_accumulators | eight accumulator words, none mixing lanes | case 3 | failed on the engine before commit b4f1c68 (6 and 2 bits per lane) |
 | extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | failed on the engine before it wrote arithmetic words (no product word) |
+| extract_macpipe | by default the operand, product and accumulator words are members of one datapath. With `stage_split 1` the product and accumulator are in different datapaths, the product bounds the accumulator's datapath, and the operands bound the product's datapath and are not its members. Every multiplier cell (one that feeds only the product register) is in the product's datapath and none is a slice or shared cell of the accumulator's. Every adder cell (one between the product register and the accumulator alone) is in the accumulator's datapath and none is a slice of the product's. No logic cell of either has a stage above its logic depth from the nearest registers. Both snapshots carry `param stage_split`, 0 by default. The cells that the datapaths of the two runs cover are printed and not compared, because the specification does not promise that the split keeps them all | stage split | a copy whose split run used the default configuration (eight failures, among them 270 multiplier cells in the accumulator's datapath and 81 adder cells as product slices); a copy whose default run used `stage_split 1`; the front end of commit 9c87b02, which knows no `stage_split`; a front end that leaves the setting out of the snapshot; engine output altered: shared records removed, slices of the accumulator's datapath removed, its stages set to 99, its product boundary renamed; a copy that took the accumulator for an operand (no multiplier cell found) |
+| extract_regfile32_split | extract_regfile32 with `stage_split 1`, whose entries must still form one datapath, and the snapshot must carry the setting | stage split | a member record of one entry word moved to another datapath; a front end that leaves the setting out of the snapshot |
 | extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
 | extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | two result bits swapped; a wrong width expected |
 | place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; failed on the engine while it staged the read flop before its XOR |
 | select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
-| errors_config | thirteen kinds of bad configuration give SDP-006 with file and line | SDP-006 | a valid configuration among the broken ones; wrong file and line expected |
+| errors_config | fifteen kinds of bad configuration give SDP-006 with file and line, `stage_split 2` and `stage_split x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot | SDP-006 | a valid configuration among the broken ones; wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1`); a front end that leaves the setting out of the snapshot |
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
