@@ -303,10 +303,11 @@ its destination bit, or when it reaches no destination within ``cone_depth``.
 A ripple carry, which reaches every higher bit over many levels, therefore
 stays in its own slice. A cell that serves several datapaths is shared in
 each. How shared cells are placed is given under `Array placement`_.
-The stage of a cell is its logic level from the source word, and a register
-that no port or macro reaches has stage -1. In a datapath anchored to a macro
-the source word is the anchor's pin word, so stages count outward from the
-pins whatever register the datapath also holds.
+The stage of a logic cell is its logic level from the nearest register, port
+or macro pin behind it, so in a datapath anchored to a macro the logic behind
+the anchor's pins counts outward from them. A register bit takes the stage
+after the logic in front of it, or stage 0 when no member or boundary word of its datapath feeds
+it.
 
 Datapaths and lanes
 -------------------
@@ -329,15 +330,21 @@ ports.
   strict a test.
 
 By default a datapath runs through its registers, so a multiply-add lane with
-its operand, product and accumulator registers is one datapath. With
-``stage_split 1`` a register word joins only the logic in front of it, and
-the words that feed it are its boundaries. The lane then falls into one
-datapath per stage (operand, product, accumulator), each a bit grid whose
-columns are the logic levels of that stage alone. A register file keeps its
-entries together in either case. A cell that reaches the members of one
-datapath forward belongs to that datapath, and only a cell that reaches none
-of them is owned by the datapath whose members it reads. Without the split the
-order is the reverse, so read logic stays with the word that it reads.
+its operand, product and accumulator registers is one datapath. Its stages
+then share columns, because every stage counts its levels from its own
+registers. With ``stage_split 1`` a register word joins only the logic in
+front of it. The register words that feed it are its boundaries, while port
+and macro words still join the datapath that they feed, so an operand
+register read from an SRAM keeps the SRAM as its anchor. The lane then falls
+into one datapath per stage (operand, product, accumulator). A register
+file keeps its entries together in either case.
+
+A cell that reaches the members of one datapath forward belongs to that
+datapath, and only a cell that reaches none of them is owned by the datapath
+whose members it reads. Without the split the order is the reverse, so read
+logic stays with the word that it reads. Under the split, read multiplexers
+that end in a read-data register therefore belong to that register's
+datapath, and the entry words are its boundaries.
 
 Each datapath carries its width, its share of assigned cells (assigned cells
 over all cells in its cones), and its regularity: the share of slices whose

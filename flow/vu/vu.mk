@@ -35,16 +35,18 @@ vu-compare:
 vu-ci:
 	flow/vu/ci.sh
 
-# every recorded result, from committed files: the start, the three repair
-# configurations of the baseline, two at a time, and the unedited rerun of the best
-VU_CONFIGS := default margin treeonly
+# every recorded result, from committed files: the start, the four repair
+# configurations of the baseline, two at a time, the unedited rerun of the
+# best, and the tool's runs with and without trials
+VU_CONFIGS := default margin treeonly drive
 VU_BASELINE := default
 
-.PHONY: vu-all vu-noise
+.PHONY: vu-all vu-noise vu-tool
 
 vu-all: vu-start
 	$(MAKE) -j2 $(addprefix vu-run-,$(VU_CONFIGS))
 	$(MAKE) vu-noise
+	$(MAKE) vu-tool
 
 vu-run-%:
 	$(MAKE) vu-down RUN=$* CONFIG=$*
@@ -58,3 +60,13 @@ vu-noise:
 	diff $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 $(VU_BUILD)/runs/rerun/digests.sha256
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
+
+# sdp with no trial, then with the vu configuration, both on the baseline's
+# downstream configuration; compare exits 1 on a missed bar, which is recorded
+vu-tool:
+	$(MAKE) vu-sdp RUN=sdp-none CONFIG=$(VU_BASELINE) SDP_CONFIG=flow/vu/sdp-none.cfg
+	$(MAKE) vu-judge RUN=sdp-none
+	$(MAKE) vu-sdp RUN=sdp CONFIG=$(VU_BASELINE)
+	$(MAKE) vu-judge RUN=sdp
+	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
+	  $(VU_BUILD)/runs/sdp/figures.json $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
