@@ -2,7 +2,7 @@ VU_BUILD := build/vu
 VU_START := $(VU_BUILD)/start
 VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
 
-.PHONY: vu-start vu-down vu-sdp vu-judge vu-compare vu-ci
+.PHONY: vu-start vu-down vu-sdp vu-integrity vu-judge vu-compare vu-ci
 
 # frozen start: synthesis, floorplan and global placement
 vu-start:
@@ -22,6 +22,10 @@ vu-sdp: engine
 	flow/vu/flow.sh sdp $(VU_BUILD)/runs/$(RUN) $(VU_START_ODB) $(SDP_CONFIG)
 	flow/vu/flow.sh down $(VU_BUILD)/runs/$(RUN) $(VU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
 	  $(VU_START) $(CONFIG) tcl/sdp.tcl
+
+vu-integrity:
+	@test -n "$(RUN)" || { echo "vu-integrity needs RUN=name"; exit 2; }
+	flow/vu/integrity.sh $(VU_BUILD)/runs/$(RUN)
 
 vu-judge:
 	@test -n "$(RUN)" || { echo "vu-judge needs RUN=name"; exit 2; }
@@ -68,5 +72,6 @@ vu-tool:
 	$(MAKE) vu-judge RUN=sdp-none
 	$(MAKE) vu-sdp RUN=sdp CONFIG=$(VU_BASELINE)
 	$(MAKE) vu-judge RUN=sdp
+	$(MAKE) vu-integrity RUN=sdp
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/sdp/figures.json $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
