@@ -51,5 +51,6 @@ routed trial of this configuration failed sign-off's port skew (134 ps against
 core clock of that mode is now a generated clock at the clock mux output
 (`core_host_clk`), and its crossings keep the bound of the main mode.
 
-Not checked here: anything after global placement. Routing of this
-configuration took 14 minutes in a trial, so it is left to the lead's CI plan.
+Not checked here: anything after global placement. Detailed routing of this
+configuration took 14 minutes in a trial run, so CI stops at global routing
+(`flow/vu/ci_sdp.sh`).
