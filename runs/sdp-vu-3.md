@@ -52,11 +52,17 @@ compared with the same nets at global placement:
 | operand | 8 | 0.996 to 1.116 |
 | product (multiplier) | 8 | 1.70 to 3.16 |
 | accumulator | 8 | 1.23 to 2.36 |
+| whole lane, without the split | 8 | 1.64 to 2.78 |
 
 Global placement interleaves each adder with the product flops that feed it,
 which sit in the multiplier's output columns. A stage array pulls the adder
 away from those flops, and a multiplier grid stretches the partial-product
 plane, so no shape of either stage comes out shorter than global placement.
+Each lane is also spread by global placement over the middle band and up to
+three channels between SRAMs, while an array must lie in one band, so every
+array gathers cells from several bands into one. The best shape of every
+stage and of every whole lane was the cluster, and even it keeps the lane's
+relative positions only within one band.
 
 ## Fix and result
 
