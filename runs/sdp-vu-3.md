@@ -60,9 +60,10 @@ away from those flops, and a multiplier grid stretches the partial-product
 plane, so no shape of either stage comes out shorter than global placement.
 Each lane is also spread by global placement over the middle band and up to
 three channels between SRAMs, while an array must lie in one band, so every
-array gathers cells from several bands into one. The best shape of every
-stage and of every whole lane was the cluster, and even it keeps the lane's
-relative positions only within one band.
+array gathers cells from several bands into one. For every product and
+accumulator stage and every whole lane the best shape was a content-sized one
+(a compact grid or a cluster), and even a cluster keeps the lane's relative
+positions only within one band.
 
 ## Fix and result
 
