@@ -143,3 +143,12 @@ foreach(order array_first displace_first)
 endforeach()
 sdp_openroad_test(guard_baseline_mac8 frontend/guard_baseline.tcl
   LABEL frontend REQUIRES case_mac8 ENV SDP_CASE=mac8)
+
+# whole runs on IHP SG13G2 cases, checked against what every run promises
+
+foreach(case adder_ihp lanes4_ihp)
+  sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case}
+    COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
+  sdp_openroad_test(run_checks_${case} frontend/run_checks.tcl
+    LABEL frontend REQUIRES case_${case} TIMEOUT 120 ENV SDP_CASE=${case})
+endforeach()

@@ -1,4 +1,4 @@
-# small placed cases; sizes in microns, periods in ps
+# small placed cases; sizes in microns, periods in ps, kit asap7 unless given
 set cases {
   adder {
     top adder rtl adder.sv params {-G W=16} period 180
@@ -54,5 +54,13 @@ set cases {
   select {
     top select_path rtl {select_path.sv} params {-G W=8 -G ENTRIES=32 -G RW=16} period 950 abc area
     die {0 0 50 50} density 0.6
+  }
+  adder_ihp {
+    kit ihp top adder rtl adder.sv params {-G W=16} period 3800
+    die {0 0 115 115} density 0.6
+  }
+  lanes4_ihp {
+    kit ihp top lanes rtl lanes.sv params {-G W=8 -G LANES=4} period 2400
+    die {0 0 145 145} density 0.6
   }
 }

@@ -1,8 +1,23 @@
 yosys -import
 
-set libs {}
-foreach name {SEQ INVBUF SIMPLE AO OA} {
-  lappend libs {*}[glob $::env(SDP_LIBDIR)/asap7sc7p5t_${name}_RVT_SS_nldm_2*.lib]
+# slow-corner Liberty, cells to avoid, tie cells and the buffer of each kit
+switch $::env(SDP_KIT) {
+  asap7 {
+    set libs {}
+    foreach name {SEQ INVBUF SIMPLE AO OA} {
+      lappend libs {*}[glob $::env(SDP_LIBDIR)/asap7sc7p5t_${name}_RVT_SS_nldm_2*.lib]
+    }
+    set avoid {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+    set ties {-hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L}
+    set buffer {BUFx2_ASAP7_75t_R A Y}
+  }
+  ihp {
+    set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set avoid {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+    set ties {-hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO}
+    set buffer {sg13g2_buf_1 A X}
+  }
+  default { error "unknown kit $::env(SDP_KIT)" }
 }
 set libs [lsort -unique $libs]
 set macro_libs {}
@@ -21,7 +36,7 @@ synth -top $::env(SDP_TOP) -flatten
 yosys rename -wire
 
 set dont_use {}
-foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} {
+foreach pattern $avoid {
   lappend dont_use -dont_use $pattern
 }
 set liberty_args {}
@@ -40,8 +55,8 @@ switch $::env(SDP_ABC) {
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-insbuf -buf BUFx2_ASAP7_75t_R A Y
+hilomap -singleton {*}$ties
+insbuf -buf {*}$buffer
 opt_clean -purge
 stat
 write_verilog -noattr -noexpr -nohex -nodec $::env(SDP_OUT)

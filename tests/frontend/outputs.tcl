@@ -40,17 +40,9 @@ foreach slice [records::of $records slice] {
 foreach shared [records::of $records shared] {
   dict set cells [lindex $shared 1] [lindex $shared 0]
 }
-set lines [split [string trimright [check::read_text [check::need_file [file join $out left.tsv] left.tsv]] \n] \n]
-check::equal [lindex $lines 0] "cell\tdatapath\treason\tfigure" "header of left.tsv"
 set left {}
-set reasons {not_critical irregular narrow no_fit shared_cell not_tried trial_worsened dropped_final}
-foreach line [lrange $lines 1 end] {
-  set fields [split $line \t]
-  if {![check::equal [llength $fields] 4 "fields of left.tsv line '$line'"]} continue
-  lassign $fields cell path reason figure
-  check::that {$reason in $reasons} "reason '$reason' of $cell"
-  check::that {[check::is_number $figure]} "figure '$figure' of $cell is not a number"
-  check::that {![dict exists $left $cell]} "$cell appears twice in left.tsv"
+foreach line [plan::left [file join $out left.tsv]] {
+  lassign $line cell path reason figure
   check::that {![dict exists $kept $cell]} "$cell is in array [expr {[dict exists $kept $cell] ? [dict get $kept $cell] : ""}] and in left.tsv"
   dict set left $cell $reason
 }

@@ -7,7 +7,7 @@ source [file join $tests cases cases.tcl]
 if {![dict exists $cases $name]} {
   check::stop "unknown case $name"
 }
-set case [dict merge {params {} abc speed macros {}} [dict get $cases $name]]
+set case [dict merge {kit asap7 params {} abc speed macros {}} [dict get $cases $name]]
 set dir [file join [check::env SDP_CASES_WORK] $name]
 file delete -force $dir
 file mkdir $dir
@@ -15,18 +15,23 @@ set flow [check::env FLOW_HOME]
 set libdir [file join [check::env SDP_CASES_WORK] lib]
 set top [dict get $case top]
 set period [dict get $case period]
+set kit [dict get $case kit]
 
+# the SDC is in the time unit of the kit's Liberty (ps for ASAP7, ns for IHP)
+set sdc_period [expr {$kit eq "ihp" ? $period / 1000.0 : $period}]
 set sdc [list \
-  "create_clock -name core_clock -period $period \[get_ports clk\]" \
-  "set_input_delay [expr {0.2 * $period}] -clock core_clock \[delete_from_list \[all_inputs\] \[get_ports clk\]\]" \
-  "set_output_delay [expr {0.2 * $period}] -clock core_clock \[all_outputs\]"]
+  "create_clock -name core_clock -period $sdc_period \[get_ports clk\]" \
+  "set_input_delay [expr {0.2 * $sdc_period}] -clock core_clock \[delete_from_list \[all_inputs\] \[get_ports clk\]\]" \
+  "set_output_delay [expr {0.2 * $sdc_period}] -clock core_clock \[all_outputs\]"]
 check::write_text [file join $dir $name.sdc] "[join $sdc \n]\n"
+check::write_text [file join $dir kit.txt] "$kit\n"
 
 set masters [lsort -unique [lmap macro [dict get $case macros] {lindex $macro 1}]]
 check::write_text [file join $dir macros.txt] "$masters\n"
 set macro_libs [lmap master $masters {file join $flow platforms asap7 lib NLDM $master.lib}]
 
 set ::env(TMPDIR) /tmp
+set ::env(SDP_KIT) $kit
 set ::env(SDP_LIBDIR) $libdir
 set ::env(SDP_TOP) $top
 set ::env(SDP_PARAMS) [dict get $case params]

@@ -61,12 +61,17 @@ proc cases::macros {name} {
   return [string trim [check::read_text $path]]
 }
 
+proc cases::kit {name} {
+  set path [check::need_file [file join [check::env SDP_CASES_WORK] $name kit.txt] "kit of case $name"]
+  return [string trim [check::read_text $path]]
+}
+
 proc cases::load {name} {
   read_db [cases::db $name]
 }
 
 # the configuration of a built case, with every scene of its constraints
 proc cases::config {name dir {params {}}} {
-  return [cases::write_config [file join $dir sdp.cfg] asap7 [list func [cases::sdc $name]] \
+  return [cases::write_config [file join $dir sdp.cfg] [cases::kit $name] [list func [cases::sdc $name]] \
       $params [cases::macros $name]]
 }

@@ -8,6 +8,27 @@ proc plan::read {path} {
   return $records
 }
 
+# lines of left.tsv as {cell datapath reason figure}, each with four fields,
+# a known reason and a numeric figure, and no cell twice
+proc plan::left {path} {
+  set lines [split [string trimright [check::read_text [check::need_file $path left.tsv]] \n] \n]
+  check::equal [lindex $lines 0] "cell\tdatapath\treason\tfigure" "header of left.tsv"
+  set reasons {not_critical irregular narrow no_fit shared_cell not_tried trial_worsened dropped_final}
+  set seen {}
+  set result {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {![check::equal [llength $fields] 4 "fields of left.tsv line '$line'"]} continue
+    lassign $fields cell path reason figure
+    check::that {$reason in $reasons} "reason '$reason' of [ex::plain $cell]"
+    check::that {[check::is_number $figure]} "figure '$figure' of [ex::plain $cell] is not a number"
+    check::that {![dict exists $seen $cell]} "[ex::plain $cell] appears twice in left.tsv"
+    dict set seen $cell 1
+    lappend result $fields
+  }
+  return $result
+}
+
 # dict of array id to its fields and cells, each cell {inst x y orient}
 proc plan::arrays {records} {
   set arrays {}

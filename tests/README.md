@@ -31,6 +31,17 @@ which the tests use as ground truth and the tool must not use.
 | accumulators | eight 8-bit accumulators with one enable | one word per lane |
 | sram1, sram2 | read data of one or two fakeram7_256x32 through an XOR to registers; in sram2 the left SRAM is turned 180 degrees | arrays aligned to SRAM pins, mirrored lanes, runs |
 | select | 8 by 8 multiplier beside a 32-entry register-file read whose select nets break slew limits | selection on repaired timing |
+| adder_ihp | adder for IHP SG13G2 with a 3.8 ns clock | a whole run on IHP that keeps its array |
+| lanes4_ihp | lanes4 for IHP SG13G2 with a 2.4 ns clock | a whole run on IHP with cells left to the placer |
+
+The cases named `_ihp` are synthesized for the IHP SG13G2 standard cells
+instead, from the platform's slow-corner Liberty where it lies and without the
+platform's don't-use cells. Every usable IHP flop has a reset, so synthesis ties
+the reset pins to one tie-high cell. They are placed with the platform's own
+track, tap and power-grid scripts. IHP has no tap cells, so its tap script only
+cuts the rows. The core is inset from the die by the platform's core margin of
+17.5 um, which the core ring of its power grid needs, and the SDC is written in
+ns, the time unit of the kit's Liberty.
 
 The site-model tests on stock floorplans run the flow's own `make floorplan`
 on the block in `cases/orfs/` (`cases/orfs_floorplan.sh`) for ASAP7 and IHP
@@ -124,3 +135,4 @@ region left behind, a cell moved, an output file edited), as listed below.
 | displaced_array_first_sram1, displaced_displace_first_sram1 | two kept trials on a hand-made plan in which cells of one trial's array are displaced by the other trial, in either order: every such cell on its array site, every other displaced cell on its own site, the placed cells legal and free of one another, each such cell placed once in changes.tcl, and a replay on the start in a fresh session equal to the run | displaced cells | fails on the front end before commit 9465562 (cells moved to their displaced sites, and placed twice in changes.tcl in both orders); copies of the test that expected the other order, destroyed a group after the run, ran the real engine, moved a displaced cell onto an array cell, dropped the last line of changes.tcl and spoiled its digest |
 | guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | a cell moved inside the guard |
 | outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity of one and of one cell moved | outputs | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report |
+| run_checks_adder_ihp, run_checks_lanes4_ihp | `sdp::run` in a fresh session on the kit's slow and fast Liberty, one mode and the kit's wire RC script ends without error; snapshot, plan, changes.tcl, report.txt, left.tsv and sdp.def parse, each with the start digest where it carries one; snapshot clock periods in ps; the plan's row height, site width, grid and row count equal the database's; at least one candidate with a planned array; each kept array is a group whose region is the array box, with its cells PLACED on their planned sites; every datapath cell is kept or in left.tsv once, with a known reason, a number and its own datapath, and every engine `left` cell is there; the report's datapath table, trial verdicts, scenes and counts by reason agree with the plan and left.tsv; connections unchanged; with an array kept, every cell that the run placed is where changes.tcl puts it, on a row of its own site, legal and off the via keep-outs, else the database equals the start; sdp.def read onto the start and changes.tcl replayed on it give the run; a guarded detailed placement then passes `check_placement` with integrity 1. At commit d5fcf13 adder_ihp kept its one array and lanes4_ihp undid its trial, so both branches ran | IHP SG13G2, outputs, replay | copies of the test that spoiled after the run: the plan and snapshot digests, the change-list version, a change with a fractional x and R90, a change repeated, the snapshot clock in ns, a group member removed, a box added to a region, an array cell moved by 1 dbu in x and in y and flipped to FS in an N row, a via record over the whole core, the report's status, digest, datapath cell count, trial verdict (both ways), scene lines and a reason count, left.tsv's header, a reason, a figure, a field, a datapath, a line repeated, removed or naming a kept cell, an input disconnected, a cell moved when nothing was kept, a region box, a group member, an extra group and a component in sdp.def, a place in changes.tcl, a cell moved by 1 dbu and an array cell by one site after detailed placement, a guard that fails; engine output altered: the plan truncated (SDP-011), array cells off their sites or FS in N rows (SDP-010 from the front end, so the run fails), the model's site width changed, a row removed, the candidates removed; with trials and displaced records removed the test passes and fails with one cell moved |
