@@ -71,6 +71,8 @@ sdp_test(engine_sites_rules LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/sites_rules.tcl)
 sdp_test(engine_plan_rules LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/plan_rules.tcl)
+sdp_test(engine_wire_guard LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/wire_guard.tcl)
 
 # trial verdicts in plain Tcl
 

@@ -23,6 +23,8 @@ set broken [list \
   number 5 [join [list "sdp-config 1" $slow $fast $mode "param max_trials many"] \n] \
   split_range 5 [join [list "sdp-config 1" $slow $fast $mode "param stage_split 2"] \n] \
   split_word 5 [join [list "sdp-config 1" $slow $fast $mode "param stage_split x"] \n] \
+  guard_range 5 [join [list "sdp-config 1" $slow $fast $mode "param wire_guard 2"] \n] \
+  guard_word 5 [join [list "sdp-config 1" $slow $fast $mode "param wire_guard x"] \n] \
   role_twice 3 [join [list "sdp-config 1" $slow [regsub {^corner fast fast} $fast "corner other slow"] $mode] \n] \
   role_missing 0 [join [list "sdp-config 1" $slow $mode] \n] \
   no_mode 0 [join [list "sdp-config 1" $slow $fast] \n] \
@@ -61,6 +63,24 @@ if {[check::equal $outcome ok "sdp::extract with stage_split 1 ($message)"]} {
   check::that {"param stage_split 1" in $snapshot} "snapshot of the split configuration lacks 'param stage_split 1'"
 }
 db::same [db::dump] $start "database after the split configuration"
+
+# the guard setting reaches the snapshot, 0 by default
+foreach {name setting} {guard_default "" guard_on "param wire_guard 1"} {
+  set lines [list "sdp-config 1" $slow $fast $mode $rc]
+  if {$setting ne ""} {
+    lappend lines $setting
+  }
+  set config [file join $dir $name.cfg]
+  check::write_text $config "[join $lines \n]\n"
+  set out [file join $dir out_$name]
+  set want [expr {$setting eq "" ? "param wire_guard 0" : $setting}]
+  lassign [db::try [list sdp::extract -config $config -out $out]] outcome message
+  if {[check::equal $outcome ok "sdp::extract with '$want' ($message)"]} {
+    set snapshot [split [check::read_text [check::need_file [file join $out snapshot.txt] "snapshot of $name.cfg"]] \n]
+    check::that {$want in $snapshot} "snapshot of $name.cfg lacks '$want'"
+  }
+  db::same [db::dump] $start "database after $name.cfg"
+}
 
 set missing [file join $dir no_such.cfg]
 db::expect_error [list sdp::run -config $missing -out [file join $dir out_missing]] SDP-006 "missing configuration"

@@ -268,3 +268,16 @@ proc snap::asap7_rows {count x y sites} {
     snap::add row ROW_$row asap7sc7p5t $x [expr {$y + 270 * $row}] $orient $sites 54
   }
 }
+
+# y, x and orientation in rows of snap::asap7_rows laid from X0 Y0
+proc snap::row_y {row {y0 1080}} {
+  return [expr {$y0 + 270 * $row}]
+}
+
+proc snap::site_x {site {x0 1080}} {
+  return [expr {$x0 + 54 * $site}]
+}
+
+proc snap::row_orient {row} {
+  return [expr {$row % 2 ? "FS" : "N"}]
+}

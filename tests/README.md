@@ -86,6 +86,11 @@ SDP_MUTATION='s/^(srow \S+ \S+ \S+) N /\1 FS /' SDP_TEST_WORK=/tmp/work \
 tclsh tests/engine/sites_rules.tcl
 ```
 
+With `SDP_MUTATION_IF` set to an extended regular expression, only the output
+for a snapshot that matches it is altered, so that a mutation reaches the plans
+of one setting (`^param wire_guard 1$`) or of one hand-written case
+(`^design open_1$`) alone.
+
 The displaced-cell tests need a plan that the engine does not make, so
 `lib/conflict_engine.tcl` stands in for it: it runs the engine named by
 `SDP_REAL_ENGINE` and replaces the arrays and trials of its plan with two
@@ -110,6 +115,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 |---|---|---|---|
 | engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | engine output altered: row orientation, band rows and extent, each mask reason removed, model, missing `end`; a wrapper that rewrote the error codes |
 | engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure, a TNS share of zero for every candidate of a design that meets timing | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans; the zero-TNS case fails on planted fault F3, which divides by a zero TNS |
+| engine_wire_guard | each hand-written case with `wire_guard` 0 and 1. A four-bit free lane whose cells lie in six small pockets of a region full of hard blockages gets an array beyond the blockages without the guard, and with it no array, every slice cell left as `no_fit` with a band width as its figure and every shared cell left too. The same cells in an open region keep the same array with the guard. A 32-bit lane on the read pins of a fakeram7_256x32 keeps the same array beside its pins with the guard when its cells lie scattered over the core, and is planned as a free array, most of its cells off their pin rows, when its cells lie beside their ports at the far edge. The premise of each case is checked on the test's own half-perimeter length of the signal nets (pin centres): no pocket holds the padded lane, right of the blockages the port nets alone are more than twice the wire at global placement, the open and spread arrays are below 0.8 and the ports-layout array beside the pins above 1.25 times it | array placement, wire guard | a copy whose guarded snapshots said `wire_guard 0` (42 failures, among them the full-region lane in an array and the ports-layout lane beside its pins); plans of `wire_guard 1` altered: lane arrays removed, a cell or an array box moved, a left record added for a kept cell; the `no_fit` figure set to 9999; `no_fit` and `shared_cell` renamed; the `shared_cell` records removed; slice records removed; an extra field; in the unguarded plans the full-region array removed or its box moved into the blockages, and a cell moved off its pin row; copies that break a premise: blockages only to site 100, a pocket of 23 rows, every cell in one pocket (the open array then longer, and the lane left by the guard), the spread cells placed as in the ports layout, `search_sites 400` for the anchored lanes (the array beside the pins then 1.23 times the wire); a copy that read no pin shapes |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
@@ -127,7 +133,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; failed on the engine while it staged the read flop before its XOR |
 | select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
-| errors_config | fifteen kinds of bad configuration give SDP-006 with file and line, `stage_split 2` and `stage_split x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot | SDP-006 | a valid configuration among the broken ones; wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1`); a front end that leaves the setting out of the snapshot |
+| errors_config | seventeen kinds of bad configuration give SDP-006 with file and line, `stage_split 2`, `stage_split x`, `wire_guard 2` and `wire_guard x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot; the snapshot carries `param wire_guard 0` by default and `param wire_guard 1` when it is set | SDP-006 | a valid configuration among the broken ones (also `wire_guard 1` in place of `wire_guard 2`); wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1` and on `wire_guard 1`); a front end that leaves the setting out of the snapshot, and one that leaves out `wire_guard`; a front end that accepts `wire_guard 2` (the engine then stops with SDP-011) |
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
