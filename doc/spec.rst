@@ -788,8 +788,9 @@ in rank order, and only the first ``max_trials`` trials are planned. A
 candidate cell that has neither an array nor a ``left`` record is left by the
 front end as ``not_tried``. A shared cell that serves one datapath only
 moves with that datapath's array as `Array placement`_ describes, and every
-other shared cell is left as ``shared_cell``. Fixed, multi-height or macro
-cells inside a datapath are left as ``no_fit``.
+other shared cell is left as ``shared_cell``, also when its lane has no array.
+The slice cells of a lane without an array, and fixed, multi-height or macro
+cells inside a datapath, are left as ``no_fit``.
 
 Reason codes
 ------------

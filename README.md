@@ -44,8 +44,13 @@ folder outside the checkout:
 | `make vu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl/sdp.tcl]` | the stock downstream flow from a start under a repair configuration of `flow/vu/repair/` |
 | `make vu-judge RUN=name` | judges a routed run in fresh processes into `figures.json` |
 | `make vu-compare A=base B=candidate [NOISE=rerun]` | the before-and-after table with a pass or miss per bar |
+| `make vu-sdp RUN=name CONFIG=name [SDP_CONFIG=file]` | sdp on the frozen start (`flow/vu/sdp.cfg` by default), then the downstream flow with the legalization guard |
+| `make vu-integrity RUN=name` | the share of array cells on their planned sites after detailed placement, global routing and detailed routing |
+| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, and the tool's runs with nothing selected and with `flow/vu/sdp.cfg` |
 
-Each stage reruns only when the content digest of its inputs changes.
+Each stage, sdp included, reruns only when the content digest of its inputs
+changes. `flow/vu/plan_picture.py` draws a plan over its snapshot for the run
+records.
 
 Using the tool on a placed database, in a fresh `openroad` process:
 
