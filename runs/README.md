@@ -11,6 +11,10 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-start.md` | the frozen start | digest and start figures |
 | `sdp-vu-1.md` | sdp on the frozen full vu start | one array tried and undone (WNS -161 to -730 ps), cause traced |
 | `sdp-vu-2.md` | second attempt of sdp on the full vu | best trial -291 ps, latest -370 ps against the -161 ps start, still undone |
+| `vu-baseline.md` | four repair configurations routed and judged, and the unedited rerun | default is the baseline (TNS -4,284.2 ps, WNS -113.76 ps); drive equals default; the rerun reproduces every digest |
+| `sdp-vu-3.md` | third attempt: lanes split at their registers, then the wire guard | first kept trial, TNS -13,323 to -13,294 ps at placement; every product and accumulator stage 1.2 to 3.2 times the wire of global placement |
 
-`vu-probe-1150.png` is the flow's own final placement picture of the routed
-default-configuration run at 1150 ps (`build/vu/runs/probe`), scaled down.
+`vu-probe-1150.png`, `vu-margin.png` and `vu-treeonly.png` are the flow's own
+final placement pictures of routed runs, scaled down. The `sdp-vu-*.png`
+pictures of the second attempt on are drawn from a run's snapshot and plan by
+`flow/vu/plan_picture.py`.
