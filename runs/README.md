@@ -16,5 +16,5 @@ logs and netlists stay under `build/`, outside the repository.
 
 `vu-probe-1150.png`, `vu-margin.png` and `vu-treeonly.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-*.png`
-pictures of the second attempt on are drawn from a run's snapshot and plan by
+pictures of the third attempt on are drawn from a run's snapshot and plan by
 `flow/vu/plan_picture.py`.
