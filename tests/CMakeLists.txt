@@ -73,6 +73,8 @@ sdp_test(engine_plan_rules LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/plan_rules.tcl)
 sdp_test(engine_wire_guard LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/wire_guard.tcl)
+sdp_test(engine_shared_cells LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/shared_cells.tcl)
 
 # trial verdicts in plain Tcl
 
@@ -109,6 +111,13 @@ sdp_openroad_test(extract_netlist_drop_lanes4_drop extraction/netlist_drop.tcl
 foreach(case sram1 sram2)
   sdp_openroad_test(place_${case} placement/sram.tcl
     LABEL frontend REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
+
+# free array shapes, density and displaced cells on a placed multiplier
+
+foreach(rule cluster density displaced)
+  sdp_openroad_test(array_${rule}_mult16 placement/array_shapes.tcl
+    LABEL frontend REQUIRES case_mult16 ENV SDP_CASE=mult16 SDP_ARRAY_RULE=${rule})
 endforeach()
 
 # selection on repaired timing

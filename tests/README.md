@@ -49,6 +49,21 @@ SG13G2. The engine unit tests build their snapshots in Tcl
 (`lib/snapshot.tcl`), taking cell geometry from the kit LEF and Liberty from
 the kit. No file is taken from elsewhere, so `tests/fixtures/` is empty.
 
+The array tests on mult16 (`array_*_mult16`) plan six variants of the snapshot
+that `sdp::extract` writes for the placed case. In the first the cells are as
+placed, and in the second they are spread 2.5 times along the rows about their
+centroid. In the third every movable cell is moved to the row that holds its
+centre, and filler buffers (BUFx2) are added until each 40-site window of a
+row is 55% covered. The fourth moves all of these up by half a row (135
+units), and the fifth keeps the cells as placed with the same fillers 100
+units up. The sixth has the cells on the rows and a fill of 95%. Every cell
+moved off the rows lies across two rows, so the local density must not change
+between the third, fourth and fifth. `engine_shared_cells` writes two
+eight-bit adder lanes of one structure by hand, with an operand word that
+bounds both, a decode of its top bits that both lanes hold, and two gates of
+high operand bits that only one lane holds, among buffers that cover half of
+every row.
+
 ## Running
 
 Fixtures (`fixture_*`) unpack Liberty for Yosys, build the small cases and run
@@ -58,6 +73,8 @@ on the 15-core build machine. The slowest tests are `fixture_floorplan_asap7`
 (about 40 s), `extract_rename_*` (30 to 60 s, two OpenROAD sessions each) and
 the full runs (`run_sram1`, `place_*`, `select_repair_*`, `errors_fail_*`),
 each a complete `sdp::run` of 10 to 30 s.
+The `array_*_mult16` tests took about 25 s each at commit b519d8e, one
+`sdp::extract` and six engine plans.
 
 Labels: `unit` (engine and verdict procedures alone), `extraction`,
 `frontend` (commands in OpenROAD), `flow` (stock floorplans) and `fixture`.
@@ -105,6 +122,12 @@ Tests were run against the front end of an earlier commit by pointing
 `SDP_REPO` at a folder that holds that commit's `tcl/` (`git archive COMMIT
 tcl | tar -x -C FOLDER`).
 
+The array tests were also run against the engines of two earlier commits,
+each built from `git archive COMMIT engine CMakeLists.txt` in a folder of its
+own and named by `SDP_ENGINE`: commit 64d63a2, before free arrays were sized
+to their contents, and commit 4fe531f, which counted a cell that lies across
+two rows in both.
+
 Checks on the database and on the run's own files were seen to fail by
 running a copy of the test with one line added that spoils the state (a
 region left behind, a cell moved, an output file edited), as listed below.
@@ -116,6 +139,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | engine_sites_rules | rows, N and FS parity, one band over 72 rows with ASAP7-like taps, tap, endcap, fixed and partial-blockage masks, keep-outs by the geometric rule at ten vias, bands cut at a macro halo and a full-height blockage, SDP-003, SDP-004, SDP-009, SDP-011, SDP-013, order independence | site model, R6, R7, case 6 | engine output altered: row orientation, band rows and extent, each mask reason removed, model, missing `end`; a wrapper that rewrote the error codes |
 | engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure, a TNS share of zero for every candidate of a design that meets timing | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans; the zero-TNS case fails on planted fault F3, which divides by a zero TNS |
 | engine_wire_guard | each hand-written case with `wire_guard` 0 and 1. A four-bit free lane whose cells lie in six small pockets of a region full of hard blockages gets an array beyond the blockages without the guard, and with it no array, every slice cell left as `no_fit` with a band width as its figure and every shared cell left too. The same cells in an open region keep the same array with the guard. A 32-bit lane on the read pins of a fakeram7_256x32 keeps the same array beside its pins with the guard when its cells lie scattered over the core, and is planned as a free array, most of its cells off their pin rows, when its cells lie beside their ports at the far edge. The premise of each case is checked on the test's own half-perimeter length of the signal nets (pin centres): no pocket holds the padded lane, right of the blockages the port nets alone are more than twice the wire at global placement, the open and spread arrays are below 0.8 and the ports-layout array beside the pins above 1.25 times it | array placement, wire guard | a copy whose guarded snapshots said `wire_guard 0` (42 failures, among them the full-region lane in an array and the ports-layout lane beside its pins); plans of `wire_guard 1` altered: lane arrays removed, a cell or an array box moved, a left record added for a kept cell; the `no_fit` figure set to 9999; `no_fit` and `shared_cell` renamed; the `shared_cell` records removed; slice records removed; an extra field; in the unguarded plans the full-region array removed or its box moved into the blockages, and a cell moved off its pin row; copies that break a premise: blockages only to site 100, a pocket of 23 rows, every cell in one pocket (the open array then longer, and the lane left by the guard), the spread cells placed as in the ports layout, `search_sites 400` for the anchored lanes (the array beside the pins then 1.23 times the wire); a copy that read no pin shapes |
+| engine_shared_cells | every shared cell of one datapath that has cells of its lane's array on its nets joins that array with its padding inside the box, no more than 10 um from the centroid of those cells and no more than its own diagonal further than the nearest site still free; the centroid is taken with and without the shared cells that joined the array before it, since the order is not given; a shared cell that was left had no free site within reach; the decode that both lanes hold joins no array and is left as `shared_cell`; at least one cell of each kind; displaced cells as in array_displaced_mult16 | array placement (shared cells) | the engine of commit 64d63a2 (all six private shared cells left although free sites lie 0.1 to 1.8 um from their centroids, and displaced cells outside the boxes); plan altered: t0 moved 20 um, t0 in the other lane's array, t0's cell record removed, the decode placed in an array, the decode's left records removed, a displaced cell put on an array cell and on another displaced cell |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
@@ -131,6 +155,9 @@ region left behind, a cell moved, an output file edited), as listed below.
 | extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
 | extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | two result bits swapped; a wrong width expected |
 | place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; failed on the engine while it staged the read flop before its XOR |
+| array_cluster_mult16 | every array whose rows are not in bit order is a cluster, whose rows hold equal padded widths to within its widest padded cell, follow the global-placement y of their cells, and hold their cells in global-placement x order (a pair counts as reversed only when both its left edges and its centres are); at least one cluster among the six variants | array placement (cluster) | the engine of commit 64d63a2 (stacked bit grids only, no cluster); plan altered: two cells of a row swapped, a cell of the bottom row put in the top row, the bottom row moved onto the next |
+| array_density_mult16 | in every cluster the padded width of the lane's cells over the free sites of the box lies between 0.4 and 0.9, and the box is square, each to within rounding to whole rows and sites; the variants half a row up and with the fill 100 units up are as high as the one on the rows, to within a row, and the 95% fill is lower; the plan has one band | array placement (local density) | the engine of commit 4fe531f (57 rows half a row up and with the fill moved, 67 on the rows); the engine of commit 64d63a2 (no cluster); plan altered: the 95% box made 84 rows and 40 rows high, a second band. Fails at commit b519d8e: every box is 6 to 28% wider than square, so the as-placed and spread boxes hold their padded width at 0.379 and 0.375 |
+| array_displaced_mult16 | displaced cells take no array cell, padding, masked site or other displaced cell, and a displaced cell placed on a row inside an array box, whose own row in the box keeps a free site nearer than the box edge, lands inside the box; at least one such cell | displaced cells | the engine of commit 64d63a2 (cells placed around the box); plan altered: a displaced cell put on an array cell, one moved out of the box |
 | select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
 | errors_config | seventeen kinds of bad configuration give SDP-006 with file and line, `stage_split 2`, `stage_split x`, `wire_guard 2` and `wire_guard x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot; the snapshot carries `param wire_guard 0` by default and `param wire_guard 1` when it is set | SDP-006 | a valid configuration among the broken ones (also `wire_guard 1` in place of `wire_guard 2`); wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1` and on `wire_guard 1`); a front end that leaves the setting out of the snapshot, and one that leaves out `wire_guard`; a front end that accepts `wire_guard 2` (the engine then stops with SDP-011) |
