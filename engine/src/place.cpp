@@ -1302,14 +1302,28 @@ void Placer::buildCluster(const Lane& lane, int rows, double density, Layout& la
     std::stable_sort(row.begin(), row.end(), [&](const LaneCell* a, const LaneCell* c) {
       return centerX_[a->inst] < centerX_[c->inst];
     });
-    int cursor = 0;
+    std::vector<int> sites;
+    int cursor = 0, used = 0;
     for (const LaneCell* cell : row) {
       double at = static_cast<double>(centerX_[cell->inst] - xLo) / span * (length - cell->width);
       int site = std::max(cursor, static_cast<int>(std::lround(at)));
-      layout.cells.push_back(
-          {cell->inst, cell->master, cell->width, cell->pad, r, site, noFence, noFence});
+      sites.push_back(site);
       cursor = site + cell->width + cell->pad;
+      used += cell->width + cell->pad;
     }
+
+    // cells pushed past the row length are pushed back from its end, so that
+    // the box keeps the area that the density gives
+    if (used <= length) {
+      int limit = static_cast<int>(length);
+      for (size_t i = row.size(); i-- > 0;) {
+        sites[i] = std::min(sites[i], limit - row[i]->width - row[i]->pad);
+        limit = sites[i];
+      }
+    }
+    for (size_t i = 0; i < row.size(); ++i)
+      layout.cells.push_back({row[i]->inst, row[i]->master, row[i]->width, row[i]->pad, r,
+                              sites[i], noFence, noFence});
   }
   layout.pitchNum = rows;
   layout.pitchDen = std::max<int>(1, static_cast<int>(lane.bits.size()));
