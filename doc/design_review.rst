@@ -34,14 +34,14 @@ run has not landed says so.
      - Array cells stay PLACED in one group each. The legalization guard
        locks unresized array cells around each detailed placement and adds
        new buffers on array nets to the group.
-     - ``guard_array_sram1``, ``guard_baseline_mac8``; ``flow/vu/ci_sdp.sh`` in CI (array integrity after global routing); full run integrity (not yet landed)
+     - ``guard_array_sram1``, ``guard_baseline_mac8``, ``run_checks_adder_ihp``; ``flow/vu/ci_sdp.sh`` in CI (array integrity after global routing); the full vu run with integrity 1.0 after detailed placement, global routing and routing, and the nothing-selected run, which gives the baseline's routed digests with the guard installed (``runs/sdp-vu-routed.md``)
    * - R3
      - An array that shortens a short path by a few ps is undone because
        fast-corner hold slack falls below the start.
      - high
      - Hold rejects a trial only below a floor of 5% of the period, or when
        the new hold endpoints exceed the array's padding reserve.
-     - ``judge_rules``; full run hold buffers against the baseline (not yet landed)
+     - ``judge_rules``; the full vu run, with no hold violation in any scene after routing (``runs/sdp-vu-routed.md``)
    * - R4
      - Ten kept trials each lose a little WNS within a tolerance, and a trial
        that helps one mode's TNS and hurts the other's is kept.
@@ -76,7 +76,7 @@ run has not landed says so.
      - high
      - Each trial legalizes only the cells that it displaces, with arrays
        locked, and all lanes of a structure go in one trial.
-     - trial times of the reduced vu in ``flow/vu/ci_sdp.sh``; full run trial times (not yet landed)
+     - trial times of the reduced vu in ``flow/vu/ci_sdp.sh``; full vu trial times of 23.7 to 31.4 s (``runs/sdp-vu-3.md``, ``runs/sdp-vu-routed.md``)
    * - R9
      - Restore after an error leaves regions and groups behind, and a
        whole-design placement check fails on globally placed cells.
@@ -112,7 +112,7 @@ run has not landed says so.
      - The clock is set from one routed run and the start is frozen. Noise
        comes from one rerun that must reproduce the baseline and one pass
        through the tool with nothing selected.
-     - runs/ records of the start, baseline and noise
+     - ``runs/vu-start.md``, ``runs/vu-baseline.md`` (rerun with equal digests), ``runs/sdp-vu-routed.md`` (nothing selected, equal routed digests)
    * - R14
      - The reduced vu cannot meet CI's time with the full register file and
        sequencer.

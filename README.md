@@ -31,7 +31,7 @@ the engine and then runs, in this order:
 | `flow/vu/ci.sh` | the reduced vu (4,666 cells) through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
-| `make test` | the 60 CTest tests |
+| `make test` | the 72 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 21 minutes (1,245 s at commit `07fdb63`).
 
@@ -63,40 +63,47 @@ write_db 3_3_place_gp_sdp.odb
 
 ## Status
 
-Figures come from the commits and runs named in `runs/`, the latest of them
-`52c95bf`.
+Figures come from the commits and runs named in `runs/`. The tool's routed
+run is at `4befc65`, and the tests were last run at `a4076ff`, whose engine
+makes the same plan on the full vu.
 
 | part | state |
 |---|---|
 | specification (`doc/spec.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
-| engine: site model, extraction, array placement, ranking, plan | built, tested on small cases, run on the full vu |
-| front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built, tested on small cases, run on the full vu |
-| tests | 60 CTest tests, all passing at `8069213` and at `52c95bf` |
+| engine: site model, extraction (with the stage split), array placement (with the wire guard), ranking, plan | built, tested on small cases, run on the full vu |
+| front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built, tested on small cases, run on the full vu, and on two small IHP SG13G2 cases |
+| tests | 72 CTest tests, all passing at `a4076ff` |
 | planted faults | four (engine twice, front end, constraints), all caught |
 | vu test block, bench and block specification | built; 49,995 cells after the flow's synthesis at full size |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | frozen at a 1150 ps core clock, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns at placement |
-| full vu baseline and noise | the default repair configuration is routed and judged (`runs/vu-clock.md`): func slow-corner WNS -113.8 ps, TNS -4.28 ns, no DRC violation. The margin configuration (`flow/vu/repair/margin.mk`) was judged just before this landing at WNS -113.6 ps and TNS -4.49 ns, so the default is the better of the two; its run record is not written yet. The drive configuration and the noise rerun were still routing |
-| sdp on the full vu | two attempts recorded (`runs/sdp-vu-1.md`, `runs/sdp-vu-2.md`); every trial undone, so the start stands |
-| first-release bars on the full vu | not met (see known issue 1) |
+| full vu baseline and noise | four repair configurations routed and judged (`runs/vu-baseline.md`). The default one is the baseline: func slow-corner WNS -113.76 ps, TNS -4,284.2 ps, no DRC violation. The rerun reproduces every digest, and so does sdp with nothing selected, through the flow with the guard (`runs/sdp-vu-routed.md`) |
+| sdp on the full vu | three attempts (`runs/sdp-vu-1.md` to `runs/sdp-vu-3.md`). The third keeps one 66-cell operand-stage array, 28.6 ps better in placement TNS. Routed and judged: WNS -119.6 ps, TNS -4,296.1 ps, array integrity 1.0 after placement, global routing and routing (`runs/sdp-vu-routed.md`) |
+| first-release bars on the full vu | setup TNS and WNS missed; legal placement, no new DRC, equivalence, overflow, hold, slew and capacitance counts and area met (`runs/sdp-vu-routed.md`) |
 | second release (IHP load-store unit, netlist drop) | not built |
 
 ## Known issues
 
-This list holds every missed target, failing test and part not yet built.
+This list holds every missed target, failing test, weakness found and part
+not yet built.
 
-1. The first release's TNS bar is not met. Two attempts on the full vu left
-   every trial undone: the best trial made func-mode slow-corner WNS -291 ps
-   and the latest -370 ps, against -161 ps at the start (`runs/sdp-vu-2.md`).
-   A whole 5,100-cell lane placed as one block is longer in wire than global
-   placement's spread, and the cells it displaces lose more. Only the middle
-   band can hold a whole lane, so 27,305 cells stay `no_fit`. The third
-   attempt, lanes split at their registers into stage datapaths, is not built.
-2. Of the three stock repair configurations the default and margin ones are
-   routed and judged; the drive configuration, the noise rerun, the tool's routed run and the
-   judge's before-and-after table are not recorded, so no bar has been judged
-   against the best baseline. The default configuration also fails sign-off's
-   clock slew check at the typical corner (`runs/vu-clock.md`).
+1. The first release's TNS bar is not met, after three attempts on the full
+   vu. Whole lanes anchored to their SRAM pins (`runs/sdp-vu-1.md`) and
+   content-sized whole lanes (`runs/sdp-vu-2.md`) left every trial undone,
+   the best at -291 ps of placement WNS against -161 ps at the start. Lanes
+   split at their registers with the wire guard (`runs/sdp-vu-3.md`) kept one
+   operand-stage array, 28.6 ps better in placement TNS. Routed, the
+   tool's run ended 11.9 ps worse in TNS and 5.8 ps worse in WNS than the
+   baseline (`runs/sdp-vu-routed.md`), so both setup bars are missed. The product
+   stages hold 96% of the baseline's routed TNS, and every product or
+   accumulator stage array has 1.2 to 3.2 times the weighted wire of global
+   placement, because each lane is spread over the middle band and up to
+   three channels between SRAMs while an array must lie in one band.
+2. Every stock configuration, the baseline included, fails sign-off's clock
+   slew check at the typical corner (64.4 to 64.6 ps on the stock BUFx12
+   leaves, against 60 ps; `runs/vu-clock.md`). The drive configuration
+   (`flow/vu/repair/drive.mk`) repaired no net and equals the default run, so
+   three of the four configurations differ (`runs/vu-baseline.md`).
 3. The legalization guard adopts repair buffers only into fenced arrays. The
    tool's own regions are inclusive, and a buffer adopted into a full
    inclusive region stopped the post-tree legalization (`DPL-0017`), so
@@ -106,26 +113,43 @@ This list holds every missed target, failing test and part not yet built.
    enable search, the word keys and the arithmetic words use cut-offs chosen on
    the vu and the small cases only. On the vu the scalar register file and
    the program store share their read multiplexer and come out as one
-   register-file datapath.
-5. The trial time on the full vu was 30.3 s in the first attempt and 25.6 s
-   in the second, against the aim of 30 s. Parasitics of the whole design are
-   estimated again for every trial, since no incremental estimate kept the
-   timer consistent.
-6. No test covers the cluster shape, the move of a lane's shared cells into
-   its array, the local density count or displaced cells inside array boxes.
-7. The reduced vu meets its relaxed clock, so its CI configuration
-   (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1` to make every datapath a
-   candidate.
-8. The vu host port can accept a request for up to three host edges after
-   `core_rst_n` asserts, since the reset reaches the port through a
-   synchronizer. Such a request is never executed and is answered ABORT
-   (`doc/vu.rst`, Core reset seen from the host).
-9. Gate-level simulation of the vu uses cell models that Yosys writes from
-   the kit's Liberty (`tb/vu/gate.sh`), and it is not in CI. The kit's own
-   Verilog models give wrong results in Verilator, whose sequential primitives
-   update at once, and in Icarus two of four clock settings read unknown values
-   that were not traced.
-10. The test blocks are held to a smoke test (the bench and its directed reset
+   register-file datapath. On hand-made cases, a ripple adder with a carry-in
+   port lost bit 0 of its sum word, and an operand decode feeding an 8-bit
+   and a 6-bit adder merged both into one datapath with the operand word as a
+   member. Neither has a test yet.
+5. Trials on the full vu took 23.7 to 29.8 s in the third attempt, inside
+   the aim of 30 s but near it, and 30.3 s in the first. Parasitics of the
+   whole design are estimated again for every trial, since no incremental
+   estimate kept the timer consistent.
+6. Every trial's arrays are planned before any trial is timed, so an undone
+   trial still holds its sites. Without the wire guard the three multiplier
+   arrays of the first trial took the middle band, and the accumulator stages
+   found no room (`runs/sdp-vu-3.md`).
+7. The wire guard refuses every lane whose cells sit denser at global
+   placement than the array would hold them (density between 0.4 and 0.9),
+   even at an origin right on its cells. An SRAM read lane whose other ports
+   lie far from the SRAM is planned as a free array under the guard, and an
+   anchored array can sit up to `search_sites` from its pins.
+8. A free array is sized at the local density, so in a sparse core it takes
+   much more room than its cells. In the IHP case `lanes4_ihp` (55% of the
+   core used), two of four lanes are left `no_fit`.
+9. The cluster and density tests (`array_*_mult16`) depend on global
+   placement of the mult16 case making the engine choose a cluster; if it
+   chose a bit grid they would fail as not exercised.
+10. The reduced vu meets its relaxed clock, so its CI configuration
+    (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1` to make every datapath
+    a candidate.
+11. The vu host port can accept a request for up to three host edges after
+    `core_rst_n` asserts, since the reset reaches the port through a
+    synchronizer. Such a request is never executed and is answered ABORT
+    (`doc/vu.rst`, Core reset seen from the host).
+12. Gate-level simulation of the vu uses cell models that Yosys writes from
+    the kit's Liberty (`tb/vu/gate.sh`), and it is not in CI. The kit's own
+    Verilog models give wrong results in Verilator, whose sequential primitives
+    update at once, and in Icarus two of four clock settings read unknown values
+    that were not traced.
+13. The test blocks are held to a smoke test (the bench and its directed reset
     cases), not to coverage or mutants.
-11. `sdp::run` has not been run on IHP SG13G2; only the site model is tested
-    there, on a stock floorplan.
+14. `sdp::run` has run on IHP SG13G2 only on two small cases (`run_checks_*_ihp`).
+    The second release (the IHP SG13G2 load-store unit and the netlist drop)
+    is not built.

@@ -29,6 +29,13 @@ margin configuration has a WNS 0.15 ps better, so the tool's WNS bar is read
 against both. The TNS bar is then a func slow-corner TNS of -2,856.1 ps or
 better (two thirds of -4,284.2 ps).
 
+Of the baseline's 91 failing func slow-corner endpoints, 76 are product
+register bits (-4,123.2 ps, 96% of the TNS) and 15 accumulator bits
+(-161.0 ps). These were listed in a separate OpenSTA session on `6_final.odb`
+with its SPEF, the committed func SDC and propagated clocks, which read the
+same WNS and TNS as the judge. The multiplier of each lane is therefore where
+the bar has to be won.
+
 ## Noise
 
 The unedited rerun of the default configuration (`build/vu/runs/rerun`)
