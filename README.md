@@ -33,7 +33,7 @@ the engine and then runs, in this order:
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
 | `make test` | the 72 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 21 minutes (1,245 s at commit `07fdb63`).
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 16 minutes (936 s at commit `b963428`).
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
