@@ -64,20 +64,20 @@ write_db 3_3_place_gp_sdp.odb
 ## Status
 
 Figures come from the commits and runs named in `runs/`. The tool's routed
-run is at `4befc65`, and the tests were last run at `a4076ff`, whose engine
-makes the same plan on the full vu.
+run was made at `4befc65` and reproduced, digest for digest, at `60cb73c`.
+The 72 tests passed at `a4076ff` and in CI at `b963428`.
 
 | part | state |
 |---|---|
 | specification (`doc/spec.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction (with the stage split), array placement (with the wire guard), ranking, plan | built, tested on small cases, run on the full vu |
 | front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built, tested on small cases, run on the full vu, and on two small IHP SG13G2 cases |
-| tests | 72 CTest tests, all passing at `a4076ff` |
+| tests | 72 CTest tests, all passing at `a4076ff` and in CI at `b963428` |
 | planted faults | four (engine twice, front end, constraints), all caught |
 | vu test block, bench and block specification | built; 49,995 cells after the flow's synthesis at full size |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | frozen at a 1150 ps core clock, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns at placement |
-| full vu baseline and noise | four repair configurations routed and judged (`runs/vu-baseline.md`). The default one is the baseline: func slow-corner WNS -113.76 ps, TNS -4,284.2 ps, no DRC violation. The rerun reproduces every digest, and so does sdp with nothing selected, through the flow with the guard (`runs/sdp-vu-routed.md`) |
+| full vu baseline and noise | four repair configurations routed and judged (`runs/vu-baseline.md`). The default one is the baseline: func slow-corner WNS -113.76 ps, TNS -4,284.2 ps, no DRC violation. The rerun reproduces every digest, and sdp with nothing selected, through the flow with the guard, reproduces every routed digest (`runs/sdp-vu-routed.md`) |
 | sdp on the full vu | three attempts (`runs/sdp-vu-1.md` to `runs/sdp-vu-3.md`). The third keeps one 66-cell operand-stage array, 28.6 ps better in placement TNS. Routed and judged: WNS -119.6 ps, TNS -4,296.1 ps, array integrity 1.0 after placement, global routing and routing (`runs/sdp-vu-routed.md`) |
 | first-release bars on the full vu | setup TNS and WNS missed; legal placement, no new DRC, equivalence, overflow, hold, slew and capacitance counts and area met (`runs/sdp-vu-routed.md`) |
 | second release (IHP load-store unit, netlist drop) | not built |
@@ -117,8 +117,9 @@ not yet built.
    port lost bit 0 of its sum word, and an operand decode feeding an 8-bit
    and a 6-bit adder merged both into one datapath with the operand word as a
    member. Neither has a test yet.
-5. Trials on the full vu took 23.7 to 29.8 s in the third attempt, inside
-   the aim of 30 s but near it, and 30.3 s in the first. Parasitics of the
+5. Trials on the full vu took 17.2 to 31.4 s in the third attempt and
+   30.3 s in the first, against the aim of 30 s. The longest came with two
+   full-size flow runs on the same machine. Parasitics of the
    whole design are estimated again for every trial, since no incremental
    estimate kept the timer consistent.
 6. Every trial's arrays are planned before any trial is timed, so an undone

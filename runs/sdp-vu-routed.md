@@ -32,6 +32,12 @@ The trial took 31.4 s here against 26.8 s for the same plan on a quieter
 machine (`sdp-vu-3.md`), so it missed the 30 s aim of the trial budget in
 this run. The plan is byte for byte the plan of that run.
 
+`make vu-sdp RUN=sdp CONFIG=default` was run again at `60cb73c` on an idle
+machine. sdp wrote a database with the same digest in 162.8 s, with the trial
+kept in 17.2 s, detailed placement gave the same databases again, and every
+later stage was found up to date, so each digest that the judge read belongs
+to the code of `60cb73c` as well.
+
 Every array cell stayed on its planned site through the flow
 (`make vu-integrity RUN=sdp`):
 
