@@ -76,7 +76,7 @@ run has not landed says so.
      - high
      - Each trial legalizes only the cells that it displaces, with arrays
        locked, and all lanes of a structure go in one trial.
-     - trial times of the reduced vu in ``flow/vu/ci_sdp.sh``; full vu trial times of 23.7 to 31.4 s (``runs/sdp-vu-3.md``, ``runs/sdp-vu-routed.md``)
+     - trial times of the reduced vu in ``flow/vu/ci_sdp.sh``; full vu trial times of 17.2 to 31.4 s (``runs/sdp-vu-3.md``, ``runs/sdp-vu-routed.md``)
    * - R9
      - Restore after an error leaves regions and groups behind, and a
        whole-design placement check fails on globally placed cells.
