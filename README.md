@@ -113,10 +113,11 @@ not yet built.
    enable search, the word keys and the arithmetic words use cut-offs chosen on
    the vu and the small cases only. On the vu the scalar register file and
    the program store share their read multiplexer and come out as one
-   register-file datapath. On hand-made cases, a ripple adder with a carry-in
-   port lost bit 0 of its sum word, and an operand decode feeding an 8-bit
-   and a 6-bit adder merged both into one datapath with the operand word as a
-   member. Neither has a test yet.
+   register-file datapath. Two results on hand-made engine snapshots were not
+   traced: a ripple adder with a carry-in port lost bit 0 of its sum word, and
+   an operand decode feeding an 8-bit and a 6-bit adder merged both into one
+   datapath with the operand word as a member. The snapshots were not checked
+   for function, and neither result has a test.
 5. Trials on the full vu took 17.2 to 31.4 s in the third attempt and
    30.3 s in the first, against the aim of 30 s. The longest came with two
    full-size flow runs on the same machine. Parasitics of the
