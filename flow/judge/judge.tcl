@@ -1,5 +1,5 @@
 # tclsh flow/judge/judge.tcl RUN
-# Judges build/vu/runs/RUN in fresh processes and writes figures.json there,
+# Judges $VU_BUILD/runs/RUN (build/vu2 unless set) in fresh processes and writes figures.json there,
 # with read.txt holding every line that a figure was read from.
 package require json
 package require json::write
@@ -7,7 +7,8 @@ package require json::write
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
 set run [lindex $argv 0]
-set dir build/vu/runs/$run
+set build [expr {[info exists env(VU_BUILD)] ? $env(VU_BUILD) : "build/vu2"}]
+set dir $build/runs/$run
 set results $dir/results/asap7/vu/base
 set out $dir/judge
 set modes {func hostclk}

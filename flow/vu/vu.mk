@@ -1,4 +1,6 @@
-VU_BUILD := build/vu
+# the second start; the first start's databases stay in build/vu
+VU_BUILD := build/vu2
+export VU_BUILD
 VU_START := $(VU_BUILD)/start
 VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
 
@@ -42,7 +44,7 @@ vu-ci:
 # every recorded result, from committed files: the start, the four repair
 # configurations of the baseline, two at a time, the unedited rerun of the
 # best, and the tool's runs with and without trials
-VU_CONFIGS := default margin treeonly drive
+VU_CONFIGS := default margin treeonly rebuffer
 VU_BASELINE := default
 
 .PHONY: vu-all vu-noise vu-tool
