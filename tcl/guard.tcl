@@ -21,39 +21,242 @@ proc sdp::property_value {object key} {
 }
 
 # before a detailed placement: array cells that repair left alone are
-# locked, and new buffers on array nets join the group of a fenced array
+# locked, and new buffers on array nets that lie in an array's region join
+# its group while the region has a free run of sites for them
 proc sdp::guard_begin {} {
   variable guard_locked
   set guard_locked {}
-  foreach group [sdp::array_groups] {
+  set groups [sdp::array_groups]
+  if {[llength $groups] == 0} {
+    return 0
+  }
+  set padding 0
+  if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]
+      && [string is integer -strict $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+    set padding [expr {max(0, $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT))}]
+  }
+
+  foreach group $groups {
+    sdp::lock_unresized [$group getInsts]
+  }
+
+  set offered 0
+  set adopted 0
+  foreach group $groups {
     set members [$group getInsts]
     set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [lmap box [$region getBoundaries] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set buffers [sdp::new_buffers $group $members $boxes]
+    if {[llength $buffers] == 0} continue
+    incr offered [llength $buffers]
+    if {![info exists unmoving]} {
+      set unmoving [sdp::unmoving_cells]
+    }
 
-    # a buffer adopted into a full inclusive region cannot be legalized
-    # (DPL-0017), while outside one it stays legal, so only fences adopt
-    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
-      sdp::lock_unresized $members
-      continue
-    }
-    set known {}
-    foreach name [sdp::property_value $group sdp_known] {
-      dict set known $name 1
-    }
+    # resized cells are legalized inside the region too, so they take their
+    # room before any buffer does
+    set rows [sdp::region_rows $group $boxes $unmoving $padding]
     foreach inst $members {
-      foreach net [sdp::array_nets $inst] {
-        foreach iterm [$net getITerms] {
-          set other [$iterm getInst]
-          if {[$other getGroup] ne "NULL" || [dict exists $known [$other getName]]} continue
-          if {[$other getPlacementStatus] ni {PLACED SUGGESTED}} continue
-          if {[sdp::is_buffer_like [$other getMaster]]} {
-            $group addInst $other
-          }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        sdp::take_nearest rows $inst $padding
+      }
+    }
+    foreach buffer $buffers {
+      set spot [sdp::take_nearest rows $buffer $padding]
+      if {$spot ne ""} {
+        lassign $spot x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $group addInst $buffer
+        set bbox [$buffer getBBox]
+        lappend unmoving [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $group PLACED]
+        incr adopted
+      }
+    }
+  }
+  puts "guard: [llength $guard_locked] array cells locked, $adopted of $offered buffers in array regions adopted"
+  return [llength $guard_locked]
+}
+
+# buffers that repair added on the nets of MEMBERS inside BOXES, the one
+# nearest an array cell of its net first
+proc sdp::new_buffers {group members boxes} {
+  set known {}
+  foreach name [sdp::property_value $group sdp_known] {
+    dict set known $name 1
+  }
+  set distance {}
+  foreach inst $members {
+    lassign [$inst getLocation] member_x member_y
+    foreach net [sdp::array_nets $inst] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[$other getGroup] ne "NULL" || [dict exists $known [$other getName]]} continue
+        if {[$other getPlacementStatus] ni {PLACED SUGGESTED}} continue
+        if {![sdp::is_buffer_like [$other getMaster]] || ![sdp::overlaps_boxes [$other getBBox] $boxes]} continue
+        lassign [$other getLocation] x y
+        set span [expr {abs($x - $member_x) + abs($y - $member_y)}]
+        if {![dict exists $distance $other] || $span < [dict get $distance $other]} {
+          dict set distance $other $span
         }
       }
     }
-    sdp::lock_unresized $members
   }
-  return [llength $guard_locked]
+  set order [lmap {inst span} $distance {list $span [$inst getName] $inst}]
+  set order [lsort -integer -index 0 [lsort -index 1 $order]]
+  return [lmap entry $order {lindex $entry 2}]
+}
+
+proc sdp::overlaps_boxes {bbox boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# cells that take sites in a region: detailed placement moves every cell
+# outside a group off a region's sites, so only grouped, fixed and locked
+# cells and hard blockages count
+proc sdp::unmoving_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    set owner [$inst getGroup]
+    if {$status in {NONE UNPLACED} || ($status in {PLACED SUGGESTED} && $owner eq "NULL")} continue
+    set bbox [$inst getBBox]
+    lappend cells [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $owner $status]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set bbox [$blockage getBBox]
+      lappend cells [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] NULL FIXED]
+    }
+  }
+  return $cells
+}
+
+# free site spans of every row inside BOXES, without the sites of UNMOVING
+# cells other than the group's own movable ones
+proc sdp::region_rows {group boxes unmoving padding} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin y
+    set spacing [$row getSpacing]
+    set top [expr {$y + [[$row getSite] getHeight]}]
+    set spans {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $top > $y1} continue
+      set first [expr {max(0, ($x0 - $origin + $spacing - 1) / $spacing)}]
+      set end [expr {min([$row getSiteCount], ($x1 - $origin) / $spacing)}]
+      if {$first < $end} {
+        lappend spans [list $first $end]
+      }
+    }
+    if {[llength $spans]} {
+      dict set rows $row [list $origin $y $top $spacing [[$row getSite] getName] \
+          [$row getOrient] [sdp::merge_spans $spans]]
+    }
+  }
+  if {[dict size $rows] == 0} {
+    return {}
+  }
+
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  foreach cell $unmoving {
+    lassign $cell left bottom right top owner status
+    if {$owner eq $group && $status in {PLACED SUGGESTED}} continue
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      set rows [sdp::take_box $rows [lrange $cell 0 3] $padding]
+    }
+  }
+  return $rows
+}
+
+proc sdp::merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span first end
+    if {[llength $merged] && $first <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $end)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# ROWS without the sites under BOX, widened by PADDING sites each side
+proc sdp::take_box {rows box padding} {
+  lassign $box x0 y0 x1 y1
+  dict for {row entry} $rows {
+    lassign $entry origin y top spacing site orient spans
+    if {$y >= $y1 || $top <= $y0} continue
+    set first [expr {($x0 - $origin) / $spacing - $padding}]
+    set end [expr {($x1 - $origin + $spacing - 1) / $spacing + $padding}]
+    set left {}
+    foreach span $spans {
+      lassign $span from to
+      if {$to <= $first || $from >= $end} {
+        lappend left $span
+        continue
+      }
+      if {$from < $first} {
+        lappend left [list $from $first]
+      }
+      if {$to > $end} {
+        lappend left [list $end $to]
+      }
+    }
+    dict set rows $row [lreplace $entry 6 6 $left]
+  }
+  return $rows
+}
+
+# the free spot nearest INST's location that holds it with its padding,
+# taken out of the rows in ROWS_NAME; empty when none does
+proc sdp::take_nearest {rows_name inst padding} {
+  upvar 1 $rows_name rows
+  set master [$inst getMaster]
+  lassign [$inst getLocation] want_x want_y
+  set best ""
+  dict for {row entry} $rows {
+    lassign $entry origin y top spacing site orient spans
+    if {$site ne [[$master getSite] getName]} continue
+    set width [expr {([$master getWidth] + $spacing - 1) / $spacing}]
+    set wanted [expr {round(double($want_x - $origin) / $spacing)}]
+    foreach span $spans {
+      lassign $span from to
+      set low [expr {$from + $padding}]
+      set high [expr {$to - $padding - $width}]
+      if {$high < $low} continue
+      set index [expr {min(max($wanted, $low), $high)}]
+      set x [expr {$origin + $index * $spacing}]
+      set cost [expr {abs($x - $want_x) + abs($y - $want_y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x $y $orient $index $width]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best cost row x y orient index width
+  lassign [dict get $rows $row] origin - - spacing
+  set rows [sdp::take_box $rows [list [expr {$origin + $index * $spacing}] $y \
+      [expr {$origin + ($index + $width) * $spacing}] [expr {$y + 1}]] $padding]
+  return [list $x $y $orient]
 }
 
 proc sdp::lock_unresized {members} {

@@ -148,6 +148,10 @@ foreach(check replay guard_array outputs)
   sdp_openroad_test(${check}_sram1 frontend/${check}.tcl
     LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 endforeach()
+foreach(layout room full parts)
+  sdp_openroad_test(guard_adopt_${layout}_sram1 frontend/guard_adopt.tcl
+    LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1 SDP_GUARD_REGION=${layout})
+endforeach()
 foreach(order array_first displace_first)
   sdp_openroad_test(displaced_${order}_sram1 frontend/displaced.tcl
     LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1 SDP_CONFLICT_ORDER=${order})

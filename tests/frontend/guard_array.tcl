@@ -90,7 +90,8 @@ foreach iterm $sinks {
 }
 [$buffer findITerm A] connect $net
 [$buffer findITerm Y] connect $new_net
-$buffer setLocation {*}[[$buffered getInst] getLocation]
+set buffer_location [[$buffered getInst] getLocation]
+$buffer setLocation {*}$buffer_location
 $buffer setPlacementStatus PLACED
 check::note "resized [ex::plain [$resized getName]] from $old_master, buffered [ex::plain [$net getName]]"
 
@@ -128,11 +129,11 @@ proc guard {command} {
   }
 }
 
-# the tool's inclusive region adopts no buffer
+# the tool's inclusive region has room, so it adopts the buffer on its array cell
 db::load_frontend
 guard sdp::guard_begin
 set locked [check_locks $arrays $resized "inside the guard"]
-check::equal [in_group $buffer] "" "group of the new buffer beside an inclusive region"
+check::equal [in_group $buffer] $group_name "group of the new buffer inside an inclusive region"
 
 detailed_placement
 dict for {name location} $locked {
@@ -140,13 +141,21 @@ dict for {name location} $locked {
 }
 guard sdp::guard_end
 check_unlocked $locked "after the guard"
-check::equal [in_group $buffer] "" "group of the new buffer after the guard"
+check::equal [in_group $buffer] $group_name "group of the new buffer after the guard"
+set region [[[db::block] findGroup $group_name] getRegion]
+set bbox [$buffer getBBox]
+check::that {[llength [lmap box [$region getBoundaries] {
+  expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax]
+        && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax] ? $box : [continue]}
+}]] > 0} "the adopted buffer outside region [$region getName]"
 if {[catch {check_placement} message]} {
   check::fail "placement after the guarded detailed placement: $message"
 }
 
-# a fence adopts the buffer, since the fence would push it out
-set region [[[db::block] findGroup $group_name] getRegion]
+# a fence adopts the buffer too
+[[db::block] findGroup $group_name] removeInst $buffer
+$buffer setLocation {*}$buffer_location
+check::equal [in_group $buffer] "" "test case: group of the buffer taken out of $group_name"
 $region setRegionType EXCLUSIVE
 check::equal [$region getRegionType] EXCLUSIVE "test case: type of region [$region getName] after setRegionType"
 guard sdp::guard_begin
