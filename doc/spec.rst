@@ -74,7 +74,11 @@ Commands
      - site model and extraction
    * - ``sdp-engine plan SNAPSHOT [-o FILE]``
      - shell
-     - site model, extraction, ranking and array plans
+     - site model, extraction, ranking and array plans of every trial
+   * - ``sdp-engine session SNAPSHOT``
+     - shell
+     - the same, one trial at a time on request, over standard input and
+       output
 
 The front end is loaded with ``source tcl/sdp.tcl``, which finds the engine
 binary through the environment variable ``SDP_ENGINE`` or, if that is unset,
@@ -82,6 +86,42 @@ at ``build/cmake/engine/sdp-engine`` relative to the repository. The engine writ
 to standard output unless ``-o`` is given, exits 0 on success, and on error
 prints one line ``sdp-engine: SDP-NNN: message`` to standard error and exits
 with status 2.
+
+``sdp-engine session`` plans trials one at a time against the current state
+and reads one command a line from standard input. At start it builds the site
+model, the extraction and the ranking, writes the plan prologue (see `Plan
+format`_) and then a line ``ready``. Each answer ends with a line ``end``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - answer
+   * - ``next``
+     - the records of the next candidate structure in rank order, planned
+       against the current state: ``trial`` (only when at least one lane got
+       an array), ``array``, ``part``, ``cell``, ``displace``, ``wire`` and
+       the ``left`` records of its cells (``no_fit``, ``shared_cell``,
+       ``wire_longer``). When no candidate remains, or ``max_trials`` trials
+       have been answered, the answer is ``done``.
+   * - ``keep``
+     - the last answered trial holds its array and displaced sites for later
+       trials. Answer ``ok``.
+   * - ``undo``
+     - the last answered trial releases them. Answer ``ok``.
+   * - ``quit``
+     - exit 0, as at the end of input
+
+``keep`` or ``undo`` decides the trial of the last ``next`` whose answer had
+a ``trial`` record, once. Either without such a trial pending is an error
+(``SDP-007``), as is an unknown command. On any error the session writes one
+line ``error SDP-NNN: message`` to standard output and the usual line to
+standard error, and exits with status 2. Trial numbers count from 1 over the
+trials answered, and array numbers from ``a1`` over the whole session.
+
+``sdp-engine plan`` gives the same records as a session that keeps every
+trial: the prologue without ``ready``, then the answers of every ``next``
+without their ``end`` lines, up to ``max_trials`` trials, then ``end``.
 
 Configuration
 =============
@@ -176,6 +216,19 @@ database and never from the configuration.
      - 0
      - 1 ends every datapath at its register words, so that each pipeline
        stage is a datapath of its own (see `Datapaths and lanes`_)
+   * - ``array_method``
+     - derived
+     - ``derived`` derives each array from the lane's global placement,
+       ``grid`` keeps the earlier grid method (see `Array placement`_)
+   * - ``wire_share``
+     - 0.10
+     - a derived array whose weighted wire exceeds (1 + ``wire_share``)
+       times that of its cells at global placement is left as
+       ``wire_longer``
+   * - ``track_margin``
+     - 4
+     - tracks added beyond a lane's global-placement footprint on each side
+       of the bit axis, a whole number
 
 An unknown statement or key, a value out of range, a corner role given twice or
 missing, and a mode without an SDC are errors (``SDP-006``).
@@ -353,21 +406,152 @@ cell count lies within half and twice the median slice.
 Array placement
 ===============
 
-An array is a grid of slices with its bits along the axis on which its
+An array is a set of slices with its bits along the axis on which its
 anchor's pins spread. The anchor is the macro whose pin word the datapath
 contains, or none.
 
 * Pins on a left or right edge spread up the rows, so bits run up the rows.
   Pins on a bottom or top edge spread along the sites, so bits run along the
   row. Without a macro anchor, bits run up the rows.
+* Each cell keeps ``padding_fraction`` of its width, rounded up to whole
+  sites and at least one site, free to its right as the reserve for repair.
+  Padding skips masked sites.
+* A cell that meets a masked site moves past it within its row.
+* Cells take the orientation of their row (N or FS), or the mirrored one (FN
+  or S) in a mirrored copy. Lanes are never rotated.
+
+Two methods are provided. ``array_method derived``, the default, derives
+each array from the lane's own global placement. ``array_method grid`` keeps
+the earlier method, which drops a bit grid or a cluster at one origin inside
+one band, so that earlier runs reproduce. On the full vu the grid method gave
+product and accumulator arrays with 1.2 to 3.2 times the weighted wire of
+global placement, because global placement spreads a lane over the middle
+band and several channels between SRAMs and interleaves each adder with the
+flops that feed it.
+
+Derived arrays
+--------------
+
+The weight of a cell is its criticality, 1 + 9c, where c = (f P - S) / P is
+held between 0 and 1, f is ``candidate_fraction``, S is the worst setup slack
+through the cell and P is the shortest clock period of the scene's mode. The
+largest value over the slow scenes counts. The same weights serve the
+assignment cost, the wire figures and the order of displaced cells.
+
+**Tracks.** A track is a row (bits up the rows) or a site column (bits along
+the row) of one band. The footprint of a lane is the bounding box of its
+slice cells' outlines at global placement. Along the bit axis the footprint
+is extended by ``track_margin`` tracks on each side. Every band that this
+extended box overlaps contributes the rows (or site columns) that lie inside
+the box, each clipped across the bit axis to the box. Tracks are ordered by
+band (bands by lowest row, then x, for bits up the rows, and by lowest site,
+then row, for bits along the row), and within a band along the bit axis. For
+a lane whose bits run down the rows (an anchor whose bit 0 pin is its
+highest, or a free lane whose slice centroids fall as the bit rises) the
+order is reversed. A track with no usable site is left out of the sequence,
+so tracks that a cut, a macro, its halo or a blockage removes are skipped.
+
+The usable sites of a track are its sites that are not masked and are held
+neither by a kept array (its cells and padding), nor by a cell displaced in a
+kept trial, nor by an earlier lane of the same trial.
+
+**Slice assignment.** Slices are assigned to tracks in bit order by a
+least-cost ordered assignment (dynamic programming over slices and tracks).
+Slice s starting on track t takes span(s, t) consecutive tracks, the fewest
+that hold its cells with their padding past masked and held sites, by the
+packing rule below. The tracks of one slice must lie in one band, so a slice
+cannot start where its span would leave the band. A slice without cells
+takes one track. Slice s + 1 starts at or after the end of slice s, and the
+last slice ends within the sequence. The assignment with the least total
+cost is taken, and of equal totals the one whose start tracks, compared from
+bit 0 upward, are earliest.
+
+The cost of slice s on its tracks is the sum over its cells of the cell's
+weight times its distance from the nearest of those tracks. The distance is
+measured from the cell's centre at global placement to the track's centre
+line: the distance across the track's axis to the centre line plus the
+distance along it to the track's nearest end (zero inside). For an anchored
+lane the cost adds the distance, measured the same way, from the slice's own
+pin to the nearest of its tracks, times the sum of the weights of the
+slice's cells. Pin alignment is therefore one term of the cost, not a
+separate search, and a slice beside an SRAM sits within one row of its pin
+wherever the channel has room.
+
+When no assignment is feasible, the box is widened across the bit axis by
+half its width on each side and the tracks are formed again, up to four
+times. A lane that still has no feasible assignment is left as ``no_fit``,
+with the widest band whose tracks were used, in sites.
+
+**Folding.** Because removed tracks are skipped, an array can fold across a
+cut. A part is a maximal run of slices, consecutive in bit order, whose
+tracks lie in one band. Every part is row-legal inside its band, no part
+straddles a cut, and the bit order runs on from one part to the next.
+
+**Along the slice.** With bits up the rows, the cells of a slice are split
+among its tracks in order of global-placement y, lowest y to the track
+lowest in the sequence, each track taking a share of padded width in
+proportion to its usable sites. Within a track the cells keep their
+global-placement x order (cells at the same x by stage, then name), and each
+is placed on the usable site nearest its global-placement x that keeps every
+later cell of the track in room, pushed right past masked, held and taken
+sites and power-via keep-outs. With bits along the row, the cells of a slice
+are split among the rows of its site columns in the same way by
+global-placement y, and each row of the slice is packed from the left in
+global-placement x order. The packing rule for span(s, t) is the same
+placement with every cell pushed as far left (or down) as it goes.
+
+**Wire figures.** The weighted wire of a lane is the sum over the signal
+nets of its slice cells, clock, reset, control and nets of more than 64 pins
+excluded, of the net's weight times its half-perimeter length over pin
+positions (cell centres, macro pin centres and placed ports). The weight of a
+net is the largest weight of the lane's cells on it. The derived figure has
+the lane's cells on their array sites and the global figure has them at
+global placement, and in both every other cell is where the current state
+holds it (on its kept array site, on its site in an earlier lane of the
+trial, or at global placement). Every lane that gets a derived array has a
+``wire`` record with both figures in um. A lane whose derived figure exceeds
+(1 + ``wire_share``) times its global figure is not placed, and its slice
+cells are left as ``wire_longer`` with the ratio as their figure. A global
+figure of zero admits only a derived figure of zero.
+
+**Lanes.** Lanes of one structure are placed in order of their share of
+slow-corner TNS, largest first, each from its own global placement, since
+lanes that global placement spread over different channels cannot share one
+shape. They share only the slice order. A lane is placed as the mirrored copy
+of the lane placed before it when their anchors are macros of one master
+whose placements are mirror images about a vertical line (orientations N and
+FN, or FS and S) or about a row boundary (N and FS, or FN and S). The copy
+puts every slice on the mirror images of the other lane's tracks for that
+slice and places its cells along them by the rule above, mirrored: about a
+vertical line the cells are FN in N rows and S in FS rows and fill from the
+right (``mirror y``), and about a row boundary they take the orientation of
+their rows (``mirror x``). The copy is used only where its image is legal
+everywhere under it. Every image track must lie in one band and hold its
+slice past masked and held sites, every master must have symmetry Y for a
+copy about a vertical line, and this holds for every part. Otherwise, and
+for lanes without such anchors, the lane is derived from its own global
+placement in the orientation of its rows (``mirror none``). The
+``wire_longer`` rule applies to a copy as to any array.
+
+**Shared cells.** After a lane's array is placed, every shared cell of the
+lane that no other datapath holds joins the array. It takes the free site,
+with its padding, inside the box of one of the array's parts nearest the
+centroid of the array cells on its nets, no further than 10 um from it. A
+shared cell without an array cell on its nets, or without such a site, is
+left to the placer (reason ``shared_cell``).
+
+Grid arrays
+-----------
+
+With ``array_method grid`` an array is a grid of slices placed at one origin
+inside one band.
+
 * The slice pitch is the whole-row (or whole-site) ratio nearest the anchor's
   pin pitch. fakeram7_256x32 pins are 0.528 um apart and ASAP7 rows 0.270 um,
   so the pitch is two rows per bit. Denser pins give several bits per row.
 * Where pins are not evenly spaced, each slice is aligned to its own pin and
   gaps are kept. A slice wider than its pitch takes two tiers.
 * Cells within a slice are ordered by stage, from the source word outward.
-* Each cell keeps ``padding_fraction`` of its width, rounded up to whole
-  sites, free to its right as the reserve for repair.
 
 An anchored array is sought only beside its pins. Its origin is chosen among
 legal positions inside bands within ``search_rows`` and ``search_sites`` of
@@ -419,10 +603,8 @@ neighbours, so a lane that has no origin within that bound anywhere in the
 core is left as ``no_fit``. An anchored lane that fails the bound beside its
 pins is planned as a free array, as when its pins cannot be reached.
 
-The criticality of a cell is 1 + 9c, where c = (f P - S) / P is held between
-0 and 1, f is ``candidate_fraction``, S is the worst slack through the cell
-and P is the shortest clock period of the scene's mode. The largest value over
-the slow scenes counts. Of two origins of equal cost, the one nearer the start
+The criticality of a cell is its weight as given under `Derived arrays`_. Of
+two origins of equal cost, the one nearer the start
 is taken. A position is legal when every slice fits its rows past their masked
 sites.
 
@@ -446,19 +628,19 @@ masked sites of its own rows. Lanes are never rotated.
 Displaced cells
 ---------------
 
-A trial displaces every cell that is not in its arrays and whose global
-placement overlaps an array cell or padding site. The displaced cells are
-placed in order of criticality (see `Array placement`_), most critical first,
-each on the nearest free legal site, searched outward row by row, with one
-occupancy map across all trials. A site is free when it holds no array cell,
-no padding and no displaced cell. The sites inside an array box between its
-cells are therefore free, and a displaced cell stays beside the array rather
-than in a ring around its box. A cell that sits in a kept
-array is never moved as another trial's displaced cell, whichever trial ran
-first, so the front end rebuilds the final places from the kept trials with
-array cells first. Any subset of trials is therefore free of overlaps among
-the cells that the tool placed. Cells that
-the tool did not touch remain globally placed.
+Trials are planned one at a time against the current state. A trial
+displaces every cell that is in no array and whose global placement overlaps
+a cell or padding site of the trial's arrays. The displaced cells are placed
+in order of weight, most critical first, each on the nearest free legal site,
+searched outward row by row, with one occupancy map across the kept trials.
+A site is free when it holds no array cell, no padding and no displaced cell.
+The sites inside an array box between its cells are therefore free, and a
+displaced cell stays beside the array rather than in a ring around its box.
+A cell that was displaced in a kept trial keeps its site when a later trial
+displaces it again, and no later array takes that site. An undone trial
+releases its array cells, padding and displaced cells, so the next trial may
+use those sites, and its array numbers are not used again. Cells that the
+tool did not touch remain globally placed.
 
 Selection
 =========
@@ -750,6 +932,14 @@ Extraction format
 Plan format
 ===========
 
+A plan is a prologue followed by the records of each planned structure in
+rank order. The prologue holds ``sdp-plan 1``, ``digest``, the extraction
+records, the site model records, the ``candidate`` records and the ``left``
+records of the datapaths that are not tried (``not_critical``,
+``irregular``, ``narrow``). Each structure then gives its ``trial`` record,
+when at least one lane got an array, followed by its ``array``, ``part``,
+``cell``, ``displace``, ``wire`` and ``left`` records, in that order.
+
 .. list-table::
    :header-rows: 1
 
@@ -766,31 +956,43 @@ Plan format
      - as in `Site model format`_, without their own header and ``end``
    * - ``candidate DATAPATH WNS TNS SCENE``
      - a candidate with its worst slack and its share of slow-corner TNS
+   * - ``trial ID COST ARRAY...``
+     - one trial with its arrays and its cost in um (the sum of its arrays'
+       costs). Trials are numbered from 1 in run order, arrays ``a1``
+       upward and bands from 0 by lowest row, then x
    * - ``array ID DATAPATH BAND X0 Y0 X1 Y1 AXIS PITCH MIRROR``
      - AXIS ``rows`` or ``sites``; PITCH in rows or sites per bit as a
-       fraction ``P/Q``; MIRROR ``none``, ``y`` (about a vertical edge),
-       ``x`` (about a row boundary) or ``xy``
+       reduced fraction ``P/Q``; MIRROR ``none``, ``y`` (about a vertical
+       edge), ``x`` (about a row boundary) or ``xy``. BAND is the band of
+       part 0 and the box bounds every part
+   * - ``part ARRAY INDEX BAND X0 Y0 X1 Y1 BITLO BITHI``
+     - one part of an array in one band, INDEX from 0 in bit order, holding
+       bits BITLO to BITHI inclusive. The box bounds the part's cells and
+       padding. A grid array has one part
    * - ``cell ARRAY INST X Y ORIENT``
      - an array cell on its site
-   * - ``trial ID COST ARRAY...``
-     - one trial, in the order to run, with its arrays. Trials are numbered
-       from 1 in run order, arrays ``a1`` upward and bands from 0 by lowest
-       row, then x
    * - ``displace TRIAL INST X Y ORIENT``
      - a displaced cell and its legal site
+   * - ``wire DATAPATH DERIVED GLOBAL``
+     - weighted wire in um of a lane's derived array and of its cells at
+       global placement, for every lane that got a derived array, placed or
+       left as ``wire_longer``
    * - ``left INST DATAPATH REASON FIGURE``
      - a datapath cell left to the placer
    * - ``end``
      - last line
 
-A ``candidate`` record is written for every structure with a critical lane,
-in rank order, and only the first ``max_trials`` trials are planned. A
-candidate cell that has neither an array nor a ``left`` record is left by the
-front end as ``not_tried``. A shared cell that serves one datapath only
-moves with that datapath's array as `Array placement`_ describes, and every
-other shared cell is left as ``shared_cell``, also when its lane has no array.
-The slice cells of a lane without an array, and fixed, multi-height or macro
-cells inside a datapath, are left as ``no_fit``.
+The PITCH of a derived array is the number of tracks that its slices take
+over its bits. A ``candidate`` record is written for every lane of a
+structure with a critical lane, in rank order, and only the first
+``max_trials`` trials are planned. A candidate cell that has neither an
+array nor a ``left`` record is left by the front end as ``not_tried``. A
+shared cell that serves one datapath only moves with that datapath's array
+as `Array placement`_ describes, and every other shared cell is left as
+``shared_cell``, also when its lane has no array. The slice cells of a lane
+without an array are left as ``no_fit``, or as ``wire_longer`` when the
+lane's derived array was refused on its wire. Fixed, multi-height and macro
+cells inside a datapath are left as ``no_fit``.
 
 Reason codes
 ------------
@@ -816,6 +1018,9 @@ Reason codes
    * - ``shared_cell``
      - engine
      - bits spanned by the cell's cones
+   * - ``wire_longer``
+     - engine
+     - derived over global weighted wire of the lane, 3 decimals
    * - ``not_tried``
      - front end
      - rank of the trial
