@@ -114,7 +114,8 @@ format`_) and then a line ``ready``. Each answer ends with a line ``end``.
 
 ``keep`` or ``undo`` decides the trial of the last ``next`` whose answer had
 a ``trial`` record, once. Either without such a trial pending is an error
-(``SDP-007``), as is an unknown command. On any error the session writes one
+(``SDP-007``), as are a ``next`` while a trial is pending and an unknown
+command. Blank lines are ignored. On any error the session writes one
 line ``error SDP-NNN: message`` to standard output and the usual line to
 standard error, and exits with status 2. Trial numbers count from 1 over the
 trials answered, and array numbers from ``a1`` over the whole session.
@@ -715,20 +716,49 @@ placement downstream:
 
 * ``sdp::guard_begin`` sets LOCKED every array cell whose master is still
   ``sdp_master``. Resized cells stay PLACED so that the legalizer can move
-  them. Where the array's region is a fence (EXCLUSIVE), every new buffer on a
-  net of an array cell also joins the array's group, since a fence would push
-  it out. The tool's own regions are INCLUSIVE, and a buffer adopted into a
-  full inclusive region cannot be legalized (``DPL-0017`` in the reduced vu
-  after hold repair), while outside it the buffer stays legal, so those
-  groups adopt nothing.
+  them. New buffers that lie in an array's region join the array's group
+  while the region has room for them, as described below.
 * ``sdp::guard_end`` sets the cells that it locked back to PLACED. In a
   process that did not run ``guard_begin`` it sets every LOCKED array cell to
   PLACED.
 
 A new buffer is a core cell with one signal input and one signal output, in
-no group, PLACED, on a signal net of an array cell other than clock, reset
-and supply, and not recorded in the group's ``sdp_known`` property when the
-array was made. Inverters and delay cells therefore count as buffers too.
+no group, PLACED or SUGGESTED, on a signal net of an array cell other than
+clock, reset and supply, and not recorded in the group's ``sdp_known``
+property when the array was made. Inverters and delay cells therefore count
+as buffers too.
+
+Detailed placement keeps every cell outside a group off the sites of a
+region, INCLUSIVE and EXCLUSIVE alike, so a buffer that repair puts inside an
+array's box is moved to the edge of the region unless it joins the group. A
+buffer that joins a group whose region cannot hold it stops detailed
+placement instead (``DPL-0017``). The guard therefore adopts a buffer only
+where a run of free sites holds it, and never grows a region:
+
+1. The candidates are the new buffers whose outline overlaps a box of the
+   region. Buffers outside the region stay where repair put them.
+2. The free sites are the sites of the rows inside the region's boxes, less
+   the sites under the group's LOCKED, FIXED, FIRM and COVER cells, cells of
+   other groups, every other cell that is neither PLACED nor SUGGESTED, and
+   hard placement blockages. Each of these is widened on both sides by the
+   detailed placement padding, read from
+   ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` (0 when unset).
+3. The group's PLACED cells (resized array cells and buffers adopted
+   earlier) take their room first, since detailed placement must place them
+   inside the region too. Each keeps its own sites when they are free and
+   otherwise takes the nearest run that holds it.
+4. Candidates are taken in order of their distance to the nearest array cell
+   on their nets, ties by name. Each is placed on the site nearest its
+   location in a run, on a row of its own site, that holds its width and
+   padding on both sides. It takes the orientation of that row, joins the
+   group, and its sites are then taken.
+5. A candidate that no run holds stays outside the group, and detailed
+   placement moves it out of the region.
+
+Every call of ``guard_begin`` on a database with the tool's groups prints
+``guard: N array cells locked, A of C buffers in array regions adopted``.
+Adopted buffers stay in the group after ``guard_end`` and take their sites at
+the next call.
 
 On a database without the tool's groups (names starting ``sdp_``) the guard
 changes nothing. ``sdp::integrity`` returns the share of array cells that

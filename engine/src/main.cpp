@@ -15,7 +15,8 @@
 
 namespace {
 
-const char* const usage = "usage: sdp-engine sites|extract|plan SNAPSHOT [-o FILE]";
+const char* const usage =
+    "usage: sdp-engine sites|extract|plan SNAPSHOT [-o FILE] | sdp-engine session SNAPSHOT";
 
 void run(const std::string& command, const std::string& input, std::ostream& out) {
   sdp::Snapshot snapshot = sdp::readSnapshot(input);
@@ -39,10 +40,71 @@ void run(const std::string& command, const std::string& input, std::ostream& out
   sdp::writePlan(out, sites, extraction, plan);
 }
 
+// each answer is written whole, so that an error never leaves half of one
+void session(const std::string& input) {
+  sdp::Snapshot snapshot = sdp::readSnapshot(input);
+  sdp::SiteModel sites(snapshot);
+  sdp::Settings settings = sdp::readSettings(snapshot);
+  sdp::Liberty liberty = sdp::readLiberty(snapshot);
+  sdp::Extraction extraction = sdp::extract(snapshot, liberty);
+  sdp::Planner planner(sites, extraction, settings);
+
+  auto send = [](const std::string& text) {
+    std::cout << text;
+    std::cout.flush();
+    if (!std::cout) throw sdp::Error(14, "cannot write standard output");
+  };
+  std::ostringstream prologue;
+  planner.writePrologue(prologue);
+  prologue << "ready\n";
+  send(prologue.str());
+
+  std::string line;
+  while (std::getline(std::cin, line)) {
+    if (!line.empty() && line.back() == '\r') line.pop_back();
+    if (line.empty()) continue;
+    std::ostringstream answer;
+    if (line == "next") {
+      if (planner.done() && !planner.pending()) {
+        answer << "done\n";
+      } else {
+        planner.writeStructure(answer, planner.next());
+      }
+    } else if (line == "keep") {
+      planner.keep();
+      answer << "ok\n";
+    } else if (line == "undo") {
+      planner.undo();
+      answer << "ok\n";
+    } else if (line == "quit") {
+      return;
+    } else {
+      throw sdp::Error(7, "unknown session command '" + line + "'");
+    }
+    answer << "end\n";
+    send(answer.str());
+  }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   std::string command = argc > 1 ? argv[1] : "";
+  if (command == "session" && argc == 3) {
+    try {
+      session(argv[2]);
+    } catch (const sdp::Error& error) {
+      std::cout << "error " << error.text() << '\n';
+      std::cerr << "sdp-engine: " << error.text() << '\n';
+      return 2;
+    } catch (const std::exception& error) {
+      std::cout << "error SDP-007: " << error.what() << '\n';
+      std::cerr << "sdp-engine: SDP-007: " << error.what() << '\n';
+      return 2;
+    }
+    return 0;
+  }
+
   bool known = command == "sites" || command == "extract" || command == "plan";
   bool withFile = argc == 5 && std::strcmp(argv[3], "-o") == 0;
   if (!known || (argc != 3 && !withFile)) {

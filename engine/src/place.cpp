@@ -1431,7 +1431,11 @@ std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
       free.rowsAxis = true;
       placed = searchGrowing(free, planWidth, result);
     }
-    if (placed) adoptShared(lane.datapath, result.array);
+    if (placed) {
+      adoptShared(lane.datapath, result.array);
+      ArrayPlan& array = result.array;
+      array.parts.push_back({array.band, array.box, 0, static_cast<int>(lane.bits.size()) - 1});
+    }
     results.push_back(std::move(result));
   }
   return results;
@@ -1491,8 +1495,6 @@ bool Placer::findSite(int inst, PlacedCell& placed) const {
 
 std::vector<PlacedCell> Placer::displace(const std::vector<const ArrayPlan*>& arrays) {
   const Snapshot& s = snapshot_;
-  std::set<int> own;
-  for (const ArrayPlan* array : arrays) own.insert(array->number);
 
   // movable cells whose global placement meets a cell or padding site
   std::vector<int> pushed;
@@ -1504,7 +1506,7 @@ std::vector<PlacedCell> Placer::displace(const std::vector<const ArrayPlan*>& ar
       auto it = std::lower_bound(residents.begin(), residents.end(), x0 - widestResident_,
                                  [](const Resident& r, Coord value) { return r.x0 < value; });
       for (; it != residents.end() && it->x0 < x1; ++it) {
-        if (it->x1 <= x0 || listed[it->inst] || own.count(arrayOf_[it->inst])) continue;
+        if (it->x1 <= x0 || listed[it->inst] || arrayOf_[it->inst] >= 0) continue;
         listed[it->inst] = true;
         pushed.push_back(it->inst);
       }
@@ -1539,6 +1541,39 @@ std::vector<PlacedCell> Placer::displace(const std::vector<const ArrayPlan*>& ar
     result.push_back(placed);
   }
   return result;
+}
+
+void Placer::beginTrial() {
+  if (trialOpen_) throw Error(7, "a trial is already open");
+  saved_.taken = taken_;
+  saved_.arrayOf = arrayOf_;
+  saved_.centerX = centerX_;
+  saved_.centerY = centerY_;
+  saved_.boxes = boxes_.size();
+  saved_.displacedAt = displacedAt_;
+  saved_.placedDisplaced = placedDisplaced_.size();
+  trialOpen_ = true;
+}
+
+void Placer::keepTrial() {
+  if (!trialOpen_) throw Error(7, "no trial is open");
+  saved_ = Saved();
+  trialOpen_ = false;
+}
+
+// array numbers are not given back, so that every array of a session has its
+// own number
+void Placer::undoTrial() {
+  if (!trialOpen_) throw Error(7, "no trial is open");
+  taken_ = std::move(saved_.taken);
+  arrayOf_ = std::move(saved_.arrayOf);
+  centerX_ = std::move(saved_.centerX);
+  centerY_ = std::move(saved_.centerY);
+  boxes_.resize(saved_.boxes);
+  displacedAt_ = std::move(saved_.displacedAt);
+  placedDisplaced_.resize(saved_.placedDisplaced);
+  saved_ = Saved();
+  trialOpen_ = false;
 }
 
 }  // namespace sdp

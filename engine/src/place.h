@@ -24,6 +24,13 @@ struct SiteRun {
   int siteLo = 0, siteHi = 0;
 };
 
+// bits of an array that lie in one band, in bit order
+struct ArrayPart {
+  int band = 0;
+  Rect box;
+  int bitLo = 0, bitHi = 0;
+};
+
 struct ArrayPlan {
   int number = 0;    // written as a<number>
   int datapath = 0;  // position in Extraction::datapaths
@@ -37,6 +44,7 @@ struct ArrayPlan {
   int paddingSites = 0;
   std::vector<PlacedCell> cells;
   std::vector<SiteRun> runs;
+  std::vector<ArrayPart> parts;
 };
 
 struct LaneResult {
@@ -45,6 +53,10 @@ struct LaneResult {
   int widestBand = 0;          // sites, for no_fit
   std::vector<int> unplaceable;  // datapath cells that no array can take
   ArrayPlan array;
+  // derived arrays: weighted wire in um on the array and at global placement
+  bool derived = false;
+  bool wireLonger = false;
+  double wireDerived = 0, wireGlobal = 0;
 };
 
 // clock, reset, supply, control and high-fanout nets, which neither steer an
@@ -56,12 +68,18 @@ class Placer {
   Placer(const SiteModel& sites, const Extraction& extraction, const Selection& selection,
          const Settings& settings);
 
-  // plans every lane of one structure; placed lanes keep their sites for the
-  // rest of the run
+  // plans every lane of one structure against the current state; placed
+  // lanes hold their sites until the trial is undone
   std::vector<LaneResult> placeGroup(const std::vector<int>& lanes);
 
   // legal sites for the cells that one trial's arrays push out
   std::vector<PlacedCell> displace(const std::vector<const ArrayPlan*>& arrays);
+
+  // a trial's arrays and displaced cells are held from beginTrial until
+  // undoTrial releases them or keepTrial makes them permanent
+  void beginTrial();
+  void keepTrial();
+  void undoTrial();
 
   bool inArray(int inst) const { return arrayOf_[inst] >= 0; }
 
@@ -143,6 +161,17 @@ class Placer {
 
   std::vector<int> displacedAt_;  // index into placedDisplaced_, or -1
   std::vector<PlacedCell> placedDisplaced_;
+
+  struct Saved {
+    std::vector<std::vector<uint8_t>> taken;
+    std::vector<int> arrayOf;
+    std::vector<Coord> centerX, centerY;
+    size_t boxes = 0;
+    std::vector<int> displacedAt;
+    size_t placedDisplaced = 0;
+  };
+  bool trialOpen_ = false;
+  Saved saved_;
 };
 
 }  // namespace sdp

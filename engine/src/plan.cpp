@@ -5,6 +5,8 @@
 #include <map>
 #include <set>
 
+#include "error.h"
+
 namespace sdp {
 
 namespace {
@@ -76,53 +78,37 @@ std::vector<int> sharedSpans(const Snapshot& snapshot, const Datapath& path, int
 
 }  // namespace
 
-Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings) {
+static void writePrologueRecords(std::ostream& out, const SiteModel& sites,
+                                 const Extraction& extraction, const Selection& selection,
+                                 const std::vector<int>& candidates,
+                                 const std::vector<LeftCell>& untried);
+static void writeStructureRecords(std::ostream& out, const Snapshot& s,
+                                  const Extraction& extraction,
+                                  const StructurePlan& structure);
+
+Planner::Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings)
+    : sites_(sites), extraction_(extraction), settings_(settings) {
   const Snapshot& s = sites.snapshot();
-  Plan plan;
-  plan.selection = selectCandidates(s, extraction, settings);
-  const Selection& selection = plan.selection;
-  Placer placer(sites, extraction, selection, settings);
+  selection_ = selectCandidates(s, extraction, settings);
+  placer_ = std::make_unique<Placer>(sites, extraction, selection_, settings);
+  for (const auto& group : selection_.groups)
+    for (int d : group) candidates_.push_back(d);
 
-  // arrays of every trial first, so that displaced cells avoid them all
-  size_t count = extraction.datapaths.size();
-  std::vector<int> noFit(count, -1);
-  std::vector<std::pair<int, int>> unplaceable;  // inst, datapath
-  std::vector<int> widest(count, 0);
-  for (const auto& group : selection.groups) {
-    for (int d : group) plan.candidates.push_back(d);
-    if (static_cast<int>(plan.trials.size()) >= settings.maxTrials) continue;
-    Trial trial;
-    for (LaneResult& result : placer.placeGroup(group)) {
-      widest[result.datapath] = result.widestBand;
-      for (int inst : result.unplaceable) unplaceable.emplace_back(inst, result.datapath);
-      if (!result.placed) {
-        noFit[result.datapath] = result.widestBand;
-        continue;
-      }
-      trial.cost += result.array.cost;
-      trial.arrays.push_back(static_cast<int>(plan.arrays.size()));
-      plan.arrays.push_back(std::move(result.array));
-    }
-    if (trial.arrays.empty()) continue;
-    trial.id = static_cast<int>(plan.trials.size()) + 1;
-    plan.trials.push_back(std::move(trial));
-  }
-  for (Trial& trial : plan.trials) {
-    std::vector<const ArrayPlan*> arrays;
-    for (int a : trial.arrays) arrays.push_back(&plan.arrays[a]);
-    trial.displaced = placer.displace(arrays);
-  }
-
-  // cells left to the placer, with the reason and its figure
   std::vector<std::vector<int>> instNets(s.insts.size());
   std::vector<bool> quiet = quietNets(s, extraction);
   for (size_t n = 0; n < s.nets.size(); ++n)
     for (const Term& term : s.nets[n].terms)
       if (term.inst >= 0) instNets[term.inst].push_back(static_cast<int>(n));
+  size_t count = extraction.datapaths.size();
+  spans_.resize(count);
+  for (size_t d = 0; d < count; ++d)
+    spans_[d] = sharedSpans(s, extraction.datapaths[d], settings.coneDepth, instNets, quiet);
+
+  // datapaths that are never tried
   for (size_t d = 0; d < count; ++d) {
     const Datapath& path = extraction.datapaths[d];
-    const DatapathTiming& timing = selection.timing[d];
-    LeftReason reason = selection.reason[d];
+    const DatapathTiming& timing = selection_.timing[d];
+    LeftReason reason = selection_.reason[d];
     std::string figure;
     switch (reason) {
       case LeftReason::NotCritical:
@@ -135,73 +121,194 @@ Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settin
         figure = std::to_string(path.width);
         break;
       default:
-        break;
-    }
-    if (noFit[d] >= 0) {
-      reason = LeftReason::NoFit;
-      figure = std::to_string(noFit[d]);
+        continue;
     }
     std::set<int> written;
-    if (reason != LeftReason::None) {
-      for (const SliceCell& cell : path.slices) {
-        if (placer.inArray(cell.inst) || !written.insert(cell.inst).second) continue;
-        plan.left.push_back({cell.inst, static_cast<int>(d), reason, figure});
+    for (const SliceCell& cell : path.slices)
+      if (written.insert(cell.inst).second)
+        untried_.push_back({cell.inst, static_cast<int>(d), reason, figure});
+    for (size_t i = 0; i < path.shared.size(); ++i)
+      if (written.insert(path.shared[i]).second)
+        untried_.push_back({path.shared[i], static_cast<int>(d), LeftReason::SharedCell,
+                            std::to_string(spans_[d][i])});
+  }
+}
+
+Planner::~Planner() = default;
+
+bool Planner::done() const {
+  return group_ >= selection_.groups.size() || trials_ >= settings_.maxTrials;
+}
+
+StructurePlan Planner::next() {
+  if (pending_) throw Error(7, "trial " + std::to_string(trials_) + " is neither kept nor undone");
+  StructurePlan structure;
+  if (done()) return structure;
+  const std::vector<int>& group = selection_.groups[group_++];
+
+  placer_->beginTrial();
+  std::vector<LaneResult> results = placer_->placeGroup(group);
+  for (LaneResult& result : results) {
+    if (result.derived)
+      structure.wires.push_back({result.datapath, result.wireDerived, result.wireGlobal});
+    if (!result.placed) continue;
+    structure.trial.cost += result.array.cost;
+    structure.trial.arrays.push_back(static_cast<int>(structure.arrays.size()));
+    structure.arrays.push_back(result.array);
+  }
+  if (!structure.arrays.empty()) {
+    std::vector<const ArrayPlan*> arrays;
+    for (const ArrayPlan& array : structure.arrays) arrays.push_back(&array);
+    structure.trial.displaced = placer_->displace(arrays);
+    structure.trial.id = ++trials_;
+    structure.hasTrial = true;
+    pending_ = true;
+  } else {
+    placer_->keepTrial();
+  }
+  for (const LaneResult& result : results) leaveLane(result, structure);
+  return structure;
+}
+
+void Planner::keep() {
+  if (!pending_) throw Error(7, "keep with no trial pending");
+  placer_->keepTrial();
+  pending_ = false;
+}
+
+void Planner::undo() {
+  if (!pending_) throw Error(7, "undo with no trial pending");
+  placer_->undoTrial();
+  pending_ = false;
+}
+
+// slice cells of a lane without an array, cells that no array can take, and
+// shared cells that joined no array
+void Planner::leaveLane(const LaneResult& result, StructurePlan& structure) const {
+  int d = result.datapath;
+  const Datapath& path = extraction_.datapaths[d];
+  std::set<int> written;
+  if (!result.placed) {
+    LeftReason reason = result.wireLonger ? LeftReason::WireLonger : LeftReason::NoFit;
+    std::string figure = result.wireLonger
+                             ? formatNumber(result.wireDerived / result.wireGlobal, 3)
+                             : std::to_string(result.widestBand);
+    if (result.wireLonger && result.wireGlobal <= 0) figure = "inf";
+    for (const SliceCell& cell : path.slices) {
+      if (placer_->inArray(cell.inst) || !written.insert(cell.inst).second) continue;
+      structure.left.push_back({cell.inst, d, reason, figure});
+    }
+  }
+  for (int inst : result.unplaceable) {
+    if (!written.insert(inst).second) continue;
+    structure.left.push_back({inst, d, LeftReason::NoFit, std::to_string(result.widestBand)});
+  }
+  for (size_t i = 0; i < path.shared.size(); ++i) {
+    int inst = path.shared[i];
+    if (placer_->inArray(inst) || !written.insert(inst).second) continue;
+    structure.left.push_back({inst, d, LeftReason::SharedCell, std::to_string(spans_[d][i])});
+  }
+}
+
+void Planner::writePrologue(std::ostream& out) const {
+  writePrologueRecords(out, sites_, extraction_, selection_, candidates_, untried_);
+}
+
+void Planner::writeStructure(std::ostream& out, const StructurePlan& structure) const {
+  writeStructureRecords(out, sites_.snapshot(), extraction_, structure);
+}
+
+Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings) {
+  Planner planner(sites, extraction, settings);
+  Plan plan;
+  plan.selection = planner.selection();
+  plan.candidates = planner.candidates();
+  plan.untried = planner.untried();
+  plan.left = plan.untried;
+  while (!planner.done()) {
+    StructurePlan structure = planner.next();
+    if (structure.hasTrial) planner.keep();
+    if (structure.hasTrial) {
+      Trial trial = structure.trial;
+      trial.arrays.clear();
+      for (int a : structure.trial.arrays) {
+        trial.arrays.push_back(static_cast<int>(plan.arrays.size()));
+        plan.arrays.push_back(structure.arrays[a]);
       }
+      plan.trials.push_back(std::move(trial));
     }
-    for (const auto& [inst, owner] : unplaceable) {
-      if (owner != static_cast<int>(d) || !written.insert(inst).second) continue;
-      plan.left.push_back({inst, owner, LeftReason::NoFit, std::to_string(widest[d])});
-    }
-    std::vector<int> spans = sharedSpans(s, path, settings.coneDepth, instNets, quiet);
-    for (size_t i = 0; i < path.shared.size(); ++i) {
-      int inst = path.shared[i];
-      if (placer.inArray(inst) || !written.insert(inst).second) continue;
-      plan.left.push_back({inst, static_cast<int>(d), LeftReason::SharedCell,
-                           std::to_string(spans[i])});
-    }
+    plan.left.insert(plan.left.end(), structure.left.begin(), structure.left.end());
+    plan.wires.insert(plan.wires.end(), structure.wires.begin(), structure.wires.end());
+    plan.structures.push_back(std::move(structure));
   }
   return plan;
 }
 
-void writePlan(std::ostream& out, const SiteModel& sites, const Extraction& extraction,
-               const Plan& plan) {
+static void writePrologueRecords(std::ostream& out, const SiteModel& sites,
+                                 const Extraction& extraction, const Selection& selection,
+                                 const std::vector<int>& candidates,
+                                 const std::vector<LeftCell>& untried) {
   const Snapshot& s = sites.snapshot();
-  const Selection& selection = plan.selection;
-  auto datapathId = [&](int d) { return extraction.datapaths[d].id; };
-
   out << "sdp-plan 1\n";
   out << "digest " << s.digest << '\n';
   writeExtractionRecords(out, s, extraction);
   sites.writeRecords(out);
-  for (int d : plan.candidates) {
+  for (int d : candidates) {
     const DatapathTiming& timing = selection.timing[d];
-    out << "candidate " << datapathId(d) << ' ' << formatNumber(timing.wns, 3) << ' '
-        << formatNumber(timing.share, 6) << ' '
+    out << "candidate " << extraction.datapaths[d].id << ' ' << formatNumber(timing.wns, 3)
+        << ' ' << formatNumber(timing.share, 6) << ' '
         << (timing.scene >= 0 ? s.scenes[timing.scene].name : std::string("-")) << '\n';
   }
-  for (const ArrayPlan& array : plan.arrays) {
-    const char* mirror = array.mirrorX ? (array.mirrorY ? "xy" : "x") : (array.mirrorY ? "y" : "none");
+  for (const LeftCell& left : untried)
+    out << "left " << s.insts[left.inst].name << ' ' << extraction.datapaths[left.datapath].id
+        << ' ' << leftReasonName(left.reason) << ' ' << left.figure << '\n';
+}
+
+static void writeStructureRecords(std::ostream& out, const Snapshot& s,
+                                  const Extraction& extraction,
+                                  const StructurePlan& structure) {
+  auto datapathId = [&](int d) { return extraction.datapaths[d].id; };
+  if (structure.hasTrial) {
+    const Trial& trial = structure.trial;
+    out << "trial " << trial.id << ' ' << formatNumber(trial.cost, 3);
+    for (int a : trial.arrays) out << " a" << structure.arrays[a].number;
+    out << '\n';
+  }
+  for (const ArrayPlan& array : structure.arrays) {
+    const char* mirror =
+        array.mirrorX ? (array.mirrorY ? "xy" : "x") : (array.mirrorY ? "y" : "none");
     out << "array a" << array.number << ' ' << datapathId(array.datapath) << ' ' << array.band
         << ' ' << array.box.x0 << ' ' << array.box.y0 << ' ' << array.box.x1 << ' '
         << array.box.y1 << ' ' << (array.rowsAxis ? "rows" : "sites") << ' ' << array.pitchNum
         << '/' << array.pitchDen << ' ' << mirror << '\n';
   }
-  for (const ArrayPlan& array : plan.arrays)
+  for (const ArrayPlan& array : structure.arrays)
+    for (size_t i = 0; i < array.parts.size(); ++i) {
+      const ArrayPart& part = array.parts[i];
+      out << "part a" << array.number << ' ' << i << ' ' << part.band << ' ' << part.box.x0
+          << ' ' << part.box.y0 << ' ' << part.box.x1 << ' ' << part.box.y1 << ' '
+          << part.bitLo << ' ' << part.bitHi << '\n';
+    }
+  for (const ArrayPlan& array : structure.arrays)
     for (const PlacedCell& cell : array.cells)
       out << "cell a" << array.number << ' ' << s.insts[cell.inst].name << ' ' << cell.x << ' '
           << cell.y << ' ' << orientName(cell.orient) << '\n';
-  for (const Trial& trial : plan.trials) {
-    out << "trial " << trial.id << ' ' << formatNumber(trial.cost, 3);
-    for (int a : trial.arrays) out << " a" << plan.arrays[a].number;
-    out << '\n';
-  }
-  for (const Trial& trial : plan.trials)
-    for (const PlacedCell& cell : trial.displaced)
-      out << "displace " << trial.id << ' ' << s.insts[cell.inst].name << ' ' << cell.x << ' '
-          << cell.y << ' ' << orientName(cell.orient) << '\n';
-  for (const LeftCell& left : plan.left)
+  for (const PlacedCell& cell : structure.trial.displaced)
+    out << "displace " << structure.trial.id << ' ' << s.insts[cell.inst].name << ' ' << cell.x
+        << ' ' << cell.y << ' ' << orientName(cell.orient) << '\n';
+  for (const WireFigure& wire : structure.wires)
+    out << "wire " << datapathId(wire.datapath) << ' ' << formatNumber(wire.derived, 3) << ' '
+        << formatNumber(wire.global, 3) << '\n';
+  for (const LeftCell& left : structure.left)
     out << "left " << s.insts[left.inst].name << ' ' << datapathId(left.datapath) << ' '
         << leftReasonName(left.reason) << ' ' << left.figure << '\n';
+}
+
+void writePlan(std::ostream& out, const SiteModel& sites, const Extraction& extraction,
+               const Plan& plan) {
+  writePrologueRecords(out, sites, extraction, plan.selection, plan.candidates, plan.untried);
+  for (const StructurePlan& structure : plan.structures)
+    writeStructureRecords(out, sites.snapshot(), extraction, structure);
   out << "end\n";
 }
 

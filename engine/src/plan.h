@@ -1,5 +1,6 @@
 #pragma once
 
+#include <memory>
 #include <ostream>
 #include <string>
 #include <vector>
@@ -14,7 +15,7 @@ namespace sdp {
 struct Trial {
   int id = 0;
   double cost = 0;
-  std::vector<int> arrays;  // positions in Plan::arrays
+  std::vector<int> arrays;  // positions in the arrays of the plan or structure
   std::vector<PlacedCell> displaced;
 };
 
@@ -25,14 +26,72 @@ struct LeftCell {
   std::string figure;
 };
 
-struct Plan {
-  Selection selection;
-  std::vector<int> candidates;  // datapath positions, in the order to try
+// weighted wire of a derived lane, um
+struct WireFigure {
+  int datapath = 0;
+  double derived = 0, global = 0;
+};
+
+// the answer for one candidate structure
+struct StructurePlan {
+  bool hasTrial = false;
+  Trial trial;
   std::vector<ArrayPlan> arrays;
-  std::vector<Trial> trials;
+  std::vector<WireFigure> wires;
   std::vector<LeftCell> left;
 };
 
+struct Plan {
+  Selection selection;
+  std::vector<int> candidates;  // datapath positions, in the order to try
+  std::vector<LeftCell> untried;  // left records of the prologue
+  std::vector<StructurePlan> structures;
+
+  // the same, gathered over all structures
+  std::vector<ArrayPlan> arrays;
+  std::vector<Trial> trials;
+  std::vector<LeftCell> left;
+  std::vector<WireFigure> wires;
+};
+
+// Plans the candidate structures one at a time against the current state.
+// A structure whose answer has a trial must be kept or undone before the
+// next one is planned.
+class Planner {
+ public:
+  Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings);
+  ~Planner();
+
+  const Selection& selection() const { return selection_; }
+  const std::vector<int>& candidates() const { return candidates_; }
+  const std::vector<LeftCell>& untried() const { return untried_; }
+
+  bool done() const;
+  bool pending() const { return pending_; }
+  StructurePlan next();
+  void keep();
+  void undo();
+
+  void writePrologue(std::ostream& out) const;
+  void writeStructure(std::ostream& out, const StructurePlan& structure) const;
+
+ private:
+  void leaveLane(const LaneResult& result, StructurePlan& structure) const;
+
+  const SiteModel& sites_;
+  const Extraction& extraction_;
+  const Settings& settings_;
+  Selection selection_;
+  std::unique_ptr<Placer> placer_;
+  std::vector<int> candidates_;
+  std::vector<LeftCell> untried_;
+  std::vector<std::vector<int>> spans_;  // bits spanned by each shared cell, by datapath
+  size_t group_ = 0;
+  int trials_ = 0;
+  bool pending_ = false;
+};
+
+// a session that keeps every trial
 Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings);
 
 void writePlan(std::ostream& out, const SiteModel& sites, const Extraction& extraction,

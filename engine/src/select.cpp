@@ -33,6 +33,15 @@ Settings readSettings(const Snapshot& snapshot) {
   s.searchSites =
       static_cast<int>(setting(snapshot, "search_sites", s.searchSites, 0, big, true));
   s.wireGuard = setting(snapshot, "wire_guard", 0, 0, 1, true) != 0;
+  s.wireShare = setting(snapshot, "wire_share", s.wireShare, 0, big, false);
+  s.trackMargin =
+      static_cast<int>(setting(snapshot, "track_margin", s.trackMargin, 0, big, true));
+  auto method = snapshot.params.find("array_method");
+  if (method != snapshot.params.end()) {
+    if (method->second != "derived" && method->second != "grid")
+      throw Error(11, "param array_method must be derived or grid: " + method->second);
+    s.gridArrays = method->second == "grid";
+  }
   return s;
 }
 
@@ -48,6 +57,8 @@ const char* leftReasonName(LeftReason reason) {
       return "no_fit";
     case LeftReason::SharedCell:
       return "shared_cell";
+    case LeftReason::WireLonger:
+      return "wire_longer";
     default:
       return "-";
   }

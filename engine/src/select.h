@@ -18,12 +18,15 @@ struct Settings {
   int searchRows = 40;
   int searchSites = 400;
   bool wireGuard = false;
+  bool gridArrays = false;  // array_method grid
+  double wireShare = 0.10;
+  int trackMargin = 4;
 };
 
 // reads the settings from the snapshot's param records
 Settings readSettings(const Snapshot& snapshot);
 
-enum class LeftReason { None, NotCritical, Irregular, Narrow, NoFit, SharedCell };
+enum class LeftReason { None, NotCritical, Irregular, Narrow, NoFit, SharedCell, WireLonger };
 
 const char* leftReasonName(LeftReason reason);
 
