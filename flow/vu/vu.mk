@@ -77,3 +77,24 @@ vu-tool:
 	$(MAKE) vu-integrity RUN=sdp
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/sdp/figures.json $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
+
+# scatter: the tool's result with its arrays moved as a whole by one site
+# east or west or one row north, each through the baseline's flow
+SCATTER_east := 1 0
+SCATTER_west := -1 0
+SCATTER_north := 0 1
+
+.PHONY: vu-scatter
+
+vu-scatter: $(addprefix vu-scatter-,east west north)
+
+vu-scatter-%:
+	mkdir -p $(VU_BUILD)/runs/scatter-$*/shift
+	SHIFT_IN=$(VU_BUILD)/runs/sdp/sdp/3_3_place_gp_sdp.odb \
+	  SHIFT_OUT=$(VU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb \
+	  SHIFT_SITES=$(word 1,$(SCATTER_$*)) SHIFT_ROWS=$(word 2,$(SCATTER_$*)) \
+	  openroad -no_init -no_splash -exit flow/vu/shift.tcl
+	flow/vu/flow.sh down $(VU_BUILD)/runs/scatter-$* $(VU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb \
+	  $(VU_START) $(VU_BASELINE) tcl/sdp.tcl
+	$(MAKE) vu-judge RUN=scatter-$*
+	$(MAKE) vu-integrity RUN=scatter-$*
