@@ -229,11 +229,15 @@ proc sdp::take_box {rows box padding} {
 proc sdp::take_nearest {rows_name inst padding} {
   upvar 1 $rows_name rows
   set master [$inst getMaster]
+  if {[$master getSite] eq "NULL"} {
+    return ""
+  }
+  set own_site [[$master getSite] getName]
   lassign [$inst getLocation] want_x want_y
   set best ""
   dict for {row entry} $rows {
     lassign $entry origin y top spacing site orient spans
-    if {$site ne [[$master getSite] getName]} continue
+    if {$site ne $own_site} continue
     set width [expr {([$master getWidth] + $spacing - 1) / $spacing}]
     set wanted [expr {round(double($want_x - $origin) / $spacing)}]
     foreach span $spans {

@@ -164,8 +164,9 @@ region left behind, a cell moved, an output file edited), as listed below.
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
-| guard_array_sram1 | after a resize and an added buffer, with the run's inclusive regions the guard locks the unresized cells, leaves the resized cell placed, adopts no buffer, keeps locked cells still through detailed placement and unlocks them, and the placement then checks legal; with the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts the buffer into the group | R2 | fails on the front end before commit 9465562, which adopted the buffer into the inclusive group; copies of the test that expected the inclusive group to adopt the buffer, the fence not to adopt it, and an EXCLUSIVE region after the run; a copy that left the region inclusive; a cell set PLACED inside the guard; a locked cell moved by one site through detailed placement; a cell set LOCKED after the guard; a cell moved off its site |
+| guard_array_sram1 | after a resize and an added buffer on an array cell, with the run's inclusive regions the guard locks the unresized cells, leaves the resized cell placed, adopts the buffer (the region has room), keeps locked cells still through detailed placement and unlocks them, the buffer ends inside the region and the placement then checks legal; with the buffer taken out of the group and the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts it again | R2 | fails on the front end of commit 8c13ab4, which adopted buffers into fenced regions only (3 failures), and passes on the front end before commit 9465562, which adopted every buffer, since this region has room; copies of the test that took the buffer out of the group inside the guard, set a cell PLACED inside the guard, moved a locked cell by one site through detailed placement, set a cell LOCKED after the guard and moved the buffer to the die origin after it; earlier copies that expected an EXCLUSIVE region after the run |
 | displaced_array_first_sram1, displaced_displace_first_sram1 | two kept trials on a hand-made plan in which cells of one trial's array are displaced by the other trial, in either order: every such cell on its array site, every other displaced cell on its own site, the placed cells legal and free of one another, each such cell placed once in changes.tcl, and a replay on the start in a fresh session equal to the run | displaced cells | fails on the front end before commit 9465562 (cells moved to their displaced sites, and placed twice in changes.tcl in both orders); copies of the test that expected the other order, destroyed a group after the run, ran the real engine, moved a displaced cell onto an array cell, dropped the last line of changes.tcl and spoiled its digest |
 | guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | a cell moved inside the guard |
+| guard_adopt_room_sram1, _full_sram1, _parts_sram1 | a BUFx2 on the output net of an array cell, placed on that cell inside the run's inclusive region. `room`: the region as the run left it; the guard adopts the buffer. `full`: locked cells added to the group leave every free run of the region shorter than the buffer while the free sites add up to more than its width (566 free sites at commit 9fe6018, none in a run of 5); the guard adopts nothing. `parts`: the first box filled the same way and a second box of 20 sites by 3 rows added to the region; the guard adopts the buffer. In each, detailed placement inside the guard ends without error, locked cells stay put, every group cell ends inside the region, the adopted buffer inside the region (`parts`: inside the second box), the buffer that was not adopted outside every box, and `check_placement` passes. The test counts the free runs itself and checks each premise | R2 | `room` and `parts` fail on the front end of commit 8c13ab4 (no adoption into an inclusive region); `full` fails with DPL-0017 on the front end before commit 9465562, which adopted every buffer, and on a front end that accepts a run shorter than the buffer; copies of the test that took the buffer out of the group inside the guard, added it to the full group, moved a locked fill cell by one site, moved the buffer by 1 dbu or into the first box after the guard, checked against a box that is not the region's, and left one site more in each filled run |
 | outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity of one and of one cell moved | outputs | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report |
 | run_checks_adder_ihp, run_checks_lanes4_ihp | `sdp::run` in a fresh session on the kit's slow and fast Liberty, one mode and the kit's wire RC script ends without error; snapshot, plan, changes.tcl, report.txt, left.tsv and sdp.def parse, each with the start digest where it carries one; snapshot clock periods in ps; the plan's row height, site width, grid and row count equal the database's; at least one candidate with a planned array; each kept array is a group whose region is the array box, with its cells PLACED on their planned sites; every datapath cell is kept or in left.tsv once, with a known reason, a number and its own datapath, and every engine `left` cell is there; the report's datapath table, trial verdicts, scenes and counts by reason agree with the plan and left.tsv; connections unchanged; with an array kept, every cell that the run placed is where changes.tcl puts it, on a row of its own site, legal and off the via keep-outs, else the database equals the start; sdp.def read onto the start and changes.tcl replayed on it give the run; a guarded detailed placement then passes `check_placement` with integrity 1. At commit d5fcf13 adder_ihp kept its one array and lanes4_ihp undid its trial, so both branches ran | IHP SG13G2, outputs, replay | copies of the test that spoiled after the run: the plan and snapshot digests, the change-list version, a change with a fractional x and R90, a change repeated, the snapshot clock in ns, a group member removed, a box added to a region, an array cell moved by 1 dbu in x and in y and flipped to FS in an N row, a via record over the whole core, the report's status, digest, datapath cell count, trial verdict (both ways), scene lines and a reason count, left.tsv's header, a reason, a figure, a field, a datapath, a line repeated, removed or naming a kept cell, an input disconnected, a cell moved when nothing was kept, a region box, a group member, an extra group and a component in sdp.def, a place in changes.tcl, a cell moved by 1 dbu and an array cell by one site after detailed placement, a guard that fails; engine output altered: the plan truncated (SDP-011), array cells off their sites or FS in N rows (SDP-010 from the front end, so the run fails), the model's site width changed, a row removed, the candidates removed; with trials and displaced records removed the test passes and fails with one cell moved |
