@@ -9,3 +9,9 @@ target_compile_options(extraction_test PRIVATE -O2 -Wall -Wextra)
 target_link_libraries(extraction_test PRIVATE sdpcore)
 add_test(NAME engine_extraction COMMAND extraction_test)
 set_tests_properties(engine_extraction PROPERTIES LABELS unit TIMEOUT 120)
+
+add_executable(derive_test derive_test.cpp)
+target_compile_options(derive_test PRIVATE -O2 -Wall -Wextra)
+target_link_libraries(derive_test PRIVATE sdpcore)
+add_test(NAME engine_derive COMMAND derive_test)
+set_tests_properties(engine_derive PROPERTIES LABELS unit TIMEOUT 120)
