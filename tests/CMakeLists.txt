@@ -54,7 +54,8 @@ sdp_test(fixture_liberty LABEL fixture SETUP liberty
   COMMAND ${TCLSH} ${TESTS_DIR}/lib/unpack_liberty.tcl)
 
 set(SMALL_CASES adder mult16 mac8 macpipe muxtree regfile32 regfile2p lanes4 lanes4_drop
-  accumulators sram1 sram2 select)
+  accumulators sram1 sram2 select adder_cin adder_cinport decode_adders two_files lanes3
+  lanes6_area accumulators6_area mac6_area regfile2p_area)
 foreach(case ${SMALL_CASES})
   sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case} REQUIRES liberty
     COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
@@ -75,6 +76,20 @@ sdp_test(engine_wire_guard LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/wire_guard.tcl)
 sdp_test(engine_shared_cells LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/shared_cells.tcl)
+
+# derived arrays: track capacity, folding across a cut, mirrored copies
+# and pin alignment beside two SRAMs
+
+foreach(case channel fold)
+  sdp_test(engine_derived_${case} LABEL unit
+    COMMAND ${TCLSH} ${TESTS_DIR}/engine/derived_${case}.tcl)
+endforeach()
+foreach(rule mirror pins)
+  sdp_test(engine_derived_${rule} LABEL unit
+    COMMAND ${TCLSH} ${TESTS_DIR}/engine/derived_mirror.tcl ENV SDP_RULE=${rule})
+endforeach()
+sdp_test(engine_session LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/session.tcl)
 
 # trial verdicts in plain Tcl
 
@@ -105,6 +120,34 @@ sdp_openroad_test(extract_netlist_drop_lanes4 extraction/netlist_drop.tcl
   LABEL extraction REQUIRES case_lanes4 ENV SDP_CASE=lanes4 SDP_WIDTH=8)
 sdp_openroad_test(extract_netlist_drop_lanes4_drop extraction/netlist_drop.tcl
   LABEL extraction REQUIRES case_lanes4_drop ENV SDP_CASE=lanes4_drop SDP_WIDTH=10)
+
+# extraction on carry-in ports, a decoded operand, two stores on one read
+# multiplexer, other lane counts, the area script and IHP SG13G2
+
+foreach(case adder_cin adder_cinport adder_ihp)
+  sdp_openroad_test(extract_${case} extraction/adder.tcl
+    LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
+foreach(case decode_adders two_files)
+  sdp_openroad_test(extract_${case} extraction/${case}.tcl
+    LABEL extraction REQUIRES case_${case})
+  sdp_openroad_test(extract_${case}_split extraction/${case}.tcl
+    LABEL extraction REQUIRES case_${case} ENV SDP_STAGE_SPLIT=1)
+endforeach()
+foreach(item lanes3:8:3 lanes6_area:12:6 lanes4_ihp:8:4)
+  string(REPLACE ":" ";" fields ${item})
+  list(GET fields 0 case)
+  list(GET fields 1 width)
+  list(GET fields 2 lanes)
+  sdp_openroad_test(extract_netlist_drop_${case} extraction/netlist_drop.tcl
+    LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case} SDP_WIDTH=${width} SDP_LANES=${lanes})
+endforeach()
+sdp_openroad_test(extract_accumulators6_area extraction/accumulators.tcl
+  LABEL extraction REQUIRES case_accumulators6_area ENV SDP_CASE=accumulators6_area SDP_LANES=6)
+sdp_openroad_test(extract_mac6_area extraction/mac8.tcl
+  LABEL extraction REQUIRES case_mac6_area ENV SDP_CASE=mac6_area)
+sdp_openroad_test(extract_regfile2p_area extraction/regfile2p.tcl
+  LABEL extraction REQUIRES case_regfile2p_area ENV SDP_CASE=regfile2p_area)
 
 # array placement beside SRAMs
 
