@@ -98,3 +98,10 @@ vu-scatter-%:
 	  $(VU_START) $(VU_BASELINE) tcl/sdp.tcl
 	$(MAKE) vu-judge RUN=scatter-$*
 	$(MAKE) vu-integrity RUN=scatter-$*
+
+# placement bound of a routed and judged run: make vu-bound RUN=name [OUT=dir]
+.PHONY: vu-bound vu-swing
+vu-bound:
+	@test -n "$(RUN)" || { echo "vu-bound needs RUN=name"; exit 2; }
+	BOUND_RUN=$(VU_BUILD)/runs/$(RUN) BOUND_OUT=$(or $(OUT),$(VU_BUILD)/bound/$(RUN)) \
+	  openroad -no_init -no_splash -threads 2 -exit flow/vu/bound.tcl
