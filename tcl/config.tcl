@@ -13,8 +13,12 @@ namespace eval sdp {
     scratch_repair 1
     stage_split 0
     wire_guard 0
+    array_method derived
+    wire_share 0.10
+    track_margin 4
+    confirm route
   }
-  # kind, lowest and highest value of each setting
+  # kind, lowest and highest value of each setting, or the words it takes
   variable param_ranges {
     candidate_fraction {double 0 1}
     hold_floor_fraction {double 0 1}
@@ -29,6 +33,10 @@ namespace eval sdp {
     scratch_repair {integer 0 1}
     stage_split {integer 0 1}
     wire_guard {integer 0 1}
+    array_method {word derived grid}
+    wire_share {double 0 100}
+    track_margin {integer 0 100000}
+    confirm {word none route tree}
   }
 }
 
@@ -40,7 +48,8 @@ proc sdp::config_error {file line cause} {
 }
 
 # a configuration as a dict: corners (name to role and files), modes (name to
-# sdc, in file order), params, rc (a file or empty) and file
+# sdc, in file order), params, rc and route (a file or empty), tree (the
+# arguments of the scratch clock tree) and file
 proc sdp::read_config {file} {
   variable param_defaults
   variable param_ranges
@@ -57,6 +66,9 @@ proc sdp::read_config {file} {
   set params $param_defaults
   set given {}
   set rc ""
+  set route ""
+  set tree {}
+  set tree_given 0
   set roles {}
   set number 0
   set seen_version 0
@@ -124,24 +136,36 @@ proc sdp::read_config {file} {
           sdp::config_error $file $number "setting $key given twice"
         }
         lassign [dict get $param_ranges $key] kind low high
-        if {![string is $kind -strict $value] || $value < $low || $value > $high} {
+        if {$kind eq "word"} {
+          set words [lrange [dict get $param_ranges $key] 1 end]
+          if {$value ni $words} {
+            sdp::config_error $file $number "$key $value is not one of [join $words {, }]"
+          }
+        } elseif {![string is $kind -strict $value] || $value < $low || $value > $high} {
           sdp::config_error $file $number "$key $value is not $kind from $low to $high"
         }
         dict set given $key 1
         dict set params $key $value
       }
-      rc {
+      rc - route {
         if {[llength $words] != 2} {
-          sdp::config_error $file $number "rc needs one Tcl file"
+          sdp::config_error $file $number "$statement needs one Tcl file"
         }
-        if {$rc ne ""} {
-          sdp::config_error $file $number "rc given twice"
+        if {[set $statement] ne ""} {
+          sdp::config_error $file $number "$statement given twice"
         }
         set paths [sdp::config_paths $file $number $folder [lindex $words 1]]
         if {[llength $paths] != 1} {
-          sdp::config_error $file $number "rc matches [llength $paths] files"
+          sdp::config_error $file $number "$statement matches [llength $paths] files"
         }
-        set rc [lindex $paths 0]
+        set $statement [lindex $paths 0]
+      }
+      tree {
+        if {$tree_given} {
+          sdp::config_error $file $number "tree given twice"
+        }
+        set tree [lrange $words 1 end]
+        set tree_given 1
       }
       default {
         sdp::config_error $file $number "unknown statement '$statement'"
@@ -171,7 +195,7 @@ proc sdp::read_config {file} {
     }
   }
   return [dict create file $file corners $corners modes $modes params $params \
-      rc $rc scenes $scenes slow [dict get $roles slow] fast [dict get $roles fast]]
+      rc $rc route $route tree $tree scenes $scenes slow [dict get $roles slow] fast [dict get $roles fast]]
 }
 
 proc sdp::check_name {file number name} {

@@ -96,8 +96,9 @@ proc sdp::unmove_cells {undo} {
   }
 }
 
-# a region and a group per array, and the planned master and site on each cell
-proc sdp::make_group {name region_name box cells} {
+# a region with one box per part and a group per array, and the planned
+# master and site on each cell
+proc sdp::make_group {name region_name boxes cells} {
   set block [sdp::block]
   set region [$block findRegion $region_name]
   if {$region eq "NULL"} {
@@ -106,7 +107,9 @@ proc sdp::make_group {name region_name box cells} {
       error "region $region_name cannot be made"
     }
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
   }
   set group [odb::dbGroup_create $region $name]
   if {$group eq "NULL"} {

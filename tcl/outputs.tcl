@@ -95,8 +95,12 @@ proc sdp::write_def {path plan kept} {
   }
   append text "REGIONS [llength $arrays] ;\n"
   foreach array $arrays {
-    lassign [dict get $plan arrays $array box] x0 y0 x1 y1
-    append text "- sdp_$array ( $x0 $y0 ) ( $x1 $y1 ) ;\n"
+    append text "- sdp_$array"
+    foreach part [dict get $plan arrays $array parts] {
+      lassign [dict get $part box] x0 y0 x1 y1
+      append text " ( $x0 $y0 ) ( $x1 $y1 )"
+    }
+    append text " ;\n"
   }
   append text "END REGIONS\n\n"
   set names [sdp::moved_cells $plan $kept]
@@ -128,7 +132,9 @@ proc sdp::write_changes {path digest plan kept} {
     lappend arrays {*}[dict get $plan trials $trial arrays]
   }
   foreach array $arrays {
-    lappend lines [list sdp::replay_region sdp_$array {*}[dict get $plan arrays $array box]]
+    foreach part [dict get $plan arrays $array parts] {
+      lappend lines [list sdp::replay_region sdp_$array {*}[dict get $part box]]
+    }
     lappend lines [list sdp::replay_group sdp_$array sdp_$array]
   }
   foreach place [sdp::kept_places $plan $kept] {
@@ -143,6 +149,49 @@ proc sdp::write_left {path left} {
     append text "$inst\t[join [dict get $left $inst] \t]\n"
   }
   sdp::write_file $path $text
+}
+
+# every answered array with its trial, outcome, parts and bands, then the
+# wire figures of every lane that got a derived array
+proc sdp::array_table {plan outcome} {
+  set kept {}
+  foreach trial [dict get $outcome kept] {
+    dict set kept $trial 1
+  }
+  set text "\narrays\n"
+  append text [format "%-8s %-8s %-6s %-16s %-6s %-12s %s\n" id datapath trial outcome cells bands parts]
+  dict for {trial spec} [dict get $plan trials] {
+    if {[dict exists $kept $trial]} {
+      set result kept
+    } elseif {[dict exists $outcome reasons $trial]} {
+      set result [lindex [dict get $outcome reasons $trial] 0]
+    } else {
+      set result undecided
+    }
+    foreach array [dict get $spec arrays] {
+      set parts [dict get $plan arrays $array parts]
+      set bands [lsort -unique -integer [lmap part $parts {dict get $part band}]]
+      set boxes [lmap part $parts {
+        lassign [dict get $part box] x0 y0 x1 y1
+        lassign [dict get $part bits] low high
+        format "%s:%s-%s(%s,%s %s,%s)" [dict get $part band] $low $high $x0 $y0 $x1 $y1
+      }]
+      append text [format "%-8s %-8s %-6s %-16s %-6s %-12s %s\n" $array \
+          [dict get $plan arrays $array datapath] $trial $result \
+          [llength [dict get $plan arrays $array cells]] [join $bands ,] [join $boxes " "]]
+    }
+  }
+  append text "\nwire (weighted, um)\n"
+  append text [format "%-8s %12s %12s %7s\n" datapath derived global ratio]
+  dict for {datapath figures} [dict get $plan wires] {
+    lassign $figures derived global
+    set ratio -
+    if {$global > 0} {
+      set ratio [format %.3f [expr {$derived / $global}]]
+    }
+    append text [format "%-8s %12s %12s %7s\n" $datapath $derived $global $ratio]
+  }
+  return $text
 }
 
 # worst setup, tns and worst hold of each scene, before and after
@@ -190,8 +239,9 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
         append text "dropped at the final timing, [lrange [dict get $entry verdict] 1 end]\n"
         continue
       }
-      if {[dict get $entry verdict] eq "not_tried"} {
-        append text "not tried, beyond max_trials\n"
+      if {[dict exists $entry confirm]} {
+        append text "dropped at the confirmation, [lrange [dict get $entry verdict] 1 end]\n"
+        append text [sdp::figure_table [dict get $outcome confirm reference] [dict get $entry after]]
         continue
       }
       set verdict [dict get $entry verdict]
@@ -199,17 +249,35 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
       if {[dict get $entry over]} {
         append text " (over the trial budget)"
       }
-      append text ", reserve [dict get $entry reserve] hold buffers, "
+      append text " (plan [format %.1f [dict get $entry planned]] s, [dict get $entry moved] cells moved,\
+          [dict get $entry nets] nets estimated again), reserve [dict get $entry reserve] hold buffers, "
       append text "[dict size [dict get $entry after hold]] endpoints with negative hold\n"
       append text [sdp::figure_table [dict get $entry before] [dict get $entry after]]
     }
-    append text "\nfinal timing against the start\n"
+    if {[dict get $outcome stopped]} {
+      append text "max_trials reached after [dict get $outcome answered] trials, later candidates not tried\n"
+    }
+    append text "\nfinal timing against the start, placement parasitics\n"
     if {[dict size [dict get $outcome final]] > 0} {
       append text [sdp::figure_table $start [dict get $outcome final]]
     } else {
       append text "  no array kept, the start stands\n"
       append text [sdp::figure_table $start ""]
     }
+    append text "\nconfirmation\n"
+    if {[dict exists $outcome confirm]} {
+      set confirm [dict get $outcome confirm]
+      append text "  [dict get $confirm mode], [dict get $confirm passes] passes, [format %.1f [dict get $confirm seconds]] s\n"
+      if {[dict size [dict get $confirm final]] > 0} {
+        append text [sdp::figure_table [dict get $confirm reference] [dict get $confirm final]]
+      } else {
+        append text "  every array dropped, the start stands\n"
+        append text [sdp::figure_table [dict get $confirm reference] ""]
+      }
+    } else {
+      append text "  none, [expr {[dict get $outcome kept] eq "" ? "no array kept" : "confirm none"}]\n"
+    }
+    append text [sdp::array_table $plan $outcome]
   }
   if {[dict size $outcome] > 0} {
     set counts {}

@@ -63,7 +63,7 @@ proc sdp::replay {file} {
         if {[llength $values] != 5 || ![sdp::all_integers [lrange $values 1 4]]} {
           sdp::fail 008 "$file: bad replay_region $values"
         }
-        dict set regions [lindex $values 0] [lrange $values 1 4]
+        dict lappend regions [lindex $values 0] [lrange $values 1 4]
       }
       replay_group {
         if {[llength $values] != 2 || ![dict exists $regions [lindex $values 1]]} {

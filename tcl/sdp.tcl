@@ -8,7 +8,7 @@ namespace eval sdp {
 }
 
 apply {{root} {
-  foreach part {judge config design snapshot timing plan edit trials outputs replay guard} {
+  foreach part {judge config design snapshot timing plan edit trials confirm outputs replay guard} {
     uplevel #0 [list source [file join $root $part.tcl]]
   }
 }} $::sdp::root
@@ -61,6 +61,7 @@ proc sdp::guarded {job config_file out} {
   set marked {}
   set began [clock milliseconds]
   set ::sdp::digest_now -
+  unset -nocomplain ::sdp::confirm_config
   if {![catch {sdp::$job\_steps $config_file $out $began} result]} {
     return $result
   }
@@ -69,11 +70,15 @@ proc sdp::guarded {job config_file out} {
   if {![regexp {^SDP-\d\d\d: } $message]} {
     set message "SDP-015: internal error: $message"
   }
+  sdp::engine_close
   if {$eco_open} {
     set block [sdp::block]
     catch {odb::dbDatabase_endEco $block}
     catch {odb::dbDatabase_undoEco $block}
     set eco_open 0
+  }
+  if {[info exists ::sdp::confirm_config]} {
+    catch {sdp::undo_scratch $::sdp::confirm_config}
   }
   if {[catch {sdp::restore_state} problem]} {
     append message " (restoring the start failed too: $problem)"
@@ -168,29 +173,29 @@ proc sdp::begin_steps {config_file out} {
 
 proc sdp::run_steps {config_file out began} {
   lassign [sdp::begin_steps $config_file $out] config digest structure starts
+  variable confirm_config $config
+  estimate_parasitics -placement
   set start [sdp::figures $config]
   set snapshot [file join $out snapshot.txt]
   sdp::write_snapshot $snapshot $config $digest $structure [sdp::timing_records $config $starts 0]
   sdp::fail_point snapshot
 
-  set plan_file [file join $out plan.txt]
-  sdp::run_engine plan $snapshot $plan_file
-  variable written
-  lappend written $plan_file
+  set plan [sdp::engine_open $snapshot $digest]
   sdp::fail_point engine
-  set plan [sdp::read_plan $plan_file $digest]
+  set outcome [sdp::run_trials $config plan $start]
+  sdp::engine_finish [file join $out plan.txt]
 
-  set outcome [sdp::run_trials $config $plan $start]
-  set kept [dict get $outcome kept]
-
-  # back to the start, then the kept placements again
+  # back to the start, the kept selection confirmed on routed parasitics,
+  # then the kept placements again
   sdp::restore_state
   sdp::close_repair $digest
+  set outcome [sdp::confirm $config $plan $outcome $digest]
+  set kept [dict get $outcome kept]
   sdp::move_cells [sdp::kept_places $plan $kept]
   foreach trial $kept {
     foreach array [dict get $plan trials $trial arrays] {
-      set group [sdp::make_group sdp_$array sdp_$array [dict get $plan arrays $array box] \
-          [dict get $plan arrays $array cells]]
+      set boxes [lmap part [dict get $plan arrays $array parts] {dict get $part box}]
+      set group [sdp::make_group sdp_$array sdp_$array $boxes [dict get $plan arrays $array cells]]
       sdp::fail_point region
       sdp::note_neighbours $group
     }
@@ -201,7 +206,7 @@ proc sdp::run_steps {config_file out began} {
   sdp::write_def [file join $out sdp.def] $plan $kept
   sdp::write_changes [file join $out changes.tcl] $digest $plan $kept
   sdp::write_left [file join $out left.tsv] $left
-  set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
+  set seconds [sdp::seconds_since $began]
   sdp::write_report [file join $out report.txt] done $digest $seconds $plan $outcome $start $left
   sdp::fail_point outputs
   return "sdp: [llength $kept] of [dict size [dict get $plan trials]] trials kept, [dict size $left] datapath cells left to the placer"

@@ -137,9 +137,58 @@ proc sdp::path_ends {scene delay {slack_max ""}} {
   return $ends
 }
 
-# setup figures of the slow corner and negative hold of the fast corner
+# placement parasitics of the nets on INSTS only. A new net parasitic does
+# not invalidate the timer, so the instances that drive those nets are
+# disabled and enabled again, which marks their pins alone for delay
+# calculation. A net driven by a port has no such instance, and then every
+# delay is calculated again.
+proc sdp::estimate_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $net 1
+    }
+  }
+  set drivers {}
+  set by_port 0
+  foreach net [dict keys $nets] {
+    set name [$net getName]
+    set object [sta::find_net $name]
+    if {$object eq "NULL" || $object eq ""} {
+      error "net $name is not in the timer's network"
+    }
+    est::estimate_parasitic_net $object
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        set by_port 1
+      }
+    }
+  }
+  if {$by_port} {
+    sta::delays_invalid
+  } else {
+    foreach name [dict keys $drivers] {
+      set object [sta::find_instance $name]
+      if {$object eq "NULL" || $object eq ""} {
+        error "instance $name is not in the timer's network"
+      }
+      sta::disable_instance $object NULL NULL
+      sta::unset_disable_instance $object NULL NULL
+    }
+  }
+  return [dict size $nets]
+}
+
+# setup figures of the slow corner and negative hold of the fast corner, on
+# the parasitics as they stand
 proc sdp::figures {config} {
-  estimate_parasitics -placement
   set fraction [dict get $config params hold_floor_fraction]
   set tns {}
   set wns {}

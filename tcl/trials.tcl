@@ -41,32 +41,36 @@ proc sdp::buffer_sites {config site_width} {
 }
 
 # final places of a set of kept trials, in run order: the array cells, then
-# the displaced cells. A cell that sits in a kept array is never moved again
-# as another trial's displaced cell, whichever trial came first.
+# the displaced cells, one place per cell. A cell that sits in a kept array
+# is never moved again as another trial's displaced cell, whichever trial came
+# first, and a cell displaced twice takes its later place.
 proc sdp::kept_places {plan kept} {
-  set in_array {}
   set places {}
   foreach trial $kept {
     foreach array [dict get $plan trials $trial arrays] {
       foreach cell [dict get $plan arrays $array cells] {
-        dict set in_array [lindex $cell 0] 1
-        lappend places [concat $cell [list sdp_$array]]
+        dict set places [lindex $cell 0] [concat $cell [list sdp_$array]]
       }
     }
+  }
+  set in_array {}
+  foreach name [dict keys $places] {
+    dict set in_array $name 1
   }
   foreach trial $kept {
     if {![dict exists $plan displaced $trial]} continue
     foreach cell [dict get $plan displaced $trial] {
       if {![dict exists $in_array [lindex $cell 0]]} {
-        lappend places [concat $cell [list -]]
+        dict set places [lindex $cell 0] [concat $cell [list -]]
       }
     }
   }
-  return $places
+  return [dict values $places]
 }
 
 # moves the design to the places of a set of kept trials; every cell that an
-# earlier call moved and this one does not goes back to where it started
+# earlier call moved and this one does not goes back to where it started.
+# Returns the instances whose place changed.
 proc sdp::place_kept {plan kept} {
   variable origins
   set block [sdp::block]
@@ -75,9 +79,19 @@ proc sdp::place_kept {plan kept} {
   foreach place $places {
     dict set wanted [lindex $place 0] 1
   }
+  set before {}
   foreach name [dict keys $origins] {
     if {![dict exists $wanted $name]} {
-      sdp::put_back [$block findInst $name] [dict get $origins $name]
+      set inst [$block findInst $name]
+      dict set before $inst [list [$inst getLocation] [$inst getOrient]]
+      sdp::put_back $inst [dict get $origins $name]
+      dict unset origins $name
+    }
+  }
+  foreach place $places {
+    set inst [$block findInst [lindex $place 0]]
+    if {![dict exists $before $inst]} {
+      dict set before $inst [list [$inst getLocation] [$inst getOrient]]
     }
   }
   foreach item [sdp::move_cells $places] {
@@ -87,11 +101,24 @@ proc sdp::place_kept {plan kept} {
       dict set origins $name $saved
     }
   }
+  set changed {}
+  dict for {inst was} $before {
+    if {[list [$inst getLocation] [$inst getOrient]] ne $was} {
+      lappend changed $inst
+    }
+  }
+  return $changed
 }
 
-# trials in plan order, then the final drop; returns the kept trials and a
-# log of every trial for the report
-proc sdp::run_trials {config plan start} {
+proc sdp::seconds_since {began} {
+  return [expr {([clock milliseconds] - $began) / 1000.0}]
+}
+
+# trials one at a time from the engine session, then the final drop; returns
+# the kept trials and a log of every trial for the report. Parasitics are
+# estimated again only on the nets of the cells that each step moves.
+proc sdp::run_trials {config plan_var start} {
+  upvar 1 $plan_var plan
   set budget [dict get $config params trial_budget_s]
   set limit [dict get $config params max_trials]
   set current $start
@@ -99,29 +126,36 @@ proc sdp::run_trials {config plan start} {
   set kept {}
   set log {}
   set reasons {}
-  set rank 0
-  dict for {trial spec} [dict get $plan trials] {
-    incr rank
-    set arrays [dict get $spec arrays]
-    if {$rank > $limit} {
-      dict set reasons $trial [list not_tried $rank]
-      lappend log [dict create trial $trial arrays $arrays verdict not_tried]
-      continue
-    }
+  set answered 0
+  set finished 0
+  while {$answered < $limit} {
     set began [clock milliseconds]
-    sdp::place_kept $plan [concat $kept [list $trial]]
+    set trial [sdp::engine_next plan]
+    if {$trial eq "done"} {
+      set finished 1
+      break
+    }
+    if {$trial eq ""} continue
+    incr answered
+    set planned [sdp::seconds_since $began]
+    set arrays [dict get $plan trials $trial arrays]
+    set moved [sdp::place_kept $plan [concat $kept [list $trial]]]
+    set nets [sdp::estimate_nets $moved]
     set after [sdp::figures $config]
-    set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
+    set seconds [sdp::seconds_since $began]
     sdp::fail_point trial
     set reserve [sdp::reserve $config $plan $arrays]
     set verdict [sdp::judge_trial $start $current $after $reserve]
     lappend log [dict create trial $trial arrays $arrays before $current after $after \
-        seconds $seconds over [expr {$seconds > $budget}] reserve $reserve verdict $verdict]
+        seconds $seconds planned $planned moved [llength $moved] nets $nets \
+        over [expr {$seconds > $budget}] reserve $reserve verdict $verdict]
     if {$verdict eq "keep"} {
+      sdp::engine_decide keep
       lappend kept $trial
       set current $after
     } else {
-      sdp::place_kept $plan $kept
+      sdp::engine_decide undo
+      sdp::estimate_nets [sdp::place_kept $plan $kept]
       dict set reasons $trial [list trial_worsened [lindex $verdict 2]]
     }
   }
@@ -134,11 +168,12 @@ proc sdp::run_trials {config plan start} {
       if {$verdict eq "keep"} break
       set trial [lindex $kept end]
       set kept [lrange $kept 0 end-1]
-      sdp::place_kept $plan $kept
+      sdp::estimate_nets [sdp::place_kept $plan $kept]
       dict set reasons $trial [list dropped_final [lindex $verdict 2]]
       lappend log [dict create trial $trial arrays [dict get $plan trials $trial arrays] verdict $verdict final 1]
       set final [sdp::figures $config]
     }
   }
-  return [dict create kept $kept log $log reasons $reasons final $final]
+  return [dict create kept $kept log $log reasons $reasons final $final \
+      stopped [expr {!$finished}] answered $answered]
 }

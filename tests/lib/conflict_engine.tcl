@@ -13,19 +13,31 @@ proc read_lines {path} {
   return [split [string trimright $text \n] \n]
 }
 
-# real engine first; its status and messages pass through
+# real engine first; its status and messages pass through. A session is
+# served from the whole plan, so its trials keep the places that the plan gave
 if {![info exists ::env(SDP_REAL_ENGINE)]} {
   fail "SDP_REAL_ENGINE is not set"
 }
-if {[catch {exec $::env(SDP_REAL_ENGINE) {*}$argv >@ stdout 2>@ stderr} message options]} {
+lassign $argv command snapshot option output
+set session [expr {$command eq "session"}]
+if {$session} {
+  source [file join [file dirname [info script]] plan_session.tcl]
+  set output [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] conflict_plan.[pid]]
+  set real [list $::env(SDP_REAL_ENGINE) plan $snapshot -o $output]
+} else {
+  set real [concat $::env(SDP_REAL_ENGINE) $argv]
+}
+if {[catch {exec {*}$real >@ stdout 2>@ stderr} message options]} {
+  if {$session} {
+    plan_session::fail "the real engine's plan failed"
+  }
   set code [dict get $options -errorcode]
   exit [expr {[lindex $code 0] eq "CHILDSTATUS" ? [lindex $code 2] : 2}]
 }
-lassign $argv command snapshot option output
-if {$command ne "plan"} {
+if {$command ni {plan session}} {
   exit 0
 }
-if {$option ne "-o" || $output eq ""} {
+if {!$session && ($option ne "-o" || $output eq "")} {
   fail "plan must be written with -o"
 }
 set order [expr {[info exists ::env(SDP_CONFLICT_ORDER)] ? $::env(SDP_CONFLICT_ORDER) : "array_first"}]
@@ -398,7 +410,9 @@ foreach array $arrays {
 set number 0
 foreach array $arrays {
   incr number
-  foreach cell [lindex $array 2] {
+  lassign $array path box cells displaced
+  lappend records "part a$number 0 [array_band $box] [join $box { }] 0 [expr {[llength $cells] - 1}]"
+  foreach cell $cells {
     lappend records "cell a$number [join $cell { }]"
   }
 }
@@ -421,7 +435,7 @@ set head {}
 set left {}
 foreach line $plan {
   set type [lindex [split $line " "] 0]
-  if {$type in {candidate array cell trial displace end}} continue
+  if {$type in {candidate array part cell trial displace wire end}} continue
   if {$type eq "left"} {
     if {[lindex [split $line " "] 1] ni $arrayed} {
       lappend left $line
@@ -430,7 +444,12 @@ foreach line $plan {
   }
   lappend head $line
 }
+set lines [concat $head $records $left [list end]]
+if {$session} {
+  file delete $output
+  plan_session::serve $lines
+}
 set channel [open $output w]
-puts $channel [join [concat $head $records $left [list end]] \n]
+puts $channel [join $lines \n]
 close $channel
 exit 0

@@ -5,6 +5,12 @@
 # that matches that extended regular expression is altered. Point SDP_ENGINE
 # at this script to use it.
 set -u
+# a session is altered line by line as it is answered
+if [ "${1:-}" = session ] && [ -n "${SDP_MUTATION:-}" ] &&
+   { [ -z "${SDP_MUTATION_IF:-}" ] || grep -Eq -- "$SDP_MUTATION_IF" "$2"; }; then
+  "$SDP_REAL_ENGINE" "$@" | sed -u -E "$SDP_MUTATION"
+  exit "${PIPESTATUS[0]}"
+fi
 "$SDP_REAL_ENGINE" "$@"
 status=$?
 if [ $# -ge 4 ] && [ "$3" = "-o" ] && [ -f "$4" ] && [ -n "${SDP_MUTATION:-}" ]; then
