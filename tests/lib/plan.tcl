@@ -13,7 +13,7 @@ proc plan::read {path} {
 proc plan::left {path} {
   set lines [split [string trimright [check::read_text [check::need_file $path left.tsv]] \n] \n]
   check::equal [lindex $lines 0] "cell\tdatapath\treason\tfigure" "header of left.tsv"
-  set reasons {not_critical irregular narrow no_fit shared_cell not_tried trial_worsened dropped_final}
+  set reasons {not_critical irregular narrow no_fit shared_cell wire_longer not_tried trial_worsened dropped_final dropped_confirm}
   set seen {}
   set result {}
   foreach line [lrange $lines 1 end] {
