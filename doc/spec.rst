@@ -26,16 +26,22 @@ Flow of one run
    of every instance, the lists of regions, groups and blockages).
 #. It times all scenes on a scratch repair (see `Selection`_) and writes the
    snapshot.
-#. ``sdp-engine plan`` builds the site model, extracts the datapaths, ranks
-   the candidates and writes the plan: every candidate array with its cell
-   sites, the cells that each trial displaces with their legal sites, and the
-   cells that are left to the placer with a reason.
-#. The front end runs the trials in order and keeps or undoes each.
+#. It starts ``sdp-engine session`` on the snapshot and reads the prologue:
+   the site model, the extraction, the ranked candidates and the cells of the
+   datapaths that are not tried.
+#. For each trial it asks the engine for the next structure, moves the
+   trial's array cells and displaced cells, times all scenes and tells the
+   engine to keep or undo the trial, up to ``max_trials`` trials.
 #. It times the final state again and drops arrays, last kept first, until the
-   acceptance rules hold against the start.
-#. It checks the legality of the cells that it placed, creates a region and a
-   group for each kept array, and writes ``sdp.def``, ``changes.tcl``,
-   ``report.txt`` and ``left.tsv``.
+   acceptance rules hold against the start, then ends the session and undoes
+   the scratch repair.
+#. It confirms the kept selection on a scratch global route, and with
+   ``confirm tree`` on a scratch clock tree as well, and drops arrays, last
+   kept first, until the rules hold there too (see `Confirmation`_).
+#. It places the kept trials again, checks the legality of the cells that it
+   placed, creates a region with one box per part and a group for each kept
+   array, and writes ``sdp.def``, ``changes.tcl``, ``report.txt`` and
+   ``left.tsv``.
 
 An error at any step restores the saved state, destroys every region, group
 and blockage that the run made, writes no output other than ``report.txt``
@@ -161,6 +167,14 @@ may hold ``*`` and ``?``, and a pattern that matches nothing is an error.
        (``set_layer_rc``, ``set_wire_rc``) for placement-based parasitics,
        sourced after the scenes are defined. Without it every scene must
        already have wire RC, or the run stops (``SDP-005``).
+   * - ``route FILE``
+     - a Tcl file sourced before each scratch global route of the
+       confirmation, for the flow's layer adjustments. Without it the route
+       takes the routing layers stored in the database and no adjustment.
+   * - ``tree ARGUMENT...``
+     - the arguments of ``clock_tree_synthesis`` for the scratch clock tree
+       of ``confirm tree`` (the flow's buffer list and clustering). Without
+       it the tree takes the tool's defaults.
 
 A scene is one corner with one mode, named ``MODE_CORNER``. Two corners and two
 modes give four scenes. The configuration names no instance, net or block, so
@@ -230,6 +244,10 @@ database and never from the configuration.
      - 4
      - tracks added beyond a lane's global-placement footprint on each side
        of the bit axis, a whole number
+   * - ``confirm``
+     - route
+     - ``none``, ``route`` or ``tree``: how the kept selection is confirmed
+       after the last trial (see `Confirmation`_)
 
 An unknown statement or key, a value out of range, a corner role given twice or
 missing, and a mode without an SDC are errors (``SDP-006``).
@@ -656,12 +674,35 @@ Trials are judged on repaired timing. Before timing the start, the front end
 opens an ECO journal on the block (``odb::dbDatabase_beginEco``) and runs
 ``repair_design``, which buffers and sizes the nets that break slew,
 capacitance or fanout limits, so that a high-fanout select at -600 ps does
-not hide the datapaths that repair cannot mend. Each trial then moves its
-cells, estimates parasitics from placement and times all scenes. At the end
-the journal is undone (``odb::dbDatabase_undoEco``), which removes the scratch
-repair, and the kept placements are applied again. The digest of the database
-after the undo must equal the start digest, or the run stops (``SDP-012``).
-With ``scratch_repair 0`` timing is taken on the unrepaired start.
+not hide the datapaths that repair cannot mend. The start is timed on
+placement parasitics of the whole design. At the end the journal is undone
+(``odb::dbDatabase_undoEco``), which removes the scratch repair, and the kept
+placements are applied again. The digest of the database after the undo must
+equal the start digest, or the run stops (``SDP-012``). With
+``scratch_repair 0`` timing is taken on the unrepaired start.
+
+Trials are planned one at a time against the current state over an engine
+session (see `Commands`_). For each trial the front end sends ``next``, and
+an answer without a ``trial`` record (no lane of the structure got an array)
+only adds its ``left`` records. For an answer with a trial it moves the array
+cells and displaced cells of the kept trials and of this trial, puts back the
+cells that an earlier trial moved and this state does not hold, times all
+scenes and sends ``keep`` or ``undo``. An undone trial releases its sites to
+the next one. ``max_trials`` counts the trials answered, and candidates after
+the last of them are left as ``not_tried``. An ``error`` line, an answer out
+of turn or an engine that dies stops the run with the engine's code and
+message, or ``SDP-007``, and the design is restored as for any error.
+
+A trial is timed incrementally. Only the nets of the cells whose place
+changed get new placement parasitics (``est::estimate_parasitic_net``). A new
+net parasitic does not invalidate the timer, so every instance that drives
+one of those nets is disabled and enabled again
+(``sta::disable_instance``, ``sta::unset_disable_instance``), which marks
+its pins alone for delay calculation and leaves the rest of the delays in
+place. Where such a net is driven by a top-level port, every delay is
+calculated again (``sta::delays_invalid``). Arrivals are propagated again in
+full either way. The figures are those of a full estimate on the same
+placement.
 
 WNS and TNS follow the usual sign convention: WNS is the worst setup slack
 where it is negative and zero otherwise, and TNS is the sum of the negative
@@ -697,12 +738,60 @@ FIGURE``.
 Otherwise the trial is undone (reason ``trial_worsened``, with the figure that
 failed). After the last trial the final state is timed again and arrays are
 dropped, last kept first, until the first two rules hold against the start
-(reason ``dropped_final``).
+(reason ``dropped_final``). A cell that a dropped trial moved returns to its
+global placement, also where a later kept array now lies, and is left to
+detailed placement.
 
 Hold before the clock tree is a poor guide, since the tree offsets SRAMs from
 flops by up to 165 ps, and every compaction shortens some short paths. Hold is
 therefore judged only by the floor and by the reserve, and the routed runs
 judge it for real.
+
+Confirmation
+------------
+
+A gain in placement-estimated TNS did not survive routing on the full vu, so
+the kept selection is confirmed once after the final drop, on parasitics from
+a scratch global route and, with ``confirm tree``, on a scratch clock tree as
+well. A confirmation pass starts from the start database and runs:
+
+#. an ECO journal is opened, the array cells and displaced cells of the
+   selection are placed, placement parasitics are estimated and the scratch
+   repair is run (with ``scratch_repair 1``),
+#. with ``confirm tree``, every clock of every mode that the SDC does not
+   propagate is set propagated and ``clock_tree_synthesis`` runs with the
+   arguments of the ``tree`` statement and ``-apply_ndr none``,
+#. the ``route`` file is sourced, ``global_route -allow_congestion`` runs,
+   and parasitics are estimated from it (``estimate_parasitics
+   -global_routing``),
+#. all scenes are timed,
+#. the journal is undone, the clocks are made ideal again, and the digest
+   must equal the start digest (``SDP-012``).
+
+The first pass places no array and is the reference. The selection is then
+timed in a second pass. Where the first two trial rules fail against the
+reference, the last kept trial is dropped (reason ``dropped_confirm``, with
+the change of the failed figure in ps) and the pass is repeated, until the
+rules hold or no array is left. Hold is not judged here. A run that keeps no
+array, or runs with ``confirm none``, makes no pass.
+
+The scratch steps are undone through the journal in the same process, which
+holds the instances, nets, connections and moves of repair and tree. Three
+things need care:
+
+* The tree is built without non-default rules, because the journal cannot
+  undo a non-default rule (``ODB-0445``).
+* The tree keeps the wire unit of its previous run, and a second tree in one
+  process then stops with ``CTS-0065``, so the unit is reset before each
+  pass (``cts::reset_wire_segment_distance_unit``).
+* The global router writes its GCell grid into the block, and no journal
+  records it. The grid is left in the block, emptied, and the flow's own
+  global route builds it again. The digest does not cover it.
+
+The repair of a pass runs after the cells have moved, as in the flow, while
+trials are timed on the start's repair. The two can disagree. Only the tree
+that ``clock_tree_synthesis`` builds is confirmed, so steps that a flow adds
+around it (the vu's own SRAM clock buffers) are not.
 
 Legalization guard
 ==================
@@ -776,15 +865,16 @@ Outputs
    * - ``snapshot.txt``
      - the snapshot given to the engine
    * - ``plan.txt``
-     - the engine's plan
+     - the engine's answers in the plan format: the prologue, then the
+       records of every structure answered, in order, then ``end``
    * - ``sdp.def``
-     - DEF with the REGIONS, the COMPONENTS that moved (with status and
-       orientation) and the GROUPS
+     - DEF with the REGIONS (one rectangle per part), the COMPONENTS that
+       moved (with status and orientation) and the GROUPS
    * - ``changes.tcl``
      - the change list
    * - ``report.txt``
-     - datapaths, choices, trial figures, time of each trial, cells left and
-       why
+     - datapaths, trials with their figures and times, the confirmation,
+       arrays with their parts, wire figures, cells left and why
    * - ``left.tsv``
      - one line per datapath cell left to the placer
 
@@ -1060,6 +1150,9 @@ Reason codes
    * - ``dropped_final``
      - front end
      - change of the failed figure at the final timing, ps
+   * - ``dropped_confirm``
+     - front end
+     - change of the failed figure at the confirmation, ps
 
 Change list
 ===========
@@ -1071,6 +1164,7 @@ order of the run:
 
    sdp::replay_header -digest 3f9a...c2 -version 1
    sdp::replay_region sdp_a3 1200 5400 8800 22680
+   sdp::replay_region sdp_a3 9400 5400 12200 9720
    sdp::replay_group sdp_a3 sdp_a3
    sdp::replay_place u_lane3/acc_q_reg_7_ 2808 5670 FS sdp_a3
    sdp::replay_place _12345_ 9720 6210 N -
@@ -1078,20 +1172,36 @@ order of the run:
 ``sdp::replay FILE`` evaluates the file in a safe interpreter that knows only
 these four commands. The header must come first, and its digest must equal the
 digest of the loaded database, or the replay is refused (``SDP-008``) with
-nothing changed. ``replay_place`` names the group to join, or ``-`` for a
-displaced cell. A replay on the start gives the same placement, regions and
+nothing changed. ``replay_region`` is given once for each part of an array,
+and the region gets one box for each. ``replay_place`` names the group to
+join, or ``-`` for a displaced cell, and each cell is placed once. A replay on the start gives the same placement, regions and
 groups as the run.
 
 Report
 ======
 
 ``report.txt`` starts with the run's status line (``sdp: done`` or ``sdp:
-error SDP-NNN``), the digest and the run time, then a table of datapaths (id,
-structure, lane, width, cells, regularity, anchor, worst slack, TNS share,
-ordered-by), the trials (id, arrays, figures before and after in every scene,
-time, kept or undone and why), the final timing against the start, and the
-count of cells left by reason. ``left.tsv`` has the header line ``cell
-datapath reason figure`` (tab-separated) and one line per cell left.
+error SDP-NNN``), the digest and the run time. Then follow, in this order:
+
+* a table of datapaths (id, structure, lane, width, cells, regularity,
+  anchor, worst slack, TNS share, ordered-by),
+* the trials, one line each (id, arrays, kept or undone and why, its time
+  with the engine's share, the cells moved and the nets estimated again,
+  ``over the trial budget`` where it took longer than ``trial_budget_s``,
+  the hold reserve) with its figures before and after in every scene, and a
+  line for each trial dropped at the final timing or at the confirmation.
+  Where ``max_trials`` ended the trials a line says so,
+* the final timing against the start on placement parasitics,
+* the confirmation: its setting, the number of passes and their time, and
+  the confirmed figures against the reference pass in every scene,
+* the arrays: id, datapath, trial, outcome (``kept`` or the reason), cells,
+  bands, and each part as ``BAND:BITLO-BITHI(X0,Y0 X1,Y1)``,
+* the wire figures of every ``wire`` record (datapath, derived and global
+  weighted wire in um, and their ratio),
+* the count of cells left by reason.
+
+``left.tsv`` has the header line ``cell datapath reason figure``
+(tab-separated) and one line per cell left.
 
 Errors
 ======
@@ -1132,7 +1242,8 @@ already has regions or groups named ``sdp_*`` is refused (``SDP-013``).
    * - ``SDP-011``
      - snapshot or plan parse error (line number)
    * - ``SDP-012``
-     - the scratch repair could not be undone to the start digest
+     - the scratch repair, or the scratch tree or route of the confirmation,
+       failed or could not be undone to the start digest
    * - ``SDP-013``
      - unsupported input (a name with white space, a row that is neither N
        nor FS, a Liberty construct that the engine cannot read)
@@ -1145,9 +1256,9 @@ already has regions or groups named ``sdp_*`` is refused (``SDP-013``).
      - an error planted by ``::sdp::fail_at``
 
 For tests, setting ``::sdp::fail_at`` to ``snapshot``, ``engine``,
-``trial``, ``region`` or ``outputs`` before ``sdp::run`` raises ``SDP-099``
-right after the first such step, so that restore can be checked at each
-point.
+``trial``, ``confirm``, ``region`` or ``outputs`` before ``sdp::run`` raises
+``SDP-099`` right after the first such step, so that restore can be checked
+at each point.
 
 Legality check
 ==============
