@@ -459,7 +459,8 @@ assignment cost, the wire figures and the order of displaced cells.
 
 **Tracks.** A track is a row (bits up the rows) or a site column (bits along
 the row) of one band. The footprint of a lane is the bounding box of its
-slice cells' outlines at global placement. Along the bit axis the footprint
+slice cells' outlines at global placement and, for an anchored lane, of its
+slice pins. Along the bit axis the footprint
 is extended by ``track_margin`` tracks on each side. Every band that this
 extended box overlaps contributes the rows (or site columns) that lie inside
 the box, each clipped across the bit axis to the box. Tracks are ordered by
@@ -491,13 +492,14 @@ measured from the cell's centre at global placement to the track's centre
 line: the distance across the track's axis to the centre line plus the
 distance along it to the track's nearest end (zero inside). For an anchored
 lane the cost adds the distance, measured the same way, from the slice's own
-pin to the nearest of its tracks, times the sum of the weights of the
-slice's cells. Pin alignment is therefore one term of the cost, not a
-separate search, and a slice beside an SRAM sits within one row of its pin
-wherever the channel has room.
+pin to the nearest of its tracks, times twice the sum of the weights of the
+slice's cells. A track one row further from the pin then always costs more
+than the cells can gain, so a slice beside an SRAM sits on the track nearest
+its pin wherever the channel has room and the slices below leave it free.
+Pin alignment is one term of the cost, not a separate search.
 
-When no assignment is feasible, the box is widened across the bit axis by
-half its width on each side and the tracks are formed again, up to four
+When no assignment is feasible, the box is widened by half its width and
+half its height on each side and the tracks are formed again, up to four
 times. A lane that still has no feasible assignment is left as ``no_fit``,
 with the widest band whose tracks were used, in sites.
 
@@ -510,14 +512,16 @@ straddles a cut, and the bit order runs on from one part to the next.
 among its tracks in order of global-placement y, lowest y to the track
 lowest in the sequence, each track taking a share of padded width in
 proportion to its usable sites. Within a track the cells keep their
-global-placement x order (cells at the same x by stage, then name), and each
-is placed on the usable site nearest its global-placement x that keeps every
-later cell of the track in room, pushed right past masked, held and taken
-sites and power-via keep-outs. With bits along the row, the cells of a slice
-are split among the rows of its site columns in the same way by
-global-placement y, and each row of the slice is packed from the left in
-global-placement x order. The packing rule for span(s, t) is the same
-placement with every cell pushed as far left (or down) as it goes.
+order of a target x (cells at the same target by stage, then name), and each
+is placed on the usable site nearest its target that keeps every later cell
+of the track in room, pushed right past masked, held and taken sites and
+power-via keep-outs. The target is first the cell's global-placement x. Three
+passes then set each target to the median, over the cell's nets, of the
+middle in x of the net's other pins (the lane's cells where they are placed)
+and place the slices again on the same rows. With bits along the row, the
+cells of a slice are split among the rows of its site columns in the same
+way by global-placement y. The packing rule for span(s, t) is the first
+placement with every cell pushed as far left as it goes.
 
 **Wire figures.** The weighted wire of a lane is the sum over the signal
 nets of its slice cells, clock, reset, control and nets of more than 64 pins
@@ -541,11 +545,10 @@ of the lane placed before it when their anchors are macros of one master
 whose placements are mirror images about a vertical line (orientations N and
 FN, or FS and S) or about a row boundary (N and FS, or FN and S). The copy
 puts every slice on the mirror images of the other lane's tracks for that
-slice and places its cells along them by the rule above, mirrored: about a
-vertical line the cells are FN in N rows and S in FS rows and fill from the
-right (``mirror y``), and about a row boundary they take the orientation of
-their rows (``mirror x``). The copy is used only where its image is legal
-everywhere under it. Every image track must lie in one band and hold its
+slice and places its cells along them by the rule above. About a vertical
+line the cells are FN in N rows and S in FS rows (``mirror y``), and about a
+row boundary they take the orientation of their rows (``mirror x``). The
+copy is used only where its image is legal everywhere under it. Every image track must lie in one band and hold its
 slice past masked and held sites, every master must have symmetry Y for a
 copy about a vertical line, and this holds for every part. Otherwise, and
 for lanes without such anchors, the lane is derived from its own global

@@ -122,22 +122,6 @@ std::vector<bool> quietNets(const Snapshot& snapshot, const Extraction& extracti
   return quiet;
 }
 
-struct Placer::Lane {
-  int datapath = 0;
-  std::vector<std::vector<LaneCell>> bits;
-  std::vector<int> unplaceable;
-  int cellCount = 0;
-  int anchor = -1;
-  bool rowsAxis = true;
-  char edge = 0;
-  bool source = true;
-  bool descending = false;
-  std::vector<double> pin;  // along the bit axis, NaN where unknown
-  double pinPitch = 0;
-  Coord edgeCoord = 0;
-  double centroidX = 0, centroidY = 0;
-};
-
 struct Placer::Layout {
   struct Cell {
     int inst, master, width, pad, row, site, fenceLo, fenceHi;
@@ -266,6 +250,23 @@ Coord Placer::pinX(int inst, const std::string& pin, Coord& y) const {
   LocalRect placed = transformRect(bounds, master.width, master.height, i.orient);
   y = i.y + (placed.y0 + placed.y1) / 2;
   return i.x + (placed.x0 + placed.x1) / 2;
+}
+
+// a macro pin, a cell centre or a placed port; false for an unplaced port
+bool Placer::termPoint(const Term& term, Coord& x, Coord& y) const {
+  const Snapshot& s = snapshot_;
+  if (term.inst >= 0) {
+    if (macroLike(s.masters[s.insts[term.inst].master])) {
+      x = pinX(term.inst, term.pin, y);
+    } else {
+      x = centerX_[term.inst], y = centerY_[term.inst];
+    }
+    return true;
+  }
+  const Port& port = s.ports[term.port];
+  if (port.side == '-') return false;
+  x = port.x, y = port.y;
+  return true;
 }
 
 Placer::Lane Placer::prepareLane(int datapath) const {
@@ -742,17 +743,7 @@ void Placer::finishLayout(const Lane& lane, Layout& layout) const {
         for (int sc : slowScenes) slack = std::min(slack, s.instSlack[sc][term.inst]);
         continue;
       }
-      if (term.inst >= 0) {
-        if (macroLike(s.masters[s.insts[term.inst].master])) {
-          x = pinX(term.inst, term.pin, y);
-        } else {
-          x = centerX_[term.inst], y = centerY_[term.inst];
-        }
-      } else {
-        const Port& port = s.ports[term.port];
-        if (port.side == '-') continue;
-        x = port.x, y = port.y;
-      }
+      if (!termPoint(term, x, y)) continue;
       net.fixed = true;
       net.fx0 = std::min(net.fx0, x), net.fx1 = std::max(net.fx1, x);
       net.fy0 = std::min(net.fy0, y), net.fy1 = std::max(net.fy1, y);
@@ -938,14 +929,8 @@ bool Placer::legalize(const Layout& layout, int shiftRow, int shiftSite, ArrayPl
   return true;
 }
 
-void Placer::commit(ArrayPlan& array) {
-  array.number = ++arrays_;
-  int rowLo = sites_.rowAt(array.box.y0);
-  int rowHi = sites_.rowAt(array.box.y1 - 1);
-  int siteLo = sites_.siteAt(array.box.x0);
-  int siteHi = sites_.siteAt(array.box.x1 - 1);
-  for (int row = rowLo; row <= rowHi; ++row)
-    for (int k = siteLo; k <= siteHi; ++k) taken_[row][k] = 1;
+// cell and padding sites of an array, and its cells where they now lie
+void Placer::holdCells(const ArrayPlan& array) {
   for (const SiteRun& run : array.runs)
     for (int k = run.siteLo; k < run.siteHi; ++k) taken_[run.row][k] = 2;
   for (const PlacedCell& cell : array.cells) {
@@ -954,6 +939,17 @@ void Placer::commit(ArrayPlan& array) {
     centerX_[cell.inst] = cell.x + master.width / 2;
     centerY_[cell.inst] = cell.y + master.height / 2;
   }
+}
+
+void Placer::commit(ArrayPlan& array) {
+  array.number = ++arrays_;
+  int rowLo = sites_.rowAt(array.box.y0);
+  int rowHi = sites_.rowAt(array.box.y1 - 1);
+  int siteLo = sites_.siteAt(array.box.x0);
+  int siteHi = sites_.siteAt(array.box.x1 - 1);
+  for (int row = rowLo; row <= rowHi; ++row)
+    for (int k = siteLo; k <= siteHi; ++k) taken_[row][k] = 1;
+  holdCells(array);
   boxes_.push_back(array.box);
 }
 
@@ -1069,10 +1065,9 @@ bool Placer::searchWindow(const Lane& lane, const std::vector<Layout>& options, 
 // partial-product gate or a private buffer stays beside the slices it feeds.
 void Placer::adoptShared(int datapath, ArrayPlan& array) {
   const Snapshot& s = snapshot_;
-  int rowLo = sites_.rowAt(array.box.y0);
-  int rowHi = sites_.rowAt(array.box.y1 - 1);
-  int siteLo = sites_.siteAt(array.box.x0);
-  int siteHi = sites_.siteAt(array.box.x1 - 1) + 1;
+  std::vector<Rect> boxes;
+  for (const ArrayPart& part : array.parts) boxes.push_back(part.box);
+  if (boxes.empty()) boxes.push_back(array.box);
   std::vector<int> shared = extraction_.datapaths[datapath].shared;
   std::sort(shared.begin(), shared.end(), [&](int a, int b) {
     return weight_[a] != weight_[b] ? weight_[a] > weight_[b] : a < b;
@@ -1095,29 +1090,36 @@ void Placer::adoptShared(int datapath, ArrayPlan& array) {
     if (!count) continue;
     int width = sites_.widthSites(cell.master);
     int pad = std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)));
-    int targetRow = std::clamp(sites_.rowAt(static_cast<Coord>(sumY / count)), rowLo, rowHi);
-    int targetSite = sites_.siteAt(static_cast<Coord>(sumX / count)) - width / 2;
-    auto fits = [&](int row, int site) {
-      if (site < siteLo || site + width + pad > siteHi) return false;
-      for (int k = site; k < site + width + pad; ++k)
-        if (sites_.state(row, k) != SiteState::Free || taken_[row][k] != 1) return false;
-      return sites_.clearOfVias(cell.master, row, site, sites_.orientFor(cell.master, row, false));
-    };
     // no further than a few microns, where the wire would outweigh the move
     double best = 10.0 * static_cast<double>(s.units);
     int bestRow = -1, bestSite = -1;
-    for (int distance = 0; rowLo <= targetRow + distance || targetRow - distance >= rowLo;
-         ++distance) {
-      if (static_cast<double>(distance) * sites_.rowHeight() >= best) break;
-      if (targetRow - distance < rowLo && targetRow + distance > rowHi) break;
-      for (int row : {targetRow - distance, targetRow + distance}) {
-        if (row < rowLo || row > rowHi || (distance == 0 && row != targetRow)) continue;
-        double dy = static_cast<double>(distance) * sites_.rowHeight();
-        for (int step = 0; step <= siteHi - siteLo; ++step) {
-          double moved = dy + static_cast<double>(step) * sites_.siteWidth();
-          if (moved >= best) break;
-          for (int site : {targetSite + step, targetSite - step})
-            if (fits(row, site) && moved < best) best = moved, bestRow = row, bestSite = site;
+    for (const Rect& box : boxes) {
+      int rowLo = sites_.rowAt(box.y0);
+      int rowHi = sites_.rowAt(box.y1 - 1);
+      int siteLo = sites_.siteAt(box.x0);
+      int siteHi = sites_.siteAt(box.x1 - 1) + 1;
+      int targetRow = std::clamp(sites_.rowAt(static_cast<Coord>(sumY / count)), rowLo, rowHi);
+      int targetSite = sites_.siteAt(static_cast<Coord>(sumX / count)) - width / 2;
+      auto fits = [&](int row, int site) {
+        if (site < siteLo || site + width + pad > siteHi) return false;
+        for (int k = site; k < site + width + pad; ++k)
+          if (sites_.state(row, k) != SiteState::Free || taken_[row][k] != 1) return false;
+        return sites_.clearOfVias(cell.master, row, site,
+                                  sites_.orientFor(cell.master, row, false));
+      };
+      for (int distance = 0; rowLo <= targetRow + distance || targetRow - distance >= rowLo;
+           ++distance) {
+        if (static_cast<double>(distance) * sites_.rowHeight() >= best) break;
+        if (targetRow - distance < rowLo && targetRow + distance > rowHi) break;
+        for (int row : {targetRow - distance, targetRow + distance}) {
+          if (row < rowLo || row > rowHi || (distance == 0 && row != targetRow)) continue;
+          double dy = static_cast<double>(distance) * sites_.rowHeight();
+          for (int step = 0; step <= siteHi - siteLo; ++step) {
+            double moved = dy + static_cast<double>(step) * sites_.siteWidth();
+            if (moved >= best) break;
+            for (int site : {targetSite + step, targetSite - step})
+              if (fits(row, site) && moved < best) best = moved, bestRow = row, bestSite = site;
+          }
         }
       }
     }
@@ -1385,6 +1387,7 @@ std::vector<Placer::Layout> Placer::compactLayouts(const Lane& lane, int searchR
 }
 
 std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
+  if (!settings_.gridArrays) return placeDerived(lanes);
   std::vector<Lane> prepared;
   for (int d : lanes) prepared.push_back(prepareLane(d));
 
@@ -1432,9 +1435,9 @@ std::vector<LaneResult> Placer::placeGroup(const std::vector<int>& lanes) {
       placed = searchGrowing(free, planWidth, result);
     }
     if (placed) {
-      adoptShared(lane.datapath, result.array);
       ArrayPlan& array = result.array;
       array.parts.push_back({array.band, array.box, 0, static_cast<int>(lane.bits.size()) - 1});
+      adoptShared(lane.datapath, array);
     }
     results.push_back(std::move(result));
   }

@@ -91,9 +91,62 @@ class Placer {
     int pad;
     int stage;
   };
-  struct Lane;
+  struct Lane {
+    int datapath = 0;
+    std::vector<std::vector<LaneCell>> bits;
+    std::vector<int> unplaceable;
+    int cellCount = 0;
+    int anchor = -1;
+    bool rowsAxis = true;
+    char edge = 0;
+    bool source = true;
+    bool descending = false;
+    std::vector<double> pin;  // along the bit axis, NaN where unknown
+    double pinPitch = 0;
+    Coord edgeCoord = 0;
+    double centroidX = 0, centroidY = 0;
+  };
   struct Layout;
   struct Candidate;
+
+  // derived arrays
+  struct Track {
+    int band;
+    int row, rowHi;       // the row, or the rows of a site column
+    int siteLo, siteHi;   // the sites of a row, or the column [siteLo, siteLo + 1)
+    int usable;
+  };
+  struct Segment {
+    int row;
+    int siteLo, siteHi;
+    int usable;
+  };
+  struct SliceFit {
+    std::vector<Segment> segments;
+    std::vector<PlacedCell> cells;
+    std::vector<SiteRun> runs;
+    int padding = 0;
+  };
+  std::vector<LaneResult> placeDerived(const std::vector<int>& lanes);
+  bool deriveLane(const Lane& lane, const std::vector<std::vector<Track>>* image, bool mirrored,
+                  LaneResult& result, std::vector<std::vector<Track>>& sliceTracks);
+  std::vector<Track> formTracks(const Lane& lane, int widen, bool descending) const;
+  bool usableSite(int row, int site) const {
+    return sites_.state(row, site) == SiteState::Free && taken_[row][site] < 2;
+  }
+  std::vector<Segment> segmentsOf(const Lane& lane, const std::vector<Track>& tracks, int first,
+                                  int count) const;
+  bool fitSlice(const std::vector<LaneCell>& cells, const std::vector<Segment>& segments,
+                const std::vector<Coord>* targetX, bool mirrored, SliceFit* fit) const;
+  std::vector<Coord> netTargets(const std::vector<LaneCell>& cells,
+                                const std::vector<PlacedCell>& placed) const;
+  int fitFrom(const Segment& segment, const LaneCell& cell, int from, Orient orient,
+              int* padEnd) const;
+  int paddingEnd(int row, int from, int pad, int limit) const;
+  void laneWire(const std::vector<PlacedCell>& cells, double& derived, double& global) const;
+  void commitDerived(ArrayPlan& array);
+  bool mirrorImage(int from, int to, const std::vector<std::vector<Track>>& tracks,
+                   std::vector<std::vector<Track>>& image, bool& aboutY) const;
 
   Lane prepareLane(int datapath) const;
   void anchorLane(Lane& lane) const;
@@ -125,9 +178,11 @@ class Placer {
   bool siteTaken(int row, int site) const;
   bool cellFree(int master, int row, int site, Orient orient) const;
   void commit(ArrayPlan& array);
+  void holdCells(const ArrayPlan& array);
   void adoptShared(int datapath, ArrayPlan& array);
   bool findSite(int inst, PlacedCell& placed) const;
   Coord pinX(int inst, const std::string& pin, Coord& y) const;
+  bool termPoint(const Term& term, Coord& x, Coord& y) const;
 
   const SiteModel& sites_;
   const Snapshot& snapshot_;

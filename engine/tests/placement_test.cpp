@@ -202,21 +202,30 @@ void bandOfAllRows() {
   expect(taps > 0, "taps are masked sites");
 }
 
-void alignedToPins(Coord macroShift) {
+// The grid method places two rows per bit with the stages running away from
+// the SRAM's left edge, so its cells are mirrored. A derived array keeps the
+// orientation of its rows.
+void alignedToPins(Coord macroShift, bool grid) {
   Snapshot s = design(true, macroShift);
   SiteModel sites(s);
   Extraction extraction = lane(s);
   Settings settings;
+  settings.gridArrays = grid;
   Plan plan = makePlan(sites, extraction, settings);
-  std::string label = "macro shifted by " + std::to_string(macroShift) + ": ";
+  std::string label = std::string(grid ? "grid" : "derived") + ", macro shifted by " +
+                      std::to_string(macroShift) + ": ";
   if (!(plan.arrays.size() == 1)) {
     expect(false, label + "one array planned");
     return;
   }
   const ArrayPlan& array = plan.arrays[0];
-  expect(array.rowsAxis && array.pitchNum == 2 && array.pitchDen == 1,
-         label + "two rows per bit along the rows");
-  expect(array.mirrorY && !array.mirrorX, label + "stages run away from the left edge");
+  expect(array.rowsAxis, label + "bits up the rows");
+  if (grid) {
+    expect(array.pitchNum == 2 && array.pitchDen == 1, label + "two rows per bit along the rows");
+    expect(array.mirrorY && !array.mirrorX, label + "stages run away from the left edge");
+  } else {
+    expect(!array.mirrorY && !array.mirrorX, label + "not mirrored");
+  }
 
   const Inst& ram = s.insts[s.instIndex.at("ram")];
   std::vector<std::pair<Rect, int>> placed;
@@ -231,7 +240,8 @@ void alignedToPins(Coord macroShift) {
     int site = sites.siteAt(cell.x);
     expect(sites.siteX(site) == cell.x && sites.rowY(row) == cell.y, label + inst.name + " off site");
     expect(sites.fits(inst.master, row, site, cell.orient), label + inst.name + " on a masked site");
-    expect(cell.orient == sites.orientFor(inst.master, row, true), label + inst.name + " orientation");
+    expect(cell.orient == sites.orientFor(inst.master, row, grid),
+           label + inst.name + " orientation");
     Coord width = s.masters[inst.master].width;
     placed.push_back({{cell.x, cell.y, cell.x + width, cell.y + rowHeight}, cell.inst});
   }
@@ -249,7 +259,7 @@ void alignedToPins(Coord macroShift) {
 // A free lane placed globally in a channel 20 sites wide between two
 // macros, whose only band wide enough lies 40 rows above the lane's rows,
 // beyond search_rows.
-void farBand() {
+void farBand(bool grid) {
   Snapshot s = design(false, 0);
   for (const char* name : {"LEFT", "RIGHT"}) {
     Master block = master(name, "BLOCK", (name[0] == 'L' ? 700 : 780) * siteWidth, 80 * rowHeight);
@@ -280,24 +290,28 @@ void farBand() {
   SiteModel sites(s);
   Settings settings;
   settings.searchRows = 10;
+  settings.gridArrays = grid;
+  settings.wireShare = 1e9;
   Plan plan = makePlan(sites, e, settings);
+  std::string label = grid ? "grid: " : "derived: ";
   int noFit = 0;
   for (const LeftCell& left : plan.left) noFit += left.reason == LeftReason::NoFit;
-  expect(noFit == 0, "no lane cell is left as no_fit, " + std::to_string(noFit) + " are");
+  expect(noFit == 0, label + "no lane cell is left as no_fit, " + std::to_string(noFit) + " are");
   if (plan.arrays.size() != 1) {
-    expect(false, "the lane out of the channel has an array");
+    expect(false, label + "the lane out of the channel has an array");
     return;
   }
   const ArrayPlan& array = plan.arrays[0];
-  expect(array.box.y0 >= coreY + 80 * rowHeight, "the array lies in the band above the macros");
+  expect(array.box.y0 >= coreY + 80 * rowHeight,
+         label + "the array lies in the band above the macros");
   // of all the band's width, the array stays near the channel
   Coord centre = (array.box.x0 + array.box.x1) / 2;
   expect(std::llabs(centre - channelX) < 200 * siteWidth,
-         "the array is within 200 sites of the channel, its centre is " +
+         label + "the array is within 200 sites of the channel, its centre is " +
              std::to_string((centre - channelX) / siteWidth) + " sites away");
 }
 
-std::string planText(Snapshot s, unsigned seed) {
+std::string planText(Snapshot s, unsigned seed, bool grid) {
   // same design, instances in another order
   std::vector<int> order(s.insts.size());
   for (size_t i = 0; i < order.size(); ++i) order[i] = static_cast<int>(i);
@@ -319,7 +333,9 @@ std::string planText(Snapshot s, unsigned seed) {
 
   SiteModel sites(shuffled);
   Extraction extraction = lane(shuffled);
-  Plan plan = makePlan(sites, extraction, Settings());
+  Settings settings;
+  settings.gridArrays = grid;
+  Plan plan = makePlan(sites, extraction, settings);
   std::ostringstream out;
   writePlan(out, sites, extraction, plan);
   return out.str();
@@ -330,10 +346,14 @@ std::string planText(Snapshot s, unsigned seed) {
 int main() {
   try {
     bandOfAllRows();
-    farBand();
-    for (Coord shift : {0, 54, 135, 216}) alignedToPins(shift);
-    Snapshot s = design(true, 0);
-    expect(planText(s, 1) == planText(s, 2), "the plan does not depend on the order of instances");
+    for (bool grid : {true, false}) {
+      farBand(grid);
+      for (Coord shift : {0, 54, 135, 216}) alignedToPins(shift, grid);
+      Snapshot s = design(true, 0);
+      expect(planText(s, 1, grid) == planText(s, 2, grid),
+             std::string(grid ? "grid" : "derived") +
+                 ": the plan does not depend on the order of instances");
+    }
   } catch (const Error& error) {
     std::printf("FAIL: %s\n", error.text().c_str());
     ++failures;

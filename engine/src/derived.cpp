@@ -1,0 +1,653 @@
+#include <algorithm>
+#include <climits>
+#include <cmath>
+#include <limits>
+#include <map>
+#include <numeric>
+#include <set>
+
+#include "derive.h"
+#include "error.h"
+#include "place.h"
+
+namespace sdp {
+
+namespace {
+
+constexpr int widenings = 4;
+constexpr int longestSpan = 64;
+constexpr int spanTries = 4;
+constexpr int refinements = 3;
+
+Coord gapTo(Coord value, Coord lo, Coord hi) {
+  return value < lo ? lo - value : value > hi ? value - hi : 0;
+}
+
+bool symmetricY(const Master& master) {
+  return master.symmetry.find('Y') != std::string::npos;
+}
+
+}  // namespace
+
+std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool descending) const {
+  const Snapshot& s = snapshot_;
+
+  // footprint of the slice cells at global placement, with the pins of an
+  // anchored lane
+  Coord x0 = INT64_MAX, y0 = INT64_MAX, x1 = INT64_MIN, y1 = INT64_MIN;
+  for (const auto& cells : lane.bits)
+    for (const LaneCell& cell : cells) {
+      Rect box = placedBox(s.insts[cell.inst], s.masters[cell.master]);
+      x0 = std::min(x0, box.x0), y0 = std::min(y0, box.y0);
+      x1 = std::max(x1, box.x1), y1 = std::max(y1, box.y1);
+    }
+  if (lane.anchor >= 0) {
+    for (double pin : lane.pin) {
+      if (std::isnan(pin)) continue;
+      Coord along = static_cast<Coord>(pin);
+      Coord px = lane.rowsAxis ? lane.edgeCoord : along;
+      Coord py = lane.rowsAxis ? along : lane.edgeCoord;
+      x0 = std::min(x0, px), y0 = std::min(y0, py);
+      x1 = std::max(x1, px + 1), y1 = std::max(y1, py + 1);
+    }
+  }
+  if (x0 > x1) return {};
+  for (int step = 0; step < widen; ++step) {
+    Coord halfX = std::max<Coord>((x1 - x0) / 2, sites_.siteWidth());
+    Coord halfY = std::max<Coord>((y1 - y0) / 2, sites_.rowHeight());
+    x0 -= halfX, x1 += halfX;
+    y0 -= halfY, y1 += halfY;
+  }
+  int rowLo = sites_.rowAt(y0), rowHi = sites_.rowAt(y1 - 1);
+  int siteLo = sites_.siteAt(x0), siteHi = sites_.siteAt(x1 - 1) + 1;
+  if (lane.rowsAxis) {
+    rowLo -= settings_.trackMargin, rowHi += settings_.trackMargin;
+  } else {
+    siteLo -= settings_.trackMargin, siteHi += settings_.trackMargin;
+  }
+
+  std::vector<const Band*> bands;
+  for (const Band& band : sites_.bands())
+    if (band.rowLo <= rowHi && band.rowHi >= rowLo && band.siteLo < siteHi && band.siteHi > siteLo)
+      bands.push_back(&band);
+  if (!lane.rowsAxis)
+    std::sort(bands.begin(), bands.end(), [](const Band* a, const Band* b) {
+      if (a->siteLo != b->siteLo) return a->siteLo < b->siteLo;
+      return a->rowLo < b->rowLo;
+    });
+
+  std::vector<Track> tracks;
+  for (const Band* band : bands) {
+    int r0 = std::max(band->rowLo, rowLo), r1 = std::min(band->rowHi, rowHi);
+    int k0 = std::max(band->siteLo, siteLo), k1 = std::min(band->siteHi, siteHi);
+    if (lane.rowsAxis) {
+      for (int r = r0; r <= r1; ++r) {
+        Track track{band->id, r, r, k0, k1, 0};
+        for (int k = k0; k < k1; ++k) track.usable += usableSite(r, k);
+        if (track.usable) tracks.push_back(track);
+      }
+    } else {
+      for (int k = k0; k < k1; ++k) {
+        Track track{band->id, r0, r1, k, k + 1, 0};
+        for (int r = r0; r <= r1; ++r) track.usable += usableSite(r, k);
+        if (track.usable) tracks.push_back(track);
+      }
+    }
+  }
+  if (descending) std::reverse(tracks.begin(), tracks.end());
+  return tracks;
+}
+
+// the rows of a slice on count tracks from first, lowest row first
+std::vector<Placer::Segment> Placer::segmentsOf(const Lane& lane, const std::vector<Track>& tracks,
+                                                int first, int count) const {
+  std::vector<Segment> segments;
+  if (lane.rowsAxis) {
+    for (int j = first; j < first + count; ++j)
+      segments.push_back({tracks[j].row, tracks[j].siteLo, tracks[j].siteHi, tracks[j].usable});
+  } else {
+    int lo = INT_MAX, hi = INT_MIN;
+    for (int j = first; j < first + count; ++j)
+      lo = std::min(lo, tracks[j].siteLo), hi = std::max(hi, tracks[j].siteHi);
+    for (int r = tracks[first].row; r <= tracks[first].rowHi; ++r) {
+      Segment segment{r, lo, hi, 0};
+      for (int k = lo; k < hi; ++k) segment.usable += usableSite(r, k);
+      segments.push_back(segment);
+    }
+  }
+  std::sort(segments.begin(), segments.end(),
+            [](const Segment& a, const Segment& b) { return a.row < b.row; });
+  return segments;
+}
+
+// first start at or after `from` where the cell and its padding fit, or -1
+int Placer::fitFrom(const Segment& segment, const LaneCell& cell, int from, Orient orient,
+                    int* padEnd) const {
+  int k = std::max(from, segment.siteLo);
+  while (k + cell.width <= segment.siteHi) {
+    int blocked = -1;
+    for (int j = k; j < k + cell.width; ++j)
+      if (!usableSite(segment.row, j)) blocked = j;
+    if (blocked >= 0) {
+      k = blocked + 1;
+      continue;
+    }
+    if (!sites_.clearOfVias(cell.master, segment.row, k, orient)) {
+      ++k;
+      continue;
+    }
+    int end = paddingEnd(segment.row, k + cell.width, cell.pad, segment.siteHi);
+    if (end < 0) {
+      ++k;
+      continue;
+    }
+    *padEnd = end;
+    return k;
+  }
+  return -1;
+}
+
+// end of `pad` free sites from `from`, past masked sites but never past a
+// held one, or -1
+int Placer::paddingEnd(int row, int from, int pad, int limit) const {
+  int p = from;
+  for (int got = 0; got < pad; ++p) {
+    if (p >= limit || sites_.state(row, p) == SiteState::Outside || taken_[row][p] >= 2)
+      return -1;
+    got += sites_.state(row, p) == SiteState::Free;
+  }
+  return p;
+}
+
+// Cells come in global-placement y order and are shared among the segments
+// in proportion to their usable sites. Within a segment they keep their x
+// order, each as near its own x as leaves room for the cells after it.
+bool Placer::fitSlice(const std::vector<LaneCell>& cells, const std::vector<Segment>& segments,
+                      const std::vector<Coord>* targetX, bool mirrored, SliceFit* fit) const {
+  const Snapshot& s = snapshot_;
+  bool place = fit != nullptr;
+  if (cells.empty()) return true;
+  if (segments.empty()) return false;
+  std::vector<double> capacity(segments.size(), 0);
+  double totalCapacity = 0;
+  for (size_t j = 0; j < segments.size(); ++j) {
+    capacity[j] = segments[j].usable;
+    totalCapacity += capacity[j];
+  }
+  if (totalCapacity <= 0) return false;
+  double total = 0;
+  for (const LaneCell& cell : cells) total += cell.width + cell.pad;
+
+  std::vector<std::vector<const LaneCell*>> share(segments.size());
+  double before = 0, capacityBefore = 0;
+  size_t j = 0;
+  for (const LaneCell& cell : cells) {
+    double width = cell.width + cell.pad;
+    double middle = before + width / 2;
+    while (j + 1 < segments.size() &&
+           middle > total * (capacityBefore + capacity[j]) / totalCapacity) {
+      capacityBefore += capacity[j];
+      ++j;
+    }
+    share[j].push_back(&cell);
+    before += width;
+  }
+
+  for (size_t g = 0; g < segments.size(); ++g) {
+    const Segment& segment = segments[g];
+    auto& list = share[g];
+    const std::vector<Coord>& wanted = targetX ? *targetX : centerX_;
+    std::sort(list.begin(), list.end(), [&](const LaneCell* a, const LaneCell* b) {
+      if (wanted[a->inst] != wanted[b->inst]) return wanted[a->inst] < wanted[b->inst];
+      if (a->stage != b->stage) return a->stage < b->stage;
+      return s.insts[a->inst].name < s.insts[b->inst].name;
+    });
+    size_t n = list.size();
+    std::vector<Orient> orient(n);
+    std::vector<int> at(n), end(n);
+    int cursor = segment.siteLo;
+    for (size_t i = 0; i < n; ++i) {
+      orient[i] = sites_.orientFor(list[i]->master, segment.row, mirrored);
+      at[i] = fitFrom(segment, *list[i], cursor, orient[i], &end[i]);
+      if (at[i] < 0) return false;
+      cursor = end[i];
+    }
+    if (!place) continue;
+
+    // latest start of each cell that leaves room for the rest
+    std::vector<int> latest(at);
+    int limit = segment.siteHi;
+    for (size_t i = n; i-- > 0;) {
+      const LaneCell& cell = *list[i];
+      for (int k = limit - cell.width; k >= at[i]; --k) {
+        bool open = true;
+        for (int q = k; q < k + cell.width && open; ++q) open = usableSite(segment.row, q);
+        if (!open || !sites_.clearOfVias(cell.master, segment.row, k, orient[i])) continue;
+        if (paddingEnd(segment.row, k + cell.width, cell.pad, limit) < 0) continue;
+        latest[i] = k;
+        break;
+      }
+      limit = latest[i];
+    }
+    std::vector<int> chosen(n), chosenEnd(n);
+    bool near = true;
+    cursor = segment.siteLo;
+    for (size_t i = 0; i < n && near; ++i) {
+      const LaneCell& cell = *list[i];
+      int target = sites_.siteAt(wanted[cell.inst] - s.masters[cell.master].width / 2 +
+                                 sites_.siteWidth() / 2);
+      int from = std::max(cursor, std::min(target, latest[i]));
+      chosen[i] = fitFrom(segment, cell, from, orient[i], &chosenEnd[i]);
+      near = chosen[i] >= 0 && chosen[i] <= latest[i];
+      cursor = chosenEnd[i];
+    }
+    if (!near) chosen = at, chosenEnd = end;
+    for (size_t i = 0; i < n; ++i) {
+      const LaneCell& cell = *list[i];
+      fit->cells.push_back(
+          {cell.inst, sites_.siteX(chosen[i]), sites_.rowY(segment.row), orient[i]});
+      // masked sites inside the padding belong to no run
+      int from = chosen[i];
+      for (int k = chosen[i]; k <= chosenEnd[i]; ++k) {
+        if (k < chosenEnd[i] && sites_.state(segment.row, k) == SiteState::Free) continue;
+        if (k > from) fit->runs.push_back({segment.row, from, k});
+        from = k + 1;
+      }
+      fit->padding += cell.pad;
+    }
+  }
+  if (place) fit->segments = segments;
+  return true;
+}
+
+// for each lane cell, the median over its nets of the middle of the other
+// pins in x, with the lane's cells where they are placed
+std::vector<Coord> Placer::netTargets(const std::vector<LaneCell>& cells,
+                                      const std::vector<PlacedCell>& placed) const {
+  const Snapshot& s = snapshot_;
+  std::vector<Coord> target = centerX_;
+  std::map<int, Coord> at;
+  for (const PlacedCell& cell : placed)
+    at[cell.inst] = cell.x + s.masters[s.insts[cell.inst].master].width / 2;
+  std::vector<Coord> middles;
+  for (const LaneCell& cell : cells) {
+    middles.clear();
+    for (int n : instNets_[cell.inst]) {
+      Coord x0 = INT64_MAX, x1 = INT64_MIN;
+      for (const Term& term : s.nets[n].terms) {
+        if (term.inst == cell.inst) continue;
+        Coord x, y;
+        if (!termPoint(term, x, y)) continue;
+        auto found = term.inst >= 0 ? at.find(term.inst) : at.end();
+        if (found != at.end()) x = found->second;
+        x0 = std::min(x0, x), x1 = std::max(x1, x);
+      }
+      if (x0 <= x1) middles.push_back((x0 + x1) / 2);
+    }
+    if (middles.empty()) continue;
+    std::nth_element(middles.begin(), middles.begin() + middles.size() / 2, middles.end());
+    target[cell.inst] = middles[middles.size() / 2];
+  }
+  return target;
+}
+
+// weighted half-perimeter wire of the nets of the cells, on their array
+// sites and at global placement, in um
+void Placer::laneWire(const std::vector<PlacedCell>& cells, double& derived,
+                      double& global) const {
+  const Snapshot& s = snapshot_;
+  std::map<int, std::pair<Coord, Coord>> moved;
+  std::set<int> nets;
+  for (const PlacedCell& cell : cells) {
+    const Master& master = s.masters[s.insts[cell.inst].master];
+    moved[cell.inst] = {cell.x + master.width / 2, cell.y + master.height / 2};
+    for (int net : instNets_[cell.inst]) nets.insert(net);
+  }
+  derived = global = 0;
+  for (int n : nets) {
+    double weight = 1;
+    Coord gx0 = INT64_MAX, gx1 = INT64_MIN, gy0 = INT64_MAX, gy1 = INT64_MIN;
+    Coord dx0 = INT64_MAX, dx1 = INT64_MIN, dy0 = INT64_MAX, dy1 = INT64_MIN;
+    for (const Term& term : s.nets[n].terms) {
+      Coord x, y;
+      if (!termPoint(term, x, y)) continue;
+      gx0 = std::min(gx0, x), gx1 = std::max(gx1, x);
+      gy0 = std::min(gy0, y), gy1 = std::max(gy1, y);
+      auto found = term.inst >= 0 ? moved.find(term.inst) : moved.end();
+      if (found != moved.end()) {
+        weight = std::max(weight, weight_[term.inst]);
+        x = found->second.first, y = found->second.second;
+      }
+      dx0 = std::min(dx0, x), dx1 = std::max(dx1, x);
+      dy0 = std::min(dy0, y), dy1 = std::max(dy1, y);
+    }
+    if (gx1 < gx0) continue;
+    global += weight * static_cast<double>(gx1 - gx0 + gy1 - gy0);
+    derived += weight * static_cast<double>(dx1 - dx0 + dy1 - dy0);
+  }
+  derived /= static_cast<double>(s.units);
+  global /= static_cast<double>(s.units);
+}
+
+// With an image, every slice goes on the mirror images of the other lane's
+// tracks; otherwise the slices are assigned to this lane's own tracks.
+bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>* image,
+                        bool mirrored, LaneResult& result,
+                        std::vector<std::vector<Track>>& sliceTracks) {
+  const Snapshot& s = snapshot_;
+  const double inf = std::numeric_limits<double>::infinity();
+  int bits = static_cast<int>(lane.bits.size());
+  const Coord rowHeight = sites_.rowHeight(), siteWidth = sites_.siteWidth();
+
+  // slice cells in global-placement y order
+  std::vector<std::vector<LaneCell>> slices = lane.bits;
+  std::vector<double> need(bits, 0), weight(bits, 0);
+  for (int b = 0; b < bits; ++b) {
+    std::sort(slices[b].begin(), slices[b].end(), [&](const LaneCell& a, const LaneCell& c) {
+      if (centerY_[a.inst] != centerY_[c.inst]) return centerY_[a.inst] < centerY_[c.inst];
+      if (centerX_[a.inst] != centerX_[c.inst]) return centerX_[a.inst] < centerX_[c.inst];
+      return s.insts[a.inst].name < s.insts[c.inst].name;
+    });
+    for (const LaneCell& cell : slices[b]) {
+      need[b] += cell.width + cell.pad;
+      weight[b] += weight_[cell.inst];
+    }
+  }
+
+  auto distance = [&](Coord x, Coord y, const Track& track) -> Coord {
+    if (lane.rowsAxis)
+      return gapTo(y, sites_.rowY(track.row) + rowHeight / 2,
+                   sites_.rowY(track.row) + rowHeight / 2) +
+             gapTo(x, sites_.siteX(track.siteLo), sites_.siteX(track.siteHi));
+    return gapTo(x, sites_.siteX(track.siteLo) + siteWidth / 2,
+                 sites_.siteX(track.siteLo) + siteWidth / 2) +
+           gapTo(y, sites_.rowY(track.row), sites_.rowY(track.rowHi) + rowHeight);
+  };
+  auto sliceCost = [&](int b, const Track* first, int count) {
+    double cost = 0;
+    for (const LaneCell& cell : slices[b]) {
+      Coord nearest = INT64_MAX;
+      for (int j = 0; j < count; ++j)
+        nearest = std::min(nearest, distance(centerX_[cell.inst], centerY_[cell.inst], first[j]));
+      cost += weight_[cell.inst] * static_cast<double>(nearest);
+    }
+    if (lane.anchor >= 0 && b < static_cast<int>(lane.pin.size()) && !std::isnan(lane.pin[b])) {
+      Coord along = static_cast<Coord>(lane.pin[b]);
+      Coord px = lane.rowsAxis ? lane.edgeCoord : along;
+      Coord py = lane.rowsAxis ? along : lane.edgeCoord;
+      Coord nearest = INT64_MAX;
+      for (int j = 0; j < count; ++j) nearest = std::min(nearest, distance(px, py, first[j]));
+      cost += 2 * weight[b] * static_cast<double>(nearest);
+    }
+    return cost;
+  };
+
+  std::vector<SliceFit> fits(bits);
+  double total = 0;
+  sliceTracks.assign(bits, {});
+  if (image) {
+    if (static_cast<int>(image->size()) != bits) return false;
+    for (int b = 0; b < bits; ++b) {
+      const std::vector<Track>& tracks = (*image)[b];
+      if (tracks.empty()) return false;
+      for (const LaneCell& cell : slices[b])
+        if (mirrored && !symmetricY(s.masters[cell.master])) return false;
+      if (!fitSlice(slices[b], segmentsOf(lane, tracks, 0, static_cast<int>(tracks.size())),
+                    nullptr, mirrored, &fits[b]))
+        return false;
+      sliceTracks[b] = tracks;
+      total += sliceCost(b, tracks.data(), static_cast<int>(tracks.size()));
+    }
+  } else {
+    // the direction of the bits: the anchor's, else the slices' own trend
+    bool descending = lane.descending;
+    if (lane.anchor < 0) {
+      double sumB = 0, sumC = 0, sumBB = 0, sumBC = 0, count = 0;
+      for (int b = 0; b < bits; ++b)
+        for (const LaneCell& cell : slices[b]) {
+          double c = static_cast<double>(lane.rowsAxis ? centerY_[cell.inst] : centerX_[cell.inst]);
+          sumB += b, sumC += c, sumBB += double(b) * b, sumBC += b * c, count += 1;
+        }
+      descending = count > 0 && count * sumBC - sumB * sumC < 0;
+    }
+
+    std::vector<Track> tracks;
+    OrderedAssignment best;
+    std::vector<std::vector<int>> spans;
+    std::vector<std::vector<double>> costs;
+    for (int widen = 0; widen <= widenings && !best.feasible; ++widen) {
+      tracks = formTracks(lane, widen, descending);
+      for (const Track& track : tracks)
+        result.widestBand = std::max(result.widestBand, sites_.bands()[track.band].width());
+      int count = static_cast<int>(tracks.size());
+      spans.assign(bits, std::vector<int>(count, 0));
+      costs.assign(bits, std::vector<double>(count, inf));
+      for (int b = 0; b < bits; ++b) {
+        for (int t = 0; t < count; ++t) {
+          int taken = 0;
+          if (slices[b].empty()) {
+            taken = 1;
+          } else {
+            double have = 0;
+            int tries = 0;
+            for (int j = t; j < count && j - t < longestSpan && tracks[j].band == tracks[t].band;
+                 ++j) {
+              have += tracks[j].usable;
+              if (have < need[b]) continue;
+              if (fitSlice(slices[b], segmentsOf(lane, tracks, t, j - t + 1), nullptr, false,
+                           nullptr)) {
+                taken = j - t + 1;
+                break;
+              }
+              if (++tries == spanTries) break;
+            }
+          }
+          if (!taken) continue;
+          spans[b][t] = taken;
+          costs[b][t] = sliceCost(b, &tracks[t], taken);
+        }
+      }
+      best = assignOrdered(
+          bits, count, [&](int b, int t) { return spans[b][t]; },
+          [&](int b, int t) { return costs[b][t]; });
+    }
+    if (!best.feasible) return false;
+
+    for (int b = 0; b < bits; ++b) {
+      int first = best.start[b], taken = spans[b][first];
+      sliceTracks[b].assign(tracks.begin() + first, tracks.begin() + first + taken);
+      if (!fitSlice(slices[b], segmentsOf(lane, tracks, first, taken), nullptr, false, &fits[b]))
+        return false;
+    }
+    total = best.cost;
+  }
+
+  // cells along their tracks towards the pins that they drive and read
+  std::vector<LaneCell> all;
+  for (const auto& cells : slices) all.insert(all.end(), cells.begin(), cells.end());
+  for (int pass = 0; pass < refinements; ++pass) {
+    std::vector<PlacedCell> placed;
+    for (const SliceFit& fit : fits) placed.insert(placed.end(), fit.cells.begin(), fit.cells.end());
+    std::vector<Coord> target = netTargets(all, placed);
+    std::vector<SliceFit> refined(bits);
+    bool fitted = true;
+    for (int b = 0; b < bits && fitted; ++b)
+      fitted = fitSlice(slices[b], fits[b].segments, &target, mirrored, &refined[b]);
+    if (!fitted) break;
+    for (int b = 0; b < bits; ++b) refined[b].segments = fits[b].segments;
+    fits.swap(refined);
+  }
+
+  // the array and its parts, a part per run of slices in one band
+  ArrayPlan& array = result.array;
+  array = ArrayPlan();
+  array.datapath = lane.datapath;
+  array.rowsAxis = lane.rowsAxis;
+  array.mirrorY = image && mirrored;
+  array.mirrorX = image && !mirrored;
+  array.cost = total / static_cast<double>(s.units);
+  int tracksTaken = 0;
+  for (int b = 0; b < bits; ++b) {
+    tracksTaken += static_cast<int>(sliceTracks[b].size());
+    int band = sliceTracks[b].front().band;
+    if (array.parts.empty() || array.parts.back().band != band) {
+      ArrayPart part;
+      part.band = band;
+      part.box = {INT64_MAX, INT64_MAX, INT64_MIN, INT64_MIN};
+      part.bitLo = b;
+      array.parts.push_back(part);
+    }
+    ArrayPart& part = array.parts.back();
+    part.bitHi = b;
+    auto extend = [&](int row, int siteLo, int siteHi) {
+      part.box.x0 = std::min(part.box.x0, sites_.siteX(siteLo));
+      part.box.x1 = std::max(part.box.x1, sites_.siteX(siteHi));
+      part.box.y0 = std::min(part.box.y0, sites_.rowY(row));
+      part.box.y1 = std::max(part.box.y1, sites_.rowY(row) + rowHeight);
+    };
+    if (fits[b].runs.empty()) {
+      for (const Track& track : sliceTracks[b]) {
+        extend(track.row, track.siteLo, track.siteHi);
+        extend(track.rowHi, track.siteLo, track.siteHi);
+      }
+    }
+    for (const SiteRun& run : fits[b].runs) extend(run.row, run.siteLo, run.siteHi);
+    for (const PlacedCell& cell : fits[b].cells) array.cells.push_back(cell);
+    for (const SiteRun& run : fits[b].runs) array.runs.push_back(run);
+    array.paddingSites += fits[b].padding;
+  }
+  array.band = array.parts.front().band;
+  array.box = array.parts.front().box;
+  for (const ArrayPart& part : array.parts) {
+    array.box.x0 = std::min(array.box.x0, part.box.x0);
+    array.box.y0 = std::min(array.box.y0, part.box.y0);
+    array.box.x1 = std::max(array.box.x1, part.box.x1);
+    array.box.y1 = std::max(array.box.y1, part.box.y1);
+  }
+  int divisor = std::gcd(tracksTaken, std::max(bits, 1));
+  array.pitchNum = tracksTaken / std::max(divisor, 1);
+  array.pitchDen = std::max(bits, 1) / std::max(divisor, 1);
+  return true;
+}
+
+void Placer::commitDerived(ArrayPlan& array) {
+  array.number = ++arrays_;
+  for (const ArrayPart& part : array.parts) {
+    int rowLo = sites_.rowAt(part.box.y0), rowHi = sites_.rowAt(part.box.y1 - 1);
+    int siteLo = sites_.siteAt(part.box.x0), siteHi = sites_.siteAt(part.box.x1 - 1);
+    for (int row = rowLo; row <= rowHi; ++row)
+      for (int k = siteLo; k <= siteHi; ++k)
+        if (taken_[row][k] == 0) taken_[row][k] = 1;
+  }
+  holdCells(array);
+}
+
+// The tracks of each slice mirrored about the line between two anchors of one
+// master whose placements are mirror images, or false where the anchors are
+// not such a pair or an image track leaves the grid or its band.
+bool Placer::mirrorImage(int from, int to, const std::vector<std::vector<Track>>& tracks,
+                         std::vector<std::vector<Track>>& image, bool& aboutY) const {
+  const Snapshot& s = snapshot_;
+  const Inst& a = s.insts[from];
+  const Inst& b = s.insts[to];
+  if (a.master != b.master) return false;
+  const Master& master = s.masters[a.master];
+  Rect boxA = placedBox(a, master), boxB = placedBox(b, master);
+  auto pair = [&](Orient p, Orient q) {
+    return (a.orient == p && b.orient == q) || (a.orient == q && b.orient == p);
+  };
+  const Coord rowHeight = sites_.rowHeight(), siteWidth = sites_.siteWidth();
+  Coord twice;
+  if (boxA.y0 == boxB.y0 && boxA.y1 == boxB.y1 &&
+      (pair(Orient::N, Orient::FN) || pair(Orient::FS, Orient::S))) {
+    aboutY = true;
+    twice = boxA.x0 + boxB.x1;
+  } else if (boxA.x0 == boxB.x0 && boxA.x1 == boxB.x1 &&
+             (pair(Orient::N, Orient::FS) || pair(Orient::FN, Orient::S))) {
+    aboutY = false;
+    twice = boxA.y0 + boxB.y1;
+  } else {
+    return false;
+  }
+
+  image.assign(tracks.size(), {});
+  for (size_t b = 0; b < tracks.size(); ++b) {
+    for (const Track& track : tracks[b]) {
+      Track mirrored = track;
+      if (aboutY) {
+        Coord x0 = twice - sites_.siteX(track.siteHi);
+        if ((x0 - sites_.siteX(0)) % siteWidth != 0) return false;
+        mirrored.siteLo = sites_.siteAt(x0);
+        mirrored.siteHi = mirrored.siteLo + (track.siteHi - track.siteLo);
+      } else {
+        Coord y0 = twice - sites_.rowY(track.rowHi) - rowHeight;
+        if ((y0 - sites_.rowY(0)) % rowHeight != 0) return false;
+        mirrored.row = sites_.rowAt(y0);
+        mirrored.rowHi = mirrored.row + (track.rowHi - track.row);
+      }
+      int band = sites_.bandAt(mirrored.row, mirrored.siteLo);
+      if (band < 0 || sites_.bandAt(mirrored.rowHi, mirrored.siteLo) != band ||
+          sites_.bandAt(mirrored.row, mirrored.siteHi - 1) != band ||
+          sites_.bandAt(mirrored.rowHi, mirrored.siteHi - 1) != band)
+        return false;
+      if (!image[b].empty() && image[b].front().band != band) return false;
+      mirrored.band = band;
+      mirrored.usable = 0;
+      for (int r = mirrored.row; r <= mirrored.rowHi; ++r)
+        for (int k = mirrored.siteLo; k < mirrored.siteHi; ++k) mirrored.usable += usableSite(r, k);
+      image[b].push_back(mirrored);
+    }
+  }
+  return true;
+}
+
+std::vector<LaneResult> Placer::placeDerived(const std::vector<int>& lanes) {
+  std::vector<LaneResult> results;
+  int previousAnchor = -1;
+  std::vector<std::vector<Track>> previousTracks;
+  for (int d : lanes) {
+    Lane lane = prepareLane(d);
+    LaneResult result;
+    result.datapath = d;
+    result.unplaceable = lane.unplaceable;
+    if (lane.cellCount == 0) {
+      results.push_back(std::move(result));
+      continue;
+    }
+
+    // a mirrored copy of the lane before, where the two anchors are mirror
+    // images of each other and the image is legal
+    std::vector<std::vector<Track>> sliceTracks;
+    bool placed = false;
+    if (previousAnchor >= 0 && lane.anchor >= 0 && previousAnchor != lane.anchor) {
+      std::vector<std::vector<Track>> image;
+      bool aboutY = false;
+      if (mirrorImage(previousAnchor, lane.anchor, previousTracks, image, aboutY))
+        placed = deriveLane(lane, &image, aboutY, result, sliceTracks);
+    }
+    if (!placed) placed = deriveLane(lane, nullptr, false, result, sliceTracks);
+
+    if (placed) {
+      result.derived = true;
+      laneWire(result.array.cells, result.wireDerived, result.wireGlobal);
+      double bound = (1 + settings_.wireShare) * result.wireGlobal;
+      if (result.wireDerived > bound || (result.wireGlobal <= 0 && result.wireDerived > 0)) {
+        result.wireLonger = true;
+        placed = false;
+      }
+    }
+    if (placed) {
+      commitDerived(result.array);
+      adoptShared(d, result.array);
+      result.placed = true;
+      previousAnchor = lane.anchor;
+      previousTracks = sliceTracks;
+    } else {
+      result.array = ArrayPlan();
+    }
+    results.push_back(std::move(result));
+  }
+  return results;
+}
+
+}  // namespace sdp
