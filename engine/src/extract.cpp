@@ -210,6 +210,7 @@ class Extractor {
   std::vector<bool> cutUnits(const std::vector<bool>& node, UnionFind& units);
   bool sharedRead(int unit, const std::vector<int>& readers, UnionFind& units);
   std::string functionKey(int cell) const;
+  std::vector<int> sizedClass(int word) const;
 
   int addWord(WordInfo&& word);
   double cellX(int cell) const;
@@ -1056,7 +1057,13 @@ void Extractor::macroWords() {
   }
 }
 
-// pipeline stage: register steps from the nearest port or macro
+// Pipeline stage: register steps from the nearest port or macro, raised to
+// one step after every register read through a path that counts. The
+// nearest port alone put a sum register that reads a carry-in port on the
+// step of its own operands, and the two were split as one group. A read
+// inside one loop, or between two registers that both hold their own value
+// (an accumulator's lower bits, an enabled register reading another), adds
+// no step, so the bits of an accumulator stay on one step.
 void Extractor::computeStages() {
   const auto& registers = netlist_.registers();
   stage_.assign(registers.size(), -1);
@@ -1076,6 +1083,65 @@ void Extractor::computeStages() {
       if (terminals_[s].kind != TerminalKind::Register || distance[s] >= 0) continue;
       distance[s] = distance[t] + 1;
       queue.push_back(s);
+    }
+  }
+  auto reached = [&](int t) { return terminals_[t].kind == TerminalKind::Register && distance[t] > 0; };
+
+  // feedback loops among the reached registers, iterative Tarjan; loops come
+  // out after every loop that they feed
+  std::vector<int> loop(terminals_.size(), -1), low(terminals_.size(), -1), order(terminals_.size(), -1);
+  std::vector<char> onStack(terminals_.size(), 0);
+  std::vector<int> stack;
+  std::vector<std::vector<int>> loops;
+  int counter = 0;
+  for (size_t root = 0; root < terminals_.size(); ++root) {
+    if (!reached(static_cast<int>(root)) || order[root] >= 0) continue;
+    std::vector<std::pair<int, size_t>> frames{{static_cast<int>(root), 0}};
+    order[root] = low[root] = counter++;
+    stack.push_back(static_cast<int>(root));
+    onStack[root] = 1;
+    while (!frames.empty()) {
+      auto& [t, next] = frames.back();
+      if (next < sourceSinks_[t].size()) {
+        int s = sourceSinks_[t][next++].first;
+        if (!reached(s)) continue;
+        if (order[s] < 0) {
+          order[s] = low[s] = counter++;
+          stack.push_back(s);
+          onStack[s] = 1;
+          frames.push_back({s, 0});
+        } else if (onStack[s]) {
+          low[t] = std::min(low[t], order[s]);
+        }
+        continue;
+      }
+      int done = t;
+      frames.pop_back();
+      if (!frames.empty()) low[frames.back().first] = std::min(low[frames.back().first], low[done]);
+      if (low[done] != order[done]) continue;
+      loops.emplace_back();
+      for (int member = -1; member != done;) {
+        member = stack.back();
+        stack.pop_back();
+        onStack[member] = 0;
+        loop[member] = static_cast<int>(loops.size()) - 1;
+        loops.back().push_back(member);
+      }
+    }
+  }
+
+  // longest path over the steps that count, feeding loops first
+  std::vector<char> holds(terminals_.size(), 0);
+  for (size_t t = 0; t < terminals_.size(); ++t)
+    if (reached(static_cast<int>(t)))
+      for (auto& sink : sourceSinks_[t]) holds[t] = holds[t] || sink.first == static_cast<int>(t);
+  for (size_t k = loops.size(); k-- > 0;) {
+    for (int t : loops[k]) {
+      for (auto& sink : sourceSinks_[t]) {
+        int s = sink.first;
+        if (!reached(s) || loop[s] == static_cast<int>(k) || (holds[t] && holds[s])) continue;
+        distance[s] = std::max(distance[s], distance[t] + 1);
+      }
     }
   }
   for (size_t r = 0; r < registers.size(); ++r) stage_[r] = distance[registerTerminal_[r]];
@@ -1315,7 +1381,7 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     word.kind = WordKind::Register;
     word.terminals = part.second;
     word.stage = stage_[terminals_[part.second.front()].registerBit];
-    word.classKey = {0, groupKey, static_cast<int>(part.second.size())};
+    word.classKey = {0, groupKey};
     word.plain = std::all_of(part.second.begin(), part.second.end(), [&](int t) { return lone[local[t]]; });
     addWord(std::move(word));
   }
@@ -1351,7 +1417,6 @@ void Extractor::splitPlainWords() {
       if (part.second.size() < 2) continue;
       WordInfo word = words_[w];
       word.terminals = part.second;
-      word.classKey.back() = static_cast<int>(part.second.size());
       if (first) {
         words_[w] = word;
         for (int t : part.second) terminals_[t].word = static_cast<int>(w);
@@ -1613,11 +1678,13 @@ void Extractor::arithWords() {
     sortUnique(loads);
     return loads;
   };
-  // the source words of a cell, or none when a source is in no word
-  auto sourceWords = [&](int cell) {
+  // the source words of a cell, or none when a source is in no word unless
+  // such sources are let pass
+  auto sourceWords = [&](int cell, bool loose) {
     std::vector<int> list;
     for (auto& source : cellSources_[cell]) {
       int w = terminals_[source.first].word;
+      if (w < 0 && loose) continue;
       if (w < 0) return std::vector<int>{};
       list.push_back(w);
     }
@@ -1644,7 +1711,7 @@ void Extractor::arithWords() {
       continue;
     int out = netlist_.net(static_cast<int>(c), model.outputPins[0]);
     if (!dataNet(out) || netSource_[out] >= 0) continue;
-    std::vector<int> mine = sourceWords(static_cast<int>(c));
+    std::vector<int> mine = sourceWords(static_cast<int>(c), false);
     if (mine.empty()) continue;
     std::vector<int> loads = loadsOf(out);
     if (loads.empty()) {
@@ -1653,7 +1720,10 @@ void Extractor::arithWords() {
     }
     for (int load : loads) {
       if (load < 0 || cells[load].role != CellRole::Logic) continue;
-      std::vector<int> theirs = sourceWords(load);
+      // A lone bit beside the following logic (a clear or carry-in port) is
+      // in no word. The area script feeds product bit 0 to one adder gate
+      // that also reads the clear, which hid the bit.
+      std::vector<int> theirs = sourceWords(load, true);
       if (theirs.size() > mine.size() && std::includes(theirs.begin(), theirs.end(), mine.begin(), mine.end())) {
         feeding[mine].push_back(static_cast<int>(c));
         break;
@@ -1763,6 +1833,13 @@ void Extractor::wordLinks() {
   for (auto& list : faninWords_) sortUnique(list);
 }
 
+// class of a word with its width, which a register word's class leaves out
+std::vector<int> Extractor::sizedClass(int word) const {
+  std::vector<int> key = words_[word].classKey;
+  if (words_[word].kind == WordKind::Register) key.push_back(static_cast<int>(words_[word].terminals.size()));
+  return key;
+}
+
 // two of the words read the register file through the same logic
 bool Extractor::sharedRead(int unit, const std::vector<int>& readers, UnionFind& units) {
   std::map<int, int> reader;
@@ -1797,15 +1874,21 @@ std::vector<bool> Extractor::cutUnits(const std::vector<bool>& node, UnionFind& 
   for (size_t w = 0; w < count; ++w) {
     if (!node[w]) continue;
     int unit = units.find(static_cast<int>(w));
+    bool file = false;
+    for (size_t m = 0; m < count; ++m)
+      file = file || (m != w && node[m] && units.find(static_cast<int>(m)) == unit);
+    // A register word reads as one class into registers of one signature
+    // of any width (an operand decoded for a wide and a narrow adder). A
+    // macro or a register file counts widths apart, so that an SRAM read by
+    // a lane operand and by a wider host read register stays the lane's
+    // anchor.
+    bool anyWidth = !file && words_[w].kind == WordKind::Register;
     std::map<std::vector<int>, std::vector<int>> fed;
     for (size_t m = 0; m < count; ++m) {
       if (!node[m] || units.find(static_cast<int>(m)) != unit) continue;
       for (int v : fanoutWords_[m])
-        if (node[v] && units.find(v) != unit) fed[words_[v].classKey].push_back(v);
+        if (node[v] && units.find(v) != unit) fed[anyWidth ? words_[v].classKey : sizedClass(v)].push_back(v);
     }
-    bool file = false;
-    for (size_t m = 0; m < count; ++m)
-      file = file || (m != w && node[m] && units.find(static_cast<int>(m)) == unit);
     for (auto& entry : fed) {
       sortUnique(entry.second);
       if (entry.second.size() < 2) continue;
@@ -1819,7 +1902,7 @@ std::vector<bool> Extractor::cutUnits(const std::vector<bool>& node, UnionFind& 
     std::set<int> feedingUnits;
     for (int u : faninWords_[w])
       if (node[u] && units.find(u) != unit && feedingUnits.insert(units.find(u)).second)
-        feeders[words_[u].classKey].push_back(u);
+        feeders[sizedClass(u)].push_back(u);
     for (auto& entry : feeders) {
       if (entry.second.size() < 2) continue;
       // a sum takes all lower bits of its operands; a selection takes few
@@ -2035,7 +2118,7 @@ void Extractor::buildDatapaths(Extraction& result) {
     auto owner = [&](const std::set<int>& member) {
       int found = -1;
       for (int d : candidates)
-        if (member.count(d)) found = found < 0 ? d : -2;
+        if (member.count(d)) found = found == -1 ? d : -2;
       return found;
     };
     // split at registers, logic belongs to the stage that it ends in

@@ -40,6 +40,42 @@ set cases {
     top accumulators rtl accumulators.sv params {-G W=8 -G LANES=8} period 160
     die {0 0 36 36} density 0.6
   }
+  adder_cin {
+    top adder_cin rtl adder_cin.sv params {-G W=16} period 180
+    die {0 0 24 24} density 0.6
+  }
+  adder_cinport {
+    top adder_cin rtl adder_cin.sv params {-G W=16 -G CARRY_PORT=1} period 180
+    die {0 0 24 24} density 0.6
+  }
+  decode_adders {
+    top decode_adders rtl decode_adders.sv params {-G W=8 -G N=6} period 180
+    die {0 0 24 24} density 0.6
+  }
+  two_files {
+    top two_files rtl two_files.sv params {-G W=16 -G ENTRIES=8 -G PROG_ENTRIES=4} period 220
+    die {0 0 36 36} density 0.6
+  }
+  lanes3 {
+    top lanes rtl lanes.sv params {-G W=8 -G LANES=3} period 160
+    die {0 0 26 26} density 0.6
+  }
+  lanes6_area {
+    top lanes rtl lanes.sv params {-G W=12 -G LANES=6} period 160 abc area
+    die {0 0 44 44} density 0.6
+  }
+  accumulators6_area {
+    top accumulators rtl accumulators.sv params {-G W=10 -G LANES=6} period 160 abc area
+    die {0 0 36 36} density 0.6
+  }
+  mac6_area {
+    top mac rtl mac.sv params {-G W=6} period 300 abc area
+    die {0 0 26 26} density 0.6
+  }
+  regfile2p_area {
+    top regfile rtl regfile.sv params {-G ENTRIES=8 -G W=12 -G READ_PORTS=2} period 200 abc area
+    die {0 0 30 30} density 0.6
+  }
   sram1 {
     top sram_path rtl sram_path.sv params {-G LANES=1} period 280
     die {0 0 60 56} density 0.6

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] prologue.tcl]
 
-setup adder
+set case [expr {[info exists ::env(SDP_CASE)] ? $::env(SDP_CASE) : "adder"}]
+setup $case extract_$case
 
 # the sum is ordered by the logic, the operands may be ordered by placement
 set sum [ex::check_bus $words $buses s_q]
@@ -12,7 +13,7 @@ if {$sum eq ""} {
 
 set path [ex::sole_path $paths $sum "the sum"]
 if {$path ne ""} {
-  check::equal [dict get $paths $path width] 16 "datapath width"
+  check::equal [dict get $paths $path width] [llength [ex::bus_insts $buses s_q]] "datapath width"
   check::that {[ex::check_slices $words $paths $path] > 0} "no adder cell was judged"
 }
 check::finish

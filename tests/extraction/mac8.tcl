@@ -1,10 +1,12 @@
 source [file join [file dirname [info script]] prologue.tcl]
 
-setup mac8
+set case [expr {[info exists ::env(SDP_CASE)] ? $::env(SDP_CASE) : "mac8"}]
+setup $case extract_$case
+set width [llength [ex::bus_insts $buses a_q]]
 
 # the product nets are kept by synthesis, so their drivers are known
 set drivers {}
-for {set bit 0} {$bit < 16} {incr bit} {
+for {set bit 0} {$bit < 2 * $width} {incr bit} {
   set net [[db::block] findNet "product\\\[$bit\\\]"]
   if {$net eq "NULL"} {
     check::stop "test case: net product\[$bit\] missing"
@@ -34,5 +36,5 @@ ex::check_slices $words $paths $path
 
 # partial products land in the column of their weight
 set judged [ex::check_partial_products $words $paths $path $buses a_q b_q $sum]
-check::that {$judged >= 8} "test case: only $judged partial products found"
+check::that {$judged >= $width} "test case: only $judged partial products found"
 check::finish

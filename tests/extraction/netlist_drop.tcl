@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] prologue.tcl]
 # the RTL buses of the lanes block, kept here as the ground truth
 set case [check::env SDP_CASE]
 set width [check::env SDP_WIDTH]
+set count [expr {[info exists ::env(SDP_LANES)] ? $::env(SDP_LANES) : 4}]
 set rtl [list s_q $width]
-for {set lane 0} {$lane < 4} {incr lane} {
+for {set lane 0} {$lane < $count} {incr lane} {
   lappend rtl lane_g\[$lane\].x_q $width lane_g\[$lane\].y_q $width
 }
 
@@ -18,7 +19,8 @@ dict for {bus bits} $rtl {
 }
 
 set lanes {}
-for {set lane 0} {$lane < 4} {incr lane} {
+set numbers {}
+for {set lane 0} {$lane < $count} {incr lane} {
   set result [dict get $ids lane_g\[$lane\].y_q]
   if {$result eq ""} continue
   set path [ex::sole_path $paths $result "lane $lane"]
@@ -30,6 +32,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set scalar [dict get $ids s_q]
   check::that {$scalar eq "" || $scalar ni [dict get $paths $path members]} "the broadcast operand is a member of lane $lane"
   dict set lanes [dict get $paths $path structure] $lane 1
+  lappend numbers [dict get $paths $path lane]
 }
-check::equal [dict size $lanes] 1 "structures of the four lanes"
+check::equal [dict size $lanes] 1 "structures of the $count lanes"
+check::equal [llength [lsort -unique $numbers]] $count "distinct lane numbers"
 check::finish

@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] prologue.tcl]
 
-setup regfile2p
+set case [expr {[info exists ::env(SDP_CASE)] ? $::env(SDP_CASE) : "regfile2p"}]
+setup $case extract_$case
 
 # each entry word feeds both read ports; the storage stays in the datapath
 set entries [ex::entry_words $words $buses 8]
+set width [llength [ex::bus_insts $buses mem\[0\]]]
 set holders {}
 foreach id $entries {
   set with [ex::paths_with_member $paths $id]
@@ -20,21 +22,9 @@ if {[check::equal [llength $holders] 1 "datapaths holding the entry words"]} {
   set path [lindex $holders 0]
 
   # both read multiplexers belong to it
-  set cells {}
-  foreach slice [dict get $paths $path slices] {
-    dict set cells [lindex $slice 1] 1
-  }
   foreach port {0 1} {
-    set reads 0
-    foreach flop [ex::bus_insts $buses read\[$port\].data_q] {
-      set d [[db::inst $flop] findITerm D]
-      foreach iterm [[$d getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $cells [[$iterm getInst] getName]]} {
-          incr reads
-        }
-      }
-    }
-    check::equal $reads 16 "read port $port bits whose last mux cell is in the register-file datapath"
+    check::equal [ex::fed_from_path $paths $path $buses read\[$port\].data_q] $width \
+        "read port $port bits whose last mux cell is in the register-file datapath"
   }
 }
 check::finish

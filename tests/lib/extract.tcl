@@ -12,8 +12,9 @@ proc ex::flop_key {name} {
   return {}
 }
 
+# ASAP7 and IHP SG13G2 flop masters
 proc ex::is_flop {inst} {
-  return [string match DFF* [[$inst getMaster] getName]]
+  return [regexp {^(DFF|sg13g2_s?df)} [[$inst getMaster] getName]]
 }
 
 # dict of register bus to a dict of bit index to instance name
@@ -189,6 +190,24 @@ proc ex::sole_path {paths word label} {
     return ""
   }
   return [lindex $holders 0]
+}
+
+# the flops of register BUS whose D is driven by a slice cell of PATH
+proc ex::fed_from_path {paths path buses bus} {
+  set cells {}
+  foreach slice [dict get $paths $path slices] {
+    dict set cells [lindex $slice 1] 1
+  }
+  set fed 0
+  foreach flop [ex::bus_insts $buses $bus] {
+    set d [[db::inst $flop] findITerm D]
+    foreach iterm [[$d getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $cells [[$iterm getInst] getName]]} {
+        incr fed
+      }
+    }
+  }
+  return $fed
 }
 
 # the entry words MEM[0] to MEM[COUNT-1], each one word in bit order
