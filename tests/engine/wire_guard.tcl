@@ -54,7 +54,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 proc free_lane {name guard full} {
   global cells work pockets free_rows free_sites far_site
   snap::asap7_header $name [list 0 0 [expr {2160 + 54 * $free_sites}] [expr {2160 + 270 * $free_rows}]] \
-      [list wire_guard $guard search_rows 8 search_sites 60]
+      [list wire_guard $guard search_rows 8 search_sites 60 array_method grid]
   snap::asap7_rows $free_rows 1080 1080 $free_sites
   foreach master {DFFHQNx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R INVx1_ASAP7_75t_R} {
     snap::add_master $cells $master
@@ -135,7 +135,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 proc anchored_lane {name guard layout} {
   global cells ram_cells work ram_rows ram_sites ram_x ram_y
   snap::asap7_header $name [list 0 0 [expr {2160 + 54 * $ram_sites}] [expr {2160 + 270 * $ram_rows}]] \
-      [list wire_guard $guard search_sites 100]
+      [list wire_guard $guard search_sites 100 array_method grid]
   foreach {corner role} {slow slow fast fast} {
     snap::add liberty $corner $role [file join [snap::asap7_dir] lib NLDM fakeram7_256x32.lib]
   }

@@ -9,7 +9,7 @@ check::begin array_${rule}_$case
 set dir [check::workdir array_${rule}_$case]
 cases::load $case
 db::load_frontend
-set config [cases::config $case $dir]
+set config [cases::config $case $dir {array_method grid}]
 lassign [db::try [list sdp::extract -config $config -out [file join $dir out]]] outcome message
 if {$outcome ne "ok"} {
   check::stop "sdp::extract failed: $message"

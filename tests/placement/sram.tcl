@@ -11,7 +11,7 @@ set dir [check::workdir place_$case]
 cases::load $case
 
 # every SRAM datapath becomes a candidate, so that its array is planned
-set config [cases::config $case $dir {candidate_fraction 0.5}]
+set config [cases::config $case $dir {candidate_fraction 0.5 array_method grid}]
 db::load_frontend
 set out [file join $dir out]
 lassign [db::try [list sdp::run -config $config -out $out]] outcome message
