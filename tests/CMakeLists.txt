@@ -90,6 +90,8 @@ foreach(rule mirror pins)
 endforeach()
 sdp_test(engine_session LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/session.tcl)
+sdp_test(engine_wire_longer LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/wire_longer.tcl)
 
 # trial verdicts in plain Tcl
 
@@ -201,6 +203,14 @@ foreach(order array_first displace_first)
 endforeach()
 sdp_openroad_test(guard_baseline_mac8 frontend/guard_baseline.tcl
   LABEL frontend REQUIRES case_mac8 ENV SDP_CASE=mac8)
+
+# the confirmation drops a trial that placement kept, and a refused lane's
+# wire figures reach left.tsv and the report
+
+sdp_openroad_test(confirm_sram1 frontend/confirm.tcl
+  LABEL frontend REQUIRES case_sram1 TIMEOUT 300)
+sdp_openroad_test(wire_report_sram1 frontend/wire_report.tcl
+  LABEL frontend REQUIRES case_sram1)
 
 # whole runs on IHP SG13G2 cases, checked against what every run promises
 

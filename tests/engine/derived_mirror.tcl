@@ -198,7 +198,7 @@ proc near_pins {model array bits ram label} {
     lassign $cell inst x y
     if {![dict exists $bits $inst]} continue
     set bit [dict get $bits $inst]
-    lassign [derived::pin_point $model $ram rd_out\[$bit\] {}] px py
+    lassign [derived::point $model $ram rd_out\[$bit\] {}] px py
     set dy [expr {abs($y + 135 - $py)}]
     if {$dy > 270} {
       incr far
@@ -283,28 +283,25 @@ foreach layout {vertical blocked row} {
     check::that {$hits > 0} "test case: no cell of lane 0's array has its image on the obstacle in $layout"
     check::note "$layout: $hits lane 0 cells have their image on the obstacle"
   }
-  set mirrored 0
-  set moved 0
-  foreach cell [dict get $array1 cells] {
-    lassign $cell inst x y orient
-    if {$orient in {FN S}} {
-      incr mirrored
+  # a copy puts each slice on the images of the other lane's rows for it
+  set rows0 [derived::rows_by_bit $model $array0 $bits0]
+  set rows1 [derived::rows_by_bit $model $array1 $bits1]
+  set moved {}
+  dict for {bit rows} $rows1 {
+    set images [expr {[dict exists $rows0 $bit] ? [dict get $rows0 $bit] : {}}]
+    if {$layout eq "row"} {
+      set images [lmap row $images {expr {2 * 180 - 1 - $row}}]
     }
-    set twin [string map {l1_ l0_} $inst]
-    if {![dict exists $places0 $twin]} continue
-    lassign [dict get $places0 $twin] x0 y0
-    switch $layout {
-      vertical {
-        set image_x [expr {2 * [snap::site_x [expr {$sites / 2}]] - $x0 - [derived::width $model $twin]}]
-        if {$y != $y0 || abs($x - $image_x) > 2000} {
-          incr moved
-        }
+    foreach row $rows {
+      if {$row ni $images} {
+        lappend moved "bit $bit on row $row, not on an image of [lsort -integer $images]"
       }
-      row {
-        if {$y != 2 * [snap::row_y 180] - $y0 - 270} {
-          incr moved
-        }
-      }
+    }
+  }
+  set mirrored 0
+  foreach cell [dict get $array1 cells] {
+    if {[lindex $cell 3] in {FN S}} {
+      incr mirrored
     }
   }
   set count [llength [dict get $array1 cells]]
@@ -312,7 +309,7 @@ foreach layout {vertical blocked row} {
     vertical {
       check::equal [dict get $array1 mirror] y "vertical: mirror of lane 1, whose image is legal"
       check::equal $mirrored $count "vertical: lane 1 cells in FN or S of $count"
-      check::equal $moved 0 "vertical: lane 1 cells off the row of their lane 0 twin or over 2 um from its image"
+      check::equal $moved {} "vertical: lane 1 rows against lane 0's"
     }
     blocked {
       check::that {[dict get $array1 mirror] ni {y xy}} \
@@ -322,7 +319,7 @@ foreach layout {vertical blocked row} {
     row {
       check::equal [dict get $array1 mirror] x "row: mirror of lane 1, whose image about the row boundary is legal"
       check::equal $mirrored 0 "row: lane 1 cells in FN or S, mirrored about a row boundary"
-      check::equal $moved 0 "row: lane 1 cells off the mirror row of their lane 0 twin"
+      check::equal $moved {} "row: lane 1 rows against the images of lane 0's"
     }
   }
 }

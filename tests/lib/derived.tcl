@@ -470,10 +470,11 @@ proc derived::rows_by_bit {model array bits} {
 }
 
 # weighted wire in the sense of the plan format, computed by the test:
-# signal nets of the lane's slice cells, nets of more than 64 pins left
-# out, each net's half-perimeter over pin centres times the largest weight
-# of the lane's cells on it. PLACES maps inst to {x y orient}.
-proc derived::pin_point {model inst pin places} {
+# signal nets of the lane's cells, nets of more than 64 pins left out, each
+# net's half-perimeter over cell centres, macro pin centres and ports,
+# times the largest weight of the lane's cells on it. PLACES maps inst to
+# {x y orient} over the global placement, WEIGHTS inst to weight.
+proc derived::point {model inst pin places} {
   if {$inst eq "-"} {
     return [dict get $model ports $pin]
   }
@@ -482,22 +483,26 @@ proc derived::pin_point {model inst pin places} {
     lassign [dict get $places $inst] x y orient
   }
   set data [dict get $model masters $master]
+  set width [dict get $data width]
+  set height [dict get $data height]
+  if {[dict get $data class] ne "BLOCK"} {
+    return [list [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]]
+  }
   if {![dict exists $data pins $pin]} {
     check::stop "test case: master $master has no shape for pin $pin"
   }
-  lassign [sites::place_rect [dict get $data pins $pin] [dict get $data width] [dict get $data height] \
-      $x $y $orient] x0 y0 x1 y1
+  lassign [sites::place_rect [dict get $data pins $pin] $width $height $x $y $orient] x0 y0 x1 y1
   return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-proc derived::wire {model lane weights places} {
+proc derived::wire {model weights places} {
   set total 0.0
   dict for {net data} [dict get $model nets] {
     lassign $data type pins
     if {$type ne "signal" || [llength $pins] > 128} continue
     set weight 0
     foreach {inst pin} $pins {
-      if {[dict exists $lane $inst]} {
+      if {[dict exists $weights $inst]} {
         set weight [expr {max($weight, [dict get $weights $inst])}]
       }
     }
@@ -505,7 +510,7 @@ proc derived::wire {model lane weights places} {
     set xs {}
     set ys {}
     foreach {inst pin} $pins {
-      lassign [derived::pin_point $model $inst $pin $places] x y
+      lassign [derived::point $model $inst $pin $places] x y
       lappend xs $x
       lappend ys $y
     }
@@ -532,7 +537,8 @@ proc derived::places {array} {
 # chain of NANDs across the bits into register b, ports on the west edge.
 # PLACE is a command prefix called with {prefix cell bit} that returns
 # {x y orient} of the cell at global placement, PORT_Y with {bit} the y of
-# the bit's ports. SLACK is the setup slack of the lane's failing paths.
+# the bit's ports. SLACK is the setup slack of the lane's failing paths,
+# which run through every cell but b, whose output path has 100 ps to spare.
 proc derived::add_lane {prefix width place port_y slack} {
   set masters {a DFFHQNx1_ASAP7_75t_R c DFFHQNx1_ASAP7_75t_R n NAND2xp5_ASAP7_75t_R
                x NAND2xp5_ASAP7_75t_R b DFFHQNx1_ASAP7_75t_R}
@@ -575,6 +581,7 @@ proc derived::add_lane {prefix width place port_y slack} {
     foreach cell {a c n x} {
       snap::add islack func_slow ${p}${cell}_$bit $slack
     }
+    snap::add islack func_slow ${p}b_$bit 100
   }
   return [list $lane $clock]
 }
