@@ -692,9 +692,12 @@ cells and displaced cells of the kept trials and of this trial, puts back the
 cells that an earlier trial moved and this state does not hold, times all
 scenes and sends ``keep`` or ``undo``. An undone trial releases its sites to
 the next one. ``max_trials`` counts the trials answered, and candidates after
-the last of them are left as ``not_tried``. An ``error`` line, an answer out
-of turn or an engine that dies stops the run with the engine's code and
-message, or ``SDP-007``, and the design is restored as for any error.
+the last of them are left as ``not_tried``. An ``error`` line stops the run
+with the engine's code and message. A line that the plan format does not
+hold is ``SDP-011``. An answer out of turn, an engine that dies, and an
+engine that gives no line for 30 minutes (``::sdp::engine_wait_s``, in
+seconds) are ``SDP-007``, with the engine's own message where it wrote one.
+The design is then restored as for any error.
 
 A trial is timed incrementally. Only the nets of the cells whose place
 changed get new placement parasitics (``est::estimate_parasitic_net``). A new

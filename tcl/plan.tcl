@@ -1,5 +1,7 @@
 namespace eval sdp {
   variable engine {}
+  variable engine_wait_s 1800
+  variable engine_event ""
   variable plan_fields {
     control 2 word 4 bit 4 datapath 8 member 2 boundary 2 slice 4 shared 2
     model 3 srow 6 band 5 mask 4 candidate 4 array 10 part 9 cell 5 trial 3 displace 5
@@ -59,7 +61,7 @@ proc sdp::engine_open {snapshot digest} {
   if {[catch {open [list | $path session $snapshot 2> $errors] r+} channel]} {
     sdp::fail 007 "$path session does not start: $channel"
   }
-  fconfigure $channel -translation lf -encoding utf-8 -buffering line
+  fconfigure $channel -translation lf -encoding utf-8 -buffering line -blocking 0
   set engine [dict create channel $channel errors $errors path $path lines {} number 0]
 
   set lines [sdp::engine_read ready]
@@ -82,9 +84,7 @@ proc sdp::engine_read {end} {
   set channel [dict get $engine channel]
   set lines {}
   while {1} {
-    if {[gets $channel line] < 0} {
-      sdp::engine_lost "the engine ended without an answer"
-    }
+    set line [sdp::engine_line $channel]
     dict incr engine number
     if {$line eq $end} {
       return $lines
@@ -100,6 +100,28 @@ proc sdp::engine_read {end} {
   }
 }
 
+# one line, waiting at most engine_wait_s for it, since an engine that
+# waits for a command while the front end waits for its answer never ends
+proc sdp::engine_line {channel} {
+  variable engine_wait_s
+  variable engine_event
+  while {[gets $channel line] < 0} {
+    if {[eof $channel]} {
+      sdp::engine_lost "the engine ended without an answer"
+    }
+    set engine_event wait
+    fileevent $channel readable [list set ::sdp::engine_event line]
+    set timer [after [expr {int($engine_wait_s * 1000)}] [list set ::sdp::engine_event late]]
+    vwait ::sdp::engine_event
+    after cancel $timer
+    fileevent $channel readable {}
+    if {$engine_event eq "late"} {
+      sdp::engine_lost "no line from the engine for $engine_wait_s s"
+    }
+  }
+  return $line
+}
+
 proc sdp::engine_send {command} {
   variable engine
   if {[catch {puts [dict get $engine channel] $command; flush [dict get $engine channel]} message]} {
@@ -112,6 +134,7 @@ proc sdp::engine_lost {cause} {
   variable engine
   set path [dict get $engine path]
   set errors [dict get $engine errors]
+  catch {fconfigure [dict get $engine channel] -blocking 1}
   catch {close [dict get $engine channel]}
   dict set engine channel ""
   set text ""
@@ -136,6 +159,7 @@ proc sdp::engine_close {} {
     return
   }
   if {[dict get $engine channel] ne ""} {
+    catch {fconfigure [dict get $engine channel] -blocking 1}
     catch {close [dict get $engine channel]}
   }
   catch {file delete [dict get $engine errors]}
