@@ -120,6 +120,59 @@ run has not landed says so.
      - The CI configuration has at most 5,000 cells and runs through the
        tool, legalization and global routing.
      - ``flow/vu/ci.sh`` and ``flow/vu/ci_sdp.sh`` in CI, with their recorded times
+   * - R15
+     - A lane whose array folds into the channel at x = 18.7 to 29.0 um,
+       mirrored about the common edge at x = 30.5 um, puts its copy over the
+       SRAM at 29.0 to 37.3 um, and the copy faces a side of the next SRAM
+       that has no pins.
+     - high
+     - Each lane's array is derived from its own global placement, and lanes
+       share only the slice order. A mirrored copy is used only where its
+       image is legal in every part, against bands, cuts, macros and masked
+       sites. Otherwise the cells take the orientation of their rows.
+     - ``engine_derived_mirror`` (an image over a macro gives the lane its
+       own array, unmirrored; legal images about a vertical line and about a
+       row boundary give the copy), ``engine_derived_pins``
+   * - R16
+     - A multiplier slice of about 180 cells (27 to 55 um of cells) is
+       assigned one track of a 10 um channel, and a second tier added
+       afterwards lands on the next slice's track.
+     - high
+     - A slice takes as many consecutive tracks as its cells, padding and
+       masked sites need at their usable width, inside the least-cost ordered
+       assignment. No tier is added afterwards.
+     - ``engine_derive`` (against an exhaustive search),
+       ``engine_derived_channel``
+   * - R17
+     - The kept array gained 28.6 ps at placement and lost 11.9 ps after
+       routing, and a confirmation with ideal clocks sees neither the tree's
+       offsets of up to 165 ps nor new arrivals at moved flops.
+     - medium
+     - The 40.5 ps swing is split into parasitics, clock arrival and post-tree
+       repair. The kept selection is confirmed on a scratch global route, and
+       with ``confirm tree`` on a scratch clock tree as well, dropping arrays
+       last kept first.
+     - ``runs/sdp-vu-swing.md`` (the decomposition, not landed yet),
+       ``confirm_sram1``
+   * - R18
+     - With failing slacks spread evenly from -0.10P to 0 and 0.1P of
+       wire-dependent delay per path, halving the wire delay cuts TNS by 75%
+       while the wire share is 10%, so a share stated as the limit would
+       close a bar that is within reach.
+     - medium
+     - The bound is the sum over failing endpoints of the lesser of the
+       negative slack and the wire-dependent delay, against a third of TNS.
+       Attempts are counted by method on the current frozen start.
+     - ``runs/vu-bound-2.md`` (not landed yet)
+   * - R19
+     - Moving as many cells as the arrays move, by the same distances in
+       unrelated directions, lengthens wire, and one such run gives no
+       spread.
+     - medium
+     - Scatter is the spread of at least three routed runs whose kept arrays
+       are shifted as a whole by one site or one row, which leaves wire
+       length unchanged on average.
+     - ``runs/sdp-vu-scatter.md`` (not landed yet)
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only

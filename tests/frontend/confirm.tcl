@@ -92,6 +92,19 @@ check::that {[regexp -line {^\s*dropped_confirm\s+(\d+)\s*$} $report -> count] &
     "confirm route: report.txt gives no count of [llength $counted] for dropped_confirm"
 check::note "confirm route: $dropped of [dict size $kept] cells dropped at the confirmation"
 
+# the arrays section gives the reason as the outcome of each array of confirm none
+set none_plan [plan::read [file join $none_out plan.txt]]
+foreach id [dict keys [plan::arrays $none_plan]] {
+  set array_outcome ""
+  foreach line [split $report \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq $id && [llength $words] >= 4} {
+      set array_outcome [lindex $words 3]
+    }
+  }
+  check::equal $array_outcome dropped_confirm "confirm route: outcome of array $id in report.txt"
+}
+
 db::same [db::dump] $start "confirm route: database against the start once every array is dropped"
 foreach group [[db::block] getGroups] {
   check::that {![string match sdp_* [$group getName]]} "confirm route: group [$group getName] left after the drop"

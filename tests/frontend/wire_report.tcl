@@ -44,11 +44,12 @@ foreach wire [records::of $records wire] {
   set found 0
   foreach line [split $report \n] {
     set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq $path && $derived in $words && $global in $words} {
+    if {[lindex $words 0] eq $path && $derived in $words && $global in $words
+        && [format %.3f [expr {$derived / $global}]] in $words} {
       set found 1
     }
   }
-  check::that {$found} "report.txt has no line with datapath $path and its figures $derived and $global"
+  check::that {$found} "report.txt has no line with datapath $path, its figures $derived and $global and their ratio"
 
   if {$derived <= $global} {
     check::equal $held 1 "arrays of datapath $path, whose derived wire $derived is within $global"

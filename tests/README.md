@@ -64,6 +64,17 @@ bounds both, a decode of its top bits that both lanes hold, and two gates of
 high operand bits that only one lane holds, among buffers that cover half of
 every row.
 
+The derived-array tests (`engine_derived_*`, `engine_session`,
+`engine_wire_longer`) write their snapshots by hand on ASAP7 rows, with lanes
+of registers, NAND gates and a ripple chain, or SRAM read lanes of a key
+register, an XOR and a result register. Each test checks its own premise
+where one is needed (the refused lane's derived wire is over 10% longer than
+global placement, the mirror image of the first lane meets the blocking macro
+or a tap, the cut separates two bands over the lane's sites). The wire figures
+are recomputed by the test from the snapshot with the weights of the
+specification. `engine_derive` compares `assignOrdered` with an exhaustive
+search over every ordered placement of the slices.
+
 ## Running
 
 Fixtures (`fixture_*`) unpack Liberty for Yosys, build the small cases and run
@@ -140,6 +151,13 @@ region left behind, a cell moved, an output file edited), as listed below.
 | engine_plan_rules | plan cells on sites of rows, legal orientation for row and symmetry, off taps and via keep-outs, free of one another, padding free, array in its band, cells under arrays displaced, plan repeats the site records, two lanes of one structure, a TNS share of zero for every candidate of a design that meets timing | array placement | plan altered: cell off its site, FS in an N row, cell on a tap, pin on a via, extra overlapping cell, array box out of its band, displaced records removed; the site records were missing from early plans; the zero-TNS case fails on planted fault F3, which divides by a zero TNS |
 | engine_wire_guard | each hand-written case with `wire_guard` 0 and 1. A four-bit free lane whose cells lie in six small pockets of a region full of hard blockages gets an array beyond the blockages without the guard, and with it no array, every slice cell left as `no_fit` with a band width as its figure and every shared cell left too. The same cells in an open region keep the same array with the guard. A 32-bit lane on the read pins of a fakeram7_256x32 keeps the same array beside its pins with the guard when its cells lie scattered over the core, and is planned as a free array, most of its cells off their pin rows, when its cells lie beside their ports at the far edge. The premise of each case is checked on the test's own half-perimeter length of the signal nets (pin centres): no pocket holds the padded lane, right of the blockages the port nets alone are more than twice the wire at global placement, the open and spread arrays are below 0.8 and the ports-layout array beside the pins above 1.25 times it | array placement, wire guard | a copy whose guarded snapshots said `wire_guard 0` (42 failures, among them the full-region lane in an array and the ports-layout lane beside its pins); plans of `wire_guard 1` altered: lane arrays removed, a cell or an array box moved, a left record added for a kept cell; the `no_fit` figure set to 9999; `no_fit` and `shared_cell` renamed; the `shared_cell` records removed; slice records removed; an extra field; in the unguarded plans the full-region array removed or its box moved into the blockages, and a cell moved off its pin row; copies that break a premise: blockages only to site 100, a pocket of 23 rows, every cell in one pocket (the open array then longer, and the lane left by the guard), the spread cells placed as in the ports layout, `search_sites 400` for the anchored lanes (the array beside the pins then 1.23 times the wire); a copy that read no pin shapes |
 | engine_shared_cells | every shared cell of one datapath that has cells of its lane's array on its nets joins that array with its padding inside the box, no more than 10 um from the centroid of those cells and no more than its own diagonal further than the nearest site still free; the centroid is taken with and without the shared cells that joined the array before it, since the order is not given; a shared cell that was left had no free site within reach; the decode that both lanes hold joins no array and is left as `shared_cell`; at least one cell of each kind; displaced cells as in array_displaced_mult16 | array placement (shared cells) | the engine of commit 64d63a2 (all six private shared cells left although free sites lie 0.1 to 1.8 um from their centroids, and displaced cells outside the boxes); plan altered: t0 moved 20 um, t0 in the other lane's array, t0's cell record removed, the decode placed in an array, the decode's left records removed, a displaced cell put on an array cell and on another displaced cell |
+| engine_derive | `assignOrdered` against an exhaustive search on 28,462 cases of up to six slices on fourteen tracks, 17,307 of them infeasible: feasibility, least cost, earliest starts among equal totals (quarter-unit costs, so that ties are exact), and an answer that is itself an ordered assignment with its claimed cost. Every span table of two slices on three tracks with spans 0 to 2 is taken in full, and a slice of span two holds its tracks from the next | R16 | copies of `derive.cpp` built with the test that took the last of equal totals, let a span run one track past the end, let the next slice start one track after the last start, and treated one slice as no slice |
+| engine_derived_channel | eight slices of 124 and 180 cells in a channel of 185 sites between hard blockages, a tap in every row: every slice cell in the array, legal and off taps and blockages, padding free, each slice on a consecutive run of rows at least as long as its padded width needs at 183 usable sites a row and at most one longer, each slice above the one before, part records whole, a 180-cell slice on five rows or more | R16 | engine output altered: tree cells of bit 1 put on another row (orientation and overlaps), part 0 cut to bits 0 to 6, a cell of bit 0 put on the first row of bit 1 (a gap in bit 0, eight rows, bit 1 not above bit 0) |
+| engine_derived_fold | an eight-bit lane below and above a fakeram7_64x28 whose halo cuts rows 36 to 65 over the lane's sites: one array of two parts, part 0 in the band below and part 1 in the band above, each part inside its band and off the macro and its halo, bits 0 to 7 over the parts in order without gap, every cell inside its part with its padding, the array record naming the band of part 0 and the union of the part boxes, bit order running up the rows across the fold | array placement (folding) | engine output altered: part 1 given band 0, the array given band 3, cells of bit 5 put on a row of bit 0, part 0 ending at bit 2 |
+| engine_derived_mirror | two 32-bit SRAM read lanes of one structure whose fakeram7_256x32 and cells are mirror images, with the kit's tap pattern (every 50 um, offset 25 um in FS rows). `vertical`: lane 1 is `mirror y`, every cell FN or S, each slice on the rows of lane 0's slice. `blocked`: a fakeram7_256x34 5 um right of lane 1's SRAM under the image of lane 0's array, lane 1 in that channel: lane 1 not mirrored about a vertical line and no cell FN or S. `row`: SRAMs N and FS about a row boundary, lane 1 `mirror x` on the image rows with no cell FN or S. In all three both lanes legal, off taps and macros, padding free, parts whole, lane 0 `mirror none` | R6, R15 | engine output altered: `mirror y` written as none, FN cells of lane 1 written N, `mirror none` written y in `blocked`, `mirror x` written none in `row`, a cell of lane 0 moved out of its part |
+| engine_derived_pins | the three layouts of engine_derived_mirror: every array cell's centre within one row of its own SRAM pin, in both lanes | R12 | failed on the engine working tree before commit 8637217 (three cells of bit 7 at 0.381 um, a tie between two rows of equal cost); engine output altered: a cell of bit 7 moved two rows up |
+| engine_session | two structures over the same rows (eight bits failing by 80 ps, six bits by 40 ps, `wire_share 1`), driven line by line over a pipe: prologue up to `ready`, every answer ending `end`, `ok` for each decision, `done` at the end, trial ids 1 and 2, no array id used twice; with the first trial kept the second takes none of its cells, padding or displaced sites, with it undone the second takes some, and then equals the six-bit lane planned alone (first lane not critical) but for ids; all answers legal on their own and together; `plan` equals the keep session line for line; `keep` or `undo` before any trial, after a decision and after `done`, `next` while a trial is pending, an unknown command and `NEXT` each give one line `error SDP-007: message` as the last output, the same message on standard error and status 2; a truncated snapshot and one with an unknown record give SDP-011, a missing one an error code; a blank line is ignored and `quit` exits 0 | engine session, displaced cells | failed on the engine working tree before commit 8637217 (the second kept trial's padding over a cell of the first); engine output altered: `ok` renamed, the colon after the error code removed, the second trial numbered 1, the second trial naming array a1, `ready` renamed (the prologue times out) |
+| engine_wire_longer | an eight-bit lane beside ports in the order 4 5 6 7 0 1 2 3, 24 rows apart: at the default `wire_share` the lane has a `wire` record, no array and no trial, its global figure equals the test's own weighted wire, the derived figure exceeds it by more than 10%, and every slice cell is left as `wire_longer` with the ratio to 3 decimals; with a share above the ratio the same figures, one legal array, the derived figure equal to the test's own weighted wire on that array, and no cell left as `wire_longer` | wire figures, `wire_longer` | engine output altered: `wire_longer` written `no_fit`, the global figure changed, the figure of every left cell set to 1.2 |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
@@ -162,6 +180,8 @@ region left behind, a cell moved, an output file edited), as listed below.
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
 | errors_config | seventeen kinds of bad configuration give SDP-006 with file and line, `stage_split 2`, `stage_split x`, `wire_guard 2` and `wire_guard x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot; the snapshot carries `param wire_guard 0` by default and `param wire_guard 1` when it is set | SDP-006 | a valid configuration among the broken ones (also `wire_guard 1` in place of `wire_guard 2`); wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1` and on `wire_guard 1`); a front end that leaves the setting out of the snapshot, and one that leaves out `wire_guard`; a front end that accepts `wire_guard 2` (the engine then stops with SDP-011) |
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
+| confirm_sram1 | sram1 with a `route` file that gives M4 and M5 a hundred times the kit's resistance: with `confirm none` (in a process of its own) the read lane's array is kept; with `confirm route` every cell of that array is left as `dropped_confirm` with a nonzero figure, report.txt counts them and gives `dropped_confirm` as the array's outcome, the database equals the start, no sdp group is left and changes.tcl holds only its header | R17, confirmation | the front end of commit 7fb6769 (SDP-006 on `confirm`); a front end that never drops at the confirmation; one that writes `dropped_final` for it |
+| wire_report_sram1 | sram1 with `wire_share 0`: the snapshot carries the setting; for every `wire` record report.txt has a line with the datapath, both figures and their ratio; a lane whose derived figure exceeds the global one has no array and its slice cells are in left.tsv as `wire_longer` with the ratio, and report.txt counts them; a lane within it has its array | wire figures, `wire_longer` | the front end of commit 7fb6769 (SDP-006 on `wire_share`); engine output altered: `wire_longer` written `no_fit`, the derived figure changed |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
 | guard_array_sram1 | after a resize and an added buffer on an array cell, with the run's inclusive regions the guard locks the unresized cells, leaves the resized cell placed, adopts the buffer (the region has room), keeps locked cells still through detailed placement and unlocks them, the buffer ends inside the region and the placement then checks legal; with the buffer taken out of the group and the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts it again | R2 | fails on the front end of commit 8c13ab4, which adopted buffers into fenced regions only (3 failures), and passes on the front end before commit 9465562, which adopted every buffer, since this region has room; copies of the test that took the buffer out of the group inside the guard, set a cell PLACED inside the guard, moved a locked cell by one site through detailed placement, set a cell LOCKED after the guard and moved the buffer to the die origin after it; earlier copies that expected an EXCLUSIVE region after the run |
