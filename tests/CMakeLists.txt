@@ -211,6 +211,10 @@ sdp_openroad_test(confirm_sram1 frontend/confirm.tcl
   LABEL frontend REQUIRES case_sram1 TIMEOUT 300)
 sdp_openroad_test(wire_report_sram1 frontend/wire_report.tcl
   LABEL frontend REQUIRES case_sram1)
+foreach(case sram1 sram2)
+  sdp_openroad_test(sram_derived_${case} frontend/sram_derived.tcl
+    LABEL frontend REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
 
 # whole runs on IHP SG13G2 cases, checked against what every run promises
 
