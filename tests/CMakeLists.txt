@@ -55,7 +55,7 @@ sdp_test(fixture_liberty LABEL fixture SETUP liberty
 
 set(SMALL_CASES adder mult16 mac8 macpipe muxtree regfile32 regfile2p lanes4 lanes4_drop
   accumulators sram1 sram2 select adder_cin adder_cinport decode_adders two_files lanes3
-  lanes6_area accumulators6_area mac6_area regfile2p_area)
+  lanes6_area accumulators6_area mac6_area regfile2p_area lanes_read lanes_read_scalar)
 foreach(case ${SMALL_CASES})
   sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case} REQUIRES liberty
     COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
@@ -124,7 +124,8 @@ sdp_openroad_test(extract_netlist_drop_lanes4_drop extraction/netlist_drop.tcl
   LABEL extraction REQUIRES case_lanes4_drop ENV SDP_CASE=lanes4_drop SDP_WIDTH=10)
 
 # extraction on carry-in ports, a decoded operand, two stores on one read
-# multiplexer, other lane counts, the area script and IHP SG13G2
+# multiplexer, lanes read through one multiplexer, other lane counts, the
+# area script and IHP SG13G2
 
 foreach(case adder_cin adder_cinport adder_ihp)
   sdp_openroad_test(extract_${case} extraction/adder.tcl
@@ -150,6 +151,10 @@ sdp_openroad_test(extract_mac6_area extraction/mac8.tcl
   LABEL extraction REQUIRES case_mac6_area ENV SDP_CASE=mac6_area)
 sdp_openroad_test(extract_regfile2p_area extraction/regfile2p.tcl
   LABEL extraction REQUIRES case_regfile2p_area ENV SDP_CASE=regfile2p_area)
+foreach(case lanes_read lanes_read_scalar)
+  sdp_openroad_test(extract_${case} extraction/lanes_read.tcl
+    LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case})
+endforeach()
 
 # array placement beside SRAMs
 

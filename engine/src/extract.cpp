@@ -1943,8 +1943,17 @@ void Extractor::findRegisterFiles(UnionFind& groups, std::vector<bool>& entry) {
     int distance = 1 << 30;
     int partner = -1;  // -2 when two partners are equally near
   };
+  // entries hold their value between writes, which lanes that share an
+  // operand and one result multiplexer do not
+  std::vector<char> holds(words_.size(), 0);
+  for (size_t w = 0; w < words_.size(); ++w) {
+    holds[w] = std::all_of(words_[w].terminals.begin(), words_[w].terminals.end(), [&](int t) {
+      return std::any_of(sinkSources_[t].begin(), sinkSources_[t].end(),
+                         [&](auto& source) { return source.first == t; });
+    });
+  }
   auto candidate = [&](int w) {
-    return w >= 0 && words_[w].kind == WordKind::Register &&
+    return w >= 0 && words_[w].kind == WordKind::Register && holds[w] &&
            static_cast<int>(words_[w].terminals.size()) >= minWidth_;
   };
   std::vector<int> position(terminals_.size(), -1);

@@ -76,6 +76,14 @@ set cases {
     top regfile rtl regfile.sv params {-G ENTRIES=8 -G W=12 -G READ_PORTS=2} period 200 abc area
     die {0 0 30 30} density 0.6
   }
+  lanes_read {
+    top lanes_read rtl lanes_read.sv params {-G W=8} period 160
+    die {0 0 28 28} density 0.6
+  }
+  lanes_read_scalar {
+    top lanes_read rtl lanes_read.sv params {-G W=8 -G SCALAR=1} period 160
+    die {0 0 26 26} density 0.6
+  }
   sram1 {
     top sram_path rtl sram_path.sv params {-G LANES=1} period 280
     die {0 0 60 56} density 0.6
