@@ -345,6 +345,21 @@ Words
    word, ordered by bus index. A macro word is ordered by position along its
    edge and turned so that its lowest bus index is bit 0.
 
+The pipeline stage of a register is its number of register steps from the
+nearest port or macro pin, raised to one more than the stage of every
+register that it reads. A read inside a feedback loop adds no step, and
+neither does a read between two registers that both hold their own value (the
+lower bits of an accumulator, an enabled register that reads another), so
+every bit of an accumulator is on one stage. A sum register that also reads
+a carry-in port is therefore a stage after its operand registers and is never
+split in one group with them.
+
+A result that no register reads (a product kept as a net) forms an ``arith``
+word when the supports of its bits nest and cover the low bits of each source
+word. Below the lowest of those bits the word takes, bit by bit, the gate that
+feeds the following logic with the next smaller support. An input of that
+logic that belongs to no word (a clear or carry-in bit) is ignored here.
+
 Bit order
 ---------
 
@@ -390,11 +405,19 @@ ports.
 * A word that feeds several register-bounded cones of the same signature (a
   broadcast operand, a bank crossbar, a write-back bus) is a boundary between
   datapaths and never a member, so eight lanes fed by one scalar operand stay
-  eight datapaths.
-* Before that rule is applied, entry words that meet bit for bit in the same
-  read multiplexers are grouped into one register-file datapath, with its
-  read multiplexers. The boundary rule then applies only to the read outputs,
-  so a two-port register file keeps its storage flops.
+  eight datapaths. It is a boundary only where the cones fall apart without
+  it. Cones of one signature end in register words of one clock, reset,
+  enable and pipeline stage. Below a register word their widths may differ,
+  so an operand decoded for an 8-bit and a 6-bit adder bounds both adders.
+  Below a macro or a register file they must also have one width, so that an
+  SRAM read by a lane operand and by a wider host read register stays the
+  anchor of the lane.
+* Before that rule is applied, entry words are grouped into one register-file
+  datapath, with its read multiplexers, where they meet bit for bit in the
+  same read multiplexers, share a write word and hold their value between
+  writes. The boundary rule then applies only to the read outputs, so a
+  two-port register file keeps its storage flops. Lanes that share an operand
+  and one result multiplexer hold no value, so they stay lanes.
 * Datapaths are lanes of one structure when their member words have equal
   widths and kinds and at least 75% of their cells' Liberty functions are
   shared (60% when they also share their boundary words). Flat synthesis maps
@@ -412,11 +435,23 @@ into one datapath per stage (operand, product, accumulator). A register
 file keeps its entries together in either case.
 
 A cell that reaches the members of one datapath forward belongs to that
-datapath, and only a cell that reaches none of them is owned by the datapath
-whose members it reads. Without the split the order is the reverse, so read
-logic stays with the word that it reads. Under the split, read multiplexers
-that end in a read-data register therefore belong to that register's
-datapath, and the entry words are its boundaries.
+datapath, and only a cell that reaches none of them, or the members of
+several, is owned by the datapath whose members it reads. Without the split
+the order is the reverse, so read logic stays with the word that it reads.
+Under the split, read multiplexers that end in a read-data register therefore
+belong to that register's datapath, and the entry words are its boundaries.
+A cell that finds no single owner either way (a result multiplexer that reads
+three lanes) is shared by every datapath that it serves.
+
+Two stores of different depth that are written from one word and read
+through one shared multiplexer form one register-file datapath. This is the
+intended result of the rules above, and it is how the scalar register file
+and the program store of vu come out, since one host read port reads both.
+The shared multiplexer joins bit i of every entry of both stores, so one
+array of bit slices holds both, and each store's own read port stays inside
+that datapath. Neither store bounds the other, because entry words are
+grouped before the boundary rule applies, and the write word does not cut
+them apart, because it feeds them as one register file.
 
 Each datapath carries its width, its share of assigned cells (assigned cells
 over all cells in its cones), and its regularity: the share of slices whose
