@@ -32,7 +32,13 @@ which the tests use as ground truth and the tool must not use.
 | sram1, sram2 | read data of one or two fakeram7_256x32 through an XOR to registers; in sram2 the left SRAM is turned 180 degrees | arrays aligned to SRAM pins, mirrored lanes, runs |
 | select | 8 by 8 multiplier beside a 32-entry register-file read whose select nets break slew limits | selection on repaired timing |
 | adder_ihp | adder for IHP SG13G2 with a 3.8 ns clock | a whole run on IHP that keeps its array |
-| lanes4_ihp | lanes4 for IHP SG13G2 with a 2.4 ns clock | a whole run on IHP with cells left to the placer |
+| lanes4_ihp | lanes4 for IHP SG13G2 with a 2.4 ns clock | a whole run on IHP with cells left to the placer, extraction on IHP |
+| adder_cin, adder_cinport | the adder with a carry-in from a register, or straight from its port | sum bit 0 beside a carry-in |
+| decode_adders | an operand decoded four ways feeds an 8-bit and a 6-bit adder | a register word that bounds cones of different widths |
+| two_files | an 8-entry and a 4-entry store of 16 bits written from one word, each with its own read port and one shared read multiplexer | two stores in one register-file datapath |
+| lanes_read, lanes_read_scalar | three 8-bit adder lanes whose results one register selects, with operands of their own or one scalar operand | owner of a cell that reads several lanes, lanes that are no register file |
+| lanes3, lanes6_area | the lanes block with three lanes of 8 bits, and six lanes of 12 bits with the area script | lane counts other than four and eight |
+| accumulators6_area, mac6_area, regfile2p_area | accumulators (six lanes of 10 bits), mac (6 by 6) and a two-port register file (8 entries of 12 bits), each with the area script | enable search, arithmetic words and entry words off the cases that their limits were chosen on |
 
 The cases named `_ihp` are synthesized for the IHP SG13G2 standard cells
 instead, from the platform's slow-corner Liberty where it lies and without the
@@ -166,12 +172,18 @@ region left behind, a cell moved, an output file edited), as listed below.
 | extract_regfile32 | 32 entry words of 32 bits in order, one register-file datapath, an enable control, data nets never control | R5 | failed on the engine before commit b4f1c68 (entries split into 20, 7 and 5 bits) |
 | extract_regfile2p | entry words members of one datapath with both read multiplexers, never boundaries | case 2 | failed on the engine before commit b4f1c68 |
 | extract_lanes4 | four lane datapaths of one structure, the scalar word a boundary of each | R1 | one lane moved to another structure; the scalar word made a member |
-| extract_accumulators | eight accumulator words, none mixing lanes | case 3 | failed on the engine before commit b4f1c68 (6 and 2 bits per lane) |
+| extract_accumulators | eight accumulator words, none mixing lanes, each in a lane datapath of its own, all of one structure with distinct lane numbers | case 3 | failed on the engine before commit b4f1c68 (6 and 2 bits per lane); on accumulators6_area, one lane moved to another structure and two lanes given one lane number |
 | extract_mac8 | product word in order from the following adder, partial products in their columns | case 4 | failed on the engine before it wrote arithmetic words (no product word) |
 | extract_macpipe | by default the operand, product and accumulator words are members of one datapath. With `stage_split 1` the product and accumulator are in different datapaths, the product bounds the accumulator's datapath, and the operands bound the product's datapath and are not its members. Every multiplier cell (one that feeds only the product register) is in the product's datapath and none is a slice or shared cell of the accumulator's. Every adder cell (one between the product register and the accumulator alone) is in the accumulator's datapath and none is a slice of the product's. No logic cell of either has a stage above its logic depth from the nearest registers. Both snapshots carry `param stage_split`, 0 by default. The cells that the datapaths of the two runs cover are printed and not compared, because the specification does not promise that the split keeps them all | stage split | a copy whose split run used the default configuration (eight failures, among them 270 multiplier cells in the accumulator's datapath and 81 adder cells as product slices); a copy whose default run used `stage_split 1`; the front end of commit 9c87b02, which knows no `stage_split`; a front end that leaves the setting out of the snapshot; engine output altered: shared records removed, slices of the accumulator's datapath removed, its stages set to 99, its product boundary renamed; a copy that took the accumulator for an operand (no multiplier cell found) |
 | extract_regfile32_split | extract_regfile32 with `stage_split 1`, whose entries must still form one datapath, and the snapshot must carry the setting | stage split | a member record of one entry word moved to another datapath; a front end that leaves the setting out of the snapshot |
 | extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
-| extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script | R10 | two result bits swapped; a wrong width expected |
+| extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script, the lanes of one structure with distinct lane numbers | R10 | two result bits swapped; a wrong width expected |
+| extract_adder_cin, extract_adder_cinport, extract_adder_ihp | extract_adder on the adder with a carry-in register, with a carry-in port, and on IHP SG13G2 | extraction | extract_adder_cinport failed on the engine of commit 8c13ab4 (a 15-bit sum word without bit 0); bit 0 of the sum word dropped (adder_cin, adder_ihp) |
+| extract_decode_adders, extract_decode_adders_split | the wide and narrow sums in order, each in a datapath of its own with its width, the decoded operand a boundary of both and a member of neither, slice cells by their cones | extraction | the default run failed on the engine of commit 8c13ab4 (one datapath of width 8 holding the operand); the operand made a member of both (split) |
+| extract_two_files, extract_two_files_split | the entry words of both stores in order and members of one datapath, never boundaries by default (with the split the write-data stage ends at the entries, which bound it), and every bit of the shared read register fed by a slice cell of that datapath | extraction | an entry word turned from member to boundary; the program store moved to a datapath of its own; the datapath's slice records removed |
+| extract_lanes_read, extract_lanes_read_scalar | three lanes of one structure with distinct lane numbers and width 8, the scalar operand a boundary of each; every cell before the read register that reads the results of two or more lanes is a shared cell of each of those lanes and a slice of none | extraction | extract_lanes_read failed on the engine of commit 8c13ab4 (the read cells of three lanes were slices of the last lane); extract_lanes_read_scalar failed on the engine of commit c0ae73a (one 24-bit register file of the three lanes) |
+| extract_netlist_drop_lanes3, _lanes6_area, _lanes4_ihp | extract_netlist_drop on three lanes, on six lanes of 12 bits with the area script, and on IHP SG13G2 | R10, limits | one lane moved to another structure |
+| extract_accumulators6_area, extract_mac6_area, extract_regfile2p_area | extract_accumulators, extract_mac8 and extract_regfile2p on the area script and other widths | limits | extract_mac6_area failed on the engine of commit 8c13ab4 (an 11-bit product word without bit 0); two product bits swapped; an entry word turned from member to boundary |
 | place_sram1, place_sram2 | anchor words in pin order, bits up the rows at two rows per bit, every cell within one row of its pin, cells read from the SRAM in order of logic level away from it, arrays in a band, read lanes of one structure with different mirrors, planned cells legal and off keep-outs, placed cells legal after the run | R6, R12, case 5, case 6 | slice bits of one bit moved to bit 30; pitch changed; mirrors made equal; a placed cell moved by 1 dbu; failed on the engine while it staged the read flop before its XOR |
 | array_cluster_mult16 | every array whose rows are not in bit order is a cluster, whose rows hold equal padded widths to within its widest padded cell, follow the global-placement y of their cells, and hold their cells in global-placement x order (a pair counts as reversed only when both its left edges and its centres are); at least one cluster among the six variants | array placement (cluster) | the engine of commit 64d63a2 (stacked bit grids only, no cluster); plan altered: two cells of a row swapped, a cell of the bottom row put in the top row, the bottom row moved onto the next |
 | array_density_mult16 | in every cluster the padded width of the lane's cells over the free sites of the box lies between 0.4 and 0.9, and the box is square, each to within rounding to whole rows and sites; the variants half a row up and with the fill 100 units up are as high as the one on the rows, to within a row, and the 95% fill is lower; the plan has one band | array placement (local density) | the engine of commit 4fe531f (57 rows half a row up and with the fill moved, 67 on the rows); the engine of commit 64d63a2 (no cluster); plan altered: the 95% box made 84 rows and 40 rows high, a second band. Fails at commit b519d8e: every box is 6 to 28% wider than square, so the as-placed and spread boxes hold their padded width at 0.379 and 0.375 |
