@@ -124,6 +124,8 @@ With `SDP_MUTATION_IF` set to an extended regular expression, only the output
 for a snapshot that matches it is altered, so that a mutation reaches the plans
 of one setting (`^param wire_guard 1$`) or of one hand-written case
 (`^design open_1$`) alone.
+A session (`sdp-engine session`, which `sdp::run` uses) is altered line by
+line as the engine answers.
 
 The displaced-cell tests need a plan that the engine does not make, so
 `lib/conflict_engine.tcl` stands in for it: it runs the engine named by
@@ -134,6 +136,9 @@ array B over that cell's global placement, so that B's trial displaces it.
 `SDP_CONFLICT_ORDER` (`array_first` or `displace_first`) sets which trial runs
 first. The tests run on the case's constraints with the clock ten times slower,
 so that both trials are kept on timing.
+For `sdp::run` it serves that plan over the session protocol
+(`lib/plan_session.tcl`): the prologue, then one trial for each `next`. An
+undone trial keeps its places there, unlike in the engine.
 
 Tests were run against the front end of an earlier commit by pointing
 `SDP_REPO` at a folder that holds that commit's `tcl/` (`git archive COMMIT
