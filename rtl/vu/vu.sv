@@ -85,6 +85,7 @@ module vu
   vu_host u_host (
     .host_clk    (host_clk),
     .host_rst_n  (host_rst_n_sync),
+    .core_rst_n  (core_rst_n),
     .req_valid   (host_req_valid),
     .req_ready   (host_req_ready),
     .req_cmd     (host_req_cmd),

@@ -3,6 +3,7 @@ module vu_host
 (
   input  logic        host_clk,
   input  logic        host_rst_n,
+  input  logic        core_rst_n,
 
   input  logic        req_valid,
   output logic        req_ready,
@@ -24,11 +25,24 @@ module vu_host
   input  logic [31:0] core_data
 );
 
-  logic acknowledge_host, core_up, accept;
+  logic acknowledge_host, core_up, core_rst_n_host, released_clear_n, core_released, accept;
 
-  // A core reset reaches the port only through this synchronizer, never as a clear,
-  // so that ready moves with host_clk. The core holds core_ready low while a request
-  // from before its reset stands, which makes sure that the port sees it fall.
+  // core reset seen in the host domain
+  vu_reset_sync u_core_reset (
+    .clk        (host_clk),
+    .rst_n      (core_rst_n),
+    .rst_n_sync (core_rst_n_host)
+  );
+
+  // Cleared at once while host_clk is high and at the next rising edge otherwise, so a
+  // core reset never moves ready in the half cycle ahead of a rising edge.
+  assign released_clear_n = core_rst_n_host || !host_clk;
+
+  always_ff @(posedge host_clk or negedge released_clear_n)
+    if (!released_clear_n) core_released <= 1'b0;
+    else                   core_released <= core_rst_n_host;
+
+  // the core holds core_ready low while a request from before its reset stands
   vu_sync u_core_up (
     .clk   (host_clk),
     .rst_n (host_rst_n),
@@ -44,7 +58,7 @@ module vu_host
     .q     (acknowledge_host)
   );
 
-  assign req_ready = core_up && !request && !rsp_valid && !acknowledge_host;
+  assign req_ready = core_released && core_up && !request && !rsp_valid && !acknowledge_host;
   assign accept    = req_valid && req_ready;
 
   // request fields stay stable from acceptance until the core acknowledges

@@ -48,7 +48,7 @@ module vu_tb
   // Block outputs are sampled a picosecond ahead of each rising host edge, where the
   // block's own flops sample them. A netlist has no clock-to-output delay, so at the
   // edge itself the bench could read either the old or the new value.
-  logic        ready_seen, rsp_valid_seen;
+  logic        ready_seen, rsp_valid_seen, core_rst_n_seen;
   logic [1:0]  rsp_status_seen;
   logic [31:0] rsp_data_seen;
   realtime     host_edge_time;
@@ -59,6 +59,7 @@ module vu_tb
       #(host_half - 1);
       if (!host_clk) begin
         ready_seen      = host_req_ready;
+        core_rst_n_seen = core_rst_n;
         rsp_valid_seen  = host_rsp_valid;
         rsp_status_seen = host_rsp_status;
         rsp_data_seen   = host_rsp_data;
@@ -119,11 +120,25 @@ module vu_tb
     if (powered_up && host_rsp_valid) fail("response valid during host reset");
   end
 
-  // A ready that moved between host edges could be seen high by the host and low by
-  // the port, or the other way round, so it must move only with the clock.
+  // A ready that moved just ahead of a host edge could be seen high by the host and low
+  // by the port, or the other way round. It moves only with the clock, except that it
+  // falls when the core reset is asserted while host_clk is high.
+  realtime core_reset_time = -1.0;
+  realtime host_fall_time  = 0.0;
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+  always @(negedge host_clk) host_fall_time = $realtime;
+
   always @(host_req_ready)
-    if (host_rst_n && $realtime != host_edge_time && $realtime > 0)
+    if (host_rst_n && $realtime != host_edge_time && $realtime > 0 &&
+        !(host_clk && !host_req_ready && $realtime == core_reset_time))
       fail("request ready changed between host clock edges");
+
+  // Ready is low while the core logic is in reset. Only the first rising edge after an
+  // assertion while host_clk is low can still find it high.
+  always @(posedge host_clk)
+    if (powered_up && ready_seen && (!core_rst_n_seen || core_edges < 2) && core_reset_time < host_fall_time)
+      fail("request ready at a host edge while the core logic is in reset");
 
   // the host sees a core reset through the core-ready synchronizer
   int core_low_edges;
@@ -137,8 +152,9 @@ module vu_tb
 
   // one response for every accepted request, and ABORT for one accepted while the
   // core logic is in reset
-  bit outstanding, accepted_in_core_reset;
-  int core_reset_accepts;
+  bit      outstanding, accepted_in_core_reset;
+  int      core_reset_accepts;
+  realtime accepted_time;
 
   always @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
@@ -148,11 +164,14 @@ module vu_tb
       if (rsp_valid_seen && host_rsp_ready) begin
         if (accepted_in_core_reset && rsp_status_seen != 2'(ABORT))
           fail($sformatf("request accepted in core reset returned %0d", rsp_status_seen));
+        if (!accepted_in_core_reset && rsp_status_seen == 2'(ABORT) && core_reset_time < accepted_time)
+          fail("request accepted with the core logic out of reset and not cut by a core reset returned ABORT");
         outstanding <= 1'b0;
       end
       if (host_req_valid && ready_seen) begin
         if (outstanding) fail("request accepted while another is outstanding");
         outstanding            <= 1'b1;
+        accepted_time          <= $realtime;
         accepted_in_core_reset <= !core_rst_n || core_edges < 2;
         if (!core_rst_n || core_edges < 2) core_reset_accepts <= core_reset_accepts + 1;
       end
@@ -254,8 +273,9 @@ module vu_tb
   endfunction
 
   // host port driver
-  int rsp_ready_percent = 70;
-  bit last_accepted;
+  int      rsp_ready_percent = 70;
+  bit      last_accepted;
+  realtime offered_time, accept_time, release_time;
 
   // inputs change one picosecond after a host clock edge, so that the block never
   // samples a value written in the same time step as its clock edge
@@ -263,6 +283,7 @@ module vu_tb
                          output int status, output logic [31:0] rdata);
     int waited = 0;
     last_accepted  = 1'b0;
+    if (!host_req_valid) offered_time = $realtime;
     host_req_valid = 1'b1;
     host_req_cmd   = cmd;
     host_req_addr  = addr;
@@ -276,6 +297,7 @@ module vu_tb
       if (++waited > 4000) fail("request never accepted");
     end while (!ready_seen);
     last_accepted = 1'b1;
+    accept_time   = $realtime;
     waited = 0;
     forever begin
       #1;
@@ -295,6 +317,10 @@ module vu_tb
     rdata  = rsp_data_seen;
     #1;
     host_rsp_ready = 1'b0;
+
+    // an access that stood when a reset ended must be served
+    if (offered_time <= release_time && accept_time > release_time && status != OK)
+      fail($sformatf("access standing at the end of a reset returned %0d", status));
   endtask
 
   // checked accesses
@@ -453,6 +479,7 @@ module vu_tb
 
   // resets in mid-traffic
   task automatic present(logic [2:0] cmd, logic [11:0] addr);
+    if (!host_req_valid) offered_time = $realtime;
     host_rsp_ready = 1'b0;
     host_req_valid = 1'b1;
     host_req_cmd   = cmd;
@@ -470,6 +497,7 @@ module vu_tb
     end else begin
       host_rst_n = 1'b1;
     end
+    release_time = $realtime;
     resets_done++;
   endtask
 
@@ -613,6 +641,42 @@ module vu_tb
     rf_check(other);
   endtask
 
+  // A core reset is asserted a picosecond after a host edge, and a register access is
+  // offered with it or up to three edges later. The access must wait for the end of the
+  // reset and then be served. A short reset ends one host cycle after it began.
+  task automatic core_reset_offer(int offset, bit write, bit short);
+    int status;
+    logic [31:0] value;
+    int index = $urandom % REGS;
+    logic [31:0] original = $urandom;
+    logic [31:0] data     = ~original;
+
+    rf_write(index, original);
+    do @(posedge host_clk); while (!ready_seen);
+    #1;
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (offset) @(posedge host_clk);
+        #1;
+        if (write) host_op(CMD_RF_WRITE, 12'(index), data, status, value);
+        else       host_op(CMD_RF_READ, 12'(index), 32'd0, status, value);
+      end
+      begin
+        repeat (short ? 1 : offset + 4) @(posedge host_clk);
+        #1;
+        release_reset(1'b1);
+      end
+    join
+    checks++;
+    if (accept_time < release_time)
+      fail($sformatf("access offered %0d host edges after a core reset asserted was accepted in it", offset));
+    expect_status(status, OK, "access offered in a core reset");
+    if (write) model_rf[index] = data;
+    else if (value !== original) fail($sformatf("read offered in a core reset returned %h, expected %h", value, original));
+    rf_check(index);
+  endtask
+
   // a core reset with the port idle, which the ready monitor must see within four host edges
   task automatic core_reset_idle();
     core_rst_n = 1'b0;
@@ -742,8 +806,12 @@ module vu_tb
       random_program(window, 12);
     end
 
-    // core reset with the port idle, then at the acceptance edge and around it
+    // core reset with the port idle, with an access offered in it, then at the
+    // acceptance edge and around it
     core_reset_idle();
+    for (int offset = 0; offset < 4; offset++)
+      for (int write = 0; write < 2; write++) core_reset_offer(offset, write[0], 1'b0);
+    for (int write = 0; write < 2; write++) core_reset_offer(0, write[0], 1'b1);
     for (int cycles = -2; cycles <= 5; cycles++)
       for (int skew = -1; skew <= 1; skew++)
         for (int kind = 0; kind < 4; kind++) core_reset_at_accept(cycles, skew, kind[0], kind[1]);
