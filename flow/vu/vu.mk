@@ -105,3 +105,10 @@ vu-bound:
 	@test -n "$(RUN)" || { echo "vu-bound needs RUN=name"; exit 2; }
 	BOUND_RUN=$(VU_BUILD)/runs/$(RUN) BOUND_OUT=$(or $(OUT),$(VU_BUILD)/bound/$(RUN)) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/vu/bound.tcl
+
+# TNS change of a candidate run against the baseline, split by stage and
+# factor, with the flow of the commit that made both runs:
+# make vu-swing A=baseline B=candidate REV=commit [OUT=dir]
+vu-swing:
+	@test -n "$(A)" -a -n "$(B)" -a -n "$(REV)" || { echo "vu-swing needs A=baseline, B=candidate and REV=commit"; exit 2; }
+	flow/vu/swing.sh $(or $(OUT),$(VU_BUILD)/swing/$(B)) $(VU_BUILD)/runs/$(A) $(VU_BUILD)/runs/$(B) $(REV)
