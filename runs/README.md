@@ -14,6 +14,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-baseline.md` | four repair configurations routed and judged, and the unedited rerun | default is the baseline (TNS -4,284.2 ps, WNS -113.76 ps); drive equals default; the rerun reproduces every digest |
 | `sdp-vu-3.md` | third attempt: lanes split at their registers, then the wire guard | first kept trial, TNS -13,323 to -13,294 ps at placement; every product and accumulator stage 1.2 to 3.2 times the wire of global placement |
 | `sdp-vu-routed.md` | sdp with the third attempt's configuration, and with nothing selected, through the baseline's flow, routed and judged | setup TNS and WNS bars missed (-4,296.1 ps, -119.6 ps), every other bar met; nothing selected gives the baseline's routed digests |
+| `sdp-vu-swing.md` | the routed tool run and the baseline timed at nine matched stages, `make vu-swing` | the 40.5 ps swing splits into parasitics -293.0, clock arrival +395.5, post-tree repair -153.7 and other steps +10.8 ps; clock arrival is material |
 | `vu-bound-1.md` | placement bound of the first start's baseline, `make vu-bound` | 4,220.5 ps of the 4,284.2 ps TNS is wire-dependent on the failing paths, above a third of the TNS (1,428.1 ps) |
 
 `vu-probe-1150.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
