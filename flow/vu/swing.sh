@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # flow/vu/swing.sh OUT BASELINE CANDIDATE REVISION [CONFIG]
 #
-# Times two routed runs of the vu downstream flow at matched stages, func
-# mode at the slow corner, changing one factor at a time, and splits the
-# candidate's change in TNS between placement and sign-off into parasitics,
-# clock arrival, post-tree repair and the remaining steps. The stages that
-# are rerun up to their repair take the flow and the guard of REVISION, the
-# commit that the runs were made at. A run made by make vu-sdp has an sdp
-# folder and gets the legalization guard, as it did.
+# The stages that are rebuilt up to their first repair take the flow files of
+# REVISION, the commit that made both runs, because the hooks change between
+# commits. A run with an sdp folder was made by make vu-sdp and gets the
+# legalization guard again.
 set -euo pipefail
+
+# braces, so that bash has read all of it before it runs
+{
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow=$root/flow/vu
@@ -125,3 +125,5 @@ done
 tclsh "$flow/swing_table.tcl" "$out" "${runs[@]}" >"$out/swing.txt" ||
   { cat "$out/swing.txt"; echo "swing: the tables failed" >&2; exit 1; }
 cat "$out/swing.txt"
+exit
+}

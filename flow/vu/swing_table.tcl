@@ -89,7 +89,7 @@ foreach name {baseline candidate} run [list $baseline_run $candidate_run] {
     if {abs($ours - $tns) > 0.1} {
       fail "$name $state reads TNS $ours ps, and the flow's repair started from $tns ps ($path)"
     }
-    lappend starts [format "%-9s %-16s TNS %10.1f here, %10.1f in %s" $name $state $ours $tns $log.log]
+    lappend repair_starts [format "%-9s %-16s TNS %10.1f here, %10.1f in %s" $name $state $ours $tns $log.log]
   }
 }
 
@@ -97,7 +97,7 @@ proc tns {name state} { dict get $::figures($name,$state) tns_ps }
 proc delta {state} { expr {[tns candidate $state] - [tns baseline $state]} }
 
 puts "scratch stages against the start of the run's own repair"
-foreach line $starts { puts $line }
+foreach line $repair_starts { puts $line }
 puts ""
 puts "func slow corner, TNS and WNS in ps, delta = candidate - baseline"
 puts [format "%-16s %-19s %-15s %-11s %10s %10s %8s %8s %8s %7s %7s" state database parasitics clocks \
