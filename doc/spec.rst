@@ -1181,7 +1181,7 @@ Reason codes
      - bits spanned by the cell's cones
    * - ``wire_longer``
      - engine
-     - derived over global weighted wire of the lane, 3 decimals
+     - derived over global weighted wire of the lane, rounded up to 3 decimals
    * - ``not_tried``
      - front end
      - rank of the trial

@@ -1,6 +1,8 @@
 #include "plan.h"
 
 #include <algorithm>
+#include <cmath>
+#include <cstdio>
 #include <cstdint>
 #include <map>
 #include <set>
@@ -190,9 +192,11 @@ void Planner::leaveLane(const LaneResult& result, StructurePlan& structure) cons
   std::set<int> written;
   if (!result.placed) {
     LeftReason reason = result.wireLonger ? LeftReason::WireLonger : LeftReason::NoFit;
-    std::string figure = result.wireLonger
-                             ? formatNumber(result.wireDerived / result.wireGlobal, 3)
-                             : std::to_string(result.widestBand);
+    // rounded up, so that a refused ratio never reads as the limit itself
+    char ratio[32];
+    std::snprintf(ratio, sizeof ratio, "%.3f",
+                  std::ceil(result.wireDerived / result.wireGlobal * 1000.0 - 1e-9) / 1000.0);
+    std::string figure = result.wireLonger ? std::string(ratio) : std::to_string(result.widestBand);
     if (result.wireLonger && result.wireGlobal <= 0) figure = "inf";
     for (const SliceCell& cell : path.slices) {
       if (placer_->inArray(cell.inst) || !written.insert(cell.inst).second) continue;

@@ -198,7 +198,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | errors_config | seventeen kinds of bad configuration give SDP-006 with file and line, `stage_split 2`, `stage_split x`, `wire_guard 2` and `wire_guard x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot; the snapshot carries `param wire_guard 0` by default and `param wire_guard 1` when it is set | SDP-006 | a valid configuration among the broken ones (also `wire_guard 1` in place of `wire_guard 2`); wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1` and on `wire_guard 1`); a front end that leaves the setting out of the snapshot, and one that leaves out `wire_guard`; a front end that accepts `wire_guard 2` (the engine then stops with SDP-011) |
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | confirm_sram1 | sram1 with a `route` file that gives M4 and M5 a hundred times the kit's resistance: with `confirm none` (in a process of its own) the read lane's array is kept; with `confirm route` every cell of that array is left as `dropped_confirm` with a nonzero figure, report.txt counts them and gives `dropped_confirm` as the array's outcome, the database equals the start, no sdp group is left and changes.tcl holds only its header | R17, confirmation | the front end of commit 7fb6769 (SDP-006 on `confirm`); a front end that never drops at the confirmation; one that writes `dropped_final` for it |
-| wire_report_sram1 | sram1 with `wire_share 0`: the snapshot carries the setting; for every `wire` record report.txt has a line with the datapath, both figures and their ratio; a lane whose derived figure exceeds the global one has no array and its slice cells are in left.tsv as `wire_longer` with the ratio, and report.txt counts them; a lane within it has its array | wire figures, `wire_longer` | the front end of commit 7fb6769 (SDP-006 on `wire_share`); engine output altered: `wire_longer` written `no_fit`, the derived figure changed. Fails at commit 9e86ca9: the write lane's ratio of 1.0003 is written as the figure `1`, not to 3 decimals |
+| wire_report_sram1 | sram1 with `wire_share 0`: the snapshot carries the setting; for every `wire` record report.txt has a line with the datapath, both figures and their ratio; a lane whose derived figure exceeds the global one has no array and its slice cells are in left.tsv as `wire_longer` with the ratio, and report.txt counts them; a lane within it has its array | wire figures, `wire_longer` | the front end of commit 7fb6769 (SDP-006 on `wire_share`); engine output altered: `wire_longer` written `no_fit`, the derived figure changed. It failed at commit 9e86ca9, where the write lane's ratio of 1.0003 was written as the figure `1` |
 | sram_derived_sram1, sram_derived_sram2 | the SRAM cases with the default derived arrays and every SRAM datapath a candidate: each read datapath (rd_out a member) has one array, every array cell's centre within one row of its own pin, parts in their bands and holding the bits in order, lanes mirrored only between SRAMs that are mirror images (sram2's R0 and R180 are not, so both `mirror none`), planned cells legal and off the via keep-outs, placed cells legal after the run. The horizontal gap between each array and its pins is printed, not checked, since the specification bounds only the rows | R12, R15 | engine output altered: the cells of a1 on its lowest row moved 20 rows up (5.475 um from their pins), the cells of a3 on one row moved to another (orientation and overlap). Fails on sram2 at commit 0ab84fe: the read logic of both lanes is one unanchored 64-bit datapath, so the read-data datapaths hold only shared cells and have no array |
 | run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
