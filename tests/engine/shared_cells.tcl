@@ -129,7 +129,10 @@ foreach item [arrays::fill_sites $row_count $row_sites $taken 0.5 [span BUFx2_AS
   incr index
 }
 
-snap::asap7_header shared_cells [list 0 0 [expr {2160 + 54 * $row_sites}] [expr {2160 + 270 * $row_count}]]
+# the hand-placed lanes are not a global placement, and their derived arrays
+# come out about 1.2 times their wire; the wire rule is not this test's subject
+snap::asap7_header shared_cells [list 0 0 [expr {2160 + 54 * $row_sites}] [expr {2160 + 270 * $row_count}]] \
+  {wire_share 1}
 snap::asap7_rows $row_count 1080 1080 $row_sites
 foreach master {DFFHQNx1_ASAP7_75t_R AND2x2_ASAP7_75t_R XOR2xp5_ASAP7_75t_R MAJx2_ASAP7_75t_R
                 BUFx2_ASAP7_75t_R TAPCELL_ASAP7_75t_R} {
