@@ -55,7 +55,8 @@ sdp_test(fixture_liberty LABEL fixture SETUP liberty
 
 set(SMALL_CASES adder mult16 mac8 macpipe muxtree regfile32 regfile2p lanes4 lanes4_drop
   accumulators sram1 sram2 select adder_cin adder_cinport decode_adders two_files lanes3
-  lanes6_area accumulators6_area mac6_area regfile2p_area lanes_read lanes_read_scalar)
+  lanes6_area accumulators6_area mac6_area regfile2p_area lanes_read lanes_read_scalar
+  adder_cinport_en)
 foreach(case ${SMALL_CASES})
   sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case} REQUIRES liberty
     COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
@@ -127,7 +128,7 @@ sdp_openroad_test(extract_netlist_drop_lanes4_drop extraction/netlist_drop.tcl
 # multiplexer, lanes read through one multiplexer, other lane counts, the
 # area script and IHP SG13G2
 
-foreach(case adder_cin adder_cinport adder_ihp)
+foreach(case adder_cin adder_cinport adder_cinport_en adder_ihp)
   sdp_openroad_test(extract_${case} extraction/adder.tcl
     LABEL extraction REQUIRES case_${case} ENV SDP_CASE=${case})
 endforeach()

@@ -1209,11 +1209,38 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
   for (size_t i = 0; i < group.size(); ++i) local[registerTerminal_[group[i]]] = static_cast<int>(i);
   UnionFind joined(group.size());
 
+  // A bit of the group that a bit reads is its peer when everything else that
+  // it reads is read by the reader too (the lower bits of an accumulator or a
+  // counter). Any other is a word of its own in the same group (operands
+  // beside a sum that also reads a carry-in port, all under one enable) and
+  // is read like a source word.
+  std::vector<std::vector<int>> inputs(group.size());
+  for (size_t i = 0; i < group.size(); ++i)
+    for (auto& source : sinkSources_[registerTerminal_[group[i]]]) inputs[i].push_back(source.first);
+  auto peer = [&](size_t i, int j) {
+    int own = registerTerminal_[group[j]];
+    int reader = registerTerminal_[group[i]];
+    for (int source : inputs[j])
+      if (source != own && source != reader && !std::binary_search(inputs[i].begin(), inputs[i].end(), source))
+        return false;
+    return true;
+  };
+  const Class sameGroup{5, groupKey};
+
   std::vector<std::map<Class, std::vector<int>>> reads(group.size()), fullReads(group.size());
   std::vector<std::vector<int>> everything(group.size()), fullEverything(group.size());
   for (size_t i = 0; i < group.size(); ++i) {
     for (auto& source : sinkSources_[registerTerminal_[group[i]]]) {
-      if (local.count(source.first)) continue;
+      auto near = local.find(source.first);
+      if (near != local.end()) {
+        if (near->second == static_cast<int>(i) || peer(i, near->second)) continue;
+        fullEverything[i].push_back(source.first);
+        fullReads[i][sameGroup].push_back(source.first);
+        if (source.second > coneDepth_) continue;
+        everything[i].push_back(source.first);
+        reads[i][sameGroup].push_back(source.first);
+        continue;
+      }
       fullEverything[i].push_back(source.first);
       fullReads[i][sourceClass(source.first)].push_back(source.first);
       if (source.second > coneDepth_) continue;
@@ -1297,7 +1324,8 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     for (auto& source : sinkSources_[t]) {
       if (source.second > coneDepth_ || !feedback[i]) continue;
       auto found = local.find(source.first);
-      if (found != local.end() && feedback[found->second]) joined.join(static_cast<int>(i), found->second);
+      if (found != local.end() && feedback[found->second] && peer(i, found->second))
+        joined.join(static_cast<int>(i), found->second);
     }
     for (auto& cell : sinkCells_[t]) {
       if (cell.second > coneDepth_ || derivedCell(cell.first)) continue;
@@ -1328,14 +1356,26 @@ void Extractor::splitGroup(const std::vector<int>& group, int groupKey) {
     for (size_t i = 0; i < group.size(); ++i) ++count[joined.find(static_cast<int>(i))];
     for (size_t i = 0; i < group.size(); ++i) lone[i] = count[joined.find(static_cast<int>(i))] == 1;
   }
-  // a word read one distinct bit per reader is a bus that its readers copy
+  // A word read one distinct bit per reader is a bus that its readers copy.
+  // A plain word is split later by the words that it feeds, so its readers
+  // must read alike besides (two lanes of SRAM reads, each mixed with its
+  // half of one plain key register, stay two words).
   for (auto& entry : readers) {
     if (excluded.count(entry.first) || entry.second.size() < 2) continue;
     std::set<int> bits;
     bool sliced = true;
+    auto others = [&](int i) {
+      std::vector<Class> list;
+      for (auto& item : reads[i])
+        if (item.first != entry.first) list.push_back(item.first);
+      return list;
+    };
+    std::vector<Class> besides = others(entry.second.front());
+    bool plainSource = entry.first.first == 0 && words_[entry.first.second].plain;
     for (int i : entry.second) {
       const auto& read = reads[i][entry.first];
-      sliced = sliced && lone[i] && read.size() == 1 && bits.insert(read.front()).second;
+      sliced = sliced && lone[i] && read.size() == 1 && bits.insert(read.front()).second &&
+               (!plainSource || others(i) == besides);
     }
     if (!sliced) continue;
     for (int i : entry.second) joined.join(entry.second.front(), i);

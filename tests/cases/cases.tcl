@@ -48,6 +48,10 @@ set cases {
     top adder_cin rtl adder_cin.sv params {-G W=16 -G CARRY_PORT=1} period 180
     die {0 0 24 24} density 0.6
   }
+  adder_cinport_en {
+    top adder_cin rtl adder_cin.sv params {-G W=16 -G CARRY_PORT=1 -G ENABLE=1} period 180
+    die {0 0 26 26} density 0.6
+  }
   decode_adders {
     top decode_adders rtl decode_adders.sv params {-G W=8 -G N=6} period 180
     die {0 0 24 24} density 0.6

@@ -33,7 +33,7 @@ which the tests use as ground truth and the tool must not use.
 | select | 8 by 8 multiplier beside a 32-entry register-file read whose select nets break slew limits | selection on repaired timing |
 | adder_ihp | adder for IHP SG13G2 with a 3.8 ns clock | a whole run on IHP that keeps its array |
 | lanes4_ihp | lanes4 for IHP SG13G2 with a 2.4 ns clock | a whole run on IHP with cells left to the placer, extraction on IHP |
-| adder_cin, adder_cinport | the adder with a carry-in from a register, or straight from its port | sum bit 0 beside a carry-in |
+| adder_cin, adder_cinport, adder_cinport_en | the adder with a carry-in from a register, or straight from its port, and with its port and every register loaded under one enable | sum bit 0 beside a carry-in |
 | decode_adders | an operand decoded four ways feeds an 8-bit and a 6-bit adder | a register word that bounds cones of different widths |
 | two_files | an 8-entry and a 4-entry store of 16 bits written from one word, each with its own read port and one shared read multiplexer | two stores in one register-file datapath |
 | lanes_read, lanes_read_scalar | three 8-bit adder lanes whose results one register selects, with operands of their own or one scalar operand | owner of a cell that reads several lanes, lanes that are no register file |
@@ -183,7 +183,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | extract_regfile32_split | extract_regfile32 with `stage_split 1`, whose entries must still form one datapath, and the snapshot must carry the setting | stage split | a member record of one entry word moved to another datapath; a front end that leaves the setting out of the snapshot |
 | extract_rename_lanes4, extract_rename_mac8 | same controls, words and datapaths after renaming every instance and net, shuffling components and nets and moving cells by one to three sites | R10 | the first slice record dropped, which differs between the two orders |
 | extract_netlist_drop_lanes4, extract_netlist_drop_lanes4_drop | register words against the RTL buses for two syntheses of different width and ABC script, the lanes of one structure with distinct lane numbers | R10 | two result bits swapped; a wrong width expected |
-| extract_adder_cin, extract_adder_cinport, extract_adder_ihp | extract_adder on the adder with a carry-in register, with a carry-in port, and on IHP SG13G2 | extraction | extract_adder_cinport failed on the engine of commit 8c13ab4 (a 15-bit sum word without bit 0); bit 0 of the sum word dropped (adder_cin, adder_ihp) |
+| extract_adder_cin, extract_adder_cinport, extract_adder_cinport_en, extract_adder_ihp | extract_adder on the adder with a carry-in register, with a carry-in port, with the port and one enable on every register, and on IHP SG13G2 | extraction | extract_adder_cinport failed on the engine of commit 8c13ab4 (a 15-bit sum word without bit 0) and extract_adder_cinport_en on the engine of commit 0f00fb7 (one 48-bit word of both operands and the sum); bit 0 of the sum word dropped (adder_cin, adder_ihp) |
 | extract_decode_adders, extract_decode_adders_split | the wide and narrow sums in order, each in a datapath of its own with its width, the decoded operand a boundary of both and a member of neither, slice cells by their cones | extraction | the default run failed on the engine of commit 8c13ab4 (one datapath of width 8 holding the operand); the operand made a member of both (split) |
 | extract_two_files, extract_two_files_split | the entry words of both stores in order and members of one datapath, never boundaries by default (with the split the write-data stage ends at the entries, which bound it), and every bit of the shared read register fed by a slice cell of that datapath | extraction | an entry word turned from member to boundary; the program store moved to a datapath of its own; the datapath's slice records removed |
 | extract_lanes_read, extract_lanes_read_scalar | three lanes of one structure with distinct lane numbers and width 8, the scalar operand a boundary of each; every cell before the read register that reads the results of two or more lanes is a shared cell of each of those lanes and a slice of none | extraction | extract_lanes_read failed on the engine of commit 8c13ab4 (the read cells of three lanes were slices of the last lane); extract_lanes_read_scalar failed on the engine of commit c0ae73a (one 24-bit register file of the three lanes) |
