@@ -354,6 +354,15 @@ every bit of an accumulator is on one stage. A sum register that also reads
 a carry-in port is therefore a stage after its operand registers and is never
 split in one group with them.
 
+Inside a group, a bit that another bit reads is its peer when everything else
+that it reads is read by the reader too (the lower bits of an accumulator or a
+counter), and peers that hold their value join one word. Any other bit of the
+group is read like a bit of a source word, so operands and a sum that share
+an enable and a stage still come out as three words. Registers that each copy
+one distinct bit of a source word form one word. Where that source is itself
+a plain copy that later splits by what it feeds (one register of a port bus
+that spans two lanes), its readers join only where they read alike besides.
+
 A result that no register reads (a product kept as a net) forms an ``arith``
 word when the supports of its bits nest and cover the low bits of each source
 word. Below the lowest of those bits the word takes, bit by bit, the gate that

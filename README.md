@@ -109,15 +109,21 @@ not yet built.
    inclusive region stopped the post-tree legalization (`DPL-0017`), so
    buffers on array nets are placed by the legalizer wherever it finds room.
 4. Lanes are matched by shared cell functions (75%), not by equal slice
-   signatures, since flat synthesis maps equal lanes to different gates. The
-   enable search, the word keys and the arithmetic words use cut-offs chosen on
-   the vu and the small cases only. On the vu the scalar register file and
-   the program store share their read multiplexer and come out as one
-   register-file datapath. Two results on hand-made engine snapshots were not
-   traced: a ripple adder with a carry-in port lost bit 0 of its sum word, and
-   an operand decode feeding an 8-bit and a 6-bit adder merged both into one
-   datapath with the operand word as a member. The snapshots were not checked
-   for function, and neither result has a test.
+   signatures, since flat synthesis maps equal lanes to different gates. That
+   share, the enable search, the word keys and the arithmetic words were
+   chosen on the vu and the first small cases. They were then run on cases
+   they were not chosen on (three and six lanes, the area script at other
+   widths, IHP SG13G2), where the lanes, enables and entry words came out as
+   the RTL has them and the arithmetic word of a 6 by 6 product lost bit 0,
+   which the engine now finds. The scalar register file and the program store
+   of the vu share a write word and a read multiplexer and form one
+   register-file datapath, which the specification now states as intended.
+   A sum beside a carry-in port lost bit 0, and an operand decoded for an
+   8-bit and a 6-bit adder merged both adders into one datapath. Both now
+   come out as the RTL has them and have tests. Under that rule a register
+   word read by a lane operand and by a wider register of the same signature
+   bounds both, and only macros and register files keep such widths apart.
+   A case that has not been tried may still show similar misses.
 5. Trials on the full vu took 17.2 to 31.4 s in the third attempt and
    30.3 s in the first, against the aim of 30 s. The longest came with two
    full-size flow runs on the same machine. Parasitics of the
