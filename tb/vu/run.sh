@@ -44,6 +44,7 @@ for config in $configs; do
 
   # compile
   if ! verilator --binary --timing --timescale 1ps/1ps -j "$jobs" -Wall -Wno-fatal -Werror-USERFATAL -O2 \
+      --output-split 5000 --output-split-cfuncs 500 \
       --top-module vu_tb -DVU_TB_CONFIGURE "${params[@]}" -Mdir "$dir/obj" -o vu_tb \
       "${sources[@]}" "$here/fakeram7_256x32.sv" "$here/vu_tb.sv" >"$dir/build.log" 2>&1; then
     tail -20 "$dir/build.log"

@@ -150,9 +150,12 @@ module vu_tb
     else if (core_low_edges < 8) core_low_edges <= core_low_edges + 1;
   end
 
-  // one response for every accepted request, and ABORT for one accepted while the
-  // core logic is in reset
-  bit      outstanding, accepted_in_core_reset;
+  // One response for every accepted request, ABORT for one accepted while the core
+  // logic is in reset, and service for one that was offered when a reset ended. The
+  // driver keeps the times that the last two rules need.
+  realtime offered_time, release_time;
+
+  bit      outstanding, accepted_in_core_reset, standing_at_release;
   int      core_reset_accepts;
   realtime accepted_time;
 
@@ -166,12 +169,15 @@ module vu_tb
           fail($sformatf("request accepted in core reset returned %0d", rsp_status_seen));
         if (!accepted_in_core_reset && rsp_status_seen == 2'(ABORT) && core_reset_time < accepted_time)
           fail("request accepted with the core logic out of reset and not cut by a core reset returned ABORT");
+        if (standing_at_release && rsp_status_seen != 2'(OK))
+          fail($sformatf("access standing at the end of a reset returned %0d", rsp_status_seen));
         outstanding <= 1'b0;
       end
       if (host_req_valid && ready_seen) begin
         if (outstanding) fail("request accepted while another is outstanding");
         outstanding            <= 1'b1;
         accepted_time          <= $realtime;
+        standing_at_release    <= offered_time <= release_time && $realtime > release_time;
         accepted_in_core_reset <= !core_rst_n || core_edges < 2;
         if (!core_rst_n || core_edges < 2) core_reset_accepts <= core_reset_accepts + 1;
       end
@@ -275,7 +281,7 @@ module vu_tb
   // host port driver
   int      rsp_ready_percent = 70;
   bit      last_accepted;
-  realtime offered_time, accept_time, release_time;
+  realtime accept_time;
 
   // inputs change one picosecond after a host clock edge, so that the block never
   // samples a value written in the same time step as its clock edge
@@ -317,10 +323,6 @@ module vu_tb
     rdata  = rsp_data_seen;
     #1;
     host_rsp_ready = 1'b0;
-
-    // an access that stood when a reset ended must be served
-    if (offered_time <= release_time && accept_time > release_time && status != OK)
-      fail($sformatf("access standing at the end of a reset returned %0d", status));
   endtask
 
   // checked accesses
@@ -650,6 +652,7 @@ module vu_tb
     int index = $urandom % REGS;
     logic [31:0] original = $urandom;
     logic [31:0] data     = ~original;
+    bit          released = 1'b0;
 
     rf_write(index, original);
     do @(posedge host_clk); while (!ready_seen);
@@ -657,17 +660,16 @@ module vu_tb
     core_rst_n = 1'b0;
     fork
       begin
-        repeat (offset) @(posedge host_clk);
-        #1;
-        if (write) host_op(CMD_RF_WRITE, 12'(index), data, status, value);
-        else       host_op(CMD_RF_READ, 12'(index), 32'd0, status, value);
-      end
-      begin
         repeat (short ? 1 : offset + 4) @(posedge host_clk);
         #1;
         release_reset(1'b1);
+        released = 1'b1;
       end
-    join
+    join_none
+    repeat (offset) @(posedge host_clk);
+    #1;
+    host_op(write ? CMD_RF_WRITE : CMD_RF_READ, 12'(index), data, status, value);
+    wait (released);
     checks++;
     if (accept_time < release_time)
       fail($sformatf("access offered %0d host edges after a core reset asserted was accepted in it", offset));
