@@ -206,11 +206,12 @@ Resets
 Each domain has its own reset input. A reset is asserted asynchronously and
 released through a two-stage synchronizer on the domain's own clock
 (``u_core_reset``, ``u_host_reset``), so the logic leaves reset at the second
-rising edge of its clock after the input rises. The clock must run for the
-release. Only control state has a reset. The register file, the program
-memory, the lane registers, the request and response data registers and the
-SRAMs keep their contents through any reset and are never written while
-their domain is in reset.
+rising edge of its clock after the input rises. The core reset has a second
+synchronizer on ``host_clk`` for the host port (``u_host.u_core_reset``). The
+clock must run for the release. Only control state has a reset. The register
+file, the program memory, the lane registers, the request and response data
+registers and the SRAMs keep their contents through any reset and are never
+written while their domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +227,12 @@ their domain is in reset.
      - Keeps running. A program in progress completes normally, and the
        status word is kept.
    * - ``core_rst_n`` alone
-     - ``host_req_ready`` falls within three host clock edges, and a request
-       accepted and not yet answered is answered, with status ABORT unless
-       the core answered it before the reset (see `Core reset seen from the
-       host`_). A response already waiting is still delivered.
+     - ``host_req_ready`` falls at once when the reset is asserted while
+       ``host_clk`` is high, and just after the next rising edge otherwise,
+       and stays low until the port has seen the core ready again (see `Core
+       reset seen from the host`_). A request accepted and not yet answered
+       is answered, with status ABORT unless the core answered it before the
+       reset. A response already waiting is still delivered.
      - The sequencer stops, and the status word reads zero. The result words
        of a program cut short and every accumulator are undefined. The
        register file, program memory and banks keep their contents.
@@ -242,33 +245,79 @@ The host port accepts no request while the host domain is in reset.
 asserted and stay low until the host domain has left reset and has seen that
 the core is ready. The core domain takes no request while it is in reset, and
 it never takes a request that was already standing when its reset was
-asserted. A request presented in the first cycle after a reset ends simply
-waits for ready. After a core reset the next program must start with the z
-bit set, since the accumulators are undefined.
+asserted. A request presented in the first cycle after a reset ends waits
+for ready and is then served. After a core reset the next program must start
+with the z bit set, since the accumulators are undefined.
 
 Core reset seen from the host
 -----------------------------
 
-Apart from ``host_rst_n``, the host port outputs change only at rising edges
-of ``host_clk``. A core reset is asynchronous to the host clock, so it must
-not reach ``host_req_ready`` directly. If ready fell between two host edges,
-a reset asserted within the setup window of an edge would let the host take
-a request as accepted that the port did not register, which then waits
-forever, or let the port register one that the host never saw accepted,
-whose response is then taken for the next request. The core reset reaches
-the port only through the core ready flag (``armed``) and its two-flop
-synchronizer ``u_host.u_core_up``.
+The host port sees the core reset through its own reset synchronizer
+``u_host.u_core_reset`` on ``host_clk``. Its output is asserted together with
+``core_rst_n`` and released at the second rising edge of ``host_clk`` after
+``core_rst_n`` rises. It drives the flag ``u_host.core_released``, one of the
+terms of ``host_req_ready``. The flag takes the synchronized reset at each
+rising edge of ``host_clk`` and is cleared asynchronously whenever the
+synchronized reset is asserted while ``host_clk`` is high. The core ready flag
+(``armed``) still crosses through ``u_host.u_core_up`` and decides the
+responses.
 
-A core reset clears ``armed`` at once. ``armed`` stays low until the core has
-left reset and has seen the request level low, so it stays low for as long as
-a request from before the reset stands. The host port sees ``armed`` fall at
-the second host edge after ``core_rst_n`` is asserted, or at the third when
-the first synchronizer stage goes metastable. ``host_req_ready`` is therefore
-low from the third host edge after the assertion (the fourth in the
-metastable case) for as long as ``core_rst_n`` stays asserted. A core reset
-that is shorter than this, with no request standing, can pass without the
-host port seeing it. The host port answers a request that is standing when
-it sees the core not ready with status ABORT.
+A core reset is asynchronous to the host clock. If ``host_req_ready`` fell
+just ahead of a rising edge, the host could take a request as accepted that
+the port did not register, which then waits forever, or the port could
+register one that the host never saw accepted, whose response is then taken
+for the next request. The clear of ``core_released`` is therefore gated by
+``host_clk``. When the output of ``u_host.u_core_reset`` falls while
+``host_clk`` is high, the flag is cleared at once, half a cycle or more ahead
+of the next rising edge. When it falls while ``host_clk`` is low, the flag is
+cleared at the next rising edge like any register output, after the host and
+the port have both sampled ready. Below, a reset asserted while ``host_clk``
+is high or low refers to this fall, which follows ``core_rst_n`` by the clear
+delay of the synchronizer.
+
+Between rising edges ready therefore moves only when a host reset is
+asserted, or when a core reset is asserted while ``host_clk`` is high, and
+then it only falls. Ready is an AND of register outputs, and a core reset
+moves only one of them between edges, so it cannot make ready glitch. A core
+reset asserted right at the falling edge of ``host_clk`` can give the flag a
+short clear pulse and leave it metastable. It then has half a host cycle to
+settle, and the host and the port see the same settled value because both
+take ready from this one flag.
+
+In the table, E1 is the first rising edge of ``host_clk`` after ``core_rst_n``
+is asserted and R1 the first after it is released. A short core reset is
+seen in the same way, because it clears ``u_host.u_core_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - host edge
+     - ``host_req_ready``
+     - request offered at the edge
+   * - E1, reset asserted while ``host_clk`` was high
+     - low
+     - not accepted
+   * - E1, reset asserted while ``host_clk`` was low
+     - as before the reset, low just after the edge
+     - accepted if ready is high, and answered ABORT
+   * - later edges while ``core_rst_n`` is asserted
+     - low
+     - not accepted
+   * - R1, R2 and R3
+     - low
+     - not accepted
+   * - R4 and later
+     - high once ``u_core_up`` shows ``armed`` and no request or response is
+       pending
+     - accepted when ready is high, and served
+
+A request that is standing when the port sees ``armed`` fall, at the second
+host edge after the assertion or at the third when the first synchronizer
+stage goes metastable, is answered ABORT. ``armed`` is low from the assertion
+until the core has left reset and has seen the request level low, so it
+stays low for as long as a request from before the reset stands, and the
+port always sees it fall. After the release ``u_core_up`` holds only samples
+taken after ``core_rst_n`` rose, so ready cannot rise on a stale ``armed``.
 
 For a request accepted at a host edge close to the assertion of
 ``core_rst_n`` the rules are these:
@@ -277,14 +326,29 @@ For a request accepted at a host edge close to the assertion of
   without an accepted request.
 - A request accepted while the core logic is in reset, which is from the
   assertion of ``core_rst_n`` to the second core clock edge after its
-  release, is never executed and is answered ABORT. This covers a request
-  accepted at the edge at which the reset is asserted and at the two or three
-  host edges that follow, while ready is still high.
+  release, is never executed and is answered ABORT. Only a request accepted
+  at E1 after an assertion while ``host_clk`` was low can be one.
 - A request accepted before the assertion is executed at most once, and
   never after the reset. It is answered OK, BUSY or BAD with its own read
   data when its acknowledge reached the host port before the port saw the
   core not ready, and ABORT otherwise. An ABORT request may have taken
   effect before the reset.
+- A request offered and not accepted when the reset ends is accepted once the
+  port has seen the core ready, and is served.
+
+A reset asserted just before ``host_clk`` falls moves ``host_req_ready`` one
+path delay after the falling edge, the delay from the gate through the clear
+of ``core_released`` and the ready gate to the pin. This path starts at an
+asynchronous clear, so the host clock constraints do not cover it. A host
+sees the fall at E1 only if that delay and its own input path from
+``host_req_ready`` together fit in half a host cycle. Otherwise it can see
+ready high at E1 while the port sees it low. The host must therefore take
+``host_req_ready`` with an input path no longer than half a host cycle less
+this delay. In the reduced configuration after global placement
+(``flow/vu/flow.sh start`` with ``VU_SIZE=ci``), OpenSTA at the slow corner
+with preset and clear arcs enabled gives 311 ps for this delay, which leaves
+439 ps of the 750 ps half cycle to the host. The output budget of the timing
+constraints, 40% of the host period, assumes 600 ps.
 
 Host port
 =========
@@ -539,6 +603,11 @@ Clock-domain crossings
      - host
      - two-flop synchronizer ``u_host.u_acknowledge``, reset to 1 by the host
        reset
+   * - ``core_rst_n``
+     - input
+     - host
+     - reset synchronizer ``u_host.u_core_reset``, asserted asynchronously.
+       It clears ``u_host.core_released`` only while ``host_clk`` is high
    * - ``armed``, the core ready
      - core
      - host
@@ -631,13 +700,22 @@ in the middle of a request and of a program, with a request standing in the
 first cycle after each reset ends. Directed cases assert the core reset with
 the port idle, and at the edge that accepts a register read or write, at
 every host edge from two before it to five after it, and one picosecond
-either side of each. Monitors
-fail the run if a request is accepted, or a response offered, while the host
-logic is in reset, if ``host_req_ready`` changes between host clock edges
-outside a host reset, if it is high at the fourth host edge of a core reset,
-if a response is offered with no request outstanding, or if a request
+either side of each. Others assert it one picosecond after a host edge and
+offer a register read or write at that edge or at one of the next three,
+with the reset held for four edges past the offer, and once with a reset of
+a single host cycle. The access must not be accepted before the reset ends
+and must then be served. Monitors fail the run if a request is accepted, or a
+response offered, while the host logic is in reset, if ``host_req_ready``
+changes between host clock edges other than by falling at a host reset or at
+a core reset asserted while ``host_clk`` is high, if it is high at a host
+edge while the core logic is in reset other than the first edge after an
+assertion while ``host_clk`` was low, or at the fourth host edge of a core
+reset, if a response is offered with no request outstanding, if a request
 accepted while the core logic is in reset is answered other than ABORT or
-changes the register that it writes. Each run ends with ``BENCH PASS``, or
+changes the register that it writes, if a request accepted with the core
+logic out of reset is answered ABORT without a core reset after its
+acceptance, or if an access that was standing when a reset ended is answered
+other than OK. Each run ends with ``BENCH PASS``, or
 ``BENCH FAIL`` and a reason with a non-zero exit.
 
 .. code-block:: sh
