@@ -147,10 +147,14 @@ not yet built.
 10. The reduced vu meets its relaxed clock, so its CI configuration
     (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1` to make every datapath
     a candidate.
-11. The vu host port can accept a request for up to three host edges after
-    `core_rst_n` asserts, since the reset reaches the port through a
-    synchronizer. Such a request is never executed and is answered ABORT
-    (`doc/vu.rst`, Core reset seen from the host).
+11. The vu host port can still accept a request at the first rising host edge
+    after `core_rst_n` asserts while `host_clk` is low. That request is never
+    executed and is answered ABORT. A core reset asserted while `host_clk` is
+    high drops `host_req_ready` through an asynchronous clear that the clock
+    constraints do not time, so the host must take `host_req_ready` with an
+    input path of at most half a host cycle less that path (439 ps of 750 ps in
+    the placed reduced configuration), below the 40% output budget that the
+    constraints assume (`doc/vu.rst`, Core reset seen from the host).
 12. Gate-level simulation of the vu uses cell models that Yosys writes from
     the kit's Liberty (`tb/vu/gate.sh`), and it is not in CI. The kit's own
     Verilog models give wrong results in Verilator, whose sequential primitives
