@@ -1,9 +1,5 @@
-# openroad -no_init -exit flow/vu/bound.tcl, with BOUND_RUN (a judged run
-# folder) and BOUND_OUT set. For every failing func slow-corner endpoint it
-# times the worst path twice, with the sign-off parasitics and with bare data
-# nets (pin capacitance only, no wire R or C, clock nets as routed). The
-# difference is the path's wire-dependent delay. The bound is the sum over
-# the endpoints of the lesser of the negative slack and that delay.
+# BOUND_RUN names a judged run folder and BOUND_OUT the folder for the
+# reports; the bare session runs this file again with BOUND_STEP=bare
 set self [file normalize [info script]]
 set root [file dirname [file dirname [file dirname $self]]]
 set step [expr {[info exists ::env(BOUND_STEP)] ? $::env(BOUND_STEP) : "routed"}]
@@ -22,9 +18,10 @@ set odb $run/judge/timing/layout/final.odb
 set spef $run/judge/timing/parasitics/SS.spef
 set script $run/judge/timing/timing/func/SS/sta.tcl
 set judged $run/judge/sta.func.slow.txt
-foreach file [list $odb $spef $script $judged $root/flow/vu/func.sdc] {
-  if {![file exists $file]} { fail "$file is missing" }
+foreach file [list $odb $spef $script $judged] {
+  if {![file exists $file]} { fail "$file is missing, judge the run first" }
 }
+if {![file exists $root/flow/vu/func.sdc]} { fail "$root/flow/vu/func.sdc is missing" }
 
 proc slurp {path} {
   set channel [open $path]
@@ -138,11 +135,8 @@ if {$step eq "bare"} {
     }
     set text [report_path {*}$options]
     set path [parse_path $text "the bare path of endpoint $index"]
-    if {[lindex [dict get $path pins] end 0] ne $to || [llength [dict get $path pins]] != [llength $pins]} {
+    if {[lmap entry [dict get $path pins] { lrange $entry 0 1 }] ne [lmap entry $pins { lrange $entry 0 1 }]} {
       fail "the bare path of endpoint $index does not follow the routed path"
-    }
-    if {[lindex $pins 0 0] ne [lindex [dict get $path pins] 0 0]} {
-      fail "the bare path of endpoint $index starts elsewhere"
     }
     if {[net_delay [dict get $path pins]] != 0} {
       fail "a data net of the bare path of endpoint $index kept its parasitics"

@@ -9,7 +9,7 @@ record splits the swing into parasitics, clock arrival and post-tree repair.
 ## Measurement
 
 `make vu-swing VU_BUILD=build/vu A=default B=sdp REV=60cb73c
-OUT=build/analysis/swing` timed the baseline (`build/vu/runs/probe`) and the
+OUT=build/analysis/swing-rerun` timed the baseline (`build/vu/runs/probe`) and the
 tool run (`build/vu/runs/sdp`) in nine matched states, func mode at the slow
 corner, each in its own OpenROAD session with the committed func SDC (its 5%
 derates included) and on-chip variation. From one state to the next exactly
@@ -22,7 +22,8 @@ The kept stage databases hold no netlist between the tree and its repair, nor
 between global routing and its repair. `flow/vu/swing.sh` rebuilds both by
 running the run's own ORFS stage again from its kept input (`3_place.odb` for
 the tree, `4_cts.odb` for global routing) with the flow files of `60cb73c`,
-the commit both runs were made at, and stops it at the first repair call
+the commit of the tool run, whose downstream flow and hooks are those that
+the baseline ran with, and stops it at the first repair call
 (`flow/vu/swing_stop.tcl`). The sdp run gets its legalization guard again.
 Each rebuilt state reproduced the first row of the repair table in the run's
 own log, to 0.1 ps:
@@ -33,6 +34,11 @@ baseline  groute           TNS   -10219.8 here,   -10219.8 in 5_1_grt.log
 candidate tree_propagated  TNS   -20001.8 here,   -20001.8 in 4_1_cts.log
 candidate groute           TNS   -11201.5 here,   -11201.5 in 5_1_grt.log
 ```
+
+This run started from an empty folder and rebuilt every stage at 2 threads.
+An earlier pass into `build/analysis/swing`, whose rebuilt stages ran at
+1 thread while the script was written, gave the same session files and
+tables byte for byte.
 
 A first rebuild of the tree took the post-tree hook of the current checkout,
 which since `d075d6c` gives each SRAM its own leaf buffer, and built another
@@ -123,10 +129,8 @@ clock part is +395.5 ps when taken before repair and -289.1 ps when taken
 last, so another order would divide the swing differently. The parasitics
 steps change clock nets and data nets together. Only func at the slow corner
 was timed. One pair of runs was compared, with no scatter run beside it. The
-rebuilt stages ran with 1 or 2 threads against 7 in the runs; they were
-checked through the repair start figures and not through digests, and the
-global-route rebuild of both runs used the checkout's guard files of the day,
-which differ from `60cb73c` only in code that runs after the stop. Under
+rebuilt stages ran with 1 and 2 threads against 7 in the runs; they were
+checked through the repair start figures and not through digests. Under
 ideal clocks the SDC is read as before the tree, which changes the host port
 budgets only. Note that the TNS column of `vu-clock.md` for the two repaired
 stages (-23,676 and -32,118 ps) is repair's startpoint TNS; the endpoint TNS

@@ -7,7 +7,7 @@ no more than its own negative slack. The bound is the sum over the failing
 endpoints of the lesser of the two. Only when the bound falls short of a
 third of the TNS is the TNS bar out of reach by placement alone.
 
-`make vu-bound VU_BUILD=build/vu RUN=default OUT=build/analysis/bound/default`
+`make vu-bound VU_BUILD=build/vu RUN=default OUT=build/analysis/bound/default2`
 ran `flow/vu/bound.tcl` on the baseline of the first start
 (`build/vu/runs/probe`). `VU_BUILD` is given because the make file now points
 at the second start.
@@ -101,7 +101,8 @@ a run folder that does not exist (`final.odb is missing`) and a judge figure
 file with an unparsable TNS line (`no setup_tns_ps in ...`). The launch clock
 check stopped the first version of the bare session, which kept the clock
 nets alone (`the launch clock of endpoint 0 arrives at 299.1724 ps bare and
-300.2317 ps routed`).
+300.2317 ps routed`). The bare path must also pass the same pins with the
+same edges as the routed one; that check has not been seen to fail.
 
 ## Not checked
 
