@@ -1,0 +1,765 @@
+===============
+sdp user guide
+===============
+
+sdp takes a block after global placement, finds its bit-sliced datapaths from
+connectivity, and places the timing-critical ones as aligned, row-legal arrays
+of bit slices. Everything else stays where global placement put it, and the
+stock flow then repairs, legalizes, builds the clock tree and routes as usual.
+The formats, rules and figures behind this guide are given in the reference
+manual (*sdp structured datapath placement*), which is cited here by section.
+
+Place in the flow
+=================
+
+In OpenROAD-flow-scripts the tool runs between global placement and the
+resize step. It reads ``3_3_place_gp.odb`` and its result takes the place of
+that file as the input of ``3_4_place_resized``. No other stage is changed,
+but every detailed placement downstream must run inside the legalization
+guard, which keeps the array cells on their planned sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what happens to the arrays
+   * - ``3_3_place_gp``
+     - global placement writes the start database
+   * - sdp
+     - ``sdp::run`` places the kept arrays and makes one region and group per
+       array. The result database takes the place of ``3_3_place_gp.odb``
+   * - ``3_4_place_resized``
+     - repair may resize array cells and buffer array nets. Array cells are
+       PLACED, not FIXED, so a resized cell can still be legalized
+   * - ``3_5_place_dp``
+     - ``detailed_placement``, ``improve_placement`` and
+       ``optimize_mirroring`` run inside the guard
+   * - ``4_1_cts``
+     - the legalization after the tree runs inside the guard
+   * - ``5_1_grt``
+     - the legalization after repair in global routing runs inside the guard
+   * - ``5_2_route`` onward
+     - unchanged
+
+The guard locks every array cell whose master repair left unchanged, adopts
+new buffers on array nets into the array's group where the region has room,
+and unlocks the cells afterwards. On a database without the tool's groups it
+changes nothing, so the same flow serves the baseline.
+
+The vu flow shows the wiring. ``flow/vu/config.mk`` sets
+``PRE_DETAIL_PLACE_TCL`` and ``PRE_GLOBAL_ROUTE_TCL`` to
+``flow/vu/hooks/guard.tcl``, and the vu's own ``PRE_CTS_TCL`` and
+``POST_CTS_TCL`` hooks source the same file. When ``VU_GUARD`` names
+``tcl/sdp.tcl``, the hook sources it and wraps the three placement commands
+above in ``sdp::guard_begin`` and ``sdp::guard_end``, on error too, and
+prints ``guard: detailed placement runs inside sdp::guard_begin and
+sdp::guard_end``. Without ``VU_GUARD`` it renames nothing. A block whose flow
+already has a ``PRE_CTS_TCL`` hook must source the guard hook from it, as the
+vu does, because the variable takes one file.
+
+``flow/vu/flow.sh`` runs the two halves. ``flow.sh sdp WORK START_ODB
+SDP_CONFIG`` runs the tool into ``WORK/sdp`` and writes
+``WORK/sdp/3_3_place_gp_sdp.odb``. ``flow.sh down WORK START_ODB START_DIR
+CONFIG GUARD`` copies that database in as the run's ``3_3_place_gp.odb``,
+with the start's SDC and netlist, and runs ``3_4_place_resized`` through
+``6_final`` with ``VU_GUARD`` set. ``make vu-sdp RUN=name CONFIG=name``
+chains both on the frozen vu start.
+
+A run of the tool itself goes through these steps, each described in the
+reference manual under Flow of one run:
+
+#. read the configuration, load Liberty and SDC as timing scenes, and check
+   the design,
+#. save the placement, regions, groups and blockages,
+#. time the start on a scratch repair and write the snapshot,
+#. start the engine, which extracts the datapaths and ranks the candidates,
+#. plan, move and time one trial at a time, and keep or undo each,
+#. time the final state and drop arrays, last kept first, until the rules
+   hold against the start,
+#. confirm the selection on a scratch global route, with ``confirm tree`` on
+   a scratch clock tree as well, and drop arrays again where the confirmation
+   fails,
+#. place the kept arrays, check their legality and write the outputs.
+
+Installation and build
+======================
+
+The engine is C++17 and needs CMake 3.20 or later, a C++17 compiler, make and
+the zlib headers (Debian packages ``build-essential``, ``cmake``, ``make``,
+``zlib1g-dev``). The front end runs in the installed ``openroad``, which must
+be on the path. The vu flow also needs Yosys, OpenROAD-flow-scripts at
+``$FLOW_HOME`` with its ASAP7 platform, and ``signoff`` for the constraint
+check of the CI start.
+
+.. code-block:: sh
+
+   make engine JOBS=4     # builds build/cmake/engine/sdp-engine
+   make test JOBS=4       # every CTest test
+
+``source tcl/sdp.tcl`` loads the front end. It runs the engine named by the
+environment variable ``SDP_ENGINE`` or, when that is unset,
+``build/cmake/engine/sdp-engine`` beside ``tcl/``. ``flow.sh sdp`` takes
+``SDP_ENGINE`` too, and stops with ``no engine at ..., run make engine`` when
+the binary is missing. Build the engine from the same checkout as ``tcl/``,
+because a plan line that the front end does not know stops the run
+(``SDP-011``).
+
+Running the tool
+================
+
+The tool runs in a fresh ``openroad`` process on the loaded database. It
+defines its own corners and modes, so the process must not have defined any
+before (``SDP-005``).
+
+.. code-block:: tcl
+
+   read_db 3_3_place_gp.odb
+   source tcl/sdp.tcl
+   sdp::run -config block.cfg -out sdp_out
+   write_db 3_3_place_gp_sdp.odb
+
+``sdp::run`` returns a line such as ``sdp: 2 of 2 trials kept, 3908 datapath
+cells left to the placer``. It edits the loaded database only and writes
+nothing to the start file. ``sdp::extract -config FILE -out DIR`` writes the
+snapshot, the extraction and a report of the datapaths, and leaves the
+design as it was, which gives a quick first look at a new block.
+
+``tcl/run_sdp.tcl`` is the batch driver that the flows use. It is driven by
+the environment and exits 1 with the message on standard error when any step
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``SDP_START_ODB``
+     - the start database
+   * - ``SDP_CONFIG``
+     - the configuration file
+   * - ``SDP_OUT``
+     - the output folder
+   * - ``SDP_RESULT_ODB``
+     - the database written after a run. It is written under a temporary
+       name and then renamed, so a failed write leaves no partial file
+   * - ``SDP_MODE``
+     - ``run`` (default) or ``extract``
+   * - ``NUM_CORES``
+     - threads for timing
+
+Whatever the SDC and the ``rc`` file read must be set as well. The vu's SDC
+reads ``PLATFORM_DIR`` and ``VU_FLOW``, and the reduced vu sets its clocks
+through ``VU_CORE_PERIOD`` and ``VU_HOST_PERIOD``.
+
+Configuration
+=============
+
+The configuration is a plain text file with one statement a line. Blank
+lines and lines starting with ``#`` are ignored. Paths are relative to the
+file's own folder, ``$NAME`` and ``${NAME}`` take the value of an environment
+variable (an unset one is an error), and a path may hold ``*`` and ``?``
+(a pattern that matches nothing is an error). The file names no instance, net
+or block, so it serves again after a netlist drop. Site size, row height,
+grid, tap pattern and pin layers are read from the database, never from the
+configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - meaning
+   * - ``sdp-config 1``
+     - first line, format version
+   * - ``corner NAME ROLE FILE...``
+     - a corner with ROLE ``slow`` or ``fast`` and its Liberty files, macro
+       views included. Exactly one corner of each role
+   * - ``mode NAME SDC``
+     - a timing mode and its SDC. At least one
+   * - ``param KEY VALUE``
+     - a setting from the table below
+   * - ``rc FILE``
+     - Tcl that sets wire resistance and capacitance for placement
+       parasitics, sourced after the scenes are defined. Without it every
+       scene must already have wire RC
+   * - ``route FILE``
+     - Tcl sourced before each scratch global route of the confirmation,
+       for the flow's layer settings
+   * - ``tree ARGUMENT...``
+     - the arguments of ``clock_tree_synthesis`` for the scratch tree of
+       ``confirm tree``
+
+Each corner with each mode is a scene named ``MODE_CORNER``, so two modes
+give four scenes.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - key
+     - default
+     - meaning
+   * - ``candidate_fraction``
+     - 0.05
+     - a datapath is a candidate when its worst setup slack in any scene is
+       below this fraction of its capturing clock's period
+   * - ``hold_floor_fraction``
+     - 0.05
+     - the hold floor is minus this fraction of the period
+   * - ``padding_fraction``
+     - 0.20
+     - free sites kept to the right of each array cell, as a fraction of its
+       width, rounded up, at least one site
+   * - ``trial_budget_s``
+     - 30
+     - aim for one trial in seconds. A longer trial is reported, not stopped
+   * - ``max_trials``
+     - 40
+     - trials beyond this are not run (``not_tried``)
+   * - ``min_width``
+     - 4
+     - narrowest word that forms a datapath, in bits
+   * - ``min_regularity``
+     - 0.6
+     - a datapath below this regularity is left as ``irregular``
+   * - ``cone_depth``
+     - 12
+     - logic levels searched for a cell's forward and backward cones
+   * - ``search_rows``
+     - 40
+     - half-height of the origin search window of the grid method, in rows
+   * - ``search_sites``
+     - 400
+     - half-width of that window, in sites
+   * - ``scratch_repair``
+     - 1
+     - time the start and each trial after a scratch ``repair_design``
+   * - ``wire_guard``
+     - 0
+     - 1 tries a grid origin only where its weighted wire is no longer than
+       at global placement
+   * - ``stage_split``
+     - 0
+     - 1 ends every datapath at its register words, so that each pipeline
+       stage is a datapath of its own
+   * - ``array_method``
+     - derived
+     - ``derived`` derives each array from the lane's global placement,
+       ``grid`` keeps the earlier grid method
+   * - ``wire_share``
+     - 0.10
+     - a derived array whose weighted wire exceeds (1 + ``wire_share``) times
+       that of its cells at global placement is left as ``wire_longer``
+   * - ``track_margin``
+     - 4
+     - tracks added beyond a lane's global-placement footprint on each side
+       of the bit axis
+   * - ``confirm``
+     - route
+     - ``none``, ``route`` or ``tree``: how the kept selection is confirmed
+       after the last trial
+
+``search_rows``, ``search_sites`` and ``wire_guard`` act only with
+``array_method grid``. The configuration of the full vu
+(``flow/vu/sdp.cfg``) shows a complete file. These are its lines without
+the comments and with the Liberty lists shortened:
+
+.. code-block:: text
+
+   sdp-config 1
+   corner slow slow $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz ... fakeram7_256x32.lib
+   corner fast fast $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz ... fakeram7_256x32.lib
+   mode func func.sdc
+   mode hostclk hostclk.sdc
+   rc setRC.tcl
+   param stage_split 1
+   param confirm tree
+   route sdp_route.tcl
+   tree -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R -dont_use_dummy_load
+
+The ``route`` file there sets the platform's layer adjustment and the signal
+and clock routing layers, and the ``tree`` arguments repeat the flow's own
+clock-tree settings, so that the confirmation sees the tree that the flow
+will build.
+
+Outputs
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in the output folder
+     - contents
+   * - ``snapshot.txt``
+     - the snapshot given to the engine
+   * - ``plan.txt``
+     - the engine's answers: extraction, site model, candidates, and every
+       structure answered, in order
+   * - ``sdp.def``
+     - REGIONS (one rectangle per part), the moved COMPONENTS and the GROUPS
+   * - ``changes.tcl``
+     - the change list, for replay
+   * - ``report.txt``
+     - datapaths, trials, final timing, confirmation, arrays, wire figures
+       and the count of cells left by reason
+   * - ``left.tsv``
+     - one line per datapath cell left to the placer
+
+Known output files in the folder are deleted when a run starts. After an
+error only ``report.txt`` is left, with the error.
+
+Reading report.txt
+==================
+
+The report opens with the status (``sdp: done`` or ``sdp: error
+SDP-NNN``), the digest of the start database and the run time. The sections
+then follow in the order below. Slacks and TNS are in ps, times in s.
+
+**Datapaths.** One line per extracted datapath. ``structure`` and ``lane``
+group the lanes that share one slice order. ``wns`` is the datapath's worst
+setup slack over the scenes and ``tns_share`` its share of slow-corner TNS.
+Both are given for candidates only, and ``-`` marks a datapath that was never
+a candidate. ``anchor`` is the macro instance whose pin word the datapath
+holds, written as the database stores the name, and ``ordered-by`` says how
+the bit order was found (``pin``, ``support``, ``cone``, ``carry``,
+``propagated``, or ``placement`` when only global placement gave the order).
+
+**Trials.** One line per trial: its arrays, ``kept`` or ``undone`` with the
+rule and the figure that failed, its time with the engine's share, the cells
+moved, the nets estimated again, ``over the trial budget`` where it ran past
+``trial_budget_s``, and the hold buffers that its padding can hold. A table
+of every scene follows, with worst setup slack, TNS and worst hold slack
+before and after the trial. Only the slow-corner setup figures and the
+fast-corner hold figures decide the trial. Trials dropped later get a line
+of their own (``dropped at the final timing`` or ``dropped at the
+confirmation``).
+
+**Final timing.** The final state against the start, on placement
+parasitics.
+
+**Confirmation.** The setting, the number of passes and their time, and the
+confirmed figures against the reference pass, which places no array. The
+slacks here come from the scratch global route, so they differ from the
+placement figures above.
+
+**Arrays.** Every array that was answered, with its datapath, trial,
+outcome, cell count, bands and parts. A part is written
+``BAND:BITLO-BITHI(X0,Y0 X1,Y1)`` in database units. An array with several
+parts is folded across a cut.
+
+**Wire.** The weighted wire in um of every lane that got a derived array, at
+its array sites (``derived``) and at global placement (``global``), with
+their ratio to three decimals.
+
+**Cells left to the placer.** The count of ``left.tsv`` lines by reason.
+
+Reading left.tsv
+================
+
+``left.tsv`` is tab-separated with the header ``cell datapath reason
+figure`` and one line per cell, sorted by cell name. A cell that several
+datapaths hold (a shared cell) is listed once, under the first reason that
+applies, which may name another datapath than the one expected. Note that
+the ``wire_longer`` figure is rounded up to three decimals while the wire
+table of the report rounds the same ratio to the nearest, so the two can
+differ in the last digit (1.900 against 1.899 in the example below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+     - figure
+     - what to do
+   * - ``not_critical``
+     - no lane of the structure has a worst setup slack below
+       ``candidate_fraction`` of the period
+     - worst setup slack, ps
+     - nothing, as a rule. A larger ``candidate_fraction`` makes more
+       datapaths candidates
+   * - ``irregular``
+     - fewer than ``min_regularity`` of the slices lie within half and twice
+       the median slice size
+     - regularity
+     - nothing, as a rule. Such a datapath does not form a useful array,
+       though ``min_regularity`` can be lowered to try it
+   * - ``narrow``
+     - the datapath is narrower than ``min_width``
+     - width in bits
+     - nothing
+   * - ``no_fit``
+     - no legal assignment of the lane's slices to tracks was found, even
+       with the track box widened four times (no legal origin with
+       ``array_method grid``). Fixed, multi-height and macro cells inside a
+       datapath are given this reason too
+     - widest band that was tried, in sites
+     - look for macros, halos and blockages around the lane. A smaller
+       ``padding_fraction`` needs fewer sites per cell
+   * - ``shared_cell``
+     - a cell whose cones span more than half the word (decoders,
+       lookahead roots, control), one that serves several datapaths, or one
+       that found no array cell on its nets or no free site within 10 um of
+       them
+     - bits of the datapath reached within ``cone_depth`` levels (0 when it
+       reaches none of its slice cells)
+     - nothing. These cells are meant to be placed by the placer
+   * - ``wire_longer``
+     - the lane's derived array has more weighted wire than its cells at
+       global placement, by more than ``wire_share``
+     - derived over global weighted wire, rounded up to 3 decimals
+     - compare both figures in the report's wire table. A larger
+       ``wire_share`` lets the trial's timing judge the array instead
+   * - ``not_tried``
+     - the candidate's structure ranked after the last of ``max_trials``
+       trials
+     - rank of the structure
+     - raise ``max_trials`` where the run time allows
+   * - ``trial_worsened``
+     - the trial was undone by one of its rules (``tns``, ``wns``,
+       ``hold_floor``, ``hold_reserve``)
+     - change of the first failed figure, ps or endpoints
+     - read the trial's line and table in the report. The ``tns`` and
+       ``wns`` rules have no tolerance. ``hold_floor_fraction`` sets the
+       hold floor, and a larger ``padding_fraction`` gives a larger hold
+       reserve
+   * - ``dropped_final``
+     - kept at its trial, but dropped when the final state was timed against
+       the start
+     - change of the failed figure, ps
+     - nothing. The kept trials together broke a rule against the start,
+       and arrays are dropped, last kept first, until the rules hold
+   * - ``dropped_confirm``
+     - kept at placement, but dropped when the scratch global route (and
+       tree) did not confirm the gain
+     - change of the failed figure, ps
+     - nothing. ``confirm none`` would keep it, but gains at placement alone
+       did not survive routing on the full vu
+
+A cell that a dropped trial moved returns to its global placement and is
+left to detailed placement.
+
+Replaying a change list
+=======================
+
+``changes.tcl`` repeats the run's edits on the start database without
+running the tool again:
+
+.. code-block:: tcl
+
+   read_db 3_3_place_gp.odb
+   source tcl/sdp.tcl
+   sdp::replay sdp_out/changes.tcl
+
+The file holds one command per edit, keyed by instance name:
+``sdp::replay_header`` with the digest of the start database, then
+``sdp::replay_region`` once per array part, ``sdp::replay_group`` once per
+array and ``sdp::replay_place`` once per moved cell, with its group or ``-``
+for a displaced cell. It is evaluated in a safe interpreter that knows only
+these four commands. Nothing is applied until the whole file has been read
+and checked, and an edit that the database refuses undoes the replay. A
+replay on the start gives the placement, regions and groups of the run.
+
+The digest covers the placement and the connectivity of every instance, but
+not the wiring. A netlist drop changes it, so a change list is refused after
+any drop, however small. After a drop the tool is run again with the same
+configuration, which names no instance and therefore needs no edit. Replay
+serves to rebuild a run on the same start, or on a start rebuilt from the
+same sources as long as its digest is the same.
+
+A replay is refused with ``SDP-008``, and the database left as it was, when:
+
+* the file cannot be read or is not a change list (any command other than
+  the four),
+* it does not start with ``sdp::replay_header -digest HEX -version 1``, or
+  has a second header,
+* the digest differs from that of the loaded database,
+* a record has the wrong fields, names an instance that does not exist, or
+  names a region or group that the file does not make,
+* a region or group of the file already exists in the database.
+
+Errors
+======
+
+Every error restores the loaded database to the start, regions and groups
+included, and raises a Tcl error whose message starts with the code. A run
+leaves only ``report.txt`` in its output folder, with the error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - cause
+     - what to do
+   * - ``SDP-001``
+     - the database has no block, or no rows
+     - load the placed database with ``read_db`` before ``sdp::run``
+   * - ``SDP-002``
+     - an instance is unplaced (count and first name)
+     - run the tool on the database after global placement, where every
+       instance is placed
+   * - ``SDP-003``
+     - more than one row height, hybrid rows, or rows offset by a fraction of
+       a row height
+     - none. Such floorplans are not supported
+   * - ``SDP-004``
+     - a logic master has no Liberty cell in some corner
+     - add its Liberty file to that ``corner`` statement (macro views
+       included)
+   * - ``SDP-005``
+     - a scene names an unknown mode or corner, an SDC fails to read, a scene
+       has no wire RC, or the process already has timing scenes
+     - check that each SDC reads in ``openroad`` with the environment it
+       needs, give an ``rc`` file, and run in a fresh process after
+       ``read_db`` with no Liberty or SDC loaded
+   * - ``SDP-006``
+     - configuration error, with file, line and cause
+     - correct that line
+   * - ``SDP-007``
+     - the engine failed, with its message, or sent no line for 30 minutes
+     - run ``make engine`` so that the engine matches the front end, check
+       ``SDP_ENGINE``, and read the engine's message
+   * - ``SDP-008``
+     - replay refused
+     - see `Replaying a change list`_
+   * - ``SDP-009``
+     - a cell is wider than every band
+     - none. The floorplan has no band that holds the cell
+   * - ``SDP-010``
+     - the legality check of the placed cells failed
+     - a fault of the tool. Keep the report and the message
+   * - ``SDP-011``
+     - snapshot or plan parse error, with the line number
+     - run ``make engine`` in the checkout of the front end. If the error
+       stays, it is a fault of the tool
+   * - ``SDP-012``
+     - the scratch repair, tree or route failed, or could not be undone to
+       the start digest
+     - read the message. A failing confirmation can be run with
+       ``confirm route`` instead of ``tree``, or its ``route`` and ``tree``
+       statements corrected
+   * - ``SDP-013``
+     - unsupported input: a name with white space or starting with ``#``, a
+       row that is neither N nor FS, rows at one y with different
+       orientations or site grids, a row step other than the site width, a
+       Liberty construct that the engine cannot read, or a database that
+       already has regions or groups named ``sdp_*``
+     - run on the start database, not on a result of the tool. The other
+       causes are not supported
+   * - ``SDP-014``
+     - the output folder cannot be made or written
+     - give a writable ``-out`` folder
+   * - ``SDP-015``
+     - internal error of the front end. ``report.txt`` holds the Tcl trace
+     - a fault of the tool. Keep the report
+   * - ``SDP-099``
+     - an error planted by ``::sdp::fail_at`` for the restore tests
+     - unset ``::sdp::fail_at``
+
+Limits of this release
+======================
+
+* Kits. The tool is built for ASAP7 and IHP SG13G2 and for no other kit. It
+  has run on the full and the reduced vu (ASAP7) and on two small IHP SG13G2
+  cases. The IHP load-store unit and its netlist drop belong to the second
+  release and have not been run.
+* Rows. Every row must use one site of one height, with orientation N or FS.
+  Hybrid rows, several row heights and multi-height rows stop the run, and a
+  multi-height cell inside a datapath is left as ``no_fit``.
+* Macros. Every master whose LEF class is neither CORE nor ENDCAP is treated
+  as a macro. It cuts the rows under it and its halo, and its pins form words
+  by bus name and index. Pins on a left or right edge give arrays whose bits
+  run up the rows, pins on a bottom or top edge give bits along the row. The
+  SRAM anchors that have been run are ``fakeram7_256x32`` on ASAP7. IHP SRAM
+  anchors have not been run.
+* Orientation. Cells are placed N or FS with their row, or FN and S in a
+  mirrored copy. Nothing is rotated.
+* Timing. Exactly one slow and one fast corner are read. Trials are judged on
+  placement parasitics and the selection is confirmed on a scratch global
+  route, never on detailed routing. Hold is judged only by the floor and the
+  padding reserve before the tree.
+* Names. Instance, net, port, master and pin names with white space or a
+  leading ``#`` are not supported.
+* Run time. A trial that takes longer than ``trial_budget_s`` is reported,
+  not stopped.
+
+The targets that this release misses are listed in the project's known
+issues.
+
+Worked example on the reduced vu
+================================
+
+The example below was run at commit ``ed6f85c`` on a checkout exported from
+that commit, with its own engine build and work folders, on a loaded machine
+with ``NUM_CORES=3``. The engine and the front end did not change between
+that commit and ``dba64b6``. The reduced vu has two 8-bit lanes, a
+four-entry register file and two SRAM banks, and meets its relaxed clocks
+(1000 ps core, 1500 ps host), so ``flow/vu/sdp-ci.cfg`` sets
+``candidate_fraction 1`` to make every datapath a candidate.
+
+The start was built by the CI script, which runs synthesis, floorplan and
+global placement and checks the constraints:
+
+.. code-block:: sh
+
+   make engine
+   NUM_CORES=3 flow/vu/ci.sh WORK/ci
+
+.. code-block:: text
+
+   vu-ci: placed in 218 s
+   25966df804c35382cf83868fea0e09113e63620924a7b878a634e9aa8e68f9f8  3_3_place_gp.odb
+
+The tool was then run with the commands of ``flow/vu/ci_sdp.sh``:
+
+.. code-block:: sh
+
+   export PLATFORM_DIR=$FLOW_HOME/platforms/asap7 VU_FLOW=$PWD/flow/vu
+   export VU_CORE_PERIOD=1000 VU_HOST_PERIOD=1500 NUM_CORES=3
+   SDP_START_ODB=WORK/ci/results/asap7/vu/base/3_3_place_gp.odb \
+   SDP_CONFIG=flow/vu/sdp-ci.cfg SDP_OUT=WORK/sdp/sdp \
+   SDP_RESULT_ODB=WORK/sdp/results/asap7/vu/base/3_3_place_gp.odb \
+     openroad -no_init -no_splash -exit tcl/run_sdp.tcl >WORK/sdp/sdp.log 2>&1
+
+It took 68 s. The log holds the Liberty warnings of the kit, the three
+``repair_design`` tables of the scratch repairs (the start and two
+confirmation passes) and the result line. The tool writes no line per trial
+to the log, so progress is read from ``report.txt`` afterwards.
+
+.. code-block:: text
+
+   sdp: 2 of 2 trials kept, 3908 datapath cells left to the placer
+
+The report begins with the digest, the time and the datapaths. Twelve were
+extracted. Datapaths 0 and 1 are the two 24-bit lanes of structure 0. Lane 1
+has a regularity of 0.542, below ``min_regularity``, so it has no ``wns``
+and is left as ``irregular`` while lane 0 is tried alone. Datapath 6 is
+anchored to the SRAM ``g_result[0].u_bank``. Since the block meets timing,
+every ``tns_share`` is 0, and the candidates are ranked by worst slack.
+Five of the twelve datapath lines are shown:
+
+.. code-block:: text
+
+   sdp: done
+   digest 82e19038e4738e5533beeb9075d62e983ace77eb159aa404745c9a2c384c6bbf
+   time 67.0 s
+
+   datapaths
+   id       structure lane  width  cells  regularity wns      tns_share anchor    ordered-by
+   0        0         0     24     957    0.708      166.971  0         -         cone,propagated,support
+   1        0         1     24     995    0.542      -        -         -         cone,propagated,support
+   6        5         0     32     116    1.000      257.164  0         g_result\[0\].u_bank pin
+   10       9         0     32     96     1.000      405.034  0         -         pin
+   11       10        0     12     30     0.833      540.948  0         -         pin
+
+Of the nine candidates, seven were refused on their wire and gave no trial.
+Datapaths 10 and 11 gave trials 1 and 2, and both were kept. Trial 1 moved
+the 96 cells of its array and 20 displaced cells:
+
+.. code-block:: text
+
+   trial 1 arrays a1: kept, 1.7 s (plan 0.0 s, 116 cells moved, 169 nets estimated again), reserve 40 hold buffers, 1 endpoints with negative hold
+     scene                  setup setup_after           tns     tns_after        hold  hold_after
+     func_slow            166.971     166.971         0.000         0.000      12.149      12.149
+     func_fast            577.013     577.013         0.000         0.000      -0.171      -0.171
+     hostclk_slow         235.479     235.479         0.000         0.000      12.149      12.149
+     hostclk_fast         640.978     623.876         0.000         0.000      -0.171      -0.171
+
+The fast-corner setup slack of ``hostclk`` fell by 17.1 ps, which no rule
+judges, and the slow-corner figures did not change. With no negative slack
+at the slow corner the TNS rule does not apply and WNS stays zero, so on a
+block that meets timing only the hold rules can undo a trial. The
+confirmation on a scratch global route made two passes (one of its four
+scene lines is shown):
+
+.. code-block:: text
+
+   confirmation
+     route, 2 passes, 27.7 s
+     scene                  setup setup_after           tns     tns_after        hold  hold_after
+     func_slow            137.644     137.644         0.000         0.000      14.987      14.553
+
+Each array lies in one band (bands 2 and 1), so neither is folded. The wire
+table, of which four of nine lines are shown, tells why the other lanes were
+refused. Lane 0 of structure 0 came out at 1.899 times its global-placement
+wire, and only datapaths 10 and 11 stayed within 1.10:
+
+.. code-block:: text
+
+   arrays
+   id       datapath trial  outcome          cells  bands        parts
+   a1       10       1      kept             96     2            2:0-31(55836,68310 57024,85860)
+   a2       11       2      kept             30     1            1:0-11(61236,46170 67662,54000)
+
+   wire (weighted, um)
+   datapath      derived       global   ratio
+   0           29393.448    15476.397   1.899
+   10          15881.894    14530.495   1.093
+   4             210.271      189.736   1.108
+   11           1546.529     1446.727   1.069
+
+   cells left to the placer
+     irregular       907
+     shared_cell     647
+     wire_longer     2354
+
+Datapath 4 missed the limit of 1.10 by 0.008. In ``left.tsv`` the same
+lanes appear cell by cell:
+
+.. code-block:: text
+
+   cell	datapath	reason	figure
+   _4165_	1	irregular	0.542
+   _4579_	0	wire_longer	1.900
+   _5037_	1	shared_cell	0
+   _5041_	2	shared_cell	32
+   _5400_	4	wire_longer	1.109
+
+The change list holds 178 commands: the header, two regions, two groups and
+173 placements (126 array cells and 47 displaced cells). Replayed on the
+start in a fresh process, it gave every instance the location, orientation
+and status of the run's result, and the two groups with 96 and 30 cells.
+On the start of an earlier build of the reduced vu it was refused:
+
+.. code-block:: text
+
+   sdp: replayed 178 commands from .../sdp/changes.tcl
+   SDP-008: .../sdp/changes.tcl is for database 82e19038e4738e5533beeb9075d62e983ace77eb159aa404745c9a2c384c6bbf, this one is b8fbd1af19c358d1885848daa1e8a051f617c9e14f553e9d9612ea57b19e26a8
+
+The downstream flow was run as in ``flow/vu/ci_sdp.sh`` (``3_4_place_resized``
+through ``5_1_grt`` with ``VU_GUARD`` set to ``tcl/sdp.tcl``) and took
+209 s. The guard ran around each of the three commands of detailed placement,
+twice in the tree stage and twice in global routing. Repair added no buffer
+on an array net in this block:
+
+.. code-block:: text
+
+   guard: detailed placement runs inside sdp::guard_begin and sdp::guard_end
+   guard: 126 array cells locked, 0 of 0 buffers in array regions adopted
+
+On ``5_1_grt.odb``, ``check_placement -verbose`` reported nothing,
+``sdp::integrity -out`` found every array cell on its planned site, and the
+global route had no overflow (the last three figures of its total line):
+
+.. code-block:: text
+
+   array         cells on_site share
+   sdp_a1           96     96 1.0000
+   sdp_a2           30     30 1.0000
+   all             126    126 1.0000
+   integrity: 1.000000
+   Total           988734         36808            3.72%             0 /  0 /  0
+
+Two errors were provoked to show their form. A setting misspelt as
+``wire_shares`` in a copy of the configuration stopped the run on the start
+before any edit, and a run on the tool's own result database was refused
+because that database already holds the arrays' regions:
+
+.. code-block:: text
+
+   SDP-006: ../errors/bad.cfg:10: unknown setting 'wire_shares'
+   SDP-013: the database already holds region sdp_a1
+
+In both cases ``report.txt`` held ``sdp: error SDP-006`` (or ``SDP-013``),
+``digest -`` and the message.
+
+The example shows the mechanics on a block that meets timing. It shows no
+TNS gain, because there was none to gain, and the full vu's figures are
+recorded with their runs.

@@ -12,6 +12,8 @@ and plan files described in the reference manual, `doc/spec.rst`. The test
 block of the first release is the vector unit `vu` on ASAP7 (`rtl/vu/`,
 specified in `doc/vu.rst`), taken through the stock flow by `flow/vu/`.
 
+The user guide for block owners, with a worked run, is `doc/guide.rst`.
+
 ## Build and test
 
 The project builds and tests from its own checkout with the installed
