@@ -410,7 +410,7 @@ differ in the last digit (1.900 against 1.899 in the example below).
    * - ``not_tried``
      - the candidate's structure ranked after the last of ``max_trials``
        trials
-     - rank of the structure
+     - rank in the candidate order
      - raise ``max_trials`` where the run time allows
    * - ``trial_worsened``
      - the trial was undone by one of its rules (``tns``, ``wns``,
@@ -746,6 +746,17 @@ global route had no overflow (the last three figures of its total line):
    all             126    126 1.0000
    integrity: 1.000000
    Total           988734         36808            3.72%             0 /  0 /  0
+
+A second run with ``max_trials 1`` and ``confirm none`` added to a copy of
+the configuration stopped after trial 1. The candidates after it were left
+as ``not_tried``, each with its place in the candidate order (datapath 4 is
+the seventh candidate):
+
+.. code-block:: text
+
+   max_trials reached after 1 trials, later candidates not tried
+   _5367_	4	not_tried	7
+   _7251_	3	not_tried	9
 
 Two errors were provoked to show their form. A setting misspelt as
 ``wire_shares`` in a copy of the configuration stopped the run on the start
