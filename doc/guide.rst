@@ -726,8 +726,8 @@ On the start of an earlier build of the reduced vu it was refused:
 The downstream flow was run as in ``flow/vu/ci_sdp.sh`` (``3_4_place_resized``
 through ``5_1_grt`` with ``VU_GUARD`` set to ``tcl/sdp.tcl``) and took
 209 s. The guard ran around each of the three commands of detailed placement,
-twice in the tree stage and twice in global routing. Repair added no buffer
-on an array net in this block:
+twice in the tree stage and twice in global routing. No new buffer lay in
+an array region in this block, so none was adopted:
 
 .. code-block:: text
 
