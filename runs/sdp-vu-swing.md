@@ -108,19 +108,18 @@ groute_repaired  ideal delta    516.8  propagated delta    -79.0  clock part   -
 routed           ideal delta    277.2  propagated delta    -11.9  clock part   -289.1
 ```
 
-In two of these states ideal clocks give delta the wrong sign: after repair
-at global routing they put the tool run 516.8 ps ahead of the baseline where
+In two of these states ideal clocks give delta the wrong sign: after repair at
+global routing they put the tool run 516.8 ps ahead of the baseline where
 propagated clocks put it 79.0 ps behind, and routed 277.2 ps ahead where it is
 11.9 ps behind. A confirmation state without a tree (the placement after
 legalization with global-route parasitics and ideal clocks) was not timed
-here. The two trees differ
-everywhere, not only at the array. Their latencies at the 2,572 clock pins
-that the array did not move differ by up to 27.7 ps (31.3 ps routed), and the
-baseline's tree has 22 more cells. At the 44 moved registers the latency
-differs by at most 14.2 ps before repair and 5.3 ps routed (mean -0.1 ps). The
-confirmation therefore needs a clock tree of its own, and since a 66-cell
-change already rebuilds the tree everywhere, its figure is only meaningful
-against the scatter of such runs.
+here. The two trees differ everywhere, not only at the array. Their latencies
+at the 2,572 clock pins that the array did not move differ by up to 27.7 ps
+(31.3 ps routed), and the baseline's tree has 22 more cells. At the 44 moved
+registers the latency differs by at most 14.2 ps before repair and 5.3 ps
+routed (mean -0.1 ps). The confirmation therefore needs a clock tree of its
+own, and since a 66-cell change already rebuilds the tree everywhere, its
+figure is only meaningful against the scatter of such runs.
 
 ## Not checked
 
