@@ -27,10 +27,10 @@ with no violation and was judged by `make vu-judge RUN=probe`.
 
 | stage (1150 ps) | WNS, ps | TNS, ps | read from |
 |---|---|---|---|
-| floorplan repair, no wires | -47.5 | -2,030 | `2_1_floorplan.log` |
+| floorplan repair, no wires | -47.5 | -112.9 | `2_1_floorplan.log`, endpoint TNS |
 | start, placement estimate | -161.0 | -13,323 | `figures.txt` of the start |
-| after the tree and repair | -121.3 | -23,676 | `4_1_cts.log` |
-| global route, after repair | -141.6 | -32,118 | `5_1_grt.log` |
+| after the tree and repair | -121.3 | -4,385.1 | `4_1_cts.log`, endpoint TNS |
+| global route, after repair | -141.6 | -7,487.2 | `5_1_grt.log`, endpoint TNS |
 | routed, flow's final report | -113.8 | -4,284 | `6_corners.rpt` |
 | routed, judge and sign-off | -113.76 | -4,284.2 | `figures.json`, `timing/report.json` |
 
