@@ -43,7 +43,8 @@ vu-ci:
 
 # every recorded result, from committed files: the start, the four repair
 # configurations of the baseline, two at a time, the unedited rerun of the
-# best, and the tool's runs with and without trials
+# best, the tool's runs with and without trials, the placement bound of the
+# baseline and the scatter runs
 VU_CONFIGS := default margin treeonly rebuffer
 VU_BASELINE := default
 
@@ -53,6 +54,8 @@ vu-all: vu-start
 	$(MAKE) -j2 $(addprefix vu-run-,$(VU_CONFIGS))
 	$(MAKE) vu-noise
 	$(MAKE) vu-tool
+	$(MAKE) vu-bound RUN=$(VU_BASELINE)
+	$(MAKE) -j2 vu-scatter
 
 vu-run-%:
 	$(MAKE) vu-down RUN=$* CONFIG=$*
