@@ -504,7 +504,12 @@ assignment cost, the wire figures and the order of displaced cells.
 **Tracks.** A track is a row (bits up the rows) or a site column (bits along
 the row) of one band. The footprint of a lane is the bounding box of its
 slice cells' outlines at global placement and, for an anchored lane, of its
-slice pins. Along the bit axis the footprint
+slice pins. An anchored lane's box also reaches across the bit axis into
+the channel beside its pins, up to the near edge of the nearest band beyond
+the pin edge plus twice the lane's widest padded slice (bits up the rows),
+or plus twice the largest number of cells in a slice, in rows (bits along
+the row). Its cells may all lie on the macro's other side, and the channel
+then still holds a slice in one track. Along the bit axis the footprint
 is extended by ``track_margin`` tracks on each side. Every band that this
 extended box overlaps contributes the rows (or site columns) that lie inside
 the box, each clipped across the bit axis to the box. Tracks are ordered by
@@ -535,12 +540,16 @@ weight times its distance from the nearest of those tracks. The distance is
 measured from the cell's centre at global placement to the track's centre
 line: the distance across the track's axis to the centre line plus the
 distance along it to the track's nearest end (zero inside). For an anchored
-lane the cost adds the distance, measured the same way, from the slice's own
-pin to the nearest of its tracks, times twice the sum of the weights of the
-slice's cells. A track one row further from the pin then always costs more
-than the cells can gain, so a slice beside an SRAM sits on the track nearest
-its pin wherever the channel has room and the slices below leave it free.
-Pin alignment is one term of the cost, not a separate search.
+lane the cost adds two terms for the slice's own pin, each times twice the
+sum of the weights of the slice's cells. The first is the pin's distance,
+measured the same way, to the nearest of the slice's tracks. The second is
+the die's half-perimeter times the fewest whole tracks (row heights, or site
+widths with bits along the row) between the pin and the centre line of one
+of the slice's tracks. A slice a whole track or more from its pin then costs
+more than its cells could gain anywhere, so every slice of an SRAM lane lies
+within one row of its pin wherever the channel beside the pins has room.
+Pin alignment is one term of the cost, not a separate search. The cost
+written in the plan leaves out the second term.
 
 When no assignment is feasible, the box is widened by half its width and
 half its height on each side and the tracks are formed again, up to four

@@ -52,6 +52,46 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
     }
   }
   if (x0 > x1) return {};
+
+  // an anchored lane reaches into the channel beside its pins, twice as deep
+  // as its widest slice to leave room for masked sites, since its cells may
+  // all lie on the macro's other side
+  if (lane.anchor >= 0) {
+    int widest = 0, most = 0;
+    for (const auto& cells : lane.bits) {
+      int need = 0;
+      for (const LaneCell& cell : cells) need += cell.width + cell.pad;
+      widest = std::max(widest, need);
+      most = std::max(most, static_cast<int>(cells.size()));
+    }
+    double pinLo = INFINITY, pinHi = -INFINITY;
+    for (double pin : lane.pin)
+      if (!std::isnan(pin)) pinLo = std::min(pinLo, pin), pinHi = std::max(pinHi, pin);
+    if (pinLo <= pinHi) {
+      bool up = lane.edge == 'R' || lane.edge == 'T';
+      Coord near = lane.edgeCoord;
+      bool found = false;
+      for (const Band& band : sites_.bands()) {
+        Coord lo, hi, across0, across1;
+        if (lane.rowsAxis) {
+          lo = sites_.siteX(band.siteLo), hi = sites_.siteX(band.siteHi);
+          across0 = sites_.rowY(band.rowLo), across1 = sites_.rowY(band.rowHi) + sites_.rowHeight();
+        } else {
+          lo = sites_.rowY(band.rowLo), hi = sites_.rowY(band.rowHi) + sites_.rowHeight();
+          across0 = sites_.siteX(band.siteLo), across1 = sites_.siteX(band.siteHi);
+        }
+        if (across1 <= pinLo || across0 > pinHi) continue;
+        if (up && lo >= lane.edgeCoord && (!found || lo < near)) near = lo, found = true;
+        if (!up && hi <= lane.edgeCoord && (!found || hi > near)) near = hi, found = true;
+      }
+      Coord depth = 2 * (lane.rowsAxis ? widest * sites_.siteWidth() : most * sites_.rowHeight());
+      if (lane.edge == 'R') x1 = std::max(x1, near + depth);
+      if (lane.edge == 'L') x0 = std::min(x0, near - depth);
+      if (lane.edge == 'T') y1 = std::max(y1, near + depth);
+      if (lane.edge == 'B') y0 = std::min(y0, near - depth);
+    }
+  }
+
   for (int step = 0; step < widen; ++step) {
     Coord halfX = std::max<Coord>((x1 - x0) / 2, sites_.siteWidth());
     Coord halfY = std::max<Coord>((y1 - y0) / 2, sites_.rowHeight());
@@ -363,7 +403,19 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
                  sites_.siteX(track.siteLo) + siteWidth / 2) +
            gapTo(y, sites_.rowY(track.row), sites_.rowY(track.rowHi) + rowHeight);
   };
-  auto sliceCost = [&](int b, const Track* first, int count) {
+  // A slice whose nearest track lies a whole track or more from its pin across
+  // the bit axis pays more than any cell can gain anywhere in the die, so
+  // pin alignment wins wherever a channel has room.
+  const Coord unit = lane.rowsAxis ? rowHeight : siteWidth;
+  const double reach = static_cast<double>((s.die.x1 - s.die.x0) + (s.die.y1 - s.die.y0));
+  auto across = [&](Coord x, Coord y, const Track& track) -> Coord {
+    if (lane.rowsAxis)
+      return gapTo(y, sites_.rowY(track.row) + rowHeight / 2,
+                   sites_.rowY(track.row) + rowHeight / 2) / unit;
+    return gapTo(x, sites_.siteX(track.siteLo) + siteWidth / 2,
+                 sites_.siteX(track.siteLo) + siteWidth / 2) / unit;
+  };
+  auto sliceCost = [&](int b, const Track* first, int count, bool aligned) {
     double cost = 0;
     for (const LaneCell& cell : slices[b]) {
       Coord nearest = INT64_MAX;
@@ -375,9 +427,13 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
       Coord along = static_cast<Coord>(lane.pin[b]);
       Coord px = lane.rowsAxis ? lane.edgeCoord : along;
       Coord py = lane.rowsAxis ? along : lane.edgeCoord;
-      Coord nearest = INT64_MAX;
-      for (int j = 0; j < count; ++j) nearest = std::min(nearest, distance(px, py, first[j]));
+      Coord nearest = INT64_MAX, tracksAway = INT64_MAX;
+      for (int j = 0; j < count; ++j) {
+        nearest = std::min(nearest, distance(px, py, first[j]));
+        tracksAway = std::min(tracksAway, across(px, py, first[j]));
+      }
       cost += 2 * weight[b] * static_cast<double>(nearest);
+      if (aligned) cost += 2 * weight[b] * reach * static_cast<double>(tracksAway);
     }
     return cost;
   };
@@ -396,7 +452,7 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
                     nullptr, mirrored, &fits[b]))
         return false;
       sliceTracks[b] = tracks;
-      total += sliceCost(b, tracks.data(), static_cast<int>(tracks.size()));
+      total += sliceCost(b, tracks.data(), static_cast<int>(tracks.size()), false);
     }
   } else {
     // the direction of the bits: the anchor's, else the slices' own trend
@@ -444,7 +500,7 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
           }
           if (!taken) continue;
           spans[b][t] = taken;
-          costs[b][t] = sliceCost(b, &tracks[t], taken);
+          costs[b][t] = sliceCost(b, &tracks[t], taken, true);
         }
       }
       best = assignOrdered(
@@ -458,8 +514,8 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
       sliceTracks[b].assign(tracks.begin() + first, tracks.begin() + first + taken);
       if (!fitSlice(slices[b], segmentsOf(lane, tracks, first, taken), nullptr, false, &fits[b]))
         return false;
+      total += sliceCost(b, &tracks[first], taken, false);
     }
-    total = best.cost;
   }
 
   // cells along their tracks towards the pins that they drive and read
