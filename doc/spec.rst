@@ -39,9 +39,9 @@ Flow of one run
    ``confirm tree`` on a scratch clock tree as well, and drops arrays, last
    kept first, until the rules hold there too (see `Confirmation`_).
 #. It places the kept trials again, checks the legality of the cells that it
-   placed, creates a region with one box per part and a group for each kept
-   array, and writes ``sdp.def``, ``changes.tcl``, ``report.txt`` and
-   ``left.tsv``.
+   placed, creates a region of tight boxes and a group for each kept array
+   (see `Legalization guard`_), and writes ``sdp.def``, ``changes.tcl``,
+   ``report.txt`` and ``left.tsv``.
 
 An error at any step restores the saved state, destroys every region, group
 and blockage that the run made, writes no output other than ``report.txt``
@@ -855,17 +855,28 @@ around it (the vu's own SRAM clock buffers) are not.
 Legalization guard
 ==================
 
-Array cells stay PLACED, in one group per array whose region (type INCLUSIVE)
-is the array's box. Each array cell carries the database properties
-``sdp_master`` (its master at the time of the run) and ``sdp_site`` (planned x,
-y and orientation). Repair resizes PLACED and FIXED cells alike and adds
-buffers that join no group, so the flow calls the guard around every detailed
-placement downstream:
+Array cells stay PLACED, in one group per array with a region of type
+INCLUSIVE. The region is made of tight boxes, one for each maximal run of the
+array's cells and their padding sites in one row, where runs that touch are
+one run. A cell's padding is ``padding_fraction`` of its width, rounded up to
+whole sites and at least one site, to its right, and it stops at the first
+site that lies off the row or under another cell, a macro with its halo or a
+hard blockage. A tap therefore ends the padding in the region, although the
+engine's padding runs on past it. The boxes are kept this tight because
+detailed placement keeps every cell outside a group off the sites of a
+region, so a box over the whole array would push every other cell out from
+between its cells. The database, ``sdp.def`` and ``changes.tcl`` carry the
+same boxes, while the report keeps the engine's parts.
+
+Each array cell carries the database properties ``sdp_master`` (its master
+at the time of the run) and ``sdp_site`` (planned x, y and orientation).
+Repair resizes PLACED and FIXED cells alike and adds buffers that join no
+group, so the flow calls the guard around every detailed placement
+downstream:
 
 * ``sdp::guard_begin`` sets LOCKED every array cell whose master is still
-  ``sdp_master``. Resized cells stay PLACED so that the legalizer can move
-  them. New buffers that lie in an array's region join the array's group
-  while the region has room for them, as described below.
+  ``sdp_master``. Resized cells stay PLACED and, like new buffers that lie in
+  an array's region, take free runs of the region as described below.
 * ``sdp::guard_end`` sets the cells that it locked back to PLACED. In a
   process that did not run ``guard_begin`` it sets every LOCKED array cell to
   PLACED.
@@ -877,11 +888,11 @@ property when the array was made. Inverters and delay cells therefore count
 as buffers too.
 
 Detailed placement keeps every cell outside a group off the sites of a
-region, INCLUSIVE and EXCLUSIVE alike, so a buffer that repair puts inside an
-array's box is moved to the edge of the region unless it joins the group. A
-buffer that joins a group whose region cannot hold it stops detailed
-placement instead (``DPL-0017``). The guard therefore adopts a buffer only
-where a run of free sites holds it, and never grows a region:
+region, INCLUSIVE and EXCLUSIVE alike, so a buffer that repair puts on a box
+of the region is moved out of it unless it joins the group. A group cell that
+its region cannot hold stops detailed placement instead (``DPL-0017``). The
+guard therefore places group cells only where a run of free sites holds them,
+and never grows a region:
 
 1. The candidates are the new buffers whose outline overlaps a box of the
    region. Buffers outside the region stay where repair put them.
@@ -894,7 +905,10 @@ where a run of free sites holds it, and never grows a region:
 3. The group's PLACED cells (resized array cells and buffers adopted
    earlier) take their room first, since detailed placement must place them
    inside the region too. Each keeps its own sites when they are free and
-   otherwise takes the nearest run that holds it.
+   otherwise is moved to the nearest run that holds it, by the rule of the
+   next step. A cell that no run holds leaves the group, its name is added to
+   the group's ``sdp_left`` property, and detailed placement moves it out of
+   the region.
 4. Candidates are taken in order of their distance to the nearest array cell
    on their nets, ties by name. Each is placed on the site nearest its
    location in a run, on a row of its own site, that holds its width and
@@ -904,14 +918,15 @@ where a run of free sites holds it, and never grows a region:
    placement moves it out of the region.
 
 Every call of ``guard_begin`` on a database with the tool's groups prints
-``guard: N array cells locked, A of C buffers in array regions adopted``.
-Adopted buffers stay in the group after ``guard_end`` and take their sites at
-the next call.
+``guard: N array cells locked, A of C buffers in array regions adopted, R
+group cells without room released``. Adopted buffers stay in the group after
+``guard_end`` and take their sites at the next call. A released cell is never
+offered again as a buffer.
 
 On a database without the tool's groups (names starting ``sdp_``) the guard
-changes nothing. ``sdp::integrity`` returns the share of array cells that
-are still on their planned sites (0 to 1, and 0 without array cells), and
-``-out FILE`` writes a table per array.
+changes nothing. ``sdp::integrity`` returns the share of array cells, those in
+``sdp_left`` included, that are still on their planned sites (0 to 1, and 0
+without array cells), and ``-out FILE`` writes a table per array.
 
 Outputs
 =======
@@ -927,8 +942,8 @@ Outputs
      - the engine's answers in the plan format: the prologue, then the
        records of every structure answered, in order, then ``end``
    * - ``sdp.def``
-     - DEF with the REGIONS (one rectangle per part), the COMPONENTS that
-       moved (with status and orientation) and the GROUPS
+     - DEF with the REGIONS (the boxes of `Legalization guard`_), the
+       COMPONENTS that moved (with status and orientation) and the GROUPS
    * - ``changes.tcl``
      - the change list
    * - ``report.txt``
@@ -1222,8 +1237,8 @@ order of the run:
 .. code-block:: tcl
 
    sdp::replay_header -digest 3f9a...c2 -version 1
-   sdp::replay_region sdp_a3 1200 5400 8800 22680
-   sdp::replay_region sdp_a3 9400 5400 12200 9720
+   sdp::replay_region sdp_a3 2700 5670 3510 5940
+   sdp::replay_region sdp_a3 3780 5670 4590 5940
    sdp::replay_group sdp_a3 sdp_a3
    sdp::replay_place u_lane3/acc_q_reg_7_ 2808 5670 FS sdp_a3
    sdp::replay_place _12345_ 9720 6210 N -
@@ -1231,10 +1246,10 @@ order of the run:
 ``sdp::replay FILE`` evaluates the file in a safe interpreter that knows only
 these four commands. The header must come first, and its digest must equal the
 digest of the loaded database, or the replay is refused (``SDP-008``) with
-nothing changed. ``replay_region`` is given once for each part of an array,
-and the region gets one box for each. ``replay_place`` names the group to
-join, or ``-`` for a displaced cell, and each cell is placed once. A replay on the start gives the same placement, regions and
-groups as the run.
+nothing changed. ``replay_region`` is given once for each box of an array's
+region. ``replay_place`` names the group to join, or ``-`` for a displaced
+cell, and each cell is placed once. A replay on the start gives the same
+placement, regions and groups as the run.
 
 Report
 ======

@@ -96,7 +96,112 @@ proc sdp::unmove_cells {undo} {
   }
 }
 
-# a region with one box per part and a group per array, and the planned
+# region boxes of every kept array, from the cells where they now lie: one
+# box per run of cells and padding in a row. Detailed placement keeps every
+# cell outside a group off a region's sites, so the boxes hold nothing else.
+proc sdp::array_boxes {plan kept fraction} {
+  set block [sdp::block]
+  set rows [$block getRows]
+  set height [[[lindex $rows 0] getSite] getHeight]
+  set base [tcl::mathfunc::min {*}[lmap row $rows {lindex [$row getOrigin] 1}]]
+
+  set arrays {}
+  set used {}
+  foreach trial $kept {
+    foreach array [dict get $plan trials $trial arrays] {
+      lappend arrays $array
+      foreach cell [dict get $plan arrays $array cells] {
+        dict set used [lindex $cell 2] 1
+      }
+    }
+  }
+  set segments {}
+  foreach row $rows {
+    lassign [$row getOrigin] x y
+    if {[dict exists $used $y]} {
+      dict lappend segments $y [list $x [expr {$x + [$row getSiteCount] * [$row getSpacing]}] [$row getSpacing]]
+    }
+  }
+
+  # what stops padding in the rows that hold array cells
+  set closed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {[[$inst getMaster] isBlock] && $halo ne "NULL"} {
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] \
+          [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+    }
+    sdp::close_rows closed $used $base $height $bounds
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    sdp::close_rows closed $used $base $height [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set result {}
+  foreach array $arrays {
+    set spans {}
+    foreach cell [dict get $plan arrays $array cells] {
+      lassign $cell name x y
+      set master [[$block findInst $name] getMaster]
+      set segment ""
+      foreach candidate [dict get $segments $y] {
+        if {$x >= [lindex $candidate 0] && $x < [lindex $candidate 1]} {
+          set segment $candidate
+        }
+      }
+      lassign $segment origin end spacing
+      set sites [expr {([$master getWidth] + $spacing - 1) / $spacing}]
+      set right [expr {$x + $sites * $spacing}]
+      set limit [expr {min($end, $right + max(1, int(ceil($fraction * $sites - 1e-9))) * $spacing)}]
+      if {[dict exists $closed $y]} {
+        foreach span [dict get $closed $y] {
+          lassign $span x0 x1
+          if {$x0 < $limit && $x1 > $right} {
+            set limit [expr {max($right, min($limit, $origin + ($x0 - $origin) / $spacing * $spacing))}]
+          }
+        }
+      }
+      dict lappend spans $y [list $x $limit]
+    }
+    set boxes {}
+    foreach y [lsort -integer [dict keys $spans]] {
+      set runs {}
+      foreach span [lsort -integer -index 0 [dict get $spans $y]] {
+        lassign $span x0 x1
+        if {[llength $runs] && $x0 <= [lindex $runs end 1]} {
+          lset runs end 1 [expr {max([lindex $runs end 1], $x1)}]
+        } else {
+          lappend runs $span
+        }
+      }
+      foreach run $runs {
+        lappend boxes [list [lindex $run 0] $y [lindex $run 1] [expr {$y + $height}]]
+      }
+    }
+    dict set result $array $boxes
+  }
+  return $result
+}
+
+proc sdp::close_rows {variable used base height bounds} {
+  upvar 1 $variable closed
+  lassign $bounds x0 y0 x1 y1
+  set first [expr {max(0, ($y0 - $base) / $height)}]
+  for {set index $first} {$base + $index * $height < $y1} {incr index} {
+    set y [expr {$base + $index * $height}]
+    if {[dict exists $used $y]} {
+      dict lappend closed $y [list $x0 $x1]
+    }
+  }
+}
+
+# a region with the given boxes and a group per array, and the planned
 # master and site on each cell
 proc sdp::make_group {name region_name boxes cells} {
   set block [sdp::block]

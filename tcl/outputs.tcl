@@ -83,21 +83,18 @@ proc sdp::moved_cells {plan kept} {
   return [dict keys $cells]
 }
 
-proc sdp::write_def {path plan kept} {
+proc sdp::write_def {path plan kept regions} {
   variable orients
   set block [sdp::block]
   set units [$block getDbUnitsPerMicron]
   set text "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;\n"
   append text "UNITS DISTANCE MICRONS $units ;\n\n"
-  set arrays {}
-  foreach trial $kept {
-    lappend arrays {*}[dict get $plan trials $trial arrays]
-  }
+  set arrays [dict keys $regions]
   append text "REGIONS [llength $arrays] ;\n"
-  foreach array $arrays {
+  dict for {array boxes} $regions {
     append text "- sdp_$array"
-    foreach part [dict get $plan arrays $array parts] {
-      lassign [dict get $part box] x0 y0 x1 y1
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
       append text " ( $x0 $y0 ) ( $x1 $y1 )"
     }
     append text " ;\n"
@@ -124,16 +121,11 @@ proc sdp::write_def {path plan kept} {
   sdp::write_file $path $text
 }
 
-proc sdp::write_changes {path digest plan kept} {
-  set block [sdp::block]
+proc sdp::write_changes {path digest plan kept regions} {
   set lines [list [list sdp::replay_header -digest $digest -version 1]]
-  set arrays {}
-  foreach trial $kept {
-    lappend arrays {*}[dict get $plan trials $trial arrays]
-  }
-  foreach array $arrays {
-    foreach part [dict get $plan arrays $array parts] {
-      lappend lines [list sdp::replay_region sdp_$array {*}[dict get $part box]]
+  dict for {array boxes} $regions {
+    foreach box $boxes {
+      lappend lines [list sdp::replay_region sdp_$array {*}$box]
     }
     lappend lines [list sdp::replay_group sdp_$array sdp_$array]
   }

@@ -192,19 +192,17 @@ proc sdp::run_steps {config_file out began} {
   set outcome [sdp::confirm $config $plan $outcome $digest]
   set kept [dict get $outcome kept]
   sdp::move_cells [sdp::kept_places $plan $kept]
-  foreach trial $kept {
-    foreach array [dict get $plan trials $trial arrays] {
-      set boxes [lmap part [dict get $plan arrays $array parts] {dict get $part box}]
-      set group [sdp::make_group sdp_$array sdp_$array $boxes [dict get $plan arrays $array cells]]
-      sdp::fail_point region
-      sdp::note_neighbours $group
-    }
-  }
   sdp::check_legal [sdp::moved_cells $plan $kept]
+  set regions [sdp::array_boxes $plan $kept [dict get $config params padding_fraction]]
+  dict for {array boxes} $regions {
+    set group [sdp::make_group sdp_$array sdp_$array $boxes [dict get $plan arrays $array cells]]
+    sdp::fail_point region
+    sdp::note_neighbours $group
+  }
 
   set left [sdp::left_cells $plan $outcome]
-  sdp::write_def [file join $out sdp.def] $plan $kept
-  sdp::write_changes [file join $out changes.tcl] $digest $plan $kept
+  sdp::write_def [file join $out sdp.def] $plan $kept $regions
+  sdp::write_changes [file join $out changes.tcl] $digest $plan $kept $regions
   sdp::write_left [file join $out left.tsv] $left
   set seconds [sdp::seconds_since $began]
   sdp::write_report [file join $out report.txt] done $digest $seconds $plan $outcome $start $left

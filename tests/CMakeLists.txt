@@ -195,10 +195,12 @@ endforeach()
 
 sdp_openroad_test(run_sram1 frontend/run_case.tcl
   LABEL frontend SETUP run_sram1 REQUIRES case_sram1 ENV SDP_CASE=sram1)
-foreach(check replay guard_array outputs)
+foreach(check replay outputs region_rules)
   sdp_openroad_test(${check}_sram1 frontend/${check}.tcl
     LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 endforeach()
+sdp_openroad_test(guard_array_sram1 frontend/guard_array.tcl
+  LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1)
 foreach(layout room full parts)
   sdp_openroad_test(guard_adopt_${layout}_sram1 frontend/guard_adopt.tcl
     LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1 SDP_GUARD_REGION=${layout})
@@ -222,11 +224,14 @@ foreach(case sram1 sram2)
     LABEL frontend REQUIRES case_${case} ENV SDP_CASE=${case})
 endforeach()
 
-# whole runs on IHP SG13G2 cases, checked against what every run promises
+# whole runs on IHP SG13G2 cases and on sram1, checked against what every
+# run promises
 
 foreach(case adder_ihp lanes4_ihp)
   sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case}
     COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_case.tcl ${case})
+endforeach()
+foreach(case adder_ihp lanes4_ihp sram1)
   sdp_openroad_test(run_checks_${case} frontend/run_checks.tcl
     LABEL frontend REQUIRES case_${case} TIMEOUT 120 ENV SDP_CASE=${case})
 endforeach()

@@ -111,13 +111,7 @@ proc def_section {def name} {
   check::equal [llength $entries] $count "$name count"
   return $entries
 }
-set def_regions {}
-foreach entry [def_section $def REGIONS] {
-  set name [lindex $entry 0]
-  set points [regexp -all -inline {\d+} [lrange [split [lindex [split $entry +] 0]] 1 end]]
-  set boxes [lsort [lmap {x0 y0 x1 y1} $points {list $x0 $y0 $x1 $y1}]]
-  dict set def_regions $name $boxes
-}
+set def_regions [region::def_boxes $def]
 set def_groups {}
 foreach entry [def_section $def GROUPS] {
   set name [lindex $entry 0]
@@ -145,6 +139,8 @@ foreach line $final {
   }
 }
 check::equal [lsort -stride 2 $def_regions] [lsort -stride 2 $want_regions] "regions of sdp.def"
+check::equal [lsort -stride 2 [region::change_boxes [plan::changes [file join $out changes.tcl]]]] \
+    [lsort -stride 2 $want_regions] "region boxes of changes.tcl"
 check::equal [lsort -stride 2 $def_groups] [lsort -stride 2 $want_groups] "groups of sdp.def"
 check::that {[dict size $want_groups] > 0} "the run kept no group to compare"
 
@@ -156,8 +152,20 @@ if {$back ne ""} {
   db::same $placed $want "placement after reading sdp.def onto the start"
 }
 
-# integrity is whole right after the run and drops by one cell per cell moved
+# each region is the runs of its array's cells and their padding, and holds
+# no other cell
 read_db [file join $run result.odb]
+set fraction [region::fraction [file join $run sdp.cfg]]
+set arrays [plan::arrays $records]
+foreach group [[db::block] getGroups] {
+  set name [$group getName]
+  if {![string match sdp_* $name]} continue
+  set boxes [lmap box [[$group getRegion] getBoundaries] {db::box $box}]
+  region::check_rule $name $boxes [dict get $arrays [string range $name 4 end] cells] $fraction
+  region::check_clear $group
+}
+
+# integrity is whole right after the run and drops by one cell per cell moved
 db::load_frontend
 set members [lsort [dict keys $kept]]
 lassign [db::try [list sdp::integrity -out [file join $dir integrity.txt]]] outcome whole

@@ -21,6 +21,7 @@ check::begin run_checks_$case
 set dir [check::workdir run_checks_$case]
 cases::load $case
 set config [cases::config $case $dir]
+set fraction [region::fraction $config]
 set start [db::dump]
 set digest [db::digest]
 
@@ -72,8 +73,10 @@ set grid [[[ord::get_db] getTech] getManufacturingGrid]
 check::equal [lindex [records::of $records model] 0] \
     [list [[$row getSite] getHeight] [$row getSpacing] [expr {$grid > 0 ? $grid : 1}]] \
     "site model of the plan against the rows of the database"
-check::equal [llength [records::of $records srow]] [llength [lsort -unique [lmap row [[db::block] getRows] {lindex [$row getOrigin] 1}]]] \
-    "rows of the site model"
+check::equal [llength [records::of $records srow]] [llength [[db::block] getRows]] "row records of the site model"
+check::equal [llength [lsort -unique [lmap row [records::of $records srow] {lindex $row 0}]]] \
+    [llength [lsort -unique [lmap row [[db::block] getRows] {lindex [$row getOrigin] 1}]]] \
+    "row indexes of the site model against the row heights in y"
 
 # kept arrays are the groups of the run, their cells on the planned sites
 set groups {}
@@ -87,9 +90,12 @@ dict for {id array} $arrays {
   if {![dict exists $groups sdp_$id]} continue
   set cells [dict get $array cells]
   check::equal [dict get $groups sdp_$id] [lsort [lmap cell $cells {lindex $cell 0}]] "members of group sdp_$id"
-  set region [[[db::block] findGroup sdp_$id] getRegion]
+  set group [[db::block] findGroup sdp_$id]
+  set region [$group getRegion]
   if {[check::that {$region ne "NULL" && $region ne ""} "group sdp_$id has no region"]} {
-    check::equal [lmap box [$region getBoundaries] {db::box $box}] [list [dict get $array box]] "region of sdp_$id"
+    set boxes [lmap box [$region getBoundaries] {db::box $box}]
+    region::check_rule sdp_$id $boxes $cells $fraction
+    region::check_clear $group
   }
   foreach cell $cells {
     lassign $cell inst x y orient
@@ -192,26 +198,20 @@ if {[dict size $groups] == 0} {
 
 # sdp.def read onto the start, and changes.tcl replayed on it, give the run
 set def [check::read_text [check::need_file [file join $out sdp.def] sdp.def]]
-set def_regions {}
 set def_groups {}
-if {[regexp {\nREGIONS \d+ ;\n(.*?)\nEND REGIONS} $def -> body]} {
-  foreach {- name x0 y0 x1 y1} [regexp -all -inline -- {-\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $body] {
-    dict set def_regions $name [list $x0 $y0 $x1 $y1]
-  }
-}
 if {[regexp {\nGROUPS \d+ ;\n(.*?)\nEND GROUPS} $def -> body]} {
   foreach {- name members region} [regexp -all -inline -- {-\s+(\S+)\s+([^;+]*)\+\s*REGION\s+(\S+)\s*;} $body] {
     dict set def_groups $name [list $region [lsort [string map {\\ ""} $members]]]
   }
 }
-set want_regions {}
 set want_groups {}
 dict for {name members} $groups {
-  dict set want_regions $name [dict get $arrays [string range $name 4 end] box]
   set region [[[db::block] findGroup $name] getRegion]
   dict set want_groups $name [list [expr {$region eq "NULL" ? "-" : [$region getName]}] [lsort [lmap inst $members {ex::plain $inst}]]]
 }
-check::equal [lsort -stride 2 $def_regions] [lsort -stride 2 $want_regions] "regions of sdp.def"
+set db_regions [region::db_boxes]
+check::equal [lsort -stride 2 [region::def_boxes $def]] [lsort -stride 2 $db_regions] "region boxes of sdp.def against the database"
+check::equal [lsort -stride 2 [region::change_boxes $changes]] [lsort -stride 2 $db_regions] "region boxes of changes.tcl against the database"
 check::equal [lsort -stride 2 $def_groups] [lsort -stride 2 $want_groups] "groups of sdp.def"
 set back [fresh_dump $case $dir readback [list "read_def -incremental [list [file join $out sdp.def]]"]]
 if {$back ne ""} {

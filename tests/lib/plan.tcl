@@ -214,3 +214,250 @@ proc plan::changes {path} {
 proc plan::collect {command args} {
   lappend ::plan::collected [concat $command $args]
 }
+
+namespace eval region {}
+
+# padding_fraction of a configuration file, or its default
+proc region::fraction {config} {
+  set fraction 0.20
+  foreach line [split [check::read_text $config] \n] {
+    if {[lindex $line 0] eq "param" && [lindex $line 1] eq "padding_fraction"} {
+      set fraction [lindex $line 2]
+    }
+  }
+  return $fraction
+}
+
+# sorted boxes of every sdp region, from the database, sdp.def or changes.tcl
+proc region::db_boxes {} {
+  set regions {}
+  foreach region [[db::block] getRegions] {
+    if {[string match sdp_* [$region getName]]} {
+      dict set regions [$region getName] [lsort [lmap box [$region getBoundaries] {db::box $box}]]
+    }
+  }
+  return $regions
+}
+
+proc region::def_boxes {def} {
+  set regions {}
+  if {![regexp {\nREGIONS (\d+) ;\n(.*?)END REGIONS} $def -> count body]} {
+    check::fail "sdp.def has no REGIONS section"
+    return {}
+  }
+  foreach entry [regexp -all -inline -- {-\s[^;]*;} $body] {
+    set name [lindex $entry 1]
+    set points [regexp -all -inline -- {-?\d+} [lindex [split [string range $entry [string first ( $entry] end] +] 0]]
+    if {[llength $points] == 0 || [llength $points] % 4} {
+      check::fail "REGIONS entry of sdp.def without whole boxes: $entry"
+    }
+    dict set regions $name [lsort [lmap {x0 y0 x1 y1} $points {list $x0 $y0 $x1 $y1}]]
+  }
+  check::equal [dict size $regions] $count "REGIONS count of sdp.def"
+  return $regions
+}
+
+proc region::change_boxes {changes} {
+  set regions {}
+  foreach change $changes {
+    if {[lindex $change 0] eq "replay_region"} {
+      dict lappend regions [lindex $change 1] [lrange $change 2 5]
+    }
+  }
+  dict for {name boxes} $regions {
+    dict set regions $name [lsort $boxes]
+  }
+  return $regions
+}
+
+# the boxes of region NAME against its array's CELLS ({inst x y orient}):
+# every cell inside a box, and each box one row that a run of cells and
+# their padding (FRACTION of the width, rounded up, at least one site) covers
+# from its first cell on, no wider than that run; boxes that touch in a row
+# would be one run
+proc region::check_rule {name boxes cells fraction} {
+  set height [[[lindex [[db::block] getRows] 0] getSite] getHeight]
+  set spans {}
+  foreach cell $cells {
+    lassign $cell inst x y
+    set spacing ""
+    foreach row [[db::block] getRows] {
+      lassign [$row getOrigin] row_x row_y
+      if {$row_y == $y && $x >= $row_x && $x < $row_x + [$row getSiteCount] * [$row getSpacing]} {
+        set spacing [$row getSpacing]
+      }
+    }
+    if {![check::that {$spacing ne ""} "[ex::plain $inst] of $name is on no row"]} continue
+    set sites [expr {([[[db::inst $inst] getMaster] getWidth] + $spacing - 1) / $spacing}]
+    set pad [expr {max(1, int(ceil($fraction * $sites - 1e-9)))}]
+    lappend spans [list $x $y [expr {$x + $sites * $spacing}] [expr {$x + ($sites + $pad) * $spacing}] $inst]
+  }
+
+  set outside 0
+  foreach span $spans {
+    lassign $span x y right - inst
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $right <= $x1 && $y >= $y0 && $y + $height <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside && [incr outside] <= 5} {
+      check::fail "[ex::plain $inst] at $x $y lies in no box of region $name"
+    }
+  }
+  check::equal $outside 0 "cells of $name outside its region"
+
+  set rows {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    dict lappend rows $y0 [list $x0 $x1]
+    if {![check::equal [expr {$y1 - $y0}] $height "height of box {$box} of $name"]} continue
+    set run [lsort -integer -index 0 [lmap span $spans {
+      expr {[lindex $span 1] == $y0 && [lindex $span 0] >= $x0 && [lindex $span 0] < $x1 ? $span : [continue]}
+    }]]
+    if {![check::that {[llength $run] > 0} "box {$box} of $name holds no array cell"]} continue
+    check::equal [lindex $run 0 0] $x0 "left edge of box {$box} of $name against its first cell"
+    set cursor $x0
+    foreach span $run {
+      lassign $span x - - end inst
+      check::that {$x <= $cursor} "box {$box} of $name holds sites from $cursor to $x outside its run"
+      set cursor [expr {max($cursor, $end)}]
+    }
+    check::that {$x1 <= $cursor} "box {$box} of $name is wider than its run, which ends at $cursor"
+  }
+  dict for {y list} $rows {
+    set previous ""
+    foreach pair [lsort -integer -index 0 $list] {
+      if {$previous ne ""} {
+        check::that {[lindex $pair 0] > [lindex $previous 1]} \
+            "boxes {$previous} and {$pair} of $name at y $y touch or overlap, so one run is split"
+      }
+      set previous $pair
+    }
+  }
+}
+
+# no placed cell outside the group lies on a box of its region
+proc region::check_clear {group} {
+  set boxes [lmap box [[$group getRegion] getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  set count 0
+  foreach inst [[db::block] getInsts] {
+    if {[$inst getGroup] eq $group || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set bbox [$inst getBBox]
+    set outline [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    foreach box $boxes {
+      if {[sites::overlap $outline $box]} {
+        if {[incr count] <= 5} {
+          check::fail "[ex::plain [$inst getName]] is not in [$group getName] and lies on box {$box} of its region"
+        }
+        break
+      }
+    }
+  }
+  return [expr {$count == 0}]
+}
+
+# INST lies wholly inside one of BOXES, or meets any of them
+proc region::inside {inst boxes} {
+  set bbox [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc region::overlaps {inst boxes} {
+  set bbox [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# INST overlaps no other cell of GROUP
+proc region::check_apart {inst group label} {
+  set bbox [$inst getBBox]
+  foreach other [$group getInsts] {
+    set box [$other getBBox]
+    check::that {$other eq $inst || [$box xMin] >= [$bbox xMax] || [$box xMax] <= [$bbox xMin]
+        || [$box yMin] >= [$bbox yMax] || [$box yMax] <= [$bbox yMin]} \
+        "$label overlaps [ex::plain [$other getName]] of [$group getName]"
+  }
+}
+
+# free runs of sites inside BOXES as {row x0 x1}; only grouped, fixed and
+# locked cells and hard blockages take sites, since detailed placement moves
+# every other cell out of a region
+proc region::free_runs {boxes} {
+  set block [db::block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} continue
+    if {[$inst getGroup] eq "NULL" && $status in {PLACED SUGGESTED}} continue
+    if {[region::overlaps $inst $boxes]} {
+      set bbox [$inst getBBox]
+      lappend taken [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set bbox [$blockage getBBox]
+      lappend taken [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+
+  set runs {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin y
+    set spacing [$row getSpacing]
+    set top [expr {$y + [[$row getSite] getHeight]}]
+    set row_taken [lmap box $taken {
+      expr {[lindex $box 1] < $top && [lindex $box 3] > $y ? $box : [continue]}
+    }]
+    set open {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $top > $y1} continue
+      set first [expr {max(0, ($x0 - $origin + $spacing - 1) / $spacing)}]
+      set end [expr {min([$row getSiteCount], ($x1 - $origin) / $spacing)}]
+      for {set site $first} {$site < $end} {incr site} {
+        set left [expr {$origin + $site * $spacing}]
+        set right [expr {$left + $spacing}]
+        set used 0
+        foreach cell $row_taken {
+          if {$left < [lindex $cell 2] && $right > [lindex $cell 0]} {
+            set used 1
+            break
+          }
+        }
+        if {!$used} {
+          dict set open $site 1
+        }
+      }
+    }
+    set start ""
+    foreach site [lsort -integer [dict keys $open]] {
+      if {$start eq "" || $site != $last + 1} {
+        if {$start ne ""} {
+          lappend runs [list $row [expr {$origin + $start * $spacing}] [expr {$origin + ($last + 1) * $spacing}]]
+        }
+        set start $site
+      }
+      set last $site
+    }
+    if {$start ne ""} {
+      lappend runs [list $row [expr {$origin + $start * $spacing}] [expr {$origin + ($last + 1) * $spacing}]]
+    }
+  }
+  return $runs
+}

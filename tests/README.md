@@ -200,11 +200,12 @@ region left behind, a cell moved, an output file edited), as listed below.
 | confirm_sram1 | sram1 with a `route` file that gives M4 and M5 a hundred times the kit's resistance: with `confirm none` (in a process of its own) the read lane's array is kept; with `confirm route` every cell of that array is left as `dropped_confirm` with a nonzero figure, report.txt counts them and gives `dropped_confirm` as the array's outcome, the database equals the start, no sdp group is left and changes.tcl holds only its header | R17, confirmation | the front end of commit 7fb6769 (SDP-006 on `confirm`); a front end that never drops at the confirmation; one that writes `dropped_final` for it |
 | wire_report_sram1 | sram1 with `wire_share 0`: the snapshot carries the setting; for every `wire` record report.txt has a line with the datapath, both figures and their ratio; a lane whose derived figure exceeds the global one has no array and its slice cells are in left.tsv as `wire_longer` with the ratio, and report.txt counts them; a lane within it has its array | wire figures, `wire_longer` | the front end of commit 7fb6769 (SDP-006 on `wire_share`); engine output altered: `wire_longer` written `no_fit`, the derived figure changed. It failed at commit 9e86ca9, where the write lane's ratio of 1.0003 was written as the figure `1` |
 | sram_derived_sram1, sram_derived_sram2 | the SRAM cases with the default derived arrays and every SRAM datapath a candidate: each read datapath (rd_out a member) has one array, every array cell's centre within one row of its own pin, parts in their bands and holding the bits in order, lanes mirrored only between SRAMs that are mirror images (sram2's R0 and R180 are not, so both `mirror none`), planned cells legal and off the via keep-outs, placed cells legal after the run. The horizontal gap between each array and its pins is printed, not checked, since the specification bounds only the rows | R12, R15 | engine output altered: the cells of a1 on its lowest row moved 20 rows up (5.475 um from their pins), the cells of a3 on one row moved to another (orientation and overlap). Fails on sram2 at commit 0ab84fe: the read logic of both lanes is one unanchored 64-bit datapath, so the read-data datapaths hold only shared cells and have no array |
-| run_sram1 | a full run that keeps at least one array; its result serves the next three | | the engine's trial records removed |
+| run_sram1 | a full run that keeps at least one array; its result serves replay, outputs, region rules and buffer adoption | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
-| guard_array_sram1 | after a resize and an added buffer on an array cell, with the run's inclusive regions the guard locks the unresized cells, leaves the resized cell placed, adopts the buffer (the region has room), keeps locked cells still through detailed placement and unlocks them, the buffer ends inside the region and the placement then checks legal; with the buffer taken out of the group and the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts it again | R2 | fails on the front end of commit 8c13ab4, which adopted buffers into fenced regions only (3 failures), and passes on the front end before commit 9465562, which adopted every buffer, since this region has room; copies of the test that took the buffer out of the group inside the guard, set a cell PLACED inside the guard, moved a locked cell by one site through detailed placement, set a cell LOCKED after the guard and moved the buffer to the die origin after it; earlier copies that expected an EXCLUSIVE region after the run |
+| guard_array_sram1 | its own run of sram1 with `padding_fraction 0.5`, then three array cells resized: one a size up that its own run holds, one past its own run but within the longest free run of the region, one to the widest master of its family, which no run holds; and a buffer on a fourth cell's net. The guard locks the unresized cells, keeps the first resized cell and the buffer in the group on free runs, moves the second to the nearest free run that holds it, clear of every group cell, and releases the third from the group; detailed placement inside the guard ends without error, locked cells stay put, the three group cells end inside the region and the released one off every box, `check_placement` passes, `sdp::integrity` still counts the released cell and it has left its site; with the buffer taken out of the group and the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts it again. The test checks each premise against the region's free runs. The wider padding is needed because under the default padding of sram1 no cell can outgrow its own run and still fit another | R2 | the front end of commit ae7c4bb (one box per part) fails its premises, since every run then holds every size; a guard that keeps a cell that no run holds fails with DPL-0017 in detailed placement; a guard that does not move a resized cell to its run, one that puts it four sites left of that run, and an integrity that leaves out released cells, fail one check each; earlier forms of the test failed on the front end of commit 8c13ab4, which adopted buffers into fenced regions only, and on copies that took the buffer out of the group inside the guard, set a cell PLACED inside the guard, moved a locked cell by one site through detailed placement, set a cell LOCKED after the guard and moved the buffer to the die origin after it |
 | displaced_array_first_sram1, displaced_displace_first_sram1 | two kept trials on a hand-made plan in which cells of one trial's array are displaced by the other trial, in either order: every such cell on its array site, every other displaced cell on its own site, the placed cells legal and free of one another, each such cell placed once in changes.tcl, and a replay on the start in a fresh session equal to the run | displaced cells | fails on the front end before commit 9465562 (cells moved to their displaced sites, and placed twice in changes.tcl in both orders); copies of the test that expected the other order, destroyed a group after the run, ran the real engine, moved a displaced cell onto an array cell, dropped the last line of changes.tcl and spoiled its digest |
 | guard_baseline_mac8 | detailed placement with and without the guard gives the same database when there are no sdp groups | R2 | a cell moved inside the guard |
-| guard_adopt_room_sram1, _full_sram1, _parts_sram1 | a BUFx2 on the output net of an array cell, placed on that cell inside the run's inclusive region. `room`: the region as the run left it; the guard adopts the buffer. `full`: locked cells added to the group leave every free run of the region shorter than the buffer while the free sites add up to more than its width (566 free sites at commit 9fe6018, none in a run of 5); the guard adopts nothing. `parts`: the first box filled the same way and a second box of 20 sites by 3 rows added to the region; the guard adopts the buffer. In each, detailed placement inside the guard ends without error, locked cells stay put, every group cell ends inside the region, the adopted buffer inside the region (`parts`: inside the second box), the buffer that was not adopted outside every box, and `check_placement` passes. The test counts the free runs itself and checks each premise | R2 | `room` and `parts` fail on the front end of commit 8c13ab4 (no adoption into an inclusive region); `full` fails with DPL-0017 on the front end before commit 9465562, which adopted every buffer, and on a front end that accepts a run shorter than the buffer; copies of the test that took the buffer out of the group inside the guard, added it to the full group, moved a locked fill cell by one site, moved the buffer by 1 dbu or into the first box after the guard, checked against a box that is not the region's, and left one site more in each filled run |
-| outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, sdp.def read back onto the start, integrity of one and of one cell moved | outputs | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report |
-| run_checks_adder_ihp, run_checks_lanes4_ihp | `sdp::run` in a fresh session on the kit's slow and fast Liberty, one mode and the kit's wire RC script ends without error; snapshot, plan, changes.tcl, report.txt, left.tsv and sdp.def parse, each with the start digest where it carries one; snapshot clock periods in ps; the plan's row height, site width, grid and row count equal the database's; at least one candidate with a planned array; each kept array is a group whose region is the array box, with its cells PLACED on their planned sites; every datapath cell is kept or in left.tsv once, with a known reason, a number and its own datapath, and every engine `left` cell is there; the report's datapath table, trial verdicts, scenes and counts by reason agree with the plan and left.tsv; connections unchanged; with an array kept, every cell that the run placed is where changes.tcl puts it, on a row of its own site, legal and off the via keep-outs, else the database equals the start; sdp.def read onto the start and changes.tcl replayed on it give the run; a guarded detailed placement then passes `check_placement` with integrity 1. At commit d5fcf13 adder_ihp kept its one array and lanes4_ihp undid its trial, so both branches ran | IHP SG13G2, outputs, replay | copies of the test that spoiled after the run: the plan and snapshot digests, the change-list version, a change with a fractional x and R90, a change repeated, the snapshot clock in ns, a group member removed, a box added to a region, an array cell moved by 1 dbu in x and in y and flipped to FS in an N row, a via record over the whole core, the report's status, digest, datapath cell count, trial verdict (both ways), scene lines and a reason count, left.tsv's header, a reason, a figure, a field, a datapath, a line repeated, removed or naming a kept cell, an input disconnected, a cell moved when nothing was kept, a region box, a group member, an extra group and a component in sdp.def, a place in changes.tcl, a cell moved by 1 dbu and an array cell by one site after detailed placement, a guard that fails; engine output altered: the plan truncated (SDP-011), array cells off their sites or FS in N rows (SDP-010 from the front end, so the run fails), the model's site width changed, a row removed, the candidates removed; with trials and displaced records removed the test passes and fails with one cell moved |
+| guard_adopt_room_sram1, _full_sram1, _parts_sram1 | a BUFx2 on the output net of an array cell, placed on that cell inside the run's inclusive region. `room`: the region as the run left it, whose longest free run (the padding of a DFFHQx4) holds the buffer; the guard adopts it. `full`: locked cells added to the group leave every free run of the region shorter than the buffer while the free sites add up to more than its width (256 free sites with the tight boxes, the longest run 3 sites); the guard adopts nothing. `parts`: every box filled the same way but the free box furthest from the buffer; the guard adopts the buffer into that box. Inside the guard the adopted buffer lies on its free run, clear of every group cell. Detailed placement inside the guard then ends without error, locked cells stay put, every group cell ends inside the region, the adopted buffer inside the region (`parts`: inside the free box), the buffer that was not adopted outside every box, and `check_placement` passes. The test counts the free runs itself and checks each premise | R2 | `parts` fails its premise on the front end of commit ae7c4bb, whose one box per part leaves no other box; `room` and `parts` fail on a guard that ignores the cells on the region, which puts the buffer on the array cell (detailed placement then moved it to the free box, so only the check inside the guard sees it); earlier forms failed on the front end of commit 8c13ab4 (no adoption into an inclusive region), with DPL-0017 on the front end before commit 9465562, which adopted every buffer, on a front end that accepts a run shorter than the buffer, and on copies of the test that took the buffer out of the group inside the guard, added it to the full group, moved a locked fill cell by one site, moved the buffer by 1 dbu after the guard, checked against a box that is not the region's, and left one site more in each filled run |
+| outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, the region boxes of sdp.def and of changes.tcl against the database, each region by the rule below, sdp.def read back onto the start, integrity of one and of one cell moved. The region rule: every array cell lies in a box, every box is one row high, starts at an array cell and is covered without a gap by its cells and their full padding, no box is wider than that run, no two boxes of a row touch, and no cell outside the group lies on a box | outputs, regions | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report; the front end of commit ae7c4bb (one box per part, fails on the box height); front ends that pad one site too far or leave out the first box of changes.tcl |
+| region_rules_sram1 | on the run's result: a probe cell made the one cell of an array with padding of its whole width gets a box that ends at a tap two sites to its right, and at an inverter one site to its right; after a guarded detailed placement, an inverter put between two array cells of a row, past the left one's padding, stays where it is through a second guarded detailed placement, with every array cell in place and `check_placement` passing | regions, R2 | the front end of commit ae7c4bb has no box procedure; with its part boxes in the current front end the inverter is pushed out of the region (moved one row up); a front end whose padding ignores taps and other cells fails both probes |
+| run_checks_adder_ihp, run_checks_lanes4_ihp, run_checks_sram1 | `sdp::run` in a fresh session on the kit's slow and fast Liberty, one mode and the kit's wire RC script ends without error; snapshot, plan, changes.tcl, report.txt, left.tsv and sdp.def parse, each with the start digest where it carries one; snapshot clock periods in ps; the plan's row height, site width and grid equal the database's, its row records number the database's rows and its row indexes their heights in y; at least one candidate with a planned array; each kept array is a group whose region follows the region rule of outputs_sram1, with its cells PLACED on their planned sites; every datapath cell is kept or in left.tsv once, with a known reason, a number and its own datapath, and every engine `left` cell is there; the report's datapath table, trial verdicts, scenes and counts by reason agree with the plan and left.tsv; connections unchanged; with an array kept, every cell that the run placed is where changes.tcl puts it, on a row of its own site, legal and off the via keep-outs, else the database equals the start; the region boxes of sdp.def and changes.tcl equal the database's; sdp.def read onto the start and changes.tcl replayed on it give the run; a guarded detailed placement then passes `check_placement` with integrity 1. At commit d5fcf13 adder_ihp kept its one array and lanes4_ihp undid its trial, so both branches ran. At commit ae7c4bb both IHP cases plan no array (their lanes are `wire_longer`) and fail on that premise, so sram1, which keeps its array, runs the region checks | IHP SG13G2, outputs, replay | copies of the test that spoiled after the run: the plan and snapshot digests, the change-list version, a change with a fractional x and R90, a change repeated, the snapshot clock in ns, a group member removed, a box added to a region, an array cell moved by 1 dbu in x and in y and flipped to FS in an N row, a via record over the whole core, the report's status, digest, datapath cell count, trial verdict (both ways), scene lines and a reason count, left.tsv's header, a reason, a figure, a field, a datapath, a line repeated, removed or naming a kept cell, an input disconnected, a cell moved when nothing was kept, a region box, a group member, an extra group and a component in sdp.def, a place in changes.tcl, a cell moved by 1 dbu and an array cell by one site after detailed placement, a guard that fails; with sram1: the front end of commit ae7c4bb (one box per part), front ends that pad one site too far, split runs that touch, leave out a cell's run, or leave the first box out of sdp.def or changes.tcl, a copy of the test that moved a cell outside the group onto a box, and copies that dropped a row record or gave every row index 0; engine output altered: the plan truncated (SDP-011), array cells off their sites or FS in N rows (SDP-010 from the front end, so the run fails), the model's site width changed, a row removed, the candidates removed; with trials and displaced records removed the test passes and fails with one cell moved |
