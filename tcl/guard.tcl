@@ -21,8 +21,8 @@ proc sdp::property_value {object key} {
 }
 
 # before a detailed placement: array cells that repair left alone are
-# locked, and new buffers on array nets that lie in an array's region join
-# its group while the region has a free run of sites for them
+# locked, resized cells and new buffers on array nets take free runs of
+# sites in the region, and a resized cell that no run holds leaves its group
 proc sdp::guard_begin {} {
   variable guard_locked
   set guard_locked {}
@@ -42,6 +42,7 @@ proc sdp::guard_begin {} {
 
   set offered 0
   set adopted 0
+  set released 0
   foreach group $groups {
     set members [$group getInsts]
     set region [$group getRegion]
@@ -50,26 +51,30 @@ proc sdp::guard_begin {} {
       list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
     set buffers [sdp::new_buffers $group $members $boxes]
-    if {[llength $buffers] == 0} continue
+    set movable [lmap inst $members {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    if {[llength $buffers] + [llength $movable] == 0} continue
     incr offered [llength $buffers]
     if {![info exists unmoving]} {
       set unmoving [sdp::unmoving_cells]
     }
 
-    # resized cells are legalized inside the region too, so they take their
-    # room before any buffer does
+    # group cells go first, each placed on its run, because detailed
+    # placement stops the flow when a group cell finds no site in its region
     set rows [sdp::region_rows $group $boxes $unmoving $padding]
-    foreach inst $members {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        sdp::take_nearest rows $inst $padding
+    foreach inst $movable {
+      set spot [sdp::take_nearest rows $inst $padding]
+      if {$spot eq ""} {
+        $group removeInst $inst
+        sdp::set_property $group sdp_left [concat [sdp::property_value $group sdp_left] [list [$inst getName]]]
+        incr released
+        continue
       }
+      sdp::put_on $inst $spot
     }
     foreach buffer $buffers {
       set spot [sdp::take_nearest rows $buffer $padding]
       if {$spot ne ""} {
-        lassign $spot x y orient
-        $buffer setOrient $orient
-        $buffer setLocation $x $y
+        sdp::put_on $buffer $spot
         $group addInst $buffer
         set bbox [$buffer getBBox]
         lappend unmoving [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $group PLACED]
@@ -77,15 +82,29 @@ proc sdp::guard_begin {} {
       }
     }
   }
-  puts "guard: [llength $guard_locked] array cells locked, $adopted of $offered buffers in array regions adopted"
+  puts "guard: [llength $guard_locked] array cells locked, $adopted of $offered buffers in array regions adopted,\
+      $released group cells without room released"
   return [llength $guard_locked]
+}
+
+# a cell mirrored about a vertical axis stays mirrored on a row of its own parity
+proc sdp::put_on {inst spot} {
+  lassign $spot x y orient
+  set mirrored [dict get {R0 MY MX R180} $orient]
+  set now [$inst getOrient]
+  if {$now ne $orient && !($now eq $mirrored && [[$inst getMaster] getSymmetryY])} {
+    $inst setOrient $orient
+  }
+  if {[$inst getLocation] ne [list $x $y]} {
+    $inst setLocation $x $y
+  }
 }
 
 # buffers that repair added on the nets of MEMBERS inside BOXES, the one
 # nearest an array cell of its net first
 proc sdp::new_buffers {group members boxes} {
   set known {}
-  foreach name [sdp::property_value $group sdp_known] {
+  foreach name [concat [sdp::property_value $group sdp_known] [sdp::property_value $group sdp_left]] {
     dict set known $name 1
   }
   set distance {}
@@ -310,10 +329,13 @@ proc sdp::integrity {args} {
   set lines {}
   set total 0
   set on_site 0
+  set block [ord::get_db_block]
   foreach group [sdp::array_groups] {
     set count 0
     set good 0
-    foreach inst [$group getInsts] {
+    set released [lmap name [sdp::property_value $group sdp_left] {$block findInst $name}]
+    foreach inst [concat [$group getInsts] $released] {
+      if {$inst eq "NULL"} continue
       set site [sdp::property_value $inst sdp_site]
       if {$site eq ""} continue
       incr count

@@ -22,100 +22,9 @@ if {$group eq ""} {
 }
 set region [$group getRegion]
 check::equal [$region getRegionType] INCLUSIVE "type of region [$region getName]"
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc box_list {region} {
   return [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-}
-
-proc inside {inst boxes} {
-  set bbox [$inst getBBox]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc overlaps {inst boxes} {
-  set bbox [$inst getBBox]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# free runs of sites inside BOXES as {row x0 x1}; only grouped, fixed and
-# locked cells and hard blockages take sites, since detailed placement moves
-# every other cell out of a region
-proc free_runs {boxes} {
-  set block [db::block]
-  set taken {}
-  foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {$status in {NONE UNPLACED}} continue
-    if {[$inst getGroup] eq "NULL" && $status in {PLACED SUGGESTED}} continue
-    if {[overlaps $inst $boxes]} {
-      set bbox [$inst getBBox]
-      lappend taken [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      set bbox [$blockage getBBox]
-      lappend taken [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-    }
-  }
-
-  set runs {}
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] origin y
-    set spacing [$row getSpacing]
-    set top [expr {$y + [[$row getSite] getHeight]}]
-    set row_taken [lmap box $taken {
-      expr {[lindex $box 1] < $top && [lindex $box 3] > $y ? $box : [continue]}
-    }]
-    set open {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$y < $y0 || $top > $y1} continue
-      set first [expr {max(0, ($x0 - $origin + $spacing - 1) / $spacing)}]
-      set end [expr {min([$row getSiteCount], ($x1 - $origin) / $spacing)}]
-      for {set site $first} {$site < $end} {incr site} {
-        set left [expr {$origin + $site * $spacing}]
-        set right [expr {$left + $spacing}]
-        set used 0
-        foreach cell $row_taken {
-          if {$left < [lindex $cell 2] && $right > [lindex $cell 0]} {
-            set used 1
-            break
-          }
-        }
-        if {!$used} {
-          dict set open $site 1
-        }
-      }
-    }
-    set start ""
-    foreach site [lsort -integer [dict keys $open]] {
-      if {$start eq "" || $site != $last + 1} {
-        if {$start ne ""} {
-          lappend runs [list $row [expr {$origin + $start * $spacing}] [expr {$origin + ($last + 1) * $spacing}]]
-        }
-        set start $site
-      }
-      set last $site
-    }
-    if {$start ne ""} {
-      lappend runs [list $row [expr {$origin + $start * $spacing}] [expr {$origin + ($last + 1) * $spacing}]]
-    }
-  }
-  return $runs
 }
 
 # locked cells of the group that leave every free run shorter than WIDTH
@@ -129,7 +38,7 @@ proc fill_runs {group boxes width} {
     lappend masters $master
   }
   set count 0
-  foreach run [free_runs $boxes] {
+  foreach run [region::free_runs $boxes] {
     lassign $run row x0 x1
     set spacing [$row getSpacing]
     set sites [expr {($x1 - $x0) / $spacing}]
@@ -160,6 +69,12 @@ proc fill_runs {group boxes width} {
     }
   }
   return $count
+}
+
+proc longest_run {boxes} {
+  return [tcl::mathfunc::max 0 {*}[lmap run [region::free_runs $boxes] {
+    expr {([lindex $run 2] - [lindex $run 1]) / [[lindex $run 0] getSpacing]}
+  }]]
 }
 
 proc in_group {inst} {
@@ -198,7 +113,7 @@ $buffer setLocation {*}[[$driver getInst] getLocation]
 $buffer setPlacementStatus PLACED
 set width [expr {[$buffer_master getWidth] / [[lindex [$block getRows] 0] getSpacing]}]
 check::note "buffered [ex::plain [$net getName]] of [ex::plain [[$driver getInst] getName]], $width sites"
-check::that {[overlaps $buffer [box_list $region]]} "test case: the buffer lies outside region [$region getName]"
+check::that {[region::overlaps $buffer [box_list $region]]} "test case: the buffer lies outside region [$region getName]"
 
 # the region's layout
 set boxes [box_list $region]
@@ -207,24 +122,32 @@ switch $layout {
     check::note "[fill_runs $group $boxes $width] cells fill region [$region getName]"
   }
   parts {
-    check::note "[fill_runs $group $boxes $width] cells fill the first box of region [$region getName]"
-    set first_box [lindex $boxes 0]
-    lassign $first_box x0 y0 x1 y1
-    set extra [list $x1 $y0 [expr {$x1 + 4 * $width * [[lindex [$block getRows] 0] getSpacing]}] [expr {$y0 + 3 * $row_height}]]
-    odb::dbBox_create $region {*}$extra
-    set boxes [box_list $region]
-    check::equal [lsort $boxes] [lsort [list $first_box $extra]] "test case: boxes of region [$region getName]"
+    # every box is filled but the free one furthest from the buffer, which
+    # the guard must then find
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set spare ""
+    set spare_distance -1
+    foreach box $boxes {
+      lassign $box x0 y0
+      set distance [expr {abs($x0 - $buffer_x) + abs($y0 - $buffer_y)}]
+      if {$distance > $spare_distance && ![region::overlaps $buffer [list $box]] && [longest_run [list $box]] >= $width} {
+        set spare $box
+        set spare_distance $distance
+      }
+    }
+    if {$spare eq ""} {
+      check::stop "test case: no box of region [$region getName] away from the buffer holds it"
+    }
+    set filled [lmap box $boxes {expr {$box eq $spare ? [continue] : $box}}]
+    check::note "[fill_runs $group $filled $width] cells fill region [$region getName] but box {$spare}"
   }
 }
-set runs [free_runs $boxes]
 set free 0
-set longest 0
-foreach run $runs {
+foreach run [region::free_runs $boxes] {
   lassign $run row x0 x1
-  set sites [expr {($x1 - $x0) / [$row getSpacing]}]
-  incr free $sites
-  set longest [expr {max($longest, $sites)}]
+  incr free [expr {($x1 - $x0) / [$row getSpacing]}]
 }
+set longest [longest_run $boxes]
 check::note "region [$region getName]: $free free sites, longest run $longest"
 if {$layout eq "full"} {
   check::that {$free >= $width && $longest < $width} \
@@ -233,10 +156,7 @@ if {$layout eq "full"} {
   check::that {$longest >= $width} "test case: no run of $width free sites in region [$region getName]"
 }
 if {$layout eq "parts"} {
-  set first_runs [free_runs [list $first_box]]
-  check::that {[tcl::mathfunc::max 0 {*}[lmap run $first_runs {
-    expr {([lindex $run 2] - [lindex $run 1]) / [[lindex $run 0] getSpacing]}
-  }]] < $width} "test case: the first box still holds the buffer"
+  check::that {[longest_run $filled] < $width} "test case: a filled box still holds the buffer"
 }
 
 # guard, detailed placement, guard
@@ -247,6 +167,11 @@ if {$outcome ne "ok"} {
 }
 set expected [expr {$layout eq "full" ? "" : [$group getName]}]
 check::equal [in_group $buffer] $expected "group of the buffer inside the guard"
+if {$layout ne "full"} {
+  set target [expr {$layout eq "parts" ? [list $spare] : $boxes}]
+  check::that {[region::inside $buffer $target]} "the adopted buffer at [$buffer getLocation] is off its free run inside the guard"
+  region::check_apart $buffer $group "inside the guard the adopted buffer"
+}
 set locked {}
 foreach inst [$group getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -267,18 +192,18 @@ dict for {name location} $locked {
   check::equal [[db::inst $name] getLocation] $location "location of locked [ex::plain $name]"
 }
 foreach inst [$group getInsts] {
-  check::that {[inside $inst $boxes]} "[ex::plain [$inst getName]] of [$group getName] outside its region"
+  check::that {[region::inside $inst $boxes]} "[ex::plain [$inst getName]] of [$group getName] outside its region"
 }
 check::equal [in_group $buffer] $expected "group of the buffer after detailed placement"
 switch $layout {
   room {
-    check::that {[inside $buffer $boxes]} "the adopted buffer outside region [$region getName]"
+    check::that {[region::inside $buffer $boxes]} "the adopted buffer outside region [$region getName]"
   }
   parts {
-    check::that {[inside $buffer [list $extra]]} "the adopted buffer outside the second box"
+    check::that {[region::inside $buffer [list $spare]]} "the adopted buffer outside the free box {$spare}"
   }
   full {
-    check::that {![overlaps $buffer $boxes]} "the buffer left in the full region"
+    check::that {![region::overlaps $buffer $boxes]} "the buffer left in the full region"
   }
 }
 lassign [$buffer getLocation] x y
