@@ -912,7 +912,8 @@ and never grows a region:
 4. Candidates are taken in order of their distance to the nearest array cell
    on their nets, ties by name. Each is placed on the site nearest its
    location in a run, on a row of its own site, that holds its width and
-   padding on both sides. It takes the orientation of that row, joins the
+   padding on both sides. It takes the orientation of that row, or keeps a
+   mirrored one (FN or S) that the row and its master allow, joins the
    group, and its sites are then taken.
 5. A candidate that no run holds stays outside the group, and detailed
    placement moves it out of the region.
