@@ -41,10 +41,16 @@ guard, which keeps the array cells on their planned sites.
    * - ``5_2_route`` onward
      - unchanged
 
-The guard locks every array cell whose master repair left unchanged, adopts
-new buffers on array nets into the array's group where the region has room,
-and unlocks the cells afterwards. On a database without the tool's groups it
-changes nothing, so the same flow serves the baseline.
+Each array's region is made of tight boxes, one for each run of array cells
+and their padding in a row, because detailed placement keeps every cell
+outside a group off a region's sites. The guard locks every array cell whose
+master repair left unchanged, and unlocks it afterwards. It moves resized
+array cells and new buffers on array nets that lie on the region onto free
+runs of the region, adopting the buffers into the group. A cell that no run
+holds is released from the group, named in the group's ``sdp_left``
+property, and moved out of the region by detailed placement. On a database
+without the tool's groups the guard changes nothing, so the same flow serves
+the baseline.
 
 The vu flow shows the wiring. ``flow/vu/config.mk`` sets
 ``PRE_DETAIL_PLACE_TCL`` and ``PRE_GLOBAL_ROUTE_TCL`` to
@@ -294,7 +300,8 @@ Outputs
      - the engine's answers: extraction, site model, candidates, and every
        structure answered, in order
    * - ``sdp.def``
-     - REGIONS (one rectangle per part), the moved COMPONENTS and the GROUPS
+     - REGIONS (one box per run of array cells and padding in a row), the
+       moved COMPONENTS and the GROUPS
    * - ``changes.tcl``
      - the change list, for replay
    * - ``report.txt``
@@ -343,7 +350,8 @@ placement figures above.
 **Arrays.** Every array that was answered, with its datapath, trial,
 outcome, cell count, bands and parts. A part is written
 ``BAND:BITLO-BITHI(X0,Y0 X1,Y1)`` in database units. An array with several
-parts is folded across a cut.
+parts is folded across a cut. The parts are the engine's boxes, and the
+region boxes in the database, ``sdp.def`` and ``changes.tcl`` are tighter.
 
 **Wire.** The weighted wire in um of every lane that got a derived array, at
 its array sites (``derived``) and at global placement (``global``), with
@@ -450,12 +458,13 @@ running the tool again:
 
 The file holds one command per edit, keyed by instance name:
 ``sdp::replay_header`` with the digest of the start database, then
-``sdp::replay_region`` once per array part, ``sdp::replay_group`` once per
-array and ``sdp::replay_place`` once per moved cell, with its group or ``-``
-for a displaced cell. It is evaluated in a safe interpreter that knows only
-these four commands. Nothing is applied until the whole file has been read
-and checked, and an edit that the database refuses undoes the replay. A
-replay on the start gives the placement, regions and groups of the run.
+``sdp::replay_region`` once per box of an array's region,
+``sdp::replay_group`` once per array and ``sdp::replay_place`` once per
+moved cell, with its group or ``-`` for a displaced cell. It is evaluated in
+a safe interpreter that knows only these four commands. Nothing is applied
+until the whole file has been read and checked, and an edit that the
+database refuses undoes the replay. A replay on the start gives the
+placement, regions and groups of the run.
 
 The digest covers the placement and the connectivity of every instance, but
 not the wiring. A netlist drop changes it, so a change list is refused after
@@ -586,12 +595,12 @@ issues.
 Worked example on the reduced vu
 ================================
 
-The example below was run at commit ``ed6f85c`` on a checkout exported from
-that commit, with its own engine build and work folders, on a loaded machine
-with ``NUM_CORES=3``. The engine and the front end did not change between
-that commit and ``dba64b6``. The reduced vu has two 8-bit lanes, a
-four-entry register file and two SRAM banks, and meets its relaxed clocks
-(1000 ps core, 1500 ps host), so ``flow/vu/sdp-ci.cfg`` sets
+The example below was run on checkouts exported from two commits, each
+with its own engine build and work folders, on a loaded machine with
+``NUM_CORES=3``. The start was built at ``ed6f85c``, and the rest was run at
+``6418014``, whose sources of the start are the same. The reduced vu has two
+8-bit lanes, a four-entry register file and two SRAM banks, and meets its
+relaxed clocks (1000 ps core, 1500 ps host), so ``flow/vu/sdp-ci.cfg`` sets
 ``candidate_fraction 1`` to make every datapath a candidate.
 
 The start was built by the CI script, which runs synthesis, floorplan and
@@ -618,7 +627,7 @@ The tool was then run with the commands of ``flow/vu/ci_sdp.sh``:
    SDP_RESULT_ODB=WORK/sdp/results/asap7/vu/base/3_3_place_gp.odb \
      openroad -no_init -no_splash -exit tcl/run_sdp.tcl >WORK/sdp/sdp.log 2>&1
 
-It took 68 s. The log holds the Liberty warnings of the kit, the three
+It took 61 s. The log holds the Liberty warnings of the kit, the three
 ``repair_design`` tables of the scratch repairs (the start and two
 confirmation passes) and the result line. The tool writes no line per trial
 to the log, so progress is read from ``report.txt`` afterwards.
@@ -639,7 +648,7 @@ Five of the twelve datapath lines are shown:
 
    sdp: done
    digest 82e19038e4738e5533beeb9075d62e983ace77eb159aa404745c9a2c384c6bbf
-   time 67.0 s
+   time 60.0 s
 
    datapaths
    id       structure lane  width  cells  regularity wns      tns_share anchor    ordered-by
@@ -655,7 +664,7 @@ the 96 cells of its array and 20 displaced cells:
 
 .. code-block:: text
 
-   trial 1 arrays a1: kept, 1.7 s (plan 0.0 s, 116 cells moved, 169 nets estimated again), reserve 40 hold buffers, 1 endpoints with negative hold
+   trial 1 arrays a1: kept, 2.1 s (plan 0.0 s, 116 cells moved, 169 nets estimated again), reserve 40 hold buffers, 1 endpoints with negative hold
      scene                  setup setup_after           tns     tns_after        hold  hold_after
      func_slow            166.971     166.971         0.000         0.000      12.149      12.149
      func_fast            577.013     577.013         0.000         0.000      -0.171      -0.171
@@ -672,7 +681,7 @@ scene lines is shown):
 .. code-block:: text
 
    confirmation
-     route, 2 passes, 27.7 s
+     route, 2 passes, 25.5 s
      scene                  setup setup_after           tns     tns_after        hold  hold_after
      func_slow            137.644     137.644         0.000         0.000      14.987      14.553
 
@@ -712,27 +721,37 @@ lanes appear cell by cell:
    _5041_	2	shared_cell	32
    _5400_	4	wire_longer	1.109
 
-The change list holds 178 commands: the header, two regions, two groups and
-173 placements (126 array cells and 47 displaced cells). Replayed on the
-start in a fresh process, it gave every instance the location, orientation
-and status of the run's result, and the two groups with 96 and 30 cells.
-On the start of an earlier build of the reduced vu it was refused:
+The change list holds 225 commands: the header, 49 region boxes (32 for
+``a1`` and 17 for ``a2``), two groups and 173 placements (126 array cells and
+47 displaced cells). Each box covers one row of an array's cells and
+padding, so the part of ``a1`` that spans 65 rows becomes 32 boxes of one row
+each:
 
 .. code-block:: text
 
-   sdp: replayed 178 commands from .../sdp/changes.tcl
+   sdp::replay_region sdp_a1 55836 68310 57024 68580
+   sdp::replay_region sdp_a1 55836 73710 57024 73980
+
+Replayed on the start in a fresh process, the list gave every instance the
+location, orientation and status of the run's result, and the same 49
+region boxes and two groups of 96 and 30 cells. On the start of an earlier
+build of the reduced vu it was refused:
+
+.. code-block:: text
+
+   sdp: replayed 225 commands from .../sdp/changes.tcl
    SDP-008: .../sdp/changes.tcl is for database 82e19038e4738e5533beeb9075d62e983ace77eb159aa404745c9a2c384c6bbf, this one is b8fbd1af19c358d1885848daa1e8a051f617c9e14f553e9d9612ea57b19e26a8
 
 The downstream flow was run as in ``flow/vu/ci_sdp.sh`` (``3_4_place_resized``
 through ``5_1_grt`` with ``VU_GUARD`` set to ``tcl/sdp.tcl``) and took
-209 s. The guard ran around each of the three commands of detailed placement,
+184 s. The guard ran around each of the three commands of detailed placement,
 twice in the tree stage and twice in global routing. No new buffer lay in
 an array region in this block, so none was adopted:
 
 .. code-block:: text
 
    guard: detailed placement runs inside sdp::guard_begin and sdp::guard_end
-   guard: 126 array cells locked, 0 of 0 buffers in array regions adopted
+   guard: 126 array cells locked, 0 of 0 buffers in array regions adopted, 0 group cells without room released
 
 On ``5_1_grt.odb``, ``check_placement -verbose`` reported nothing,
 ``sdp::integrity -out`` found every array cell on its planned site, and the
@@ -745,7 +764,7 @@ global route had no overflow (the last three figures of its total line):
    sdp_a2           30     30 1.0000
    all             126    126 1.0000
    integrity: 1.000000
-   Total           988734         36808            3.72%             0 /  0 /  0
+   Total           988744         33582            3.40%             0 /  0 /  0
 
 A second run with ``max_trials 1`` and ``confirm none`` added to a copy of
 the configuration stopped after trial 1. The candidates after it were left
@@ -765,7 +784,7 @@ because that database already holds the arrays' regions:
 
 .. code-block:: text
 
-   SDP-006: ../errors/bad.cfg:10: unknown setting 'wire_shares'
+   SDP-006: ../errors/bad2.cfg:10: unknown setting 'wire_shares'
    SDP-013: the database already holds region sdp_a1
 
 In both cases ``report.txt`` held ``sdp: error SDP-006`` (or ``SDP-013``),
