@@ -46,9 +46,10 @@ and their padding in a row, because detailed placement keeps every cell
 outside a group off a region's sites. The guard locks every array cell whose
 master repair left unchanged, and unlocks it afterwards. It moves resized
 array cells and new buffers on array nets that lie on the region onto free
-runs of the region, adopting the buffers into the group. A cell that no run
-holds is released from the group, named in the group's ``sdp_left``
-property, and moved out of the region by detailed placement. On a database
+runs of the region, adopting the buffers into the group. A group cell that
+no run holds is released from the group and named in its ``sdp_left``
+property, and a new buffer that no run holds stays outside the group.
+Detailed placement then moves either out of the region. On a database
 without the tool's groups the guard changes nothing, so the same flow serves
 the baseline.
 
@@ -104,7 +105,7 @@ check of the CI start.
 
 ``source tcl/sdp.tcl`` loads the front end. It runs the engine named by the
 environment variable ``SDP_ENGINE`` or, when that is unset,
-``build/cmake/engine/sdp-engine`` beside ``tcl/``. ``flow.sh sdp`` takes
+``build/cmake/engine/sdp-engine`` in the checkout that holds ``tcl/``. ``flow.sh sdp`` takes
 ``SDP_ENGINE`` too, and stops with ``no engine at ..., run make engine`` when
 the binary is missing. Build the engine from the same checkout as ``tcl/``,
 because a plan line that the front end does not know stops the run
