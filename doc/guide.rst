@@ -105,11 +105,11 @@ check of the CI start.
 
 ``source tcl/sdp.tcl`` loads the front end. It runs the engine named by the
 environment variable ``SDP_ENGINE`` or, when that is unset,
-``build/cmake/engine/sdp-engine`` in the checkout that holds ``tcl/``. ``flow.sh sdp`` takes
-``SDP_ENGINE`` too, and stops with ``no engine at ..., run make engine`` when
-the binary is missing. Build the engine from the same checkout as ``tcl/``,
-because a plan line that the front end does not know stops the run
-(``SDP-011``).
+``build/cmake/engine/sdp-engine`` in the checkout that holds ``tcl/``.
+``flow.sh sdp`` takes ``SDP_ENGINE`` too, and stops with ``no engine at ...,
+run make engine`` when the binary is missing. Build the engine from the same
+checkout as ``tcl/``, because a plan line that the front end does not know
+stops the run (``SDP-011``).
 
 Running the tool
 ================
