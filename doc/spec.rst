@@ -551,10 +551,49 @@ within one row of its pin wherever the channel beside the pins has room.
 Pin alignment is one term of the cost, not a separate search. The cost
 written in the plan leaves out the second term.
 
+A slice takes at most 64 tracks. Its span is found by trying in turn the
+fewest tracks whose usable sites hold its padded width and the next three,
+then by a binary search up to 64 tracks or the band's end.
+
 When no assignment is feasible, the box is widened by half its width and
 half its height on each side and the tracks are formed again, up to four
 times. A lane that still has no feasible assignment is left as ``no_fit``,
 with the widest band whose tracks were used, in sites.
+
+**Strips.** Global placement often packs several bits of a free lane into
+one row, or spreads each bit over many rows. A free lane whose bits run up
+the rows is therefore also laid out in strips, in which slices lie side by
+side along the row. The box (as for tracks, without widening) is cut in
+each band into strips of h rows, starting at the first row in bit
+direction, and each strip into sub-tracks of w sites. The sub-tracks stand
+in for tracks in the assignment and along the slice. They are ordered band
+by band in bit direction, strip by strip, and within a strip along the row,
+with the direction reversed in every other strip of the band (serpentine).
+Consecutive sub-tracks therefore always touch, so the carry between
+neighbouring bits stays short and a slice that wraps into the next strip
+stays in one piece, where a raster order would split it across the box.
+
+The width w is the larger of two figures, each rounded up: the strips
+times the sites of the box in each band, summed over the bands and divided
+by 1024, and the sites of the widest padded slice divided by 32 h.
+The distance of a point to a sub-track more than one row high is measured
+to its outline in y instead of its centre line. In a strip a slice takes at
+least as many sites along the row as its widest padded cell and as its
+padded width over h, rounded up. A strip layout whose slices cannot all get
+that many sites in the box is not tried. Spans start as the fewest
+sub-tracks with that many sites along the row and enough usable sites. The
+assignment is solved, each slice that it takes is packed at its start and
+its span raised to the packing rule where needed, and the assignment is
+solved again, until every slice taken fits.
+
+Whole tracks come first, and their array is kept wherever it passes the
+``wire_longer`` rule below, so that a lane whose slices fill whole rows
+keeps them. Otherwise strips of 1 row and of a quarter, a half and all of
+the rows of the lane's footprint (rounded up) are tried, each starting at
+either end of the row. Of the feasible layouts, whole tracks included, the
+one whose array has the least derived weighted wire is kept, and of equal
+figures the first in that order, left before right. Anchored lanes and lanes
+whose bits run along the row take whole tracks only.
 
 **Folding.** Because removed tracks are skipped, an array can fold across a
 cut. A part is a maximal run of slices, consecutive in bit order, whose
@@ -573,8 +612,12 @@ passes then set each target to the median, over the cell's nets, of the
 middle in x of the net's other pins (the lane's cells where they are placed)
 and place the slices again on the same rows. With bits along the row, the
 cells of a slice are split among the rows of its site columns in the same
-way by global-placement y. The packing rule for span(s, t) is the first
-placement with every cell pushed as far left as it goes.
+way by global-placement y, and in a strip among the rows of its sub-tracks,
+each row over the sites of the slice's sub-tracks in it. Where a cell
+overruns its share of a short row, each row in turn takes the cells in
+order of y while its usable sites hold their padded width. The packing rule
+for span(s, t) is the first placement with every cell pushed as far left as
+it goes.
 
 **Wire figures.** The weighted wire of a lane is the sum over the signal
 nets of its slice cells, clock, reset, control and nets of more than 64 pins
@@ -1178,8 +1221,10 @@ when at least one lane got an array, followed by its ``array``, ``part``,
      - last line
 
 The PITCH of a derived array is the number of tracks that its slices take
-over its bits. A ``candidate`` record is written for every lane of a
-structure with a critical lane, in rank order, and only the first
+over its bits. A derived array in strips has AXIS ``sites`` and PITCH the
+sites along the row of its slices' sub-tracks over its bits. A
+``candidate`` record is written for every lane of a structure with a
+critical lane, in rank order, and only the first
 ``max_trials`` trials are planned. A candidate cell that has neither an
 array nor a ``left`` record is left by the front end as ``not_tried``. A
 shared cell that serves one datapath only moves with that datapath's array

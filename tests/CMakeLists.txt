@@ -78,10 +78,10 @@ sdp_test(engine_wire_guard LABEL unit
 sdp_test(engine_shared_cells LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/shared_cells.tcl)
 
-# derived arrays: track capacity, folding across a cut, mirrored copies
-# and pin alignment beside two SRAMs
+# derived arrays: track capacity, folding across a cut, slices side by side
+# in strips, mirrored copies and pin alignment beside two SRAMs
 
-foreach(case channel fold)
+foreach(case channel fold strips)
   sdp_test(engine_derived_${case} LABEL unit
     COMMAND ${TCLSH} ${TESTS_DIR}/engine/derived_${case}.tcl)
 endforeach()

@@ -18,6 +18,7 @@ constexpr int widenings = 4;
 constexpr int longestSpan = 64;
 constexpr int spanTries = 4;
 constexpr int refinements = 3;
+constexpr long long maxSubTracks = 1024;
 
 Coord gapTo(Coord value, Coord lo, Coord hi) {
   return value < lo ? lo - value : value > hi ? value - hi : 0;
@@ -29,7 +30,8 @@ bool symmetricY(const Master& master) {
 
 }  // namespace
 
-std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool descending) const {
+std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool descending,
+                                              const Shape& shape) const {
   const Snapshot& s = snapshot_;
 
   // footprint of the slice cells at global placement, with the pins of an
@@ -117,6 +119,41 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
     });
 
   std::vector<Track> tracks;
+  if (shape.stripRows > 0) {
+    // sub-tracks small enough that the widest slice takes at most half the
+    // longest span, and few enough to keep the assignment quick
+    const int h = shape.stripRows;
+    long long area = 0;
+    for (const Band* band : bands) {
+      int rows = std::min(band->rowHi, rowHi) - std::max(band->rowLo, rowLo) + 1;
+      int width = std::min(band->siteHi, siteHi) - std::max(band->siteLo, siteLo);
+      if (rows > 0 && width > 0) area += static_cast<long long>((rows + h - 1) / h) * width;
+    }
+    int width = static_cast<int>(std::max<long long>(1, (area + maxSubTracks - 1) / maxSubTracks));
+    width = std::max(width, (shape.widest + h * longestSpan / 2 - 1) / (h * longestSpan / 2));
+
+    if (descending) std::reverse(bands.begin(), bands.end());
+    for (const Band* band : bands) {
+      int r0 = std::max(band->rowLo, rowLo), r1 = std::min(band->rowHi, rowHi);
+      int k0 = std::max(band->siteLo, siteLo), k1 = std::min(band->siteHi, siteHi);
+      if (r0 > r1 || k0 >= k1) continue;
+      for (int strip = 0; strip * h <= r1 - r0; ++strip) {
+        int lo = descending ? std::max(r0, r1 - (strip + 1) * h + 1) : r0 + strip * h;
+        int hi = descending ? r1 - strip * h : std::min(r1, r0 + (strip + 1) * h - 1);
+        std::vector<Track> row;
+        for (int k = k0; k < k1; k += width) {
+          Track track{band->id, lo, hi, k, std::min(k + width, k1), 0};
+          for (int r = lo; r <= hi; ++r)
+            for (int q = track.siteLo; q < track.siteHi; ++q) track.usable += usableSite(r, q);
+          if (track.usable) row.push_back(track);
+        }
+        if (shape.leftFirst == (strip % 2 == 1)) std::reverse(row.begin(), row.end());
+        tracks.insert(tracks.end(), row.begin(), row.end());
+      }
+    }
+    return tracks;
+  }
+
   for (const Band* band : bands) {
     int r0 = std::max(band->rowLo, rowLo), r1 = std::min(band->rowHi, rowHi);
     int k0 = std::max(band->siteLo, siteLo), k1 = std::min(band->siteHi, siteHi);
@@ -138,25 +175,27 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
   return tracks;
 }
 
-// the rows of a slice on count tracks from first, lowest row first
-std::vector<Placer::Segment> Placer::segmentsOf(const Lane& lane, const std::vector<Track>& tracks,
-                                                int first, int count) const {
-  std::vector<Segment> segments;
-  if (lane.rowsAxis) {
-    for (int j = first; j < first + count; ++j)
-      segments.push_back({tracks[j].row, tracks[j].siteLo, tracks[j].siteHi, tracks[j].usable});
-  } else {
-    int lo = INT_MAX, hi = INT_MIN;
-    for (int j = first; j < first + count; ++j)
-      lo = std::min(lo, tracks[j].siteLo), hi = std::max(hi, tracks[j].siteHi);
-    for (int r = tracks[first].row; r <= tracks[first].rowHi; ++r) {
-      Segment segment{r, lo, hi, 0};
-      for (int k = lo; k < hi; ++k) segment.usable += usableSite(r, k);
-      segments.push_back(segment);
+// the rows of a slice on count tracks from first, lowest row first, each
+// the span of its tracks' sites in that row
+std::vector<Placer::Segment> Placer::segmentsOf(const std::vector<Track>& tracks, int first,
+                                                int count) const {
+  std::map<int, std::pair<int, int>> rows;
+  for (int j = first; j < first + count; ++j)
+    for (int r = tracks[j].row; r <= tracks[j].rowHi; ++r) {
+      auto found = rows.find(r);
+      if (found == rows.end()) {
+        rows[r] = {tracks[j].siteLo, tracks[j].siteHi};
+      } else {
+        found->second.first = std::min(found->second.first, tracks[j].siteLo);
+        found->second.second = std::max(found->second.second, tracks[j].siteHi);
+      }
     }
+  std::vector<Segment> segments;
+  for (const auto& [row, sites] : rows) {
+    Segment segment{row, sites.first, sites.second, 0};
+    for (int k = sites.first; k < sites.second; ++k) segment.usable += usableSite(row, k);
+    segments.push_back(segment);
   }
-  std::sort(segments.begin(), segments.end(),
-            [](const Segment& a, const Segment& b) { return a.row < b.row; });
   return segments;
 }
 
@@ -233,70 +272,92 @@ bool Placer::fitSlice(const std::vector<LaneCell>& cells, const std::vector<Segm
     before += width;
   }
 
-  for (size_t g = 0; g < segments.size(); ++g) {
-    const Segment& segment = segments[g];
-    auto& list = share[g];
-    const std::vector<Coord>& wanted = targetX ? *targetX : centerX_;
-    std::sort(list.begin(), list.end(), [&](const LaneCell* a, const LaneCell* b) {
-      if (wanted[a->inst] != wanted[b->inst]) return wanted[a->inst] < wanted[b->inst];
-      if (a->stage != b->stage) return a->stage < b->stage;
-      return s.insts[a->inst].name < s.insts[b->inst].name;
-    });
-    size_t n = list.size();
-    std::vector<Orient> orient(n);
-    std::vector<int> at(n), end(n);
-    int cursor = segment.siteLo;
-    for (size_t i = 0; i < n; ++i) {
-      orient[i] = sites_.orientFor(list[i]->master, segment.row, mirrored);
-      at[i] = fitFrom(segment, *list[i], cursor, orient[i], &end[i]);
-      if (at[i] < 0) return false;
-      cursor = end[i];
-    }
-    if (!place) continue;
+  SliceFit out;
+  auto placeShares = [&](std::vector<std::vector<const LaneCell*>>& share) {
+    out = SliceFit();
+    for (size_t g = 0; g < segments.size(); ++g) {
+      const Segment& segment = segments[g];
+      auto& list = share[g];
+      const std::vector<Coord>& wanted = targetX ? *targetX : centerX_;
+      std::sort(list.begin(), list.end(), [&](const LaneCell* a, const LaneCell* b) {
+        if (wanted[a->inst] != wanted[b->inst]) return wanted[a->inst] < wanted[b->inst];
+        if (a->stage != b->stage) return a->stage < b->stage;
+        return s.insts[a->inst].name < s.insts[b->inst].name;
+      });
+      size_t n = list.size();
+      std::vector<Orient> orient(n);
+      std::vector<int> at(n), end(n);
+      int cursor = segment.siteLo;
+      for (size_t i = 0; i < n; ++i) {
+        orient[i] = sites_.orientFor(list[i]->master, segment.row, mirrored);
+        at[i] = fitFrom(segment, *list[i], cursor, orient[i], &end[i]);
+        if (at[i] < 0) return false;
+        cursor = end[i];
+      }
+      if (!place) continue;
 
-    // latest start of each cell that leaves room for the rest
-    std::vector<int> latest(at);
-    int limit = segment.siteHi;
-    for (size_t i = n; i-- > 0;) {
-      const LaneCell& cell = *list[i];
-      for (int k = limit - cell.width; k >= at[i]; --k) {
-        bool open = true;
-        for (int q = k; q < k + cell.width && open; ++q) open = usableSite(segment.row, q);
-        if (!open || !sites_.clearOfVias(cell.master, segment.row, k, orient[i])) continue;
-        if (paddingEnd(segment.row, k + cell.width, cell.pad, limit) < 0) continue;
-        latest[i] = k;
-        break;
+      // latest start of each cell that leaves room for the rest
+      std::vector<int> latest(at);
+      int limit = segment.siteHi;
+      for (size_t i = n; i-- > 0;) {
+        const LaneCell& cell = *list[i];
+        for (int k = limit - cell.width; k >= at[i]; --k) {
+          bool open = true;
+          for (int q = k; q < k + cell.width && open; ++q) open = usableSite(segment.row, q);
+          if (!open || !sites_.clearOfVias(cell.master, segment.row, k, orient[i])) continue;
+          if (paddingEnd(segment.row, k + cell.width, cell.pad, limit) < 0) continue;
+          latest[i] = k;
+          break;
+        }
+        limit = latest[i];
       }
-      limit = latest[i];
-    }
-    std::vector<int> chosen(n), chosenEnd(n);
-    bool near = true;
-    cursor = segment.siteLo;
-    for (size_t i = 0; i < n && near; ++i) {
-      const LaneCell& cell = *list[i];
-      int target = sites_.siteAt(wanted[cell.inst] - s.masters[cell.master].width / 2 +
-                                 sites_.siteWidth() / 2);
-      int from = std::max(cursor, std::min(target, latest[i]));
-      chosen[i] = fitFrom(segment, cell, from, orient[i], &chosenEnd[i]);
-      near = chosen[i] >= 0 && chosen[i] <= latest[i];
-      cursor = chosenEnd[i];
-    }
-    if (!near) chosen = at, chosenEnd = end;
-    for (size_t i = 0; i < n; ++i) {
-      const LaneCell& cell = *list[i];
-      fit->cells.push_back(
-          {cell.inst, sites_.siteX(chosen[i]), sites_.rowY(segment.row), orient[i]});
-      // masked sites inside the padding belong to no run
-      int from = chosen[i];
-      for (int k = chosen[i]; k <= chosenEnd[i]; ++k) {
-        if (k < chosenEnd[i] && sites_.state(segment.row, k) == SiteState::Free) continue;
-        if (k > from) fit->runs.push_back({segment.row, from, k});
-        from = k + 1;
+      std::vector<int> chosen(n), chosenEnd(n);
+      bool near = true;
+      cursor = segment.siteLo;
+      for (size_t i = 0; i < n && near; ++i) {
+        const LaneCell& cell = *list[i];
+        int target = sites_.siteAt(wanted[cell.inst] - s.masters[cell.master].width / 2 +
+                                   sites_.siteWidth() / 2);
+        int from = std::max(cursor, std::min(target, latest[i]));
+        chosen[i] = fitFrom(segment, cell, from, orient[i], &chosenEnd[i]);
+        near = chosen[i] >= 0 && chosen[i] <= latest[i];
+        cursor = chosenEnd[i];
       }
-      fit->padding += cell.pad;
+      if (!near) chosen = at, chosenEnd = end;
+      for (size_t i = 0; i < n; ++i) {
+        const LaneCell& cell = *list[i];
+        out.cells.push_back(
+            {cell.inst, sites_.siteX(chosen[i]), sites_.rowY(segment.row), orient[i]});
+        // masked sites inside the padding belong to no run
+        int from = chosen[i];
+        for (int k = chosen[i]; k <= chosenEnd[i]; ++k) {
+          if (k < chosenEnd[i] && sites_.state(segment.row, k) == SiteState::Free) continue;
+          if (k > from) out.runs.push_back({segment.row, from, k});
+          from = k + 1;
+        }
+        out.padding += cell.pad;
+      }
     }
+    return true;
+  };
+  if (!placeShares(share)) {
+    // chunky cells can overrun a proportional share of a short row, so
+    // each row in turn takes the cells in y order while its sites last
+    for (auto& list : share) list.clear();
+    double used = 0;
+    j = 0;
+    for (const LaneCell& cell : cells) {
+      double width = cell.width + cell.pad;
+      while (j + 1 < segments.size() && used + width > capacity[j]) ++j, used = 0;
+      share[j].push_back(&cell);
+      used += width;
+    }
+    if (!placeShares(share)) return false;
   }
-  if (place) fit->segments = segments;
+  if (place) {
+    out.segments = segments;
+    *fit = std::move(out);
+  }
   return true;
 }
 
@@ -394,14 +455,14 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
     }
   }
 
+  // to the centre line of a track one row high or one site wide, else to its
+  // outline
   auto distance = [&](Coord x, Coord y, const Track& track) -> Coord {
-    if (lane.rowsAxis)
-      return gapTo(y, sites_.rowY(track.row) + rowHeight / 2,
-                   sites_.rowY(track.row) + rowHeight / 2) +
-             gapTo(x, sites_.siteX(track.siteLo), sites_.siteX(track.siteHi));
-    return gapTo(x, sites_.siteX(track.siteLo) + siteWidth / 2,
-                 sites_.siteX(track.siteLo) + siteWidth / 2) +
-           gapTo(y, sites_.rowY(track.row), sites_.rowY(track.rowHi) + rowHeight);
+    Coord x0 = sites_.siteX(track.siteLo), x1 = sites_.siteX(track.siteHi);
+    Coord y0 = sites_.rowY(track.row), y1 = sites_.rowY(track.rowHi) + rowHeight;
+    if (track.siteHi - track.siteLo == 1) x0 = x1 = x0 + siteWidth / 2;
+    if (track.rowHi == track.row) y0 = y1 = y0 + rowHeight / 2;
+    return gapTo(x, x0, x1) + gapTo(y, y0, y1);
   };
   // A slice whose nearest track lies a whole track or more from its pin across
   // the bit axis pays more than any cell can gain anywhere in the die, so
@@ -438,152 +499,265 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
     return cost;
   };
 
-  std::vector<SliceFit> fits(bits);
-  double total = 0;
-  sliceTracks.assign(bits, {});
+  // cells along their tracks towards the pins that they drive and read
+  std::vector<LaneCell> all;
+  for (const auto& cells : slices) all.insert(all.end(), cells.begin(), cells.end());
+  auto refine = [&](std::vector<SliceFit>& fits) {
+    for (int pass = 0; pass < refinements; ++pass) {
+      std::vector<PlacedCell> placed;
+      for (const SliceFit& fit : fits)
+        placed.insert(placed.end(), fit.cells.begin(), fit.cells.end());
+      std::vector<Coord> target = netTargets(all, placed);
+      std::vector<SliceFit> refined(bits);
+      bool fitted = true;
+      for (int b = 0; b < bits && fitted; ++b)
+        fitted = fitSlice(slices[b], fits[b].segments, &target, mirrored, &refined[b]);
+      if (!fitted) break;
+      for (int b = 0; b < bits; ++b) refined[b].segments = fits[b].segments;
+      fits.swap(refined);
+    }
+  };
+
+  // the array and its parts, a part per run of slices in one band
+  auto build = [&](const std::vector<SliceFit>& fits,
+                   const std::vector<std::vector<Track>>& chosen, double total, bool strips) {
+    ArrayPlan array;
+    array.datapath = lane.datapath;
+    array.rowsAxis = lane.rowsAxis && !strips;
+    array.mirrorY = image && mirrored;
+    array.mirrorX = image && !mirrored;
+    array.cost = total / static_cast<double>(s.units);
+    int taken = 0;
+    for (int b = 0; b < bits; ++b) {
+      for (const Track& track : chosen[b]) taken += strips ? track.siteHi - track.siteLo : 1;
+      int band = chosen[b].front().band;
+      if (array.parts.empty() || array.parts.back().band != band) {
+        ArrayPart part;
+        part.band = band;
+        part.box = {INT64_MAX, INT64_MAX, INT64_MIN, INT64_MIN};
+        part.bitLo = b;
+        array.parts.push_back(part);
+      }
+      ArrayPart& part = array.parts.back();
+      part.bitHi = b;
+      auto extend = [&](int row, int siteLo, int siteHi) {
+        part.box.x0 = std::min(part.box.x0, sites_.siteX(siteLo));
+        part.box.x1 = std::max(part.box.x1, sites_.siteX(siteHi));
+        part.box.y0 = std::min(part.box.y0, sites_.rowY(row));
+        part.box.y1 = std::max(part.box.y1, sites_.rowY(row) + rowHeight);
+      };
+      if (fits[b].runs.empty()) {
+        for (const Track& track : chosen[b]) {
+          extend(track.row, track.siteLo, track.siteHi);
+          extend(track.rowHi, track.siteLo, track.siteHi);
+        }
+      }
+      for (const SiteRun& run : fits[b].runs) extend(run.row, run.siteLo, run.siteHi);
+      for (const PlacedCell& cell : fits[b].cells) array.cells.push_back(cell);
+      for (const SiteRun& run : fits[b].runs) array.runs.push_back(run);
+      array.paddingSites += fits[b].padding;
+    }
+    array.band = array.parts.front().band;
+    array.box = array.parts.front().box;
+    for (const ArrayPart& part : array.parts) {
+      array.box.x0 = std::min(array.box.x0, part.box.x0);
+      array.box.y0 = std::min(array.box.y0, part.box.y0);
+      array.box.x1 = std::max(array.box.x1, part.box.x1);
+      array.box.y1 = std::max(array.box.y1, part.box.y1);
+    }
+    int divisor = std::gcd(taken, std::max(bits, 1));
+    array.pitchNum = taken / std::max(divisor, 1);
+    array.pitchDen = std::max(bits, 1) / std::max(divisor, 1);
+    return array;
+  };
+
   if (image) {
     if (static_cast<int>(image->size()) != bits) return false;
+    std::vector<SliceFit> fits(bits);
+    double total = 0;
     for (int b = 0; b < bits; ++b) {
       const std::vector<Track>& tracks = (*image)[b];
       if (tracks.empty()) return false;
       for (const LaneCell& cell : slices[b])
         if (mirrored && !symmetricY(s.masters[cell.master])) return false;
-      if (!fitSlice(slices[b], segmentsOf(lane, tracks, 0, static_cast<int>(tracks.size())),
-                    nullptr, mirrored, &fits[b]))
+      if (!fitSlice(slices[b], segmentsOf(tracks, 0, static_cast<int>(tracks.size())), nullptr,
+                    mirrored, &fits[b]))
         return false;
-      sliceTracks[b] = tracks;
       total += sliceCost(b, tracks.data(), static_cast<int>(tracks.size()), false);
     }
-  } else {
-    // the direction of the bits: the anchor's, else the slices' own trend
-    bool descending = lane.descending;
-    if (lane.anchor < 0) {
-      double sumB = 0, sumC = 0, sumBB = 0, sumBC = 0, count = 0;
-      for (int b = 0; b < bits; ++b)
-        for (const LaneCell& cell : slices[b]) {
-          double c = static_cast<double>(lane.rowsAxis ? centerY_[cell.inst] : centerX_[cell.inst]);
-          sumB += b, sumC += c, sumBB += double(b) * b, sumBC += b * c, count += 1;
-        }
-      descending = count > 0 && count * sumBC - sumB * sumC < 0;
-    }
+    refine(fits);
+    sliceTracks = *image;
+    result.array = build(fits, sliceTracks, total, false);
+    return true;
+  }
 
+  // the direction of the bits: the anchor's, else the slices' own trend
+  bool descending = lane.descending;
+  Coord footLo = INT64_MAX, footHi = INT64_MIN;
+  if (lane.anchor < 0) {
+    double sumB = 0, sumC = 0, sumBC = 0, count = 0;
+    for (int b = 0; b < bits; ++b)
+      for (const LaneCell& cell : slices[b]) {
+        double c = static_cast<double>(lane.rowsAxis ? centerY_[cell.inst] : centerX_[cell.inst]);
+        sumB += b, sumC += c, sumBC += b * c, count += 1;
+        footLo = std::min(footLo, centerY_[cell.inst]);
+        footHi = std::max(footHi, centerY_[cell.inst]);
+      }
+    descending = count > 0 && count * sumBC - sumB * sumC < 0;
+  }
+
+  // Whole tracks, and where their wire is too long for a free lane with bits
+  // up the rows, strips of one row, a quarter, half and all of its
+  // footprint's rows, each starting on either side; the one with the least
+  // weighted wire is kept.
+  std::vector<Shape> shapes(1);
+  if (lane.anchor < 0 && lane.rowsAxis && footLo <= footHi) {
+    int widest = static_cast<int>(*std::max_element(need.begin(), need.end()));
+    int rows = sites_.rowAt(footHi) - sites_.rowAt(footLo) + 1;
+    std::vector<int> heights;
+    for (int h : {1, (rows + 3) / 4, (rows + 1) / 2, rows})
+      if (h >= 1 && std::find(heights.begin(), heights.end(), h) == heights.end())
+        heights.push_back(h);
+    for (int h : heights)
+      for (bool leftFirst : {true, false}) shapes.push_back({h, leftFirst, widest});
+  }
+
+  bool found = false;
+  double bestWire = inf, bestGlobal = 0;
+  for (const Shape& shape : shapes) {
+    if (found && shape.stripRows > 0 &&
+        (bestWire <= (1 + settings_.wireShare) * bestGlobal && (bestGlobal > 0 || bestWire <= 0)))
+      break;
     std::vector<Track> tracks;
     OrderedAssignment best;
     std::vector<std::vector<int>> spans;
     std::vector<std::vector<double>> costs;
-    for (int widen = 0; widen <= widenings && !best.feasible; ++widen) {
-      tracks = formTracks(lane, widen, descending);
+    int widest = shape.stripRows > 0 ? 0 : widenings;
+    for (int widen = 0; widen <= widest && !best.feasible; ++widen) {
+      tracks = formTracks(lane, widen, descending, shape);
+
+      // a strip holds a slice on no fewer sites along the row than its
+      // widest cell or its padded width over the strip's rows
+      if (shape.stripRows > 0) {
+        long long along = 0, wanted = 0;
+        for (const Track& track : tracks)
+          along += static_cast<long long>(track.siteHi - track.siteLo) *
+                   (track.rowHi - track.row + 1) / shape.stripRows;
+        for (int b = 0; b < bits; ++b) {
+          int cell = 0;
+          for (const LaneCell& c : slices[b]) cell = std::max(cell, c.width + c.pad);
+          wanted += std::max<long long>(cell, (static_cast<long long>(need[b]) + shape.stripRows - 1) /
+                                                  shape.stripRows);
+        }
+        if (wanted > along) break;
+      }
       for (const Track& track : tracks)
         result.widestBand = std::max(result.widestBand, sites_.bands()[track.band].width());
       int count = static_cast<int>(tracks.size());
       spans.assign(bits, std::vector<int>(count, 0));
       costs.assign(bits, std::vector<double>(count, inf));
-      for (int b = 0; b < bits; ++b) {
-        for (int t = 0; t < count; ++t) {
-          int taken = 0;
-          if (slices[b].empty()) {
-            taken = 1;
-          } else {
-            double have = 0;
-            int tries = 0;
-            for (int j = t; j < count && j - t < longestSpan && tracks[j].band == tracks[t].band;
-                 ++j) {
-              have += tracks[j].usable;
-              if (have < need[b]) continue;
-              if (fitSlice(slices[b], segmentsOf(lane, tracks, t, j - t + 1), nullptr, false,
-                           nullptr)) {
-                taken = j - t + 1;
-                break;
-              }
-              if (++tries == spanTries) break;
-            }
-          }
-          if (!taken) continue;
-          spans[b][t] = taken;
-          costs[b][t] = sliceCost(b, &tracks[t], taken, true);
-        }
-      }
-      best = assignOrdered(
-          bits, count, [&](int b, int t) { return spans[b][t]; },
-          [&](int b, int t) { return costs[b][t]; });
-    }
-    if (!best.feasible) return false;
 
-    for (int b = 0; b < bits; ++b) {
+      // sites along the row that a slice takes at least in a strip
+      std::vector<int> least(bits, 0);
+      for (int b = 0; b < bits && shape.stripRows > 0; ++b) {
+        for (const LaneCell& cell : slices[b]) least[b] = std::max(least[b], cell.width + cell.pad);
+        least[b] = std::max(least[b], static_cast<int>(std::ceil(need[b] / shape.stripRows)));
+      }
+
+      // span by the packing rule: the first few spans with room by count in
+      // turn, then a binary search up to the longest span in the band
+      auto span = [&](int b, int t, bool packed) {
+        if (slices[b].empty()) return 1;
+        auto fits = [&](int j) {
+          return fitSlice(slices[b], segmentsOf(tracks, t, j - t + 1), nullptr, false, nullptr);
+        };
+        double have = 0;
+        int room = -1, last = t, along = 0;
+        for (int j = t; j < count && j - t < longestSpan && tracks[j].band == tracks[t].band;
+             ++j) {
+          last = j;
+          have += tracks[j].usable;
+          along += (tracks[j].siteHi - tracks[j].siteLo) * (tracks[j].rowHi - tracks[j].row + 1);
+          if (room < 0 && have >= need[b] && along >= least[b] * (tracks[t].rowHi - tracks[t].row + 1))
+            room = j;
+        }
+        if (room < 0) return 0;
+        if (!packed) return room - t + 1;
+        int tried = std::min(last, room + spanTries - 1);
+        for (int j = room; j <= tried; ++j)
+          if (fits(j)) return j - t + 1;
+        if (tried == last || !fits(last)) return 0;
+        int lo = tried, hi = last;
+        while (lo + 1 < hi) {
+          int middle = (lo + hi) / 2;
+          (fits(middle) ? hi : lo) = middle;
+        }
+        return hi - t + 1;
+      };
+      auto enter = [&](int b, int t, int taken) {
+        spans[b][t] = taken;
+        costs[b][t] = taken > 0 ? sliceCost(b, &tracks[t], taken, true) : inf;
+      };
+      auto solve = [&] {
+        return assignOrdered(
+            bits, count, [&](int b, int t) { return spans[b][t]; },
+            [&](int b, int t) { return costs[b][t]; });
+      };
+
+      if (shape.stripRows == 0) {
+        for (int b = 0; b < bits; ++b)
+          for (int t = 0; t < count; ++t) enter(b, t, span(b, t, true));
+        best = solve();
+        continue;
+      }
+
+      // Strips hold many more sub-tracks, so spans start from the room by
+      // count and only the starts that an assignment takes are packed, the
+      // assignment being solved again until every slice that it takes fits.
+      std::vector<std::vector<bool>> packed(bits, std::vector<bool>(count, false));
+      for (int b = 0; b < bits; ++b)
+        for (int t = 0; t < count; ++t) enter(b, t, span(b, t, false));
+      for (int round = 0; round < 16 * bits + 16; ++round) {
+        best = solve();
+        if (!best.feasible) break;
+        bool settled = true;
+        for (int b = 0; b < bits; ++b) {
+          int t = best.start[b];
+          if (packed[b][t]) continue;
+          packed[b][t] = true;
+          int taken = span(b, t, true);
+          if (taken != spans[b][t]) settled = false;
+          enter(b, t, taken);
+        }
+        if (settled) break;
+        best = OrderedAssignment();
+      }
+    }
+    if (!best.feasible) continue;
+
+    std::vector<SliceFit> fits(bits);
+    std::vector<std::vector<Track>> chosen(bits);
+    double total = 0;
+    bool fitted = true;
+    for (int b = 0; b < bits && fitted; ++b) {
       int first = best.start[b], taken = spans[b][first];
-      sliceTracks[b].assign(tracks.begin() + first, tracks.begin() + first + taken);
-      if (!fitSlice(slices[b], segmentsOf(lane, tracks, first, taken), nullptr, false, &fits[b]))
-        return false;
+      chosen[b].assign(tracks.begin() + first, tracks.begin() + first + taken);
+      fitted = fitSlice(slices[b], segmentsOf(tracks, first, taken), nullptr, false, &fits[b]);
       total += sliceCost(b, &tracks[first], taken, false);
     }
+    if (!fitted) continue;
+    refine(fits);
+    ArrayPlan array = build(fits, chosen, total, shape.stripRows > 0);
+    double derived = 0, global = 0;
+    laneWire(array.cells, derived, global);
+    if (found && derived >= bestWire) continue;
+    found = true;
+    bestWire = derived;
+    bestGlobal = global;
+    result.array = std::move(array);
+    sliceTracks = std::move(chosen);
   }
-
-  // cells along their tracks towards the pins that they drive and read
-  std::vector<LaneCell> all;
-  for (const auto& cells : slices) all.insert(all.end(), cells.begin(), cells.end());
-  for (int pass = 0; pass < refinements; ++pass) {
-    std::vector<PlacedCell> placed;
-    for (const SliceFit& fit : fits) placed.insert(placed.end(), fit.cells.begin(), fit.cells.end());
-    std::vector<Coord> target = netTargets(all, placed);
-    std::vector<SliceFit> refined(bits);
-    bool fitted = true;
-    for (int b = 0; b < bits && fitted; ++b)
-      fitted = fitSlice(slices[b], fits[b].segments, &target, mirrored, &refined[b]);
-    if (!fitted) break;
-    for (int b = 0; b < bits; ++b) refined[b].segments = fits[b].segments;
-    fits.swap(refined);
-  }
-
-  // the array and its parts, a part per run of slices in one band
-  ArrayPlan& array = result.array;
-  array = ArrayPlan();
-  array.datapath = lane.datapath;
-  array.rowsAxis = lane.rowsAxis;
-  array.mirrorY = image && mirrored;
-  array.mirrorX = image && !mirrored;
-  array.cost = total / static_cast<double>(s.units);
-  int tracksTaken = 0;
-  for (int b = 0; b < bits; ++b) {
-    tracksTaken += static_cast<int>(sliceTracks[b].size());
-    int band = sliceTracks[b].front().band;
-    if (array.parts.empty() || array.parts.back().band != band) {
-      ArrayPart part;
-      part.band = band;
-      part.box = {INT64_MAX, INT64_MAX, INT64_MIN, INT64_MIN};
-      part.bitLo = b;
-      array.parts.push_back(part);
-    }
-    ArrayPart& part = array.parts.back();
-    part.bitHi = b;
-    auto extend = [&](int row, int siteLo, int siteHi) {
-      part.box.x0 = std::min(part.box.x0, sites_.siteX(siteLo));
-      part.box.x1 = std::max(part.box.x1, sites_.siteX(siteHi));
-      part.box.y0 = std::min(part.box.y0, sites_.rowY(row));
-      part.box.y1 = std::max(part.box.y1, sites_.rowY(row) + rowHeight);
-    };
-    if (fits[b].runs.empty()) {
-      for (const Track& track : sliceTracks[b]) {
-        extend(track.row, track.siteLo, track.siteHi);
-        extend(track.rowHi, track.siteLo, track.siteHi);
-      }
-    }
-    for (const SiteRun& run : fits[b].runs) extend(run.row, run.siteLo, run.siteHi);
-    for (const PlacedCell& cell : fits[b].cells) array.cells.push_back(cell);
-    for (const SiteRun& run : fits[b].runs) array.runs.push_back(run);
-    array.paddingSites += fits[b].padding;
-  }
-  array.band = array.parts.front().band;
-  array.box = array.parts.front().box;
-  for (const ArrayPart& part : array.parts) {
-    array.box.x0 = std::min(array.box.x0, part.box.x0);
-    array.box.y0 = std::min(array.box.y0, part.box.y0);
-    array.box.x1 = std::max(array.box.x1, part.box.x1);
-    array.box.y1 = std::max(array.box.y1, part.box.y1);
-  }
-  int divisor = std::gcd(tracksTaken, std::max(bits, 1));
-  array.pitchNum = tracksTaken / std::max(divisor, 1);
-  array.pitchDen = std::max(bits, 1) / std::max(divisor, 1);
-  return true;
+  return found;
 }
 
 void Placer::commitDerived(ArrayPlan& array) {

@@ -116,6 +116,13 @@ class Placer {
     int siteLo, siteHi;   // the sites of a row, or the column [siteLo, siteLo + 1)
     int usable;
   };
+  // whole tracks, or strips of stripRows rows cut into sub-tracks along the
+  // row and taken in serpentine order
+  struct Shape {
+    int stripRows = 0;
+    bool leftFirst = true;
+    int widest = 0;  // padded sites of the widest slice
+  };
   struct Segment {
     int row;
     int siteLo, siteHi;
@@ -130,12 +137,12 @@ class Placer {
   std::vector<LaneResult> placeDerived(const std::vector<int>& lanes);
   bool deriveLane(const Lane& lane, const std::vector<std::vector<Track>>* image, bool mirrored,
                   LaneResult& result, std::vector<std::vector<Track>>& sliceTracks);
-  std::vector<Track> formTracks(const Lane& lane, int widen, bool descending) const;
+  std::vector<Track> formTracks(const Lane& lane, int widen, bool descending,
+                                const Shape& shape) const;
   bool usableSite(int row, int site) const {
     return sites_.state(row, site) == SiteState::Free && taken_[row][site] < 2;
   }
-  std::vector<Segment> segmentsOf(const Lane& lane, const std::vector<Track>& tracks, int first,
-                                  int count) const;
+  std::vector<Segment> segmentsOf(const std::vector<Track>& tracks, int first, int count) const;
   bool fitSlice(const std::vector<LaneCell>& cells, const std::vector<Segment>& segments,
                 const std::vector<Coord>* targetX, bool mirrored, SliceFit* fit) const;
   std::vector<Coord> netTargets(const std::vector<LaneCell>& cells,

@@ -165,6 +165,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | engine_derive | `assignOrdered` against an exhaustive search on 28,462 cases of up to six slices on fourteen tracks, 17,307 of them infeasible: feasibility, least cost, earliest starts among equal totals (quarter-unit costs, so that ties are exact), and an answer that is itself an ordered assignment with its claimed cost. Every span table of two slices on three tracks with spans 0 to 2 is taken in full, and a slice of span two holds its tracks from the next | R16 | copies of `derive.cpp` built with the test that took the last of equal totals, let a span run one track past the end, let the next slice start one track after the last start, and treated one slice as no slice |
 | engine_derived_channel | eight slices of 124 and 180 cells in a channel of 185 sites between hard blockages, a tap in every row: every slice cell in the array, legal and off taps and blockages, padding free, each slice on a consecutive run of rows at least as long as its padded width needs at 183 usable sites a row and at most one longer, each slice above the one before, part records whole, a 180-cell slice on five rows or more | R16 | engine output altered: tree cells of bit 1 put on another row (orientation and overlaps), part 0 cut to bits 0 to 6, a cell of bit 0 put on the first row of bit 1 (a gap in bit 0, eight rows, bit 1 not above bit 0) |
 | engine_derived_fold | an eight-bit lane below and above a fakeram7_64x28 whose halo cuts rows 36 to 65 over the lane's sites: one array of two parts, part 0 in the band below and part 1 in the band above, each part inside its band and off the macro and its halo, bits 0 to 7 over the parts in order without gap, every cell inside its part with its padding, the array record naming the band of part 0 and the union of the part boxes, bit order running up the rows across the fold | array placement (folding) | engine output altered: part 1 given band 0, the array given band 3, cells of bit 5 put on a row of bit 0, part 0 ending at bit 2 |
+| engine_derived_strips | a free 16-bit lane packed four bits to a row pair at global placement, the columns running right to left in every other pair, with `wire_share 0`, which refuses whole rows (1.07 times the global wire): one array in strips (axis `sites`), legal and padding free, parts whole, every row that holds several slices holding them side by side in bit order, no bit starting below the bit before it, and each bit that starts a new strip within a quarter of the array's width of where the bit before it ended | array placement (strips) | fails on the engine of commit ae7c4bb (no array, whole rows refused as `wire_longer`); engine output altered: the cells of bits 1 and 2 swapped along their rows, bits 4 to 15 mirrored along the row (raster order, 7.2 um from bit 3), a cell of bit 2 put on a cell of bit 1 |
 | engine_derived_mirror | two 32-bit SRAM read lanes of one structure whose fakeram7_256x32 and cells are mirror images, with the kit's tap pattern (every 50 um, offset 25 um in FS rows). `vertical`: lane 1 is `mirror y`, every cell FN or S, each slice on the rows of lane 0's slice. `blocked`: a fakeram7_256x34 5 um right of lane 1's SRAM under the image of lane 0's array, lane 1 in that channel: lane 1 not mirrored about a vertical line and no cell FN or S. `row`: SRAMs N and FS about a row boundary, lane 1 `mirror x` on the image rows with no cell FN or S. In all three both lanes legal, off taps and macros, padding free, parts whole, lane 0 `mirror none` | R6, R15 | engine output altered: `mirror y` written as none, FN cells of lane 1 written N, `mirror none` written y in `blocked`, `mirror x` written none in `row`, a cell of lane 0 moved out of its part |
 | engine_derived_pins | the three layouts of engine_derived_mirror: every array cell's centre within one row of its own SRAM pin, in both lanes | R12 | failed on the engine working tree before commit 8637217 (three cells of bit 7 at 0.381 um, a tie between two rows of equal cost); engine output altered: a cell of bit 7 moved two rows up |
 | engine_session | two structures over the same rows (eight bits failing by 80 ps, six bits by 40 ps, `wire_share 1`), driven line by line over a pipe: prologue up to `ready`, every answer ending `end`, `ok` for each decision, `done` at the end, trial ids 1 and 2, no array id used twice; with the first trial kept the second takes none of its cells, padding or displaced sites, with it undone the second takes some, and then equals the six-bit lane planned alone (first lane not critical) but for ids; all answers legal on their own and together; `plan` equals the keep session line for line; `keep` or `undo` before any trial, after a decision and after `done`, `next` while a trial is pending, an unknown command and `NEXT` each give one line `error SDP-007: message` as the last output, the same message on standard error and status 2; a truncated snapshot and one with an unknown record give SDP-011, a missing one an error code; a blank line is ignored and `quit` exits 0 | engine session, displaced cells | failed on the engine working tree before commit 8637217 (the second kept trial's padding over a cell of the first); engine output altered: `ok` renamed, the colon after the error code removed, the second trial numbered 1, the second trial naming array a1, `ready` renamed (the prologue times out) |
@@ -199,7 +200,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
 | confirm_sram1 | sram1 with a `route` file that gives M4 and M5 a hundred times the kit's resistance: with `confirm none` (in a process of its own) the read lane's array is kept; with `confirm route` every cell of that array is left as `dropped_confirm` with a nonzero figure, report.txt counts them and gives `dropped_confirm` as the array's outcome, the database equals the start, no sdp group is left and changes.tcl holds only its header | R17, confirmation | the front end of commit 7fb6769 (SDP-006 on `confirm`); a front end that never drops at the confirmation; one that writes `dropped_final` for it |
 | wire_report_sram1 | sram1 with `wire_share 0`: the snapshot carries the setting; for every `wire` record report.txt has a line with the datapath, both figures and their ratio; a lane whose derived figure exceeds the global one has no array and its slice cells are in left.tsv as `wire_longer` with the ratio, and report.txt counts them; a lane within it has its array | wire figures, `wire_longer` | the front end of commit 7fb6769 (SDP-006 on `wire_share`); engine output altered: `wire_longer` written `no_fit`, the derived figure changed. It failed at commit 9e86ca9, where the write lane's ratio of 1.0003 was written as the figure `1` |
-| sram_derived_sram1, sram_derived_sram2 | the SRAM cases with the default derived arrays and every SRAM datapath a candidate: each read datapath (rd_out a member) has one array, every array cell's centre within one row of its own pin, parts in their bands and holding the bits in order, lanes mirrored only between SRAMs that are mirror images (sram2's R0 and R180 are not, so both `mirror none`), planned cells legal and off the via keep-outs, placed cells legal after the run. The horizontal gap between each array and its pins is printed, not checked, since the specification bounds only the rows | R12, R15 | engine output altered: the cells of a1 on its lowest row moved 20 rows up (5.475 um from their pins), the cells of a3 on one row moved to another (orientation and overlap). Fails on sram2 at commit 0ab84fe: the read logic of both lanes is one unanchored 64-bit datapath, so the read-data datapaths hold only shared cells and have no array |
+| sram_derived_sram1, sram_derived_sram2 | the SRAM cases with the default derived arrays and every SRAM datapath a candidate: each read datapath (rd_out a member) has one array, every array cell's centre within one row of its own pin, parts in their bands and holding the bits in order, lanes mirrored only between SRAMs that are mirror images (sram2's R0 and R180 are not, so both `mirror none`), planned cells legal and off the via keep-outs, placed cells legal after the run. The horizontal gap between each array and its pins is printed, not checked, since the specification bounds only the rows | R12, R15 | engine output altered: the cells of a1 on its lowest row moved 20 rows up (5.475 um from their pins), the cells of a3 on one row moved to another (orientation and overlap). Fails on sram2 at commit 0ab84fe: the read logic of both lanes is one unanchored 64-bit datapath, so the read-data datapaths hold only shared cells and have no array. At commit 47e308d it failed with bit 0 of the turned SRAM's lane 5.715 um and of the other lane 3.435 um from their pins; it passes from commit ae7c4bb |
 | run_sram1 | a full run that keeps at least one array; its result serves replay, outputs, region rules and buffer adoption | | the engine's trial records removed |
 | replay_sram1 | refusal with SDP-008 on a database moved by one site and on files that are not change lists, nothing changed; replay on the start equals the run, properties included | replay | the one-site move left out; a change list edited |
 | guard_array_sram1 | its own run of sram1 with `padding_fraction 0.5`, then three array cells resized: one a size up that its own run holds, one past its own run but within the longest free run of the region, one to the widest master of its family, which no run holds; and a buffer on a fourth cell's net. The guard locks the unresized cells, keeps the first resized cell and the buffer in the group on free runs, moves the second to the nearest free run that holds it, clear of every group cell, and releases the third from the group; detailed placement inside the guard ends without error, locked cells stay put, the three group cells end inside the region and the released one off every box, `check_placement` passes, `sdp::integrity` still counts the released cell and it has left its site; with the buffer taken out of the group and the region turned into a fence (`setRegionType EXCLUSIVE`) the guard adopts it again. The test checks each premise against the region's free runs. The wider padding is needed because under the default padding of sram1 no cell can outgrow its own run and still fit another | R2 | the front end of commit ae7c4bb (one box per part) fails its premises, since every run then holds every size; a guard that keeps a cell that no run holds fails with DPL-0017 in detailed placement; a guard that does not move a resized cell to its run, one that puts it four sites left of that run, and an integrity that leaves out released cells, fail one check each; earlier forms of the test failed on the front end of commit 8c13ab4, which adopted buffers into fenced regions only, and on copies that took the buffer out of the group inside the guard, set a cell PLACED inside the guard, moved a locked cell by one site through detailed placement, set a cell LOCKED after the guard and moved the buffer to the die origin after it |
