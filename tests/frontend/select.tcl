@@ -6,7 +6,11 @@ set repair [check::env SDP_SCRATCH_REPAIR]
 check::begin select_repair_$repair
 set dir [check::workdir select_repair_$repair]
 cases::load select
-set config [cases::config select $dir [dict create scratch_repair $repair]]
+# the subject is the trials' timing on repaired timing. Derived arrays leave
+# this multiplier as wire_longer (1.570), and the confirmation, which repairs
+# after the move as the flow does, drops the grid array (dropped_confirm), so
+# both are set aside here
+set config [cases::config select $dir [dict create scratch_repair $repair array_method grid confirm none]]
 set start [db::dump]
 set buses [ex::buses]
 set product [ex::bus_insts $buses p_q]

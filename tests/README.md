@@ -194,7 +194,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | array_cluster_mult16 | every array whose rows are not in bit order is a cluster, whose rows hold equal padded widths to within its widest padded cell, follow the global-placement y of their cells, and hold their cells in global-placement x order (a pair counts as reversed only when both its left edges and its centres are); at least one cluster among the six variants | array placement (cluster) | the engine of commit 64d63a2 (stacked bit grids only, no cluster); plan altered: two cells of a row swapped, a cell of the bottom row put in the top row, the bottom row moved onto the next |
 | array_density_mult16 | in every cluster the padded width of the lane's cells over the free sites of the box lies between 0.4 and 0.9, and the box is square, each to within rounding to whole rows and sites; the variants half a row up and with the fill 100 units up are as high as the one on the rows, to within a row, and the 95% fill is lower; the plan has one band | array placement (local density) | the engine of commit 4fe531f (57 rows half a row up and with the fill moved, 67 on the rows); the engine of commit 64d63a2 (no cluster); plan altered: the 95% box made 84 rows and 40 rows high, a second band. Fails at commit b519d8e: every box is 6 to 28% wider than square, so the as-placed and spread boxes hold their padded width at 0.379 and 0.375 |
 | array_displaced_mult16 | displaced cells take no array cell, padding, masked site or other displaced cell, and a displaced cell placed on a row inside an array box, whose own row in the box keeps a free site nearer than the box edge, lands inside the box; at least one such cell | displaced cells | the engine of commit 64d63a2 (cells placed around the box); plan altered: a displaced cell put on an array cell, one moved out of the box |
-| select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
+| select_repair_1, select_repair_0 | with scratch repair the multiplier array is kept and no multiplier cell is left as trial_worsened; both runs end with the start's instances and connections. Both run the grid method with no confirmation, since derived arrays leave this multiplier as `wire_longer` (1.570) and the confirmation drops the grid array | case 1, SDP-012 | the scratch-repair assertions applied to the run without it; a buffer added after the run |
 | errors_no_rows, _unplaced, _two_heights, _hybrid, _no_liberty, _bad_sdc, _timed_session, _sdp_groups, _out_dir | each error code, database dump equal to the start, report.txt with the error and no other output | SDP-001 to SDP-005, SDP-013, SDP-014, R9 | a region created after the error; an sdp.def written after the error |
 | errors_config | seventeen kinds of bad configuration give SDP-006 with file and line, `stage_split 2`, `stage_split x`, `wire_guard 2` and `wire_guard x` among them; `stage_split 1` is accepted by sdp::extract and reaches the snapshot; the snapshot carries `param wire_guard 0` by default and `param wire_guard 1` when it is set | SDP-006 | a valid configuration among the broken ones (also `wire_guard 1` in place of `wire_guard 2`); wrong file and line expected; front ends that check `stage_split` as a string from 0 to z (both accepted) and from x to x (x accepted); the front end of commit 9c87b02 (SDP-006 on `stage_split 1` and on `wire_guard 1`); a front end that leaves the setting out of the snapshot, and one that leaves out `wire_guard`; a front end that accepts `wire_guard 2` (the engine then stops with SDP-011) |
 | errors_fail_snapshot, _engine, _trial, _region, _outputs | `::sdp::fail_at` at each step, database dump equal to the start, regions and groups included | R9 | a region created after the error; with no array kept the region step never came |
