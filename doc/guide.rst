@@ -369,7 +369,7 @@ datapaths hold (a shared cell) is listed once, under the first reason that
 applies, which may name another datapath than the one expected. Note that
 the ``wire_longer`` figure is rounded up to three decimals while the wire
 table of the report rounds the same ratio to the nearest, so the two can
-differ in the last digit (1.900 against 1.899 in the example below).
+differ in the last digit (1.648 against 1.647 in the example below).
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +599,7 @@ Worked example on the reduced vu
 The example below was run on checkouts exported from two commits, each
 with its own engine build and work folders, on a loaded machine with
 ``NUM_CORES=3``. The start was built at ``ed6f85c``, and the rest was run at
-``6418014``, whose sources of the start are the same. The reduced vu has two
+``df2457d``, whose sources of the start are the same. The reduced vu has two
 8-bit lanes, a four-entry register file and two SRAM banks, and meets its
 relaxed clocks (1000 ps core, 1500 ps host), so ``flow/vu/sdp-ci.cfg`` sets
 ``candidate_fraction 1`` to make every datapath a candidate.
@@ -628,7 +628,7 @@ The tool was then run with the commands of ``flow/vu/ci_sdp.sh``:
    SDP_RESULT_ODB=WORK/sdp/results/asap7/vu/base/3_3_place_gp.odb \
      openroad -no_init -no_splash -exit tcl/run_sdp.tcl >WORK/sdp/sdp.log 2>&1
 
-It took 61 s. The log holds the Liberty warnings of the kit, the three
+It took 66 s. The log holds the Liberty warnings of the kit, the three
 ``repair_design`` tables of the scratch repairs (the start and two
 confirmation passes) and the result line. The tool writes no line per trial
 to the log, so progress is read from ``report.txt`` afterwards.
@@ -649,7 +649,7 @@ Five of the twelve datapath lines are shown:
 
    sdp: done
    digest 82e19038e4738e5533beeb9075d62e983ace77eb159aa404745c9a2c384c6bbf
-   time 60.0 s
+   time 65.3 s
 
    datapaths
    id       structure lane  width  cells  regularity wns      tns_share anchor    ordered-by
@@ -665,7 +665,7 @@ the 96 cells of its array and 20 displaced cells:
 
 .. code-block:: text
 
-   trial 1 arrays a1: kept, 2.1 s (plan 0.0 s, 116 cells moved, 169 nets estimated again), reserve 40 hold buffers, 1 endpoints with negative hold
+   trial 1 arrays a1: kept, 1.9 s (plan 0.0 s, 116 cells moved, 169 nets estimated again), reserve 40 hold buffers, 1 endpoints with negative hold
      scene                  setup setup_after           tns     tns_after        hold  hold_after
      func_slow            166.971     166.971         0.000         0.000      12.149      12.149
      func_fast            577.013     577.013         0.000         0.000      -0.171      -0.171
@@ -682,13 +682,13 @@ scene lines is shown):
 .. code-block:: text
 
    confirmation
-     route, 2 passes, 25.5 s
+     route, 2 passes, 24.7 s
      scene                  setup setup_after           tns     tns_after        hold  hold_after
      func_slow            137.644     137.644         0.000         0.000      14.987      14.553
 
 Each array lies in one band (bands 2 and 1), so neither is folded. The wire
 table, of which four of nine lines are shown, tells why the other lanes were
-refused. Lane 0 of structure 0 came out at 1.899 times its global-placement
+refused. Lane 0 of structure 0 came out at 1.647 times its global-placement
 wire, and only datapaths 10 and 11 stayed within 1.10:
 
 .. code-block:: text
@@ -700,7 +700,7 @@ wire, and only datapaths 10 and 11 stayed within 1.10:
 
    wire (weighted, um)
    datapath      derived       global   ratio
-   0           29393.448    15476.397   1.899
+   0           25496.435    15476.397   1.647
    10          15881.894    14530.495   1.093
    4             210.271      189.736   1.108
    11           1546.529     1446.727   1.069
@@ -717,7 +717,7 @@ lanes appear cell by cell:
 
    cell	datapath	reason	figure
    _4165_	1	irregular	0.542
-   _4579_	0	wire_longer	1.900
+   _4579_	0	wire_longer	1.648
    _5037_	1	shared_cell	0
    _5041_	2	shared_cell	32
    _5400_	4	wire_longer	1.109
@@ -745,7 +745,7 @@ build of the reduced vu it was refused:
 
 The downstream flow was run as in ``flow/vu/ci_sdp.sh`` (``3_4_place_resized``
 through ``5_1_grt`` with ``VU_GUARD`` set to ``tcl/sdp.tcl``) and took
-184 s. The guard ran around each of the three commands of detailed placement,
+186 s. The guard ran around each of the three commands of detailed placement,
 twice in the tree stage and twice in global routing. No new buffer lay in
 an array region in this block, so none was adopted:
 
@@ -785,7 +785,7 @@ because that database already holds the arrays' regions:
 
 .. code-block:: text
 
-   SDP-006: ../errors/bad2.cfg:10: unknown setting 'wire_shares'
+   SDP-006: ../errors/bad3.cfg:10: unknown setting 'wire_shares'
    SDP-013: the database already holds region sdp_a1
 
 In both cases ``report.txt`` held ``sdp: error SDP-006`` (or ``SDP-013``),
