@@ -617,7 +617,8 @@ global placement and checks the constraints:
    vu-ci: placed in 218 s
    25966df804c35382cf83868fea0e09113e63620924a7b878a634e9aa8e68f9f8  3_3_place_gp.odb
 
-The tool was then run with the commands of ``flow/vu/ci_sdp.sh``:
+The tool was then run with the commands of ``flow/vu/ci_sdp.sh``, with
+``SDP_ENGINE`` naming the export's own engine build:
 
 .. code-block:: sh
 
