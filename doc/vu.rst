@@ -675,6 +675,11 @@ target. In the full run with ``flow/vu/config.mk`` the standard cells take
 at or below 5,000 cells. With a program memory of eight entries it came to
 5,620, which is why ``PROG_DEPTH`` follows the lane count.
 
+The frozen starts were synthesized by the flow with the core clock of
+``flow/vu/common.sdc`` as the ABC clock. The first start had 44,850 cells and
+the second, after the change of the host port's core reset, 44,915, both
+with the twelve SRAMs.
+
 Timing
 ======
 
