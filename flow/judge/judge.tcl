@@ -1,5 +1,5 @@
 # tclsh flow/judge/judge.tcl RUN
-# Judges $VU_BUILD/runs/RUN (build/vu2 unless set) in fresh processes and writes figures.json there,
+# Judges $VU_BUILD/runs/RUN (build/vu3 unless set) in fresh processes and writes figures.json there,
 # with read.txt holding every line that a figure was read from.
 package require json
 package require json::write
@@ -7,7 +7,7 @@ package require json::write
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 cd $root
 set run [lindex $argv 0]
-set build [expr {[info exists env(VU_BUILD)] ? $env(VU_BUILD) : "build/vu2"}]
+set build [expr {[info exists env(VU_BUILD)] ? $env(VU_BUILD) : "build/vu3"}]
 set dir $build/runs/$run
 set results $dir/results/asap7/vu/base
 set out $dir/judge
@@ -46,7 +46,7 @@ file mkdir $out
 
 # sign-off checks, side by side, each with its own folder
 foreach check $checks {
-  set command "signoff run signoff/vu.toml -D run=$run --only $check --out $out/$check -j 2"
+  set command "signoff run signoff/vu.toml -D build=$build -D run=$run --only $check --out $out/$check -j 2"
   exec sh -c "$command >$out/$check.log 2>&1; echo \$? >$out/$check.status" &
 }
 proc wait_for {files} {
