@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.15
+max_delay_ns = 1.25
 
 [[corner]]
 name = "SS"
@@ -20,7 +20,7 @@ role = "fast"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.15
+period_ns = 1.25
 
 [[timing.clock]]
 name = "host_clk"

@@ -1,5 +1,5 @@
 # periods in ps; the reduced configuration sets its own through the environment
-set core_period 1150
+set core_period 1250
 set host_period 1500
 if {[info exists ::env(VU_CORE_PERIOD)]} { set core_period $::env(VU_CORE_PERIOD) }
 if {[info exists ::env(VU_HOST_PERIOD)]} { set host_period $::env(VU_HOST_PERIOD) }

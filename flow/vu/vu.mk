@@ -1,5 +1,5 @@
-# the second start; the first start's databases stay in build/vu
-VU_BUILD := build/vu2
+# the second start at a 1250 ps core clock; the first start and the 1150 ps build of the second stay in build/vu and build/vu2
+VU_BUILD := build/vu3
 export VU_BUILD
 VU_START := $(VU_BUILD)/start
 VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
