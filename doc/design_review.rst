@@ -31,10 +31,12 @@ run has not landed says so.
      - Repair upsizes a FIXED array cell into its FIXED neighbour, and a fence
        pushes repair buffers outside it.
      - high
-     - Array cells stay PLACED in one group each. The legalization guard
-       locks unresized array cells around each detailed placement and adds
-       new buffers on array nets to the group.
-     - ``guard_array_sram1``, ``guard_baseline_mac8``, ``run_checks_adder_ihp``; ``flow/vu/ci_sdp.sh`` in CI (array integrity after global routing); the full vu run with integrity 1.0 after detailed placement, global routing and routing, and the nothing-selected run, which gives the baseline's routed digests with the guard installed (``runs/sdp-vu-routed.md``)
+     - Array cells stay PLACED in one group each, whose region is the runs
+       of the array's cells and padding. The legalization guard locks
+       unresized array cells around each detailed placement, puts resized
+       cells and new buffers on array nets on free runs of the region, and
+       releases a cell that no run holds.
+     - ``guard_array_sram1``, ``guard_adopt_*``, ``region_rules_sram1``, ``guard_baseline_mac8``, ``run_checks_sram1``; ``flow/vu/ci_sdp.sh`` in CI (array integrity after global routing); the full vu run with integrity 1.0 after detailed placement, global routing and routing, and the nothing-selected run, which gives the baseline's routed digests with the guard installed (``runs/sdp-vu-routed.md``)
    * - R3
      - An array that shortens a short path by a few ps is undone because
        fast-corner hold slack falls below the start.
@@ -112,7 +114,7 @@ run has not landed says so.
      - The clock is set from one routed run and the start is frozen. Noise
        comes from one rerun that must reproduce the baseline and one pass
        through the tool with nothing selected.
-     - ``runs/vu-start.md``, ``runs/vu-baseline.md`` (rerun with equal digests), ``runs/sdp-vu-routed.md`` (nothing selected, equal routed digests)
+     - ``runs/vu-start.md``, ``runs/vu-baseline.md`` (rerun with equal digests), ``runs/sdp-vu-routed.md`` (nothing selected, equal routed digests), all on the first start; on the second start, ``runs/vu-clock-2.md`` (clock check), ``runs/vu-start-2.md`` and ``runs/vu-baseline-2.md`` (rerun and nothing selected with the baseline's routed digests)
    * - R14
      - The reduced vu cannot meet CI's time with the full register file and
        sequencer.
@@ -152,7 +154,8 @@ run has not landed says so.
        repair. The kept selection is confirmed on a scratch global route, and
        with ``confirm tree`` on a scratch clock tree as well, dropping arrays
        last kept first.
-     - ``runs/sdp-vu-swing.md`` (the decomposition, not landed yet),
+     - ``runs/sdp-vu-swing.md`` (the decomposition: parasitics -293.0 ps,
+       clock arrival +395.5 ps, post-tree repair -153.7 ps),
        ``confirm_sram1``
    * - R18
      - With failing slacks spread evenly from -0.10P to 0 and 0.1P of
@@ -163,7 +166,9 @@ run has not landed says so.
      - The bound is the sum over failing endpoints of the lesser of the
        negative slack and the wire-dependent delay, against a third of TNS.
        Attempts are counted by method on the current frozen start.
-     - ``runs/vu-bound-2.md`` (not landed yet)
+     - ``runs/vu-bound-1.md`` (the first start's baseline, 4,220.5 ps
+       against 1,428.1 ps); the bound of the second start's baseline has not
+       landed
    * - R19
      - Moving as many cells as the arrays move, by the same distances in
        unrelated directions, lengthens wire, and one such run gives no
@@ -172,7 +177,9 @@ run has not landed says so.
      - Scatter is the spread of at least three routed runs whose kept arrays
        are shifted as a whole by one site or one row, which leaves wire
        length unchanged on average.
-     - ``runs/sdp-vu-scatter.md`` (not landed yet)
+     - ``make vu-scatter`` (``flow/vu/shift.tcl``); no scatter run has
+       landed, since the tool's run on the second start kept no array to
+       shift
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only

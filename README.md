@@ -30,12 +30,12 @@ the engine and then runs, in this order:
 | step | what it shows |
 |---|---|
 | `tb/vu/run.sh build/ci-bench reduced` | the reduced vu passes its self-checking bench, with each reset alone in mid-traffic |
-| `flow/vu/ci.sh` | the reduced vu (4,666 cells) through synthesis and global placement, and its constraints by `signoff run --early` |
+| `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
-| `make test` | the 72 CTest tests |
+| `make test` | the 117 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 16 minutes (936 s at commit `b963428`).
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 24 minutes (1,438 s at commit `19fc07b`, beside full-size runs).
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -48,7 +48,10 @@ folder outside the checkout:
 | `make vu-compare A=base B=candidate [NOISE=rerun]` | the before-and-after table with a pass or miss per bar |
 | `make vu-sdp RUN=name CONFIG=name [SDP_CONFIG=file]` | sdp on the frozen start (`flow/vu/sdp.cfg` by default), then the downstream flow with the legalization guard |
 | `make vu-integrity RUN=name` | the share of array cells on their planned sites after detailed placement, global routing and detailed routing |
-| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, and the tool's runs with nothing selected and with `flow/vu/sdp.cfg` |
+| `make vu-bound RUN=name` | the placement bound of a routed run: the wire-dependent delay of its failing paths against a third of its TNS |
+| `make vu-swing A=base B=candidate REV=commit` | splits the TNS change of a candidate run by stage into parasitics, clock arrival and post-tree repair |
+| `make vu-scatter` | the tool's result with its arrays shifted by one site or one row, each routed and judged (needs a kept array) |
+| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations two at a time, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound and the scatter runs |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
 changes. `flow/vu/plan_picture.py` draws a plan over its snapshot for the run
@@ -65,23 +68,25 @@ write_db 3_3_place_gp_sdp.odb
 
 ## Status
 
-Figures come from the commits and runs named in `runs/`. The tool's routed
-run was made at `4befc65` and reproduced, digest for digest, at `60cb73c`.
-The 72 tests passed at `a4076ff` and in CI at `b963428`.
+Figures come from the commits and runs named in `runs/`. The full-size
+figures of the second start were made at commit `07fa00d` with the clock
+files of the commit that records them; the 117 tests passed in CI at
+`19fc07b`.
 
 | part | state |
 |---|---|
-| specification (`doc/spec.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
-| engine: site model, extraction (with the stage split), array placement (with the wire guard), ranking, plan | built, tested on small cases, run on the full vu |
-| front end: snapshot, scratch repair, trials, outputs, replay, guard, integrity | built, tested on small cases, run on the full vu, and on two small IHP SG13G2 cases |
-| tests | 72 CTest tests, all passing at `a4076ff` and in CI at `b963428` |
+| specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
+| engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
+| front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
+| tests | 117 CTest tests, all passing in CI at `19fc07b` |
 | planted faults | four (engine twice, front end, constraints), all caught |
-| vu test block, bench and block specification | built; 49,995 cells after the flow's synthesis at full size |
+| vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
-| full vu start | frozen at a 1150 ps core clock, sha256 `26c7569f...bdb0a`, slow-corner WNS -161 ps and TNS -13.3 ns at placement |
-| full vu baseline and noise | four repair configurations routed and judged (`runs/vu-baseline.md`). The default one is the baseline: func slow-corner WNS -113.76 ps, TNS -4,284.2 ps, no DRC violation. The rerun reproduces every digest, and sdp with nothing selected, through the flow with the guard, reproduces every routed digest (`runs/sdp-vu-routed.md`) |
-| sdp on the full vu | three attempts (`runs/sdp-vu-1.md` to `runs/sdp-vu-3.md`). The third keeps one 66-cell operand-stage array, 28.6 ps better in placement TNS. Routed and judged: WNS -119.6 ps, TNS -4,296.1 ps, array integrity 1.0 after placement, global routing and routing (`runs/sdp-vu-routed.md`) |
-| first-release bars on the full vu | setup TNS and WNS missed; legal placement, no new DRC, equivalence, overflow, hold, slew and capacitance counts and area met (`runs/sdp-vu-routed.md`) |
+| full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
+| full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. The rerun and sdp with nothing selected reproduce every routed digest |
+| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
+| first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
+| release 1.0 | not released: the release run from a clean clone has not been made |
 | second release (IHP load-store unit, netlist drop) | not built |
 
 ## Known issues
@@ -89,81 +94,75 @@ The 72 tests passed at `a4076ff` and in CI at `b963428`.
 This list holds every missed target, failing test, weakness found and part
 not yet built.
 
-1. The first release's TNS bar is not met, after three attempts on the full
-   vu. Whole lanes anchored to their SRAM pins (`runs/sdp-vu-1.md`) and
-   content-sized whole lanes (`runs/sdp-vu-2.md`) left every trial undone,
-   the best at -291 ps of placement WNS against -161 ps at the start. Lanes
-   split at their registers with the wire guard (`runs/sdp-vu-3.md`) kept one
-   operand-stage array, 28.6 ps better in placement TNS. Routed, the
-   tool's run ended 11.9 ps worse in TNS and 5.8 ps worse in WNS than the
-   baseline (`runs/sdp-vu-routed.md`), so both setup bars are missed. The product
-   stages hold 96% of the baseline's routed TNS, and every product or
-   accumulator stage array has 1.2 to 3.2 times the weighted wire of global
-   placement, because each lane is spread over the middle band and up to
-   three channels between SRAMs while an array must lie in one band.
-2. Every stock configuration, the baseline included, fails sign-off's clock
-   slew check at the typical corner (64.4 to 64.6 ps on the stock BUFx12
-   leaves, against 60 ps; `runs/vu-clock.md`). The drive configuration
-   (`flow/vu/repair/drive.mk`) repaired no net and equals the default run, so
-   three of the four configurations differ (`runs/vu-baseline.md`).
-3. The legalization guard adopts repair buffers only into fenced arrays. The
-   tool's own regions are inclusive, and a buffer adopted into a full
-   inclusive region stopped the post-tree legalization (`DPL-0017`), so
-   buffers on array nets are placed by the legalizer wherever it finds room.
-4. Lanes are matched by shared cell functions (75%), not by equal slice
-   signatures, since flat synthesis maps equal lanes to different gates. That
-   share, the enable search, the word keys and the arithmetic words were
-   chosen on the vu and the first small cases. They were then run on cases
-   they were not chosen on (three and six lanes, the area script at other
-   widths, IHP SG13G2), where the lanes, enables and entry words came out as
-   the RTL has them and the arithmetic word of a 6 by 6 product lost bit 0,
-   which the engine now finds. The scalar register file and the program store
-   of the vu share a write word and a read multiplexer and form one
-   register-file datapath, which the specification now states as intended.
-   A sum beside a carry-in port lost bit 0, and an operand decoded for an
-   8-bit and a 6-bit adder merged both adders into one datapath. Both now
-   come out as the RTL has them and have tests. Under that rule a register
-   word read by a lane operand and by a wider register of the same signature
-   bounds both, and only macros and register files keep such widths apart.
-   A case that has not been tried may still show similar misses.
-5. Trials on the full vu took 17.2 to 31.4 s in the third attempt and
-   30.3 s in the first, against the aim of 30 s. The longest came with two
-   full-size flow runs on the same machine. Parasitics of the
-   whole design are estimated again for every trial, since no incremental
-   estimate kept the timer consistent.
-6. Every trial's arrays are planned before any trial is timed, so an undone
-   trial still holds its sites. Without the wire guard the three multiplier
-   arrays of the first trial took the middle band, and the accumulator stages
-   found no room (`runs/sdp-vu-3.md`).
-7. The wire guard refuses every lane whose cells sit denser at global
-   placement than the array would hold them (density between 0.4 and 0.9),
-   even at an origin right on its cells. An SRAM read lane whose other ports
-   lie far from the SRAM is planned as a free array under the guard, and an
-   anchored array can sit up to `search_sites` from its pins.
-8. A free array is sized at the local density, so in a sparse core it takes
-   much more room than its cells. In the IHP case `lanes4_ihp` (55% of the
-   core used), two of four lanes are left `no_fit`.
-9. The cluster and density tests (`array_*_mult16`) depend on global
-   placement of the mult16 case making the engine choose a cluster; if it
-   chose a bit grid they would fail as not exercised.
-10. The reduced vu meets its relaxed clock, so its CI configuration
-    (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1` to make every datapath
-    a candidate.
-11. The vu host port can still accept a request at the first rising host edge
-    after `core_rst_n` asserts while `host_clk` is low. That request is never
-    executed and is answered ABORT. A core reset asserted while `host_clk` is
-    high drops `host_req_ready` through an asynchronous clear that the clock
-    constraints do not time, so the host must take `host_req_ready` with an
-    input path of at most half a host cycle less that path (439 ps of 750 ps in
-    the placed reduced configuration), below the 40% output budget that the
-    constraints assume (`doc/vu.rst`, Core reset seen from the host).
-12. Gate-level simulation of the vu uses cell models that Yosys writes from
-    the kit's Liberty (`tb/vu/gate.sh`), and it is not in CI. The kit's own
-    Verilog models give wrong results in Verilator, whose sequential primitives
-    update at once, and in Icarus two of four clock settings read unknown values
-    that were not traced.
-13. The test blocks are held to a smoke test (the bench and its directed reset
-    cases), not to coverage or mutants.
-14. `sdp::run` has run on IHP SG13G2 only on two small cases (`run_checks_*_ihp`).
+1. The first release's TNS and WNS bars are missed. On the first start (1150
+   ps), three variants of grid arrays gave a best routed result of TNS
+   -4,296.1 ps and WNS -119.6 ps against -4,284.2 and -113.76 ps
+   (`runs/sdp-vu-routed.md`). On the second start, arrays derived from global
+   placement keep nothing (`runs/sdp-vu-4.md`), so the routed result equals
+   the baseline, -3,157.2 ps against a bar of -2,104.8 ps. Cause: global
+   placement packs a product lane of about 91 cells a bit into a compact
+   block with several bits to a row; gathering each bit into whole tracks, or
+   the strips of free lanes, stretches the lane to 2.4 to 3.2 times its wire,
+   and the wire-longer rule refuses it. The placement bound on the first start
+   is 4,220.5 ps against a third of the TNS, 1,428.1 ps (`runs/vu-bound-1.md`),
+   so wire could in principle pay for the bar; the swing of the first routed
+   tool run splits into parasitics -293.0, clock arrival +395.5, post-tree
+   repair -153.7 and other +10.8 ps (`runs/sdp-vu-swing.md`), a chaotic
+   response of the flow to a small change. The bound on the second start and
+   the scatter runs were not made: scatter needs a kept array.
+2. The legalization guard releases resized or adopted group cells that find
+   no free run of sites (`sdp_left`), so they leave the array; tight region
+   boxes stop at tap cells where the engine's padding skips them, so the hold
+   reserve is overstated; via keep-outs can fall inside boxes; the padding
+   comes from an environment variable. Many boxes at full size are untested,
+   since no full-size array was kept.
+3. Lanes are matched by shared cell functions (75%), and the enable search,
+   word keys and arithmetic words use cut-offs chosen on the vu and the first
+   small cases. They were run on cases they were not chosen on (three and six
+   lanes, the area script at other widths, IHP SG13G2), where the lanes,
+   enables and entry words came out as the RTL has them. A sum beside a
+   carry-in port and an operand decoded for an 8-bit and a 6-bit adder now
+   come out as the RTL has them and have tests. The register file and the
+   program store form one datapath, as the specification states. A case that
+   has not been tried may still show similar misses.
+4. A trial takes 2 to 9 s on the full vu with incremental timing, but the
+   confirmation adds 263 s on a scratch route and 387 s on a scratch tree, and
+   the engine's plan takes 34 to 39 s with strips. Trials are timed on the
+   start's scratch repair while the confirmation repairs after the move, and
+   they disagree (select_repair: -81 against -226 ps). The confirmation on a
+   scratch tree runs without the flow's SRAM clock hooks and post-tree repair.
+   A GCell grid is left in the result database.
+5. Derived arrays: an anchored lane is not bounded horizontally by its pins
+   (sram1: 6 to 15 um against pins 45 um away); mirrored copies are made only
+   for mirrored anchors of the same master, which the vu has none of; strips
+   are made only for free lanes whose bits go up the rows. Three tests run on
+   the grid method or a raised wire share for that reason (run_checks_adder_ihp
+   at 1.235, select_repair at 1.570, engine_shared_cells at 1.2).
+6. The grid method keeps its own weaknesses (the wire guard, free arrays sized
+   at the local density) under `array_method grid`. The cluster and density
+   tests (`array_*_mult16`) depend on global placement choosing a cluster.
+7. The reduced vu meets its relaxed clock, so its CI configuration
+   (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1`.
+8. The vu host port can still accept a request at the first rising host edge
+   after `core_rst_n` asserts while `host_clk` is low; that request is
+   answered ABORT. A core reset asserted while `host_clk` is high drops
+   `host_req_ready` through an asynchronous clear that the constraints do not
+   time (439 ps of a 750 ps half cycle in the placed reduced configuration,
+   below the 40% output budget), and the host clock is used in a reset path
+   (`doc/vu.rst`, Core reset seen from the host).
+9. Gate-level simulation of the vu uses cell models that Yosys writes from the
+   kit's Liberty (`tb/vu/gate.sh`) and is not in CI. The test blocks are held
+   to a smoke test, not to coverage or mutants.
+10. `flow/vu/bound.tcl`'s checks for an empty endpoint set and for a path
+    mismatch have not been seen to fail; the swing split depends on the order
+    of its steps.
+11. The second start at 1150 ps was not routed (its runs were ended by a
+    machine stop and by the kernel's out-of-memory handler); the clock moved
+    to 1250 ps on an estimate, and the routed default run at 1250 ps then
+    confirmed the window (`runs/vu-clock-2.md`). The treeonly configuration
+    was not run on the second start.
+12. Release 1.0: `make vu-all` from a clean clone with an empty cache has not
+    been run, so no release commit is named.
+13. `sdp::run` has run on IHP SG13G2 only on small cases (`run_checks_*_ihp`).
     The second release (the IHP SG13G2 load-store unit and the netlist drop)
     is not built.

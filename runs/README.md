@@ -15,9 +15,13 @@ logs and netlists stay under `build/`, outside the repository.
 | `sdp-vu-3.md` | third attempt: lanes split at their registers, then the wire guard | first kept trial, TNS -13,323 to -13,294 ps at placement; every product and accumulator stage 1.2 to 3.2 times the wire of global placement |
 | `sdp-vu-routed.md` | sdp with the third attempt's configuration, and with nothing selected, through the baseline's flow, routed and judged | setup TNS and WNS bars missed (-4,296.1 ps, -119.6 ps), every other bar met; nothing selected gives the baseline's routed digests |
 | `sdp-vu-swing.md` | the routed tool run and the baseline timed at nine matched stages, `make vu-swing` | the 40.5 ps swing splits into parasitics -293.0, clock arrival +395.5, post-tree repair -153.7 and other steps +10.8 ps; clock arrival is material |
+| `vu-clock-2.md` | the second start at 1150 ps (not routed) and at 1250 ps | clock moved to 1250 ps; routed default WNS -113.48 ps (9.1% of the period) |
+| `vu-start-2.md` | the second start, first built at 1150 ps and frozen at 1250 ps | digest `66601c69...438c` and start figures |
+| `vu-baseline-2.md` | default, margin and rebuffer on the second start, the unedited rerun and nothing selected | default is the baseline (TNS -3,157.2 ps, WNS -113.48 ps); clock slew passes; rerun and nothing selected reproduce every routed digest |
+| `sdp-vu-4.md` | sdp with derived arrays on the second start, at 1150 ps and at 1250 ps | nothing kept: lanes 1.55 to 3.24 times their global-placement wire; routed result equals the baseline |
 | `vu-bound-1.md` | placement bound of the first start's baseline, `make vu-bound` | 4,220.5 ps of the 4,284.2 ps TNS is wire-dependent on the failing paths, above a third of the TNS (1,428.1 ps) |
 
-`vu-probe-1150.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
+`vu-probe-1150.png`, `vu-default-1250.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`
 pictures are drawn from a run's snapshot and plan by
 `flow/vu/plan_picture.py`.

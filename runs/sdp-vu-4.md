@@ -68,3 +68,24 @@ to a row, so gathering each bit into one or two rows stretches the lane along
 its bit axis and moves each cell about 7 um on average (2.9 um in x, 4.0 um
 in y, measured on the first start's snapshot with `wire_share 100`). The same
 stretch left a 16-bit ripple adder on IHP SG13G2 at 1.73 times its wire.
+
+## On the frozen start at 1250 ps
+
+`make vu-sdp RUN=sdp CONFIG=default NUM_CORES=2` on the frozen second start
+(`build/vu3/runs/sdp`, tool at commit 07fa00d) kept nothing:
+
+```
+sdp: 0 of 2 trials kept, 48436 datapath cells left to the placer
+trial 1 arrays a1: undone, tns -77.353, 2.2 s (plan 0.0 s, 356 cells moved, 508 nets estimated again), reserve 74 hold buffers, 0 endpoints with negative hold
+trial 2 arrays a2: undone, tns -22.150, 2.3 s (plan 0.0 s, 257 cells moved, 362 nets estimated again), reserve 66 hold buffers, 0 endpoints with negative hold
+```
+
+The two trials were SRAM read lanes (datapaths 7 and 6, 98 and 66 cells,
+each one part in one band). The eight multiplier lanes came out at 2.41 to
+3.24 times their global-placement weighted wire and the accumulators at 1.55
+to 2.13 times, all `wire_longer`; the SRAM read lanes at 1.07 to 1.50. The
+whole tool took 84.4 s. Its result is the start, and the routed run from it
+with the guard has the default run's digests from `5_2_route.odb` on: func
+slow-corner WNS -113.5 ps and TNS -3,157.2 ps (`6_corners.rpt`), so both setup
+bars are missed (TNS needs -2,104.8 ps or better, `vu-baseline-2.md`).
+Integrity and the scatter runs need a kept array and were not run.

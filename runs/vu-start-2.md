@@ -1,5 +1,34 @@
 # vu: second frozen start
 
+The frozen second start is `build/vu3/start/results/asap7/vu/base/3_3_place_gp.odb`,
+built by `make vu-start` with the core clock at 1250 ps and the host clock at
+1500 ps, from the RTL of commit c88edfd. It was first built at 1150 ps; the
+clock moved because that build's default run was expected well outside the
+WNS window (`vu-clock-2.md`). The 1250 ps start is frozen:
+
+```
+66601c6970fc12bf806e4df5fd505b5a5c7e8caf7853216ef72834ecac58438c  3_3_place_gp.odb
+```
+
+| figure | 1250 ps start (frozen) | read from |
+|---|---|---|
+| logic cells at the start | 49,326 | `figures.txt` |
+| cell area at the start, um2 | 5,884.6 | `figures.txt` |
+| utilization at the start | 68.8% | `figures.txt` |
+
+| scene (1250 ps) | setup WNS, ps | setup TNS, ps | hold WNS, ps |
+|---|---|---|---|
+| func, slow | -137.3 | -8,599.9 | 41.5 |
+| func, fast | 514.0 | 0 | 12.8 |
+| hostclk, slow | 112.7 | 0 | 41.5 |
+| hostclk, fast | 685.0 | 0 | 12.8 |
+
+Synthesis, floorplan and global placement of both builds took 36 minutes
+side by side. The rest of this record describes the first build at 1150 ps,
+which stays in `build/vu2` as history.
+
+## First build, at 1150 ps
+
 The second start is `build/vu2/start/results/asap7/vu/base/3_3_place_gp.odb`,
 built by `make vu-start` from the RTL of commit c88edfd and the same flow
 files as the first start (unchanged since commit 1d5e55e), with the core clock
