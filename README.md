@@ -69,9 +69,9 @@ write_db 3_3_place_gp_sdp.odb
 ## Status
 
 Figures come from the commits and runs named in `runs/`. The full-size
-figures of the second start were made at commit `07fa00d` with the clock
-files of the commit that records them; the 117 tests passed in CI at
-`19fc07b`.
+figures of the second start were made with the tool and flow of commit
+`07fa00d`, the 1250 ps clock files of `022c11c` and the judge of `d7c906d`;
+the 117 tests passed in CI at `19fc07b`.
 
 | part | state |
 |---|---|
