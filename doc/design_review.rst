@@ -167,8 +167,8 @@ run has not landed says so.
        negative slack and the wire-dependent delay, against a third of TNS.
        Attempts are counted by method on the current frozen start.
      - ``runs/vu-bound-1.md`` (the first start's baseline, 4,220.5 ps
-       against 1,428.1 ps); the bound of the second start's baseline has not
-       landed
+       against 1,428.1 ps); ``runs/vu-bound-2.md`` (the second start's
+       baseline, 3,151.7 ps against 1,052.4 ps)
    * - R19
      - Moving as many cells as the arrays move, by the same distances in
        unrelated directions, lengthens wire, and one such run gives no

@@ -108,8 +108,9 @@ not yet built.
    so wire could in principle pay for the bar; the swing of the first routed
    tool run splits into parasitics -293.0, clock arrival +395.5, post-tree
    repair -153.7 and other +10.8 ps (`runs/sdp-vu-swing.md`), a chaotic
-   response of the flow to a small change. The bound on the second start and
-   the scatter runs were not made: scatter needs a kept array.
+   response of the flow to a small change. On the second start's baseline the
+   bound is 3,151.7 ps against 1,052.4 ps (`runs/vu-bound-2.md`). No scatter
+   run was made: scatter needs a kept array.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold

@@ -20,6 +20,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-baseline-2.md` | default, margin and rebuffer on the second start, the unedited rerun and nothing selected | default is the baseline (TNS -3,157.2 ps, WNS -113.48 ps); clock slew passes; rerun and nothing selected reproduce every routed digest |
 | `sdp-vu-4.md` | sdp with derived arrays on the second start, at 1150 ps and at 1250 ps | nothing kept: lanes 1.55 to 3.24 times their global-placement wire; routed result equals the baseline |
 | `vu-bound-1.md` | placement bound of the first start's baseline, `make vu-bound` | 4,220.5 ps of the 4,284.2 ps TNS is wire-dependent on the failing paths, above a third of the TNS (1,428.1 ps) |
+| `vu-bound-2.md` | placement bound of the second start's baseline | 3,151.7 ps of the 3,157.2 ps TNS is wire-dependent, above a third of the TNS (1,052.4 ps) |
 
 `vu-probe-1150.png`, `vu-default-1250.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`
