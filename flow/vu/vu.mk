@@ -7,9 +7,13 @@ VU_START_ODB := $(VU_START)/results/asap7/vu/base/3_3_place_gp.odb
 .PHONY: vu-start vu-down vu-sdp vu-integrity vu-judge vu-compare vu-ci
 
 # frozen start: synthesis, floorplan and global placement
+# The frozen start was built with the flow's default of seven threads, which
+# enter the stage stamps; the start keeps that count whatever NUM_CORES the
+# downstream runs are given
+VU_START_CORES := 7
 vu-start:
-	flow/vu/flow.sh start $(VU_START)
-	flow/vu/flow.sh figures $(VU_START)
+	NUM_CORES=$(VU_START_CORES) flow/vu/flow.sh start $(VU_START)
+	NUM_CORES=$(VU_START_CORES) flow/vu/flow.sh figures $(VU_START)
 
 # stock downstream flow from a start database: make vu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]
 vu-down:
@@ -41,45 +45,64 @@ vu-compare:
 vu-ci:
 	flow/vu/ci.sh
 
-# every recorded result, from committed files: the start, the four repair
-# configurations of the baseline, two at a time, the unedited rerun of the
-# best, the tool's runs with and without trials, the placement bound of the
-# baseline and the scatter runs
+# every recorded result, from committed files: the start, then the four
+# repair configurations of the baseline, the unedited rerun of the best, the
+# tool's runs with and without trials and the placement bound of the
+# baseline, VU_JOBS runs at a time, and last the scatter runs, which need a
+# kept array. Detailed routing takes up to 10.7 GB a run, so four runs side
+# by side is the most that 48 GB holds. make -k goes on past a failed run,
+# and the target still fails.
 VU_CONFIGS := default margin treeonly rebuffer
 VU_BASELINE := default
+VU_JOBS ?= 4
 
-.PHONY: vu-all vu-noise vu-tool
+.PHONY: vu-all vu-all-runs vu-noise vu-tool vu-tool-none vu-tool-sdp
 
 vu-all: vu-start
-	$(MAKE) -j2 $(addprefix vu-run-,$(VU_CONFIGS))
-	$(MAKE) vu-noise
-	$(MAKE) vu-tool
-	$(MAKE) vu-bound RUN=$(VU_BASELINE)
-	$(MAKE) -j2 vu-scatter
+	$(MAKE) -k -j$(VU_JOBS) vu-all-runs
+	$(MAKE) -k -j$(VU_JOBS) vu-scatter
+
+# the baseline and the tool's run first, so that they are read first
+vu-all-runs: vu-run-$(VU_BASELINE) vu-tool-sdp vu-noise vu-tool-none \
+  $(addprefix vu-run-,$(filter-out $(VU_BASELINE),$(VU_CONFIGS))) vu-tool vu-bound-baseline
 
 vu-run-%:
 	$(MAKE) vu-down RUN=$* CONFIG=$*
 	$(MAKE) vu-judge RUN=$*
 
-# the rerun must give the baseline's digests; compare then shows the noise,
-# and its setup TNS bar is expected to miss (exit 1), not to fail (exit 2)
-vu-noise:
+# the rerun must give the baseline's digests from detailed routing on;
+# 5_1_grt.odb differed between every pair of otherwise equal runs recorded
+# (vu-baseline-2.md), so its line is left out of the comparison. compare
+# then shows the noise, and its setup TNS bar is expected to miss (exit 1),
+# not to fail (exit 2)
+vu-run-rerun:
 	$(MAKE) vu-down RUN=rerun CONFIG=$(VU_BASELINE)
 	$(MAKE) vu-judge RUN=rerun
-	diff $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 $(VU_BUILD)/runs/rerun/digests.sha256
+
+vu-noise: vu-run-$(VU_BASELINE) vu-run-rerun
+	grep -v ' 5_1_grt.odb$$' $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.base
+	grep -v ' 5_1_grt.odb$$' $(VU_BUILD)/runs/rerun/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.rerun
+	diff $(VU_BUILD)/runs/rerun/digests.base $(VU_BUILD)/runs/rerun/digests.rerun
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
 
 # sdp with no trial, then with the vu configuration, both on the baseline's
 # downstream configuration; compare exits 1 on a missed bar, which is recorded
-vu-tool:
+vu-tool-none:
 	$(MAKE) vu-sdp RUN=sdp-none CONFIG=$(VU_BASELINE) SDP_CONFIG=flow/vu/sdp-none.cfg
 	$(MAKE) vu-judge RUN=sdp-none
+
+vu-tool-sdp:
 	$(MAKE) vu-sdp RUN=sdp CONFIG=$(VU_BASELINE)
 	$(MAKE) vu-judge RUN=sdp
 	$(MAKE) vu-integrity RUN=sdp
+
+vu-tool: vu-run-$(VU_BASELINE) vu-tool-sdp vu-run-rerun
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/sdp/figures.json $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
+
+vu-bound-baseline: vu-run-$(VU_BASELINE)
+	$(MAKE) vu-bound RUN=$(VU_BASELINE)
 
 # scatter: the tool's result with its arrays moved as a whole by one site
 # east or west or one row north, each through the baseline's flow
