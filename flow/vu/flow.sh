@@ -9,6 +9,10 @@
 # Dates are never compared, because build/ can outlive the checkout.
 set -euo pipefail
 
+# under make -j the flow's own make would inherit the job server and run the
+# do- targets of one stage side by side, which copy each other's results
+unset MAKEFLAGS MFLAGS MAKELEVEL
+
 root=$(cd "$(dirname "$0")/../.." && pwd)
 flow=$root/flow/vu
 : "${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}"
