@@ -214,7 +214,7 @@ give four scenes.
    * - ``padding_fraction``
      - 0.20
      - free sites kept to the right of each array cell, as a fraction of its
-       width, rounded up, at least one site
+       width, rounded up, at least one site; 0 keeps none
    * - ``trial_budget_s``
      - 30
      - aim for one trial in seconds. A longer trial is reported, not stopped
@@ -259,6 +259,10 @@ give four scenes.
      - 4
      - tracks added beyond a lane's global-placement footprint on each side
        of the bit axis
+   * - ``packed_shape``
+     - 0
+     - 1 also tries each free lane as a packed block that keeps its
+       global-placement plane, kept where its weighted wire is the least
    * - ``confirm``
      - route
      - ``none``, ``route`` or ``tree``: how the kept selection is confirmed

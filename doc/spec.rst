@@ -198,7 +198,7 @@ database and never from the configuration.
    * - ``padding_fraction``
      - 0.20
      - free sites kept to the right of each array cell, as a fraction of its
-       width, rounded up, at least one site
+       width, rounded up, at least one site; 0 keeps none
    * - ``trial_budget_s``
      - 30
      - aim for one trial; a longer trial is reported, not stopped
@@ -244,6 +244,11 @@ database and never from the configuration.
      - 4
      - tracks added beyond a lane's global-placement footprint on each side
        of the bit axis, a whole number
+   * - ``packed_shape``
+     - 0
+     - 1 also lays out every free lane with bits up the rows in the packed
+       shape, which is kept where its weighted wire is the least (see
+       `Derived arrays`_)
    * - ``confirm``
      - route
      - ``none``, ``route`` or ``tree``: how the kept selection is confirmed
@@ -478,7 +483,8 @@ contains, or none.
   row. Without a macro anchor, bits run up the rows.
 * Each cell keeps ``padding_fraction`` of its width, rounded up to whole
   sites and at least one site, free to its right as the reserve for repair.
-  Padding skips masked sites.
+  Padding skips masked sites. A ``padding_fraction`` of 0 keeps no reserve,
+  so the hold-buffer reserve of a trial is then zero.
 * A cell that meets a masked site moves past it within its row.
 * Cells take the orientation of their row (N or FS), or the mirrored one (FN
   or S) in a mirrored copy. Lanes are never rotated.
@@ -594,6 +600,41 @@ either end of the row. Of the feasible layouts, whole tracks included, the
 one whose array has the least derived weighted wire is kept, and of equal
 figures the first in that order, left before right. Anchored lanes and lanes
 whose bits run along the row take whole tracks only.
+
+**Packed shape.** A derived slice takes whole tracks or sub-tracks, so a
+lane that global placement packs as a plane (a multiplier of about 90 cells a
+bit, several bits to a row) is stretched along its bit axis by every track
+and strip layout. On the full vu every product lane came out 2.4 to 3.2
+times its global-placement weighted wire. With ``packed_shape 1``, a free
+lane whose bits run up the rows is also laid out in the packed shape, which
+keeps the lane's plane instead of its slices and only makes it legal:
+
+* The middle of the lane is its median cell centre at global placement, in x
+  and in y (the upper of the two middle values for an even count). A cell's target is its global-placement centre pulled towards
+  the middle by a factor f, for f = 1, 0.9, 0.8 and 0.7 in turn.
+* Cells are placed one at a time, by weight (largest first), then by the
+  distance of the target from the middle (nearest first), then by name.
+  The target's lower-left corner is snapped to the nearest row and site.
+  Each cell takes the usable site (as for tracks) with room for its width
+  and padding, clear of power-via keep-outs and of the lane's cells placed
+  before it, whose distance from the snapped corner is least, counting
+  rows times the row height plus sites times the site width, within 12
+  rows and 600 sites. Of equal distances the row nearer the snapped corner
+  wins, then the lower row, then the site to the left. A cell takes the orientation of its row. A factor at which
+  some cell finds no site is dropped.
+* Of the factors, the one with the least weighted wire is the packed
+  layout, the first of equal figures. It is kept when its weighted wire is
+  less than that of every track and strip layout of the lane.
+
+A packed array is written with axis ``packed``, one part per band that holds
+its cells, in order of the part's lowest bit, and each part gives the lowest
+and highest bit of its cells, so the bit ranges of parts may overlap. Its
+cost is the sum over its cells of the cell's weight times the distance in x
+plus y between the centre of its site and its centre at global placement. It has
+no tracks, so no later lane is placed as its mirrored copy. Anchored lanes
+and lanes whose bits run along the row never take the packed shape, so the
+pin alignment of SRAM lanes is kept. The ``wire_longer`` rule applies to the
+packed shape as to any derived array.
 
 **Folding.** Because removed tracks are skipped, an array can fold across a
 cut. A part is a maximal run of slices, consecutive in bit order, whose
@@ -902,7 +943,7 @@ Array cells stay PLACED, in one group per array with a region of type
 INCLUSIVE. The region is made of tight boxes, one for each maximal run of the
 array's cells and their padding sites in one row, where runs that touch are
 one run. A cell's padding is ``padding_fraction`` of its width, rounded up to
-whole sites and at least one site, to its right, and it stops at the first
+whole sites and at least one site (none at 0), to its right, and it stops at the first
 site that lies off the row or under another cell, a macro with its halo or a
 hard blockage. A tap therefore ends the padding in the region, although the
 engine's padding runs on past it. The boxes are kept this tight because
@@ -1199,7 +1240,7 @@ when at least one lane got an array, followed by its ``array``, ``part``,
        costs). Trials are numbered from 1 in run order, arrays ``a1``
        upward and bands from 0 by lowest row, then x
    * - ``array ID DATAPATH BAND X0 Y0 X1 Y1 AXIS PITCH MIRROR``
-     - AXIS ``rows`` or ``sites``; PITCH in rows or sites per bit as a
+     - AXIS ``rows``, ``sites`` or ``packed``; PITCH in rows or sites per bit as a
        reduced fraction ``P/Q``; MIRROR ``none``, ``y`` (about a vertical
        edge), ``x`` (about a row boundary) or ``xy``. BAND is the band of
        part 0 and the box bounds every part
@@ -1222,8 +1263,10 @@ when at least one lane got an array, followed by its ``array``, ``part``,
 
 The PITCH of a derived array is the number of tracks that its slices take
 over its bits. A derived array in strips has AXIS ``sites`` and PITCH the
-sites along the row of its slices' sub-tracks over its bits. A
-``candidate`` record is written for every lane of a structure with a
+sites along the row of its slices' sub-tracks over its bits. A packed array
+has AXIS ``packed`` and PITCH the rows that hold its cells over its bits.
+Its parts are in order of their lowest bit, and their bit ranges may
+overlap. A ``candidate`` record is written for every lane of a structure with a
 critical lane, in rank order, and only the first
 ``max_trials`` trials are planned. A candidate cell that has neither an
 array nor a ``left`` record is left by the front end as ``not_tried``. A

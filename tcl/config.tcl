@@ -16,6 +16,7 @@ namespace eval sdp {
     array_method derived
     wire_share 0.10
     track_margin 4
+    packed_shape 0
     confirm route
   }
   # kind, lowest and highest value of each setting, or the words it takes
@@ -36,6 +37,7 @@ namespace eval sdp {
     array_method {word derived grid}
     wire_share {double 0 100}
     track_margin {integer 0 100000}
+    packed_shape {integer 0 1}
     confirm {word none route tree}
   }
 }

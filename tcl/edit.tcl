@@ -158,7 +158,7 @@ proc sdp::array_boxes {plan kept fraction} {
       lassign $segment origin end spacing
       set sites [expr {([$master getWidth] + $spacing - 1) / $spacing}]
       set right [expr {$x + $sites * $spacing}]
-      set limit [expr {min($end, $right + max(1, int(ceil($fraction * $sites - 1e-9))) * $spacing)}]
+      set limit [expr {min($end, $right + [sdp::padding_sites $fraction $sites] * $spacing)}]
       if {[dict exists $closed $y]} {
         foreach span [dict get $closed $y] {
           lassign $span x0 x1

@@ -1,3 +1,11 @@
+# whole sites of padding right of a cell; none at a fraction of zero
+proc sdp::padding_sites {fraction sites} {
+  if {$fraction <= 0} {
+    return 0
+  }
+  return [expr {max(1, int(ceil($fraction * $sites - 1e-9)))}]
+}
+
 # hold buffers that fit in the padding of a trial's arrays
 proc sdp::reserve {config plan arrays} {
   set block [sdp::block]
@@ -7,7 +15,7 @@ proc sdp::reserve {config plan arrays} {
   foreach array $arrays {
     foreach cell [dict get $plan arrays $array cells] {
       set sites [expr {int(ceil([[[$block findInst [lindex $cell 0]] getMaster] getWidth] / double($site_width)))}]
-      incr padding [expr {max(1, int(ceil($fraction * $sites - 1e-9)))}]
+      incr padding [sdp::padding_sites $fraction $sites]
     }
   }
   return [expr {$padding / [sdp::buffer_sites $config $site_width]}]

@@ -89,6 +89,8 @@ foreach(rule mirror pins)
   sdp_test(engine_derived_${rule} LABEL unit
     COMMAND ${TCLSH} ${TESTS_DIR}/engine/derived_mirror.tcl ENV SDP_RULE=${rule})
 endforeach()
+sdp_test(engine_derived_packed LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/engine/derived_packed.tcl)
 sdp_test(engine_session LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/engine/session.tcl)
 sdp_test(engine_wire_longer LABEL unit

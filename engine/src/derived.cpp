@@ -757,6 +757,218 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
     result.array = std::move(array);
     sliceTracks = std::move(chosen);
   }
+
+  // the packed shape, kept where its weighted wire is the least of all; it
+  // has no tracks, so no later lane is placed as its mirrored copy
+  if (settings_.packedShape && lane.anchor < 0 && lane.rowsAxis) {
+    ArrayPlan array;
+    double derived = 0;
+    if (packLane(lane, array, derived) && (!found || derived < bestWire)) {
+      found = true;
+      bestWire = derived;
+      result.array = std::move(array);
+      sliceTracks.assign(bits, {});
+    }
+  }
+  return found;
+}
+
+// The packed shape: the lane's cells legalized near their global-placement
+// centres pulled towards the lane's middle by a factor of 1, 0.9, 0.8 or 0.7,
+// so that the lane keeps its plane and only shrinks. Cells are taken by
+// weight, most critical first, then from the middle outwards, each on the
+// free site with room for its padding nearest its target within 12 rows. The
+// factor with the least weighted wire wins.
+bool Placer::packLane(const Lane& lane, ArrayPlan& array, double& wire) const {
+  const Snapshot& s = snapshot_;
+  const Coord rowHeight = sites_.rowHeight(), siteWidth = sites_.siteWidth();
+  constexpr int rowReach = 12;
+  constexpr int siteReach = 600;
+  std::vector<LaneCell> cells;
+  std::map<int, int> bitOf;
+  for (size_t b = 0; b < lane.bits.size(); ++b)
+    for (const LaneCell& cell : lane.bits[b]) {
+      cells.push_back(cell);
+      bitOf[cell.inst] = static_cast<int>(b);
+    }
+  if (cells.empty()) return false;
+
+  std::vector<Coord> xs, ys;
+  for (const LaneCell& cell : cells) {
+    xs.push_back(centerX_[cell.inst]);
+    ys.push_back(centerY_[cell.inst]);
+  }
+  std::sort(xs.begin(), xs.end());
+  std::sort(ys.begin(), ys.end());
+  const Coord cx = xs[xs.size() / 2], cy = ys[ys.size() / 2];
+
+  bool found = false;
+  for (double factor : {1.0, 0.9, 0.8, 0.7}) {
+    std::vector<std::pair<Coord, Coord>> target(cells.size());
+    for (size_t i = 0; i < cells.size(); ++i) {
+      const Master& master = s.masters[cells[i].master];
+      Coord tx = cx + static_cast<Coord>(factor * static_cast<double>(centerX_[cells[i].inst] - cx));
+      Coord ty = cy + static_cast<Coord>(factor * static_cast<double>(centerY_[cells[i].inst] - cy));
+      target[i] = {tx - master.width / 2, ty - master.height / 2};
+    }
+    std::vector<size_t> order(cells.size());
+    std::iota(order.begin(), order.end(), 0);
+    std::sort(order.begin(), order.end(), [&](size_t a, size_t b) {
+      double wa = weight_[cells[a].inst], wb = weight_[cells[b].inst];
+      if (wa != wb) return wa > wb;
+      Coord da = std::llabs(target[a].first - cx) + std::llabs(target[a].second - cy);
+      Coord db = std::llabs(target[b].first - cx) + std::llabs(target[b].second - cy);
+      if (da != db) return da < db;
+      return s.insts[cells[a].inst].name < s.insts[cells[b].inst].name;
+    });
+
+    // sites taken by the lane's cells and padding so far
+    std::map<int, std::vector<bool>> busy;
+    auto open = [&](int row, int site) {
+      if (!usableSite(row, site)) return false;
+      auto it = busy.find(row);
+      return it == busy.end() || !it->second[site];
+    };
+    auto padEnd = [&](int row, int from, int pad) {
+      int p = from;
+      for (int got = 0; got < pad; ++p) {
+        if (p >= sites_.siteCount() || sites_.state(row, p) == SiteState::Outside ||
+            taken_[row][p] >= 2)
+          return -1;
+        auto it = busy.find(row);
+        if (it != busy.end() && it->second[p]) return -1;
+        got += sites_.state(row, p) == SiteState::Free;
+      }
+      return p;
+    };
+    auto fits = [&](const LaneCell& cell, int row, int site, Orient orient, int* end) {
+      if (site < 0 || site + cell.width > sites_.siteCount()) return false;
+      for (int k = site; k < site + cell.width; ++k)
+        if (!open(row, k)) return false;
+      if (!sites_.clearOfVias(cell.master, row, site, orient)) return false;
+      *end = padEnd(row, site + cell.width, cell.pad);
+      return *end >= 0;
+    };
+
+    SliceFit fit;
+    bool placedAll = true;
+    for (size_t index : order) {
+      const LaneCell& cell = cells[index];
+      int homeRow = std::clamp(sites_.rowAt(target[index].second + rowHeight / 2), 0,
+                               sites_.rowCount() - 1);
+      int homeSite = std::clamp(sites_.siteAt(target[index].first + siteWidth / 2), 0,
+                                sites_.siteCount() - 1);
+      double bestCost = std::numeric_limits<double>::infinity();
+      int bestRow = -1, bestSite = -1, bestEnd = -1;
+      Orient bestOrient = Orient::N;
+      for (int dr = 0; dr <= rowReach; ++dr) {
+        double rowCost = static_cast<double>(dr) * static_cast<double>(rowHeight);
+        if (rowCost >= bestCost) break;
+        for (int row : {homeRow - dr, homeRow + dr}) {
+          if (row < 0 || row >= sites_.rowCount() || (dr == 0 && row != homeRow)) continue;
+          Orient orient = sites_.orientFor(cell.master, row, false);
+          bool taken = false;
+          for (int ds = 0; ds <= siteReach && !taken; ++ds) {
+            double cost = rowCost + static_cast<double>(ds) * static_cast<double>(siteWidth);
+            if (cost >= bestCost) break;
+            for (int site : {homeSite - ds, homeSite + ds}) {
+              if (ds == 0 && site != homeSite) continue;
+              int end = -1;
+              if (!fits(cell, row, site, orient, &end)) continue;
+              bestCost = cost, bestRow = row, bestSite = site, bestEnd = end, bestOrient = orient;
+              taken = true;
+              break;
+            }
+          }
+        }
+      }
+      if (bestRow < 0) {
+        placedAll = false;
+        break;
+      }
+      auto& flags = busy[bestRow];
+      if (flags.empty()) flags.assign(sites_.siteCount() + 1, false);
+      for (int k = bestSite; k < bestEnd; ++k) flags[k] = true;
+      fit.cells.push_back({cell.inst, sites_.siteX(bestSite), sites_.rowY(bestRow), bestOrient});
+      int from = bestSite;
+      for (int k = bestSite; k <= bestEnd; ++k) {
+        if (k < bestEnd && sites_.state(bestRow, k) == SiteState::Free) continue;
+        if (k > from) fit.runs.push_back({bestRow, from, k});
+        from = k + 1;
+      }
+      fit.padding += cell.pad;
+    }
+    if (!placedAll) continue;
+
+    double derived = 0, global = 0;
+    laneWire(fit.cells, derived, global);
+    if (found && derived >= wire) continue;
+
+    // parts by band, in order of their lowest bit
+    ArrayPlan plan;
+    plan.datapath = lane.datapath;
+    plan.rowsAxis = true;
+    plan.packed = true;
+    plan.paddingSites = fit.padding;
+    plan.cells = fit.cells;
+    plan.runs = fit.runs;
+    std::map<int, ArrayPart> parts;
+    std::set<int> rows;
+    double cost = 0;
+    for (const PlacedCell& cell : fit.cells) {
+      const Master& master = s.masters[s.insts[cell.inst].master];
+      int row = sites_.rowAt(cell.y), site = sites_.siteAt(cell.x);
+      rows.insert(row);
+      int band = sites_.bandAt(row, site);
+      auto [it, fresh] = parts.try_emplace(band);
+      ArrayPart& part = it->second;
+      if (fresh) {
+        part.band = band;
+        part.box = {INT64_MAX, INT64_MAX, INT64_MIN, INT64_MIN};
+        part.bitLo = INT_MAX;
+        part.bitHi = INT_MIN;
+      }
+      part.bitLo = std::min(part.bitLo, bitOf[cell.inst]);
+      part.bitHi = std::max(part.bitHi, bitOf[cell.inst]);
+      part.box.x0 = std::min(part.box.x0, cell.x);
+      part.box.y0 = std::min(part.box.y0, cell.y);
+      part.box.x1 = std::max(part.box.x1, cell.x + master.width);
+      part.box.y1 = std::max(part.box.y1, cell.y + master.height);
+      cost += weight_[cell.inst] *
+              static_cast<double>(std::llabs(cell.x + master.width / 2 - centerX_[cell.inst]) +
+                                  std::llabs(cell.y + master.height / 2 - centerY_[cell.inst]));
+    }
+    for (const SiteRun& run : fit.runs) {
+      auto it = parts.find(sites_.bandAt(run.row, run.siteLo));
+      if (it == parts.end()) continue;
+      Rect& box = it->second.box;
+      box.x0 = std::min(box.x0, sites_.siteX(run.siteLo));
+      box.x1 = std::max(box.x1, sites_.siteX(run.siteHi));
+      box.y0 = std::min(box.y0, sites_.rowY(run.row));
+      box.y1 = std::max(box.y1, sites_.rowY(run.row) + rowHeight);
+    }
+    for (auto& [band, part] : parts) plan.parts.push_back(part);
+    std::sort(plan.parts.begin(), plan.parts.end(), [](const ArrayPart& a, const ArrayPart& b) {
+      return a.bitLo != b.bitLo ? a.bitLo < b.bitLo : a.band < b.band;
+    });
+    plan.band = plan.parts.front().band;
+    plan.box = plan.parts.front().box;
+    for (const ArrayPart& part : plan.parts) {
+      plan.box.x0 = std::min(plan.box.x0, part.box.x0);
+      plan.box.y0 = std::min(plan.box.y0, part.box.y0);
+      plan.box.x1 = std::max(plan.box.x1, part.box.x1);
+      plan.box.y1 = std::max(plan.box.y1, part.box.y1);
+    }
+    int bits = std::max<int>(1, static_cast<int>(lane.bits.size()));
+    int used = static_cast<int>(rows.size());
+    int divisor = std::max(1, std::gcd(used, bits));
+    plan.pitchNum = used / divisor;
+    plan.pitchDen = bits / divisor;
+    plan.cost = cost / static_cast<double>(s.units);
+    array = std::move(plan);
+    wire = derived;
+    found = true;
+  }
   return found;
 }
 

@@ -290,7 +290,9 @@ Placer::Lane Placer::prepareLane(int datapath) const {
       continue;
     }
     int w = sites_.widthSites(inst.master);
-    int pad = std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * w - 1e-9)));
+    int pad = settings_.paddingFraction > 0
+                  ? std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * w - 1e-9)))
+                  : 0;
     lane.bits[cell.bit].push_back({cell.inst, inst.master, w, pad, cell.stage});
     sumX += centerX_[cell.inst];
     sumY += centerY_[cell.inst];
@@ -1089,7 +1091,9 @@ void Placer::adoptShared(int datapath, ArrayPlan& array) {
         }
     if (!count) continue;
     int width = sites_.widthSites(cell.master);
-    int pad = std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)));
+    int pad = settings_.paddingFraction > 0
+                  ? std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)))
+                  : 0;
     // no further than a few microns, where the wire would outweigh the move
     double best = 10.0 * static_cast<double>(s.units);
     int bestRow = -1, bestSite = -1;

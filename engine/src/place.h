@@ -38,6 +38,7 @@ struct ArrayPlan {
   Rect box;
   bool rowsAxis = true;
   int pitchNum = 1, pitchDen = 1;
+  bool packed = false;   // the packed shape, written with axis packed
   bool mirrorY = false;  // about a vertical edge
   bool mirrorX = false;  // about a row boundary
   double cost = 0;       // um
@@ -137,6 +138,7 @@ class Placer {
   std::vector<LaneResult> placeDerived(const std::vector<int>& lanes);
   bool deriveLane(const Lane& lane, const std::vector<std::vector<Track>>* image, bool mirrored,
                   LaneResult& result, std::vector<std::vector<Track>>& sliceTracks);
+  bool packLane(const Lane& lane, ArrayPlan& array, double& wire) const;
   std::vector<Track> formTracks(const Lane& lane, int widen, bool descending,
                                 const Shape& shape) const;
   bool usableSite(int row, int site) const {

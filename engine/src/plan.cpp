@@ -283,7 +283,7 @@ static void writeStructureRecords(std::ostream& out, const Snapshot& s,
         array.mirrorX ? (array.mirrorY ? "xy" : "x") : (array.mirrorY ? "y" : "none");
     out << "array a" << array.number << ' ' << datapathId(array.datapath) << ' ' << array.band
         << ' ' << array.box.x0 << ' ' << array.box.y0 << ' ' << array.box.x1 << ' '
-        << array.box.y1 << ' ' << (array.rowsAxis ? "rows" : "sites") << ' ' << array.pitchNum
+        << array.box.y1 << ' ' << (array.packed ? "packed" : array.rowsAxis ? "rows" : "sites") << ' ' << array.pitchNum
         << '/' << array.pitchDen << ' ' << mirror << '\n';
   }
   for (const ArrayPlan& array : structure.arrays)

@@ -36,6 +36,7 @@ Settings readSettings(const Snapshot& snapshot) {
   s.wireShare = setting(snapshot, "wire_share", s.wireShare, 0, big, false);
   s.trackMargin =
       static_cast<int>(setting(snapshot, "track_margin", s.trackMargin, 0, big, true));
+  s.packedShape = setting(snapshot, "packed_shape", 0, 0, 1, true) != 0;
   auto method = snapshot.params.find("array_method");
   if (method != snapshot.params.end()) {
     if (method->second != "derived" && method->second != "grid")

@@ -21,6 +21,7 @@ struct Settings {
   bool gridArrays = false;  // array_method grid
   double wireShare = 0.10;
   int trackMargin = 4;
+  bool packedShape = false;
 };
 
 // reads the settings from the snapshot's param records

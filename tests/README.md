@@ -168,6 +168,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | engine_derived_strips | a free 16-bit lane packed four bits to a row pair at global placement, the columns running right to left in every other pair, with `wire_share 0`, which refuses whole rows (1.07 times the global wire): one array in strips (axis `sites`), legal and padding free, parts whole, every row that holds several slices holding them side by side in bit order, no bit starting below the bit before it, and each bit that starts a new strip within a quarter of the array's width of where the bit before it ended | array placement (strips) | fails on the engine of commit ae7c4bb (no array, whole rows refused as `wire_longer`); engine output altered: the cells of bits 1 and 2 swapped along their rows, bits 4 to 15 mirrored along the row (raster order, 7.2 um from bit 3), a cell of bit 2 put on a cell of bit 1 |
 | engine_derived_mirror | two 32-bit SRAM read lanes of one structure whose fakeram7_256x32 and cells are mirror images, with the kit's tap pattern (every 50 um, offset 25 um in FS rows). `vertical`: lane 1 is `mirror y`, every cell FN or S, each slice on the rows of lane 0's slice. `blocked`: a fakeram7_256x34 5 um right of lane 1's SRAM under the image of lane 0's array, lane 1 in that channel: lane 1 not mirrored about a vertical line and no cell FN or S. `row`: SRAMs N and FS about a row boundary, lane 1 `mirror x` on the image rows with no cell FN or S. In all three both lanes legal, off taps and macros, padding free, parts whole, lane 0 `mirror none` | R6, R15 | engine output altered: `mirror y` written as none, FN cells of lane 1 written N, `mirror none` written y in `blocked`, `mirror x` written none in `row`, a cell of lane 0 moved out of its part |
 | engine_derived_pins | the three layouts of engine_derived_mirror: every array cell's centre within one row of its own SRAM pin, in both lanes | R12 | failed on the engine working tree before commit 8637217 (three cells of bit 7 at 0.381 um, a tie between two rows of equal cost); engine output altered: a cell of bit 7 moved two rows up |
+| engine_derived_packed | a free 16 by 12 partial-product plane with `packed_shape 1`: a NAND2 and a NOR2 for every operand pair, a NAND2 tree for every column, 27 bits of 6 to 50 cells (850 in all) placed pair by pair on tiles of a block, so that 20 rows or more hold four bits or more and the padded cells cover 0.54 of the box that holds 90% of their centres, with a tap in every row and a hard blockage 8 sites wide that cuts the plane into two bands. The lane gets one array of axis `packed` and mirror `none` that holds every slice cell, named by a trial, legal, padding free and in the orientation of each row. For one factor f of 1, 0.9, 0.8 and 0.7, every cell lies within 12 rows and 600 sites of its target (its centre pulled towards the median centre by f, the lower-left corner snapped to the nearest row and site), and no site left free by the other cells, their padding, the taps and the blockage, with room for the cell and its padding in one run of unmasked sites, is nearer that target in x plus y by more than (1 - f) times the gap between the two middle values plus 2 dbu. There is one part per band that holds cells (both bands), in order of the lowest bit, each giving the lowest and highest bit of its own cells, inside its band and the array box, with every cell and its padding inside it. The wire record is below the global figure and within 1.10 of it, and both figures are within 0.1% of the test's own count. By default and with `packed_shape 0` no array has axis `packed`, the global figure is the same and the derived one longer (whole tracks, 4846.4 against 4624.7 um, global 4782.5 um). A 32-bit read lane of a fakeram7_256x32 whose cells are spread over the rows of its pins gets axis `rows` with `packed_shape 1`. Whole tracks win there by far (0.56 of the global wire), so only the written axis is tested | array placement (packed shape) | fails on the first engine with the packed shape, whose search looked only at the first site of every further row once a site was found: at best 40 cells lie off the free site nearest their snapped target, at f = 0.7, among them `pn_8_6` two sites from a free target site; engine output altered: a cell put on another cell, a cell of row 50 put on the lowest row (outside 12 rows of its target), a cell moved one site onto a padding, the axis written `rows`, part 1 cut to bits 0 to 20, part 1 given band 0, part 1 removed, the derived figure raised above the global one, the array box cut short of part 1, a cell turned FN, a cell record removed, and axis `packed` written for the SRAM lane and in the plans of the default and of `packed_shape 0` |
 | engine_session | two structures over the same rows (eight bits failing by 80 ps, six bits by 40 ps, `wire_share 1`), driven line by line over a pipe: prologue up to `ready`, every answer ending `end`, `ok` for each decision, `done` at the end, trial ids 1 and 2, no array id used twice; with the first trial kept the second takes none of its cells, padding or displaced sites, with it undone the second takes some, and then equals the six-bit lane planned alone (first lane not critical) but for ids; all answers legal on their own and together; `plan` equals the keep session line for line; `keep` or `undo` before any trial, after a decision and after `done`, `next` while a trial is pending, an unknown command and `NEXT` each give one line `error SDP-007: message` as the last output, the same message on standard error and status 2; a truncated snapshot and one with an unknown record give SDP-011, a missing one an error code; a blank line is ignored and `quit` exits 0 | engine session, displaced cells | failed on the engine working tree before commit 8637217 (the second kept trial's padding over a cell of the first); engine output altered: `ok` renamed, the colon after the error code removed, the second trial numbered 1, the second trial naming array a1, `ready` renamed (the prologue times out) |
 | engine_wire_longer | an eight-bit lane beside ports in the order 4 5 6 7 0 1 2 3, 24 rows apart: at the default `wire_share` the lane has a `wire` record, no array and no trial, its global figure equals the test's own weighted wire, the derived figure exceeds it by more than 10%, and every slice cell is left as `wire_longer` with the ratio to 3 decimals; with a share above the ratio the same figures, one legal array, the derived figure equal to the test's own weighted wire on that array, and no cell left as `wire_longer` | wire figures, `wire_longer` | engine output altered: `wire_longer` written `no_fit`, the global figure changed, the figure of every left cell set to 1.2 |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
