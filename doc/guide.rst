@@ -419,7 +419,10 @@ differ in the last digit (1.648 against 1.647 in the example below).
        global placement, by more than ``wire_share``
      - derived over global weighted wire, rounded up to 3 decimals
      - compare both figures in the report's wire table. A larger
-       ``wire_share`` lets the trial's timing judge the array instead
+       ``wire_share`` lets the trial's timing judge the array instead. A
+       multiplier or another lane that global placement packs as a plane
+       is stretched by every track layout, and ``packed_shape 1`` tries it
+       as a packed block that keeps the plane
    * - ``not_tried``
      - the candidate's structure ranked after the last of ``max_trials``
        trials

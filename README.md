@@ -97,20 +97,28 @@ not yet built.
 1. The first release's TNS and WNS bars are missed. On the first start (1150
    ps), three variants of grid arrays gave a best routed result of TNS
    -4,296.1 ps and WNS -119.6 ps against -4,284.2 and -113.76 ps
-   (`runs/sdp-vu-routed.md`). On the second start, arrays derived from global
-   placement keep nothing (`runs/sdp-vu-4.md`), so the routed result equals
-   the baseline, -3,157.2 ps against a bar of -2,104.8 ps. Cause: global
-   placement packs a product lane of about 91 cells a bit into a compact
-   block with several bits to a row; gathering each bit into whole tracks, or
-   the strips of free lanes, stretches the lane to 2.4 to 3.2 times its wire,
-   and the wire-longer rule refuses it. The placement bound on the first start
-   is 4,220.5 ps against a third of the TNS, 1,428.1 ps (`runs/vu-bound-1.md`),
-   so wire could in principle pay for the bar; the swing of the first routed
-   tool run splits into parasitics -293.0, clock arrival +395.5, post-tree
-   repair -153.7 and other +10.8 ps (`runs/sdp-vu-swing.md`), a chaotic
-   response of the flow to a small change. On the second start's baseline the
-   bound is 3,151.7 ps against 1,052.4 ps (`runs/vu-bound-2.md`). No scatter
-   run was made: scatter needs a kept array.
+   (`runs/sdp-vu-routed.md`). On the second start two methods have been
+   tried, and neither kept an array, so the routed result of each equals the
+   baseline, -3,157.2 ps and -113.48 ps against a TNS bar of -2,104.8 ps.
+   Arrays derived on tracks and strips (`runs/sdp-vu-4.md`) stretch a product
+   lane to 2.41 to 3.24 times its global-placement wire, because global
+   placement packs a product lane of about 91 cells a bit into a plane with
+   several bits to a row. The packed shape keeps that plane
+   (`runs/sdp-vu-5.md`): the product lanes come out 1.17 to 1.32 times their
+   global wire with the padding reserve and 1.08 to 1.13 without it, and
+   pulling a lane in only lengthens it, since global placement already packs
+   it to its density limit. Without the reserve the product trial lost
+   7,569.8 ps of placement TNS, and the best accumulator trial gained 60.3 ps
+   (0.7%) with a WNS 0.110 ps worse. The placement bound of the second
+   start's baseline is 3,151.7 ps against a third of the TNS, 1,052.4 ps
+   (`runs/vu-bound-2.md`); it counts every wire-dependent delay, while the
+   stock legalizer of the default run costs only 55.2 ps of placement TNS, so
+   global placement leaves little of that delay to an array. On the first
+   start the bound was 4,220.5 ps against 1,428.1 ps (`runs/vu-bound-1.md`),
+   and the swing of the first routed tool run split into parasitics -293.0,
+   clock arrival +395.5, post-tree repair -153.7 and other +10.8 ps
+   (`runs/sdp-vu-swing.md`). No scatter run was made, since scatter needs a
+   kept array.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
@@ -132,13 +140,25 @@ not yet built.
    start's scratch repair while the confirmation repairs after the move, and
    they disagree (select_repair: -81 against -226 ps). The confirmation on a
    scratch tree runs without the flow's SRAM clock hooks and post-tree repair.
-   A GCell grid is left in the result database.
+   A GCell grid is left in the result database. With the packed shape and no
+   padding on the full vu, the product trial took 31.1 s, over the 30 s
+   budget, and the confirmation's second scratch clock tree in one process
+   crashed OpenROAD (signal 11 in `cts::TritonCTS::addBuilder`), so that
+   configuration is confirmed on a scratch route only
+   (`flow/vu/sdp-packed-route.cfg`, `runs/sdp-vu-5.md`). A crash of the host
+   tool cannot be caught by the front end, so such a run ends without its
+   error message and writes no result; the start database on disk is not
+   touched.
 5. Derived arrays: an anchored lane is not bounded horizontally by its pins
    (sram1: 6 to 15 um against pins 45 um away); mirrored copies are made only
    for mirrored anchors of the same master, which the vu has none of; strips
    are made only for free lanes whose bits go up the rows. Three tests run on
    the grid method or a raised wire share for that reason (run_checks_adder_ihp
-   at 1.235, select_repair at 1.570, engine_shared_cells at 1.2).
+   at 1.235, select_repair at 1.570, engine_shared_cells at 1.2). The packed
+   shape (`packed_shape 1`, off by default) places cells one at a time by a
+   greedy nearest-site rule, which moves cells further than the stock
+   legalizer; it gives up the bit alignment of an array, and its parts may
+   share bits.
 6. The grid method keeps its own weaknesses (the wire guard, free arrays sized
    at the local density) under `array_method grid`. The cluster and density
    tests (`array_*_mult16`) depend on global placement choosing a cluster.
