@@ -138,3 +138,24 @@ vu-bound:
 vu-swing:
 	@test -n "$(A)" -a -n "$(B)" -a -n "$(REV)" || { echo "vu-swing needs A=baseline, B=candidate and REV=commit"; exit 2; }
 	flow/vu/swing.sh $(or $(OUT),$(VU_BUILD)/swing/$(B)) $(VU_BUILD)/runs/$(A) $(VU_BUILD)/runs/$(B) $(REV)
+
+# compaction probe: the cells of the datapaths PROBE_PATHS of the packed run's
+# plan (the accumulator lanes of the second start) pulled in about their
+# median centre by the factor, the whole design made legal by the flow's
+# detailed placement, then routed through the baseline's flow and judged;
+# make vu-probe-0.8, and vu-probe-1.0 for the control that moves nothing
+PROBE_PATHS ?= 24 25 26 27 28 29 30 31
+# the slow corner's libraries as sdp.cfg names them; the shell expands FLOW_HOME
+PROBE_LIBS = $(shell sed -n 's/^corner slow slow //p' flow/vu/sdp.cfg)
+
+.PHONY: vu-probe-%
+vu-probe-%: engine
+	NUM_CORES=3 flow/vu/flow.sh sdp $(VU_BUILD)/runs/sdp-packed-route $(VU_START_ODB) flow/vu/sdp-packed-route.cfg
+	mkdir -p $(VU_BUILD)/probe
+	PROBE_ODB=$(VU_START_ODB) PROBE_PLAN=$(VU_BUILD)/runs/sdp-packed-route/sdp/sdp/plan.txt \
+	  PROBE_PATHS="$(if $(filter 1.0,$*),none,$(PROBE_PATHS))" PROBE_FACTOR=$* PROBE_LIBS="$(PROBE_LIBS)" \
+	  PROBE_SDC=flow/vu/func.sdc VU_FLOW=$(CURDIR)/flow/vu PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PROBE_OUT=$(VU_BUILD)/probe/compact-$*.odb \
+	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl
+	flow/vu/flow.sh down $(VU_BUILD)/runs/compact-$* $(VU_BUILD)/probe/compact-$*.odb $(VU_START) $(VU_BASELINE)
+	$(MAKE) vu-judge RUN=compact-$*
