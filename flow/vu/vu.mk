@@ -49,12 +49,13 @@ vu-ci:
 # repair configurations of the baseline, the unedited rerun of the best, the
 # tool's runs with and without trials and the placement bound of the
 # baseline, VU_JOBS runs at a time, and last the scatter runs, which need a
-# kept array. Detailed routing takes up to 10.7 GB a run, so four runs side
-# by side is the most that 48 GB holds. make -k goes on past a failed run,
-# and the target still fails.
+# kept array. Detailed routing takes up to 12.1 GB a run, and four routers
+# side by side were killed by the out-of-memory handler in 48 GB, so three
+# run at a time. make -k goes on past a failed run, and the target still
+# fails.
 VU_CONFIGS := default margin treeonly rebuffer
 VU_BASELINE := default
-VU_JOBS ?= 4
+VU_JOBS ?= 3
 
 .PHONY: vu-all vu-all-runs vu-noise vu-tool vu-tool-none vu-tool-sdp
 
