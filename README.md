@@ -117,8 +117,15 @@ not yet built.
    start the bound was 4,220.5 ps against 1,428.1 ps (`runs/vu-bound-1.md`),
    and the swing of the first routed tool run split into parasitics -293.0,
    clock arrival +395.5, post-tree repair -153.7 and other +10.8 ps
-   (`runs/sdp-vu-swing.md`). No scatter run was made, since scatter needs a
-   kept array.
+   (`runs/sdp-vu-swing.md`). Pulling the accumulator lanes in about their
+   middle and letting the flow's detailed placement make them legal gained
+   459.6 ps at placement but routed 213.4 ps worse than its control
+   (`runs/vu-compact-probe.md`). No scatter run of the tool's result was
+   made, since no array was kept. That control, which only made the start
+   legal once before the flow, routed at TNS -2,798.9 ps and WNS -97.67 ps,
+   358.3 ps and 15.8 ps better than the baseline with the wire unchanged, so
+   the flow's routed scatter on this block is at least a third of the TNS
+   bar's margin, and a single routed run cannot show a gain of that size.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
