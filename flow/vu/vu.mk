@@ -23,7 +23,11 @@ vu-down:
 # sdp on the frozen start, then the stock downstream flow with the guard:
 # make vu-sdp RUN=name CONFIG=name [SDP_CONFIG=file]
 SDP_CONFIG ?= flow/vu/sdp.cfg
-vu-sdp: engine
+# make vu-all builds the engine once, before its runs, and passes
+# VU_ENGINE_BUILT=1, since runs side by side that each build it race in one
+# CMake build folder
+VU_ENGINE := $(if $(VU_ENGINE_BUILT),,engine)
+vu-sdp: $(VU_ENGINE)
 	@test -n "$(RUN)" -a -n "$(CONFIG)" || { echo "vu-sdp needs RUN=name and CONFIG=name"; exit 2; }
 	flow/vu/flow.sh sdp $(VU_BUILD)/runs/$(RUN) $(VU_START_ODB) $(SDP_CONFIG)
 	flow/vu/flow.sh down $(VU_BUILD)/runs/$(RUN) $(VU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
@@ -59,9 +63,9 @@ VU_JOBS ?= 3
 
 .PHONY: vu-all vu-all-runs vu-noise vu-tool vu-tool-none vu-tool-sdp
 
-vu-all: vu-start
-	$(MAKE) -k -j$(VU_JOBS) vu-all-runs
-	$(MAKE) -k -j$(VU_JOBS) vu-scatter
+vu-all: engine vu-start
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-all-runs
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-scatter
 
 # the baseline and the tool's run first, so that they are read first
 vu-all-runs: vu-run-$(VU_BASELINE) vu-tool-sdp vu-noise vu-tool-none \

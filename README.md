@@ -33,9 +33,9 @@ the engine and then runs, in this order:
 | `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
-| `make test` | the 117 CTest tests |
+| `make test` | the 118 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 24 minutes (1,438 s at commit `19fc07b`, beside full-size runs).
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 minutes (576 s at commit `65c454e`, beside the start of a full-size run).
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -51,7 +51,7 @@ folder outside the checkout:
 | `make vu-bound RUN=name` | the placement bound of a routed run: the wire-dependent delay of its failing paths against a third of its TNS |
 | `make vu-swing A=base B=candidate REV=commit` | splits the TNS change of a candidate run by stage into parasitics, clock arrival and post-tree repair |
 | `make vu-scatter` | the tool's result with its arrays shifted by one site or one row, each routed and judged (needs a kept array) |
-| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations two at a time, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound and the scatter runs |
+| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound and the scatter runs, `VU_JOBS` (3) runs at a time |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
 changes. `flow/vu/plan_picture.py` draws a plan over its snapshot for the run
@@ -71,20 +71,20 @@ write_db 3_3_place_gp_sdp.odb
 Figures come from the commits and runs named in `runs/`. The full-size
 figures of the second start were made with the tool and flow of commit
 `07fa00d`, the 1250 ps clock files of `022c11c` and the judge of `d7c906d`;
-the 117 tests passed in CI at `19fc07b`.
+the 118 tests passed in CI at `65c454e`.
 
 | part | state |
 |---|---|
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
-| engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
+| engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 117 CTest tests, all passing in CI at `19fc07b` |
+| tests | 118 CTest tests, all passing in CI at `65c454e` |
 | planted faults | four (engine twice, front end, constraints), all caught |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
 | full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. The rerun and sdp with nothing selected reproduce every routed digest |
-| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
+| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
 | release 1.0 | not released: the release run from a clean clone has not been made |
 | second release (IHP load-store unit, netlist drop) | not built |
