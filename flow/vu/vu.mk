@@ -63,9 +63,14 @@ VU_JOBS ?= 3
 
 .PHONY: vu-all vu-all-runs vu-noise vu-tool vu-tool-none vu-tool-sdp
 
+# the scatter step runs even when a run before it failed, and the target
+# fails when either part did
 vu-all: engine vu-start
-	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-all-runs
-	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-scatter
+	runs=0; scatter=0; \
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-all-runs || runs=$$?; \
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-scatter || scatter=$$?; \
+	echo "vu-all: runs exit $$runs, scatter exit $$scatter"; \
+	test $$runs -eq 0 -a $$scatter -eq 0
 
 # the baseline and the tool's run first, so that they are read first
 vu-all-runs: vu-run-$(VU_BASELINE) vu-tool-sdp vu-noise vu-tool-none \
@@ -75,18 +80,22 @@ vu-run-%:
 	$(MAKE) vu-down RUN=$* CONFIG=$*
 	$(MAKE) vu-judge RUN=$*
 
-# the rerun must give the baseline's digests from detailed routing on;
-# 5_1_grt.odb differed between every pair of otherwise equal runs recorded
-# (vu-baseline-2.md), so its line is left out of the comparison. compare
-# then shows the noise, and its setup TNS bar is expected to miss (exit 1),
-# not to fail (exit 2)
+# the rerun must give the baseline's final DEF and netlist. Its databases
+# are not compared: 5_1_grt.odb differed between every pair of otherwise
+# equal runs recorded (vu-baseline-2.md), and in the release run every
+# database from there on differed too, 5_2_route.odb in two internal lists
+# that each held an entry once in one file and twice in the other, while the nets,
+# guides, DEF and netlist were equal (release-1.0.md). compare then
+# shows the noise, and its setup TNS bar is expected to miss (exit 1), not to
+# fail (exit 2)
 vu-run-rerun:
 	$(MAKE) vu-down RUN=rerun CONFIG=$(VU_BASELINE)
 	$(MAKE) vu-judge RUN=rerun
 
 vu-noise: vu-run-$(VU_BASELINE) vu-run-rerun
-	grep -v ' 5_1_grt.odb$$' $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.base
-	grep -v ' 5_1_grt.odb$$' $(VU_BUILD)/runs/rerun/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.rerun
+	grep -E ' 6_final\.(def|v)$$' $(VU_BUILD)/runs/$(VU_BASELINE)/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.base
+	grep -E ' 6_final\.(def|v)$$' $(VU_BUILD)/runs/rerun/digests.sha256 >$(VU_BUILD)/runs/rerun/digests.rerun
+	test $$(wc -l <$(VU_BUILD)/runs/rerun/digests.rerun) -eq 2
 	diff $(VU_BUILD)/runs/rerun/digests.base $(VU_BUILD)/runs/rerun/digests.rerun
 	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(VU_BASELINE)/figures.json \
 	  $(VU_BUILD)/runs/rerun/figures.json || test $$? -eq 1

@@ -71,7 +71,9 @@ write_db 3_3_place_gp_sdp.odb
 Figures come from the commits and runs named in `runs/`. The full-size
 figures of the second start were made with the tool and flow of commit
 `07fa00d`, the 1250 ps clock files of `022c11c` and the judge of `d7c906d`;
-the 118 tests passed in CI at `65c454e`.
+the 118 tests passed in CI at `65c454e`. The release run rebuilt the start
+and every full-size run of the first release from a clean clone of release
+1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
 
 | part | state |
 |---|---|
@@ -83,11 +85,22 @@ the 118 tests passed in CI at `65c454e`.
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
-| full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. The rerun and sdp with nothing selected reproduce every routed digest |
+| full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. Treeonly was first routed in the release run (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default). sdp with nothing selected reproduces every routed digest; the rerun reproduces the final DEF, the netlist and every judged figure, and a run with three threads in place of two does the same (`runs/release-1.0.md`) |
 | sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
-| release 1.0 | not released: the release run from a clean clone has not been made |
+| release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release (IHP load-store unit, netlist drop) | not built |
+
+## Release 1.0
+
+Release 1.0 is commit `65c454e`. It is the first release's tool, flow and
+tests, with the first release's setup bars missed (known issue 1). `make
+vu-all NUM_CORES=2` from a clean clone of that commit rebuilt the start with
+its digest `66601c69...438c` and gave the figures of this README for the
+baseline configurations, the rerun, the tool's runs and the placement bound
+(`runs/release-1.0.md`). The commits after it change only the run records,
+this README, and in `make vu-all` the engine build, the noise check and
+the order of the scatter step (known issue 12).
 
 ## Known issues
 
@@ -123,9 +136,12 @@ not yet built.
    (`runs/vu-compact-probe.md`). No scatter run of the tool's result was
    made, since no array was kept. That control, which only made the start
    legal once before the flow, routed at TNS -2,798.9 ps and WNS -97.67 ps,
-   358.3 ps and 15.8 ps better than the baseline with the wire unchanged, so
-   the flow's routed scatter on this block is at least a third of the TNS
-   bar's margin, and a single routed run cannot show a gain of that size.
+   358.3 ps and 15.8 ps better than the baseline with the wire unchanged.
+   The thread count is not the cause, since the baseline run again with
+   three threads in place of two gave its DEF and figures exactly
+   (`runs/release-1.0.md`). So the flow's routed scatter on this block is at
+   least a third of the TNS bar's margin, and a single routed run cannot
+   show a gain of that size.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
@@ -187,10 +203,21 @@ not yet built.
 11. The second start at 1150 ps was not routed (its runs were ended by a
     machine stop and by the kernel's out-of-memory handler); the clock moved
     to 1250 ps on an estimate, and the routed default run at 1250 ps then
-    confirmed the window (`runs/vu-clock-2.md`). The treeonly configuration
-    was not run on the second start.
-12. Release 1.0: `make vu-all` from a clean clone with an empty cache has not
-    been run, so no release commit is named.
+    confirmed the window (`runs/vu-clock-2.md`).
+12. The release run's noise check (`make vu-noise` at `65c454e`) failed: the
+    rerun's databases differ from the default's from `5_1_grt.odb` on, while
+    its final DEF, netlist and every judged figure are equal. In
+    `5_2_route.odb` two internal lists hold an entry once in one file and
+    twice in the other; the cause inside OpenROAD was not traced. The check
+    now compares the digests of the final DEF and netlist. The rebuffer
+    configuration's WNS reads -124.0148 ps in the judge's figures and
+    -0.12402 ns in sign-off's summary line of the same run, so the two
+    readings differ by under 0.01 ps. `make vu-all` at `65c454e` stopped
+    before its scatter step once a run had failed; it now runs it anyway.
+    Four detailed routers side by side need more than 48 GB (12.1
+    GB each), so `make vu-all` runs three at a time; the release run ran five
+    at a time with a script outside the repository that held routers beyond
+    the third. The scatter step fails while the tool keeps no array.
 13. `sdp::run` has run on IHP SG13G2 only on small cases (`run_checks_*_ihp`).
     The second release (the IHP SG13G2 load-store unit and the netlist drop)
     is not built.

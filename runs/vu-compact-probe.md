@@ -51,8 +51,10 @@ is 358.3 ps better and its WNS 15.8 ps better than the baseline's. That is
 the flow's response to an edit that leaves wire unchanged, so the routed
 scatter of this block is at least that large, about a third of the 1,052.4
 ps that the TNS bar asks for. Both probe runs used three threads where the
-baseline used two; whether the thread count alone changes the routed result
-was not checked, so part of the 358.3 ps may come from it. Against its own control the compacted run is
+baseline used two. The thread count alone does not change the routed result:
+the default configuration run from the same start with three threads
+(`release-1.0.md`) gave the baseline's DEF, netlist and every judged figure,
+so the 358.3 ps come from the early legalization. Against its own control the compacted run is
 213.4 ps worse in TNS and 9.7 ps worse in WNS, so the 459.6 ps gained at
 placement did not survive routing, and the 144.9 ps by which it beats the
 baseline lies inside the scatter.
