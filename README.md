@@ -197,9 +197,11 @@ not yet built.
 9. Gate-level simulation of the vu uses cell models that Yosys writes from the
    kit's Liberty (`tb/vu/gate.sh`) and is not in CI. The test blocks are held
    to a smoke test, not to coverage or mutants.
-10. `flow/vu/bound.tcl`'s checks for an empty endpoint set and for a path
-    mismatch have not been seen to fail; the swing split depends on the order
-    of its steps.
+10. The swing split (`make vu-swing`) depends on the order of its steps.
+    `flow/vu/bound.tcl`'s checks for an empty endpoint set and for a path
+    mismatch were seen to fail on bad inputs made by hand from a full-size
+    run (`runs/vu-bound-2.md`); no test in CI exercises them, since they need
+    a routed and judged run.
 11. The second start at 1150 ps was not routed (its runs were ended by a
     machine stop and by the kernel's out-of-memory handler); the clock moved
     to 1250 ps on an estimate, and the routed default run at 1250 ps then

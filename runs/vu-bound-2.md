@@ -24,3 +24,15 @@ derived arrays of `sdp-vu-4.md` lengthen the product lanes instead.
 
 The rerun's `figures.json` equals the default run's in every figure but its
 name and the `5_1_grt.odb` digest.
+
+## Checks seen to fail
+
+The bound of the release run's default (`release-1.0.md`, `make vu-bound
+RUN=default`) equals the one above. Its checks were then run on bad inputs
+made from that run, in folders outside the repository:
+
+| bad input | message, exit 1 |
+|---|---|
+| the judge's figures set to TNS 0 and no failing endpoint, with `VU_CORE_PERIOD=5000`, so that func passes | `bound: no failing endpoint in func at the slow corner` |
+| the bare step (`BOUND_STEP=bare`) given the worst routed path with the two pins of one gate taken out of its list | `bound: the bare path of endpoint 0 does not follow the routed path` |
+| the bare step given the worst routed path with one pin's edge turned from fall to rise | `bound: no startpoint in the bare path of endpoint 0` |
