@@ -4,31 +4,9 @@ set self [file normalize [info script]]
 set root [file dirname [file dirname [file dirname $self]]]
 set step [expr {[info exists ::env(BOUND_STEP)] ? $::env(BOUND_STEP) : "routed"}]
 
-proc fail {message} {
-  puts stderr "bound: $message"
-  exit 1
-}
-
-foreach name {BOUND_RUN BOUND_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
-}
-set run [file normalize $::env(BOUND_RUN)]
-set out [file normalize $::env(BOUND_OUT)]
-set odb $run/judge/timing/layout/final.odb
-set spef $run/judge/timing/parasitics/SS.spef
-set script $run/judge/timing/timing/func/SS/sta.tcl
-set judged $run/judge/sta.func.slow.txt
-foreach file [list $odb $spef $script $judged] {
-  if {![file exists $file]} { fail "$file is missing, judge the run first" }
-}
-if {![file exists $root/flow/vu/func.sdc]} { fail "$root/flow/vu/func.sdc is missing" }
-
-proc slurp {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
+set tag bound
+source $root/flow/vu/judged.tcl
+judged_run BOUND_RUN BOUND_OUT $root
 
 proc figure {text key path} {
   if {![regexp -line "^$key (\\S+)\$" $text line value] || ![string is double -strict $value]} {
@@ -92,27 +70,7 @@ proc report_path {args} {
 
 # session as the judge times func at the slow corner
 file mkdir $out
-set script_text [slurp $script]
-if {![regexp -line {^set ::so::libs \[list (.*)\]$} $script_text -> libs]} { fail "no Liberty list in $script" }
-suppress_message STA 1212
-foreach lib [string map {\" {}} $libs] { read_liberty $lib }
-read_db $odb
-
-set parasitics [expr {$step eq "bare" ? "$out/clock_nets.spef" : $spef}]
-if {![file exists $parasitics]} { fail "$parasitics is missing" }
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
-read_spef $parasitics
-sta::set_path_divider /
-
-# clocks and checks as the judge sets them
-set ::clock_tree_built 1
-source $root/flow/vu/func.sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+judged_session $root [expr {$step eq "bare" ? "$out/clock_nets.spef" : $spef}]
 
 report_parasitic_annotation > $out/$step.annotation.rpt
 if {![regexp -line {^Found (\d+) unannotated drivers\.$} [slurp $out/$step.annotation.rpt] -> unannotated]} {

@@ -3,7 +3,10 @@
 # PROBE_FACTOR, PROBE_LIBS, PROBE_SDC and VU_FLOW set, and PROBE_OUT to keep
 # the result: pulls the cells of the datapaths towards their median centre by
 # the factor, then legalizes the whole design with the flow's detailed
-# placement steps and times it with placement parasitics
+# placement steps and times it with placement parasitics.
+# PROBE_SHIFT="sites rows" (default "0 0") then moves the same cells as a
+# whole by whole sites and rows, and PROBE_LEGALIZE=0 leaves legalization to
+# the flow, as for the tool's result: the baseline's scatter runs.
 suppress_message STA 1212
 foreach lib $::env(PROBE_LIBS) { read_liberty $lib }
 read_db $::env(PROBE_ODB)
@@ -12,34 +15,33 @@ source $::env(PROBE_SDC)
 set block [ord::get_db_block]
 set paths $::env(PROBE_PATHS)
 set factor $::env(PROBE_FACTOR)
-set members {}
-set f [open $::env(PROBE_PLAN)]
+set shift [expr {[info exists ::env(PROBE_SHIFT)] ? $::env(PROBE_SHIFT) : "0 0"}]
+set legalize [expr {[info exists ::env(PROBE_LEGALIZE)] ? $::env(PROBE_LEGALIZE) : 1}]
+if {[llength $shift] != 2 || ![string is integer -strict [lindex $shift 0]] ||
+    ![string is integer -strict [lindex $shift 1]]} {
+  puts stderr "probe: PROBE_SHIFT must be two whole numbers, sites and rows, not '$shift'"
+  exit 1
+}
+if {$legalize ni {0 1}} {
+  puts stderr "probe: PROBE_LEGALIZE must be 0 or 1, not '$legalize'"
+  exit 1
+}
+set site [[lindex [$block getRows] 0] getSite]
+set dx [expr {[lindex $shift 0] * [$site getWidth]}]
+set dy [expr {[lindex $shift 1] * [$site getHeight]}]
+set core [$block getCoreArea]
 
 # cells of the datapaths
-while {[gets $f line] >= 0} {
-  # the name is kept as written, with the escapes that the database holds
-  set fields [split $line " "]
-  if {[lindex $fields 0] ne "slice"} continue
-  set d [lindex $fields 1]
-  if {$d ni $paths} continue
-  dict lappend members $d [lindex $fields 3]
-}
-close $f
+source [file dirname [info script]]/probe_plan.tcl
+set members [dict get [plan_cells $::env(PROBE_PLAN) $paths $block] members]
 
 # pulled in about the median centre
 set moved 0
-dict for {d names} $members {
+dict for {d insts} $members {
   set xs {}
   set ys {}
-  set insts {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      puts stderr "probe: no instance $name in the database"
-      exit 1
-    }
+  foreach inst $insts {
     set box [$inst getBBox]
-    lappend insts $inst
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
@@ -49,13 +51,24 @@ dict for {d names} $members {
     set box [$inst getBBox]
     set w [expr {[$box xMax] - [$box xMin]}]
     set h [expr {[$box yMax] - [$box yMin]}]
-    $inst setLocation [expr {int($mx + $factor * ($x - $mx) - $w / 2)}] [expr {int($my + $factor * ($y - $my) - $h / 2)}]
+    # kept inside the core, where global placement keeps every cell
+    set nx [expr {int($mx + $factor * ($x - $mx) - $w / 2) + $dx}]
+    set ny [expr {int($my + $factor * ($y - $my) - $h / 2) + $dy}]
+    set nx [expr {max([$core xMin], min($nx, [$core xMax] - $w))}]
+    set ny [expr {max([$core yMin], min($ny, [$core yMax] - $h))}]
+    $inst setLocation $nx $ny
     incr moved
   }
 }
-puts "probe: $moved cells of [dict size $members] datapaths pulled in by $factor"
+puts "probe: $moved cells of [dict size $members] datapaths pulled in by $factor and moved by $shift sites and rows"
 estimate_parasitics -placement
 puts [format "probe: before legalization wns %.1f tns %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+if {!$legalize} {
+  if {[info exists ::env(PROBE_OUT)] && $::env(PROBE_OUT) ne ""} {
+    write_db $::env(PROBE_OUT)
+  }
+  exit 0
+}
 
 # legal, as the flow's detailed placement makes it
 detailed_placement

@@ -63,12 +63,13 @@ VU_JOBS ?= 3
 
 .PHONY: vu-all vu-all-runs vu-noise vu-tool vu-tool-none vu-tool-sdp
 
-# the scatter step runs even when a run before it failed, and the target
-# fails when either part did
+# the scatter steps, of the tool's arrays and of its candidate datapaths on
+# the start, run even when a run before them failed, and the target fails
+# when either part did
 vu-all: engine vu-start
 	runs=0; scatter=0; \
 	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-all-runs || runs=$$?; \
-	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-scatter || scatter=$$?; \
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-spread vu-scatter || scatter=$$?; \
 	echo "vu-all: runs exit $$runs, scatter exit $$scatter"; \
 	test $$runs -eq 0 -a $$scatter -eq 0
 
@@ -139,12 +140,42 @@ vu-scatter-%:
 	$(MAKE) vu-judge RUN=scatter-$*
 	$(MAKE) vu-integrity RUN=scatter-$*
 
+# the baseline's scatter while the tool keeps no array, so that its result is
+# the start: the cells of the tool's candidate datapaths (SPREAD_PATHS of the
+# plan of the vu-tool-sdp run, its product and accumulator lanes) moved as a
+# whole by one site east or west or one row north on the start, left to the
+# flow's legalization, routed through the baseline's flow and judged
+SPREAD_PATHS ?= 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31
+
+.PHONY: vu-spread
+
+vu-spread: $(addprefix vu-spread-,east west north)
+
+vu-spread-%:
+	@test -f $(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt || { echo "vu-spread needs the plan of the vu-tool-sdp run"; exit 2; }
+	mkdir -p $(VU_BUILD)/runs/spread-$*/shift
+	PROBE_ODB=$(VU_START_ODB) PROBE_PLAN=$(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt \
+	  PROBE_PATHS="$(SPREAD_PATHS)" PROBE_FACTOR=1 PROBE_SHIFT="$(SCATTER_$*)" PROBE_LEGALIZE=0 \
+	  PROBE_LIBS="$(PROBE_LIBS)" PROBE_SDC=flow/vu/func.sdc VU_FLOW=$(CURDIR)/flow/vu \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROBE_OUT=$(VU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \
+	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl
+	flow/vu/flow.sh down $(VU_BUILD)/runs/spread-$* $(VU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \
+	  $(VU_START) $(VU_BASELINE)
+	$(MAKE) vu-judge RUN=spread-$*
+
 # placement bound of a routed and judged run: make vu-bound RUN=name [OUT=dir]
 .PHONY: vu-bound vu-swing
 vu-bound:
 	@test -n "$(RUN)" || { echo "vu-bound needs RUN=name"; exit 2; }
 	BOUND_RUN=$(VU_BUILD)/runs/$(RUN) BOUND_OUT=$(or $(OUT),$(VU_BUILD)/bound/$(RUN)) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/vu/bound.tcl
+
+# clock paths of a routed and judged run: make vu-clock-paths RUN=name [OUT=dir]
+.PHONY: vu-clock-paths
+vu-clock-paths:
+	@test -n "$(RUN)" || { echo "vu-clock-paths needs RUN=name"; exit 2; }
+	CLOCK_RUN=$(VU_BUILD)/runs/$(RUN) CLOCK_OUT=$(or $(OUT),$(VU_BUILD)/clock/$(RUN)) \
+	  openroad -no_init -no_splash -threads 2 -exit flow/vu/clock_paths.tcl
 
 # TNS change of a candidate run against the baseline, split by stage and
 # factor, with the flow of the commit that made both runs:
@@ -173,3 +204,29 @@ vu-probe-%: engine
 	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl
 	flow/vu/flow.sh down $(VU_BUILD)/runs/compact-$* $(VU_BUILD)/probe/compact-$*.odb $(VU_START) $(VU_BASELINE)
 	$(MAKE) vu-judge RUN=compact-$*
+
+# clock probe: the launch registers of the product datapaths of the tool's
+# plan gathered at their capture registers (flow/vu/launch_probe.tcl), left to
+# the flow's legalization, routed through the baseline's flow and judged;
+# make vu-launch-0.3 for a launch spread of 0.3 about the capture centre
+LAUNCH_PATHS ?= 14 15 16 17 18 19 20 21
+
+# make vu-launch-nearest moves each launch register onto its nearest capture
+# register instead
+.PHONY: vu-launch-% vu-launch-nearest
+vu-launch-nearest:
+	$(MAKE) vu-launch-1 LAUNCH_RUN=launch-nearest LAUNCH_TARGET=nearest
+
+LAUNCH_TARGET ?= centre
+vu-launch-%: LAUNCH_RUN ?= launch-$*
+vu-launch-%:
+	@test -f $(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt || { echo "vu-launch needs the plan of the vu-tool-sdp run"; exit 2; }
+	mkdir -p $(VU_BUILD)/runs/$(LAUNCH_RUN)/shift
+	PROBE_ODB=$(VU_START_ODB) PROBE_PLAN=$(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt \
+	  PROBE_PATHS="$(LAUNCH_PATHS)" PROBE_FACTOR=$* PROBE_TARGET=$(LAUNCH_TARGET) PROBE_LIBS="$(PROBE_LIBS)" \
+	  PROBE_SDC=flow/vu/func.sdc VU_FLOW=$(CURDIR)/flow/vu PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  PROBE_OUT=$(VU_BUILD)/runs/$(LAUNCH_RUN)/shift/3_3_place_gp_launch.odb \
+	  openroad -no_init -no_splash -threads 1 -exit flow/vu/launch_probe.tcl
+	flow/vu/flow.sh down $(VU_BUILD)/runs/$(LAUNCH_RUN) $(VU_BUILD)/runs/$(LAUNCH_RUN)/shift/3_3_place_gp_launch.odb \
+	  $(VU_START) $(VU_BASELINE)
+	$(MAKE) vu-judge RUN=$(LAUNCH_RUN)
