@@ -67,11 +67,21 @@ VU_JOBS ?= 3
 # the start, run even when a run before them failed, and the target fails
 # when either part did
 vu-all: engine vu-start
-	runs=0; scatter=0; \
+	runs=0; scatter=0; probes=0; \
 	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-all-runs || runs=$$?; \
 	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-spread vu-scatter || scatter=$$?; \
-	echo "vu-all: runs exit $$runs, scatter exit $$scatter"; \
-	test $$runs -eq 0 -a $$scatter -eq 0
+	$(MAKE) -k -j$(VU_JOBS) VU_ENGINE_BUILT=1 vu-probes || probes=$$?; \
+	echo "vu-all: runs exit $$runs, scatter exit $$scatter, probes exit $$probes"; \
+	test $$runs -eq 0 -a $$scatter -eq 0 -a $$probes -eq 0
+
+# the recorded probes: compaction and its control, the two launch probes, and
+# the clock paths of the baseline and of every routed probe
+VU_PROBES := compact-0.8 compact-1.0 launch-0.3 launch-nearest
+.PHONY: vu-probes
+vu-probes: vu-probe-0.8 vu-probe-1.0 vu-launch-0.3 vu-launch-nearest
+	for run in $(VU_BASELINE) spread-east spread-west spread-north $(VU_PROBES); do \
+	  $(MAKE) vu-clock-paths RUN=$$run || exit 1; \
+	done
 
 # the baseline and the tool's run first, so that they are read first
 vu-all-runs: vu-run-$(VU_BASELINE) vu-tool-sdp vu-noise vu-tool-none \
@@ -147,15 +157,21 @@ vu-scatter-%:
 # flow's legalization, routed through the baseline's flow and judged
 SPREAD_PATHS ?= 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31
 
+# vu-spread-legal-east and -west do the same, and legalize the shifted start
+# once with the flow's detailed placement steps before the flow, as the
+# compaction probe's control did
 .PHONY: vu-spread
 
-vu-spread: $(addprefix vu-spread-,east west north)
+vu-spread: $(addprefix vu-spread-,east west north legal-east legal-west)
 
+vu-spread-legal-%: SPREAD_LEGALIZE = 1
+SPREAD_LEGALIZE ?= 0
+vu-spread-%: SPREAD_SHIFT = $(SCATTER_$(patsubst legal-%,%,$*))
 vu-spread-%:
 	@test -f $(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt || { echo "vu-spread needs the plan of the vu-tool-sdp run"; exit 2; }
 	mkdir -p $(VU_BUILD)/runs/spread-$*/shift
 	PROBE_ODB=$(VU_START_ODB) PROBE_PLAN=$(VU_BUILD)/runs/sdp/sdp/sdp/plan.txt \
-	  PROBE_PATHS="$(SPREAD_PATHS)" PROBE_FACTOR=1 PROBE_SHIFT="$(SCATTER_$*)" PROBE_LEGALIZE=0 \
+	  PROBE_PATHS="$(SPREAD_PATHS)" PROBE_FACTOR=1 PROBE_SHIFT="$(SPREAD_SHIFT)" PROBE_LEGALIZE=$(SPREAD_LEGALIZE) \
 	  PROBE_LIBS="$(PROBE_LIBS)" PROBE_SDC=flow/vu/func.sdc VU_FLOW=$(CURDIR)/flow/vu \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROBE_OUT=$(VU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \
 	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl
@@ -193,9 +209,13 @@ PROBE_PATHS ?= 24 25 26 27 28 29 30 31
 # the slow corner's libraries as sdp.cfg names them; the shell expands FLOW_HOME
 PROBE_LIBS = $(shell sed -n 's/^corner slow slow //p' flow/vu/sdp.cfg)
 
-.PHONY: vu-probe-%
-vu-probe-%: engine
+# the packed run is made once, ahead of the probes, which would otherwise
+# write its folder side by side
+.PHONY: vu-probe-% vu-packed-route
+vu-packed-route: $(VU_ENGINE)
 	NUM_CORES=3 flow/vu/flow.sh sdp $(VU_BUILD)/runs/sdp-packed-route $(VU_START_ODB) flow/vu/sdp-packed-route.cfg
+
+vu-probe-%: vu-packed-route
 	mkdir -p $(VU_BUILD)/probe
 	PROBE_ODB=$(VU_START_ODB) PROBE_PLAN=$(VU_BUILD)/runs/sdp-packed-route/sdp/sdp/plan.txt \
 	  PROBE_PATHS="$(if $(filter 1.0,$*),none,$(PROBE_PATHS))" PROBE_FACTOR=$* PROBE_LIBS="$(PROBE_LIBS)" \

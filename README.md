@@ -54,7 +54,7 @@ folder outside the checkout:
 | `make vu-spread` | the baseline's scatter while no array is kept: the cells of the tool's candidate datapaths moved as a whole on the start by one site east or west or one row north, each routed and judged |
 | `make vu-clock-paths RUN=name` | the clock paths of a judged run's failing endpoints: launch and capture arrivals, the shared part of the tree and the skew bound |
 | `make vu-launch-F` | clock probe: the launch registers of the product datapaths gathered at their capture registers with spread F, routed and judged |
-| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound and both kinds of scatter runs, `VU_JOBS` (3) runs at a time |
+| `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound, both kinds of scatter runs, and the compaction and launch probes with the clock paths, `VU_JOBS` (3) runs at a time |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
 changes. `flow/vu/plan_picture.py` draws a plan over its snapshot for the run
