@@ -177,9 +177,11 @@ run has not landed says so.
      - Scatter is the spread of at least three routed runs whose kept arrays
        are shifted as a whole by one site or one row, which leaves wire
        length unchanged on average.
-     - ``make vu-scatter`` (``flow/vu/shift.tcl``); no scatter run has
-       landed, since the tool's run on the second start kept no array to
-       shift
+     - ``make vu-scatter`` (``flow/vu/shift.tcl``) for kept arrays; the
+       tool's run on the second start kept none, so ``runs/vu-spread.md``
+       (``make vu-spread``) shifts its candidate datapaths as a whole on the
+       start instead: routed TNS over the baseline and three shifts spans
+       197.8 ps
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only

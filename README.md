@@ -89,7 +89,8 @@ and every full-size run of the first release from a clean clone of release
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
 | full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. Treeonly was first routed in the release run (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default). sdp with nothing selected reproduces every routed digest; the rerun reproduces the final DEF, the netlist and every judged figure, and a run with three threads in place of two does the same (`runs/release-1.0.md`) |
-| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
+| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
+| scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps, `runs/vu-spread.md`); half of the baseline's TNS is clock skew, 92% of it comes from the 5% derates (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release (IHP load-store unit, netlist drop) | not built |
@@ -113,9 +114,12 @@ not yet built.
 1. The first release's TNS and WNS bars are missed. On the first start (1150
    ps), three variants of grid arrays gave a best routed result of TNS
    -4,296.1 ps and WNS -119.6 ps against -4,284.2 and -113.76 ps
-   (`runs/sdp-vu-routed.md`). On the second start two methods have been
-   tried, and neither kept an array, so the routed result of each equals the
-   baseline, -3,157.2 ps and -113.48 ps against a TNS bar of -2,104.8 ps.
+   (`runs/sdp-vu-routed.md`). On the second start two methods of the tool
+   have been tried, and neither kept an array, so the routed result of each
+   equals the baseline, -3,157.2 ps and -113.48 ps against a TNS bar of
+   -2,104.8 ps; two probes outside the tool (compaction, and launch
+   registers gathered at their capture registers) routed worse than their
+   controls.
    Arrays derived on tracks and strips (`runs/sdp-vu-4.md`) stretch a product
    lane to 2.41 to 3.24 times its global-placement wire, because global
    placement packs a product lane of about 91 cells a bit into a plane with
@@ -136,15 +140,32 @@ not yet built.
    (`runs/sdp-vu-swing.md`). Pulling the accumulator lanes in about their
    middle and letting the flow's detailed placement make them legal gained
    459.6 ps at placement but routed 213.4 ps worse than its control
-   (`runs/vu-compact-probe.md`). No scatter run of the tool's result was
-   made, since no array was kept. That control, which only made the start
+   (`runs/vu-compact-probe.md`). That control, which only made the start
    legal once before the flow, routed at TNS -2,798.9 ps and WNS -97.67 ps,
-   358.3 ps and 15.8 ps better than the baseline with the wire unchanged.
-   The thread count is not the cause, since the baseline run again with
-   three threads in place of two gave its DEF and figures exactly
-   (`runs/release-1.0.md`). So the flow's routed scatter on this block is at
-   least a third of the TNS bar's margin, and a single routed run cannot
-   show a gain of that size.
+   358.3 ps and 15.8 ps better than the baseline with the wire unchanged;
+   the thread count is not the cause (`runs/release-1.0.md`). No scatter run
+   of the tool's result can be made, since no array was kept; in its place
+   the tool's candidate datapaths were shifted as a whole on the start by
+   one site east or west or one row north, and routed at TNS -3,167.4,
+   -2,969.6 and -3,080.3 ps (`runs/vu-spread.md`): with the baseline a span
+   of 197.8 ps and a standard deviation of 91.4 ps, so the bar lies about
+   eleven standard deviations from the mean. The clock paths of the
+   baseline (`runs/vu-clock-paths.md`) show a second cause beside wire: 42
+   of its 74 failing endpoints have launch and capture registers that share
+   only the root of the clock tree, with a mean skew of -35.0 ps, equal
+   clock arrivals could give back 1,652.6 ps (52.3%), and without the
+   constraints' 5% derates the TNS would be -242.5 ps. A fourth method on
+   the second start gathered each product lane's operand registers at its
+   product registers so that the tree serves both from one branch
+   (`runs/vu-launch-probe.md`): at a spread of 0.3 about their centre and
+   onto the nearest product register, it routed at TNS -4,036.9 and
+   -3,983.5 ps, WNS -115.83 and -131.41 ps, since the longer operand nets
+   cost more than the 4 to 10 ps of skew that it gave back. The best routed
+   result of the tool on the second start is still the baseline's; the
+   cause is that global placement already packs the datapaths to their
+   density limit, so that arrays, compaction and register moves each add
+   wire, and half of the remaining TNS is the derated clock tree, which
+   placement does not reach on this block.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold

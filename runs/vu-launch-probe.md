@@ -70,6 +70,47 @@ skew on to the accumulator stage. The skew bound fell only to 1,833.1 ps
 
 ![launch registers at 0.3](vu-launch-0.3.png)
 
+## Each launch register onto its nearest capture register (`make vu-launch-nearest`)
+
+The same 352 registers, each moved onto the capture register of its lane
+nearest to it, which moves them least: 9.7 to 25.0 um on average per
+lane; their nets grew from 14,871.2 to 21,928.1 um, and placement TNS to
+-9,403.3 ps (WNS -156.9 ps). After the tree the operand registers of lanes
+1, 5 and 7 hang on their product registers' third-level branch, and those
+of lanes 0, 2, 3, 4 and 6 are split over two or three. Post-tree repair:
+-13,888.4 ps before, -3,367.9 ps after (baseline -13,617.5 and -3,360.4
+ps). Routed and judged:
+
+| run | func slow WNS, ps | func slow TNS, ps | failing endpoints | hold WNS, ps | clock slew, ps | cell area, um2 | wire, um | DRC | failed checks |
+|---|---|---|---|---|---|---|---|---|---|
+| baseline, default | -113.48 | -3,157.2 | 74 | 9.6 | 32.1 | 6,068.2 | 196,043 | 0 | setup/func/SS |
+| launch registers onto the nearest capture register | -131.41 | -3,983.5 | 81 | 9.7 | 30.8 | 6,066.4 | 206,440 | 0 | setup/func/SS |
+
+```
+fail setup/func/SS: -0.13141 ns (at least 0), g_lane[0].u_lane.a[4]$_DFF_P_/Q to g_lane[0].u_lane.product[43]$_DFF_P_/D; 81 of 3108 endpoints miss, by 3.983 ns in all
+```
+
+826.3 ps of TNS and 17.93 ps of WNS worse than the baseline, with 5.3%
+more wire. Failing product endpoints from `a`: 37 (-2,255.5 ps, mean skew
+-25.8 ps); from `b`: 28 (-1,489.8 ps, -22.9 ps); accumulators from the
+sequencer's restart: 16 (-238.2 ps, -19.3 ps). Skew bound 1,586.3 ps
+(39.8%); 44 failing endpoints still share only the root.
+
+![launch registers onto the nearest capture register](vu-launch-nearest.png)
+
+## Outcome
+
+Both ways of gathering the launch registers route about 830 to 880 ps of
+TNS worse than the baseline, far outside the scatter, while the product
+paths gain 4 to 10 ps of mean skew. Global placement puts an operand
+register where its partial-product loads (5 to 23 in lane 4) want it; any
+move that puts it under its capture registers' branch lengthens that net
+by more than the clock gives back, and the tree builder still splits lanes whose
+registers are not packed closely. The clock's half of the TNS is the 5%
+derates on the parts of the tree that launch and capture do not share
+(`vu-clock-paths.md`), and register placement alone does not buy it back
+on this block.
+
 ## Checks seen to fail
 
 Each run of `flow/vu/launch_probe.tcl` or `flow/vu/compact_probe.tcl` on the
