@@ -35,7 +35,7 @@ the engine and then runs, in this order:
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
 | `make test` | the 118 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 minutes (576 s at commit `65c454e`, beside the start of a full-size run).
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 11 minutes (650 s at commit `9fd5e6a`, beside four full-size runs; 576 s at `65c454e`).
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -74,7 +74,10 @@ write_db 3_3_place_gp_sdp.odb
 Figures come from the commits and runs named in `runs/`. The full-size
 figures of the second start were made with the tool and flow of commit
 `07fa00d`, the 1250 ps clock files of `022c11c` and the judge of `d7c906d`;
-the 118 tests passed in CI at `65c454e`. The release run rebuilt the start
+the 118 tests passed in CI at `65c454e` and at `9fd5e6a`. The scatter runs,
+clock paths and launch probes on the second start were made with the flow of
+`38b8f26` and the probes and measurement scripts of `22d58e6` to `f557e80`.
+The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
 
@@ -83,7 +86,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 118 CTest tests, all passing in CI at `65c454e` |
+| tests | 118 CTest tests, all passing in CI at `65c454e` and `9fd5e6a` |
 | planted faults | four (engine twice, front end, constraints), all caught |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |

@@ -23,12 +23,12 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-compact-probe.md` | accumulator lanes pulled in about their middle and made legal by the flow's detailed placement, and a control that moves nothing, both routed | compaction 213.4 ps worse than its control; the control, with no change but an early legalization, is 358.3 ps of TNS better than the baseline, so the flow's scatter is at least that large |
 | `release-1.0.md` | `make vu-all` from a clean clone of release 1.0, and the default run again with three threads | every recorded figure reproduced; treeonly first routed on the second start (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default); the noise check failed on database digests with equal DEF and netlist; scatter cannot run; the thread count does not change the routed result |
 | `vu-bound-1.md` | placement bound of the first start's baseline, `make vu-bound` | 4,220.5 ps of the 4,284.2 ps TNS is wire-dependent on the failing paths, above a third of the TNS (1,428.1 ps) |
-| `vu-spread.md` | the tool's candidate datapaths moved as a whole on the start by one site east or west or one row north, each routed and judged | the flow's scatter: routed TNS over the baseline and the three shifts spans 197.8 ps (standard deviation 91.4 ps), 368.5 ps with the compaction control |
+| `vu-spread.md` | the tool's candidate datapaths moved as a whole on the start by one site east or west or one row north, each routed and judged | the flow's scatter: routed TNS over the baseline and the three shifts spans 197.8 ps (standard deviation 91.4 ps); two shifts legalized once before the flow and the compaction control route 220.2 ps of TNS and 17.7 ps of WNS better on average |
 | `vu-clock-paths.md` | the clock paths of the failing endpoints of the baseline configurations, `make vu-clock-paths` | 42 of the baseline's 74 failing endpoints share only the root of the tree (mean skew -35.0 ps); equal clock arrivals could give back 1,652.6 ps, 52.3% of the TNS; the 5% derates make 92% of it |
 | `vu-launch-probe.md` | clock probe: the operand (launch) registers of the product lanes gathered at their product (capture) registers, at spread 0.3 and onto the nearest capture register, both routed | 879.7 and 826.3 ps of TNS worse than the baseline; the longer operand nets cost more than the 4 to 10 ps of skew given back |
 | `vu-bound-2.md` | placement bound of the second start's baseline | 3,151.7 ps of the 3,157.2 ps TNS is wire-dependent, above a third of the TNS (1,052.4 ps) |
 
-`vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
+`vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`, `sdp-vu-4.png` and `sdp-vu-5-*.png`
 pictures are drawn from a run's snapshot and plan by
 `flow/vu/plan_picture.py`.
