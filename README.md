@@ -93,7 +93,7 @@ and every full-size run of the first release from a clean clone of release
 | full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
 | full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. Treeonly was first routed in the release run (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default). sdp with nothing selected reproduces every routed digest; the rerun reproduces the final DEF, the netlist and every judged figure, and a run with three threads in place of two does the same (`runs/release-1.0.md`) |
 | sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
-| scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps, `runs/vu-spread.md`); half of the baseline's TNS is clock skew, 92% of it comes from the 5% derates (`runs/vu-clock-paths.md`) |
+| scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release (IHP load-store unit, netlist drop) | not built |
@@ -152,7 +152,11 @@ not yet built.
    one site east or west or one row north, and routed at TNS -3,167.4,
    -2,969.6 and -3,080.3 ps (`runs/vu-spread.md`): with the baseline a span
    of 197.8 ps and a standard deviation of 91.4 ps, so the bar lies about
-   eleven standard deviations from the mean. The clock paths of the
+   eleven standard deviations from the mean. Two of those shifts legalized
+   once before the flow, like the control, routed at -2,959.0 and -2,862.2
+   ps with WNS -100.04 and -104.78 ps, so an early legalization is worth
+   about 220 ps of TNS and 18 ps of WNS on this block, an effect of its own
+   but a fifth of what the bar asks; the tool does not yet make it. The clock paths of the
    baseline (`runs/vu-clock-paths.md`) show a second cause beside wire: 42
    of its 74 failing endpoints have launch and capture registers that share
    only the root of the clock tree, with a mean skew of -35.0 ps, equal
