@@ -122,8 +122,7 @@ not yet built.
    equals the baseline, -3,157.2 ps and -113.48 ps against a TNS bar of
    -2,104.8 ps; two probes outside the tool (compaction, and launch
    registers gathered at their capture registers) routed worse than their
-   controls.
-   Arrays derived on tracks and strips (`runs/sdp-vu-4.md`) stretch a product
+   control or the baseline. Arrays derived on tracks and strips (`runs/sdp-vu-4.md`) stretch a product
    lane to 2.41 to 3.24 times its global-placement wire, because global
    placement packs a product lane of about 91 cells a bit into a plane with
    several bits to a row. The packed shape keeps that plane
@@ -156,8 +155,9 @@ not yet built.
    once before the flow, like the control, routed at -2,959.0 and -2,862.2
    ps with WNS -100.04 and -104.78 ps, so an early legalization is worth
    about 220 ps of TNS and 18 ps of WNS on this block, an effect of its own
-   but a fifth of what the bar asks; the tool does not yet make it. The clock paths of the
-   baseline (`runs/vu-clock-paths.md`) show a second cause beside wire: 42
+   but a fifth of what the bar asks; the tool does not yet make it. The
+   clock paths of the baseline (`runs/vu-clock-paths.md`) show a second
+   cause beside wire: 42
    of its 74 failing endpoints have launch and capture registers that share
    only the root of the clock tree, with a mean skew of -35.0 ps, equal
    clock arrivals could give back 1,652.6 ps (52.3%), and without the
