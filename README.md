@@ -120,12 +120,12 @@ not yet built.
    (`runs/sdp-vu-routed.md`). On the second start two methods of the tool
    have been tried, and neither kept an array, so the routed result of each
    equals the baseline, -3,157.2 ps and -113.48 ps against a TNS bar of
-   -2,104.8 ps; two probes outside the tool (compaction, and launch
-   registers gathered at their capture registers) routed worse than their
-   control or the baseline. Arrays derived on tracks and strips (`runs/sdp-vu-4.md`) stretch a product
-   lane to 2.41 to 3.24 times its global-placement wire, because global
-   placement packs a product lane of about 91 cells a bit into a plane with
-   several bits to a row. The packed shape keeps that plane
+   -2,104.8 ps; two probes outside the tool (compaction, and launch registers
+   gathered at their capture registers) routed worse than their control or
+   the baseline. Arrays derived on tracks and strips (`runs/sdp-vu-4.md`)
+   stretch a product lane to 2.41 to 3.24 times its global-placement wire,
+   because global placement packs a product lane of about 91 cells a bit into
+   a plane with several bits to a row. The packed shape keeps that plane
    (`runs/sdp-vu-5.md`): the product lanes come out 1.17 to 1.32 times their
    global wire with the padding reserve and 1.08 to 1.13 without it, and
    pulling a lane in only lengthens it, since global placement already packs
@@ -144,35 +144,33 @@ not yet built.
    459.6 ps at placement but routed 213.4 ps worse than its control
    (`runs/vu-compact-probe.md`). That control, which only made the start
    legal once before the flow, routed at TNS -2,798.9 ps and WNS -97.67 ps,
-   358.3 ps and 15.8 ps better than the baseline with the wire unchanged;
-   the thread count is not the cause (`runs/release-1.0.md`). No scatter run
-   of the tool's result can be made, since no array was kept; in its place
-   the tool's candidate datapaths were shifted as a whole on the start by
-   one site east or west or one row north, and routed at TNS -3,167.4,
-   -2,969.6 and -3,080.3 ps (`runs/vu-spread.md`): with the baseline a span
-   of 197.8 ps and a standard deviation of 91.4 ps, so the bar lies about
-   eleven standard deviations from the mean. Two of those shifts legalized
-   once before the flow, like the control, routed at -2,959.0 and -2,862.2
-   ps with WNS -100.04 and -104.78 ps, so an early legalization is worth
-   about 220 ps of TNS and 18 ps of WNS on this block, an effect of its own
-   but a fifth of what the bar asks; the tool does not yet make it. The
-   clock paths of the baseline (`runs/vu-clock-paths.md`) show a second
-   cause beside wire: 42
-   of its 74 failing endpoints have launch and capture registers that share
-   only the root of the clock tree, with a mean skew of -35.0 ps, equal
-   clock arrivals could give back 1,652.6 ps (52.3%), and without the
-   constraints' 5% derates the TNS would be -242.5 ps. A fourth method on
-   the second start gathered each product lane's operand registers at its
-   product registers so that the tree serves both from one branch
-   (`runs/vu-launch-probe.md`): at a spread of 0.3 about their centre and
-   onto the nearest product register, it routed at TNS -4,036.9 and
-   -3,983.5 ps, WNS -115.83 and -131.41 ps, since the longer operand nets
-   cost more than the 4 to 10 ps of skew that it gave back. The best routed
-   result of the tool on the second start is still the baseline's; the
-   cause is that global placement already packs the datapaths to their
-   density limit, so that arrays, compaction and register moves each add
-   wire, and half of the remaining TNS is the derated clock tree, which
-   placement does not reach on this block.
+   358.3 ps and 15.8 ps better than the baseline with the wire unchanged; the
+   thread count is not the cause (`runs/release-1.0.md`). No scatter run of
+   the tool's result can be made, since no array was kept; in its place the
+   tool's candidate datapaths were shifted as a whole on the start by one
+   site east or west or one row north, and routed at TNS -3,167.4, -2,969.6
+   and -3,080.3 ps (`runs/vu-spread.md`): with the baseline a span of 197.8
+   ps and a standard deviation of 91.4 ps, so the bar lies about eleven
+   standard deviations from the mean. Two of those shifts legalized once
+   before the flow, like the control, routed at -2,959.0 and -2,862.2 ps with
+   WNS -100.04 and -104.78 ps, so an early legalization is worth about 220 ps
+   of TNS and 18 ps of WNS on this block, an effect of its own but a fifth of
+   what the bar asks; the tool does not yet make it. The clock paths of the
+   baseline (`runs/vu-clock-paths.md`) show a second cause beside wire: 42 of
+   its 74 failing endpoints have launch and capture registers that share only
+   the root of the clock tree, with a mean skew of -35.0 ps, equal clock
+   arrivals could give back 1,652.6 ps (52.3%), and without the constraints'
+   5% derates the TNS would be -242.5 ps. A fourth method on the second start
+   gathered each product lane's operand registers at its product registers so
+   that the tree serves both from one branch (`runs/vu-launch-probe.md`): at
+   a spread of 0.3 about their centre and onto the nearest product register,
+   it routed at TNS -4,036.9 and -3,983.5 ps, WNS -115.83 and -131.41 ps,
+   since the longer operand nets cost more than the 4 to 10 ps of skew that
+   it gave back. The best routed result of the tool on the second start is
+   still the baseline's; the cause is that global placement already packs the
+   datapaths to their density limit, so that arrays, compaction and register
+   moves each add wire, and half of the remaining TNS is the derated clock
+   tree, which placement does not reach on this block.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
