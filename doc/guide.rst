@@ -267,6 +267,10 @@ give four scenes.
      - route
      - ``none``, ``route`` or ``tree``: how the kept selection is confirmed
        after the last trial
+   * - ``handoff_legalize``
+     - 0
+     - 1 legalizes every cell outside the kept arrays before the hand-off
+       (see `Hand-off legalization`_)
 
 ``search_rows``, ``search_sites`` and ``wire_guard`` act only with
 ``array_method grid``. The configuration of the full vu
@@ -351,6 +355,20 @@ parasitics.
 confirmed figures against the reference pass, which places no array. The
 slacks here come from the scratch global route, so they differ from the
 placement figures above.
+
+**Hand-off legalization.** ``off``, ``not run, no trial answered``, or the
+figures of the legalization: its time, the array cells locked, the cells
+moved and those only mirrored in place, and the total and largest
+displacement in um, with the same distance in sites along the rows and in
+rows. On the small test case ``sram1``, with its one array kept, it read:
+
+.. code-block:: text
+
+   hand-off legalization
+     on, 0.0 s, 128 array cells locked
+     42 cells moved, 0 mirrored in place
+     total displacement 577.949 um (6396.5 sites, 861.2 rows)
+     largest displacement 30.653 um (268.1 sites, 59.9 rows), lane_g\[0\].wd_q\[13\]$_DFF_P_
 
 **Arrays.** Every array that was answered, with its datapath, trial,
 outcome, cell count, bands and parts. A part is written
@@ -468,8 +486,10 @@ The file holds one command per edit, keyed by instance name:
 ``sdp::replay_header`` with the digest of the start database, then
 ``sdp::replay_region`` once per box of an array's region,
 ``sdp::replay_group`` once per array and ``sdp::replay_place`` once per
-moved cell, with its group or ``-`` for a displaced cell. It is evaluated in
-a safe interpreter that knows only these four commands. Nothing is applied
+moved cell, with its group or ``-`` for a displaced cell. With
+``handoff_legalize 1`` they are followed by ``sdp::replay_legalize`` once
+per cell that the hand-off legalization moved or mirrored. It is evaluated
+in a safe interpreter that knows only these five commands. Nothing is applied
 until the whole file has been read and checked, and an edit that the
 database refuses undoes the replay. A replay on the start gives the
 placement, regions and groups of the run.
@@ -484,13 +504,70 @@ same sources as long as its digest is the same.
 A replay is refused with ``SDP-008``, and the database left as it was, when:
 
 * the file cannot be read or is not a change list (any command other than
-  the four),
+  the five),
 * it does not start with ``sdp::replay_header -digest HEX -version 1``, or
   has a second header,
 * the digest differs from that of the loaded database,
 * a record has the wrong fields, names an instance that does not exist, or
   names a region or group that the file does not make,
-* a region or group of the file already exists in the database.
+* a region or group of the file already exists in the database,
+* a ``replay_legalize`` names a cell that the file puts into an array, or
+  names a cell twice.
+
+Hand-off legalization
+=====================
+
+By default the tool hands the flow a database in which only the array cells
+and the cells that they displaced stand on legal sites, and the flow's
+``3_5_place_dp`` legalizes everything else after repair. With ``param
+handoff_legalize 1`` the tool legalizes every other cell itself, once, after
+the last trial and the confirmation. It runs the commands of the flow's
+detailed placement stage with the array cells locked, unlocks them again,
+and records every move in ``changes.tcl`` as ``sdp::replay_legalize``, so a
+replay still gives the run's placement.
+
+The commands take the flow's own padding and arguments from the environment
+of the tool's process (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``,
+``DETAIL_PLACEMENT_ARGS``, ``ENABLE_DPO`` and ``DPO_MAX_DISPLACEMENT``).
+Give the tool the same values as the run that makes the block's control.
+With ``DPO_MAX_DISPLACEMENT`` unset, ``improve_placement`` runs without the
+stock step's limit of ``5 1``, as the vu's recorded controls did, and the
+two settings give different placements.
+
+On the vu, a start that was only legalized once before the flow routed
+better than the baseline with no array kept. That gain belongs to the
+flow's detailed placement, so each block gets a legalized control, a stock
+run from its start legalized once by the same commands, and the TNS and WNS
+bars are judged against the better of the baseline and the control. On the
+vu the three runs and the comparison are:
+
+.. code-block:: sh
+
+   make vu-legal-control     # the start legalized once, then the baseline's flow
+   make vu-sdp-legal         # the tool with flow/vu/sdp-legal.cfg, then the flow
+   make vu-compare A=default B=sdp-legal NOISE=rerun CONTROL=legal-control
+
+For another block, ``flow/common/legalize_start.tcl`` makes the legalized
+start, which then goes through the flow like any start:
+
+.. code-block:: sh
+
+   LEGAL_START_ODB=3_3_place_gp.odb LEGAL_OUT_ODB=3_3_place_gp_legal.odb \
+     openroad -no_init -exit flow/common/legalize_start.tcl
+
+With a control, the compare marks each setup limit that the control set with
+``(control)`` and ends with a table of gains in ps, positive where the later
+run is better. The ``legalization`` column is the control against the
+baseline, ``arrays`` the tool's run against the control, and ``total`` the
+tool's run against the baseline. The arrays' column is the tool's own
+contribution.
+
+A run that selects nothing, because it answered no trial (``max_trials 0``
+as in ``flow/vu/sdp-none.cfg``, or no candidate), is never legalized, so the
+noise run through the tool keeps the start's digest whatever the setting. A
+run that tried arrays and kept none is legalized as a whole and gives the
+control's placement. The setting stays off by default until routed runs of
+both settings decide it.
 
 Errors
 ======

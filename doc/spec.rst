@@ -253,6 +253,19 @@ database and never from the configuration.
      - route
      - ``none``, ``route`` or ``tree``: how the kept selection is confirmed
        after the last trial (see `Confirmation`_)
+   * - ``slice_tiers``
+     - 1
+     - 1 staggers the slices of a lane with bits along the row over tiers of
+       rows when its widest padded cell is wider than the pin pitch, 0 keeps
+       one tier (see `Derived arrays`_)
+   * - ``hold_reserve``
+     - 1
+     - 1 widens the padding of a cell that drives a macro input short of
+       hold by the hold cells that the input needs (see `Selection`_)
+   * - ``handoff_legalize``
+     - 0
+     - 1 legalizes every cell outside the kept arrays before the result is
+       handed to the flow (see `Hand-off legalization`_)
 
 An unknown statement or key, a value out of range, a corner role given twice or
 missing, and a mode without an SDC are errors (``SDP-006``).
@@ -513,10 +526,13 @@ slice cells' outlines at global placement and, for an anchored lane, of its
 slice pins. An anchored lane's box also reaches across the bit axis into
 the channel beside its pins, up to the near edge of the nearest band beyond
 the pin edge plus twice the lane's widest padded slice (bits up the rows),
-or plus twice the largest number of cells in a slice, in rows (bits along
-the row). Its cells may all lie on the macro's other side, and the channel
-then still holds a slice in one track. Along the bit axis the footprint
-is extended by ``track_margin`` tracks on each side. Every band that this
+or plus twice the largest number of cells in a slice times the number of
+tiers (see below), in rows (bits along the row). Its cells may all lie on
+the macro's other side, and the channel then still holds a slice in one
+track. Along the bit axis the footprint is extended by ``track_margin``
+tracks on each side. For an anchored lane with bits along the row the
+extension is at least half the lane's widest padded slice, in sites, so that
+the outermost slices can centre on their own pins. Every band that this
 extended box overlaps contributes the rows (or site columns) that lie inside
 the box, each clipped across the bit axis to the box. Tracks are ordered by
 band (bands by lowest row, then x, for bits up the rows, and by lowest site,
@@ -549,13 +565,20 @@ distance along it to the track's nearest end (zero inside). For an anchored
 lane the cost adds two terms for the slice's own pin, each times twice the
 sum of the weights of the slice's cells. The first is the pin's distance,
 measured the same way, to the nearest of the slice's tracks. The second is
-the die's half-perimeter times the fewest whole tracks (row heights, or site
-widths with bits along the row) between the pin and the centre line of one
-of the slice's tracks. A slice a whole track or more from its pin then costs
-more than its cells could gain anywhere, so every slice of an SRAM lane lies
-within one row of its pin wherever the channel beside the pins has room.
-Pin alignment is one term of the cost, not a separate search. The cost
-written in the plan leaves out the second term.
+the die's half-perimeter times a count of whole tracks. With bits up the
+rows it is the fewest whole row heights between the pin and the centre line
+of one of the slice's tracks. With bits along the row it is the number of
+site widths, rounded up, by which the pin lies more than half a pitch from
+the middle of the slice's span, where the pitch is the median distance
+between neighbouring pins of the anchor word along its edge. A slice outside
+these bounds costs more than its cells could gain anywhere. Wherever the
+channel beside the pins has room, every slice of an SRAM lane therefore
+lies within one row of its pin (bits up the rows), or has the middle of its
+span within half a pitch of its pin (bits along the row). A slice of one
+cell whose padding is no wider than the pitch then has the cell's centre
+within one pitch of its pin along the edge. Pin alignment is one term of
+the cost, not a separate search. The cost written in the plan leaves out
+the second term.
 
 A slice takes at most 64 tracks. Its span is found by trying in turn the
 fewest tracks whose usable sites hold its padded width and the next three,
@@ -565,6 +588,34 @@ When no assignment is feasible, the box is widened by half its width and
 half its height on each side and the tracks are formed again, up to four
 times. A lane that still has no feasible assignment is left as ``no_fit``,
 with the widest band whose tracks were used, in sites.
+
+**Tiers.** With bits along the row, the widest cell of a slice with its
+padding can be wider than the pin pitch (an IHP flop with reset is 27 sites
+against a 23-site data pin pitch). Slices side by side on one row would then
+drift further from their pins with every bit. The slices of such a lane are
+staggered over k tiers of rows, where k is the padded width in sites of the
+lane's widest cell divided by the pitch in sites, rounded up, and slice i
+lies in tier i mod k. Neighbouring slices then share columns in
+different rows, and each stays within one pitch of its own pin.
+
+* In each band, the rows that the box covers are cut into k tiers of equal
+  height, tier 0 nearest the pins. The rows left over go to the tier
+  furthest from the pins. A band with fewer rows in the box than k gives no
+  tracks.
+* A track of a tier is a site column over the rows of that tier, and its
+  usable sites are counted on those rows only, so the capacity of a column
+  is counted per tier.
+* Each tier has its own ordered assignment of its own slices over its own
+  tracks, by the rules above. The order rule and the spans therefore apply
+  among the slices of one tier, and slices of different tiers may take the
+  same columns. A lane is feasible when every tier is. Otherwise the box is
+  widened as above, with every tier cut again.
+
+With k of 1 the lane has one tier, as with bits up the rows. The setting
+``slice_tiers`` (default 1) enables the tiers, and ``slice_tiers 0`` keeps
+one tier whatever the widths. The padded width includes the hold reserve
+of `Selection`_, so a register that drives an SRAM input short of hold can
+take more tiers than its padding alone would need.
 
 **Strips.** Global placement often packs several bits of a free lane into
 one row, or spreads each bit over many rows. A free lane whose bits run up
@@ -858,25 +909,12 @@ A trial is kept when all of these hold:
   than before the trial.
 * In each mode, slow-corner WNS is no worse than at the start, with no
   tolerance.
-* No endpoint whose fast-corner hold slack was at or above the hold floor at
-  the start falls below it.
-* The endpoints whose fast-corner hold slack turns negative in the trial, one
-  hold buffer each, fit in the array's reserve: the padding sites of the
-  trial's arrays divided by the width in sites of the narrowest buffer master.
-
-The rules are applied by ``sdp::judge_trial START BEFORE AFTER RESERVE``,
-which the tests call directly. START, BEFORE and AFTER are dictionaries with
-the keys ``tns`` and ``wns`` (each a dictionary from mode to slow-corner
-figure in ps) and ``hold`` (a dictionary from endpoint to a pair of
-fast-corner hold slack and floor in ps, the worst over modes). RESERVE is the
-number of hold buffers that fit in the trial's padding. The result is
-``keep``, or ``undo RULE FIGURE`` with RULE one of ``tns``, ``wns``,
-``hold_floor`` and ``hold_reserve``. FIGURE is in ps for ``tns`` and
-``wns``, and an endpoint count for ``hold_floor`` (endpoints that fell below
-the floor) and ``hold_reserve`` (endpoints turned negative). An endpoint
-missing from a hold dictionary has non-negative slack. ``sdp::judge_final START FINAL`` applies
-the first two rules against the start and returns ``keep`` or ``drop RULE
-FIGURE``.
+* At neither corner does the hold slack of an endpoint fall below the lesser
+  of zero and its slack at the start by more than the hold floor, which is
+  ``hold_floor_fraction`` of the period of the endpoint's capturing clock.
+* The hold cells that the endpoints need grow, from the start, by no more
+  than the reserve of the kept trials' arrays and the trial's own (see
+  `Hold`_).
 
 Otherwise the trial is undone (reason ``trial_worsened``, with the figure that
 failed). After the last trial the final state is timed again and arrays are
@@ -885,10 +923,78 @@ dropped, last kept first, until the first two rules hold against the start
 global placement, also where a later kept array now lies, and is left to
 detailed placement.
 
+Hold
+----
+
 Hold before the clock tree is a poor guide, since the tree offsets SRAMs from
-flops by up to 165 ps, and every compaction shortens some short paths. Hold is
-therefore judged only by the floor and by the reserve, and the routed runs
-judge it for real.
+flops by up to 165 ps, and every compaction shortens some short paths. A
+macro input whose own hold requirement exceeds the clock-to-output of any
+flop is short at the start, whatever the arrays do. The data and mask inputs
+of the IHP SRAMs need about 1.05 ns at the slow corner and 0.4 ns at the fast
+corner, against 0.35 and 0.15 ns for a flop. A trial is therefore charged
+only with the change that it makes to hold, at both corners, and the routed
+runs judge hold for real. Every figure below is read at the fast and at the
+slow corner, each the worst over modes.
+
+The hold cell stands for the buffer or delay cell that hold repair inserts.
+It is taken from the fast corner's Liberty among the cells that have one
+input and one output whose function is that input (delay cells included)
+and that are in the slow corner's Liberty too. Of these, the cell with the
+largest delay per area at the fast corner is the hold cell, of equal figures
+the one of least area, then the first by name.
+
+* The delay of the hold cell at a corner is the lesser of its rise and fall
+  delays from input to output at zero input slew and zero load, extrapolated
+  from the first two entries of each table axis of that corner's Liberty.
+  This is the timer's intrinsic delay of the cell.
+* Its width is its Liberty area divided by the row height and the site
+  width, rounded up to whole sites.
+* An endpoint whose hold slack at a corner is -s, with s above zero, needs
+  s divided by the delay of the hold cell at that corner, rounded up, hold
+  cells there. Its need is the larger of the two corners' figures.
+
+A cell of an array keeps its padding free to its right (see `Array
+placement`_). A cell that drives a macro input whose hold slack at the start
+is negative keeps instead the larger of its padding and the width of the
+hold cells that the input needs. Where its output nets reach several such
+inputs, the largest need counts. The engine reads these slacks from the
+snapshot's ``slack`` records of the macro pins. This hold reserve counts as
+padding everywhere the engine places cells, in spans, tiers, runs and the
+sites that later arrays and displaced cells must leave free. With
+``hold_reserve 0`` (default 1), or with ``padding_fraction 0``, no cell takes
+a hold reserve.
+
+The reserve of a trial is the sum of the padding sites of its arrays' cells,
+hold reserves included, divided by the width of the hold cell and rounded
+down. The hold-reserve rule sums over the endpoints the growth of each one's
+need from the start, none where it fell, and compares the sum with the
+reserve of the kept trials and the trial together. An endpoint that is
+short at the start and needs no more hold cells after a trial therefore
+costs it nothing.
+
+The rules are applied by ``sdp::judge_trial START BEFORE AFTER RESERVE``,
+which the tests call directly. START, BEFORE and AFTER are dictionaries with
+the keys ``tns`` and ``wns`` (each a dictionary from mode to slow-corner
+figure in ps) and ``hold``. The ``hold`` dictionary maps every endpoint with
+negative hold slack at either corner to a list of four: its fast-corner hold
+slack and its floor, which is minus the hold floor, then its slow-corner hold
+slack, all in ps, and its need in hold cells. A slack of ``inf`` is
+non-negative. An endpoint missing from a hold dictionary has non-negative
+slack at both corners and needs nothing. A list of two gives no slow-corner
+slack, which is then non-negative, and a list without a need counts one hold
+cell for a negative slack. RESERVE is the number of hold cells that fit in
+the reserve of the kept trials and the trial. The result is ``keep``, or
+``undo RULE FIGURE`` with RULE one of ``tns``, ``wns``, ``hold_floor`` and
+``hold_reserve``. FIGURE is in ps for ``tns`` and ``wns``, the number of
+endpoints that fell by more than the floor for ``hold_floor``, and the
+growth in hold cells for ``hold_reserve``. ``sdp::judge_final START FINAL``
+applies the first two rules against the start and returns ``keep`` or
+``drop RULE FIGURE``.
+
+Each trial line of the report gives the trial's reserve in hold cells, kept
+trials included, and the number of endpoints with negative hold slack at
+either corner. Its figure table gives the worst hold slack of every scene,
+so of both corners.
 
 Confirmation
 ------------
@@ -935,6 +1041,128 @@ The repair of a pass runs after the cells have moved, as in the flow, while
 trials are timed on the start's repair. The two can disagree. Only the tree
 that ``clock_tree_synthesis`` builds is confirmed, so steps that a flow adds
 around it (the vu's own SRAM clock buffers) are not.
+
+Hand-off legalization
+=====================
+
+On the vu, a start legalized once before the flow routed better than one
+that was not, and that gain belongs to the flow's detailed placement, not to
+the arrays. With ``handoff_legalize 1`` the tool hands off such a legal database
+itself. After the kept arrays are placed and their groups made, every cell
+outside a kept array is legalized by the steps of the flow's detailed
+placement stage (``3_5_place_dp``) while the array cells stay where they are:
+
+#. every cell of a kept array is set LOCKED, and its status is noted,
+#. ``set_placement_padding -global`` sets the padding on both sides to
+   ``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``,
+#. ``detailed_placement`` runs with the arguments in
+   ``DETAIL_PLACEMENT_ARGS``,
+#. ``improve_placement`` runs, with ``-max_displacement`` set to
+   ``DPO_MAX_DISPLACEMENT`` when that variable is given, and is skipped when
+   ``ENABLE_DPO`` is 0,
+#. ``optimize_mirroring`` and ``check_placement`` run,
+#. the array cells get their noted status back, on error too.
+
+The four variables are the flow's own and are read from the environment of
+the tool's process. An unset or empty variable gives padding 0, no
+arguments, ``improve_placement`` on, and no displacement limit. Note that the
+stock flow sets ``DPO_MAX_DISPLACEMENT`` to ``5 1`` by default, and that the
+two limits give different placements. The legalized controls recorded on the
+vu were made without a limit, so the vu flow leaves the variable unset for
+the tool and for its control alike. A block that wants the stock limit must
+set it for both.
+
+Detailed placement keeps every cell outside a group off the region boxes of
+`Legalization guard`_, so a cell that lies on an array's padding is moved
+out, as it would be downstream. A displaced cell is legalized like any other
+cell outside the arrays. An error in any step, a failed ``check_placement``
+included, stops the run with ``SDP-010`` and restores the start as for any
+error. Setting ``::sdp::fail_at`` to ``handoff`` raises ``SDP-099`` right
+after the step.
+
+The default is 0. It is decided from routed runs of the tool with each
+setting, at least three of each, against the flow's scatter, and stays 0
+until they are made.
+
+Nothing selected
+----------------
+
+The hand-off runs only when the run answered at least one trial. A run that
+answers none (``max_trials 0``, no candidate, or no lane of any candidate
+given an array) has selected nothing. It leaves the design exactly as it was
+read, whatever the setting, so the database written after it has the start
+digest. The noise run through the tool is such a run. A run that answered
+trials and kept no array is legalized as a whole, and its placement is then
+the same as that of the legalized control.
+
+Legalized control
+-----------------
+
+``flow/common/legalize_start.tcl`` runs the same steps, from
+``tcl/handoff.tcl``, on a start database with no cell locked, and writes the
+result. A stock run of the flow from that database, with the baseline's
+settings and no guard, is the block's legalized control. The script prints
+the digests before and after and the displacement line below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - ``LEGAL_START_ODB``
+     - the start database
+   * - ``LEGAL_OUT_ODB``
+     - the legalized database. It is written under a temporary name and then
+       renamed, so a failed write leaves no partial file
+
+Displacement
+------------
+
+A cell's displacement is the sum of its distances along and across the rows
+between its place before and after the hand-off. A cell whose location is
+unchanged but whose orientation changed is counted as mirrored in place. The
+run prints one line to the log, and the report gives the figures in full
+(see `Report`_):
+
+.. code-block:: text
+
+   sdp: hand-off legalization, 42 cells moved and 0 mirrored in place, total 577.949 um, largest 30.653 um
+
+Sites are the distance along the rows over the site width, rows the distance
+across them over the row height, each summed over the moved cells and
+printed with one decimal.
+
+Judging against the control
+---------------------------
+
+A routed run of the tool is judged against the better of the baseline and
+the legalized control, whatever its setting. In each mode the setup TNS bar
+is two thirds of the better (less negative) slow-corner TNS of the two, and
+the setup WNS bar is the better of their slow-corner WNS. Every other bar
+stays against the baseline and the noise. WNS is judged against the better
+reference too, because the early legalization alone improved the vu's
+routed WNS as well as its TNS, and a WNS bar against the baseline alone
+would pass on that gain. The better figure is never worse than the
+baseline's, so neither bar is looser than the requirement.
+``flow/judge/compare.tcl -control CONTROL.json BASELINE.json CANDIDATE.json
+[RERUN.json]`` applies these bars, and without ``-control`` it judges against
+the baseline as before. With a control it prints the gains apart, in ps and
+positive where the later run is better:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - gain
+   * - ``legalization``
+     - control against baseline
+   * - ``arrays``
+     - candidate against control
+   * - ``total``
+     - candidate against baseline
+
+A control file that cannot be read, has unread figures or lacks a setup
+figure or its run name stops the compare with exit status 2.
 
 Legalization guard
 ==================
@@ -1309,7 +1537,9 @@ Reason codes
      - rank of the trial
    * - ``trial_worsened``
      - front end
-     - change of the first failed figure, ps or endpoints
+     - change of the first failed figure: ps for ``tns`` and ``wns``,
+       endpoints for ``hold_floor``, growth in hold cells for
+       ``hold_reserve``
    * - ``dropped_final``
      - front end
      - change of the failed figure at the final timing, ps
@@ -1331,14 +1561,23 @@ order of the run:
    sdp::replay_group sdp_a3 sdp_a3
    sdp::replay_place u_lane3/acc_q_reg_7_ 2808 5670 FS sdp_a3
    sdp::replay_place _12345_ 9720 6210 N -
+   sdp::replay_legalize _12345_ 9774 6210 N
+   sdp::replay_legalize _23456_ 11340 6480 FS
 
 ``sdp::replay FILE`` evaluates the file in a safe interpreter that knows only
-these four commands. The header must come first, and its digest must equal the
+these five commands. The header must come first, and its digest must equal the
 digest of the loaded database, or the replay is refused (``SDP-008``) with
 nothing changed. ``replay_region`` is given once for each box of an array's
 region. ``replay_place`` names the group to join, or ``-`` for a displaced
-cell, and each cell is placed once. A replay on the start gives the same
-placement, regions and groups as the run.
+cell, and each cell is placed once. ``replay_legalize`` follows every
+``replay_place`` and gives the location and orientation of a cell that the
+hand-off legalization moved or mirrored, once for each such cell. A cell that
+the run displaced and the hand-off then moved has a line of each kind. A
+replay applies these moves after the groups are made. It is refused when a
+``replay_legalize`` has the wrong fields, names an unknown instance or a cell
+that a ``replay_place`` of the file puts into a group, or names a cell twice.
+A replay on the start gives the same placement, regions and groups as the
+run, and so the same digest.
 
 Report
 ======
@@ -1357,11 +1596,34 @@ error SDP-NNN``), the digest and the run time. Then follow, in this order:
 * the final timing against the start on placement parasitics,
 * the confirmation: its setting, the number of passes and their time, and
   the confirmed figures against the reference pass in every scene,
+* the hand-off legalization, in the lines of the table below,
 * the arrays: id, datapath, trial, outcome (``kept`` or the reason), cells,
   bands, and each part as ``BAND:BITLO-BITHI(X0,Y0 X1,Y1)``,
 * the wire figures of every ``wire`` record (datapath, derived and global
   weighted wire in um, and their ratio),
 * the count of cells left by reason.
+
+The hand-off legalization (see `Hand-off legalization`_) is reported under
+the heading ``hand-off legalization``, in lines indented by two spaces, in
+one of three forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lines
+   * - ``handoff_legalize 0``
+     - ``off``
+   * - ``handoff_legalize 1`` and nothing selected
+     - ``not run, no trial answered``
+   * - ``handoff_legalize 1`` otherwise
+     - ``on, T s, A array cells locked``, then ``N cells moved, M mirrored in
+       place``, then ``total displacement D um (S sites, R rows)``, then
+       ``largest displacement D um (S sites, R rows), CELL``
+
+The total is summed over the moved cells. The largest is that of one moved
+cell, named as the database stores it, and reads ``0.000 um (0.0 sites, 0.0
+rows), -`` when no cell moved. Distances in um have three decimals.
 
 ``left.tsv`` has the header line ``cell datapath reason figure``
 (tab-separated) and one line per cell left.

@@ -18,6 +18,9 @@ namespace eval sdp {
     track_margin 4
     packed_shape 0
     confirm route
+    slice_tiers 1
+    hold_reserve 1
+    handoff_legalize 0
   }
   # kind, lowest and highest value of each setting, or the words it takes
   variable param_ranges {
@@ -39,6 +42,9 @@ namespace eval sdp {
     track_margin {integer 0 100000}
     packed_shape {integer 0 1}
     confirm {word none route tree}
+    slice_tiers {integer 0 1}
+    hold_reserve {integer 0 1}
+    handoff_legalize {integer 0 1}
   }
 }
 

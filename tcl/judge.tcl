@@ -1,26 +1,24 @@
 namespace eval sdp {}
 
-# an endpoint missing from a hold dict has non-negative slack, since the
-# front end times only the negative ones
+# Hold is charged only with its change from the start, since an SRAM input
+# that needs more hold than any flop gives is short before any array moves.
 proc sdp::judge_trial {start before after reserve} {
   set verdict [sdp::judge_setup $start $before $after]
   if {$verdict ne "keep"} {
     return [lreplace $verdict 0 0 undo]
   }
 
-  set fallen 0
-  set turned 0
   set start_hold [dict get $start hold]
-  set before_hold [dict get $before hold]
   set after_hold [dict get $after hold]
-  foreach endpoint [dict keys [dict merge $start_hold $after_hold]] {
-    lassign [sdp::hold_pair $after_hold $endpoint] slack floor
-    if {[dict exists $start_hold $endpoint]} {
-      lassign [dict get $start_hold $endpoint] start_slack floor
-    } else {
-      set start_slack inf
+  set fallen 0
+  foreach endpoint [dict keys $after_hold] {
+    lassign [sdp::hold_entry $after_hold $endpoint] fast floor slow
+    lassign [sdp::hold_entry $start_hold $endpoint] was_fast was_floor was_slow
+    if {$floor eq ""} {
+      set floor $was_floor
     }
-    if {$floor ne "" && $start_slack >= $floor && $slack < $floor} {
+    if {$floor eq ""} continue
+    if {$fast < min(0.0, $was_fast) + $floor || $slow < min(0.0, $was_slow) + $floor} {
       incr fallen
     }
   }
@@ -28,15 +26,14 @@ proc sdp::judge_trial {start before after reserve} {
     return [list undo hold_floor $fallen]
   }
 
-  foreach endpoint [dict keys $after_hold] {
-    set slack [lindex [dict get $after_hold $endpoint] 0]
-    set was [lindex [sdp::hold_pair $before_hold $endpoint] 0]
-    if {$was >= 0 && $slack < 0} {
-      incr turned
-    }
+  set growth 0
+  foreach endpoint [dict keys [dict merge $start_hold $after_hold]] {
+    set need [lindex [sdp::hold_entry $after_hold $endpoint] 3]
+    set was [lindex [sdp::hold_entry $start_hold $endpoint] 3]
+    incr growth [expr {max(0, $need - $was)}]
   }
-  if {$turned > $reserve} {
-    return [list undo hold_reserve $turned]
+  if {$growth > $reserve} {
+    return [list undo hold_reserve $growth]
   }
   return keep
 }
@@ -75,11 +72,21 @@ proc sdp::figure {figures key mode} {
   return [dict get $figures $key $mode]
 }
 
-proc sdp::hold_pair {hold endpoint} {
-  if {[dict exists $hold $endpoint]} {
-    return [dict get $hold $endpoint]
+# Fast slack, floor, slow slack and need of an endpoint. A missing endpoint
+# needs nothing, and an entry without its slow slack or need counts one hold
+# cell where it gives a negative slack.
+proc sdp::hold_entry {hold endpoint} {
+  if {![dict exists $hold $endpoint]} {
+    return {inf {} inf 0}
   }
-  return {inf {}}
+  lassign [dict get $hold $endpoint] fast floor slow need
+  if {$slow eq ""} {
+    set slow inf
+  }
+  if {$need eq ""} {
+    set need [expr {$fast < 0 || $slow < 0 ? 1 : 0}]
+  }
+  return [list $fast $floor $slow $need]
 }
 
 proc sdp::ps {value} {

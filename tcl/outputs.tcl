@@ -83,7 +83,7 @@ proc sdp::moved_cells {plan kept} {
   return [dict keys $cells]
 }
 
-proc sdp::write_def {path plan kept regions} {
+proc sdp::write_def {path plan kept regions {legal {}}} {
   variable orients
   set block [sdp::block]
   set units [$block getDbUnitsPerMicron]
@@ -101,6 +101,15 @@ proc sdp::write_def {path plan kept regions} {
   }
   append text "END REGIONS\n\n"
   set names [sdp::moved_cells $plan $kept]
+  set listed {}
+  foreach name $names {
+    dict set listed $name 1
+  }
+  foreach move $legal {
+    if {![dict exists $listed [lindex $move 0]]} {
+      lappend names [lindex $move 0]
+    }
+  }
   append text "COMPONENTS [llength $names] ;\n"
   foreach name $names {
     set inst [$block findInst $name]
@@ -121,7 +130,7 @@ proc sdp::write_def {path plan kept regions} {
   sdp::write_file $path $text
 }
 
-proc sdp::write_changes {path digest plan kept regions} {
+proc sdp::write_changes {path digest plan kept regions {legal {}}} {
   set lines [list [list sdp::replay_header -digest $digest -version 1]]
   dict for {array boxes} $regions {
     foreach box $boxes {
@@ -131,6 +140,9 @@ proc sdp::write_changes {path digest plan kept regions} {
   }
   foreach place [sdp::kept_places $plan $kept] {
     lappend lines [list sdp::replay_place {*}$place]
+  }
+  foreach move $legal {
+    lappend lines [list sdp::replay_legalize {*}$move]
   }
   sdp::write_file $path "[join $lines \n]\n"
 }
@@ -242,7 +254,7 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
         append text " (over the trial budget)"
       }
       append text " (plan [format %.1f [dict get $entry planned]] s, [dict get $entry moved] cells moved,\
-          [dict get $entry nets] nets estimated again), reserve [dict get $entry reserve] hold buffers, "
+          [dict get $entry nets] nets estimated again), reserve [dict get $entry reserve] hold cells, "
       append text "[dict size [dict get $entry after hold]] endpoints with negative hold\n"
       append text [sdp::figure_table [dict get $entry before] [dict get $entry after]]
     }
@@ -268,6 +280,9 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
       }
     } else {
       append text "  none, [expr {[dict get $outcome kept] eq "" ? "no array kept" : "confirm none"}]\n"
+    }
+    if {[dict exists $outcome handoff]} {
+      append text [sdp::handoff_report [dict get $outcome handoff]]
     }
     append text [sdp::array_table $plan $outcome]
   }

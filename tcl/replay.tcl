@@ -2,7 +2,7 @@ namespace eval sdp {
   variable replay_commands {}
 }
 
-# the change list runs in a safe interpreter that only collects the four
+# the change list runs in a safe interpreter that only collects the five
 # commands; nothing is applied until the whole file has been read and checked
 proc sdp::replay {file} {
   variable replay_commands
@@ -16,7 +16,7 @@ proc sdp::replay {file} {
   set replay_commands {}
   set child [interp create -safe]
   $child eval {namespace eval ::sdp {}}
-  foreach command {replay_header replay_region replay_group replay_place} {
+  foreach command {replay_header replay_region replay_group replay_place replay_legalize} {
     interp alias $child ::sdp::$command {} ::sdp::replay_collect $command
   }
   set commands [$child eval {info commands ::*}]
@@ -56,6 +56,8 @@ proc sdp::replay {file} {
 
   set regions {}
   set groups {}
+  set grouped {}
+  set legalized {}
   foreach command [lrange $commands 1 end] {
     set values [lrange $command 1 end]
     switch -- [lindex $command 0] {
@@ -83,6 +85,26 @@ proc sdp::replay {file} {
         if {$group ne "-" && ![dict exists $groups $group]} {
           sdp::fail 008 "$file: replay_place of $inst names no group of the file"
         }
+        if {$group ne "-"} {
+          dict set grouped $inst 1
+        }
+      }
+      replay_legalize {
+        lassign $values inst x y orient
+        if {[llength $values] != 4 || ![sdp::all_integers [list $x $y]]
+            || ![dict exists $db_orients $orient]} {
+          sdp::fail 008 "$file: bad replay_legalize $values"
+        }
+        if {[$block findInst $inst] eq "NULL"} {
+          sdp::fail 008 "$file: no instance $inst"
+        }
+        if {[dict exists $grouped $inst]} {
+          sdp::fail 008 "$file: replay_legalize moves $inst, a cell of an array"
+        }
+        if {[dict exists $legalized $inst]} {
+          sdp::fail 008 "$file: replay_legalize of $inst given twice"
+        }
+        dict set legalized $inst 1
       }
       replay_header {
         sdp::fail 008 "$file: a second header"
@@ -138,4 +160,13 @@ proc sdp::replay_apply {commands regions groups} {
     set made [sdp::make_group $group $region [dict get $regions $region] $cells]
     sdp::note_neighbours $made
   }
+
+  # the hand-off legalization last, as in the run
+  set moves {}
+  foreach command [lrange $commands 1 end] {
+    if {[lindex $command 0] eq "replay_legalize"} {
+      lappend moves [lrange $command 1 end]
+    }
+  }
+  sdp::move_cells $moves
 }

@@ -8,7 +8,7 @@ namespace eval sdp {
 }
 
 apply {{root} {
-  foreach part {judge config design snapshot timing plan edit trials confirm outputs replay guard} {
+  foreach part {judge config design snapshot timing plan edit trials confirm handoff outputs replay guard} {
     uplevel #0 [list source [file join $root $part.tcl]]
   }
 }} $::sdp::root
@@ -200,9 +200,27 @@ proc sdp::run_steps {config_file out began} {
     sdp::note_neighbours $group
   }
 
+  # hand-off legalization, never on a run that answered no trial
+  if {![dict get $config params handoff_legalize]} {
+    dict set outcome handoff [dict create state off]
+  } elseif {[dict size [dict get $plan trials]] == 0} {
+    dict set outcome handoff [dict create state idle]
+  } else {
+    set began_handoff [clock milliseconds]
+    if {[catch {sdp::legalize_around [sdp::array_cells $plan $kept]} handoff]} {
+      sdp::fail 010 "the hand-off legalization failed: $handoff (the log holds the placer's message)"
+    }
+    dict set handoff state done
+    dict set handoff seconds [sdp::seconds_since $began_handoff]
+    dict set outcome handoff $handoff
+    puts "sdp: hand-off legalization, [sdp::handoff_line $handoff]"
+  }
+  sdp::fail_point handoff
+  set legal [expr {[dict get $outcome handoff state] eq "done" ? [dict get $outcome handoff moves] : {}}]
+
   set left [sdp::left_cells $plan $outcome]
-  sdp::write_def [file join $out sdp.def] $plan $kept $regions
-  sdp::write_changes [file join $out changes.tcl] $digest $plan $kept $regions
+  sdp::write_def [file join $out sdp.def] $plan $kept $regions $legal
+  sdp::write_changes [file join $out changes.tcl] $digest $plan $kept $regions $legal
   sdp::write_left [file join $out left.tsv] $left
   set seconds [sdp::seconds_since $began]
   sdp::write_report [file join $out report.txt] done $digest $seconds $plan $outcome $start $left

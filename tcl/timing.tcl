@@ -186,34 +186,119 @@ proc sdp::estimate_nets {insts} {
   return [dict size $nets]
 }
 
-# setup figures of the slow corner and negative hold of the fast corner, on
-# the parasitics as they stand
+# The hold cell stands for what hold repair inserts. It is the buffer or
+# delay cell of both corners with the largest fast-corner delay per area, and
+# its delay is the lesser of the timer's intrinsic rise and fall delays.
+proc sdp::hold_cell {config} {
+  variable hold_cell
+  if {[info exists hold_cell]} {
+    return $hold_cell
+  }
+  set found {}
+  foreach role {fast slow} {
+    set files [dict get $config corners [dict get $config $role] files]
+    foreach library [sdp::corner_libraries $files] {
+      foreach cell [$library find_liberty_cells_matching * 0 0] {
+        if {![$cell is_buffer]} continue
+        set name [get_name $cell]
+        if {[dict exists $found $role $name]} continue
+        set least inf
+        foreach pin [get_lib_pins -of_objects $cell] {
+          if {[get_property $pin direction] ne "output"} continue
+          foreach edge {rise fall} {
+            set value [get_property $pin intrinsic_delay_min_$edge]
+            if {[string is double -strict $value] && $value > 0} {
+              set least [expr {min($least, $value)}]
+            }
+          }
+        }
+        if {$least eq "inf"} continue
+        dict set found $role $name [list [expr {[sta::time_ui_sta $least] * 1e12}] [get_property $cell area]]
+      }
+    }
+  }
+
+  set best ""
+  if {[dict exists $found fast]} {
+    dict for {name figures} [dict get $found fast] {
+      lassign $figures delay area
+      if {$area <= 0 || ![dict exists $found slow $name]} continue
+      if {$best ne ""} {
+        set metric [expr {$delay / $area}]
+        set best_metric [expr {$best_delay / $best_area}]
+        if {$metric < $best_metric} continue
+        if {$metric == $best_metric && ($area > $best_area || ($area == $best_area && $name > $best))} continue
+      }
+      lassign [list $name $delay $area] best best_delay best_area
+    }
+  }
+  if {$best eq ""} {
+    error "no buffer or delay cell in both the fast and the slow corner's Liberty"
+  }
+
+  # Liberty area is in square microns
+  set block [sdp::block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set units [$block getDbUnitsPerMicron]
+  set site_area [expr {double([$site getHeight]) * [$site getWidth] / $units / $units}]
+  set sites [expr {max(1, int(ceil($best_area / $site_area - 1e-6)))}]
+  set hold_cell [dict create name $best fast $best_delay sites $sites \
+      slow [lindex [dict get $found slow $best] 0]]
+  return $hold_cell
+}
+
+# Setup figures of the slow corner, and every endpoint with negative hold at
+# either corner as {fast floor slow need}, slacks the worst over modes in ps,
+# on the parasitics as they stand. The floor comes from the capturing clock
+# of the endpoint's worst hold slack.
 proc sdp::figures {config} {
   set fraction [dict get $config params hold_floor_fraction]
+  set cell [sdp::hold_cell $config]
   set tns {}
   set wns {}
-  set hold {}
+  set short {}
   set names {}
   dict for {mode sdc} [dict get $config modes] {
     set scene [sta::find_scene [sdp::scene_of $config $mode slow]]
     dict set tns $mode [sdp::seconds_to_ps [sta::total_negative_slack_scene_cmd $scene max]]
     dict set wns $mode [sdp::seconds_to_ps [expr {min(0.0, [sta::worst_slack_scene $scene max])}]]
 
-    dict for {pin end} [sdp::path_ends [sdp::scene_of $config $mode fast] min 0] {
-      lassign $end slack clock
-      set slack [sdp::seconds_to_ps $slack]
-      set floor [expr {$clock eq "NULL" ? 0.0 : -$fraction * [sdp::clock_period $clock]}]
-      if {![dict exists $names $pin]} {
-        dict set names $pin [join [sdp::pin_names $pin] /]
+    foreach role {fast slow} {
+      dict for {pin end} [sdp::path_ends [sdp::scene_of $config $mode $role] min 0] {
+        lassign $end slack clock
+        set slack [sdp::seconds_to_ps $slack]
+        if {![dict exists $names $pin]} {
+          dict set names $pin [join [sdp::pin_names $pin] /]
+        }
+        set endpoint [dict get $names $pin]
+        if {![dict exists $short $endpoint]} {
+          dict set short $endpoint [dict create fast inf slow inf worst inf floor 0.000]
+        }
+        if {$slack < [dict get $short $endpoint $role]} {
+          dict set short $endpoint $role $slack
+        }
+        if {$slack < [dict get $short $endpoint worst]} {
+          set floor [expr {$clock eq "NULL" ? 0.0 : -$fraction * [sdp::clock_period $clock]}]
+          dict set short $endpoint worst $slack
+          dict set short $endpoint floor [format %.3f $floor]
+        }
       }
-      set endpoint [dict get $names $pin]
-      if {[dict exists $hold $endpoint]} {
-        lassign [dict get $hold $endpoint] other other_floor
-        if {$other - $other_floor <= $slack - $floor} continue
-      }
-      dict set hold $endpoint [list $slack [format %.3f $floor]]
     }
   }
+
+  set hold {}
+  dict for {endpoint figures} $short {
+    set need 0
+    foreach role {fast slow} {
+      set slack [dict get $figures $role]
+      if {$slack < 0} {
+        set need [expr {max($need, int(ceil(-$slack / [dict get $cell $role] - 1e-9)))}]
+      }
+    }
+    dict set hold $endpoint [list [dict get $figures fast] [dict get $figures floor] \
+        [dict get $figures slow] $need]
+  }
+
   set scenes {}
   dict for {scene spec} [dict get $config scenes] {
     set object [sta::find_scene $scene]

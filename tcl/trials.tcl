@@ -6,46 +6,46 @@ proc sdp::padding_sites {fraction sites} {
   return [expr {max(1, int(ceil($fraction * $sites - 1e-9)))}]
 }
 
-# hold buffers that fit in the padding of a trial's arrays
-proc sdp::reserve {config plan arrays} {
+# Hold cells that fit in the padding of a set of arrays. A cell that drives a
+# macro input short of hold at the start keeps room for the input's need.
+proc sdp::reserve {config plan arrays start} {
   set block [sdp::block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set fraction [dict get $config params padding_fraction]
+  set cell [sdp::hold_cell $config]
+  set with_hold [expr {[dict get $config params hold_reserve] && $fraction > 0}]
   set padding 0
   foreach array $arrays {
-    foreach cell [dict get $plan arrays $array cells] {
-      set sites [expr {int(ceil([[[$block findInst [lindex $cell 0]] getMaster] getWidth] / double($site_width)))}]
-      incr padding [sdp::padding_sites $fraction $sites]
+    foreach placed [dict get $plan arrays $array cells] {
+      set inst [$block findInst [lindex $placed 0]]
+      set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site_width)))}]
+      set pad [sdp::padding_sites $fraction $sites]
+      if {$with_hold} {
+        set pad [expr {max($pad, [sdp::hold_need $inst [dict get $start hold]] * [dict get $cell sites])}]
+      }
+      incr padding $pad
     }
   }
-  return [expr {$padding / [sdp::buffer_sites $config $site_width]}]
+  return [expr {$padding / [dict get $cell sites]}]
 }
 
-# width in sites of the narrowest buffer of the slow corner that has a master
-proc sdp::buffer_sites {config site_width} {
-  variable buffer_sites
-  if {[info exists buffer_sites]} {
-    return $buffer_sites
-  }
-  set db [ord::get_db]
-  set narrowest ""
-  set files [dict get $config corners [dict get $config slow] files]
-  foreach library [sdp::corner_libraries $files] {
-    foreach cell [$library find_liberty_cells_matching * 0 0] {
-      if {![$cell is_buffer]} continue
-      set master [$db findMaster [get_name $cell]]
-      if {$master eq "NULL"} continue
-      set sites [expr {int(ceil([$master getWidth] / double($site_width)))}]
-      if {$narrowest eq "" || $sites < $narrowest} {
-        set narrowest $sites
-      }
+# the largest need of the macro inputs on the output nets of INST
+proc sdp::hold_need {inst hold} {
+  set most 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set macro [$load getInst]
+      set type [[$macro getMaster] getType]
+      if {[string match CORE* $type] || [string match ENDCAP* $type]} continue
+      set endpoint "[$macro getName]/[[$load getMTerm] getName]"
+      set most [expr {max($most, [lindex [sdp::hold_entry $hold $endpoint] 3])}]
     }
   }
-  if {$narrowest eq ""} {
-    error "no buffer master in the slow corner's Liberty"
-  }
-  set buffer_sites [expr {max(1, $narrowest)}]
-  return $buffer_sites
+  return $most
 }
 
 # final places of a set of kept trials, in run order: the array cells, then
@@ -152,7 +152,11 @@ proc sdp::run_trials {config plan_var start} {
     set after [sdp::figures $config]
     set seconds [sdp::seconds_since $began]
     sdp::fail_point trial
-    set reserve [sdp::reserve $config $plan $arrays]
+    set held $arrays
+    foreach earlier $kept {
+      lappend held {*}[dict get $plan trials $earlier arrays]
+    }
+    set reserve [sdp::reserve $config $plan $held $start]
     set verdict [sdp::judge_trial $start $current $after $reserve]
     lappend log [dict create trial $trial arrays $arrays before $current after $after \
         seconds $seconds planned $planned moved [llength $moved] nets $nets \

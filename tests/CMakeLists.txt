@@ -237,3 +237,29 @@ foreach(case adder_ihp lanes4_ihp sram1)
   sdp_openroad_test(run_checks_${case} frontend/run_checks.tcl
     LABEL frontend REQUIRES case_${case} TIMEOUT 120 ENV SDP_CASE=${case})
 endforeach()
+
+# IHP SG13G2 SRAM banks: write registers staggered over tiers of rows beside
+# their A_DIN pins, and a kept array beside pins that are short of hold from
+# the start; the hold rules alone in plain Tcl
+
+sdp_test(judge_hold LABEL unit
+  COMMAND ${TCLSH} ${TESTS_DIR}/selection/judge_hold.tcl)
+foreach(case sram_write_ihp sram_read_ihp)
+  sdp_test(fixture_case_${case} LABEL fixture SETUP case_${case}
+    COMMAND ${TCLSH} ${TESTS_DIR}/lib/build_sram_ihp.tcl ${case})
+endforeach()
+sdp_openroad_test(derived_tiers_ihp frontend/derived_tiers.tcl
+  LABEL frontend REQUIRES case_sram_write_ihp TIMEOUT 180 ENV SDP_CASE=sram_write_ihp)
+sdp_openroad_test(select_hold_ihp frontend/select_hold.tcl
+  LABEL frontend REQUIRES case_sram_read_ihp TIMEOUT 180 ENV SDP_CASE=sram_read_ihp)
+
+# hand-off legalization around the kept array of the read case, a run that
+# selects nothing, bad settings and errors inside the step, and the write
+# case, whose one trial is undone, against its legalized control
+
+foreach(variant on none config placer fail)
+  sdp_openroad_test(handoff_${variant}_sram_read_ihp frontend/handoff.tcl
+    LABEL frontend REQUIRES case_sram_read_ihp TIMEOUT 180 ENV SDP_CASE=sram_read_ihp SDP_HANDOFF=${variant})
+endforeach()
+sdp_openroad_test(handoff_undone_sram_write_ihp frontend/handoff.tcl
+  LABEL frontend REQUIRES case_sram_write_ihp TIMEOUT 180 ENV SDP_CASE=sram_write_ihp SDP_HANDOFF=undone)

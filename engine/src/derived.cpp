@@ -54,6 +54,7 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
     }
   }
   if (x0 > x1) return {};
+  int alongMargin = settings_.trackMargin;
 
   // an anchored lane reaches into the channel beside its pins, twice as deep
   // as its widest slice to leave room for masked sites, since its cells may
@@ -66,6 +67,8 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
       widest = std::max(widest, need);
       most = std::max(most, static_cast<int>(cells.size()));
     }
+    // the outermost slices must be able to centre on their own pins
+    if (!lane.rowsAxis) alongMargin = std::max(alongMargin, (widest + 1) / 2);
     double pinLo = INFINITY, pinHi = -INFINITY;
     for (double pin : lane.pin)
       if (!std::isnan(pin)) pinLo = std::min(pinLo, pin), pinHi = std::max(pinHi, pin);
@@ -86,7 +89,8 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
         if (up && lo >= lane.edgeCoord && (!found || lo < near)) near = lo, found = true;
         if (!up && hi <= lane.edgeCoord && (!found || hi > near)) near = hi, found = true;
       }
-      Coord depth = 2 * (lane.rowsAxis ? widest * sites_.siteWidth() : most * sites_.rowHeight());
+      Coord depth = 2 * (lane.rowsAxis ? widest * sites_.siteWidth()
+                                       : most * std::max(1, shape.tiers) * sites_.rowHeight());
       if (lane.edge == 'R') x1 = std::max(x1, near + depth);
       if (lane.edge == 'L') x0 = std::min(x0, near - depth);
       if (lane.edge == 'T') y1 = std::max(y1, near + depth);
@@ -105,7 +109,7 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
   if (lane.rowsAxis) {
     rowLo -= settings_.trackMargin, rowHi += settings_.trackMargin;
   } else {
-    siteLo -= settings_.trackMargin, siteHi += settings_.trackMargin;
+    siteLo -= alongMargin, siteHi += alongMargin;
   }
 
   std::vector<const Band*> bands;
@@ -164,6 +168,20 @@ std::vector<Placer::Track> Placer::formTracks(const Lane& lane, int widen, bool 
         if (track.usable) tracks.push_back(track);
       }
     } else {
+      // tier 0 nearest the pins, the rows left over in the furthest tier
+      if (shape.tiers > 1) {
+        int height = (r1 - r0 + 1) / shape.tiers;
+        if (height == 0) continue;
+        bool above = sites_.rowY(r0) + sites_.rowY(r1) + sites_.rowHeight() >= 2 * lane.edgeCoord;
+        bool last = shape.tier == shape.tiers - 1;
+        if (above) {
+          r0 += shape.tier * height;
+          if (!last) r1 = r0 + height - 1;
+        } else {
+          r1 -= shape.tier * height;
+          if (!last) r0 = r1 - height + 1;
+        }
+      }
       for (int k = k0; k < k1; ++k) {
         Track track{band->id, r0, r1, k, k + 1, 0};
         for (int r = r0; r <= r1; ++r) track.usable += usableSite(r, k);
@@ -489,9 +507,20 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
       Coord px = lane.rowsAxis ? lane.edgeCoord : along;
       Coord py = lane.rowsAxis ? along : lane.edgeCoord;
       Coord nearest = INT64_MAX, tracksAway = INT64_MAX;
+      Coord x0 = INT64_MAX, x1 = INT64_MIN;
       for (int j = 0; j < count; ++j) {
         nearest = std::min(nearest, distance(px, py, first[j]));
         tracksAway = std::min(tracksAway, across(px, py, first[j]));
+        x0 = std::min(x0, sites_.siteX(first[j].siteLo));
+        x1 = std::max(x1, sites_.siteX(first[j].siteHi));
+      }
+
+      // along the row the middle of the span keeps within half a pitch of
+      // the pin, so that a wide cell and its padding stay over their pin
+      if (!lane.rowsAxis && count > 0) {
+        double excess = std::fabs(static_cast<double>(px) - 0.5 * static_cast<double>(x0 + x1)) -
+                        lane.pinPitch / 2;
+        tracksAway = excess > 1e-6 ? static_cast<Coord>(std::ceil(excess / siteWidth - 1e-9)) : 0;
       }
       cost += 2 * weight[b] * static_cast<double>(nearest);
       if (aligned) cost += 2 * weight[b] * reach * static_cast<double>(tracksAway);
@@ -622,6 +651,16 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
       for (bool leftFirst : {true, false}) shapes.push_back({h, leftFirst, widest});
   }
 
+  // a cell wider with its padding than the pin pitch staggers the slices
+  // over tiers of rows
+  if (lane.anchor >= 0 && !lane.rowsAxis && settings_.sliceTiers && lane.pinPitch > 0) {
+    int widestCell = 0;
+    for (const auto& cells : slices)
+      for (const LaneCell& cell : cells) widestCell = std::max(widestCell, cell.width + cell.pad);
+    double pitch = lane.pinPitch / static_cast<double>(siteWidth);
+    shapes[0].tiers = std::max(1, static_cast<int>(std::ceil(widestCell / pitch - 1e-9)));
+  }
+
   bool found = false;
   double bestWire = inf, bestGlobal = 0;
   for (const Shape& shape : shapes) {
@@ -632,8 +671,10 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
     OrderedAssignment best;
     std::vector<std::vector<int>> spans;
     std::vector<std::vector<double>> costs;
+    std::vector<std::vector<Track>> chosen;
+    bool feasible = false;
     int widest = shape.stripRows > 0 ? 0 : widenings;
-    for (int widen = 0; widen <= widest && !best.feasible; ++widen) {
+    for (int widen = 0; widen <= widest && !feasible; ++widen) {
       tracks = formTracks(lane, widen, descending, shape);
 
       // a strip holds a slice on no fewer sites along the row than its
@@ -704,10 +745,36 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
             [&](int b, int t) { return costs[b][t]; });
       };
 
+      // each tier is an ordered assignment of its own slices over its own
+      // tracks, so slices of different tiers may share columns
       if (shape.stripRows == 0) {
-        for (int b = 0; b < bits; ++b)
-          for (int t = 0; t < count; ++t) enter(b, t, span(b, t, true));
-        best = solve();
+        chosen.assign(bits, {});
+        feasible = true;
+        for (int tier = 0; tier < shape.tiers && feasible; ++tier) {
+          if (tier > 0) {
+            Shape next = shape;
+            next.tier = tier;
+            tracks = formTracks(lane, widen, descending, next);
+            for (const Track& track : tracks)
+              result.widestBand = std::max(result.widestBand, sites_.bands()[track.band].width());
+          }
+          count = static_cast<int>(tracks.size());
+          std::vector<int> members;
+          for (int b = tier; b < bits; b += shape.tiers) members.push_back(b);
+          spans.assign(bits, std::vector<int>(count, 0));
+          costs.assign(bits, std::vector<double>(count, inf));
+          for (int b : members)
+            for (int t = 0; t < count; ++t) enter(b, t, span(b, t, true));
+          OrderedAssignment part = assignOrdered(
+              static_cast<int>(members.size()), count,
+              [&](int i, int t) { return spans[members[i]][t]; },
+              [&](int i, int t) { return costs[members[i]][t]; });
+          feasible = part.feasible;
+          for (size_t i = 0; i < members.size() && feasible; ++i) {
+            int b = members[i], first = part.start[i];
+            chosen[b].assign(tracks.begin() + first, tracks.begin() + first + spans[b][first]);
+          }
+        }
         continue;
       }
 
@@ -732,18 +799,23 @@ bool Placer::deriveLane(const Lane& lane, const std::vector<std::vector<Track>>*
         if (settled) break;
         best = OrderedAssignment();
       }
+      feasible = best.feasible;
+      if (!feasible) continue;
+      chosen.assign(bits, {});
+      for (int b = 0; b < bits; ++b) {
+        int first = best.start[b];
+        chosen[b].assign(tracks.begin() + first, tracks.begin() + first + spans[b][first]);
+      }
     }
-    if (!best.feasible) continue;
+    if (!feasible) continue;
 
     std::vector<SliceFit> fits(bits);
-    std::vector<std::vector<Track>> chosen(bits);
     double total = 0;
     bool fitted = true;
     for (int b = 0; b < bits && fitted; ++b) {
-      int first = best.start[b], taken = spans[b][first];
-      chosen[b].assign(tracks.begin() + first, tracks.begin() + first + taken);
-      fitted = fitSlice(slices[b], segmentsOf(tracks, first, taken), nullptr, false, &fits[b]);
-      total += sliceCost(b, &tracks[first], taken, false);
+      int taken = static_cast<int>(chosen[b].size());
+      fitted = fitSlice(slices[b], segmentsOf(chosen[b], 0, taken), nullptr, false, &fits[b]);
+      total += sliceCost(b, chosen[b].data(), taken, false);
     }
     if (!fitted) continue;
     refine(fits);

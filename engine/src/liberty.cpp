@@ -3,6 +3,8 @@
 #include <zlib.h>
 
 #include <algorithm>
+#include <cctype>
+#include <cstdlib>
 #include <cstring>
 #include <stdexcept>
 
@@ -245,6 +247,9 @@ class LibertyReader {
   LibertyReader(const std::string& path, const std::string& text)
       : path_(path), text_(text), position_(0), end_(text.size()) {}
 
+  // picoseconds in the library's time unit
+  double timeScale() const { return timeScale_; }
+
   std::vector<LibCell> run() {
     skipSpace();
     while (position_ < end_) {
@@ -472,14 +477,145 @@ class LibertyReader {
   void readLibrary() {
     while (!groupEnd()) {
       Statement statement = readStatement();
-      if (!statement.group) continue;
+      if (!statement.group) {
+        if (statement.name == "time_unit") readTimeUnit(statement);
+        continue;
+      }
       if (statement.name == "cell" && statement.args.size() == 1)
         readCell(statement.args[0]);
       else if (statement.name == "type" && statement.args.size() == 1)
         readType(statement.args[0]);
+      else if (statement.name == "lu_table_template" && statement.args.size() == 1)
+        readTemplate(statement.args[0]);
       else
         skipGroup();
     }
+  }
+
+  void readTimeUnit(const Statement& statement) {
+    const std::string& v = statement.value;
+    size_t digits = 0;
+    while (digits < v.size() && (isdigit(static_cast<unsigned char>(v[digits])) || v[digits] == '.'))
+      ++digits;
+    double count = 1;
+    try {
+      if (digits > 0) count = std::stod(v.substr(0, digits));
+    } catch (const std::exception&) {
+      fail("bad time_unit " + v, statement.line);
+    }
+    std::string unit = v.substr(digits);
+    if (unit == "ps")
+      timeScale_ = count;
+    else if (unit == "ns")
+      timeScale_ = count * 1e3;
+    else if (unit == "us")
+      timeScale_ = count * 1e6;
+    else
+      fail("unknown time_unit " + v, statement.line);
+  }
+
+  // numbers of a quoted list, as in index_1 ("0.1, 0.2")
+  static std::vector<double> numbers(const std::string& text) {
+    std::vector<double> out;
+    const char* p = text.c_str();
+    while (*p) {
+      while (*p && (isspace(static_cast<unsigned char>(*p)) || *p == ',')) ++p;
+      if (!*p) break;
+      char* end = nullptr;
+      double value = std::strtod(p, &end);
+      if (end == p) return {};
+      out.push_back(value);
+      p = end;
+    }
+    return out;
+  }
+
+  void readTemplate(const std::string& name) {
+    std::vector<double> index1, index2;
+    while (!groupEnd()) {
+      Statement statement = readStatement();
+      if (statement.group) {
+        skipGroup();
+        continue;
+      }
+      if (statement.name == "index_1" && statement.args.size() == 1)
+        index1 = numbers(statement.args[0]);
+      else if (statement.name == "index_2" && statement.args.size() == 1)
+        index2 = numbers(statement.args[0]);
+    }
+    templates_[name] = {index1, index2};
+  }
+
+  // The value of a delay table at zero on both axes, extrapolated from the
+  // first two entries of each axis as the timer does. A table that does not
+  // read as one or two axes gives false.
+  bool readTable(const Statement& group, double& value) {
+    std::vector<double> index1, index2;
+    auto found = group.args.empty() ? templates_.end() : templates_.find(group.args[0]);
+    if (found != templates_.end()) index1 = found->second.first, index2 = found->second.second;
+    std::vector<std::vector<double>> rows;
+    while (!groupEnd()) {
+      Statement statement = readStatement();
+      if (statement.group) {
+        skipGroup();
+        continue;
+      }
+      if (statement.name == "index_1" && statement.args.size() == 1)
+        index1 = numbers(statement.args[0]);
+      else if (statement.name == "index_2" && statement.args.size() == 1)
+        index2 = numbers(statement.args[0]);
+      else if (statement.name == "values")
+        for (const std::string& row : statement.args) rows.push_back(numbers(row));
+    }
+    auto atZero = [](const std::vector<double>& axis, double v0, double v1) {
+      if (axis.size() < 2 || axis[1] == axis[0]) return v0;
+      return v0 + (v1 - v0) * (0 - axis[0]) / (axis[1] - axis[0]);
+    };
+    if (rows.empty() || rows[0].empty()) return false;
+    if (rows.size() == 1 && rows[0].size() == 1) {
+      value = rows[0][0];
+      return true;
+    }
+    if (rows.size() == 1) {
+      if (rows[0].size() != index1.size()) return false;
+      value = atZero(index1, rows[0][0], rows[0].size() > 1 ? rows[0][1] : rows[0][0]);
+      return true;
+    }
+    if (rows.size() != index1.size() || rows[0].size() != index2.size() ||
+        rows[1].size() != index2.size())
+      return false;
+    auto along = [&](const std::vector<double>& row) {
+      return atZero(index2, row[0], row.size() > 1 ? row[1] : row[0]);
+    };
+    value = atZero(index1, along(rows[0]), along(rows[1]));
+    return true;
+  }
+
+  // rise and fall delays of the non-check arcs into the pin
+  void readTiming(LibPin& pin) {
+    bool check = false;
+    std::vector<double> delays;
+    while (!groupEnd()) {
+      Statement statement = readStatement();
+      if (statement.group) {
+        double value = 0;
+        if ((statement.name == "cell_rise" || statement.name == "cell_fall") &&
+            readTable(statement, value))
+          delays.push_back(value);
+        else if (statement.name != "cell_rise" && statement.name != "cell_fall")
+          skipGroup();
+        continue;
+      }
+      if (statement.name == "timing_type") {
+        const std::string& type = statement.value;
+        check = type != "combinational" && type != "combinational_rise" &&
+                type != "combinational_fall" && type.rfind("rising", 0) != 0 &&
+                type.rfind("falling", 0) != 0 && type.rfind("three_state", 0) != 0;
+      }
+    }
+    if (check) return;
+    for (double delay : delays)
+      if (delay > 0 && (pin.intrinsic < 0 || delay < pin.intrinsic)) pin.intrinsic = delay;
   }
 
   void readType(const std::string& name) {
@@ -547,14 +683,19 @@ class LibertyReader {
     cell.pins.push_back(std::move(pin));
   }
 
-  // reads a pin group body; nested groups are skipped
+  // reads a pin group body; nested groups are skipped but for the timing of
+  // a pin whose function is one variable, which may be a buffer's output
   void readPinBody(LibPin& pin) {
     while (!groupEnd()) {
       Statement statement = readStatement();
-      if (statement.group)
-        skipGroup();
-      else
+      if (statement.group) {
+        if (statement.name == "timing" && pin.function.variables().size() == 1)
+          readTiming(pin);
+        else
+          skipGroup();
+      } else {
         pinAttribute(statement, pin);
+      }
     }
   }
 
@@ -687,8 +828,33 @@ class LibertyReader {
   size_t end_;
   int line_ = 1;
   std::map<std::string, BusType> busTypes_;
+  std::map<std::string, std::pair<std::vector<double>, std::vector<double>>> templates_;
+  double timeScale_ = 1e3;
   std::vector<LibCell> cells_;
 };
+
+// one input, one output whose function is that input, and no state
+bool isBuffer(const LibCell& cell) {
+  if (!cell.sequentials.empty() || cell.statetable || cell.memory) return false;
+  const LibPin* input = nullptr;
+  const LibPin* output = nullptr;
+  for (const LibPin& pin : cell.pins) {
+    if (pin.direction == LibDirection::Input) {
+      if (input) return false;
+      input = &pin;
+    } else if (pin.direction == LibDirection::Output) {
+      if (output) return false;
+      output = &pin;
+    } else {
+      return false;
+    }
+  }
+  if (!input || !output || output->function.empty()) return false;
+  const auto& variables = output->function.variables();
+  if (variables.size() != 1 || variables[0] != input->name) return false;
+  return !output->function.evaluate(std::vector<bool>{false}) &&
+         output->function.evaluate(std::vector<bool>{true});
+}
 
 }  // namespace
 
@@ -696,10 +862,22 @@ void Liberty::read(const std::string& path, const std::string& corner) {
   auto known = fileCells_.find(path);
   if (known != fileCells_.end()) {
     for (auto& name : known->second) cornerCells_[corner].insert(name);
+    cornerFiles_[corner].push_back(path);
     return;
   }
+  cornerFiles_[corner].push_back(path);
   std::string text = readWhole(path);
-  std::vector<LibCell> cells = LibertyReader(path, text).run();
+  LibertyReader reader(path, text);
+  std::vector<LibCell> cells = reader.run();
+  auto& buffers = fileBuffers_[path];
+  for (const LibCell& cell : cells) {
+    if (!isBuffer(cell)) continue;
+    const LibPin* output = nullptr;
+    for (const LibPin& pin : cell.pins)
+      if (pin.direction == LibDirection::Output) output = &pin;
+    if (output->intrinsic <= 0) continue;
+    buffers.push_back({cell.name, cell.area, output->intrinsic * reader.timeScale()});
+  }
   auto& names = fileCells_[path];
   for (auto& cell : cells) {
     names.push_back(cell.name);
@@ -720,6 +898,18 @@ const LibCell* Liberty::cell(const std::string& name) const {
 bool Liberty::hasCell(const std::string& corner, const std::string& name) const {
   auto found = cornerCells_.find(corner);
   return found != cornerCells_.end() && found->second.count(name) > 0;
+}
+
+std::map<std::string, LibBuffer> Liberty::buffers(const std::string& corner) const {
+  std::map<std::string, LibBuffer> out;
+  auto files = cornerFiles_.find(corner);
+  if (files == cornerFiles_.end()) return out;
+  for (const std::string& path : files->second) {
+    auto found = fileBuffers_.find(path);
+    if (found == fileBuffers_.end()) continue;
+    for (const LibBuffer& buffer : found->second) out.emplace(buffer.name, buffer);
+  }
+  return out;
 }
 
 std::vector<std::string> Liberty::corners() const {

@@ -63,6 +63,9 @@ struct LibPin {
   Function threeState;
   std::string group;  // the bus or bundle that holds the pin
   int member = -1;    // position inside a bundle, for banked registers
+  // least delay into the pin at zero input slew and load, in the library's
+  // time unit, read only for pins whose function is one variable (else -1)
+  double intrinsic = -1;
 };
 
 // one ff, latch, ff_bank or latch_bank group
@@ -90,6 +93,13 @@ struct LibCell {
   int findPin(const std::string& pinName) const;
 };
 
+// a cell with one input and one output whose function is that input
+struct LibBuffer {
+  std::string name;
+  double area = 0;
+  double delay = 0;  // ps, the lesser of rise and fall at zero input slew and load
+};
+
 class Liberty {
  public:
   // reads one file (.lib or .lib.gz) for a corner; a path is read only once
@@ -100,12 +110,17 @@ class Liberty {
   std::vector<std::string> corners() const;
   size_t cellCount() const { return cells_.size(); }
 
+  // the buffers of the files read for a corner, by name
+  std::map<std::string, LibBuffer> buffers(const std::string& corner) const;
+
  private:
   void addCell(LibCell&& cell, const std::string& corner);
 
   std::unordered_map<std::string, LibCell> cells_;
   std::map<std::string, std::set<std::string>> cornerCells_;
   std::map<std::string, std::vector<std::string>> fileCells_;
+  std::map<std::string, std::vector<LibBuffer>> fileBuffers_;
+  std::map<std::string, std::vector<std::string>> cornerFiles_;
 };
 
 // reads every Liberty file that the snapshot lists

@@ -7,6 +7,7 @@
 
 #include "error.h"
 #include "extract.h"
+#include "hold.h"
 #include "liberty.h"
 #include "plan.h"
 #include "select.h"
@@ -36,7 +37,8 @@ void run(const std::string& command, const std::string& input, std::ostream& out
     return;
   }
 
-  sdp::Plan plan = sdp::makePlan(sites, extraction, settings);
+  std::vector<int> holdSites = sdp::holdReserve(sites, liberty, settings);
+  sdp::Plan plan = sdp::makePlan(sites, extraction, settings, holdSites);
   sdp::writePlan(out, sites, extraction, plan);
 }
 
@@ -47,7 +49,8 @@ void session(const std::string& input) {
   sdp::Settings settings = sdp::readSettings(snapshot);
   sdp::Liberty liberty = sdp::readLiberty(snapshot);
   sdp::Extraction extraction = sdp::extract(snapshot, liberty);
-  sdp::Planner planner(sites, extraction, settings);
+  std::vector<int> holdSites = sdp::holdReserve(sites, liberty, settings);
+  sdp::Planner planner(sites, extraction, settings, holdSites);
 
   auto send = [](const std::string& text) {
     std::cout << text;

@@ -157,14 +157,17 @@ struct Placer::Candidate {
 };
 
 Placer::Placer(const SiteModel& sites, const Extraction& extraction,
-               const Selection& selection, const Settings& settings)
+               const Selection& selection, const Settings& settings,
+               const std::vector<int>& holdSites)
     : sites_(sites),
       snapshot_(sites.snapshot()),
       extraction_(extraction),
       selection_(selection),
-      settings_(settings) {
+      settings_(settings),
+      holdSites_(holdSites) {
   const Snapshot& s = snapshot_;
   size_t insts = s.insts.size();
+  holdSites_.resize(insts, 0);
   arrayOf_.assign(insts, -1);
   laneMark_.assign(insts, 0);
   displacedAt_.assign(insts, -1);
@@ -232,6 +235,12 @@ Placer::Placer(const SiteModel& sites, const Extraction& extraction,
     });
 }
 
+int Placer::paddingOf(int inst, int width) const {
+  if (settings_.paddingFraction <= 0) return 0;
+  int pad = std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)));
+  return std::max(pad, holdSites_[inst]);
+}
+
 Coord Placer::pinX(int inst, const std::string& pin, Coord& y) const {
   const Inst& i = snapshot_.insts[inst];
   const Master& master = snapshot_.masters[i.master];
@@ -290,9 +299,7 @@ Placer::Lane Placer::prepareLane(int datapath) const {
       continue;
     }
     int w = sites_.widthSites(inst.master);
-    int pad = settings_.paddingFraction > 0
-                  ? std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * w - 1e-9)))
-                  : 0;
+    int pad = paddingOf(cell.inst, w);
     lane.bits[cell.bit].push_back({cell.inst, inst.master, w, pad, cell.stage});
     sumX += centerX_[cell.inst];
     sumY += centerY_[cell.inst];
@@ -1091,9 +1098,7 @@ void Placer::adoptShared(int datapath, ArrayPlan& array) {
         }
     if (!count) continue;
     int width = sites_.widthSites(cell.master);
-    int pad = settings_.paddingFraction > 0
-                  ? std::max(1, static_cast<int>(std::ceil(settings_.paddingFraction * width - 1e-9)))
-                  : 0;
+    int pad = paddingOf(inst, width);
     // no further than a few microns, where the wire would outweigh the move
     double best = 10.0 * static_cast<double>(s.units);
     int bestRow = -1, bestSite = -1;

@@ -67,7 +67,7 @@ std::vector<bool> quietNets(const Snapshot& snapshot, const Extraction& extracti
 class Placer {
  public:
   Placer(const SiteModel& sites, const Extraction& extraction, const Selection& selection,
-         const Settings& settings);
+         const Settings& settings, const std::vector<int>& holdSites = {});
 
   // plans every lane of one structure against the current state; placed
   // lanes hold their sites until the trial is undone
@@ -123,6 +123,8 @@ class Placer {
     int stripRows = 0;
     bool leftFirst = true;
     int widest = 0;  // padded sites of the widest slice
+    int tiers = 1;   // bits along the row: tiers of rows, and the one to form
+    int tier = 0;
   };
   struct Segment {
     int row;
@@ -199,6 +201,10 @@ class Placer {
   const Selection& selection_;
   const Settings& settings_;
 
+  // padding sites of a cell, the hold reserve included
+  int paddingOf(int inst, int width) const;
+
+  std::vector<int> holdSites_;
   std::vector<int> arrayOf_;
   std::vector<int> owners_;  // datapaths that hold each cell
   std::vector<Coord> centerX_, centerY_;

@@ -88,11 +88,12 @@ static void writeStructureRecords(std::ostream& out, const Snapshot& s,
                                   const Extraction& extraction,
                                   const StructurePlan& structure);
 
-Planner::Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings)
+Planner::Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings,
+                 const std::vector<int>& holdSites)
     : sites_(sites), extraction_(extraction), settings_(settings) {
   const Snapshot& s = sites.snapshot();
   selection_ = selectCandidates(s, extraction, settings);
-  placer_ = std::make_unique<Placer>(sites, extraction, selection_, settings);
+  placer_ = std::make_unique<Placer>(sites, extraction, selection_, settings, holdSites);
   for (const auto& group : selection_.groups)
     for (int d : group) candidates_.push_back(d);
 
@@ -222,8 +223,9 @@ void Planner::writeStructure(std::ostream& out, const StructurePlan& structure) 
   writeStructureRecords(out, sites_.snapshot(), extraction_, structure);
 }
 
-Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings) {
-  Planner planner(sites, extraction, settings);
+Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings,
+              const std::vector<int>& holdSites) {
+  Planner planner(sites, extraction, settings, holdSites);
   Plan plan;
   plan.selection = planner.selection();
   plan.candidates = planner.candidates();

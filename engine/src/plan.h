@@ -59,7 +59,9 @@ struct Plan {
 // next one is planned.
 class Planner {
  public:
-  Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings);
+  // holdSites: the hold reserve of each instance in sites, or empty for none
+  Planner(const SiteModel& sites, const Extraction& extraction, const Settings& settings,
+          const std::vector<int>& holdSites = {});
   ~Planner();
 
   const Selection& selection() const { return selection_; }
@@ -92,7 +94,8 @@ class Planner {
 };
 
 // a session that keeps every trial
-Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings);
+Plan makePlan(const SiteModel& sites, const Extraction& extraction, const Settings& settings,
+              const std::vector<int>& holdSites = {});
 
 void writePlan(std::ostream& out, const SiteModel& sites, const Extraction& extraction,
                const Plan& plan);

@@ -37,6 +37,8 @@ Settings readSettings(const Snapshot& snapshot) {
   s.trackMargin =
       static_cast<int>(setting(snapshot, "track_margin", s.trackMargin, 0, big, true));
   s.packedShape = setting(snapshot, "packed_shape", 0, 0, 1, true) != 0;
+  s.sliceTiers = setting(snapshot, "slice_tiers", 1, 0, 1, true) != 0;
+  s.holdReserve = setting(snapshot, "hold_reserve", 1, 0, 1, true) != 0;
   auto method = snapshot.params.find("array_method");
   if (method != snapshot.params.end()) {
     if (method->second != "derived" && method->second != "grid")

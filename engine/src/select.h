@@ -22,6 +22,8 @@ struct Settings {
   double wireShare = 0.10;
   int trackMargin = 4;
   bool packedShape = false;
+  bool sliceTiers = true;
+  bool holdReserve = true;
 };
 
 // reads the settings from the snapshot's param records

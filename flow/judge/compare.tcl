@@ -1,11 +1,30 @@
-# tclsh flow/judge/compare.tcl BASELINE.json CANDIDATE.json [RERUN.json]
+# tclsh flow/judge/compare.tcl [-control CONTROL.json] BASELINE.json CANDIDATE.json [RERUN.json]
 # Exit status 0 when every bar passes, 1 when one is missed, 2 when a figure
 # cannot be read. RERUN is the unedited rerun of the baseline, which sets the
-# noise; without it the noise is zero.
+# noise; without it the noise is zero. CONTROL is the stock run from the
+# start legalized once. With it each setup bar is judged against the better
+# of the baseline's and the control's figure, and the gains of the
+# legalization and of the arrays are printed apart.
 package require json
 
-if {[llength $argv] < 2} {
-  puts stderr "usage: compare.tcl BASELINE.json CANDIDATE.json \[RERUN.json\]"
+set usage "usage: compare.tcl \[-control CONTROL.json\] BASELINE.json CANDIDATE.json \[RERUN.json\]"
+set control_file ""
+set files {}
+for {set index 0} {$index < [llength $argv]} {incr index} {
+  set word [lindex $argv $index]
+  if {$word eq "-control"} {
+    incr index
+    if {$index >= [llength $argv] || $control_file ne ""} {
+      puts stderr $usage
+      exit 2
+    }
+    set control_file [lindex $argv $index]
+  } else {
+    lappend files $word
+  }
+}
+if {[llength $files] < 2 || [llength $files] > 3} {
+  puts stderr $usage
   exit 2
 }
 
@@ -15,26 +34,44 @@ proc load {path} {
     exit 2
   }
   set channel [open $path]
-  set figures [json::json2dict [read $channel]]
+  set failed [catch {json::json2dict [read $channel]} figures]
   close $channel
+  if {$failed || ![dict exists $figures unread]} {
+    puts stderr "compare: $path is not a figures file of the judge"
+    exit 2
+  }
   if {[llength [dict get $figures unread]]} {
     puts stderr "compare: $path has unread figures: [join [dict get $figures unread] {; }]"
     exit 2
   }
+  dict set figures file $path
   return $figures
 }
 
-lassign $argv baseline_file candidate_file rerun_file
+lassign $files baseline_file candidate_file rerun_file
 set baseline [load $baseline_file]
 set candidate [load $candidate_file]
 set rerun [expr {$rerun_file eq "" ? $baseline : [load $rerun_file]}]
+set control [expr {$control_file eq "" ? "" : [load $control_file]}]
 
 proc figure {figures key} {
   if {![dict exists $figures $key]} {
-    puts stderr "compare: no figure $key"
+    puts stderr "compare: no figure $key in [dict get $figures file]"
     exit 2
   }
   return [dict get $figures $key]
+}
+
+# the control's setup figures are read before any bar, so that a control
+# without them stops the compare
+set setup_keys {}
+foreach mode {func hostclk} {
+  lappend setup_keys $mode.slow.setup_tns_ps $mode.slow.setup_wns_ps
+}
+if {$control ne ""} {
+  foreach key [concat $setup_keys run] {
+    figure $control $key
+  }
 }
 
 set rows {}
@@ -49,19 +86,35 @@ proc bar {name base candidate limit passed} {
   if {!$passed} { incr ::missed }
 }
 
+# the reference of a setup bar: the baseline's figure, or the control's
+# where it is better; the reference column names the run used
+proc reference {key} {
+  set base [figure $::baseline $key]
+  if {$::control ne "" && [figure $::control $key] > $base} {
+    return [list [figure $::control $key] control]
+  }
+  return [list $base baseline]
+}
+
+proc note {source} {
+  return [expr {$source eq "control" ? " (control)" : ""}]
+}
+
 # setup at the slow corner
 foreach mode {func hostclk} {
   set base [figure $baseline $mode.slow.setup_tns_ps]
+  lassign [reference $mode.slow.setup_tns_ps] best source
   set new [figure $candidate $mode.slow.setup_tns_ps]
-  if {$base < 0} {
-    set limit [expr {2.0 / 3.0 * $base}]
-    bar "setup TNS $mode, ps" $base $new [format ">= %.1f" $limit] [expr {$new >= $limit}]
+  if {$best < 0} {
+    set limit [expr {2.0 / 3.0 * $best}]
+    bar "setup TNS $mode, ps" $base $new [format ">= %.1f%s" $limit [note $source]] [expr {$new >= $limit}]
   } else {
-    lappend rows [list "setup TNS $mode, ps" [shown $base] [shown $new] "baseline not negative" n/a]
+    lappend rows [list "setup TNS $mode, ps" [shown $base] [shown $new] "$source not negative" n/a]
   }
   set base [figure $baseline $mode.slow.setup_wns_ps]
+  lassign [reference $mode.slow.setup_wns_ps] best source
   set new [figure $candidate $mode.slow.setup_wns_ps]
-  bar "setup WNS $mode, ps" $base $new ">= [shown $base]" [expr {$new >= $base}]
+  bar "setup WNS $mode, ps" $base $new ">= [shown $best][note $source]" [expr {$new >= $best}]
 }
 
 # placement, routing and equivalence
@@ -109,6 +162,22 @@ foreach row $rows {
   puts [format "%-40s %14s %14s %22s  %s" $name $base $new $limit $verdict]
 }
 if {[llength $new_rules]} { puts "new DRC items: [join $new_rules {, }]" }
-puts "baseline [dict get $baseline run], candidate [dict get $candidate run], noise from [dict get $rerun run]"
+
+# gains in ps, positive where the later run is better: the legalization's
+# (control against baseline) and the arrays' (candidate against control)
+if {$control ne ""} {
+  puts ""
+  puts [format "%-40s %14s %14s %14s" "gain, ps" legalization arrays total]
+  foreach mode {func hostclk} {
+    foreach {key name} {setup_tns_ps "setup TNS" setup_wns_ps "setup WNS"} {
+      set base [figure $baseline $mode.slow.$key]
+      set legal [figure $control $mode.slow.$key]
+      set new [figure $candidate $mode.slow.$key]
+      puts [format "%-40s %14.1f %14.1f %14.1f" "$name $mode" \
+          [expr {$legal - $base}] [expr {$new - $legal}] [expr {$new - $base}]]
+    }
+  }
+}
+puts "baseline [dict get $baseline run], candidate [dict get $candidate run], noise from [dict get $rerun run][expr {$control eq "" ? "" : ", control [dict get $control run]"}]"
 puts [expr {$missed ? "$missed bars missed" : "every bar passed"}]
 exit [expr {$missed ? 1 : 0}]

@@ -41,9 +41,11 @@ vu-judge:
 	@test -n "$(RUN)" || { echo "vu-judge needs RUN=name"; exit 2; }
 	tclsh flow/judge/judge.tcl $(RUN)
 
+# make vu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legal-control]
 vu-compare:
 	@test -n "$(A)" -a -n "$(B)" || { echo "vu-compare needs A=baseline and B=candidate"; exit 2; }
-	tclsh flow/judge/compare.tcl $(VU_BUILD)/runs/$(A)/figures.json $(VU_BUILD)/runs/$(B)/figures.json \
+	tclsh flow/judge/compare.tcl $(if $(CONTROL),-control $(VU_BUILD)/runs/$(CONTROL)/figures.json) \
+	  $(VU_BUILD)/runs/$(A)/figures.json $(VU_BUILD)/runs/$(B)/figures.json \
 	  $(if $(NOISE),$(VU_BUILD)/runs/$(NOISE)/figures.json)
 
 vu-ci:
@@ -128,6 +130,27 @@ vu-tool: vu-run-$(VU_BASELINE) vu-tool-sdp vu-run-rerun
 
 vu-bound-baseline: vu-run-$(VU_BASELINE)
 	$(MAKE) vu-bound RUN=$(VU_BASELINE)
+
+# hand-off legalization. The legalized control is the start legalized once
+# by the steps of the tool's hand-off (flow/common/legalize_start.tcl) and
+# then taken through the baseline's flow without the guard. Those steps give
+# the frozen start the same placement as the compaction probe's control
+# (vu-probe-1.0), which needs the packed run's plan and is kept for its
+# record. vu-sdp-legal is the tool with handoff_legalize 1; judge it with
+# make vu-compare A=default B=sdp-legal NOISE=rerun CONTROL=legal-control
+.PHONY: vu-legal-control vu-sdp-legal
+LEGAL_CONTROL_ODB := $(VU_BUILD)/runs/legal-control/legal/3_3_place_gp_legal.odb
+vu-legal-control:
+	mkdir -p $(dir $(LEGAL_CONTROL_ODB))
+	LEGAL_START_ODB=$(VU_START_ODB) LEGAL_OUT_ODB=$(LEGAL_CONTROL_ODB) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/common/legalize_start.tcl
+	flow/vu/flow.sh down $(VU_BUILD)/runs/legal-control $(LEGAL_CONTROL_ODB) $(VU_START) $(VU_BASELINE)
+	$(MAKE) vu-judge RUN=legal-control
+
+vu-sdp-legal:
+	$(MAKE) vu-sdp RUN=sdp-legal CONFIG=$(VU_BASELINE) SDP_CONFIG=flow/vu/sdp-legal.cfg
+	$(MAKE) vu-judge RUN=sdp-legal
+	$(MAKE) vu-integrity RUN=sdp-legal
 
 # scatter: the tool's result with its arrays moved as a whole by one site
 # east or west or one row north, each through the baseline's flow
