@@ -21,3 +21,5 @@ clean-cmake:
 	rm -rf $(CMAKE_BUILD)
 
 -include flow/vu/vu.mk
+-include flow/lsu/lsu.mk
+-include model/model.mk

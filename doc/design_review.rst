@@ -182,6 +182,74 @@ run has not landed says so.
        (``make vu-spread``) shifts its candidate datapaths as a whole on the
        start instead: routed TNS over the baseline and three shifts spans
        197.8 ps
+   * - R20
+     - Byte stores to 0x20 (mask 0x01) and 0x21 (mask 0x02) wait in the
+       store buffer while bank 0 is busy. A half-word load from 0x20 matches
+       both, and if only the youngest matching entry forwards, byte 0 comes
+       from the SRAM and is stale.
+     - high
+     - Each byte of a load comes from the youngest older entry whose mask
+       covers it, and a load never waits for a drain while it holds a bank
+       request. The order is model-checked before the store buffer RTL is
+       written.
+     - ``make model`` (the order models, at two entries and one word); the
+       forwarding cases of the lsu testbench (``tb/lsu``), narrow stores
+       followed by a wider load, at both positions of the forwarding
+       register; neither has landed
+   * - R21
+     - A 64-bit register of ``sg13g2_dfrbpq_1`` (27 sites) against the
+       23-site ``A_DIN`` pitch takes two tracks a slice. The array spans about
+       1,440 um beside a 784.48 um macro, bit 63 lands about 700 um from its
+       pin over the next bank's pins, and that bank's array has no fit.
+     - high
+     - Where bits run along the sites, slices are staggered over
+       k = ceil((widest cell + padding) / pitch) tiers of rows, slice i in
+       tier i mod k, and the assignment counts capacity per tier.
+     - ``derived_tiers_ihp`` (64 ``sg13g2_dfrbpq_1`` flops on two
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks side by side, every flop
+       legal and within one pitch of its pin); the full-size lsu run; neither
+       has landed
+   * - R22
+     - The IHP SRAM's ``A_DIN`` and ``A_BM`` need about 1.05 ns of hold at
+       the slow corner and 0.4 ns at the fast corner, against a flop
+       clock-to-output of 0.35 and 0.15 ns, so every write pin starts 0.26 to
+       0.7 ns short. A floor on absolute hold slack rejects every trial, and a
+       reserve of a few padding sites cannot hold the one or two 9-site delay
+       cells that each pin needs.
+     - medium
+     - A trial is charged only with the change that it makes to hold slack
+       and to the hold buffers needed, at both corners. The reserve of slices
+       that drive such macro inputs is sized from the macro's hold figures.
+     - ``select_hold_ihp`` (the IHP SRAM Liberty, where an array that leaves
+       hold unchanged is kept); the guard and integrity figures of the
+       full-size lsu run; neither has landed
+   * - R23
+     - With legalization at the hand-off, the run with nothing selected
+       legalizes every cell of vu and routes about 220 ps of TNS better. It
+       becomes the noise against which hold, slew, capacitance and overflow
+       are judged, while a true rerun has none, and the 220 ps, a fifth of
+       the bar, is the flow's detailed placement credited to the tool.
+     - high
+     - The noise run through the tool makes no edit, and its digests equal
+       the start's. Each block also gets a stock run from its start legalized
+       once, and the TNS bar is judged against the better of the baseline and
+       that control. The report and the README give the two gains apart.
+     - the noise runs of vu and of both lsu netlists, with their digests; the
+       legalized controls; the compare step reading the better reference;
+       none has landed
+   * - R24
+     - The first netlist's best stock configuration is margin and the
+       second's is default, or the wider lanes push the second netlist's WNS
+       out of the 5 to 10% window. The tool's run then uses other downstream
+       settings than its baseline, or the flow files are edited by hand.
+     - medium
+     - Each netlist's clock period and downstream repair configuration are
+       outputs of its frozen measurement, kept in a committed record that
+       the flow reads. The tool's configuration and the flow settings up to
+       the start stay unchanged, and their digests are recorded.
+     - the drop's run record, with the digests of the tool's configuration
+       and the flow settings for both netlists and of both measurement
+       records; not yet run
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only

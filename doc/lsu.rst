@@ -1,0 +1,741 @@
+=====================
+lsu load-store unit
+=====================
+
+lsu is a load-store unit with several request lanes in front of four SRAM
+banks. In each cycle it can take one group of requests, at most one per lane,
+each a load or a store of one to eight bytes. Every lane forms its address
+from a base, a scaled index and an offset. Loads read their bank through a
+crossbar that grants each bank to one requester per cycle, and a lane that
+loses keeps its request and asks again. Stores go into a store buffer and are
+drained to the banks in order whenever their bank is free. A load takes each
+of its bytes from the youngest older store in the buffer that wrote that byte,
+and from the SRAM otherwise. The word is then aligned, extended and returned
+on the lane's response port.
+
+The block is the second test block of sdp, on IHP SG13G2. Its lanes are
+bit-sliced datapaths between the ports and the SRAM pins, and it is written
+as plain RTL with no regard to any tool. The RTL is in ``rtl/lsu`` (file list
+``rtl/lsu/lsu.f``, top module ``lsu``). The banks are
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros of the kit, 256 words of 64 bits
+with a bit write mask, 8 KiB in all. The block has one clock ``clk``, one
+reset ``rst_n`` and one mode.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - first netlist
+     - drop netlist
+     - reduced
+     - meaning
+   * - ``LANES``
+     - 4
+     - 4
+     - 2
+     - request lanes
+   * - ``LANE_BITS``
+     - 32
+     - 64
+     - 16
+     - lane data width, for store data in and load data out
+   * - ``ENTRIES``
+     - 16
+     - 16
+     - 2
+     - store buffer entries
+   * - ``FWD_STAGE``
+     - 1
+     - 2
+     - 1 and 2
+     - register that holds the store buffer lookup. 1 is the bank access
+       stage, 2 the SRAM read stage one cycle later
+   * - ``BANKS``
+     - 4
+     - 4
+     - 4
+     - SRAM banks, fixed
+
+The first netlist is the full configuration. The drop netlist widens a lane to
+a whole bank word and moves the lookup register one stage later (see `Netlist
+drop`_). The testbench runs the reduced set in CI at both values of
+``FWD_STAGE``, still with four banks. ``LANE_BITS`` must be 8, 16, 32 or 64
+and ``LANES`` 1 to 8. ``ENTRIES`` must be a power of two and at least
+``LANES``, because a group whose lanes are all stores waits until that many
+entries are free. The RTL stops elaboration on any other value.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously (see `Reset`_)
+   * - ``req_ready``
+     - out
+     - 1
+     - the block takes a group at the rising edge. One ready serves all
+       lanes, and it is low while the internal reset is asserted
+   * - ``req_valid``
+     - in
+     - ``LANES``
+     - the lane has a request in the group
+   * - ``req_store``
+     - in
+     - ``LANES``
+     - 1 for a store, 0 for a load
+   * - ``req_size``
+     - in
+     - 2·``LANES``
+     - 0 one byte, 1 two bytes, 2 four bytes, 3 eight bytes. A size wider than
+       the lane is taken as the lane width
+   * - ``req_signed``
+     - in
+     - ``LANES``
+     - a load is sign-extended to ``LANE_BITS``, otherwise zero-extended
+   * - ``req_base``
+     - in
+     - 32·``LANES``
+     - base address
+   * - ``req_index``
+     - in
+     - 32·``LANES``
+     - index
+   * - ``req_scale``
+     - in
+     - 2·``LANES``
+     - left shift of the index, 0 to 3
+   * - ``req_offset``
+     - in
+     - 12·``LANES``
+     - signed offset in two's complement
+   * - ``req_wdata``
+     - in
+     - ``LANE_BITS``·``LANES``
+     - store data in the low bytes of the lane
+   * - ``resp_valid``
+     - out
+     - ``LANES``
+     - one-cycle pulse with the data of a load. A store has no response
+   * - ``resp_data``
+     - out
+     - ``LANE_BITS``·``LANES``
+     - load data, extended to ``LANE_BITS``
+
+Every port other than ``clk`` and ``rst_n`` is a packed vector with lane i in
+bits i·W + W − 1 down to i·W, where W is the field's width in one lane. The
+outputs change only after a rising edge of ``clk``, except that
+``req_ready`` falls at once when ``rst_n`` is asserted.
+
+SRAM banks
+==========
+
+Each bank is one ``RM_IHPSG13_1P_256x64_c2_bm_bist``, driven directly by the
+bank's own bank access register. Its BIST port is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - connection
+   * - ``A_CLK``
+     - ``clk``
+   * - ``A_MEN``, ``A_WEN``, ``A_REN``
+     - men, wen and ren of the bank access register
+   * - ``A_ADDR[7:0]``
+     - row of the bank access register
+   * - ``A_DIN[63:0]``
+     - din of the bank access register
+   * - ``A_BM[63:0]``
+     - bit mask of the bank access register, 1 writes the bit
+   * - ``A_DOUT[63:0]``
+     - return crossbar to the lanes' read data registers
+   * - ``A_DLY``
+     - tied to 1
+   * - ``A_BIST_EN`` and every other ``A_BIST_*`` input
+     - tied to 0
+
+A read sets men and ren, and its word is on ``A_DOUT`` in the cycle after the
+edge that samples it. A write sets men and wen, with the entry's data and its
+byte mask expanded to bits. An idle bank has men low. The block never sets wen
+and ren together, so the macro's write-through is not used. Simulation uses a
+behavioral model of the macro written for the testbench, with the kit's
+ports.
+
+Every signal pin of the macro lies on its bottom edge. The data and mask bits
+of one index sit together, 11.24 um from the next index, and the address and
+control pins sit in a gap in the middle of the edge. The macro's timing
+figures that bound the design are given under `Clock`_.
+
+Addresses
+=========
+
+A lane's address is base + (index << scale) + offset, with the offset
+sign-extended to 32 bits, in 32-bit arithmetic that wraps. Only bits 12:0 are
+used, so the block decodes 8 KiB and higher addresses alias. Banks are
+interleaved by 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address bits
+     - field
+     - use
+   * - 2:0
+     - byte
+     - byte within the 64-bit word
+   * - 4:3
+     - bank
+     - selects the bank
+   * - 12:5
+     - row
+     - ``A_ADDR`` of the bank
+   * - 12:3
+     - word address
+     - key of the store buffer compare
+   * - 31:13
+     -
+     - not used
+
+The size of an access in bytes is 2 to the power ``req_size``, limited to
+``LANE_BITS``/8. An access is aligned down to its size, so its byte offset is
+address bits 2:0 with the low log2(size) bits cleared, and it never crosses a
+64-bit word. A misaligned address is not an error. For example, base 0x1000,
+index 3, scale 3 and offset −8 give address 0x1010, which is bank 2, row 0x80,
+byte 0 and word address 0x202.
+
+Program order
+=============
+
+A group is the set of lanes whose ``req_valid`` is high at a rising edge of
+``clk`` at which ``req_ready`` is high. Groups are in program order, and
+inside a group lane 0 is the oldest. A group moves from the request register
+to the address register only when the address register is empty or its group
+leaves in the same cycle. Groups thus pass both registers one at a time and in
+order. ``req_ready`` is high when the internal reset is released and the
+request register is empty or its group moves on in this cycle.
+
+A lane has at most one request per group, and its responses come in program
+order. The lanes of one group may respond in different cycles. ``req_ready``
+high with no ``req_valid`` takes no group. ``resp_data`` may change in cycles
+without ``resp_valid``, since the data registers behind it run free and only
+their valid bits are reset.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - one per
+     - holds
+     - bits, first
+     - bits, drop
+   * - reset synchronizer
+     - block
+     - two flops
+     - 2
+     - 2
+   * - request
+     - lane
+     - valid, store, size, signed, bits 12:0 of base and index, scale,
+       offset, store data. One group valid bit for the block
+     - 309
+     - 437
+   * - address
+     - lane
+     - valid, store, size, signed, word address, byte offset, store data and
+       byte mask placed at the byte offset in a 64-bit word, granted, and the
+       older mask of ``ENTRIES`` bits. Two bits of group state for the block
+     - 430
+     - 430
+   * - store buffer
+     - entry
+     - valid, word address, 64 bits of data, byte mask. Head, tail and count
+       for the block
+     - 1,341
+     - 1,341
+   * - ``rot``
+     - block
+     - arbitration counter, 0 to ``LANES``
+     - 3
+     - 3
+   * - bank access
+     - bank
+     - men, wen, ren, row, din and the 64-bit bit mask, which drive the
+       SRAM's pins
+     - 556
+     - 556
+   * - bank access lane info
+     - lane
+     - valid, bank, byte offset, size, signed. With ``FWD_STAGE`` = 1 the
+       lookup result (forward mask and 64 bits of forward data), with
+       ``FWD_STAGE`` = 2 the row and older mask that the lookup needs
+     - 324
+     - 132
+   * - read stage lane info
+     - lane
+     - the same lane fields one cycle later, during the SRAM's own cycle, and
+       the lookup result
+     - 324
+     - 324
+   * - read data
+     - lane
+     - the 64-bit word of the lane's bank through the return crossbar, the
+       lookup result, valid, byte offset, size, signed
+     - 572
+     - 572
+   * - response
+     - lane
+     - ``resp_valid``, ``resp_data``
+     - 132
+     - 260
+
+The request register keeps only bits 12:0 of base and index, since the upper
+bits never reach the address. The registers hold 3,993 bits in the first
+netlist and 4,057 in the drop.
+
+A load granted its bank in cycle t is read by the SRAM at the edge that ends
+t + 1. Its word is on ``A_DOUT`` in t + 2 and is captured by the read data
+register at the end of t + 2. It is merged with the lookup result and aligned
+in t + 3, and ``resp_valid`` is high in t + 4. A load that wins its bank at
+its first request is granted two cycles after the cycle in which its group
+was taken, so the shortest load latency is six cycles, or seven in a group
+with a store.
+
+The table follows one group taken in cycle 0, with a word store from lane 0
+and a word load from lane 1, both at address 0x40 (bank 0, row 2). The store
+buffer is empty and ``rot`` is 1 in cycle 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 20 24 16
+
+   * - cycle
+     - request and address registers
+     - bank 0 access register
+     - lane 1 load
+     - store buffer
+   * - 0
+     - the group is on the ports with ``req_ready`` high
+     -
+     -
+     - empty
+   * - 1
+     - the request register holds the group, address generation
+     -
+     -
+     - empty
+   * - 2
+     - the address register holds the group. Lane 0's store is allocated at
+       the end of the cycle
+     -
+     - waits, and latches older mask {0} with the allocation
+     - entry 0 written at the end
+   * - 3
+     - lane 1 and the drain of entry 0 both request bank 0, and lane 1 is
+       granted. The group leaves at the end of the cycle
+     -
+     - with ``FWD_STAGE`` = 1 the lookup takes bytes 0 to 3 from entry 0
+     - entry 0 at the head
+   * - 4
+     - the drain of entry 0 is granted (``rot`` = 2)
+     - read of row 2, sampled at the end of the cycle
+     - with ``FWD_STAGE`` = 2 the lookup takes bytes 0 to 3 from entry 0
+     - entry 0 freed at the end
+   * - 5
+     -
+     - write of row 2, sampled at the end of the cycle
+     - ``A_DOUT`` holds the old word, captured by the read data register
+     - empty
+   * - 6
+     -
+     -
+     - merge and alignment, captured by the response register
+     -
+   * - 7
+     -
+     -
+     - ``resp_valid[1]`` high with the stored word
+     -
+
+Bank arbitration
+================
+
+Each bank is granted to one requester per cycle. The requesters of a bank are
+the loads in the address register that address it and are not yet granted,
+and the store buffer's head entry when its word lies in that bank (the
+drain). Lanes are requesters 0 to ``LANES`` − 1 and the drain is requester
+``LANES``. The counter ``rot`` counts from 0 to ``LANES`` and wraps. It
+advances in every cycle, idle ones included, and the reset sets it to 0. In a
+cycle, requester (``rot`` + k) mod (``LANES`` + 1) has priority k, and
+priority 0 is the highest.
+
+A granted load writes its bank's bank access register with a read of its row,
+and its own lane's bank access lane info. A granted drain writes the bank
+access register with a write of the entry's row, data and mask, and the head
+entry is freed at the end of the cycle. A load that loses stays in its lane of
+the address register and requests again in the next cycle. Every requester has
+priority 0 once in every ``LANES`` + 1 cycles, so it is granted no later than
+``LANES`` cycles after its first request.
+
+Loads of a group without stores request their banks from the group's first
+cycle in the address register. Loads of a group with stores request them from
+the cycle after the stores are allocated. The group leaves the address
+register once its stores are allocated and its loads granted, at the end of
+the cycle in which the last of these happens.
+
+Store buffer
+============
+
+The store buffer is a circular queue of ``ENTRIES`` entries, filled at the
+tail and drained from the head, with a count of valid entries.
+
+Fill
+----
+
+In a group's first cycle in the address register, the free entries are
+counted from the registered state, so a drain in the same cycle does not make
+room. If there are at least as many free entries as the group has stores,
+every store of the group is written at the end of that cycle at tail,
+tail + 1 and onward in lane order. Otherwise the whole group waits and tries
+again in the next cycle. An entry holds the store's word address, its low
+size bytes placed at its byte offset, and a byte mask with a 1 for each of
+those bytes.
+
+At the same time each load lane j of the group latches its older mask, which
+holds every entry valid at that time and the entries just allocated to stores
+of lanes below j. In a group without stores the older mask is latched in the
+group's first cycle. The mask is ANDed with the valid bits wherever it is
+used, so entries drop out of it as they drain. A store in a lane above the
+load is younger and is not in its mask.
+
+Drain
+-----
+
+The head entry requests its bank whenever it is valid and its young bit is
+clear (see `Order rules`_). At most one entry
+drains per cycle, always the head, so stores reach the SRAM in program order.
+A load never waits for a drain.
+
+Forwarding
+----------
+
+Every load looks up the store buffer once, in its grant cycle with
+``FWD_STAGE`` = 1 and in the following cycle with ``FWD_STAGE`` = 2. For each
+byte b of the 64-bit word, byte b of the youngest entry that is in the older
+mask, valid, at the load's word address and has bit b of its mask set
+supplies byte b, and bit b of the forward mask is set if there is such an
+entry. Age is the distance from the head. The load still reads its bank when
+every byte is forwarded, and the read data is merged byte by byte, from the
+lookup where the forward mask is set and from the SRAM elsewhere.
+
+For example, byte stores to 0x20 (entry 0, data 0xA5, mask 0x01) and to 0x21
+(entry 1, data 0x5A, mask 0x02) wait in the buffer while bank 0 is busy, and
+the SRAM word holds 0x11 in byte 0 and 0x22 in byte 1. An unsigned half-word
+load from 0x20 matches both entries. Byte 0 comes from entry 0, the only
+entry that covers it, and byte 1 from entry 1, so the load returns 0x5AA5.
+Taking the whole word from the youngest matching entry would return the stale
+byte 0 (0x5A11).
+
+The lookup sees every store that the SRAM read misses. With ``FWD_STAGE`` = 1
+the lookup is in the grant cycle t. An entry drained in t − 1 or earlier has
+left the buffer, and its write is sampled by the SRAM at or before the edge
+that ends t, ahead of the load's read at the end of t + 1. An entry drained in
+t is for another bank, since its bank had one grant, and every later drain is
+still in the buffer in t.
+
+With ``FWD_STAGE`` = 2 the lookup is in t + 1. Entries drained in t are for
+another bank, and entries drained in t + 1 are still in the buffer in t + 1
+while their writes reach the SRAM after the read. No entry becomes valid in
+t + 1 either. The load's own group allocated its stores before the load was
+granted, and the next group enters the address register in t + 1 at the
+earliest and allocates at the end of that cycle.
+
+Load alignment
+--------------
+
+The merged word is rotated right by the byte offset, the low size bytes are
+kept, and the result is sign- or zero-extended to ``LANE_BITS`` as
+``req_signed`` asks. A load of the lane's full width has no extension.
+
+Order rules
+===========
+
+The block must keep these rules between loads and stores.
+
+- A load returns, in each byte that it reads, the byte of the youngest store
+  older than it to that address, whether that store is in the address
+  register, in the store buffer or in the SRAM. A byte that no such store
+  wrote since the last reset comes from the SRAM.
+- A store in a lower lane of the load's own group is older and forwards to
+  it. The load's only stall for it is the cycle of allocation, and there is no
+  bypass in the same cycle.
+- Stores are written to the SRAM in program order, one per cycle at most.
+- Loads of one group may be granted in any order and in different cycles.
+  Each lane's responses come in program order, four cycles after each grant.
+- A load never waits for a drain, and every requester of a bank is granted
+  within the bound given in `Bank arbitration`_.
+
+The drain of a store waits until the store's own group has left the address
+register. Without that rule a lane 0 load and a lane 1 store to the same word
+in one group break the first rule: the store is allocated in the group's first
+cycle, its entry can be the head and win the bank in the next cycle, when the
+load first requests it, and the SRAM is then written before the older load
+reads it. The load rightly ignores the younger entry and returns the younger
+data. Each entry therefore has a young bit, set at allocation and cleared for
+every entry in the cycle in which the group in the address register leaves,
+and the head drains only when its young bit is clear. A group of stores only
+leaves in its allocation cycle and holds none of its entries back. Loads never
+wait for drains, so the rule cannot deadlock, and a store drains one cycle
+after its group leaves at the earliest.
+
+Order models
+============
+
+This section describes the Murphi models of the load and store order and
+their results.
+
+Reset
+=====
+
+``rst_n`` asserts the internal reset at once, without a clock. The reset is
+released through a two-flop synchronizer at the second rising edge of ``clk``
+after ``rst_n`` rises, and the clock must run for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - while the internal reset is asserted
+   * - ``req_ready``
+     - low, and no group is taken
+   * - request, address, lane info, read data and response registers
+     - cleared. Every request in flight is dropped and gets no response
+   * - store buffer
+     - emptied. Stores that have not drained are lost
+   * - bank access registers
+     - cleared, with men low
+   * - ``rot``
+     - 0
+   * - SRAM
+     - kept. A drain whose bank access register was loaded before the reset
+       was asserted may or may not be written
+
+The first cycle with ``req_ready`` high after the reset may carry a group, and
+it is served normally. Its loads read what the SRAM held at the reset, since
+the store buffer starts empty.
+
+Size
+====
+
+The block is meant to have about 24,000 cells in its first netlist. The
+estimate below derives the count from the units of the RTL. A flop is one
+cell, and since no IHP SG13G2 flop has an enable, a register that holds its
+value takes one mux2 per bit. An n-way select is taken as 0.75n cells per bit
+(AND-OR gates of the a22oi kind with a NAND tree), a full adder as six cells
+and an equality compare as 1.3 cells per bit. Buffers are taken as 7% of the
+rest, their share in the synthesized vu (*vu vector multiply-add unit*,
+section Size).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - unit
+     - derivation
+     - first
+     - drop
+   * - flops
+     - the register bits of `Pipeline`_, less 56 of the 64 mask flops of
+       each bank, which synthesis merges into one per byte
+     - 3,769
+     - 3,833
+   * - hold selects
+     - one mux2 for each bit of the request and address registers
+     - 739
+     - 867
+   * - address generation
+     - per lane, a 13-bit shift (26), a carry-save row and a 13-bit adder
+       (26 full adders, 156) and the size and offset logic (10)
+     - 768
+     - 768
+   * - store data placement
+     - per lane, 64 bits of a 4-way select (first) or a 5-way select (drop),
+       and 32 for the byte mask
+     - 896
+     - 1,088
+   * - store buffer write
+     - 16 entries of 82 bits, each a 5-way select of its own value and the
+       four lanes
+     - 4,920
+     - 4,920
+   * - allocation and control
+     - store count, free check, older masks, pointers, ready
+     - 360
+     - 360
+   * - forwarding lookup
+     - per lane, 16 word compares (208), match (32), byte candidates (128),
+       youngest entry for each byte (8 × 16 × 3 = 384), 64 bits of a 16-way
+       select (768) and the forward mask (40), 1,560 in all
+     - 6,240
+     - 6,240
+   * - drain read-out
+     - 82 bits of a 16-way select at the head
+     - 984
+     - 984
+   * - arbitration and bank requests
+     - per bank, the arbiter (40), the row select (30), data and mask (72)
+       and the enables (5)
+     - 588
+     - 588
+   * - return crossbar
+     - per lane, 64 bits of a 4-way select
+     - 768
+     - 768
+   * - merge and alignment
+     - per lane, the merge (64), the rotation (88) and the extension (48 in
+       the first, 112 in the drop)
+     - 800
+     - 1,056
+   * - buffers
+     - 7% of the units above (20,832 and 21,472)
+     - 1,458
+     - 1,503
+   * - estimate
+     -
+     - 22,290
+     - 22,975
+   * - synthesized count (first netlist)
+     - the flow's synthesis of the first netlist
+     - in the run record of the first netlist's start
+     -
+
+The estimate lies about 7% below that figure. The forwarding
+lookup and the store buffer's write port are half of it. The drop adds about
+700 cells, mostly in the wider request, response, placement and extension
+logic, and saves flops in the bank access lane info.
+
+At 48.99 um² per flop (``sg13g2_dfrbpq_1``, 12.96 by 3.78 um), 13 um² per
+logic cell on average and 9.07 um² per buffer (``sg13g2_buf_2``), the first
+netlist takes about 419,700 um² of standard cells and the drop about
+430,700 um².
+
+Floorplan
+=========
+
+The SRAMs take most of the die. Each macro is 784.48 by 118.78 um, with every
+signal pin on its bottom edge. Banks 0 and 1 are placed from left to right
+along the bottom edge of the core, mirrored about the x axis (MX) so that
+their pins face up. Banks 2 and 3 are placed from left to right along the top
+edge in R0, with their pins facing down. The logic fills the rows between the
+two pairs, so every lane faces two banks from each side. Mirroring about the x
+axis keeps the pin order, so bit 0 of every bank is at its left end. The die
+is at least two macros wide. Rows stop 10 um short of every macro, and the
+core leaves 20 um on each side of the die for the power ring, which needs
+16.5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - figure
+     - derivation
+     - value
+   * - core width
+     - 2 × 784.48 um and 20 um between the banks of a pair, rounded up to
+       3,311 sites of 0.48 um
+     - 1,589.28 um
+   * - logic rows
+     - 419,700 um² at 60% utilization over the core width is 440.1 um,
+       rounded up to whole rows of 3.78 um
+     - 117 rows, 442.26 um
+   * - core height
+     - the bottom pair and its 10 um take 128.78 um, so the first clear row
+       starts at 132.30 um and the 117th ends at 574.56 um. The top pair and
+       its 10 um need 128.78 um more, rounded up to whole rows
+     - 187 rows, 706.86 um
+   * - die
+     - the core and 20 um on each side
+     - 1,629.28 by 746.86 um
+   * - row utilization
+     - standard-cell area over the 702,875 um² of the logic rows
+     - 59.7% first, 61.3% drop
+   * - core utilization
+     - standard cells and the four SRAMs (372,722 um²) over the core
+     - 70.5% first, 71.5% drop
+
+The bottom pair sits at y = 0 and the top pair at y = 588.08 um in core
+coordinates. The ports are placed on the left and right edges of the die,
+beside the logic rows, since the top and bottom edges are taken by the SRAMs.
+The first netlist has 595 ports and the drop 851.
+
+Clock
+=====
+
+The clock period is not fixed here. It is set from one routed stock run of the
+netlist so that slow-corner setup WNS lies between 5 and 10% of the period
+below zero, and it is kept in the netlist's measurement record, which the flow
+reads.
+
+The SRAM bounds the period from below. ``A_DOUT`` is valid about 5.2 ns after
+``A_CLK`` at the slow corner (5.04 to 5.46 ns over the table of the slow
+Liberty of ``RM_IHPSG13_1P_256x64_c2_bm_bist``), and the read data register
+must capture it through the return crossbar in the same cycle. The period is
+therefore more than 5.2 ns plus the crossbar's delay and the register's setup
+time, and this path is long by design.
+
+The write side has the opposite problem. ``A_DIN`` and ``A_BM`` need about
+1.05 ns of hold at the slow corner and 0.41 ns at the fast corner, more than
+a flop's clock-to-output, so every data and mask pin starts short of
+hold and repair adds delay cells in front of it.
+
+Netlist drop
+============
+
+The drop netlist is the same RTL with a second parameter set, synthesized
+afresh, so its instance names differ from the first netlist's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first netlist
+     - drop netlist
+   * - ``LANE_BITS``
+     - 32, half a bank word
+     - 64, a whole bank word. ``req_wdata`` and ``resp_data`` widen to 256
+       bits, and a lane's response register matches the SRAM's data pins bit
+       for bit
+   * - ``FWD_STAGE``
+     - 1, lookup result in the bank access lane info
+     - 2, lookup result in the read stage lane info. The bank access lane
+       info carries the row and older mask instead
+
+Everything else stays: ``LANES``, ``ENTRIES``, ``BANKS``, the address map and
+the order rules, the die and core, the macro placement and orientations, the
+pin edges (a widened bus takes its old edge), the constraint files, the tool's
+configuration and the flow settings up to the start. Each netlist has its own
+frozen start, clock check, baseline, unedited rerun and run with nothing
+selected. Its clock period and downstream repair configuration come from its
+own measurement and are kept in its own measurement record. The drop keeps the
+first netlist's clock unless its routed stock run falls outside the 5 to 10%
+window. The period is then set by the same rule, and the arithmetic is
+recorded. Between the two flows only the parameter set and the measurement
+records differ, and no file is edited by hand. A change list of the first
+netlist is refused on the drop's start, whose digest differs.
