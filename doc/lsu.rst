@@ -508,8 +508,315 @@ after its group leaves at the earliest.
 Order models
 ============
 
-This section describes the Murphi models of the load and store order and
-their results.
+Two Murphi models check the order rules on the store buffer, the bank
+arbitration and forwarding. ``lsu_msg.m`` describes the lanes, the store
+buffer, the arbiter and the banks as agents that exchange messages.
+``lsu_pipe.m`` steps the pipeline one clock cycle per rule, with every
+register and table of `Pipeline`_ and `Store buffer`_. Both are in ``model/``
+and are checked with rumur. ``make model`` generates the verifiers, compiles
+them with ``cc -O2 -mcx16``, runs the default models and the fault variants
+below, and fails when a default model gives a counterexample, when a fault
+variant passes or fails on another check, or when a run exceeds 300 s. The
+models are not part of CI.
+
+Size
+----
+
+The models are built at the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - model
+     - block
+   * - lanes
+     - 2
+     - ``LANES``
+   * - store buffer entries
+     - 2
+     - ``ENTRIES``
+   * - words
+     - 2, one in each of banks 0 and 1
+     - 1024 in 4 banks
+   * - bytes per word
+     - 2
+     - 8
+   * - access sizes
+     - byte at offset 0 or 1, half word at offset 0
+     - byte to double word
+   * - values per byte
+     - 2
+     - 256
+   * - requests per run
+     - 3 (``lsu_msg.m``), 4 (``lsu_pipe.m``)
+     - unbounded
+
+A two-byte word is enough for a byte mask with a partial overlap, which is
+the case of the forwarding example in `Forwarding`_. Model word 0 stands for
+address 0x000 in bank 0 and word 1 for 0x008 in bank 1, and model bytes 0 and
+1 for byte offsets 0 and 1. Every store writes the complement of the
+program-order value of each byte that it covers, so that each store changes
+what a load must return. The request budget keeps the state space finite and
+within the time limit. Four requests are enough to make a group of stores
+wait for room and to keep a drain waiting behind a stream of loads.
+
+Checks
+------
+
+Each load byte is compared, when the load's response is formed, with a
+reference copy of memory that is updated in program order as requests enter
+the block (lane 0 first within a group). A load takes its expected bytes from
+the reference copy at that point. When no store is in flight, the SRAM must
+equal the reference copy, which catches stores written out of order. When an
+entry is written to its bank, no older valid entry may hold the same word.
+
+Progress is checked in two ways. ``lsu_pipe.m`` counts the cycles that each
+ungranted load in the address register and the drain have requested in vain,
+and an invariant holds each count at ``LANES`` or less. A group that waits
+for room must be allocated within ``ENTRIES`` × (``LANES`` + 1) cycles.
+``lsu_msg.m`` has no rotation and lets the arbiter grant any requester, so it
+checks rumur liveness properties instead: from every reachable state, a state
+is reachable in which a given lane has left the address stage, in which its
+load has responded, and in which the store buffer is empty. Its rumur
+deadlock check is off, because a run ends in an idle state once its requests
+are used up.
+
+In ``lsu_msg.m`` a message that reaches an agent in a state that does not
+expect it is an error.
+
+Message model
+-------------
+
+The messages are request, grant, allocate, allocated, drain write, read, read
+data and response. A group enters the lanes when the previous group has left
+the address stage and sends one allocate message with its stores. The store
+buffer takes it only when it has room for every store, and answers each lane
+with an allocated message that carries a load's older mask. A load then sends
+a request with its word and older mask to the arbiter. The store buffer sends
+a request for its head entry. The arbiter grants a request when the bank's
+access register is empty, loads that register with the read or drain write
+and, for a load, performs the lookup and returns it in the grant. The bank
+serves its access register in grant order, so a write granted before a read
+is in the SRAM before the read.
+
+The message model leaves out the rotation, since any requester may win, and
+takes the lookup in the grant step, which is the timing of ``FWD_STAGE`` = 1.
+It allows one load per lane between grant and response, which is a stall that
+the block does not have. The store buffer frees a drained entry when it
+receives the grant, at or after the grant, which covers the block's timing.
+
+Pipeline model
+--------------
+
+One rule is one cycle. Its parameters are the two lanes' requests, which are
+taken only when ``req_ready`` is high. The state holds the request register,
+the address register with its grant state, older masks and group state, the
+store buffer with head and count, ``rot``, one bank access register per bank,
+the bank access lane info, the read stage lane info, the read data register,
+the response register and the SRAM. Within a cycle the registers are updated
+from their registered inputs, so no value crosses a stage in the cycle it is
+made. The only stalls are those of `Bank arbitration`_ and `Fill`_, with the
+drain rule of `Drain`_ as amended under Results. ``FWD_STAGE`` is a constant,
+and each value is a separate run.
+
+The pipeline model leaves out address generation, alignment and extension,
+the reset, and bytes of the word that the load does not return. The read
+stage lane info also holds the SRAM's output for the load's bytes.
+
+Results
+-------
+
+The runs of ``make model`` with four threads and rumur v2025.02.02 gave these
+figures. A whole ``make model`` took 10 minutes 27 seconds, the fault
+variants included. The state counts of the passing runs repeat exactly from
+run to run. A failing run stops at its first counterexample, so its count
+depends on the threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - run
+     - result
+     - states
+     - rules fired
+     - time (s)
+   * - ``lsu_msg.m``
+     - no error
+     - 340,934
+     - 908,208
+     - 15.6
+   * - ``lsu_pipe.m``, ``FWD_STAGE`` = 1
+     - no error
+     - 8,701,883
+     - 20,502,635
+     - 115.1
+   * - ``lsu_pipe.m``, ``FWD_STAGE`` = 2
+     - no error
+     - 8,946,233
+     - 20,891,993
+     - 119.9
+
+The models found one fault in the drain rule as first written, where the head
+entry requests its bank whenever it is valid. A store in a higher lane than a
+load of the same group, to the same word, is allocated in the group's first
+cycle and may drain from the next, the first cycle in which the load
+requests its bank. When the drain wins the bank, its write reaches the SRAM
+before the load's read, and the load returns the younger store's data. Both
+models find it at both positions of the forwarding register. A run of the
+pipeline model with ``FWD_STAGE`` = 1 and a budget of three requests gave this
+sequence, with the SRAM byte at 0x000 holding 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - event
+   * - 0
+     - Group {lane 1: load byte 0x000} is taken.
+   * - 1
+     - Group {lane 0: load byte 0x000, lane 1: store byte 0x000, data 1} is
+       taken.
+   * - 3
+     - The second group allocates its store into entry 0, the head.
+   * - 4
+     - ``rot`` = 1. The drain is granted bank 0 ahead of lane 0.
+   * - 5
+     - Lane 0 is granted bank 0. The SRAM samples the write at the end of the
+       cycle.
+   * - 6
+     - The SRAM samples lane 0's read, which returns 1 instead of 0.
+
+The drain rule is therefore amended. An entry is young from its allocation
+until the cycle in which its group leaves the address register, and the head
+entry requests its bank only when it is not young. A group of stores alone
+leaves in its allocation cycle, so its entries are never held. The loads of
+the group still never wait for a drain. Both models pass with this rule, and
+the figures above are for it. The other remedy, a load that waits for a
+matching drain, deadlocks against it.
+
+Writing the models settled these points.
+
+- The older mask is latched in the cycle in which the allocation succeeds,
+  from the registered valid bits and the entries allocated to lower lanes. An
+  entry that drains in that cycle is in the mask and drops out through the
+  valid bits.
+- With ``FWD_STAGE`` = 2 the load's older mask and its row travel in the bank
+  access lane info, because the address register may hold the next group by
+  the lookup.
+- A freed entry can be allocated again while an older load still holds its
+  bit in the older mask. With ``FWD_STAGE`` = 2 this is safe by one cycle,
+  because the new entry becomes valid at t + 2, after the lookup in t + 1. A
+  later lookup, or an allocation visible in its own cycle, would let the load
+  forward from a younger store.
+- The stall of a load behind a store of its own group is needed only with
+  ``FWD_STAGE`` = 1. With ``FWD_STAGE`` = 2 the model passes without it, since
+  the lookup in t + 1 sees an allocation made at the end of t. The block keeps
+  the stall at both positions.
+- The bank access lane info is loaded at the same edge as the bank access
+  register. The message model needs this to keep read data from reaching a
+  lane ahead of its grant.
+
+Fault variants
+--------------
+
+Each check is shown to fail on a variant of the models, selected by a
+constant that is 0 in the default models. ``make model`` runs every variant
+and expects the named check to fail, with the one exception marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 12 12 26
+
+   * - constant
+     - fault
+     - model
+     - check that fails
+     - bench case
+   * - ``DRAIN_GUARD`` = 0
+     - drain rule as first written
+     - both, both ``FWD_STAGE``
+     - data
+     - young drain
+   * - ``BUG_YOUNGEST_ONLY``
+     - forwarding takes the bytes of the youngest matching entry only
+     - both, both ``FWD_STAGE``
+     - data
+     - partial mask
+   * - ``BUG_NO_OLDER_MASK``
+     - lookup ignores the older mask
+     - both, both ``FWD_STAGE``
+     - data
+     - younger store
+   * - ``BUG_NO_LOAD_STALL``
+     - loads arbitrate in their group's allocation cycle
+     - pipeline
+     - data with ``FWD_STAGE`` = 1, passes with ``FWD_STAGE`` = 2
+     - store then load
+   * - ``BUG_DRAIN_YOUNGEST``
+     - the youngest entry drains instead of the head
+     - both, both ``FWD_STAGE``
+     - order
+     - drain order
+   * - ``BUG_FIXED_PRIORITY``
+     - arbitration with ``rot`` held at 0
+     - pipeline, both ``FWD_STAGE``
+     - bounded wait
+     - drain starvation
+   * - ``BUG_LOAD_WAITS_DRAIN``
+     - a load does not request its bank while an entry holds its word
+     - message
+     - liveness
+     - load waits for drain
+
+Bench cases
+-----------
+
+Each counterexample is a case of the testbench on the reduced set, at both
+values of ``FWD_STAGE``. Cycles count from the first cycle with
+``req_ready`` high after reset, in which ``rot`` is 0. Each case is repeated
+with 0 to ``LANES`` idle cycles ahead of it, so that every phase of ``rot`` is
+covered. The SRAM bytes are first written with a value A and the stores write
+other values. Every load is also compared with the testbench's reference
+memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - requests (cycle: lane, operation, address, size)
+     - expected
+   * - young drain
+     - 0: lane 1 loads byte 0x000. 1: lane 0 loads byte 0x000, lane 1 stores
+       byte 0x000 with B.
+     - lane 0 returns A
+   * - partial mask
+     - 0: lane 0 stores byte 0x000 with B0, lane 1 stores byte 0x001 with B1.
+       1: lane 1 loads byte 0x000, then a half word at 0x000.
+     - B0, then B1:B0
+   * - younger store
+     - as young drain
+     - lane 0 returns A in every ``rot`` phase
+   * - store then load
+     - 0: lane 1 loads byte 0x000. 1: lane 0 stores byte 0x000 with B, lane 1
+       loads byte 0x000.
+     - lane 1 returns B
+   * - drain order
+     - 0: lane 1 loads byte 0x000. 1: lane 0 stores byte 0x000 with B, lane 1
+       stores byte 0x000 with C. Idle until the buffer is empty, then a byte
+       load from 0x000.
+     - the load returns C, and the SRAM holds C
+   * - drain starvation
+     - 2: lane 1 stores byte 0x000. 3, 4 and 5: lane 1 loads byte 0x000.
+     - the drain is granted within ``LANES`` cycles of its first request
+   * - load waits for drain
+     - 0: lane 0 loads byte 0x000, lane 1 stores byte 0x000, then no requests
+     - lane 0 responds four cycles after its grant, and the store reaches the
+       SRAM
 
 Reset
 =====
