@@ -195,7 +195,7 @@ run has not landed says so.
      - ``make model`` (the order models, at two entries and one word); the
        forwarding cases of the lsu testbench (``tb/lsu``), narrow stores
        followed by a wider load, at both positions of the forwarding
-       register; neither has landed
+       register
    * - R21
      - A 64-bit register of ``sg13g2_dfrbpq_1`` (27 sites) against the
        23-site ``A_DIN`` pitch takes two tracks a slice. The array spans about
@@ -207,8 +207,8 @@ run has not landed says so.
        tier i mod k, and the assignment counts capacity per tier.
      - ``derived_tiers_ihp`` (64 ``sg13g2_dfrbpq_1`` flops on two
        ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks side by side, every flop
-       legal and within one pitch of its pin); the full-size lsu run; neither
-       has landed
+       legal and within one pitch of its pin); the full-size lsu run, which
+       has not been made
    * - R22
      - The IHP SRAM's ``A_DIN`` and ``A_BM`` need about 1.05 ns of hold at
        the slow corner and 0.4 ns at the fast corner, against a flop
@@ -221,8 +221,8 @@ run has not landed says so.
        and to the hold buffers needed, at both corners. The reserve of slices
        that drive such macro inputs is sized from the macro's hold figures.
      - ``select_hold_ihp`` (the IHP SRAM Liberty, where an array that leaves
-       hold unchanged is kept); the guard and integrity figures of the
-       full-size lsu run; neither has landed
+       hold unchanged is kept), ``judge_hold``; the guard and integrity
+       figures of the full-size lsu run, which has not been made
    * - R23
      - With legalization at the hand-off, the run with nothing selected
        legalizes every cell of vu and routes about 220 ps of TNS better. It
@@ -235,8 +235,11 @@ run has not landed says so.
        once, and the TNS bar is judged against the better of the baseline and
        that control. The report and the README give the two gains apart.
      - the noise runs of vu and of both lsu netlists, with their digests; the
-       legalized controls; the compare step reading the better reference;
-       none has landed
+       legalized controls; the compare step reading the better reference
+       (``flow/judge/compare.tcl -control``); the tests ``handoff_*``. On vu
+       the nothing-selected run writes the start unchanged and the legalized
+       control was routed again with equal figures; the lsu's runs have not
+       been made
    * - R24
      - The first netlist's best stock configuration is margin and the
        second's is default, or the wider lanes push the second netlist's WNS

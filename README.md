@@ -10,7 +10,10 @@ The tool has a Tcl front end (`tcl/`), loaded into `openroad`, and a C++17
 engine (`engine/`), run as its own process. They meet through the snapshot
 and plan files described in the reference manual, `doc/spec.rst`. The test
 block of the first release is the vector unit `vu` on ASAP7 (`rtl/vu/`,
-specified in `doc/vu.rst`), taken through the stock flow by `flow/vu/`.
+specified in `doc/vu.rst`), taken through the stock flow by `flow/vu/`. The
+second release adds the load-store unit `lsu` on IHP SG13G2 (`rtl/lsu/`,
+specified in `doc/lsu.rst`, its order models in `model/`), taken through the
+stock flow by `flow/lsu/`.
 
 The user guide for block owners, with a worked run, is `doc/guide.rst`.
 
@@ -45,7 +48,9 @@ folder outside the checkout:
 | `make vu-start` | builds the frozen start through `3_3_place_gp.odb` and its digest |
 | `make vu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl/sdp.tcl]` | the stock downstream flow from a start under a repair configuration of `flow/vu/repair/` |
 | `make vu-judge RUN=name` | judges a routed run in fresh processes into `figures.json` |
-| `make vu-compare A=base B=candidate [NOISE=rerun]` | the before-and-after table with a pass or miss per bar |
+| `make vu-compare A=base B=candidate [NOISE=rerun] [CONTROL=run]` | the before-and-after table with a pass or miss per bar; with a legalized control the setup bars are judged against the better of the baseline and the control, and the legalization's gain and the arrays' gain are given apart |
+| `make vu-legal-control` | the start legalized once by the tool's hand-off procedure (`flow/common/legalize_start.tcl`), then the baseline's downstream flow |
+| `make vu-sdp-legal` | the tool with `handoff_legalize 1` (`flow/vu/sdp-legal.cfg`), then the baseline's downstream flow |
 | `make vu-sdp RUN=name CONFIG=name [SDP_CONFIG=file]` | sdp on the frozen start (`flow/vu/sdp.cfg` by default), then the downstream flow with the legalization guard |
 | `make vu-integrity RUN=name` | the share of array cells on their planned sites after detailed placement, global routing and detailed routing |
 | `make vu-bound RUN=name` | the placement bound of a routed run: the wire-dependent delay of its failing paths against a third of its TNS |
@@ -55,6 +60,22 @@ folder outside the checkout:
 | `make vu-clock-paths RUN=name` | the clock paths of a judged run's failing endpoints: launch and capture arrivals, the shared part of the tree and the skew bound |
 | `make vu-launch-F` | clock probe: the launch registers of the product datapaths gathered at their capture registers with spread F, routed and judged |
 | `make vu-all` | every recorded full-size result from committed files: the start, the four repair configurations, the noise rerun, the tool's runs with nothing selected and with `flow/vu/sdp.cfg`, the bound, both kinds of scatter runs, and the compaction and launch probes with the clock paths, `VU_JOBS` (3) runs at a time |
+
+The lsu has the same targets under `lsu-`, each for the netlist that
+`NETLIST` names (`first`, the default, or `drop`), whose parameter set and
+measurement record (clock period and downstream repair configuration) lie in
+`flow/lsu/NETLIST/`; `LSU_BUILD` overrides the build folder
+(`build/lsu-NETLIST`):
+
+| target | does |
+|---|---|
+| `make lsu-start` | synthesis, floorplan and global placement of the netlist, the start digest and its figures |
+| `make lsu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]` | the stock downstream flow under a repair configuration of `flow/lsu/repair/` |
+| `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period |
+| `make lsu-compare A=base B=candidate [NOISE=rerun] [CONTROL=run]` | as `vu-compare` |
+| `make lsu-sdp RUN=name [CONFIG=name]` | sdp on the start (`flow/lsu/sdp.cfg`), then the downstream flow with the guard in the measurement record's configuration |
+| `make lsu-all` | the start and the default run at the recorded clock (the baseline configurations, noise runs and tool runs are not in it yet) |
+| `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
 changes. `flow/vu/plan_picture.py` draws a plan over its snapshot for the run
@@ -77,6 +98,8 @@ figures of the second start were made with the tool and flow of commit
 the 118 tests passed in CI at `65c454e` and at `9fd5e6a`. The scatter runs,
 clock paths and launch probes on the second start were made with the flow of
 `38b8f26` and the probes and measurement scripts of `22d58e6` to `f557e80`.
+The runs of the second release were made with the tool of `3052837` (vu,
+`runs/vu-handoff.md`) and the lsu flow of `e1cc68d` (`runs/lsu-clock.md`).
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -86,7 +109,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 118 CTest tests, all passing in CI at `65c454e` and `9fd5e6a` |
+| tests | 129 CTest tests, all passing at `3052837` in a local build; 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | four (engine twice, front end, constraints), all caught |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -94,9 +117,12 @@ and every full-size run of the first release from a clean clone of release
 | full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. Treeonly was first routed in the release run (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default). sdp with nothing selected reproduces every routed digest; the rerun reproduces the final DEF, the netlist and every judged figure, and a run with three threads in place of two does the same (`runs/release-1.0.md`) |
 | sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
 | scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
-| first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed |
+| first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
+| tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), and `handoff_legalize` (R23), each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`). On the full vu the tool of `3052837` keeps no array and writes the start unchanged, and with `handoff_legalize 1` it writes the legalized control's database (`runs/vu-handoff.md`). The setting's default stays off until the lsu's samples are routed |
+| lsu block | specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
+| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5 and 8.5 ns the slow-corner WNS was 16.8% and 13.8% of the period below zero, outside the window, so the clock moved to 9.0 ns by the recorded arithmetic (`runs/lsu-clock.md`); the run at 9.0 ns is the next record. No start is frozen and no baseline is routed |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release (IHP load-store unit, netlist drop) | not built |
+| second release | the drop netlist, its runs, the lsu's baseline, noise runs, legalized control and tool runs, the reduced lsu in CI and release 2.0 are not built (known issue 13) |
 
 ## Release 1.0
 
@@ -249,6 +275,58 @@ not yet built.
     GB each), so `make vu-all` runs three at a time; the release run ran five
     at a time with a script outside the repository that held routers beyond
     the third. The scatter step fails while the tool keeps no array.
-13. `sdp::run` has run on IHP SG13G2 only on small cases (`run_checks_*_ihp`).
-    The second release (the IHP SG13G2 load-store unit and the netlist drop)
-    is not built.
+13. The second release is partly built. `sdp::run` has run on IHP SG13G2
+    only on small cases (`run_checks_*_ihp`, `derived_tiers_ihp`,
+    `select_hold_ihp`, `handoff_*`). The lsu's clock is not set, so no start
+    is frozen, and its baseline, rerun, nothing-selected run, legalized
+    control, the tool's run, its scatter runs and placement bound are not
+    made. The drop netlist has not been synthesized or run, and no test shows
+    the first netlist's change list refused on its start. The default of
+    `handoff_legalize` is not decided, since the lsu's samples are missing.
+    CI runs no reduced lsu through the tool, and no planted fault lies in the
+    lsu's constraints or flow settings. `make lsu-all` rebuilds only the start
+    and the default run. The user guide does not cover IHP SG13G2 or the
+    drop, and release 2.0 is not made.
+14. The lsu's first netlist synthesizes to 32,056 cells without buffers
+    (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
+    the about 24,000 that the requirements give and 1.44 times the 22,290 of
+    the derivation in `doc/lsu.rst`. The flow maps with ABC's area script,
+    which maps for delay, and a quick synthesis without it gave 22,120. The
+    design was neither padded nor cut to meet the figure.
+15. The lsu's `req_ready` is a long combinational output (store buffer head,
+    free count, bank arbitration) with an output budget of 40% of the period.
+    At 8.5 ns it read -0.596 ns, and it varied by about 0.5 ns between
+    starts, which makes the clock window of 5% hard to hit. Sign-off's slow
+    corner also reads the store buffer's lookup path 0.55 ns worse than the
+    flow's own parasitics, through placement's `sg13g2_buf_1` cells driving
+    up to 240 fF (`runs/lsu-clock.md`).
+16. The judge of an lsu run takes about 70 minutes, most of it in the kit's
+    maximal DRC deck. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+    paths and mode list in their text, and the lsu's wrappers
+    (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
+    to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
+    22% of the SRAM pins lie off the routing grid (DRT-0418 warnings), though
+    routing ends clean. The strict antenna deck and LVS were not run on the
+    lsu.
+17. The order models leave out reset, address generation, alignment and word
+    and double sizes; the message model has no rotation, takes the lookup at
+    the grant only and allows one load per lane in flight. Each store flips
+    its bytes, so a load that skips exactly two stores to one byte would not
+    show as a data error. Four requests were not shown to reach the case in
+    which a freed entry is reused while an older load still holds it in its
+    mask (`doc/lsu.rst`, Order models).
+18. Hand-off legalization runs only when a trial was answered, so a run whose
+    lanes are all refused before any trial is not legalized while a run with
+    every trial undone is. It uses `improve_placement` without the stock
+    flow's displacement limit, as the recorded legalized starts of vu did; with
+    the limit the same step moves cells about half as far, so part of the
+    recorded 220 ps may come from that. It reads the flow's placement
+    settings from the environment, so the tool and its control must run in
+    the same environment.
+19. Tiers split the whole box height, so a one-cell slice lands on the middle
+    row of its tier rather than next to the pins, and "within one pitch of its
+    pin" holds only for slices of one cell whose padding is no wider than the
+    pitch. The hold cell is chosen twice, by the engine from Liberty and by the
+    front end from the timer; they agree on both kits but nothing ties them.
+    The guard's region boxes know only `padding_fraction`, so detailed
+    placement may fill the hold-reserve sites.
