@@ -51,7 +51,31 @@ bar becomes -1,865.9 ps (two thirds of -2,798.9 ps) and the WNS bar -97.67
 ps. The tool's routed result on vu is still the baseline (-3,157.2 ps,
 -113.48 ps), so both bars stay missed. The arrays' gain is zero, since none is
 kept, and the legalization's gain is 358.3 ps of TNS and 15.81 ps of WNS
-(control against baseline). The compare step was not run on these figures
-in this session, because the baseline's `figures.json` is being rebuilt on
-this machine (`make vu-down RUN=default CONFIG=default`); the figures above
-are those of the recorded runs.
+(control against baseline).
+
+The baseline's default run was routed and judged again on this machine
+(`make vu-down RUN=default CONFIG=default` from commit `1801007`, three
+threads) and gave the recorded -3,157.2 ps and -113.48 ps. Since the tool's
+run writes the start unchanged and the flow is deterministic, the baseline's
+figures stand for the tool's run in the compare step of commit `3052837`
+(`flow/judge/compare.tcl -control`, control `compact-1.0`):
+
+```
+bar                                            baseline      candidate                  limit  verdict
+setup TNS func, ps                              -3157.2        -3157.2   >= -1865.9 (control)  MISS
+setup WNS func, ps                               -113.5         -113.5     >= -97.7 (control)  MISS
+setup TNS hostclk, ps                               0.0            0.0  baseline not negative  n/a
+setup WNS hostclk, ps                               0.0            0.0                 >= 0.0  pass
+cell area, um2                                   6068.2         6068.2  within 1%, now +0.00%  pass
+gain, ps                                   legalization         arrays          total
+setup TNS func                                    358.3         -358.3            0.0
+setup WNS func                                     15.8          -15.8            0.0
+setup TNS hostclk                                   0.0            0.0            0.0
+setup WNS hostclk                                   0.0            0.0            0.0
+baseline default, candidate default, noise from default, control compact-1.0
+2 bars missed
+```
+
+The arrays' column is the candidate against the control, so a run that
+neither keeps an array nor legalizes shows the control's gain there with
+its sign turned.
