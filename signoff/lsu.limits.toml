@@ -3,11 +3,11 @@ kit = "ihp-sg13g2"
 cells = 24000
 
 [timing]
-max_delay_ns = 8.5
+max_delay_ns = 9.3
 
 [[timing.clock]]
 name = "clk"
-period_ns = 8.5
+period_ns = 9.3
 
 [[timing.clock]]
 name = "*"

@@ -11,5 +11,8 @@
 # the flow's own final report reads as -0.623 ns. By the same rule this path
 # needs 9.675 ns, and 9.675 / 1.075 = 9.0 ns, where req_ready reads
 # 0.6 * 9.0 - 5.758 = -0.358 ns (4.0%).
-export LSU_CLOCK_PERIOD = 9.0
+#
+# At 9.0 ns, judged: -0.985 ns (10.9%) on the same lookup, with req_ready at
+# -0.211 ns. The lookup needs 9.985 ns, and 9.985 / 1.075 = 9.29, so 9.3 ns.
+export LSU_CLOCK_PERIOD = 9.3
 export LSU_REPAIR = default

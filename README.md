@@ -99,7 +99,8 @@ the 118 tests passed in CI at `65c454e` and at `9fd5e6a`. The scatter runs,
 clock paths and launch probes on the second start were made with the flow of
 `38b8f26` and the probes and measurement scripts of `22d58e6` to `f557e80`.
 The runs of the second release were made with the tool of `3052837` (vu,
-`runs/vu-handoff.md`) and the lsu flow of `e1cc68d` (`runs/lsu-clock.md`).
+`runs/vu-handoff.md`) and the lsu flow of `e1cc68d` with the measurement records named in
+`runs/lsu-clock.md`.
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -120,7 +121,7 @@ and every full-size run of the first release from a clean clone of release
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), and `handoff_legalize` (R23), each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`). On the full vu the tool of `3052837` keeps no array and writes the start unchanged, and with `handoff_legalize 1` it writes the legalized control's database (`runs/vu-handoff.md`). The setting's default stays off until the lsu's samples are routed |
 | lsu block | specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
-| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5 and 8.5 ns the slow-corner WNS was 16.8% and 13.8% of the period below zero, outside the window, so the clock moved to 9.0 ns by the recorded arithmetic (`runs/lsu-clock.md`); the run at 9.0 ns is the next record. No start is frozen and no baseline is routed |
+| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5, 8.5 and 9.0 ns the slow-corner WNS was 16.8%, 13.8% and 10.9% of the period below zero, outside the window, so the clock moved to 9.3 ns by the recorded arithmetic (`runs/lsu-clock.md`); the run at 9.3 ns is the next record. No start is frozen and no baseline is routed |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release | the drop netlist, its runs, the lsu's baseline, noise runs, legalized control and tool runs, the reduced lsu in CI and release 2.0 are not built (known issue 13) |
 
@@ -307,7 +308,9 @@ not yet built.
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
     22% of the SRAM pins lie off the routing grid (DRT-0418 warnings), though
     routing ends clean. The strict antenna deck and LVS were not run on the
-    lsu.
+    lsu. The clock period stands in the measurement record and again, as
+    sign-off's target and limits, in `flow/lsu/design.json` and
+    `signoff/lsu.limits.toml`, which are changed with it by hand.
 17. The order models leave out reset, address generation, alignment and word
     and double sizes; the message model has no rotation, takes the lookup at
     the grant only and allows one load per lane in flight. Each store flips

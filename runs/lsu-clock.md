@@ -2,9 +2,9 @@
 
 The first netlist (LANES 4, LANE_BITS 32, ENTRIES 16, FWD_STAGE 1) was
 taken through `flow/lsu` on IHP SG13G2 in the default repair configuration
-at a probe clock of 7.0 ns, routed and judged at 7.5 ns, and routed and
-judged again at 8.5 ns. Neither routed run has its slow-corner WNS within
-5 to 10% of the period below zero, so the clock is not set yet. All the
+at a probe clock of 7.0 ns, routed and judged at 7.5, 8.5 and 9.0 ns. No
+routed run has yet had its slow-corner WNS within 5 to 10% of the period
+below zero, so the clock is not set yet, and a run at 9.3 ns follows. All the
 runs read the same files of `rtl/lsu`, unchanged between them by their
 sha256.
 
@@ -41,6 +41,7 @@ zero.
 | 7.0 ns probe | -0.889 ns (`req_ready`) | not routed | not judged | | |
 | 7.5 ns | -1.097 ns (`req_ready`) | -1.1 ns | -1.258 ns (`req_ready`) | 16.8% | -227.0 ns over 774 endpoints |
 | 8.5 ns | -0.193 ns (`req_ready`) | -0.6 ns | -1.175 ns (store buffer lookup) | 13.8% | -165.4 ns over 585 endpoints (sign-off's check) |
+| 9.0 ns | not read | not read | -0.985 ns (store buffer lookup) | 10.9% | -89.15 ns over 309 endpoints, and -0.211 ns at `req_ready` (sign-off's check) |
 
 ```
 fail output_setup/func/slow_1p08V_125C: -1.2582 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to req_ready; 1 of 133 endpoints miss, by 1.258 ns in all
@@ -68,11 +69,27 @@ alone), so sign-off's extraction makes it 0.55 ns worse. The path's head
 pointer decode fans out through `sg13g2_buf_1` cells that placement
 inserted, driving up to 240 fF each with slews up to 1.5 ns, where the 12%
 of extra capacitance at sign-off's slow corner costs most. By the rule the
-path needs 8.5 + 1.175 = 9.675 ns, which gives 9.675 / 1.075 = 9.0 ns. That
-move was not made, because the gap would stay. The flow's repair should
-first see sign-off's slow corner (slow-corner layer capacitance raised by
-12% in `flow/lsu/setRC.tcl`), and the clock then be set from a routed run
-with that setting.
+path needs 8.5 + 1.175 = 9.675 ns, which gives 9.675 / 1.075 = 9.0 ns.
+Raising the flow's slow-corner layer capacitance by 12% in
+`flow/lsu/setRC.tcl`, so that repair would see sign-off's slow corner, was
+considered and left untried, since it would change the flow as well as the
+clock.
+
+```
+fail setup/func/slow_1p08V_125C: -0.98529 ns (at least 0), a_word[31]$_DFFE_PP_/Q to g_lookup_grant.b_forward_data[253]$_DFF_P_/D; 309 of 3570 endpoints miss, by 89.15 ns in all
+fail output_setup/func/slow_1p08V_125C: -0.21053 ns (at least 0), a_store[1]$_DFFE_PP_/Q to req_ready; 1 of 133 endpoints miss, by 0.2105 ns in all
+```
+
+At 9.0 ns (a start of 41,590 cells at placement, flow of `e1cc68d` with the
+record at 9.0 ns, six threads downstream) the lookup binds again, at
+-0.985 ns, 0.9% of the period beyond the window. It needs 9.985 ns, and
+9.985 / 1.075 = 9.29, so the record moved to 9.3 ns. The judge of that run
+also failed its period, delay-limit and target checks, because
+`signoff/lsu.limits.toml` and `flow/lsu/design.json` still held 8.5 ns;
+they now hold 9.3 ns with the record. Routing overflow, router violations,
+equivalence, placement and hold passed again. One `A_DIN` pin was over the
+slew limit (0.623 ns against 0.595) and two address-register outputs over
+300 fF. Its DRC check had not ended when this record was written.
 
 ## Failures and fixes
 
