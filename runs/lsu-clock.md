@@ -153,3 +153,7 @@ was still in that check when this record was written, so the 8.5 ns
 figures above are sign-off's timing check alone. The strict antenna deck was
 not run. The start has not been frozen, and no baseline configuration was
 routed.
+
+Pictures of the routed placements: `lsu-clock-7.5.png`, `lsu-clock-8.5.png`
+and `lsu-clock-9.0.png` (the flow's final placement view, with the banks
+along the top and bottom edges and the ports on the left and right).
