@@ -121,7 +121,7 @@ and every full-size run of the first release from a clean clone of release
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), and `handoff_legalize` (R23), each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`). On the full vu the tool of `3052837` keeps no array and writes the start unchanged, and with `handoff_legalize 1` it writes the legalized control's database (`runs/vu-handoff.md`). The setting's default stays off until the lsu's samples are routed |
 | lsu block | specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
-| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5, 8.5 and 9.0 ns the slow-corner WNS was 16.8%, 13.8% and 10.9% of the period below zero, outside the window, so the clock moved to 9.3 ns by the recorded arithmetic (`runs/lsu-clock.md`); the run at 9.3 ns is the next record. No start is frozen and no baseline is routed |
+| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5, 8.5 and 9.0 ns the slow-corner WNS was 16.8%, 13.8% and 10.9% of the period below zero; at 9.3 ns it is -0.787 ns (8.5%), inside the window, so the clock is 9.3 ns and the start is `6b154c4b...a92e` (`runs/lsu-clock.md`). Only its default configuration is routed; the other baseline configurations, noise runs, control and tool runs are not |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release | the drop netlist, its runs, the lsu's baseline, noise runs, legalized control and tool runs, the reduced lsu in CI and release 2.0 are not built (known issue 13) |
 
@@ -278,12 +278,16 @@ not yet built.
     the third. The scatter step fails while the tool keeps no array.
 13. The second release is partly built. `sdp::run` has run on IHP SG13G2
     only on small cases (`run_checks_*_ihp`, `derived_tiers_ihp`,
-    `select_hold_ihp`, `handoff_*`). The lsu's clock is not set, so no start
-    is frozen, and its baseline, rerun, nothing-selected run, legalized
+    `select_hold_ihp`, `handoff_*`). The lsu's first start is set at 9.3 ns,
+    but only its default configuration is routed; its other baseline
+    configurations, rerun, nothing-selected run, legalized
     control, the tool's run, its scatter runs and placement bound are not
     made. The drop netlist has not been synthesized or run, and no test shows
     the first netlist's change list refused on its start. The default of
     `handoff_legalize` is not decided, since the lsu's samples are missing.
+    The lsu testbench (`tb/lsu/run.sh`) passes its reduced set at
+    `FWD_STAGE` 1 in about four minutes, but is not in CI yet, and its
+    other sets were not run to the end for this record.
     CI runs no reduced lsu through the tool, and no planted fault lies in the
     lsu's constraints or flow settings. `make lsu-all` rebuilds only the start
     and the default run. The user guide does not cover IHP SG13G2 or the

@@ -4,7 +4,7 @@ The first netlist (LANES 4, LANE_BITS 32, ENTRIES 16, FWD_STAGE 1) was
 taken through `flow/lsu` on IHP SG13G2 in the default repair configuration
 at a probe clock of 7.0 ns, routed and judged at 7.5, 8.5 and 9.0 ns. No
 routed run has yet had its slow-corner WNS within 5 to 10% of the period
-below zero, so the clock is not set yet, and a run at 9.3 ns follows. All the
+below zero. The run at 9.3 ns read 8.5% and sets the clock. All the
 runs read the same files of `rtl/lsu`, unchanged between them by their
 sha256.
 
@@ -41,6 +41,7 @@ zero.
 | 7.0 ns probe | -0.889 ns (`req_ready`) | not routed | not judged | | |
 | 7.5 ns | -1.097 ns (`req_ready`) | -1.1 ns | -1.258 ns (`req_ready`) | 16.8% | -227.0 ns over 774 endpoints |
 | 8.5 ns | -0.193 ns (`req_ready`) | -0.6 ns | -1.175 ns (store buffer lookup) | 13.8% | -165.4 ns over 585 endpoints (sign-off's check) |
+| 9.3 ns | not read | not read | -0.787 ns (store buffer lookup) | 8.5% | -40.63 ns over 161 endpoints, and -0.367 ns at `req_ready` (sign-off's check) |
 | 9.0 ns | not read | not read | -0.985 ns (store buffer lookup) | 10.9% | -89.15 ns over 309 endpoints, and -0.211 ns at `req_ready` (sign-off's check) |
 
 ```
@@ -157,3 +158,23 @@ routed.
 Pictures of the routed placements: `lsu-clock-7.5.png`, `lsu-clock-8.5.png`
 and `lsu-clock-9.0.png` (the flow's final placement view, with the banks
 along the top and bottom edges and the ports on the left and right).
+
+## The clock: 9.3 ns
+
+```
+fail setup/func/slow_1p08V_125C: -0.78678 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to g_lookup_grant.b_forward_data[32]$_DFF_P_/D; 161 of 3570 endpoints miss, by 40.63 ns in all
+fail output_setup/func/slow_1p08V_125C: -0.36708 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to req_ready; 1 of 133 endpoints miss, by 0.3671 ns in all
+```
+
+Routed at 9.3 ns in the default configuration (flow of `174eba6`), the
+slow-corner WNS is -0.787 ns, 8.5% of the period below zero, inside the
+window, so the first netlist's clock is 9.3 ns. Its start
+(`build/lsu-first-9.3/start`) has sha256
+`6b154c4b9ed78f005d57cb77d1bb0ac6acc8f58f2a401eb388ac4e14ceaca92e` with
+41,453 cells at placement. This default run is the first of the baseline's
+configurations. Its judge had read timing, equivalence, placement and
+routing when this record was written; three `A_DIN` pins were over the slew
+limit (worst 0.622 ns against 0.595), hold passed, and the DRC check was
+still running. Picture: `lsu-clock-9.3.png`. The other configurations, the
+rerun, the nothing-selected run, the legalized control and the tool's run
+on this start have not been made.
