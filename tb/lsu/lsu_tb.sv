@@ -12,8 +12,8 @@ module lsu_tb #(
   localparam int REQUESTERS = LANES + 1;
   localparam logic [63:0] LANE_MASK = {64{1'b1}} >> (64 - LANE_BITS);
 
-  // Idle cycles after which every accepted store has reached its bank. Drains go one
-  // a cycle once no load competes, and at most ENTRIES plus two groups are left.
+  // Idle cycles after which every accepted store has reached its bank. Drains go one per
+  // cycle once no load competes, and at most ENTRIES plus two groups are left.
   localparam int DRAIN_CYCLES = 2 * ENTRIES + 4 * LANES + 16;
 
   // no load or group waits this long in a correct design
@@ -447,8 +447,8 @@ module lsu_tb #(
 
   // One cycle. Outputs are read at the falling edge, and the inputs for the rest of the
   // cycle are driven right after, since req_ready depends only on registered state.
-  // The cycle runs in one process and the sequencing tasks wait for its event, since a
-  // Verilator build copies a function into every place that calls it.
+  // The cycle runs in one process and the sequencing tasks wait for its event, since the
+  // simulator build copies a function into every place that calls it.
   bit   was_in_reset = 1'b1;
   bit   offering, ready_due, last_taken;
   int   quiet, offered_cycles;

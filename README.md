@@ -33,6 +33,7 @@ the engine and then runs, in this order:
 | step | what it shows |
 |---|---|
 | `tb/vu/run.sh build/ci-bench reduced` | the reduced vu passes its self-checking bench, with each reset alone in mid-traffic |
+| `tb/lsu/run.sh build/ci-lsu-bench reduced` | the reduced lsu passes its self-checking bench at both positions of the forwarding register, with the order models' counterexamples and resets in mid-traffic |
 | `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
@@ -120,7 +121,7 @@ and every full-size run of the first release from a clean clone of release
 | scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), and `handoff_legalize` (R23), each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`). On the full vu the tool of `3052837` keeps no array and writes the start unchanged, and with `handoff_legalize 1` it writes the legalized control's database (`runs/vu-handoff.md`). The setting's default stays off until the lsu's samples are routed |
-| lsu block | specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
+| lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
 | lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5, 8.5 and 9.0 ns the slow-corner WNS was 16.8%, 13.8% and 10.9% of the period below zero; at 9.3 ns it is -0.787 ns (8.5%), inside the window, so the clock is 9.3 ns and the start is `6b154c4b...a92e` (`runs/lsu-clock.md`). Only its default configuration is routed; the other baseline configurations, noise runs, control and tool runs are not |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release | the drop netlist, its runs, the lsu's baseline, noise runs, legalized control and tool runs, the reduced lsu in CI and release 2.0 are not built (known issue 13) |
@@ -285,9 +286,9 @@ not yet built.
     made. The drop netlist has not been synthesized or run, and no test shows
     the first netlist's change list refused on its start. The default of
     `handoff_legalize` is not decided, since the lsu's samples are missing.
-    The lsu testbench (`tb/lsu/run.sh`) passes its reduced set at
-    `FWD_STAGE` 1 in about four minutes, but is not in CI yet, and its
-    other sets were not run to the end for this record.
+    The lsu testbench (`tb/lsu/run.sh`) passes its reduced, first and drop
+    sets (about 1.5 minutes in all) and runs its reduced set in CI; it has
+    no functional or line coverage, and it was not run on a netlist.
     CI runs no reduced lsu through the tool, and no planted fault lies in the
     lsu's constraints or flow settings. `make lsu-all` rebuilds only the start
     and the default run. The user guide does not cover IHP SG13G2 or the
