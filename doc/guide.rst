@@ -530,9 +530,9 @@ The commands take the flow's own padding and arguments from the environment
 of the tool's process (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT``,
 ``DETAIL_PLACEMENT_ARGS``, ``ENABLE_DPO`` and ``DPO_MAX_DISPLACEMENT``).
 Give the tool the same values as the run that makes the block's control.
-With ``DPO_MAX_DISPLACEMENT`` unset, ``improve_placement`` runs without the
-stock step's limit of ``5 1``, as the vu's recorded controls did, and the
-two settings give different placements.
+With ``DPO_MAX_DISPLACEMENT`` unset, ``improve_placement`` takes the stock
+step's default limit of ``5 1``. The vu's legalized controls recorded in
+``runs/vu-handoff.md`` were made before that rule, without a limit.
 
 On the vu, a start that was only legalized once before the flow routed
 better than the baseline with no array kept. That gain belongs to the

@@ -266,6 +266,11 @@ database and never from the configuration.
      - 0
      - 1 legalizes every cell outside the kept arrays before the result is
        handed to the flow (see `Hand-off legalization`_)
+   * - ``setup_target_fraction``
+     - 0
+     - above 0, trials, the final state and the confirmation judge setup
+       against a target slack of this fraction of the capturing clock's
+       period, at most 0.5 (see `Selection`_)
 
 An unknown statement or key, a value out of range, a corner role given twice or
 missing, and a mode without an SDC are errors (``SDP-006``).
@@ -903,6 +908,19 @@ where it is negative and zero otherwise, and TNS is the sum of the negative
 endpoint slacks. A mode that meets timing therefore keeps a WNS of zero
 whatever a trial does to its positive slack.
 
+With ``setup_target_fraction`` above zero, every setup figure that judges a
+trial, the final state and the confirmation is taken against a target slack
+instead of zero: an endpoint's target is that fraction of the period of its
+capturing clock (zero for an endpoint without one), TNS is the sum of the
+differences of the endpoints whose slack lies below their target, and WNS is
+the most negative difference, or zero. The rules below then read "target
+TNS" and "target WNS". This serves a block whose start meets timing on
+placement parasitics but fails after the tree, repair and routing: on the
+lsu the start failed at one endpoint and the routed stock run at 161. The
+report gives the target figures of each trial on lines of their own beside
+the table of slacks against zero. At 0 (the default) the figures are those
+against zero.
+
 A trial is kept when all of these hold:
 
 * In each mode where slow-corner TNS is negative, slow-corner TNS is better
@@ -1058,19 +1076,19 @@ placement stage (``3_5_place_dp``) while the array cells stay where they are:
 #. ``detailed_placement`` runs with the arguments in
    ``DETAIL_PLACEMENT_ARGS``,
 #. ``improve_placement`` runs, with ``-max_displacement`` set to
-   ``DPO_MAX_DISPLACEMENT`` when that variable is given, and is skipped when
-   ``ENABLE_DPO`` is 0,
+   ``DPO_MAX_DISPLACEMENT``, or to the stock flow's default of ``5 1`` when
+   that variable is unset, and is skipped when ``ENABLE_DPO`` is 0,
 #. ``optimize_mirroring`` and ``check_placement`` run,
 #. the array cells get their noted status back, on error too.
 
 The four variables are the flow's own and are read from the environment of
 the tool's process. An unset or empty variable gives padding 0, no
-arguments, ``improve_placement`` on, and no displacement limit. Note that the
-stock flow sets ``DPO_MAX_DISPLACEMENT`` to ``5 1`` by default, and that the
-two limits give different placements. The legalized controls recorded on the
-vu were made without a limit, so the vu flow leaves the variable unset for
-the tool and for its control alike. A block that wants the stock limit must
-set it for both.
+arguments, ``improve_placement`` on, and its limit of 5 sites and 1 row, as
+the stock flow's detailed placement stage has them by default. Without the
+limit ``improve_placement`` moved one cell of the lsu's start 1,194 um, and
+394,736 um in all against 182,763 um with it. The legalized controls
+recorded on the vu before this rule were made without a limit, and their
+records say so.
 
 Detailed placement keeps every cell outside a group off the region boxes of
 `Legalization guard`_, so a cell that lies on an array's padding is moved
@@ -1091,7 +1109,17 @@ The hand-off runs only when the run answered at least one trial. A run that
 answers none (``max_trials 0``, no candidate, or no lane of any candidate
 given an array) has selected nothing. It leaves the design exactly as it was
 read, whatever the setting, so the database written after it has the start
-digest. The noise run through the tool is such a run. A run that answered
+digest. The noise run through the tool is such a run.
+
+The run script (``tcl/run_sdp.tcl``) compares the design digest and the
+counts of regions and groups after the run with those it read. When all are
+equal it writes the result as a copy of the start file, byte for byte, and
+prints ``run_sdp: the design is unchanged, so the result is a copy of the
+start database``. A database written again would not be equal byte for byte,
+and the undone scratch repair leaves the pins of some nets in another order,
+which the flow could follow (on the lsu's start, 16 DEF lines on eight nets).
+The same holds for a run that answered trials and kept none with
+``handoff_legalize 0``. A run that answered
 trials and kept no array is legalized as a whole, and its placement is then
 the same as that of the legalized control.
 

@@ -21,6 +21,7 @@ namespace eval sdp {
     slice_tiers 1
     hold_reserve 1
     handoff_legalize 0
+    setup_target_fraction 0
   }
   # kind, lowest and highest value of each setting, or the words it takes
   variable param_ranges {
@@ -45,6 +46,7 @@ namespace eval sdp {
     slice_tiers {integer 0 1}
     hold_reserve {integer 0 1}
     handoff_legalize {integer 0 1}
+    setup_target_fraction {double 0 0.5}
   }
 }
 

@@ -13,15 +13,10 @@ proc sdp::legalize_design {} {
   set_placement_padding -global -left $padding -right $padding
   detailed_placement {*}[sdp::flow_setting DETAIL_PLACEMENT_ARGS ""]
 
-  # without DPO_MAX_DISPLACEMENT improve_placement has no displacement limit,
-  # as in the legalized controls recorded on the vu
+  # the flow's default limit of 5 sites and 1 row when DPO_MAX_DISPLACEMENT
+  # is unset: without a limit improve_placement moved one lsu cell 1,194 um
   if {[sdp::flow_setting ENABLE_DPO 1]} {
-    set limit [sdp::flow_setting DPO_MAX_DISPLACEMENT ""]
-    if {$limit eq ""} {
-      improve_placement
-    } else {
-      improve_placement -max_displacement $limit
-    }
+    improve_placement -max_displacement [sdp::flow_setting DPO_MAX_DISPLACEMENT {5 1}]
   }
   optimize_mirroring
   check_placement

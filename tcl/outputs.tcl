@@ -236,6 +236,11 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
   }
   if {[dict size $outcome] > 0} {
     append text "\ntrials (slack and tns in ps)\n"
+    set target [expr {[dict exists $outcome target] ? [dict get $outcome target] : 0}]
+    if {$target > 0} {
+      append text "setup judged against a target slack of $target of the period:\
+          the table gives slack against zero, the target lines against the target\n"
+    }
     foreach entry [dict get $outcome log] {
       set trial [dict get $entry trial]
       append text "trial $trial arrays [join [dict get $entry arrays] ,]: "
@@ -257,6 +262,12 @@ proc sdp::write_report {path status digest seconds {plan {}} {outcome {}} {start
           [dict get $entry nets] nets estimated again), reserve [dict get $entry reserve] hold cells, "
       append text "[dict size [dict get $entry after hold]] endpoints with negative hold\n"
       append text [sdp::figure_table [dict get $entry before] [dict get $entry after]]
+      if {$target > 0} {
+        dict for {mode tns} [dict get $entry before tns] {
+          append text [format "  target %-15s tns %12s -> %-12s wns %10s -> %s\n" $mode $tns \
+              [dict get $entry after tns $mode] [dict get $entry before wns $mode] [dict get $entry after wns $mode]]
+        }
+      }
     }
     if {[dict get $outcome stopped]} {
       append text "max_trials reached after [dict get $outcome answered] trials, later candidates not tried\n"

@@ -247,12 +247,41 @@ proc sdp::hold_cell {config} {
   return $hold_cell
 }
 
-# Setup figures of the slow corner, and every endpoint with negative hold at
+# Setup TNS and WNS of a scene against a target slack of FRACTION of the
+# period of each endpoint's capturing clock, in ps: every endpoint whose
+# slack lies below its target adds the difference, and WNS is the most
+# negative difference or 0. An endpoint without a capturing clock is held
+# to zero.
+proc sdp::target_figures {scene fraction} {
+  set longest 0.0
+  foreach clock [all_clocks] {
+    set longest [expr {max($longest, [sdp::clock_period $clock])}]
+  }
+  set slack_max [sta::time_sta_ui [expr {$fraction * $longest * 1e-12}]]
+  set tns 0.0
+  set wns 0.0
+  dict for {pin end} [sdp::path_ends $scene max $slack_max] {
+    lassign $end slack clock
+    set slack [sdp::seconds_to_ps $slack]
+    if {$slack eq "inf"} continue
+    set goal [expr {$clock eq "NULL" ? 0.0 : $fraction * [sdp::clock_period $clock]}]
+    set short [expr {$slack - $goal}]
+    if {$short < 0} {
+      set tns [expr {$tns + $short}]
+      set wns [expr {min($wns, $short)}]
+    }
+  }
+  return [list [format %.3f $tns] [format %.3f $wns]]
+}
+
+# Setup figures of the slow corner (against the setup target when
+# setup_target_fraction is set), and every endpoint with negative hold at
 # either corner as {fast floor slow need}, slacks the worst over modes in ps,
 # on the parasitics as they stand. The floor comes from the capturing clock
 # of the endpoint's worst hold slack.
 proc sdp::figures {config} {
   set fraction [dict get $config params hold_floor_fraction]
+  set target [dict get $config params setup_target_fraction]
   set cell [sdp::hold_cell $config]
   set tns {}
   set wns {}
@@ -260,8 +289,14 @@ proc sdp::figures {config} {
   set names {}
   dict for {mode sdc} [dict get $config modes] {
     set scene [sta::find_scene [sdp::scene_of $config $mode slow]]
-    dict set tns $mode [sdp::seconds_to_ps [sta::total_negative_slack_scene_cmd $scene max]]
-    dict set wns $mode [sdp::seconds_to_ps [expr {min(0.0, [sta::worst_slack_scene $scene max])}]]
+    if {$target > 0} {
+      lassign [sdp::target_figures [sdp::scene_of $config $mode slow] $target] mode_tns mode_wns
+      dict set tns $mode $mode_tns
+      dict set wns $mode $mode_wns
+    } else {
+      dict set tns $mode [sdp::seconds_to_ps [sta::total_negative_slack_scene_cmd $scene max]]
+      dict set wns $mode [sdp::seconds_to_ps [expr {min(0.0, [sta::worst_slack_scene $scene max])}]]
+    }
 
     foreach role {fast slow} {
       dict for {pin end} [sdp::path_ends [sdp::scene_of $config $mode $role] min 0] {

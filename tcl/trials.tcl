@@ -187,5 +187,6 @@ proc sdp::run_trials {config plan_var start} {
     }
   }
   return [dict create kept $kept log $log reasons $reasons final $final \
-      stopped [expr {!$finished}] answered $answered]
+      stopped [expr {!$finished}] answered $answered \
+      target [dict get $config params setup_target_fraction]]
 }

@@ -263,3 +263,26 @@ foreach(variant on none config placer fail)
 endforeach()
 sdp_openroad_test(handoff_undone_sram_write_ihp frontend/handoff.tcl
   LABEL frontend REQUIRES case_sram_write_ihp TIMEOUT 180 ENV SDP_CASE=sram_write_ihp SDP_HANDOFF=undone)
+
+# setup judged against a target slack on cases whose clock is relaxed until
+# their start meets timing at zero, and bad target settings
+foreach(item sram1:300:0:keep sram1:300:0.1:keep,tns lanes4:460:0:keep lanes4:460:0.1:wns sram1:300:config:-)
+  string(REPLACE ":" ";" fields ${item})
+  list(GET fields 0 case)
+  list(GET fields 1 period)
+  list(GET fields 2 fraction)
+  list(GET fields 3 verdicts)
+  string(REPLACE "." "_" label ${fraction})
+  sdp_openroad_test(setup_target_${label}_${case} frontend/setup_target.tcl
+    LABEL frontend REQUIRES case_${case} TIMEOUT 180
+    ENV SDP_CASE=${case} SDP_PERIOD=${period} SDP_TARGET_FRACTION=${fraction} SDP_VERDICTS=${verdicts})
+endforeach()
+
+# the run script hands back the start file after a run that changes nothing
+foreach(item none:sram1 undone:lanes4 kept:sram1 legalized:lanes4)
+  string(REPLACE ":" ";" fields ${item})
+  list(GET fields 0 variant)
+  list(GET fields 1 case)
+  sdp_openroad_test(noedit_${variant}_${case} frontend/noedit_copy.tcl
+    LABEL frontend REQUIRES case_${case} TIMEOUT 180 ENV SDP_CASE=${case} SDP_NOEDIT=${variant})
+endforeach()

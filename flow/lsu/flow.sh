@@ -207,7 +207,7 @@ sdp() {
     LSU_FLOW=$flow LSU_NETLIST=$netlist LSU_VIEWS=$work/views \
     openroad -no_init -no_splash -exit "$root/tcl/run_sdp.tcl" >"$out/sdp.log" 2>&1 ||
     { tail -n 20 "$out/sdp.log"; echo "sdp: failed, see $out/sdp.log" >&2; return 1; }
-  grep '^sdp:' "$out/sdp.log" || true
+  grep -E '^(sdp|run_sdp):' "$out/sdp.log" || true
   { echo "$key"; (cd "$out" && sha256sum 3_3_place_gp_sdp.odb); } >"$out/stamp"
 }
 

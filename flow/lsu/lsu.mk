@@ -49,12 +49,134 @@ lsu-compare:
 	  $(LSU_BUILD)/runs/$(A)/figures.json $(LSU_BUILD)/runs/$(B)/figures.json \
 	  $(if $(NOISE),$(LSU_BUILD)/runs/$(NOISE)/figures.json)
 
-# every recorded result from committed files: so far the start and the
-# default run at the recorded clock
-.PHONY: lsu-all lsu-run-%
-lsu-all: lsu-start
-	$(MAKE) lsu-run-default
+# the tool with nothing selected (sdp-none.cfg: no trial): the database it
+# writes must be the start's, byte for byte (R23); nothing is routed, since
+# its input to the downstream flow is the start itself
+.PHONY: lsu-tool-none
+lsu-tool-none: $(LSU_ENGINE)
+	$(LSU_FLOW_ENV) flow/lsu/flow.sh sdp $(LSU_BUILD)/runs/sdp-none $(LSU_START_ODB) flow/lsu/sdp-none.cfg
+	(cd $(dir $(LSU_START_ODB)) && sha256sum 3_3_place_gp.odb | cut -d' ' -f1) >$(LSU_BUILD)/runs/sdp-none/start.digest
+	(cd $(LSU_BUILD)/runs/sdp-none/sdp && sha256sum 3_3_place_gp_sdp.odb | cut -d' ' -f1) >$(LSU_BUILD)/runs/sdp-none/sdp.digest
+	diff $(LSU_BUILD)/runs/sdp-none/start.digest $(LSU_BUILD)/runs/sdp-none/sdp.digest
+	@echo "lsu-tool-none: the tool's database equals the start ($$(cat $(LSU_BUILD)/runs/sdp-none/sdp.digest))"
+
+# the legalized control: the start legalized once by the steps of the tool's
+# hand-off legalization (flow/common/legalize_start.tcl), then the netlist's
+# repair configuration without the guard (R23)
+.PHONY: lsu-legal-control lsu-sdp-legal lsu-integrity
+LSU_LEGAL_ODB := $(LSU_BUILD)/runs/legal-control/legal/3_3_place_gp_legal.odb
+lsu-legal-control:
+	@test -n "$(or $(CONFIG),$(LSU_REPAIR))" || { echo "lsu-legal-control: no CONFIG and no LSU_REPAIR"; exit 2; }
+	mkdir -p $(dir $(LSU_LEGAL_ODB))
+	LEGAL_START_ODB=$(LSU_START_ODB) LEGAL_OUT_ODB=$(LSU_LEGAL_ODB) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/common/legalize_start.tcl \
+	  >$(dir $(LSU_LEGAL_ODB))legalize.log 2>&1 || { tail -n 20 $(dir $(LSU_LEGAL_ODB))legalize.log; exit 1; }
+	grep '^legalize_start:' $(dir $(LSU_LEGAL_ODB))legalize.log
+	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/legal-control $(LSU_LEGAL_ODB) $(LSU_START) \
+	  $(or $(CONFIG),$(LSU_REPAIR))
+	$(MAKE) lsu-judge RUN=legal-control
+
+# the tool with handoff_legalize 1, on the netlist's repair configuration
+lsu-sdp-legal:
+	$(MAKE) lsu-sdp RUN=sdp-legal SDP_CONFIG=flow/lsu/sdp-legal.cfg
+	$(MAKE) lsu-judge RUN=sdp-legal
+	$(MAKE) lsu-integrity RUN=sdp-legal
+
+# share of array cells on their planned sites after detailed placement,
+# global routing and detailed routing: make lsu-integrity RUN=name
+lsu-integrity:
+	@test -n "$(RUN)" || { echo "lsu-integrity needs RUN=name"; exit 2; }
+	INTEGRITY_RESULTS=results/ihp-sg13g2/lsu/base flow/vu/integrity.sh $(LSU_BUILD)/runs/$(RUN)
+
+# the tool's run with the default setting, judged, with its integrity
+.PHONY: lsu-tool-sdp
+lsu-tool-sdp:
+	$(MAKE) lsu-sdp RUN=sdp
+	$(MAKE) lsu-judge RUN=sdp
+	$(MAKE) lsu-integrity RUN=sdp
+
+# scatter: the tool's result with its arrays moved as a whole by one site
+# east or west or one row north, each through the netlist's repair
+# configuration with the guard
+LSU_SCATTER_east := 1 0
+LSU_SCATTER_west := -1 0
+LSU_SCATTER_north := 0 1
+.PHONY: lsu-scatter
+lsu-scatter: $(addprefix lsu-scatter-,east west north)
+lsu-scatter-%:
+	mkdir -p $(LSU_BUILD)/runs/scatter-$*/shift
+	SHIFT_IN=$(LSU_BUILD)/runs/sdp/sdp/3_3_place_gp_sdp.odb \
+	  SHIFT_OUT=$(LSU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb \
+	  SHIFT_SITES=$(word 1,$(LSU_SCATTER_$*)) SHIFT_ROWS=$(word 2,$(LSU_SCATTER_$*)) \
+	  openroad -no_init -no_splash -exit flow/vu/shift.tcl
+	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/scatter-$* \
+	  $(LSU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb $(LSU_START) $(LSU_REPAIR) tcl/sdp.tcl
+	$(MAKE) lsu-judge RUN=scatter-$*
+	$(MAKE) lsu-integrity RUN=scatter-$*
+
+# the unedited rerun of the baseline: its final DEF and netlist must equal the
+# baseline's; compare then shows the noise (exit 1 on its missed bar is kept)
+.PHONY: lsu-noise
+lsu-noise:
+	$(MAKE) lsu-down RUN=rerun CONFIG=$(LSU_REPAIR)
+	$(MAKE) lsu-judge RUN=rerun
+	grep -E ' 6_final\.(def|v)$$' $(LSU_BUILD)/runs/$(LSU_REPAIR)/digests.sha256 >$(LSU_BUILD)/runs/rerun/digests.base
+	grep -E ' 6_final\.(def|v)$$' $(LSU_BUILD)/runs/rerun/digests.sha256 >$(LSU_BUILD)/runs/rerun/digests.rerun
+	test $$(wc -l <$(LSU_BUILD)/runs/rerun/digests.rerun) -eq 2
+	diff $(LSU_BUILD)/runs/rerun/digests.base $(LSU_BUILD)/runs/rerun/digests.rerun
+	tclsh flow/lsu/compare.tcl $(LSU_BUILD)/runs/$(LSU_REPAIR)/figures.json \
+	  $(LSU_BUILD)/runs/rerun/figures.json || test $$? -eq 1
+
+# every recorded result of a netlist from committed files: the start, the
+# four repair configurations, the unedited rerun of the chosen one, the
+# tool with nothing selected, the legalized control, the tool's run and its
+# scatter. make -k goes on past a failed run, and the target still fails.
+LSU_CONFIGS := default margin rebuffer treeonly
+LSU_JOBS ?= 4
+.PHONY: lsu-all lsu-all-runs lsu-run-%
+lsu-all: engine lsu-start
+	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs
+	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-scatter
+
+lsu-all-runs: $(addprefix lsu-run-,$(LSU_CONFIGS)) lsu-tool-none lsu-legal-control lsu-tool-sdp
+	$(MAKE) lsu-noise
 
 lsu-run-%:
 	$(MAKE) lsu-down RUN=$* CONFIG=$*
 	$(MAKE) lsu-judge RUN=$*
+
+# scatter while the tool keeps no array, so that its result is the start:
+# the cells of every candidate datapath of the tool's run (those with a
+# slack in its report) moved as a whole by one site east or west or one row
+# north on the start, left to the flow's legalization, and routed through
+# the netlist's repair configuration
+LSU_REPORT := $(LSU_BUILD)/runs/sdp/sdp/sdp/report.txt
+.PHONY: lsu-spread
+lsu-spread: $(addprefix lsu-spread-,east west north)
+lsu-spread-%:
+	@test -f $(LSU_REPORT) || { echo "lsu-spread needs the report of the lsu-tool-sdp run"; exit 2; }
+	mkdir -p $(LSU_BUILD)/runs/spread-$*/shift
+	paths=$$(sed -n '/^datapaths/,/^$$/p' $(LSU_REPORT) | awk 'NR > 2 && NF >= 7 && $$7 != "-" { print $$1 }' | tr '\n' ' '); \
+	test -n "$$paths" || { echo "lsu-spread: no candidate datapath in $(LSU_REPORT)"; exit 2; }; \
+	echo "lsu-spread-$*: datapaths $$paths"; \
+	PROBE_ODB=$(LSU_START_ODB) PROBE_PLAN=$(LSU_BUILD)/runs/sdp/sdp/sdp/plan.txt \
+	  PROBE_PATHS="$$paths" PROBE_FACTOR=1 PROBE_SHIFT="$(LSU_SCATTER_$*)" PROBE_LEGALIZE=0 \
+	  PROBE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LSU_BUILD)/runs/sdp/views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	  PROBE_SDC=flow/lsu/func.sdc VU_FLOW=$(CURDIR)/flow/lsu \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_OUT=$(LSU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \
+	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl \
+	  >$(LSU_BUILD)/runs/spread-$*/shift/spread.log 2>&1 || { tail -n 20 $(LSU_BUILD)/runs/spread-$*/shift/spread.log; exit 1; }
+	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/spread-$* \
+	  $(LSU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb $(LSU_START) $(LSU_REPAIR)
+	$(MAKE) lsu-judge RUN=spread-$*
+
+# the first netlist's change list replayed on the drop's start must be
+# refused with SDP-008 and leave the database as it was
+LSU_FIRST_BUILD ?= build/lsu-first
+LSU_DROP_BUILD ?= build/lsu-drop
+.PHONY: lsu-drop-refusal
+lsu-drop-refusal:
+	REFUSE_ODB=$(LSU_DROP_BUILD)/start/results/ihp-sg13g2/lsu/base/3_3_place_gp.odb \
+	  REFUSE_CHANGES=$(LSU_FIRST_BUILD)/runs/sdp/sdp/sdp/changes.tcl \
+	  openroad -no_init -no_splash -threads 1 -exit flow/common/refuse.tcl >$(LSU_DROP_BUILD)/refusal.log 2>&1; \
+	  status=$$?; grep '^refuse:' $(LSU_DROP_BUILD)/refusal.log; exit $$status

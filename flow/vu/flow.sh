@@ -180,7 +180,7 @@ sdp() {
     SDP_ENGINE=$engine PLATFORM_DIR=$FLOW_HOME/platforms/asap7 NUM_CORES="${NUM_CORES:-7}" \
     openroad -no_init -no_splash -exit "$root/tcl/run_sdp.tcl" >"$out/sdp.log" 2>&1 ||
     { tail -n 20 "$out/sdp.log"; echo "sdp: failed, see $out/sdp.log" >&2; return 1; }
-  grep '^sdp:' "$out/sdp.log" || true
+  grep -E '^(sdp|run_sdp):' "$out/sdp.log" || true
   { echo "$key"; (cd "$out" && sha256sum 3_3_place_gp_sdp.odb); } >"$out/stamp"
 }
 

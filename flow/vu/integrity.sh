@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # flow/vu/integrity.sh WORK: share of array cells on their planned sites after
-# detailed placement, global routing and detailed routing
+# detailed placement, global routing and detailed routing; INTEGRITY_RESULTS
+# names the results folder under WORK for another block (vu's unless set)
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$1
-results=$work/results/asap7/vu/base
+results=$work/${INTEGRITY_RESULTS:-results/asap7/vu/base}
 mkdir -p "$work/integrity"
 
 for stage in 3_place 5_1_grt 6_final; do
