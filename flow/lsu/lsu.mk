@@ -152,7 +152,14 @@ lsu-run-%:
 # the netlist's repair configuration
 LSU_REPORT := $(LSU_BUILD)/runs/sdp/sdp/sdp/report.txt
 .PHONY: lsu-spread
-lsu-spread: $(addprefix lsu-spread-,east west north)
+lsu-spread: $(addprefix lsu-spread-,east west north legal-east legal-west)
+
+# lsu-spread-legal-east and -west legalize the shifted start once by the
+# steps of the tool's hand-off legalization before the flow, as samples of
+# the setting on
+lsu-spread-legal-%: LSU_SPREAD_LEGALIZE = 2
+LSU_SPREAD_LEGALIZE ?= 0
+lsu-spread-%: LSU_SPREAD_SHIFT = $(LSU_SCATTER_$(patsubst legal-%,%,$*))
 lsu-spread-%:
 	@test -f $(LSU_REPORT) || { echo "lsu-spread needs the report of the lsu-tool-sdp run"; exit 2; }
 	mkdir -p $(LSU_BUILD)/runs/spread-$*/shift
@@ -160,7 +167,7 @@ lsu-spread-%:
 	test -n "$$paths" || { echo "lsu-spread: no candidate datapath in $(LSU_REPORT)"; exit 2; }; \
 	echo "lsu-spread-$*: datapaths $$paths"; \
 	PROBE_ODB=$(LSU_START_ODB) PROBE_PLAN=$(LSU_BUILD)/runs/sdp/sdp/sdp/plan.txt \
-	  PROBE_PATHS="$$paths" PROBE_FACTOR=1 PROBE_SHIFT="$(LSU_SCATTER_$*)" PROBE_LEGALIZE=0 \
+	  PROBE_PATHS="$$paths" PROBE_FACTOR=1 PROBE_SHIFT="$(LSU_SPREAD_SHIFT)" PROBE_LEGALIZE=$(LSU_SPREAD_LEGALIZE) \
 	  PROBE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LSU_BUILD)/runs/sdp/views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
 	  PROBE_SDC=flow/lsu/func.sdc VU_FLOW=$(CURDIR)/flow/lsu \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_OUT=$(LSU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \

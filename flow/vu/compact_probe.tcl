@@ -22,8 +22,8 @@ if {[llength $shift] != 2 || ![string is integer -strict [lindex $shift 0]] ||
   puts stderr "probe: PROBE_SHIFT must be two whole numbers, sites and rows, not '$shift'"
   exit 1
 }
-if {$legalize ni {0 1}} {
-  puts stderr "probe: PROBE_LEGALIZE must be 0 or 1, not '$legalize'"
+if {$legalize ni {0 1 2}} {
+  puts stderr "probe: PROBE_LEGALIZE must be 0, 1 or 2, not '$legalize'"
   exit 1
 }
 set site [[lindex [$block getRows] 0] getSite]
@@ -70,11 +70,18 @@ if {!$legalize} {
   exit 0
 }
 
-# legal, as the flow's detailed placement makes it
-detailed_placement
-improve_placement
-optimize_mirroring
-check_placement
+# legal, as the flow's detailed placement makes it (1, without a limit on
+# improve_placement, as the vu's recorded probes were made) or as the tool's
+# hand-off legalization does (2)
+if {$legalize == 2} {
+  source [file join [file dirname [file normalize [info script]]] .. .. tcl sdp.tcl]
+  sdp::legalize_design
+} else {
+  detailed_placement
+  improve_placement
+  optimize_mirroring
+  check_placement
+}
 estimate_parasitics -placement
 puts [format "probe: legal wns %.1f tns %.1f" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 if {[info exists ::env(PROBE_OUT)] && $::env(PROBE_OUT) ne ""} {

@@ -15,4 +15,9 @@
 # At 9.0 ns, judged: -0.985 ns (10.9%) on the same lookup, with req_ready at
 # -0.211 ns. The lookup needs 9.985 ns, and 9.985 / 1.075 = 9.29, so 9.3 ns.
 export LSU_CLOCK_PERIOD = 9.3
-export LSU_REPAIR = default
+#
+# Repair configuration, from the four stock runs at 9.3 ns judged by
+# sign-off (setup and output TNS at the slow corner, runs/lsu-baseline.md):
+# default -41.00 ns, margin -31.63 ns, rebuffer -28.26 ns, treeonly
+# -49.96 ns. Rebuffer is the baseline.
+export LSU_REPAIR = rebuffer
