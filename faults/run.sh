@@ -41,6 +41,9 @@ run_check() {
     constraints|flow)
       (cd "$copy" && bash flow/vu/ci.sh "$copy/build/vu-ci") >"$log" 2>&1
       ;;
+    lsu-constraints|lsu-flow)
+      (cd "$copy" && bash flow/lsu/ci.sh "$copy/build/ci-lsu") >"$log" 2>&1
+      ;;
     *)
       echo "no check for '$check'" >"$log"
       return 3

@@ -16,6 +16,10 @@ the proof in its note, and another is drawn.
 | engine | build, then `ctest -L unit` |
 | frontend | build, then `ctest -L 'unit|frontend'`, since the trial verdicts are unit tests |
 | constraints, flow | `flow/vu/ci.sh`: the reduced vu through global placement and `signoff run --early` |
+| lsu-constraints, lsu-flow | `flow/lsu/ci.sh`: the reduced lsu through global placement, its estimated setup slack at both corners and `signoff run --early` |
+
+`draw.tcl` gives every flow file the vu's check, so rows drawn from
+`flow/lsu/` have their check set to the lsu's by hand.
 
 `faults/run.sh [ID...]` runs them and ends with a count. It fails when a fault
 is missed, when a line cannot be found, or when fewer than three are caught.
@@ -26,3 +30,9 @@ The first run of the table missed F3, which divides a datapath's TNS by the
 design's TNS when that is zero and writes an undefined share. No test planned
 a design that meets timing. `engine_plan_rules` now has that case and catches
 F3.
+
+F5 and F6, drawn from the lsu's constraints, make them tighter (a doubled
+SRAM derate and a doubled output budget). `signoff run --early` holds
+constraints only to being no easier than the specification, so it passes
+both. The reduced lsu meets its clock at placement, and its slack check
+catches them (-3792.4 and -1465.7 ps at the slow corner).
