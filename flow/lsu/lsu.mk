@@ -129,17 +129,31 @@ lsu-noise:
 
 # every recorded result of a netlist from committed files: the start, the
 # four repair configurations, the unedited rerun of the chosen one, the
-# tool with nothing selected, the legalized control, the tool's run and its
-# scatter. make -k goes on past a failed run, and the target still fails.
-LSU_CONFIGS := default margin rebuffer treeonly
+# tool with nothing selected, the legalized control, the tool's run, the
+# placement bound of the chosen configuration and the spread runs, which
+# stand for the scatter while the tool keeps no array. make -k goes on past a failed run, and the target still fails.
+# The drop also runs drtantenna, since its default run stopped in global
+# routing (runs/lsu-drop.md). lsu-all takes both netlists and then the
+# refusal of the first change list on the drop's start.
+LSU_CONFIGS := default margin rebuffer treeonly $(if $(filter drop,$(NETLIST)),drtantenna)
 LSU_JOBS ?= 4
-.PHONY: lsu-all lsu-all-runs lsu-run-%
-lsu-all: engine lsu-start
-	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs
-	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-scatter
+.PHONY: lsu-all lsu-netlist lsu-all-runs lsu-run-%
+lsu-all: engine
+	status=0; \
+	$(MAKE) lsu-netlist NETLIST=first || status=1; \
+	$(MAKE) lsu-netlist NETLIST=drop || status=1; \
+	$(MAKE) lsu-drop-refusal || status=1; \
+	exit $$status
+
+lsu-netlist: lsu-start
+	status=0; \
+	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs || status=1; \
+	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-spread || status=1; \
+	exit $$status
 
 lsu-all-runs: $(addprefix lsu-run-,$(LSU_CONFIGS)) lsu-tool-none lsu-legal-control lsu-tool-sdp
 	$(MAKE) lsu-noise
+	$(MAKE) lsu-bound RUN=$(LSU_REPAIR)
 
 lsu-run-%:
 	$(MAKE) lsu-down RUN=$* CONFIG=$*
@@ -187,3 +201,9 @@ lsu-drop-refusal:
 	  REFUSE_CHANGES=$(LSU_FIRST_BUILD)/runs/sdp/sdp/sdp/changes.tcl \
 	  openroad -no_init -no_splash -threads 1 -exit flow/common/refuse.tcl >$(LSU_DROP_BUILD)/refusal.log 2>&1; \
 	  status=$$?; grep '^refuse:' $(LSU_DROP_BUILD)/refusal.log; exit $$status
+
+# placement bound of a routed and judged run: make lsu-bound RUN=name [OUT=dir]
+.PHONY: lsu-bound
+lsu-bound:
+	@test -n "$(RUN)" || { echo "lsu-bound needs RUN=name"; exit 2; }
+	LSU_NETLIST=$(NETLIST) flow/lsu/bound.sh $(LSU_BUILD)/runs/$(RUN) $(or $(OUT),$(LSU_BUILD)/bound/$(RUN))

@@ -17,7 +17,8 @@ proc figure {text key path} {
 
 # the data part of one path report: launch clock pin to endpoint, with the
 # transition, the time from the launch pin and the increment at every pin;
-# a line that fits no pattern stops the run
+# a line that fits no pattern stops the run. An increment of 1000 ps or
+# more fills its column, so such a line starts without a space.
 proc parse_path {text where} {
   if {![regexp -line {^Startpoint: (\S+)} $text -> start]} { fail "no startpoint in $where" }
   if {![regexp -line {^Endpoint: (\S+)} $text -> end]} { fail "no endpoint in $where" }
@@ -29,14 +30,14 @@ proc parse_path {text where} {
       if {[string match "-----*" $line]} { set inside 1 }
       continue
     }
-    if {[regexp {^\s+(-?\d+\.\d+)\s+data arrival time$} $line -> arrival]} {
+    if {[regexp {^\s*(-?\d+\.\d+)\s+data arrival time$} $line -> arrival]} {
       if {![llength $pins]} { fail "no launch pin of $start in $where" }
       return [dict create start $start end $end pins $pins launch $launch]
     }
-    if {[regexp {^\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)$} $line]} continue
-    if {[regexp {^\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock source latency$} $line]} continue
-    if {[regexp {^\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+input external delay$} $line]} continue
-    if {![regexp {^\s+(-?\d+\.\d+)?\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\(([^)]+)\)$} $line -> incr time edge pin cell]} {
+    if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock \S+ \((rise|fall) edge\)$} $line]} continue
+    if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock source latency$} $line]} continue
+    if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+input external delay$} $line]} continue
+    if {![regexp {^\s*(?:(-?\d+\.\d+)\s+)?(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\(([^)]+)\)$} $line -> incr time edge pin cell]} {
       fail "unparsed line '$line' in $where"
     }
     if {!$data && ($pin eq $start || [file dirname $pin] eq $start)} {
@@ -50,12 +51,23 @@ proc parse_path {text where} {
   fail "no data arrival time in $where"
 }
 
-# net delay of a path: the increments at input pins after the launch pin
+# a pin of a cell, else a port of the block
+proc terminal {name} {
+  set found [get_pins -quiet $name]
+  if {![llength $found]} { set found [get_ports -quiet $name] }
+  if {![llength $found]} { fail "no pin or port $name" }
+  return $found
+}
+
+# net delay of a path: the increments at input pins and output ports after
+# the launch pin
 proc net_delay {pins} {
   set sum 0.0
   foreach entry [lrange $pins 1 end] {
     lassign $entry pin edge time incr
-    if {[get_property [get_pins $pin] direction] eq "input"} { set sum [expr {$sum + $incr}] }
+    set found [get_pins -quiet $pin]
+    set sink [expr {[llength $found] ? [get_property $found direction] eq "input" : [get_property [terminal $pin] direction] eq "output"}]
+    if {$sink} { set sum [expr {$sum + $incr}] }
   }
   return $sum
 }
@@ -86,10 +98,10 @@ if {$step eq "bare"} {
     lassign $line index pins
     lassign [lindex $pins 0] from from_edge
     lassign [lindex $pins end] to to_edge
-    set options [list -${from_edge}_from [get_pins $from] -${to_edge}_to [get_pins $to]]
+    set options [list -${from_edge}_from [terminal $from] -${to_edge}_to [terminal $to]]
     foreach pin [lrange $pins 1 end-1] {
       lassign $pin name edge
-      lappend options -${edge}_through [get_pins $name]
+      lappend options -${edge}_through [terminal $name]
     }
     set text [report_path {*}$options]
     set path [parse_path $text "the bare path of endpoint $index"]
@@ -99,7 +111,7 @@ if {$step eq "bare"} {
     if {[net_delay [dict get $path pins]] != 0} {
       fail "a data net of the bare path of endpoint $index kept its parasitics"
     }
-    set ends [sta::find_timing_paths -path_delay max -to [get_pins $to] -group_path_count 1 -endpoint_path_count 1]
+    set ends [sta::find_timing_paths -path_delay max -to [terminal $to] -group_path_count 1 -endpoint_path_count 1]
     if {[llength $ends] != 1} { fail "no bare timing of endpoint $to" }
     puts $results [list $index [lindex [dict get $path pins] end 2] [get_property [lindex $ends 0] slack] [dict get $path launch]]
     if {$index < 3} {
@@ -137,7 +149,7 @@ set channel [open $out/paths.routed w]
 set index 0
 foreach end $ends {
   lassign $end pin value
-  set text [report_path -to [get_pins $pin]]
+  set text [report_path -to [terminal $pin]]
   set path [parse_path $text "the routed path of $pin"]
   if {[lindex [dict get $path pins] end 0] ne $pin} { fail "the routed report of $pin ends at [lindex [dict get $path pins] end 0]" }
   set slack($index) $value
@@ -150,7 +162,7 @@ foreach end $ends {
   puts $channel [list $index [dict get $path pins]]
   if {$index < 3} {
     report_checks -path_delay max -format full_clock_expanded -fields {input_pin capacitance slew} -digits 4 \
-      -to [get_pins $pin] > $out/endpoint$index.routed.rpt
+      -to [terminal $pin] > $out/endpoint$index.routed.rpt
   }
   incr index
 }
