@@ -569,6 +569,87 @@ run that tried arrays and kept none is legalized as a whole and gives the
 control's placement. The setting stays off by default until routed runs of
 both settings decide it.
 
+IHP SG13G2 blocks
+=================
+
+The lsu's configuration, ``flow/lsu/sdp.cfg``, shows what an IHP SG13G2
+block needs. Its corners name the standard cells and the SRAM views that the
+flow itself reads. The kit's ``RM_IHPSG13_1P_256x64_c2_bm_bist`` views give
+``A_DOUT`` a capacitance limit of 6.4e-14 in a library that counts in pF,
+which stops repair, so ``flow/lsu/flow.sh`` writes run-time copies with
+0.064 pF under each run's ``views/`` and the configuration reads them
+through ``LSU_VIEWS``.
+
+.. code-block:: text
+
+   corner slow slow $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $LSU_VIEWS/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   corner fast fast $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $LSU_VIEWS/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+   mode func func.sdc
+   rc setRC.tcl
+   param stage_split 1
+   param setup_target_fraction 0.10
+   param candidate_fraction 0.10
+   param confirm route
+   route fastroute.tcl
+
+The SRAM's pins all lie on its bottom edge, on a pitch narrower than most
+padded cells. A word that meets those pins is laid with its bits along the
+row, and when its widest padded slice is wider than the pin pitch the slices
+are staggered over tiers of rows (``slice_tiers 1``), so that each slice
+stays within one pitch of its pin. The banks' inputs need about 1 ns of hold
+at the slow corner. A trial is charged for the change in hold from the
+start at both corners, not for the start's own misses, and a cell that
+drives an SRAM input keeps room beside it for the hold cells that the input
+needs (``hold_reserve 1``). The hold cell is the kit's buffer or delay cell
+with the largest delay for its area at the fast corner, read from Liberty.
+
+The lsu's start meets timing at placement except at one output, and its
+lookup paths fail only once the tree, repair and extraction are in. Judging
+trials against zero would then see nothing to gain, so the configuration
+judges them against a target slack of 10% of the period and makes every
+datapath within that target a candidate. Set both fractions together: with
+the default ``candidate_fraction`` of 0.05, datapaths between 5% and 10% of
+the period lie below the target but are never tried.
+
+The confirmation routes without a scratch tree on the lsu. With ``confirm
+tree`` the tree needs ``-dont_use_dummy_load`` (the kit's dummy inverter
+has no physical master in the tool's session), and the second scratch pass
+then crashed OpenROAD (``runs/lsu-sdp.md``).
+
+Netlist drop
+============
+
+A drop is a new synthesis of changed RTL on the same die, macro placement,
+pin edges and constraints. Instance names change, so nothing of the earlier
+run carries over except the configuration, which names no instance. On the
+lsu the two netlists differ only in their parameter set
+(``flow/lsu/NETLIST/params.mk``) and their measurement record
+(``flow/lsu/NETLIST/measure.mk``, the clock period and the downstream repair
+configuration).
+
+#. Build the drop's start: ``make lsu-start NETLIST=drop``.
+#. Route the stock configurations from it (``make lsu-run-CONFIG
+   NETLIST=drop``), check the clock window, and write the chosen
+   configuration into the drop's measurement record. The start keeps its
+   stamps, since the record enters them by its period alone.
+#. Run the tool with the same configuration file:
+   ``make lsu-tool-sdp NETLIST=drop``. ``make lsu-tool-none NETLIST=drop``
+   shows that the tool with no trial hands back the start file itself.
+#. Record the digests of the tool's configuration and of the flow files read
+   up to the start, for both netlists, with ``flow/lsu/settings.sh first``
+   and ``flow/lsu/settings.sh drop``. Only the parameter set and the
+   measurement record may differ.
+
+The first netlist's change list is refused on the drop's start, and the
+database is left as it was (``make lsu-drop-refusal``):
+
+.. code-block:: text
+
+   refuse: database digest 7de03d4ce11451fdeab1d3749a3fc290f4c6273e16139150c87df3713a2f08a3
+   refuse: change list begins sdp::replay_header -digest 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d -version 1
+   refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 7de03d4ce11451fdeab1d3749a3fc290f4c6273e16139150c87df3713a2f08a3
+   refuse: the database is unchanged
+
 Errors
 ======
 
@@ -651,9 +732,9 @@ Limits of this release
 ======================
 
 * Kits. The tool is built for ASAP7 and IHP SG13G2 and for no other kit. It
-  has run on the full and the reduced vu (ASAP7) and on two small IHP SG13G2
-  cases. The IHP load-store unit and its netlist drop belong to the second
-  release and have not been run.
+  has run on the full and the reduced vu (ASAP7), on small IHP SG13G2 cases,
+  and on both netlists of the IHP load-store unit at full size, where it
+  kept no array.
 * Rows. Every row must use one site of one height, with orientation N or FS.
   Hybrid rows, several row heights and multi-height rows stop the run, and a
   multi-height cell inside a datapath is left as ``no_fit``.
@@ -661,8 +742,10 @@ Limits of this release
   as a macro. It cuts the rows under it and its halo, and its pins form words
   by bus name and index. Pins on a left or right edge give arrays whose bits
   run up the rows, pins on a bottom or top edge give bits along the row. The
-  SRAM anchors that have been run are ``fakeram7_256x32`` on ASAP7. IHP SRAM
-  anchors have not been run.
+  SRAM anchors that have been run are ``fakeram7_256x32`` on ASAP7 and
+  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` on small IHP cases. On the full lsu no
+  datapath reached an SRAM word, since the crossbar's bank registers came
+  out as words of two bits.
 * Orientation. Cells are placed N or FS with their row, or FN and S in a
   mirrored copy. Nothing is rotated.
 * Timing. Exactly one slow and one fast corner are read. Trials are judged on
@@ -879,3 +962,65 @@ In both cases ``report.txt`` held ``sdp: error SDP-006`` (or ``SDP-013``),
 The example shows the mechanics on a block that meets timing. It shows no
 TNS gain, because there was none to gain, and the full vu's figures are
 recorded with their runs.
+
+Worked example on the reduced lsu
+=================================
+
+The reduced lsu has two 16-bit lanes and two store buffer entries in the
+first netlist's die, with its four SRAM banks, at the first netlist's
+9.3 ns clock. It meets that clock with room to spare, so the CI
+configuration ``flow/lsu/ci/sdp.cfg`` sets ``candidate_fraction 1`` and no
+setup target. The start was built by the CI script from the files of
+``c84c823`` (sha256 ``27850d4d...5b898``), and the tool ran on it at
+``930e229`` with two threads on a loaded machine.
+
+.. code-block:: sh
+
+   flow/lsu/ci.sh build/ci-lsu
+   LSU_NETLIST=ci flow/lsu/flow.sh sdp build/ci-lsu/sdp \
+     build/ci-lsu/start/results/ihp-sg13g2/lsu/base/3_3_place_gp.odb flow/lsu/ci/sdp.cfg
+
+The CI script builds the start (6,460 cells at placement, 31.7% of the
+core), requires positive setup slack at both corners, and checks the
+constraints by ``signoff --early``:
+
+.. code-block:: text
+
+   func slow setup_wns_ps 882.7
+   SIGNOFF PARTIAL lsu-ci (not signed off): 3 passed; not applicable: lock, placement; ...
+
+The tool kept every trial:
+
+.. code-block:: text
+
+   sdp: 14 of 14 trials kept, 2062 datapath cells left to the placer
+
+The report's first trial and its final timing read:
+
+.. code-block:: text
+
+   trial 1 arrays a1: kept, 0.6 s (plan 0.0 s, 135 cells moved, 204 nets estimated again), reserve 12 hold cells, 477 endpoints with negative hold
+     scene                  setup setup_after           tns     tns_after        hold  hold_after
+     func_slow            925.301     925.301         0.000         0.000    -672.089    -672.089
+     func_fast           3597.436    3597.436         0.000         0.000    -280.716    -280.716
+
+   final timing against the start, placement parasitics
+     scene                  setup setup_after           tns     tns_after        hold  hold_after
+     func_slow            925.301     561.030         0.000         0.000    -672.089    -644.877
+     func_fast           3597.436    3579.212         0.000         0.000    -280.716    -269.943
+
+The worst slack falls by 364 ps and still meets the clock, so every rule
+holds. Among the kept datapaths are the request stage's store data and
+offsets (``s0_wdata``, ``s0_offset``), the alignment (``a_data``), the
+crossbar's bank words (``u_xbar.bank_din``, ``u_xbar.bank_bm``) and the
+forwarded data (``d_forward_data``, 64 bits). The reserve counts the hold
+cells that the kept cells' SRAM inputs need.
+
+``flow/lsu/ci_sdp.sh`` takes this result through the flow with the guard.
+It stops in the flow's detailed placement, in ``check_placement``, with a
+range error inside OpenROAD on a region that lies above rows removed from
+the core's bottom edge (the lsu's floorplan cuts the rows under the lower
+banks and their channel). A run in which the tool keeps an array on the lsu
+cannot pass that step until the floorplan keeps rows from the core's edge
+or the check is mended, and the script is not part of CI.
+

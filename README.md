@@ -36,8 +36,9 @@ the engine and then runs, in this order:
 | `tb/lsu/run.sh build/ci-lsu-bench reduced` | the reduced lsu passes its self-checking bench at both positions of the forwarding register, with the order models' counterexamples and resets in mid-traffic |
 | `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
-| `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check |
-| `make test` | the 118 CTest tests |
+| `flow/lsu/ci.sh` | the reduced lsu through synthesis and global placement on the first netlist's die, positive estimated setup slack at both corners, and its constraints by `signoff run --early` |
+| `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
+| `make test` | the 138 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 11 minutes (650 s at commit `9fd5e6a`, beside four full-size runs; 576 s at `65c454e`).
 
@@ -74,8 +75,16 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]` | the stock downstream flow under a repair configuration of `flow/lsu/repair/` |
 | `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period |
 | `make lsu-compare A=base B=candidate [NOISE=rerun] [CONTROL=run]` | as `vu-compare` |
-| `make lsu-sdp RUN=name [CONFIG=name]` | sdp on the start (`flow/lsu/sdp.cfg`), then the downstream flow with the guard in the measurement record's configuration |
-| `make lsu-all` | the start and the default run at the recorded clock (the baseline configurations, noise runs and tool runs are not in it yet) |
+| `make lsu-sdp RUN=name [CONFIG=name] [SDP_CONFIG=file]` | sdp on the start (`flow/lsu/sdp.cfg`), then the downstream flow with the guard in the measurement record's configuration |
+| `make lsu-tool-sdp` | the tool's run (`RUN=sdp`), judged, with its integrity |
+| `make lsu-tool-none` | the tool with no trial (`flow/lsu/sdp-none.cfg`); fails unless its database is the start file |
+| `make lsu-legal-control` | the start legalized once by the tool's hand-off steps, then the measurement record's configuration, judged |
+| `make lsu-sdp-legal` | the tool with `handoff_legalize 1` (`flow/lsu/sdp-legal.cfg`) |
+| `make lsu-noise` | the unedited rerun of the chosen configuration, whose final DEF and netlist must equal the baseline's |
+| `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
+| `make lsu-bound RUN=name` | the placement bound of a judged run |
+| `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
+| `make lsu-all` | both netlists: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound and the spread runs, then the refusal check |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs

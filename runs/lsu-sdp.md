@@ -28,13 +28,15 @@ first bit of each datapath's words.
 | 16 | 1 | 64 | 64 | not a candidate | forwarded data register (`r_forward_data`) | `not_critical` |
 | 0 | 37 | 4 | 4 to 118 | not a candidate | response size bits and their fan-out | `not_critical` |
 
-The SRAM words (`A_DIN`, `A_BM` and `A_DOUT` of each bank, 64 bits) and the
-crossbar's bank registers (`u_xbar.bank_din`, `u_xbar.bank_bm`) were read as
-words, but no datapath lies between them, since the crossbar's bank
-registers drive the SRAM pins through placement buffers alone. No datapath
-was anchored to an SRAM, so the tiers of R21 and the hold reserve of R22
-were not exercised on the lsu at full size; 3,607 datapath cells were left
-because another datapath shares them, among them the lookup's.
+The SRAM words (`A_DIN`, `A_BM` and `A_DOUT` of each bank, 64 bits) were
+read as words, but the crossbar's bank registers that drive them
+(`u_xbar.bank_din`, `u_xbar.bank_bm`) came out as words of two bits, below
+`min_width`, so no datapath reaches an SRAM. On the reduced lsu the same
+registers form words of 8 to 16 bits and their datapaths are kept (`doc/guide.rst`,
+Worked example on the reduced lsu); why the full netlist splits them was not
+traced. The tiers of R21 and the hold reserve of R22 were therefore not
+exercised on the lsu at full size. 3,607 datapath cells were left because
+another datapath shares them, among them the lookup's.
 
 ## Three settings of the selection
 
