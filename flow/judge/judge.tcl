@@ -41,11 +41,28 @@ foreach file {6_final.odb 6_final.gds 1_2_yosys.v} {
     exit 1
   }
 }
-file delete -force $out
+# JUDGE_REDO names checks to run again in a judged run, whose other checks
+# and timing sessions are read as they stand; a check that the machine
+# killed is redone this way
+set redo [expr {[info exists env(JUDGE_REDO)] ? $env(JUDGE_REDO) : ""}]
+foreach check $redo {
+  if {$check ni $checks} {
+    puts stderr "judge: JUDGE_REDO names $check, not one of $checks"
+    exit 1
+  }
+}
+if {$redo eq ""} {
+  file delete -force $out
+} elseif {![file isdirectory $out]} {
+  puts stderr "judge: JUDGE_REDO needs a judged run, and $out is missing"
+  exit 1
+}
 file mkdir $out
 
 # sign-off checks, side by side, each with its own folder
 foreach check $checks {
+  if {$redo ne "" && $check ni $redo} continue
+  file delete -force $out/$check $out/$check.status
   set command "signoff run signoff/vu.toml -D build=$build -D run=$run --only $check --out $out/$check -j 2"
   exec sh -c "$command >$out/$check.log 2>&1; echo \$? >$out/$check.status" &
 }
@@ -107,6 +124,11 @@ foreach mode $modes {
     }
     lappend read_lines "$mode.$role libraries <- $script: $line"
     set name $out/sta.$mode.$role
+    if {$redo ne "" && [file exists $name.status] && [string trim [slurp $name.status]] eq "0"} {
+      lappend sessions $mode $role $name
+      continue
+    }
+    file delete -force $name.status
     set env(JUDGE_ODB) $timing/layout/final.odb
     set env(JUDGE_SPEF) $spef
     set env(JUDGE_SDC) flow/vu/$mode.sdc

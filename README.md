@@ -108,9 +108,13 @@ figures of the second start were made with the tool and flow of commit
 the 118 tests passed in CI at `65c454e` and at `9fd5e6a`. The scatter runs,
 clock paths and launch probes on the second start were made with the flow of
 `38b8f26` and the probes and measurement scripts of `22d58e6` to `f557e80`.
-The runs of the second release were made with the tool of `3052837` (vu,
-`runs/vu-handoff.md`) and the lsu flow of `e1cc68d` with the measurement records named in
-`runs/lsu-clock.md`.
+The runs of the second release were made with the tool of `3052837` on the
+vu (`runs/vu-handoff.md`), the lsu flow of `e1cc68d` for the clock runs
+(`runs/lsu-clock.md`), and on the lsu's first netlist the stock runs from the
+files of `e2b8812`, the tool of `83ba7f8` and the repair record of `455a2f9`
+(`runs/lsu-baseline.md`, `runs/lsu-sdp.md`, `runs/lsu-handoff.md`); the
+drop's runs are named in `runs/lsu-drop.md`. The lsu figures were read at
+`614d19a` and later.
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -120,8 +124,8 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 129 CTest tests, all passing at `3052837` in a local build; 118 passed in CI at `65c454e` and `9fd5e6a` |
-| planted faults | four (engine twice, front end, constraints), all caught |
+| tests | 138 CTest tests, all passing in a local build of the working tree of `83ba7f8` (`setup_target_*`, `noedit_*` new); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
@@ -129,11 +133,13 @@ and every full-size run of the first release from a clean clone of release
 | sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
 | scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
-| tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), and `handoff_legalize` (R23), each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`). On the full vu the tool of `3052837` keeps no array and writes the start unchanged, and with `handoff_legalize 1` it writes the legalized control's database (`runs/vu-handoff.md`). The setting's default stays off until the lsu's samples are routed |
+| tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), `handoff_legalize` (R23) with `improve_placement` held to the stock limit of 5 sites and 1 row, `setup_target_fraction` for a start that meets timing at placement, and the start file handed back byte for byte when nothing changed, each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`, `setup_target_*`, `noedit_*`). The default of `handoff_legalize` stays 0, decided from routed samples of both settings on both blocks (`runs/lsu-handoff.md`) |
 | lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
-| lsu flow and clock | `flow/lsu` routes the first netlist with no router violation, no overflow, equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). Routed at 7.5, 8.5 and 9.0 ns the slow-corner WNS was 16.8%, 13.8% and 10.9% of the period below zero; at 9.3 ns it is -0.787 ns (8.5%), inside the window, so the clock is 9.3 ns and the start is `6b154c4b...a92e` (`runs/lsu-clock.md`). Only its default configuration is routed; the other baseline configurations, noise runs, control and tool runs are not |
+| lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,689 ps and WNS -1,021.9 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
+| sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
+| second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the drop netlist, its runs, the lsu's baseline, noise runs, legalized control and tool runs, the reduced lsu in CI and release 2.0 are not built (known issue 13) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start, the tool's run on it, its no-edit run and the refusal of the first change list, but its routed stock run reads 22.4% of the period below zero, so its clock must move and its baseline is not made (`runs/lsu-drop.md`); release 2.0 is not made (known issue 13) |
 
 ## Release 1.0
 
@@ -286,22 +292,20 @@ not yet built.
     GB each), so `make vu-all` runs three at a time; the release run ran five
     at a time with a script outside the repository that held routers beyond
     the third. The scatter step fails while the tool keeps no array.
-13. The second release is partly built. `sdp::run` has run on IHP SG13G2
-    only on small cases (`run_checks_*_ihp`, `derived_tiers_ihp`,
-    `select_hold_ihp`, `handoff_*`). The lsu's first start is set at 9.3 ns,
-    but only its default configuration is routed; its other baseline
-    configurations, rerun, nothing-selected run, legalized
-    control, the tool's run, its scatter runs and placement bound are not
-    made. The drop netlist has not been synthesized or run, and no test shows
-    the first netlist's change list refused on its start. The default of
-    `handoff_legalize` is not decided, since the lsu's samples are missing.
-    The lsu testbench (`tb/lsu/run.sh`) passes its reduced, first and drop
-    sets (about 1.5 minutes in all) and runs its reduced set in CI; it has
-    no functional or line coverage, and it was not run on a netlist.
-    CI runs no reduced lsu through the tool, and no planted fault lies in the
-    lsu's constraints or flow settings. `make lsu-all` rebuilds only the start
-    and the default run. The user guide does not cover IHP SG13G2 or the
-    drop, and release 2.0 is not made.
+13. The second release is partly built. The drop's routed stock run
+    (treeonly) reads a slow-corner WNS of -2.085 ns, 22.4% of the period below
+    zero, outside the window, so by the rule its clock moves to
+    (9.3 + 2.085) / 1.075 = 10.59, so 10.6 ns (`flow/lsu/drop/measure.mk`);
+    its start, baseline configurations, rerun, legalized control, the tool's
+    routed run and its spread runs at that clock are not made. Its default
+    and rebuffer runs stopped in global routing (known issue 25).
+    `make lsu-all` holds every step but has not been run from a clean clone,
+    and release 2.0 is not made. The lsu testbench has no functional or line
+    coverage and was not run on a netlist. The reduced lsu in CI goes through
+    global placement only (known issue 22). The judges of the legalized
+    control and of two spread runs lost their routing check, and the drop's
+    treeonly run its DRC check, to the kernel's out-of-memory handler; their
+    timing and the other checks stand (`runs/lsu-sdp.md`).
 14. The lsu's first netlist synthesizes to 32,056 cells without buffers
     (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
     the about 24,000 that the requirements give and 1.44 times the 22,290 of
@@ -334,12 +338,14 @@ not yet built.
     mask (`doc/lsu.rst`, Order models).
 18. Hand-off legalization runs only when a trial was answered, so a run whose
     lanes are all refused before any trial is not legalized while a run with
-    every trial undone is. It uses `improve_placement` without the stock
-    flow's displacement limit, as the recorded legalized starts of vu did; with
-    the limit the same step moves cells about half as far, so part of the
-    recorded 220 ps may come from that. It reads the flow's placement
-    settings from the environment, so the tool and its control must run in
-    the same environment.
+    every trial undone is. It reads the flow's placement settings from the
+    environment, so the tool and its control must run in the same
+    environment. Its `improve_placement` now takes the stock limit of 5 sites
+    and 1 row; the vu's recorded legalized control and legalized shifts were
+    made without it, and the vu's control made with the limit was killed in
+    detailed routing by the out-of-memory handler, so the vu's verdict against
+    the control still uses the control made without the limit
+    (`runs/lsu-handoff.md`).
 19. Tiers split the whole box height, so a one-cell slice lands on the middle
     row of its tier rather than next to the pins, and "within one pitch of its
     pin" holds only for slices of one cell whose padding is no wider than the
@@ -347,3 +353,64 @@ not yet built.
     front end from the timer; they agree on both kits but nothing ties them.
     The guard's region boxes know only `padding_fraction`, so detailed
     placement may fill the hold-reserve sites.
+20. `setup_target_fraction` does not move the candidate threshold, so a
+    configuration must raise `candidate_fraction` with it or the datapaths
+    between the two are never tried. The target figures are summed from
+    slacks rounded to 0.001 ps, and the report gives them for the trials
+    only, not for the final timing or the confirmation, where a dropped
+    trial's target figure appears in no table. The tests of the setting run on
+    ASAP7 cases with the confirmation off and one mode.
+21. The confirmation on a scratch tree fails on the lsu: the kit's dummy load
+    `sg13g2_inv_4` has no physical master in the tool's session (`CTS-0118`),
+    and with `-dont_use_dummy_load` the second pass crashed OpenROAD in
+    `repair_design` (`odb::dbModITerm::getParent`) after the first pass's
+    tree was undone, when the repair counted 43,132 drivers against 42,171.
+    The undo leaves objects that the design digest, which covers instances
+    and connections, does not see. The lsu confirms on a scratch route.
+22. `flow/lsu/ci_sdp.sh`, the reduced lsu through the tool, the guard and
+    global routing, stops in the flow's detailed placement: `check_placement`
+    ends with a range error inside OpenROAD (`vector::_M_range_check`) on a
+    region that lies above the rows that the lsu's floorplan cuts under the
+    lower banks, and a one-cell region shows the same error with no array of
+    the tool. So no lsu run in which the tool keeps an array can pass
+    detailed placement, and the script is not in CI. The reduced lsu's CI
+    start is placed with `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size
+    starts, to keep CI short.
+23. On the full lsu the crossbar's bank registers (`u_xbar.bank_din`,
+    `u_xbar.bank_bm`) come out as words of two bits, below `min_width`, so
+    no datapath reaches an SRAM word and R21's tiers and R22's reserve were
+    not exercised at full size; on the reduced lsu the same registers form
+    words of 8 to 16 bits. The cause was not traced.
+24. The undone scratch repair leaves the pins of some nets in another order.
+    A run that changes nothing now hands back the start file, but a run with
+    `handoff_legalize 1` and nothing kept writes the legalized control's
+    design with 16 DEF lines in another order, so the two need not route
+    alike.
+25. The drop's default and rebuffer runs stopped in global routing with
+    `GRT-0232` after the flow's antenna repair (163 violations, 304 diodes)
+    crowded the pin edges. `flow/lsu/repair/drtantenna.mk` repairs antennas
+    after detailed routing only; its run on the drop was still routing when
+    these figures were written.
+26. On the lsu the routed TNS moves by tens of ns with a one-site shift of a
+    few hundred cells: the baseline routed at -28.3 ns and its five spread
+    runs at -65.2 to -111.9 ns, while every configuration meets timing on
+    the flow's own parasitics at global routing. Sign-off reads the lookup
+    0.4 to 0.9 ns worse than the flow (known issue 15), so the flow repairs
+    paths that it believes met by chance. The TNS bar of 9.4 ns lies well
+    inside that noise, and the lsu's placement bound saturates at the whole
+    TNS, so it ranks nothing.
+27. `signoff run --early` passes constraints that are tighter than the
+    specification, so the lsu's planted constraint faults are caught by the
+    reduced start's slack check instead. `faults/draw.tcl` gives every flow
+    file the vu's check, and the lsu's rows had their check set by hand.
+
+28. The second release's TNS and WNS bars are missed on the lsu's first
+    netlist. The tool kept no array under three settings of the selection
+    (against zero, against a target of 10% of the period, and with a wire
+    share of 0.5), so its routed result is the baseline's, -28,257.7 ps and
+    -660.38 ps against a TNS bar of -18,838.5 ps (`runs/lsu-sdp.md`). The
+    cause is the same as on the vu: arrays derived from global placement
+    lengthen the wire of the lanes that they align, and on the lsu the
+    failing lookup spans all 16 store buffer entries, whose cells global
+    placement already keeps close. Nothing on the lsu made the method keep a
+    gaining array, and the figures of the drop are not made (known issue 13).
