@@ -566,8 +566,10 @@ A run that selects nothing, because it answered no trial (``max_trials 0``
 as in ``flow/vu/sdp-none.cfg``, or no candidate), is never legalized, so the
 noise run through the tool keeps the start's digest whatever the setting. A
 run that tried arrays and kept none is legalized as a whole and gives the
-control's placement. The setting stays off by default until routed runs of
-both settings decide it.
+control's placement. The setting is off by default: routed samples of both
+settings gained with it on the vu and lost with it on the lsu
+(``runs/lsu-handoff.md``), so turn it on only where the block's own samples
+show a gain.
 
 IHP SG13G2 blocks
 =================

@@ -1098,9 +1098,9 @@ included, stops the run with ``SDP-010`` and restores the start as for any
 error. Setting ``::sdp::fail_at`` to ``handoff`` raises ``SDP-099`` right
 after the step.
 
-The default is 0. It is decided from routed runs of the tool with each
-setting, at least three of each, against the flow's scatter, and stays 0
-until they are made.
+The default is 0. Routed samples of each setting, three or more on each
+block, gained about 220 ps of TNS on the vu and lost about 15 ns on the
+lsu's first netlist with the setting on, so it gains on one block only.
 
 Nothing selected
 ----------------

@@ -135,11 +135,11 @@ and every full-size run of the first release from a clean clone of release
 | first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), `handoff_legalize` (R23) with `improve_placement` held to the stock limit of 5 sites and 1 row, `setup_target_fraction` for a start that meets timing at placement, and the start file handed back byte for byte when nothing changed, each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`, `setup_target_*`, `noedit_*`). The default of `handoff_legalize` stays 0, decided from routed samples of both settings on both blocks (`runs/lsu-handoff.md`) |
 | lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
-| lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,689 ps and WNS -1,021.9 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
+| lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start, the tool's run on it, its no-edit run and the refusal of the first change list, but its routed stock run reads 22.4% of the period below zero, so its clock must move and its baseline is not made (`runs/lsu-drop.md`); release 2.0 is not made (known issue 13) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start, the tool's run on it, its no-edit run and the refusal of the first change list, but its routed stock runs read 17.8% and 22.4% of the period below zero, so its clock moves to 10.2 ns and its baseline is not made (`runs/lsu-drop.md`); release 2.0 is not made (known issue 13) |
 
 ## Release 1.0
 
@@ -292,10 +292,11 @@ not yet built.
     GB each), so `make vu-all` runs three at a time; the release run ran five
     at a time with a script outside the repository that held routers beyond
     the third. The scatter step fails while the tool keeps no array.
-13. The second release is partly built. The drop's routed stock run
-    (treeonly) reads a slow-corner WNS of -2.085 ns, 22.4% of the period below
-    zero, outside the window, so by the rule its clock moves to
-    (9.3 + 2.085) / 1.075 = 10.59, so 10.6 ns (`flow/lsu/drop/measure.mk`);
+13. The second release is partly built. The drop's routed stock runs at
+    9.3 ns read slow-corner WNS -1.654 ns (drtantenna, 17.8% of the period,
+    TNS -18,148.4 ps) and -2.085 ns (treeonly, 22.4%), outside the window, so
+    by the rule its clock moves to (9.3 + 1.654) / 1.075 = 10.19, so 10.2 ns
+    (`flow/lsu/drop/measure.mk`);
     its start, baseline configurations, rerun, legalized control, the tool's
     routed run and its spread runs at that clock are not made. Its default
     and rebuffer runs stopped in global routing (known issue 25).
@@ -389,8 +390,8 @@ not yet built.
 25. The drop's default and rebuffer runs stopped in global routing with
     `GRT-0232` after the flow's antenna repair (163 violations, 304 diodes)
     crowded the pin edges. `flow/lsu/repair/drtantenna.mk` repairs antennas
-    after detailed routing only; its run on the drop was still routing when
-    these figures were written.
+    after detailed routing only; its run on the drop routed with no DRC
+    marker and read WNS -1.654 ns.
 26. On the lsu the routed TNS moves by tens of ns with a one-site shift of a
     few hundred cells: the baseline routed at -28.3 ns and its five spread
     runs at -65.2 to -111.9 ns, while every configuration meets timing on

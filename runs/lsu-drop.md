@@ -27,7 +27,7 @@ added.
 | default | stopped in global routing: after two rounds of antenna repair (163, then 11 violations, 304 diodes) the incremental route failed with `GRT-0232` congestion, at the pin edges where the widened response and store data ports meet the banks |
 | rebuffer | stopped the same way (`GRT-0232` after antenna repair) |
 | treeonly | routed; sign-off slow setup WNS -2.085 ns, 22.4% of the period, TNS -259.2 ns over 393 endpoints and -0.456 ns at `req_ready`; 165 slew and 3 capacitance misses |
-| drtantenna | default repair with antennas repaired after detailed routing only (`flow/lsu/repair/drtantenna.mk`), added for the drop since its global-route antenna repair stopped the default |
+| drtantenna | default repair with antennas repaired after detailed routing only (`flow/lsu/repair/drtantenna.mk`), added since the global-route antenna repair stopped the default; routed with no DRC marker, slow setup WNS -1.654 ns (17.8%), TNS -18,148.4 ps |
 
 ```
 fail setup/func/slow_1p08V_125C: -2.0849 ns (at least 0), u_sbuf.head[0]$_DFF_PN0_/Q to s0_wdata[87]$_DFFE_PP_/D; 393 of 4398 endpoints miss, by 259.2 ns in all
@@ -109,3 +109,12 @@ shared 3f1576ee3ea9825db132e2dfa338baad263af88101cbbaff7bf91646e0688e67
 The sha256 of `flow/lsu/first/measure.mk` and `flow/lsu/drop/measure.mk`
 follow the records' text, which holds each netlist's period and repair
 configuration; they are given by the same script.
+
+## Clock
+
+Both routed stock runs lie outside the window. From drtantenna, the better
+of the two, the failing paths need 9.3 + 1.654 = 10.954 ns, and
+10.954 / 1.075 = 10.19, so the drop's measurement record now holds 10.2 ns.
+The drop's start, stock runs, rerun, legalized control and the tool's routed
+run at that clock are not made. The judge of treeonly lost its DRC check to
+the kernel's out-of-memory handler; its timing stands.

@@ -10,11 +10,11 @@ register paths and the outputs together.
 | block | setting off | setting on |
 |---|---|---|
 | vu (1250 ps) | baseline -3,157.2; shifted east -3,167.4, west -2,969.6, north -3,080.3 ps | legalized control -2,798.9; shifted and legalized east -2,959.0, west -2,862.2 ps |
-| lsu first netlist (9.3 ns) | baseline -28,257.7 (its rerun and the tool's run give the same DEF); shifted east -65,190, west -72,499, north -65,465 ps | legalized control -65,688; shifted and legalized east -71,656, west -111,940 ps |
+| lsu first netlist (9.3 ns) | baseline -28,257.7 (its rerun and the tool's run give the same DEF); shifted east -65,191.4, west -72,497.5, north -65,461.7 ps | legalized control -65,691.4; shifted and legalized east -71,661.4, west -111,910.9 ps |
 
 On the vu the legalized samples average -2,873.4 ps against -3,093.6 ps, a
-gain of 220 ps. On the lsu the three legalized samples average -83,095 ps
-against -67,718 ps for the three shifts left to the flow, and the baseline
+gain of 220 ps. On the lsu the three legalized samples average -83,087.9 ps
+against -67,716.9 ps for the three shifts left to the flow, and the baseline
 itself routed at -28,258 ps, better than every sample of either setting. The
 setting gains on one block and loses on the other, so it stays off, and a
 block owner may turn it on where the block's own samples show a gain. The
