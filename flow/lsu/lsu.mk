@@ -38,9 +38,22 @@ lsu-sdp: $(LSU_ENGINE)
 	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/$(RUN) $(LSU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
 	  $(LSU_START) $(or $(CONFIG),$(LSU_REPAIR)) tcl/sdp.tcl
 
+# a judged run is judged again only when its final databases, the judge's
+# scripts, the constraints, the sign-off files or sign-off itself change:
+# the stamp holds the digest of all of these, written once figures.json is
+LSU_JUDGE_INPUTS := flow/judge/judge.tcl flow/judge/timing.tcl flow/lsu/judge.tcl flow/lsu/in_ps.tcl \
+  flow/lsu/func.sdc flow/lsu/common.sdc flow/lsu/ports.sdc flow/lsu/design.json \
+  signoff/lsu.toml signoff/lsu.limits.toml
 lsu-judge:
 	@test -n "$(RUN)" || { echo "lsu-judge needs RUN=name"; exit 2; }
-	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN)
+	@test -f $(LSU_BUILD)/runs/$(RUN)/digests.sha256 || { echo "lsu-judge: $(RUN) is not routed"; exit 2; }
+	@key=$$( { cat $(LSU_BUILD)/runs/$(RUN)/digests.sha256; sha256sum $(LSU_JUDGE_INPUTS); \
+	  signoff --version 2>&1 | head -1; } | sha256sum | cut -d' ' -f1); \
+	stamp=$(LSU_BUILD)/runs/$(RUN)/judge.stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
+	  echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
+	rm -f $$stamp; \
+	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp
 
 # make lsu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legalized control]
 lsu-compare:
@@ -133,17 +146,21 @@ lsu-noise:
 # placement bound of the chosen configuration and the spread runs, which
 # stand for the scatter while the tool keeps no array. make -k goes on past a failed run, and the target still fails.
 # The drop also runs drtantenna, since its default run stopped in global
-# routing (runs/lsu-drop.md). lsu-all takes both netlists and then the
-# refusal of the first change list on the drop's start.
+# routing (runs/lsu-drop.md). lsu-all takes both netlists side by side and
+# then the refusal of the first change list on the drop's start. A run whose
+# stages and judge are up to date is not made again.
 LSU_CONFIGS := default margin rebuffer treeonly $(if $(filter drop,$(NETLIST)),drtantenna)
 LSU_JOBS ?= 4
 .PHONY: lsu-all lsu-netlist lsu-all-runs lsu-run-%
 lsu-all: engine
 	status=0; \
-	$(MAKE) lsu-netlist NETLIST=first || status=1; \
-	$(MAKE) lsu-netlist NETLIST=drop || status=1; \
+	$(MAKE) -k -j2 lsu-netlist-first lsu-netlist-drop || status=1; \
 	$(MAKE) lsu-drop-refusal || status=1; \
 	exit $$status
+
+# the two netlists side by side, each with its own LSU_JOBS
+lsu-netlist-%:
+	$(MAKE) lsu-netlist NETLIST=$*
 
 lsu-netlist: lsu-start
 	status=0; \
