@@ -1,11 +1,14 @@
-include = "signoff/lsu.limits.toml"
-design = "flow/lsu/design.json"
+# the limits and design file of the netlist: none for the first, "-drop"
+# for the drop, whose clock its own measurement set
+include = "signoff/lsu$variant.limits.toml"
+design = "flow/lsu/design$variant.json"
 patience = 4
 
 [vars]
 build = "build/lsu-first"
 run = "default"
 netlist = "first"
+variant = ""
 
 [files]
 synth = "$build/runs/$run/results/ihp-sg13g2/lsu/base/1_2_yosys.v"

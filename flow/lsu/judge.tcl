@@ -12,6 +12,9 @@ close $channel
 if {![info exists env(LSU_NETLIST)] || $env(LSU_NETLIST) eq ""} { set env(LSU_NETLIST) first }
 set netlist $env(LSU_NETLIST)
 set default_build build/lsu-$netlist
+# a netlist other than the first has its own limits and design file, whose
+# period is its measurement record's (signoff/lsu-NETLIST.limits.toml)
+set variant [expr {$netlist eq "first" ? "" : " -D variant=-$netlist"}]
 
 set replacements [list \
   {set build [expr {[info exists env(VU_BUILD)] ? $env(VU_BUILD) : "build/vu3"}]} \
@@ -23,7 +26,7 @@ set replacements [list \
   {set corners {slow SS fast FF}} \
   {set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}} \
   {signoff run signoff/vu.toml -D build=$build -D run=$run} \
-  "signoff run signoff/lsu.toml -D build=\$build -D run=\$run -D netlist=$netlist" \
+  "signoff run signoff/lsu.toml -D build=\$build -D run=\$run -D netlist=$netlist$variant" \
   {set env(JUDGE_SDC) flow/vu/$mode.sdc} \
   {set env(JUDGE_SDC) flow/lsu/$mode.sdc} \
   {set grt_log $dir/logs/asap7/vu/base/5_1_grt.log} \

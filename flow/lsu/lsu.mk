@@ -42,8 +42,8 @@ lsu-sdp: $(LSU_ENGINE)
 # scripts, the constraints, the sign-off files or sign-off itself change:
 # the stamp holds the digest of all of these, written once figures.json is
 LSU_JUDGE_INPUTS := flow/judge/judge.tcl flow/judge/timing.tcl flow/lsu/judge.tcl flow/lsu/in_ps.tcl \
-  flow/lsu/func.sdc flow/lsu/common.sdc flow/lsu/ports.sdc flow/lsu/design.json \
-  signoff/lsu.toml signoff/lsu.limits.toml
+  flow/lsu/func.sdc flow/lsu/common.sdc flow/lsu/ports.sdc signoff/lsu.toml \
+  $(if $(filter first,$(NETLIST)),flow/lsu/design.json signoff/lsu.limits.toml,flow/lsu/design-$(NETLIST).json signoff/lsu-$(NETLIST).limits.toml)
 lsu-judge:
 	@test -n "$(RUN)" || { echo "lsu-judge needs RUN=name"; exit 2; }
 	@test -f $(LSU_BUILD)/runs/$(RUN)/digests.sha256 || { echo "lsu-judge: $(RUN) is not routed"; exit 2; }
