@@ -6,11 +6,11 @@ kit = "ihp-sg13g2"
 cells = 24000
 
 [timing]
-max_delay_ns = 10.8
+max_delay_ns = 11.3
 
 [[timing.clock]]
 name = "clk"
-period_ns = 10.8
+period_ns = 11.3
 
 [[timing.clock]]
 name = "*"

@@ -11,10 +11,19 @@
 # At 10.2 ns all five stock runs routed. Sign-off's timing check read the
 # default at -1.136 ns (11.1%), margin -1.132 ns, drtantenna -1.144 ns,
 # rebuffer -1.422 ns and treeonly -1.695 ns, all outside the window
-# (runs/lsu-drop.md). The paths need more time as the period grows, since
-# the flow repairs less: drtantenna needed 10.954 ns at 9.3 ns and
-# 10.2 + 1.144 = 11.344 ns at 10.2 ns, 0.433 ns more for each ns of period.
-# With need(P) = 11.344 + 0.433 (P - 10.2), a WNS of 7.5% of the period
-# asks need(P) = 1.075 P, so 6.927 = 0.642 P and P = 10.79, so 10.8 ns;
-# the window lies between P = 10.39 (10%) and 11.23 ns (5%) on that line.
-export LSU_CLOCK_PERIOD = 10.8
+# (runs/lsu-drop.md). Drtantenna needed 10.954 ns at 9.3 ns and
+# 10.2 + 1.144 = 11.344 ns at 10.2 ns, 0.433 ns more for each ns of period;
+# on that line a WNS of 7.5% of the period asks 6.927 = 0.642 P, so 10.8 ns.
+#
+# At 10.8 ns the synthesized netlist was the same file as at 10.2 ns, and the
+# start read +107.8 ps of setup slack at placement against +527.3 ps at
+# 10.2 ns. Sign-off read default -1.476 ns (13.7%), margin -1.010 ns (9.3%),
+# rebuffer -1.402 ns, treeonly -2.140 ns and drtantenna -1.374 ns (12.7%).
+# Drtantenna has the best TNS (-84.96 ns with the output against margin's
+# -93.84 ns), so it is the baseline that the window is judged on, and it lies
+# outside. By the rule, its paths need 10.8 + 1.374 = 12.174 ns, and
+# 12.174 / 1.075 = 11.32, so 11.3 ns. Over the three periods the routed WNS
+# of the best run stayed between -1.0 and -1.7 ns while the start's slack
+# at placement moved by 1.1 ns between starts of one netlist, so the window
+# of 5% of the period is narrower than the spread between starts.
+export LSU_CLOCK_PERIOD = 11.3
