@@ -631,9 +631,14 @@ configuration).
 
 #. Build the drop's start: ``make lsu-start NETLIST=drop``.
 #. Route the stock configurations from it (``make lsu-run-CONFIG
-   NETLIST=drop``), check the clock window, and write the chosen
-   configuration into the drop's measurement record. The start keeps its
-   stamps, since the record enters them by its period alone.
+   NETLIST=drop``) and check the clock window. Where the slow-corner WNS
+   lies outside 5 to 10% of the period below zero, set the period by the
+   same rule in the drop's measurement record and, equal to it, in its
+   sign-off limits (``signoff/lsu-drop.limits.toml``) and design file
+   (``flow/lsu/design-drop.json``), which the judge reads for the drop in
+   place of the first netlist's; the start and its runs are then made again.
+#. Write the chosen configuration into the drop's measurement record. The
+   start keeps its stamps, since the record enters them by its period alone.
 #. Run the tool with the same configuration file:
    ``make lsu-tool-sdp NETLIST=drop``. ``make lsu-tool-none NETLIST=drop``
    shows that the tool with no trial hands back the start file itself.
@@ -643,13 +648,14 @@ configuration).
    measurement record may differ.
 
 The first netlist's change list is refused on the drop's start, and the
-database is left as it was (``make lsu-drop-refusal``):
+database is left as it was (``make lsu-drop-refusal``, here on the drop's
+start at 10.8 ns):
 
 .. code-block:: text
 
-   refuse: database digest 7de03d4ce11451fdeab1d3749a3fc290f4c6273e16139150c87df3713a2f08a3
+   refuse: database digest 0e6929203d234cf3c8d13f0eec7399d6d6699d8b49b1a0463c932719ac098236
    refuse: change list begins sdp::replay_header -digest 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d -version 1
-   refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 7de03d4ce11451fdeab1d3749a3fc290f4c6273e16139150c87df3713a2f08a3
+   refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 0e6929203d234cf3c8d13f0eec7399d6d6699d8b49b1a0463c932719ac098236
    refuse: the database is unchanged
 
 Errors

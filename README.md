@@ -40,7 +40,7 @@ the engine and then runs, in this order:
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
 | `make test` | the 138 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 11 minutes (650 s at commit `9fd5e6a`, beside four full-size runs; 576 s at `65c454e`).
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 11 minutes (650 s at commit `9fd5e6a`, beside four full-size runs; 576 s at `65c454e`), and 788 s at `5962477` beside two full-size starts.
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -73,7 +73,7 @@ measurement record (clock period and downstream repair configuration) lie in
 |---|---|
 | `make lsu-start` | synthesis, floorplan and global placement of the netlist, the start digest and its figures |
 | `make lsu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]` | the stock downstream flow under a repair configuration of `flow/lsu/repair/` |
-| `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period |
+| `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period, against the netlist's own sign-off limits (`signoff/lsu.limits.toml`, or `signoff/lsu-drop.limits.toml` for the drop); a run is judged again only when its final databases or the judge's inputs change |
 | `make lsu-compare A=base B=candidate [NOISE=rerun] [CONTROL=run]` | as `vu-compare` |
 | `make lsu-sdp RUN=name [CONFIG=name] [SDP_CONFIG=file]` | sdp on the start (`flow/lsu/sdp.cfg`), then the downstream flow with the guard in the measurement record's configuration |
 | `make lsu-tool-sdp` | the tool's run (`RUN=sdp`), judged, with its integrity |
@@ -84,7 +84,7 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
 | `make lsu-bound RUN=name` | the placement bound of a judged run |
 | `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
-| `make lsu-all` | both netlists: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound and the spread runs, then the refusal check |
+| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound and the spread runs, then the refusal check; runs that are up to date are not made again |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
@@ -114,7 +114,9 @@ vu (`runs/vu-handoff.md`), the lsu flow of `e1cc68d` for the clock runs
 files of `e2b8812`, the tool of `83ba7f8` and the repair record of `455a2f9`
 (`runs/lsu-baseline.md`, `runs/lsu-sdp.md`, `runs/lsu-handoff.md`); the
 drop's runs are named in `runs/lsu-drop.md`. The lsu figures were read at
-`614d19a` and later.
+`614d19a` and later. The drop's runs at 10.2 and 10.8 ns and the first
+netlist's figures of the release run were made in a clean clone from the
+files of `5962477` and `403eb35` (`runs/release-2.0.md`).
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -139,7 +141,7 @@ and every full-size run of the first release from a clean clone of release
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start, the tool's run on it, its no-edit run and the refusal of the first change list, but its routed stock runs read 17.8% and 22.4% of the period below zero, so its clock moves to 10.2 ns and its baseline is not made (`runs/lsu-drop.md`); release 2.0 is not made (known issue 13) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); its start and runs at 11.3 ns are not made, so it has no baseline, and release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -292,21 +294,25 @@ not yet built.
     GB each), so `make vu-all` runs three at a time; the release run ran five
     at a time with a script outside the repository that held routers beyond
     the third. The scatter step fails while the tool keeps no array.
-13. The second release is partly built. The drop's routed stock runs at
-    9.3 ns read slow-corner WNS -1.654 ns (drtantenna, 17.8% of the period,
-    TNS -18,148.4 ps) and -2.085 ns (treeonly, 22.4%), outside the window, so
-    by the rule its clock moves to (9.3 + 1.654) / 1.075 = 10.19, so 10.2 ns
-    (`flow/lsu/drop/measure.mk`);
-    its start, baseline configurations, rerun, legalized control, the tool's
-    routed run and its spread runs at that clock are not made. Its default
-    and rebuffer runs stopped in global routing (known issue 25).
-    `make lsu-all` holds every step but has not been run from a clean clone,
-    and release 2.0 is not made. The lsu testbench has no functional or line
-    coverage and was not run on a netlist. The reduced lsu in CI goes through
-    global placement only (known issue 22). The judges of the legalized
-    control and of two spread runs lost their routing check, and the drop's
-    treeonly run its DRC check, to the kernel's out-of-memory handler; their
-    timing and the other checks stand (`runs/lsu-sdp.md`).
+13. The second release is partly built. The drop's clock has moved from
+    9.3 ns to 10.2, 10.8 and now 11.3 ns, each time by the rule from its
+    routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`); its
+    start, baseline configurations, rerun, legalized control, the tool's
+    routed run and its spread runs at 11.3 ns are not made. At 9.3 ns its
+    default and rebuffer runs stopped in global routing (known issue 25); at
+    10.2 and 10.8 ns all five routed. `make lsu-all` has run from a clean
+    clone as far as `runs/release-2.0.md` records: the first netlist's start,
+    baseline, tool's run, no-edit run, rerun and legalized control came out
+    with the recorded digests and figures, while its other three stock
+    configurations, its spread runs and bound, and every drop run at 11.3 ns
+    are still to run, so release 2.0 is not made. The lsu testbench has no
+    functional or line coverage and was not run on a netlist. The reduced
+    lsu in CI goes through global placement only (known issue 22). The
+    judges of two of the first netlist's spread runs lost their routing
+    check, and the drop's treeonly run at 9.3 ns its DRC check, to the
+    kernel's out-of-memory handler; their timing and the other checks stand
+    (`runs/lsu-sdp.md`). The legalized control's routing check, lost the
+    same way before, passed in the release run.
 14. The lsu's first netlist synthesizes to 32,056 cells without buffers
     (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
     the about 24,000 that the requirements give and 1.44 times the 22,290 of
@@ -329,7 +335,11 @@ not yet built.
     routing ends clean. The strict antenna deck and LVS were not run on the
     lsu. The clock period stands in the measurement record and again, as
     sign-off's target and limits, in `flow/lsu/design.json` and
-    `signoff/lsu.limits.toml`, which are changed with it by hand.
+    `signoff/lsu.limits.toml` (the drop's in `flow/lsu/design-drop.json` and
+    `signoff/lsu-drop.limits.toml`), which are changed with it by hand. The
+    drop's stock runs at 10.2 ns were judged against the first netlist's
+    9.3 ns limits, so sign-off's period check failed on them
+    (`runs/lsu-drop.md`).
 17. The order models leave out reset, address generation, alignment and word
     and double sizes; the message model has no rotation, takes the lookup at
     the grant only and allows one load per lane in flight. Each store flips
@@ -391,7 +401,9 @@ not yet built.
     `GRT-0232` after the flow's antenna repair (163 violations, 304 diodes)
     crowded the pin edges. `flow/lsu/repair/drtantenna.mk` repairs antennas
     after detailed routing only; its run on the drop routed with no DRC
-    marker and read WNS -1.654 ns.
+    marker and read WNS -1.654 ns. At 10.2 and 10.8 ns the default and
+    rebuffer runs routed, and drtantenna stays among the drop's stock
+    configurations.
 26. On the lsu the routed TNS moves by tens of ns with a one-site shift of a
     few hundred cells: the baseline routed at -28.3 ns and its five spread
     runs at -65.2 to -111.9 ns, while every configuration meets timing on
@@ -415,3 +427,17 @@ not yet built.
     failing lookup spans all 16 store buffer entries, whose cells global
     placement already keeps close. Nothing on the lsu made the method keep a
     gaining array, and the figures of the drop are not made (known issue 13).
+
+29. The drop's clock window is not met yet. Over three periods the best
+    stock run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns
+    (11.1%) and, on the baseline by TNS, -1.374 ns at 10.8 ns (12.7%), where
+    margin read -1.010 ns (9.3%). The same synthesized netlist read +527.3 ps
+    of setup slack at placement at 10.2 ns and +107.8 ps at 10.8 ns, so the
+    worst path moved by about 1 ns from one start to the next, twice the
+    width of the window at these periods. The cause lies in the flow:
+    timing-driven global placement weights only the nets that it finds
+    critical at its own period, and sign-off reads the store buffer's
+    lookup 0.4 to 0.9 ns worse than the flow's parasitics (known issue 15),
+    so the flow stops repairing paths that sign-off finds failing. The rule
+    was applied again (11.3 ns) and its runs are not made; a flow whose
+    parasitics agree with sign-off's would change both netlists' starts.

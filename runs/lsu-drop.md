@@ -3,11 +3,102 @@
 The drop is the lsu RTL at its second parameter set (LANES 4, LANE_BITS 64,
 ENTRIES 16, FWD_STAGE 2), synthesized afresh by `make lsu-start
 NETLIST=drop` on the first netlist's die, macro placement, pin edges and
-constraint files, at the first netlist's clock of 9.3 ns. It was built with
-four threads from the files of `e2b8812` with `flow/lsu/drop/measure.mk`
-added.
+constraint files. It was first built at the first netlist's clock of
+9.3 ns, then at 10.2, 10.8 and 11.3 ns as its routed stock runs fell outside
+the clock window. The starts at 10.2 and 10.8 ns and their runs were made in
+a clean clone with an empty build folder, side by side with the first
+netlist's release runs (`release-2.0.md`); the start at 11.3 ns and its runs
+are not made yet. The synthesized netlist is the same file at 10.2 and
+10.8 ns (sha256 of `1_2_yosys.v` `f1ad658e...3d11`, 44,888 cells with 3,843
+flip-flops); the starts differ from floorplan on.
 
-## Start
+## At 10.8 ns
+
+The start at 10.8 ns was built by `make lsu-start NETLIST=drop` in the
+same clone at `403eb35`, with four threads.
+
+| item | value |
+|---|---|
+| sha256 of `3_3_place_gp.odb` | `549ad2ec3b1d3cade8f4d1db61a3332a414f35cc7910ac65c16acf8e4eaf3e56` |
+| design digest (`sdp::digest`) | `0e6929203d234cf3c8d13f0eec7399d6d6699d8b49b1a0463c932719ac098236` |
+| cells at global placement, standard-cell area | 45,407, 537,165.8 um2, 61.3% of the core |
+| slow setup WNS / TNS at placement | +107.8 / 0 ps |
+| slow hold WNS / TNS at placement | -720.0 / -279,657.4 ps |
+
+At 10.2 ns the same netlist's start read +527.3 ps: from one start to the
+next the worst path at placement moved by 1.0 ns with the netlist unchanged,
+since timing-driven global placement weights only the nets that it finds
+critical at its own period.
+
+### Stock runs at 10.8 ns
+
+All five routed. Figures from sign-off's timing check, func mode, slow
+corner (TNS with the output `req_ready`); hold is the worst over three
+corners:
+
+| configuration | setup WNS, ns | share of 10.8 ns | register TNS, ns | `req_ready`, ns | TNS, ns | failing endpoints | hold WNS, ns | slew / capacitance pins over, slow |
+|---|---|---|---|---|---|---|---|---|
+| drtantenna | -1.3742 | 12.7% | -84.72 | -0.2392 | -84.96 | 207 | +0.0898 | 14 / 5 |
+| margin | -1.0097 | 9.3% | -93.22 | -0.6242 | -93.84 | 232 | +0.0730 | 24 / 8 |
+| rebuffer | -1.4023 | 13.0% | -103.7 | -0.3343 | -104.0 | 235 | +0.0765 | 29 / 10 |
+| default | -1.4763 | 13.7% | -114.7 | -0.3293 | -115.0 | 237 | +0.0971 | 26 / 6 |
+| treeonly | -2.1398 | 19.8% | -165.7 | -0.1768 | -165.9 | 257 | +0.0822 | 183 / 5 |
+
+```
+fail setup/func/slow_1p08V_125C: -1.3742 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to s0_wdata[36]$_DFFE_PP_/D; 206 of 4398 endpoints miss, by 84.72 ns in all
+fail setup/func/slow_1p08V_125C: -1.0097 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to s0_wdata[124]$_DFFE_PP_/D; 231 of 4398 endpoints miss, by 93.22 ns in all
+```
+
+The judges' other checks were stopped once timing had decided the clock, so
+these runs have no `figures.json`, DRC check or routing check. The flow's
+own final report (`6_corners.rpt`) read the default at -1.0 ns, against
+-0.6 ns at 10.2 ns, so the loss is the flow's own and not only sign-off's
+extraction. Picture of the margin run's placement: `lsu-drop-margin.png`.
+
+Drtantenna has the best TNS and is the baseline on which the window is
+judged; its WNS is 12.7% of the period, outside the window, while margin
+alone lies inside (9.3%). By the rule its paths need 10.8 + 1.374 =
+12.174 ns, and 12.174 / 1.075 = 11.32, so the measurement record holds
+11.3 ns from `c02aeff`. Over 9.3, 10.2 and 10.8 ns the best run's WNS
+stayed between -1.0 and -1.7 ns, so the window of 5% of the period is
+narrower than the spread from one start to the next.
+
+### The tool at 10.8 ns
+
+The tool of `403eb35` with `flow/lsu/sdp.cfg` on this start:
+
+```
+sdp: 0 of 2 trials kept, 8631 datapath cells left to the placer
+```
+
+The start meets setup at placement, so the trials are judged against the
+target of 10% of the period (-972.2 ps target WNS): array a1 on datapath
+50 (9 bits, 934 cells, 18 of them in the array) left the target TNS
+unchanged and a2 on datapath 30 (4 bits, 16 cells) worsened it by 105.2 ps.
+It took 45.0 s. Its datapaths were not named by kind at this start. `make lsu-tool-none NETLIST=drop` gave the start file back
+(`549ad2ec...3e56`), and the first netlist's change list was refused on this
+start:
+
+```
+refuse: database digest 0e6929203d234cf3c8d13f0eec7399d6d6699d8b49b1a0463c932719ac098236
+refuse: change list begins sdp::replay_header -digest 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d -version 1
+refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 0e6929203d234cf3c8d13f0eec7399d6d6699d8b49b1a0463c932719ac098236
+refuse: the database is unchanged
+```
+
+`flow/lsu/settings.sh` at `403eb35` gave the same `shared
+3f1576ee3ea9825db132e2dfa338baad263af88101cbbaff7bf91646e0688e67` line for
+both netlists and `606b2e30...6946` for `flow/lsu/sdp.cfg`; the parameter
+sets read as before and the measurement records
+`63b377dd...4951` (first) and `55f3b9b9...079` (drop, at 10.8 ns).
+
+The tool's routed run, the rerun, the legalized control and the spread runs
+at 10.8 ns were started with margin as the configuration and stopped once
+drtantenna's figures showed that the window was missed; none is recorded.
+
+## At 9.3 ns
+
+### Start
 
 | item | first netlist | drop |
 |---|---|---|
@@ -20,7 +111,7 @@ added.
 | slow setup WNS / TNS at placement | -145.5 / -145.5 ps | -580.0 / -7,382.7 ps |
 | slow hold WNS / TNS at placement | -726.2 / -157,646.6 ps | -719.3 / -277,932.8 ps |
 
-## Stock runs
+### Stock runs
 
 | configuration | result |
 |---|---|
@@ -34,7 +125,7 @@ fail setup/func/slow_1p08V_125C: -2.0849 ns (at least 0), u_sbuf.head[0]$_DFF_PN
 fail output_setup/func/slow_1p08V_125C: -0.45583 ns (at least 0), u_sbuf.young[2]$_DFF_PN0_/Q to req_ready; 1 of 261 endpoints miss, by 0.4558 ns in all
 ```
 
-## The tool on the drop
+### The tool on the drop
 
 The tool ran on the drop's start with the first netlist's configuration file,
 unchanged, and the engine and front end of `83ba7f8`:
@@ -63,7 +154,7 @@ in the response data, which forms datapaths only on the drop. The moved
 forwarding stage shows in the forwarded data, which is a candidate on the
 drop (-574.9 ps at the start) and not on the first netlist.
 
-## Refusal of the first change list
+### Refusal of the first change list
 
 `make lsu-drop-refusal` replays the first netlist's `changes.tcl` on the
 drop's start:
@@ -78,7 +169,7 @@ refuse: the database is unchanged
 The same script on the first netlist's own start accepts the list and exits
 1, which is how the check was seen to fail.
 
-## Nothing selected
+### Nothing selected
 
 `make lsu-tool-none NETLIST=drop` gave the start file back byte for byte:
 
@@ -86,7 +177,7 @@ The same script on the first netlist's own start accepts the list and exits
 lsu-tool-none: the tool's database equals the start (1aefcdeb1808fdccd4abac0dc5b848212154b2fe5cdd978d216d25d35d3a712e)
 ```
 
-## Settings of both netlists
+### Settings of both netlists
 
 `flow/lsu/settings.sh first` and `flow/lsu/settings.sh drop` print the
 sha256 of the tool's configuration and of every flow file read up to the
@@ -110,11 +201,47 @@ The sha256 of `flow/lsu/first/measure.mk` and `flow/lsu/drop/measure.mk`
 follow the records' text, which holds each netlist's period and repair
 configuration; they are given by the same script.
 
-## Clock
+Both routed stock runs at 9.3 ns lie outside the window. From drtantenna,
+the better of the two, the failing paths need 9.3 + 1.654 = 10.954 ns, and
+10.954 / 1.075 = 10.19, so the measurement record moved to 10.2 ns. The
+judge of treeonly at 9.3 ns lost its DRC check to the kernel's
+out-of-memory handler; its timing stands.
 
-Both routed stock runs lie outside the window. From drtantenna, the better
-of the two, the failing paths need 9.3 + 1.654 = 10.954 ns, and
-10.954 / 1.075 = 10.19, so the drop's measurement record now holds 10.2 ns.
-The drop's start, stock runs, rerun, legalized control and the tool's routed
-run at that clock are not made. The judge of treeonly lost its DRC check to
-the kernel's out-of-memory handler; its timing stands.
+## At 10.2 ns
+
+The drop's start at 10.2 ns (sha256 `380662da5d554da34b2b567b35c74006a7187a76d1482bd7bacac1c2d5d49c4f`,
+45,686 cells at global placement, slow setup WNS +527.3 ps and TNS 0 at
+placement) was built with four threads in a clean clone of `5962477`, and
+all five stock configurations were routed from it, side by side with the
+first netlist's runs. None stopped in global routing. The figures are
+sign-off's timing check (`judge/timing/report.json` and its log), func mode,
+slow corner; hold is the worst over the three corners:
+
+| configuration | setup WNS, ns | share of 10.2 ns | setup TNS, ns | failing endpoints | `req_ready`, ns | hold WNS, ns | slew and capacitance misses |
+|---|---|---|---|---|---|---|---|
+| default | -1.1355 | 11.1% | -119.0 | 328 | -0.3025 | +0.1014 | 1 and 1 |
+| margin | -1.1321 | 11.1% | -109.6 | 299 | -0.3032 | +0.1012 | 9 and 1 |
+| drtantenna | -1.1439 | 11.2% | -108.9 | 321 | -0.2451 | +0.1067 | 1 and 1 |
+| rebuffer | -1.4222 | 13.9% | -147.5 | 354 | -0.2652 | +0.0941 | 1 and 1 |
+| treeonly | -1.6951 | 16.6% | -183.4 | 368 | -0.2688 | +0.0967 | 224 over three corners and 0 |
+
+```
+fail setup/func/slow_1p08V_125C: -1.1355 ns (at least 0), u_sbuf.head[3]$_DFF_PN0_/Q to s0_wdata[239]$_DFFE_PP_/D; 328 of 4398 endpoints miss, by 119 ns in all
+fail setup/func/slow_1p08V_125C: -1.1439 ns (at least 0), u_sbuf.head[1]$_DFF_PN0_/Q to r_forward_data[17]$_DFF_P_/D; 321 of 4398 endpoints miss, by 108.9 ns in all
+```
+
+Placement, routing and equivalence passed on all five. The DRC checks were
+stopped once the timing had decided the clock, and the judges' own timing
+sessions were not run, so these runs have no `figures.json`. Sign-off's
+period check failed on all five against the first netlist's 9.3 ns, since
+the drop was then judged against the first netlist's limits; each netlist
+now has its own (`signoff/lsu-drop.limits.toml`). Picture of the default
+run's placement: `lsu-drop-clock-10.2.png`.
+
+All five lie outside the window, the best at 11.1%. The paths need more
+time as the period grows, since the flow repairs less: drtantenna needed
+10.954 ns at 9.3 ns and 10.2 + 1.144 = 11.344 ns at 10.2 ns, 0.433 ns more
+for each ns of period. On that line, need(P) = 11.344 + 0.433 (P - 10.2),
+a WNS of 7.5% of the period asks need(P) = 1.075 P, so 6.927 = 0.642 P
+and P = 10.79, so 10.8 ns, with the window between 10.39 ns (10%) and
+11.23 ns (5%). The measurement record holds 10.8 ns from `403eb35`.

@@ -1,0 +1,66 @@
+# lsu: release 2.0 run from a clean clone (in progress)
+
+Release 2.0 is not made. This record holds the release run as far as it
+has gone: a fresh `git clone` of the repository on a new machine (15 cores,
+48 GB) whose build cache was empty, with `build/` a link to an empty folder
+outside the checkout, started at `5962477` and pulled forward to `403eb35`
+and `c02aeff` as the drop's clock moved. The runs were started by the
+targets that `make lsu-all` runs (`lsu-start`, `lsu-run-CONFIG`,
+`lsu-tool-none`, `lsu-tool-sdp`, `lsu-legal-control`, `lsu-noise`,
+`lsu-drop-refusal`), given by hand in the order that the drop's clock
+check needs, under one job server outside the repository. Since
+`5962477` a run whose stages and judge are up to date is not made again, so
+`make lsu-all` in the same folder goes on from where these runs stopped.
+
+## First netlist
+
+The start was rebuilt in about 4 minutes with four threads, and its file
+and its design digest are the recorded ones:
+
+| figure | recorded (`runs/lsu-start.md`, `runs/lsu-baseline.md`, `runs/lsu-sdp.md`) | release run |
+|---|---|---|
+| start sha256, `3_3_place_gp.odb` | `6b154c4b...a92e` | `6b154c4b9ed78f005d57cb77d1bb0ac6acc8f58f2a401eb388ac4e14ceaca92e` |
+| design digest | `18d5af89...498d` | `18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d` (from the change list's header) |
+| start, slow setup WNS / TNS, hold WNS / TNS | -145.5 / -145.5, -726.2 / -157,646.6 ps | the same |
+| cells at global placement, area | 41,453, 477,446.7 um2 | the same |
+| rebuffer final DEF and netlist | `350c3bfb...`, `de849921...` | `350c3bfb80e5...75074`, `de8499218d1e...33d46` |
+| rebuffer, func slow TNS / WNS | -28,257.7 / -660.38 ps | -28,257.7 / -660.38 ps (`figures.json`) |
+| rebuffer: failing endpoints, slew misses, hold slack slow / fast, DRC, overflow, equivalence | 138, 3, 0.217 / 0.126 ns, 0, 0, pass | 138, 3, 0.217 / 0.126 ns, 0, 0, pass |
+| rebuffer cell area | 555,366.1 um2 | 555,366.1 um2 (wire 3,004,873.9 um) |
+| tool with no trial | start file | `lsu-tool-none: the tool's database equals the start (6b154c4b...a92e)` |
+| tool's run (`flow/lsu/sdp.cfg`) | 0 of 5 kept, equal to rebuffer | `sdp: 0 of 5 trials kept, 5861 datapath cells left to the placer`; final DEF and netlist equal to rebuffer's, and every figure |
+| rerun of rebuffer | equal DEF and netlist | equal DEF and netlist; sign-off timing -0.66038 ns, 27.95 + 0.306 ns of TNS |
+| legalized control | -65,691.4 / -1,021.91 ps; routing check lost | sign-off timing -1.0219 ns, 65.51 + 0.178 ns of TNS; routing check passed this time |
+
+The rerun's and the legalized control's judges were still in their DRC
+checks when this record was written, so their `figures.json` is not read
+here; the figures above are sign-off's timing check. The default, margin
+and treeonly configurations were started late in the session and are not
+routed yet.
+
+## Drop
+
+The drop's start was rebuilt at 10.2 ns, whose five stock runs all routed
+and read 11.1% to 16.6% of the period below zero, then at 10.8 ns, where the
+baseline (drtantenna) read 12.7% (`runs/lsu-drop.md`). Its clock now stands at
+11.3 ns, where its start and stock runs were started at the end of the
+session. The refusal of the first change list on the 10.8 ns start passed
+(`refuse: refused, SDP-008 ...`, `refuse: the database is unchanged`).
+
+## Not yet run
+
+The drop's start and stock runs at 11.3 ns, its choice of configuration, its
+rerun, no-edit run, legalized control, the tool's run and the spread runs;
+the first netlist's default, margin and treeonly runs; the judges' DRC of the
+rerun and the legalized control; the placement bound and the spread runs of
+the first netlist. Release 2.0 is made once these are read against the
+README.
+
+## Machine
+
+Seven to nine runs went side by side with four threads each. With five
+drop judges and four first-netlist judges running at once, memory ran out
+(no run was killed by the kernel): a script outside the repository that
+held the youngest heavy process with `SIGSTOP` kept memory from growing but
+could not free it, and the drop's judges at 10.8 ns were ended to let the
+others go on.
