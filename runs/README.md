@@ -27,8 +27,16 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-clock-paths.md` | the clock paths of the failing endpoints of the baseline configurations, `make vu-clock-paths` | 42 of the baseline's 74 failing endpoints share only the root of the tree (mean skew -35.0 ps); equal clock arrivals could give back 1,652.6 ps, 52.3% of the TNS; the 5% derates make 92% of it |
 | `vu-launch-probe.md` | clock probe: the operand (launch) registers of the product lanes gathered at their product (capture) registers, at spread 0.3 and onto the nearest capture register, both routed | 879.7 and 826.3 ps of TNS worse than the baseline; the longer operand nets cost more than the 4 to 10 ps of skew given back |
 | `vu-bound-2.md` | placement bound of the second start's baseline | 3,151.7 ps of the 3,157.2 ps TNS is wire-dependent, above a third of the TNS (1,052.4 ps) |
+| `vu-handoff.md` | the tool with and without hand-off legalization on the vu's second start, and the legalized control routed again | nothing kept either way; with the setting on the tool writes the legalized control's database, which routed again at TNS -2,798.86 ps and WNS -97.67 ps |
+| `lsu-clock.md` | lsu first netlist: default runs at 7.5, 8.5 and 9.0 ns that set the clock | 9.3 ns |
+| `lsu-start.md` | lsu first netlist: the frozen start at 9.3 ns | digest `6b154c4b...a92e` and start figures |
+| `lsu-baseline.md` | lsu first netlist: four stock configurations, rerun, no-edit run and bound | rebuffer is the baseline (TNS -28,257.7 ps, WNS -660.38 ps); the bound saturates at the whole TNS |
+| `lsu-sdp.md` | lsu first netlist: the tool under three settings, the legalized control and five spread runs | nothing kept, so the routed result is the baseline; setup bars missed; spread runs -65.2 to -111.9 ns |
+| `lsu-handoff.md` | hand-off legalization samples on vu and lsu | default stays 0 |
+| `lsu-drop.md` | the drop at 9.3, 10.2, 10.8 and 11.3 ns: starts, stock runs, the tool, refusal and settings digests | clock window missed at 9.3, 10.2 and 10.8 ns; 11.3 ns not yet judged |
+| `release-2.0.md` | the release run from a clean clone, as far as it has gone | the first netlist's start, baseline, tool's run, no-edit run, rerun and legalized control reproduced; release 2.0 not made |
 
-`vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
+`vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, the `lsu-*.png` pictures, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`, `sdp-vu-4.png` and `sdp-vu-5-*.png`
 pictures are drawn from a run's snapshot and plan by
 `flow/vu/plan_picture.py`.

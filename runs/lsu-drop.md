@@ -7,10 +7,22 @@ constraint files. It was first built at the first netlist's clock of
 9.3 ns, then at 10.2, 10.8 and 11.3 ns as its routed stock runs fell outside
 the clock window. The starts at 10.2 and 10.8 ns and their runs were made in
 a clean clone with an empty build folder, side by side with the first
-netlist's release runs (`release-2.0.md`); the start at 11.3 ns and its runs
-are not made yet. The synthesized netlist is the same file at 10.2 and
+netlist's release runs (`release-2.0.md`), as was the start at 11.3 ns,
+whose stock runs are not judged yet. The synthesized netlist is the same file at 10.2 and
 10.8 ns (sha256 of `1_2_yosys.v` `f1ad658e...3d11`, 44,888 cells with 3,843
 flip-flops); the starts differ from floorplan on.
+
+## At 11.3 ns
+
+The start at 11.3 ns was built in the release clone at `c02aeff`: sha256
+`56e4ab9eb8265fa0bcfcd7af547a722697b764b30a0e7e3fc9a155a84e378431`, the same
+synthesized netlist again (`f1ad658e...3d11`), 45,309 cells at global
+placement, 535,890.3 um2 (61.2% of the core), slow setup WNS +678.3 ps and
+TNS 0 at placement, hold WNS -720.2 ps. `make lsu-tool-none NETLIST=drop`
+gave the start file back (`lsu-tool-none: the tool's database equals the
+start (56e4ab9e...8431)`). Its five stock runs were in detailed routing when
+the session ended; none is judged, and the clock window at 11.3 ns is not
+known.
 
 ## At 10.8 ns
 

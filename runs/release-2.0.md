@@ -29,14 +29,22 @@ and its design digest are the recorded ones:
 | rebuffer cell area | 555,366.1 um2 | 555,366.1 um2 (wire 3,004,873.9 um) |
 | tool with no trial | start file | `lsu-tool-none: the tool's database equals the start (6b154c4b...a92e)` |
 | tool's run (`flow/lsu/sdp.cfg`) | 0 of 5 kept, equal to rebuffer | `sdp: 0 of 5 trials kept, 5861 datapath cells left to the placer`; final DEF and netlist equal to rebuffer's, and every figure |
-| rerun of rebuffer | equal DEF and netlist | equal DEF and netlist; sign-off timing -0.66038 ns, 27.95 + 0.306 ns of TNS |
-| legalized control | -65,691.4 / -1,021.91 ps; routing check lost | sign-off timing -1.0219 ns, 65.51 + 0.178 ns of TNS; routing check passed this time |
+| rerun of rebuffer | equal DEF and netlist, equal figures | equal DEF and netlist (`make lsu-noise` passed its digest check), and every figure of `figures.json` equal to rebuffer's: TNS -28,257.7 ps, WNS -660.38 ps, 138 endpoints, DRC 0 |
+| legalized control | -65,691.4 / -1,021.91 ps, 224 endpoints; routing check lost | -65,691.4 / -1,021.91 ps, 224 endpoints, DRC 0, equivalence pass, overflow 0, 5 capacitance misses; routing check passed this time |
 
-The rerun's and the legalized control's judges were still in their DRC
-checks when this record was written, so their `figures.json` is not read
-here; the figures above are sign-off's timing check. The default, margin
-and treeonly configurations were started late in the session and are not
-routed yet.
+The legalized control's start was the same legalized database as before
+(`legalize_start: legal digest 642153f3...1f07`, 41,453 cells moved, 182,763.3
+um in all, largest 27.36 um). The compare step on the rerun gave:
+
+```
+setup TNS func, ps                             -28257.7       -28257.7            >= -18838.5  MISS
+setup WNS func, ps                               -660.4         -660.4              >= -660.4  pass
+cell area, um2                                 555366.1       555366.1  within 1%, now +0.00%  pass
+baseline rebuffer, candidate rerun, noise from rebuffer
+```
+
+The default, margin and treeonly configurations were started late in the
+session and are not judged yet.
 
 ## Drop
 
