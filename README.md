@@ -40,7 +40,7 @@ the engine and then runs, in this order:
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
 | `make test` | the 138 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 11 minutes (650 s at commit `9fd5e6a`, beside four full-size runs; 576 s at `65c454e`), and 788 s at `5962477` beside two full-size starts.
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 14 minutes: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, and 811 s at `8dc77e2` beside eight full-size runs.
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -126,7 +126,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 138 CTest tests, all passing in a local build of the working tree of `83ba7f8` (`setup_target_*`, `noedit_*` new); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 138 CTest tests, all passing in a clean CI run at `5962477` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
