@@ -440,5 +440,7 @@ not yet built.
     critical at its own period, and sign-off reads the store buffer's
     lookup 0.4 to 0.9 ns worse than the flow's parasitics (known issue 15),
     so the flow stops repairing paths that sign-off finds failing. The rule
-    was applied again (11.3 ns) and its runs are not judged; a flow whose
+    was applied again (11.3 ns), where sign-off read default -1.516 ns
+    (13.4%), margin -1.584 ns and treeonly -1.278 ns (11.3%), so the
+    routed WNS stays near -1.3 to -1.6 ns whatever the period; a flow whose
     parasitics agree with sign-off's would change both netlists' starts.

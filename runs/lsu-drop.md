@@ -20,9 +20,17 @@ synthesized netlist again (`f1ad658e...3d11`), 45,309 cells at global
 placement, 535,890.3 um2 (61.2% of the core), slow setup WNS +678.3 ps and
 TNS 0 at placement, hold WNS -720.2 ps. `make lsu-tool-none NETLIST=drop`
 gave the start file back (`lsu-tool-none: the tool's database equals the
-start (56e4ab9e...8431)`). Its five stock runs were in detailed routing when
-the session ended; none is judged, and the clock window at 11.3 ns is not
-known.
+start (56e4ab9e...8431)`). At the end of the session three of its five
+stock runs had sign-off's timing check read (no other check, no
+`figures.json`): default -1.5161 ns (13.4% of the period, register TNS
+-110.1 ns over 217 endpoints), margin -1.5841 ns (14.0%, -155.3 ns over
+330) and treeonly -1.2775 ns (11.3%, -83.79 ns over 177); drtantenna and
+rebuffer were not judged. All three lie outside the window: the routed WNS
+stays near -1.3 to -1.6 ns whatever the period (known issue 29).
+
+```
+fail setup/func/slow_1p08V_125C: -1.5161 ns (at least 0), a_valid[0]$_DFF_PN0_/Q to u_sbuf.data[32]$_DFFE_PP_/D; 217 of 4398 endpoints miss, by 110.1 ns in all
+```
 
 ## At 10.8 ns
 
