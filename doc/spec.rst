@@ -1212,7 +1212,8 @@ Each array cell carries the database properties ``sdp_master`` (its master
 at the time of the run) and ``sdp_site`` (planned x, y and orientation).
 Repair resizes PLACED and FIXED cells alike and adds buffers that join no
 group, so the flow calls the guard around every detailed placement
-downstream:
+downstream, and around antenna repair, which places its diodes by
+detailed placement:
 
 * ``sdp::guard_begin`` sets LOCKED every array cell whose master is still
   ``sdp_master``. Resized cells stay PLACED and, like new buffers that lie in
@@ -1257,6 +1258,22 @@ and never grows a region:
    group, and its sites are then taken.
 5. A candidate that no run holds stays outside the group, and detailed
    placement moves it out of the region.
+
+Detailed placement's region check finds the row of a cell as its height in
+rows above the core's lower edge, while its grid numbers the rows from the
+lowest row. On a floorplan whose lowest row lies above the core's lower edge,
+as where rows are left out under macros along that edge, every group cell is
+then looked for on a row too high: the check fails with ``DPL-0008`` and
+``DPL-0033`` although each cell lies inside its box, or the row lies past the
+grid and OpenROAD stops with a range error. While the tool's groups are on
+the design, ``sdp::core_begin`` therefore sets the core's lower edge to the
+lowest row's, and ``sdp::core_end`` puts the core back; calls may nest, and
+only the outermost raises and restores. ``guard_begin`` calls
+``core_begin``, ``guard_end`` calls ``core_end``, the flow's hook runs
+``check_placement`` between the two, and the hand-off legalization runs its
+steps between them too. On a design without the tool's groups, or whose
+lowest row lies on the core's lower edge, the core is not changed, and after
+each step it is the core that the design had before it.
 
 Every call of ``guard_begin`` on a database with the tool's groups prints
 ``guard: N array cells locked, A of C buffers in array regions adopted, R

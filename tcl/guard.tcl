@@ -1,5 +1,7 @@
 namespace eval sdp {
   variable guard_locked {}
+  variable core_saved {}
+  variable core_depth 0
 }
 
 proc sdp::array_groups {} {
@@ -30,6 +32,7 @@ proc sdp::guard_begin {} {
   if {[llength $groups] == 0} {
     return 0
   }
+  sdp::core_begin
   set padding 0
   if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]
       && [string is integer -strict $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
@@ -293,10 +296,67 @@ proc sdp::lock_unresized {members} {
   }
 }
 
+# Detailed placement's region check finds a cell's row as its height in
+# rows above the core's lower edge, while its grid numbers the rows from the
+# lowest one. Where no row runs along the core's lower edge (rows left out
+# under macros there), every group cell is looked for that many rows too high
+# and fails the check (DPL-0008, then DPL-0033), or lies past the grid's last
+# row (a range error). While the tool's groups are on the design, the core's
+# lower edge is therefore raised to the lowest row for each detailed
+# placement step and its check, and put back after it. Calls may nest: only
+# the outermost raises and puts back. Returns 1 when this call raised it.
+proc sdp::core_begin {} {
+  variable core_saved
+  variable core_depth
+  incr core_depth
+  if {$core_depth > 1} {
+    return 0
+  }
+  set core_saved {}
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [llength [sdp::array_groups]] == 0} {
+    return 0
+  }
+  set lowest ""
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$lowest eq "" || $y < $lowest} {
+      set lowest $y
+    }
+  }
+  set core [$block getCoreArea]
+  if {$lowest eq "" || $lowest <= [$core yMin] || $lowest >= [$core yMax]} {
+    return 0
+  }
+  set core_saved [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set raised [odb::Rect]
+  $raised init [$core xMin] $lowest [$core xMax] [$core yMax]
+  $block setCoreArea $raised
+  return 1
+}
+
+# puts back the core that core_begin raised; returns 1 when it did
+proc sdp::core_end {} {
+  variable core_saved
+  variable core_depth
+  if {$core_depth > 0} {
+    incr core_depth -1
+  }
+  if {$core_depth > 0 || [llength $core_saved] != 4} {
+    return 0
+  }
+  set core [odb::Rect]
+  $core init {*}$core_saved
+  set core_saved {}
+  [ord::get_db_block] setCoreArea $core
+  return 1
+}
+
 # after it: the cells that guard_begin locked are placed again; in a process
 # that did not run guard_begin, every locked array cell is
 proc sdp::guard_end {} {
   variable guard_locked
+  sdp::core_end
   set block [ord::get_db_block]
   if {[info exists guard_locked] && [llength $guard_locked] > 0} {
     set cells [lmap name $guard_locked {$block findInst $name}]

@@ -50,7 +50,9 @@ proc sdp::legalize_around {locked} {
     $inst setPlacementStatus LOCKED
   }
 
+  sdp::core_begin
   set failed [catch {sdp::legalize_design} message]
+  sdp::core_end
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
   }

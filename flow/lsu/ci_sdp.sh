@@ -48,7 +48,9 @@ done
 cat >"$run/check.tcl" <<TCL
 source $root/tcl/sdp.tcl
 read_db $root/$results/5_1_grt.odb
+sdp::core_begin
 check_placement -verbose
+sdp::core_end
 puts "integrity: [sdp::integrity -out $root/$run/integrity.txt]"
 TCL
 openroad -no_init -no_splash -exit "$run/check.tcl" >"$run/check.log" 2>&1 ||

@@ -37,8 +37,9 @@ the engine and then runs, in this order:
 | `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
 | `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `flow/lsu/ci.sh` | the reduced lsu through synthesis and global placement on the first netlist's die, positive estimated setup slack at both corners, and its constraints by `signoff run --early` |
+| `flow/lsu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
-| `make test` | the 138 CTest tests |
+| `make test` | the 139 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 14 minutes: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, and 811 s at `8dc77e2` beside eight full-size runs.
 
@@ -116,7 +117,9 @@ files of `e2b8812`, the tool of `83ba7f8` and the repair record of `455a2f9`
 drop's runs are named in `runs/lsu-drop.md`. The lsu figures were read at
 `614d19a` and later. The drop's runs at 10.2 and 10.8 ns and the first
 netlist's figures of the release run were made in a clean clone from the
-files of `5962477` and `403eb35` (`runs/release-2.0.md`).
+files of `5962477` and `403eb35` (`runs/release-2.0.md`); both starts, the
+drop's stock runs at 11.3 ns and the refusal were made again in a clean
+clone at `66bca73` on a new machine.
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -126,7 +129,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 138 CTest tests, all passing in a clean CI run at `5962477` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 139 CTest tests; `guard_core_edge_sram1` is new and fails on the guard of `66bca73`; the other 138 passed in clean CI runs at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -141,7 +144,7 @@ and every full-size run of the first release from a clean clone of release
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); its start at 11.3 ns is built and its stock runs are not judged, so it has no baseline, and release 2.0 is not made (known issues 13 and 29) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, three stock runs read 11.3% to 14.0% and two were not read, so it has no baseline yet. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`), whose run stopped in detailed placement on a fault of OpenROAD's region check that the guard now works around (known issue 22); release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -297,9 +300,10 @@ not yet built.
 13. The second release is partly built. The drop's clock has moved from
     9.3 ns to 10.2, 10.8 and now 11.3 ns, each time by the rule from its
     routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`); its
-    start at 11.3 ns is built, and its stock runs, baseline, rerun,
-    legalized control, the tool's routed run and its spread runs at that
-    clock are not made. At 9.3 ns its
+    start at 11.3 ns is built and its five stock runs are routed, of which
+    three have sign-off's timing read; its baseline, rerun, legalized
+    control, the tool's routed run (which now keeps an array) and its scatter
+    runs at that clock are not made. At 9.3 ns its
     default and rebuffer runs stopped in global routing (known issue 25); at
     10.2 and 10.8 ns all five routed. `make lsu-all` has run from a clean
     clone as far as `runs/release-2.0.md` records: the first netlist's start,
@@ -308,7 +312,7 @@ not yet built.
     configurations, its spread runs and bound, and every drop run at 11.3 ns
     are still to run, so release 2.0 is not made. The lsu testbench has no
     functional or line coverage and was not run on a netlist. The reduced
-    lsu in CI goes through global placement only (known issue 22). The
+    lsu in CI now goes through the tool to global routing (known issue 22). The
     judges of two of the first netlist's spread runs lost their routing
     check, and the drop's treeonly run at 9.3 ns its DRC check, to the
     kernel's out-of-memory handler; their timing and the other checks stand
@@ -379,15 +383,22 @@ not yet built.
     tree was undone, when the repair counted 43,132 drivers against 42,171.
     The undo leaves objects that the design digest, which covers instances
     and connections, does not see. The lsu confirms on a scratch route.
-22. `flow/lsu/ci_sdp.sh`, the reduced lsu through the tool, the guard and
-    global routing, stops in the flow's detailed placement: `check_placement`
-    ends with a range error inside OpenROAD (`vector::_M_range_check`) on a
-    region that lies above the rows that the lsu's floorplan cuts under the
-    lower banks, and a one-cell region shows the same error with no array of
-    the tool. So no lsu run in which the tool keeps an array can pass
-    detailed placement, and the script is not in CI. The reduced lsu's CI
-    start is placed with `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size
-    starts, to keep CI short.
+22. OpenROAD's detailed placement finds a group cell's row in its region
+    check by counting rows from the core's lower edge, while its grid counts
+    them from the lowest row. The lsu's rows start 43 rows above the core's
+    lower edge, under the lower banks, so every array cell failed the check
+    (`DPL-0008`, then `DPL-0033`) or fell off the grid (a range error). The
+    guard now raises the core's lower edge to the lowest row around each
+    detailed placement, antenna repair and placement check while the tool's
+    groups are on the design, and puts it back after (`sdp::core_begin`,
+    test `guard_core_edge_sram1`, which fails on the guard of `66bca73`), so
+    the reduced lsu through the tool (`flow/lsu/ci_sdp.sh`) passes and is in
+    CI. The fault itself stays in OpenROAD: a `check_placement` run outside
+    the guard's hook, as in a sign-off check, still fails on an lsu design
+    with the tool's groups, and no full-size lsu run with a kept array has
+    been routed or judged yet. The reduced lsu's CI start is placed with
+    `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size starts, to keep CI
+    short.
 23. On the full lsu the crossbar's bank registers (`u_xbar.bank_din`,
     `u_xbar.bank_bm`) come out as words of two bits, below `min_width`, so
     no datapath reaches an SRAM word and R21's tiers and R22's reserve were
@@ -426,8 +437,13 @@ not yet built.
     cause is the same as on the vu: arrays derived from global placement
     lengthen the wire of the lanes that they align, and on the lsu the
     failing lookup spans all 16 store buffer entries, whose cells global
-    placement already keeps close. Nothing on the lsu made the method keep a
-    gaining array, and the figures of the drop are not made (known issue 13).
+    placement already keeps close. On the first netlist nothing made the
+    method keep a gaining array. On the drop's start at 11.3 ns it kept one
+    (the store buffer's `older_mask` bits, 7.5 ps of target TNS at
+    placement, `runs/lsu-drop.md`), but that start meets timing at
+    placement, so the gain is against the target of 10% of the period, and
+    the run has not been routed past the fault of known issue 22; the
+    figures of the drop are not made (known issue 13).
 
 29. The drop's clock window is not met yet. Over three periods the best
     stock run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns
@@ -443,4 +459,6 @@ not yet built.
     was applied again (11.3 ns), where sign-off read default -1.516 ns
     (13.4%), margin -1.584 ns and treeonly -1.278 ns (11.3%), so the
     routed WNS stays near -1.3 to -1.6 ns whatever the period; a flow whose
-    parasitics agree with sign-off's would change both netlists' starts.
+    parasitics agree with sign-off's would change both netlists' starts. A
+    second clean clone at `66bca73` rebuilt the 11.3 ns start with the same
+    digest and its default and margin runs with the same readings.

@@ -7,8 +7,7 @@ constraint files. It was first built at the first netlist's clock of
 9.3 ns, then at 10.2, 10.8 and 11.3 ns as its routed stock runs fell outside
 the clock window. The starts at 10.2 and 10.8 ns and their runs were made in
 a clean clone with an empty build folder, side by side with the first
-netlist's release runs (`release-2.0.md`), as was the start at 11.3 ns,
-whose stock runs are not judged yet. The synthesized netlist is the same file at 10.2 and
+netlist's release runs (`release-2.0.md`), as was the start at 11.3 ns. The synthesized netlist is the same file at 10.2 and
 10.8 ns (sha256 of `1_2_yosys.v` `f1ad658e...3d11`, 44,888 cells with 3,843
 flip-flops); the starts differ from floorplan on.
 
@@ -18,18 +17,96 @@ The start at 11.3 ns was built in the release clone at `c02aeff`: sha256
 `56e4ab9eb8265fa0bcfcd7af547a722697b764b30a0e7e3fc9a155a84e378431`, the same
 synthesized netlist again (`f1ad658e...3d11`), 45,309 cells at global
 placement, 535,890.3 um2 (61.2% of the core), slow setup WNS +678.3 ps and
-TNS 0 at placement, hold WNS -720.2 ps. `make lsu-tool-none NETLIST=drop`
-gave the start file back (`lsu-tool-none: the tool's database equals the
-start (56e4ab9e...8431)`). At the end of the session three of its five
-stock runs had sign-off's timing check read (no other check, no
-`figures.json`): default -1.5161 ns (13.4% of the period, register TNS
--110.1 ns over 217 endpoints), margin -1.5841 ns (14.0%, -155.3 ns over
-330) and treeonly -1.2775 ns (11.3%, -83.79 ns over 177); drtantenna and
-rebuffer were not judged. All three lie outside the window: the routed WNS
-stays near -1.3 to -1.6 ns whatever the period (known issue 29).
+TNS 0 at placement, hold WNS -720.2 ps. On a new machine with an empty build
+folder, a fresh clone at `66bca73` rebuilt it with the same sha256 and
+figures, and `make lsu-tool-none NETLIST=drop` again gave the start file back
+(`lsu-tool-none: the tool's database equals the start (56e4ab9e...8431)`).
+Its design digest is `56cd8a45e5a7b2e5f71542cb977a9929be0e15a91cf766c377fb871df3608e26`.
+
+### Stock runs at 11.3 ns
+
+All five routed in the clean clone at `66bca73`. Sign-off's timing check,
+func mode, slow corner:
+
+| configuration | setup WNS, ns | share of 11.3 ns | register TNS, ns | failing endpoints | `req_ready`, ns |
+|---|---|---|---|---|---|
+| treeonly | -1.2775 | 11.3% | -83.79 | 177 | -0.4507 |
+| default | -1.5161 | 13.4% | -110.1 | 217 | -0.5837 |
+| margin | -1.5841 | 14.0% | -155.3 | 330 | -0.6392 |
+| rebuffer | not read | | | | |
+| drtantenna | not read | | | | |
+
+Default and margin read the same figures as in the first build of this
+start. The judges of rebuffer and drtantenna were started late and had not
+read timing when this record was written, so the drop has no baseline at
+11.3 ns yet, and the three runs read lie outside the window again: the
+routed WNS stays near -1.3 to -1.6 ns whatever the period (known issue 29).
 
 ```
+fail setup/func/slow_1p08V_125C: -1.2775 ns (at least 0), a_store[1]$_DFFE_PP_/Q to u_sbuf.word[9]$_DFFE_PP_/D; 177 of 4398 endpoints miss, by 83.79 ns in all
 fail setup/func/slow_1p08V_125C: -1.5161 ns (at least 0), a_valid[0]$_DFF_PN0_/Q to u_sbuf.data[32]$_DFFE_PP_/D; 217 of 4398 endpoints miss, by 110.1 ns in all
+```
+
+### The tool at 11.3 ns
+
+With `flow/lsu/sdp.cfg` unchanged, the tool kept an array on the lsu for the
+first time (353.1 s):
+
+```
+sdp: 1 of 3 trials kept, 7683 datapath cells left to the placer
+trial 1 arrays a1: undone, tns -11.778, 9.3 s (plan 0.0 s, 98 cells moved, 182 nets estimated again), reserve 9 hold cells, 555 endpoints with negative hold
+trial 2 arrays a2: kept, 9.9 s (plan 0.0 s, 66 cells moved, 115 nets estimated again), reserve 5 hold cells, 555 endpoints with negative hold
+trial 3 arrays a3: dropped at the confirmation, tns -6.834
+```
+
+The kept array `a2` is datapath 39, 19 cells over six bits, the store
+buffer's `u_sbuf.older_mask` registers (bits 19, 20, 22, 23, 27 and 31) with
+their next-state gates, placed in one part between x 1055.5 and 1115.5 um
+over rows 49 to 84. Its gain at placement is small: the start meets timing
+at zero, so the trials were judged against the target of 10% of the period,
+and `a2` moved the target TNS from -4,035.4 to -4,028.0 ps. The derived
+array's wire is 1.058 times its global placement wire.
+
+### Detailed placement failed on the kept array
+
+The tool's run (`make lsu-sdp NETLIST=drop RUN=sdp CONFIG=drtantenna`)
+stopped in the flow's detailed placement, although the guard had locked
+every array cell on its planned site and each lay inside its region box:
+
+```
+guard: 19 array cells locked, 0 of 0 buffers in array regions adopted, 0 group cells without room released
+[WARNING DPL-0008] Region placement check failed (19).
+[ERROR DPL-0033] detailed placement checks failed.
+```
+
+OpenROAD's region check finds the row of a cell as its height in rows above
+the core's lower edge, while its placement grid numbers the rows from the
+lowest row. The lsu's core starts at y 18.9 um and its lowest row at
+181.44 um, under the lower banks, so each array cell was looked for 43 rows
+too high, outside its box. On the failed database, `check_placement`
+passed once the core's lower edge was set to the lowest row. The same fault
+gave the range error of the reduced lsu (known issue 22), whose regions lay
+higher above the lowest row.
+
+The guard now raises the core's lower edge to the lowest row around each
+detailed placement, antenna repair and placement check while the tool's
+groups are on the design, and puts it back after. Antenna repair joined the
+guarded steps because the reduced lsu then stopped in global routing with
+`DPL-0017` on a locked array cell: `repair_antennas` legalizes its diodes by
+detailed placement, outside the guard. With both changes, the flow's
+detailed placement on the failed run's input passed with every array cell
+on its site (`sdp::integrity` 1.0000), and the reduced lsu through the tool
+passed to global routing with no overflow. The tool's run on the drop has
+not been routed again with the fixed guard.
+
+### Refusal at 11.3 ns
+
+The first netlist's change list, made again in the same clone (`sdp: 0 of 5
+trials kept`), was refused on the 11.3 ns start:
+
+```
+refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 56cd8a45e5a7b2e5f71542cb977a9929be0e15a91cf766c377fb871df3608e26
+refuse: the database is unchanged
 ```
 
 ## At 10.8 ns

@@ -55,6 +55,24 @@ baseline (drtantenna) read 12.7% (`runs/lsu-drop.md`). Its clock now stands at
 session. The refusal of the first change list on the 10.8 ns start passed
 (`refuse: refused, SDP-008 ...`, `refuse: the database is unchanged`).
 
+## Second clean clone
+
+The machine was replaced between sessions and its build cache came back
+empty, so a fresh clone at `66bca73` rebuilt both starts side by side in
+about 4 minutes, with the recorded sha256 (`6b154c4b...a92e` and
+`56e4ab9e...8431`) and start figures. `make lsu-tool-none` gave each start
+file back, the first netlist's tool run again kept 0 of 5 trials, and the
+first change list was refused on the drop's start with SDP-008. The drop's
+five stock runs at 11.3 ns and the first netlist's default and margin runs
+were routed; sign-off's timing read the drop's default, margin and treeonly
+as in the first build (`lsu-drop.md`). On this start the tool kept an array
+on the drop (1 of 3 trials), and its run stopped in detailed placement on a
+fault of OpenROAD's region check, which the guard now works around (README,
+known issue 22). The remaining judges were still running at the end of the
+session. A script outside the repository held judges back by a count of
+processes that saw each judge twice, so four routed runs waited for about
+80 minutes before their judges were started by hand.
+
 ## Not yet run
 
 The drop's start and stock runs at 11.3 ns, its choice of configuration, its
