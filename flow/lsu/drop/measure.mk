@@ -26,4 +26,17 @@
 # of the best run stayed between -1.0 and -1.7 ns while the start's slack
 # at placement moved by 1.1 ns between starts of one netlist, so the window
 # of 5% of the period is narrower than the spread between starts.
+#
+# At 11.3 ns sign-off read treeonly -1.278 ns (11.3%), default -1.516 ns,
+# margin -1.584 ns, rebuffer -1.516 ns and drtantenna -1.429 ns. Treeonly has
+# the best TNS (-84.24 ns with the output, against drtantenna's -118.53 ns),
+# so it is the baseline, and it lies outside the window. By the rule its
+# paths need 11.3 + 1.278 = 12.578 ns, and 12.578 / 1.075 = 11.70, so 11.7 ns.
+# The period is not moved again: over four periods the baseline's routed WNS
+# stayed between -1.1 and -1.7 ns, so it does not follow the period, and the
+# window stays missed at 11.3 ns with its cause in the flow's parasitics and
+# timing-driven placement (README, known issue 29).
 export LSU_CLOCK_PERIOD = 11.3
+#
+# Repair configuration, the baseline at 11.3 ns (runs/lsu-drop.md)
+export LSU_REPAIR = treeonly

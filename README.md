@@ -144,7 +144,7 @@ and every full-size run of the first release from a clean clone of release
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, three stock runs read 11.3% to 14.0% and two were not read, so it has no baseline yet. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`), whose run stopped in detailed placement on a fault of OpenROAD's region check that the guard now works around (known issue 22); release 2.0 is not made (known issues 13 and 29) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`), whose run stopped in detailed placement on a fault of OpenROAD's region check that the guard now works around (known issue 22); release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -300,10 +300,10 @@ not yet built.
 13. The second release is partly built. The drop's clock has moved from
     9.3 ns to 10.2, 10.8 and now 11.3 ns, each time by the rule from its
     routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`); its
-    start at 11.3 ns is built and its five stock runs are routed, of which
-    three have sign-off's timing read; its baseline, rerun, legalized
-    control, the tool's routed run (which now keeps an array) and its scatter
-    runs at that clock are not made. At 9.3 ns its
+    start at 11.3 ns is built and its five stock runs are routed and have
+    sign-off's timing read, which chose treeonly as the baseline; their
+    other checks, the rerun, legalized control, the tool's routed run (which
+    now keeps an array) and its scatter runs at that clock are not made. At 9.3 ns its
     default and rebuffer runs stopped in global routing (known issue 25); at
     10.2 and 10.8 ns all five routed. `make lsu-all` has run from a clean
     clone as far as `runs/release-2.0.md` records: the first netlist's start,
@@ -456,9 +456,10 @@ not yet built.
     critical at its own period, and sign-off reads the store buffer's
     lookup 0.4 to 0.9 ns worse than the flow's parasitics (known issue 15),
     so the flow stops repairing paths that sign-off finds failing. The rule
-    was applied again (11.3 ns), where sign-off read default -1.516 ns
-    (13.4%), margin -1.584 ns and treeonly -1.278 ns (11.3%), so the
-    routed WNS stays near -1.3 to -1.6 ns whatever the period; a flow whose
+    was applied again (11.3 ns), where the baseline, treeonly, read
+    -1.278 ns (11.3%) and the other four -1.43 to -1.58 ns, so the routed
+    WNS stays near -1.1 to -1.7 ns whatever the period. The rule would now
+    give 11.7 ns; the clock stays at 11.3 ns and this miss stays listed; a flow whose
     parasitics agree with sign-off's would change both netlists' starts. A
     second clean clone at `66bca73` rebuilt the 11.3 ns start with the same
     digest and its default and margin runs with the same readings.

@@ -33,7 +33,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `lsu-baseline.md` | lsu first netlist: four stock configurations, rerun, no-edit run and bound | rebuffer is the baseline (TNS -28,257.7 ps, WNS -660.38 ps); the bound saturates at the whole TNS |
 | `lsu-sdp.md` | lsu first netlist: the tool under three settings, the legalized control and five spread runs | nothing kept, so the routed result is the baseline; setup bars missed; spread runs -65.2 to -111.9 ns |
 | `lsu-handoff.md` | hand-off legalization samples on vu and lsu | default stays 0 |
-| `lsu-drop.md` | the drop at 9.3, 10.2, 10.8 and 11.3 ns: starts, stock runs, the tool, refusal and settings digests | clock window missed at 9.3, 10.2 and 10.8 ns; 11.3 ns not yet judged |
+| `lsu-drop.md` | the drop at 9.3, 10.2, 10.8 and 11.3 ns: starts, stock runs, the tool, refusal and settings digests | clock window missed at 9.3, 10.2, 10.8 and, on three of five runs, 11.3 ns; the tool's first kept lsu array stopped in detailed placement on OpenROAD's region check, which the guard now works around |
 | `release-2.0.md` | the release run from a clean clone, as far as it has gone | the first netlist's start, baseline, tool's run, no-edit run, rerun and legalized control reproduced; release 2.0 not made |
 
 `vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, the `lsu-*.png` pictures, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own

@@ -28,19 +28,27 @@ Its design digest is `56cd8a45e5a7b2e5f71542cb977a9929be0e15a91cf766c377fb871df3
 All five routed in the clean clone at `66bca73`. Sign-off's timing check,
 func mode, slow corner:
 
-| configuration | setup WNS, ns | share of 11.3 ns | register TNS, ns | failing endpoints | `req_ready`, ns |
-|---|---|---|---|---|---|
-| treeonly | -1.2775 | 11.3% | -83.79 | 177 | -0.4507 |
-| default | -1.5161 | 13.4% | -110.1 | 217 | -0.5837 |
-| margin | -1.5841 | 14.0% | -155.3 | 330 | -0.6392 |
-| rebuffer | not read | | | | |
-| drtantenna | not read | | | | |
+| configuration | setup WNS, ns | share of 11.3 ns | register TNS, ns | failing endpoints | `req_ready`, ns | TNS, ns |
+|---|---|---|---|---|---|---|
+| treeonly | -1.2775 | 11.3% | -83.79 | 177 | -0.4507 | -84.24 |
+| drtantenna | -1.4290 | 12.6% | -118.0 | 260 | -0.5346 | -118.53 |
+| rebuffer | -1.5161 | 13.4% | -119.2 | 253 | -0.4645 | -119.66 |
+| default | -1.5161 | 13.4% | -110.1 | 217 | -0.5837 | -110.68 |
+| margin | -1.5841 | 14.0% | -155.3 | 330 | -0.6392 | -155.94 |
 
 Default and margin read the same figures as in the first build of this
-start. The judges of rebuffer and drtantenna were started late and had not
-read timing when this record was written, so the drop has no baseline at
-11.3 ns yet, and the three runs read lie outside the window again: the
-routed WNS stays near -1.3 to -1.6 ns whatever the period (known issue 29).
+start. Picture of the treeonly run's final placement:
+`lsu-drop-treeonly-11.3.png`.
+
+Treeonly has the best TNS and is the drop's baseline at 11.3 ns
+(`LSU_REPAIR = treeonly` in `flow/lsu/drop/measure.mk`). Its WNS is 11.3%
+of the period, outside the window again. The rule would move the clock to
+11.7 ns, but the period was not moved a fifth time, since over four periods
+the baseline's routed WNS stayed between -1.1 and -1.7 ns whatever the
+period, so the window stays missed (known issue 29) and the drop's runs go
+on at 11.3 ns. Only sign-off's timing check had been read when this record
+was written; the judges' DRC, routing, equivalence and electrical checks
+were still running, so these runs have no `figures.json` yet.
 
 ```
 fail setup/func/slow_1p08V_125C: -1.2775 ns (at least 0), a_store[1]$_DFFE_PP_/Q to u_sbuf.word[9]$_DFFE_PP_/D; 177 of 4398 endpoints miss, by 83.79 ns in all
