@@ -41,7 +41,7 @@ the engine and then runs, in this order:
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
 | `make test` | the 139 CTest tests |
 
-A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 14 minutes: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, and 811 s at `8dc77e2` beside eight full-size runs.
+A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 34 minutes, longest beside full-size runs: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, 811 s at `8dc77e2` beside eight full-size runs, and 2,030 s at `f03ae4b` (139 tests, the reduced lsu through the tool for the first time) beside five full-size judges and one route.
 
 Full-size runs are make targets outside CI, with `build/` a link to a cache
 folder outside the checkout:
@@ -129,7 +129,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 139 CTest tests; `guard_core_edge_sram1` is new and fails on the guard of `66bca73`; the other 138 passed in clean CI runs at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 139 CTest tests; `guard_core_edge_sram1` is new and fails on the guard of `66bca73`; all 139 passed in a clean CI run at `f03ae4b`, and 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -395,8 +395,9 @@ not yet built.
     the reduced lsu through the tool (`flow/lsu/ci_sdp.sh`) passes and is in
     CI. The fault itself stays in OpenROAD: a `check_placement` run outside
     the guard's hook, as in a sign-off check, still fails on an lsu design
-    with the tool's groups, and no full-size lsu run with a kept array has
-    been routed or judged yet. The reduced lsu's CI start is placed with
+    with the tool's groups. The drop's tool run with its kept array passed
+    detailed placement and the clock tree with the fixed guard, and has not
+    been routed or judged yet (`runs/lsu-drop.md`). The reduced lsu's CI start is placed with
     `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size starts, to keep CI
     short.
 23. On the full lsu the crossbar's bank registers (`u_xbar.bank_din`,

@@ -39,4 +39,4 @@ logs and netlists stay under `build/`, outside the repository.
 `vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, the `lsu-*.png` pictures, `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`, `sdp-vu-4.png` and `sdp-vu-5-*.png`
 pictures are drawn from a run's snapshot and plan by
-`flow/vu/plan_picture.py`.
+`flow/vu/plan_picture.py`, as is `lsu-drop-sdp-a2.png`.

@@ -104,8 +104,20 @@ guarded steps because the reduced lsu then stopped in global routing with
 detailed placement, outside the guard. With both changes, the flow's
 detailed placement on the failed run's input passed with every array cell
 on its site (`sdp::integrity` 1.0000), and the reduced lsu through the tool
-passed to global routing with no overflow. The tool's run on the drop has
-not been routed again with the fixed guard.
+passed to global routing with no overflow. The tool's run on the drop was
+then made again from the start at `512882c` with the baseline's
+configuration (`make lsu-sdp NETLIST=drop RUN=sdp CONFIG=treeonly`). It kept
+the same array and passed detailed placement and the clock tree:
+
+```
+sdp: 1 of 3 trials kept, 7683 datapath cells left to the placer
+guard: 19 array cells locked, 0 of 0 buffers in array regions adopted, 0 group cells without room released
+guard: 19 array cells locked, 0 of 6 buffers in array regions adopted, 0 group cells without room released
+```
+
+It was in global routing when the session ended, so it has no routed or
+judged figures, and neither do its scatter runs. The plan of the kept
+trial on the start is drawn in `lsu-drop-sdp-a2.png` (the array in red).
 
 ### Refusal at 11.3 ns
 
