@@ -181,7 +181,10 @@ run has not landed says so.
        tool's run on the second start kept none, so ``runs/vu-spread.md``
        (``make vu-spread``) shifts its candidate datapaths as a whole on the
        start instead: routed TNS over the baseline and three shifts spans
-       197.8 ps
+       197.8 ps; ``shift_regions_sram1`` (the script moves each region's
+       boxes with its cells, also where a macro splits the rows); the lsu
+       drop's kept array shifted east, west and north (``make lsu-scatter
+       NETLIST=drop``, ``runs/lsu-drop.md``)
    * - R20
      - Byte stores to 0x20 (mask 0x01) and 0x21 (mask 0x02) wait in the
        store buffer while bank 0 is busy. A half-word load from 0x20 matches

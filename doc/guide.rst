@@ -1024,11 +1024,30 @@ crossbar's bank words (``u_xbar.bank_din``, ``u_xbar.bank_bm``) and the
 forwarded data (``d_forward_data``, 64 bits). The reserve counts the hold
 cells that the kept cells' SRAM inputs need.
 
-``flow/lsu/ci_sdp.sh`` takes this result through the flow with the guard.
-It stops in the flow's detailed placement, in ``check_placement``, with a
-range error inside OpenROAD on a region that lies above rows removed from
-the core's bottom edge (the lsu's floorplan cuts the rows under the lower
-banks and their channel). A run in which the tool keeps an array on the lsu
-cannot pass that step until the floorplan keeps rows from the core's edge
-or the check is mended, and the script is not part of CI.
+``flow/lsu/ci_sdp.sh`` takes this result through the flow's placement,
+clock tree and global routing with the guard, and checks that every array
+cell is still on its planned site and that global routing leaves no
+overflow. It runs in CI, where the clean run at ``f03ae4b`` read:
 
+.. code-block:: text
+
+   sdp: 14 of 14 trials kept, 2062 datapath cells left to the placer
+   lsu-ci-sdp: the tool took 47 s
+   lsu-ci-sdp: placed, clocked and globally routed in 186 s
+   integrity: 1.000000
+   lsu-ci-sdp: passed in 187 s, overflow 0
+
+A local run of the same script on the same start logged in detailed placement:
+
+.. code-block:: text
+
+   guard: detailed placement runs inside sdp::guard_begin and sdp::guard_end
+   guard: 1078 array cells locked, 0 of 6 buffers in array regions adopted, 0 group cells without room released
+
+The lsu's floorplan leaves out the rows under the lower banks and their
+channel, so its lowest row lies above the core's lower edge. OpenROAD's
+region check counts rows from that edge, and would look for each array cell
+too high (the README, Known issues); the guard raises the core's lower
+edge to the lowest row around detailed placement, antenna repair and
+placement checks and puts it back after, so nothing is needed in the flow's
+own scripts beyond the guard's hook.

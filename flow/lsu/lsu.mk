@@ -38,6 +38,11 @@ lsu-sdp: $(LSU_ENGINE)
 	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/$(RUN) $(LSU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
 	  $(LSU_START) $(or $(CONFIG),$(LSU_REPAIR)) tcl/sdp.tcl
 
+# at most LSU_JUDGE_SLOTS judges at once across both netlists and every make
+# (a judge's DRC takes gigabytes; with nine at once memory ran out), each
+# holding a lock on one slot file under build/judge-slots while it runs
+LSU_JUDGE_SLOTS ?= 3
+
 # a judged run is judged again only when its final databases, the judge's
 # scripts, the constraints, the sign-off files or sign-off itself change:
 # the stamp holds the digest of all of these, written once figures.json is
@@ -53,6 +58,15 @@ lsu-judge:
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
 	  echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
 	rm -f $$stamp; \
+	mkdir -p build/judge-slots; \
+	while :; do \
+	  for slot in $$(seq 1 $(LSU_JUDGE_SLOTS)); do \
+	    exec 9>build/judge-slots/$$slot; \
+	    if flock -n 9; then break 2; fi; \
+	  done; \
+	  sleep 30; \
+	done; \
+	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)"; \
 	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp
 
 # make lsu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legalized control]
@@ -143,8 +157,9 @@ lsu-noise:
 # every recorded result of a netlist from committed files: the start, the
 # four repair configurations, the unedited rerun of the chosen one, the
 # tool with nothing selected, the legalized control, the tool's run, the
-# placement bound of the chosen configuration and the spread runs, which
-# stand for the scatter while the tool keeps no array. make -k goes on past a failed run, and the target still fails.
+# placement bound of the chosen configuration, and the scatter runs where
+# the tool kept an array, or else the spread runs, which stand for the
+# scatter while the tool keeps no array. make -k goes on past a failed run, and the target still fails.
 # The drop also runs drtantenna, since its default run stopped in global
 # routing (runs/lsu-drop.md). lsu-all takes both netlists side by side and
 # then the refusal of the first change list on the drop's start. A run whose
@@ -165,7 +180,13 @@ lsu-netlist-%:
 lsu-netlist: lsu-start
 	status=0; \
 	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs || status=1; \
-	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-spread || status=1; \
+	if sed -n '/^arrays/,/^$$/p' $(LSU_REPORT) 2>/dev/null | awk '$$4 == "kept" { found = 1 } END { exit !found }'; then \
+	  echo "lsu-netlist: the tool kept an array, so its scatter is made"; \
+	  $(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-scatter || status=1; \
+	else \
+	  echo "lsu-netlist: the tool kept no array (or its report is missing), so the spread runs stand for its scatter"; \
+	  $(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-spread || status=1; \
+	fi; \
 	exit $$status
 
 lsu-all-runs: $(addprefix lsu-run-,$(LSU_CONFIGS)) lsu-tool-none lsu-legal-control lsu-tool-sdp

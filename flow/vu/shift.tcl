@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # rows by their y, and the fixed cells of each row
 set row_at {}
 foreach row [$block getRows] {
-  dict set row_at [lindex [$row getOrigin] 1] $row
+  dict lappend row_at [lindex [$row getOrigin] 1] $row
 }
 set first [lindex [$block getRows] 0]
 set site_width [[$first getSite] getWidth]
@@ -52,20 +52,63 @@ set dy [expr {$rows * $row_height}]
 set arrays 0
 set moved 0
 set released 0
+# odb cannot take a box off a region (dbBox_destroy leaves a region's
+# boundary in place), so each region that holds an array is made again with
+# its moved boxes, and its groups again in it, under their old names, with
+# their cells and their string properties (the buffers known at the tool's
+# end, which the guard reads)
+set regions {}
+foreach group [$block getGroups] {
+  if {[string match sdp_* [$group getName]] && [$group getRegion] ne "NULL" &&
+      [lsearch -exact $regions [$group getRegion]] < 0} {
+    lappend regions [$group getRegion]
+  }
+}
+foreach region $regions {
+  set boxes [lmap box [$region getBoundaries] {
+    list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+  }]
+  set region_name [$region getName]
+  set region_type [$region getRegionType]
+  set held {}
+  foreach group [$region getGroups] {
+    set members [$group getInsts]
+    set properties {}
+    foreach property [odb::dbProperty_getProperties $group] {
+      if {[$property getType] != $::odb::dbProperty_STRING_PROP} {
+        puts stderr "shift: group [$group getName] has property [$property getName] of type [$property getType], which is not carried over"
+        exit 1
+      }
+      set name [$property getName]
+      lappend properties $name [[odb::dbStringProperty_find $group $name] getValue]
+    }
+    lappend held [$group getName] $members $properties
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType $region_type
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  foreach {group_name members properties} $held {
+    set group [odb::dbGroup_create $region $group_name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    foreach {name value} $properties {
+      odb::dbStringProperty_create $group $name $value
+    }
+  }
+}
+
 foreach group [$block getGroups] {
   if {![string match sdp_* [$group getName]]} continue
   incr arrays
-  set region [$group getRegion]
-  if {$region ne "NULL"} {
-    foreach box [$region getBoundaries] {
-      set x0 [expr {[$box xMin] + $dx}]
-      set y0 [expr {[$box yMin] + $dy}]
-      set x1 [expr {[$box xMax] + $dx}]
-      set y1 [expr {[$box yMax] + $dy}]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $region $x0 $y0 $x1 $y1
-    }
-  }
   foreach inst [$group getInsts] {
     lassign [$inst getLocation] x y
     set nx [expr {$x + $dx}]
@@ -73,14 +116,19 @@ foreach group [$block getGroups] {
     set width [[$inst getMaster] getWidth]
     set orient [$inst getOrient]
     set mirrored [expr {$orient in {MY R180}}]
-    if {![dict exists $row_at $ny]} {
-      set row ""
-    } else {
-      set row [dict get $row_at $ny]
-      lassign [$row getOrigin] rx
-      set rx1 [expr {$rx + [$row getSiteCount] * $site_width}]
+    # a macro splits a row into pieces at one height, so the cell's row is
+    # the piece that holds it whole
+    set row ""
+    if {[dict exists $row_at $ny]} {
+      foreach piece [dict get $row_at $ny] {
+        lassign [$piece getOrigin] rx
+        set rx1 [expr {$rx + [$piece getSiteCount] * $site_width}]
+        if {$nx >= $rx && $nx + $width <= $rx1} {
+          set row $piece
+        }
+      }
     }
-    if {$row eq "" || $nx < $rx || $nx + $width > $rx1 || [blocked $nx [expr {$nx + $width}] $ny]} {
+    if {$row eq "" || [blocked $nx [expr {$nx + $width}] $ny]} {
       set property [odb::dbStringProperty_find $inst sdp_master]
       if {$property ne "NULL"} {
         $property setValue ""

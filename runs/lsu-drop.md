@@ -75,6 +75,64 @@ at zero, so the trials were judged against the target of 10% of the period,
 and `a2` moved the target TNS from -4,035.4 to -4,028.0 ps. The derived
 array's wire is 1.058 times its global placement wire.
 
+### Datapaths of both netlists at their clocks
+
+The datapaths of the drop's run at 11.3 ns (`512882c`, digest
+`56cd8a45...8e26`, 94 datapaths, 7,683 cells left to the placer) beside the
+first netlist's run at 9.3 ns in the same clone (digest `18d5af89...498d`, 0
+of 5 trials kept, 119 datapaths, 5,861 cells left), named by the registers
+of their member words as `plan.txt`, the report's `arrays` section and
+`left.tsv` give them. A lane is one datapath of the report; the store and
+response data datapaths each hold one bit position across the bytes of one
+request lane, so a 32-bit lane gives 4 bits and a 64-bit lane 8. Slacks are
+the report's `wns` column at placement for a candidate, or the
+`not_critical` figure of `left.tsv`.
+
+| datapath kind | first netlist (9.3 ns) | drop (11.3 ns) |
+|---|---|---|
+| request store data (`s0_wdata`) | 32 lanes of 4 bits, 20 cells (28 lanes) or 32 to 33 cells (the four bit-7 lanes), candidates at +196.8 to +1,081.8 ps, `wire_longer` (1.160 to 2.201); one lane (datapath 31, 18 cells) tried, `dropped_confirm` (-5,168.2 ps) | 28 lanes of 8 bits, 65 to 72 cells, not candidates, `not_critical` (+1,466.5 to +2,615.5 ps) and `shared_cell` |
+| request flags (`s0_valid`, `s0_store`, `s0_size`, `s0_signed`) | store, size and sign with their ports, 4 to 6 bits, 16 to 32 cells, candidates at +36.9 to +48.9 ps; size and sign tried, `trial_worsened` (-185.8 and -160.2 ps), store `wire_longer` (1.197) | valid with its port, store and sign, 4 bits each, 12 to 24 cells, `not_critical` |
+| address operands (`s0_base`, `s0_index`) | six lanes of 13 bits, 216 to 259 cells, `not_critical` and `shared_cell`; two of 89 bits with the `req_base` and `req_index` ports, 236 and 267 cells, `irregular` | the registers form no datapath; the ports alone give `req_index` (102 and 26 bits) and `req_base` (96 and 32 bits), 54 to 93 cells, `irregular` and `shared_cell` |
+| address offset (`s0_offset`) | four lanes of 12 bits, 211 to 231 cells; the lane with the `req_offset` port a candidate (+50.3 ps), tried, `trial_worsened` (-228.4 ps, 60 cells); three `not_critical` | the `req_offset` port alone, 32 and 16 bits, 96 and 48 cells, `irregular` |
+| alignment (`a_data`, `a_mask`) | 28 lanes of 4 bits (`a_data`), 20 to 22 cells, `not_critical` | `a_data` not formed; one lane of 4 bits over the four lanes' `a_mask` words, 445 cells, `not_critical` and `shared_cell` |
+| address register flags (`a_size`, `a_signed`) | `a_size` 4 bits, 16 cells, candidate (+1,236.9 ps), tried, `trial_worsened` (-0.3 ps); `a_signed` 4 bits, 16 cells, `not_critical` | `a_signed` 4 bits, 8 cells, `not_critical`; `a_size` not formed |
+| store buffer entries (`u_sbuf.data`) | two lanes of 8 and 7 bits, 378 and 347 cells, candidates at +527.5 ps, `wire_longer` (1.152, 1.254) on 179 slice cells and `shared_cell` on 424 | not formed (its words were extracted, mixed with `word` and `mask`) |
+| store buffer masks (`u_sbuf.older_mask`) | request lane 0 only, 9 and 6 bits, 36 and 25 cells, `not_critical` | request lanes 0 and 1, 10 and 6 bits each, 24 to 75 cells; lane 1's two are candidates at +678.3 ps, the 10 bits tried, `trial_worsened` (-11.8 ps, 31 cells), the 6 bits kept as `a2` (19 cells); lane 0's 10 bits a candidate with its structure (+5,467.1 ps), `wire_longer` (1.217); lane 0's 6 bits `not_critical` |
+| lookup registers (`g_lookup_read.b_older`, `g_lookup_read.b_word`) | absent (`FWD_STAGE` 1) | `b_older` as the masks, 10 and 6 bits for request lanes 0 and 1, 18 to 75 cells; lane 1's 10 bits tried, `dropped_confirm` (-6.8 ps, 30 cells), lane 1's 6 bits a candidate, `wire_longer` (1.307), lane 0's `not_critical`; `b_word` four lanes of 9 and 10 bits, one per request lane, 15 to 24 cells, `not_critical` |
+| forwarding (`r_forward_data`) | one lane of 64 bits (request lane 0), 64 cells, `not_critical` (+8,429.8 ps) | two byte lanes, 5 bits (lane 2, byte 3) and 9 bits (lane 0, byte 7 with its `r_forward_mask` bit), 870 and 933 cells, candidates at +937.8 ps, `wire_longer` (1.380, 1.286) on 131 slice cells and `shared_cell` on 1,547 |
+| response data (`resp_data`) | 32 lanes of 4 bits, 67 to 118 cells, `not_critical` (+4,357.2 to +5,085.0 ps) and `shared_cell` | 33 lanes: 14 of 8 bits and 2 of 7 bits for request lanes 1 and 3, 100 to 158 cells, and 17 of 4 to 16 bits for lanes 0 and 2, 88 to 367 cells, all `not_critical` (+4,835.5 to +6,288.3 ps) and `shared_cell` |
+| later lane flags (`b_size`, `b_offset`, `b_signed`, `r_size`, `r_signed`, `r_valid`, `d_valid`, `resp_valid`) | five lanes of 4 bits (`b_size` twice, `b_signed`, `r_size`, `r_signed`), 4 or 5 cells, `not_critical` | eight lanes, `b_size` of 8 bits and the others of 4 bits (the `resp_valid` port among them), 4 to 8 cells, `not_critical` |
+
+The widened lanes show in the store data and the response data, whose
+datapaths grow from 4 to 8 bits because a lane now holds eight bytes. The
+store data keeps that form in 28 lanes (request lane 2 gives four of its
+eight bits), and the response data only for request lanes 1 and 3, while
+lanes 0 and 2 break into 17 irregular widths; neither is a candidate at
+11.3 ns. The moved forwarding stage shows in two places: the lookup's own
+registers `g_lookup_read.b_word` and `b_older` exist only on the drop and
+form eight datapaths, and the lookup now ends at `r_forward_data`, which
+changes from one plain 64-bit copy register of 64 cells to two byte
+datapaths of 870 and 933 cells, candidates at +937.8 ps. Request lane 1's
+older-mask datapaths, in `u_sbuf.older_mask` and `b_older`, carry the
+start's worst slack (+678.3 ps, at `u_sbuf.data[38]`) and gave all three
+trials.
+
+The kept array `a2` is datapath 39 (structure 11, 6 bits, 52 cells): the
+registers `u_sbuf.older_mask[19]`, `[20]`, `[22]`, `[23]`, `[27]` and `[31]`,
+request lane 1's older mask for store buffer entries 3, 4, 6, 7, 11 and 15.
+Its 19 array cells are the six flip-flops, their eight slice gates and five
+shared gates that serve no other datapath; its other 33 shared cells were
+left as `shared_cell`.
+
+The settings of both runs, from `flow/lsu/settings.sh first` and `drop` at
+`e54c826`: the tool's configuration `flow/lsu/sdp.cfg` reads
+`606b2e3011d0a6aca651dd06384563d6b084151637fa74652c3a0b4847b06946` for both,
+every shared flow file up to the start sums to `shared
+3f1576ee3ea9825db132e2dfa338baad263af88101cbbaff7bf91646e0688e67` for both,
+and only the parameter sets (`59e6d104...2b3a` first, `db29e233...dd93`
+drop) and the measurement records (`63b377dd...4951` first, `330dbcd4...4f21`
+drop, at 11.3 ns with treeonly) differ.
+
 ### Detailed placement failed on the kept array
 
 The tool's run (`make lsu-sdp NETLIST=drop RUN=sdp CONFIG=drtantenna`)
@@ -118,6 +176,31 @@ guard: 19 array cells locked, 0 of 6 buffers in array regions adopted, 0 group c
 It was in global routing when the session ended, so it has no routed or
 judged figures, and neither do its scatter runs. The plan of the kept
 trial on the start is drawn in `lsu-drop-sdp-a2.png` (the array in red).
+
+### Scatter runs at 11.3 ns
+
+The first scatter runs (`make lsu-scatter-east`, `-west`, `-north
+NETLIST=drop` at `e54c826`) stopped in the flow's detailed placement after
+20 s with the same warning as above, for the 19 array cells:
+
+```
+shift: 1 arrays by 1 sites and 0 rows, 19 cells moved, 0 released
+[WARNING DPL-0008] Region placement check failed (19).
+[ERROR DPL-0033] detailed placement checks failed.
+```
+
+The shifted database held 22 boxes in the array's region, the 11 moved ones
+and the 11 old ones: `odb::dbBox_destroy` does not take a box off a region,
+so the scatter edit (`flow/vu/shift.tcl`) had only added boxes. It was
+never used on a kept array before. The edit now makes each region again
+with its moved boxes and puts its groups back with their cells and string
+properties. A second fault showed on the test case: the edit kept one row
+per height, so where a macro splits the rows it released cells that fit.
+On the drop every array cell moved both before and after that fix, and the
+shifted database is the same file (sha256 `dc36be6b...35ef` east). The test
+`shift_regions_sram1` fails on the edit of `e54c826` (118 boxes for 59) and
+on the edit with one row per height (all 128 cells released). The three
+runs were started again with the fixed edit and passed detailed placement.
 
 ### Refusal at 11.3 ns
 
@@ -258,16 +341,19 @@ array (datapath 44, 31 cells) was dropped at the confirmation. The run took
 
 | datapath kind | first netlist | drop |
 |---|---|---|
-| request store data (`s0_wdata`) | 28 lanes of 4 bits, 20 cells, `wire_longer` | 26 lanes of 8 bits, 71 cells, `wire_longer`; one lane of 8 bits tried, `trial_worsened` |
+| request store data (`s0_wdata`) | 32 lanes of 4 bits, 20 to 33 cells, `wire_longer` | 26 lanes of 8 bits, 71 cells, `wire_longer`; one lane of 8 bits tried, `trial_worsened` |
 | address offset (`s0_offset`) | 12 bits, 231 cells, tried | not formed as a datapath of its own |
 | alignment (`a_data`) | 28 lanes of 4 bits, `not_critical` | one lane of 6 bits, 51 cells, `wire_longer` |
 | store buffer entries (`u_sbuf.data`) | two words of 8 and 7 bits, 378 and 347 cells, `shared_cell` | one word of 11 bits with mask and word, 567 cells, `wire_longer` |
 | store buffer masks (`older_mask`, `b_older`) | 9 and 6 bits, `not_critical` | words of 6 to 10 bits; three tried, `trial_worsened` |
 | forwarding (`r_forward_data`) | 64 bits, `not_critical` | three words of 5 and 9 bits, 906 to 974 cells, slack -574.9 ps, `shared_cell` |
-| response data (`resp_data`) | not formed | six words of 4 to 11 bits, 198 to 314 cells, `shared_cell` |
+| response data (`resp_data`) | 32 lanes of 4 bits, 67 to 118 cells, `not_critical` | six words of 4 to 11 bits, 198 to 314 cells, `shared_cell` |
 
 The widened lanes show in the store data (8 bits a lane in place of 4) and
-in the response data, which forms datapaths only on the drop. The moved
+in the response data. The first netlist's column was first written with 28
+store data lanes and no response data datapath; reading its report again
+with the method of the 11.3 ns table below showed 32 lanes and 32 response
+data lanes (structure 0), and the column was corrected. The moved
 forwarding stage shows in the forwarded data, which is a candidate on the
 drop (-574.9 ps at the start) and not on the first netlist.
 

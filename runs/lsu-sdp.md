@@ -26,7 +26,7 @@ first bit of each datapath's words.
 | 12, 13 | 1 each | 8, 7 | 378, 347 | 527.5 ps | store buffer entries' data into the lookup (`u_sbuf.data`) | `shared_cell` |
 | 14, 15 | 1 each | 9, 6 | 36, 25 | not a candidate | store buffer masks (`u_sbuf.older_mask`) | `not_critical` |
 | 16 | 1 | 64 | 64 | not a candidate | forwarded data register (`r_forward_data`) | `not_critical` |
-| 0 | 37 | 4 | 4 to 118 | not a candidate | response size bits and their fan-out | `not_critical` |
+| 0 | 37 | 4 | 4 to 118 | not a candidate | response data (`resp_data`, 32 lanes) and five later lane flags (`b_size`, `b_signed`, `r_size`, `r_signed`) | `not_critical` |
 
 The SRAM words (`A_DIN`, `A_BM` and `A_DOUT` of each bank, 64 bits) were
 read as words, but the crossbar's bank registers that drive them
@@ -48,7 +48,7 @@ confirmation on a scratch route:
 | setting | trials | kept | result |
 |---|---|---|---|
 | `candidate_fraction 0.05`, TNS against zero | 5 | 0 | every trial left TNS at -102.958 ps, so none improved it |
-| `setup_target_fraction 0.10`, `candidate_fraction 0.10` (the shipped configuration) | 5 | 0 | four trials worsened the target TNS by 160 to 228 ps; the offset flags' array (datapath 31) gained 58.5 ps at placement and was dropped at the confirmation, where its target TNS was 5,168 ps worse on the scratch route |
+| `setup_target_fraction 0.10`, `candidate_fraction 0.10` (the shipped configuration) | 5 | 0 | four trials worsened the target TNS by 160 to 228 ps; the array of request lane 1's store data bit 0 (datapath 31, `s0_wdata[32]`, `[40]`, `[48]`, `[56]`) gained 58.5 ps at placement and was dropped at the confirmation, where its target TNS was 5,168 ps worse on the scratch route |
 | as above with `wire_share 0.5` | 8 | 0 | the 24 store data bytes in one trial lost 5,130 ps of target TNS, the lookup's two store buffer words 7,982 and 6,106 ps |
 
 The arrays derived from global placement come out 1.02 to 2.20 times the
