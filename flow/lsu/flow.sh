@@ -139,6 +139,7 @@ figures() {
 
 down() {
   local start_odb=$1 start_dir=$2 config=$3 guard=${4:-}
+  local route_hooks=""
   local repair=$flow/repair/$config.mk
   [[ -f $repair ]] || { echo "flow.sh: no repair configuration $repair" >&2; return 1; }
   make_args+=(LSU_REPAIR_FILE="$repair")
@@ -149,6 +150,12 @@ down() {
     guard=$(cd "$(dirname "$guard")" && pwd)/$(basename "$guard")
     make_args+=(VU_GUARD="$guard")
     hooks+=" $guard"
+    # detailed routing legalizes its antenna diodes by detailed placement and
+    # the fill cells end in check_placement, so both source the guard hook
+    # too; the guarded route stage lists the hook once more, so that a route
+    # made before it was sourced there is made again
+    make_args+=(PRE_DETAIL_ROUTE_TCL="$root/flow/vu/hooks/guard.tcl" PRE_FILLCELL_TCL="$root/flow/vu/hooks/guard.tcl")
+    route_hooks="$root/flow/vu/hooks/guard.tcl"
   fi
 
   # the start database, its SDC and the synthesized netlist
@@ -172,7 +179,7 @@ down() {
     do-4_1_cts do-4_cts
   stage grt "$work/stamps/cts $flow_files $hooks" "5_1_grt.odb 5_1_grt.sdc" \
     do-5_1_grt
-  stage route "$work/stamps/grt $flow_files $hooks" "5_route.odb 5_route.sdc" \
+  stage route "$work/stamps/grt $flow_files $hooks $route_hooks" "5_route.odb 5_route.sdc" \
     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
   stage final "$work/stamps/route $flow_files $hooks" "6_final.odb 6_final.def 6_final.gds" \
     do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -177,6 +177,41 @@ It was in global routing when the session ended, so it has no routed or
 judged figures, and neither do its scatter runs. The plan of the kept
 trial on the start is drawn in `lsu-drop-sdp-a2.png` (the array in red).
 
+### Fill cells failed on the kept array
+
+The tool's run (`make lsu-tool-sdp NETLIST=drop` at `e54c826`, the
+databases of `512882c` up to global routing) routed with no violation in
+2 h 50 min, and then stopped in the flow's fill cell step:
+
+```
+[INFO DPL-0001] Placed 96478 filler instances.
+[WARNING DPL-0008] Region placement check failed (19).
+[ERROR DPL-0033] detailed placement checks failed.
+```
+
+The flow's fill cell script ends in `check_placement`, and the guard hook,
+which wraps that check with the raised core edge, was sourced only ahead of
+detailed placement, the clock tree and global routing. Nor was it sourced
+ahead of detailed routing, whose antenna repair placed 18 and then 1 diodes
+by detailed placement outside the guard. The three scatter runs stopped at
+the same check. `flow/lsu/flow.sh` and `flow/vu/flow.sh` now source the
+guard hook ahead of detailed routing and fill cells in a guarded run
+(`PRE_DETAIL_ROUTE_TCL`, `PRE_FILLCELL_TCL`), and a guarded route stage
+lists the hook once more in its inputs, so that a route made before is
+made again.
+
+So that the routed databases could be judged in this session, the fill
+cell step and the final stage of the tool's run and of the three scatter
+runs were finished by hand from their routed `5_2_route.odb`, with the
+flow's make targets (`do-5_3_fillcell` to `do-gds`) and the guard hook
+given as `PRE_FILLCELL_TCL`; the check then passed. Their detailed routing
+is therefore the one with an unguarded antenna repair: `sdp::integrity`
+still finds all 19 array cells on their planned sites after detailed
+placement, global routing and the final stage (1.0000 each), so no array
+cell moved. `make lsu-tool-sdp` and `make lsu-scatter` from the committed
+files route these runs again with the guarded antenna repair, which has
+not been run yet.
+
 ### Scatter runs at 11.3 ns
 
 The first scatter runs (`make lsu-scatter-east`, `-west`, `-north
