@@ -82,10 +82,11 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-legal-control` | the start legalized once by the tool's hand-off steps, then the measurement record's configuration, judged |
 | `make lsu-sdp-legal` | the tool with `handoff_legalize 1` (`flow/lsu/sdp-legal.cfg`) |
 | `make lsu-noise` | the unedited rerun of the chosen configuration, whose final DEF and netlist must equal the baseline's |
+| `make lsu-scatter` | the tool's result with its kept arrays moved as a whole by one site east or west or one row north, each routed with the guard and judged (needs a kept array) |
 | `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
 | `make lsu-bound RUN=name` | the placement bound of a judged run |
 | `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
-| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound and the spread runs, then the refusal check; runs that are up to date are not made again |
+| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; at most `LSU_JUDGE_SLOTS` (3) judges run at once |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
@@ -119,7 +120,11 @@ drop's runs are named in `runs/lsu-drop.md`. The lsu figures were read at
 netlist's figures of the release run were made in a clean clone from the
 files of `5962477` and `403eb35` (`runs/release-2.0.md`); both starts, the
 drop's stock runs at 11.3 ns and the refusal were made again in a clean
-clone at `66bca73` on a new machine.
+clone at `66bca73` on a new machine. In that clone, the drop's rerun,
+legalized control, tool's run and scatter runs at 11.3 ns and the first
+netlist's rebuffer run were routed from the files of `e54c826` and
+`8c00a7e` and judged with the judge of `8c00a7e`; their figures are read
+in `runs/lsu-drop.md` and `runs/release-2.0.md`.
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -129,7 +134,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 139 CTest tests; `guard_core_edge_sram1` is new and fails on the guard of `66bca73`; all 139 passed in a clean CI run at `f03ae4b`, and 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 140 CTest tests; `shift_regions_sram1` is new and fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -143,8 +148,9 @@ and every full-size run of the first release from a clean clone of release
 | lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
+| second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed. The tool kept one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement) and its routed result read TNS -133,339.9 ps and WNS -2,079.05 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 ps), so the TNS bar is -56,160.5 ps. Its three scatter runs read -164.8 to -194.4 ns: with the tool's run a standard deviation of 25.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26). Hold is met; integrity 1.0000 after detailed placement, global routing and the final stage; equivalence and routing pass; cell area -0.07%; 133 slew and 4 capacitance violations against the baseline's 162 and 8. Sign-off's placement check fails on OpenROAD's region fault (known issue 22) while `check_placement` on the same database passes with the core's edge at the lowest row; DRC not yet read. The routed databases were finished by hand from detailed routing (known issue 30). Runs and commits in `runs/lsu-drop.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`), whose run stopped in detailed placement on a fault of OpenROAD's region check that the guard now works around (known issue 22); release 2.0 is not made (known issues 13 and 29) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. Release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -299,25 +305,26 @@ not yet built.
     the third. The scatter step fails while the tool keeps no array.
 13. The second release is partly built. The drop's clock has moved from
     9.3 ns to 10.2, 10.8 and now 11.3 ns, each time by the rule from its
-    routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`); its
-    start at 11.3 ns is built and its five stock runs are routed and have
-    sign-off's timing read, which chose treeonly as the baseline; their
-    other checks, the rerun, legalized control, the tool's routed run (which
-    now keeps an array) and its scatter runs at that clock are not made. At 9.3 ns its
-    default and rebuffer runs stopped in global routing (known issue 25); at
-    10.2 and 10.8 ns all five routed. `make lsu-all` has run from a clean
-    clone as far as `runs/release-2.0.md` records: the first netlist's start,
-    baseline, tool's run, no-edit run, rerun and legalized control came out
-    with the recorded digests and figures, while its other three stock
-    configurations, its spread runs and bound, and every drop run at 11.3 ns
-    are still to run, so release 2.0 is not made. The lsu testbench has no
-    functional or line coverage and was not run on a netlist. The reduced
-    lsu in CI now goes through the tool to global routing (known issue 22). The
+    routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`). At
+    11.3 ns its start, five stock runs (judged in full: treeonly, rebuffer
+    and drtantenna; timing only: default and margin), rerun, legalized
+    control, the tool's run and three scatter runs are routed; the DRC
+    check of the last six was still running when the README was last
+    written, and the tool's run and scatter runs were finished by hand
+    from detailed routing (known issue 30). At 9.3 ns its default and
+    rebuffer runs stopped in global routing (known issue 25). `make
+    lsu-all` has not run from a clean clone in one piece: the clean clones
+    at `5962477` to `c4ccb74` made its parts target by target
+    (`runs/release-2.0.md`), and the first netlist's other stock
+    configurations, its spread runs and bound, and the drop's bound were
+    not made again there, so release 2.0 is not made. The judge of the
+    first netlist's rebuffer run made again at `e54c826` was ended in its
+    DRC check to keep memory for the drop's judges. The lsu testbench has
+    no functional or line coverage and was not run on a netlist. The
     judges of two of the first netlist's spread runs lost their routing
     check, and the drop's treeonly run at 9.3 ns its DRC check, to the
     kernel's out-of-memory handler; their timing and the other checks stand
-    (`runs/lsu-sdp.md`). The legalized control's routing check, lost the
-    same way before, passed in the release run.
+    (`runs/lsu-sdp.md`).
 14. The lsu's first netlist synthesizes to 32,056 cells without buffers
     (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
     the about 24,000 that the requirements give and 1.44 times the 22,290 of
@@ -395,9 +402,12 @@ not yet built.
     the reduced lsu through the tool (`flow/lsu/ci_sdp.sh`) passes and is in
     CI. The fault itself stays in OpenROAD: a `check_placement` run outside
     the guard's hook, as in a sign-off check, still fails on an lsu design
-    with the tool's groups. The drop's tool run with its kept array passed
-    detailed placement and the clock tree with the fixed guard, and has not
-    been routed or judged yet (`runs/lsu-drop.md`). The reduced lsu's CI start is placed with
+    with the tool's groups: sign-off's placement check fails so on the
+    drop's tool run and its three scatter runs at 11.3 ns, while OpenROAD's
+    `check_placement` on the same final databases passes with the core's
+    lower edge at the lowest row and with the tool's groups taken off
+    (`runs/lsu-drop.md`). The flow could take the tool's groups off the
+    design after its last placement step, which is not built. The reduced lsu's CI start is placed with
     `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size starts, to keep CI
     short.
 23. On the full lsu the crossbar's bank registers (`u_xbar.bank_din`,
@@ -442,9 +452,16 @@ not yet built.
     method keep a gaining array. On the drop's start at 11.3 ns it kept one
     (the store buffer's `older_mask` bits, 7.5 ps of target TNS at
     placement, `runs/lsu-drop.md`), but that start meets timing at
-    placement, so the gain is against the target of 10% of the period, and
-    the run has not been routed past the fault of known issue 22; the
-    figures of the drop are not made (known issue 13).
+    placement, so the gain is against the target of 10% of the period. On
+    the drop the bars are missed as well: the tool's routed run read TNS
+    -133,339.9 ps and WNS -2,079.05 ps against the baseline's -84,240.7
+    and -1,277.53 ps, and its three scatter runs -164.8 to -194.4 ns. The
+    array's 19 cells lie away from the failing paths, and every change of
+    the start moves the routed TNS by tens of ns (known issue 26); the
+    legalized control, which keeps no array, lost the same 49 ns. What
+    differs from the vu is only that on the drop the start meets timing at
+    placement, so trials are judged against the target and a small gain
+    there is kept; it did not carry through routing.
 
 29. The drop's clock window is not met yet. Over three periods the best
     stock run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns
@@ -464,3 +481,16 @@ not yet built.
     parasitics agree with sign-off's would change both netlists' starts. A
     second clean clone at `66bca73` rebuilt the 11.3 ns start with the same
     digest and its default and margin runs with the same readings.
+
+30. The flow sourced the guard hook only ahead of detailed placement, the
+    clock tree and global routing. The fill cell step ends in
+    `check_placement`, so the drop's tool run and its three scatter runs
+    routed and then stopped there with `DPL-0008` (known issue 22), and the
+    antenna repair inside detailed routing placed its diodes outside the
+    guard. `flow/lsu/flow.sh` and `flow/vu/flow.sh` now source the hook
+    ahead of detailed routing and fill cells in a guarded run, and make a
+    guarded route stage again. The runs recorded at 11.3 ns were finished by
+    hand from their routed databases with the hook ahead of fill cells, so
+    their antenna repair ran unguarded; no array cell moved (integrity
+    1.0000), and they have not been routed again with the fix. No test in
+    CI reaches detailed routing or fill cells with a kept array.

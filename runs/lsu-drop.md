@@ -46,9 +46,14 @@ of the period, outside the window again. The rule would move the clock to
 11.7 ns, but the period was not moved a fifth time, since over four periods
 the baseline's routed WNS stayed between -1.1 and -1.7 ns whatever the
 period, so the window stays missed (known issue 29) and the drop's runs go
-on at 11.3 ns. Only sign-off's timing check had been read when this record
-was written; the judges' DRC, routing, equivalence and electrical checks
-were still running, so these runs have no `figures.json` yet.
+on at 11.3 ns. The judges of treeonly, rebuffer and drtantenna later finished in the
+same clone: each passed sign-off's placement, routing, DRC (0 markers) and
+equivalence checks with no overflow, and their `figures.json` read TNS
+-84,240.7, -119,709.8 and -118,562.7 ps, WNS -1,277.53, -1,516.06 and
+-1,429.04 ps, 178, 254 and 261 failing endpoints and cell areas of
+631,930.1, 633,082.3 and 632,743.0 um2 (the table's TNS column is the sum
+of sign-off's rounded summary lines). The judges of default and margin
+were not run in this clone.
 
 ```
 fail setup/func/slow_1p08V_125C: -1.2775 ns (at least 0), a_store[1]$_DFFE_PP_/Q to u_sbuf.word[9]$_DFFE_PP_/D; 177 of 4398 endpoints miss, by 83.79 ns in all
@@ -74,6 +79,10 @@ over rows 49 to 84. Its gain at placement is small: the start meets timing
 at zero, so the trials were judged against the target of 10% of the period,
 and `a2` moved the target TNS from -4,035.4 to -4,028.0 ps. The derived
 array's wire is 1.058 times its global placement wire.
+
+The run that was routed was made again at `512882c` with the fixed guard;
+it kept the same array with the same figures and took 287.9 s, of which the
+confirmation on a scratch route took 196.4 s and each trial 7.1 to 7.8 s.
 
 ### Datapaths of both netlists at their clocks
 
@@ -176,6 +185,84 @@ guard: 19 array cells locked, 0 of 6 buffers in array regions adopted, 0 group c
 It was in global routing when the session ended, so it has no routed or
 judged figures, and neither do its scatter runs. The plan of the kept
 trial on the start is drawn in `lsu-drop-sdp-a2.png` (the array in red).
+
+### Routed at 11.3 ns
+
+All in the clean clone, from the files of `e54c826` and `8c00a7e` (the
+legalized control, the rerun and the tool's run were started with the flow
+of `e54c826`, the scatter runs with the fixed scatter edit of `8c00a7e`;
+`flow/lsu/flow.sh` did not change between them). Func mode, slow corner,
+sign-off's netlist and parasitics, read by the judge's timing session
+(`flow/lsu/in_ps.tcl` run as the judge runs it on each run's
+`judge/timing` files; for treeonly it gives the figures of its
+`figures.json` to the last digit):
+
+| run | setup TNS, ps | setup WNS, ps | failing endpoints | hold slack slow / fast, ns | slew / capacitance violations (slow) | hold buffers | integrity |
+|---|---|---|---|---|---|---|---|
+| treeonly, the baseline | -84,240.7 | -1,277.53 | 178 | 0.134 / 0.070 | 162 / 8 | 2,569 | - |
+| rerun of treeonly | -84,240.7 | -1,277.53 | 178 | 0.134 / 0.070 | 162 / 8 | 2,569 | - |
+| legalized control | -133,280.1 | -1,599.45 | 220 | 0.150 / 0.084 | 160 / 9 | 2,569 | - |
+| the tool (`sdp`), array `a2` kept | -133,339.9 | -2,079.05 | 222 | 0.162 / 0.086 | 133 / 4 | 2,559 | 1.0000 |
+| scatter east | -194,374.0 | -2,035.71 | 298 | 0.191 / 0.124 | 185 / 6 | 2,561 | 1.0000 |
+| scatter west | -164,820.6 | -1,921.33 | 228 | 0.131 / 0.066 | 191 / 5 | 2,543 | 1.0000 |
+| scatter north | -168,421.8 | -1,976.43 | 219 | 0.160 / 0.090 | 176 / 7 | 2,562 | 1.0000 |
+
+Slew and capacitance violations are the timing session's counts, as in
+`figures.json`. Hold buffers are those that the flow's repair after the clock tree
+inserted (`RSZ-0032`); integrity is `sdp::integrity` on the array's 19
+cells after detailed placement, global routing and the final stage. The
+rerun's final DEF and netlist equal the baseline's
+(`f6634dc7...9b76`, `fb9f3540...7f66`). The legalized control's start was
+legalized once by the hand-off steps (`legalize_start: 45309 cells moved
+and 0 mirrored in place, total 180659.302 um, largest 32.042 um`).
+The rerun's row is read from sign-off's summary lines, which equal the
+baseline's to the last digit. Every run passed sign-off's routing (no
+router violation, no overflow) and equivalence checks. Cell area: baseline
+631,930.1 um2, tool 631,492.8 um2 (-0.07%), legalized control 631,716.0,
+scatter 630,977.6 to 631,449.3 um2. Hold is met at both corners on every
+run; on each the worst slew is at an SRAM input (`A_BM`).
+
+The better reference is the baseline (-84,240.7 ps), so the TNS bar is
+-56,160.5 ps and the WNS bar -1,277.53 ps. The tool's run missed both: its
+TNS is 49,099.2 ps worse, and its worst path, `u_sbuf.head[3]` to
+`s0_wdata[22]`, passes nowhere near the array. The legalized control, which
+moves every cell once and keeps no array, lost 49,039.4 ps, the same within
+0.1%. The tool's result and its three shifts read -133.3 to -194.4 ns:
+mean -165,239.1 ps, standard deviation 25,011 ps, a span of 61,034 ps, so
+one 19-cell array cannot be told from the flow's response to any change of
+the start, and the baseline lies 3.2 standard deviations above the mean of
+the runs made from a changed start. Known issue 26 of the README gives the
+cause seen on the first netlist: the flow repairs against its own
+parasitics, which read the lookup better than sign-off, so what it leaves
+failing changes from one start to the next.
+
+Sign-off's placement check failed on the tool's run and on the three
+scatter runs, and passed on the baseline, the rerun and the legalized
+control:
+
+```
+FAIL  placement    2 of 3 items passed, 17 s
+        fail legal: check_placement: region placement (19): _52679_, _74897_ and 17 more
+```
+
+This is OpenROAD's region check again (see "Detailed placement failed on
+the kept array" below): sign-off runs `check_placement` on the final
+database with the core's lower edge 43 rows under the lowest row. Called
+directly on the same `6_final.odb` of the tool's run and of the east
+scatter run, `check_placement -verbose` failed as stored, passed with the
+core's lower edge at the lowest row (`sdp::core_begin`), and passed with
+the tool's group and region taken off:
+
+```
+legal: as stored: fail: DPL-0033
+legal: core edge at the lowest row: pass
+legal: 1 sdp groups taken off
+legal: without the tool's groups: pass
+```
+
+The kit's DRC deck was still running on these six runs when this record
+was written. Picture of the tool's run's final placement:
+`lsu-drop-sdp-11.3.png`.
 
 ### Fill cells failed on the kept array
 

@@ -73,18 +73,47 @@ session. A script outside the repository held judges back by a count of
 processes that saw each judge twice, so four routed runs waited for about
 80 minutes before their judges were started by hand.
 
+## Second clean clone, 11.3 ns runs
+
+The same clone, pulled to `e54c826`, `8c00a7e` and (for records only)
+`c4ccb74`, went on from its stamps: the drop's tool run went on from global
+routing, and the rerun, legalized control and three scatter runs were made
+from the start, with `make lsu-tool-sdp`, `lsu-legal-control`, `lsu-noise`
+and `lsu-scatter-east`, `-west`, `-north` given by hand. The scatter runs
+first stopped on a fault of the scatter edit, and the tool's run and the
+scatter runs routed and then stopped in the fill cells' placement check;
+both faults, the fixes and the finish by hand are in `lsu-drop.md`. The
+figures are in `lsu-drop.md`, "Routed at 11.3 ns". The rerun's final DEF
+and netlist equal treeonly's, and its sign-off timing lines are the same.
+The judges of treeonly, rebuffer and drtantenna finished with
+`figures.json`: treeonly as read before (TNS -84,240.7 ps, WNS -1,277.53
+ps, 178 failing endpoints), with DRC 0, equivalence, routing and placement
+passing.
+
+The first netlist's rebuffer run, made again from the rebuilt start at
+`e54c826`, gave the recorded final DEF and netlist
+(`350c3bfb...75074`, `de849921...33d46`) and the recorded sign-off timing
+(`fail setup/func/slow_1p08V_125C: -0.66038 ns ...; 137 of 3570 endpoints
+miss, by 27.95 ns in all`, `req_ready` -0.30599 ns). Its judge was ended
+in the DRC check to keep memory for the drop's judges.
+
 ## Not yet run
 
-The drop's start and stock runs at 11.3 ns, its choice of configuration, its
-rerun, no-edit run, legalized control, the tool's run and the spread runs;
-the first netlist's default, margin and treeonly runs; the judges' DRC of the
-rerun and the legalized control; the placement bound and the spread runs of
-the first netlist. Release 2.0 is made once these are read against the
-README.
+`make lsu-all` in one piece from a clean clone; the first netlist's
+default, margin and treeonly judges, spread runs and bound in this clone;
+the drop's bound; the tool's run and scatter runs through the fixed route
+stage (README, known issue 30); the DRC checks of the drop's 11.3 ns runs
+were still running when this record was written. Release 2.0 is made once
+these are read against the README.
 
 ## Machine
 
-Seven to nine runs went side by side with four threads each. With five
+Seven to nine runs went side by side with four threads each. In the
+second clone seven routes and three judges ran side by side; the judges
+then waited for one of three slots (`LSU_JUDGE_SLOTS`), and seven judges
+at once once the routes had ended, when available memory fell to 0.6 GB
+for a moment; a script outside the repository ended the first netlist's
+rebuffer judge at 2.3 GB. With five
 drop judges and four first-netlist judges running at once, memory ran out
 (no run was killed by the kernel): a script outside the repository that
 held the youngest heavy process with `SIGSTOP` kept memory from growing but
