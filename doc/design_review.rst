@@ -241,8 +241,10 @@ run has not landed says so.
        legalized controls; the compare step reading the better reference
        (``flow/judge/compare.tcl -control``); the tests ``handoff_*``. On vu
        the nothing-selected run writes the start unchanged and the legalized
-       control was routed again with equal figures; the lsu's runs have not
-       been made
+       control was routed again with equal figures; on both lsu netlists the
+       nothing-selected run hands back the start file and the legalized
+       control was routed (drop at 11.3 ns: -133,280.1 ps against the
+       baseline's -84,240.7 ps, ``runs/lsu-drop.md``)
    * - R24
      - The first netlist's best stock configuration is margin and the
        second's is default, or the wider lanes push the second netlist's WNS
@@ -253,9 +255,11 @@ run has not landed says so.
        outputs of its frozen measurement, kept in a committed record that
        the flow reads. The tool's configuration and the flow settings up to
        the start stay unchanged, and their digests are recorded.
-     - the drop's run record, with the digests of the tool's configuration
-       and the flow settings for both netlists and of both measurement
-       records; not yet run
+     - the drop's run record (``runs/lsu-drop.md``), with the digests of the
+       tool's configuration and the flow settings for both netlists and of
+       both measurement records, equal but for the parameter sets and the
+       records; the drop's clock and baseline (treeonly at 11.3 ns) come
+       from its own stock runs, and the tool's run uses that configuration
    * - S1
      - Trials are timed before repair, so an unbuffered 256-load select at
        -600 ps rejects a useful multiplier array and rewards arrays that only

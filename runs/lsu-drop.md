@@ -260,8 +260,23 @@ legal: 1 sdp groups taken off
 legal: without the tool's groups: pass
 ```
 
-The kit's DRC deck was still running on these six runs when this record
-was written. Picture of the tool's run's final placement:
+The rerun's judge finished (DRC passed, 3 of 3 decks, 8,150 s) and `make
+lsu-noise NETLIST=drop` passed its digest check; its compare step read:
+
+```
+setup TNS func, ps                             -84240.7       -84240.7            >= -56160.5  MISS
+setup WNS func, ps                              -1277.5        -1277.5             >= -1277.5  pass
+placement legal                                    pass           pass                   pass  pass
+DRC rules the baseline lacks                          -              0                      0  pass
+func.slow.slew_violations                           162            162                 <= 162  pass
+baseline treeonly, candidate rerun, noise from treeonly
+```
+
+The kit's DRC deck was still running on the other five runs when this
+record was written, so they have no `figures.json` and the compare step
+(`make lsu-compare NETLIST=drop A=treeonly B=sdp NOISE=rerun
+CONTROL=legal-control`) was not run; their figures above come from the
+timing sessions and sign-off's other checks. Picture of the tool's run's final placement:
 `lsu-drop-sdp-11.3.png`.
 
 ### Fill cells failed on the kept array
