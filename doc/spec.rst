@@ -72,6 +72,9 @@ Commands
    * - ``sdp::integrity [-out FILE]``
      - openroad
      - share of array cells still on their planned sites
+   * - ``sdp::release_arrays``
+     - openroad
+     - takes the tool's groups and regions off the design after the last placement step
    * - ``sdp-engine sites SNAPSHOT [-o FILE]``
      - shell
      - site model only
@@ -1285,6 +1288,23 @@ On a database without the tool's groups (names starting ``sdp_``) the guard
 changes nothing. ``sdp::integrity`` returns the share of array cells, those in
 ``sdp_left`` included, that are still on their planned sites (0 to 1, and 0
 without array cells), and ``-out FILE`` writes a table per array.
+
+Once the last step that places cells has run (the fill cells), the groups
+have done their work, but a ``check_placement`` outside the guard, such as a
+sign-off placement check, still meets the fault above on such a floorplan.
+``sdp::release_arrays`` therefore takes off the design every group whose
+name starts ``sdp_`` and then every region whose name starts ``sdp_`` and
+that holds no group any more. It moves no cell and changes no cell's
+placement status, master, orientation or properties (``sdp_master`` and
+``sdp_site`` stay), and it leaves groups and regions of other names alone.
+It prints ``release: G sdp groups and R regions taken off, C cells keep
+their places`` and returns G; on a design without the tool's groups it
+changes nothing and returns 0. It takes no argument and fails with a usage
+message on any. The flow calls it in a guarded run from
+``flow/vu/hooks/release.tcl``, set as ``PRE_FINAL_REPORT_TCL``, so that
+``6_final.odb`` and ``6_final.def`` hold no region or group of the tool;
+``sdp::integrity`` is read on ``5_route.odb``, the last database that holds
+them.
 
 Outputs
 =======

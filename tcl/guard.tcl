@@ -377,6 +377,40 @@ proc sdp::guard_end {} {
   return $count
 }
 
+# after the last placement step: the tool's groups and then its emptied
+# regions are taken off the design, so that a placement check outside the
+# guard does not meet detailed placement's region fault; cells, their status
+# and their properties stay as they are. Returns the number of groups taken off.
+proc sdp::release_arrays {args} {
+  if {[llength $args] != 0} {
+    error "usage: sdp::release_arrays"
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "sdp::release_arrays: no design is loaded"
+  }
+  set groups 0
+  set cells 0
+  foreach group [sdp::array_groups] {
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    incr cells [llength $members]
+    odb::dbGroup_destroy $group
+    incr groups
+  }
+  set regions 0
+  foreach region [$block getRegions] {
+    if {[string match sdp_* [$region getName]] && [llength [$region getGroups]] == 0} {
+      odb::dbRegion_destroy $region
+      incr regions
+    }
+  }
+  puts "release: $groups sdp groups and $regions regions taken off, $cells cells keep their places"
+  return $groups
+}
+
 # share of array cells on their planned sites
 proc sdp::integrity {args} {
   variable orients

@@ -114,7 +114,7 @@ figures() {
 
 down() {
   local start_odb=$1 start_dir=$2 config=$3 guard=${4:-}
-  local route_hooks=""
+  local route_hooks="" final_hooks=""
   local repair=$flow/repair/$config.mk
   [[ -f $repair ]] || { echo "flow.sh: no repair configuration $repair" >&2; return 1; }
   make_args+=(VU_REPAIR="$repair")
@@ -130,6 +130,10 @@ down() {
     # made before it was sourced there is made again
     make_args+=(PRE_DETAIL_ROUTE_TCL="$flow/hooks/guard.tcl" PRE_FILLCELL_TCL="$flow/hooks/guard.tcl")
     route_hooks="$flow/hooks/guard.tcl"
+    # the final stage takes the tool's groups and regions off the design
+    # before it writes 6_final.odb and 6_final.def (sdp::release_arrays)
+    make_args+=(PRE_FINAL_REPORT_TCL="$flow/hooks/release.tcl")
+    final_hooks="$flow/hooks/release.tcl"
   fi
 
   # the start database, its SDC and the synthesized netlist
@@ -155,7 +159,7 @@ down() {
     do-5_1_grt
   stage route "$work/stamps/grt $flow_files $hooks $route_hooks" "5_route.odb 5_route.sdc" \
     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-  stage final "$work/stamps/route $flow_files $hooks" "6_final.odb 6_final.def 6_final.gds" \
+  stage final "$work/stamps/route $flow_files $hooks $final_hooks" "6_final.odb 6_final.def 6_final.gds" \
     do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
   # the GDS holds the time it was written, so it has no digest here
