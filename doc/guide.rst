@@ -38,8 +38,16 @@ guard, which keeps the array cells on their planned sites.
      - the legalization after the tree runs inside the guard
    * - ``5_1_grt``
      - the legalization after repair in global routing runs inside the guard
-   * - ``5_2_route`` onward
-     - unchanged
+   * - ``5_2_route``
+     - the antenna repair inside detailed routing places its diodes by
+       detailed placement, inside the guard
+   * - ``5_3_fillcell``
+     - the fill cells' ``check_placement`` runs with the guard's core
+   * - ``6_report``
+     - ``sdp::release_arrays`` takes the tool's groups and regions off the
+       design before ``6_final.odb`` and ``6_final.def`` are written; the
+       array cells keep their places and their ``sdp_master`` and
+       ``sdp_site`` properties
 
 Each array's region is made of tight boxes, one for each run of array cells
 and their padding in a row, because detailed placement keeps every cell
@@ -60,7 +68,14 @@ The vu flow shows the wiring. ``flow/vu/config.mk`` sets
 ``tcl/sdp.tcl``, the hook sources it and wraps the three placement commands
 above in ``sdp::guard_begin`` and ``sdp::guard_end``, on error too, and
 prints ``guard: detailed placement runs inside sdp::guard_begin and
-sdp::guard_end``. Without ``VU_GUARD`` it renames nothing. A block whose flow
+sdp::guard_end``. Without ``VU_GUARD`` it renames nothing. In a guarded run,
+``flow/vu/flow.sh`` and ``flow/lsu/flow.sh`` also set
+``PRE_DETAIL_ROUTE_TCL`` and ``PRE_FILLCELL_TCL`` to the guard hook and
+``PRE_FINAL_REPORT_TCL`` to ``flow/vu/hooks/release.tcl``, which calls
+``sdp::release_arrays``, so that the final database holds no region of the
+tool and a placement check outside the guard, as in sign-off, passes on a
+floorplan whose rows start above the core's lower edge. ``sdp::integrity``
+is therefore read on ``5_route.odb``. A block whose flow
 already has a ``PRE_CTS_TCL`` hook must source the guard hook from it, as the
 vu does, because the variable takes one file.
 

@@ -211,6 +211,8 @@ sdp_openroad_test(guard_core_edge_sram1 frontend/guard_core_edge.tcl
   LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 sdp_openroad_test(shift_regions_sram1 frontend/shift_regions.tcl
   LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
+sdp_openroad_test(release_arrays_sram1 frontend/release_arrays.tcl
+  LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 foreach(order array_first displace_first)
   sdp_openroad_test(displaced_${order}_sram1 frontend/displaced.tcl
     LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1 SDP_CONFLICT_ORDER=${order})

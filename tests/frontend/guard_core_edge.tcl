@@ -18,23 +18,8 @@ proc set_core {box} {
   [db::block] setCoreArea $rect
 }
 
-proc lowest_row {} {
-  return [tcl::mathfunc::min {*}[lmap row [[db::block] getRows] {[$row getBBox] yMin}]]
-}
-
-set members {}
-foreach group [$block getGroups] {
-  if {[string match sdp_* [$group getName]]} {
-    lappend members {*}[$group getInsts]
-  }
-}
-if {[llength $members] == 0} {
-  check::stop "no sdp group in the database after the run"
-}
-
 set start_core [core]
 lassign $start_core core_x0 core_y0 core_x1 core_y1
-check::equal [lowest_row] $core_y0 "test case: lowest row against the core's lower edge before the cut"
 
 set env(VU_GUARD) [file join [check::env SDP_REPO] tcl sdp.tcl]
 source [check::need_file [file join [check::env SDP_REPO] flow vu hooks guard.tcl] "guard hook"]
@@ -51,30 +36,7 @@ proc core_call {command want label} {
 }
 
 # four rows keep the lowest row's orientation, and only taps lie on them
-set row_box [[lindex [$block getRows] 0] getBBox]
-set height [expr {[$row_box yMax] - [$row_box yMin]}]
-set cut [expr {$core_y0 + 4 * $height}]
-foreach inst $members {
-  check::that {[lindex [$inst getLocation] 1] >= $cut} "test case: array cell [ex::plain [$inst getName]] below the cut at $cut"
-}
-set taps 0
-foreach inst [$block getInsts] {
-  if {[lindex [$inst getLocation] 1] >= $cut} continue
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
-    check::stop "test case: [ex::plain [$inst getName]] ([[$inst getMaster] getName]) lies below the cut at $cut"
-  }
-  odb::dbInst_destroy $inst
-  incr taps
-}
-set rows 0
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $cut} {
-    odb::dbRow_destroy $row
-    incr rows
-  }
-}
-check::note "$rows rows and $taps taps below y $cut removed, lowest row at [lowest_row]"
-check::equal [lowest_row] $cut "test case: lowest row after the cut"
+set cut [cut_lowest_rows 4]
 check::equal [core] $start_core "test case: core after the cut"
 
 # guarded detailed placement and its check

@@ -34,3 +34,52 @@ proc fresh_dump {case dir name commands} {
   }
   return [db::read_dump $dump]
 }
+
+# the lowest row of the loaded design
+proc lowest_row {} {
+  return [tcl::mathfunc::min {*}[lmap row [[db::block] getRows] {[$row getBBox] yMin}]]
+}
+
+# the rows below COUNT row heights above the core's lower edge, and the taps
+# on them, are removed, as where macros on that edge leave rows out, while
+# the core stays. The lowest row must lie on the core's edge before, only
+# taps and no cell of an sdp group may lie below the cut, and the lowest row
+# lies on the cut after. Returns the cut's y.
+proc cut_lowest_rows {count} {
+  set block [db::block]
+  set members {}
+  foreach group [$block getGroups] {
+    if {[string match sdp_* [$group getName]]} {
+      lappend members {*}[$group getInsts]
+    }
+  }
+  if {[llength $members] == 0} {
+    check::stop "no sdp group in the database after the run"
+  }
+  set core_y0 [lindex [db::box [$block getCoreArea]] 1]
+  check::equal [lowest_row] $core_y0 "test case: lowest row against the core's lower edge before the cut"
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set cut [expr {$core_y0 + $count * ([$row_box yMax] - [$row_box yMin])}]
+  foreach inst $members {
+    check::that {[lindex [$inst getLocation] 1] >= $cut} "test case: array cell [ex::plain [$inst getName]] below the cut at $cut"
+  }
+  set taps 0
+  foreach inst [$block getInsts] {
+    if {[lindex [$inst getLocation] 1] >= $cut} continue
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      check::stop "test case: [ex::plain [$inst getName]] ([[$inst getMaster] getName]) lies below the cut at $cut"
+    }
+    odb::dbInst_destroy $inst
+    incr taps
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < $cut} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  check::note "$rows rows and $taps taps below y $cut removed, lowest row at [lowest_row]"
+  check::equal [lowest_row] $cut "test case: lowest row after the cut"
+  return $cut
+}
