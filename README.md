@@ -134,7 +134,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 141 CTest tests; `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 141 CTest tests; `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in a clean CI run at `e319454` (6 planted faults caught; 1,887 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -418,7 +418,25 @@ not yet built.
     `u_xbar.bank_bm`) come out as words of two bits, below `min_width`, so
     no datapath reaches an SRAM word and R21's tiers and R22's reserve were
     not exercised at full size; on the reduced lsu the same registers form
-    words of 8 to 16 bits. The cause was not traced.
+    words of 8 to 16 bits. The cause lies in the engine's extraction
+    (`engine/src/extract.cpp`), traced on the snapshot of the first
+    netlist's tool run: 15 of the 16 store buffer entries get no enable key,
+    because the enable search grows through the entry's enable net itself
+    and stops at its limit of 12 leaves, and the steering search finds 18
+    leaves against its limit of 16. The entries' bits then join across
+    entries into column words by their first reader, so each bank bit reads
+    its own set of column words, and the shape rule joins only the two
+    flops that read the same bit of the drain word. On the reduced lsu the
+    steering search finds 7 leaves and each entry is one word. A trial in a
+    scratch copy (keeping a leaf that two cells of the grown cone read,
+    joining parts of equal shape below `min_width`, and comparing whole
+    cones) gave the first netlist 16 entry words of 32 bits, bank words of
+    33 and 8 bits and 9 datapaths anchored to an SRAM, left the vu's CI
+    snapshot and three test snapshots unchanged, but failed one extraction
+    check (decoder nets as enable controls) and gave the drop, whose entries
+    are held only by several inputs together, no bank word at all. The
+    trial is not in the tool; a fix needs an enable rule for holds made of
+    several inputs.
 24. The undone scratch repair leaves the pins of some nets in another order.
     A run that changes nothing now hands back the start file, but a run with
     `handoff_legalize 1` and nothing kept writes the legalized control's
