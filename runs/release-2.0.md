@@ -97,6 +97,15 @@ The first netlist's rebuffer run, made again from the rebuilt start at
 miss, by 27.95 ns in all`, `req_ready` -0.30599 ns). Its judge was ended
 in the DRC check to keep memory for the drop's judges.
 
+## Third clean clone: `make lsu-all` in one piece
+
+A fresh clone at `da6be17`, with `build/` a link to an empty folder outside
+the checkout and an empty HOME, ran `make lsu-all` alone, started at 21:53
+UTC on 2026-12-24. It built the engine and both starts, whose files have
+the recorded sha256 (`6b154c4b...a92e` for the first netlist,
+`56e4ab9e...8431` for the drop), and went on to the stock runs of both
+netlists, four at a time each. Its results are added here as they come.
+
 ## Not yet run
 
 `make lsu-all` in one piece from a clean clone; the first netlist's
