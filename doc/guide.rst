@@ -1064,5 +1064,7 @@ channel, so its lowest row lies above the core's lower edge. OpenROAD's
 region check counts rows from that edge, and would look for each array cell
 too high (the README, Known issues); the guard raises the core's lower
 edge to the lowest row around detailed placement, antenna repair and
-placement checks and puts it back after, so nothing is needed in the flow's
-own scripts beyond the guard's hook.
+placement checks and puts it back after, and the final stage takes the
+tool's groups and regions off the design (``sdp::release_arrays``), so that
+sign-off's placement check on the final database does not meet the fault.
+Nothing else is needed in the flow's own scripts beyond the two hooks.

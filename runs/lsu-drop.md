@@ -260,6 +260,11 @@ legal: 1 sdp groups taken off
 legal: without the tool's groups: pass
 ```
 
+The flow's final stage now takes the tool's groups and regions off the
+design before it writes `6_final.odb` and `6_final.def` (`da6be17`,
+`sdp::release_arrays`, test `release_arrays_sram1`); these runs were made
+before it, and the release run remakes them (`release-2.0.md`).
+
 The rerun's judge finished (DRC passed, 3 of 3 decks, 8,150 s) and `make
 lsu-noise NETLIST=drop` passed its digest check; its compare step read:
 
