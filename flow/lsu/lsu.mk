@@ -24,7 +24,7 @@ lsu-start:
 # stock downstream flow from a start database: make lsu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]
 lsu-down:
 	@test -n "$(RUN)" -a -n "$(CONFIG)" || { echo "lsu-down needs RUN=name and CONFIG=name"; exit 2; }
-	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/$(RUN) $(or $(START),$(LSU_START_ODB)) $(LSU_START) $(CONFIG) $(GUARD)
+	$(LSU_DOWN) $(LSU_BUILD)/runs/$(RUN) $(or $(START),$(LSU_START_ODB)) $(LSU_START) $(CONFIG) $(GUARD)
 
 # sdp on the frozen start, then the downstream flow with the guard, in the
 # netlist's own repair configuration unless CONFIG names another:
@@ -35,13 +35,23 @@ lsu-sdp: $(LSU_ENGINE)
 	@test -n "$(RUN)" || { echo "lsu-sdp needs RUN=name"; exit 2; }
 	@test -n "$(or $(CONFIG),$(LSU_REPAIR))" || { echo "lsu-sdp: no CONFIG and no LSU_REPAIR in flow/lsu/$(NETLIST)/measure.mk"; exit 2; }
 	$(LSU_FLOW_ENV) flow/lsu/flow.sh sdp $(LSU_BUILD)/runs/$(RUN) $(LSU_START_ODB) $(LSU_SDP_CONFIG)
-	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/$(RUN) $(LSU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
+	$(LSU_DOWN) $(LSU_BUILD)/runs/$(RUN) $(LSU_BUILD)/runs/$(RUN)/sdp/3_3_place_gp_sdp.odb \
 	  $(LSU_START) $(or $(CONFIG),$(LSU_REPAIR)) tcl/sdp.tcl
 
 # at most LSU_JUDGE_SLOTS judges at once across both netlists and every make
 # (a judge's DRC takes gigabytes; with nine at once memory ran out), each
 # holding a lock on one slot file under build/judge-slots while it runs
 LSU_JUDGE_SLOTS ?= 3
+
+# at most LSU_ROUTE_SLOTS downstream flows at once across both netlists and
+# every make (each takes about 3 GB and four threads), each holding a lock on
+# one slot file under build/route-slots while it runs. make's own job count
+# can then stay high, so that a run waiting for a judge slot holds back no
+# route. $(call LSU_SLOT,KIND,COUNT) waits for a slot of build/KIND-slots and
+# keeps it on file descriptor 9 for the rest of the recipe line.
+LSU_ROUTE_SLOTS ?= 8
+LSU_SLOT = mkdir -p build/$(1)-slots; while :; do for slot in $$(seq 1 $(2)); do exec 9>build/$(1)-slots/$$slot; if flock -n 9; then break 2; fi; done; sleep 30; done
+LSU_DOWN = $(call LSU_SLOT,route,$(LSU_ROUTE_SLOTS)); $(LSU_FLOW_ENV) flow/lsu/flow.sh down
 
 # a judged run is judged again only when its final databases, the judge's
 # scripts, the constraints, the sign-off files or sign-off itself change:
@@ -58,14 +68,7 @@ lsu-judge:
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
 	  echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
 	rm -f $$stamp; \
-	mkdir -p build/judge-slots; \
-	while :; do \
-	  for slot in $$(seq 1 $(LSU_JUDGE_SLOTS)); do \
-	    exec 9>build/judge-slots/$$slot; \
-	    if flock -n 9; then break 2; fi; \
-	  done; \
-	  sleep 30; \
-	done; \
+	$(call LSU_SLOT,judge,$(LSU_JUDGE_SLOTS)); \
 	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)"; \
 	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp
 
@@ -99,7 +102,7 @@ lsu-legal-control:
 	  openroad -no_init -no_splash -threads 1 -exit flow/common/legalize_start.tcl \
 	  >$(dir $(LSU_LEGAL_ODB))legalize.log 2>&1 || { tail -n 20 $(dir $(LSU_LEGAL_ODB))legalize.log; exit 1; }
 	grep '^legalize_start:' $(dir $(LSU_LEGAL_ODB))legalize.log
-	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/legal-control $(LSU_LEGAL_ODB) $(LSU_START) \
+	$(LSU_DOWN) $(LSU_BUILD)/runs/legal-control $(LSU_LEGAL_ODB) $(LSU_START) \
 	  $(or $(CONFIG),$(LSU_REPAIR))
 	$(MAKE) lsu-judge RUN=legal-control
 
@@ -115,9 +118,14 @@ lsu-integrity:
 	@test -n "$(RUN)" || { echo "lsu-integrity needs RUN=name"; exit 2; }
 	INTEGRITY_RESULTS=results/ihp-sg13g2/lsu/base flow/vu/integrity.sh $(LSU_BUILD)/runs/$(RUN)
 
-# the tool's run with the default setting, judged, with its integrity
-.PHONY: lsu-tool-sdp
-lsu-tool-sdp:
+# the tool's run with the default setting, judged, with its integrity; its
+# first step, the tool itself, is a target of its own, so that the scatter
+# or spread runs of lsu-all can start once the tool's report is written
+.PHONY: lsu-tool-sdp lsu-tool-sdp-step
+lsu-tool-sdp-step: $(LSU_ENGINE)
+	$(LSU_FLOW_ENV) flow/lsu/flow.sh sdp $(LSU_BUILD)/runs/sdp $(LSU_START_ODB) flow/lsu/sdp.cfg
+
+lsu-tool-sdp: lsu-tool-sdp-step
 	$(MAKE) lsu-sdp RUN=sdp
 	$(MAKE) lsu-judge RUN=sdp
 	$(MAKE) lsu-integrity RUN=sdp
@@ -136,7 +144,7 @@ lsu-scatter-%:
 	  SHIFT_OUT=$(LSU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb \
 	  SHIFT_SITES=$(word 1,$(LSU_SCATTER_$*)) SHIFT_ROWS=$(word 2,$(LSU_SCATTER_$*)) \
 	  openroad -no_init -no_splash -exit flow/vu/shift.tcl
-	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/scatter-$* \
+	$(LSU_DOWN) $(LSU_BUILD)/runs/scatter-$* \
 	  $(LSU_BUILD)/runs/scatter-$*/shift/3_3_place_gp_shift.odb $(LSU_START) $(LSU_REPAIR) tcl/sdp.tcl
 	$(MAKE) lsu-judge RUN=scatter-$*
 	$(MAKE) lsu-integrity RUN=scatter-$*
@@ -165,33 +173,43 @@ lsu-noise:
 # then the refusal of the first change list on the drop's start. A run whose
 # stages and judge are up to date is not made again.
 LSU_CONFIGS := default margin rebuffer treeonly $(if $(filter drop,$(NETLIST)),drtantenna)
-LSU_JOBS ?= 4
-.PHONY: lsu-all lsu-netlist lsu-all-runs lsu-run-%
+LSU_JOBS ?= 12
+.PHONY: lsu-all lsu-netlist lsu-all-runs lsu-run-% lsu-rerun lsu-followers
 lsu-all: engine
 	status=0; \
 	$(MAKE) -k -j2 lsu-netlist-first lsu-netlist-drop || status=1; \
 	$(MAKE) lsu-drop-refusal || status=1; \
 	exit $$status
 
-# the two netlists side by side, each with its own LSU_JOBS
+# the two netlists side by side, each with its own LSU_JOBS; every run of a
+# netlist is one job, and the route and judge slots, not the job count, bound
+# how many flows and judges run at once
 lsu-netlist-%:
 	$(MAKE) lsu-netlist NETLIST=$*
 
 lsu-netlist: lsu-start
-	status=0; \
-	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs || status=1; \
-	if sed -n '/^arrays/,/^$$/p' $(LSU_REPORT) 2>/dev/null | awk '$$4 == "kept" { found = 1 } END { exit !found }'; then \
-	  echo "lsu-netlist: the tool kept an array, so its scatter is made"; \
-	  $(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-scatter || status=1; \
-	else \
-	  echo "lsu-netlist: the tool kept no array (or its report is missing), so the spread runs stand for its scatter"; \
-	  $(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-spread || status=1; \
-	fi; \
-	exit $$status
+	$(MAKE) -k -j$(LSU_JOBS) LSU_ENGINE_BUILT=1 lsu-all-runs
 
-lsu-all-runs: $(addprefix lsu-run-,$(LSU_CONFIGS)) lsu-tool-none lsu-legal-control lsu-tool-sdp
+lsu-all-runs: $(addprefix lsu-run-,$(LSU_CONFIGS)) lsu-tool-none lsu-legal-control lsu-tool-sdp lsu-rerun lsu-followers
 	$(MAKE) lsu-noise
 	$(MAKE) lsu-bound RUN=$(LSU_REPAIR)
+
+# the rerun routed and judged beside the other runs; lsu-noise then finds it
+# up to date and compares
+lsu-rerun:
+	$(MAKE) lsu-down RUN=rerun CONFIG=$(LSU_REPAIR)
+	$(MAKE) lsu-judge RUN=rerun
+
+# once the tool's report is written: its scatter where it kept an array, or
+# else the spread runs
+lsu-followers: lsu-tool-sdp-step
+	if sed -n '/^arrays/,/^$$/p' $(LSU_REPORT) 2>/dev/null | awk '$$4 == "kept" { found = 1 } END { exit !found }'; then \
+	  echo "lsu-netlist: the tool kept an array, so its scatter is made"; \
+	  $(MAKE) -k LSU_ENGINE_BUILT=1 lsu-scatter; \
+	else \
+	  echo "lsu-netlist: the tool kept no array (or its report is missing), so the spread runs stand for its scatter"; \
+	  $(MAKE) -k LSU_ENGINE_BUILT=1 lsu-spread; \
+	fi
 
 lsu-run-%:
 	$(MAKE) lsu-down RUN=$* CONFIG=$*
@@ -225,7 +243,7 @@ lsu-spread-%:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PROBE_OUT=$(LSU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb \
 	  openroad -no_init -no_splash -threads 1 -exit flow/vu/compact_probe.tcl \
 	  >$(LSU_BUILD)/runs/spread-$*/shift/spread.log 2>&1 || { tail -n 20 $(LSU_BUILD)/runs/spread-$*/shift/spread.log; exit 1; }
-	$(LSU_FLOW_ENV) flow/lsu/flow.sh down $(LSU_BUILD)/runs/spread-$* \
+	$(LSU_DOWN) $(LSU_BUILD)/runs/spread-$* \
 	  $(LSU_BUILD)/runs/spread-$*/shift/3_3_place_gp_spread.odb $(LSU_START) $(LSU_REPAIR)
 	$(MAKE) lsu-judge RUN=spread-$*
 

@@ -86,7 +86,7 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
 | `make lsu-bound RUN=name` | the placement bound of a judged run |
 | `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
-| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; at most `LSU_JUDGE_SLOTS` (3) judges run at once |
+| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; every run is a job of its own, and at most `LSU_ROUTE_SLOTS` (8) downstream flows and `LSU_JUDGE_SLOTS` (3) judges run at once across both netlists; the scatter or spread runs start once the tool's report is written |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
