@@ -150,7 +150,7 @@ and every full-size run of the first release from a clean clone of release
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed. The tool kept one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement) and its routed result read TNS -133,339.9 ps and WNS -2,079.05 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 ps), so the TNS bar is -56,160.5 ps. Its three scatter runs read -164.8 to -194.4 ns: with the tool's run a standard deviation of 25.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26). Hold is met; integrity 1.0000 after detailed placement, global routing and the final stage; equivalence and routing pass; cell area -0.07%; 133 slew and 4 capacitance violations against the baseline's 162 and 8. Sign-off's placement check fails on OpenROAD's region fault (known issue 22) while `check_placement` on the same database passes with the core's edge at the lowest row; DRC was still running on the tool's, control's and scatter runs (the rerun's passed, and `make lsu-noise` passed with equal DEF, netlist and figures), so the compare step was not run. The routed databases were finished by hand from detailed routing (known issue 30). Runs and commits in `runs/lsu-drop.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. Release 2.0 is not made (known issues 13 and 29) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. A third clean clone at `da6be17` runs `make lsu-all` alone for release 2.0; its eight first-wave stock runs gave the recorded final DEF and netlists byte for byte (`runs/release-2.0.md`). Release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -317,7 +317,12 @@ not yet built.
     at `5962477` to `c4ccb74` made its parts target by target
     (`runs/release-2.0.md`), and the first netlist's other stock
     configurations, its spread runs and bound, and the drop's bound were
-    not made again there, so release 2.0 is not made. The judge of the
+    not made again there, so release 2.0 is not made. A third clean clone
+    at `da6be17` runs `make lsu-all` alone: its eight first-wave stock runs
+    gave the second clone's final DEF and netlists byte for byte, and its
+    first three judges were still in their DRC checks when the README was
+    last written; it goes on from its stamps with the scheduling of
+    `7021a9a` (known issue 16). The judge of the
     first netlist's rebuffer run made again at `e54c826` was ended in its
     DRC check to keep memory for the drop's judges. The lsu testbench has
     no functional or line coverage and was not run on a netlist. The
@@ -338,8 +343,13 @@ not yet built.
     corner also reads the store buffer's lookup path 0.55 ns worse than the
     flow's own parasitics, through placement's `sg13g2_buf_1` cells driving
     up to 240 fF (`runs/lsu-clock.md`).
-16. The judge of an lsu run takes about 70 minutes, most of it in the kit's
-    maximal DRC deck. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+16. The judge of an lsu run takes about 70 minutes alone and over two
+    hours beside other runs, most of it in the kit's maximal DRC deck, which
+    sign-off runs flat with one thread (`threads=1`, `run_mode=flat` on
+    KLayout's command line) and offers no setting for; in the release run
+    at `da6be17` one DRC check ran 2 hours and 15 minutes and was still
+    running. The judges therefore bound how long `make lsu-all` takes:
+    about 23 judges, three at a time. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
     (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
@@ -436,7 +446,16 @@ not yet built.
     check (decoder nets as enable controls) and gave the drop, whose entries
     are held only by several inputs together, no bank word at all. The
     trial is not in the tool; a fix needs an enable rule for holds made of
-    several inputs.
+    several inputs. A second trial in a scratch copy added such a rule (sets
+    of up to four inputs that together make D equal Q, taken from a cone
+    that is not grown through nets of more than `min_width` readers): every
+    store buffer entry of both netlists then gets an enable key and the
+    engine's unit tests pass, but the first netlist's entry words come out
+    whole only with the first trial's word rules, and the drop's entries
+    split into 8-bit columns, with bank words of 2 to 7 bits. On the vu it
+    joins sequencer words differently (`u_sequencer.ir` 12 to 20 bits)
+    while its word and datapath counts stay, and extraction takes 60 to 80%
+    longer. Neither trial is in the tool.
 24. The undone scratch repair leaves the pins of some nets in another order.
     A run that changes nothing now hands back the start file, but a run with
     `handoff_legalize 1` and nothing kept writes the legalized control's

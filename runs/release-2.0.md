@@ -104,7 +104,31 @@ the checkout and an empty HOME, ran `make lsu-all` alone, started at 21:53
 UTC on 2026-12-24. It built the engine and both starts, whose files have
 the recorded sha256 (`6b154c4b...a92e` for the first netlist,
 `56e4ab9e...8431` for the drop), and went on to the stock runs of both
-netlists, four at a time each. Its results are added here as they come.
+netlists, four at a time each.
+
+The eight stock runs of the first wave (default, margin, rebuffer and
+treeonly of each netlist) routed side by side in 2.2 to 3.0 hours each (a
+mean of 9,534 s for the route stage, 1,262 s for global routing). The
+final DEF and netlist of every one that the second clean clone had made
+are equal to its files, byte for byte:
+
+| netlist | run | 6_final.def | 6_final.v | second clean clone |
+|---|---|---|---|---|
+| first | default | `97ae62c76c7f...` | `7b139739f8a3...` | equal |
+| first | margin | `205c6ccc04f5...` | `eee001022280...` | equal |
+| first | rebuffer | `350c3bfb80e5...` | `de8499218d1e...` | equal, and equal to the first build's (`runs/lsu-baseline.md`) |
+| first | treeonly | `f3486d6a36a2...` | `926e72c64311...` | not made there |
+| drop | default | `ed62866af248...` | `f6b82d00c87d...` | equal |
+| drop | margin | `170d712498e6...` | `7ecdf4a59056...` | equal |
+| drop | rebuffer | `01cfb9f65965...` | `5ea885d250b1...` | equal |
+| drop | treeonly | `f6634dc7437c...` | `fb9f35400f1f...` | equal |
+
+Each run then held its make job while it waited for one of the three judge
+slots, so with three DRC checks running the machine's load fell to 3 of 15
+cores while the other eleven runs of the two netlists waited to be routed.
+`7021a9a` bounds `make lsu-all` by route slots (`LSU_ROUTE_SLOTS`, 8) and
+judge slots instead, with every run a job of its own; it changes no file
+that a stage or a judge reads, so the run goes on from its stamps with it.
 
 ## Not yet run
 
