@@ -130,6 +130,15 @@ cores while the other eleven runs of the two netlists waited to be routed.
 judge slots instead, with every run a job of its own; it changes no file
 that a stage or a judge reads, so the run goes on from its stamps with it.
 
+The first judge to finish, the first netlist's rebuffer (started 00:30,
+done about 03:20 UTC, most of it in DRC), read the recorded figures: func
+slow-corner TNS -28,257.7 ps and WNS -660.38 ps, hold slack 0.217 ns slow
+and 0.126 ns fast with no violation, DRC 0, router violations 0, overflow
+0, and placement, routing and equivalence passing (`figures.json`). The
+tool with nothing selected handed back the first netlist's start file
+(`lsu-tool-none: the tool's database equals the start (6b154c4b...a92e)`).
+The other judges were still running at the session's stop.
+
 ## Not yet run
 
 `make lsu-all` in one piece from a clean clone; the first netlist's
