@@ -59,11 +59,16 @@ if {$redo eq ""} {
 }
 file mkdir $out
 
-# sign-off checks, side by side, each with its own folder
+# sign-off checks, side by side, each with its own folder and two cores,
+# but for DRC: given more than two, sign-off splits the kit's maximal IHP
+# deck into its rule groups and runs them side by side (four at once on a
+# die over 1 mm2), where with two it runs that deck as one flat,
+# single-threaded KLayout run, which took most of an lsu judge's time
 foreach check $checks {
   if {$redo ne "" && $check ni $redo} continue
   file delete -force $out/$check $out/$check.status
-  set command "signoff run signoff/vu.toml -D build=$build -D run=$run --only $check --out $out/$check -j 2"
+  set cores [expr {$check eq "drc" ? 4 : 2}]
+  set command "signoff run signoff/vu.toml -D build=$build -D run=$run --only $check --out $out/$check -j $cores"
   exec sh -c "$command >$out/$check.log 2>&1; echo \$? >$out/$check.status" &
 }
 proc wait_for {files} {

@@ -343,13 +343,16 @@ not yet built.
     corner also reads the store buffer's lookup path 0.55 ns worse than the
     flow's own parasitics, through placement's `sg13g2_buf_1` cells driving
     up to 240 fF (`runs/lsu-clock.md`).
-16. The judge of an lsu run takes about 70 minutes alone and over two
-    hours beside other runs, most of it in the kit's maximal DRC deck, which
-    sign-off runs flat with one thread (`threads=1`, `run_mode=flat` on
-    KLayout's command line) and offers no setting for; in the release run
-    at `da6be17` one DRC check ran 2 hours and 15 minutes and was still
-    running. The judges therefore bound how long `make lsu-all` takes:
-    about 23 judges, three at a time. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+16. The judge of an lsu run took about 70 minutes alone and over two
+    hours beside other runs up to `ab89817`, most of it in the kit's
+    maximal DRC deck, which sign-off ran as one flat KLayout run with one
+    thread (`threads=1`, `run_mode=flat` on KLayout's command line); in the
+    release run at `da6be17` one DRC check ran 2 hours and 15 minutes and
+    was still running. Sign-off splits that deck into its rule groups and
+    runs them side by side only when it is given more than two cores, and
+    the judge gave every check two; it now gives the DRC check four
+    (`flow/judge/judge.tcl`). The judges bound how long `make lsu-all`
+    takes: about 21 judges, three at a time. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
     (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
