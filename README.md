@@ -39,7 +39,7 @@ the engine and then runs, in this order:
 | `flow/lsu/ci.sh` | the reduced lsu through synthesis and global placement on the first netlist's die, positive estimated setup slack at both corners, and its constraints by `signoff run --early` |
 | `flow/lsu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
-| `make test` | the 139 CTest tests |
+| `make test` | the 141 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 34 minutes, longest beside full-size runs: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, 811 s at `8dc77e2` beside eight full-size runs, and 2,030 s at `f03ae4b` (139 tests, the reduced lsu through the tool for the first time) beside five full-size judges and one route.
 
