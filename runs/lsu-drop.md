@@ -263,7 +263,12 @@ legal: without the tool's groups: pass
 The flow's final stage now takes the tool's groups and regions off the
 design before it writes `6_final.odb` and `6_final.def` (`da6be17`,
 `sdp::release_arrays`, test `release_arrays_sram1`); these runs were made
-before it, and the release run remakes them (`release-2.0.md`).
+before it, and the release run remakes them (`release-2.0.md`). At
+`ab6be15` it routed the tool's run through the guarded route stage and
+the new final stage: sign-off's placement check passed, and the run read
+TNS -143,451.6 ps and WNS -2,076.81 ps, with 16 slew violations at the
+fast corner (as on the legalized control, none on the baseline); the west
+scatter run read -164,818.4 ps.
 
 The rerun's judge finished (DRC passed, 3 of 3 decks, 8,150 s) and `make
 lsu-noise NETLIST=drop` passed its digest check; its compare step read:

@@ -139,14 +139,161 @@ tool with nothing selected handed back the first netlist's start file
 (`lsu-tool-none: the tool's database equals the start (6b154c4b...a92e)`).
 The other judges were still running at the session's stop.
 
+## Fourth clean clone: `make lsu-all` at `ab6be15`
+
+The machine was replaced again before the third clone's run could go on,
+and its build cache folder came back empty. A fresh clone at `ab6be15`,
+with `build/` a link to an empty folder outside the checkout and an empty
+HOME, runs `make lsu-all LSU_JUDGE_SLOTS=3 LSU_ROUTE_SLOTS=7` alone, started
+at 04:02 UTC on 2026-12-25. `ab6be15` differs from the third clone's
+`da6be17` in the scheduling of `flow/lsu/lsu.mk` and in the judge's DRC
+check, which sign-off now runs with four cores: given two, sign-off ran
+the kit's maximal deck as one flat single-threaded KLayout run, and given
+more it splits that deck into its rule groups and runs them side by side
+(README, known issue 16). On the flow's own `gcd` for IHP SG13G2, routed
+outside the repository, sign-off's DRC check ran the same 862 KLayout
+rules and gave the same single marker (M1.b, from a decap cell) with two
+cores in 31 s and with four in 22 s.
+
+Both starts came out with the recorded sha256 (`6b154c4b...a92e` for the
+first netlist, `56e4ab9e...8431` for the drop) and the recorded design
+digests (`18d5af89...498d`, `56cd8a45...8e26`), and the tool with nothing
+selected handed each start file back (`lsu-tool-none: the tool's database
+equals the start`). The tool's runs gave the recorded reports: on the first
+netlist `sdp: 0 of 5 trials kept, 5861 datapath cells left to the placer`
+(trial 4 dropped at the confirmation, as before), so the five spread runs
+stand for its scatter; on the drop `sdp: 1 of 3 trials kept, 7683 datapath
+cells left to the placer`, with trial 1 undone at -11.778 ps, trial 2 (a2)
+kept and trial 3 dropped at the confirmation at -6.834 ps, as in
+`lsu-drop.md`, so its three scatter runs are made. The first netlist's
+legalized control started from the recorded legal database
+(`642153f3...1f07`); the drop's legal digest, `ac7a021a...db5a`, was not
+recorded before.
+
+### Routes
+
+With seven route slots the route stage took 2,558 to 6,368 s a run
+(global routing 495 s on average), against a mean of 9,534 s for the
+third clone's first wave with eight slots; the cause of the difference
+was not measured. Every stock run gave the recorded final DEF and netlist
+again, and the tool's run on the first netlist, which keeps no array,
+gave rebuffer's:
+
+| netlist | run | 6_final.def | 6_final.v | against the record |
+|---|---|---|---|---|
+| first | default, margin, rebuffer, treeonly | as in the third clone's table | as there | equal |
+| first | rerun, tool's run (`sdp`) | `350c3bfb80e5...` | `de8499218d1e...` | equal to rebuffer |
+| first | legalized control | `590ad14a1833...` | `85934319fa88...` | not recorded before |
+| drop | margin, treeonly | as in the third clone's table | as there | equal |
+| drop | legalized control | `499980f0df17...` | `5eba963fb1b9...` | not recorded before |
+| drop | tool's run (`sdp`) | `ce41b1915adb...` | `bd9dc55963c1...` | first made through the guarded route and final stages |
+| drop | scatter west, east, north | `88add5a3172a...`, `a1cf2ad09ea7...`, `275e18ac7c08...` | `85355bca6fdd...`, `8982dc272b19...`, `7486ce199faa...` | as above |
+
+The first netlist's five spread runs were routed (their digests were not
+recorded before). The drop's default, rebuffer, drtantenna and rerun
+runs were routing or judging when this record was written.
+
+### Judges
+
+The judge's DRC check now runs the kit's maximal deck in its rule groups.
+On the first netlist's rebuffer run, beside seven routes and two other
+judges, the judge took 78 minutes; the two longest groups, the deck's
+rules outside the latch-up and metal groups and the `LU.c` group, took
+4,416 and 4,086 s, and the other seven KLayout runs 399 to 908 s each.
+The drop's west scatter run was judged in 43 minutes beside fewer runs.
+
+The judge slots were widened by hand while the run went on: a slot's lock
+file was removed once a judge held it, so that one more judge could start
+(four at 06:19 and 07:16 UTC, five and six from 08:20 to 09:00), and the
+waiting judges of the first netlist's spread runs and, for a while, of
+the first netlist's tool run and the drop's margin run were held with
+`SIGSTOP`, so that the drop's tool run, legalized control and scatter
+runs were judged first. Neither step touches a run's files or its
+judge's inputs; both stand for `LSU_JUDGE_SLOTS` of four to six and a
+different order of the same judges.
+
+Judged figures, func mode, slow corner, from each run's `figures.json`:
+
+| netlist | run | setup TNS, ps | setup WNS, ps | against the record |
+|---|---|---|---|---|
+| first | rebuffer (baseline) | -28,257.7 | -660.38 | equal, with hold slack 0.217 / 0.126 ns, DRC 0, every check but slack and electrical passing |
+| first | rerun | -28,257.7 | -660.38 | equal |
+| first | default | -40,996.0 | -786.78 | equal |
+| first | margin | -31,623.5 | -718.67 | equal |
+| first | treeonly | -49,958.8 | -736.09 | equal |
+| first | legalized control | -65,691.4 | -1,021.91 | equal |
+| drop | treeonly (baseline) | -84,240.7 | -1,277.53 | equal |
+| drop | legalized control | -133,280.1 | -1,599.45 | equal |
+| drop | tool's run | -143,451.6 | -2,076.81 | differs: -133,339.9 and -2,079.05 ps when finished by hand |
+| drop | scatter west | -164,818.4 | -1,921.24 | differs: -164,820.6 and -1,921.33 ps when finished by hand |
+
+Every judged run passed sign-off's placement, routing (no router
+violation, no overflow), DRC (0 markers) and equivalence checks; each
+failed only slack and electrical. On the drop's tool run sign-off's
+placement check now passes, since the final stage takes the tool's groups
+off the design (README, known issue 22); at `e54c826` it had failed there
+on OpenROAD's region check. The tool's run and the scatter runs were
+finished by hand at `e54c826` from detailed routing with the guard hook
+ahead of fill cells only, so their antenna repair ran unguarded; here the
+route stage ran with the hook (README, known issue 30), and their routed
+figures moved, the tool's TNS by 10.1 ns. Its worst path is the same
+(`u_sbuf.head[3]` to `s0_wdata[22]`, 234 of 4,398 register endpoints and
+`req_ready` failing); 2,559 hold buffers, as before; hold slack 0.161 /
+0.085 ns; integrity of the array's 19 cells 1.0000 after detailed
+placement, global routing and detailed routing:
+
+```
+3_place: all              19     19 1.0000
+5_1_grt: all              19     19 1.0000
+5_route: all              19     19 1.0000
+```
+
+Picture of the tool's run's final placement on the drop:
+`release-2.0-drop-sdp.png`.
+
+The compare step on the drop, run while the rerun was still being judged
+(`make lsu-compare NETLIST=drop A=treeonly B=sdp CONTROL=legal-control`):
+
+```
+bar                                            baseline      candidate                  limit  verdict
+setup TNS func, ps                             -84240.7      -143451.6            >= -56160.5  MISS
+setup WNS func, ps                              -1277.5        -2076.8             >= -1277.5  MISS
+placement legal                                    pass           pass                   pass  pass
+DRC rules the baseline lacks                          -              0                      0  pass
+equivalence proved                                 pass           pass                   pass  pass
+overflow                                              0              0                   <= 0  pass
+func.fast.hold_violations                             0              0                   <= 0  pass
+func.fast.slew_violations                             0             16                   <= 0  MISS
+func.fast.capacitance_violations                      0              0                   <= 0  pass
+func.slow.hold_violations                             0              0                   <= 0  pass
+func.slow.slew_violations                           162            133                 <= 162  pass
+func.slow.capacitance_violations                      8              4                   <= 8  pass
+cell area, um2                                 631930.1       631503.7  within 1%, now -0.07%  pass
+
+gain, ps                                   legalization         arrays          total
+setup TNS func                                 -49039.4       -10171.5       -59210.9
+setup WNS func                                   -321.9         -477.4         -799.3
+baseline treeonly, candidate sdp, noise from treeonly, control legal-control
+3 bars missed
+```
+
+The fast corner's slew bar is a new miss: 16 SRAM `A_BM` pins over the
+limit on the tool's run (worst `g_bank[2].u_sram/A_BM[7]`, 0.422 ns
+against 0.38 ns), and also 16 on the legalized control (worst on bank 3,
+0.407 ns), none on the baseline or on the west scatter run. The earlier
+record read the slow corner's counts only.
+
 ## Not yet run
 
-`make lsu-all` in one piece from a clean clone; the first netlist's
-default, margin and treeonly judges, spread runs and bound in this clone;
-the drop's bound; the tool's run and scatter runs through the fixed route
-stage (README, known issue 30); the DRC checks of the drop's 11.3 ns runs
-were still running when this record was written. Release 2.0 is made once
-these are read against the README.
+In the fourth clone, when this record was written: the judges of the
+first netlist's five spread runs and tool run, and of the drop's default,
+margin, rebuffer, drtantenna, rerun and east and north scatter runs (the
+last five were running); the drop's noise check (`make lsu-noise`) and the
+compare step with its rerun; the placement bounds of both netlists; the
+integrity of the scatter runs; and the refusal of the first change list on
+the drop's start, which `make lsu-all` runs last. The session's stop ends
+the run; `make lsu-all` in the same folder goes on from its stamps.
+Release 2.0 is made once these are read against the README.
 
 ## Machine
 
