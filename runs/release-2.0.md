@@ -190,8 +190,10 @@ gave rebuffer's:
 | drop | scatter west, east, north | `88add5a3172a...`, `a1cf2ad09ea7...`, `275e18ac7c08...` | `85355bca6fdd...`, `8982dc272b19...`, `7486ce199faa...` | as above |
 
 The first netlist's five spread runs were routed (their digests were not
-recorded before). The drop's default, rebuffer, drtantenna and rerun
-runs were routing or judging when this record was written.
+recorded before). The drop's rerun gave treeonly's final DEF and netlist
+(`f6634dc7...`, `fb9f3540...`) and its default the recorded ones
+(`ed62866a...`, `f6b82d00...`); its rebuffer and drtantenna runs were
+still routing when this record was written.
 
 ### Judges
 
@@ -226,6 +228,8 @@ Judged figures, func mode, slow corner, from each run's `figures.json`:
 | drop | legalized control | -133,280.1 | -1,599.45 | equal |
 | drop | tool's run | -143,451.6 | -2,076.81 | differs: -133,339.9 and -2,079.05 ps when finished by hand |
 | drop | scatter west | -164,818.4 | -1,921.24 | differs: -164,820.6 and -1,921.33 ps when finished by hand |
+| drop | scatter east | -192,168.7 | -2,026.64 | differs: -194,374.0 and -2,035.71 ps when finished by hand |
+| drop | scatter north | -168,421.8 | -1,976.43 | equal |
 
 Every judged run passed sign-off's placement, routing (no router
 violation, no overflow), DRC (0 markers) and equivalence checks; each
@@ -279,16 +283,26 @@ baseline treeonly, candidate sdp, noise from treeonly, control legal-control
 
 The fast corner's slew bar is a new miss: 16 SRAM `A_BM` pins over the
 limit on the tool's run (worst `g_bank[2].u_sram/A_BM[7]`, 0.422 ns
-against 0.38 ns), and also 16 on the legalized control (worst on bank 3,
-0.407 ns), none on the baseline or on the west scatter run. The earlier
-record read the slow corner's counts only.
+against 0.38 ns), 16 on the legalized control (worst on bank 3, 0.407 ns)
+and 16 on the east scatter run, none on the baseline or on the west and
+north scatter runs. The earlier record read the slow corner's counts only.
+
+The three scatter runs kept the array whole (integrity 1.0000 after
+detailed placement, global routing and detailed routing on each) and read
+-164.8, -192.2 and -168.4 ns. With the tool's run, the four runs from a
+changed start have a mean of -167,215.1 ps, a standard deviation of
+19,954.8 ps and a span of 48,717.1 ps; the baseline lies 4.2 standard
+deviations above their mean. The tool's run is the best of the four, and
+its loss against the legalized control, 10.2 ns, is about half their
+standard deviation, so the array's effect is not told apart from the
+flow's response to a changed start.
 
 ## Not yet run
 
 In the fourth clone, when this record was written: the judges of the
 first netlist's five spread runs and tool run, and of the drop's default,
-margin, rebuffer, drtantenna, rerun and east and north scatter runs (the
-last five were running); the drop's noise check (`make lsu-noise`) and the
+margin, rebuffer, drtantenna and rerun (of which default, margin and the
+rerun were running, and rebuffer and drtantenna still routing); the drop's noise check (`make lsu-noise`) and the
 compare step with its rerun; the placement bounds of both netlists; the
 integrity of the scatter runs; and the refusal of the first change list on
 the drop's start, which `make lsu-all` runs last. The session's stop ends
