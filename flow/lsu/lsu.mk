@@ -39,19 +39,28 @@ lsu-sdp: $(LSU_ENGINE)
 	  $(LSU_START) $(or $(CONFIG),$(LSU_REPAIR)) tcl/sdp.tcl
 
 # at most LSU_JUDGE_SLOTS judges at once across both netlists and every make
-# (a judge's DRC takes gigabytes; with nine at once memory ran out), each
-# holding a lock on one slot file under build/judge-slots while it runs
-LSU_JUDGE_SLOTS ?= 3
+# (a judge takes about 4 GB, most of it in its DRC check), each holding a
+# lock on one slot file under build/judge-slots while it runs
+LSU_JUDGE_SLOTS ?= 6
 
 # at most LSU_ROUTE_SLOTS downstream flows at once across both netlists and
 # every make (each takes about 3 GB and four threads), each holding a lock on
 # one slot file under build/route-slots while it runs. make's own job count
 # can then stay high, so that a run waiting for a judge slot holds back no
-# route. $(call LSU_SLOT,KIND,COUNT) waits for a slot of build/KIND-slots and
-# keeps it on file descriptor 9 for the rest of the recipe line.
-LSU_ROUTE_SLOTS ?= 8
-LSU_SLOT = mkdir -p build/$(1)-slots; while :; do for slot in $$(seq 1 $(2)); do exec 9>build/$(1)-slots/$$slot; if flock -n 9; then break 2; fi; done; sleep 30; done
-LSU_DOWN = $(call LSU_SLOT,route,$(LSU_ROUTE_SLOTS)); $(LSU_FLOW_ENV) flow/lsu/flow.sh down
+# route.
+LSU_ROUTE_SLOTS ?= 7
+
+# flows and judges together hold at most LSU_RUN_SLOTS slots of build/run-slots,
+# so that judges take the places of the routes as these end: in the release
+# run at ab6be15, with three judge slots and four routes left the machine
+# stood at a load of 11 to 14 on its 15 cores while judges waited
+LSU_RUN_SLOTS ?= 9
+
+# $(call LSU_SLOT,KIND,COUNT,FD) waits for a slot of build/KIND-slots and keeps
+# it on file descriptor FD for the rest of the recipe line; a flow or judge
+# takes its own kind's slot first and then a shared one, on 9 and 8
+LSU_SLOT = mkdir -p build/$(1)-slots; while :; do for slot in $$(seq 1 $(2)); do exec $(3)>build/$(1)-slots/$$slot; if flock -n $(3); then break 2; fi; done; sleep 30; done
+LSU_DOWN = $(call LSU_SLOT,route,$(LSU_ROUTE_SLOTS),9); $(call LSU_SLOT,run,$(LSU_RUN_SLOTS),8); $(LSU_FLOW_ENV) flow/lsu/flow.sh down
 
 # a judged run is judged again only when its final databases, the judge's
 # scripts, the constraints, the sign-off files or sign-off itself change:
@@ -68,8 +77,9 @@ lsu-judge:
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
 	  echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
 	rm -f $$stamp; \
-	$(call LSU_SLOT,judge,$(LSU_JUDGE_SLOTS)); \
+	$(call LSU_SLOT,judge,$(LSU_JUDGE_SLOTS),9); \
 	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)"; \
+	$(call LSU_SLOT,run,$(LSU_RUN_SLOTS),8); \
 	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp
 
 # make lsu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legalized control]

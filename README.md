@@ -86,7 +86,7 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
 | `make lsu-bound RUN=name` | the placement bound of a judged run |
 | `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
-| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; every run is a job of its own, and at most `LSU_ROUTE_SLOTS` (8) downstream flows and `LSU_JUDGE_SLOTS` (3) judges run at once across both netlists; the scatter or spread runs start once the tool's report is written |
+| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; every run is a job of its own, and at most `LSU_ROUTE_SLOTS` (7) downstream flows, `LSU_JUDGE_SLOTS` (6) judges and `LSU_RUN_SLOTS` (9) of the two together run at once across both netlists, so that judges take the routes' places as these end; the scatter or spread runs start once the tool's report is written |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
@@ -362,9 +362,11 @@ not yet built.
     took 43 to 81 minutes beside other runs, bound by the two longest rule
     groups of the deck (4,416 and 4,086 s on the first netlist's rebuffer
     run). The judges still bound how long `make lsu-all` takes: 22 judges,
-    three at a time unless more slots are given, and the release run
-    widened the slots by hand to six once most routes had ended, with
-    about 4 GB a judge. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+    three at a time at `ab6be15`, whose release run widened the slots by
+    hand to six once most routes had ended, with about 4 GB a judge; since
+    then up to six judges and seven routes run, nine of both together. The
+    fourth clone's run took over the session's six hours: its routes ended
+    after about 5.5 hours and 10 judges were left. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
     (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
