@@ -39,9 +39,11 @@ lsu-sdp: $(LSU_ENGINE)
 	  $(LSU_START) $(or $(CONFIG),$(LSU_REPAIR)) tcl/sdp.tcl
 
 # at most LSU_JUDGE_SLOTS judges at once across both netlists and every make
-# (a judge takes about 4 GB, most of it in its DRC check), each holding a
-# lock on one slot file under build/judge-slots while it runs
-LSU_JUDGE_SLOTS ?= 6
+# (a judge holds about 4 GB in its DRC check and up to 10 GB in its first
+# minutes, while its routing check runs; with four judges starting together
+# beside two more judges and two routes, the kernel killed two routing
+# checks), each holding a lock on one slot file under build/judge-slots
+LSU_JUDGE_SLOTS ?= 4
 
 # at most LSU_ROUTE_SLOTS downstream flows at once across both netlists and
 # every make (each takes about 3 GB and four threads), each holding a lock on
@@ -54,7 +56,7 @@ LSU_ROUTE_SLOTS ?= 7
 # so that judges take the places of the routes as these end: in the release
 # run at ab6be15, with three judge slots and four routes left the machine
 # stood at a load of 11 to 14 on its 15 cores while judges waited
-LSU_RUN_SLOTS ?= 9
+LSU_RUN_SLOTS ?= 8
 
 # $(call LSU_SLOT,KIND,COUNT,FD) waits for a slot of build/KIND-slots and keeps
 # it on file descriptor FD for the rest of the recipe line; a flow or judge

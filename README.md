@@ -86,7 +86,7 @@ measurement record (clock period and downstream repair configuration) lie in
 | `make lsu-spread` | the candidate datapaths of the tool's run shifted on the start by a site east or west or a row north, and two of those shifts legalized once by the hand-off steps, each routed and judged |
 | `make lsu-bound RUN=name` | the placement bound of a judged run |
 | `make lsu-drop-refusal` | replays the first netlist's change list on the drop's start; passes only when it is refused with `SDP-008` and the database is unchanged |
-| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; every run is a job of its own, and at most `LSU_ROUTE_SLOTS` (7) downstream flows, `LSU_JUDGE_SLOTS` (6) judges and `LSU_RUN_SLOTS` (9) of the two together run at once across both netlists, so that judges take the routes' places as these end; the scatter or spread runs start once the tool's report is written |
+| `make lsu-all` | both netlists side by side: each start, its stock configurations, the no-edit run, the legalized control, the tool's run, the rerun, the bound, and the scatter runs where the tool kept an array or else the spread runs, then the refusal check; runs that are up to date are not made again; every run is a job of its own, and at most `LSU_ROUTE_SLOTS` (7) downstream flows, `LSU_JUDGE_SLOTS` (4) judges and `LSU_RUN_SLOTS` (8) of the two together run at once across both netlists, so that judges take the routes' places as these end; the scatter or spread runs start once the tool's report is written |
 | `make model` | the order models of the lsu and their fault variants, outside CI (rumur) |
 
 Each stage, sdp included, reruns only when the content digest of its inputs
@@ -152,7 +152,7 @@ and every full-size run of the first release from a clean clone of release
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline. Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. A third clean clone at `da6be17` ran `make lsu-all` alone for release 2.0 and its eight first-wave stock runs gave the recorded final DEF and netlists byte for byte; the machine was then replaced with an empty build cache. A fourth clean clone at `ab6be15` ran `make lsu-all` again: both starts, every stock run and the first netlist's tool run gave the recorded digests, all 22 runs of both netlists were routed, and 11 were judged when the README was last written, ten of them with the recorded figures (`runs/release-2.0.md`). Release 2.0 is not made (known issues 13 and 29) |
+| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. A third clean clone at `da6be17` ran `make lsu-all` alone for release 2.0 and its eight first-wave stock runs gave the recorded final DEF and netlists byte for byte; the machine was then replaced with an empty build cache. A fourth clean clone at `ab6be15` ran `make lsu-all` again: both starts, every stock run and the first netlist's tool run gave the recorded digests, all 22 runs of both netlists were routed, and 16 were judged when the README was last written, those made before with the recorded figures (`runs/release-2.0.md`). Release 2.0 is not made (known issues 13 and 29) |
 
 ## Release 1.0
 
@@ -325,7 +325,7 @@ not yet built.
     machine was replaced, with an empty build cache, before its judges
     ended. A fourth clean clone at `ab6be15` ran `make lsu-all` in one
     session: it routed all 22 runs of both netlists, and when the README
-    was last written 11 were judged and the rest, the noise check, the
+    was last written 16 were judged and the rest, the noise check, the
     bounds and the refusal were still to come; the session's stop ends the
     run, and it goes on from its stamps only where the build cache folder
     comes back (`runs/release-2.0.md`). A whole `make lsu-all` takes longer
@@ -363,10 +363,16 @@ not yet built.
     groups of the deck (4,416 and 4,086 s on the first netlist's rebuffer
     run). The judges still bound how long `make lsu-all` takes: 22 judges,
     three at a time at `ab6be15`, whose release run widened the slots by
-    hand to six once most routes had ended, with about 4 GB a judge; since
-    then up to six judges and seven routes run, nine of both together. The
-    fourth clone's run took over the session's six hours: its routes ended
-    after about 5.5 hours and 10 judges were left. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+    hand to six once most routes had ended. A judge holds about 4 GB in
+    its DRC check but up to 10 GB in its first minutes, while sign-off's
+    routing check runs: with four judges starting together beside two
+    judges and two routes, the kernel killed the routing checks of two
+    (the first netlist's tool run and the drop's margin run), whose other
+    checks stand. Since then up to four judges and seven routes run, eight
+    of both together; four judges starting at once can still run out of
+    memory beside routes. The fourth clone's run took more than the
+    session's six hours: its routes ended after about 5.5 hours, and 6 of
+    22 judges and the steps after them were left at the stop. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
     (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About

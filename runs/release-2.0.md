@@ -230,10 +230,20 @@ Judged figures, func mode, slow corner, from each run's `figures.json`:
 | drop | scatter west | -164,818.4 | -1,921.24 | differs: -164,820.6 and -1,921.33 ps when finished by hand |
 | drop | scatter east | -192,168.7 | -2,026.64 | differs: -194,374.0 and -2,035.71 ps when finished by hand |
 | drop | scatter north | -168,421.8 | -1,976.43 | equal |
+| drop | rerun | -84,240.7 | -1,277.53 | equal to treeonly |
+| drop | default | -110,663.8 | -1,516.15 | equal to the summary lines recorded at 11.3 ns (-110.68 ns, -1.5161 ns); first judged in full |
+| drop | margin | -155,962.5 | -1,584.13 | equal to the summary lines (-155.94 ns, -1.5841 ns); routing check killed |
+| first | tool's run | -28,257.7 | -660.38 | equal to rebuffer; routing check killed |
 
-Every judged run passed sign-off's placement, routing (no router
-violation, no overflow), DRC (0 markers) and equivalence checks; each
-failed only slack and electrical. On the drop's tool run sign-off's
+Every judged run passed sign-off's placement, DRC (0 markers) and
+equivalence checks and had no overflow; each failed slack and electrical.
+Sign-off's routing check passed on each but two: on the first netlist's
+tool run and the drop's margin run its OpenROAD process was killed by the
+kernel for want of memory (`openroad exited with -9`, `Out of memory:
+Killed process ... (openroad.bin)` at about 09:03 UTC), when six judges,
+four of them starting, ran beside two routes. Their other checks stand;
+`JUDGE_REDO=routing` redoes the check. The judge slots' defaults were set
+to four judges and eight runs of both kinds after this. On the drop's tool run sign-off's
 placement check now passes, since the final stage takes the tool's groups
 off the design (README, known issue 22); at `e54c826` it had failed there
 on OpenROAD's region check. The tool's run and the scatter runs were
@@ -255,8 +265,10 @@ placement, global routing and detailed routing:
 Picture of the tool's run's final placement on the drop:
 `release-2.0-drop-sdp.png`.
 
-The compare step on the drop, run while the rerun was still being judged
-(`make lsu-compare NETLIST=drop A=treeonly B=sdp CONTROL=legal-control`):
+The compare step on the drop, first run while the rerun was still being
+judged (`make lsu-compare NETLIST=drop A=treeonly B=sdp
+CONTROL=legal-control`); with `NOISE=rerun` once the rerun was judged it
+read the same lines, with `noise from rerun`:
 
 ```
 bar                                            baseline      candidate                  limit  verdict
@@ -300,11 +312,12 @@ flow's response to a changed start.
 ## Not yet run
 
 In the fourth clone, when this record was written: the judges of the
-first netlist's five spread runs and tool run, and of the drop's default,
-margin, rebuffer, drtantenna and rerun (of which default, margin and the
-rerun were running, and rebuffer and drtantenna still routing); the drop's noise check (`make lsu-noise`) and the
-compare step with its rerun; the placement bounds of both netlists; the
-integrity of the scatter runs; and the refusal of the first change list on
+first netlist's five spread runs (held back) and of the drop's rebuffer and
+drtantenna runs (running); the routing checks of the first netlist's tool
+run and the drop's margin run, killed for want of memory; the noise
+checks of both netlists as `make lsu-noise` runs them (the reruns' final
+DEF and netlists equal their baselines' and their judged figures are
+equal); the placement bounds of both netlists; and the refusal of the first change list on
 the drop's start, which `make lsu-all` runs last. The session's stop ends
 the run; `make lsu-all` in the same folder goes on from its stamps.
 Release 2.0 is made once these are read against the README.
