@@ -66,23 +66,34 @@ LSU_DOWN = $(call LSU_SLOT,route,$(LSU_ROUTE_SLOTS),9); $(call LSU_SLOT,run,$(LS
 
 # a judged run is judged again only when its final databases, the judge's
 # scripts, the constraints, the sign-off files or sign-off itself change:
-# the stamp holds the digest of all of these, written once figures.json is
+# the stamp holds the digest of all of these, written once figures.json is.
+# A check whose tool was killed (sign-off's log says "exited with -9" for the
+# kernel's kill for want of memory) is no verdict: the judge fails, and the
+# next lsu-judge runs only the killed checks again (the judge's JUDGE_REDO),
+# as does REDO="check ..." by hand
 LSU_JUDGE_INPUTS := flow/judge/judge.tcl flow/judge/timing.tcl flow/lsu/judge.tcl flow/lsu/in_ps.tcl \
   flow/lsu/func.sdc flow/lsu/common.sdc flow/lsu/ports.sdc signoff/lsu.toml \
   $(if $(filter first,$(NETLIST)),flow/lsu/design.json signoff/lsu.limits.toml,flow/lsu/design-$(NETLIST).json signoff/lsu-$(NETLIST).limits.toml)
+LSU_KILLED = $$(for check in placement routing drc timing equiv; do \
+  grep -qs 'exited with -[0-9]' $(LSU_BUILD)/runs/$(RUN)/judge/$$check.log && echo $$check; done | xargs)
 lsu-judge:
 	@test -n "$(RUN)" || { echo "lsu-judge needs RUN=name"; exit 2; }
 	@test -f $(LSU_BUILD)/runs/$(RUN)/digests.sha256 || { echo "lsu-judge: $(RUN) is not routed"; exit 2; }
 	@key=$$( { cat $(LSU_BUILD)/runs/$(RUN)/digests.sha256; sha256sum $(LSU_JUDGE_INPUTS); \
 	  signoff --version 2>&1 | head -1; } | sha256sum | cut -d' ' -f1); \
 	stamp=$(LSU_BUILD)/runs/$(RUN)/judge.stamp; \
+	redo=""; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
-	  echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
+	  redo="$(REDO)"; [ -n "$$redo" ] || redo="$(LSU_KILLED)"; \
+	  if [ -z "$$redo" ]; then echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
+	elif [ -n "$(REDO)" ]; then echo "lsu-judge: REDO needs a run judged with the present inputs, and $(RUN) is not"; exit 2; fi; \
 	rm -f $$stamp; \
 	$(call LSU_SLOT,judge,$(LSU_JUDGE_SLOTS),9); \
-	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)"; \
+	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)$${redo:+, checks again: $$redo}"; \
 	$(call LSU_SLOT,run,$(LSU_RUN_SLOTS),8); \
-	LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp
+	JUDGE_REDO="$$redo" LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp || exit 1; \
+	killed="$(LSU_KILLED)"; \
+	if [ -n "$$killed" ]; then echo "lsu-judge $(RUN): killed, so no verdict: $$killed (the next lsu-judge runs these again)"; exit 1; fi
 
 # make lsu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legalized control]
 lsu-compare:
