@@ -150,7 +150,7 @@ and every full-size run of the first release from a clean clone of release
 | lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
-| second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline. Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
+| second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline: byte-mask nets driven by a hold delay cell and lengthened by the flow's antenna diodes after the last repair (known issue 28). Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. A third clean clone at `da6be17` ran `make lsu-all` alone for release 2.0 and its eight first-wave stock runs gave the recorded final DEF and netlists byte for byte; the machine was then replaced with an empty build cache. A fourth clean clone at `ab6be15` ran `make lsu-all` again: both starts, every stock run and the first netlist's tool run gave the recorded digests, all 22 runs of both netlists were routed, and 16 were judged when the README was last written, those made before with the recorded figures (`runs/release-2.0.md`). Release 2.0 is not made (known issues 13 and 29) |
 
@@ -527,7 +527,26 @@ not yet built.
     run). The release run's compare step
     also misses the fast corner's slew bar on the drop: 16 SRAM `A_BM`
     pins over the limit, as on the legalized control and the east scatter
-    run, against none on the baseline; the cause was not traced. The
+    run, against none on the baseline. The cause lies in the flow, not in
+    the tool's cells: the drop's RTL ties the eight byte-mask pins of a bank
+    word to one net, the pre-route hook (`flow/lsu/hooks/pre_grt.tcl`) puts
+    an antenna diode beside every SRAM input pin, so each such net gets
+    eight, and detailed placement moves them up to about 230 um from the
+    pin edge when the rows next to it are full. Each of these nets is driven
+    by a hold delay cell (`sg13g2_dlygate4sd3_1`) placed at clock tree
+    synthesis, and the drop's repair configuration (treeonly) skips the
+    repair after global routing, so nothing sizes the driver for the added
+    wire. On the tool's run bank 2's mask net carries 0.120 pF and slews
+    0.422 ns at the fast corner against the SRAM's limit of 0.380 ns (bank
+    0: 0.385 ns); on the baseline the same driver sees 0.088 pF and 0.313
+    ns. The legalized control (banks 2 and 3, 0.381 to 0.407 ns) and the
+    east scatter run (bank 0's two mask nets, 0.382 to 0.428 ns) fail the
+    same way: where the diodes land follows the placement near the SRAM
+    pins, which every change of the start moves. Read with sign-off's fast
+    parasitics and `report_check_types -max_slew` on the release run's
+    final databases; one diode per net, or a driver repair after the hook,
+    would remove it, and neither is built, since either changes every lsu
+    run. The
     array's 19 cells lie away from the failing paths, and every change of
     the start moves the routed TNS by tens of ns (known issue 26); the
     legalized control, which keeps no array, lost the same 49 ns. What

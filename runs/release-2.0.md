@@ -299,6 +299,28 @@ against 0.38 ns), 16 on the legalized control (worst on bank 3, 0.407 ns)
 and 16 on the east scatter run, none on the baseline or on the west and
 north scatter runs. The earlier record read the slow corner's counts only.
 
+Traced afterwards on the release run's final databases with sign-off's
+fast parasitics (`report_check_types -max_slew -violators`, `report_net`):
+every one of the 48 pins is on a byte-mask net that ties eight `A_BM` pins
+of one bank to one net, driven by a hold delay cell
+(`sg13g2_dlygate4sd3_1`) from clock tree synthesis, and loaded besides by
+the eight antenna diodes that the pre-route hook puts beside each SRAM
+input pin and detailed placement then moves into free rows:
+
+| run | net, bank | wire capacitance, pF | fast slew at `A_BM`, ns (limit 0.380) |
+|---|---|---|---|
+| treeonly (baseline) | bank 2 | 0.055 (total 0.088) | 0.313 |
+| sdp | bank 2 | 0.087 (total 0.120) | 0.422 |
+| sdp | bank 0 | 0.077 | 0.385 |
+| legal-control | banks 2 and 3 | | 0.381 to 0.407 |
+| scatter-east | bank 0, two mask nets | | 0.382 to 0.428 |
+
+On the tool's run bank 2's diodes lie from y = 592 to 761 um below the
+pin edge at 819 um, on the baseline from 648 to 682 um. The drop's
+repair configuration skips the repair after global routing, so nothing
+sizes the driver for that wire after the hook. The miss follows where
+the diodes land, not the tool's cells (README known issue 28).
+
 The three scatter runs kept the array whole (integrity 1.0000 after
 detailed placement, global routing and detailed routing on each) and read
 -164.8, -192.2 and -168.4 ns. With the tool's run, the four runs from a
