@@ -101,6 +101,12 @@ sdp_test(engine_wire_longer LABEL unit
 sdp_test(judge_rules LABEL unit
   COMMAND ${TCLSH} ${TESTS_DIR}/selection/judge.tcl)
 
+# the lsu judge's stamp and its redo of checks killed by a signal, with a
+# stub in place of the judge
+
+sdp_test(lsu_judge_redo LABEL unit
+  COMMAND ${TESTS_DIR}/flow/lsu_judge_redo.sh)
+
 # site model on stock floorplans
 
 foreach(kit asap7 ihp)

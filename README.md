@@ -39,7 +39,7 @@ the engine and then runs, in this order:
 | `flow/lsu/ci.sh` | the reduced lsu through synthesis and global placement on the first netlist's die, positive estimated setup slack at both corners, and its constraints by `signoff run --early` |
 | `flow/lsu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
-| `make test` | the 141 CTest tests |
+| `make test` | the 142 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 34 minutes, longest beside full-size runs: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, 811 s at `8dc77e2` beside eight full-size runs, and 2,030 s at `f03ae4b` (139 tests, the reduced lsu through the tool for the first time) beside five full-size judges and one route.
 
@@ -74,7 +74,7 @@ measurement record (clock period and downstream repair configuration) lie in
 |---|---|
 | `make lsu-start` | synthesis, floorplan and global placement of the netlist, the start digest and its figures |
 | `make lsu-down RUN=name CONFIG=name [START=odb] [GUARD=tcl]` | the stock downstream flow under a repair configuration of `flow/lsu/repair/` |
-| `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period, against the netlist's own sign-off limits (`signoff/lsu.limits.toml`, or `signoff/lsu-drop.limits.toml` for the drop); a run is judged again only when its final databases or the judge's inputs change |
+| `make lsu-judge RUN=name` | judges a routed run into `figures.json`, timed at the run's own period, against the netlist's own sign-off limits (`signoff/lsu.limits.toml`, or `signoff/lsu-drop.limits.toml` for the drop); a run is judged again only when its final databases or the judge's inputs change, and a check whose tool was killed by a signal (sign-off's `exited with -9`) is no verdict: the call fails and the next one runs that check alone again; `REDO="check ..."` does so by hand |
 | `make lsu-compare A=base B=candidate [NOISE=rerun] [CONTROL=run]` | as `vu-compare` |
 | `make lsu-sdp RUN=name [CONFIG=name] [SDP_CONFIG=file]` | sdp on the start (`flow/lsu/sdp.cfg`), then the downstream flow with the guard in the measurement record's configuration |
 | `make lsu-tool-sdp` | the tool's run (`RUN=sdp`), judged, with its integrity |
@@ -136,7 +136,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 141 CTest tests; `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 142 CTest tests; `lsu_judge_redo` is new and fails on the `flow/lsu/lsu.mk` of `832d19d` (6 of its 9 steps: a killed check there counts as judged); 141 before it, of which `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
@@ -368,9 +368,12 @@ not yet built.
     routing check runs: with four judges starting together beside two
     judges and two routes, the kernel killed the routing checks of two
     (the first netlist's tool run and the drop's margin run), whose other
-    checks stand. Since then up to four judges and seven routes run, eight
-    of both together; four judges starting at once can still run out of
-    memory beside routes. The fourth clone's run took more than the
+    checks stand, and `make` took their judges as done, since the judge
+    wrote its figures with the routing check in error. Since then up to
+    four judges and seven routes run, eight of both together, and
+    `lsu-judge` takes a check killed by a signal for no verdict and runs it
+    alone again at its next call (test `lsu_judge_redo`); four judges
+    starting at once can still run out of memory beside routes. The fourth clone's run took more than the
     session's six hours: its routes ended after about 5.5 hours, and 6 of
     22 judges and the steps after them were left at the stop. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
