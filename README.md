@@ -136,7 +136,7 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 142 CTest tests; `lsu_judge_redo` is new and fails on the `flow/lsu/lsu.mk` of `832d19d` (6 of its 9 steps: a killed check there counts as judged); 141 before it, of which `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 142 CTest tests; `lsu_judge_redo` is new and fails on the `flow/lsu/lsu.mk` of `832d19d` (6 of its 9 steps: a killed check there counts as judged); all 142 passed in a clean CI run at `30d742d` (6 planted faults caught; 1,205 s beside four lsu judges); 141 before it, of which `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
 | vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
