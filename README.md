@@ -124,9 +124,12 @@ clone at `66bca73` on a new machine. In that clone, the drop's rerun,
 legalized control, tool's run and scatter runs at 11.3 ns and the first
 netlist's rebuffer run were routed from the files of `e54c826` and
 `8c00a7e` and judged with the judge of `8c00a7e`; their figures are read
-in `runs/lsu-drop.md` and `runs/release-2.0.md`. The release run's
-figures of the fourth clean clone were made and judged with the files of
-`ab6be15`.
+in `runs/lsu-drop.md` and `runs/release-2.0.md`. The release run of
+release 2.0, a fourth clean clone, made and judged its runs with the files
+of `ab6be15` and ended at `0331874`, which changes only how `make` redoes a
+killed check; its figures are in `runs/release-2.0.md` and are those given
+here for the lsu unless another run is named. The 142 tests passed in CI
+at `30d742d`.
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -149,10 +152,10 @@ and every full-size run of the first release from a clean clone of release
 | lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
 | lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
-| second-release bars on the lsu first netlist | setup TNS and WNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
+| second-release bars on the lsu first netlist | setup TNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the WNS bar (no worse) passes in the compare step only because nothing changed; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
 | second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline: byte-mask nets driven by a hold delay cell and lengthened by the flow's antenna diodes after the last repair (known issue 28). Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
-| second release | the lsu's first netlist has its start, baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the release run rebuilt its start, the baseline, the tool's run, the no-edit run, the rerun and the legalized control in a clean clone with the recorded digests and figures (`runs/release-2.0.md`). The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its start was rebuilt with the same digest in a clean clone at `66bca73`, and its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%) at sign-off's timing check, outside the window again; the clock was not moved a fifth time. On that start the tool kept its first lsu array (1 of 3 trials, 19 cells of the store buffer's `older_mask`); after two faults of the flow around OpenROAD's region check were worked around (known issues 22 and 30) and the scatter edit was mended, the tool's run, its three scatter runs, the rerun (equal DEF and netlist) and the legalized control were routed at 11.3 ns in the clean clone, and the first netlist's rebuffer baseline was routed there again with its recorded DEF, netlist and sign-off timing. A third clean clone at `da6be17` ran `make lsu-all` alone for release 2.0 and its eight first-wave stock runs gave the recorded final DEF and netlists byte for byte; the machine was then replaced with an empty build cache. A fourth clean clone at `ab6be15` ran `make lsu-all` again: both starts, every stock run and the first netlist's tool run gave the recorded digests, all 22 runs of both netlists were routed, and 16 were judged when the README was last written, those made before with the recorded figures (`runs/release-2.0.md`). Release 2.0 is not made (known issues 13 and 29) |
+| second release | made: release 2.0 (below). The lsu's first netlist has its start, four stock runs with rebuffer the baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start at 11.3 ns, five stock runs with treeonly the baseline, rerun, no-edit run, legalized control, bound, the tool's run with one kept array, three scatter runs and the refusal of the first change list. The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%), outside the window again, and the clock was not moved a fifth time (known issue 29). The release run, `make lsu-all` from a fourth clean clone at `ab6be15` ended at `0331874`, rebuilt both starts and all 22 runs with the recorded digests, judged all 22 with the recorded figures but for the drop's tool run and two scatter runs, first made through the fixed route and final stages (known issues 22 and 30), and passed the noise checks of both netlists and the refusal; the drop's placement bound, made there for the first time, is its whole TNS, 84,240.7 ps (`runs/release-2.0.md`). Earlier clean clones at `5962477` to `da6be17` made its parts and are kept in the same record |
 
 ## Release 1.0
 
@@ -164,6 +167,38 @@ baseline configurations, the rerun, the tool's runs and the placement bound
 (`runs/release-1.0.md`). The commits after it change only the run records,
 this README, and in `make vu-all` the engine build, the noise check and
 the order of the scatter step (known issue 12).
+
+## Release 2.0
+
+Release 2.0 is commit `30d742d`. It adds to the first release the IHP
+SG13G2 load-store unit (RTL at both parameter sets, testbench, order
+models, flow, clock records and sign-off files), the tool's tiers of rows,
+hold reserve and hand-off legalization setting, the netlist drop and its
+refusal, the compare step against the better of the baseline and the
+legalized control, and the user guide's IHP and drop chapters. Its 142
+tests passed in a clean CI run at that commit (1,205 s, 6 planted faults
+caught). Its release run, `make lsu-all` from a clean clone with an empty
+build cache folder and HOME, ran at `ab6be15` and ended at `0331874`;
+neither differs from `30d742d` in a file that a stage, the tool or a judge
+reads (`0331874` changes how `make` redoes a killed check, `30d742d` adds
+its test). It rebuilt both starts and all 22 runs of both netlists with
+the recorded digests and judged each with the recorded figures, but for
+the drop's tool run and two of its scatter runs, first made there through
+the fixed route and final stages (`runs/release-2.0.md`). The commits
+after it change only the run records and this README.
+
+The bars of both releases, each judged against the better of the baseline
+and the legalized control, on the slow corner of the func mode:
+
+| block | setup TNS | setup WNS | other bars | run and commit |
+|---|---|---|---|---|
+| vu, 1250 ps | missed: -3,157.2 ps against a bar of -1,865.9 ps (the legalized control's -2,798.9 ps less a third) | missed: -113.48 ps against the control's -97.67 ps | met, since the tool changed nothing: legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance, area | `runs/vu-handoff.md` (tool of `3052837`), `runs/release-1.0.md` (`65c454e`) |
+| lsu first netlist, 9.3 ns | missed: -28,257.7 ps against -18,838.5 ps (the baseline, rebuffer, better than the control's -65,691.4 ps) | passes, equal to the baseline's -660.38 ps, since nothing changed | met, since nothing changed; 3 slow-corner slew misses at SRAM `A_DIN` pins on the baseline and the tool's run alike | release run at `ab6be15` |
+| lsu drop, 11.3 ns | missed: -143,451.6 ps against -56,160.5 ps (the baseline, treeonly, -84,240.7 ps) | missed: -2,076.81 ps against -1,277.53 ps | fast-corner slew missed (16 SRAM `A_BM` pins against none, known issue 28); legal placement, DRC, equivalence, overflow, hold, slow-corner slew and capacitance and area (-0.07%) met | release run at `ab6be15` |
+
+The baseline's clock window (routed slow-corner WNS within 5 to 10% of the
+period) is met on the vu (9.1%) and the lsu's first netlist (7.1%) and
+missed on the drop (11.3%, known issue 29).
 
 ## Known issues
 
@@ -305,38 +340,22 @@ not yet built.
     GB each), so `make vu-all` runs three at a time; the release run ran five
     at a time with a script outside the repository that held routers beyond
     the third. The scatter step fails while the tool keeps no array.
-13. The second release is partly built. The drop's clock has moved from
-    9.3 ns to 10.2, 10.8 and now 11.3 ns, each time by the rule from its
-    routed stock runs (`flow/lsu/drop/measure.mk`, `runs/lsu-drop.md`). At
-    11.3 ns its start, five stock runs (judged in full: treeonly, rebuffer
-    and drtantenna; timing only: default and margin), rerun, legalized
-    control, the tool's run and three scatter runs are routed; the DRC
-    check of the last six was still running when the README was last
-    written, and the tool's run and scatter runs were finished by hand
-    from detailed routing (known issue 30). At 9.3 ns its default and
-    rebuffer runs stopped in global routing (known issue 25). `make
-    lsu-all` has not run from a clean clone in one piece: the clean clones
-    at `5962477` to `c4ccb74` made its parts target by target
-    (`runs/release-2.0.md`), and the first netlist's other stock
-    configurations, its spread runs and bound, and the drop's bound were
-    not made again there, so release 2.0 is not made. A third clean clone
-    at `da6be17` ran `make lsu-all` alone: its eight first-wave stock runs
-    gave the second clone's final DEF and netlists byte for byte, and the
-    machine was replaced, with an empty build cache, before its judges
-    ended. A fourth clean clone at `ab6be15` ran `make lsu-all` in one
-    session: it routed all 22 runs of both netlists, and when the README
-    was last written 16 were judged and the rest, the noise check, the
-    bounds and the refusal were still to come; the session's stop ends the
-    run, and it goes on from its stamps only where the build cache folder
-    comes back (`runs/release-2.0.md`). A whole `make lsu-all` takes longer
-    than a session's eight hours on this machine. The judge of the
-    first netlist's rebuffer run made again at `e54c826` was ended in its
-    DRC check to keep memory for the drop's judges. The lsu testbench has
-    no functional or line coverage and was not run on a netlist. The
-    judges of two of the first netlist's spread runs lost their routing
-    check, and the drop's treeonly run at 9.3 ns its DRC check, to the
-    kernel's out-of-memory handler; their timing and the other checks stand
-    (`runs/lsu-sdp.md`).
+13. Release 2.0 took four clean clones, and `make lsu-all` does not fit in one
+    session's eight hours on this machine: the fourth clean clone's run took
+    about 5.7 hours up to a session's stop and 1.5 hours after it, resumed
+    from its stamps in the build cache folder that came back
+    (`runs/release-2.0.md`). Where that folder is lost, the run starts again
+    from nothing. The drop's default and margin runs at 11.3 ns were judged in
+    full only in that run; before it their figures were sign-off's summary
+    lines. At 9.3 ns the drop's default and rebuffer runs stopped in global
+    routing (known issue 25). The lsu testbench has no functional or line
+    coverage and was not run on a netlist. Before the release run, the judges
+    of two of the first netlist's spread runs lost their routing check, and
+    the drop's treeonly run at 9.3 ns its DRC check, to the kernel's out-of-
+    memory handler (`runs/lsu-sdp.md`); the release run judged the spread runs
+    again in full, and its routing checks killed the same way were redone
+    alone.
+
 14. The lsu's first netlist synthesizes to 32,056 cells without buffers
     (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
     the about 24,000 that the requirements give and 1.44 times the 22,290 of
@@ -375,7 +394,8 @@ not yet built.
     alone again at its next call (test `lsu_judge_redo`); four judges
     starting at once can still run out of memory beside routes. The fourth clone's run took more than the
     session's six hours: its routes ended after about 5.5 hours, and 6 of
-    22 judges and the steps after them were left at the stop. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
+    22 judges and the steps after them were left at the stop; resumed in
+    the next session, those six took 38 to 44 minutes each, four at a time. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
     paths and mode list in their text, and the lsu's wrappers
     (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
     to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
@@ -509,53 +529,50 @@ not yet built.
     reduced start's slack check instead. `faults/draw.tcl` gives every flow
     file the vu's check, and the lsu's rows had their check set by hand.
 
-28. The second release's TNS and WNS bars are missed on the lsu's first
-    netlist. The tool kept no array under three settings of the selection
-    (against zero, against a target of 10% of the period, and with a wire
-    share of 0.5), so its routed result is the baseline's, -28,257.7 ps and
-    -660.38 ps against a TNS bar of -18,838.5 ps (`runs/lsu-sdp.md`). The
-    cause is the same as on the vu: arrays derived from global placement
-    lengthen the wire of the lanes that they align, and on the lsu the
-    failing lookup spans all 16 store buffer entries, whose cells global
-    placement already keeps close. On the first netlist nothing made the
-    method keep a gaining array. On the drop's start at 11.3 ns it kept one
-    (the store buffer's `older_mask` bits, 7.5 ps of target TNS at
-    placement, `runs/lsu-drop.md`), but that start meets timing at
-    placement, so the gain is against the target of 10% of the period. On
-    the drop the bars are missed as well: the tool's routed run read TNS
-    -133,339.9 ps and WNS -2,079.05 ps when finished by hand at `e54c826`
-    and -143,451.6 ps and -2,076.81 ps in the release run at `ab6be15`,
-    against the baseline's -84,240.7 and -1,277.53 ps, and its three
-    scatter runs -164.8 to -194.4 ns (-164.8 to -192.2 ns in the release
-    run). The release run's compare step
-    also misses the fast corner's slew bar on the drop: 16 SRAM `A_BM`
-    pins over the limit, as on the legalized control and the east scatter
-    run, against none on the baseline. The cause lies in the flow, not in
-    the tool's cells: the drop's RTL ties the eight byte-mask pins of a bank
-    word to one net, the pre-route hook (`flow/lsu/hooks/pre_grt.tcl`) puts
-    an antenna diode beside every SRAM input pin, so each such net gets
-    eight, and detailed placement moves them up to about 230 um from the
-    pin edge when the rows next to it are full. Each of these nets is driven
-    by a hold delay cell (`sg13g2_dlygate4sd3_1`) placed at clock tree
-    synthesis, and the drop's repair configuration (treeonly) skips the
-    repair after global routing, so nothing sizes the driver for the added
-    wire. On the tool's run bank 2's mask net carries 0.120 pF and slews
-    0.422 ns at the fast corner against the SRAM's limit of 0.380 ns (bank
-    0: 0.385 ns); on the baseline the same driver sees 0.088 pF and 0.313
-    ns. The legalized control (banks 2 and 3, 0.381 to 0.407 ns) and the
-    east scatter run (bank 0's two mask nets, 0.382 to 0.428 ns) fail the
-    same way: where the diodes land follows the placement near the SRAM
-    pins, which every change of the start moves. Read with sign-off's fast
-    parasitics and `report_check_types -max_slew` on the release run's
-    final databases; one diode per net, or a driver repair after the hook,
-    would remove it, and neither is built, since either changes every lsu
-    run. The
-    array's 19 cells lie away from the failing paths, and every change of
-    the start moves the routed TNS by tens of ns (known issue 26); the
-    legalized control, which keeps no array, lost the same 49 ns. What
-    differs from the vu is only that on the drop the start meets timing at
-    placement, so trials are judged against the target and a small gain
-    there is kept; it did not carry through routing.
+28. The second release's TNS bar is missed on the lsu's first netlist, whose
+    WNS bar passes only because nothing changed. The tool kept no array under
+    three settings of the selection (against zero, against a target of 10% of
+    the period, and with a wire share of 0.5), so its routed result is the
+    baseline's, -28,257.7 ps and -660.38 ps against a TNS bar of -18,838.5 ps
+    (`runs/lsu-sdp.md`). The cause is the same as on the vu: arrays derived
+    from global placement lengthen the wire of the lanes that they align, and
+    on the lsu the failing lookup spans all 16 store buffer entries, whose
+    cells global placement already keeps close. On the first netlist nothing
+    made the method keep a gaining array. On the drop's start at 11.3 ns it
+    kept one (the store buffer's `older_mask` bits, 7.5 ps of target TNS at
+    placement, `runs/lsu-drop.md`), but that start meets timing at placement,
+    so the gain is against the target of 10% of the period. On the drop the
+    bars are missed as well: the tool's routed run read TNS -133,339.9 ps and
+    WNS -2,079.05 ps when finished by hand at `e54c826` and -143,451.6 ps and
+    -2,076.81 ps in the release run at `ab6be15`, against the baseline's
+    -84,240.7 and -1,277.53 ps, and its three scatter runs -164.8 to -194.4 ns
+    (-164.8 to -192.2 ns in the release run). The release run's compare step
+    also misses the fast corner's slew bar on the drop: 16 SRAM `A_BM` pins
+    over the limit, as on the legalized control and the east scatter run,
+    against none on the baseline. The cause lies in the flow, not in the
+    tool's cells: the drop's RTL ties the eight byte-mask pins of a bank word
+    to one net, the pre-route hook (`flow/lsu/hooks/pre_grt.tcl`) puts an
+    antenna diode beside every SRAM input pin, so each such net gets eight,
+    and detailed placement moves them up to about 230 um from the pin edge
+    when the rows next to it are full. Each of these nets is driven by a hold
+    delay cell (`sg13g2_dlygate4sd3_1`) placed at clock tree synthesis, and
+    the drop's repair configuration (treeonly) skips the repair after global
+    routing, so nothing sizes the driver for the added wire. On the tool's run
+    bank 2's mask net carries 0.120 pF and slews 0.422 ns at the fast corner
+    against the SRAM's limit of 0.380 ns (bank 0: 0.385 ns); on the baseline
+    the same driver sees 0.088 pF and 0.313 ns. The legalized control (banks 2
+    and 3, 0.381 to 0.407 ns) and the east scatter run (bank 0's two mask
+    nets, 0.382 to 0.428 ns) fail the same way: where the diodes land follows
+    the placement near the SRAM pins, which every change of the start moves.
+    Read with sign-off's fast parasitics and `report_check_types -max_slew` on
+    the release run's final databases; one diode per net, or a driver repair
+    after the hook, would remove it, and neither is built, since either
+    changes every lsu run. The array's 19 cells lie away from the failing
+    paths, and every change of the start moves the routed TNS by tens of ns
+    (known issue 26); the legalized control, which keeps no array, lost the
+    same 49 ns. What differs from the vu is only that on the drop the start
+    meets timing at placement, so trials are judged against the target and a
+    small gain there is kept; it did not carry through routing.
 
 29. The drop's clock window is not met yet. Over three periods the best
     stock run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns

@@ -268,7 +268,11 @@ before it, and the release run remakes them (`release-2.0.md`). At
 the new final stage: sign-off's placement check passed, and the run read
 TNS -143,451.6 ps and WNS -2,076.81 ps, with 16 slew violations at the
 fast corner (as on the legalized control, none on the baseline); the west
-scatter run read -164,818.4 ps.
+scatter run read -164,818.4 ps. That run, ended at `0331874`, judged all
+of the drop's runs and made its placement bound for the first time: the
+baseline's whole TNS, 84,240.7 ps, 100.0% (`release-2.0.md`). The
+fast-corner slew miss is traced there to the flow's antenna diodes on the
+SRAM byte-mask nets.
 
 The rerun's judge finished (DRC passed, 3 of 3 decks, 8,150 s) and `make
 lsu-noise NETLIST=drop` passed its digest check; its compare step read:

@@ -1,16 +1,27 @@
-# lsu: release 2.0 run from a clean clone (in progress)
+# lsu: release 2.0 run from a clean clone
 
-Release 2.0 is not made. This record holds the release run as far as it
-has gone: a fresh `git clone` of the repository on a new machine (15 cores,
-48 GB) whose build cache was empty, with `build/` a link to an empty folder
-outside the checkout, started at `5962477` and pulled forward to `403eb35`
-and `c02aeff` as the drop's clock moved. The runs were started by the
-targets that `make lsu-all` runs (`lsu-start`, `lsu-run-CONFIG`,
-`lsu-tool-none`, `lsu-tool-sdp`, `lsu-legal-control`, `lsu-noise`,
-`lsu-drop-refusal`), given by hand in the order that the drop's clock
-check needs, under one job server outside the repository. Since
-`5962477` a run whose stages and judge are up to date is not made again, so
-`make lsu-all` in the same folder goes on from where these runs stopped.
+Release 2.0 is made. The release run that decided it is the fourth clean
+clone's `make lsu-all` (section "Fourth clean clone"), made with the files
+of `ab6be15` and, after a session's stop, ended with those of `0331874`:
+it rebuilt both starts, every stock run, rerun, no-edit run, legalized
+control, tool's run and scatter or spread run of both netlists, judged all
+22, and ran the noise checks, the placement bounds and the refusal. Every
+figure that the README gives for a run unchanged since it was recorded
+came out the same; the figures that differ are those of the drop's tool
+run and two of its scatter runs, which the fixed route and final stages
+made for the first time, and the causes are given there.
+
+The sections before it keep the earlier attempts. The first was a fresh
+`git clone` of the repository on a new machine (15 cores, 48 GB) whose
+build cache was empty, with `build/` a link to an empty folder outside the
+checkout, started at `5962477` and pulled forward to `403eb35` and
+`c02aeff` as the drop's clock moved. Its runs were started by the targets
+that `make lsu-all` runs (`lsu-start`, `lsu-run-CONFIG`, `lsu-tool-none`,
+`lsu-tool-sdp`, `lsu-legal-control`, `lsu-noise`, `lsu-drop-refusal`),
+given by hand in the order that the drop's clock check needs, under one
+job server outside the repository. Since `5962477` a run whose stages and
+judge are up to date is not made again, so `make lsu-all` in the same
+folder goes on from where a run stopped.
 
 ## First netlist
 
@@ -232,8 +243,8 @@ Judged figures, func mode, slow corner, from each run's `figures.json`:
 | drop | scatter north | -168,421.8 | -1,976.43 | equal |
 | drop | rerun | -84,240.7 | -1,277.53 | equal to treeonly |
 | drop | default | -110,663.8 | -1,516.15 | equal to the summary lines recorded at 11.3 ns (-110.68 ns, -1.5161 ns); first judged in full |
-| drop | margin | -155,962.5 | -1,584.13 | equal to the summary lines (-155.94 ns, -1.5841 ns); routing check killed |
-| first | tool's run | -28,257.7 | -660.38 | equal to rebuffer; routing check killed |
+| drop | margin | -155,962.5 | -1,584.13 | equal to the summary lines (-155.94 ns, -1.5841 ns); routing check killed, redone on resuming: pass |
+| first | tool's run | -28,257.7 | -660.38 | equal to rebuffer; routing check killed, redone on resuming: pass |
 
 Every judged run passed sign-off's placement, DRC (0 markers) and
 equivalence checks and had no overflow; each failed slack and electrical.
@@ -242,7 +253,7 @@ tool run and the drop's margin run its OpenROAD process was killed by the
 kernel for want of memory (`openroad exited with -9`, `Out of memory:
 Killed process ... (openroad.bin)` at about 09:03 UTC), when six judges,
 four of them starting, ran beside two routes. Their other checks stand;
-`JUDGE_REDO=routing` redoes the check. The judge slots' defaults were set
+both checks were redone alone when the run was resumed (below). The judge slots' defaults were set
 to four judges and eight runs of both kinds after this. On the drop's tool run sign-off's
 placement check now passes, since the final stage takes the tool's groups
 off the design (README, known issue 22); at `e54c826` it had failed there
@@ -331,18 +342,121 @@ its loss against the legalized control, 10.2 ns, is about half their
 standard deviation, so the array's effect is not told apart from the
 flow's response to a changed start.
 
-## Not yet run
+### Resumed at `0331874`
 
-In the fourth clone, when this record was written: the judges of the
-first netlist's five spread runs (held back) and of the drop's rebuffer and
-drtantenna runs (running); the routing checks of the first netlist's tool
-run and the drop's margin run, killed for want of memory; the noise
-checks of both netlists as `make lsu-noise` runs them (the reruns' final
-DEF and netlists equal their baselines' and their judged figures are
-equal); the placement bounds of both netlists; and the refusal of the first change list on
-the drop's start, which `make lsu-all` runs last. The session's stop ends
-the run; `make lsu-all` in the same folder goes on from its stamps.
-Release 2.0 is made once these are read against the README.
+The session's stop ended the run with six judges left (the first
+netlist's five spread runs, the drop's rebuffer and drtantenna runs) and
+two routing checks killed. The build cache folder came back in the next
+session, with the checkout and HOME of the clone. `0331874` makes
+`lsu-judge` take a check whose tool was killed by a signal for no verdict
+and run it alone again (README, known issue 16, test `lsu_judge_redo`); it
+changes no file that a stage or a judge reads, so the stamps stood. The
+clone was pulled to it and `make lsu-all` started again in the same
+folder with the same environment and the default slots (7 routes, 4
+judges, 8 runs of both kinds) at 10:01 UTC on 2026-12-25. No slot was
+widened and no process held by hand.
+
+Every stage of the 22 runs and the 16 judged runs were found up to date.
+The two judges with a killed routing check were found by their logs and
+redone with that check alone (`lsu-judge margin: judge slot 3 of 4,
+checks again: routing`); sign-off's routing check passed on both (4 of 4
+items, 391 s on the drop's margin run, 266 s on the first netlist's tool
+run), and their other figures stand. The six waiting judges took 38 to 44
+minutes each, four at a time; memory fell to 5.8 GB available once, at
+10:07, with four judges starting together beside four timing sessions of
+the slew trace below. `make lsu-all` ended with status 0 at 11:29:39 UTC.
+
+| netlist | run | 6_final.def | 6_final.v | setup TNS, ps | setup WNS, ps | against the record |
+|---|---|---|---|---|---|---|
+| first | spread east | `37aee74f8b58...` | `2bc46847f7f4...` | -65,191.4 | -1,066.88 | equal (`lsu-handoff.md`) |
+| first | spread west | `ca76142dcb66...` | `ffbcfc834192...` | -72,497.5 | -1,218.82 | equal |
+| first | spread north | `c138cded3c46...` | `979779c44ddb...` | -65,461.7 | -1,106.01 | equal |
+| first | spread and legalized east | `2ddc952f50f0...` | `8017ad92ac0d...` | -71,661.4 | -1,030.61 | equal |
+| first | spread and legalized west | `20f21e8b0e03...` | `67e0f56d22d5...` | -111,910.9 | -1,393.76 | equal |
+| drop | rebuffer | `01cfb9f65965...` | `5ea885d250b1...` | -119,709.8 | -1,516.06 | equal (`lsu-drop.md`), DEF and netlist equal to the third clone's |
+| drop | drtantenna | `18e1e7d00e4e...` | `f6b82d00c87d...` | -118,562.7 | -1,429.04 | equal |
+
+The spread runs' digests were not recorded before. Each of the seven
+passed sign-off's placement, routing, DRC (0) and equivalence checks with
+no overflow and failed slack and electrical, as every judged run of both
+netlists does.
+
+`make lsu-noise` passed on both netlists: each rerun's final DEF and
+netlist equal its baseline's (rebuffer on the first netlist, treeonly on
+the drop), and the compare step reads every figure equal, with the TNS
+bar missed as on the baseline itself:
+
+```
+setup TNS func, ps                             -28257.7       -28257.7            >= -18838.5  MISS
+baseline rebuffer, candidate rerun, noise from rebuffer
+setup TNS func, ps                             -84240.7       -84240.7            >= -56160.5  MISS
+baseline treeonly, candidate rerun, noise from treeonly
+```
+
+The placement bounds (`make lsu-bound`): on the first netlist's baseline
+the recorded figures (`lsu-baseline.md`); on the drop's, made for the
+first time, the whole TNS as well:
+
+```
+func slow corner: TNS -84240.7 ps, 178 failing endpoints, a third of the TNS 28080.2 ps
+wire-dependent delay on the worst paths: 1188471.6 ps in all, 51085.6 ps of it net RC delay
+bound, sum of min(-slack, wire-dependent delay): 84240.7 ps, 100.0% of the TNS
+endpoint bound, sum of min(-slack, bare-net slack gain): 84240.7 ps
+```
+
+The refusal of the first netlist's change list on the drop's start:
+
+```
+refuse: refused, SDP-008: build/lsu-first/runs/sdp/sdp/sdp/changes.tcl is for database 18d5af89b6fd44f6e467785e45cf0e434950a06356a0842f5821d4b07962498d, this one is 56cd8a45e5a7b2e5f71542cb977a9929be0e15a91cf766c377fb871df3608e26
+refuse: the database is unchanged
+```
+
+The compare steps with every reference judged (`make lsu-compare
+A=baseline B=sdp NOISE=rerun CONTROL=legal-control`): on the drop the
+lines above; on the first netlist, where the tool's run is the baseline's
+DEF:
+
+```
+setup TNS func, ps                             -28257.7       -28257.7            >= -18838.5  MISS
+setup WNS func, ps                               -660.4         -660.4              >= -660.4  pass
+func.fast.slew_violations                             0              0                   <= 0  pass
+func.slow.slew_violations                             3              3                   <= 3  pass
+cell area, um2                                 555366.1       555366.1  within 1%, now +0.00%  pass
+
+gain, ps                                   legalization         arrays          total
+setup TNS func                                 -37433.7        37433.7            0.0
+setup WNS func                                   -361.5          361.5            0.0
+baseline rebuffer, candidate sdp, noise from rerun, control legal-control
+1 bars missed
+```
+
+The legalized control lies below the baseline there, so the split reads a
+loss of the legalization that the candidate, the start itself, does not
+take; the bar is judged against the baseline.
+
+Picture of the drop's legalized control, the second reference of its TNS
+bar: `release-2.0-drop-legal-control.png`.
+
+### Against the README
+
+Every figure of the README's status rows and known issues for a run of
+either netlist was read against this run's `figures.json`, digests and
+logs: the first netlist's start, four stock runs, rerun, no-edit run,
+tool's run, legalized control, five spread runs and bound; the drop's
+start, five stock runs, rerun, no-edit run, tool's run, legalized control,
+three scatter runs, bound and refusal. All are equal but three, each
+explained above: the drop's tool run (-143,451.6 against -133,339.9 ps)
+and its west and east scatter runs (-164,818.4 and -192,168.7 against
+-164,820.6 and -194,374.0 ps), which the README had from runs finished by
+hand before the route and final stages were fixed; the README now gives
+this run's figures first. The drop's fast-corner slew miss was not seen
+before, since the earlier record read the slow corner's counts only; its
+cause is traced above.
+
+The whole run took about 5.7 hours in its first session (04:02 to the stop
+at about 09:45 UTC) and 1.5 hours after it (10:01 to 11:30 UTC): about
+7.2 hours of the machine, more than a session allows (README, known issue
+16).
 
 ## Machine
 
