@@ -129,7 +129,11 @@ release 2.0, a fourth clean clone, made and judged its runs with the files
 of `ab6be15` and ended at `0331874`, which changes only how `make` redoes a
 killed check; its figures are in `runs/release-2.0.md` and are those given
 here for the lsu unless another run is named. The 142 tests passed in CI
-at `30d742d`.
+at `30d742d`. At `2ad4a80` the lsu flow's pre-route hook puts one antenna
+diode on each SRAM input net in place of one at each pin, so every lsu run
+downstream of clock tree synthesis differs from release 2.0's from that
+commit on; only four of the drop's runs were made with it
+(`runs/lsu-diodes.md`).
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -153,7 +157,7 @@ and every full-size run of the first release from a clean clone of release
 | lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
 | sdp on the full lsu | the tool of `83ba7f8` with `flow/lsu/sdp.cfg` keeps no array on the first netlist (0 of 5 trials; `runs/lsu-sdp.md`) and hands the flow the start file, so its routed run gives the baseline's final DEF and netlist. Three settings were tried: against zero every trial left TNS unchanged, since the start fails only at `req_ready`; against a target of 10% of the period, set from the 882 ps median loss of the lookup's endpoints between the start and sign-off, four trials worsened and one was dropped at the confirmation; with `wire_share 0.5` all eight trials worsened. On the drop it keeps none of 7 |
 | second-release bars on the lsu first netlist | setup TNS missed: the tool's routed result equals the baseline (-28,257.7 ps, -660.38 ps), against a TNS bar of -18,838.5 ps; the WNS bar (no worse) passes in the compare step only because nothing changed; the baseline is better than the legalized control. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area are met, since nothing changed. The five spread runs, each the tool's candidate datapaths moved by a site or a row on the start, routed at -65.2 to -111.9 ns, so the baseline lies far outside its own scatter (`runs/lsu-sdp.md`) |
-| second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline: byte-mask nets driven by a hold delay cell and lengthened by the flow's antenna diodes after the last repair (known issue 28). Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
+| second-release bars on the lsu drop (11.3 ns) | setup TNS and WNS missed, and the fast corner's slew. The tool keeps one array (19 cells of the store buffer's `older_mask`, 7.5 ps of target TNS at placement). In the release run at `ab6be15`, through the guarded route stage and the final stage that takes the tool's groups off, its routed result read TNS -143,451.6 ps and WNS -2,076.81 ps against the baseline's -84,240.7 and -1,277.53 ps (treeonly, the better reference; the legalized control read -133,280.1 and -1,599.45 ps), so the TNS bar is -56,160.5 ps; the compare step gives the legalization's loss as 49,039.4 ps and the arrays' as 10,171.5 ps. Sign-off's placement check passes, and so do DRC (0), routing, equivalence, overflow, hold, the slow corner's slew (133 against 162) and capacitance (4 against 8) and cell area (-0.07%); the fast corner's slew fails with 16 SRAM `A_BM` pins over the limit, as on the legalized control and the east scatter run, and none on the baseline: byte-mask nets driven by a hold delay cell and lengthened by the flow's antenna diodes after the last repair (known issue 28). With one diode a net (`2ad4a80`) the four runs of the compare step, made again, have no fast-corner slew miss, but the tool's run read TNS -211,666.8 ps and WNS -2,100.01 ps against the baseline's -92,871.6 and -1,272.96 ps with the same netlists (`runs/lsu-diodes.md`). Integrity 1.0000 after detailed placement, global routing and detailed routing. Its three scatter runs read -164.8, -192.2 and -168.4 ns with the array whole; with the tool's run a mean of -167.2 ns and a standard deviation of 20.0 ns, so the array's effect is lost in the flow's response to any change of the start (known issue 26; `runs/release-2.0.md`). Finished by hand at `e54c826` before the route and final stages were fixed (known issues 22 and 30), the same run had read -133,339.9 ps and -2,079.05 ps and its three scatter runs -164.8 to -194.4 ns. The rerun at `8c00a7e` passed `make lsu-noise` with equal DEF, netlist and figures. Runs and commits in `runs/lsu-drop.md` and `runs/release-2.0.md` |
 | release 1.0 | commit `65c454e`; the release run from a clean clone reproduced every recorded figure (the rebuffer WNS within 0.01 ps, known issue 12); its noise check failed on database digests that differ with equal DEF and netlist, and its scatter step failed since no array is kept (`runs/release-1.0.md`) |
 | second release | made: release 2.0 (below). The lsu's first netlist has its start, four stock runs with rebuffer the baseline, rerun, no-edit run, legalized control, bound, the tool's run and five spread runs; the drop has its start at 11.3 ns, five stock runs with treeonly the baseline, rerun, no-edit run, legalized control, bound, the tool's run with one kept array, three scatter runs and the refusal of the first change list. The drop's clock moved from 9.3 to 10.2, 10.8 and 11.3 ns: at 10.2 ns its five stock runs read 11.1% to 16.6% of the period below zero, and at 10.8 ns its baseline, drtantenna, read 12.7% (TNS -84.96 ns) while margin alone lay inside at 9.3% (`runs/lsu-drop.md`); at 11.3 ns its baseline, treeonly, read TNS -84.24 ns and WNS -1.278 ns (11.3%), outside the window again, and the clock was not moved a fifth time (known issue 29). The release run, `make lsu-all` from a fourth clean clone at `ab6be15` ended at `0331874`, rebuilt both starts and all 22 runs with the recorded digests, judged all 22 with the recorded figures but for the drop's tool run and two scatter runs, first made through the fixed route and final stages (known issues 22 and 30), and passed the noise checks of both netlists and the refusal; the drop's placement bound, made there for the first time, is its whole TNS, 84,240.7 ps (`runs/release-2.0.md`). Earlier clean clones at `5962477` to `da6be17` made its parts and are kept in the same record |
 
@@ -185,7 +189,8 @@ its test). It rebuilt both starts and all 22 runs of both netlists with
 the recorded digests and judged each with the recorded figures, but for
 the drop's tool run and two of its scatter runs, first made there through
 the fixed route and final stages (`runs/release-2.0.md`). The commits
-after it change only the run records and this README.
+after it change the run records, this README and, at `2ad4a80`, the lsu
+flow's antenna diodes at the SRAM inputs (known issue 28).
 
 The bars of both releases, each judged against the better of the baseline
 and the legalized control, on the slow corner of the func mode:
@@ -523,7 +528,11 @@ not yet built.
     0.4 to 0.9 ns worse than the flow (known issue 15), so the flow repairs
     paths that it believes met by chance. The TNS bar of 9.4 ns lies well
     inside that noise, and the lsu's placement bound saturates at the whole
-    TNS, so it ranks nothing.
+    TNS, so it ranks nothing. On the drop, one antenna diode a net in place
+    of one a pin (`2ad4a80`) left every final netlist of four runs byte for
+    byte as it was and moved only the diodes, the cells around them and the
+    routing, and the routed TNS moved by 0.5 to 68.2 ns (the tool's run
+    from -143.5 to -211.7 ns, `runs/lsu-diodes.md`).
 27. `signoff run --early` passes constraints that are tighter than the
     specification, so the lsu's planted constraint faults are caught by the
     reduced start's slack check instead. `faults/draw.tcl` gives every flow
@@ -565,9 +574,14 @@ not yet built.
     nets, 0.382 to 0.428 ns) fail the same way: where the diodes land follows
     the placement near the SRAM pins, which every change of the start moves.
     Read with sign-off's fast parasitics and `report_check_types -max_slew` on
-    the release run's final databases; one diode per net, or a driver repair
-    after the hook, would remove it, and neither is built, since either
-    changes every lsu run. The array's 19 cells lie away from the failing
+    the release run's final databases. Since `2ad4a80` the hook puts one
+    diode on each SRAM input net at each macro: on the drop's baseline, tool's
+    run, legalized control and east scatter run, made again with it, no
+    fast-corner slew miss remains and the slow corner's misses fall (162 to 43 on the
+    baseline, 133 to 8 on the tool's run), while the setup bars stay missed
+    (TNS -211,666.8 against -92,871.6 ps, WNS -2,100.01 against -1,272.96 ps,
+    `runs/lsu-diodes.md`). The first netlist's runs and the drop's other runs
+    were not made with it. The array's 19 cells lie away from the failing
     paths, and every change of the start moves the routed TNS by tens of ns
     (known issue 26); the legalized control, which keeps no array, lost the
     same 49 ns. What differs from the vu is only that on the drop the start
