@@ -574,10 +574,10 @@ not yet built.
     nets, 0.382 to 0.428 ns) fail the same way: where the diodes land follows
     the placement near the SRAM pins, which every change of the start moves.
     Read with sign-off's fast parasitics and `report_check_types -max_slew` on
-    the release run's final databases. Since `2ad4a80` the hook puts one
-    diode on each SRAM input net at each macro: on the drop's baseline, tool's
-    run, legalized control and east scatter run, made again with it, no
-    fast-corner slew miss remains and the slow corner's misses fall (162 to 43 on the
+    the release run's final databases. Since `2ad4a80` the hook puts one diode
+    on each SRAM input net at each macro: on the drop's baseline, tool's run,
+    legalized control and east scatter run, made again with it, no fast-corner
+    slew miss remains and the slow corner's misses fall (162 to 43 on the
     baseline, 133 to 8 on the tool's run), while the setup bars stay missed
     (TNS -211,666.8 against -92,871.6 ps, WNS -2,100.01 against -1,272.96 ps,
     `runs/lsu-diodes.md`). The first netlist's runs and the drop's other runs
