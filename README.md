@@ -324,9 +324,9 @@ not yet built.
    to a smoke test, not to coverage or mutants.
 10. The swing split (`make vu-swing`) depends on the order of its steps.
     `flow/vu/bound.tcl`'s checks for an empty endpoint set and for a path
-    mismatch were seen to fail on bad inputs made by hand from a full-size
-    run (`runs/vu-bound-2.md`); no test in CI exercises them, since they need
-    a routed and judged run.
+    mismatch were seen to fail on bad inputs made by hand from a full-size run
+    (`runs/vu-bound-2.md`); no test in CI exercises them, since they need a
+    routed and judged run.
 11. The second start at 1150 ps was not routed (its runs were ended by a
     machine stop and by the kernel's out-of-memory handler); the clock moved
     to 1250 ps on an estimate, and the routed default run at 1250 ps then
@@ -337,14 +337,14 @@ not yet built.
     `5_2_route.odb` two internal lists hold an entry once in one file and
     twice in the other; the cause inside OpenROAD was not traced. The check
     now compares the digests of the final DEF and netlist. The rebuffer
-    configuration's WNS reads -124.0148 ps in the judge's figures and
-    -0.12402 ns in sign-off's summary line of the same run, so the two
-    readings differ by under 0.01 ps. `make vu-all` at `65c454e` stopped
-    before its scatter step once a run had failed; it now runs it anyway.
-    Four detailed routers side by side need more than 48 GB (12.1
-    GB each), so `make vu-all` runs three at a time; the release run ran five
-    at a time with a script outside the repository that held routers beyond
-    the third. The scatter step fails while the tool keeps no array.
+    configuration's WNS reads -124.0148 ps in the judge's figures and -0.12402
+    ns in sign-off's summary line of the same run, so the two readings differ
+    by under 0.01 ps. `make vu-all` at `65c454e` stopped before its scatter
+    step once a run had failed; it now runs it anyway. Four detailed routers
+    side by side need more than 48 GB (12.1 GB each), so `make vu-all` runs
+    three at a time; the release run ran five at a time with a script outside
+    the repository that held routers beyond the third. The scatter step fails
+    while the tool keeps no array.
 13. Release 2.0 took four clean clones, and `make lsu-all` does not fit in one
     session's eight hours on this machine: the fourth clean clone's run took
     about 5.7 hours up to a session's stop and 1.5 hours after it, resumed
@@ -362,57 +362,56 @@ not yet built.
     alone.
 
 14. The lsu's first netlist synthesizes to 32,056 cells without buffers
-    (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times
-    the about 24,000 that the requirements give and 1.44 times the 22,290 of
-    the derivation in `doc/lsu.rst`. The flow maps with ABC's area script,
-    which maps for delay, and a quick synthesis without it gave 22,120. The
-    design was neither padded nor cut to meet the figure.
+    (39,878 with the 7,822 buffers that the floorplan removes), 1.34 times the
+    about 24,000 that the requirements give and 1.44 times the 22,290 of the
+    derivation in `doc/lsu.rst`. The flow maps with ABC's area script, which
+    maps for delay, and a quick synthesis without it gave 22,120. The design
+    was neither padded nor cut to meet the figure.
 15. The lsu's `req_ready` is a long combinational output (store buffer head,
     free count, bank arbitration) with an output budget of 40% of the period.
-    At 8.5 ns it read -0.596 ns, and it varied by about 0.5 ns between
-    starts, which makes the clock window of 5% hard to hit. Sign-off's slow
-    corner also reads the store buffer's lookup path 0.55 ns worse than the
-    flow's own parasitics, through placement's `sg13g2_buf_1` cells driving
-    up to 240 fF (`runs/lsu-clock.md`).
-16. The judge of an lsu run took about 70 minutes alone and over two
-    hours beside other runs up to `ab89817`, most of it in the kit's
-    maximal DRC deck, which sign-off ran as one flat KLayout run with one
-    thread (`threads=1`, `run_mode=flat` on KLayout's command line); in the
-    release run at `da6be17` one DRC check ran 2 hours and 15 minutes and
-    was still running. Sign-off splits that deck into its rule groups and
-    runs them side by side only when it is given more than two cores, and
-    the judge gave every check two; it now gives the DRC check four
-    (`flow/judge/judge.tcl`). In the release run at `ab6be15` a judge then
-    took 43 to 81 minutes beside other runs, bound by the two longest rule
-    groups of the deck (4,416 and 4,086 s on the first netlist's rebuffer
-    run). The judges still bound how long `make lsu-all` takes: 22 judges,
-    three at a time at `ab6be15`, whose release run widened the slots by
-    hand to six once most routes had ended. A judge holds about 4 GB in
-    its DRC check but up to 10 GB in its first minutes, while sign-off's
-    routing check runs: with four judges starting together beside two
-    judges and two routes, the kernel killed the routing checks of two
-    (the first netlist's tool run and the drop's margin run), whose other
-    checks stand, and `make` took their judges as done, since the judge
-    wrote its figures with the routing check in error. Since then up to
-    four judges and seven routes run, eight of both together, and
-    `lsu-judge` takes a check killed by a signal for no verdict and runs it
-    alone again at its next call (test `lsu_judge_redo`); four judges
-    starting at once can still run out of memory beside routes. The fourth clone's run took more than the
-    session's six hours: its routes ended after about 5.5 hours, and 6 of
-    22 judges and the steps after them were left at the stop; resumed in
-    the next session, those six took 38 to 44 minutes each, four at a time. `flow/judge/judge.tcl` and `compare.tcl` hold vu's
-    paths and mode list in their text, and the lsu's wrappers
-    (`flow/lsu/judge.tcl`, `compare.tcl`) rewrite those lines, each required
-    to match once. `flow/lsu/flow.sh` repeats most of `flow/vu/flow.sh`. About
-    22% of the SRAM pins lie off the routing grid (DRT-0418 warnings), though
-    routing ends clean. The strict antenna deck and LVS were not run on the
-    lsu. The clock period stands in the measurement record and again, as
-    sign-off's target and limits, in `flow/lsu/design.json` and
-    `signoff/lsu.limits.toml` (the drop's in `flow/lsu/design-drop.json` and
-    `signoff/lsu-drop.limits.toml`), which are changed with it by hand. The
-    drop's stock runs at 10.2 ns were judged against the first netlist's
-    9.3 ns limits, so sign-off's period check failed on them
-    (`runs/lsu-drop.md`).
+    At 8.5 ns it read -0.596 ns, and it varied by about 0.5 ns between starts,
+    which makes the clock window of 5% hard to hit. Sign-off's slow corner
+    also reads the store buffer's lookup path 0.55 ns worse than the flow's
+    own parasitics, through placement's `sg13g2_buf_1` cells driving up to 240
+    fF (`runs/lsu-clock.md`).
+16. The judge of an lsu run took about 70 minutes alone and over two hours
+    beside other runs up to `ab89817`, most of it in the kit's maximal DRC
+    deck, which sign-off ran as one flat KLayout run with one thread
+    (`threads=1`, `run_mode=flat` on KLayout's command line); in the release
+    run at `da6be17` one DRC check ran 2 hours and 15 minutes and was still
+    running. Sign-off splits that deck into its rule groups and runs them side
+    by side only when it is given more than two cores, and the judge gave
+    every check two; it now gives the DRC check four (`flow/judge/judge.tcl`).
+    In the release run at `ab6be15` a judge then took 43 to 81 minutes beside
+    other runs, bound by the two longest rule groups of the deck (4,416 and
+    4,086 s on the first netlist's rebuffer run). The judges still bound how
+    long `make lsu-all` takes: 22 judges, three at a time at `ab6be15`, whose
+    release run widened the slots by hand to six once most routes had ended. A
+    judge holds about 4 GB in its DRC check but up to 10 GB in its first
+    minutes, while sign-off's routing check runs: with four judges starting
+    together beside two judges and two routes, the kernel killed the routing
+    checks of two (the first netlist's tool run and the drop's margin run),
+    whose other checks stand, and `make` took their judges as done, since the
+    judge wrote its figures with the routing check in error. Since then up to
+    four judges and seven routes run, eight of both together, and `lsu-judge`
+    takes a check killed by a signal for no verdict and runs it alone again at
+    its next call (test `lsu_judge_redo`); four judges starting at once can
+    still run out of memory beside routes. The fourth clone's run took more
+    than the session's six hours: its routes ended after about 5.5 hours, and
+    6 of 22 judges and the steps after them were left at the stop; resumed in
+    the next session, those six took 38 to 44 minutes each, four at a time.
+    `flow/judge/judge.tcl` and `compare.tcl` hold vu's paths and mode list in
+    their text, and the lsu's wrappers (`flow/lsu/judge.tcl`, `compare.tcl`)
+    rewrite those lines, each required to match once. `flow/lsu/flow.sh`
+    repeats most of `flow/vu/flow.sh`. About 22% of the SRAM pins lie off the
+    routing grid (DRT-0418 warnings), though routing ends clean. The strict
+    antenna deck and LVS were not run on the lsu. The clock period stands in
+    the measurement record and again, as sign-off's target and limits, in
+    `flow/lsu/design.json` and `signoff/lsu.limits.toml` (the drop's in
+    `flow/lsu/design-drop.json` and `signoff/lsu-drop.limits.toml`), which are
+    changed with it by hand. The drop's stock runs at 10.2 ns were judged
+    against the first netlist's 9.3 ns limits, so sign-off's period check
+    failed on them (`runs/lsu-drop.md`).
 17. The order models leave out reset, address generation, alignment and word
     and double sizes; the message model has no rotation, takes the lookup at
     the grant only and allows one load per lane in flight. Each store flips
@@ -423,116 +422,114 @@ not yet built.
 18. Hand-off legalization runs only when a trial was answered, so a run whose
     lanes are all refused before any trial is not legalized while a run with
     every trial undone is. It reads the flow's placement settings from the
-    environment, so the tool and its control must run in the same
-    environment. Its `improve_placement` now takes the stock limit of 5 sites
-    and 1 row; the vu's recorded legalized control and legalized shifts were
-    made without it, and the vu's control made with the limit was killed in
-    detailed routing by the out-of-memory handler, so the vu's verdict against
-    the control still uses the control made without the limit
+    environment, so the tool and its control must run in the same environment.
+    Its `improve_placement` now takes the stock limit of 5 sites and 1 row;
+    the vu's recorded legalized control and legalized shifts were made without
+    it, and the vu's control made with the limit was killed in detailed
+    routing by the out-of-memory handler, so the vu's verdict against the
+    control still uses the control made without the limit
     (`runs/lsu-handoff.md`).
 19. Tiers split the whole box height, so a one-cell slice lands on the middle
     row of its tier rather than next to the pins, and "within one pitch of its
     pin" holds only for slices of one cell whose padding is no wider than the
-    pitch. The hold cell is chosen twice, by the engine from Liberty and by the
-    front end from the timer; they agree on both kits but nothing ties them.
-    The guard's region boxes know only `padding_fraction`, so detailed
+    pitch. The hold cell is chosen twice, by the engine from Liberty and by
+    the front end from the timer; they agree on both kits but nothing ties
+    them. The guard's region boxes know only `padding_fraction`, so detailed
     placement may fill the hold-reserve sites.
 20. `setup_target_fraction` does not move the candidate threshold, so a
     configuration must raise `candidate_fraction` with it or the datapaths
-    between the two are never tried. The target figures are summed from
-    slacks rounded to 0.001 ps, and the report gives them for the trials
-    only, not for the final timing or the confirmation, where a dropped
-    trial's target figure appears in no table. The tests of the setting run on
-    ASAP7 cases with the confirmation off and one mode.
+    between the two are never tried. The target figures are summed from slacks
+    rounded to 0.001 ps, and the report gives them for the trials only, not
+    for the final timing or the confirmation, where a dropped trial's target
+    figure appears in no table. The tests of the setting run on ASAP7 cases
+    with the confirmation off and one mode.
 21. The confirmation on a scratch tree fails on the lsu: the kit's dummy load
     `sg13g2_inv_4` has no physical master in the tool's session (`CTS-0118`),
     and with `-dont_use_dummy_load` the second pass crashed OpenROAD in
-    `repair_design` (`odb::dbModITerm::getParent`) after the first pass's
-    tree was undone, when the repair counted 43,132 drivers against 42,171.
-    The undo leaves objects that the design digest, which covers instances
-    and connections, does not see. The lsu confirms on a scratch route.
-22. OpenROAD's detailed placement finds a group cell's row in its region
-    check by counting rows from the core's lower edge, while its grid counts
-    them from the lowest row. The lsu's rows start 43 rows above the core's
-    lower edge, under the lower banks, so every array cell failed the check
+    `repair_design` (`odb::dbModITerm::getParent`) after the first pass's tree
+    was undone, when the repair counted 43,132 drivers against 42,171. The
+    undo leaves objects that the design digest, which covers instances and
+    connections, does not see. The lsu confirms on a scratch route.
+22. OpenROAD's detailed placement finds a group cell's row in its region check
+    by counting rows from the core's lower edge, while its grid counts them
+    from the lowest row. The lsu's rows start 43 rows above the core's lower
+    edge, under the lower banks, so every array cell failed the check
     (`DPL-0008`, then `DPL-0033`) or fell off the grid (a range error). The
     guard now raises the core's lower edge to the lowest row around each
     detailed placement, antenna repair and placement check while the tool's
-    groups are on the design, and puts it back after (`sdp::core_begin`,
-    test `guard_core_edge_sram1`, which fails on the guard of `66bca73`), so
-    the reduced lsu through the tool (`flow/lsu/ci_sdp.sh`) passes and is in
-    CI. The fault itself stays in OpenROAD: a `check_placement` run outside
-    the guard's hook, as in a sign-off check, still fails on an lsu design
-    with the tool's groups: sign-off's placement check fails so on the
-    drop's tool run and its three scatter runs at 11.3 ns, while OpenROAD's
-    `check_placement` on the same final databases passes with the core's
-    lower edge at the lowest row and with the tool's groups taken off
+    groups are on the design, and puts it back after (`sdp::core_begin`, test
+    `guard_core_edge_sram1`, which fails on the guard of `66bca73`), so the
+    reduced lsu through the tool (`flow/lsu/ci_sdp.sh`) passes and is in CI.
+    The fault itself stays in OpenROAD: a `check_placement` run outside the
+    guard's hook, as in a sign-off check, still fails on an lsu design with
+    the tool's groups: sign-off's placement check fails so on the drop's tool
+    run and its three scatter runs at 11.3 ns, while OpenROAD's
+    `check_placement` on the same final databases passes with the core's lower
+    edge at the lowest row and with the tool's groups taken off
     (`runs/lsu-drop.md`). Since `da6be17` the final stage of a guarded run
     takes the tool's groups and regions off the design before it writes
     `6_final.odb` and `6_final.def` (`sdp::release_arrays`, test
-    `release_arrays_sram1`), so such a check no longer meets the fault: in the release
-    run at `ab6be15` sign-off's placement check passed on the drop's tool
-    run and west scatter run. The drop's 11.3 ns runs recorded in
-    `runs/lsu-drop.md` were made before it. No test in CI runs the
-    final stage with a kept array. The reduced lsu's CI start is placed with
+    `release_arrays_sram1`), so such a check no longer meets the fault: in the
+    release run at `ab6be15` sign-off's placement check passed on the drop's
+    tool run and west scatter run. The drop's 11.3 ns runs recorded in
+    `runs/lsu-drop.md` were made before it. No test in CI runs the final stage
+    with a kept array. The reduced lsu's CI start is placed with
     `GPL_ROUTABILITY_DRIVEN = 0`, unlike the full-size starts, to keep CI
     short.
 23. On the full lsu the crossbar's bank registers (`u_xbar.bank_din`,
-    `u_xbar.bank_bm`) come out as words of two bits, below `min_width`, so
-    no datapath reaches an SRAM word and R21's tiers and R22's reserve were
-    not exercised at full size; on the reduced lsu the same registers form
-    words of 8 to 16 bits. The cause lies in the engine's extraction
-    (`engine/src/extract.cpp`), traced on the snapshot of the first
-    netlist's tool run: 15 of the 16 store buffer entries get no enable key,
-    because the enable search grows through the entry's enable net itself
-    and stops at its limit of 12 leaves, and the steering search finds 18
-    leaves against its limit of 16. The entries' bits then join across
-    entries into column words by their first reader, so each bank bit reads
-    its own set of column words, and the shape rule joins only the two
-    flops that read the same bit of the drain word. On the reduced lsu the
-    steering search finds 7 leaves and each entry is one word. A trial in a
-    scratch copy (keeping a leaf that two cells of the grown cone read,
-    joining parts of equal shape below `min_width`, and comparing whole
-    cones) gave the first netlist 16 entry words of 32 bits, bank words of
-    33 and 8 bits and 9 datapaths anchored to an SRAM, left the vu's CI
-    snapshot and three test snapshots unchanged, but failed one extraction
-    check (decoder nets as enable controls) and gave the drop, whose entries
-    are held only by several inputs together, no bank word at all. The
-    trial is not in the tool; a fix needs an enable rule for holds made of
-    several inputs. A second trial in a scratch copy added such a rule (sets
-    of up to four inputs that together make D equal Q, taken from a cone
+    `u_xbar.bank_bm`) come out as words of two bits, below `min_width`, so no
+    datapath reaches an SRAM word and R21's tiers and R22's reserve were not
+    exercised at full size; on the reduced lsu the same registers form words
+    of 8 to 16 bits. The cause lies in the engine's extraction
+    (`engine/src/extract.cpp`), traced on the snapshot of the first netlist's
+    tool run: 15 of the 16 store buffer entries get no enable key, because the
+    enable search grows through the entry's enable net itself and stops at its
+    limit of 12 leaves, and the steering search finds 18 leaves against its
+    limit of 16. The entries' bits then join across entries into column words
+    by their first reader, so each bank bit reads its own set of column words,
+    and the shape rule joins only the two flops that read the same bit of the
+    drain word. On the reduced lsu the steering search finds 7 leaves and each
+    entry is one word. A trial in a scratch copy (keeping a leaf that two
+    cells of the grown cone read, joining parts of equal shape below
+    `min_width`, and comparing whole cones) gave the first netlist 16 entry
+    words of 32 bits, bank words of 33 and 8 bits and 9 datapaths anchored to
+    an SRAM, left the vu's CI snapshot and three test snapshots unchanged, but
+    failed one extraction check (decoder nets as enable controls) and gave the
+    drop, whose entries are held only by several inputs together, no bank word
+    at all. The trial is not in the tool; a fix needs an enable rule for holds
+    made of several inputs. A second trial in a scratch copy added such a rule
+    (sets of up to four inputs that together make D equal Q, taken from a cone
     that is not grown through nets of more than `min_width` readers): every
     store buffer entry of both netlists then gets an enable key and the
     engine's unit tests pass, but the first netlist's entry words come out
-    whole only with the first trial's word rules, and the drop's entries
-    split into 8-bit columns, with bank words of 2 to 7 bits. On the vu it
-    joins sequencer words differently (`u_sequencer.ir` 12 to 20 bits)
-    while its word and datapath counts stay, and extraction takes 60 to 80%
-    longer. Neither trial is in the tool.
-24. The undone scratch repair leaves the pins of some nets in another order.
-    A run that changes nothing now hands back the start file, but a run with
+    whole only with the first trial's word rules, and the drop's entries split
+    into 8-bit columns, with bank words of 2 to 7 bits. On the vu it joins
+    sequencer words differently (`u_sequencer.ir` 12 to 20 bits) while its
+    word and datapath counts stay, and extraction takes 60 to 80% longer.
+    Neither trial is in the tool.
+24. The undone scratch repair leaves the pins of some nets in another order. A
+    run that changes nothing now hands back the start file, but a run with
     `handoff_legalize 1` and nothing kept writes the legalized control's
     design with 16 DEF lines in another order, so the two need not route
     alike.
 25. The drop's default and rebuffer runs stopped in global routing with
     `GRT-0232` after the flow's antenna repair (163 violations, 304 diodes)
     crowded the pin edges. `flow/lsu/repair/drtantenna.mk` repairs antennas
-    after detailed routing only; its run on the drop routed with no DRC
-    marker and read WNS -1.654 ns. At 10.2 and 10.8 ns the default and
-    rebuffer runs routed, and drtantenna stays among the drop's stock
-    configurations.
+    after detailed routing only; its run on the drop routed with no DRC marker
+    and read WNS -1.654 ns. At 10.2 and 10.8 ns the default and rebuffer runs
+    routed, and drtantenna stays among the drop's stock configurations.
 26. On the lsu the routed TNS moves by tens of ns with a one-site shift of a
     few hundred cells: the baseline routed at -28.3 ns and its five spread
-    runs at -65.2 to -111.9 ns, while every configuration meets timing on
-    the flow's own parasitics at global routing. Sign-off reads the lookup
-    0.4 to 0.9 ns worse than the flow (known issue 15), so the flow repairs
-    paths that it believes met by chance. The TNS bar of 9.4 ns lies well
-    inside that noise, and the lsu's placement bound saturates at the whole
-    TNS, so it ranks nothing. On the drop, one antenna diode a net in place
-    of one a pin (`2ad4a80`) left every final netlist of four runs byte for
-    byte as it was and moved only the diodes, the cells around them and the
-    routing, and the routed TNS moved by 0.5 to 68.2 ns (the tool's run
-    from -143.5 to -211.7 ns, `runs/lsu-diodes.md`).
+    runs at -65.2 to -111.9 ns, while every configuration meets timing on the
+    flow's own parasitics at global routing. Sign-off reads the lookup 0.4 to
+    0.9 ns worse than the flow (known issue 15), so the flow repairs paths
+    that it believes met by chance. The TNS bar of 9.4 ns lies well inside
+    that noise, and the lsu's placement bound saturates at the whole TNS, so
+    it ranks nothing. On the drop, one antenna diode a net in place of one a
+    pin (`2ad4a80`) left every final netlist of four runs byte for byte as it
+    was and moved only the diodes, the cells around them and the routing, and
+    the routed TNS moved by 0.5 to 68.2 ns (the tool's run from -143.5 to
+    -211.7 ns, `runs/lsu-diodes.md`).
 27. `signoff run --early` passes constraints that are tighter than the
     specification, so the lsu's planted constraint faults are caught by the
     reduced start's slack check instead. `faults/draw.tcl` gives every flow
@@ -588,36 +585,36 @@ not yet built.
     meets timing at placement, so trials are judged against the target and a
     small gain there is kept; it did not carry through routing.
 
-29. The drop's clock window is not met yet. Over three periods the best
-    stock run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns
-    (11.1%) and, on the baseline by TNS, -1.374 ns at 10.8 ns (12.7%), where
-    margin read -1.010 ns (9.3%). The same synthesized netlist read +527.3 ps
-    of setup slack at placement at 10.2 ns and +107.8 ps at 10.8 ns, so the
-    worst path moved by about 1 ns from one start to the next, twice the
-    width of the window at these periods. The cause lies in the flow:
-    timing-driven global placement weights only the nets that it finds
-    critical at its own period, and sign-off reads the store buffer's
-    lookup 0.4 to 0.9 ns worse than the flow's parasitics (known issue 15),
-    so the flow stops repairing paths that sign-off finds failing. The rule
-    was applied again (11.3 ns), where the baseline, treeonly, read
-    -1.278 ns (11.3%) and the other four -1.43 to -1.58 ns, so the routed
-    WNS stays near -1.1 to -1.7 ns whatever the period. The rule would now
-    give 11.7 ns; the clock stays at 11.3 ns and this miss stays listed; a flow whose
-    parasitics agree with sign-off's would change both netlists' starts. A
-    second clean clone at `66bca73` rebuilt the 11.3 ns start with the same
-    digest and its default and margin runs with the same readings.
+29. The drop's clock window is not met yet. Over three periods the best stock
+    run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns (11.1%)
+    and, on the baseline by TNS, -1.374 ns at 10.8 ns (12.7%), where margin
+    read -1.010 ns (9.3%). The same synthesized netlist read +527.3 ps of
+    setup slack at placement at 10.2 ns and +107.8 ps at 10.8 ns, so the worst
+    path moved by about 1 ns from one start to the next, twice the width of
+    the window at these periods. The cause lies in the flow: timing-driven
+    global placement weights only the nets that it finds critical at its own
+    period, and sign-off reads the store buffer's lookup 0.4 to 0.9 ns worse
+    than the flow's parasitics (known issue 15), so the flow stops repairing
+    paths that sign-off finds failing. The rule was applied again (11.3 ns),
+    where the baseline, treeonly, read -1.278 ns (11.3%) and the other four
+    -1.43 to -1.58 ns, so the routed WNS stays near -1.1 to -1.7 ns whatever
+    the period. The rule would now give 11.7 ns; the clock stays at 11.3 ns
+    and this miss stays listed; a flow whose parasitics agree with sign-off's
+    would change both netlists' starts. A second clean clone at `66bca73`
+    rebuilt the 11.3 ns start with the same digest and its default and margin
+    runs with the same readings.
 
 30. The flow sourced the guard hook only ahead of detailed placement, the
     clock tree and global routing. The fill cell step ends in
     `check_placement`, so the drop's tool run and its three scatter runs
     routed and then stopped there with `DPL-0008` (known issue 22), and the
     antenna repair inside detailed routing placed its diodes outside the
-    guard. `flow/lsu/flow.sh` and `flow/vu/flow.sh` now source the hook
-    ahead of detailed routing and fill cells in a guarded run, and make a
-    guarded route stage again. The runs recorded at 11.3 ns were finished by
-    hand from their routed databases with the hook ahead of fill cells, so
-    their antenna repair ran unguarded; no array cell moved (integrity
-    1.0000). The release run at `ab6be15` routed them again with the fix:
-    the tool's run read 10.1 ns of TNS worse than when finished by hand,
-    with integrity 1.0000 (`runs/release-2.0.md`). No test in
-    CI reaches detailed routing or fill cells with a kept array.
+    guard. `flow/lsu/flow.sh` and `flow/vu/flow.sh` now source the hook ahead
+    of detailed routing and fill cells in a guarded run, and make a guarded
+    route stage again. The runs recorded at 11.3 ns were finished by hand from
+    their routed databases with the hook ahead of fill cells, so their antenna
+    repair ran unguarded; no array cell moved (integrity 1.0000). The release
+    run at `ab6be15` routed them again with the fix: the tool's run read 10.1
+    ns of TNS worse than when finished by hand, with integrity 1.0000
+    (`runs/release-2.0.md`). No test in CI reaches detailed routing or fill
+    cells with a kept array.
