@@ -132,8 +132,8 @@ here for the lsu unless another run is named. The 142 tests passed in CI
 at `30d742d`. At `2ad4a80` the lsu flow's pre-route hook puts one antenna
 diode on each SRAM input net in place of one at each pin, so every lsu run
 downstream of clock tree synthesis differs from release 2.0's from that
-commit on; only four of the drop's runs were made with it
-(`runs/lsu-diodes.md`).
+commit on; only four of the drop's runs and five of the first netlist's
+were made with it (`runs/lsu-diodes.md`).
 The release run rebuilt the start
 and every full-size run of the first release from a clean clone of release
 1.0 (`65c454e`) and read the same figures (`runs/release-1.0.md`).
@@ -577,13 +577,16 @@ not yet built.
     slew miss remains and the slow corner's misses fall (162 to 43 on the
     baseline, 133 to 8 on the tool's run), while the setup bars stay missed
     (TNS -211,666.8 against -92,871.6 ps, WNS -2,100.01 against -1,272.96 ps,
-    `runs/lsu-diodes.md`). The first netlist's runs and the drop's other runs
-    were not made with it. The array's 19 cells lie away from the failing
-    paths, and every change of the start moves the routed TNS by tens of ns
-    (known issue 26); the legalized control, which keeps no array, lost the
-    same 49 ns. What differs from the vu is only that on the drop the start
-    meets timing at placement, so trials are judged against the target and a
-    small gain there is kept; it did not carry through routing.
+    `runs/lsu-diodes.md`). On the first netlist, its four stock runs and
+    legalized control made with it keep rebuffer the baseline (TNS -27,573.2
+    ps, WNS -754.75 ps) and its three `A_DIN` slew misses, data pins with a
+    net each, whose cause was not traced. The drop's other runs and the first
+    netlist's spread runs were not made with it. The array's 19 cells lie away
+    from the failing paths, and every change of the start moves the routed TNS
+    by tens of ns (known issue 26); the legalized control, which keeps no
+    array, lost the same 49 ns. What differs from the vu is only that on the
+    drop the start meets timing at placement, so trials are judged against the
+    target and a small gain there is kept; it did not carry through routing.
 
 29. The drop's clock window is not met yet. Over three periods the best stock
     run read WNS -1.654 ns at 9.3 ns (17.8%), -1.132 ns at 10.2 ns (11.1%)

@@ -34,7 +34,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `lsu-sdp.md` | lsu first netlist: the tool under three settings, the legalized control and five spread runs | nothing kept, so the routed result is the baseline; setup bars missed; spread runs -65.2 to -111.9 ns |
 | `lsu-handoff.md` | hand-off legalization samples on vu and lsu | default stays 0 |
 | `lsu-drop.md` | the drop at 9.3, 10.2, 10.8 and 11.3 ns: starts, stock runs, the tool, refusal and settings digests | clock window missed at 9.3, 10.2, 10.8 and, on three of five runs, 11.3 ns; the tool's first kept lsu array stopped in detailed placement on OpenROAD's region check, which the guard now works around |
-| `lsu-diodes.md` | the drop's baseline, tool's run, legalized control and east scatter run again with one antenna diode a SRAM input net (`2ad4a80`) | the fast-corner slew miss gone and slow-corner slew misses fewer on all four; same netlists, TNS moved 0.5 to 68.2 ns; setup bars missed |
+| `lsu-diodes.md` | the drop's baseline, tool's run, legalized control and east scatter run, and the first netlist's four stock runs and legalized control, again with one antenna diode a SRAM input net (`2ad4a80`) | on the drop the fast-corner slew miss gone and slow-corner slew misses fewer, same netlists, TNS moved 0.5 to 68.2 ns; on the first netlist rebuffer stays the baseline (-27,573.2 ps) with its `A_DIN` slew misses; setup bars missed |
 | `release-2.0.md` | `make lsu-all` from a clean clone (the fourth, at `ab6be15`, ended at `0331874`), and the earlier attempts | both starts and all 22 runs of both netlists rebuilt and judged; every recorded figure reproduced but the drop's tool run and two scatter runs, first made through the fixed route and final stages; noise checks, bounds and refusal pass; the drop's fast-corner slew miss traced to the flow's antenna diodes; release 2.0 made |
 
 `vu-probe-1150.png`, `vu-default-1250.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `release-2.0-drop-sdp.png`, `release-2.0-drop-legal-control.png`, the `lsu-*.png` pictures (`lsu-drop-diodes-sdp.png` among them), `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own

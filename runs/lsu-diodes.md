@@ -104,3 +104,48 @@ release run; its loss against the control, 77.9 ns, and the release run's,
 10.2 ns, both lie within that response.
 
 Picture of the tool's run's final placement: `lsu-drop-diodes-sdp.png`.
+
+## First netlist
+
+The same clone, pulled to `cfc66d2` (records only since `2ad4a80`) and
+given a copy of the release run's first start (`6b154c4b...a92e`), made
+the first netlist's four stock runs and its legalized control with the new
+hook at 13:18 UTC:
+
+```
+make -k -j5 NETLIST=first LSU_ENGINE_BUILT=1 lsu-run-rebuffer lsu-legal-control lsu-run-margin lsu-run-default lsu-run-treeonly
+```
+
+The hook put 913 diodes in place of 1,128. The route stages took 1,834 to
+2,248 s, five side by side, and the judges about 30 minutes. The tool's
+run on this netlist keeps no array and hands back the start, so its
+routed result is rebuffer's, as in the release run; it was not made
+again.
+
+| run | setup TNS, ps | setup WNS, ps | failing endpoints | slow slew misses | slow capacitance misses | final netlist |
+|---|---|---|---|---|---|---|
+| rebuffer (baseline) | -27,573.2 (-28,257.7) | -754.75 (-660.38) | 122 (138) | 7 (3) | 1 (0) | changed |
+| default | -32,483.5 (-40,996.0) | -633.51 (-786.78) | 137 (162) | 1 (3) | 1 (0) | changed |
+| margin | -36,041.6 (-31,623.5) | -702.44 (-718.67) | 154 (140) | 2 (2) | 1 (1) | changed |
+| treeonly | -42,390.5 (-49,958.8) | -571.48 (-736.09) | 213 (245) | 4 (100) | 4 (6) | same (`926e72c64311...`) |
+| legalized control | -79,457.6 (-65,691.4) | -1,058.57 (-1,021.91) | 233 (224) | 2 (0) | 4 (5) | changed |
+
+In brackets the release run's figures. No run has a fast-corner slew or
+capacitance miss, a hold violation, a DRC marker, a router or antenna
+violation or overflow; placement, routing and equivalence pass on each.
+Rebuffer keeps the best TNS and stays the baseline; its WNS is 94.4 ps
+worse and its three `A_DIN` slew misses stay (`g_bank[0].u_sram/A_DIN[37]`
+0.626 ns against 0.595 ns at the slow corner, and two more at 0.606 and
+0.598 ns), with four pins of one standard-cell net beside them. These
+are data pins with one net each, so the first netlist's `A_DIN` misses
+have another cause than the drop's byte-mask nets, which was not traced.
+Default, margin and rebuffer repair after global routing, so their final
+netlists changed with the diodes; treeonly does not, and its netlist is
+the release run's. Its 100 slow-corner slew misses fell to 4, as the
+drop's treeonly did.
+
+The legalized control moved by 13.8 ns of TNS and stays below the
+baseline, so the first netlist's TNS bar with the new hook would be
+-18,382.1 ps against rebuffer; the tool's result is the baseline, so the
+bar stays missed. On this netlist the stock runs moved by 0.7 to 8.5 ns
+of TNS with the diodes alone (known issue 26).
