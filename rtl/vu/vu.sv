@@ -52,8 +52,10 @@ module vu
     $fatal(1, "vu: PROG_DEPTH must be a power of two from 2 to 256");
   end
 
-  // clocks and resets
+  // clocks and resets; the sequencer registers the core reset for its own
+  /* verilator lint_off SYNCASYNCNET */
   logic core_clock, core_rst_n_sync, host_rst_n_sync;
+  /* verilator lint_on SYNCASYNCNET */
 
   vu_clock_mux u_clock_mux (
     .clk0   (core_clk),
@@ -184,6 +186,13 @@ module vu
   logic [SW-1:0] write_slot;
   logic [AW-1:0] write_word;
 
+  // The sequencer's reset is taken at a core clock edge, so that write-back and the
+  // result banks' inputs change only at edges.
+  logic sequencer_rst_n;
+
+  always_ff @(posedge core_clock)
+    sequencer_rst_n <= core_rst_n_sync;
+
   vu_sequencer #(
     .PROG_DEPTH (PROG_DEPTH),
     .REGS       (REGS),
@@ -191,7 +200,7 @@ module vu
     .ACC_WORDS  (ACC_WORDS)
   ) u_sequencer (
     .clk            (core_clock),
-    .rst_n          (core_rst_n_sync),
+    .rst_n          (sequencer_rst_n),
     .start          (perform && hold_cmd == CMD_START),
     .start_pc       (hold_addr[PW-1:0]),
     .fetch_index    (fetch_index),

@@ -25,7 +25,7 @@ module vu_host
   input  logic [31:0] core_data
 );
 
-  logic acknowledge_host, core_up, core_rst_n_host, released_clear_n, core_released, accept;
+  logic acknowledge_host, core_up, core_rst_n_host, pending, accept;
 
   // core reset seen in the host domain
   vu_reset_sync u_core_reset (
@@ -33,14 +33,6 @@ module vu_host
     .rst_n      (core_rst_n),
     .rst_n_sync (core_rst_n_host)
   );
-
-  // Cleared at once while host_clk is high and at the next rising edge otherwise, so a
-  // core reset never moves ready in the half cycle ahead of a rising edge.
-  assign released_clear_n = core_rst_n_host || !host_clk;
-
-  always_ff @(posedge host_clk or negedge released_clear_n)
-    if (!released_clear_n) core_released <= 1'b0;
-    else                   core_released <= core_rst_n_host;
 
   // the core holds core_ready low while a request from before its reset stands
   vu_sync u_core_up (
@@ -50,15 +42,19 @@ module vu_host
     .q     (core_up)
   );
 
-  // reset to one so that a new request waits for the core to drop its acknowledge
+  // Reset to one by the core reset only, so that a new request waits for the core
+  // to drop its acknowledge. A host reset leaves the handshake to finish.
   vu_sync #(.RESET_VALUE(1'b1)) u_acknowledge (
     .clk   (host_clk),
-    .rst_n (host_rst_n),
+    .rst_n (core_rst_n_host),
     .d     (acknowledge),
     .q     (acknowledge_host)
   );
 
-  assign req_ready = core_released && core_up && !request && !rsp_valid && !acknowledge_host;
+  // The core reset term clears ready at once in either phase of host_clk, so a
+  // request offered after the assertion by more than the setup time is refused.
+  assign req_ready = core_rst_n_host && core_up && !request && !pending && !rsp_valid
+                     && !acknowledge_host;
   assign accept    = req_valid && req_ready;
 
   // request fields stay stable from acceptance until the core acknowledges
@@ -69,26 +65,34 @@ module vu_host
       hold_data <= req_data;
     end
 
+  // Only a core reset drops the request level, since the core then never takes it.
+  // A host reset lets a request that the core may already hold finish its handshake.
+  always_ff @(posedge host_clk or negedge core_rst_n_host)
+    if (!core_rst_n_host)                 request <= 1'b0;
+    else if (accept)                      request <= 1'b1;
+    else if (request && acknowledge_host) request <= 1'b0;
+
+  // response, dropped by a host reset
   always_ff @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
-      request    <= 1'b0;
+      pending    <= 1'b0;
       rsp_valid  <= 1'b0;
       rsp_status <= '0;
     end else if (accept) begin
-      request <= 1'b1;
-    end else if (request && !core_up) begin
-      request    <= 1'b0;
-      rsp_valid  <= 1'b1;
-      rsp_status <= STATUS_ABORT;
-    end else if (request && acknowledge_host) begin
-      request    <= 1'b0;
+      pending <= 1'b1;
+    end else if (pending && request && acknowledge_host) begin
+      pending    <= 1'b0;
       rsp_valid  <= 1'b1;
       rsp_status <= core_status;
+    end else if (pending && !request) begin
+      pending    <= 1'b0;
+      rsp_valid  <= 1'b1;
+      rsp_status <= STATUS_ABORT;
     end else if (rsp_valid && rsp_ready) begin
       rsp_valid <= 1'b0;
     end
 
   always_ff @(posedge host_clk)
-    if (request && core_up && acknowledge_host) rsp_data <= core_data;
+    if (request && acknowledge_host) rsp_data <= core_data;
 
 endmodule

@@ -73,7 +73,8 @@ module vu_sequencer
   assign busy        = state != IDLE;
   assign fetch_index = pc;
 
-  always_ff @(posedge clk or negedge rst_n)
+  // synchronous reset, so that write-back changes only at clock edges
+  always_ff @(posedge clk)
     if (!rst_n) begin
       state <= IDLE;
       pc    <= '0;
@@ -128,7 +129,7 @@ module vu_sequencer
     end
 
   // lane pipeline control
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge clk)
     if (!rst_n) {valid_read, valid_operand, valid_product} <= '0;
     else        {valid_read, valid_operand, valid_product} <= {issue, valid_read, valid_operand};
 
