@@ -139,7 +139,7 @@ Ports
 Every port other than ``clk`` and ``rst_n`` is a packed vector with lane i in
 bits i·W + W − 1 down to i·W, where W is the field's width in one lane. The
 outputs change only after a rising edge of ``clk``, except that
-``req_ready`` falls at once when ``rst_n`` is asserted.
+``req_ready`` and ``resp_valid`` fall at once when ``rst_n`` is asserted.
 
 SRAM banks
 ==========
@@ -947,15 +947,50 @@ Floorplan
 =========
 
 The SRAMs take most of the die. Each macro is 784.48 by 118.78 um, with every
-signal pin on its bottom edge. Banks 0 and 1 are placed from left to right
-along the bottom edge of the core, mirrored about the x axis (MX) so that
-their pins face up. Banks 2 and 3 are placed from left to right along the top
-edge in R0, with their pins facing down. The logic fills the rows between the
-two pairs, so every lane faces two banks from each side. Mirroring about the x
-axis keeps the pin order, so bit 0 of every bank is at its left end. The die
-is at least two macros wide. Rows stop 10 um short of every macro, and the
-core leaves 20 um on each side of the die for the power ring, which needs
-16.5 um.
+signal pin on its bottom edge. Banks 0 and 1 are placed along the bottom edge
+of the core, mirrored about the x axis (MX) so that their pins face up. Banks
+2 and 3 are placed along the top edge in R0, with their pins facing down. The
+logic fills a band of rows between the two pairs, so every lane faces two
+banks from each side. Mirroring about the x axis keeps the pin order, so bit 0
+of every bank is at its left end.
+
+No row lies within 40 um of a macro, in x or in y. The channel in front of
+the pins is left to routing, since all of a bank's signal pins lie on one
+edge. The core is surrounded by the stock supply ring, two rings of 5 um on
+TopMetal1 and TopMetal2, 2 um apart and 4.5 um off the core, which reaches
+16.5 um outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - 0
+     - MX
+     - 17.76, 18.9
+     - 802.24, 137.68
+   * - 1
+     - MX
+     - 848.64, 18.9
+     - 1,633.12, 137.68
+   * - 2
+     - R0
+     - 17.76, 818.58
+     - 802.24, 937.36
+   * - 3
+     - R0
+     - 848.64, 818.58
+     - 1,633.12, 937.36
+
+Coordinates are those of the die. Banks 0 and 2 sit on the left edge of the
+core and banks 0 and 1 on its bottom edge. Banks 1 and 3 are placed at the
+largest x on the 0.48 um site grid, and banks 2 and 3 at the largest y on the
+0.42 um track grid, at which they fit in the core, so they end 0.32 um short
+of its right edge and 0.08 um short of its top. The banks of a pair are
+46.4 um apart. Their cuts overlap in that gap, so no row lies beside a bank,
+and every row of the band runs the whole core width of 3,366 sites.
 
 .. list-table::
    :header-rows: 1
@@ -964,33 +999,51 @@ core leaves 20 um on each side of the die for the power ring, which needs
    * - figure
      - derivation
      - value
+   * - margins
+     - whole sites across and whole rows up that hold the ring's 16.5 um.
+       Five rows are the fewest that do. Across, the flow sets 37 sites,
+       where 35 would do
+     - 17.76 um left and right, 18.9 um bottom and top
    * - core width
-     - 2 × 784.48 um and 20 um between the banks of a pair, rounded up to
-       3,311 sites of 0.48 um
-     - 1,589.28 um
-   * - logic rows
-     - 419,700 um² at 60% utilization over the core width is 440.1 um,
-       rounded up to whole rows of 3.78 um
-     - 117 rows, 442.26 um
+     - two macros (1,568.96 um) and a gap of 46.72 um set by the flow,
+       3,366 sites of 0.48 um
+     - 1,615.68 um
+   * - cut rows
+     - a pair and its cut take 158.78 um of the core height. That reaches
+       0.02 um into the 43rd row from the bottom, and 0.1 um into the 43rd
+       from the top, where the pair sits 0.08 um low
+     - 43 at the bottom, 43 at the top
+   * - band
+     - 157 rows set by the flow, the 44th to the 200th row, from
+       y = 181.44 um to 774.90 um
+     - 157 rows, 593.46 um
    * - core height
-     - the bottom pair and its 10 um take 128.78 um, so the first clear row
-       starts at 132.30 um and the 117th ends at 574.56 um. The top pair and
-       its 10 um need 128.78 um more, rounded up to whole rows
-     - 187 rows, 706.86 um
+     - 43 + 157 + 43 rows of 3.78 um
+     - 243 rows, 918.54 um
    * - die
-     - the core and 20 um on each side
-     - 1,629.28 by 746.86 um
-   * - row utilization
-     - standard-cell area over the 702,875 um² of the logic rows
-     - 59.7% first, 61.3% drop
+     - the core and its margins
+     - 1,651.2 by 956.34 um
+   * - band utilization
+     - standard-cell area at global placement over the band's 958,841 um²
+     - 49.8% first, 55.9% drop
    * - core utilization
-     - standard cells and the four SRAMs (372,722 um²) over the core
-     - 70.5% first, 71.5% drop
+     - standard cells and the four SRAMs (372,722 um²) over the core's
+       1,484,067 um²
+     - 57.3% first, 61.2% drop
 
-The bottom pair sits at y = 0 and the top pair at y = 588.08 um in core
-coordinates. The ports are placed on the left and right edges of the die,
-beside the logic rows, since the top and bottom edges are taken by the SRAMs.
-The first netlist has 595 ports and the drop 851.
+The standard-cell areas are those of the starts, 477,446.7 um² for the first
+netlist (run record *lsu: the frozen start of the first netlist*) and
+535,890.3 um² for the drop at 11.3 ns (run record *lsu: the netlist drop*,
+section At 11.3 ns). The gap between the banks of a pair, the margin of 37
+sites and the band of 157 rows are settings of the flow's die and core areas
+and follow from no rule here. The first netlist's standard cells as estimated
+under Size, 419,700 um², would fill 43.8% of the band. OpenROAD's floorplan
+with the flow's macro and row scripts, run on the four macros alone, cuts the
+243 rows to the same 157.
+
+The ports are placed on the left and right edges of the die between
+y = 178 um and 778 um, beside the band, since the top and bottom edges are
+taken by the SRAMs. The first netlist has 595 ports and the drop 851.
 
 Clock
 =====
@@ -1035,14 +1088,14 @@ afresh, so its instance names differ from the first netlist's.
        info carries the row and older mask instead
 
 Everything else stays: ``LANES``, ``ENTRIES``, ``BANKS``, the address map and
-the order rules, the die and core, the macro placement and orientations, the
-pin edges (a widened bus takes its old edge), the constraint files, the tool's
-configuration and the flow settings up to the start. Each netlist has its own
-frozen start, clock check, baseline, unedited rerun and run with nothing
-selected. Its clock period and downstream repair configuration come from its
-own measurement and are kept in its own measurement record. The drop keeps the
-first netlist's clock unless its routed stock run falls outside the 5 to 10%
-window. The period is then set by the same rule, and the arithmetic is
-recorded. Between the two flows only the parameter set and the measurement
+the order rules, the die, core, rows, macro placement and pin edges of
+`Floorplan`_ (a widened bus takes its old edge), the constraint files, the
+tool's configuration and the flow settings up to the start. Each netlist has
+its own frozen start, clock check, baseline, unedited rerun and run with
+nothing selected. Its clock period and downstream repair configuration come
+from its own measurement and are kept in its own measurement record. The drop
+keeps the first netlist's clock unless its routed stock run falls outside the
+5 to 10% window. The period is then set by the same rule, and the arithmetic
+is recorded. Between the two flows only the parameter set and the measurement
 records differ, and no file is edited by hand. A change list of the first
 netlist is refused on the drop's start, whose digest differs.
