@@ -15,8 +15,7 @@ name = "func"
 sdc = ["flow/lsu/func.sdc"]
 vars = { LSU_NETLIST = "ci" }
 
-# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library that
-# counts in pF; those pins are held to the design's limit in the SDC.
-[[timing.macro_pin]]
-name = ["g_bank*.u_sram/A_DOUT*"]
-reason = "the SRAM's A_DOUT limit is written in farads (6.4e-14) against a library in pF, which no load meets"
+# The SRAMs' A_DOUT pins are not listed under [[timing.macro_pin]], which
+# would hold them to the SDC's design limit of 0.6 pF. Sign-off reads their
+# own limit, written 6.4e-14 in a library that counts in pF, as 0.064 pF,
+# the last load of their delay tables.

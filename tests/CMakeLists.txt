@@ -107,6 +107,15 @@ sdp_test(judge_rules LABEL unit
 sdp_test(lsu_judge_redo LABEL unit
   COMMAND ${TESTS_DIR}/flow/lsu_judge_redo.sh)
 
+# the SRAM read data load check on a small IHP SG13G2 case, beside
+# sign-off's own capacitance check, and in the lsu judge with sign-off and
+# the timing sessions replaced by stubs
+
+sdp_test(dout_load LABEL flow TIMEOUT 120
+  COMMAND ${TESTS_DIR}/flow/dout_load.sh)
+sdp_test(lsu_judge_loads LABEL flow TIMEOUT 240
+  COMMAND ${TESTS_DIR}/flow/lsu_judge_loads.sh)
+
 # site model on stock floorplans
 
 foreach(kit asap7 ihp)

@@ -14,6 +14,13 @@ set out $dir/judge
 set modes {func hostclk}
 set corners {slow SS fast FF}
 set checks {placement routing drc timing equiv}
+# JUDGE_LOADS names a block's own check of pin loads, run at each corner on
+# sign-off's layout, parasitics and Liberty. Each of its figures that ends in
+# _over counts pins over their limit, and one above zero ends the judge with
+# status 3 once figures.json is written.
+set load_script [expr {[info exists env(JUDGE_LOADS)] ? $env(JUDGE_LOADS) : ""}]
+set loads {}
+set missed {}
 set failures {}
 set figures [dict create]
 set read_lines {}
@@ -128,6 +135,15 @@ foreach mode $modes {
       continue
     }
     lappend read_lines "$mode.$role libraries <- $script: $line"
+    if {$load_script ne "" && $mode eq [lindex $modes 0]} {
+      set load $out/load.$role
+      lappend loads $mode $role $load
+      if {$redo eq "" || ![file exists $load.status] || [string trim [slurp $load.status]] ne "0"} {
+        file delete -force $load.status
+        exec env JUDGE_ODB=$timing/layout/final.odb JUDGE_SPEF=$spef JUDGE_LIBS=[string map {\" {}} $libs] JUDGE_OUT=$load.txt \
+          sh -c "openroad -no_init -no_splash -threads 1 -exit $load_script >$load.log 2>&1; echo \$? >$load.status" &
+      }
+    }
     set name $out/sta.$mode.$role
     if {$redo ne "" && [file exists $name.status] && [string trim [slurp $name.status]] eq "0"} {
       lappend sessions $mode $role $name
@@ -164,6 +180,29 @@ foreach {mode role name} $sessions {
   } else {
     record "$mode.$role.unannotated_drivers" $count $name.parasitics.rpt $line
   }
+}
+
+# pin loads
+wait_for [lmap {mode role name} $loads { string cat $name.status }]
+foreach {mode role name} $loads {
+  if {[string trim [slurp $name.status]] ne "0" || ![file exists $name.txt]} {
+    fail "$mode.$role.loads" "the load check failed, see $name.log"
+    continue
+  }
+  set counts 0
+  foreach line [split [string trim [slurp $name.txt]] \n] {
+    lassign $line key value
+    if {[llength $line] != 2 || ![string is double -strict $value]} {
+      fail "$mode.$role.loads" "unparsed line '$line' in $name.txt"
+      continue
+    }
+    record "$mode.$role.$key" $value $name.txt $line
+    if {[string match *_over $key]} {
+      incr counts
+      if {$value > 0} { lappend missed "$mode.$role.$key $value, see $name.rpt" }
+    }
+  }
+  if {!$counts} { fail "$mode.$role.loads" "no count over a limit in $name.txt" }
 }
 
 # overflow: the last congestion report of global routing
@@ -242,5 +281,10 @@ if {[llength $failures]} {
   puts stderr "judge: [llength $failures] figures could not be read:"
   foreach failure $failures { puts stderr "  $failure" }
   exit 1
+}
+if {[llength $missed]} {
+  puts stderr "judge: pins over their load limit:"
+  foreach miss $missed { puts stderr "  $miss" }
+  exit 3
 }
 puts "judge: $dir/figures.json"

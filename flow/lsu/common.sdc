@@ -24,6 +24,5 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */RM_IHPSG13_1P_256x64_
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */RM_IHPSG13_1P_256x64_c2_bm_bist]
 
 # the limit of the library's mid-size drivers, which binds only its largest
-# ones; sign-off holds the SRAM outputs to it, since their own limit is
-# written in farads against a library in pF
+# ones; the SRAM's read data pins keep their own 0.064 pF
 set_max_capacitance 0.6 [current_design]

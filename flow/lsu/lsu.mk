@@ -70,10 +70,14 @@ LSU_DOWN = $(call LSU_SLOT,route,$(LSU_ROUTE_SLOTS),9); $(call LSU_SLOT,run,$(LS
 # A check whose tool was killed (sign-off's log says "exited with -9" for the
 # kernel's kill for want of memory) is no verdict: the judge fails, and the
 # next lsu-judge runs only the killed checks again (the judge's JUDGE_REDO),
-# as does REDO="check ..." by hand
-LSU_JUDGE_INPUTS := flow/judge/judge.tcl flow/judge/timing.tcl flow/lsu/judge.tcl flow/lsu/in_ps.tcl \
+# as does REDO="check ..." by hand. A judge that finds an SRAM's read data
+# over its load limit (flow/lsu/dout_load.tcl) ends with status 3: the run
+# is judged, its stamp says "missed", and lsu-judge fails on it until it is
+# judged again
+LSU_JUDGE_INPUTS := flow/judge/judge.tcl flow/judge/timing.tcl flow/lsu/judge.tcl flow/lsu/in_ps.tcl flow/lsu/dout_load.tcl \
   flow/lsu/func.sdc flow/lsu/common.sdc flow/lsu/ports.sdc signoff/lsu.toml \
   $(if $(filter first,$(NETLIST)),flow/lsu/design.json signoff/lsu.limits.toml,flow/lsu/design-$(NETLIST).json signoff/lsu-$(NETLIST).limits.toml)
+LSU_MISSED = SRAM read data over 0.064 pF: dout_over in $(LSU_BUILD)/runs/$(RUN)/figures.json
 LSU_KILLED = $$(for check in placement routing drc timing equiv; do \
   grep -qs 'exited with -[0-9]' $(LSU_BUILD)/runs/$(RUN)/judge/$$check.log && echo $$check; done | xargs)
 lsu-judge:
@@ -83,17 +87,21 @@ lsu-judge:
 	  signoff --version 2>&1 | head -1; } | sha256sum | cut -d' ' -f1); \
 	stamp=$(LSU_BUILD)/runs/$(RUN)/judge.stamp; \
 	redo=""; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
+	if [ -f $$stamp ] && [ "$$(head -n 1 $$stamp)" = "$$key" ] && [ -f $(LSU_BUILD)/runs/$(RUN)/figures.json ]; then \
 	  redo="$(REDO)"; [ -n "$$redo" ] || redo="$(LSU_KILLED)"; \
+	  if [ -z "$$redo" ] && grep -qx missed $$stamp; then echo "lsu-judge $(RUN): up to date, $(LSU_MISSED)"; exit 1; fi; \
 	  if [ -z "$$redo" ]; then echo "lsu-judge $(RUN): up to date"; exit 0; fi; \
 	elif [ -n "$(REDO)" ]; then echo "lsu-judge: REDO needs a run judged with the present inputs, and $(RUN) is not"; exit 2; fi; \
 	rm -f $$stamp; \
 	$(call LSU_SLOT,judge,$(LSU_JUDGE_SLOTS),9); \
 	echo "lsu-judge $(RUN): judge slot $$slot of $(LSU_JUDGE_SLOTS)$${redo:+, checks again: $$redo}"; \
 	$(call LSU_SLOT,run,$(LSU_RUN_SLOTS),8); \
-	JUDGE_REDO="$$redo" LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) tclsh flow/lsu/judge.tcl $(RUN) && echo $$key >$$stamp || exit 1; \
+	JUDGE_REDO="$$redo" JUDGE_LOADS=flow/lsu/dout_load.tcl LSU_BUILD=$(LSU_BUILD) LSU_NETLIST=$(NETLIST) \
+	  tclsh flow/lsu/judge.tcl $(RUN); status=$$?; \
+	case $$status in 0) echo $$key >$$stamp ;; 3) printf '%s\nmissed\n' $$key >$$stamp ;; *) exit 1 ;; esac; \
 	killed="$(LSU_KILLED)"; \
-	if [ -n "$$killed" ]; then echo "lsu-judge $(RUN): killed, so no verdict: $$killed (the next lsu-judge runs these again)"; exit 1; fi
+	if [ -n "$$killed" ]; then echo "lsu-judge $(RUN): killed, so no verdict: $$killed (the next lsu-judge runs these again)"; exit 1; fi; \
+	if [ $$status -eq 3 ]; then echo "lsu-judge $(RUN): $(LSU_MISSED)"; exit 1; fi
 
 # make lsu-compare A=baseline B=candidate [NOISE=rerun] [CONTROL=legalized control]
 lsu-compare:
