@@ -69,7 +69,7 @@ Commands
    * - ``sdp::guard_begin`` and ``sdp::guard_end``
      - openroad
      - the legalization guard around a downstream detailed placement
-   * - ``sdp::integrity [-out FILE]``
+   * - ``sdp::integrity [-out FILE] [-check]``
      - openroad
      - share of array cells still on their planned sites
    * - ``sdp::release_arrays``
@@ -1287,7 +1287,9 @@ offered again as a buffer.
 On a database without the tool's groups (names starting ``sdp_``) the guard
 changes nothing. ``sdp::integrity`` returns the share of array cells, those in
 ``sdp_left`` included, that are still on their planned sites (0 to 1, and 0
-without array cells), and ``-out FILE`` writes a table per array.
+without array cells), and ``-out FILE`` writes a table per array. With
+``-check`` it raises an error, after the table, when the share is below 1 or
+when no array cell is counted, and the message gives the share and the counts.
 
 Once the last step that places cells has run (the fill cells), the groups
 have done their work, but a ``check_placement`` outside the guard, such as a

@@ -411,14 +411,21 @@ proc sdp::release_arrays {args} {
   return $groups
 }
 
-# share of array cells on their planned sites
+# share of array cells on their planned sites, which -check turns into an
+# error unless at least one cell is counted and every one is on its site
 proc sdp::integrity {args} {
   variable orients
   set out ""
-  if {[llength $args] == 2 && [lindex $args 0] eq "-out"} {
-    set out [lindex $args 1]
-  } elseif {[llength $args] != 0} {
-    error "usage: sdp::integrity \[-out FILE\]"
+  set check 0
+  while {[llength $args]} {
+    set args [lassign $args option]
+    if {$option eq "-out" && [llength $args]} {
+      set args [lassign $args out]
+    } elseif {$option eq "-check"} {
+      set check 1
+    } else {
+      error "usage: sdp::integrity \[-out FILE\] \[-check\]"
+    }
   }
   set lines {}
   set total 0
@@ -456,5 +463,11 @@ proc sdp::integrity {args} {
     close $channel
   }
   puts -nonewline $text
+  if {$check && $total == 0} {
+    error "sdp::integrity: no array cell counted (0 cells, share [format %.6f $share])"
+  }
+  if {$check && $on_site < $total} {
+    error "sdp::integrity: share [format %.6f $share] below 1 ($on_site of $total array cells on their planned sites)"
+  }
   return [format %.6f $share]
 }

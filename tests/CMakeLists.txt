@@ -228,6 +228,8 @@ sdp_openroad_test(shift_regions_sram1 frontend/shift_regions.tcl
   LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
 sdp_openroad_test(release_arrays_sram1 frontend/release_arrays.tcl
   LABEL frontend REQUIRES run_sram1 ENV SDP_CASE=sram1)
+sdp_openroad_test(integrity_check_sram1 frontend/integrity_check.tcl
+  LABEL frontend REQUIRES run_sram1 TIMEOUT 120 ENV SDP_CASE=sram1)
 foreach(order array_first displace_first)
   sdp_openroad_test(displaced_${order}_sram1 frontend/displaced.tcl
     LABEL frontend REQUIRES case_sram1 ENV SDP_CASE=sram1 SDP_CONFLICT_ORDER=${order})

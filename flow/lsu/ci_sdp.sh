@@ -51,10 +51,10 @@ read_db $root/$results/5_1_grt.odb
 sdp::core_begin
 check_placement -verbose
 sdp::core_end
-puts "integrity: [sdp::integrity -out $root/$run/integrity.txt]"
+puts "integrity: [sdp::integrity -out $root/$run/integrity.txt -check]"
 TCL
 openroad -no_init -no_splash -exit "$run/check.tcl" >"$run/check.log" 2>&1 ||
-  { tail -n 20 "$run/check.log"; echo "lsu-ci-sdp: placement check failed" >&2; exit 1; }
+  { tail -n 20 "$run/check.log"; echo "lsu-ci-sdp: placement or array integrity check failed, see $run/check.log" >&2; exit 1; }
 grep '^integrity:' "$run/check.log" || { echo "lsu-ci-sdp: the placement check gave no integrity figure" >&2; exit 1; }
 
 # no global route overflow

@@ -45,11 +45,11 @@ cat >"$work/check.tcl" <<EOF
 source $root/tcl/sdp.tcl
 read_db $results/5_1_grt.odb
 check_placement -verbose
-puts "integrity: [sdp::integrity -out $work/integrity.txt]"
+puts "integrity: [sdp::integrity -out $work/integrity.txt -check]"
 EOF
 openroad -no_init -no_splash -exit "$work/check.tcl" >"$work/check.log" 2>&1 ||
-  { tail -n 20 "$work/check.log"; echo "ci_sdp: placement check failed" >&2; exit 1; }
-grep '^integrity:' "$work/check.log"
+  { tail -n 20 "$work/check.log"; echo "ci_sdp: placement or array integrity check failed, see $work/check.log" >&2; exit 1; }
+grep '^integrity:' "$work/check.log" || { echo "ci_sdp: the placement check gave no integrity figure" >&2; exit 1; }
 overflow=$(grep -E 'Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+' "$logs/5_1_grt.log" | tail -1 | awk '{print $NF}')
 [[ -n $overflow ]] || { echo "ci_sdp: no overflow figure in the global-route log" >&2; exit 1; }
 [[ $overflow == 0 ]] || { echo "ci_sdp: global route overflow $overflow" >&2; exit 1; }

@@ -172,6 +172,9 @@ region left behind, a cell moved, an output file edited), as listed below.
 | engine_session | two structures over the same rows (eight bits failing by 80 ps, six bits by 40 ps, `wire_share 1`), driven line by line over a pipe: prologue up to `ready`, every answer ending `end`, `ok` for each decision, `done` at the end, trial ids 1 and 2, no array id used twice; with the first trial kept the second takes none of its cells, padding or displaced sites, with it undone the second takes some, and then equals the six-bit lane planned alone (first lane not critical) but for ids; all answers legal on their own and together; `plan` equals the keep session line for line; `keep` or `undo` before any trial, after a decision and after `done`, `next` while a trial is pending, an unknown command and `NEXT` each give one line `error SDP-007: message` as the last output, the same message on standard error and status 2; a truncated snapshot and one with an unknown record give SDP-011, a missing one an error code; a blank line is ignored and `quit` exits 0 | engine session, displaced cells | failed on the engine working tree before commit 8637217 (the second kept trial's padding over a cell of the first); engine output altered: `ok` renamed, the colon after the error code removed, the second trial numbered 1, the second trial naming array a1, `ready` renamed (the prologue times out) |
 | engine_wire_longer | an eight-bit lane beside ports in the order 4 5 6 7 0 1 2 3, 24 rows apart: at the default `wire_share` the lane has a `wire` record, no array and no trial, its global figure equals the test's own weighted wire, the derived figure exceeds it by more than 10%, and every slice cell is left as `wire_longer` with the ratio to 3 decimals; with a share above the ratio the same figures, one legal array, the derived figure equal to the test's own weighted wire on that array, and no cell left as `wire_longer` | wire figures, `wire_longer` | engine output altered: `wire_longer` written `no_fit`, the global figure changed, the figure of every left cell set to 1.2 |
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
+| lsu_judge_redo | `make lsu-judge` with a stub judge on a run made of placeholder files: a judged run is not judged again while its stamp is current; a check whose sign-off log says `exited with -9` leaves no verdict, the call fails and the next one runs that check alone again (`JUDGE_REDO`); `REDO` on a run without a current stamp is refused | R20 (lsu sign-off) | the `flow/lsu/lsu.mk` of commit 832d19d (6 of its 9 steps) |
+| dout_load | `flow/lsu/dout_load.tcl` on a small IHP SG13G2 case with one SRAM whose read data bit drives three buffers, near and about 1.3 mm away, with estimated and extracted parasitics: the worst `A_DOUT` load and the count over 0.064 pF at the slow and fast corners, equal to sign-off's own capacitance figure on the routed copy; an error and no figures with no SRAM, no read data bit read, no SPEF, a SPEF without the pin's net, or no Liberty for the cells or the SRAM | lsu sign-off, SRAM read data limit | copies of the check with a 0.6 pF limit, with the pin's own capacitance in place of the load, and each with one of its input checks removed |
+| lsu_judge_loads | `make lsu-judge` with the real judge and load check and stubs for sign-off and the timing sessions: the far load fails the judge with its figures written, the stamp marked missed and the run failing again while up to date; near loads pass; a SPEF without the read data net leaves no verdict and no stamp | lsu sign-off, SRAM read data limit | the `flow/judge/judge.tcl` and `flow/lsu/lsu.mk` of commit 8b638bf, a judge without its status 3, and an lsu-judge that writes no missed stamp |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
 | extract_mult16 | product word in order, slice cells by their cones, every partial product whose cone starts at its weight in that column | extraction | slice bits moved |
@@ -211,6 +214,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | guard_core_edge_sram1 | on the result of `run_sram1`, the four lowest rows and the 13 taps on them are removed, so that the lowest row lies four rows above the core's lower edge while the core stays. With the flow's guard hook sourced (`VU_GUARD` set to the front end), detailed placement and `check_placement` pass, the core after each equals the start's to the unit, and `sdp::integrity` gives 1.000000. The stock `check_placement` (`vu_stock_check_placement`) on the same placement fails with DPL-0033 after DPL-0008 for 72 of the 128 array cells, which shows that the case reaches the fault. Nested `sdp::core_begin` and `sdp::core_end` return 1, 0, 0, 1 and raise the core's lower edge to the lowest row once, `guard_begin` raises it and `guard_end` puts it back, and `core_begin` returns 0 and leaves the core alone when the lowest row lies on the core's edge and when the design has no sdp groups | legalization guard (core's lower edge), R2 | the front end and guard hook of commit 66bca73 (check_placement with the hook fails with DPL-0033, the stock command and `sdp::core_begin` are missing); copies of the front end whose `core_end` never puts the core back (the stock check then passes as well), whose `core_begin` ignores nesting, raises without sdp groups or raises with the lowest row on the core's edge, and whose `guard_begin` leaves the core alone; a hook that runs the stock check without `core_begin` |
 | shift_regions_sram1 | on the result of `run_sram1`, the scatter edit (`flow/vu/shift.tcl`, or the script named by `SDP_SHIFT_SCRIPT`) is run in a child session one site east and one row north, and each output is read beside the start. Every sdp group keeps its name, its region and the region's type, its member cells and its string properties (`sdp_known`). Its region holds exactly the start's boxes moved by the shift, and no box is left at its old place. An array cell that lies on a row and clear of every fixed cell at its moved place is moved there, lies inside a box of its region and carries its new place and orientation in `sdp_site`, and its orientation suits its new row. Any other array cell stays where it was with its `sdp_master` cleared. At least one cell must move, and cells outside the arrays stay put. The move north is left out when no row lies above the highest array cell. On sram1 all 128 array cells move both ways | scatter (kept arrays shifted as a whole), R19 | the script of commit e54c826 (118 boxes in the region, the 59 old ones left beside the moved ones); a script that looks up one row at each height only (all 128 cells released, because the SRAM splits the rows of sram1); copies of the script that changed the `sdp_known` value, left one cell out of its group, kept the old `sdp_site`, kept the orientation on the move north, made the region a fence, renamed the region or the group, left out one box, moved a cell outside the arrays, moved one array cell a site too far, released a cell that fits, and exited with an error; a script that ignores fixed cells, with a copy of the test that moves the arrays 96 sites west (one cell onto a tap); a database without sdp groups |
 | release_arrays_sram1 | on the result of `run_sram1`, the four lowest rows and the 13 taps on them are removed as in guard_core_edge_sram1 and detailed placement runs with the flow's guard hook. The stock `check_placement` (`vu_stock_check_placement`) then fails with DPL-0033 after DPL-0008 for 72 array cells, which shows that the case reaches the fault. The test adds a group `user_keep` holding one placed cell, in a region of that name whose box spans the core (a smaller box would meet the same fault), an empty group `user_shared` in a region `sdp_shared`, and an empty group `sdp_spare` without a region. `sdp::release_arrays` with an argument fails with a usage message and changes nothing. Without one it returns 2, the number of sdp groups before it. No sdp group is left, and `sdp_shared` is the only sdp region left, because it still holds a group. The other groups and regions keep their boxes and members, every cell keeps its location, orientation, placement status, master, `sdp_master` and `sdp_site`, the core is unchanged, and the stock `check_placement` passes. A second call returns 0 and changes nothing. In fresh sessions on the same database, `flow/vu/hooks/release.tcl` with `VU_GUARD` set to the front end gives the database of the direct call and prints `release: 2 sdp groups and 1 regions taken off, 128 cells keep their places`. With `VU_GUARD` unset or empty it changes nothing and prints no release line | legalization guard (release of the groups), R2 | the front end of commit 9ecf0f1, which has no `sdp::release_arrays`. Copies of the front end whose `sdp::release_arrays` also destroys a region of another name, makes every placed cell FIRM, moves an array cell by one site, clears `sdp_site`, leaves the sdp regions in place, also takes off `sdp_shared`, skips a group without a region, returns the number of regions, accepts an argument and releases, takes nothing off (the stock check then fails with DPL-0033), returns at least 1, or leaves the core raised by `sdp::core_begin`. A release hook that does nothing, and one that releases without `VU_GUARD`. A copy of the test without the cut, on which the stock check passes with the groups on |
+| integrity_check_sram1 | on the result of `run_sram1` (128 array cells), `sdp::integrity -check` passes unmoved; with one array cell moved by one site it raises `share 0.992188 below 1 (127 of 128 ...)` after its table, a fresh `openroad` session running the CI scripts' check exits non-zero, and the plain call returns 0.992188; with the cell moved back it passes; with the tool's groups removed it raises `no array cell counted`; bad options give a usage error | R2 (array integrity after global routing) | the front end of commit ddbb532, which has no `-check`, and copies whose `-check` never raises, raises only without array cells, passes without array cells, or raises without `-check` |
 | outputs_sram1 | digest of snapshot, plan and change-list header against the test's own digest of the database, report status and digest lines, left.tsv reasons and figures for every datapath cell outside an array, sdp.def components, regions and groups, the region boxes of sdp.def and of changes.tcl against the database, each region by the rule below, sdp.def read back onto the start, integrity of one and of one cell moved. The region rule: every array cell lies in a box, every box is one row high, starts at an array cell and is covered without a gap by its cells and their full padding, no box is wider than that run, no two boxes of a row touch, and no cell outside the group lies on a box | outputs, regions | a left.tsv line removed; a reason renamed; a component removed or moved; a region box and a group member changed; the header digest changed; the digest line removed from the report; the front end of commit ae7c4bb (one box per part, fails on the box height); front ends that pad one site too far or leave out the first box of changes.tcl |
 | region_rules_sram1 | on the run's result: a probe cell made the one cell of an array with padding of its whole width gets a box that ends at a tap two sites to its right, and at an inverter one site to its right; after a guarded detailed placement, an inverter put between two array cells of a row, past the left one's padding, stays where it is through a second guarded detailed placement, with every array cell in place and `check_placement` passing | regions, R2 | the front end of commit ae7c4bb has no box procedure; with its part boxes in the current front end the inverter is pushed out of the region (moved one row up); a front end whose padding ignores taps and other cells fails both probes |
 | run_checks_adder_ihp, run_checks_lanes4_ihp, run_checks_sram1 | `sdp::run` in a fresh session on the kit's slow and fast Liberty, one mode and the kit's wire RC script ends without error; snapshot, plan, changes.tcl, report.txt, left.tsv and sdp.def parse, each with the start digest where it carries one; snapshot clock periods in ps; the plan's row height, site width and grid equal the database's, its row records number the database's rows and its row indexes their heights in y; at least one candidate with a planned array; each kept array is a group whose region follows the region rule of outputs_sram1, with its cells PLACED on their planned sites; every datapath cell is kept or in left.tsv once, with a known reason, a number and its own datapath, and every engine `left` cell is there; the report's datapath table, trial verdicts, scenes and counts by reason agree with the plan and left.tsv; connections unchanged; with an array kept, every cell that the run placed is where changes.tcl puts it, on a row of its own site, legal and off the via keep-outs, else the database equals the start; the region boxes of sdp.def and changes.tcl equal the database's; sdp.def read onto the start and changes.tcl replayed on it give the run; a guarded detailed placement then passes `check_placement` with integrity 1. At commit d5fcf13 adder_ihp kept its one array and lanes4_ihp undid its trial, so both branches ran. At commit ae7c4bb both IHP cases plan no array (their lanes are `wire_longer`) and fail on that premise, so sram1, which keeps its array, runs the region checks. From commit cd99a01 lanes4_ihp plans an array in strips (1.066 times its global wire), and adder_ihp runs with `array_method grid`, since its derived array in strips has 1.235 times its global wire | IHP SG13G2, outputs, replay | copies of the test that spoiled after the run: the plan and snapshot digests, the change-list version, a change with a fractional x and R90, a change repeated, the snapshot clock in ns, a group member removed, a box added to a region, an array cell moved by 1 dbu in x and in y and flipped to FS in an N row, a via record over the whole core, the report's status, digest, datapath cell count, trial verdict (both ways), scene lines and a reason count, left.tsv's header, a reason, a figure, a field, a datapath, a line repeated, removed or naming a kept cell, an input disconnected, a cell moved when nothing was kept, a region box, a group member, an extra group and a component in sdp.def, a place in changes.tcl, a cell moved by 1 dbu and an array cell by one site after detailed placement, a guard that fails; with sram1: the front end of commit ae7c4bb (one box per part), front ends that pad one site too far, split runs that touch, leave out a cell's run, or leave the first box out of sdp.def or changes.tcl, a copy of the test that moved a cell outside the group onto a box, and copies that dropped a row record or gave every row index 0; engine output altered: the plan truncated (SDP-011), array cells off their sites or FS in N rows (SDP-010 from the front end, so the run fails), the model's site width changed, a row removed, the candidates removed; with trials and displaced records removed the test passes and fails with one cell moved |
