@@ -86,8 +86,9 @@ The bank layout is derived from these.
 
 Elaboration stops with an error when W lies outside 2 to 32, when no result
 bank is left or ``BANKS`` exceeds 16, or when ``REGS`` or ``PROG_DEPTH`` is not
-a power of two in its range. The eight guard bits of the accumulator hold the sum of 256 full-scale
-products, which is one pass over a whole bank.
+a power of two in its range. The eight guard bits of the accumulator hold the
+sum of 256 full-scale products, which is one pass over a whole bank. Beyond
+that the sum wraps modulo 2^ACC.
 
 Ports
 =====
@@ -206,12 +207,15 @@ Resets
 Each domain has its own reset input. A reset is asserted asynchronously and
 released through a two-stage synchronizer on the domain's own clock
 (``u_core_reset``, ``u_host_reset``), so the logic leaves reset at the second
-rising edge of its clock after the input rises. The core reset has a second
-synchronizer on ``host_clk`` for the host port (``u_host.u_core_reset``). The
-clock must run for the release. Only control state has a reset. The register
-file, the program memory, the lane registers, the request and response data
-registers and the SRAMs keep their contents through any reset and are never
-written while their domain is in reset.
+rising edge of its clock after the input rises. The sequencer takes a
+registered copy of the core domain's synchronized reset, so it enters reset at
+the first core clock edge after the assertion and leaves it one edge after the
+rest of the core. The core reset has a second synchronizer on ``host_clk`` for
+the host port (``u_host.u_core_reset``). The clock must run for the release.
+At power-on both resets must be asserted together. Only control state has a
+reset. The register file, the program memory, the lane registers, the request
+and response data registers and the SRAMs keep their contents through any
+reset and are never written while their domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -222,32 +226,42 @@ written while their domain is in reset.
    * - ``host_rst_n`` alone
      - The port returns to idle at once. ``host_req_ready`` and
        ``host_rsp_valid`` fall, and a response not yet taken is dropped. A
-       request accepted before the reset either completes in the core or is
-       never executed, and its response is dropped.
+       request accepted and not yet answered stays with the core, which
+       executes it, and its response is dropped. Ready returns once the host
+       domain has left reset and the port has seen that request's
+       acknowledge rise and fall.
      - Keeps running. A program in progress completes normally, and the
        status word is kept.
    * - ``core_rst_n`` alone
-     - ``host_req_ready`` falls at once when the reset is asserted while
-       ``host_clk`` is high, and just after the next rising edge otherwise,
-       and stays low until the port has seen the core ready again (see `Core
-       reset seen from the host`_). A request accepted and not yet answered
-       is answered, with status ABORT unless the core answered it before the
-       reset. A response already waiting is still delivered.
-     - The sequencer stops, and the status word reads zero. The result words
-       of a program cut short and every accumulator are undefined. The
-       register file, program memory and banks keep their contents.
+     - ``host_req_ready`` falls at once and stays low until the port has seen
+       the core ready again (see `Core reset seen from the host`_). A request
+       accepted and not yet answered is answered ABORT, unless the port had
+       already seen the core's answer. A response already waiting is still
+       delivered.
+     - The sequencer stops at the next core clock edge, and the status word
+       reads zero. The result words of a program cut short and every
+       accumulator are undefined. The register file, program memory and banks
+       keep every other word.
    * - both
      - idle
      - idle, as for ``core_rst_n`` alone
 
 The host port accepts no request while the host domain is in reset.
 ``host_req_ready`` and ``host_rsp_valid`` fall at once when ``host_rst_n`` is
-asserted and stay low until the host domain has left reset and has seen that
-the core is ready. The core domain takes no request while it is in reset, and
-it never takes a request that was already standing when its reset was
-asserted. A request presented in the first cycle after a reset ends waits
-for ready and is then served. After a core reset the next program must start
-with the z bit set, since the accumulators are undefined.
+asserted and stay low until the host domain has left reset, no request of
+its own is left with the core and it has seen that the core is ready. The
+core domain takes no request while it is in reset, and it never takes a
+request that was already standing when its reset was asserted. A request
+presented in the first cycle after a reset ends waits for ready and is then
+served. After a core reset the next program must start with the z bit set,
+since the accumulators are undefined.
+
+A write to a bank or register file changes its enable, address and data only
+at core clock edges, with one exception: a core reset clears the enable of a
+host write at once, while its address and data, held by the host port, stay.
+Write-back is driven by the sequencer, which resets at a clock edge, so a
+core reset during write-back lets the write of that cycle complete at its own
+address and stops the next one.
 
 Core reset seen from the host
 -----------------------------
@@ -255,38 +269,15 @@ Core reset seen from the host
 The host port sees the core reset through its own reset synchronizer
 ``u_host.u_core_reset`` on ``host_clk``. Its output is asserted together with
 ``core_rst_n`` and released at the second rising edge of ``host_clk`` after
-``core_rst_n`` rises. It drives the flag ``u_host.core_released``, one of the
-terms of ``host_req_ready``. The flag takes the synchronized reset at each
-rising edge of ``host_clk`` and is cleared asynchronously whenever the
-synchronized reset is asserted while ``host_clk`` is high. The core ready flag
-(``armed``) still crosses through ``u_host.u_core_up`` and decides the
-responses.
-
-A core reset is asynchronous to the host clock. If ``host_req_ready`` fell
-just ahead of a rising edge, the host could take a request as accepted that
-the port did not register, which then waits forever, or the port could
-register one that the host never saw accepted, whose response is then taken
-for the next request. The clear of ``core_released`` is therefore gated by
-``host_clk``. When the output of ``u_host.u_core_reset`` falls while
-``host_clk`` is high, the flag is cleared at once, half a cycle or more ahead
-of the next rising edge. When it falls while ``host_clk`` is low, the flag is
-cleared at the next rising edge like any register output, after the host and
-the port have both sampled ready. Below, a reset asserted while ``host_clk``
-is high or low refers to this fall, which follows ``core_rst_n`` by the clear
-delay of the synchronizer.
-
-Between rising edges ready therefore moves only when a host reset is
-asserted, or when a core reset is asserted while ``host_clk`` is high, and
-then it only falls. Ready is an AND of register outputs, and a core reset
-moves only one of them between edges, so it cannot make ready glitch. A core
-reset asserted right at the falling edge of ``host_clk`` can give the flag a
-short clear pulse and leave it metastable. It then has half a host cycle to
-settle, and the host and the port see the same settled value because both
-take ready from this one flag.
+``core_rst_n`` rises. It is one of the terms of ``host_req_ready``, so ready
+falls at once when the reset is asserted, in either phase of ``host_clk``, and
+it clears the request level to the core. The core ready flag (``armed``)
+crosses through ``u_host.u_core_up`` and must also read high.
 
 In the table, E1 is the first rising edge of ``host_clk`` after ``core_rst_n``
-is asserted and R1 the first after it is released. A short core reset is
-seen in the same way, because it clears ``u_host.u_core_reset``.
+is asserted, and R1 the first after it is released. An edge that is both E1
+and R1, after a reset that starts and ends between two rising edges, counts
+as E1.
 
 .. list-table::
    :header-rows: 1
@@ -294,82 +285,80 @@ seen in the same way, because it clears ``u_host.u_core_reset``.
    * - host edge
      - ``host_req_ready``
      - request offered at the edge
-   * - E1, reset asserted while ``host_clk`` was high
+   * - E1 and later edges while ``core_rst_n`` is asserted
      - low
      - not accepted
-   * - E1, reset asserted while ``host_clk`` was low
-     - as before the reset, low just after the edge
-     - accepted if ready is high, and answered ABORT
-   * - later edges while ``core_rst_n`` is asserted
+   * - R1 to R4
      - low
      - not accepted
-   * - R1, R2 and R3
-     - low
-     - not accepted
-   * - R4 and later
+   * - R5 and later
      - high once ``u_core_up`` shows ``armed`` and no request or response is
        pending
      - accepted when ready is high, and served
 
-A request that is standing when the port sees ``armed`` fall, at the second
-host edge after the assertion or at the third when the first synchronizer
-stage goes metastable, is answered ABORT. ``armed`` is low from the assertion
-until the core has left reset and has seen the request level low, so it
-stays low for as long as a request from before the reset stands, and the
-port always sees it fall. After the release ``u_core_up`` holds only samples
-taken after ``core_rst_n`` rose, so ready cannot rise on a stale ``armed``.
+``u_host.u_core_reset`` is released at R2. ``u_host.u_acknowledge``, which it
+sets, shows the core's acknowledge low after R4, so ready can first be high at
+R5. ``armed`` is cleared by the core reset and set once the core has left
+reset and has seen the request level low. ``u_core_up`` shows at R2 a sample
+taken at R1, after the release, so ready cannot rise on a value of ``armed``
+from before the reset.
 
-For a request accepted at a host edge close to the assertion of
-``core_rst_n`` the rules are these:
+A request accepted before the assertion whose acknowledge the port has not
+yet seen is answered ABORT at the first host edge after it. The request level
+falls at the assertion and ``u_request`` is reset to 1, so the core arms only
+after it has seen the level low and never takes that request after the reset. An ABORT
+request may have taken effect before the reset, never after it, and ABORT
+goes to no other request. Every accepted request gets exactly one response,
+and no response is offered without an accepted request.
 
-- Every accepted request gets exactly one response, and no response is offered
-  without an accepted request.
-- A request accepted while the core logic is in reset, which is from the
-  assertion of ``core_rst_n`` to the second core clock edge after its
-  release, is never executed and is answered ABORT. Only a request accepted
-  at E1 after an assertion while ``host_clk`` was low can be one.
-- A request accepted before the assertion is executed at most once, and
-  never after the reset. It is answered OK, BUSY or BAD with its own read
-  data when its acknowledge reached the host port before the port saw the
-  core not ready, and ABORT otherwise. An ABORT request may have taken
-  effect before the reset.
-- A request offered and not accepted when the reset ends is accepted once the
-  port has seen the core ready, and is served.
-
-A reset asserted just before ``host_clk`` falls moves ``host_req_ready`` one
-path delay after the falling edge, the delay from the gate through the clear
-of ``core_released`` and the ready gate to the pin. This path starts at an
-asynchronous clear, so the host clock constraints do not cover it. A host
-sees the fall at E1 only if that delay and its own input path from
-``host_req_ready`` together fit in half a host cycle. Otherwise it can see
-ready high at E1 while the port sees it low. The host must therefore take
-``host_req_ready`` with an input path no longer than half a host cycle less
-this delay. In the reduced configuration after global placement
-(``flow/vu/flow.sh start`` with ``VU_SIZE=ci``), OpenSTA at the slow corner
-with preset and clear arcs enabled gives 311 ps for this delay, which leaves
-439 ps of the 750 ps half cycle to the host. The output budget of the timing
-constraints, 40% of the host period, assumes 600 ps.
+Ready falls one path delay after ``core_rst_n``, through the asynchronous
+clear of ``u_host.u_core_reset`` and the ready gate to the pin. The assertion
+of ``core_rst_n`` therefore has a setup time against each rising edge of
+``host_clk``, that delay plus the host's own requirement on
+``host_req_ready`` (the output delay of the timing constraints, 40% of the
+host period). A request offered at a host edge that follows the assertion by
+more than the setup time is not accepted. In the reduced configuration after
+global placement (``flow/vu/flow.sh start`` with ``VU_SIZE=ci``), OpenSTA at
+the slow corner with preset and clear arcs enabled gives 336 ps for the
+delay, so the setup time is 936 ps at the 1,500 ps host period. An assertion
+at or after a rising edge meets the hold time, since the output delay's
+minimum is zero. The assertion must not fall inside the setup time of an
+edge at which ``host_req_valid`` is high, because the host and the port could
+then sample ready on opposite sides of the edge and disagree on the
+acceptance. A reset controller that asserts ``core_rst_n`` from a register on
+``host_clk``, or only while no request is offered, meets this.
 
 Host port
 =========
 
 A request is accepted when ``host_req_valid`` and ``host_req_ready`` are both
-high at a rising edge of ``host_clk``. The port holds one request at a time.
-``host_req_ready`` stays low from acceptance until the response has been
-taken, so every accepted request gets exactly one response unless a host
-reset intervenes. The response is held on ``host_rsp_status`` and
-``host_rsp_data`` with ``host_rsp_valid`` high until ``host_rsp_ready`` is
-high at a rising edge. The data field carries information only for the read
-commands and STATUS.
+high at a rising edge of ``host_clk``. Until then the host may change or
+withdraw it. The port holds one request at a time. ``host_req_ready`` stays
+low from acceptance until the response has been taken, so every accepted
+request gets exactly one response unless a host reset intervenes. The
+response is held on ``host_rsp_status`` and ``host_rsp_data`` with
+``host_rsp_valid`` high until ``host_rsp_ready`` is high at a rising edge. The
+data field carries information only for the read commands and STATUS.
 
 A request crosses into the core domain by a four-phase handshake. The request
 level rises, the core executes the command and raises its acknowledge, the
 request falls, and the acknowledge falls. Each handshake signal passes a
-two-flop synchronizer. A command takes one core cycle to execute, or two for
-a bank read, so the response appears about three core and two host cycles
-after acceptance. The acknowledge then falls within about two core and two
-host cycles, and the port is ready again once that is seen and the response
-has been taken.
+two-flop synchronizer, and a synchronizer that resolves late adds one edge to
+any count below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the core raises its acknowledge
+     - third core edge after acceptance, or the fourth for BANK_READ
+   * - ``host_rsp_valid`` rises and the request level falls
+     - third host edge after the acknowledge rises
+   * - the core drops its acknowledge
+     - third core edge after ``host_rsp_valid`` rises
+   * - ``host_req_ready`` rises, once the response has been taken
+     - second host edge after the acknowledge falls
 
 Host commands
 -------------
@@ -461,13 +450,16 @@ Status word
      - the sequencer is running a program
    * - 1
      - error
-     - the last program stopped at an unknown operation. Cleared by START
+     - the last program stopped at an unknown operation. Set at that
+       operation, while busy stays 1 until the pipeline is empty. Cleared by
+       START
    * - 7:2
      -
      - zero
    * - 15:8
      - pc
-     - the entry being run, or the entry at which the last program stopped
+     - the entry being run, or the entry at which the last program stopped,
+       which is ``PROG_DEPTH`` − 1 for a program that runs past the last entry
    * - 31:16
      - runs
      - programs that have stopped since the core reset, modulo 2^16
@@ -578,7 +570,8 @@ pipeline of operand registers, product register and accumulator, so a
 product reaches the accumulator three cycles after its read is issued. WB first waits until
 the pipeline is empty, then writes for ``SLOTS``·``ACC_WORDS`` cycles. A
 program stops at HALT, at an unknown operation, or after the last entry. The
-busy flag falls once the pipeline is empty, and runs then counts the program.
+busy flag falls once the pipeline is empty, and runs counts the program at the
+same edge.
 The multiply between the operand registers and the product register is the
 deepest logic of the lane, and the 2W + 8-bit accumulate has a stage of its
 own after it.
@@ -601,18 +594,19 @@ Clock-domain crossings
    * - ``acknowledge``
      - core
      - host
-     - two-flop synchronizer ``u_host.u_acknowledge``, reset to 1 by the host
-       reset
+     - two-flop synchronizer ``u_host.u_acknowledge``, reset to 1 by
+       ``u_host.u_core_reset``. The host reset leaves it running, so that a
+       request standing at a host reset finishes its handshake
    * - ``core_rst_n``
      - input
      - host
      - reset synchronizer ``u_host.u_core_reset``, asserted asynchronously.
-       It clears ``u_host.core_released`` only while ``host_clk`` is high
+       It clears ``host_req_ready`` and the request level at once
    * - ``armed``, the core ready
      - core
      - host
      - two-flop synchronizer ``u_host.u_core_up``, cleared by the host reset.
-       The core reset clears ``armed`` in the core domain only
+       The core reset clears ``armed`` in the core domain
    * - ``hold_cmd``, ``hold_addr``, ``hold_data``
      - host
      - core
@@ -676,9 +670,9 @@ at or below 5,000 cells. With a program memory of eight entries it came to
 5,620, which is why ``PROG_DEPTH`` follows the lane count.
 
 The frozen starts were synthesized by the flow with the core clock of
-``flow/vu/common.sdc`` as the ABC clock. The first start had 44,850 cells and
-the second, after the change of the host port's core reset, 44,915, both
-with the twelve SRAMs.
+``flow/vu/common.sdc`` as the ABC clock. The first start had 44,850 cells,
+the second 44,915 and the third, with the present host port and sequencer
+reset, 44,999, each with the twelve SRAMs.
 
 Timing
 ======
@@ -695,33 +689,66 @@ Verification
 
 The script ``tb/vu/run.sh`` first lints the block with Verilator (``-Wall``)
 in each configuration, and any warning fails it. The testbench in ``tb/vu``
-then checks the block against a reference model of
-the registers, program memory, banks, accumulators and status word. It runs
-both configurations with Verilator, in mode func with the host clock at 0.73,
-2.8 and 7 times the core clock frequency, and in mode hostclk. It loads data
-and programs, runs fixed and random programs, probes every refused command
-while a program runs, reads back and compares, and resets each domain alone
-in the middle of a request and of a program, with a request standing in the
-first cycle after each reset ends. Directed cases assert the core reset with
-the port idle, and at the edge that accepts a register read or write, at
-every host edge from two before it to five after it, and one picosecond
-either side of each. Others assert it one picosecond after a host edge and
-offer a register read or write at that edge or at one of the next three,
-with the reset held for four edges past the offer, and once with a reset of
-a single host cycle. The access must not be accepted before the reset ends
-and must then be served. Monitors fail the run if a request is accepted, or a
-response offered, while the host logic is in reset, if ``host_req_ready``
-changes between host clock edges other than by falling at a host reset or at
-a core reset asserted while ``host_clk`` is high, if it is high at a host
-edge while the core logic is in reset other than the first edge after an
-assertion while ``host_clk`` was low, or at the fourth host edge of a core
-reset, if a response is offered with no request outstanding, if a request
-accepted while the core logic is in reset is answered other than ABORT or
-changes the register that it writes, if a request accepted with the core
-logic out of reset is answered ABORT without a core reset after its
-acceptance, or if an access that was standing when a reset ended is answered
-other than OK. Each run ends with ``BENCH PASS``, or
-``BENCH FAIL`` and a reason with a non-zero exit.
+then checks the block against a reference model of the registers, program
+memory, banks, accumulators and status word. It runs both configurations with
+Verilator, in mode func with the host clock at 0.73, 2.8 and 7 times the core
+clock frequency, and in mode hostclk. It loads data and programs, runs fixed
+and random programs, probes every refused command while a program runs,
+reads back and compares, and resets each domain alone in the middle of a
+request and of a program, with a request standing in the first cycle after
+each reset ends. A write accepted before a host reset counts as executed.
+
+Directed cases assert the core reset with the port idle, and at the edge that
+accepts a register read or write, at every host edge from two before it to
+five after it, one picosecond and half a host cycle either side of each.
+Others assert it one picosecond after a host edge and offer a register read
+or write at that edge or at one of the next three, and once with a reset of a
+single host cycle. The access must not be accepted before the reset ends and
+must then be served. Four more cases run alone (``+only=directed``) with the
+host clock at 1.5 ns and the core clock at 4.2 ns, 14.6 ns and 150 ps, and
+with the host clock at 10 ns and the core clock at 1.25 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - must hold
+   * - ``host_reset_in_flight``
+     - 200 host resets of one host cycle spread over the flight of a register
+       read, each followed by a register write and read
+     - the read returns the written value, and no response comes before its
+       own acknowledge
+   * - ``core_reset_before_edge``
+     - a core reset asserted 1 ps to almost half a host cycle ahead of a
+       rising edge at which a read or write is offered, held for three core
+       and two host periods
+     - not accepted before the reset ends, then served OK
+   * - ``core_reset_pulse``
+     - 17 core reset pulses inside the low half of ``host_clk`` ahead of the
+       edge at which RF_WRITE, BANK_WRITE, PROG_WRITE or START is offered
+     - served OK once, and a START counts exactly one program
+   * - ``core_reset_in_write_back``
+     - the program MACS count 4 base 0x00, WB base 0x40, HALT, with the host
+       polling STATUS, cut by a core reset 3 ps ahead of each of 32
+       successive core edges
+     - status reads zero, and every source word and every result word outside
+       the cut program's keeps its value
+
+Monitors fail the run if a request is accepted, or a response offered, while
+the host logic is in reset, if ``host_req_ready`` changes between host clock
+edges other than by falling at a host or core reset, if it is high at a host
+edge while ``core_rst_n`` is asserted, while the core logic is in reset, or at
+R1 to R4, if a response is offered with no request outstanding, if a response
+other than ABORT comes before the fourth host edge after its acceptance, if
+ABORT goes to a request accepted after the last assertion of the core reset,
+or if an access that was standing when a reset ended is answered other than
+OK. The bench's SRAM model fails the run if ``we_in`` changes together with
+``addr_in`` or ``wd_in`` at a time without a rising edge of ``clk``. Each reset
+edge of the bench lies at least a picosecond off a host edge, since in
+hardware an assertion inside the setup time is outside the specification.
+Each run ends with ``BENCH PASS``, or ``BENCH FAIL`` and a reason with a
+non-zero exit.
 
 .. code-block:: sh
 
@@ -731,7 +758,8 @@ other than OK. Each run ends with ``BENCH PASS``, or
 ``SEED`` sets the random seed and ``VU_RTL`` points the script at another copy
 of the RTL. The testbench itself takes the plusargs ``+clk_sel``,
 ``+period_ns`` and ``+host_period_ns`` (clock periods in ns), ``+seed`` and
-``+rounds`` (random programs). Its parameters default to the full
+``+rounds`` (random programs), and ``+only`` runs one directed case or all of
+them. Its parameters default to the full
 configuration, and it passes them to the block only when built with the
 define ``VU_TB_CONFIGURE``, because a synthesized netlist has no parameters. The testbench uses its own model of ``fakeram7_256x32`` with the
 ports of the kit's model, because the kit's model ORs write data into the

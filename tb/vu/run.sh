@@ -60,6 +60,16 @@ for config in $configs; do
       "$config clk_sel=$select core_half=$core host_half=$host" \
       +clk_sel=$select +core_half=$core +host_half=$host +seed=${SEED:-1} || status=1
   done
+
+  # The directed cases alone, with a 1.5 ns host clock and a core 2.8 and 9.7 times
+  # slower, and with short core resets against a 10 ns host and 1.25 ns core and
+  # against a 1.5 ns host and 150 ps core.
+  for run in "2100 750" "7300 750" "625 5000" "75 750"; do
+    read -r core host <<<"$run"
+    bench_run "$dir/obj/vu_tb" "$dir/run_directed_${core}_${host}.log" \
+      "$config directed core_half=$core host_half=$host" \
+      +only=directed +clk_sel=0 +core_half=$core +host_half=$host +seed=${SEED:-1} || status=1
+  done
 done
 
 if [ $status -eq 0 ]; then

@@ -48,27 +48,39 @@ module vu_tb
   // Block outputs are sampled a picosecond ahead of each rising host edge, where the
   // block's own flops sample them. A netlist has no clock-to-output delay, so at the
   // edge itself the bench could read either the old or the new value.
-  logic        ready_seen, rsp_valid_seen, core_rst_n_seen;
+  logic        ready_seen, rsp_valid_seen;
   logic [1:0]  rsp_status_seen;
   logic [31:0] rsp_data_seen;
-  realtime     host_edge_time;
+  realtime     host_edge_time, sample_time = -1.0;
+  int          host_rises;
+
+  function automatic void sample_outputs();
+    ready_seen      = host_req_ready;
+    rsp_valid_seen  = host_rsp_valid;
+    rsp_status_seen = host_rsp_status;
+    rsp_data_seen   = host_rsp_data;
+  endfunction
 
   initial begin
     wait (host_half > 1);
     forever begin
       #(host_half - 1);
       if (!host_clk) begin
-        ready_seen      = host_req_ready;
-        core_rst_n_seen = core_rst_n;
-        rsp_valid_seen  = host_rsp_valid;
-        rsp_status_seen = host_rsp_status;
-        rsp_data_seen   = host_rsp_data;
+        sample_time = $realtime;
+        sample_outputs();
+        host_rises++;
       end
       #1;
       host_edge_time = $realtime;
       host_clk       = ~host_clk;
     end
   end
+
+  // A reset asserted in the sampling step moves the outputs in that step, either side
+  // of the sample. The block's flops see the new value at the edge, so the samples
+  // follow it.
+  always @(host_req_ready or host_rsp_valid or host_rsp_status or host_rsp_data)
+    if ($realtime == sample_time) sample_outputs();
 
   // a netlist has no parameters, so the block keeps its defaults unless the bench
   // is built for another configuration
@@ -84,10 +96,30 @@ module vu_tb
   vu dut (.*);
 `endif
 
+  string phase = "power-up";
+
   function automatic void fail(string reason);
-    $display("BENCH FAIL %s (time %0t ps)", reason, $time);
+    $display("BENCH FAIL %s (time %0t ps, %s)", reason, $time, phase);
     $fatal(1);
   endfunction
+
+  function automatic int core_period();
+    return 2 * (clk_sel ? host_half : core_half);
+  endfunction
+
+  // A reset input never moves at the time of a host edge, which in hardware would fall
+  // in the setup and hold window of the port's flops.
+  realtime core_reset_time = -1.0;
+
+  task automatic reset_input(bit core, bit value);
+    if ($time % host_half == 0) #1;
+    if (core) begin
+      if (!value) core_reset_time = $realtime;
+      core_rst_n = value;
+    end else begin
+      host_rst_n = value;
+    end
+  endtask
 
   // reset monitors
   wire core_clock = clk_sel ? host_clk : core_clk;
@@ -122,64 +154,67 @@ module vu_tb
 
   // A ready that moved just ahead of a host edge could be seen high by the host and low
   // by the port, or the other way round. It moves only with the clock, except that it
-  // falls when the core reset is asserted while host_clk is high.
-  realtime core_reset_time = -1.0;
-  realtime host_fall_time  = 0.0;
-
-  always @(negedge core_rst_n) core_reset_time = $realtime;
-  always @(negedge host_clk) host_fall_time = $realtime;
-
+  // falls at once when either reset is asserted.
   always @(host_req_ready)
     if (host_rst_n && $realtime != host_edge_time && $realtime > 0 &&
-        !(host_clk && !host_req_ready && $realtime == core_reset_time))
+        !(!host_req_ready && $realtime == core_reset_time))
       fail("request ready changed between host clock edges");
 
-  // Ready is low while the core logic is in reset. Only the first rising edge after an
-  // assertion while host_clk is low can still find it high.
-  always @(posedge host_clk)
-    if (powered_up && ready_seen && (!core_rst_n_seen || core_edges < 2) && core_reset_time < host_fall_time)
-      fail("request ready at a host edge while the core logic is in reset");
-
-  // the host sees a core reset through the core-ready synchronizer
-  int core_low_edges;
+  // Ready is low at every host edge while the core reset is asserted or the core logic
+  // is in reset, and at the first four edges after the release (R1 to R4). A reset that
+  // began and ended since the last edge makes this edge R1.
+  int      release_edges = 8;
+  realtime previous_rise = 0.0;
 
   always @(posedge host_clk) begin
-    if (!core_rst_n && core_low_edges >= 3 && ready_seen)
-      fail("request ready at the fourth host edge of a core reset");
-    if (core_rst_n) core_low_edges <= 0;
-    else if (core_low_edges < 8) core_low_edges <= core_low_edges + 1;
+    if (!core_rst_n) release_edges = 0;
+    else if (core_reset_time > previous_rise) release_edges = 1;
+    else if (release_edges < 8) release_edges++;
+    previous_rise = $realtime;
+    if (powered_up && ready_seen) begin
+      if (!core_rst_n) fail("request ready at a host edge with core_rst_n asserted");
+      if (release_edges < 5) fail($sformatf("request ready at host edge R%0d of a core reset", release_edges));
+      if (core_edges < 2) fail("request ready at a host edge while the core logic is in reset");
+    end
   end
 
-  // One response for every accepted request, ABORT for one accepted while the core
-  // logic is in reset, and service for one that was offered when a reset ended. The
-  // driver keeps the times that the last two rules need.
+  // One response for every accepted request. Other than ABORT, it is seen no earlier than
+  // the fourth host edge after acceptance, since the request's own acknowledge takes two
+  // synchronizer edges and the response one more. ABORT goes only to a request accepted
+  // before a core reset was asserted, and an access that was offered when a reset ended
+  // is served. The driver keeps the times that the last rule needs.
   realtime offered_time, release_time;
 
-  bit      outstanding, accepted_in_core_reset, standing_at_release;
-  int      core_reset_accepts;
-  realtime accepted_time;
+  bit      outstanding, standing_at_release;
+  int      accepted_rise, aborts, waited;
+  realtime accepted_time, accepted_offer;
 
   always @(posedge host_clk or negedge host_rst_n)
     if (!host_rst_n) begin
       outstanding <= 1'b0;
     end else begin
       if (rsp_valid_seen && !outstanding) fail("response offered with no request outstanding");
+      if (rsp_valid_seen && outstanding) begin
+        if (rsp_status_seen != 2'(ABORT) && host_rises - accepted_rise < 4)
+          fail($sformatf("response at host edge %0d after its acceptance, before the request's own acknowledge",
+                         host_rises - accepted_rise));
+        if (rsp_status_seen == 2'(ABORT) && core_reset_time < accepted_time)
+          fail("request accepted after the last core reset assertion returned ABORT");
+      end
       if (rsp_valid_seen && host_rsp_ready) begin
-        if (accepted_in_core_reset && rsp_status_seen != 2'(ABORT))
-          fail($sformatf("request accepted in core reset returned %0d", rsp_status_seen));
-        if (!accepted_in_core_reset && rsp_status_seen == 2'(ABORT) && core_reset_time < accepted_time)
-          fail("request accepted with the core logic out of reset and not cut by a core reset returned ABORT");
         if (standing_at_release && rsp_status_seen != 2'(OK))
           fail($sformatf("access standing at the end of a reset returned %0d", rsp_status_seen));
+        if (rsp_status_seen == 2'(ABORT)) aborts <= aborts + 1;
+        else if (accepted_offer < core_reset_time && core_reset_time < accepted_time) waited <= waited + 1;
         outstanding <= 1'b0;
       end
       if (host_req_valid && ready_seen) begin
         if (outstanding) fail("request accepted while another is outstanding");
-        outstanding            <= 1'b1;
-        accepted_time          <= $realtime;
-        standing_at_release    <= offered_time <= release_time && $realtime > release_time;
-        accepted_in_core_reset <= !core_rst_n || core_edges < 2;
-        if (!core_rst_n || core_edges < 2) core_reset_accepts <= core_reset_accepts + 1;
+        outstanding         <= 1'b1;
+        accepted_time       <= $realtime;
+        accepted_offer      <= offered_time;
+        accepted_rise       <= host_rises;
+        standing_at_release <= offered_time <= release_time && $realtime > release_time;
       end
     end
 
@@ -280,7 +315,7 @@ module vu_tb
 
   // host port driver
   int      rsp_ready_percent = 70;
-  bit      last_accepted;
+  bit      hold_responses, last_accepted;
   realtime accept_time;
 
   // inputs change one picosecond after a host clock edge, so that the block never
@@ -308,7 +343,7 @@ module vu_tb
     forever begin
       #1;
       host_req_valid = 1'b0;
-      host_rsp_ready = ($urandom % 100) < rsp_ready_percent;
+      host_rsp_ready = !hold_responses && ($urandom % 100) < rsp_ready_percent;
       @(posedge host_clk);
       if (!host_rst_n) begin
         #1;
@@ -490,14 +525,12 @@ module vu_tb
   endtask
 
   task automatic release_reset(bit core);
+    reset_input(core, 1'b1);
     if (core) begin
-      core_rst_n  = 1'b1;
       model_runs  = '0;
       model_pc    = 0;
       model_error = 1'b0;
       for (int l = 0; l < LANES; l++) acc_known[l] = 1'b0;
-    end else begin
-      host_rst_n = 1'b1;
     end
     release_time = $realtime;
     resets_done++;
@@ -519,14 +552,14 @@ module vu_tb
     join_none
     #(1 + $urandom % (6 * host_half + 6 * (clk_sel ? host_half : core_half)));
     if (core) begin
-      core_rst_n = 1'b0;
+      reset_input(1'b1, 1'b0);
       #(hold);
       if (done) present(next_cmd, next_addr);
       release_reset(1'b1);
       wait (done);
       if (status != OK && status != ABORT) fail($sformatf("request cut by core reset returned %0d", status));
     end else begin
-      host_rst_n = 1'b0;
+      reset_input(1'b0, 1'b0);
       wait (done);
       if (status != OK && status != LOST) fail($sformatf("request cut by host reset returned %0d", status));
       present(next_cmd, next_addr);
@@ -535,7 +568,8 @@ module vu_tb
     end
   endtask
 
-  // a register write cut by a reset
+  // A register write cut by a reset. One accepted before a host reset still runs in
+  // the core, and one answered ABORT may or may not have run.
   task automatic reset_during_write(bit core);
     int status;
     logic [31:0] value;
@@ -543,7 +577,7 @@ module vu_tb
     int other = (index + 1) % REGS;
     logic [31:0] data = $urandom;
     cut_by_reset(core, CMD_RF_WRITE, 12'(index), data, CMD_RF_READ, 12'(other), status, value);
-    if (status == OK) begin
+    if (status == OK || (!core && last_accepted)) begin
       model_rf[index] = data;
       rf_known[index] = 1'b1;
     end else if (last_accepted) begin
@@ -595,29 +629,31 @@ module vu_tb
     check_results(result_base, SLOTS * ACC_WORDS);
   endtask
 
-  // A core reset asserted around the edge that accepts a request, from two host cycles
-  // before it to five after, and a picosecond either side of each edge. The request is
-  // presented two cycles after an edge with ready high, so it is taken at the third edge
-  // unless the reset has already taken ready away. A short reset lasts half a host
-  // cycle, so the port may not see it.
+  // A core reset asserted around the edge A that would accept a request, from two host
+  // cycles before it to five after, a picosecond either side of each edge and in the
+  // middle of each half cycle. The request is presented two cycles after an edge with
+  // ready high, so it is taken at A unless the reset came first, and then it waits for
+  // the end of the reset and is served. A short reset lasts half a host cycle.
   task automatic core_reset_at_accept(int cycles, int skew, bit write, bit short);
     int status;
     logic [31:0] value;
     int period = 2 * host_half;
-    int hold   = short ? host_half : 3 * period + 3 * 2 * (clk_sel ? host_half : core_half) + 7;
+    int hold   = short ? host_half : 3 * period + 3 * core_period() + 7;
     int index  = $urandom % REGS;
     int other  = (index + 1) % REGS;
     logic [31:0] original = $urandom;
     logic [31:0] data   = ~original;
+    realtime     accept_edge;
 
     rf_write(index, original);
     rf_write(other, ~data ^ 32'h5a5a_5a5a);
     rf_check(other);
     do @(posedge host_clk); while (!ready_seen);
+    accept_edge = $realtime + 3 * period;
     fork
       begin
         #((3 + cycles) * period + skew);
-        core_rst_n = 1'b0;
+        reset_input(1'b1, 1'b0);
         #(hold);
         release_reset(1'b1);
       end
@@ -628,14 +664,14 @@ module vu_tb
       end
     join
     checks++;
-    if (status != OK && status != ABORT)
+    if (status != OK && !(status == ABORT && core_reset_time > accept_edge))
       fail($sformatf("request near a core reset (%0d cycles, %0d ps, short %0d) returned %0d",
                      cycles, skew, short, status));
     if (write && status == OK) begin
       model_rf[index] = data;
-    end else if (write && !accepted_in_core_reset) begin
+    end else if (write) begin
       rf_known[index] = 1'b0;
-    end else if (!write && status == OK && value !== original) begin
+    end else if (status == OK && value !== original) begin
       fail($sformatf("read near a core reset (%0d cycles, %0d ps, short %0d) returned %h, expected %h",
                      cycles, skew, short, value, original));
     end
@@ -657,7 +693,7 @@ module vu_tb
     rf_write(index, original);
     do @(posedge host_clk); while (!ready_seen);
     #1;
-    core_rst_n = 1'b0;
+    reset_input(1'b1, 1'b0);
     fork
       begin
         repeat (short ? 1 : offset + 4) @(posedge host_clk);
@@ -679,18 +715,272 @@ module vu_tb
     rf_check(index);
   endtask
 
-  // a core reset with the port idle, which the ready monitor must see within four host edges
+  // a core reset with the port idle
   task automatic core_reset_idle();
-    core_rst_n = 1'b0;
+    reset_input(1'b1, 1'b0);
     repeat (5) @(posedge host_clk);
     #1;
     release_reset(1'b1);
     rf_check(0);
   endtask
 
+  // A register read is cut by a host reset of one host cycle, at points spread over its
+  // flight. The read still runs in the core and its response is dropped, so the next
+  // write and read each get their own response.
+  task automatic host_reset_in_flight(int resets);
+    int status, flight;
+    int cut    = 0;
+    int target = REGS > 'h14 ? 'h14 : REGS - 1;
+    logic [31:0] value;
+
+    rf_write(0, $urandom);
+    host_op(CMD_RF_READ, 12'd0, 32'd0, status, value);
+    expect_status(status, OK, "register read");
+    flight = int'($realtime - accept_time);
+
+    for (int i = 0; i < resets; i++) begin
+      last_accepted = 1'b0;
+      fork
+        host_op(CMD_RF_READ, 12'd0, 32'd0, status, value);
+        begin
+          wait (last_accepted);
+          #(1 + i * flight / resets);
+          reset_input(1'b0, 1'b0);
+          #(2 * host_half);
+          release_reset(1'b0);
+        end
+      join
+      if (status == LOST) begin
+        cut++;
+      end else begin
+        expect_status(status, OK, "register read ahead of a host reset");
+        checks++;
+        if (value !== model_rf[0]) fail($sformatf("register read at 000 read %h, expected %h", value, model_rf[0]));
+      end
+      rf_write(target, $urandom);
+      rf_check(target);
+    end
+    if (cut == 0) fail("no host reset cut a read in flight");
+  endtask
+
+  // The core reset falls while host_clk is low, lead picoseconds ahead of the edge E1
+  // at which an offered access would be taken, and is held for three core and two host
+  // cycles. The access waits and is then served.
+  task automatic core_reset_before_edge(int lead, bit write);
+    int status;
+    logic [31:0] value;
+    int index = $urandom % REGS;
+    logic [31:0] original = $urandom;
+    logic [31:0] data     = ~original;
+
+    rf_write(index, original);
+    do @(posedge host_clk); while (!ready_seen);
+    fork
+      begin
+        #(2 * host_half - lead);
+        reset_input(1'b1, 1'b0);
+        #(3 * core_period() + 4 * host_half);
+        release_reset(1'b1);
+      end
+      begin
+        #1;
+        host_op(write ? CMD_RF_WRITE : CMD_RF_READ, 12'(index), data, status, value);
+      end
+    join
+    checks++;
+    expect_status(status, OK, $sformatf("access offered %0d ps ahead of a core reset", lead));
+    if (write) model_rf[index] = data;
+    else if (value !== original) fail($sformatf("read offered ahead of a core reset returned %h, expected %h", value, original));
+    rf_check(index);
+  endtask
+
+  // A core reset pulse that starts and ends in the low half of host_clk ahead of the
+  // edge E1 at which an offered command would be taken. The command waits past the
+  // reset and runs exactly once.
+  task automatic core_reset_pulse(int width, int gap, logic [2:0] cmd);
+    int status;
+    logic [31:0] value;
+    int          bank  = $urandom % BANKS;
+    logic [11:0] addr;
+    logic [31:0] data  = $urandom;
+
+    case (cmd)
+      CMD_RF_WRITE:   addr = 12'(REGS - 1);
+      CMD_BANK_WRITE: addr = {4'(bank), 8'($urandom)};
+      CMD_PROG_WRITE: addr = 12'(PROG_DEPTH - 1);
+      default:        addr = '0;
+    endcase
+    do @(posedge host_clk); while (!ready_seen);
+    fork
+      begin
+        #(2 * host_half - gap - width);
+        reset_input(1'b1, 1'b0);
+        #(width);
+        release_reset(1'b1);
+      end
+      begin
+        #1;
+        host_op(cmd, addr, data, status, value);
+      end
+    join
+    checks++;
+    expect_status(status, OK, $sformatf("command %0d offered ahead of a %0d ps core reset ending %0d ps before E1",
+                                        cmd, width, gap));
+    case (cmd)
+      CMD_RF_WRITE: begin
+        model_rf[REGS - 1] = data;
+        rf_known[REGS - 1] = 1'b1;
+        rf_check(REGS - 1);
+      end
+      CMD_BANK_WRITE: begin
+        model_bank[bank][addr[7:0]] = data;
+        bank_known[bank][addr[7:0]] = 1'b1;
+        bank_check(bank, int'(addr[7:0]));
+      end
+      CMD_PROG_WRITE: begin
+        model_prog[PROG_DEPTH - 1] = data;
+        prog_known[PROG_DEPTH - 1] = 1'b1;
+        prog_check(PROG_DEPTH - 1);
+      end
+      default: begin
+        model_program(0);
+        programs_run++;
+        wait_idle();
+      end
+    endcase
+  endtask
+
+  task automatic core_reset_pulses();
+    logic [2:0] commands [4] = '{CMD_RF_WRITE, CMD_BANK_WRITE, CMD_PROG_WRITE, CMD_START};
+    int         widths   [4] = '{20, host_half * 6 / 100, host_half * 15 / 100, host_half * 30 / 100};
+    int         gaps     [5] = '{host_half * 5 / 100, host_half * 30 / 100, host_half * 52 / 100,
+                                 host_half * 70 / 100, host_half * 88 / 100};
+    int         shapes = 0;
+
+    prog_write(0, instruction(OP_HALT, 0, 0, 0, 1, 0));
+    foreach (widths[w])
+      foreach (gaps[g])
+        if (widths[w] > 0 && gaps[g] > 0 && widths[w] + gaps[g] < host_half - 1) begin
+          shapes++;
+          foreach (commands[c]) core_reset_pulse(widths[w], gaps[g], commands[c]);
+        end
+    if (shapes < 17) fail($sformatf("only %0d of 17 core reset pulses fit in a low half of host_clk", shapes));
+  endtask
+
+  // A core reset falls a few picoseconds ahead of each core edge of a short program in
+  // turn, while the host polls STATUS. Only the words that the cut program writes may
+  // change, and some resets must cut its write-back part way. The host leaves the
+  // last response before the reset waiting, so that ready is low when the reset comes
+  // and only the write-back can go wrong.
+  task automatic core_reset_in_write_back();
+    localparam int WORDS = SLOTS * ACC_WORDS;
+    int status;
+    int partial = 0;
+    logic [31:0] value;
+
+    for (int a = 0; a < 8; a++)
+      for (int b = 0; b < SOURCE_BANKS; b++) bank_write(b, a, $urandom);
+    for (int r = SOURCE_BANKS; r < BANKS; r++) begin
+      bank_write(r, 0, $urandom);
+      for (int a = 'h38; a < 'h50; a++) bank_write(r, a, $urandom);
+    end
+    rf_write(1, $urandom);
+    prog_write(0, instruction(OP_MACS, 1, 0, 1, 4, 'h00));
+    prog_write(1, instruction(OP_WB, 0, 0, 0, 1, 'h40));
+    prog_write(2, instruction(OP_HALT, 0, 0, 0, 1, 0));
+
+    for (int edge_index = 0; edge_index < 32; edge_index++) begin
+      bit released = 1'b0;
+      int written  = 0;
+
+      for (int r = SOURCE_BANKS; r < BANKS; r++)
+        for (int k = 0; k < WORDS; k++) bank_write(r, 'h40 + k, $urandom);
+      last_accepted = 1'b0;
+      fork
+        begin
+          host_op(CMD_START, 12'd0, 32'd0, status, value);
+          if (status != OK && status != ABORT) fail($sformatf("start returned %0d", status));
+          while (!released) begin
+            host_op(CMD_STATUS, 12'd0, 32'd0, status, value);
+            if (status != OK && status != ABORT) fail($sformatf("status read returned %0d", status));
+          end
+        end
+        begin
+          wait (last_accepted);
+          for (int e = edge_index + 1; e > 0; e--) begin
+            if (e * core_period() <= 12 * host_half + 4 * core_period()) hold_responses = 1'b1;
+            @(posedge core_clock);
+          end
+          hold_responses = 1'b1;
+          #(core_period() - 3);
+          reset_input(1'b1, 1'b0);
+          #(3 * core_period() + 4 * host_half);
+          release_reset(1'b1);
+          hold_responses = 1'b0;
+          released = 1'b1;
+        end
+      join
+
+      read_status(value);
+      if (value !== 32'd0) fail($sformatf("status %h after a core reset, expected 0", value));
+      for (int k = 0; k < WORDS; k++) begin
+        bit changed = 1'b0;
+        for (int r = SOURCE_BANKS; r < BANKS; r++) begin
+          host_op(CMD_BANK_READ, {4'(r), 8'('h40 + k)}, 32'd0, status, value);
+          expect_status(status, OK, "bank read");
+          if (value !== model_bank[r]['h40 + k]) changed = 1'b1;
+        end
+        written += int'(changed);
+      end
+      if (written > 0 && written < WORDS) partial++;
+      model_forget_program(0);
+    end
+
+    for (int a = 0; a < 8; a++)
+      for (int b = 0; b < SOURCE_BANKS; b++) bank_check(b, a);
+    for (int r = SOURCE_BANKS; r < BANKS; r++) begin
+      bank_check(r, 0);
+      for (int a = 'h38; a < 'h50; a++) bank_check(r, a);
+    end
+    if (partial == 0) fail("no core reset cut a write-back part way");
+  endtask
+
+  // Directed cases run after the traffic, or alone with +only=NAME, or all of them
+  // alone with +only=directed.
+  string only;
+
+  task automatic directed_resets();
+    if (only inside {"", "directed", "host_reset_in_flight"}) begin
+      phase = "host reset during a read";
+      host_reset_in_flight(200);
+    end
+    if (only inside {"", "directed", "core_reset_before_edge"}) begin
+      phase = "core reset ahead of the accepting edge";
+      for (int i = 0; i < 12; i++)
+        for (int write = 0; write < 2; write++) core_reset_before_edge(1 + i * (host_half - 2) / 11, write[0]);
+    end
+    if (only inside {"", "directed", "core_reset_pulse"}) begin
+      phase = "core reset pulse ahead of the accepting edge";
+      core_reset_pulses();
+    end
+    if (only inside {"", "directed", "core_reset_in_write_back"}) begin
+      phase = "core reset in write-back";
+      core_reset_in_write_back();
+    end
+  endtask
+
+  task automatic pass();
+    $display("bench: %0d checks, %0d of results, %0d programs, %0d resets, %0d requests",
+             checks, result_checks, programs_run, resets_done, accepted_count);
+    $display("bench: %0d requests answered ABORT, %0d served after waiting across a core reset", aborts, waited);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   // traffic
   initial begin
     int status, seed, rounds;
+    int skews [4];
     real period;
     logic [31:0] value;
 
@@ -701,10 +991,15 @@ module vu_tb
     if ($value$plusargs("host_period_ns=%f", period)) host_half = int'(period * 500.0);
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("only=%s", only)) only = "";
+    if (!(only inside {"", "directed", "host_reset_in_flight", "core_reset_before_edge", "core_reset_pulse",
+                       "core_reset_in_write_back"}))
+      fail($sformatf("unknown case %s", only));
     if ($test$plusargs("trace")) begin
       $dumpfile("vu_tb.vcd");
       $dumpvars(0, vu_tb);
     end
+    skews = '{-host_half / 2, -1, 1, host_half / 2};
     $display("bench: LANES=%0d W=%0d REGS=%0d BANKS=%0d clk_sel=%0d core_half=%0d host_half=%0d",
              LANES, W, REGS, BANKS, clk_sel, core_half, host_half);
 
@@ -713,7 +1008,8 @@ module vu_tb
     programs_run   = 0;
     resets_done    = 0;
     accepted_count = 0;
-    core_reset_accepts = 0;
+    aborts         = 0;
+    waited         = 0;
     for (int i = 0; i < REGS; i++) rf_known[i] = 1'b0;
     for (int i = 0; i < PROG_DEPTH; i++) prog_known[i] = 1'b0;
     for (int b = 0; b < BANKS; b++)
@@ -730,6 +1026,7 @@ module vu_tb
     host_req_addr  = '0;
     host_req_data  = '0;
     host_rsp_ready = 1'b0;
+    hold_responses = 1'b0;
     // The resets start high and fall a picosecond later, since a reset that is low
     // from time zero has no falling edge in a two-state simulator. From a random
     // start a netlist's synchronized resets can still be low from time zero, and
@@ -739,6 +1036,7 @@ module vu_tb
     core_rst_n     = 1'b1;
     host_rst_n     = 1'b1;
     #1;
+    core_reset_time = $realtime;
     core_rst_n     = 1'b0;
     host_rst_n     = 1'b0;
     #(7 * host_half + 12);
@@ -749,9 +1047,15 @@ module vu_tb
     host_rst_n = 1'b1;
 
     // first access right after reset
+    phase = "traffic";
     @(posedge host_clk);
     read_status(value);
     if (value !== 32'd0) fail($sformatf("status %h after reset, expected 0", value));
+
+    if (only != "") begin
+      directed_resets();
+      pass();
+    end
 
     // register file, program memory and banks
     for (int i = 0; i < REGS; i++) rf_write(i, $urandom);
@@ -810,15 +1114,18 @@ module vu_tb
 
     // core reset with the port idle, with an access offered in it, then at the
     // acceptance edge and around it
+    phase = "core reset with an access offered";
     core_reset_idle();
     for (int offset = 0; offset < 4; offset++)
       for (int write = 0; write < 2; write++) core_reset_offer(offset, write[0], 1'b0);
     for (int write = 0; write < 2; write++) core_reset_offer(0, write[0], 1'b1);
-    for (int cycles = -2; cycles <= 5; cycles++)
-      for (int skew = -1; skew <= 1; skew++)
-        for (int kind = 0; kind < 4; kind++) core_reset_at_accept(cycles, skew, kind[0], kind[1]);
+    phase = "core reset near acceptance";
+    foreach (skews[s])
+      for (int cycles = -2; cycles <= 5; cycles++)
+        for (int kind = 0; kind < 4; kind++) core_reset_at_accept(cycles, skews[s], kind[0], kind[1]);
 
     // each domain reset alone, in mid-traffic
+    phase = "resets in mid-traffic";
     for (int round = 0; round < 2; round++) begin
       reset_during_write(1'b0);
       reset_during_write(1'b1);
@@ -830,7 +1137,10 @@ module vu_tb
       host_reset_during_program(40, 40);
     end
 
+    directed_resets();
+
     // traffic after the resets
+    phase = "traffic after the resets";
     fill_sources(200, 8);
     result_base = 60;
     random_program(200, 8);
@@ -838,12 +1148,9 @@ module vu_tb
     if (checks < 50) fail($sformatf("only %0d compared values", checks));
     if (result_checks < 8 * RESULT_BANKS) fail($sformatf("only %0d compared results", result_checks));
     if (accepted_count < 100) fail($sformatf("only %0d accepted requests", accepted_count));
-    if (core_reset_accepts == 0) fail("no request was accepted while the core logic was in reset");
-    $display("bench: %0d checks, %0d of results, %0d programs, %0d resets, %0d requests",
-             checks, result_checks, programs_run, resets_done, accepted_count);
-    $display("bench: %0d requests accepted while the core logic was in reset", core_reset_accepts);
-    $display("BENCH PASS");
-    $finish;
+    if (aborts == 0) fail("no request was answered ABORT");
+    if (waited == 0) fail("no request waited across a core reset");
+    pass();
   end
 
   // watchdog
