@@ -317,14 +317,15 @@ of ``core_rst_n`` therefore has a setup time against each rising edge of
 ``host_clk``, that delay plus the host's own requirement on
 ``host_req_ready`` (the output delay of the timing constraints, 40% of the
 host period). A request offered at a host edge that follows the assertion by
-more than the setup time is not accepted. In the reduced configuration after
-global placement (``flow/vu/flow.sh start`` with ``VU_SIZE=ci``), OpenSTA at
-the slow corner with preset and clear arcs enabled gives 336 ps for the
-delay, so the setup time is 936 ps at the 1,500 ps host period. An assertion
-at or after a rising edge meets the hold time, since the output delay's
-minimum is zero. The assertion must not fall inside the setup time of an
-edge at which ``host_req_valid`` is high, because the host and the port could
-then sample ready on opposite sides of the edge and disagree on the
+more than the setup time is not accepted. OpenSTA at the slow corner with
+preset and clear arcs enabled gives 336 ps for the delay in the reduced
+configuration after global placement (``flow/vu/flow.sh start`` with
+``VU_SIZE=ci``) and 372 ps in the routed full configuration with sign-off's
+parasitics, so the setup time is 972 ps at the 1,500 ps host period. An
+assertion at or after a rising edge meets the hold time, since the output
+delay's minimum is zero. The assertion must not fall inside the setup time
+of an edge at which ``host_req_valid`` is high, because the host and the port
+could then sample ready on opposite sides of the edge and disagree on the
 acceptance. A reset controller that asserts ``core_rst_n`` from a register on
 ``host_clk``, or only while no request is offered, meets this.
 

@@ -32,14 +32,14 @@ the engine and then runs, in this order:
 
 | step | what it shows |
 |---|---|
-| `tb/vu/run.sh build/ci-bench reduced` | the reduced vu passes its self-checking bench, with each reset alone in mid-traffic |
+| `tb/vu/run.sh build/ci-bench reduced` | the reduced vu passes its self-checking bench, with each reset alone in mid-traffic, and the directed cases of the host port's resets and of a core reset during write-back at four more clock settings |
 | `tb/lsu/run.sh build/ci-lsu-bench reduced` | the reduced lsu passes its self-checking bench at both positions of the forwarding register, with the order models' counterexamples and resets in mid-traffic |
 | `flow/vu/ci.sh` | the reduced vu through synthesis and global placement, and its constraints by `signoff run --early` |
-| `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
+| `flow/vu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site (`sdp::integrity -check` fails below a share of 1 or with no array cell), no overflow |
 | `flow/lsu/ci.sh` | the reduced lsu through synthesis and global placement on the first netlist's die, positive estimated setup slack at both corners, and its constraints by `signoff run --early` |
-| `flow/lsu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site, no overflow |
+| `flow/lsu/ci_sdp.sh` | sdp on that start, then the stock flow with the legalization guard through detailed placement, clock tree and global routing: legal placement, every array cell on its site (`sdp::integrity -check`), no overflow |
 | `faults/run.sh` | each planted fault of `faults/faults.tsv` is caught by its check, two of them in the lsu's constraints |
-| `make test` | the 142 CTest tests |
+| `make test` | the 145 CTest tests |
 
 A clean CI run on this machine, from a fresh clone with an empty HOME, took 10 to 34 minutes, longest beside full-size runs: 650 s at commit `9fd5e6a` beside four full-size runs, 576 s at `65c454e`, 788 s at `5962477` beside two full-size starts, 811 s at `8dc77e2` beside eight full-size runs, and 2,030 s at `f03ae4b` (139 tests, the reduced lsu through the tool for the first time) beside five full-size judges and one route.
 
@@ -104,7 +104,14 @@ write_db 3_3_place_gp_sdp.odb
 
 ## Status
 
-Figures come from the commits and runs named in `runs/`. The full-size
+Figures come from the commits and runs named in `runs/`. The vu's RTL
+changed at `b5f8da5` (host port resets and the sequencer's reset), so the
+vu's present figures come from a third start, built and routed with the
+files of `b5f8da5` and judged with the judge of `ddbb532`
+(`runs/vu-start-3.md`); the vu figures of the releases and of every other
+vu record belong to the first and second starts. From `ddbb532` on,
+sign-off holds the lsu's SRAM read data pins to their own 0.064 pF and
+`make lsu-judge` checks their loads (known issue 31). The full-size
 figures of the second start were made with the tool and flow of commit
 `07fa00d`, the 1250 ps clock files of `022c11c` and the judge of `d7c906d`;
 the 118 tests passed in CI at `65c454e` and at `9fd5e6a`. The scatter runs,
@@ -143,15 +150,15 @@ and every full-size run of the first release from a clean clone of release
 | specification (`doc/spec.rst`), user guide (`doc/guide.rst`) and review table (`doc/design_review.rst`) | written; every review finding names its test or run |
 | engine: site model, extraction, arrays derived from global placement (ordered assignment, folding across cuts, strips, mirrored lanes, packed shape), grid arrays, ranking, session | built, tested on small cases, run on the full vu |
 | front end: snapshot, incremental trial timing, trials one at a time, confirmation on a scratch route or tree, outputs, replay, guard with tight regions, integrity | built, tested on small cases, run on the full vu, and on small IHP SG13G2 cases |
-| tests | 142 CTest tests; `lsu_judge_redo` is new and fails on the `flow/lsu/lsu.mk` of `832d19d` (6 of its 9 steps: a killed check there counts as judged); all 142 passed in a clean CI run at `30d742d` (6 planted faults caught; 1,205 s beside four lsu judges); 141 before it, of which `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
+| tests | 145 CTest tests, all passing in a local run at `35d49f4`; `dout_load` and `lsu_judge_loads` are new and fail on the judge and `flow/lsu/lsu.mk` of `8b638bf` (no check of the SRAM read data load), `integrity_check_sram1` is new and fails on the front end of `ddbb532` (no `sdp::integrity -check`); 142 before them, of which `lsu_judge_redo` is new and fails on the `flow/lsu/lsu.mk` of `832d19d` (6 of its 9 steps: a killed check there counts as judged); all 142 passed in a clean CI run at `30d742d` (6 planted faults caught; 1,205 s beside four lsu judges); 141 before it, of which `release_arrays_sram1` is new and fails on the front end of `9ecf0f1`, which has no `sdp::release_arrays`, and on ten faulty copies of the command and its hook; all 141 passed in clean CI runs at `e319454` and `aaa79c7` (6 planted faults caught; 1,887 s and 1,375 s beside the release run); `shift_regions_sram1` fails on the scatter edit of `e54c826`; all 140 passed in clean CI runs at `8c00a7e` and `c4ccb74` (6 planted faults caught; 3,783 s and 1,692 s beside full-size routes and judges), 139 at `f03ae4b`, 138 at `5962477` and `8dc77e2` (`setup_target_*`, `noedit_*` new since release 1.0); 118 passed in CI at `65c454e` and `9fd5e6a` |
 | planted faults | six (engine twice, front end, vu constraints, lsu constraints twice); F5 and F6 were run alone and caught by the reduced lsu's slack check, which `signoff --early` alone would not have done |
-| vu test block, bench and block specification | built; the host port sees the core reset asynchronously |
+| vu test block, bench and block specification | built. Since `b5f8da5` the host port refuses a request at every host edge more than the setup time after a core reset is asserted, in either phase of `host_clk` (known issue 8), answers ABORT only to a request accepted before the assertion, lets a request standing at a host reset finish in the core, and the sequencer takes its reset at a core clock edge, so that write-back moves no SRAM input apart from its enable. The bench's directed cases for these (`host_reset_in_flight`, `core_reset_before_edge`, `core_reset_pulse`, `core_reset_in_write_back`) fail on the RTL of `7f2bd19` and pass on `b5f8da5`'s in both configurations; the full third start's synthesized netlist passed `tb/vu/gate.sh` |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
-| full vu start | second start frozen at a 1250 ps core clock, sha256 `66601c69...438c`, func slow-corner WNS -137.3 ps and TNS -8,599.9 ps at placement (`runs/vu-start-2.md`); the clock was moved from 1150 ps (`runs/vu-clock-2.md`) |
-| full vu baseline and noise | default, margin and rebuffer routed and judged (`runs/vu-baseline-2.md`). The default is the baseline: func slow-corner WNS -113.48 ps (9.1% of the period), TNS -3,157.2 ps, no DRC violation, clock slew 32.1 ps. Treeonly was first routed in the release run (WNS -130.38 ps, TNS -4,031.8 ps, worse than the default). sdp with nothing selected reproduces every routed digest; the rerun reproduces the final DEF, the netlist and every judged figure, and a run with three threads in place of two does the same (`runs/release-1.0.md`) |
-| sdp on the full vu | on the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
-| scatter and clock paths on the full vu | the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
-| first-release bars on the full vu | setup TNS and WNS missed (the tool's routed result is the baseline); legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed. Against the better reference, the legalized control (TNS -2,798.9 ps, WNS -97.67 ps, routed again with equal figures), the TNS bar is -1,865.9 ps; the arrays' gain is zero and the legalization's 358.3 ps (`runs/vu-handoff.md`) |
+| full vu start | third start, with the RTL of `b5f8da5`, at the same 1250 ps core clock: sha256 `270cf418...5d48`, 44,999 cells after synthesis, func slow-corner WNS -144.4 ps and TNS -13,038.2 ps at placement (`runs/vu-start-3.md`). The second start (`66601c69...438c`, RTL before `b5f8da5`, `runs/vu-start-2.md`) read -137.3 ps and -8,599.9 ps; the clock was moved to 1250 ps from 1150 ps on it (`runs/vu-clock-2.md`) |
+| full vu baseline and noise | third start: default routed and judged at WNS -97.22 ps (7.8% of the period, inside the clock window) and TNS -1,232.8 ps with no DRC violation, no hold, slew or capacitance violation, and equivalence passing; the legalized control at -81.89 ps and -914.7 ps (`runs/vu-start-3.md`). The margin, treeonly and rebuffer configurations were not yet judged on it, so the default stands as the baseline only among the judged runs (known issue 32). The rerun and the tool with nothing selected were not made on the third start. On the second start: the default was the baseline at -113.48 ps and -3,157.2 ps (`runs/vu-baseline-2.md`), treeonly read -130.38 ps and -4,031.8 ps, and the rerun and the tool with nothing selected reproduced the default's final DEF, netlist and every judged figure (`runs/release-1.0.md`) |
+| sdp on the full vu | on the third start the tool made no trial: the derived arrays of the eight source-bank read lanes came out 1.10 to 1.37 times their global-placement wire, above the limit of 1.10, so it handed back the start file and its routed run has the default's final DEF and netlist (`runs/vu-start-3.md`). On the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
+| scatter and clock paths on the full vu | made on the second start only: the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
+| first-release bars on the full vu | third start: setup TNS and WNS missed, since the tool changed nothing: -1,232.8 ps and -97.22 ps against a TNS bar of -609.8 ps (two thirds of the legalized control's -914.7 ps) and the control's WNS of -81.89 ps; the compare step gives the legalization's gain as 318.1 ps of TNS and the arrays' as none. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed (`runs/vu-start-3.md`). On the second start the same bars were missed the same way against the control's -2,798.9 ps and -97.67 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), `handoff_legalize` (R23) with `improve_placement` held to the stock limit of 5 sites and 1 row, `setup_target_fraction` for a start that meets timing at placement, and the start file handed back byte for byte when nothing changed, each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`, `setup_target_*`, `noedit_*`). The default of `handoff_legalize` stays 0, decided from routed samples of both settings on both blocks (`runs/lsu-handoff.md`) |
 | lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
 | lsu flow, clock and baseline | `flow/lsu` routes the first netlist with no router violation, DRC marker or overflow, and equivalence passing; its synthesis gives 32,056 cells without buffers (known issue 14). The clock is 9.3 ns, where the default run read WNS -0.787 ns, 8.5% of the period (`runs/lsu-clock.md`); the start is `6b154c4b...a92e` (`runs/lsu-start.md`). Of the four stock configurations, rebuffer is the baseline: func slow-corner TNS -28,257.7 ps and WNS -660.38 ps, with hold, DRC, overflow and equivalence passing and three SRAM `A_DIN` pins over the slew limit; default, margin and treeonly read -40,996.0, -31,623.5 and -49,958.8 ps (`runs/lsu-baseline.md`). The rerun gives the baseline's final DEF and netlist and its figures; the tool with no trial hands back the start file. The legalized control routed at -65,691.4 ps and WNS -1,021.91 ps. The placement bound equals the whole TNS, since every failing path's wire delay exceeds its slack |
@@ -189,8 +196,11 @@ its test). It rebuilt both starts and all 22 runs of both netlists with
 the recorded digests and judged each with the recorded figures, but for
 the drop's tool run and two of its scatter runs, first made there through
 the fixed route and final stages (`runs/release-2.0.md`). The commits
-after it change the run records, this README and, at `2ad4a80`, the lsu
-flow's antenna diodes at the SRAM inputs (known issue 28).
+after it change the run records, this README, at `2ad4a80` the lsu flow's
+antenna diodes at the SRAM inputs (known issue 28), at `b5f8da5` the vu's
+host port and sequencer reset with their bench cases, at `ddbb532` the lsu's
+sign-off limit on the SRAM read data pins and its load check (known issue
+31), and at `77919f2` the CI steps' integrity check.
 
 The bars of both releases, each judged against the better of the baseline
 and the legalized control, on the slow corner of the func mode:
@@ -204,6 +214,13 @@ and the legalized control, on the slow corner of the func mode:
 The baseline's clock window (routed slow-corner WNS within 5 to 10% of the
 period) is met on the vu (9.1%) and the lsu's first netlist (7.1%) and
 missed on the drop (11.3%, known issue 29).
+
+These are release 2.0's figures. The vu's were made on the second start,
+before the RTL change of `b5f8da5`; on the third start the same bars are
+missed against the legalized control's -914.7 ps and -81.89 ps, with the
+default run at -1,232.8 ps and -97.22 ps (7.8% of the period, inside the
+clock window; `runs/vu-start-3.md`). The lsu's were judged with sign-off's
+0.6 pF limit on the SRAM read data pins (known issue 31).
 
 ## Known issues
 
@@ -266,7 +283,13 @@ not yet built.
    still the baseline's; the cause is that global placement already packs the
    datapaths to their density limit, so that arrays, compaction and register
    moves each add wire, and half of the remaining TNS is the derated clock
-   tree, which placement does not reach on this block.
+   tree, which placement does not reach on this block. The figures above come
+   from the first and second starts. On the third start (`b5f8da5`,
+   `runs/vu-start-3.md`) the tool again made no trial, since the derived
+   arrays of the eight source-bank read lanes came out 1.10 to 1.37 times
+   their global wire, so its routed run is the default's (-1,232.8 ps, -97.22
+   ps), and the legalized control routed 318.1 ps of TNS and 15.3 ps of WNS
+   better, against a TNS bar of -609.8 ps.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
@@ -312,13 +335,18 @@ not yet built.
    tests (`array_*_mult16`) depend on global placement choosing a cluster.
 7. The reduced vu meets its relaxed clock, so its CI configuration
    (`flow/vu/sdp-ci.cfg`) sets `candidate_fraction 1`.
-8. The vu host port can still accept a request at the first rising host edge
-   after `core_rst_n` asserts while `host_clk` is low; that request is
-   answered ABORT. A core reset asserted while `host_clk` is high drops
-   `host_req_ready` through an asynchronous clear that the constraints do not
-   time (439 ps of a 750 ps half cycle in the placed reduced configuration,
-   below the 40% output budget), and the host clock is used in a reset path
-   (`doc/vu.rst`, Core reset seen from the host).
+8. The assertion of the vu's `core_rst_n` has a setup time against each
+   rising edge of `host_clk` (`doc/vu.rst`, Core reset seen from the host):
+   the clear path to `host_req_ready` plus the host's output delay of 40% of
+   the period, 972 ps at the 1,500 ps host period. OpenSTA with preset and
+   clear arcs gives the path 336 ps at the slow corner in the placed reduced
+   configuration and 372 ps in the third start's routed default run with
+   sign-off's parasitics (`runs/vu-start-3.md`). An assertion inside the
+   setup time at an edge where a request is offered can be sampled
+   differently by the host and the port, so the system's reset controller
+   must keep it out, and the setup time exceeds half the host period. The
+   path starts at an asynchronous clear, which the constraints do not time,
+   so no sign-off check holds it.
 9. Gate-level simulation of the vu uses cell models that Yosys writes from the
    kit's Liberty (`tb/vu/gate.sh`) and is not in CI. The test blocks are held
    to a smoke test, not to coverage or mutants.
@@ -621,3 +649,21 @@ not yet built.
     ns of TNS worse than when finished by hand, with integrity 1.0000
     (`runs/release-2.0.md`). No test in CI reaches detailed routing or fill
     cells with a kept array.
+31. Until `ddbb532`, sign-off held the lsu's SRAM read data pins (`A_DOUT`)
+    to the SDC's design-wide limit of 0.6 pF, since the sign-off files listed
+    them as macro pins, in place of their own 0.064 pF, the last load of their
+    delay tables. Sign-off now reads their own limit, and `make lsu-judge`
+    also checks every `A_DOUT` load at the slow and fast corners with
+    sign-off's parasitics (`flow/lsu/dout_load.tcl`, tests `dout_load` and
+    `lsu_judge_loads`). Every lsu figure recorded before that commit, release
+    2.0's included, was judged with the 0.6 pF limit on those pins.
+
+32. On the vu's third start only the default run, the legalized control and
+    the tool's run have been routed and judged. The margin, treeonly and
+    rebuffer configurations were still routing, so the baseline is chosen from
+    the default alone. The unedited rerun, the tool with nothing selected, the
+    placement bound, the spread runs, the clock paths and the compaction and
+    launch probes were not made on it, so their figures and the conclusions
+    drawn from them in known issue 1 belong to the second start, whose RTL
+    differs in the host port and the sequencer's reset. `make vu-all` makes
+    all of them from committed files.

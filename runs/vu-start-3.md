@@ -1,0 +1,123 @@
+# vu: third start, with the mended host port and sequencer reset
+
+The RTL of commit `b5f8da5` changes the vu's host port (ready falls at once at
+a core reset, a host reset lets a standing request finish) and resets the
+sequencer at a core clock edge (`doc/vu.rst`, Resets). The synthesized
+netlist therefore differs from the second start's, and `make vu-start`
+rebuilt the start with the clocks unchanged (1250 ps core, 1500 ps host) and
+the flow files of `b5f8da5` (`build/vu3/start`, seven threads):
+
+```
+270cf418ac1565623ee91fdc0d9c31ef6610d5631434b1f4e7662b06c3d15d48  3_3_place_gp.odb
+```
+
+| figure | second start (`66601c69...438c`) | third start |
+|---|---|---|
+| cells after synthesis, with the twelve SRAMs (`synth_stat.txt`) | 44,915 | 44,999 |
+| logic cells at the start | 49,326 | 49,225 |
+| cell area at the start, um2 | 5,884.6 | 5,870.8 |
+| utilization at the start | 68.8% | 68.5% |
+| func slow WNS / TNS at placement, ps | -137.3 / -8,599.9 | -144.4 / -13,038.2 |
+| func fast WNS, ps | 514.0 | 512.9 |
+| hostclk slow WNS, ps | 112.7 | 105.6 |
+| hold WNS slow / fast, ps | 41.5 / 12.8 | 46.5 / 16.2 |
+
+`tb/vu/gate.sh` on the third start's synthesized netlist
+(`1_2_yosys.v`, full configuration) ended in `GATE PASS`: the four clock
+settings of `tb/vu/run.sh`, each from three random starting states and from
+all ones.
+
+## The tool
+
+`flow/vu/sdp.cfg` on the start took 170.1 s and made no trial. The eight
+source-bank read lanes are the candidates (WNS -62.1 to -144.4 ps at
+placement), and their derived arrays came out 1.10 to 1.37 times their
+global-placement wire, the other datapaths' 1.38 to 3.40 times, all above the
+limit of 1 + `wire_share` (1.10):
+
+```
+final timing against the start, placement parasitics
+  no array kept, the start stands
+run_sdp: the design is unchanged, so the result is a copy of the start database
+```
+
+## Routed runs
+
+The runs started at `b5f8da5`. The front end's `sdp::integrity -check`
+(`77919f2`) came into the checkout while the tool's run was routing and
+changes no step of it, and the judge of `ddbb532` judged them, whose change
+runs only for the lsu. Each run was routed with `NUM_CORES=4` and judged by
+`make vu-judge`
+(func mode, slow corner; failing endpoints from sign-off's summary line).
+The default run took 18 minutes in clock tree synthesis, 63 in global
+routing (most of it in the repair after it) and 95 in detailed routing, with
+three routes side by side.
+
+| run | WNS, ps | TNS, ps | failing endpoints | cell area, um2 | wire, um | clock slew, ps |
+|---|---|---|---|---|---|---|
+| default | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
+| legalized control | -81.89 | -914.7 | 33 | 6,067.1 | 202,211 | 29.7 |
+| the tool (`flow/vu/sdp.cfg`) | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
+
+Every run has no DRC violation, no router violation and no overflow, passes
+equivalence, placement and the electrical checks, and has no hold, slew or
+capacitance violation at either corner. The tool's run has the default's
+final DEF and netlist, byte for byte, and integrity reads no array cell.
+
+```
+fail setup/func/SS: -0.097224 ns (at least 0), g_lane[0].u_lane.a[4]$_DFF_P_/Q to g_lane[0].u_lane.product[43]$_DFF_P_/D; 47 of 3109 endpoints miss, by 1.233 ns in all
+fail setup/func/SS: -0.081893 ns (at least 0), g_lane[0].u_lane.b[3]$_DFF_P_/Q to g_lane[0].u_lane.product[42]$_DFF_P_/D; 33 of 3109 endpoints miss, by 0.9147 ns in all
+```
+
+The margin, treeonly and rebuffer configurations were still routing when
+this record was written, so the default stands as the baseline among the
+judged runs only.
+
+`make vu-compare A=default B=sdp CONTROL=legal-control`:
+
+```
+bar                                            baseline      candidate                  limit  verdict
+setup TNS func, ps                              -1232.8        -1232.8    >= -609.8 (control)  MISS
+setup WNS func, ps                                -97.2          -97.2     >= -81.9 (control)  MISS
+placement legal                                    pass           pass                   pass  pass
+DRC rules the baseline lacks                          -              0                      0  pass
+equivalence proved                                 pass           pass                   pass  pass
+cell area, um2                                   6059.6         6059.6  within 1%, now +0.00%  pass
+
+gain, ps                                   legalization         arrays          total
+setup TNS func                                    318.1         -318.1            0.0
+setup WNS func                                     15.3          -15.3            0.0
+```
+
+As on the second start, the legalized control routes better than the
+stock flow (318.1 ps of TNS and 15.3 ps of WNS here, 358.3 and 15.8 ps there),
+and the tool keeps nothing, so its run is the baseline's and both setup
+bars are missed.
+
+## Host port reset path
+
+OpenSTA on the default run's `6_final.odb` with sign-off's slow-corner SPEF
+(`judge/timing/parasitics/SS.spef`), `func.sdc` and preset and clear arcs
+enabled gives the path from `core_rst_n` through the clear of
+`u_host.u_core_reset` and the ready gate to the falling `host_req_ready` as
+371.5 ps; the path through `u_host.u_acknowledge`'s set takes 518.1 ps, but
+ready has fallen by then. In the placed reduced configuration the same path
+reads 336 ps.
+
+## Not made
+
+The unedited rerun, the tool with nothing selected, the placement bound, the
+spread runs, the clock paths and the compaction and launch probes were not
+made on the third start; their records (`vu-baseline-2.md`, `vu-bound-2.md`,
+`vu-spread.md`, `vu-clock-paths.md`, `vu-compact-probe.md`,
+`vu-launch-probe.md`) hold for the second start only. `make vu-all` makes all
+of them.
+
+## Memory
+
+Three detailed routers side by side take 12.1 to 12.6 GB each. The
+treeonly run reached detailed routing beside them and the kernel's
+out-of-memory handler killed its router (8.8 GB); it was routed again from
+its global routing stamp, and a script outside the repository then held any
+fourth router with `SIGSTOP` until one of three ended. The same handler
+killed the judge of the lsu's first netlist, which ran beside them.
