@@ -36,7 +36,7 @@ run has not landed says so.
        unresized array cells around each detailed placement, puts resized
        cells and new buffers on array nets on free runs of the region, and
        releases a cell that no run holds.
-     - ``guard_array_sram1``, ``guard_adopt_*``, ``guard_core_edge_sram1``, ``release_arrays_sram1``, ``region_rules_sram1``, ``guard_baseline_mac8``, ``run_checks_sram1``; ``flow/vu/ci_sdp.sh`` and ``flow/lsu/ci_sdp.sh`` in CI (array integrity after global routing); the full vu run with integrity 1.0 after detailed placement, global routing and routing, and the nothing-selected run, which gives the baseline's routed digests with the guard installed (``runs/sdp-vu-routed.md``)
+     - ``guard_array_sram1``, ``guard_adopt_*``, ``guard_core_edge_sram1``, ``release_arrays_sram1``, ``integrity_check_sram1``, ``region_rules_sram1``, ``guard_baseline_mac8``, ``run_checks_sram1``; ``flow/vu/ci_sdp.sh`` and ``flow/lsu/ci_sdp.sh`` in CI (array integrity after global routing, failing below a share of 1 or with no array cell); the full vu run with integrity 1.0 after detailed placement, global routing and routing, and the nothing-selected run, which gives the baseline's routed digests with the guard installed (``runs/sdp-vu-routed.md``)
    * - R3
      - An array that shortens a short path by a few ps is undone because
        fast-corner hold slack falls below the start.

@@ -303,13 +303,13 @@ reset and has seen the request level low. ``u_core_up`` shows at R2 a sample
 taken at R1, after the release, so ready cannot rise on a value of ``armed``
 from before the reset.
 
-A request accepted before the assertion whose acknowledge the port has not
-yet seen is answered ABORT at the first host edge after it. The request level
+A request accepted before the assertion whose acknowledge the port has not yet
+seen is answered ABORT at the first host edge after it. The request level
 falls at the assertion and ``u_request`` is reset to 1, so the core arms only
-after it has seen the level low and never takes that request after the reset. An ABORT
-request may have taken effect before the reset, never after it, and ABORT
-goes to no other request. Every accepted request gets exactly one response,
-and no response is offered without an accepted request.
+after it has seen the level low and never takes that request after the reset.
+An ABORT request may have taken effect before the reset, never after it, and
+ABORT goes to no other request. Every accepted request gets exactly one
+response, and no response is offered without an accepted request.
 
 Ready falls one path delay after ``core_rst_n``, through the asynchronous
 clear of ``u_host.u_core_reset`` and the ready gate to the pin. The assertion
