@@ -155,7 +155,7 @@ and every full-size run of the first release from a clean clone of release
 | vu test block, bench and block specification | built. Since `b5f8da5` the host port refuses a request at every host edge more than the setup time after a core reset is asserted, in either phase of `host_clk` (known issue 8), answers ABORT only to a request accepted before the assertion, lets a request standing at a host reset finish in the core, and the sequencer takes its reset at a core clock edge, so that write-back moves no SRAM input apart from its enable. The bench's directed cases for these (`host_reset_in_flight`, `core_reset_before_edge`, `core_reset_pulse`, `core_reset_in_write_back`) fail on the RTL of `7f2bd19` and pass on `b5f8da5`'s in both configurations; the full third start's synthesized netlist passed `tb/vu/gate.sh` |
 | reduced vu in CI | through sdp, legalization with the guard, tree and global routing, with every array cell on its site and no overflow |
 | full vu start | third start, with the RTL of `b5f8da5`, at the same 1250 ps core clock: sha256 `270cf418...5d48`, 44,999 cells after synthesis, func slow-corner WNS -144.4 ps and TNS -13,038.2 ps at placement (`runs/vu-start-3.md`). The second start (`66601c69...438c`, RTL before `b5f8da5`, `runs/vu-start-2.md`) read -137.3 ps and -8,599.9 ps; the clock was moved to 1250 ps from 1150 ps on it (`runs/vu-clock-2.md`) |
-| full vu baseline and noise | third start: default routed and judged at WNS -97.22 ps (7.8% of the period, inside the clock window) and TNS -1,232.8 ps with no DRC violation, no hold, slew or capacitance violation, and equivalence passing; the legalized control at -81.89 ps and -914.7 ps (`runs/vu-start-3.md`). The margin, treeonly and rebuffer configurations were not yet judged on it, so the default stands as the baseline only among the judged runs (known issue 32). The rerun and the tool with nothing selected were not made on the third start. On the second start: the default was the baseline at -113.48 ps and -3,157.2 ps (`runs/vu-baseline-2.md`), treeonly read -130.38 ps and -4,031.8 ps, and the rerun and the tool with nothing selected reproduced the default's final DEF, netlist and every judged figure (`runs/release-1.0.md`) |
+| full vu baseline and noise | third start: default routed and judged at WNS -97.22 ps (7.8% of the period, inside the clock window) and TNS -1,232.8 ps with no DRC violation, no hold, slew or capacitance violation, and equivalence passing; the legalized control at -81.89 ps and -914.7 ps (`runs/vu-start-3.md`). Treeonly read -116.79 ps and -2,950.1 ps and rebuffer -152.76 ps and -3,796.0 ps, so the default stands as the baseline among three of the four configurations; margin was not judged yet (known issue 32). The rerun and the tool with nothing selected were not made on the third start. On the second start: the default was the baseline at -113.48 ps and -3,157.2 ps (`runs/vu-baseline-2.md`), treeonly read -130.38 ps and -4,031.8 ps, and the rerun and the tool with nothing selected reproduced the default's final DEF, netlist and every judged figure (`runs/release-1.0.md`) |
 | sdp on the full vu | on the third start the tool made no trial: the derived arrays of the eight source-bank read lanes came out 1.10 to 1.37 times their global-placement wire, above the limit of 1.10, so it handed back the start file and its routed run has the default's final DEF and netlist (`runs/vu-start-3.md`). On the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
 | scatter and clock paths on the full vu | made on the second start only: the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | third start: setup TNS and WNS missed, since the tool changed nothing: -1,232.8 ps and -97.22 ps against a TNS bar of -609.8 ps (two thirds of the legalized control's -914.7 ps) and the control's WNS of -81.89 ps; the compare step gives the legalization's gain as 318.1 ps of TNS and the arrays' as none. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed (`runs/vu-start-3.md`). On the second start the same bars were missed the same way against the control's -2,798.9 ps and -97.67 ps (`runs/vu-handoff.md`) |
@@ -658,10 +658,12 @@ not yet built.
     `lsu_judge_loads`). Every lsu figure recorded before that commit, release
     2.0's included, was judged with the 0.6 pF limit on those pins.
 
-32. On the vu's third start only the default run, the legalized control and
-    the tool's run have been routed and judged. The margin, treeonly and
-    rebuffer configurations were still routing, so the baseline is chosen from
-    the default alone. The unedited rerun, the tool with nothing selected, the
+32. On the vu's third start the default, treeonly and rebuffer runs, the
+    legalized control and the tool's run have been routed and judged. The
+    margin configuration was still in detailed routing, so the baseline is
+    chosen from three of the four stock configurations (on the second start
+    margin read 3.87 ps of WNS better than the default and 207.1 ps of TNS
+    worse). The unedited rerun, the tool with nothing selected, the
     placement bound, the spread runs, the clock paths and the compaction and
     launch probes were not made on it, so their figures and the conclusions
     drawn from them in known issue 1 belong to the second start, whose RTL

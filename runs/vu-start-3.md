@@ -58,6 +58,8 @@ three routes side by side.
 | default | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
 | legalized control | -81.89 | -914.7 | 33 | 6,067.1 | 202,211 | 29.7 |
 | the tool (`flow/vu/sdp.cfg`) | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
+| treeonly | -116.79 | -2,950.1 | 98 | 5,986.4 | 198,598 | 32.1 |
+| rebuffer | -152.76 | -3,796.0 | 70 | 6,096.8 | 201,742 | 31.5 |
 
 Every run has no DRC violation, no router violation and no overflow, passes
 equivalence, placement and the electrical checks, and has no hold, slew or
@@ -69,9 +71,10 @@ fail setup/func/SS: -0.097224 ns (at least 0), g_lane[0].u_lane.a[4]$_DFF_P_/Q t
 fail setup/func/SS: -0.081893 ns (at least 0), g_lane[0].u_lane.b[3]$_DFF_P_/Q to g_lane[0].u_lane.product[42]$_DFF_P_/D; 33 of 3109 endpoints miss, by 0.9147 ns in all
 ```
 
-The margin, treeonly and rebuffer configurations were still routing when
-this record was written, so the default stands as the baseline among the
-judged runs only.
+Of the stock configurations judged, the default is the best by TNS and
+WNS, as on the second start, and stands as the baseline. The margin
+configuration was still in detailed routing when this record was written,
+so the baseline is chosen from three of the four.
 
 `make vu-compare A=default B=sdp CONTROL=legal-control`:
 
@@ -115,7 +118,9 @@ of them.
 
 ## Memory
 
-Three detailed routers side by side take 12.1 to 12.6 GB each. The
+The treeonly and rebuffer routes were made beside the margin route after the
+first three had ended. Three detailed routers side by side take 12.1 to
+12.6 GB each. The
 treeonly run reached detailed routing beside them and the kernel's
 out-of-memory handler killed its router (8.8 GB); it was routed again from
 its global routing stamp, and a script outside the repository then held any
