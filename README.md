@@ -656,7 +656,15 @@ not yet built.
     also checks every `A_DOUT` load at the slow and fast corners with
     sign-off's parasitics (`flow/lsu/dout_load.tcl`, tests `dout_load` and
     `lsu_judge_loads`). Every lsu figure recorded before that commit, release
-    2.0's included, was judged with the 0.6 pF limit on those pins.
+    2.0's included, was judged with the 0.6 pF limit on those pins. Only the
+    first netlist's baseline, rebuffer, was judged again with the new limit
+    (`runs/lsu-dout-load.md`): its figures are unchanged, but one read data
+    pin (`g_bank[2].u_sram/A_DOUT[16]`) carries 0.06454 pF at the slow
+    corner, so the project's check fails the run, while sign-off's own
+    capacitance check does not count that pin; the cause of the difference
+    was not traced. The baseline of the first netlist therefore misses the
+    capacitance limit on one SRAM pin by 0.5 fF, and the drop's runs were
+    not judged with it.
 
 32. On the vu's third start the default, treeonly and rebuffer runs, the
     legalized control and the tool's run have been routed and judged. The
