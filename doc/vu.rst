@@ -208,14 +208,15 @@ Each domain has its own reset input. A reset is asserted asynchronously and
 released through a two-stage synchronizer on the domain's own clock
 (``u_core_reset``, ``u_host_reset``), so the logic leaves reset at the second
 rising edge of its clock after the input rises. The sequencer takes a
-registered copy of the core domain's synchronized reset, so it enters reset at
-the first core clock edge after the assertion and leaves it one edge after the
+registered copy of the core domain's synchronized reset, so it stops at the
+second core clock edge after the assertion and leaves reset one edge after the
 rest of the core. The core reset has a second synchronizer on ``host_clk`` for
 the host port (``u_host.u_core_reset``). The clock must run for the release.
 At power-on both resets must be asserted together. Only control state has a
 reset. The register file, the program memory, the lane registers, the request
 and response data registers and the SRAMs keep their contents through any
-reset and are never written while their domain is in reset.
+reset and are never written while their domain is in reset, apart from the
+result banks by the write-back described below.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +239,8 @@ reset and are never written while their domain is in reset.
        accepted and not yet answered is answered ABORT, unless the port had
        already seen the core's answer. A response already waiting is still
        delivered.
-     - The sequencer stops at the next core clock edge, and the status word
-       reads zero. The result words of a program cut short and every
+     - The sequencer stops at the second core clock edge, and the status
+       word reads zero. The result words of a program cut short and every
        accumulator are undefined. The register file, program memory and banks
        keep every other word.
    * - both
@@ -260,8 +261,9 @@ A write to a bank or register file changes its enable, address and data only
 at core clock edges, with one exception: a core reset clears the enable of a
 host write at once, while its address and data, held by the host port, stay.
 Write-back is driven by the sequencer, which resets at a clock edge, so a
-core reset during write-back lets the write of that cycle complete at its own
-address and stops the next one.
+core reset during write-back lets write-back write the words of the first two
+core clock edges after the assertion, both among the results of the program
+cut short, and stops the next one.
 
 Core reset seen from the host
 -----------------------------
@@ -353,7 +355,8 @@ any count below.
    * - step
      - edge
    * - the core raises its acknowledge
-     - third core edge after acceptance, or the fourth for BANK_READ
+     - third core edge after acceptance, or the fourth for a BANK_READ answered
+       OK
    * - ``host_rsp_valid`` rises and the request level falls
      - third host edge after the acknowledge rises
    * - the core drops its acknowledge
