@@ -177,8 +177,10 @@ vu-scatter-%:
 # the start: the cells of the tool's candidate datapaths (SPREAD_PATHS of the
 # plan of the vu-tool-sdp run, its product and accumulator lanes) moved as a
 # whole by one site east or west or one row north on the start, left to the
-# flow's legalization, routed through the baseline's flow and judged
-SPREAD_PATHS ?= 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31
+# flow's legalization, routed through the baseline's flow and judged. The
+# numbers are the third start's: product lanes 73 to 80 and accumulator lanes
+# 83 to 90 of its plan (14 to 21 and 24 to 31 on the second start)
+SPREAD_PATHS ?= 73 74 75 76 77 78 79 80 83 84 85 86 87 88 89 90
 
 # vu-spread-legal-east and -west do the same, and legalize the shifted start
 # once with the flow's detailed placement steps before the flow, as the
@@ -224,11 +226,12 @@ vu-swing:
 	flow/vu/swing.sh $(or $(OUT),$(VU_BUILD)/swing/$(B)) $(VU_BUILD)/runs/$(A) $(VU_BUILD)/runs/$(B) $(REV)
 
 # compaction probe: the cells of the datapaths PROBE_PATHS of the packed run's
-# plan (the accumulator lanes of the second start) pulled in about their
-# median centre by the factor, the whole design made legal by the flow's
-# detailed placement, then routed through the baseline's flow and judged;
-# make vu-probe-0.8, and vu-probe-1.0 for the control that moves nothing
-PROBE_PATHS ?= 24 25 26 27 28 29 30 31
+# plan (its accumulator lanes, 83 to 90 on the third start and 24 to 31 on the
+# second) pulled in about their median centre by the factor, the whole design
+# made legal by the flow's detailed placement, then routed through the
+# baseline's flow and judged; make vu-probe-0.8, and vu-probe-1.0 for the
+# control that moves nothing
+PROBE_PATHS ?= 83 84 85 86 87 88 89 90
 # the slow corner's libraries as sdp.cfg names them; the shell expands FLOW_HOME
 PROBE_LIBS = $(shell sed -n 's/^corner slow slow //p' flow/vu/sdp.cfg)
 
@@ -252,7 +255,8 @@ vu-probe-%: vu-packed-route
 # plan gathered at their capture registers (flow/vu/launch_probe.tcl), left to
 # the flow's legalization, routed through the baseline's flow and judged;
 # make vu-launch-0.3 for a launch spread of 0.3 about the capture centre
-LAUNCH_PATHS ?= 14 15 16 17 18 19 20 21
+# (73 to 80 on the third start, 14 to 21 on the second)
+LAUNCH_PATHS ?= 73 74 75 76 77 78 79 80
 
 # make vu-launch-nearest moves each launch register onto its nearest capture
 # register instead
