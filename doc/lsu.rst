@@ -519,8 +519,8 @@ below, and fails when a default model gives a counterexample, when a fault
 variant passes or fails on another check, or when a run exceeds 300 s. The
 models are not part of CI.
 
-Size
-----
+Model size
+----------
 
 The models are built at the smallest size at which requests collide.
 
@@ -832,12 +832,17 @@ after ``rst_n`` rises, and the clock must run for the release.
      - while the internal reset is asserted
    * - ``req_ready``
      - low, and no group is taken
-   * - request, address, lane info, read data and response registers
+   * - valid bits of the request, address, bank access lane info, read
+       stage lane info and read data registers, and ``resp_valid``
      - cleared. Every request in flight is dropped and gets no response
+   * - the other fields of those registers, and ``resp_data``
+     - no reset. They keep their contents, which no valid bit marks
    * - store buffer
-     - emptied. Stores that have not drained are lost
-   * - bank access registers
-     - cleared, with men low
+     - emptied: the valid bits, the group's flags, head, tail and count
+       are cleared. Stores that have not drained are lost. The entries'
+       address, data and byte mask have no reset
+   * - bank access
+     - men, wen and ren cleared. Row, din and the bit mask have no reset
    * - ``rot``
      - 0
    * - SRAM
