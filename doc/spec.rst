@@ -1195,6 +1195,24 @@ positive where the later run is better:
 A control file that cannot be read, has unread figures or lacks a setup
 figure or its run name stops the compare with exit status 2.
 
+Judged counts
+-------------
+
+The judge times each mode at each corner in its own OpenROAD session on
+sign-off's layout, parasitics and Liberty (``flow/judge/timing.tcl``, with
+the files in ``JUDGE_ODB``, ``JUDGE_SPEF``, ``JUDGE_LIBS``, ``JUDGE_SDC`` read
+from ``JUDGE_ROOT``, and the figures written to ``JUDGE_OUT``). The slew and
+capacitance counts, ``slew_violations`` and ``capacitance_violations``, are
+the pins marked VIOLATED in OpenSTA's listing of every checked pin
+(``report_check_types`` without ``-violators``), which is kept beside the
+figures as ``.max_slew.rpt`` and ``.max_capacitance.rpt``. A pin counts at
+any negative slack. OpenSTA's own violation counts and its ``-violators``
+lists leave out a slack within 1e-15 of zero in SI units, so they miss a load
+up to 1 fF over its limit; sign-off's capacitance check reads those lists and
+misses the same pins. A listing line that does not parse, or a listing with
+no checked pin, stops the session with an error, so that the judge fails
+instead of reading a count of zero.
+
 Legalization guard
 ==================
 

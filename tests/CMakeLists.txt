@@ -113,6 +113,8 @@ sdp_test(lsu_judge_redo LABEL unit
 
 sdp_test(dout_load LABEL flow TIMEOUT 120
   COMMAND ${TESTS_DIR}/flow/dout_load.sh)
+sdp_test(judge_counts LABEL flow TIMEOUT 240
+  COMMAND ${TESTS_DIR}/flow/judge_counts.sh)
 sdp_test(lsu_judge_loads LABEL flow TIMEOUT 240
   COMMAND ${TESTS_DIR}/flow/lsu_judge_loads.sh)
 

@@ -49,15 +49,17 @@ foreach file {6_final.odb 6_final.gds 1_2_yosys.v} {
   }
 }
 # JUDGE_REDO names checks to run again in a judged run, whose other checks
-# and timing sessions are read as they stand; a check that the machine
-# killed is redone this way
+# are read as they stand; a check that the machine killed is redone this
+# way. The timing sessions and load checks are run again with timing, or
+# alone with the name sessions, and are otherwise read as they stand
 set redo [expr {[info exists env(JUDGE_REDO)] ? $env(JUDGE_REDO) : ""}]
 foreach check $redo {
-  if {$check ni $checks} {
-    puts stderr "judge: JUDGE_REDO names $check, not one of $checks"
+  if {$check ni $checks && $check ne "sessions"} {
+    puts stderr "judge: JUDGE_REDO names $check, not one of $checks or sessions"
     exit 1
   }
 }
+set sessions_again [expr {$redo eq "" || "timing" in $redo || "sessions" in $redo}]
 if {$redo eq ""} {
   file delete -force $out
 } elseif {![file isdirectory $out]} {
@@ -138,14 +140,14 @@ foreach mode $modes {
     if {$load_script ne "" && $mode eq [lindex $modes 0]} {
       set load $out/load.$role
       lappend loads $mode $role $load
-      if {$redo eq "" || ![file exists $load.status] || [string trim [slurp $load.status]] ne "0"} {
+      if {$sessions_again || ![file exists $load.status] || [string trim [slurp $load.status]] ne "0"} {
         file delete -force $load.status
         exec env JUDGE_ODB=$timing/layout/final.odb JUDGE_SPEF=$spef JUDGE_LIBS=[string map {\" {}} $libs] JUDGE_OUT=$load.txt \
           sh -c "openroad -no_init -no_splash -threads 1 -exit $load_script >$load.log 2>&1; echo \$? >$load.status" &
       }
     }
     set name $out/sta.$mode.$role
-    if {$redo ne "" && [file exists $name.status] && [string trim [slurp $name.status]] eq "0"} {
+    if {!$sessions_again && [file exists $name.status] && [string trim [slurp $name.status]] eq "0"} {
       lappend sessions $mode $role $name
       continue
     }

@@ -174,6 +174,7 @@ region left behind, a cell moved, an output file edited), as listed below.
 | judge_rules | sdp::judge_trial and sdp::judge_final on figure dictionaries | R3, R4 | a stand-in with 1 ps of WNS tolerance and one without the reserve rule |
 | lsu_judge_redo | `make lsu-judge` with a stub judge on a run made of placeholder files: a judged run is not judged again while its stamp is current; a check whose sign-off log says `exited with -9` leaves no verdict, the call fails and the next one runs that check alone again (`JUDGE_REDO`); `REDO` on a run without a current stamp is refused | R20 (lsu sign-off) | the `flow/lsu/lsu.mk` of commit 832d19d (6 of its 9 steps) |
 | dout_load | `flow/lsu/dout_load.tcl` on a small IHP SG13G2 case with one SRAM whose read data bit drives three buffers, near and about 1.3 mm away, with estimated and extracted parasitics: the worst `A_DOUT` load and the count over 0.064 pF at the slow and fast corners, equal to sign-off's own capacitance figure on the routed copy; an error and no figures with no SRAM, no read data bit read, no SPEF, a SPEF without the pin's net, or no Liberty for the cells or the SRAM | lsu sign-off, SRAM read data limit | copies of the check with a 0.6 pF limit, with the pin's own capacitance in place of the load, and each with one of its input checks removed |
+| judge_counts | `flow/judge/timing.tcl` on the far parasitics of the dout_load case, with the `A_DOUT` limit taken out of a copy of the SRAM's Liberty: a design capacitance limit 0.5 fF below the load of `A_DOUT[0]` gives `capacitance_violations` 1 with that pin alone marked VIOLATED in the listing (OpenSTA's own count, printed beside it, gives 0), 0.5 fF above gives 0 and 2 fF below gives 1; an error naming the limit and no count when no pin has a slew or capacitance limit, or no pin a capacitance limit, and a failure with no SPEF | judged counts | copies of the timing session that write `sta::max_capacitance_violation_count` as the capacitance count, with and without the listing, and one without its error for a listing with no checked pin |
 | lsu_judge_loads | `make lsu-judge` with the real judge and load check and stubs for sign-off and the timing sessions: the far load fails the judge with its figures written, the stamp marked missed and the run failing again while up to date; near loads pass; a SPEF without the read data net leaves no verdict and no stamp | lsu sign-off, SRAM read data limit | the `flow/judge/judge.tcl` and `flow/lsu/lsu.mk` of commit 8b638bf, a judge without its status 3, and an lsu-judge that writes no missed stamp |
 | sites_stock_asap7, sites_stock_ihp | the site model of a stock floorplan against the database: rows, parity, grid, one band over every row, taps where they stand and none on IHP, every power via that meets a row inside a via record, keep-outs by the rule | site model, R6 | tap masks removed (ASAP7), a tap mask added (IHP), band rows cut short, grid changed, a keep-out mask added, a via record deleted from the snapshot |
 | extract_adder | sum word in order, operands as words, every slice cell in the lowest bit of its datapath that its cone reaches | extraction | two sum bits swapped; slice bits moved; the design moved during sdp::extract; extraction.txt edited |
