@@ -18,6 +18,7 @@ grep -q '^\*D_NET dout\[1\] ' "$work/partial.spef" && ! grep -q '^\*D_NET dout\[
   { echo "FAIL: partial.spef was not cut"; exit 1; }
 
 failures=0
+source "$repo/tests/lib/steps.sh"
 check() {
   local name=$1 odb=$2 spef=$3 libs=$4
   rm -f "$work/$name.txt"
@@ -26,20 +27,6 @@ check() {
     openroad -no_init -no_splash -exit "$repo/flow/lsu/dout_load.tcl" >"$work/$name.log" 2>&1
   status=$?
   set -e
-}
-figure() {
-  awk -v key="$2" '$1 == key { print $2 }' "$work/$1.txt" 2>/dev/null || true
-}
-expect() {
-  local name=$1 result=$2
-  shift 2
-  if [[ $result == ok ]]; then
-    echo "ok   $name: $*"
-  else
-    echo "FAIL $name: $*"
-    tail -n 5 "$work/$name.log" 2>/dev/null | sed 's/^/    /'
-    failures=$((failures + 1))
-  fi
 }
 
 # estimated parasitics

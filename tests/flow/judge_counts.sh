@@ -10,20 +10,7 @@ sram=$lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 pin='g_bank[0].u_sram/A_DOUT[0]'
 
 failures=0
-expect() {
-  local name=$1 result=$2
-  shift 2
-  if [[ $result == ok ]]; then
-    echo "ok   $name: $*"
-  else
-    echo "FAIL $name: $*"
-    tail -n 5 "$work/$name.log" 2>/dev/null | sed 's/^/    /'
-    failures=$((failures + 1))
-  fi
-}
-figure() {
-  awk -v key="$2" '$1 == key { print $2 }' "$work/$1.txt" 2>/dev/null || true
-}
+source "$repo/tests/lib/steps.sh"
 constrain() {
   echo "create_clock -name clk -period 10 [get_ports clk]" >"$work/$1.sdc"
   if [[ -n ${2:-} ]]; then

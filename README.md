@@ -661,10 +661,25 @@ not yet built.
     (`runs/lsu-dout-load.md`): its figures are unchanged, but one read data
     pin (`g_bank[2].u_sram/A_DOUT[16]`) carries 0.06454 pF at the slow
     corner, so the project's check fails the run, while sign-off's own
-    capacitance check does not count that pin; the cause of the difference
-    was not traced. The baseline of the first netlist therefore misses the
-    capacitance limit on one SRAM pin by 0.5 fF, and the drop's runs were
-    not judged with it.
+    capacitance check does not count that pin (known issue 33). The baseline
+    of the first netlist therefore misses the capacitance limit on one SRAM
+    pin by 0.5 fF, and the drop's runs were not judged with it.
+
+33. Sign-off's capacitance check misses a load up to 1 fF over its limit.
+    It reads the timer's list of violators, and the timer leaves out of that
+    list and of its violation count any slack within 1e-15 of zero in SI
+    units; the full listing of the same session marks the pin VIOLATED
+    (`runs/lsu-dout-load.md`). Sign-off's verdicts on capacitance are
+    therefore read with that gap, and sign-off's slew check with a gap of 1
+    fs. Since `0fa92a1` the judge counts slew and capacitance violations
+    from the timer's full listing (`flow/judge/timing.tcl`, test
+    `judge_counts`). Figures
+    judged before that commit used the timer's count. The sessions were made
+    again with the new count for the vu third start's default, legalized
+    control, treeonly, rebuffer and tool runs (no figure changed) and for the
+    lsu first netlist's rebuffer run (its slow-corner capacitance count went
+    from 1 to 2); every other recorded run keeps counts that can be short by
+    the pins within 1 fF of their limit.
 
 32. On the vu's third start the default, treeonly and rebuffer runs, the
     legalized control and the tool's run have been routed and judged. The

@@ -37,7 +37,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `lsu-drop.md` | the drop at 9.3, 10.2, 10.8 and 11.3 ns: starts, stock runs, the tool, refusal and settings digests | clock window missed at 9.3, 10.2, 10.8 and, on three of five runs, 11.3 ns; the tool's first kept lsu array stopped in detailed placement on OpenROAD's region check, which the guard now works around |
 | `lsu-diodes.md` | the drop's baseline, tool's run, legalized control and east scatter run, and the first netlist's four stock runs and legalized control, again with one antenna diode a SRAM input net (`2ad4a80`) | on the drop the fast-corner slew miss gone and slow-corner slew misses fewer, same netlists, TNS moved 0.5 to 68.2 ns; on the first netlist rebuffer stays the baseline (-27,573.2 ps) with its `A_DIN` slew misses; setup bars missed |
 | `release-2.0.md` | `make lsu-all` from a clean clone (the fourth, at `ab6be15`, ended at `0331874`), and the earlier attempts | both starts and all 22 runs of both netlists rebuilt and judged; every recorded figure reproduced but the drop's tool run and two scatter runs, first made through the fixed route and final stages; noise checks, bounds and refusal pass; the drop's fast-corner slew miss traced to the flow's antenna diodes; release 2.0 made |
-| `lsu-dout-load.md` | the first netlist's start rebuilt and its baseline (rebuffer) routed again and judged with the SRAM read data limit of 0.064 pF (`ddbb532`) | same start digest and routed figures; one `A_DOUT` pin at 0.06454 pF fails the project's load check, which sign-off's own capacitance check does not count |
+| `lsu-dout-load.md` | the first netlist's start rebuilt and its baseline (rebuffer) routed again and judged with the SRAM read data limit of 0.064 pF (`ddbb532`) | same start digest and routed figures; one `A_DOUT` pin at 0.06454 pF fails the project's load check, which sign-off's own capacitance check does not count, since the timer's violator list drops a slack within 1 fF; the judge now counts from the full listing (slow-corner capacitance count 2) |
 
 `vu-probe-1150.png`, `vu-default-1250.png`, `vu-start-3-default.png`, `vu-start-3-legal-control.png`, `vu-start-3-treeonly.png`, `vu-start-3-rebuffer.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `release-2.0-drop-sdp.png`, `release-2.0-drop-legal-control.png`, the `lsu-*.png` pictures (`lsu-dout-load-rebuffer.png` among them) (`lsu-drop-diodes-sdp.png` among them), `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`, `sdp-vu-4.png` and `sdp-vu-5-*.png`
