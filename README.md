@@ -665,22 +665,6 @@ not yet built.
     of the first netlist therefore misses the capacitance limit on one SRAM
     pin by 0.5 fF, and the drop's runs were not judged with it.
 
-33. Sign-off's capacitance check misses a load up to 1 fF over its limit.
-    It reads the timer's list of violators, and the timer leaves out of that
-    list and of its violation count any slack within 1e-15 of zero in SI
-    units; the full listing of the same session marks the pin VIOLATED
-    (`runs/lsu-dout-load.md`). Sign-off's verdicts on capacitance are
-    therefore read with that gap, and sign-off's slew check with a gap of 1
-    fs. Since `0fa92a1` the judge counts slew and capacitance violations
-    from the timer's full listing (`flow/judge/timing.tcl`, test
-    `judge_counts`). Figures
-    judged before that commit used the timer's count. The sessions were made
-    again with the new count for the vu third start's default, legalized
-    control, treeonly, rebuffer and tool runs (no figure changed) and for the
-    lsu first netlist's rebuffer run (its slow-corner capacitance count went
-    from 1 to 2); every other recorded run keeps counts that can be short by
-    the pins within 1 fF of their limit.
-
 32. On the vu's third start the default, treeonly and rebuffer runs, the
     legalized control and the tool's run have been routed and judged. The
     margin configuration was still in detailed routing, so the baseline is
@@ -692,3 +676,18 @@ not yet built.
     drawn from them in known issue 1 belong to the second start, whose RTL
     differs in the host port and the sequencer's reset. `make vu-all` makes
     all of them from committed files.
+
+33. Sign-off's capacitance check misses a load up to 1 fF over its limit.
+    It reads the timer's list of violators, and the timer leaves out of that
+    list and of its violation count any slack within 1e-15 of zero in SI
+    units; the full listing of the same session marks the pin VIOLATED
+    (`runs/lsu-dout-load.md`). Sign-off's verdicts on capacitance are
+    therefore read with that gap, and sign-off's slew check with a gap of 1
+    fs. Since `0fa92a1` the judge counts slew and capacitance violations
+    from the timer's full listing (`flow/judge/timing.tcl`, test
+    `judge_counts`). Figures judged before that commit used the timer's
+    count. The sessions were made again with the new count for the vu third
+    start's default, legalized control, treeonly, rebuffer and tool runs (no
+    figure changed) and for the lsu first netlist's rebuffer run (its
+    slow-corner capacitance count went from 1 to 2). Every other recorded run
+    keeps counts that can be short by the pins within 1 fF of their limit.
