@@ -60,6 +60,7 @@ three routes side by side.
 | the tool (`flow/vu/sdp.cfg`) | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
 | treeonly | -116.79 | -2,950.1 | 98 | 5,986.4 | 198,598 | 32.1 |
 | rebuffer | -152.76 | -3,796.0 | 70 | 6,096.8 | 201,742 | 31.5 |
+| margin | -95.51 | -1,386.7 | 49 | 6,067.4 | 202,552 | 32.0 |
 
 Every run has no DRC violation, no router violation and no overflow, passes
 equivalence, placement and the electrical checks, and has no hold, slew or
@@ -71,10 +72,15 @@ fail setup/func/SS: -0.097224 ns (at least 0), g_lane[0].u_lane.a[4]$_DFF_P_/Q t
 fail setup/func/SS: -0.081893 ns (at least 0), g_lane[0].u_lane.b[3]$_DFF_P_/Q to g_lane[0].u_lane.product[42]$_DFF_P_/D; 33 of 3109 endpoints miss, by 0.9147 ns in all
 ```
 
-Of the stock configurations judged, the default is the best by TNS and
-WNS, as on the second start, and stands as the baseline. The margin
-configuration was still in detailed routing when this record was written,
-so the baseline is chosen from three of the four.
+Of the four stock configurations, the default is the best by TNS and
+stands as the baseline, as on the second start. Margin reads 1.71 ps of WNS
+better and 153.8 ps of TNS worse. Its route ended at the close of the
+session that started it, and its judge, stopped in DRC by the machine's
+restart, was finished with `JUDGE_REDO="routing drc timing"` and the judge
+of `0fa92a1`, whose slew and capacitance counts come from the timer's full
+listing (`lsu-dout-load.md`). The timing sessions of the other five runs
+were made again with that judge (`JUDGE_REDO=sessions`), and no figure of
+theirs changed.
 
 `make vu-compare A=default B=sdp CONTROL=legal-control`:
 
@@ -97,6 +103,54 @@ stock flow (318.1 ps of TNS and 15.3 ps of WNS here, 358.3 and 15.8 ps there),
 and the tool keeps nothing, so its run is the baseline's and both setup
 bars are missed.
 
+## Packed shape
+
+`make vu-packed-route` (`flow/vu/sdp-packed-route.cfg`: packed shape, no
+padding reserve, `wire_share` 0.25, confirmation on a scratch route) ran on
+the third start in 281.3 s. It tried four groups and kept none. Every trial
+lost TNS at placement, the product lanes most:
+
+| trial | arrays (datapaths) | cells moved | func slow TNS after, ps | change, ps |
+|---|---|---|---|---|
+| 1 | eight accumulator lanes (83 to 90) | 7,606 | -13,782.4 | -744.2 |
+| 2 | eight product lanes (73 to 80), over the trial budget | 32,358 | -19,534.2 | -6,496.1 |
+| 3 | two source-bank read lanes (1, 3) | 649 | -13,283.2 | -245.1 |
+| 4 | four source-bank read lanes | 1,355 | -14,306.1 | -1,268.0 |
+
+The start reads -13,038.2 ps. The packed shape thus loses at placement on
+the third start as it did on the second (`sdp-vu-5.md`), and the compaction
+probe, which needs a packed run's plan, has its inputs but was not routed.
+
+## Placement bound and clock paths
+
+`make vu-bound` and `make vu-clock-paths` on the judged runs, with the
+scripts of the second start's records (`vu-bound-2.md`,
+`vu-clock-paths.md`):
+
+```
+default: bound, sum of min(-slack, wire-dependent delay): 1232.8 ps, 100.0% of the TNS
+legal-control: bound, sum of min(-slack, wire-dependent delay): 914.7 ps, 100.0% of the TNS
+default: skew bound, sum of min(-slack, skew loss): 853.2 ps, 69.2% of the TNS
+```
+
+| run | TNS, ps | failing endpoints | sharing only the root | their TNS, ps | their mean skew, ps | skew bound, ps |
+|---|---|---|---|---|---|---|
+| default (baseline) | -1,232.8 | 47 | 31 | -621.3 | -31.3 | 853.2 (69.2%) |
+| legalized control | -914.7 | 33 | 28 | -846.7 | -29.9 | 639.0 (69.9%) |
+| margin | -1,386.7 | 49 | 32 | -799.8 | -32.2 | 961.3 (69.3%) |
+| treeonly | -2,950.1 | 98 | 59 | -1,671.4 | -31.3 | 1,843.6 (62.5%) |
+| rebuffer | -3,796.0 | 70 | 37 | -1,596.1 | -34.4 | 1,812.9 (47.8%) |
+
+Every failing endpoint of the baseline is a product register of a lane's
+multiplier (36 of 47) or a high accumulator bit whose path starts at
+`u_sequencer.restart` (11). The wire-dependent delay of each worst path
+exceeds its negative slack, so wire could pay for the whole TNS by this
+measure, as on the second start. The clock now weighs more: equal launch
+and capture arrivals could give back 69% of the TNS against 52% on the
+second start, where the TNS was 2.6 times larger, and two thirds of the
+failing endpoints have launch and capture registers that share only the
+root of the tree.
+
 ## Host port reset path
 
 OpenSTA on the default run's `6_final.odb` with sign-off's slow-corner SPEF
@@ -109,12 +163,11 @@ reads 336 ps.
 
 ## Not made
 
-The unedited rerun, the tool with nothing selected, the placement bound, the
-spread runs, the clock paths and the compaction and launch probes were not
-made on the third start; their records (`vu-baseline-2.md`, `vu-bound-2.md`,
-`vu-spread.md`, `vu-clock-paths.md`, `vu-compact-probe.md`,
-`vu-launch-probe.md`) hold for the second start only. `make vu-all` makes all
-of them.
+The unedited rerun, the tool with nothing selected, the spread runs and the
+compaction and launch probes are not recorded on the third start yet; their
+records (`vu-baseline-2.md`, `vu-spread.md`, `vu-compact-probe.md`,
+`vu-launch-probe.md`) hold for the second start only. `make vu-all` makes
+all of them.
 
 ## Memory
 
