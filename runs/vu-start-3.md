@@ -103,6 +103,44 @@ stock flow (318.1 ps of TNS and 15.3 ps of WNS here, 358.3 and 15.8 ps there),
 and the tool keeps nothing, so its run is the baseline's and both setup
 bars are missed.
 
+## Rerun and spread runs
+
+Made at `33d2e68`, whose flow differs from that of `b5f8da5` only in the
+probe targets' datapath numbers (`c1c415c`) and the front end's integrity
+check, with `NUM_CORES=4` as for the default run, and judged with the judge
+of `0fa92a1`. The first
+attempt at these runs was stopped in clock tree synthesis, since it ran with
+the flow's default of seven threads and the default run had four.
+
+The unedited rerun (`make vu-run-rerun`) gives the default's `6_final.def`
+and `6_final.v` byte for byte and every judged figure; its databases differ
+from `5_1_grt.odb` on, as in the earlier records. `tclsh
+flow/judge/compare.tcl` of default against rerun misses only the TNS bar, as
+`make vu-noise` expects, so the noise of every count is zero.
+
+The spread runs (`make vu-spread-east`, `vu-spread-west`) move the cells of
+the product lanes (datapaths 73 to 80) and accumulator lanes (83 to 90) of the
+tool's plan, 35,676 cells, by one site on the start and route them through
+the default configuration with the flow's own legalization. The edit leaves
+the wire as it was: placement TNS -12,948.5 (east) and -13,035.7 ps (west)
+against -13,038.2 ps.
+
+| run | WNS, ps | TNS, ps | failing endpoints | cell area, um2 | wire, um | clock slew, ps |
+|---|---|---|---|---|---|---|
+| default (baseline) | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
+| rerun | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
+| one site east | -92.06 | -1,086.8 | 35 | 6,063.9 | 202,190 | 25.5 |
+| one site west | -94.09 | -972.4 | 34 | 6,073.3 | 203,045 | 28.7 |
+
+Both pass every other check (DRC, routing, equivalence, placement, overflow
+0, no hold, slew or capacitance violation). With the baseline the three read
+a mean of -1,097.3 ps, a standard deviation of 130.5 ps and a span of 260.5
+ps. A one-site shift of the datapaths thus moves the routed TNS by more than
+a fifth of the baseline's, and both shifts route better than the baseline,
+the west one within 57.7 ps of the legalized control. The TNS bar, -609.8
+ps, lies 3.7 standard deviations above that mean. The one-row north shift
+was still routing when this record was written.
+
 ## Packed shape
 
 `make vu-packed-route` (`flow/vu/sdp-packed-route.cfg`: packed shape, no
@@ -163,11 +201,12 @@ reads 336 ps.
 
 ## Not made
 
-The unedited rerun, the tool with nothing selected, the spread runs and the
-compaction and launch probes are not recorded on the third start yet; their
-records (`vu-baseline-2.md`, `vu-spread.md`, `vu-compact-probe.md`,
-`vu-launch-probe.md`) hold for the second start only. `make vu-all` makes
-all of them.
+The tool with nothing selected, the north and legalized spread runs and the
+compaction and launch probes are not recorded on the third start; their
+records (`vu-spread.md`, `vu-compact-probe.md`, `vu-launch-probe.md`) hold
+for the second start only. The tool with nothing selected would repeat the
+default, since the tool's own run made no trial and handed back the start
+file, but it was not run. `make vu-all` makes all of them.
 
 ## Memory
 
