@@ -108,7 +108,8 @@ Figures come from the commits and runs named in `runs/`. The vu's RTL
 changed at `b5f8da5` (host port resets and the sequencer's reset), so the
 vu's present figures come from a third start, built and routed with the
 files of `b5f8da5` and judged with the judge of `ddbb532`, whose timing
-sessions were made again with the slew and capacitance counts of `0fa92a1`
+sessions were made again with the slew and capacitance counts of `0fa92a1`;
+the margin, rerun and spread runs were judged with the judge of `0fa92a1`
 (`runs/vu-start-3.md`); the vu figures of the releases and of every other
 vu record belong to the first and second starts. From `ddbb532` on,
 sign-off holds the lsu's SRAM read data pins to their own 0.064 pF and
