@@ -1208,7 +1208,7 @@ the pins marked VIOLATED in OpenSTA's listing of every checked pin
 figures as ``.max_slew.rpt`` and ``.max_capacitance.rpt``. A pin counts at
 any negative slack. OpenSTA's own violation counts and its ``-violators``
 lists leave out a slack within 1e-15 of zero in SI units, so they miss a load
-up to 1 fF over its limit; sign-off's capacitance check reads those lists and
+up to 1 fF over its limit. Sign-off's capacitance check reads those lists and
 misses the same pins. A listing line that does not parse, or a listing with
 no checked pin, stops the session with an error, so that the judge fails
 instead of reading a count of zero.

@@ -694,7 +694,7 @@ not yet built.
 33. Sign-off's capacitance check misses a load up to 1 fF over its limit.
     It reads the timer's list of violators, and the timer leaves out of that
     list and of its violation count any slack within 1e-15 of zero in SI
-    units; the full listing of the same session marks the pin VIOLATED
+    units. The full listing of the same session marks the pin VIOLATED
     (`runs/lsu-dout-load.md`). Sign-off's verdicts on capacitance are
     therefore read with that gap, and sign-off's slew check with a gap of 1
     fs. Since `0fa92a1` the judge counts slew and capacitance violations
