@@ -159,7 +159,7 @@ and every full-size run of the first release from a clean clone of release
 | full vu start | third start, with the RTL of `b5f8da5`, at the same 1250 ps core clock: sha256 `270cf418...5d48`, 44,999 cells after synthesis, func slow-corner WNS -144.4 ps and TNS -13,038.2 ps at placement (`runs/vu-start-3.md`). The second start (`66601c69...438c`, RTL before `b5f8da5`, `runs/vu-start-2.md`) read -137.3 ps and -8,599.9 ps; the clock was moved to 1250 ps from 1150 ps on it (`runs/vu-clock-2.md`) |
 | full vu baseline and noise | third start: default routed and judged at WNS -97.22 ps (7.8% of the period, inside the clock window) and TNS -1,232.8 ps with no DRC violation, no hold, slew or capacitance violation, and equivalence passing; the legalized control at -81.89 ps and -914.7 ps (`runs/vu-start-3.md`). Treeonly read -116.79 ps and -2,950.1 ps, rebuffer -152.76 ps and -3,796.0 ps and margin -95.51 ps and -1,386.7 ps, so the default stands as the baseline among the four configurations. The rerun gives the default's final DEF and netlist and every judged figure; the tool with nothing selected was not run on the third start (known issue 32). On the second start: the default was the baseline at -113.48 ps and -3,157.2 ps (`runs/vu-baseline-2.md`), treeonly read -130.38 ps and -4,031.8 ps, and the rerun and the tool with nothing selected reproduced the default's final DEF, netlist and every judged figure (`runs/release-1.0.md`) |
 | sdp on the full vu | on the third start the tool made no trial: the derived arrays of the eight source-bank read lanes came out 1.10 to 1.37 times their global-placement wire, above the limit of 1.10, so it handed back the start file and its routed run has the default's final DEF and netlist (`runs/vu-start-3.md`). With the packed shape and no padding its four trials all lost TNS at placement, the product lanes 6,496.1 ps and the accumulator lanes 744.2 ps. On the second start, derived arrays keep nothing (`runs/sdp-vu-4.md`): the product and accumulator lanes come out 1.55 to 3.24 times their global-placement wire and two SRAM read-lane trials worsened TNS. The packed shape keeps nothing either (`runs/sdp-vu-5.md`), and lanes pulled in about their middle routed worse than a control that moves nothing (`runs/vu-compact-probe.md`). Gathering the operand registers of the product lanes at their product registers, so that the clock tree serves both from one branch, routed 826.3 to 879.7 ps of TNS worse (`runs/vu-launch-probe.md`). Earlier attempts on the first start are in `runs/sdp-vu-1.md` to `runs/sdp-vu-routed.md` |
-| scatter and clock paths on the full vu | third start: the placement bound is the whole TNS of the baseline (1,232.8 ps) and of the legalized control (914.7 ps), and equal launch and capture clock arrivals could give back 69.2% of the baseline's TNS; 31 of its 47 failing endpoints have registers that share only the root of the clock tree (`runs/vu-start-3.md`). The product and accumulator lanes shifted by one site east and west on the start route at -1,086.8 and -972.4 ps, so with the baseline a mean of -1,097.3 ps and a standard deviation of 130.5 ps; the TNS bar lies 3.7 standard deviations above the mean. Second start: the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
+| scatter and clock paths on the full vu | third start: the placement bound is the whole TNS of the baseline (1,232.8 ps) and of the legalized control (914.7 ps), and equal launch and capture clock arrivals could give back 69.2% of the baseline's TNS; 31 of its 47 failing endpoints have registers that share only the root of the clock tree (`runs/vu-start-3.md`). The product and accumulator lanes shifted by one site east or west or one row north on the start route at -1,086.8, -972.4 and -1,104.0 ps, so with the baseline a mean of -1,099.0 ps and a standard deviation of 106.6 ps, and the TNS bar lies 4.6 standard deviations above the mean. Second start: the tool's candidate datapaths shifted by one site or one row on the start route 197.8 ps of TNS apart with the baseline (standard deviation 91.4 ps), and about 220 ps better when the shifted start is legalized once before the flow (`runs/vu-spread.md`); half of the baseline's TNS is clock skew, and without the 5% derates its TNS would be -242.5 ps (`runs/vu-clock-paths.md`) |
 | first-release bars on the full vu | third start: setup TNS and WNS missed, since the tool changed nothing: -1,232.8 ps and -97.22 ps against a TNS bar of -609.8 ps (two thirds of the legalized control's -914.7 ps) and the control's WNS of -81.89 ps; the compare step gives the legalization's gain as 318.1 ps of TNS and the arrays' as none. Legal placement, no new DRC, equivalence, overflow, hold, slew, capacitance and area met, since nothing changed (`runs/vu-start-3.md`). On the second start the same bars were missed the same way against the control's -2,798.9 ps and -97.67 ps (`runs/vu-handoff.md`) |
 | tool changes of the second release | slices staggered over tiers of rows where bits run along the sites (R21), hold charged by its change from the start at both corners with a reserve sized from the kit's hold cell (R22), `handoff_legalize` (R23) with `improve_placement` held to the stock limit of 5 sites and 1 row, `setup_target_fraction` for a start that meets timing at placement, and the start file handed back byte for byte when nothing changed, each specified in `doc/spec.rst` and tested (`derived_tiers_ihp`, `select_hold_ihp`, `judge_hold`, `handoff_*`, `setup_target_*`, `noedit_*`). The default of `handoff_legalize` stays 0, decided from routed samples of both settings on both blocks (`runs/lsu-handoff.md`) |
 | lsu block | testbench (`tb/lsu`: reduced, first and drop sets pass; five planted RTL faults each fail it), specification (`doc/lsu.rst`), order models (`make model`: both pass, 17 fault variants fail on their checks; they found the drain fault now fixed by the young-entry hold-off), RTL at both parameter sets, review rows R20 to R24 |
@@ -297,12 +297,12 @@ not yet built.
    and the clock weighs more than on the second start: equal launch and
    capture arrivals could give back 69.2% of the baseline's TNS (52.3%
    there), and 31 of its 47 failing endpoints have registers that share only
-   the root of the tree. A one-site shift of the product and accumulator
-   lanes on the third start routes 146.0 and 260.4 ps better than the
-   baseline, with no legalization before the flow, so the flow's response to
-   any change of the start spans a fifth of the baseline's TNS (standard
-   deviation 130.5 ps over three runs), and the bar lies 3.7 standard
-   deviations above their mean.
+   the root of the tree. A shift of the product and accumulator lanes on the
+   third start by one site or one row routes 128.8 to 260.4 ps better than
+   the baseline, with no legalization before the flow, so the flow's
+   response to any change of the start spans a fifth of the baseline's TNS
+   (standard deviation 106.6 ps over four runs), and the bar lies 4.6
+   standard deviations above their mean.
 2. The legalization guard releases resized or adopted group cells that find
    no free run of sites (`sdp_left`), so they leave the array; tight region
    boxes stop at tap cells where the engine's padding skips them, so the hold
@@ -679,10 +679,10 @@ not yet built.
     pin by 0.5 fF, and the drop's runs were not judged with it.
 
 32. On the vu's third start the four stock configurations, the unedited
-    rerun, the legalized control, the tool's run and the east and west
-    spread runs have been routed and judged, and the placement bound, the
+    rerun, the legalized control, the tool's run and the three spread runs
+    have been routed and judged, and the placement bound, the
     clock paths and the packed shape's trials made (`runs/vu-start-3.md`).
-    The tool with nothing selected, the north and legalized spread runs and
+    The tool with nothing selected, the legalized spread runs and
     the compaction and launch probes were not recorded on it, so their
     figures and the conclusions drawn from them in known issue 1 belong to
     the second start, whose RTL differs in the host port and the sequencer's

@@ -28,7 +28,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `vu-launch-probe.md` | clock probe: the operand (launch) registers of the product lanes gathered at their product (capture) registers, at spread 0.3 and onto the nearest capture register, both routed | 879.7 and 826.3 ps of TNS worse than the baseline; the longer operand nets cost more than the 4 to 10 ps of skew given back |
 | `vu-bound-2.md` | placement bound of the second start's baseline | 3,151.7 ps of the 3,157.2 ps TNS is wire-dependent, above a third of the TNS (1,052.4 ps) |
 | `vu-handoff.md` | the tool with and without hand-off legalization on the vu's second start, and the legalized control routed again | nothing kept either way; with the setting on the tool writes the legalized control's database, which routed again at TNS -2,798.86 ps and WNS -97.67 ps |
-| `vu-start-3.md` | the third start, after the host port and sequencer reset change of `b5f8da5`: start, the tool, the four stock configurations, legalized control and the tool's run routed and judged; rerun and east and west spread runs; packed shape's trials, placement bound and clock paths | default is the baseline among the four (-1,232.8 ps, -97.22 ps) and the rerun repeats it; no trial, so the tool's run is the default's; the legalized control routes 318.1 ps better (-914.7 ps, -81.89 ps), so the setup bars are missed; one-site shifts route at -1,086.8 and -972.4 ps (standard deviation 130.5 ps with the baseline); packed trials all lose at placement; bound 100% and skew bound 69.2% of the TNS; north spread and probes not recorded |
+| `vu-start-3.md` | the third start, after the host port and sequencer reset change of `b5f8da5`: start, the tool, the four stock configurations, legalized control and the tool's run routed and judged; rerun and three spread runs; packed shape's trials, placement bound and clock paths | default is the baseline among the four (-1,232.8 ps, -97.22 ps) and the rerun repeats it; no trial, so the tool's run is the default's; the legalized control routes 318.1 ps better (-914.7 ps, -81.89 ps), so the setup bars are missed; shifts by a site or a row route at -1,086.8, -972.4 and -1,104.0 ps (standard deviation 106.6 ps with the baseline); packed trials all lose at placement; bound 100% and skew bound 69.2% of the TNS; legalized spreads and probes not recorded |
 | `lsu-clock.md` | lsu first netlist: default runs at 7.5, 8.5 and 9.0 ns that set the clock | 9.3 ns |
 | `lsu-start.md` | lsu first netlist: the frozen start at 9.3 ns | digest `6b154c4b...a92e` and start figures |
 | `lsu-baseline.md` | lsu first netlist: four stock configurations, rerun, no-edit run and bound | rebuffer is the baseline (TNS -28,257.7 ps, WNS -660.38 ps); the bound saturates at the whole TNS |
@@ -39,7 +39,7 @@ logs and netlists stay under `build/`, outside the repository.
 | `release-2.0.md` | `make lsu-all` from a clean clone (the fourth, at `ab6be15`, ended at `0331874`), and the earlier attempts | both starts and all 22 runs of both netlists rebuilt and judged; every recorded figure reproduced but the drop's tool run and two scatter runs, first made through the fixed route and final stages; noise checks, bounds and refusal pass; the drop's fast-corner slew miss traced to the flow's antenna diodes; release 2.0 made |
 | `lsu-dout-load.md` | the first netlist's start rebuilt and its baseline (rebuffer) routed again and judged with the SRAM read data limit of 0.064 pF (`ddbb532`) | same start digest and routed figures; one `A_DOUT` pin at 0.06454 pF fails the project's load check, which sign-off's own capacitance check does not count, since the timer's violator list drops a slack within 1 fF; the judge now counts from the full listing (slow-corner capacitance count 2) |
 
-`vu-probe-1150.png`, `vu-default-1250.png`, `vu-start-3-default.png`, `vu-start-3-legal-control.png`, `vu-start-3-treeonly.png`, `vu-start-3-rebuffer.png`, `vu-start-3-margin.png`, `vu-start-3-rerun.png`, `vu-start-3-spread-east.png`, `vu-start-3-spread-west.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `release-2.0-drop-sdp.png`, `release-2.0-drop-legal-control.png`, the `lsu-*.png` pictures (`lsu-dout-load-rebuffer.png` among them) (`lsu-drop-diodes-sdp.png` among them), `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
+`vu-probe-1150.png`, `vu-default-1250.png`, `vu-start-3-default.png`, `vu-start-3-legal-control.png`, `vu-start-3-treeonly.png`, `vu-start-3-rebuffer.png`, `vu-start-3-margin.png`, `vu-start-3-rerun.png`, `vu-start-3-spread-east.png`, `vu-start-3-spread-west.png`, `vu-start-3-spread-north.png`, `vu-spread-east.png`, `vu-spread-west.png`, `vu-spread-north.png`, `vu-spread-legal-east.png`, `vu-spread-legal-west.png`, `vu-launch-0.3.png`, `vu-launch-nearest.png`, `release-1.0-margin.png`, `release-1.0-rebuffer.png`, `release-1.0-treeonly.png`, `release-2.0-drop-sdp.png`, `release-2.0-drop-legal-control.png`, the `lsu-*.png` pictures (`lsu-dout-load-rebuffer.png` among them) (`lsu-drop-diodes-sdp.png` among them), `vu-compact-0.8.png`, `vu-compact-1.0.png`, `vu-margin.png`, `vu-treeonly.png` and `sdp-vu-routed.png` are the flow's own
 final placement pictures of routed runs, scaled down. The `sdp-vu-3-*.png`, `sdp-vu-4.png` and `sdp-vu-5-*.png`
 pictures are drawn from a run's snapshot and plan by
 `flow/vu/plan_picture.py`, as is `lsu-drop-sdp-a2.png`.

@@ -118,12 +118,14 @@ from `5_1_grt.odb` on, as in the earlier records. `tclsh
 flow/judge/compare.tcl` of default against rerun misses only the TNS bar, as
 `make vu-noise` expects, so the noise of every count is zero.
 
-The spread runs (`make vu-spread-east`, `vu-spread-west`) move the cells of
-the product lanes (datapaths 73 to 80) and accumulator lanes (83 to 90) of the
-tool's plan, 35,676 cells, by one site on the start and route them through
-the default configuration with the flow's own legalization. The edit leaves
-the wire as it was: placement TNS -12,948.5 (east) and -13,035.7 ps (west)
-against -13,038.2 ps.
+The spread runs (`make vu-spread-east`, `vu-spread-west`, `vu-spread-north`)
+move the cells of the product lanes (datapaths 73 to 80) and accumulator
+lanes (83 to 90) of the tool's plan, 35,676 cells, by one site or one row on
+the start and route them through the default configuration with the flow's
+own legalization. The edit leaves the wire as it was: placement TNS
+-12,948.5 (east), -13,035.7 (west) and -13,003.9 ps (north) against
+-13,038.2 ps. The north run was started once the others were in detailed
+routing and routed alone in 62 minutes.
 
 | run | WNS, ps | TNS, ps | failing endpoints | cell area, um2 | wire, um | clock slew, ps |
 |---|---|---|---|---|---|---|
@@ -131,15 +133,15 @@ against -13,038.2 ps.
 | rerun | -97.22 | -1,232.8 | 47 | 6,059.6 | 202,103 | 31.7 |
 | one site east | -92.06 | -1,086.8 | 35 | 6,063.9 | 202,190 | 25.5 |
 | one site west | -94.09 | -972.4 | 34 | 6,073.3 | 203,045 | 28.7 |
+| one row north | -93.32 | -1,104.0 | 37 | 6,063.6 | 202,456 | 29.8 |
 
-Both pass every other check (DRC, routing, equivalence, placement, overflow
-0, no hold, slew or capacitance violation). With the baseline the three read
-a mean of -1,097.3 ps, a standard deviation of 130.5 ps and a span of 260.5
-ps. A one-site shift of the datapaths thus moves the routed TNS by more than
-a fifth of the baseline's, and both shifts route better than the baseline,
-the west one within 57.7 ps of the legalized control. The TNS bar, -609.8
-ps, lies 3.7 standard deviations above that mean. The one-row north shift
-was still routing when this record was written.
+All three pass every other check (DRC, routing, equivalence, placement,
+overflow 0, no hold, slew or capacitance violation). With the baseline the
+four read a mean of -1,099.0 ps, a standard deviation of 106.6 ps and a span
+of 260.5 ps. A shift of the datapaths by one site or row thus moves the
+routed TNS by up to a fifth of the baseline's, and every shift routes better
+than the baseline, the west one within 57.7 ps of the legalized control. The
+TNS bar, -609.8 ps, lies 4.6 standard deviations above that mean.
 
 ## Packed shape
 
@@ -201,7 +203,7 @@ reads 336 ps.
 
 ## Not made
 
-The tool with nothing selected, the north and legalized spread runs and the
+The tool with nothing selected, the legalized spread runs and the
 compaction and launch probes are not recorded on the third start; their
 records (`vu-spread.md`, `vu-compact-probe.md`, `vu-launch-probe.md`) hold
 for the second start only. The tool with nothing selected would repeat the
